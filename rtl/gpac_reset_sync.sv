@@ -1,0 +1,28 @@
+// ----------------------------------------------------------------------
+// gpac_reset_sync.sv    Reset synchronizer, asynchronous assert
+// ----------------------------------------------------------------------
+
+module gpac_reset_sync #(
+  parameter int STAGES = 2
+) (
+  input  logic clk,
+  input  logic arst_n,
+  input  logic test_mode,
+  output logic rst_n
+);
+
+  logic [STAGES-1:0] stage;
+
+  // These are the only flops with an asynchronous clear. Scan bypasses
+  // them, so the pin drives the reset directly in test mode.
+  always_ff @(posedge clk or negedge arst_n) begin
+    if (!arst_n) begin
+      stage <= '0;
+    end else begin
+      stage <= (stage << 1) | STAGES'(1);
+    end
+  end
+
+  assign rst_n = test_mode ? arst_n : stage[STAGES-1];
+
+endmodule

@@ -1,0 +1,30 @@
+// ----------------------------------------------------------------------
+// fakeram_256x128.v    Overwrite model of the kit macro fakeram_256x128
+// ----------------------------------------------------------------------
+
+// The kit's own model ORs each write into the old word and reads X after
+// a cycle with the enable low. This model overwrites, and scrambles the
+// output after an idle cycle so that stale read data shows in simulation.
+module fakeram_256x128 (
+  output reg  [127:0]   rd_out,
+  input       [7:0]    addr_in,
+  input                we_in,
+  input       [127:0]   wd_in,
+  input                clk,
+  input                ce_in
+);
+
+  reg [127:0] mem [0:255];
+
+  always @(posedge clk) begin
+    if (ce_in) begin
+      if (we_in) begin
+        mem[addr_in] <= wd_in;
+      end
+      rd_out <= mem[addr_in];
+    end else begin
+      rd_out <= ~rd_out;
+    end
+  end
+
+endmodule
