@@ -1,0 +1,87 @@
+.. ----------------------------------------------------------------------
+.. design_review.rst    Plan review findings and their coverage
+.. ----------------------------------------------------------------------
+
+==========================
+Gorse-PAC Design Review
+==========================
+
+The block plan was reviewed before design work, from the requirements and the
+plan alone, by readers who worked concrete cases through it. A second reading
+of the plan added four cases (DR-16 to DR-19). Each finding below gives the
+failing case, its severity, the fix taken into the specification, and the
+bench run or model test that shows it handled. Bench runs are named by their
+``+test`` argument. Model tests are in ``tests/test_model.py``.
+
+1. Findings
+===========
+
+The findings are listed below.
+
+======  ========  ===============================================  ==================================================  ==========================================
+Id      Severity  Failing case                                     Fix                                                 Covered by
+======  ========  ===============================================  ==================================================  ==========================================
+DR-1    serious   A served sender needs a state read and a         List entries carry the stamp inputs, a served       ``workload`` (one sender, two senders at
+                  descriptor read before it can compete again,     sender is back at the head two cycles later, and    3 to 1: interval 2.0, shares against the
+                  so one sender gets a grant every 7 or 8 cycles   the next message is read ahead                      model)
+                  and weights 9 to 1 come out near 1 to 1
+DR-2    serious   Linking needs the last descriptor to stay        Backlog bit per sender in flops, the request        ``senders1024``
+                  allocated, so 1,024 senders of one message each  queue owns the tail, a retire frees the descriptor
+                  exhaust the free list and requests stop          and is ordered against links
+DR-3    serious   A completion's read and write and a grant's      Bank = slot[1:0], a free list per bank, and the     ``workload`` (completion interval 2.0);
+                  write fall on one bank, three accesses a slot    write-back buffered until its bank is free          write-back bound assertion in
+                                                                                                                       ``gpac_cpl_ingest``
+DR-4    serious   With a full list and senders in the calendar,    Every list entry precedes every calendar entry; a   ``workload`` (64 senders, even ids),
+                  a restamped sender retakes the freed place and   full list evicts its last entry; refill first       ``calendar``
+                  the calendar senders starve
+DR-5    serious   An idle sender's old finish time is compared     A newly backlogged sender is stamped from V         ``fairness`` (idle sender returns after
+                  across the 24-bit wrap and waits about 1 us                                                          more than half the range);
+                                                                                                                       ``test_idle_sender_returns``
+DR-6    serious   With the delay slice busy every cycle, an AHB    The owner waits at most 8 cycles, then takes one    ``workload`` (AHB reads and writes within
+                  delay read waits for a whole traffic burst       slot from the traffic                               24 hclk cycles)
+DR-7    serious   After an AHB reset alone the first address       One-stage AHB reset release, ``ahb_hreadyout``      ``ahb_reset``
+                  phase is missed, a stale acknowledge completes   high in reset, core half reset through a
+                  the next access, and ``ahb_hreadyout`` is low    synchronizer, first access waits for a
+                  in reset                                         synchronized idle level
+DR-8    serious   A core reset clears flops only, so stale links   An initialization pass over all 18 macros after     ``core_reset``; gate simulation from
+                  and queue state in the SRAMs survive it          every core reset, readies low until it ends         random and all-ones starts
+DR-9    serious   Row mates in a scheduler slice lose an update    A row scoreboard in every macro owner forwards      ``fairness`` (row mates, weight writes);
+                  when their read-modify-writes overlap            rows between back-to-back accesses                  ``test_row_mates``
+DR-10   serious   A completion lost by the network leaks its pull  Timeout sweep frees and counts old entries and      ``timeout``; ``test_sweep_recovers_ids``
+                  id, and a very late completion reads as a        advances their tags; late completions dropped
+                  small delay
+DR-11   serious   With every AHB input landing in a flop, IDLE     Address-phase inputs decoded into the response      ``registers``
+                  gets a wait state or a bridged read completes    flops at the same edge
+                  with stale data
+DR-12   serious   The kit's macro models OR writes into the old    Own overwrite models of the four macros in          every bench run; gate simulation
+                  word, so freed entries keep their valid bit      ``tb/models``
+DR-13   minor     A zero-length request gives a pull of 4 KB; a    Zero-length requests dropped and counted; bucket    ``registers``; ``test_zero_length``,
+                  bucket below the maximum pull or a zero minimum  depth and minimum rate clamped                      ``test_register_clamps``
+                  rate stops grants for good
+DR-14   minor     Two chained 16-bit multiplies do not fit three   8-bit gains and four cycles for the rate update,    ``loop`` (at most 19 cycles); placed
+                  cycles at the slow corner                        17 of 19 cycles in the loop budget                  timing of the rate controller
+DR-15   minor     The unit estimates summed to 46,000 cells and    Estimates total 51,000; hold buffers reported       first synthesis count and the
+                  left out the hold buffers at the macro inputs    apart                                               post-route cell report in ``runs/``
+DR-16   serious   Average minus base, compared with the target,    The average itself is compared with the target,     ``rate`` (lasting congestion);
+                  goes negative within eight samples of a lasting  and the cut is proportional to its excess           ``test_lasting_congestion``
+                  rise in delay, so the rate climbs during
+                  congestion
+DR-17   serious   List and calendar sharing one slot width: an     A stamp enters the list if it precedes the last     ``calendar``; ``test_list_calendar_slot``
+                  evicted entry is refilled at once, endlessly,    entry, refill only into free places, V never
+                  and a heavy restamped sender is parked behind    moves back, last in first out within a slot
+                  lighter ones
+DR-18   serious   Appending at a calendar slot's tail needs the    Push and pop at the slot's head, so the link and    ``calendar`` (256 senders, interval
+                  old tail's row and the new sender's row: five    finish time share one row write: three accesses;    printed); bank rate in the
+                  scheduler-slice accesses a grant against four    measured with far more senders than the list        Block Specification, section 4.2
+DR-19   serious   With ``rst_n`` held low after ``hresetn`` rises  The synchronized core reset state overrides the     ``ahb_reset`` (``hresetn`` released long
+                  the first AHB access waits for the core half's   wait, and the access ends with ERROR                before ``rst_n``)
+                  idle level forever
+======  ========  ===============================================  ==================================================  ==========================================
+
+2. Recomputed and held
+======================
+
+The outline (328 x 131 um for 16,247 um2 of macros and about 6,600 um2 of
+cells at 53%), the macro rows against their x ranges, the pin counts per edge
+against the M4 and M5 tracks, the feedthrough's middle segment, the 45% and
+65% port budgets and the SRAM clock-to-output time were recomputed and held.
