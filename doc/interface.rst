@@ -354,8 +354,10 @@ Address         Name                Access  Bits                                
 ---------------
 
 A write to a read-only register is ignored and answered OKAY. A write of any
-value to a counter clears it. Counters wrap. A write of ``RATE_MAX`` below
-``RATE_MIN`` stores ``RATE_MIN``. A write of ``BUCKET_DEPTH`` below 64 x
+value to a counter clears it. Counters wrap. Bits above a field are dropped
+before its rule applies. A write of ``RATE_MAX`` below ``RATE_MIN`` stores
+``RATE_MIN``, and a write of ``RATE_MIN`` above ``RATE_MAX`` raises
+``RATE_MAX`` to the same value. A write of ``BUCKET_DEPTH`` below 64 x
 ``MAX_PULL`` stores 64 x ``MAX_PULL``, and a write of ``MAX_PULL`` that
 makes 64 x ``MAX_PULL`` exceed ``BUCKET_DEPTH`` raises ``BUCKET_DEPTH`` to
 it. A change of ``RATE_MIN`` or ``RATE_MAX`` clamps R from the next cycle.

@@ -630,7 +630,8 @@ class GorsePac:
         if name in ("CUT_GAIN", "EWMA_GAIN"):
             config[name] = data & 0xFF
         elif name == "RATE_MIN":
-            config[name] = min(max(1, data & WORD_MASK), config["RATE_MAX"])
+            config[name] = max(1, data & WORD_MASK)
+            config["RATE_MAX"] = max(config["RATE_MAX"], config[name])
         elif name == "RATE_MAX":
             config[name] = max(data & WORD_MASK, config["RATE_MIN"])
         elif name == "BUCKET_DEPTH":

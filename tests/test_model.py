@@ -619,7 +619,8 @@ def test_register_clamps():
     assert model.read(gm.ADDR_RATE_MAX) == 0x0200
     assert model.read(gm.ADDR_RATE) == 0x0200
     model.write(gm.ADDR_RATE_MIN, 0x0300)
-    assert model.read(gm.ADDR_RATE_MIN) == 0x0200
+    assert model.read(gm.ADDR_RATE_MIN) == 0x0300
+    assert model.read(gm.ADDR_RATE_MAX) == 0x0300
 
     model.write(gm.ADDR_RATE_MAX, 0x5000)
     model.write(gm.ADDR_RATE_MIN, 0x4000)

@@ -1,0 +1,867 @@
+// ----------------------------------------------------------------------
+// gpac_cpl_ingest.sv    Completion intake and outstanding-pull table
+// ----------------------------------------------------------------------
+
+module gpac_cpl_ingest
+  import gpac_pkg::*;
+(
+  input  logic                 clk,
+  input  logic                 rst_n,
+
+  // Completions (west pins)
+  input  logic                 cpl_valid,
+  output logic                 cpl_ready,
+  input  logic [47:0]          cpl_data,
+
+  input  logic [15:0]          cfg_timeout,
+
+  // Free pull ids to the pacer
+  output logic                 id_valid,
+  input  logic                 id_ready,
+  output logic [PULL_ID_W-1:0] id_value,
+
+  // Outstanding write-back from the pacer
+  input  logic                 wb_valid,
+  input  logic [PULL_ID_W-1:0] wb_id,
+  input  logic [SENDER_W-1:0]  wb_sender,
+
+  // Samples to the delay filter
+  output logic                 smp_valid,
+  output logic [SENDER_W-1:0]  smp_sender,
+  output logic [DELAY_W-1:0]   smp_delay,
+  input  logic                 smp_stall,
+
+  output logic                 init_done,
+  output logic                 ev_cpl_accepted,
+  output logic                 ev_cpl_stale,
+  output logic                 ev_cpl_late,
+  output logic                 ev_timeout_freed
+);
+
+  // ====================================================================
+  // Sizes and records
+  // ====================================================================
+  localparam int BANKS         = 4;
+  localparam int BANK_W        = 2;
+  localparam int ROW_W         = 8;
+  localparam int INPUT_DEPTH   = 4;
+  localparam int SAMPLE_DEPTH  = 3;
+  localparam int CACHE_DEPTH   = 2;
+  localparam int WB_DEPTH      = 4;
+  localparam int WB_HOLD_AGE   = 12;
+  localparam int WB_LIMIT      = WB_HOLD_AGE + 6;
+  localparam int SWEEP_PERIOD  = 12;
+  localparam int INIT_STEPS    = 512;
+  localparam int ENTRY_W       = 1 + TAG_W + SENDER_W + ISSUE_W;
+
+  // The pin reset reaches this unit two edges late through the reset
+  // synchronizer, so the counter is preset to 2: the value it holds at
+  // an edge is then the time base of that edge.
+  localparam logic [ISSUE_W-1:0] TIME_PRESET  = ISSUE_W'(2);
+  localparam logic [ISSUE_W-1:0] ISSUE_OFFSET = ISSUE_W'(WRITEBACK_STAGES + 1);
+
+  typedef struct packed {
+    logic                valid;
+    logic [TAG_W-1:0]    tag;
+    logic [SENDER_W-1:0] sender;
+    logic [ISSUE_W-1:0]  issue;     // next free row in [7:0] while free
+  } entry_t;
+
+  typedef struct packed {
+    logic [ISSUE_W-1:0]  arrival;
+    logic [TAG_W-1:0]    tag;
+    logic [SLOT_W-1:0]   slot;
+  } cpl_t;
+
+  typedef struct packed {
+    logic [SLOT_W-1:0]   slot;
+    logic [TAG_W-1:0]    tag;
+    logic [SENDER_W-1:0] sender;
+    logic [ISSUE_W-1:0]  issue;
+    logic [4:0]          age;
+  } writeback_t;
+
+  typedef struct packed {
+    logic [SENDER_W-1:0] sender;
+    logic [DELAY_W-1:0]  delay;
+  } sample_t;
+
+  function automatic entry_t free_entry(input logic [TAG_W-1:0] tag,
+                                        input logic [ROW_W-1:0] next);
+    free_entry        = '0;
+    free_entry.tag    = tag;
+    free_entry.issue  = ISSUE_W'(next);
+  endfunction
+
+  // ====================================================================
+  // Time base
+  // ====================================================================
+  // Only the low 17 bits of the 32-bit time base are ever compared.
+  logic [ISSUE_W-1:0] time_now;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      time_now <= TIME_PRESET;
+    end else begin
+      time_now <= time_now + 1'b1;
+    end
+  end
+
+  // ====================================================================
+  // Initialization pass
+  // ====================================================================
+  // Even steps read a row in all four banks, odd steps write it back free
+  // with its tag advanced and linked to the row below.
+  logic       init_busy;
+  logic [8:0] init_step;
+  logic       init_last;
+  logic       init_done_q;
+
+  assign init_last = init_busy && (init_step == 9'(INIT_STEPS - 1));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      init_busy   <= 1'b1;
+      init_step   <= '0;
+      init_done_q <= 1'b0;
+    end else if (init_busy) begin
+      init_step <= init_step + 1'b1;
+      if (init_last) begin
+        init_busy   <= 1'b0;
+        init_done_q <= 1'b1;
+      end
+    end
+  end
+
+  assign init_done = init_done_q;
+
+  // ====================================================================
+  // Declarations
+  // ====================================================================
+  // Outstanding table
+  logic               ram_ce    [BANKS];
+  logic               ram_we    [BANKS];
+  logic [ROW_W-1:0]   ram_addr  [BANKS];
+  entry_t             ram_wdata [BANKS];
+  entry_t             ram_rdata [BANKS];
+
+  // Input
+  logic               ready_q;
+  logic               in_valid;
+  cpl_t               in_cpl;
+  cpl_t               buffer_cpl [INPUT_DEPTH];
+  logic [2:0]         buffer_count;
+
+  // Lookup pipeline
+  logic               c1_valid;
+  cpl_t               c1_cpl;
+  logic               c2_valid;
+  cpl_t               c2_cpl;
+  logic               c3_valid;
+  cpl_t               c3_cpl;
+  logic               c3_match;
+  entry_t             c3_entry;
+
+  // Samples
+  logic               out_valid;
+  sample_t            out_sample;
+  sample_t            queue_sample [SAMPLE_DEPTH];
+  logic [1:0]         queue_count;
+
+  // Free lists and id caches
+  logic [ROW_W-1:0]   head       [BANKS];
+  logic [8:0]         free_count [BANKS];
+  logic [BANKS-1:0]   pop_issue_q;
+  logic [BANKS-1:0]   push_q;
+  logic [TAG_W-1:0]   cache_tag   [BANKS][CACHE_DEPTH];
+  logic [ROW_W-1:0]   cache_row   [BANKS][CACHE_DEPTH];
+  logic [1:0]         cache_count [BANKS];
+  logic [BANK_W-1:0]  pop_turn;
+
+  // Id stream
+  logic               id_valid_q;
+  logic [PULL_ID_W-1:0] id_value_q;
+  logic [BANK_W-1:0]  id_turn;
+
+  // Write-back buffer, oldest first
+  writeback_t         wb_entry [WB_DEPTH];
+  logic [2:0]         wb_count;
+
+  // Sweep
+  logic [3:0]         sweep_timer;
+  logic [ROW_W-1:0]   sweep_row  [BANKS];
+  logic [1:0]         sweep_debt [BANKS];
+  logic               sw1_valid;
+  logic [BANK_W-1:0]  sw1_bank;
+  logic [ROW_W-1:0]   sw1_row;
+  logic               sw2_valid;
+  logic [BANK_W-1:0]  sw2_bank;
+  logic [ROW_W-1:0]   sw2_row;
+  entry_t             sw2_entry;
+  logic [BANKS-1:0]   pend_valid;
+  logic [ROW_W-1:0]   pend_row [BANKS];
+  logic [TAG_W-1:0]   pend_tag [BANKS];
+
+  // Completion launch holds per bank
+  logic [BANKS-1:0]   hold_q;
+
+  // ====================================================================
+  // Completion input
+  // ====================================================================
+  cpl_t               cand_cpl;
+  logic               cand_valid;
+  logic               sample_room;
+  logic               launch;
+  logic               buffer_pop;
+  logic               buffer_push;
+  logic [2:0]         buffer_count_next;
+  logic               in_valid_next;
+
+  always_comb begin
+    cand_valid  = (buffer_count != 0) || in_valid;
+    cand_cpl    = (buffer_count != 0) ? buffer_cpl[0] : in_cpl;
+    sample_room = (3'(queue_count) + 3'(c2_valid) + 3'(c3_valid) + 3'd1) <= 3'(SAMPLE_DEPTH);
+    launch      = cand_valid && !c1_valid && !init_busy && sample_room
+                  && !hold_q[cand_cpl.slot[BANK_W-1:0]];
+    buffer_pop  = launch && (buffer_count != 0);
+    buffer_push = in_valid && !(launch && (buffer_count == 0));
+
+    buffer_count_next = buffer_count + 3'(buffer_push) - 3'(buffer_pop);
+    in_valid_next     = cpl_valid && ready_q;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ready_q      <= 1'b0;
+      in_valid     <= 1'b0;
+      buffer_count <= '0;
+    end else begin
+      // Room for the beat in the input flop and one more on the wire
+      ready_q      <= (init_done_q || init_last)
+                      && ((buffer_count_next + 3'(in_valid_next) + 3'd1) <= 3'(INPUT_DEPTH));
+      in_valid     <= in_valid_next;
+      buffer_count <= buffer_count_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (in_valid_next) begin
+      in_cpl.arrival <= cpl_data[CPL_TIME_LSB +: ISSUE_W];
+      in_cpl.tag     <= cpl_data[CPL_TAG_LSB +: TAG_W];
+      in_cpl.slot    <= cpl_data[CPL_SLOT_LSB +: SLOT_W];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < INPUT_DEPTH; i++) begin
+      if (buffer_pop) begin
+        if (i < INPUT_DEPTH - 1) begin
+          buffer_cpl[i] <= buffer_cpl[i+1];
+        end
+      end
+    end
+    if (buffer_push) begin
+      buffer_cpl[2'(buffer_count - 3'(buffer_pop))] <= in_cpl;
+    end
+  end
+
+  assign cpl_ready = ready_q && rst_n;
+
+  // ====================================================================
+  // Bank use this cycle
+  // ====================================================================
+  // A completion holds its bank for two cycles: read, then the free.
+  logic                busy_valid;
+  logic [BANK_W-1:0]   busy_bank;
+  logic [BANKS-1:0]    bank_cpl;
+  logic [BANKS-1:0]    table_match;
+
+  always_comb begin
+    busy_valid = c1_valid || c2_valid;
+    busy_bank  = c1_valid ? c1_cpl.slot[BANK_W-1:0] : c2_cpl.slot[BANK_W-1:0];
+    for (int b = 0; b < BANKS; b++) begin
+      bank_cpl[b]    = busy_valid && (busy_bank == BANK_W'(b));
+      table_match[b] = ram_rdata[b].valid && (ram_rdata[b].tag == c2_cpl.tag);
+    end
+  end
+
+  // Write-back: oldest entry whose bank is free
+  logic                wb_go;
+  logic [1:0]          wb_index;
+  writeback_t          wb_pick;
+  logic [BANKS-1:0]    wb_take;
+
+  always_comb begin
+    logic [WB_DEPTH-1:0] open;
+    logic [WB_DEPTH-1:0] first;
+    for (int i = 0; i < WB_DEPTH; i++) begin
+      open[i] = !init_busy && (3'(i) < wb_count)
+                && !(c1_valid && c1_cpl.slot[BANK_W-1:0] == wb_entry[i].slot[BANK_W-1:0])
+                && !(c2_valid && c2_cpl.slot[BANK_W-1:0] == wb_entry[i].slot[BANK_W-1:0]);
+    end
+    first    = open & ~(open - 1'b1);
+    wb_go    = open != 0;
+    wb_index = '0;
+    for (int i = 0; i < WB_DEPTH; i++) begin
+      if (first[i]) begin
+        wb_index = 2'(i);
+      end
+    end
+    wb_pick = wb_entry[wb_index];
+    for (int b = 0; b < BANKS; b++) begin
+      wb_take[b] = 1'b0;
+      for (int i = 0; i < WB_DEPTH; i++) begin
+        wb_take[b] = wb_take[b] || (first[i] && wb_entry[i].slot[BANK_W-1:0] == BANK_W'(b));
+      end
+    end
+  end
+
+  // The sweep and the pops pick their banks from registered state only
+  // and drop out when the write-back takes the same bank, which keeps
+  // the arbitration to one level behind the write-back choice.
+
+  // Sweep free: never right after a pop read in the same bank, because
+  // the popped head is not yet known, and never on a killed entry
+  logic [BANKS-1:0]    pend_kill;
+  logic                sweep_write_ok;
+  logic [BANK_W-1:0]   sweep_write_bank;
+  logic                sweep_write_go;
+
+  always_comb begin
+    sweep_write_ok   = 1'b0;
+    sweep_write_bank = '0;
+    for (int b = BANKS - 1; b >= 0; b--) begin
+      pend_kill[b] = c3_valid && c3_match && (c3_cpl.slot == {pend_row[b], BANK_W'(b)});
+      if (pend_valid[b] && !pop_issue_q[b] && !bank_cpl[b]) begin
+        sweep_write_ok   = 1'b1;
+        sweep_write_bank = BANK_W'(b);
+      end
+    end
+    sweep_write_go = sweep_write_ok && !pend_kill[sweep_write_bank] && !wb_take[sweep_write_bank];
+  end
+
+  // Sweep reads due, and banks that want a pop. A sweep read that is a
+  // period behind goes before the pop; otherwise the pop goes first.
+  logic [BANKS-1:0]    sweep_ready;
+  logic [BANKS-1:0]    sweep_urgent;
+  logic [BANKS-1:0]    pop_want;
+
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      sweep_ready[b]  = !init_busy && (sweep_debt[b] != 0) && !pend_valid[b]
+                        && !(sw1_valid && sw1_bank == BANK_W'(b))
+                        && !(sw2_valid && sw2_bank == BANK_W'(b))
+                        && !bank_cpl[b];
+      sweep_urgent[b] = sweep_ready[b] && (sweep_debt[b] >= 2'd2);
+      pop_want[b]     = !init_busy && (cache_count[b] < 2'(CACHE_DEPTH)) && (free_count[b] != 0)
+                        && !pop_issue_q[b] && !bank_cpl[b] && !sweep_urgent[b] && !pend_valid[b];
+    end
+  end
+
+  // Free-list pops into the id caches, one bank a cycle in turn
+  logic                pop_ok;
+  logic [BANK_W-1:0]   pop_bank;
+  logic                pop_go;
+
+  always_comb begin
+    logic [BANK_W-1:0] b;
+    pop_ok   = 1'b0;
+    pop_bank = '0;
+    for (int k = BANKS - 1; k >= 0; k--) begin
+      b = pop_turn + BANK_W'(k);
+      if (pop_want[b]) begin
+        pop_ok   = 1'b1;
+        pop_bank = b;
+      end
+    end
+    pop_go = pop_ok && !wb_take[pop_bank];
+  end
+
+  // Sweep reads with the rest
+  logic                sweep_read_ok;
+  logic [BANK_W-1:0]   sweep_read_bank;
+  logic                sweep_read_go;
+
+  always_comb begin
+    sweep_read_ok   = 1'b0;
+    sweep_read_bank = '0;
+    for (int b = BANKS - 1; b >= 0; b--) begin
+      if (sweep_ready[b] && !pop_want[b]) begin
+        sweep_read_ok   = 1'b1;
+        sweep_read_bank = BANK_W'(b);
+      end
+    end
+    sweep_read_go = sweep_read_ok && !wb_take[sweep_read_bank];
+  end
+
+  // ====================================================================
+  // Outstanding table
+  // ====================================================================
+  // Every bank has at most one user a cycle, so the port inputs are
+  // merged as a one-hot selection.
+  logic [BANKS-1:0]    use_read;
+  logic [BANKS-1:0]    use_free;
+  logic [BANKS-1:0]    use_wb;
+  logic [BANKS-1:0]    use_sweep_write;
+  logic [BANKS-1:0]    use_pop;
+  logic [BANKS-1:0]    use_sweep_read;
+  entry_t              wb_word;
+
+  always_comb begin
+    wb_word        = '0;
+    wb_word.valid  = 1'b1;
+    wb_word.tag    = wb_pick.tag;
+    wb_word.sender = wb_pick.sender;
+    wb_word.issue  = wb_pick.issue;
+
+    for (int b = 0; b < BANKS; b++) begin
+      use_read[b]        = c1_valid && (c1_cpl.slot[BANK_W-1:0] == BANK_W'(b));
+      use_free[b]        = c2_valid && (c2_cpl.slot[BANK_W-1:0] == BANK_W'(b));
+      use_wb[b]          = wb_take[b];
+      use_sweep_write[b] = sweep_write_go && (sweep_write_bank == BANK_W'(b));
+      use_pop[b]         = pop_go && (pop_bank == BANK_W'(b));
+      use_sweep_read[b]  = sweep_read_go && (sweep_read_bank == BANK_W'(b));
+
+      if (init_busy) begin
+        ram_ce[b]    = 1'b1;
+        ram_we[b]    = init_step[0];
+        ram_addr[b]  = init_step[8:1];
+        ram_wdata[b] = free_entry(ram_rdata[b].tag + 1'b1, init_step[8:1] - 1'b1);
+      end else begin
+        // The free's enable comes from the tag compare on the macro
+        // output in the same cycle, about five levels behind its clock to
+        // output, so that a completion's read and free share one slot.
+        ram_ce[b]    = use_read[b] || (use_free[b] && table_match[b]) || use_wb[b]
+                       || use_sweep_write[b] || use_pop[b] || use_sweep_read[b];
+        ram_we[b]    = (use_free[b] && table_match[b]) || use_wb[b] || use_sweep_write[b];
+        ram_addr[b]  = ({ROW_W{use_read[b]}}        & c1_cpl.slot[SLOT_W-1:BANK_W])
+                     | ({ROW_W{use_free[b]}}        & c2_cpl.slot[SLOT_W-1:BANK_W])
+                     | ({ROW_W{use_wb[b]}}          & wb_pick.slot[SLOT_W-1:BANK_W])
+                     | ({ROW_W{use_sweep_write[b]}} & pend_row[b])
+                     | ({ROW_W{use_pop[b]}}         & head[b])
+                     | ({ROW_W{use_sweep_read[b]}}  & sweep_row[b]);
+        ram_wdata[b] = ({ENTRY_W{use_free[b]}}        & free_entry(c2_cpl.tag + 1'b1, head[b]))
+                     | ({ENTRY_W{use_wb[b]}}          & wb_word)
+                     | ({ENTRY_W{use_sweep_write[b]}} & free_entry(pend_tag[b] + 1'b1, head[b]));
+      end
+    end
+  end
+
+  for (genvar b = 0; b < BANKS; b++) begin : g_bank
+    gpac_sram_256x34 u_table (
+      .clk   (clk),
+      .ce    (ram_ce[b]),
+      .we    (ram_we[b]),
+      .addr  (ram_addr[b]),
+      .wdata (ram_wdata[b]),
+      .rdata (ram_rdata[b])
+    );
+  end
+
+  // ====================================================================
+  // Lookup, tag check and delay
+  // ====================================================================
+  logic [ISSUE_W-1:0]  delay_raw;
+  logic [DELAY_W-1:0]  delay_sat;
+  logic [17:0]         late_sum;
+  logic                low_borrow;
+  logic                low_late;
+  logic                late;
+  logic                sample_new;
+
+  // The timeout test runs beside the subtraction instead of after it.
+  // With L the low 16 bits of the delay, L > timeout exactly when
+  // L + ~timeout carries out of bit 15, and that sum is formed directly
+  // from arrival, ~issue and ~timeout.
+  always_comb begin
+    delay_raw  = c3_cpl.arrival - c3_entry.issue;
+    delay_sat  = delay_raw[ISSUE_W-1] ? '1 : delay_raw[DELAY_W-1:0];
+    late_sum   = {2'b00, c3_cpl.arrival[DELAY_W-1:0]} + {2'b00, ~c3_entry.issue[DELAY_W-1:0]}
+                 + {2'b00, ~cfg_timeout} + 18'd1;
+    low_borrow = delay_raw[16] ^ c3_cpl.arrival[16] ^ c3_entry.issue[16];
+    low_late   = low_borrow ? late_sum[16] : late_sum[17];
+    late       = (cfg_timeout != '1) && (delay_raw[16] || low_late);
+    sample_new = c3_valid && c3_match && !late;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      c1_valid <= 1'b0;
+      c2_valid <= 1'b0;
+      c3_valid <= 1'b0;
+    end else begin
+      c1_valid <= launch;
+      c2_valid <= c1_valid;
+      c3_valid <= c2_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (launch) begin
+      c1_cpl <= cand_cpl;
+    end
+    c2_cpl   <= c1_cpl;
+    c3_cpl   <= c2_cpl;
+    c3_match <= table_match[c2_cpl.slot[BANK_W-1:0]];
+    c3_entry <= ram_rdata[c2_cpl.slot[BANK_W-1:0]];
+  end
+
+  // Events
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ev_cpl_accepted  <= 1'b0;
+      ev_cpl_stale     <= 1'b0;
+      ev_cpl_late      <= 1'b0;
+      ev_timeout_freed <= 1'b0;
+    end else begin
+      ev_cpl_accepted  <= sample_new;
+      ev_cpl_stale     <= c3_valid && !c3_match;
+      ev_cpl_late      <= c3_valid && c3_match && late;
+      ev_timeout_freed <= sweep_write_go;
+    end
+  end
+
+  // ====================================================================
+  // Sample output
+  // ====================================================================
+  // A sample waits in the queue while the filter stalls, and samples
+  // leave at most every other cycle.
+  sample_t             sample_c3;
+  logic                out_load;
+  logic                queue_take;
+  logic                queue_put;
+
+  always_comb begin
+    sample_c3.sender = c3_entry.sender;
+    sample_c3.delay  = delay_sat;
+    out_load   = !smp_stall && !out_valid && ((queue_count != 0) || sample_new);
+    queue_take = out_load && (queue_count != 0);
+    queue_put  = sample_new && !(out_load && (queue_count == 0));
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      out_valid   <= 1'b0;
+      queue_count <= '0;
+    end else begin
+      out_valid   <= out_load;
+      queue_count <= queue_count + 2'(queue_put) - 2'(queue_take);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (out_load) begin
+      out_sample <= (queue_count != 0) ? queue_sample[0] : sample_c3;
+    end
+    for (int i = 0; i < SAMPLE_DEPTH - 1; i++) begin
+      if (queue_take) begin
+        queue_sample[i] <= queue_sample[i+1];
+      end
+    end
+    if (queue_put) begin
+      queue_sample[queue_count - 2'(queue_take)] <= sample_c3;
+    end
+  end
+
+  assign smp_valid  = out_valid && rst_n;
+  assign smp_sender = out_sample.sender;
+  assign smp_delay  = out_sample.delay;
+
+  // ====================================================================
+  // Free lists
+  // ====================================================================
+  logic [BANKS-1:0] push_cpl;
+  logic [BANKS-1:0] push_sweep;
+  logic [BANKS-1:0] pop_now;
+
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      push_cpl[b]   = c2_valid && (c2_cpl.slot[BANK_W-1:0] == BANK_W'(b)) && table_match[b];
+      push_sweep[b] = sweep_write_go && (sweep_write_bank == BANK_W'(b));
+      pop_now[b]    = pop_go && (pop_bank == BANK_W'(b));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pop_issue_q <= '0;
+      push_q      <= '0;
+      pop_turn    <= '0;
+      for (int b = 0; b < BANKS; b++) begin
+        head[b]       <= ROW_W'(255);
+        free_count[b] <= 9'd256;
+      end
+    end else begin
+      pop_issue_q <= pop_now;
+      push_q      <= push_cpl | push_sweep;
+      if (pop_go) begin
+        pop_turn <= pop_bank + 1'b1;
+      end
+      for (int b = 0; b < BANKS; b++) begin
+        if (push_cpl[b]) begin
+          head[b] <= c2_cpl.slot[SLOT_W-1:BANK_W];
+        end else if (push_sweep[b]) begin
+          head[b] <= pend_row[b];
+        end else if (pop_issue_q[b]) begin
+          head[b] <= ram_rdata[b].issue[ROW_W-1:0];
+        end
+        // Counted one cycle late. A late pop count is safe because the
+        // next pop of the bank waits a cycle anyway, and a late push
+        // count only delays a pop.
+        free_count[b] <= free_count[b] + 9'(push_q[b]) - 9'(pop_issue_q[b]);
+      end
+    end
+  end
+
+  // ====================================================================
+  // Id caches and id stream
+  // ====================================================================
+  logic                id_take;
+  logic                id_load;
+  logic [BANK_W-1:0]   id_bank;
+
+  always_comb begin
+    logic [BANK_W-1:0] b;
+    id_take = id_valid_q && id_ready;
+    id_load = 1'b0;
+    id_bank = '0;
+    for (int k = BANKS - 1; k >= 0; k--) begin
+      b = id_turn + BANK_W'(k);
+      if (cache_count[b] != 0) begin
+        id_load = !id_valid_q && !init_busy;
+        id_bank = b;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      id_valid_q <= 1'b0;
+      id_turn    <= '0;
+      for (int b = 0; b < BANKS; b++) begin
+        cache_count[b] <= '0;
+      end
+    end else begin
+      // One id every other cycle at most, the pacer's grant rate
+      if (id_take) begin
+        id_valid_q <= 1'b0;
+      end else if (id_load) begin
+        id_valid_q <= 1'b1;
+        id_turn    <= id_bank + 1'b1;
+      end
+      for (int b = 0; b < BANKS; b++) begin
+        cache_count[b] <= cache_count[b] + 2'(pop_issue_q[b])
+                          - 2'(id_load && (id_bank == BANK_W'(b)));
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (id_load) begin
+      id_value_q <= {cache_tag[id_bank][0], cache_row[id_bank][0], id_bank};
+    end
+    for (int b = 0; b < BANKS; b++) begin
+      logic taken;
+      logic put;
+      taken = id_load && (id_bank == BANK_W'(b));
+      put   = cache_count[b][0] ^ taken;
+      if (taken) begin
+        cache_tag[b][0] <= cache_tag[b][1];
+        cache_row[b][0] <= cache_row[b][1];
+      end
+      if (pop_issue_q[b]) begin
+        cache_tag[b][put] <= ram_rdata[b].tag;
+        cache_row[b][put] <= head[b];
+      end
+    end
+  end
+
+  assign id_valid = id_valid_q && rst_n;
+  assign id_value = id_value_q;
+
+  // ====================================================================
+  // Write-back buffer
+  // ====================================================================
+  writeback_t          wb_arrival;
+  writeback_t          wb_next [WB_DEPTH];
+  logic [2:0]          wb_count_next;
+
+  always_comb begin
+    wb_arrival.slot   = wb_id[SLOT_W-1:0];
+    wb_arrival.tag    = wb_id[PULL_ID_W-1:SLOT_W];
+    wb_arrival.sender = wb_sender;
+    wb_arrival.issue  = time_now - ISSUE_OFFSET;
+    wb_arrival.age    = '0;
+
+    // Close the gap left by the written entry, then append
+    for (int i = 0; i < WB_DEPTH; i++) begin
+      if (wb_go && (2'(i) >= wb_index) && (i < WB_DEPTH - 1)) begin
+        wb_next[i] = wb_entry[i+1];
+      end else begin
+        wb_next[i] = wb_entry[i];
+      end
+      if (wb_next[i].age != '1) begin
+        wb_next[i].age = wb_next[i].age + 1'b1;
+      end
+    end
+    wb_count_next = wb_count - 3'(wb_go);
+    if (wb_valid) begin
+      wb_next[2'(wb_count_next)] = wb_arrival;
+      wb_count_next              = wb_count_next + 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      wb_count <= '0;
+    end else begin
+      wb_count <= wb_count_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < WB_DEPTH; i++) begin
+      wb_entry[i] <= wb_next[i];
+    end
+  end
+
+  // ====================================================================
+  // Timeout sweep
+  // ====================================================================
+  // Each bank earns one read every SWEEP_PERIOD cycles and completions
+  // are held off a bank two periods behind, so every row is examined at
+  // least once every 256 x 12 + 48 = 3,120 cycles.
+  logic [ISSUE_W-1:0]  sweep_age;
+  logic [DELAY_W-1:0]  sweep_age_sat;
+  logic                sweep_expired;
+  logic                sweep_tick;
+  logic                sw2_kill;
+
+  always_comb begin
+    sweep_tick    = sweep_timer == 4'(SWEEP_PERIOD - 1);
+    sweep_age     = time_now - sw2_entry.issue;
+    sweep_age_sat = sweep_age[ISSUE_W-1] ? '1 : sweep_age[DELAY_W-1:0];
+    sweep_expired = sw2_entry.valid && (sweep_age_sat > cfg_timeout);
+    sw2_kill      = c3_valid && c3_match && (c3_cpl.slot == {sw2_row, sw2_bank});
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sweep_timer <= '0;
+      sw1_valid   <= 1'b0;
+      sw2_valid   <= 1'b0;
+      pend_valid  <= '0;
+      for (int b = 0; b < BANKS; b++) begin
+        sweep_row[b]  <= '0;
+        sweep_debt[b] <= '0;
+      end
+    end else begin
+      if (!init_busy) begin
+        sweep_timer <= sweep_tick ? '0 : sweep_timer + 1'b1;
+      end
+      sw1_valid <= sweep_read_go;
+      sw2_valid <= sw1_valid;
+      for (int b = 0; b < BANKS; b++) begin
+        logic earn;
+        logic spend;
+        earn  = !init_busy && sweep_tick && (sweep_debt[b] != 2'd3);
+        spend = sweep_read_go && (sweep_read_bank == BANK_W'(b));
+        sweep_debt[b] <= sweep_debt[b] + 2'(earn) - 2'(spend);
+        if (spend) begin
+          sweep_row[b] <= sweep_row[b] + 1'b1;
+        end
+        if (pend_kill[b] || push_sweep[b]) begin
+          pend_valid[b] <= 1'b0;
+        end else if (sw2_valid && sw2_bank == BANK_W'(b) && sweep_expired && !sw2_kill) begin
+          pend_valid[b] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (sweep_read_go) begin
+      sw1_bank <= sweep_read_bank;
+      sw1_row  <= sweep_row[sweep_read_bank];
+    end
+    sw2_bank  <= sw1_bank;
+    sw2_row   <= sw1_row;
+    sw2_entry <= ram_rdata[sw1_bank];
+    for (int b = 0; b < BANKS; b++) begin
+      if (sw2_valid && sw2_bank == BANK_W'(b) && !pend_valid[b]) begin
+        pend_row[b] <= sw2_row;
+        pend_tag[b] <= sw2_entry.tag;
+      end
+    end
+  end
+
+  // ====================================================================
+  // Completion holds
+  // ====================================================================
+  // A completion is held off a bank whose write-back has waited long or
+  // piled up, whose sweep is behind, or whose pops starve the id stream.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      hold_q <= '0;
+    end else begin
+      for (int b = 0; b < BANKS; b++) begin
+        logic       old;
+        logic [2:0] pile;
+        logic       starve;
+        old  = 1'b0;
+        pile = '0;
+        for (int i = 0; i < WB_DEPTH; i++) begin
+          if ((3'(i) < wb_count) && (wb_entry[i].slot[BANK_W-1:0] == BANK_W'(b))) begin
+            pile = pile + 1'b1;
+            if (wb_entry[i].age >= 5'(WB_HOLD_AGE)) begin
+              old = 1'b1;
+            end
+          end
+        end
+        starve = !id_valid_q && (cache_count[0] == 0) && (cache_count[1] == 0)
+                 && (cache_count[2] == 0) && (cache_count[3] == 0)
+                 && !pop_issue_q[b] && (free_count[b] != 0);
+        hold_q[b] <= old || (pile >= 3'd2) || (sweep_debt[b] == 2'd3) || starve;
+      end
+    end
+  end
+
+  // ====================================================================
+  // Checks
+  // ====================================================================
+  logic [4:0] wb_oldest_age;
+  assign wb_oldest_age = wb_entry[0].age;
+
+  // Every write-back is written within WB_LIMIT cycles of its arrival
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   (wb_count == 0) || (wb_oldest_age <= 5'(WB_LIMIT)))
+    else $error("write-back waited past its bound");
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   !(wb_valid && (wb_count == 3'(WB_DEPTH)) && !wb_go))
+    else $error("write-back buffer overflow");
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   !(c1_valid && c2_valid))
+    else $error("two completions in one bank slot");
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   !(buffer_push && (buffer_count == 3'(INPUT_DEPTH)) && !buffer_pop))
+    else $error("completion buffer overflow");
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   !(|(pop_issue_q & (push_cpl | push_sweep))))
+    else $error("free-list push right after a pop");
+
+  for (genvar b = 0; b < BANKS; b++) begin : g_check
+    assert property (@(posedge clk) disable iff (!rst_n || init_busy)
+                     (3'(use_read[b]) + 3'(use_free[b]) + 3'(use_wb[b]) + 3'(use_sweep_write[b])
+                      + 3'(use_pop[b]) + 3'(use_sweep_read[b])) <= 3'd1)
+      else $error("two users of one table bank");
+  end
+
+  logic unused_ok;
+  assign unused_ok = ^{cpl_data[47:CPL_TIME_LSB + ISSUE_W], c3_cpl.tag, c3_entry.valid,
+                       c3_entry.tag, sw2_entry.sender, wb_pick.age, late_sum[15:0]};
+
+endmodule
