@@ -15,11 +15,21 @@ module gpac_reset_sync #(
 
   // These are the only flops with an asynchronous clear. Scan bypasses
   // them, so the pin drives the reset directly in test mode.
-  always_ff @(posedge clk or negedge arst_n) begin
-    if (!arst_n) begin
-      stage <= '0;
-    end else begin
-      stage <= (stage << 1) | STAGES'(1);
+  if (STAGES == 1) begin : g_single
+    always_ff @(posedge clk or negedge arst_n) begin
+      if (!arst_n) begin
+        stage <= '0;
+      end else begin
+        stage <= '1;
+      end
+    end
+  end else begin : g_chain
+    always_ff @(posedge clk or negedge arst_n) begin
+      if (!arst_n) begin
+        stage <= '0;
+      end else begin
+        stage <= {stage[STAGES-2:0], 1'b1};
+      end
     end
   end
 

@@ -1,0 +1,3163 @@
+// ----------------------------------------------------------------------
+// gorse_pac_tb.sv    Self-checking testbench of the top level
+// ----------------------------------------------------------------------
+
+`timescale 1ns/1ps
+
+module gorse_pac_tb;
+
+  import gpac_pkg::*;
+
+  // ====================================================================
+  // Run options and verdict
+  // ====================================================================
+  string test_name       = "";
+  string cases_dir       = "tests/cases";
+  real   period_ns       = 1.205;
+  int    watchdog_cycles = 60000;
+  int    error_count     = 0;
+  int    cycle           = 0;
+  int    hcycle          = 0;
+
+  // Time base of the block: 0 at the first edge with rst_n high
+  logic [31:0] time_base = '0;
+
+  // The clock process stops the run after 25 errors
+  function automatic void fail(string message);
+    error_count++;
+    $display("ERROR cycle %0d (%0t ps): %s", cycle, $time, message);
+  endfunction
+
+  function automatic void note(string message);
+    $display("note cycle %0d: %s", cycle, message);
+  endfunction
+
+  // ====================================================================
+  // Clocks
+  // ====================================================================
+  // The AHB clock starts off phase so that the two clocks drift
+  localparam real HCLK_HALF_NS  = 1.25;
+  localparam real HCLK_PHASE_NS = 0.77;
+
+  logic clk  = 1'b0;
+  logic hclk = 1'b0;
+
+  initial begin
+    real high_ns;
+    real low_ns;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    high_ns = $floor(period_ns * 500.0 + 0.5) / 1000.0;
+    low_ns  = period_ns - high_ns;
+    forever begin
+      #(low_ns);
+      clk = 1'b1;
+      #(high_ns);
+      clk = 1'b0;
+    end
+  end
+
+  initial begin
+    #(HCLK_PHASE_NS);
+    forever begin
+      hclk = 1'b1;
+      #(HCLK_HALF_NS);
+      hclk = 1'b0;
+      #(HCLK_HALF_NS);
+    end
+  end
+
+  // ====================================================================
+  // Design under test
+  // ====================================================================
+  logic         rst_n         = 1'b1;
+  logic         hresetn       = 1'b1;
+  logic         req_valid     = 1'b0;
+  logic         req_ready;
+  logic [47:0]  req_data      = '0;
+  logic         cpl_valid     = 1'b0;
+  logic         cpl_ready;
+  logic [47:0]  cpl_data      = '0;
+  logic         gnt_valid;
+  logic         gnt_ready     = 1'b0;
+  logic [63:0]  gnt_data;
+  logic         ft_in_valid   = 1'b0;
+  logic [256:0] ft_in_data    = '0;
+  logic         ft_out_valid;
+  logic [256:0] ft_out_data;
+  logic         ahb_hsel      = 1'b0;
+  logic [13:0]  ahb_haddr     = '0;
+  logic [1:0]   ahb_htrans    = 2'b00;
+  logic         ahb_hwrite    = 1'b0;
+  logic [2:0]   ahb_hsize     = 3'b010;
+  logic [31:0]  ahb_hwdata    = '0;
+  logic         ahb_hready;
+  logic         ahb_hreadyout;
+  logic [31:0]  ahb_hrdata;
+  logic         ahb_hresp;
+  logic         scan_en       = 1'b0;
+  logic         test_mode     = 1'b0;
+  logic [16:0]  scan_in       = '0;
+  logic [16:0]  scan_out;
+
+  // Single slave on the bus, so HREADY is its own HREADYOUT
+  logic hready_hold = 1'b0;
+
+  assign ahb_hready = ahb_hreadyout & !hready_hold;
+
+  gorse_pac dut (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .hclk          (hclk),
+    .hresetn       (hresetn),
+    .req_valid     (req_valid),
+    .req_ready     (req_ready),
+    .req_data      (req_data),
+    .cpl_valid     (cpl_valid),
+    .cpl_ready     (cpl_ready),
+    .cpl_data      (cpl_data),
+    .gnt_valid     (gnt_valid),
+    .gnt_ready     (gnt_ready),
+    .gnt_data      (gnt_data),
+    .ft_in_valid   (ft_in_valid),
+    .ft_in_data    (ft_in_data),
+    .ft_out_valid  (ft_out_valid),
+    .ft_out_data   (ft_out_data),
+    .ahb_hsel      (ahb_hsel),
+    .ahb_haddr     (ahb_haddr),
+    .ahb_htrans    (ahb_htrans),
+    .ahb_hwrite    (ahb_hwrite),
+    .ahb_hsize     (ahb_hsize),
+    .ahb_hwdata    (ahb_hwdata),
+    .ahb_hready    (ahb_hready),
+    .ahb_hreadyout (ahb_hreadyout),
+    .ahb_hrdata    (ahb_hrdata),
+    .ahb_hresp     (ahb_hresp),
+    .scan_en       (scan_en),
+    .test_mode     (test_mode),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+  // ====================================================================
+  // Pseudo-random numbers
+  // ====================================================================
+  logic [31:0] random_state = 32'h2545_F491;
+
+  function automatic logic [31:0] random32();
+    random_state = random_state ^ (random_state << 13);
+    random_state = random_state ^ (random_state >> 17);
+    random_state = random_state ^ (random_state << 5);
+    return random_state;
+  endfunction
+
+  function automatic int random_range(int low, int high);
+    logic [31:0] span;
+    if (high <= low) begin
+      return low;
+    end
+    span = 32'(high - low + 1);
+    return low + int'(random32() % span);
+  endfunction
+
+  function automatic logic [256:0] random257();
+    logic [287:0] wide;
+    for (int i = 0; i < 9; i++) begin
+      wide[32*i +: 32] = random32();
+    end
+    return wide[256:0];
+  endfunction
+
+  // ====================================================================
+  // Figures
+  // ====================================================================
+  localparam real INTERVAL_LIMIT    = 2.0;
+  localparam int  LOOP_LIMIT        = 19;
+  localparam int  FEEDTHROUGH_CYCLES = 2;
+
+  real grant_interval_worst      = -1.0;
+  real completion_interval_worst = -1.0;
+  int  loop_worst                = -1;
+  int  feedthrough_min           = 1000;
+  int  feedthrough_max           = -1;
+  int  feedthrough_beats         = 0;
+
+  function automatic real round2(real value);
+    return $floor(value * 100.0 + 0.5) / 100.0;
+  endfunction
+
+  // Unmeasured figures print as 999 so that they miss their limits
+  function automatic void report_figures();
+    if (test_name == "workload") begin
+      $display("FIGURE grant_interval_cycles %0.2f",
+               grant_interval_worst < 0.0 ? 999.0 : round2(grant_interval_worst));
+      $display("FIGURE completion_interval_cycles %0.2f",
+               completion_interval_worst < 0.0 ? 999.0 : round2(completion_interval_worst));
+      $display("FIGURE feedthrough_cycles %0d", feedthrough_beats == 0 ? 999 : feedthrough_min);
+    end
+    if (test_name == "loop") begin
+      $display("FIGURE loop_cycles %0d", loop_worst < 0 ? 999 : loop_worst);
+    end
+    if (test_name == "feedthrough") begin
+      $display("FIGURE feedthrough_cycles %0d", feedthrough_beats == 0 ? 999 : feedthrough_max);
+    end
+  endfunction
+
+  task automatic finish_run();
+    $display("%0d clk cycles, %0d AHB transfers, %0d grants", cycle, xfer_serial, grants_total);
+    report_figures();
+    if (error_count == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL test=%s errors=%0d", test_name, error_count);
+    end
+    $finish;
+  endtask
+
+  // ====================================================================
+  // Configuration model
+  // ====================================================================
+  localparam int C_REQ_ACCEPTED  = 0;
+  localparam int C_REQ_ZERO      = 1;
+  localparam int C_CPL_ACCEPTED  = 2;
+  localparam int C_CPL_STALE     = 3;
+  localparam int C_CPL_LATE      = 4;
+  localparam int C_TIMEOUT_FREED = 5;
+  localparam int C_GRANTS        = 6;
+  localparam int C_RATE_INCREASE = 7;
+  localparam int C_RATE_CUT      = 8;
+  localparam int COUNTERS        = 9;
+
+  logic [15:0] model_target;
+  logic [15:0] model_step;
+  logic [7:0]  model_cut_gain;
+  logic [7:0]  model_ewma_gain;
+  logic [15:0] model_rate_min;
+  logic [15:0] model_rate_max;
+  logic [15:0] model_bucket;
+  logic [6:0]  model_max_pull;
+  logic [15:0] model_timeout;
+  logic [15:0] model_weight [SENDERS];
+  logic [31:0] expect_counter [COUNTERS];
+
+  // Rate model, exact while no cut falls near the end of a round trip
+  logic [15:0] model_rate;
+  logic        rate_exact;
+  logic        cut_seen;
+  int          cut_cycle;
+  int          cut_delay;
+
+  function automatic logic [15:0] clamp_rate(logic [15:0] rate);
+    logic [15:0] result;
+    result = rate;
+    if (result > model_rate_max) begin
+      result = model_rate_max;
+    end
+    if (result < model_rate_min) begin
+      result = model_rate_min;
+    end
+    return result;
+  endfunction
+
+  function automatic void model_config_reset();
+    model_target    = RESET_TARGET_DELAY;
+    model_step      = RESET_INCREASE_STEP;
+    model_cut_gain  = RESET_CUT_GAIN;
+    model_ewma_gain = RESET_EWMA_GAIN;
+    model_rate_min  = RESET_RATE_MIN;
+    model_rate_max  = RESET_RATE_MAX;
+    model_bucket    = RESET_BUCKET_DEPTH;
+    model_max_pull  = RESET_MAX_PULL;
+    model_timeout   = RESET_TIMEOUT;
+    for (int s = 0; s < SENDERS; s++) begin
+      model_weight[s] = RESET_WEIGHT;
+    end
+    for (int c = 0; c < COUNTERS; c++) begin
+      expect_counter[c] = '0;
+    end
+    model_rate = RESET_RATE_MAX;
+    rate_exact = 1'b1;
+    cut_seen   = 1'b0;
+    cut_cycle  = 0;
+    cut_delay  = 0;
+  endfunction
+
+  // Register write rules
+  function automatic void model_write(logic [13:0] address, logic [31:0] data);
+    logic [15:0] value;
+    int          floor_bytes;
+    value = data[15:0];
+    if (address >= ADDR_WEIGHT_BASE && address < ADDR_DELAY_BASE) begin
+      model_weight[10'((address - ADDR_WEIGHT_BASE) >> 2)] = value == 16'd0 ? 16'd1 : value;
+    end else if (address >= ADDR_REQ_ACCEPTED && address <= ADDR_RATE_CUT) begin
+      expect_counter[4'((address - ADDR_REQ_ACCEPTED) >> 2)] = '0;
+    end else begin
+      case (address)
+        ADDR_TARGET_DELAY:  model_target    = value;
+        ADDR_INCREASE_STEP: model_step      = value;
+        ADDR_CUT_GAIN:      model_cut_gain  = data[7:0];
+        ADDR_EWMA_GAIN:     model_ewma_gain = data[7:0];
+        ADDR_RATE_MIN: begin
+          model_rate_min = value == 16'd0 ? 16'd1 : value;
+          model_rate     = clamp_rate(model_rate);
+        end
+        ADDR_RATE_MAX: begin
+          model_rate_max = value < model_rate_min ? model_rate_min : value;
+          model_rate     = clamp_rate(model_rate);
+        end
+        ADDR_BUCKET_DEPTH: begin
+          floor_bytes  = 64 * int'(model_max_pull);
+          model_bucket = int'(value) < floor_bytes ? 16'(floor_bytes) : value;
+        end
+        ADDR_MAX_PULL: begin
+          if (data[6:0] == 7'd0) begin
+            model_max_pull = 7'd1;
+          end else if (data[6:0] > 7'd64) begin
+            model_max_pull = 7'd64;
+          end else begin
+            model_max_pull = data[6:0];
+          end
+          floor_bytes = 64 * int'(model_max_pull);
+          if (int'(model_bucket) < floor_bytes) begin
+            model_bucket = 16'(floor_bytes);
+          end
+        end
+        ADDR_TIMEOUT: model_timeout = value;
+        default: ;
+      endcase
+    end
+  endfunction
+
+  // ====================================================================
+  // Delay filter and rate model
+  // ====================================================================
+  logic [15:0] filter_sample  [SENDERS][8];
+  logic [15:0] filter_average [SENDERS];
+  logic [15:0] filter_base    [SENDERS];
+  int          filter_change  [SENDERS];
+
+  function automatic void filter_reset();
+    for (int s = 0; s < SENDERS; s++) begin
+      for (int i = 0; i < 8; i++) begin
+        filter_sample[s][i] = 16'hFFFF;
+      end
+      filter_average[s] = 16'd0;
+      filter_base[s]    = 16'hFFFF;
+      filter_change[s]  = -1000000;
+    end
+  endfunction
+
+  function automatic void rate_decision(logic [15:0] average, logic [15:0] delay);
+    logic [16:0] raised;
+    logic [15:0] excess;
+    logic [23:0] scaled;
+    logic [7:0]  factor;
+    logic [23:0] product;
+    logic [15:0] lowered;
+    int          since;
+    logic        allowed;
+    if (average < model_target) begin
+      raised = {1'b0, model_rate} + {1'b0, model_step};
+      model_rate = raised > {1'b0, model_rate_max} ? model_rate_max : raised[15:0];
+      expect_counter[C_RATE_INCREASE]++;
+    end else if (average > model_target) begin
+      since   = cycle - cut_cycle;
+      allowed = !cut_seen || since >= cut_delay;
+      if (cut_seen && since > cut_delay - 24 && since < cut_delay + 24) begin
+        rate_exact = 1'b0;
+      end
+      if (allowed) begin
+        excess  = average - model_target;
+        scaled  = (24'(model_cut_gain) * 24'(excess)) >> 8;
+        factor  = scaled > 24'd255 ? 8'd255 : scaled[7:0];
+        product = (24'(model_rate) * 24'(factor)) >> 8;
+        lowered = model_rate - product[15:0];
+        model_rate = lowered < model_rate_min ? model_rate_min : lowered;
+        expect_counter[C_RATE_CUT]++;
+        cut_seen  = 1'b1;
+        cut_cycle = cycle;
+        cut_delay = int'(delay);
+      end
+    end
+  endfunction
+
+  function automatic void filter_update(int sender, logic [15:0] delay);
+    logic               first;
+    logic        [15:0] base;
+    logic signed [16:0] difference;
+    logic signed [25:0] product;
+    logic        [15:0] old_average;
+    logic        [15:0] old_base;
+    first       = filter_base[sender] == 16'hFFFF;
+    old_average = filter_average[sender];
+    old_base    = filter_base[sender];
+    for (int i = 7; i > 0; i--) begin
+      filter_sample[sender][i] = filter_sample[sender][i-1];
+    end
+    filter_sample[sender][0] = delay;
+    base = 16'hFFFF;
+    for (int i = 0; i < 8; i++) begin
+      if (filter_sample[sender][i] < base) begin
+        base = filter_sample[sender][i];
+      end
+    end
+    filter_base[sender] = base;
+    if (first) begin
+      filter_average[sender] = delay;
+    end else begin
+      difference = $signed({1'b0, delay}) - $signed({1'b0, filter_average[sender]});
+      product    = $signed({1'b0, model_ewma_gain}) * difference;
+      product    = product >>> 8;
+      filter_average[sender] = filter_average[sender] + product[15:0];
+    end
+    if (filter_average[sender] != old_average || filter_base[sender] != old_base) begin
+      filter_change[sender] = cycle;
+    end
+    rate_decision(filter_average[sender], delay);
+  endfunction
+
+  // ====================================================================
+  // Request queues
+  // ====================================================================
+  localparam int POOL = 32768;
+
+  logic [9:0]  message_sender [POOL];
+  logic [21:0] message_handle [POOL];
+  logic [15:0] message_length [POOL];
+  int          message_pull   [POOL];
+  int          message_link   [POOL];
+  int          message_count  = 0;
+
+  int fifo_head        [SENDERS];
+  int fifo_tail        [SENDERS];
+  int fifo_depth       [SENDERS];
+  int pending_requests [SENDERS];
+  int queued_messages  = 0;
+  int request_queue    [$];
+
+  // Multiplying by an odd constant is a bijection, so handles stay unique
+  function automatic int new_message(int sender, int length);
+    int index;
+    index = message_count;
+    if (index >= POOL) begin
+      fail("bench message pool exhausted");
+      return 0;
+    end
+    message_count++;
+    message_sender[index] = 10'(sender);
+    message_handle[index] = 22'(32'(index) * 32'h9E37_79B1);
+    message_length[index] = 16'(length);
+    message_pull[index]   = 0;
+    message_link[index]   = -1;
+    pending_requests[sender]++;
+    request_queue.push_back(index);
+    return index;
+  endfunction
+
+  function automatic int new_request(logic [47:0] data);
+    int index;
+    index = new_message(int'(data[9:0]), int'(data[47:32]));
+    message_handle[index] = data[31:10];
+    return index;
+  endfunction
+
+  function automatic void flush_requests();
+    while (request_queue.size() > 0) begin
+      pending_requests[message_sender[request_queue.pop_front()]]--;
+    end
+  endfunction
+
+  function automatic void accept_request(int index);
+    int sender;
+    sender = int'(message_sender[index]);
+    pending_requests[sender]--;
+    if (message_length[index] == 16'd0) begin
+      expect_counter[C_REQ_ZERO]++;
+      return;
+    end
+    expect_counter[C_REQ_ACCEPTED]++;
+    if (fifo_depth[sender] == 0) begin
+      fifo_head[sender] = index;
+    end else begin
+      message_link[fifo_tail[sender]] = index;
+    end
+    fifo_tail[sender] = index;
+    fifo_depth[sender]++;
+    queued_messages++;
+  endfunction
+
+  // ====================================================================
+  // Pull ids and grants
+  // ====================================================================
+  logic        slot_busy   [1024];
+  logic        slot_known  [1024];
+  logic [5:0]  slot_tag    [1024];
+  logic [9:0]  slot_sender [1024];
+  logic [31:0] slot_issue  [1024];
+  int          slot_cycle  [1024];
+  int          slot_freed  [1024];
+
+  logic [15:0] sender_last_id    [SENDERS];
+  logic [31:0] sender_last_issue [SENDERS];
+  int          sender_grants     [SENDERS];
+  int          grants_total      = 0;
+
+  // Grant log for runs that complete pulls themselves
+  localparam int GRANT_LOG = 65536;
+
+  logic        grant_log_on = 1'b0;
+  logic [15:0] grant_log_id    [GRANT_LOG];
+  logic [31:0] grant_log_issue [GRANT_LOG];
+  int          grant_log_cycle [GRANT_LOG];
+  int          grant_log_link  [GRANT_LOG];
+  int          grant_log_count = 0;
+  int          grant_pool_head [SENDERS];
+  int          grant_pool_tail [SENDERS];
+
+  // Completion policy: 0 none, 1 fixed delay, 2 random delay, 3 early
+  // completion of early_sender's grants in the next cycle
+  int completion_mode      = 1;
+  int early_sender         = -1;
+  int completion_delay_min = 64;
+  int completion_delay_max = 64;
+  int completion_drop      = 0;
+
+  localparam logic [1:0] KIND_AUTO  = 2'd0;
+  localparam logic [1:0] KIND_STALE = 2'd1;
+
+  typedef struct packed {
+    logic [31:0] due;
+    logic [47:0] data;
+    logic [1:0]  kind;
+  } completion_t;
+
+  completion_t completion_queue [$];
+
+  function automatic void schedule_completion(int due, logic [47:0] data, logic [1:0] kind);
+    completion_t entry;
+    int          position;
+    entry.due  = 32'(due);
+    entry.data = data;
+    entry.kind = kind;
+    position   = completion_queue.size();
+    while (position > 0 && int'(completion_queue[position-1].due) > due) begin
+      position--;
+    end
+    completion_queue.insert(position, entry);
+  endfunction
+
+  // Share window and interval window of a phase, in grants from its start
+  int   phase_size    = 0;
+  int   phase_sender  [SENDERS];
+  int   phase_weight  [SENDERS];
+  int   phase_expect  [SENDERS];
+  int   share_skip    = 0;
+  int   window_size   = 0;
+  int   interval_skip = 256;
+  int   interval_size = 1024;
+  int   window_count  [SENDERS];
+  int   phase_grants  = 0;
+  logic phase_on      = 1'b0;
+  logic share_done    = 1'b0;
+  logic interval_done = 1'b0;
+  logic window_done   = 1'b0;
+  int   window_start_cycle;
+  int   window_end_cycle;
+  int   window_cpl_start;
+  int   window_cpl_end;
+  int   completion_handshakes = 0;
+
+  // Expected pulls of the random case, per sender
+  logic        random_file_on = 1'b0;
+  int          random_next    [SENDERS];
+  int          random_last    [SENDERS];
+  logic [63:0] random_word    [0:16383];
+
+  function automatic void check_grant(logic [63:0] grant);
+    int          size;
+    int          offset;
+    int          sender;
+    int          tag;
+    int          slot;
+    int          index;
+    int          unit;
+    int          remaining;
+    int          bytes;
+    int          expect_size;
+    int          expect_offset;
+    int          delay;
+    logic [21:0] handle;
+    size   = int'(grant[63:58]);
+    offset = int'(grant[57:48]);
+    handle = grant[47:26];
+    sender = int'(grant[25:16]);
+    tag    = int'(grant[15:10]);
+    slot   = int'(grant[9:0]);
+    expect_counter[C_GRANTS]++;
+    grants_total++;
+    sender_grants[sender]++;
+
+    // Message order and pull cut
+    if (fifo_depth[sender] == 0) begin
+      fail($sformatf("grant %h for sender %0d, which has no queued message", grant, sender));
+    end else begin
+      index         = fifo_head[sender];
+      unit          = 64 * int'(model_max_pull);
+      remaining     = int'(message_length[index]) - message_pull[index] * unit;
+      bytes         = remaining < unit ? remaining : unit;
+      expect_offset = message_pull[index] * int'(model_max_pull);
+      expect_size   = ((bytes + 63) / 64) % 64;
+      if (handle != message_handle[index] || offset != expect_offset || size != expect_size) begin
+        fail($sformatf("grant %h for sender %0d: handle %h offset %0d size %0d, expected handle %h offset %0d size %0d (message %0d of length %0d)",
+                       grant, sender, handle, offset, size, message_handle[index], expect_offset,
+                       expect_size, index, message_length[index]));
+
+        // Follow a skipped pull, so that one fault gives one error
+        if (handle == message_handle[index] && offset > expect_offset && offset % int'(model_max_pull) == 0 &&
+            offset * 64 < int'(message_length[index])) begin
+          message_pull[index] = offset / int'(model_max_pull);
+        end
+      end
+      message_pull[index]++;
+      if (message_pull[index] * unit >= int'(message_length[index])) begin
+        fifo_head[sender] = message_link[index];
+        fifo_depth[sender]--;
+        queued_messages--;
+      end
+    end
+
+    // Pull id
+    if (slot_busy[slot]) begin
+      if (time_base - slot_issue[slot] > 32'(model_timeout)) begin
+        slot_busy[slot] = 1'b0;
+        slot_tag[slot]  = slot_tag[slot] + 6'd1;
+        expect_counter[C_TIMEOUT_FREED]++;
+      end else begin
+        fail($sformatf("grant %h reuses pull id slot %0d, outstanding since cycle %0d", grant, slot, slot_cycle[slot]));
+      end
+    end
+    if (slot_known[slot] && slot_tag[slot] != 6'(tag)) begin
+      fail($sformatf("grant %h carries tag %0d for slot %0d, expected %0d", grant, tag, slot, slot_tag[slot]));
+    end
+    slot_known[slot]  = 1'b1;
+    slot_tag[slot]    = 6'(tag);
+    slot_busy[slot]   = 1'b1;
+    slot_sender[slot] = 10'(sender);
+    slot_issue[slot]  = time_base;
+    slot_cycle[slot]  = cycle;
+    sender_last_id[sender]    = grant[15:0];
+    sender_last_issue[sender] = time_base;
+
+    // Log
+    if (grant_log_on && grant_log_count < GRANT_LOG) begin
+      grant_log_id[grant_log_count]    = grant[15:0];
+      grant_log_issue[grant_log_count] = time_base;
+      grant_log_cycle[grant_log_count] = cycle;
+      grant_log_link[grant_log_count]  = -1;
+      if (grant_pool_head[sender] < 0) begin
+        grant_pool_head[sender] = grant_log_count;
+      end else begin
+        grant_log_link[grant_pool_tail[sender]] = grant_log_count;
+      end
+      grant_pool_tail[sender] = grant_log_count;
+      grant_log_count++;
+    end
+
+    // Windows
+    if (phase_on) begin
+      phase_grants++;
+      if (phase_grants > share_skip && phase_grants <= share_skip + window_size) begin
+        window_count[sender]++;
+      end
+      if (phase_grants == share_skip + window_size) begin
+        share_done = 1'b1;
+      end
+      if (phase_grants == interval_skip) begin
+        window_start_cycle = cycle;
+        window_cpl_start   = completion_handshakes;
+      end
+      if (phase_grants == interval_skip + interval_size) begin
+        window_end_cycle = cycle;
+        window_cpl_end   = completion_handshakes;
+        interval_done    = 1'b1;
+      end
+      window_done = share_done && interval_done;
+    end
+
+    // Pull sequence of the random case
+    if (random_file_on) begin
+      if (random_next[sender] >= random_last[sender]) begin
+        fail($sformatf("grant %h: sender %0d has no further expected pull in the random case", grant, sender));
+      end else begin
+        if (grant[63:16] != random_word[random_next[sender]][47:0]) begin
+          fail($sformatf("grant %h of sender %0d: fields %h, the random case expects %h (pull record %0d)", grant, sender,
+                         grant[63:16], random_word[random_next[sender]][47:0], random_next[sender]));
+        end
+        random_next[sender]++;
+      end
+    end
+
+    // Completion
+    if ((completion_mode == 1 || completion_mode == 2) && random_range(0, 99) >= completion_drop) begin
+      delay = completion_mode == 1 ? completion_delay_min : random_range(completion_delay_min, completion_delay_max);
+      schedule_completion(cycle + delay, {time_base + 32'(delay), grant[15:0]}, KIND_AUTO);
+    end
+    if (completion_mode == 3 && sender == early_sender) begin
+      schedule_completion(cycle + 1, {time_base + 32'd70, grant[15:0]}, KIND_STALE);
+    end
+  endfunction
+
+  int   last_completion_cycle = 0;
+
+  function automatic void process_completion(logic [47:0] completion, logic [1:0] kind);
+    int          slot;
+    logic [5:0]  tag;
+    logic [31:0] arrival;
+    logic [16:0] span;
+    logic [15:0] delay;
+    slot    = int'(completion[9:0]);
+    tag     = completion[15:10];
+    arrival = completion[47:16];
+    completion_handshakes++;
+    last_completion_cycle = cycle;
+    if (kind == KIND_STALE || !slot_busy[slot] || slot_tag[slot] != tag) begin
+      expect_counter[C_CPL_STALE]++;
+      return;
+    end
+    if (time_base - slot_issue[slot] > 32'(model_timeout)) begin
+      fail($sformatf("bench: completion %h comes after its pull's timeout, outcome open", completion));
+    end
+    span  = arrival[16:0] - slot_issue[slot][16:0];
+    delay = span > 17'h0FFFF ? 16'hFFFF : span[15:0];
+    slot_busy[slot]  = 1'b0;
+    slot_tag[slot]   = slot_tag[slot] + 6'd1;
+    slot_freed[slot] = cycle;
+    if (delay > model_timeout) begin
+      expect_counter[C_CPL_LATE]++;
+      return;
+    end
+    expect_counter[C_CPL_ACCEPTED]++;
+    filter_update(int'(slot_sender[slot]), delay);
+  endfunction
+
+  // Every known tag advances once at a core reset. A completion accepted
+  // just before the reset may not have freed its slot yet, so that tag is
+  // taken as unknown.
+  function automatic void model_core_reset();
+    for (int s = 0; s < SENDERS; s++) begin
+      fifo_head[s]        = -1;
+      fifo_tail[s]        = -1;
+      fifo_depth[s]       = 0;
+      pending_requests[s] = 0;
+      grant_pool_head[s]  = -1;
+      grant_pool_tail[s]  = -1;
+    end
+    for (int i = 0; i < 1024; i++) begin
+      slot_busy[i] = 1'b0;
+      if (slot_freed[i] > cycle - 24) begin
+        slot_known[i] = 1'b0;
+      end
+      if (slot_known[i]) begin
+        slot_tag[i] = slot_tag[i] + 6'd1;
+      end
+    end
+    queued_messages = 0;
+    request_queue.delete();
+    completion_queue.delete();
+    request_busy    = 1'b0;
+    model_config_reset();
+    filter_reset();
+  endfunction
+
+  // ====================================================================
+  // Core-side drivers and monitors
+  // ====================================================================
+  logic        rst_last       = 1'b1;
+  logic        core_judged    = 1'b0;
+  logic        core_up        = 1'b0;
+  logic        init_pending   = 1'b0;
+  int          release_cycle  = -1;
+  logic        req_risen      = 1'b0;
+  logic        cpl_risen      = 1'b0;
+  int          req_rise_cycle = -1;
+  int          cpl_rise_cycle = -1;
+  realtime     rise_time      = 0;
+  logic        rise_reported  = 1'b0;
+  int          reset_edges    = 0;
+
+  // Request driver, idle percentage between requests
+  int   request_idle       = 0;
+  logic request_busy       = 1'b0;
+  int   request_current    = 0;
+  int   last_request_cycle = -1;
+  int   requests_accepted  = 0;
+
+  // Completion driver
+  logic        completion_busy = 1'b0;
+  completion_t completion_current;
+
+  // Grant side: ready percentage, 100 is always ready
+  int   grant_ready_percent = 100;
+  logic grant_hold          = 1'b0;
+  logic [63:0] grant_held;
+
+  // Loop measurement
+  logic loop_armed    = 1'b0;
+  int   loop_start    = -1;
+  int   loop_result   = -1;
+
+  // Feedthrough: 0 idle, 1 every cycle, 2 sparse, 3 half, 4 alternate
+  localparam int FT_DEPTH = 16;
+
+  int           feedthrough_mode   = 3;
+  logic         ft_history_valid [FT_DEPTH];
+  logic [256:0] ft_history_data  [FT_DEPTH];
+  int           ft_exact_from      = 1 << 30;
+  logic         ft_last_known      = 1'b0;
+  logic [256:0] ft_last_data;
+
+  // Background feeder of phase senders
+  logic feeder_on     = 1'b0;
+  int   feeder_depth  = 2;
+  int   feeder_length = 4096;
+
+  always @(posedge clk) begin
+    logic         sample_rst;
+    logic         sample_req_ready;
+    logic         sample_cpl_ready;
+    logic         sample_gnt_valid;
+    logic [63:0]  sample_gnt_data;
+    logic         sample_ft_valid;
+    logic [256:0] sample_ft_data;
+    int           since;
+    int           found;
+    int           slot_index;
+    logic         valid_next;
+    logic [63:0]  junk;
+
+    cycle++;
+    sample_rst       = rst_n;
+    sample_req_ready = req_ready;
+    sample_cpl_ready = cpl_ready;
+    sample_gnt_valid = gnt_valid;
+    sample_gnt_data  = gnt_data;
+    sample_ft_valid  = ft_out_valid;
+    sample_ft_data   = ft_out_data;
+
+    if (error_count >= 25) begin
+      report_figures();
+      $display("BENCH FAIL test=%s: too many errors", test_name);
+      $finish;
+    end
+    if (cycle > watchdog_cycles) begin
+      $display("ERROR cycle %0d: watchdog expired in test %s", cycle, test_name);
+      report_figures();
+      $display("BENCH FAIL test=%s: watchdog", test_name);
+      $finish;
+    end
+
+    // Reset and time base
+    if (!sample_rst) begin
+      reset_edges++;
+      if (reset_edges >= 2) begin
+        core_judged = 1'b1;
+      end
+      if (rst_last) begin
+        model_core_reset();
+      end
+      core_up       = 1'b0;
+      init_pending  = 1'b0;
+      grant_hold    = 1'b0;
+      ft_exact_from = 1 << 30;
+      ft_last_known = 1'b0;
+      if (core_judged && (sample_req_ready || sample_cpl_ready || sample_gnt_valid || sample_ft_valid)) begin
+        fail($sformatf("output high during core reset: req_ready %b cpl_ready %b gnt_valid %b ft_out_valid %b",
+                       sample_req_ready, sample_cpl_ready, sample_gnt_valid, sample_ft_valid));
+      end
+    end else begin
+      if (!rst_last) begin
+        time_base     = '0;
+        release_cycle = cycle;
+        init_pending  = 1'b1;
+        req_risen     = 1'b0;
+        cpl_risen     = 1'b0;
+        rise_reported = 1'b0;
+        ft_exact_from = cycle + 4;
+      end else begin
+        time_base = time_base + 32'd1;
+      end
+    end
+    rst_last = sample_rst;
+
+    // Initialization pass
+    if (sample_rst && init_pending) begin
+      since = cycle - release_cycle;
+      if (sample_req_ready && !req_risen) begin
+        req_risen      = 1'b1;
+        req_rise_cycle = cycle;
+        if (since < 512 || since > 601) begin
+          fail($sformatf("req_ready rose %0d cycles after reset release, outside 512..600", since));
+        end
+      end
+      if (sample_cpl_ready && !cpl_risen) begin
+        cpl_risen      = 1'b1;
+        cpl_rise_cycle = cycle;
+        if (since < 512 || since > 601) begin
+          fail($sformatf("cpl_ready rose %0d cycles after reset release, outside 512..600", since));
+        end
+      end
+      if (since > 601 && !rise_reported && (!req_risen || !cpl_risen)) begin
+        rise_reported = 1'b1;
+        fail($sformatf("readies still low %0d cycles after reset release (req %b cpl %b)", since, req_risen, cpl_risen));
+      end
+      if (sample_gnt_valid) begin
+        fail("gnt_valid high during the initialization pass");
+      end
+      if (req_risen && cpl_risen) begin
+        init_pending = 1'b0;
+        core_up      = 1'b1;
+        rise_time    = $realtime;
+      end
+    end
+
+    // Grants
+    if (sample_rst) begin
+      if (grant_hold && (!sample_gnt_valid || sample_gnt_data != grant_held)) begin
+        fail($sformatf("stalled grant %h withdrawn or changed to valid %b data %h", grant_held, sample_gnt_valid, sample_gnt_data));
+      end
+      if (sample_gnt_valid && gnt_ready) begin
+        check_grant(sample_gnt_data);
+      end
+      grant_hold = sample_gnt_valid && !gnt_ready;
+      grant_held = sample_gnt_data;
+      if (loop_armed && loop_start >= 0 && loop_result < 0 && cycle > loop_start && sample_gnt_valid) begin
+        loop_result = cycle - loop_start;
+      end
+    end
+
+    // Requests
+    if (request_busy && sample_rst && sample_req_ready) begin
+      accept_request(request_current);
+      request_busy       = 1'b0;
+      last_request_cycle = cycle;
+      requests_accepted++;
+    end
+    if (!sample_rst) begin
+      if (request_busy) begin
+        pending_requests[message_sender[request_current]]--;
+      end
+      request_busy = 1'b0;
+      flush_requests();
+    end
+    if (!request_busy) begin
+      if (request_queue.size() > 0 && random_range(0, 99) >= request_idle) begin
+        request_current = request_queue.pop_front();
+        request_busy    = 1'b1;
+        req_valid <= 1'b1;
+        req_data  <= {message_length[request_current], message_handle[request_current], message_sender[request_current]};
+      end else begin
+        junk = {random32(), random32()};
+        req_valid <= 1'b0;
+        req_data  <= junk[47:0];
+      end
+    end
+
+    // Completions
+    if (completion_busy && sample_rst && sample_cpl_ready) begin
+      process_completion(completion_current.data, completion_current.kind);
+      completion_busy = 1'b0;
+      if (loop_armed && loop_start < 0) begin
+        loop_start = cycle;
+      end
+    end
+    if (!sample_rst) begin
+      completion_busy = 1'b0;
+      completion_queue.delete();
+    end
+    if (!completion_busy) begin
+      if (completion_queue.size() > 0 && int'(completion_queue[0].due) <= cycle + 1) begin
+        completion_current = completion_queue.pop_front();
+        completion_busy    = 1'b1;
+        cpl_valid <= 1'b1;
+        cpl_data  <= completion_current.data;
+      end else begin
+        junk = {random32(), random32()};
+        cpl_valid <= 1'b0;
+        cpl_data  <= junk[47:0];
+      end
+    end
+
+    // Grant ready
+    gnt_ready <= random_range(0, 99) < grant_ready_percent;
+
+    // Feedthrough output
+    slot_index = cycle % FT_DEPTH;
+    ft_history_valid[slot_index] = ft_in_valid;
+    ft_history_data[slot_index]  = ft_in_data;
+    if (sample_rst) begin
+      if (sample_ft_valid) begin
+        found = -1;
+        for (int latency = 1; latency < FT_DEPTH; latency++) begin
+          if (found < 0 && ft_history_valid[(cycle - latency) % FT_DEPTH] &&
+              ft_history_data[(cycle - latency) % FT_DEPTH] == sample_ft_data) begin
+            found = latency;
+          end
+        end
+        if (found < 0) begin
+          fail("feedthrough beat matches no input beat");
+        end else begin
+          feedthrough_beats++;
+          if (found < feedthrough_min) begin
+            feedthrough_min = found;
+          end
+          if (found > feedthrough_max) begin
+            feedthrough_max = found;
+          end
+          if (found != FEEDTHROUGH_CYCLES) begin
+            fail($sformatf("feedthrough beat arrived after %0d cycles", found));
+          end
+        end
+      end
+      if (cycle - 2 >= ft_exact_from) begin
+        if (sample_ft_valid != ft_history_valid[(cycle - 2) % FT_DEPTH]) begin
+          fail($sformatf("ft_out_valid %b, but ft_in_valid was %b two cycles before", sample_ft_valid,
+                         ft_history_valid[(cycle - 2) % FT_DEPTH]));
+        end else if (!sample_ft_valid && ft_last_known && sample_ft_data != ft_last_data) begin
+          fail("ft_out_data changed while ft_out_valid is low");
+        end
+      end
+      if (sample_ft_valid && cycle - 2 >= ft_exact_from) begin
+        ft_last_data  = sample_ft_data;
+        ft_last_known = 1'b1;
+      end
+    end
+
+    // Feedthrough input
+    case (feedthrough_mode)
+      1:       valid_next = 1'b1;
+      2:       valid_next = random_range(0, 99) < 10;
+      3:       valid_next = random_range(0, 99) < 50;
+      4:       valid_next = cycle % 2 == 0;
+      default: valid_next = 1'b0;
+    endcase
+    ft_in_valid <= valid_next;
+    ft_in_data  <= random257();
+
+    // Feeder
+    if (feeder_on) begin
+      for (int i = 0; i < phase_size; i++) begin
+        if (fifo_depth[phase_sender[i]] + pending_requests[phase_sender[i]] < feeder_depth) begin
+          void'(new_message(phase_sender[i], feeder_length));
+        end
+      end
+    end
+  end
+
+  // ====================================================================
+  // AHB master
+  // ====================================================================
+  // Transfer kinds: 0 access, 1 IDLE, 2 BUSY, 3 unselected, 4 HREADY low
+  localparam int XFERS = 4096;
+
+  localparam int EXPECT_OKAY  = 0;
+  localparam int EXPECT_ERROR = 1;
+  localparam int EXPECT_ANY   = 2;
+
+  int          xfer_serial = 0;
+  int          xfer_kind        [XFERS];
+  logic        xfer_write       [XFERS];
+  logic [13:0] xfer_address     [XFERS];
+  logic [31:0] xfer_wdata       [XFERS];
+  logic [2:0]  xfer_size        [XFERS];
+  int          xfer_expect      [XFERS];
+  logic        xfer_check       [XFERS];
+  logic [31:0] xfer_rdata_check [XFERS];
+  logic        xfer_done        [XFERS];
+  logic        xfer_abandoned   [XFERS];
+  logic        xfer_resp        [XFERS];
+  logic [31:0] xfer_rdata       [XFERS];
+  int          xfer_start_cycle [XFERS];
+  int          xfer_end_cycle   [XFERS];
+  realtime     xfer_start_time  [XFERS];
+  int          ahb_queue        [$];
+
+  logic address_valid       = 1'b0;
+  int   address_index       = 0;
+  logic data_valid          = 1'b0;
+  int   data_index          = 0;
+  int   data_edges          = 0;
+  logic error_first         = 1'b0;
+  logic ahb_release_request = 1'b0;
+  int   ahb_errors_seen     = 0;
+
+  function automatic void abandon_transfer(int index);
+    xfer_done[index]      = 1'b1;
+    xfer_abandoned[index] = 1'b1;
+    xfer_end_cycle[index] = cycle;
+  endfunction
+
+  function automatic void complete_transfer(int index, logic response, logic [31:0] rdata);
+    xfer_done[index]      = 1'b1;
+    xfer_resp[index]      = response;
+    xfer_rdata[index]     = rdata;
+    xfer_end_cycle[index] = cycle;
+    if (response) begin
+      ahb_errors_seen++;
+    end
+    if (data_edges > 24) begin
+      fail($sformatf("AHB %s of %h took %0d hclk cycles, limit 24", xfer_write[index] ? "write" : "read",
+                     xfer_address[index], data_edges));
+    end
+    if (xfer_expect[index] == EXPECT_OKAY && response) begin
+      fail($sformatf("AHB %s of %h answered ERROR, expected OKAY", xfer_write[index] ? "write" : "read", xfer_address[index]));
+    end
+    if (xfer_expect[index] == EXPECT_ERROR && !response) begin
+      fail($sformatf("AHB %s of %h (size %0d) answered OKAY, expected ERROR", xfer_write[index] ? "write" : "read",
+                     xfer_address[index], xfer_size[index]));
+    end
+    if (xfer_check[index] && !response && !xfer_write[index] && rdata != xfer_rdata_check[index]) begin
+      fail($sformatf("AHB read of %h returned %h, expected %h", xfer_address[index], rdata, xfer_rdata_check[index]));
+    end
+  endfunction
+
+  always @(posedge hclk) begin
+    logic        sample_ready;
+    logic        sample_resp;
+    logic        sample_hready;
+    logic [31:0] sample_rdata;
+    int          next;
+
+    hcycle++;
+    sample_ready  = ahb_hreadyout;
+    sample_resp   = ahb_hresp;
+    sample_hready = ahb_hready;
+    sample_rdata  = ahb_hrdata;
+
+    if (!hresetn) begin
+      if (hcycle > 3 && (!sample_ready || sample_resp)) begin
+        fail($sformatf("during AHB reset hreadyout %b hresp %b, expected 1 and 0", sample_ready, sample_resp));
+      end
+      if (address_valid) begin
+        abandon_transfer(address_index);
+      end
+      if (data_valid) begin
+        abandon_transfer(data_index);
+      end
+      address_valid = 1'b0;
+      data_valid    = 1'b0;
+      error_first   = 1'b0;
+      ahb_hsel    <= 1'b0;
+      ahb_htrans  <= 2'b00;
+      ahb_hwrite  <= 1'b0;
+      hready_hold <= 1'b0;
+      if (ahb_release_request) begin
+        hresetn <= 1'b1;
+        ahb_release_request = 1'b0;
+      end
+    end else begin
+      // Response sequence
+      if (error_first && !(sample_resp && sample_ready)) begin
+        fail($sformatf("ERROR response broken off: second cycle hresp %b hreadyout %b", sample_resp, sample_ready));
+      end
+      if (sample_resp && sample_ready && !error_first) begin
+        fail("ERROR response without its first cycle");
+      end
+      error_first = sample_resp && !sample_ready;
+
+      // Data phase
+      if (data_valid) begin
+        data_edges++;
+        if (data_edges == 1 && sample_ready) begin
+          fail($sformatf("no wait state in the first data-phase cycle of the access to %h", xfer_address[data_index]));
+        end
+        if (sample_ready) begin
+          complete_transfer(data_index, sample_resp, sample_rdata);
+          data_valid = 1'b0;
+        end else if (data_edges > 300) begin
+          fail($sformatf("AHB access to %h hangs", xfer_address[data_index]));
+          abandon_transfer(data_index);
+          data_valid = 1'b0;
+        end
+      end else if (!sample_ready || sample_resp) begin
+        fail($sformatf("hreadyout %b hresp %b with no access in its data phase", sample_ready, sample_resp));
+      end
+
+      // Address phase
+      if (address_valid) begin
+        if (xfer_kind[address_index] == 0) begin
+          if (sample_hready) begin
+            data_valid = 1'b1;
+            data_index = address_index;
+            data_edges = 0;
+            xfer_start_cycle[address_index] = cycle;
+            xfer_start_time[address_index]  = $realtime;
+            address_valid = 1'b0;
+            ahb_hwdata <= xfer_wdata[address_index];
+          end
+        end else begin
+          xfer_done[address_index]      = 1'b1;
+          xfer_start_time[address_index] = $realtime;
+          address_valid = 1'b0;
+          ahb_hwdata <= xfer_wdata[address_index];
+        end
+      end
+
+      // Next address phase
+      hready_hold <= 1'b0;
+      if (!address_valid) begin
+        if (ahb_queue.size() > 0 && (xfer_kind[ahb_queue[0]] == 0 || !data_valid)) begin
+          next          = ahb_queue.pop_front();
+          address_valid = 1'b1;
+          address_index = next;
+          ahb_haddr  <= xfer_address[next];
+          ahb_hwrite <= xfer_write[next];
+          ahb_hsize  <= xfer_size[next];
+          case (xfer_kind[next])
+            1: begin
+              ahb_hsel   <= 1'b1;
+              ahb_htrans <= 2'b00;
+            end
+            2: begin
+              ahb_hsel   <= 1'b1;
+              ahb_htrans <= 2'b01;
+            end
+            3: begin
+              ahb_hsel   <= 1'b0;
+              ahb_htrans <= 2'b10;
+            end
+            4: begin
+              ahb_hsel    <= 1'b1;
+              ahb_htrans  <= 2'b10;
+              hready_hold <= 1'b1;
+            end
+            default: begin
+              ahb_hsel   <= 1'b1;
+              ahb_htrans <= 2'b10;
+            end
+          endcase
+        end else begin
+          ahb_hsel   <= 1'b0;
+          ahb_htrans <= 2'b00;
+        end
+      end
+    end
+  end
+
+  // ====================================================================
+  // AHB tasks
+  // ====================================================================
+  function automatic int ahb_post(int kind, logic write, logic [13:0] address, logic [31:0] data,
+                                  logic [2:0] size, int expect_response);
+    int index;
+    index = xfer_serial % XFERS;
+    xfer_serial++;
+    xfer_kind[index]        = kind;
+    xfer_write[index]       = write;
+    xfer_address[index]     = address;
+    xfer_wdata[index]       = data;
+    xfer_size[index]        = size;
+    xfer_expect[index]      = expect_response;
+    xfer_check[index]       = 1'b0;
+    xfer_rdata_check[index] = '0;
+    xfer_done[index]        = 1'b0;
+    xfer_abandoned[index]   = 1'b0;
+    xfer_resp[index]        = 1'b0;
+    xfer_rdata[index]       = '0;
+    xfer_start_cycle[index] = -1;
+    ahb_queue.push_back(index);
+    return index;
+  endfunction
+
+  task automatic ahb_wait(input int index);
+    while (!xfer_done[index]) begin
+      @(posedge hclk);
+    end
+  endtask
+
+  function automatic logic [31:0] model_register(logic [13:0] address);
+    if (address >= ADDR_DELAY_BASE && address < ADDR_DELAY_BASE + 14'h1000) begin
+      return {filter_average[10'((address - ADDR_DELAY_BASE) >> 2)], filter_base[10'((address - ADDR_DELAY_BASE) >> 2)]};
+    end
+    if (address >= ADDR_WEIGHT_BASE && address < ADDR_DELAY_BASE) begin
+      return {16'd0, model_weight[10'((address - ADDR_WEIGHT_BASE) >> 2)]};
+    end
+    if (address >= ADDR_REQ_ACCEPTED && address <= ADDR_RATE_CUT) begin
+      return expect_counter[4'((address - ADDR_REQ_ACCEPTED) >> 2)];
+    end
+    case (address)
+      ADDR_ID:            return ID_VALUE;
+      ADDR_STATUS:        return 32'd1;
+      ADDR_TARGET_DELAY:  return {16'd0, model_target};
+      ADDR_INCREASE_STEP: return {16'd0, model_step};
+      ADDR_CUT_GAIN:      return {24'd0, model_cut_gain};
+      ADDR_EWMA_GAIN:     return {24'd0, model_ewma_gain};
+      ADDR_RATE_MIN:      return {16'd0, model_rate_min};
+      ADDR_RATE_MAX:      return {16'd0, model_rate_max};
+      ADDR_BUCKET_DEPTH:  return {16'd0, model_bucket};
+      ADDR_MAX_PULL:      return {25'd0, model_max_pull};
+      ADDR_TIMEOUT:       return {16'd0, model_timeout};
+      ADDR_RATE:          return {16'd0, model_rate};
+      default:            return 32'd0;
+    endcase
+  endfunction
+
+  function automatic string register_name(logic [13:0] address);
+    if (address >= ADDR_DELAY_BASE) begin
+      return $sformatf("DELAY[%0d]", (address - ADDR_DELAY_BASE) >> 2);
+    end
+    if (address >= ADDR_WEIGHT_BASE) begin
+      return $sformatf("WEIGHT[%0d]", (address - ADDR_WEIGHT_BASE) >> 2);
+    end
+    case (address)
+      ADDR_ID:            return "ID";
+      ADDR_STATUS:        return "STATUS";
+      ADDR_TARGET_DELAY:  return "TARGET_DELAY";
+      ADDR_INCREASE_STEP: return "INCREASE_STEP";
+      ADDR_CUT_GAIN:      return "CUT_GAIN";
+      ADDR_EWMA_GAIN:     return "EWMA_GAIN";
+      ADDR_RATE_MIN:      return "RATE_MIN";
+      ADDR_RATE_MAX:      return "RATE_MAX";
+      ADDR_BUCKET_DEPTH:  return "BUCKET_DEPTH";
+      ADDR_MAX_PULL:      return "MAX_PULL";
+      ADDR_TIMEOUT:       return "TIMEOUT";
+      ADDR_RATE:          return "RATE";
+      ADDR_REQ_ACCEPTED:  return "REQ_ACCEPTED";
+      ADDR_REQ_ZERO:      return "REQ_ZERO";
+      ADDR_CPL_ACCEPTED:  return "CPL_ACCEPTED";
+      ADDR_CPL_STALE:     return "CPL_STALE";
+      ADDR_CPL_LATE:      return "CPL_LATE";
+      ADDR_TIMEOUT_FREED: return "TIMEOUT_FREED";
+      ADDR_GRANTS:        return "GRANTS";
+      ADDR_RATE_INCREASE: return "RATE_INCREASE";
+      ADDR_RATE_CUT:      return "RATE_CUT";
+      default:            return $sformatf("register %h", address);
+    endcase
+  endfunction
+
+  // ====================================================================
+  // Register operations
+  // ====================================================================
+  // One process serves every register operation, so that the simulator
+  // holds its code once instead of at every call
+  localparam int OP_READ        = 0;
+  localparam int OP_WRITE       = 1;
+  localparam int OP_CHECK       = 2;
+  localparam int OP_CHECK_MODEL = 3;
+  localparam int OP_CHECK_ALL   = 4;
+  localparam int OPS            = 256;
+
+  int          op_serial = 0;
+  int          op_kind    [OPS];
+  logic [13:0] op_address [OPS];
+  logic [31:0] op_data    [OPS];
+  string       op_name    [OPS];
+  logic        op_done    [OPS];
+  int          op_queue   [$];
+
+  function automatic int register_request(int kind, logic [13:0] address, logic [31:0] data, string name);
+    int index;
+    index = op_serial % OPS;
+    op_serial++;
+    op_kind[index]    = kind;
+    op_address[index] = address;
+    op_data[index]    = data;
+    op_name[index]    = name;
+    op_done[index]    = 1'b0;
+    op_queue.push_back(index);
+    return index;
+  endfunction
+
+  task automatic register_wait(input int index);
+    while (!op_done[index]) begin
+      @(posedge hclk);
+    end
+  endtask
+
+  task automatic read_register(input logic [13:0] address, output logic [31:0] data);
+    int index;
+    index = register_request(OP_READ, address, '0, "");
+    register_wait(index);
+    data = op_data[index];
+  endtask
+
+  task automatic write_register(input logic [13:0] address, input logic [31:0] data);
+    register_wait(register_request(OP_WRITE, address, data, ""));
+  endtask
+
+  task automatic check_register(input logic [13:0] address, input logic [31:0] expected, input string name);
+    register_wait(register_request(OP_CHECK, address, expected, name));
+  endtask
+
+  task automatic check_model(input logic [13:0] address);
+    register_wait(register_request(OP_CHECK_MODEL, address, '0, ""));
+  endtask
+
+  // Configuration, counters and, with_rate, the rate, at a quiet moment
+  task automatic check_all_registers(input logic with_rate);
+    register_wait(register_request(OP_CHECK_ALL, '0, 32'(with_rate), ""));
+  endtask
+
+  task automatic serve_read(input logic [13:0] address, output logic [31:0] data);
+    int index;
+    index = ahb_post(0, 1'b0, address, '0, 3'b010, EXPECT_OKAY);
+    ahb_wait(index);
+    data = xfer_rdata[index];
+  endtask
+
+  task automatic serve_check(input logic [13:0] address, input logic [31:0] expected, input string name);
+    logic [31:0] data;
+    serve_read(address, data);
+    if (data !== expected) begin
+      fail($sformatf("%s (%h) reads %h, expected %h", name, address, data, expected));
+    end
+  endtask
+
+  initial begin
+    int          index;
+    int          transfer;
+    logic [13:0] address;
+    forever begin
+      while (op_queue.size() == 0) begin
+        @(posedge hclk);
+      end
+      index = op_queue.pop_front();
+      case (op_kind[index])
+        OP_READ: begin
+          serve_read(op_address[index], op_data[index]);
+        end
+        OP_WRITE: begin
+          transfer = ahb_post(0, 1'b1, op_address[index], op_data[index], 3'b010, EXPECT_OKAY);
+          ahb_wait(transfer);
+          if (!xfer_resp[transfer] && !xfer_abandoned[transfer]) begin
+            model_write(op_address[index], op_data[index]);
+          end
+        end
+        OP_CHECK: begin
+          serve_check(op_address[index], op_data[index], op_name[index]);
+        end
+        OP_CHECK_MODEL: begin
+          serve_check(op_address[index], model_register(op_address[index]), register_name(op_address[index]));
+        end
+        default: begin
+          for (address = ADDR_TARGET_DELAY; address <= ADDR_RATE_CUT; address += 14'd4) begin
+            if ((address < ADDR_RATE || address >= ADDR_REQ_ACCEPTED) &&
+                (address != ADDR_RATE_CUT || rate_exact)) begin
+              serve_check(address, model_register(address), register_name(address));
+            end
+            if (address == ADDR_RATE && op_data[index][0] && rate_exact) begin
+              serve_check(address, model_register(address), register_name(address));
+            end
+          end
+        end
+      endcase
+      op_done[index] = 1'b1;
+    end
+  end
+
+  // ====================================================================
+  // Reset and wait tasks
+  // ====================================================================
+  task automatic wait_cycles(input int count);
+    repeat (count) begin
+      @(posedge clk);
+    end
+  endtask
+
+  task automatic wait_hclk(input int count);
+    repeat (count) begin
+      @(posedge hclk);
+    end
+  endtask
+
+  task automatic assert_core_reset();
+    @(negedge clk);
+    rst_n = 1'b0;
+    #0.05;
+    if (req_ready || cpl_ready || gnt_valid || ft_out_valid) begin
+      fail($sformatf("rst_n low but req_ready %b cpl_ready %b gnt_valid %b ft_out_valid %b at once",
+                     req_ready, cpl_ready, gnt_valid, ft_out_valid));
+    end
+  endtask
+
+  task automatic release_core_reset();
+    @(negedge clk);
+    rst_n = 1'b1;
+  endtask
+
+  task automatic assert_ahb_reset();
+    @(negedge hclk);
+    hresetn = 1'b0;
+  endtask
+
+  // The master itself leaves reset at the next edge, as a fabric master would
+  task automatic release_ahb_reset();
+    ahb_release_request = 1'b1;
+    while (!hresetn) begin
+      @(posedge hclk);
+    end
+  endtask
+
+  task automatic wait_core_up(input int limit);
+    int start;
+    start = cycle;
+    while (!core_up && cycle - start < limit) begin
+      @(posedge clk);
+    end
+    if (!core_up) begin
+      fail("the core did not finish its initialization pass");
+    end
+  endtask
+
+  task automatic start_up();
+    wait_cycles(16);
+    release_ahb_reset();
+    release_core_reset();
+    wait_core_up(800);
+    wait_cycles(4);
+    check_register(ADDR_STATUS, 32'd1, "STATUS");
+  endtask
+
+  task automatic core_reset_pulse();
+    assert_core_reset();
+    wait_cycles(20);
+    release_core_reset();
+    wait_core_up(800);
+    wait_cycles(4);
+  endtask
+
+  function automatic logic block_idle();
+    return request_queue.size() == 0 && !request_busy && queued_messages == 0 &&
+           completion_queue.size() == 0 && !completion_busy && !gnt_valid;
+  endfunction
+
+  task automatic wait_idle(input int limit, input string where);
+    int start;
+    start = cycle;
+    while (!block_idle() && cycle - start < limit) begin
+      @(posedge clk);
+    end
+    if (!block_idle()) begin
+      fail($sformatf("%s: not idle after %0d cycles (%0d requests waiting, %0d messages queued, %0d completions waiting, gnt_valid %b)",
+                     where, limit, request_queue.size(), queued_messages, completion_queue.size(), gnt_valid));
+    end
+    wait_cycles(80);
+  endtask
+
+  task automatic set_phase();
+    for (int s = 0; s < SENDERS; s++) begin
+      window_count[s] = 0;
+    end
+    phase_grants  = 0;
+    share_done    = window_size == 0;
+    interval_done = 1'b0;
+    window_done   = 1'b0;
+  endtask
+
+  // ====================================================================
+  // Case files
+  // ====================================================================
+  logic [63:0]  shares_line [0:1100];
+  logic [15:0]  rate_config [0:7];
+  logic [127:0] rate_line   [0:4095];
+  logic         shares_loaded;
+
+  function automatic logic file_exists(string path);
+    int handle;
+    handle = $fopen(path, "r");
+    if (handle == 0) begin
+      return 1'b0;
+    end
+    $fclose(handle);
+    return 1'b1;
+  endfunction
+
+  task automatic load_shares(input string phase);
+    string path;
+    path = {cases_dir, "/shares_", phase, ".hex"};
+    shares_loaded = 1'b0;
+    if (!file_exists(path)) begin
+      fail($sformatf("cannot read %s", path));
+      return;
+    end
+    for (int i = 0; i <= 1100; i++) begin
+      shares_line[i] = '1;
+    end
+    $readmemh(path, shares_line);
+    window_size = int'(shares_line[0][31:0]);
+    phase_size  = 0;
+    for (int i = 1; i <= 1024; i++) begin
+      if (shares_line[i] != '1) begin
+        phase_sender[phase_size] = int'(shares_line[i][41:32]);
+        phase_weight[phase_size] = int'(shares_line[i][31:16]);
+        phase_expect[phase_size] = int'(shares_line[i][15:0]);
+        phase_size++;
+      end
+    end
+    if (phase_size == 0 || window_size <= 0) begin
+      fail($sformatf("%s holds no senders or no window", path));
+      return;
+    end
+    shares_loaded = 1'b1;
+    $display("shares %s: %0d senders, window of %0d grants", phase, phase_size, window_size);
+  endtask
+
+  // A count passes within max(2, expected/20)
+  task automatic check_shares(input string phase);
+    int measured;
+    int expected;
+    int tolerance;
+    int worst;
+    int misses;
+    worst  = 0;
+    misses = 0;
+    for (int i = 0; i < phase_size; i++) begin
+      measured  = window_count[phase_sender[i]];
+      expected  = phase_expect[i];
+      tolerance = expected / 20 > 2 ? expected / 20 : 2;
+      if (measured - expected > worst || expected - measured > worst) begin
+        worst = measured > expected ? measured - expected : expected - measured;
+      end
+      if (measured > expected + tolerance || measured < expected - tolerance) begin
+        misses++;
+        fail($sformatf("%s: sender %0d (weight %0d) got %0d grants in the window, expected %0d +- %0d",
+                       phase, phase_sender[i], phase_weight[i], measured, expected, tolerance));
+      end
+    end
+    $display("shares %s: %0d senders checked, %0d outside tolerance, largest difference %0d",
+             phase, phase_size, misses, worst);
+  endtask
+
+  // ====================================================================
+  // Phase runner for sustained traffic
+  // ====================================================================
+  logic register_traffic_on   = 1'b0;
+  logic register_traffic_idle = 1'b1;
+  int   register_accesses     = 0;
+
+  // Rewrites a phase sender's weight with its own value, so shares hold.
+  // Every WEIGHT or DELAY access takes a two-cycle slot from the traffic of
+  // the unit that owns the macro, so the measuring window gets one group
+  // of accesses in its middle and the fill and drain get them back to back.
+  task automatic register_traffic();
+    int          sender;
+    int          write_index;
+    int          read_index;
+    int          weight_index;
+    int          posted;
+    logic [31:0] expected;
+    logic middle_done;
+    register_traffic_idle = 1'b0;
+    middle_done           = 1'b0;
+    while (register_traffic_on) begin
+      while (register_traffic_on && phase_on && phase_grants >= interval_skip - 8 && !interval_done &&
+             (middle_done || phase_grants < interval_skip + interval_size / 2)) begin
+        @(posedge hclk);
+      end
+      if (!register_traffic_on) begin
+        break;
+      end
+      if (phase_on && phase_grants >= interval_skip - 8 && !interval_done) begin
+        middle_done = 1'b1;
+      end
+      sender = phase_sender[random_range(0, phase_size - 1)];
+      posted = cycle;
+      write_index = ahb_post(0, 1'b1, ADDR_WEIGHT_BASE + 14'(sender * 4), 32'(model_weight[sender]), 3'b010, EXPECT_OKAY);
+      read_index = ahb_post(0, 1'b0, ADDR_DELAY_BASE + 14'(sender * 4), '0, 3'b010, EXPECT_OKAY);
+      weight_index = ahb_post(0, 1'b0, ADDR_WEIGHT_BASE + 14'(sender * 4), '0, 3'b010, EXPECT_OKAY);
+      xfer_check[weight_index]       = 1'b1;
+      xfer_rdata_check[weight_index] = {16'd0, model_weight[sender]};
+      ahb_wait(write_index);
+      ahb_wait(read_index);
+      ahb_wait(weight_index);
+      expected = {filter_average[sender], filter_base[sender]};
+      if (filter_change[sender] + 40 <= posted && xfer_rdata[read_index] != expected) begin
+        fail($sformatf("DELAY[%0d] reads %h during traffic, expected %h", sender, xfer_rdata[read_index], expected));
+      end
+      register_accesses += 3;
+      wait_hclk(random_range(0, 12));
+    end
+    register_traffic_idle = 1'b1;
+  endtask
+
+  // A phase starts with the weights written and two messages of every
+  // sender in file order. The share window holds the window_size grants
+  // after the first share_skip ones, and the intervals are measured over
+  // interval_size grants after the first interval_skip ones.
+  task automatic run_phase(input string phase, input logic with_shares, input logic with_registers, input logic with_drain,
+                           input int limit, output real grant_interval, output real completion_interval);
+    int start;
+    int index;
+    int stalled;
+    int last_seen;
+    index = -1;
+    for (int i = 0; i < phase_size; i++) begin
+      if (model_weight[phase_sender[i]] != 16'(phase_weight[i])) begin
+        index = ahb_post(0, 1'b1, ADDR_WEIGHT_BASE + 14'(phase_sender[i] * 4), 32'(phase_weight[i]), 3'b010, EXPECT_OKAY);
+        model_write(ADDR_WEIGHT_BASE + 14'(phase_sender[i] * 4), 32'(phase_weight[i]));
+      end
+    end
+    if (index >= 0) begin
+      ahb_wait(index);
+    end
+    if (!with_shares) begin
+      window_size = 0;
+    end
+    set_phase();
+    phase_on = 1'b1;
+    for (int i = 0; i < phase_size; i++) begin
+      void'(new_message(phase_sender[i], feeder_length));
+      void'(new_message(phase_sender[i], feeder_length));
+    end
+    feeder_on = 1'b1;
+    if (with_registers) begin
+      register_traffic_on = 1'b1;
+      fork
+        register_traffic();
+      join_none
+    end
+    start     = cycle;
+    stalled   = 0;
+    last_seen = grants_total;
+    while (!window_done && cycle - start < limit && stalled < 4000) begin
+      @(posedge clk);
+      stalled   = grants_total == last_seen ? stalled + 1 : 0;
+      last_seen = grants_total;
+    end
+    if (stalled >= 4000) begin
+      fail($sformatf("%s: no grant for 4000 cycles with %0d messages queued", phase, queued_messages));
+    end
+    feeder_on = 1'b0;
+    phase_on  = 1'b0;
+    if (!window_done) begin
+      fail($sformatf("%s: the windows did not close within %0d cycles (%0d grants, %0d messages queued)", phase, limit,
+                     phase_grants, queued_messages));
+      grant_interval      = 999.0;
+      completion_interval = 999.0;
+    end else begin
+      grant_interval = real'(window_end_cycle - window_start_cycle) / real'(interval_size);
+      if (window_cpl_end > window_cpl_start) begin
+        completion_interval = real'(window_end_cycle - window_start_cycle) / real'(window_cpl_end - window_cpl_start);
+      end else begin
+        completion_interval = 999.0;
+      end
+      $display("phase %s: %0d grants over %0d cycles, %0.3f cycles a grant, %0.3f cycles a completion",
+               phase, interval_size, window_end_cycle - window_start_cycle, grant_interval, completion_interval);
+    end
+
+    // Drain with the register traffic still on
+    if (with_drain && stalled < 4000) begin
+      wait_idle(4 * window_size + 4000, phase);
+    end
+    register_traffic_on = 1'b0;
+    while (!register_traffic_idle) begin
+      @(posedge hclk);
+    end
+    if (!window_done) begin
+      return;
+    end
+    if (with_shares) begin
+      check_shares(phase);
+    end
+  endtask
+
+  // ====================================================================
+  // Test: workload
+  // ====================================================================
+  // Shares and intervals of one phase that starts after a core reset
+  task automatic workload_phase(input string phase);
+    real grant_interval;
+    real completion_interval;
+    load_shares(phase);
+    if (!shares_loaded) begin
+      grant_interval_worst = 999.0;
+      return;
+    end
+    core_reset_pulse();
+    share_skip    = 2 * phase_size;
+    interval_skip = 256;
+    interval_size = 1536;
+    run_phase(phase, 1'b1, 1'b1, 1'b1, 4 * window_size + 4000, grant_interval, completion_interval);
+    if (grant_interval > grant_interval_worst) begin
+      grant_interval_worst = grant_interval;
+    end
+    if (completion_interval > completion_interval_worst) begin
+      completion_interval_worst = completion_interval;
+    end
+  endtask
+
+  task automatic test_workload();
+    real grant_interval;
+    real completion_interval;
+    watchdog_cycles = 60000;
+    feedthrough_mode = 3;
+    start_up();
+    completion_mode      = 1;
+    completion_delay_min = 64;
+    grant_ready_percent  = 100;
+    feeder_depth         = 2;
+    feeder_length        = 4096;
+
+    // One sender alone, with the reset configuration
+    check_model(ADDR_MAX_PULL);
+    check_model(ADDR_RATE_MAX);
+    check_model(ADDR_BUCKET_DEPTH);
+    phase_size      = 1;
+    phase_sender[0] = 37;
+    phase_weight[0] = 256;
+    interval_skip   = 256;
+    interval_size   = 1024;
+    run_phase("workload1", 1'b0, 1'b1, 1'b1, 8000, grant_interval, completion_interval);
+    grant_interval_worst      = grant_interval;
+    completion_interval_worst = completion_interval;
+
+    // Two senders with reciprocal weights 1:3, then 64 senders with even ids
+    workload_phase("workload2");
+    workload_phase("workload3");
+
+    check_all_registers(1'b1);
+    $display("workload: %0d register accesses during the windows", register_accesses);
+    if (round2(grant_interval_worst) > INTERVAL_LIMIT) begin
+      fail($sformatf("grant interval %0.2f cycles, limit %0.2f", round2(grant_interval_worst), INTERVAL_LIMIT));
+    end
+    if (round2(completion_interval_worst) > INTERVAL_LIMIT) begin
+      fail($sformatf("completion interval %0.2f cycles, limit %0.2f", round2(completion_interval_worst), INTERVAL_LIMIT));
+    end
+    if (feedthrough_beats == 0 || feedthrough_min != FEEDTHROUGH_CYCLES) begin
+      fail($sformatf("smallest feedthrough latency %0d over %0d beats", feedthrough_min, feedthrough_beats));
+    end
+  endtask
+
+  // ====================================================================
+  // Test: loop
+  // ====================================================================
+  // One measurement: pull first_sender goes out on the full bucket, pull
+  // second_sender waits for tokens at R = 1, and the completion of the
+  // first one raises R to RATE_MAX.
+  task automatic loop_once(input int first_sender, input int second_sender, input int delay);
+    int start;
+    int first_grants;
+    int second_grants;
+    write_register(ADDR_RATE_MAX, 32'd1);
+    wait_cycles(40);
+    check_register(ADDR_RATE, 32'd1, "RATE at the clamp");
+    first_grants = sender_grants[first_sender];
+    void'(new_message(first_sender, 64));
+    start = cycle;
+    while (sender_grants[first_sender] == first_grants && cycle - start < 400) begin
+      @(posedge clk);
+    end
+    if (sender_grants[first_sender] == first_grants) begin
+      fail($sformatf("loop: pull of sender %0d not granted on a full bucket", first_sender));
+      return;
+    end
+    second_grants = sender_grants[second_sender];
+    void'(new_message(second_sender, 64));
+    wait_cycles(60);
+    write_register(ADDR_RATE_MAX, 32'hFFFF);
+    check_register(ADDR_RATE, 32'd1, "RATE before the completion");
+    wait_cycles(8);
+    if (sender_grants[second_sender] != second_grants) begin
+      fail("loop: the waiting pull was granted before the completion");
+    end
+    loop_result = -1;
+    loop_start  = -1;
+    loop_armed  = 1'b1;
+    schedule_completion(cycle + 1, {sender_last_issue[first_sender] + 32'(delay), sender_last_id[first_sender]}, KIND_AUTO);
+    start = cycle;
+    while (loop_result < 0 && cycle - start < 300) begin
+      @(posedge clk);
+    end
+    loop_armed = 1'b0;
+    if (loop_result < 0) begin
+      fail("loop: no grant within 300 cycles of the completion");
+      loop_worst = 999;
+    end else begin
+      $display("loop: completion of sender %0d to grant of sender %0d in %0d cycles", first_sender, second_sender, loop_result);
+      if (loop_result > loop_worst) begin
+        loop_worst = loop_result;
+      end
+    end
+    wait_cycles(20);
+    if (sender_grants[second_sender] == second_grants) begin
+      fail($sformatf("loop: waiting pull of sender %0d not granted", second_sender));
+    end
+    schedule_completion(cycle + 40, {sender_last_issue[second_sender] + 32'(delay), sender_last_id[second_sender]}, KIND_AUTO);
+    wait_cycles(100);
+  endtask
+
+  task automatic test_loop();
+    watchdog_cycles = 30000;
+    start_up();
+    completion_mode     = 0;
+    grant_ready_percent = 100;
+    write_register(ADDR_MAX_PULL, 32'd1);
+    write_register(ADDR_BUCKET_DEPTH, 32'd64);
+    write_register(ADDR_RATE_MIN, 32'd1);
+    write_register(ADDR_INCREASE_STEP, 32'hFFFF);
+    write_register(ADDR_TARGET_DELAY, 32'h4000);
+    write_register(ADDR_EWMA_GAIN, 32'hFF);
+    check_model(ADDR_BUCKET_DEPTH);
+
+    // First samples of their senders
+    loop_once(16, 17, 100);
+    loop_once(42, 43, 300);
+    loop_once(1023, 512, 64);
+
+    // An average above the target, lowered below it by the next sample
+    void'(new_message(200, 64));
+    wait_cycles(60);
+    schedule_completion(cycle + 1, {sender_last_issue[200] + 32'h6000, sender_last_id[200]}, KIND_AUTO);
+    wait_cycles(200);
+    loop_once(200, 201, 100);
+
+    wait_idle(2000, "loop");
+    check_all_registers(1'b1);
+    if (loop_worst > LOOP_LIMIT) begin
+      fail($sformatf("completion-to-grant loop took %0d cycles, limit %0d", loop_worst, LOOP_LIMIT));
+    end
+  endtask
+
+  // ====================================================================
+  // Test: feedthrough
+  // ====================================================================
+  task automatic test_feedthrough();
+    watchdog_cycles = 8000;
+    feedthrough_mode = 3;
+    start_up();
+    feedthrough_mode = 1;
+    wait_cycles(300);
+    feedthrough_mode = 2;
+    wait_cycles(400);
+    feedthrough_mode = 4;
+    wait_cycles(200);
+    feedthrough_mode = 3;
+    wait_cycles(300);
+
+    // Core reset with beats on the input
+    assert_core_reset();
+    wait_cycles(40);
+    release_core_reset();
+    wait_cycles(300);
+    feedthrough_mode = 1;
+    wait_cycles(100);
+
+    // AHB reset leaves the feedthrough alone
+    assert_ahb_reset();
+    wait_cycles(20);
+    release_ahb_reset();
+    feedthrough_mode = 3;
+    wait_core_up(800);
+    wait_cycles(200);
+    feedthrough_mode = 0;
+    wait_cycles(20);
+    if (feedthrough_beats == 0 || feedthrough_max != FEEDTHROUGH_CYCLES) begin
+      fail($sformatf("largest feedthrough latency %0d over %0d beats", feedthrough_max, feedthrough_beats));
+    end
+    $display("feedthrough: %0d beats", feedthrough_beats);
+  endtask
+
+  // ====================================================================
+  // Test: core_reset
+  // ====================================================================
+  logic    probe_on = 1'b0;
+  int      probe_count = 0;
+  realtime probe_time     [256];
+  logic    probe_response [256];
+  logic    probe_done     [256];
+  logic [31:0] probe_data [256];
+
+  task automatic probe_loop();
+    int index;
+    probe_count = 0;
+    while (probe_on && probe_count < 256) begin
+      index = ahb_post(0, 1'b0, ADDR_ID, '0, 3'b010, EXPECT_ANY);
+      ahb_wait(index);
+      probe_time[probe_count]     = xfer_start_time[index];
+      probe_response[probe_count] = xfer_resp[index];
+      probe_done[probe_count]     = !xfer_abandoned[index];
+      probe_data[probe_count]     = xfer_rdata[index];
+      probe_count++;
+      wait_hclk(random_range(0, 3));
+    end
+  endtask
+
+  logic background_on   = 1'b0;
+  logic background_idle = 1'b1;
+
+  task automatic background_reads();
+    int index;
+    background_idle = 1'b0;
+    while (background_on) begin
+      index = ahb_post(0, 1'b0, ADDR_GRANTS, '0, 3'b010, EXPECT_ANY);
+      ahb_wait(index);
+      index = ahb_post(0, 1'b0, ADDR_DELAY_BASE + 14'd40, '0, 3'b010, EXPECT_ANY);
+      ahb_wait(index);
+    end
+    background_idle = 1'b1;
+  endtask
+
+  task automatic random_requests(input int count, input int senders[$], input int longest);
+    int length;
+    for (int i = 0; i < count; i++) begin
+      length = random_range(1, longest);
+      void'(new_message(senders[random_range(0, senders.size() - 1)], length));
+    end
+  endtask
+
+  task automatic test_core_reset();
+    int          senders[$];
+    logic [15:0] stale_ids[$];
+    int          start;
+    int          stale_total;
+    watchdog_cycles = 20000;
+    start_up();
+
+    // Non-reset configuration
+    write_register(ADDR_TARGET_DELAY, 32'h0700);
+    write_register(ADDR_INCREASE_STEP, 32'h0080);
+    write_register(ADDR_CUT_GAIN, 32'h22);
+    write_register(ADDR_EWMA_GAIN, 32'h40);
+    write_register(ADDR_RATE_MIN, 32'h0200);
+    write_register(ADDR_RATE_MAX, 32'hF000);
+    write_register(ADDR_BUCKET_DEPTH, 32'd8192);
+    write_register(ADDR_MAX_PULL, 32'd8);
+    write_register(ADDR_TIMEOUT, 32'h6000);
+    write_register(ADDR_WEIGHT_BASE + 14'd12, 32'd77);
+    write_register(ADDR_WEIGHT_BASE + 14'(700 * 4), 32'd5);
+
+    // Traffic
+    senders = '{3, 10, 11, 700, 701, 64, 65, 66, 67};
+    completion_mode      = 2;
+    completion_delay_min = 40;
+    completion_delay_max = 150;
+    grant_ready_percent  = 50;
+    random_requests(300, senders, 3000);
+    background_on = 1'b1;
+    fork
+      background_reads();
+    join_none
+    wait_cycles(1200);
+
+    // Reset with a stalled grant and an AHB access in flight
+    start = cycle;
+    while (!(gnt_valid && !gnt_ready && req_ready && cpl_ready && data_valid) && cycle - start < 400) begin
+      @(negedge clk);
+    end
+    if (!(gnt_valid && !gnt_ready)) begin
+      note("core_reset: no stalled grant found at the reset");
+    end
+    for (int i = 0; i < 1024; i++) begin
+      if (slot_busy[i] && stale_ids.size() < 8) begin
+        stale_ids.push_back({slot_tag[i], 10'(i)});
+      end
+    end
+    rst_n = 1'b0;
+    #0.05;
+    if (req_ready || cpl_ready || gnt_valid || ft_out_valid) begin
+      fail($sformatf("rst_n low but req_ready %b cpl_ready %b gnt_valid %b ft_out_valid %b at once",
+                     req_ready, cpl_ready, gnt_valid, ft_out_valid));
+    end
+    background_on = 1'b0;
+    while (!background_idle) begin
+      @(posedge hclk);
+    end
+    completion_mode     = 1;
+    completion_delay_min = 64;
+    grant_ready_percent = 100;
+    if (stale_ids.size() == 0) begin
+      fail("core_reset: no outstanding pull at the reset");
+    end
+
+    // ERROR during reset and the initialization pass
+    probe_on = 1'b1;
+    fork
+      probe_loop();
+    join_none
+    wait_cycles(60);
+    release_core_reset();
+    wait_cycles(450);
+
+    // A request and a completion waiting for the readies
+    void'(new_message(900, 700));
+    schedule_completion(0, {32'd0, stale_ids[0]}, KIND_AUTO);
+    wait_core_up(300);
+    wait_cycles(2);
+    if (last_request_cycle != req_rise_cycle) begin
+      fail($sformatf("request waiting at the end of the initialization pass accepted at cycle %0d, readies rose at %0d",
+                     last_request_cycle, req_rise_cycle));
+    end
+    if (last_completion_cycle != cpl_rise_cycle) begin
+      fail($sformatf("completion waiting at the end of the initialization pass accepted at cycle %0d, readies rose at %0d",
+                     last_completion_cycle, cpl_rise_cycle));
+    end
+    wait_hclk(40);
+    probe_on = 1'b0;
+    wait_hclk(30);
+    for (int i = 0; i < probe_count; i++) begin
+      if (probe_done[i] && probe_time[i] < rise_time - 12.0 && !probe_response[i]) begin
+        fail($sformatf("AHB access at %0t answered OKAY during reset or initialization (readies rose at %0t)",
+                       probe_time[i], rise_time));
+      end
+      if (probe_done[i] && probe_time[i] > rise_time + 25.0 && (probe_response[i] || probe_data[i] != ID_VALUE)) begin
+        fail($sformatf("AHB access at %0t after initialization answered %s with %h", probe_time[i],
+                       probe_response[i] ? "ERROR" : "OKAY", probe_data[i]));
+      end
+    end
+    $display("core_reset: %0d probe accesses around the reset", probe_count);
+
+    // Completions from before the reset are stale
+    stale_total = stale_ids.size();
+    for (int i = 1; i < stale_total; i++) begin
+      schedule_completion(cycle + 2 * i, {32'd0, stale_ids[i]}, KIND_AUTO);
+    end
+    wait_idle(4000, "core_reset");
+    if (expect_counter[C_CPL_STALE] != 32'(stale_total)) begin
+      fail($sformatf("bench: %0d stale completions expected, model counted %0d", stale_total, expect_counter[C_CPL_STALE]));
+    end
+
+    // Registers and counters back at reset values
+    check_register(ADDR_ID, ID_VALUE, "ID");
+    check_all_registers(1'b1);
+    check_model(ADDR_WEIGHT_BASE + 14'd12);
+    check_model(ADDR_WEIGHT_BASE + 14'(700 * 4));
+    check_model(ADDR_DELAY_BASE + 14'd40);
+    check_model(ADDR_DELAY_BASE + 14'(700 * 4));
+    check_model(ADDR_DELAY_BASE + 14'(900 * 4));
+  endtask
+
+  // ====================================================================
+  // Test: ahb_reset
+  // ====================================================================
+  task automatic test_ahb_reset();
+    int          write_index;
+    int          read_index;
+    int          first_index;
+    int          check_index;
+    int          grants_before;
+    int          start;
+    logic [31:0] old_target;
+    logic [31:0] new_target;
+    logic [31:0] data;
+    watchdog_cycles = 20000;
+    start_up();
+    write_register(ADDR_MAX_PULL, 32'd2);
+    write_register(ADDR_WEIGHT_BASE + 14'(5 * 4), 32'd300);
+    write_register(ADDR_CUT_GAIN, 32'h5A);
+    write_register(ADDR_INCREASE_STEP, 32'h0377);
+    write_register(ADDR_TARGET_DELAY, 32'h1111);
+
+    // Steady core traffic
+    phase_size      = 4;
+    phase_sender[0] = 5;
+    phase_sender[1] = 6;
+    phase_sender[2] = 7;
+    phase_sender[3] = 300;
+    feeder_depth    = 2;
+    feeder_length   = 1024;
+    completion_mode      = 1;
+    completion_delay_min = 64;
+    grant_ready_percent  = 100;
+    feeder_on = 1'b1;
+    wait_cycles(300);
+
+    for (int k = 0; k < 12; k++) begin
+      old_target = model_register(ADDR_TARGET_DELAY);
+      new_target = 32'h2000 + 32'(k * 32'h111);
+      write_index = ahb_post(0, 1'b1, ADDR_TARGET_DELAY, new_target, 3'b010, EXPECT_ANY);
+      read_index = ahb_post(0, 1'b0, ADDR_CUT_GAIN, '0, 3'b010, EXPECT_ANY);
+      if (k % 3 == 2) begin
+        while (xfer_start_cycle[read_index] < 0 && !xfer_done[read_index]) begin
+          @(posedge hclk);
+        end
+      end else begin
+        while (xfer_start_cycle[write_index] < 0 && !xfer_done[write_index]) begin
+          @(posedge hclk);
+        end
+      end
+      wait_hclk(k / 3 + k % 4);
+      grants_before = grants_total;
+      assert_ahb_reset();
+      wait_hclk(3 + k % 3);
+
+      // First access after the release
+      if (k % 2 == 0) begin
+        first_index = ahb_post(0, 1'b0, ADDR_INCREASE_STEP, '0, 3'b010, EXPECT_OKAY);
+        xfer_check[first_index]       = 1'b1;
+        xfer_rdata_check[first_index] = model_register(ADDR_INCREASE_STEP);
+      end else begin
+        first_index = ahb_post(0, 1'b1, ADDR_EWMA_GAIN, 32'(k + 1), 3'b010, EXPECT_OKAY);
+      end
+      release_ahb_reset();
+      ahb_wait(first_index);
+      if (xfer_start_cycle[first_index] < 0 || xfer_abandoned[first_index]) begin
+        fail("first access after the AHB reset was not taken");
+      end else if (k % 2 == 1) begin
+        model_write(ADDR_EWMA_GAIN, 32'(k + 1));
+        check_model(ADDR_EWMA_GAIN);
+      end
+      if (grants_total == grants_before) begin
+        fail("no grant during the AHB reset");
+      end
+
+      // The write happened completely or not at all
+      read_register(ADDR_TARGET_DELAY, data);
+      if (data != old_target && data != new_target) begin
+        fail($sformatf("TARGET_DELAY reads %h after a write abandoned by the AHB reset, expected %h or %h", data, old_target, new_target));
+      end
+      model_write(ADDR_TARGET_DELAY, data);
+      if (!xfer_abandoned[write_index] && !xfer_resp[write_index] && data != new_target) begin
+        fail("TARGET_DELAY write answered OKAY but did not happen");
+      end
+      check_model(ADDR_CUT_GAIN);
+    end
+
+    // Registers untouched by the AHB reset
+    check_model(ADDR_MAX_PULL);
+    check_model(ADDR_WEIGHT_BASE + 14'(5 * 4));
+    check_model(ADDR_INCREASE_STEP);
+
+    // hresetn released while rst_n stays low
+    feeder_on = 1'b0;
+    assert_ahb_reset();
+    wait_hclk(2);
+    assert_core_reset();
+    wait_cycles(20);
+    first_index = ahb_post(0, 1'b0, ADDR_ID, '0, 3'b010, EXPECT_ERROR);
+    release_ahb_reset();
+    ahb_wait(first_index);
+    if (xfer_start_cycle[first_index] < 0 || xfer_abandoned[first_index]) begin
+      fail("first access after the AHB reset, core in reset: not taken");
+    end
+    start = cycle;
+    while (cycle - start < 300) begin
+      check_index = ahb_post(0, 1'b0, ADDR_TARGET_DELAY, '0, 3'b010, EXPECT_ERROR);
+      ahb_wait(check_index);
+      wait_hclk(5);
+    end
+    release_core_reset();
+    wait_core_up(800);
+    wait_cycles(40);
+    check_register(ADDR_ID, ID_VALUE, "ID");
+    check_all_registers(1'b1);
+    check_model(ADDR_WEIGHT_BASE + 14'(5 * 4));
+    feeder_on = 1'b1;
+    wait_cycles(400);
+    feeder_on = 1'b0;
+    wait_idle(4000, "ahb_reset");
+    check_all_registers(1'b1);
+  endtask
+
+  // ====================================================================
+  // Test: registers
+  // ====================================================================
+  task automatic expect_error(input logic write, input logic [13:0] address, input logic [2:0] size);
+    int index;
+    index = ahb_post(0, write, address, 32'hDEAD_BEEF, size, EXPECT_ERROR);
+    ahb_wait(index);
+  endtask
+
+  task automatic special_transfer(input int kind, input logic [13:0] address, input logic [31:0] data);
+    int index;
+    index = ahb_post(kind, 1'b1, address, data, 3'b010, EXPECT_OKAY);
+    ahb_wait(index);
+    wait_hclk(3);
+  endtask
+
+  task automatic test_registers();
+    logic [13:0] address;
+    int          index;
+    int          other;
+    int          senders[$];
+    logic [13:0] config_address[$];
+    watchdog_cycles = 40000;
+    start_up();
+
+    // Reset values
+    check_register(ADDR_ID, ID_VALUE, "ID");
+    check_all_registers(1'b1);
+    senders = '{0, 1, 2, 3, 4, 255, 256, 511, 512, 767, 1020, 1021, 1022, 1023};
+    for (int i = 0; i < 8; i++) begin
+      senders.push_back(random_range(0, 1023));
+    end
+    foreach (senders[i]) begin
+      check_model(ADDR_WEIGHT_BASE + 14'(senders[i] * 4));
+      check_model(ADDR_DELAY_BASE + 14'(senders[i] * 4));
+    end
+
+    // Counters, with zero-length requests
+    completion_mode     = 0;
+    grant_ready_percent = 100;
+    void'(new_message(1, 64));
+    void'(new_message(2, 0));
+    void'(new_message(2, 64));
+    void'(new_message(3, 0));
+    void'(new_message(3, 100));
+    void'(new_message(4, 0));
+    wait_cycles(100);
+    schedule_completion(cycle + 1, {sender_last_issue[1] + 32'd100, sender_last_id[1]}, KIND_AUTO);
+    schedule_completion(cycle + 4, {sender_last_issue[2] + 32'd3000, sender_last_id[2]}, KIND_AUTO);
+    schedule_completion(cycle + 8, {sender_last_issue[3] + 32'd200, sender_last_id[3] + 16'h0400}, KIND_AUTO);
+    schedule_completion(cycle + 12, {sender_last_issue[3] + 32'd200, sender_last_id[3]}, KIND_AUTO);
+    wait_cycles(60);
+    write_register(ADDR_TIMEOUT, 32'h0100);
+    void'(new_message(4, 64));
+    wait_cycles(40);
+    schedule_completion(cycle + 1, {sender_last_issue[4] + 32'h200, sender_last_id[4]}, KIND_AUTO);
+    wait_idle(1000, "registers counters");
+    write_register(ADDR_TIMEOUT, 32'h8000);
+    check_all_registers(1'b1);
+    check_model(ADDR_DELAY_BASE + 14'(1 * 4));
+    check_model(ADDR_DELAY_BASE + 14'(2 * 4));
+    check_model(ADDR_DELAY_BASE + 14'(3 * 4));
+    check_model(ADDR_DELAY_BASE + 14'(4 * 4));
+    if (expect_counter[C_REQ_ZERO] != 3 || expect_counter[C_CPL_LATE] != 1 || expect_counter[C_CPL_STALE] != 1 ||
+        expect_counter[C_RATE_CUT] != 1 || expect_counter[C_RATE_INCREASE] != 2) begin
+      fail($sformatf("bench: counter traffic gave zero %0d late %0d stale %0d cuts %0d increases %0d, planned 3 1 1 1 2",
+                     expect_counter[C_REQ_ZERO], expect_counter[C_CPL_LATE], expect_counter[C_CPL_STALE],
+                     expect_counter[C_RATE_CUT], expect_counter[C_RATE_INCREASE]));
+    end
+    for (address = ADDR_REQ_ACCEPTED; address <= ADDR_RATE_CUT; address += 14'd4) begin
+      write_register(address, 32'h1234_5678);
+      check_model(address);
+    end
+    write_register(ADDR_RATE_MIN, 32'h0100);
+    write_register(ADDR_RATE_MAX, 32'hFFFF);
+
+    // Read and write of every configuration register
+    config_address = '{ADDR_TARGET_DELAY, ADDR_INCREASE_STEP, ADDR_CUT_GAIN, ADDR_EWMA_GAIN, ADDR_RATE_MIN,
+                       ADDR_BUCKET_DEPTH, ADDR_TIMEOUT, ADDR_MAX_PULL, ADDR_RATE_MAX};
+    foreach (config_address[i]) begin
+      write_register(config_address[i], 32'hFFFF_FFFF);
+      check_model(config_address[i]);
+      write_register(config_address[i], 32'h0000_0000);
+      check_model(config_address[i]);
+      write_register(config_address[i], 32'hA5A5_5A5A);
+      check_model(config_address[i]);
+      write_register(config_address[i], 32'h5A5A_A5A5);
+      check_model(config_address[i]);
+    end
+
+    // Write rules
+    write_register(ADDR_RATE_MAX, 32'hFFFF);
+    write_register(ADDR_RATE_MIN, 32'd0);
+    check_model(ADDR_RATE_MIN);
+    write_register(ADDR_RATE_MIN, 32'h0100);
+    write_register(ADDR_RATE_MAX, 32'h0080);
+    check_model(ADDR_RATE_MAX);
+    wait_cycles(8);
+    check_model(ADDR_RATE);
+    write_register(ADDR_RATE_MAX, 32'h0200);
+    check_model(ADDR_RATE_MAX);
+    write_register(ADDR_RATE_MAX, 32'hFFFF);
+    wait_cycles(8);
+    check_model(ADDR_RATE);
+    write_register(ADDR_RATE_MIN, 32'h0400);
+    wait_cycles(8);
+    check_model(ADDR_RATE);
+    write_register(ADDR_RATE_MIN, 32'h0100);
+    write_register(ADDR_MAX_PULL, 32'd0);
+    check_model(ADDR_MAX_PULL);
+    write_register(ADDR_MAX_PULL, 32'd65);
+    check_model(ADDR_MAX_PULL);
+    write_register(ADDR_MAX_PULL, 32'd127);
+    check_model(ADDR_MAX_PULL);
+    write_register(ADDR_MAX_PULL, 32'd33);
+    check_model(ADDR_MAX_PULL);
+    write_register(ADDR_MAX_PULL, 32'd4);
+    write_register(ADDR_BUCKET_DEPTH, 32'd100);
+    check_model(ADDR_BUCKET_DEPTH);
+    write_register(ADDR_BUCKET_DEPTH, 32'd0);
+    check_model(ADDR_BUCKET_DEPTH);
+    write_register(ADDR_BUCKET_DEPTH, 32'd3000);
+    write_register(ADDR_MAX_PULL, 32'd64);
+    check_model(ADDR_BUCKET_DEPTH);
+    write_register(ADDR_BUCKET_DEPTH, 32'd5000);
+    write_register(ADDR_MAX_PULL, 32'd63);
+    check_model(ADDR_BUCKET_DEPTH);
+    write_register(ADDR_MAX_PULL, 32'd1);
+    write_register(ADDR_BUCKET_DEPTH, 32'd1);
+    check_model(ADDR_BUCKET_DEPTH);
+    write_register(ADDR_MAX_PULL, 32'd4);
+    write_register(ADDR_BUCKET_DEPTH, 32'd4096);
+
+    // Weights, back to back on one row
+    for (int s = 0; s < 4; s++) begin
+      index = ahb_post(0, 1'b1, ADDR_WEIGHT_BASE + 14'(s * 4), 32'(s == 0 ? 0 : s == 1 ? 32'hFFFF : s == 2 ? 32'h12345 : 7),
+               3'b010, EXPECT_OKAY);
+    end
+    ahb_wait(index);
+    model_write(ADDR_WEIGHT_BASE + 14'd0, 32'd0);
+    model_write(ADDR_WEIGHT_BASE + 14'd4, 32'hFFFF);
+    model_write(ADDR_WEIGHT_BASE + 14'd8, 32'h12345);
+    model_write(ADDR_WEIGHT_BASE + 14'd12, 32'd7);
+    for (int s = 0; s < 4; s++) begin
+      check_model(ADDR_WEIGHT_BASE + 14'(s * 4));
+    end
+    write_register(ADDR_WEIGHT_BASE + 14'(1023 * 4), 32'hFFFF_FFFF);
+    check_model(ADDR_WEIGHT_BASE + 14'(1023 * 4));
+    check_model(ADDR_WEIGHT_BASE + 14'(1022 * 4));
+
+    // Read-only registers ignore writes
+    write_register(ADDR_ID, 32'h0);
+    write_register(ADDR_STATUS, 32'h0);
+    write_register(ADDR_RATE, 32'h0);
+    write_register(ADDR_DELAY_BASE + 14'(1 * 4), 32'h0);
+    write_register(ADDR_DELAY_BASE + 14'(9 * 4), 32'h0);
+    check_register(ADDR_ID, ID_VALUE, "ID");
+    check_model(ADDR_STATUS);
+    check_model(ADDR_RATE);
+    check_model(ADDR_DELAY_BASE + 14'(1 * 4));
+    check_model(ADDR_DELAY_BASE + 14'(9 * 4));
+
+    // Transfers that are not accesses
+    special_transfer(1, ADDR_TARGET_DELAY, 32'h0001);
+    special_transfer(2, ADDR_TARGET_DELAY, 32'h0002);
+    special_transfer(3, ADDR_TARGET_DELAY, 32'h0003);
+    special_transfer(4, ADDR_TARGET_DELAY, 32'h0004);
+    special_transfer(3, ADDR_WEIGHT_BASE + 14'd40, 32'h0005);
+    special_transfer(4, ADDR_WEIGHT_BASE + 14'd40, 32'h0006);
+    check_model(ADDR_TARGET_DELAY);
+    check_model(ADDR_WEIGHT_BASE + 14'd40);
+
+    // ERROR responses
+    expect_error(1'b0, 14'h0030, 3'b010);
+    expect_error(1'b1, 14'h0034, 3'b010);
+    expect_error(1'b0, 14'h003C, 3'b010);
+    expect_error(1'b0, 14'h0064, 3'b010);
+    expect_error(1'b1, 14'h0800, 3'b010);
+    expect_error(1'b0, 14'h0FFC, 3'b010);
+    expect_error(1'b0, 14'h3000, 3'b010);
+    expect_error(1'b1, 14'h3FFC, 3'b010);
+    expect_error(1'b1, ADDR_TARGET_DELAY, 3'b000);
+    expect_error(1'b1, ADDR_TARGET_DELAY, 3'b001);
+    expect_error(1'b0, ADDR_TARGET_DELAY, 3'b001);
+    expect_error(1'b1, ADDR_TARGET_DELAY, 3'b011);
+    expect_error(1'b1, ADDR_TARGET_DELAY + 14'd1, 3'b010);
+    expect_error(1'b1, ADDR_TARGET_DELAY + 14'd2, 3'b010);
+    expect_error(1'b0, ADDR_TARGET_DELAY + 14'd3, 3'b010);
+    expect_error(1'b1, ADDR_WEIGHT_BASE + 14'd42, 3'b010);
+    expect_error(1'b1, ADDR_WEIGHT_BASE + 14'd40, 3'b000);
+
+    // ERROR then OKAY back to back
+    index = ahb_post(0, 1'b1, 14'h0038, 32'd1, 3'b010, EXPECT_ERROR);
+    other = ahb_post(0, 1'b0, ADDR_ID, '0, 3'b010, EXPECT_OKAY);
+    xfer_check[other]       = 1'b1;
+    xfer_rdata_check[other] = ID_VALUE;
+    index = ahb_post(0, 1'b1, ADDR_WEIGHT_BASE + 14'd40, 32'd1, 3'b001, EXPECT_ERROR);
+    other = ahb_post(0, 1'b0, ADDR_TARGET_DELAY, '0, 3'b010, EXPECT_OKAY);
+    xfer_check[other]       = 1'b1;
+    xfer_rdata_check[other] = model_register(ADDR_TARGET_DELAY);
+    ahb_wait(other);
+    check_model(ADDR_TARGET_DELAY);
+    check_model(ADDR_WEIGHT_BASE + 14'd40);
+    if (ahb_errors_seen != 19) begin
+      fail($sformatf("bench: %0d ERROR responses seen, 19 planned", ahb_errors_seen));
+    end
+
+    // Zero-length requests are never granted
+    completion_mode = 1;
+    for (int i = 0; i < 40; i++) begin
+      void'(new_message(random_range(0, 15), i % 3 == 0 ? 0 : random_range(1, 600)));
+    end
+    wait_idle(2000, "registers requests");
+    check_all_registers(1'b1);
+  endtask
+
+  // ====================================================================
+  // Test: fairness
+  // ====================================================================
+  task automatic test_fairness();
+    real grant_interval;
+    real completion_interval;
+    int  group[$];
+    int  sender;
+    int  start;
+    int  heavy;
+    int  light;
+    int  middle;
+    int  heavy_grants;
+    int  light_grants;
+    int  middle_grants;
+    int  rounds[$];
+    int  index;
+    watchdog_cycles = 40000;
+    start_up();
+    completion_mode      = 1;
+    completion_delay_min = 64;
+    grant_ready_percent  = 100;
+
+    // Shares on shared rows
+    load_shares("fairness");
+    if (shares_loaded) begin
+      feeder_depth  = 2;
+      feeder_length = 4096;
+      share_skip    = 2 * phase_size;
+      interval_skip = 256;
+      interval_size = 1536;
+      run_phase("fairness", 1'b1, 1'b1, 1'b1, 4 * window_size + 4000, grant_interval, completion_interval);
+    end
+
+    // Back-to-back requests and weight changes on one row
+    write_register(ADDR_MAX_PULL, 32'd1);
+    completion_mode      = 2;
+    completion_delay_min = 32;
+    completion_delay_max = 40;
+    group = '{64, 65, 66, 67, 68, 71};
+    for (int i = 0; i < 240; i++) begin
+      void'(new_message(group[i % group.size()], 64 * random_range(1, 2)));
+    end
+    for (int i = 0; i < 12; i++) begin
+      sender = group[random_range(0, group.size() - 1)];
+      index = ahb_post(0, 1'b1, ADDR_WEIGHT_BASE + 14'(sender * 4), 32'(random_range(1, 600)), 3'b010, EXPECT_OKAY);
+      ahb_wait(index);
+      model_write(ADDR_WEIGHT_BASE + 14'(sender * 4), xfer_wdata[index]);
+      check_model(ADDR_WEIGHT_BASE + 14'(sender * 4));
+      if (i % 3 == 0) begin
+        check_model(ADDR_WEIGHT_BASE + 14'((sender ^ 1) * 4));
+      end
+    end
+    wait_idle(6000, "fairness rows");
+    foreach (group[i]) begin
+      check_model(ADDR_WEIGHT_BASE + 14'(group[i] * 4));
+      check_model(ADDR_DELAY_BASE + 14'(group[i] * 4));
+    end
+
+    // An idle sender comes back after V moved by more than 2^23
+    write_register(ADDR_MAX_PULL, 32'd64);
+    completion_mode      = 1;
+    completion_delay_min = 64;
+    heavy  = 300;
+    light  = 301;
+    middle = 302;
+    write_register(ADDR_WEIGHT_BASE + 14'(heavy * 4), 32'hFFFF);
+    write_register(ADDR_WEIGHT_BASE + 14'(light * 4), 32'd1);
+    write_register(ADDR_WEIGHT_BASE + 14'(middle * 4), 32'h4000);
+    void'(new_message(light, 64));
+    void'(new_message(middle, 64));
+    wait_idle(2000, "fairness idle start");
+    phase_size      = 1;
+    phase_sender[0] = heavy;
+    feeder_depth    = 2;
+    feeder_length   = 4096;
+    feeder_on       = 1'b1;
+    rounds = '{3, 5, 3, 2, 4};
+    foreach (rounds[r]) begin
+      heavy_grants = sender_grants[heavy];
+      start        = cycle;
+      while (sender_grants[heavy] < heavy_grants + rounds[r] && cycle - start < 3000) begin
+        @(posedge clk);
+      end
+      light_grants  = sender_grants[light];
+      middle_grants = sender_grants[middle];
+      for (int i = 0; i < 3; i++) begin
+        void'(new_message(light, 64 * (i + 1)));
+      end
+      void'(new_message(middle, 128));
+      start = cycle;
+      while (!(sender_grants[light] >= light_grants + 3 && sender_grants[middle] >= middle_grants + 1) &&
+             cycle - start < 400) begin
+        @(posedge clk);
+      end
+      heavy_grants = sender_grants[heavy] - heavy_grants - rounds[r];
+      if (sender_grants[light] < light_grants + 3 || sender_grants[middle] < middle_grants + 1) begin
+        fail($sformatf("idle senders back after %0d heavy grants not served within 400 cycles (%0d of 3, %0d of 1)",
+                       rounds[r], sender_grants[light] - light_grants, sender_grants[middle] - middle_grants));
+      end else if (heavy_grants > 3) begin
+        fail($sformatf("%0d heavy grants went ahead of the senders coming back from idle", heavy_grants));
+      end
+    end
+    feeder_on = 1'b0;
+    wait_idle(4000, "fairness idle");
+    check_all_registers(1'b1);
+  endtask
+
+  // ====================================================================
+  // Test: rate
+  // ====================================================================
+  // Reads after a sample count only when they complete before the next
+  // sample can have reached the registers
+  localparam int RATE_READ_DELAY = 24;
+  localparam int RATE_NEXT_MARGIN = 8;
+
+  int rate_checked [4];
+  int rate_skipped [4];
+
+  task automatic spawn_rate_reads(input int sample, input int sender, input logic [127:0] line, input int deadline);
+    fork
+      begin
+        wait_cycles(RATE_READ_DELAY);
+        rate_reads(sample, sender, line, deadline);
+      end
+    join_none
+  endtask
+
+  task automatic rate_reads(input int sample, input int sender, input logic [127:0] line, input int deadline);
+    int          index [4];
+    int          kind;
+    logic [13:0] address;
+    logic [31:0] expected;
+    logic [31:0] value;
+    string       name;
+    for (int k = 0; k < 4; k++) begin
+      kind = (k + sample) % 4;
+      case (kind)
+        0:       address = ADDR_DELAY_BASE + 14'(sender * 4);
+        1:       address = ADDR_RATE;
+        2:       address = ADDR_RATE_CUT;
+        default: address = ADDR_RATE_INCREASE;
+      endcase
+      index[kind] = ahb_post(0, 1'b0, address, '0, 3'b010, EXPECT_OKAY);
+    end
+    for (kind = 0; kind < 4; kind++) begin
+      ahb_wait(index[kind]);
+      case (kind)
+        0: begin
+          expected = {line[79:64], line[63:48]};
+          name     = $sformatf("DELAY[%0d]", sender);
+        end
+        1: begin
+          expected = {16'd0, line[47:32]};
+          name     = "RATE";
+        end
+        2: begin
+          expected = {16'd0, line[31:16]};
+          name     = "RATE_CUT";
+        end
+        default: begin
+          expected = {16'd0, line[15:0]};
+          name     = "RATE_INCREASE";
+        end
+      endcase
+      value = xfer_rdata[index[kind]];
+      if (deadline >= 0 && xfer_end_cycle[index[kind]] > deadline) begin
+        rate_skipped[kind]++;
+      end else begin
+        rate_checked[kind]++;
+        if (value != expected) begin
+          fail($sformatf("rate sample %0d (sender %0d): %s reads %h, expected %h", sample, sender, name, value, expected));
+        end
+      end
+    end
+  endtask
+
+  task automatic test_rate();
+    string config_path;
+    string case_path;
+    int    samples;
+    int    lead;
+    int    requested;
+    int    sent;
+    int    target;
+    int    sender;
+    int    grant;
+    int    planned [0:4095];
+    int    handshake;
+    int    start;
+    logic [127:0] line;
+    watchdog_cycles = 200000;
+    for (int kind = 0; kind < 4; kind++) begin
+      rate_checked[kind] = 0;
+      rate_skipped[kind] = 0;
+    end
+    config_path = {cases_dir, "/rate_case_config.hex"};
+    case_path   = {cases_dir, "/rate_case.hex"};
+    start_up();
+    if (!file_exists(config_path) || !file_exists(case_path)) begin
+      fail($sformatf("cannot read %s or %s", config_path, case_path));
+      return;
+    end
+    for (int i = 0; i < 8; i++) begin
+      rate_config[i] = '1;
+    end
+    $readmemh(config_path, rate_config);
+    samples = int'(rate_config[7]);
+    if (samples <= 0 || samples > 4096) begin
+      fail($sformatf("rate case holds %0d samples, 1..4096 supported", samples));
+      return;
+    end
+    $readmemh(case_path, rate_line);
+
+    // Configuration of the case
+    write_register(ADDR_MAX_PULL, 32'd1);
+    write_register(ADDR_TARGET_DELAY, 32'(rate_config[0]));
+    write_register(ADDR_INCREASE_STEP, 32'(rate_config[1]));
+    write_register(ADDR_CUT_GAIN, 32'(rate_config[2]));
+    write_register(ADDR_EWMA_GAIN, 32'(rate_config[3]));
+    write_register(ADDR_RATE_MIN, 32'(rate_config[4]));
+    write_register(ADDR_RATE_MAX, 32'(rate_config[5]));
+    write_register(ADDR_TIMEOUT, 32'(rate_config[6]));
+    wait_cycles(20);
+    check_model(ADDR_RATE);
+    completion_mode     = 0;
+    grant_ready_percent = 100;
+    grant_log_on        = 1'b1;
+
+    // Pulls are requested ahead of their completions, no older than half the timeout
+    lead = int'(rate_config[6]) / 2;
+    if (lead > 2000) begin
+      lead = 2000;
+    end
+    planned[0] = int'(rate_line[0][117:96]);
+    for (int i = 1; i < samples; i++) begin
+      planned[i] = planned[i-1] + int'(rate_line[i][117:96]);
+    end
+    requested = 0;
+    while (requested < samples && planned[requested] < lead) begin
+      void'(new_message(int'(rate_line[requested][127:118]), 64));
+      requested++;
+    end
+    start = cycle;
+    while (grant_log_count < requested && cycle - start < 20000) begin
+      @(posedge clk);
+    end
+    wait_cycles(40);
+    start = cycle;
+
+    // The completion is scheduled a few cycles ahead so that it is presented
+    // in the cycle before its planned handshake
+    handshake = start;
+    for (sent = 0; sent < samples; sent++) begin
+      line   = rate_line[sent];
+      sender = int'(line[127:118]);
+      target = handshake + int'(line[117:96]);
+      while (cycle + 4 < target) begin
+        while (requested < samples && start + planned[requested] - lead <= cycle && requested - sent < 512) begin
+          void'(new_message(int'(rate_line[requested][127:118]), 64));
+          requested++;
+        end
+        @(posedge clk);
+      end
+      grant = grant_pool_head[sender];
+      if (grant < 0 || grant_log_cycle[grant] > target - 32) begin
+        fail($sformatf("rate sample %0d: no pull of sender %0d granted 32 cycles before its completion", sent, sender));
+        return;
+      end
+      grant_pool_head[sender] = grant_log_link[grant];
+      schedule_completion(target, {grant_log_issue[grant] + 32'(line[95:80]), grant_log_id[grant]}, KIND_AUTO);
+      while (last_completion_cycle < target) begin
+        @(posedge clk);
+      end
+      handshake = last_completion_cycle;
+      if (handshake != target) begin
+        note($sformatf("rate sample %0d handshake at %0d, planned %0d", sent, handshake, target));
+      end
+      if (filter_average[sender] != line[79:64] || filter_base[sender] != line[63:48] ||
+          model_rate != line[47:32] || expect_counter[C_RATE_CUT] != 32'(line[31:16]) ||
+          expect_counter[C_RATE_INCREASE] != 32'(line[15:0])) begin
+        note($sformatf("rate sample %0d: bench model A %h B %h R %h cuts %0d increases %0d, case %h %h %h %0d %0d",
+                       sent, filter_average[sender], filter_base[sender], model_rate, expect_counter[C_RATE_CUT],
+                       expect_counter[C_RATE_INCREASE], line[79:64], line[63:48], line[47:32], line[31:16], line[15:0]));
+      end
+      if (sent == samples - 1) begin
+        wait_cycles(RATE_READ_DELAY);
+        rate_reads(sent, sender, line, -1);
+      end else begin
+        spawn_rate_reads(sent, sender, line, handshake + int'(rate_line[sent + 1][117:96]) + RATE_NEXT_MARGIN);
+      end
+    end
+    wait_cycles(200);
+    for (int kind = 0; kind < 4; kind++) begin
+      $display("rate: %s read after %0d of %0d samples, %0d reads too late to count",
+               kind == 0 ? "DELAY" : kind == 1 ? "RATE" : kind == 2 ? "RATE_CUT" : "RATE_INCREASE",
+               rate_checked[kind], samples, rate_skipped[kind]);
+      if (rate_checked[kind] == 0) begin
+        fail("rate: a register could not be read after any sample");
+      end
+    end
+  endtask
+
+  // ====================================================================
+  // Test: random
+  // ====================================================================
+  // Random case file: per-sender pull sequences under random stalls
+  task automatic random_case();
+    string path;
+    int    requests;
+    int    senders;
+    int    pulls;
+    int    pull_base;
+    int    sender;
+    int    index;
+    path = {cases_dir, "/random_case.hex"};
+    if (!file_exists(path)) begin
+      fail($sformatf("cannot read %s", path));
+      return;
+    end
+    for (int i = 0; i <= 16383; i++) begin
+      random_word[i] = '1;
+    end
+    $readmemh(path, random_word);
+    requests  = int'(random_word[0]);
+    senders   = int'(random_word[1]);
+    pulls     = int'(random_word[2]);
+    pull_base = 6 + senders + requests;
+    if (requests <= 0 || senders <= 0 || pull_base + pulls > 16384 || random_word[pull_base + pulls - 1] == '1) begin
+      fail($sformatf("%s: header %0d requests, %0d senders, %0d pulls does not fit the file", path, requests, senders, pulls));
+      return;
+    end
+    write_register(ADDR_MAX_PULL, random_word[3][31:0]);
+    index = -1;
+    for (int i = 0; i < senders; i++) begin
+      sender              = int'(random_word[6 + i][57:48]);
+      random_next[sender] = pull_base + int'(random_word[6 + i][15:0]);
+      random_last[sender] = random_next[sender] + int'(random_word[6 + i][31:16]);
+      index = ahb_post(0, 1'b1, ADDR_WEIGHT_BASE + 14'(sender * 4), 32'(random_word[6 + i][47:32]), 3'b010, EXPECT_OKAY);
+      model_write(ADDR_WEIGHT_BASE + 14'(sender * 4), 32'(random_word[6 + i][47:32]));
+    end
+    ahb_wait(index);
+    random_file_on       = 1'b1;
+    completion_mode      = 2;
+    completion_delay_min = 32;
+    completion_delay_max = 300;
+    grant_ready_percent  = 70;
+    request_idle         = 30;
+    for (int i = 0; i < requests; i++) begin
+      void'(new_request(random_word[6 + senders + i][47:0]));
+    end
+    wait_cycles(1500);
+    grant_ready_percent = 30;
+    wait_cycles(1500);
+    grant_ready_percent = 100;
+    wait_idle(40000, "random case");
+    random_file_on = 1'b0;
+    request_idle   = 0;
+    for (int i = 0; i < senders; i++) begin
+      sender = int'(random_word[6 + i][57:48]);
+      if (random_next[sender] != random_last[sender]) begin
+        fail($sformatf("random case: sender %0d got %0d fewer pulls than expected", sender,
+                       random_last[sender] - random_next[sender]));
+      end
+    end
+    check_register(ADDR_REQ_ACCEPTED, random_word[4][31:0], "REQ_ACCEPTED after the random case");
+    check_register(ADDR_REQ_ZERO, random_word[5][31:0], "REQ_ZERO after the random case");
+    check_all_registers(1'b1);
+    $display("random case: %0d requests, %0d senders, %0d pulls", requests, senders, pulls);
+  endtask
+
+  task automatic test_random();
+    int pulls[$];
+    int group[$];
+    int sender;
+    int weight;
+    int length;
+    int unit;
+    int longest;
+    int index;
+    int seed;
+    watchdog_cycles = 80000;
+    seed = 1;
+    void'($value$plusargs("seed=%d", seed));
+    random_state = 32'h2545_F491 ^ 32'(seed * 32'h0101_0101);
+    start_up();
+    random_case();
+
+    // Own epochs with other pull sizes and weight writes during the traffic
+    pulls = '{1, 16, 64};
+    for (int epoch = 0; epoch < pulls.size(); epoch++) begin
+      write_register(ADDR_MAX_PULL, 32'(pulls[epoch]));
+      unit = 64 * pulls[epoch];
+      group.delete();
+      sender = 4 * random_range(0, 255);
+      for (int i = 0; i < 4; i++) begin
+        group.push_back(sender + i);
+      end
+      for (int i = 0; i < 8; i++) begin
+        group.push_back(random_range(0, 1023));
+      end
+      foreach (group[i]) begin
+        weight = random_range(0, 3) == 0 ? random_range(1, 8) : random_range(1, 2000);
+        write_register(ADDR_WEIGHT_BASE + 14'(group[i] * 4), 32'(weight));
+      end
+      grant_ready_percent  = epoch % 3 == 0 ? 100 : epoch % 3 == 1 ? 70 : 35;
+      completion_mode      = 2;
+      completion_delay_min = 32;
+      completion_delay_max = 32 + random_range(0, 400);
+      request_idle         = random_range(0, 60);
+      longest              = unit * 5 < 8192 ? unit * 5 : 8192;
+      for (int i = 0; i < 100; i++) begin
+        case (random_range(0, 9))
+          0:       length = 0;
+          1:       length = random_range(1, 64);
+          2:       length = unit * random_range(1, 4);
+          3:       length = unit * random_range(1, 3) + 1;
+          default: length = random_range(1, longest);
+        endcase
+        void'(new_message(group[random_range(0, group.size() - 1)], length));
+      end
+      for (int i = 0; i < 10; i++) begin
+        sender = group[random_range(0, group.size() - 1)];
+        index = ahb_post(0, 1'b1, ADDR_WEIGHT_BASE + 14'(sender * 4), 32'(random_range(1, 3000)), 3'b010, EXPECT_OKAY);
+        ahb_wait(index);
+        model_write(ADDR_WEIGHT_BASE + 14'(sender * 4), xfer_wdata[index]);
+        check_model(ADDR_WEIGHT_BASE + 14'(sender * 4));
+        wait_cycles(random_range(10, 200));
+      end
+      wait_idle(20000, $sformatf("random epoch %0d", epoch));
+      request_idle = 0;
+      foreach (group[i]) begin
+        check_model(ADDR_DELAY_BASE + 14'(group[i] * 4));
+      end
+      check_all_registers(1'b1);
+    end
+    $display("random: %0d grants, %0d messages", grants_total, message_count);
+  endtask
+
+  // ====================================================================
+  // Test: senders1024
+  // ====================================================================
+  task automatic test_senders1024();
+    int order[$];
+    int swap;
+    int pick;
+    int start;
+    int accepted;
+    watchdog_cycles = 30000;
+    start_up();
+    write_register(ADDR_MAX_PULL, 32'd1);
+    completion_mode      = 1;
+    completion_delay_min = 64;
+    for (int s = 0; s < SENDERS; s++) begin
+      order.push_back(s);
+    end
+
+    // First message of every sender, granted as it comes
+    for (int round = 0; round < 2; round++) begin
+      for (int i = SENDERS - 1; i > 0; i--) begin
+        pick        = random_range(0, i);
+        swap        = order[i];
+        order[i]    = order[pick];
+        order[pick] = swap;
+      end
+      grant_ready_percent = round == 0 ? 100 : 0;
+      accepted = requests_accepted;
+      start    = cycle;
+      foreach (order[i]) begin
+        void'(new_message(order[i], round == 0 ? random_range(1, 64) : random_range(65, 128)));
+      end
+      while (requests_accepted < accepted + SENDERS && cycle - start < 2 * SENDERS + 200) begin
+        @(posedge clk);
+      end
+      if (requests_accepted < accepted + SENDERS) begin
+        fail($sformatf("round %0d: %0d of 1024 requests accepted in %0d cycles, one every two cycles expected", round,
+                       requests_accepted - accepted, cycle - start));
+      end
+      while (requests_accepted < accepted + SENDERS && cycle - start < 16 * SENDERS) begin
+        @(posedge clk);
+      end
+      if (requests_accepted < accepted + SENDERS) begin
+        fail($sformatf("round %0d: only %0d of 1024 requests accepted in %0d cycles", round,
+                       requests_accepted - accepted, cycle - start));
+      end
+      $display("senders1024 round %0d: %0d requests accepted in %0d cycles", round, requests_accepted - accepted, cycle - start);
+      if (round == 1) begin
+        // Every descriptor is taken. Only a message whose two pulls both went
+        // into the pacer's grant queue frees one while the grants stall.
+        for (int i = 0; i < 64; i++) begin
+          void'(new_message(i, 64));
+        end
+        wait_cycles(400);
+        if (requests_accepted - accepted - SENDERS > 16) begin
+          fail($sformatf("%0d requests accepted beyond the 1,024 descriptors while the grants stall",
+                         requests_accepted - accepted - SENDERS));
+        end
+        grant_ready_percent = 100;
+      end
+      wait_idle(6000, $sformatf("senders1024 round %0d", round));
+    end
+
+    // The block keeps accepting
+    for (int i = 0; i < 64; i++) begin
+      void'(new_message(random_range(0, 1023), random_range(1, 200)));
+    end
+    wait_idle(2000, "senders1024 after");
+    check_all_registers(1'b1);
+  endtask
+
+  // ====================================================================
+  // Test: timeout
+  // ====================================================================
+  task automatic grant_one(input int sender);
+    int previous;
+    int start;
+    previous = sender_grants[sender];
+    void'(new_message(sender, 64));
+    start = cycle;
+    while (sender_grants[sender] == previous && cycle - start < 400) begin
+      @(posedge clk);
+    end
+    if (sender_grants[sender] == previous) begin
+      fail($sformatf("timeout: pull of sender %0d not granted", sender));
+    end
+  endtask
+
+  task automatic test_timeout();
+    int          start;
+    int          total;
+    logic [15:0] id;
+    logic [31:0] issue;
+    int          free_slot;
+    watchdog_cycles = 30000;
+    start_up();
+    write_register(ADDR_MAX_PULL, 32'd1);
+    write_register(ADDR_TIMEOUT, 32'd256);
+    grant_ready_percent = 100;
+
+    // Lost completions; only the sweep frees pull ids
+    completion_mode = 0;
+    total = 1100;
+    for (int i = 0; i < total; i++) begin
+      void'(new_message(i % 16, 64));
+    end
+    start = cycle;
+    while (grants_total < total && cycle - start < 11000) begin
+      @(posedge clk);
+    end
+    if (grants_total < total) begin
+      fail($sformatf("timeout: %0d of %0d pulls granted with the completions lost", grants_total, total));
+    end
+    $display("timeout: %0d grants without completions in %0d cycles", grants_total, cycle - start);
+    wait_cycles(4096 + 600);
+    for (int i = 0; i < 1024; i++) begin
+      if (slot_busy[i]) begin
+        slot_busy[i] = 1'b0;
+        slot_tag[i]  = slot_tag[i] + 6'd1;
+        expect_counter[C_TIMEOUT_FREED]++;
+      end
+    end
+    check_model(ADDR_TIMEOUT_FREED);
+    check_all_registers(1'b1);
+    write_register(ADDR_TIMEOUT_FREED, 32'd0);
+    check_model(ADDR_TIMEOUT_FREED);
+
+    // Late completions
+    write_register(ADDR_TIMEOUT, 32'h0400);
+    grant_one(20);
+    schedule_completion(cycle + 40, {sender_last_issue[20] + 32'h0400, sender_last_id[20]}, KIND_AUTO);
+    wait_cycles(60);
+    grant_one(20);
+    schedule_completion(cycle + 40, {sender_last_issue[20] + 32'h0401, sender_last_id[20]}, KIND_AUTO);
+    wait_cycles(60);
+    grant_one(21);
+    schedule_completion(cycle + 40, {sender_last_issue[21] + 32'hFFFF, sender_last_id[21]}, KIND_AUTO);
+    wait_cycles(60);
+    grant_one(22);
+    schedule_completion(cycle + 40, {sender_last_issue[22] + 32'h1F000, sender_last_id[22]}, KIND_AUTO);
+    wait_cycles(60);
+
+    // Stale completions: wrong tag, freed slot, before the write-back
+    grant_one(23);
+    id    = sender_last_id[23];
+    issue = sender_last_issue[23];
+    schedule_completion(cycle + 40, {issue + 32'd90, id ^ 16'h0400}, KIND_AUTO);
+    schedule_completion(cycle + 50, {issue + 32'd90, id}, KIND_AUTO);
+    schedule_completion(cycle + 60, {issue + 32'd90, id}, KIND_AUTO);
+    wait_cycles(80);
+    free_slot = 517;
+    while (slot_busy[free_slot]) begin
+      free_slot++;
+    end
+    schedule_completion(cycle + 1, {32'd5, 6'd0, 10'(free_slot)}, KIND_AUTO);
+    wait_cycles(10);
+    completion_mode = 3;
+    early_sender    = 24;
+    void'(new_message(24, 64));
+    wait_cycles(60);
+    completion_mode = 0;
+    schedule_completion(cycle + 1, {sender_last_issue[24] + 32'd70, sender_last_id[24]}, KIND_AUTO);
+    wait_idle(2000, "timeout");
+    if (expect_counter[C_CPL_LATE] != 3 || expect_counter[C_CPL_STALE] != 4 || expect_counter[C_CPL_ACCEPTED] != 3) begin
+      fail($sformatf("bench: late %0d stale %0d accepted %0d, planned 3 4 3", expect_counter[C_CPL_LATE],
+                     expect_counter[C_CPL_STALE], expect_counter[C_CPL_ACCEPTED]));
+    end
+    check_all_registers(1'b1);
+    for (int s = 20; s <= 24; s++) begin
+      check_model(ADDR_DELAY_BASE + 14'(s * 4));
+    end
+  endtask
+
+  // ====================================================================
+  // Test: calendar
+  // ====================================================================
+  task automatic test_calendar();
+    real grant_interval;
+    real completion_interval;
+    int  missing;
+    watchdog_cycles = 40000;
+    start_up();
+    completion_mode      = 1;
+    completion_delay_min = 64;
+    grant_ready_percent  = 100;
+    load_shares("calendar");
+    if (!shares_loaded) begin
+      return;
+    end
+    watchdog_cycles = cycle + 4 * window_size + 30000;
+    feeder_depth  = 2;
+    feeder_length = 4096;
+    share_skip    = 2 * phase_size;
+    interval_skip = 1024;
+    interval_size = 4096;
+    run_phase("calendar", 1'b1, 1'b0, 1'b0, 3 * window_size + 10000, grant_interval, completion_interval);
+    missing = 0;
+    for (int i = 0; i < phase_size; i++) begin
+      if (window_count[phase_sender[i]] == 0) begin
+        missing++;
+      end
+    end
+    if (missing > 0) begin
+      fail($sformatf("calendar: %0d senders not served in the window", missing));
+    end
+    $display("calendar grant interval %0.2f cycles", grant_interval);
+  endtask
+
+  // ====================================================================
+  // Start
+  // ====================================================================
+  initial begin
+    for (int s = 0; s < SENDERS; s++) begin
+      sender_last_id[s]    = '0;
+      sender_last_issue[s] = '0;
+      sender_grants[s]     = 0;
+      window_count[s]      = 0;
+      random_next[s]       = 0;
+      random_last[s]       = 0;
+    end
+    for (int i = 0; i < 1024; i++) begin
+      slot_known[i]  = 1'b0;
+      slot_tag[i]    = '0;
+      slot_sender[i] = '0;
+      slot_issue[i]  = '0;
+      slot_cycle[i]  = 0;
+      slot_freed[i]  = -1000;
+    end
+    for (int i = 0; i < FT_DEPTH; i++) begin
+      ft_history_valid[i] = 1'b0;
+      ft_history_data[i]  = '0;
+    end
+    ft_last_data = '0;
+    grant_held   = '0;
+    model_core_reset();
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("cases=%s", cases_dir));
+    #0.1;
+    rst_n   = 1'b0;
+    hresetn = 1'b0;
+    case (test_name)
+      "workload":    test_workload();
+      "loop":        test_loop();
+      "feedthrough": test_feedthrough();
+      "core_reset":  test_core_reset();
+      "ahb_reset":   test_ahb_reset();
+      "registers":   test_registers();
+      "fairness":    test_fairness();
+      "rate":        test_rate();
+      "random":      test_random();
+      "senders1024": test_senders1024();
+      "timeout":     test_timeout();
+      "calendar":    test_calendar();
+      default:       fail($sformatf("unknown test '%s'", test_name));
+    endcase
+    wait_cycles(10);
+    finish_run();
+  end
+
+endmodule
