@@ -156,7 +156,7 @@ never decreases.
 
 Finish times are compared as signed 24-bit differences. Equal finish times are
 served in the order in which they were stamped. The order is exact among the
-``LIST_DEPTH`` earliest senders (48). Senders beyond those wait in a calendar
+``LIST_DEPTH`` earliest senders (32). Senders beyond those wait in a calendar
 of 512 slots, each 16,384 units of virtual time wide, and are served slot by
 slot, the last stamped first within a slot. A sender is therefore served at
 most one slot width of virtual time out of its exact order, and only while

@@ -132,7 +132,10 @@ wrappers                    with their users                         SRAMs, cloc
 3.2 Eligibility list
 --------------------
 
-The list holds ``LIST_DEPTH`` entries sorted by finish time. Each insert
+The list holds ``LIST_DEPTH`` entries sorted by finish time. The plan was 48
+entries. The first synthesis gave 122,084 cells at 48 and 110,610 at 32, so
+``LIST_DEPTH`` is 32, the accepted depth that comes nearest to the
+50,000-cell estimate. Each insert
 broadcasts one finish time to every entry, every entry compares it in
 parallel, and the list shifts at the insertion point. A pop and an insert
 can happen in the same cycle. Each entry carries the inputs of its next stamp

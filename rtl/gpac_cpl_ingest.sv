@@ -732,7 +732,6 @@ module gpac_cpl_ingest
   // are held off a bank two periods behind, so every row is examined at
   // least once every 256 x 12 + 48 = 3,120 cycles.
   logic [ISSUE_W-1:0]  sweep_age;
-  logic [DELAY_W-1:0]  sweep_age_sat;
   logic                sweep_expired;
   logic                sweep_tick;
   logic                sw2_kill;
@@ -740,8 +739,9 @@ module gpac_cpl_ingest
   always_comb begin
     sweep_tick    = sweep_timer == 4'(SWEEP_PERIOD - 1);
     sweep_age     = time_now - sw2_entry.issue;
-    sweep_age_sat = sweep_age[ISSUE_W-1] ? '1 : sweep_age[DELAY_W-1:0];
-    sweep_expired = sw2_entry.valid && (sweep_age_sat > cfg_timeout);
+    // The age is compared unsaturated, so that a slot is still freed
+    // with TIMEOUT at 0xFFFF once its age passes 65,535.
+    sweep_expired = sw2_entry.valid && (sweep_age > {1'b0, cfg_timeout});
     sw2_kill      = c3_valid && c3_match && (c3_cpl.slot == {sw2_row, sw2_bank});
   end
 

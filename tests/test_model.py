@@ -259,8 +259,9 @@ def test_calendar_slot_coarse_order():
 
 
 def test_list_and_calendar_sharing_one_slot():
+    # The case of the design review, with a list of 48 entries
     weights = [(100 + i, 20001 + i) for i in range(48)]
-    model = make_model(gm.LIST_DEPTH, weights + [(200, 20000)], MAX_PULL=1)
+    model = make_model(48, weights + [(200, 20000)], MAX_PULL=1)
     scheduler = model.scheduler
     for sender, _ in weights:
         model.request(sender, sender, 65472)
@@ -273,7 +274,7 @@ def test_list_and_calendar_sharing_one_slot():
     assert gm.calendar_slot(20000) == gm.calendar_slot(20048)
     assert (scheduler.evictions, scheduler.refills) == (1, 0)
     assert scheduler.calendar_count == 1
-    assert len(scheduler.list) == gm.LIST_DEPTH
+    assert len(scheduler.list) == 48
     assert scheduler.finish[scheduler.list[-1]] == 20047
 
     # Heavier senders join and keep their share
@@ -287,7 +288,7 @@ def test_list_and_calendar_sharing_one_slot():
         moves = scheduler.evictions + scheduler.refills
         counts[model.next_pull().sender] += 1
         assert scheduler.evictions + scheduler.refills - moves <= 1
-        assert len(scheduler.list) == gm.LIST_DEPTH
+        assert len(scheduler.list) == 48
 
     ideal = gm.ideal_counts(weights + heavy + [(200, 20000)], 5000)
     for sender, expected in ideal.items():
