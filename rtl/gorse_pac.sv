@@ -5,7 +5,7 @@
 module gorse_pac
   import gpac_pkg::*;
 #(
-  parameter int LIST_DEPTH = 48
+  parameter int LIST_DEPTH = 32
 ) (
   // Clocks and resets
   input  logic         clk,
@@ -299,14 +299,66 @@ module gorse_pac
   logic  pull_ready;
   pull_t pull;
 
-  gpac_req_queue_sched #(
-    .LIST_DEPTH (LIST_DEPTH)
-  ) u_sched_core (
+  // Queue to scheduler
+  logic                 act_valid;
+  logic                 act_ready;
+  logic [SENDER_W-1:0]  act_sender;
+  logic [DESC_W-1:0]    act_desc;
+  logic [63:0]          act_word;
+
+  logic                 desc_rd_valid;
+  logic [DESC_W-1:0]    desc_rd_desc;
+  logic [63:0]          desc_rd_word;
+
+  logic                 desc_op_valid;
+  logic                 desc_op_ready;
+  logic                 desc_op_retire;
+  logic [SENDER_W-1:0]  desc_op_sender;
+  logic [DESC_W-1:0]    desc_op_desc;
+
+  logic                 wb_valid;
+  logic                 wb_ready;
+  logic [DESC_W-1:0]    wb_desc;
+  logic [OFFSET_W-1:0]  wb_offset;
+  logic [3:0]           wbk_done;
+  logic [31:0]          wbk_row;
+
+  gpac_req_queue u_req_queue (
     .clk             (clk),
     .rst_n           (core_rst_n),
+    .init_done       (init_done),
     .req_valid       (req_valid),
     .req_ready       (req_ready),
     .req_data        (req_data),
+    .act_valid       (act_valid),
+    .act_ready       (act_ready),
+    .act_sender      (act_sender),
+    .act_desc        (act_desc),
+    .act_word        (act_word),
+    .rd_valid        (desc_rd_valid),
+    .rd_desc         (desc_rd_desc),
+    .rd_word         (desc_rd_word),
+    .op_valid        (desc_op_valid),
+    .op_ready        (desc_op_ready),
+    .op_retire       (desc_op_retire),
+    .op_sender       (desc_op_sender),
+    .op_desc         (desc_op_desc),
+    .wb_valid        (wb_valid),
+    .wb_ready        (wb_ready),
+    .wb_desc         (wb_desc),
+    .wb_offset       (wb_offset),
+    .wbk_done        (wbk_done),
+    .wbk_row         (wbk_row),
+    .init_done_queue (init_done_queue),
+    .ev_req_accepted (ev_req_accepted),
+    .ev_req_zero     (ev_req_zero)
+  );
+
+  gpac_wfq_sched #(
+    .LIST_DEPTH (LIST_DEPTH)
+  ) u_wfq_sched (
+    .clk             (clk),
+    .rst_n           (core_rst_n),
     .cfg_max_pull    (cfg_max_pull),
     .pull_valid      (pull_valid),
     .pull_ready      (pull_ready),
@@ -317,10 +369,26 @@ module gorse_pac
     .wt_wdata        (wt_wdata),
     .wt_ack          (wt_ack),
     .wt_rdata        (wt_rdata),
-    .init_done_queue (init_done_queue),
-    .init_done_sched (init_done_sched),
-    .ev_req_accepted (ev_req_accepted),
-    .ev_req_zero     (ev_req_zero)
+    .act_valid       (act_valid),
+    .act_ready       (act_ready),
+    .act_sender      (act_sender),
+    .act_desc        (act_desc),
+    .act_word        (act_word),
+    .rd_valid        (desc_rd_valid),
+    .rd_desc         (desc_rd_desc),
+    .rd_word         (desc_rd_word),
+    .op_valid        (desc_op_valid),
+    .op_ready        (desc_op_ready),
+    .op_retire       (desc_op_retire),
+    .op_sender       (desc_op_sender),
+    .op_desc         (desc_op_desc),
+    .wb_valid        (wb_valid),
+    .wb_ready        (wb_ready),
+    .wb_desc         (wb_desc),
+    .wb_offset       (wb_offset),
+    .wbk_done        (wbk_done),
+    .wbk_row         (wbk_row),
+    .init_done_sched (init_done_sched)
   );
 
   // ====================================================================

@@ -42,7 +42,7 @@ def main():
     libs = " ".join(str(path) for path in MODELS + [stub])
     script = (f"read_verilog -lib {libs}; "
               f"read_slang --ignore-assertions --top gorse_pac {' '.join(rtl)}; "
-              f"hierarchy -top gorse_pac; proc; flatten; opt_clean; "
+              f"hierarchy -top gorse_pac; proc; flatten; bwmuxmap; opt_clean; "
               f"write_verilog -noattr {flat}")
     if run(["yosys", "-q", "-p", script], out / "yosys.log") != 0:
         print(f"XCHECK FAIL: elaboration failed, see {out / 'yosys.log'}")

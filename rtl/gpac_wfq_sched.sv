@@ -1,0 +1,1876 @@
+// ----------------------------------------------------------------------
+// gpac_wfq_sched.sv    Weighted fair scheduler, calendar and pull output
+// ----------------------------------------------------------------------
+
+module gpac_wfq_sched
+  import gpac_pkg::*;
+#(
+  parameter int LIST_DEPTH = 48
+) (
+  input  logic                clk,
+  input  logic                rst_n,
+  input  logic [6:0]          cfg_max_pull,
+
+  // Pull stream to the pacer
+  output logic                pull_valid,
+  input  logic                pull_ready,
+  output pull_t               pull,
+
+  // Weight access
+  input  logic                wt_req,
+  input  logic                wt_write,
+  input  logic [SENDER_W-1:0] wt_sender,
+  input  logic [15:0]         wt_wdata,
+  output logic                wt_ack,
+  output logic [15:0]         wt_rdata,
+
+  // Activations from the request queue
+  input  logic                act_valid,
+  output logic                act_ready,
+  input  logic [SENDER_W-1:0] act_sender,
+  input  logic [DESC_W-1:0]   act_desc,
+  input  logic [63:0]         act_word,
+
+  // Descriptor read port, word in the cycle after the request
+  output logic                rd_valid,
+  output logic [DESC_W-1:0]   rd_desc,
+  input  logic [63:0]         rd_word,
+
+  // Descriptor operations to the request queue
+  output logic                op_valid,
+  input  logic                op_ready,
+  output logic                op_retire,
+  output logic [SENDER_W-1:0] op_sender,
+  output logic [DESC_W-1:0]   op_desc,
+
+  // Offset write-backs to the request queue
+  output logic                wb_valid,
+  input  logic                wb_ready,
+  output logic [DESC_W-1:0]   wb_desc,
+  output logic [OFFSET_W-1:0] wb_offset,
+  input  logic [3:0]          wbk_done,
+  input  logic [31:0]         wbk_row,
+
+  output logic                init_done_sched
+);
+
+  // ====================================================================
+  // Constants and records
+  // ====================================================================
+  // Descriptor word fields (units of 64 bytes, stored minus one)
+  localparam int W_NEXT      = 54;
+  localparam int W_NV        = 53;
+  localparam int W_HANDLE    = 31;
+  localparam int W_UNITS     = 21;
+  localparam int W_OFFSET    = 11;
+  localparam int W_NUNITS    = 1;
+
+  // Scheduler slice half: finish 24, weight 16, link 10, desc 10, state 2
+  localparam int S_FINISH    = 40;
+  localparam int S_WEIGHT    = 24;
+  localparam int S_LINK      = 14;
+  localparam int S_DESC      = 4;
+  localparam int S_LINKED    = 2;
+
+  localparam int PUSH_DEPTH  = 16;
+  localparam int OPQ_DEPTH   = 8;
+  localparam int WBQ_DEPTH   = 8;
+  localparam int RAB_N       = 8;
+  localparam int RAB_W       = $clog2(RAB_N);
+  localparam int PARK_N      = 3;
+  localparam int REFILL_N    = 6;
+  localparam int SB_N        = 8;
+
+
+  localparam logic [1:0] TAG_RAB     = 2'd1;
+  localparam logic [1:0] TAG_PARK    = 2'd2;
+  localparam logic [1:0] TAG_REFILL  = 2'd3;
+
+  localparam logic [1:0] KIND_ACT    = 2'd0;
+  localparam logic [1:0] KIND_REFILL = 2'd1;
+
+  // List entry of the sender's next pull k. The n* fields describe pull
+  // k+1, so that a restamp needs no memory read: step = nsize x weight,
+  // nrem = units left in the descriptor of pull k+1 after it, and next
+  // is the successor of the descriptor of pull k.
+  typedef struct packed {
+    logic [SENDER_W-1:0] sender;
+    logic [15:0]         weight;
+    logic [21:0]         step;
+    logic                more;
+    logic [6:0]          nsize;
+    logic                nchg;
+    logic [9:0]          nrem;
+    logic [DESC_W-1:0]   desc;
+    logic [HANDLE_W-1:0] handle;
+    logic [OFFSET_W-1:0] offset;
+    logic [6:0]          size;
+    logic [DESC_W-1:0]   next;
+    logic                nvalid;
+    logic [9:0]          nunits;
+  } entry_t;
+
+  localparam int ENTRY_W = $bits(entry_t);
+
+  typedef struct packed {
+    logic [SENDER_W-1:0] sender;
+    logic [23:0]         key;
+    logic [DESC_W-1:0]   desc;
+    logic [OFFSET_W-1:0] offset;
+  } push_t;
+
+  typedef struct packed {
+    logic                retire;
+    logic [SENDER_W-1:0] sender;
+    logic [DESC_W-1:0]   desc;
+  } op_t;
+
+  // a precedes b in signed 24-bit distance
+  function automatic logic precedes(input logic [23:0] a, input logic [23:0] b);
+    return (a - b) >= 24'h800000;
+  endfunction
+
+  function automatic logic [6:0] clip(input logic [10:0] units, input logic [6:0] limit);
+    return (units >= {4'd0, limit}) ? limit : units[6:0];
+  endfunction
+
+  function automatic logic bank_of(input logic [SENDER_W-1:0] sender);
+    return ^sender;
+  endfunction
+
+  // ====================================================================
+  // Initialization pass and serve phase
+  // ====================================================================
+  logic [7:0] init_row;
+  logic       init_active;
+  logic       phase;
+  logic       serve_cycle;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      init_row        <= '0;
+      init_done_sched <= 1'b0;
+      phase           <= 1'b0;
+    end else begin
+      phase <= !phase;
+      if (!init_done_sched) begin
+        init_row <= init_row + 8'd1;
+        if (init_row == 8'hFF) begin
+          init_done_sched <= 1'b1;
+        end
+      end
+    end
+  end
+
+  assign init_active = !init_done_sched;
+  assign serve_cycle = init_done_sched & !phase;
+
+
+  // ====================================================================
+  // Eligibility list
+  // ====================================================================
+  logic               ins_valid;
+  logic [23:0]        ins_key;
+  entry_t             ins_entry;
+  logic               list_pop;
+  logic               head_valid;
+  logic [23:0]        head_key;
+  logic [ENTRY_W-1:0] head_bits;
+  entry_t             head;
+  logic               list_full;
+  logic [6:0]         list_count;
+  logic               last_valid;
+  logic [23:0]        last_key;
+  logic               evict_valid;
+  logic [23:0]        evict_key;
+  logic [ENTRY_W-1:0] evict_bits;
+
+  gpac_elig_list #(
+    .DEPTH     (LIST_DEPTH),
+    .KEY_W     (24),
+    .PAYLOAD_W (ENTRY_W)
+  ) u_elig_list (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .ins_valid     (ins_valid),
+    .ins_key       (ins_key),
+    .ins_payload   (ins_entry),
+    .pop           (list_pop),
+    .head_valid    (head_valid),
+    .head_key      (head_key),
+    .head_payload  (head_bits),
+    .full          (list_full),
+    .count         (list_count),
+    .last_valid    (last_valid),
+    .last_key      (last_key),
+    .evict_valid   (evict_valid),
+    .evict_key     (evict_key),
+    .evict_payload (evict_bits)
+  );
+
+  assign head = entry_t'(head_bits);
+
+  // An evicted entry keeps only what its slice row and descriptor hold
+  /* verilator lint_off UNUSEDSIGNAL */
+  entry_t evicted;
+  /* verilator lint_on UNUSEDSIGNAL */
+  assign evicted = entry_t'(evict_bits);
+
+  // ====================================================================
+  // Shared state declared ahead of use
+  // ====================================================================
+  logic [23:0]      vtime;
+  logic [1:0]       out_count;
+  logic [1:0]       park_count;
+  logic [4:0]       push_count;
+  logic [3:0]       opq_count;
+  logic             wt_urgent;
+  logic [10:0]      cal_count;
+  logic             cal_empty;
+  logic [RAB_W-1:0] hit_idx_q;
+
+  // Served entry and the entries outside the list it is chosen from
+  entry_t           sv;
+  entry_t           ir;
+  logic [23:0]      ir_key;
+  logic             ir_valid;
+  entry_t           pk;
+  logic [23:0]      pk_key;
+  logic             pk_take;
+  logic             pk_insert;
+  entry_t           pk_entry   [PARK_N];
+  logic [23:0]      park_key   [PARK_N];
+  logic             park_ready [PARK_N];
+
+  assign cal_empty = (cal_count == '0) & (push_count == '0);
+
+  // ====================================================================
+  // Read-ahead buffer
+  // ====================================================================
+  // Successor words fetched ahead of a descriptor change, keyed by the
+  // descriptor. nfirst is the first pull size of the word's own successor.
+  logic                rab_valid  [RAB_N];
+  logic [DESC_W-1:0]   rab_desc   [RAB_N];
+  logic [HANDLE_W-1:0] rab_handle [RAB_N];
+  logic [DESC_W-1:0]   rab_next   [RAB_N];
+  logic                rab_nv     [RAB_N];
+  logic [9:0]          rab_nunits [RAB_N];
+  logic [6:0]          rab_nfirst [RAB_N];
+  logic [RAB_W-1:0]    rab_wr;
+
+  // Lookup for the head's successor
+  logic                hit;
+  logic [RAB_W-1:0]    hit_idx;
+  logic [HANDLE_W-1:0] hit_handle;
+  logic [DESC_W-1:0]   hit_next;
+  logic                hit_nv;
+  logic [9:0]          hit_nunits;
+  logic [6:0]          hit_nfirst;
+
+  always_comb begin
+    hit        = 1'b0;
+    hit_idx    = '0;
+    hit_handle = '0;
+    hit_next   = '0;
+    hit_nv     = 1'b0;
+    hit_nunits = '0;
+    hit_nfirst = '0;
+    for (int i = 0; i < RAB_N; i++) begin
+      if (rab_valid[i] & (rab_desc[i] == sv.next)) begin
+        hit        = 1'b1;
+        hit_idx    = RAB_W'(i);
+        hit_handle = hit_handle | rab_handle[i];
+        hit_next   = hit_next   | rab_next[i];
+        hit_nv     = hit_nv     | rab_nv[i];
+        hit_nunits = hit_nunits | rab_nunits[i];
+        hit_nfirst = hit_nfirst | rab_nfirst[i];
+      end
+    end
+  end
+
+  // ====================================================================
+  // Serve decision
+  // ====================================================================
+  // The next serve takes the smallest stamp among the list head, the
+  // former's result and a parked restamp that is ready, chosen in the
+  // cycle before, so that an entry outside the list costs no slot.
+  localparam logic [1:0] SRC_LIST = 2'd0;
+  localparam logic [1:0] SRC_IR   = 2'd1;
+  localparam logic [1:0] SRC_PARK = 2'd2;
+
+  logic        src_ok;
+  logic [1:0]  src;
+  logic [1:0]  src_park;
+  logic [23:0] sv_key;
+  logic        sv_valid;
+  logic        serve;
+  logic        head_change;
+  logic [23:0] next_key;
+  logic        chain_read;
+  logic        n_more;
+  logic        n_nchg;
+  logic [6:0]  n_nsize;
+
+  always_comb begin
+    case (src)
+      SRC_IR: begin
+        sv       = ir;
+        sv_key   = ir_key;
+        sv_valid = ir_valid;
+      end
+      SRC_PARK: begin
+        sv       = pk_entry[src_park];
+        sv_key   = park_key[src_park];
+        sv_valid = park_ready[src_park];
+      end
+      default: begin
+        sv       = head;
+        sv_key   = head_key;
+        sv_valid = head_valid;
+      end
+    endcase
+  end
+
+  assign head_change = sv.more & sv.nchg;
+
+  assign serve = serve_cycle & sv_valid & (out_count <= 2'd1) & !wt_urgent & src_ok
+               & (!head_change | (park_count < 2'(PARK_N)))
+               & (push_count <= 5'(PUSH_DEPTH - 6)) & (opq_count <= 4'(OPQ_DEPTH - 2));
+
+  assign list_pop   = serve & (src == SRC_LIST);
+  assign next_key   = sv_key + {2'b00, sv.step};
+  assign chain_read = serve & head_change & hit & hit_nv;
+
+  // Pull k+1 and what follows it, decided now so the restamp inserts
+  // next cycle
+  always_comb begin
+    if (sv.nrem != '0) begin
+      n_more  = 1'b1;
+      n_nchg  = 1'b0;
+      n_nsize = clip({1'b0, sv.nrem}, cfg_max_pull);
+    end else if (sv.nchg) begin
+      n_more  = hit_nv;
+      n_nchg  = 1'b1;
+      n_nsize = hit_nfirst;
+    end else begin
+      n_more  = sv.nvalid;
+      n_nchg  = 1'b1;
+      n_nsize = clip(11'(sv.nunits) + 11'd1, cfg_max_pull);
+    end
+  end
+
+  // Served pull, one cycle later
+  logic                s1_valid;
+  entry_t              s1;
+  logic [23:0]         s1_key;
+  logic                s1_hit;
+  logic                s1_chain;
+  logic                s1_more;
+  logic                s1_nchg;
+  logic [6:0]          s1_nsize;
+  logic [HANDLE_W-1:0] s1_whandle;
+  logic [DESC_W-1:0]   s1_wnext;
+  logic                s1_wnv;
+  logic [9:0]          s1_wnunits;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      s1_valid <= 1'b0;
+      vtime    <= '0;
+    end else begin
+      s1_valid <= serve;
+      if (serve & precedes(vtime, sv_key)) begin
+        vtime <= sv_key;
+      end
+    end
+    if (serve) begin
+      s1         <= sv;
+      s1_key     <= next_key;
+      s1_hit     <= hit;
+      s1_chain   <= chain_read;
+      s1_more    <= n_more;
+      s1_nchg    <= n_nchg;
+      s1_nsize   <= n_nsize;
+      s1_whandle <= hit_handle;
+      s1_wnext   <= hit_next;
+      s1_wnv     <= hit_nv;
+      s1_wnunits <= hit_nunits;
+    end
+  end
+
+  // ====================================================================
+  // Restamp of the served sender
+  // ====================================================================
+  logic        rs_valid;
+  logic        rs_insert;
+  logic        rs_push;
+  logic        rs_park;
+  entry_t      rs;
+  logic [10:0] rs_base;
+  logic        s1_done;
+
+  always_comb begin
+    rs        = s1;
+    rs.size   = s1.nsize;
+    rs.more   = s1_more;
+    rs.nchg   = s1_nchg;
+    rs.nsize  = s1_nsize;
+    if (s1.nchg) begin
+      rs.desc   = s1.next;
+      rs.handle = s1_whandle;
+      rs.offset = '0;
+      rs.next   = s1_wnext;
+      rs.nvalid = s1_wnv;
+      rs.nunits = s1_wnunits;
+    end else begin
+      rs.offset = s1.offset + 10'(s1.size);
+    end
+    rs_base = (s1.nrem != '0) ? 11'(s1.nrem) : (11'(rs.nunits) + 11'd1);
+    rs.nrem = 10'(rs_base - 11'(s1_nsize));
+    rs.step = 22'(s1_nsize) * 22'(s1.weight);
+  end
+
+  assign rs_valid  = s1_valid & s1.more & (!s1.nchg | s1_hit);
+  assign rs_park   = s1_valid & s1.more & s1.nchg & !s1_hit;
+  assign rs_insert = rs_valid & (list_full | cal_empty | (last_valid & precedes(s1_key, last_key)));
+  assign rs_push   = rs_valid & !rs_insert;
+  assign s1_done   = s1_valid & (s1.nchg | !s1.more);
+
+  // ====================================================================
+  // Former: activation and refill to a list entry
+  // ====================================================================
+  logic                fm_in_valid;
+  logic [1:0]          fm_in_kind;
+  logic [SENDER_W-1:0] fm_in_sender;
+  logic [15:0]         fm_in_weight;
+  logic [23:0]         fm_in_key;
+  logic [DESC_W-1:0]   fm_in_desc;
+  logic [63:0]         fm_in_word;
+  logic                fm_move;
+  logic                fm_take_refill;
+  logic                fm_take_act;
+
+  // Stage 1: size of the pull
+  logic                f1_valid;
+  logic [1:0]          f1_kind;
+  logic [23:0]         f1_key;
+  entry_t              f1;
+  logic [10:0]         f1_rem;
+  logic [10:0]         f1_nunits;
+
+  // Stage 2: size of the pull after it
+  logic                f2_valid;
+  logic [1:0]          f2_kind;
+  logic [23:0]         f2_key;
+  entry_t              f2;
+  logic [10:0]         f2_base;
+
+  // Stage 3: products
+  logic                f3_valid;
+  logic [1:0]          f3_kind;
+  logic [23:0]         f3_key;
+  entry_t              f3;
+  logic [21:0]         f3_prod;
+
+  // Insert request, taken in a serve cycle
+  logic [1:0]          ir_kind;
+  logic [21:0]         ir_prod;
+  logic                ir_seen;
+  logic                ir_served;
+  logic                ir_take;
+  logic                ir_insert;
+  logic                ir_push;
+
+  logic [10:0]         f1_r1;
+
+  assign fm_move   = !ir_valid | ir_take | ir_served;
+  assign ir_served = serve & (src == SRC_IR);
+  assign f1_r1   = f1_rem - 11'(f1.size);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      f1_valid <= 1'b0;
+      f2_valid <= 1'b0;
+      f3_valid <= 1'b0;
+      ir_valid <= 1'b0;
+      ir_seen  <= 1'b0;
+    end else begin
+      ir_seen <= ir_valid & !fm_move;
+      if (fm_move) begin
+        f1_valid <= fm_in_valid;
+        f2_valid <= f1_valid;
+        f3_valid <= f2_valid;
+        ir_valid <= f3_valid;
+      end
+    end
+    if (fm_move) begin
+      f1_kind          <= fm_in_kind;
+      f1_key           <= fm_in_key;
+      f1               <= '0;
+      f1.sender        <= fm_in_sender;
+      f1.weight        <= fm_in_weight;
+      f1.desc          <= fm_in_desc;
+      f1.handle        <= fm_in_word[W_HANDLE +: HANDLE_W];
+      f1.offset        <= fm_in_word[W_OFFSET +: OFFSET_W];
+      f1.next          <= fm_in_word[W_NEXT +: DESC_W];
+      f1.nvalid        <= fm_in_word[W_NV];
+      f1.nunits        <= fm_in_word[W_NUNITS +: 10];
+      f1.size          <= clip(11'(fm_in_word[W_UNITS +: 10]) + 11'd1 - 11'(fm_in_word[W_OFFSET +: OFFSET_W]), cfg_max_pull);
+      f1_rem           <= 11'(fm_in_word[W_UNITS +: 10]) + 11'd1 - 11'(fm_in_word[W_OFFSET +: OFFSET_W]);
+      f1_nunits        <= 11'(fm_in_word[W_NUNITS +: 10]) + 11'd1;
+
+      f2_kind          <= f1_kind;
+      f2_key           <= f1_key;
+      f2               <= f1;
+      if (f1_r1 != '0) begin
+        f2.more  <= 1'b1;
+        f2.nchg  <= 1'b0;
+        f2.nsize <= clip(f1_r1, cfg_max_pull);
+        f2_base  <= f1_r1;
+      end else begin
+        f2.more  <= f1.nvalid;
+        f2.nchg  <= 1'b1;
+        f2.nsize <= clip(f1_nunits, cfg_max_pull);
+        f2_base  <= f1_nunits;
+      end
+
+      f3_kind          <= f2_kind;
+      f3_key           <= f2_key;
+      f3               <= f2;
+      f3.nrem          <= 10'(f2_base - 11'(f2.nsize));
+      f3.step          <= 22'(f2.nsize) * 22'(f2.weight);
+      f3_prod          <= 22'(f2.size) * 22'(f2.weight);
+
+      ir_kind          <= f3_kind;
+      ir               <= f3;
+      ir_prod          <= f3_prod;
+      ir_key           <= (f3_kind == KIND_ACT) ? (vtime + {2'b00, f3_prod}) : f3_key;
+    end else if (ir_kind == KIND_ACT) begin
+      // A waiting activation is stamped again from V every cycle
+      ir_key <= vtime + {2'b00, ir_prod};
+    end
+  end
+
+  // Insert or calendar decision in a serve cycle. A refill that finds
+  // the list full goes back to its slot.
+  always_comb begin
+    ir_insert = 1'b0;
+    if (ir_kind == KIND_ACT) begin
+      ir_insert = (last_valid & precedes(ir_key, last_key)) | (!list_full & cal_empty);
+    end else begin
+      ir_insert = !list_full;
+    end
+  end
+
+  assign ir_take = serve_cycle & ir_valid & (push_count <= 5'(PUSH_DEPTH - 6)) & !pk_take
+                 & !ir_served & ((ir_kind != KIND_ACT) | ir_seen);
+  assign ir_push = ir_take & !ir_insert;
+
+  // List insert: restamp in the cycle after a serve, parked restamps and
+  // former results in serve cycles
+  always_comb begin
+    if (rs_insert) begin
+      ins_valid = 1'b1;
+      ins_key   = s1_key;
+      ins_entry = rs;
+    end else if (pk_take) begin
+      ins_valid = pk_insert;
+      ins_key   = pk_key;
+      ins_entry = pk;
+    end else begin
+      ins_valid = ir_take & ir_insert;
+      ins_key   = ir_key;
+      ins_entry = ir;
+    end
+  end
+
+  // ====================================================================
+  // Parked restamps
+  // ====================================================================
+  // A descriptor change whose successor word is not at hand waits here:
+  // the word is read in the cycle after the serve, decoded when it lands,
+  // and the entry is complete one cycle later. It is then served directly
+  // or inserted. No serve passes a parked stamp that is not complete.
+  logic                park_valid  [PARK_N];
+  logic                park_landed [PARK_N];
+  logic [6:0]          park_nsize  [PARK_N];
+  logic [9:0]          park_nrem   [PARK_N];
+  logic [1:0]          park_free_idx;
+  logic                pk_sel;
+  logic [1:0]          pk_idx;
+  logic                pk_served;
+
+  always_comb begin
+    park_free_idx = '0;
+    pk_sel        = 1'b0;
+    pk_idx        = '0;
+    for (int i = PARK_N - 1; i >= 0; i--) begin
+      if (!park_valid[i]) begin
+        park_free_idx = 2'(i);
+      end
+      if (park_valid[i] & park_ready[i]) begin
+        pk_sel = 1'b1;
+        pk_idx = 2'(i);
+      end
+    end
+  end
+
+  assign pk        = pk_entry[pk_idx];
+  assign pk_key    = park_key[pk_idx];
+  assign pk_served = serve & (src == SRC_PARK);
+  assign pk_insert = list_full | cal_empty | (last_valid & precedes(pk_key, last_key));
+  assign pk_take   = serve_cycle & pk_sel & !pk_served & (push_count <= 5'(PUSH_DEPTH - 6));
+
+  // ====================================================================
+  // Serve source for the next cycle
+  // ====================================================================
+  // Candidates: the list head after this cycle (head or this cycle's
+  // insert), the former's result (an activation is stamped from V next
+  // cycle, compared here as V + product) and the lowest complete park.
+  // Ties go to the list.
+  logic        ir_cand;
+  logic        pk_cand;
+  logic [1:0]  pk_cand_idx;
+  logic        ir_before_list;
+  logic        pk_before_list;
+  logic        pk_before_ir;
+  logic [1:0]  src_next;
+  logic        src_ok_next;
+
+  // a + b precedes c
+  function automatic logic precedes_sum(input logic [23:0] a, input logic [21:0] b, input logic [23:0] c);
+    return (a + {2'b00, b} - c) >= 24'h800000;
+  endfunction
+
+  function automatic logic ir_precedes(input logic [23:0] c);
+    return (ir_kind == KIND_ACT) ? precedes_sum(vtime, ir_prod, c) : precedes(ir_key, c);
+  endfunction
+
+  always_comb begin
+    pk_cand     = 1'b0;
+    pk_cand_idx = '0;
+    for (int i = PARK_N - 1; i >= 0; i--) begin
+      if (park_valid[i] & (park_landed[i] | park_ready[i]) & !(pk_take & (pk_idx == 2'(i)))) begin
+        pk_cand     = 1'b1;
+        pk_cand_idx = 2'(i);
+      end
+    end
+    ir_cand   = ir_valid & !ir_take & !ir_served;
+
+    ir_before_list = (!head_valid | ir_precedes(head_key)) & (!ins_valid | ir_precedes(ins_key));
+    pk_before_list = (!head_valid | precedes(park_key[pk_cand_idx], head_key))
+                   & (!ins_valid | precedes(park_key[pk_cand_idx], ins_key));
+    pk_before_ir   = (ir_kind == KIND_ACT) ? !precedes_sum(vtime, ir_prod, park_key[pk_cand_idx])
+                                           : !precedes(ir_key, park_key[pk_cand_idx]);
+
+    if (pk_cand & pk_before_list & (!ir_cand | pk_before_ir)) begin
+      src_next = SRC_PARK;
+    end else if (ir_cand & ir_before_list) begin
+      src_next = SRC_IR;
+    end else begin
+      src_next = SRC_LIST;
+    end
+
+    // A park still waiting for its word, or created now, blocks a serve
+    // that does not precede it
+    src_ok_next = 1'b1;
+    for (int i = 0; i < PARK_N; i++) begin
+      if (park_valid[i] & !park_landed[i] & !park_ready[i]) begin
+        case (src_next)
+          SRC_PARK: if (!precedes(park_key[pk_cand_idx], park_key[i])) src_ok_next = 1'b0;
+          SRC_IR:   if (!ir_precedes(park_key[i])) src_ok_next = 1'b0;
+          default: begin
+            if (head_valid & !precedes(head_key, park_key[i])) src_ok_next = 1'b0;
+            if (ins_valid & !precedes(ins_key, park_key[i])) src_ok_next = 1'b0;
+          end
+        endcase
+      end
+    end
+    if (rs_park) begin
+      case (src_next)
+        SRC_PARK: if (!precedes(park_key[pk_cand_idx], s1_key)) src_ok_next = 1'b0;
+        SRC_IR:   if (!ir_precedes(s1_key)) src_ok_next = 1'b0;
+        default: begin
+          if (head_valid & !precedes(head_key, s1_key)) src_ok_next = 1'b0;
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      src      <= SRC_LIST;
+      src_ok   <= 1'b1;
+      src_park <= '0;
+    end else begin
+      src      <= src_next;
+      src_ok   <= src_ok_next;
+      src_park <= pk_cand_idx;
+    end
+  end
+
+  // ====================================================================
+  // Refills in flight
+  // ====================================================================
+  logic                rf_valid  [REFILL_N];
+  logic                rf_read   [REFILL_N];
+  logic                rf_landed [REFILL_N];
+  logic [SENDER_W-1:0] rf_sender [REFILL_N];
+  logic [15:0]         rf_weight [REFILL_N];
+  logic [23:0]         rf_key    [REFILL_N];
+  logic [DESC_W-1:0]   rf_desc   [REFILL_N];
+  logic [63:0]         rf_word   [REFILL_N];
+  logic [2:0]          rf_count;
+  logic                rf_free;
+  logic [2:0]          rf_free_idx;
+  logic                rf_pick;
+  logic [2:0]          rf_pick_idx;
+
+  always_comb begin
+    rf_count    = '0;
+    rf_free     = 1'b0;
+    rf_free_idx = '0;
+    rf_pick     = 1'b0;
+    rf_pick_idx = '0;
+    for (int i = REFILL_N - 1; i >= 0; i--) begin
+      rf_count = rf_count + 3'(rf_valid[i]);
+      if (!rf_valid[i]) begin
+        rf_free     = 1'b1;
+        rf_free_idx = 3'(i);
+      end
+      if (rf_valid[i] & rf_landed[i]) begin
+        rf_pick     = 1'b1;
+        rf_pick_idx = 3'(i);
+      end
+    end
+  end
+
+  // Former input: refills and activations take turns when both wait
+  logic                fm_act_turn;
+  logic                fm_pick_act;
+  logic                ac_have;
+  logic [SENDER_W-1:0] ac_sender;
+  logic [SENDER_W-1:0] ac_head;
+  logic [DESC_W-1:0]   ac_desc;
+  logic [63:0]         ac_word;
+  logic [15:0]         ac_weight;
+
+  assign fm_pick_act = ac_have & (!rf_pick | fm_act_turn);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fm_act_turn <= 1'b0;
+    end else if (fm_take_refill | fm_take_act) begin
+      fm_act_turn <= fm_take_refill;
+    end
+  end
+
+  always_comb begin
+    fm_take_refill = fm_move & rf_pick & !fm_pick_act;
+    fm_take_act    = fm_move & fm_pick_act;
+    fm_in_valid    = rf_pick | ac_have;
+    fm_in_kind     = KIND_ACT;
+    fm_in_sender   = ac_head;
+    fm_in_weight   = ac_weight;
+    fm_in_key      = '0;
+    fm_in_desc     = ac_desc;
+    fm_in_word     = ac_word;
+    if (!fm_pick_act) begin
+      fm_in_kind   = KIND_REFILL;
+      fm_in_sender = rf_sender[rf_pick_idx];
+      fm_in_weight = rf_weight[rf_pick_idx];
+      fm_in_key    = rf_key[rf_pick_idx];
+      fm_in_desc   = rf_desc[rf_pick_idx];
+      fm_in_word   = rf_word[rf_pick_idx];
+    end
+  end
+
+  // ====================================================================
+  // Descriptor read port
+  // ====================================================================
+  // The chain read goes out in the serve cycle, so that a sender with
+  // one-pull messages finds its next successor word two cycles later.
+  // Other reads queue behind it: parked restamps, refills, read-aheads.
+  logic              ra_valid [2];
+  logic [DESC_W-1:0] ra_desc  [2];
+  logic              ra_push;
+  logic [DESC_W-1:0] ra_push_desc;
+  logic              ra_pop;
+
+  logic              port_park;
+  logic              port_refill;
+  logic              port_ra;
+  logic [1:0]        port_tag;
+  logic [2:0]        port_idx;
+  logic              rd_tag_valid;
+  logic [1:0]        rd_tag_kind;
+  logic [2:0]        rd_tag_idx;
+  logic [DESC_W-1:0] rd_tag_desc;
+
+  logic              rf_rd_pick;
+  logic [2:0]        rf_rd_idx;
+
+  always_comb begin
+    rf_rd_pick = 1'b0;
+    rf_rd_idx  = '0;
+    for (int i = REFILL_N - 1; i >= 0; i--) begin
+      if (rf_valid[i] & rf_read[i]) begin
+        rf_rd_pick = 1'b1;
+        rf_rd_idx  = 3'(i);
+      end
+    end
+  end
+
+  // Parks start in the cycle after a serve, chain reads in serve cycles
+  always_comb begin
+    port_park   = rs_park;
+    port_refill = !chain_read & !rs_park & rf_rd_pick;
+    port_ra     = !chain_read & !rs_park & !rf_rd_pick & ra_valid[0];
+    rd_valid    = chain_read | port_park | port_refill | port_ra;
+    rd_desc     = ra_desc[0];
+    port_tag    = TAG_RAB;
+    port_idx    = '0;
+    if (chain_read) begin
+      rd_desc = hit_next;
+    end else if (port_park) begin
+      rd_desc  = s1.next;
+      port_tag = TAG_PARK;
+      port_idx = {1'b0, park_free_idx};
+    end else if (port_refill) begin
+      rd_desc  = rf_desc[rf_rd_idx];
+      port_tag = TAG_REFILL;
+      port_idx = rf_rd_idx;
+    end
+  end
+
+  assign ra_pop = port_ra;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rd_tag_valid <= 1'b0;
+      ra_valid[0]  <= 1'b0;
+      ra_valid[1]  <= 1'b0;
+    end else begin
+      rd_tag_valid <= rd_valid;
+      // Two read-ahead requests, newest dropped when both are waiting
+      if (ra_pop) begin
+        ra_valid[0] <= ra_valid[1] | ra_push;
+        ra_valid[1] <= ra_valid[1] & ra_push;
+      end else if (ra_push) begin
+        if (!ra_valid[0]) begin
+          ra_valid[0] <= 1'b1;
+        end else begin
+          ra_valid[1] <= 1'b1;
+        end
+      end
+    end
+    rd_tag_kind <= port_tag;
+    rd_tag_idx  <= port_idx;
+    rd_tag_desc <= rd_desc;
+    if (ra_pop) begin
+      ra_desc[0] <= ra_valid[1] ? ra_desc[1] : ra_push_desc;
+      ra_desc[1] <= ra_push_desc;
+    end else if (ra_push) begin
+      if (!ra_valid[0]) begin
+        ra_desc[0] <= ra_push_desc;
+      end else begin
+        ra_desc[1] <= ra_push_desc;
+      end
+    end
+  end
+
+  // Read-ahead requests: the successor of a descriptor that has just
+  // become current, unless the chain read fetched it already, and the
+  // successor of every word the former takes
+  logic rs_ahead;
+  logic rab_has_rs;
+
+  always_comb begin
+    rab_has_rs = 1'b0;
+    for (int i = 0; i < RAB_N; i++) begin
+      if (rab_valid[i] & (rab_desc[i] == rs.next)) begin
+        rab_has_rs = 1'b1;
+      end
+    end
+  end
+
+  logic fm_ahead;
+  logic pk_ahead;
+
+  assign rs_ahead     = rs_valid & rs.nvalid & !s1_chain & !rab_has_rs & (s1.nchg | (rs.more & rs.nchg));
+  assign fm_ahead     = fm_move & fm_in_valid & fm_in_word[W_NV];
+  assign pk_ahead     = rd_tag_valid & (rd_tag_kind == TAG_PARK) & rd_word[W_NV];
+  assign ra_push      = pk_ahead | rs_ahead | fm_ahead;
+  always_comb begin
+    if (pk_ahead) begin
+      ra_push_desc = rd_word[W_NEXT +: DESC_W];
+    end else if (rs_ahead) begin
+      ra_push_desc = rs.next;
+    end else begin
+      ra_push_desc = fm_in_word[W_NEXT +: DESC_W];
+    end
+  end
+
+  // Landing: read-ahead words go straight into the buffer, the rest are
+  // held by their owner
+  logic              land_rab;
+  logic              land_block;
+  logic [6:0]        land_nfirst;
+
+  // A landing takes a free entry, or replaces round robin. An entry with
+  // the same descriptor is dropped, so a lookup never sees two copies.
+  logic             rab_space;
+  logic [RAB_W-1:0] rab_free;
+  logic [RAB_W-1:0] rab_slot;
+
+  always_comb begin
+    rab_space = 1'b0;
+    rab_free  = '0;
+    for (int i = RAB_N - 1; i >= 0; i--) begin
+      if (!rab_valid[i] | (rab_desc[i] == rd_tag_desc)) begin
+        rab_space = 1'b1;
+        rab_free  = RAB_W'(i);
+      end
+    end
+  end
+
+  assign rab_slot    = rab_space ? rab_free : rab_wr;
+  assign land_rab    = rd_tag_valid & (rd_tag_kind == TAG_RAB);
+  assign land_block  = s1_done & (s1.desc == rd_tag_desc);
+  assign land_nfirst = clip(11'(rd_word[W_NUNITS +: 10]) + 11'd1, cfg_max_pull);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rab_wr <= '0;
+      for (int i = 0; i < RAB_N; i++) begin
+        rab_valid[i] <= 1'b0;
+      end
+    end else begin
+      for (int i = 0; i < RAB_N; i++) begin
+        // Consumed, freed or replaced by a newer copy
+        if ((s1_valid & s1_hit & s1.nchg & (hit_idx_q == RAB_W'(i)))
+            | (s1_done & (rab_desc[i] == s1.desc))
+            | (land_rab & (rab_desc[i] == rd_tag_desc))) begin
+          rab_valid[i] <= 1'b0;
+        end
+      end
+      if (land_rab & !land_block) begin
+        rab_valid[rab_slot] <= 1'b1;
+        if (!rab_space) begin
+          rab_wr <= rab_wr + RAB_W'(1);
+        end
+      end
+    end
+    if (land_rab & !land_block) begin
+      rab_desc[rab_slot]   <= rd_tag_desc;
+      rab_handle[rab_slot] <= rd_word[W_HANDLE +: HANDLE_W];
+      rab_next[rab_slot]   <= rd_word[W_NEXT +: DESC_W];
+      rab_nv[rab_slot]     <= rd_word[W_NV];
+      rab_nunits[rab_slot] <= rd_word[W_NUNITS +: 10];
+      rab_nfirst[rab_slot] <= land_nfirst;
+    end
+  end
+
+
+  always_ff @(posedge clk) begin
+    if (serve) begin
+      hit_idx_q <= hit_idx;
+    end
+  end
+
+  // ====================================================================
+  // Offset write-back scoreboard
+  // ====================================================================
+  // A sender that leaves the list mid-message has its offset written back
+  // to the descriptor. Until the queue confirms the write, a refill of the
+  // same descriptor takes the offset from here.
+  logic              sb_valid  [SB_N];
+  logic [DESC_W-1:0] sb_desc   [SB_N];
+  logic [9:0]        sb_offset [SB_N];
+  logic [2:0]        sb_pend   [SB_N];
+  logic              sb_room;
+  logic              sb_alloc;
+  logic [DESC_W-1:0] sb_alloc_desc;
+  logic [9:0]        sb_alloc_offset;
+
+  always_comb begin
+    sb_room = 1'b0;
+    for (int i = 0; i < SB_N; i++) begin
+      if (!sb_valid[i]) begin
+        sb_room = 1'b1;
+      end
+    end
+  end
+
+  logic              sb_matched;
+  logic [2:0]        sb_match_idx;
+  logic [2:0]        sb_place_idx;
+
+  always_comb begin
+    sb_matched   = 1'b0;
+    sb_match_idx = '0;
+    sb_place_idx = '0;
+    for (int i = SB_N - 1; i >= 0; i--) begin
+      if (sb_valid[i] & (sb_desc[i] == sb_alloc_desc)) begin
+        sb_matched   = 1'b1;
+        sb_match_idx = 3'(i);
+      end
+      if (!sb_valid[i]) begin
+        sb_place_idx = 3'(i);
+      end
+    end
+  end
+
+  // Acknowledge of an entry's descriptor from its bank
+  logic sb_ack [SB_N];
+
+  always_comb begin
+    for (int i = 0; i < SB_N; i++) begin
+      sb_ack[i] = wbk_done[sb_desc[i][1:0]] & (wbk_row[8*sb_desc[i][1:0] +: 8] == sb_desc[i][9:2]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int i = 0; i < SB_N; i++) begin
+        sb_valid[i] <= 1'b0;
+      end
+    end else begin
+      for (int i = 0; i < SB_N; i++) begin
+        if (sb_alloc & sb_matched & (sb_match_idx == 3'(i))) begin
+          sb_pend[i] <= sb_pend[i] + 3'd1 - 3'(sb_ack[i]);
+        end else if (sb_valid[i] & sb_ack[i]) begin
+          sb_pend[i] <= sb_pend[i] - 3'd1;
+          if (sb_pend[i] == 3'd1) begin
+            sb_valid[i] <= 1'b0;
+          end
+        end
+      end
+      if (sb_alloc & !sb_matched) begin
+        sb_valid[sb_place_idx] <= 1'b1;
+        sb_pend[sb_place_idx]  <= 3'd1;
+      end
+    end
+    if (sb_alloc) begin
+      sb_desc[sb_matched ? sb_match_idx : sb_place_idx]   <= sb_alloc_desc;
+      sb_offset[sb_matched ? sb_match_idx : sb_place_idx] <= sb_alloc_offset;
+    end
+  end
+
+  // Refill word with the forwarded offset
+  logic [63:0] land_word;
+
+  always_comb begin
+    land_word = rd_word;
+    for (int i = 0; i < SB_N; i++) begin
+      if (sb_valid[i] & (sb_desc[i] == rd_tag_desc)) begin
+        land_word[W_OFFSET +: OFFSET_W] = sb_offset[i];
+      end
+    end
+  end
+
+  // ====================================================================
+  // Push and operation queues
+  // ====================================================================
+  push_t       push_fifo [PUSH_DEPTH];
+  logic [3:0]  push_rd;
+  logic [3:0]  push_wr;
+  logic        push_a;
+  push_t       push_a_data;
+  logic        push_b;
+  push_t       push_b_data;
+  logic        push_deq;
+  push_t       push_head;
+
+  op_t         opq [OPQ_DEPTH];
+  logic [2:0]  opq_rd;
+  logic [2:0]  opq_wr;
+
+  assign push_head = push_fifo[push_rd];
+
+  // Two sources a cycle: restamp or refill return, and an eviction
+  always_comb begin
+    push_a      = 1'b0;
+    push_a_data = '0;
+    if (rs_push) begin
+      push_a      = 1'b1;
+      push_a_data = '{sender: rs.sender, key: s1_key, desc: rs.desc, offset: rs.offset};
+    end else if (pk_take & !pk_insert) begin
+      push_a      = 1'b1;
+      push_a_data = '{sender: pk.sender, key: pk_key, desc: pk.desc, offset: '0};
+    end else if (ir_push) begin
+      push_a      = 1'b1;
+      push_a_data = '{sender: ir.sender, key: ir_key, desc: ir.desc, offset: ir.offset};
+    end
+    push_b      = evict_valid;
+    push_b_data = '{sender: evicted.sender, key: evict_key, desc: evicted.desc, offset: evicted.offset};
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      push_rd    <= '0;
+      push_wr    <= '0;
+      push_count <= '0;
+    end else begin
+      push_wr    <= push_wr + 4'(push_a) + 4'(push_b);
+      push_rd    <= push_rd + 4'(push_deq);
+      push_count <= push_count + 5'(push_a) + 5'(push_b) - 5'(push_deq);
+    end
+    if (push_a) begin
+      push_fifo[push_wr] <= push_a_data;
+    end
+    if (push_b) begin
+      push_fifo[push_wr + 4'(push_a)] <= push_b_data;
+    end
+  end
+
+  // Free or retire of the served pull's descriptor
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      opq_rd    <= '0;
+      opq_wr    <= '0;
+      opq_count <= '0;
+    end else begin
+      opq_wr    <= opq_wr + 3'(s1_done);
+      opq_rd    <= opq_rd + 3'(op_valid & op_ready);
+      opq_count <= opq_count + 4'(s1_done) - 4'(op_valid & op_ready);
+    end
+    if (s1_done) begin
+      opq[opq_wr] <= '{retire: !s1.more, sender: s1.sender, desc: s1.desc};
+    end
+  end
+
+  assign op_valid  = (opq_count != '0) & rst_n;
+  assign op_retire = opq[opq_rd].retire;
+  assign op_sender = opq[opq_rd].sender;
+  assign op_desc   = opq[opq_rd].desc;
+
+  // Offset write-backs have their own port: retires may wait for the
+  // activation intake, and a push must never wait behind them.
+  logic [DESC_W-1:0]   wbq_desc   [WBQ_DEPTH];
+  logic [OFFSET_W-1:0] wbq_offset [WBQ_DEPTH];
+  logic [2:0]          wbq_rd;
+  logic [2:0]          wbq_wr;
+  logic [3:0]          wbq_count;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      wbq_rd    <= '0;
+      wbq_wr    <= '0;
+      wbq_count <= '0;
+    end else begin
+      wbq_wr    <= wbq_wr + 3'(sb_alloc);
+      wbq_rd    <= wbq_rd + 3'(wb_valid & wb_ready);
+      wbq_count <= wbq_count + 4'(sb_alloc) - 4'(wb_valid & wb_ready);
+    end
+    if (sb_alloc) begin
+      wbq_desc[wbq_wr]   <= sb_alloc_desc;
+      wbq_offset[wbq_wr] <= sb_alloc_offset;
+    end
+  end
+
+  assign wb_valid  = (wbq_count != '0) & rst_n;
+  assign wb_desc   = wbq_desc[wbq_rd];
+  assign wb_offset = wbq_offset[wbq_rd];
+
+  // ====================================================================
+  // Scheduler slices
+  // ====================================================================
+  logic         sl_ce    [2];
+  logic         sl_we    [2];
+  logic [7:0]   sl_addr  [2];
+  logic [127:0] sl_wdata [2];
+  logic [127:0] sl_rdata [2];
+
+  for (genvar b = 0; b < 2; b++) begin : g_slice
+    gpac_sram_256x128 u_slice (
+      .clk   (clk),
+      .ce    (sl_ce[b]),
+      .we    (sl_we[b]),
+      .addr  (sl_addr[b]),
+      .wdata (sl_wdata[b]),
+      .rdata (sl_rdata[b])
+    );
+  end
+
+  // ====================================================================
+  // Calendar
+  // ====================================================================
+  logic         cl_ce    [2];
+  logic         cl_we    [2];
+  logic [7:0]   cl_addr  [2];
+  logic [31:0]  cl_wdata [2];
+  logic [31:0]  cl_rdata [2];
+
+  for (genvar b = 0; b < 2; b++) begin : g_calendar
+    gpac_sram_256x32 u_calendar (
+      .clk   (clk),
+      .ce    (cl_ce[b]),
+      .we    (cl_we[b]),
+      .addr  (cl_addr[b]),
+      .wdata (cl_wdata[b]),
+      .rdata (cl_rdata[b])
+    );
+  end
+
+  logic [511:0]        occ;
+  logic [8:0]          cur_slot;
+  logic [SENDER_W-1:0] cur_head;
+  logic                cur_valid;
+
+  // Next occupied slot after the current one, two stages
+  logic [8:0]   sr_start;
+  logic [31:0]  sr_groups;
+  logic [31:0]  sr_above;
+  logic [4:0]   sa_high;
+  logic         sa_high_valid;
+  logic [4:0]   sa_low;
+  logic         sa_low_valid;
+  logic [8:0]   sa_start;
+  logic [8:0]   sb_slot;
+  logic         sb_found;
+  logic [8:0]   sb_cur;
+  logic [2:0]   occ_changed;
+  logic         occ_set;
+  logic         occ_clear;
+
+  function automatic logic [4:0] first32(input logic [31:0] bits);
+    logic [4:0] index;
+    index = '0;
+    for (int i = 31; i >= 0; i--) begin
+      if (bits[i]) begin
+        index = 5'(i);
+      end
+    end
+    return index;
+  endfunction
+
+  function automatic logic [3:0] first16(input logic [15:0] bits);
+    logic [3:0] index;
+    index = '0;
+    for (int i = 15; i >= 0; i--) begin
+      if (bits[i]) begin
+        index = 4'(i);
+      end
+    end
+    return index;
+  endfunction
+
+  assign sr_start = cur_slot + 9'd1;
+
+  always_comb begin
+    for (int g = 0; g < 32; g++) begin
+      sr_groups[g] = |occ[16*g +: 16];
+      sr_above[g]  = (5'(g) > sr_start[8:4]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    sa_start      <= sr_start;
+    sa_high       <= first32(sr_groups & sr_above);
+    sa_high_valid <= |(sr_groups & sr_above);
+    sa_low        <= first32(sr_groups & ~sr_above);
+    sa_low_valid  <= |(sr_groups & ~sr_above);
+  end
+
+  logic [15:0] sb_own;
+  logic [15:0] sb_high;
+  logic [15:0] sb_low;
+
+  assign sb_own  = occ[16*sa_start[8:4] +: 16] & (16'hFFFF << sa_start[3:0]);
+  assign sb_high = occ[16*sa_high +: 16];
+  assign sb_low  = occ[16*sa_low +: 16];
+
+  always_ff @(posedge clk) begin
+    sb_cur <= sa_start - 9'd1;
+    if (sb_own != '0) begin
+      sb_found <= 1'b1;
+      sb_slot  <= {sa_start[8:4], first16(sb_own)};
+    end else if (sa_high_valid) begin
+      sb_found <= 1'b1;
+      sb_slot  <= {sa_high, first16(sb_high)};
+    end else begin
+      sb_found <= sa_low_valid;
+      sb_slot  <= {sa_low, first16(sb_low)};
+    end
+  end
+
+  // The search result is used once the occupancy has been still for it
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      occ_changed <= '1;
+    end else begin
+      occ_changed <= {occ_changed[1:0], occ_set | occ_clear};
+    end
+  end
+
+  // ====================================================================
+  // Calendar engines
+  // ====================================================================
+  // A refill pop takes the head of the current slot, a push puts a sender
+  // on top of its slot; the head of the current slot is held in flops.
+  // Each engine has one operation in flight and they share the slice
+  // banks cycle by cycle. A push write follows its read in the next cycle,
+  // so row mates never lose an update. A push onto the current slot in the
+  // cycle a pop returns links to the popped sender's successor.
+  logic                pp_busy;
+  logic [SENDER_W-1:0] pp_head;
+  logic                ph_busy;
+  logic [SENDER_W-1:0] ph_sender;
+  logic [23:0]         ph_key;
+  logic [DESC_W-1:0]   ph_desc;
+  logic [8:0]          ph_slot;
+  logic                ph_cached;
+  logic                ph_cal_read;
+  logic                ph_bypass;
+  logic [SENDER_W-1:0] ph_bypass_sender;
+  logic                ld_busy;
+
+  logic                want_pop;
+  logic                want_push;
+  logic                want_load;
+  logic                pop_go;
+  logic                push_go;
+  logic                load_go;
+  logic [8:0]          push_slot_raw;
+  logic [8:0]          push_slot;
+  logic                push_behind;
+  logic                pop_bank;
+  logic                push_bank;
+  logic [6:0]          reserved;
+  logic                places_ok;
+
+  assign push_slot_raw = push_head.key[22:14];
+  assign push_behind   = (push_slot_raw - cur_slot) >= 9'd256;
+  assign push_slot     = push_behind ? cur_slot : push_slot_raw;
+  assign pop_bank      = bank_of(cur_head);
+  assign push_bank     = bank_of(push_head.sender);
+
+  // Refills take free places only, with room left for in-flight inserts
+  assign reserved  = 7'(rf_count) + 7'(park_count) + 7'(ir_valid) + 7'(f1_valid)
+                   + 7'(f2_valid) + 7'(f3_valid) + 7'd1;
+  assign places_ok = (8'(list_count) + 8'(reserved)) <= 8'(LIST_DEPTH);
+
+  assign want_load = !cur_valid & (cal_count != '0) & sb_found & (sb_cur == cur_slot)
+                   & (occ_changed == '0);
+  assign want_pop  = cur_valid & places_ok & rf_free;
+  assign want_push = (push_count != '0) & (cur_valid | (cal_count == '0))
+                   & ((push_head.offset == '0) | (sb_room & (wbq_count <= 4'(WBQ_DEPTH - 2))));
+
+  // Weight access of the slices, declared here for the arbitration
+  logic                wt_busy;
+  logic                wt_read_now;
+  logic                wt_write_now;
+  logic                wt_bank;
+  logic                ac_read_now;
+  logic                ac_wait;
+  logic                ac_bank;
+
+  logic                pw_now;
+  logic                pw_bank;
+  logic                push_cached;
+  logic                push_same_slot;
+  logic                push_cal_read;
+  logic                push_cal_clash;
+
+  assign pw_now  = ph_busy;
+  assign pw_bank = bank_of(ph_sender);
+
+  // The next push may read while the previous one writes, on the other
+  // bank. Onto the slot just written it takes the link from that push.
+  assign push_cached    = (push_slot == cur_slot);
+  assign push_same_slot = ph_busy & !ph_cached & !push_cached & (push_slot == ph_slot);
+  assign push_cal_read  = !push_cached & occ[push_slot] & !push_same_slot;
+  assign push_cal_clash = ph_busy & !ph_cached & push_cal_read & (push_slot[0] == ph_slot[0]);
+
+  assign load_go = init_done_sched & want_load & !pp_busy & !ph_busy & !ld_busy & !wt_urgent;
+  assign pop_go  = init_done_sched & want_pop & !pp_busy & !ld_busy & !load_go & !wt_urgent
+                 & !(pw_now & ph_cached) & !(pw_now & (pw_bank == pop_bank))
+                 & !(wt_write_now & (wt_bank == pop_bank));
+  assign push_go = init_done_sched & want_push & !ld_busy & !load_go & !wt_urgent
+                 & !(ph_busy & (pw_bank == push_bank)) & !push_cal_clash
+                 & !(pop_go & (pop_bank == push_bank))
+                 & !(wt_write_now & (wt_bank == push_bank));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pp_busy <= 1'b0;
+      ph_busy <= 1'b0;
+      ld_busy <= 1'b0;
+    end else begin
+      pp_busy <= pop_go;
+      ph_busy <= push_go;
+      ld_busy <= load_go;
+    end
+    if (pop_go) begin
+      pp_head <= cur_head;
+    end
+    if (push_go) begin
+      ph_sender        <= push_head.sender;
+      ph_key           <= push_head.key;
+      ph_desc          <= push_head.desc;
+      ph_slot          <= push_slot;
+      ph_cached        <= push_cached;
+      ph_cal_read      <= push_cal_read;
+      ph_bypass        <= push_same_slot;
+      ph_bypass_sender <= ph_sender;
+    end
+  end
+
+  assign push_deq = push_go;
+
+  // A pop in the cycle a push lands on the current slot takes that sender
+  // straight from the push, as last in, first out asks; the slot head
+  // stays as it was.
+  logic                pop_bypass;
+
+  assign pop_bypass = pw_now & ph_cached & want_pop & !pp_busy & !ld_busy & !wt_urgent;
+
+  // Pop result and the pushed sender's link
+  logic                pop_now;
+  logic [63:0]         pop_half;
+  logic                pop_link_valid;
+  logic [SENDER_W-1:0] pop_link;
+  logic [127:0]        pw_row;
+  logic                pw_link_valid;
+  logic [SENDER_W-1:0] pw_link;
+
+  assign pop_now        = pp_busy;
+  assign pop_half       = sl_rdata[bank_of(pp_head)][64*pp_head[1] +: 64];
+  assign pop_link_valid = pop_half[S_LINKED];
+  assign pop_link       = pop_half[S_LINK +: SENDER_W];
+
+  always_comb begin
+    if (ph_cached) begin
+      if (pop_now) begin
+        pw_link_valid = pop_link_valid;
+        pw_link       = pop_link;
+      end else begin
+        pw_link_valid = cur_valid;
+        pw_link       = cur_head;
+      end
+    end else if (ph_bypass) begin
+      pw_link_valid = 1'b1;
+      pw_link       = ph_bypass_sender;
+    end else begin
+      pw_link_valid = ph_cal_read;
+      pw_link       = cl_rdata[ph_slot[0]][31:22];
+    end
+    pw_row = sl_rdata[pw_bank];
+    pw_row[64*ph_sender[1] + S_FINISH +: 24] = ph_key;
+    pw_row[64*ph_sender[1] + S_LINK   +: 10] = pw_link;
+    pw_row[64*ph_sender[1] + S_DESC   +: 10] = ph_desc;
+    pw_row[64*ph_sender[1] + S_LINKED]       = pw_link_valid;
+    pw_row[64*ph_sender[1] + S_LINKED + 1]   = 1'b0;
+  end
+
+  assign sb_alloc        = push_go & (push_head.offset != '0);
+  assign sb_alloc_desc   = push_head.desc;
+  assign sb_alloc_offset = push_head.offset;
+
+  // Slot head, occupancy and calendar count
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      occ       <= '0;
+      cur_slot  <= '0;
+      cur_valid <= 1'b0;
+      cal_count <= '0;
+    end else begin
+      if (!cur_valid & (cal_count == '0) & (push_count == '0) & !ph_busy & !pp_busy & !ld_busy) begin
+        cur_slot <= vtime[22:14];
+      end
+      if (load_go) begin
+        cur_slot <= sb_slot;
+      end
+      if (ld_busy) begin
+        cur_valid <= 1'b1;
+      end
+      if (pop_now & !(pw_now & ph_cached) & !pop_link_valid) begin
+        cur_valid     <= 1'b0;
+        occ[cur_slot] <= 1'b0;
+      end
+      if (pw_now & !pop_bypass) begin
+        occ[ph_slot] <= 1'b1;
+        if (ph_cached) begin
+          cur_valid <= 1'b1;
+        end
+      end
+      cal_count <= cal_count + 11'(pw_now) - 11'(pop_now) - 11'(pop_bypass);
+    end
+    if (ld_busy) begin
+      cur_head <= cl_rdata[cur_slot[0]][31:22];
+    end
+    if (pop_now & !(pw_now & ph_cached) & pop_link_valid) begin
+      cur_head <= pop_link;
+    end
+    if (pw_now & ph_cached & !pop_bypass) begin
+      cur_head <= ph_sender;
+    end
+  end
+
+  assign occ_set   = pw_now & !pop_bypass;
+  assign occ_clear = pop_now & !(pw_now & ph_cached) & !pop_link_valid;
+
+  // Calendar macros: push read and write, loads of a new slot head
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      cl_ce[b]    = 1'b0;
+      cl_we[b]    = 1'b0;
+      cl_addr[b]  = '0;
+      cl_wdata[b] = '0;
+      if (init_active) begin
+        cl_ce[b]   = 1'b1;
+        cl_we[b]   = 1'b1;
+        cl_addr[b] = init_row;
+      end else if (load_go & (sb_slot[0] == 1'(b))) begin
+        cl_ce[b]   = 1'b1;
+        cl_addr[b] = sb_slot[8:1];
+      end else if (pw_now & !ph_cached & (ph_slot[0] == 1'(b))) begin
+        cl_ce[b]    = 1'b1;
+        cl_we[b]    = 1'b1;
+        cl_addr[b]  = ph_slot[8:1];
+        cl_wdata[b] = {ph_sender, 22'd0};
+      end else if (push_go & push_cal_read & (push_slot[0] == 1'(b))) begin
+        cl_ce[b]   = 1'b1;
+        cl_addr[b] = push_slot[8:1];
+      end
+    end
+  end
+
+  // Refill entries: created by a pop, fed by the descriptor read
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int i = 0; i < REFILL_N; i++) begin
+        rf_valid[i] <= 1'b0;
+      end
+    end else begin
+      if (pop_now | pop_bypass) begin
+        rf_valid[rf_free_idx]  <= 1'b1;
+        rf_read[rf_free_idx]   <= 1'b1;
+        rf_landed[rf_free_idx] <= 1'b0;
+      end
+      if (port_refill) begin
+        rf_read[rf_rd_idx] <= 1'b0;
+      end
+      if (rd_tag_valid & (rd_tag_kind == TAG_REFILL)) begin
+        rf_landed[rd_tag_idx] <= 1'b1;
+      end
+      if (fm_take_refill) begin
+        rf_valid[rf_pick_idx]  <= 1'b0;
+        rf_landed[rf_pick_idx] <= 1'b0;
+      end
+    end
+    if (pop_now) begin
+      rf_sender[rf_free_idx] <= pp_head;
+      rf_weight[rf_free_idx] <= pop_half[S_WEIGHT +: 16];
+      rf_key[rf_free_idx]    <= pop_half[S_FINISH +: 24];
+      rf_desc[rf_free_idx]   <= pop_half[S_DESC +: DESC_W];
+    end else if (pop_bypass) begin
+      rf_sender[rf_free_idx] <= ph_sender;
+      rf_weight[rf_free_idx] <= sl_rdata[pw_bank][64*ph_sender[1] + S_WEIGHT +: 16];
+      rf_key[rf_free_idx]    <= ph_key;
+      rf_desc[rf_free_idx]   <= ph_desc;
+    end
+    if (rd_tag_valid & (rd_tag_kind == TAG_REFILL)) begin
+      rf_word[rd_tag_idx] <= land_word;
+    end
+  end
+
+  // ====================================================================
+  // Park entries
+  // ====================================================================
+  logic        land_park;
+  logic [1:0]  land_idx;
+  logic        land_more;
+  logic        land_nchg;
+  logic [6:0]  land_nsize;
+  logic [10:0] park_base [PARK_N];
+
+  assign land_park = rd_tag_valid & (rd_tag_kind == TAG_PARK);
+  assign land_idx  = rd_tag_idx[1:0];
+
+  always_comb begin
+    if (park_nrem[land_idx] != '0) begin
+      land_more  = 1'b1;
+      land_nchg  = 1'b0;
+      land_nsize = clip(11'(park_nrem[land_idx]), cfg_max_pull);
+    end else begin
+      land_more  = rd_word[W_NV];
+      land_nchg  = 1'b1;
+      land_nsize = clip(11'(rd_word[W_NUNITS +: 10]) + 11'd1, cfg_max_pull);
+    end
+    for (int i = 0; i < PARK_N; i++) begin
+      park_base[i] = (park_nrem[i] != '0) ? 11'(park_nrem[i]) : (11'(pk_entry[i].nunits) + 11'd1);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int i = 0; i < PARK_N; i++) begin
+        park_valid[i]  <= 1'b0;
+        park_landed[i] <= 1'b0;
+        park_ready[i]  <= 1'b0;
+      end
+      park_count <= '0;
+    end else begin
+      for (int i = 0; i < PARK_N; i++) begin
+        if (park_landed[i]) begin
+          park_landed[i] <= 1'b0;
+          park_ready[i]  <= 1'b1;
+        end
+      end
+      if (rs_park) begin
+        park_valid[park_free_idx]  <= 1'b1;
+        park_landed[park_free_idx] <= 1'b0;
+        park_ready[park_free_idx]  <= 1'b0;
+      end
+      if (land_park) begin
+        park_landed[land_idx] <= 1'b1;
+      end
+      if (pk_take) begin
+        park_valid[pk_idx] <= 1'b0;
+        park_ready[pk_idx] <= 1'b0;
+      end
+      if (pk_served) begin
+        park_valid[src_park] <= 1'b0;
+        park_ready[src_park] <= 1'b0;
+      end
+      park_count <= park_count + 2'(rs_park) - 2'(pk_take) - 2'(pk_served);
+    end
+    if (rs_park) begin
+      park_key[park_free_idx]         <= s1_key;
+      park_nrem[park_free_idx]        <= s1.nrem;
+      pk_entry[park_free_idx]         <= '0;
+      pk_entry[park_free_idx].sender  <= s1.sender;
+      pk_entry[park_free_idx].weight  <= s1.weight;
+      pk_entry[park_free_idx].desc    <= s1.next;
+      pk_entry[park_free_idx].size    <= s1.nsize;
+    end
+    if (land_park) begin
+      pk_entry[land_idx].handle <= rd_word[W_HANDLE +: HANDLE_W];
+      pk_entry[land_idx].next   <= rd_word[W_NEXT +: DESC_W];
+      pk_entry[land_idx].nvalid <= rd_word[W_NV];
+      pk_entry[land_idx].nunits <= rd_word[W_NUNITS +: 10];
+      pk_entry[land_idx].more   <= land_more;
+      pk_entry[land_idx].nchg   <= land_nchg;
+      pk_entry[land_idx].nsize  <= land_nsize;
+      park_nsize[land_idx]      <= land_nsize;
+    end
+    // Products one cycle after the landing
+    for (int i = 0; i < PARK_N; i++) begin
+      if (park_landed[i]) begin
+        pk_entry[i].nrem <= 10'(park_base[i] - 11'(park_nsize[i]));
+        pk_entry[i].step <= 22'(park_nsize[i]) * 22'(pk_entry[i].weight);
+      end
+    end
+  end
+
+  // ====================================================================
+  // Activation intake
+  // ====================================================================
+  // Two entries in order; each reads its sender's weight from the slice.
+  logic                ai_valid  [2];
+  logic                ai_read   [2];
+  logic                ai_have   [2];
+  logic [SENDER_W-1:0] ai_sender [2];
+  logic [DESC_W-1:0]   ai_desc   [2];
+  logic [63:0]         ai_word   [2];
+  logic [15:0]         ai_weight [2];
+  logic                ai_rd;
+  logic                ai_wr;
+  logic                ai_idx;
+  logic                ai_read_q;
+  logic                ai_read_idx_q;
+
+  assign act_ready = init_done_sched & !(ai_valid[0] & ai_valid[1]);
+
+  // Oldest entry still without its weight read
+  always_comb begin
+    if (ai_valid[ai_rd] & !ai_read[ai_rd]) begin
+      ai_idx  = ai_rd;
+      ac_wait = 1'b1;
+    end else begin
+      ai_idx  = !ai_rd;
+      ac_wait = ai_valid[!ai_rd] & !ai_read[!ai_rd];
+    end
+  end
+
+  assign ac_sender = ai_sender[ai_idx];
+  assign ac_bank   = bank_of(ac_sender);
+  assign ac_have   = ai_valid[ai_rd] & ai_have[ai_rd];
+  assign ac_desc   = ai_desc[ai_rd];
+  assign ac_word   = ai_word[ai_rd];
+  assign ac_weight = ai_weight[ai_rd];
+  assign ac_head   = ai_sender[ai_rd];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ai_valid[0] <= 1'b0;
+      ai_valid[1] <= 1'b0;
+      ai_rd       <= 1'b0;
+      ai_wr       <= 1'b0;
+      ai_read_q   <= 1'b0;
+    end else begin
+      ai_read_q <= ac_read_now;
+      if (act_valid & act_ready) begin
+        ai_valid[ai_wr] <= 1'b1;
+        ai_read[ai_wr]  <= 1'b0;
+        ai_have[ai_wr]  <= 1'b0;
+        ai_wr           <= !ai_wr;
+      end
+      if (ac_read_now) begin
+        ai_read[ai_idx] <= 1'b1;
+      end
+      if (ai_read_q) begin
+        ai_have[ai_read_idx_q] <= 1'b1;
+      end
+      if (fm_take_act) begin
+        ai_valid[ai_rd] <= 1'b0;
+        ai_rd           <= !ai_rd;
+      end
+    end
+    ai_read_idx_q <= ai_idx;
+    if (act_valid & act_ready) begin
+      ai_sender[ai_wr] <= act_sender;
+      ai_desc[ai_wr]   <= act_desc;
+      ai_word[ai_wr]   <= act_word;
+    end
+    if (ai_read_q) begin
+      ai_weight[ai_read_idx_q] <= sl_rdata[bank_of(ai_sender[ai_read_idx_q])][64*ai_sender[ai_read_idx_q][1] + S_WEIGHT +: 16];
+    end
+  end
+
+  // ====================================================================
+  // Weight access
+  // ====================================================================
+  // Served when its bank is idle. After eight cycles of waiting it stops
+  // the next serve and new calendar operations until it has its slot.
+  logic                wt_write_q;
+  logic [SENDER_W-1:0] wt_sender_q;
+  logic [15:0]         wt_data_q;
+  logic [3:0]          wt_wait;
+  logic                wt_read_q;
+  logic                wt_start;
+
+  assign wt_bank   = bank_of(wt_sender_q);
+  assign wt_urgent = wt_busy & (wt_wait >= 4'd8);
+  assign wt_start  = !wt_busy & wt_req & !wt_ack & init_done_sched;
+
+  // Slice use by the calendar engines in this cycle and in the next
+  logic cal_use  [2];
+  logic cal_next [2];
+
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      cal_use[b]  = (pw_now & (pw_bank == 1'(b))) | (pop_go & (pop_bank == 1'(b)))
+                 | (push_go & (push_bank == 1'(b)));
+      cal_next[b] = push_go & (push_bank == 1'(b));
+    end
+  end
+
+  // A weight write follows its read, so the read needs the bank free of
+  // the calendar engines in the next cycle as well
+  assign wt_write_now = wt_read_q & wt_write_q;
+  assign wt_read_now  = wt_busy & !wt_read_q & !init_active & !cal_use[wt_bank]
+                      & !(wt_write_q & cal_next[wt_bank]);
+  assign ac_read_now  = ac_wait & !init_active & !cal_use[ac_bank]
+                      & !((wt_write_now | wt_read_now | wt_urgent) & (wt_bank == ac_bank));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      wt_busy   <= 1'b0;
+      wt_read_q <= 1'b0;
+      wt_wait   <= '0;
+      wt_ack    <= 1'b0;
+    end else begin
+      wt_ack    <= wt_read_q;
+      wt_read_q <= wt_read_now;
+      if (wt_read_q) begin
+        wt_busy <= 1'b0;
+      end else if (wt_start) begin
+        wt_busy <= 1'b1;
+        wt_wait <= '0;
+      end else if (wt_busy & !wt_read_now & (wt_wait != 4'hF)) begin
+        wt_wait <= wt_wait + 4'd1;
+      end
+    end
+    if (wt_start) begin
+      wt_write_q  <= wt_write;
+      wt_sender_q <= wt_sender;
+      wt_data_q   <= (wt_wdata == '0) ? 16'd1 : wt_wdata;
+    end
+    if (wt_read_q) begin
+      wt_rdata <= wt_write_q ? wt_data_q : sl_rdata[wt_bank][64*wt_sender_q[1] + S_WEIGHT +: 16];
+    end
+  end
+
+  // Slice macro ports
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      sl_ce[b]    = 1'b0;
+      sl_we[b]    = 1'b0;
+      sl_addr[b]  = '0;
+      sl_wdata[b] = sl_rdata[b];
+      if (init_active) begin
+        sl_ce[b]    = 1'b1;
+        sl_we[b]    = 1'b1;
+        sl_addr[b]  = init_row;
+        sl_wdata[b] = {24'd0, RESET_WEIGHT, 24'd0, 24'd0, RESET_WEIGHT, 24'd0};
+      end else if (wt_write_now & (wt_bank == 1'(b))) begin
+        sl_ce[b]   = 1'b1;
+        sl_we[b]   = 1'b1;
+        sl_addr[b] = wt_sender_q[9:2];
+        sl_wdata[b][64*wt_sender_q[1] + S_WEIGHT +: 16] = wt_data_q;
+      end else if (pw_now & (pw_bank == 1'(b))) begin
+        sl_ce[b]    = 1'b1;
+        sl_we[b]    = 1'b1;
+        sl_addr[b]  = ph_sender[9:2];
+        sl_wdata[b] = pw_row;
+      end else if (pop_go & (pop_bank == 1'(b))) begin
+        sl_ce[b]   = 1'b1;
+        sl_addr[b] = cur_head[9:2];
+      end else if (push_go & (push_bank == 1'(b))) begin
+        sl_ce[b]   = 1'b1;
+        sl_addr[b] = push_head.sender[9:2];
+      end else if (wt_read_now & (wt_bank == 1'(b))) begin
+        sl_ce[b]   = 1'b1;
+        sl_addr[b] = wt_sender_q[9:2];
+      end else if (ac_read_now & (ac_bank == 1'(b))) begin
+        sl_ce[b]   = 1'b1;
+        sl_addr[b] = ac_sender[9:2];
+      end
+    end
+  end
+
+  // ====================================================================
+  // Pull output
+  // ====================================================================
+  pull_t      out_fifo [2];
+  logic       out_rd;
+  logic       out_wr;
+  logic       out_deq;
+
+  assign out_deq    = pull_valid & pull_ready;
+  assign pull_valid = (out_count != '0) & rst_n;
+  assign pull       = out_fifo[out_rd];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      out_rd    <= 1'b0;
+      out_wr    <= 1'b0;
+      out_count <= '0;
+    end else begin
+      if (serve) begin
+        out_wr <= !out_wr;
+      end
+      if (out_deq) begin
+        out_rd <= !out_rd;
+      end
+      out_count <= out_count + 2'(serve) - 2'(out_deq);
+    end
+    if (serve) begin
+      out_fifo[out_wr] <= '{size: sv.size[5:0], offset: sv.offset, handle: sv.handle, sender: sv.sender};
+    end
+  end
+
+endmodule
