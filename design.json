@@ -57,7 +57,7 @@
   "model": "model/gpac_model.py",
   "macros": ["fakeram7_256x34", "fakeram_256x64", "fakeram_256x128", "fakeram7_256x32"],
   "platform": "asap7",
-  "flow": {"config": "flow/gorse_pac/setup.tcl", "sdc": ["constraints/gorse_pac.func.sdc"]},
+  "flow": {"config": "flow/gorse_pac/setup.tcl", "sdc": ["constraints/gorse_pac_func.sdc"]},
   "goal": {"figure": null, "claimed": null},
   "lineage": {"kind": "own", "documents": []}
 }

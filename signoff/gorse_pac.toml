@@ -17,11 +17,11 @@ gds   = "build/gorse_pac/final.gds"
 
 [[mode]]
 name = "func"
-sdc  = ["constraints/gorse_pac.func.sdc"]
+sdc  = ["constraints/gorse_pac_func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc  = ["constraints/gorse_pac.shift.sdc"]
+sdc  = ["constraints/gorse_pac_shift.sdc"]
 
 # ----------------------------------------------------------------------
 # Macros, simulated with overwrite models

@@ -10,3 +10,7 @@ set macros            {}
 set scan_enable       scan_en
 set scan_enable_delay 5000
 set clock_wire_layer  M5
+set scan_in           scan_in
+set scan_out          scan_out
+set scan_chains       {}
+set async_inputs      {}

@@ -1,0 +1,160 @@
+# ----------------------------------------------------------------------
+# Makefile    Block flow and project targets of Gorse-PAC
+# ----------------------------------------------------------------------
+
+BLOCK     ?= gorse_pac
+BUILD_DIR ?= build/$(BLOCK)
+THREADS   ?= 4
+FLOW_HOME ?= /opt/orfs/flow
+PYTHON_EXE ?= python3
+PYTHON     ?= python3
+export BLOCK BUILD_DIR THREADS FLOW_HOME
+
+OPENROAD = openroad -no_splash -threads $(THREADS) -exit
+STAMP    = flow/stamp.sh
+RUN      = flow/run.sh
+B        = $(BUILD_DIR)
+
+RTL       = $(if $(RTL_FILES),$(RTL_FILES),$(sort $(wildcard rtl/*.sv)))
+LIBRARY   = flow/lib/flow.tcl $(FLOW_HOME)/platforms/asap7/config.mk
+SETUP     = flow/$(BLOCK)/setup.tcl
+SETTINGS  = $(SETUP)\#Design $(SETUP)\#Libraries $(SETUP)\#Corners
+SDC       = constraints/$(BLOCK)_func.sdc
+SIGNOFF   = signoff/$(BLOCK).toml
+
+# One stage at a time: each stage uses THREADS on its own
+.NOTPARALLEL:
+.PHONY: all synth floorplan scan pdn place cts grt route finish gds eco
+.PHONY: ci-flow check-floorplan early picture test clean-flow
+.PHONY: bench mutants model coverage xcheck ci FORCE
+
+all: place
+
+# ======================================================================
+# Stages
+# ======================================================================
+# Each stage has a stamp of its input hashes (scripts, its sections of
+# the settings, the previous stage's result). A stage runs again when
+# its stamp changes.
+synth:     $(B)/synth.v
+floorplan: $(B)/floorplan.odb
+scan:      $(B)/scan.odb
+pdn:       $(B)/pdn.odb
+place:     $(B)/place.odb
+cts:       $(B)/cts.odb
+grt:       $(B)/grt.odb
+route:     $(B)/route.odb
+finish:    $(B)/final.gds
+gds:       $(B)/final.gds
+eco:       $(B)/eco.odb
+
+$(B)/synth.stamp: FORCE
+	@$(STAMP) $@ flow/synth.tcl $(LIBRARY) $(SETTINGS) $(SETUP)\#Synthesis $(RTL)
+$(B)/synth.v: $(B)/synth.stamp
+	@$(RUN) synth yosys -c flow/synth.tcl
+
+$(B)/floorplan.stamp: $(B)/synth.v FORCE
+	@$(STAMP) $@ $< flow/floorplan.tcl $(LIBRARY) $(SETTINGS) $(SETUP)\#Floorplan $(SDC) flow/$(BLOCK)/floorplan.tcl flow/$(BLOCK)/pins.txt
+$(B)/floorplan.odb: $(B)/floorplan.stamp
+	@$(RUN) floorplan $(OPENROAD) flow/floorplan.tcl
+
+$(B)/scan.stamp: $(B)/floorplan.odb FORCE
+	@$(STAMP) $@ $< flow/scan.tcl flow/lib/scan.tcl $(LIBRARY) $(SETTINGS) $(SETUP)\#Scan $(SDC)
+$(B)/scan.odb: $(B)/scan.stamp
+	@$(RUN) scan $(OPENROAD) flow/scan.tcl
+
+$(B)/pdn.stamp: $(B)/scan.odb FORCE
+	@$(STAMP) $@ $< flow/pdn.tcl flow/$(BLOCK)/pdn.tcl $(LIBRARY) $(SETTINGS) $(SETUP)\#Floorplan
+$(B)/pdn.odb: $(B)/pdn.stamp
+	@$(RUN) pdn $(OPENROAD) flow/pdn.tcl
+
+$(B)/place.stamp: $(B)/pdn.odb FORCE
+	@$(STAMP) $@ $< flow/place.tcl flow/lib/scan.tcl $(LIBRARY) $(SETTINGS) $(SETUP)\#Scan $(SETUP)\#Placement $(SETUP)\#Routing $(SDC)
+$(B)/place.odb: $(B)/place.stamp
+	@$(RUN) place $(OPENROAD) flow/place.tcl
+
+$(B)/cts.stamp: $(B)/place.odb FORCE
+	@$(STAMP) $@ $< flow/cts.tcl flow/$(BLOCK)/clock.tcl flow/lib/scan.tcl $(LIBRARY) $(SETTINGS) $(SETUP)\#Placement $(SETUP)\#Routing $(SETUP)\#Clock\ tree $(SDC)
+$(B)/cts.odb: $(B)/cts.stamp
+	@$(RUN) cts $(OPENROAD) flow/cts.tcl
+
+$(B)/grt.stamp: $(B)/cts.odb FORCE
+	@$(STAMP) $@ $< flow/grt.tcl $(LIBRARY) $(SETTINGS) $(SETUP)\#Placement $(SETUP)\#Routing $(SDC)
+$(B)/grt.odb: $(B)/grt.stamp
+	@$(RUN) grt $(OPENROAD) flow/grt.tcl
+
+$(B)/route.stamp: $(B)/grt.odb FORCE
+	@$(STAMP) $@ $< flow/route.tcl $(LIBRARY) $(SETTINGS) $(SETUP)\#Routing
+$(B)/route.odb: $(B)/route.stamp
+	@$(RUN) route $(OPENROAD) flow/route.tcl
+
+$(B)/finish.stamp: $(B)/route.odb FORCE
+	@$(STAMP) $@ $< flow/finish.tcl flow/klayout_views.py $(LIBRARY) $(SETTINGS) $(SETUP)\#Finish
+$(B)/final.gds: $(B)/finish.stamp
+	@$(RUN) finish $(OPENROAD) flow/finish.tcl
+	@$(RUN) gds $(PYTHON_EXE) flow/klayout_views.py gds $(B)/final.def $@
+
+$(B)/eco.stamp: $(B)/final.gds FORCE
+	@$(STAMP) $@ $(B)/finish.odb flow/eco.tcl flow/$(BLOCK)/eco.tcl $(LIBRARY) $(SETTINGS) $(SETUP)\#Placement $(SETUP)\#Routing $(SETUP)\#Finish $(SDC)
+$(B)/eco.odb: $(B)/eco.stamp
+	@$(RUN) eco $(OPENROAD) flow/eco.tcl
+
+# ======================================================================
+# Checks
+# ======================================================================
+# Synthesis through global placement. Each stage stops on unconstrained
+# endpoints, constraints that match nothing and unconnected supplies;
+# the floorplan check then holds the placed block to its rules.
+ci-flow: place
+	openroad -no_splash -exit scripts/check_floorplan.tcl
+
+# These read what the flow has built and rebuild nothing
+check-floorplan:
+	openroad -no_splash -exit scripts/check_floorplan.tcl
+
+early:
+	signoff run $(SIGNOFF) --early $(B)/place.odb
+
+test:
+	$(PYTHON) -m pytest -q tests
+
+# ======================================================================
+# Pictures
+# ======================================================================
+# The routed design when there is one, else the placed one
+LAYOUT_DEF = $(firstword $(wildcard $(B)/final.def $(B)/place.def))
+
+picture:
+	$(PYTHON_EXE) flow/klayout_views.py picture $(or $(LAYOUT_DEF),$(B)/place.def) runs/$(BLOCK)_layout.png 800
+
+# ======================================================================
+# Other work
+# ======================================================================
+SIGNOFF_J ?= 4
+
+bench:
+	signoff run $(SIGNOFF) --only lock,design,bench --out build/signoff/bench -j $(SIGNOFF_J)
+
+mutants:
+	signoff run $(SIGNOFF) --only lock,design,bench,mutants --out build/signoff/mutants -j $(SIGNOFF_J)
+
+coverage:
+	signoff run $(SIGNOFF) --only design,bench,coverage --out build/signoff/coverage -j $(SIGNOFF_J)
+
+model:
+	$(PYTHON) -m pytest -q tests/test_model.py
+	$(PYTHON) model/gen_vectors.py --check
+
+xcheck:
+	$(PYTHON) scripts/reset_xcheck.py
+
+# Everything that CI runs, on a clean checkout
+ci: test
+	$(PYTHON) model/gen_vectors.py --check
+	$(MAKE) bench
+	$(MAKE) xcheck
+	$(MAKE) ci-flow
+	$(MAKE) early
+
+clean-flow:
+	rm -rf $(B)

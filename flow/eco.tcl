@@ -1,0 +1,67 @@
+# ----------------------------------------------------------------------
+# eco.tcl    One ECO round on the finished block
+# ----------------------------------------------------------------------
+
+source flow/lib/flow.tcl
+flow_begin eco
+
+open_stage finish $repair_corners
+set_flow_rc
+set ::clock_tree_built 1
+read_flow_sdc
+apply_dont_use
+set_routing_layers -signal [join $route_layers -] -clock [join $clock_layers -]
+
+# Parasitics from sign-off, when given, else from the routed wires
+if {[info exists ::env(ECO_SPEF)]} {
+  foreach corner $repair_corners {
+    read_spef -corner $corner [string map [list CORNER $corner] $::env(ECO_SPEF)]
+  }
+} else {
+  extract_parasitics -ext_model_file [platform_path rcx_patterns.rules]
+}
+
+# ======================================================================
+# Edits
+# ======================================================================
+# Only new and resized cells move: the rest stay locked through
+# legalization.
+remove_fillers
+set block [ord::get_db_block]
+set unchanged {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    dict set unchanged [$inst getName] [$inst getMaster]
+  }
+}
+global_route -start_incremental
+source [file join flow $::env(BLOCK) eco.tcl]
+
+set locked {}
+dict for {name master} $unchanged {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL" && [$inst getMaster] eq $master} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $name
+  }
+}
+detailed_placement
+foreach name $locked {
+  [$block findInst $name] setPlacementStatus PLACED
+}
+global_route -end_incremental
+
+# ======================================================================
+# Routing and fill
+# ======================================================================
+detailed_route -bottom_routing_layer [lindex $route_layers 0] -top_routing_layer [lindex $route_layers 1] \
+  -output_drc [flow_path reports eco_drc.rpt]
+filler_placement $fill_cells
+global_connect
+check_supplies
+
+save_stage eco
+write_def [flow_path eco.def]
+write_verilog [flow_path eco.v]
+stage_report eco
+flow_end

@@ -1,0 +1,100 @@
+# ----------------------------------------------------------------------
+# setup.tcl    Block settings for gorse_pac
+# ----------------------------------------------------------------------
+
+# ======================================================================
+# Design
+# ======================================================================
+set top               gorse_pac
+set rtl_package       rtl/gpac_pkg.sv
+set rtl_dir           rtl
+set sdc_func          constraints/gorse_pac_func.sdc
+set sdc_shift         constraints/gorse_pac_shift.sdc
+set clocks            {clk hclk}
+set async_inputs      {rst_n clk hresetn hclk}
+set clock_period      1205
+set unconstrained_waived {}
+
+# ======================================================================
+# Libraries
+# ======================================================================
+# LVT comes first, so flops, clock gates and clock buffers are LVT.
+# Synthesis maps to LVT and RVT only, and repair may also take SLVT.
+set vt_flavors        {L R SL}
+set synth_vts         {L R}
+set slvt_max_pct      32
+set macros            {fakeram7_256x34 fakeram_256x64 fakeram_256x128 fakeram7_256x32}
+
+# DFFHQx4 and DFFLQx4 have no scan twin
+set dont_use          {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFLQx4_ASAP7* SDF*_ASAP7* ICG*DC_ASAP7*}
+set tie_high          {TIEHIx1_ASAP7_75t_L H}
+set tie_low           {TIELOx1_ASAP7_75t_L L}
+set min_buffer        {BUFx2_ASAP7_75t_L A Y}
+
+# ======================================================================
+# Synthesis
+# ======================================================================
+set slang_options     {}
+set abc_script        abc_area.script
+set clockgate_cell    ICGx1_ASAP7_75t_L
+set clockgate_min_ffs 16
+
+# ======================================================================
+# Floorplan
+# ======================================================================
+set utilization       0.53
+set aspect_ratio      2.5
+set core_margin       2.16
+set site              asap7sc7p5t
+set macro_halo        2.0
+set tap_cell          TAPCELL_ASAP7_75t_L
+set tap_distance      25
+set pin_order         flow/gorse_pac/pins.txt
+
+# ======================================================================
+# Scan
+# ======================================================================
+set scan_enable       scan_en
+set scan_in           scan_in
+set scan_out          scan_out
+set scan_chains       {clk 16 hclk 1}
+set scan_twins        {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+set sync_first        meta
+set scan_enable_delay 5000
+
+# ======================================================================
+# Placement
+# ======================================================================
+set place_density     0.62
+set max_displacement  {1500 300}
+set setup_margin      0.0
+set hold_margin       10
+
+# ======================================================================
+# Clock tree
+# ======================================================================
+set cts_buffers       {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
+set cts_root          BUFx16f_ASAP7_75t_L
+set clock_wire_layer  M5
+
+# ======================================================================
+# Routing
+# ======================================================================
+# Signals may use M1 to M7 and the router takes M2 up, M1 being left to
+# pin access. M8 and M9 carry power only.
+set signal_layers     {M1 M7}
+set route_layers      {M2 M7}
+set clock_layers      {M4 M7}
+set route_adjustment  0.25
+
+# ======================================================================
+# Corners
+# ======================================================================
+set place_corners     {ss}
+set repair_corners    {ss ff}
+
+# ======================================================================
+# Finish
+# ======================================================================
+# Fillers only: decap cells dropped in after routing can break spacing
+set fill_cells        {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}

@@ -1,0 +1,45 @@
+# ----------------------------------------------------------------------
+# grt.tcl    Global routing and repair on its parasitics
+# ----------------------------------------------------------------------
+
+source flow/lib/flow.tcl
+flow_begin grt
+
+open_stage cts $repair_corners
+set_flow_rc
+set ::clock_tree_built 1
+read_flow_sdc
+apply_dont_use
+set_routing_layers -signal [join $route_layers -] -clock [join $clock_layers -]
+set_global_routing_layer_adjustment [join $route_layers -] $route_adjustment
+
+# ======================================================================
+# Routing
+# ======================================================================
+global_route -congestion_report_file [flow_path reports grt_congestion.rpt] -allow_congestion -verbose
+estimate_parasitics -global_routing
+
+# ======================================================================
+# Repair
+# ======================================================================
+# The repairs run on global-route parasitics. Each legalization after
+# them is bracketed by incremental routing, so only moved nets reroute.
+repair_design
+global_route -start_incremental
+detailed_placement -max_displacement $max_displacement
+global_route -end_incremental
+
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+global_route -start_incremental
+detailed_placement -max_displacement $max_displacement
+global_route -end_incremental -congestion_report_file [flow_path reports grt_congestion_repaired.rpt]
+global_connect
+check_supplies
+
+estimate_parasitics -global_routing
+save_stage grt
+stage_report grt
+report_paths grt 10
+report_path_summary grt 20
+flow_end

@@ -1,0 +1,422 @@
+# ----------------------------------------------------------------------
+# flow.tcl    Shared procedures of the block flow
+# ----------------------------------------------------------------------
+
+# ======================================================================
+# Settings and paths
+# ======================================================================
+proc flow_path {args} {
+  return [file join $::env(BUILD_DIR) {*}$args]
+}
+
+proc platform_path {args} {
+  return [file join $::env(FLOW_HOME) platforms asap7 {*}$args]
+}
+
+proc flow_begin {stage} {
+  set ::flow_stage $stage
+  set ::flow_start [clock seconds]
+  uplevel #0 [list source [file join flow $::env(BLOCK) setup.tcl]]
+
+  # Trials override settings as NAME=VALUE words in FLOW_SET
+  if {[info exists ::env(FLOW_SET)]} {
+    foreach word [split $::env(FLOW_SET)] {
+      if {$word eq ""} {
+        continue
+      }
+      lassign [split $word =] name value
+      set ::$name $value
+      puts "setting $name = $value"
+    }
+  }
+  file mkdir [flow_path reports] [flow_path logs]
+  puts "== stage $stage, block $::env(BLOCK), threads $::env(THREADS)"
+}
+
+proc flow_end {} {
+  set seconds [expr {[clock seconds] - $::flow_start}]
+  set out [open [flow_path logs $::flow_stage.seconds] w]
+  puts $out $seconds
+  close $out
+  puts "== stage $::flow_stage done in $seconds s"
+}
+
+# ======================================================================
+# Kit files
+# ======================================================================
+# The kit ships most Liberty files gzipped. Yosys and ABC want them plain,
+# so every stage reads run-time copies in build/BLOCK/lib.
+proc liberty_files {corner vts} {
+  set corner_tag [dict get {ss SS tt TT ff FF} $corner]
+  set files {}
+  foreach vt $vts {
+    set vt_tag [dict get {L LVT R RVT SL SLVT} $vt]
+    foreach {group date} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120 SEQ 220123} {
+      lappend files [unpacked_liberty asap7sc7p5t_${group}_${vt_tag}_${corner_tag}_nldm_${date}.lib]
+    }
+  }
+  return $files
+}
+
+proc macro_liberty_files {} {
+  set files {}
+  foreach macro $::macros {
+    lappend files [platform_path lib NLDM $macro.lib]
+  }
+  return $files
+}
+
+proc unpacked_liberty {name} {
+  set target [flow_path lib $name]
+  if {[file exists $target]} {
+    return $target
+  }
+  file mkdir [flow_path lib]
+  set source [platform_path lib NLDM $name]
+  if {[file exists $source.gz]} {
+    exec gzip -dc $source.gz > $target.part
+  } else {
+    file copy -force $source $target.part
+  }
+  file rename -force $target.part $target
+  return $target
+}
+
+proc lef_files {} {
+  set files [list [platform_path lef asap7_tech_1x_201209.lef]]
+  foreach vt $::vt_flavors {
+    lappend files [platform_path lef asap7sc7p5t_28_${vt}_1x_220121a.lef]
+  }
+  foreach macro $::macros {
+    lappend files [platform_path lef $macro.lef]
+  }
+  return $files
+}
+
+# ======================================================================
+# OpenROAD sessions
+# ======================================================================
+proc read_corners {corners} {
+  if {[llength $corners] > 1} {
+    define_corners {*}$corners
+  }
+  foreach corner $corners {
+    set corner_arg [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
+    foreach lib [concat [liberty_files $corner $::vt_flavors] [macro_liberty_files]] {
+      read_liberty {*}$corner_arg $lib
+    }
+  }
+}
+
+proc read_technology {} {
+  # Kit Liberty notes that change nothing
+  suppress_message STA 1212
+  suppress_message ODB 394
+
+  foreach lef [lef_files] {
+    read_lef $lef
+  }
+}
+
+proc open_stage {stage corners} {
+  set_thread_count $::env(THREADS)
+  read_technology
+  read_corners $corners
+  read_db [flow_path $stage.odb]
+}
+
+proc save_stage {stage} {
+  write_db [flow_path $stage.odb]
+}
+
+proc apply_dont_use {} {
+  foreach pattern $::dont_use {
+    set cells [get_lib_cells -quiet */$pattern]
+    if {[llength $cells]} {
+      set_dont_use $cells
+    }
+  }
+}
+
+proc set_flow_rc {} {
+  source [platform_path setRC.tcl]
+
+  # The kit gives M8 and M9 no resistance, which stops the drop analysis
+  # (PSM-0021). These are the extraction rules' values.
+  set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.0e-1
+  set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.0e-1
+
+  # The kit's clock wire (51 ohm/um) is far above what the tree is
+  # routed on. Use the clock layer's own values.
+  set_wire_rc -clock -layer $::clock_wire_layer
+}
+
+# ======================================================================
+# Constraints
+# ======================================================================
+# The flow reads the functional SDC with the scan enable left free, so
+# shift paths get hold repair too. The reset bypass stays off: with it
+# free, rst_n would reach every unit reset at the functional period. A
+# query that matches nothing stops the stage.
+proc read_flow_sdc {} {
+  set ::flow_sdc_misses {}
+  foreach query {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {
+    rename ::$query ::flow_plain_$query
+    proc ::$query {args} [string map [list QUERY $query] {
+      set found [::flow_plain_QUERY {*}$args]
+      if {![llength $found] && "-quiet" ni $args} {
+        lappend ::flow_sdc_misses "QUERY $args"
+      }
+      return $found
+    }]
+  }
+  set status [catch {uplevel #0 [list source $::sdc_func]} message]
+  foreach query {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {
+    rename ::$query {}
+    rename ::flow_plain_$query ::$query
+  }
+  if {$status} {
+    error "reading $::sdc_func: $message"
+  }
+  if {[llength $::flow_sdc_misses]} {
+    error "constraints that match nothing: [join $::flow_sdc_misses {; }]"
+  }
+  unset_case_analysis [get_ports $::scan_enable]
+
+  # The free scan enable reaches the clock gates' SE pins, which have
+  # setup checks, so it is timed from both clocks. It switches only
+  # between shift bursts, so half a shift period bounds it and hold is
+  # not repaired on its thousands of loads.
+  foreach clock $::clocks {
+    set_input_delay 0 -clock $clock -add_delay [get_ports $::scan_enable]
+  }
+  set_max_delay $::scan_enable_delay -from [get_ports $::scan_enable]
+  set_false_path -hold -from [get_ports $::scan_enable]
+
+  # Ports that the SDC bounds by path delays alone get zero port delays
+  # here, so that OpenSTA's checks and the repairs count their endpoints.
+  # Scan inputs keep no hold check, as in sign-off.
+  set port 0
+  foreach {clock count} $::scan_chains {
+    for {set index 0} {$index < $count} {incr index} {
+      set_input_delay  0 -clock $clock [get_ports "$::scan_in\[$port\]"]
+      set_output_delay 0 -clock $clock [get_ports "$::scan_out\[$port\]"]
+      set_false_path -hold -from [get_ports "$::scan_in\[$port\]"]
+      incr port
+    }
+  }
+  foreach {port clock} $::async_inputs {
+    set_input_delay 0 -clock $clock [get_ports $port]
+  }
+}
+
+# ======================================================================
+# Reports
+# ======================================================================
+proc stage_report {stage} {
+  set path [flow_path reports $stage.rpt]
+  set out [open $path w]
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set dbu [$block getDbUnitsPerMicron]
+
+  set std_area 0.0
+  set macro_area 0.0
+  set cells 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    if {[$master isBlock]} {
+      set macro_area [expr {$macro_area + $area}]
+    } elseif {[$master getType] ni {CORE_WELLTAP ENDCAP CORE_SPACER}} {
+      set std_area [expr {$std_area + $area}]
+      incr cells
+    }
+  }
+  set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
+
+  puts $out [format "%-22s %s" stage $stage]
+  puts $out [format "%-22s %.1f x %.1f um" core [expr {[$core dx] / double($dbu)}] [expr {[$core dy] / double($dbu)}]]
+  puts $out [format "%-22s %d" cells $cells]
+  puts $out [format "%-22s %.1f um2" cell_area $std_area]
+  puts $out [format "%-22s %.1f um2" macro_area $macro_area]
+  puts $out [format "%-22s %.1f %%" utilization [expr {100.0 * ($std_area + $macro_area) / $core_area}]]
+  puts $out [format "%-22s %.1f %%" slvt_share [vt_share SL]]
+  if {[llength [sta::all_clocks]]} {
+    puts $out [format "%-22s %.1f ps" wns [sta::time_sta_ui [sta::worst_slack_cmd max]]]
+    puts $out [format "%-22s %.1f ps" tns [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
+    puts $out [format "%-22s %.1f ps" hold_wns [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+  }
+  close $out
+  puts [exec cat $path]
+}
+
+proc vt_share {flavor} {
+  set total 0
+  set matched 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [[$inst getMaster] getName]
+    if {![regexp {_ASAP7_75t_([A-Z]+)$} $name -> tag]} {
+      continue
+    }
+    incr total
+    if {$tag eq $flavor} {
+      incr matched
+    }
+  }
+  return [expr {$total ? 100.0 * $matched / $total : 0.0}]
+}
+
+proc report_paths {stage count} {
+  set path [flow_path reports $stage.paths.rpt]
+  report_checks -path_delay max -group_path_count $count -format full_clock_expanded \
+    -fields {fanout cap slew} -digits 1 > $path
+  report_checks -path_delay min -group_path_count 5 -digits 1 >> $path
+  report_check_types -max_slew -max_capacitance -max_fanout -violators >> $path
+}
+
+# ======================================================================
+# Checks
+# ======================================================================
+proc check_supplies {} {
+  set missing {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      set mterm [$iterm getMTerm]
+      if {[$mterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+        lappend missing "[$inst getName]/[$mterm getName]"
+      }
+    }
+  }
+  if {[llength $missing]} {
+    error "[llength $missing] supply pins unconnected, first [lrange $missing 0 4]"
+  }
+}
+
+# Unconstrained endpoints, unclocked registers, loops and registers with
+# several clocks. Pins that match unconstrained_waived are listed and let
+# through, for a trial on RTL that is known to be unfinished.
+proc check_endpoints {} {
+  set failed 0
+  foreach problem [sta::check_timing_cmd 0 0 1 1 1 1 1] {
+    set open {}
+    foreach object [lrange $problem 1 end] {
+      set waived 0
+      foreach pattern [split $::unconstrained_waived] {
+        if {[string match $pattern $object]} {
+          set waived 1
+        }
+      }
+      if {!$waived} {
+        lappend open $object
+      }
+    }
+    puts "[lindex $problem 0] ([llength $open] not waived)"
+    foreach object [lrange $open 0 19] {
+      puts "  $object"
+    }
+    if {[llength $open]} {
+      set failed 1
+    }
+  }
+  if {$failed} {
+    error "timing setup is not clean"
+  }
+}
+
+# ======================================================================
+# Clock tree
+# ======================================================================
+# Disconnects the clock pins of the named masters and returns them with
+# their nets
+proc detach_clock_pins {masters} {
+  set detached {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ni $masters} {
+      continue
+    }
+    set iterm [$inst findITerm clk]
+    lappend detached $iterm [$iterm getNet]
+    $iterm disconnect
+  }
+  return $detached
+}
+
+# Joins each detached clock pin to the nearest leaf net of its own clock
+# tree, that is a net driven by a tree buffer that clocks registers
+proc hang_clock_pins {detached} {
+  set block [ord::get_db_block]
+  set leaves {}
+  foreach net [$block getNets] {
+    set driver ""
+    set sinks 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } elseif {[[$iterm getMTerm] getName] eq "CLK" && [[$iterm getInst] findITerm SI] ne "NULL"} {
+        incr sinks
+      }
+    }
+    if {$driver ne "" && $sinks && [string match clkbuf* [$driver getName]]} {
+      lappend leaves $net $driver
+    }
+  }
+
+  foreach {iterm root} $detached {
+    lassign [$iterm getAvgXY] found x y
+    set best ""
+    set best_distance 1e30
+    foreach {net driver} $leaves {
+      if {[clock_source $net] ne [clock_source $root]} {
+        continue
+      }
+      lassign [$driver getLocation] dx dy
+      set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+      if {$distance < $best_distance} {
+        set best $net
+        set best_distance $distance
+      }
+    }
+    if {$best eq ""} {
+      error "no leaf net for [[$iterm getInst] getName]"
+    }
+    $iterm connect $best
+    puts [format "%s/clk on %s, %.1f um away" [[$iterm getInst] getName] [$best getName] \
+      [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+  }
+}
+
+# Worst paths as one line each: slack, logic depth (cells after the
+# launching register or port, buffers included), startpoint and endpoint
+proc report_path_summary {stage count} {
+  set out [open [flow_path reports $stage.worst.rpt] w]
+  puts $out [format "%9s %6s  %-50s %s" slack_ps depth startpoint endpoint]
+  foreach path_end [find_timing_paths -path_delay max -group_path_count $count -sort_by_slack] {
+    set start ""
+    set depth 0
+    foreach pin [lreverse [[$path_end path] pins]] {
+      set name [get_full_name $pin]
+      if {$start eq ""} {
+        if {[regexp {/(CLK|clk)$} $name]} {
+          set start $name
+          set depth -1
+        } elseif {[$pin is_top_level_port] && ![sta::is_clock_src $pin]} {
+          set start $name
+        }
+      } elseif {[sta::pin_direction $pin] eq "output"} {
+        incr depth
+      }
+    }
+    puts $out [format "%9.1f %6d  %-50s %s" [sta::time_sta_ui [$path_end slack]] $depth $start [get_full_name [$path_end pin]]]
+  }
+  close $out
+}
+
+# SLVT cells are fast and leaky: the final netlist holds at most
+# slvt_max_pct of them
+proc check_vt_share {} {
+  set share [vt_share SL]
+  if {$share > $::slvt_max_pct} {
+    error [format "SLVT cells are %.1f %% of the netlist, over %s %%" $share $::slvt_max_pct]
+  }
+}
