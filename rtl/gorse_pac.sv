@@ -310,6 +310,11 @@ module gorse_pac
   logic [DESC_W-1:0]    desc_rd_desc;
   logic [63:0]          desc_rd_word;
 
+  logic                 nt_valid;
+  logic [DESC_W-1:0]    nt_tail;
+  logic [DESC_W-1:0]    nt_desc;
+  logic [9:0]           nt_units;
+
   logic                 desc_op_valid;
   logic                 desc_op_ready;
   logic                 desc_op_retire;
@@ -338,6 +343,10 @@ module gorse_pac
     .rd_valid        (desc_rd_valid),
     .rd_desc         (desc_rd_desc),
     .rd_word         (desc_rd_word),
+    .nt_valid        (nt_valid),
+    .nt_tail         (nt_tail),
+    .nt_desc         (nt_desc),
+    .nt_units        (nt_units),
     .op_valid        (desc_op_valid),
     .op_ready        (desc_op_ready),
     .op_retire       (desc_op_retire),
@@ -377,6 +386,10 @@ module gorse_pac
     .rd_valid        (desc_rd_valid),
     .rd_desc         (desc_rd_desc),
     .rd_word         (desc_rd_word),
+    .nt_valid        (nt_valid),
+    .nt_tail         (nt_tail),
+    .nt_desc         (nt_desc),
+    .nt_units        (nt_units),
     .op_valid        (desc_op_valid),
     .op_ready        (desc_op_ready),
     .op_retire       (desc_op_retire),

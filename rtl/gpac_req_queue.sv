@@ -26,6 +26,12 @@ module gpac_req_queue
   input  logic [DESC_W-1:0]   rd_desc,
   output logic [63:0]         rd_word,
 
+  // Link notices to the scheduler
+  output logic                nt_valid,
+  output logic [DESC_W-1:0]   nt_tail,
+  output logic [DESC_W-1:0]   nt_desc,
+  output logic [9:0]          nt_units,
+
   // Descriptor operations from the scheduler
   input  logic                op_valid,
   output logic                op_ready,
@@ -256,12 +262,29 @@ module gpac_req_queue
   logic                backlog_clear;
   logic [SENDER_W-1:0] backlog_clear_sender;
 
+  logic                clear_q;
+  logic [SENDER_W-1:0] clear_sender_q;
+  logic                clear_pending_head;
+
+  // The clear, decided from a macro read, takes effect one cycle later.
+  // A set of the same sender in the deciding cycle cancels it, as it
+  // would have won then, and the read of the bit sees the waiting clear.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      clear_q <= 1'b0;
+    end else begin
+      clear_q <= backlog_clear & !(backlog_set & (backlog_set_sender == backlog_clear_sender));
+    end
+    clear_sender_q <= backlog_clear_sender;
+  end
+
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       backlog <= '0;
     end else begin
-      if (backlog_clear) begin
-        backlog[backlog_clear_sender] <= 1'b0;
+      if (clear_q) begin
+        backlog[clear_sender_q] <= 1'b0;
       end
       if (backlog_set) begin
         backlog[backlog_set_sender] <= 1'b1;
@@ -309,6 +332,8 @@ module gpac_req_queue
   logic                rq_busy_sender;
   logic                retire_blocks;
   logic [SENDER_W-1:0] head_sender;
+
+  assign clear_pending_head = clear_q & (clear_sender_q == head_sender);
 
   logic                nd_req;
   logic                nd_grant;
@@ -397,7 +422,7 @@ module gpac_req_queue
       rq_handle <= buf_handle[buf_rd];
       rq_units  <= buf_units[buf_rd];
       rq_desc   <= rq_alloc_id;
-      rq_link   <= backlog[head_sender];
+      rq_link   <= backlog[head_sender] & !clear_pending_head;
     end
     if (rq_state == RQ_SLICE) begin
       rq_tail    <= slice_tail;
@@ -441,6 +466,24 @@ module gpac_req_queue
   assign fresh_act_req = (rq_state == RQ_FINISH) & !rq_link & !rq_handoff;
 
   assign rq_busy_sender = (rq_state != RQ_IDLE);
+
+  // ====================================================================
+  // Link notices
+  // ====================================================================
+  // A request linked behind a backlogged sender's tail is announced to the
+  // scheduler, which may still hold the tail's word without a successor.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      nt_valid <= 1'b0;
+    end else begin
+      nt_valid <= link_grant;
+    end
+    if (link_grant) begin
+      nt_tail  <= rq_tail;
+      nt_desc  <= rq_desc;
+      nt_units <= rq_units;
+    end
+  end
 
   // ====================================================================
   // Retire table

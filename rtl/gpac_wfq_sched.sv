@@ -36,6 +36,12 @@ module gpac_wfq_sched
   output logic [DESC_W-1:0]   rd_desc,
   input  logic [63:0]         rd_word,
 
+  // Link notices from the request queue
+  input  logic                nt_valid,
+  input  logic [DESC_W-1:0]   nt_tail,
+  input  logic [DESC_W-1:0]   nt_desc,
+  input  logic [9:0]          nt_units,
+
   // Descriptor operations to the request queue
   output logic                op_valid,
   input  logic                op_ready,
@@ -80,6 +86,7 @@ module gpac_wfq_sched
   localparam int PARK_N      = 3;
   localparam int REFILL_N    = 6;
   localparam int SB_N        = 8;
+  localparam int LINK_N      = 4;
 
 
   localparam logic [1:0] TAG_RAB     = 2'd1;
@@ -228,6 +235,8 @@ module gpac_wfq_sched
   logic [10:0]      cal_count;
   logic             cal_empty;
   logic [RAB_W-1:0] hit_idx_q;
+  logic             s1_link;
+  logic [1:0]       s1_link_idx;
 
   // Served entry and the entries outside the list it is chosen from
   entry_t           sv;
@@ -284,6 +293,82 @@ module gpac_wfq_sched
         hit_nv     = hit_nv     | rab_nv[i];
         hit_nunits = hit_nunits | rab_nunits[i];
         hit_nfirst = hit_nfirst | rab_nfirst[i];
+      end
+    end
+  end
+
+  // ====================================================================
+  // Late links
+  // ====================================================================
+  // Successors linked after the tail's word was read, keyed by the tail.
+  // A serve of the tail's sender takes the successor from here, so the
+  // sender chains instead of leaving. An entry goes when a serve finds it
+  // or when the queue accepts an operation on the tail. A notice that
+  // meets that operation is dropped: the queue cannot link to a tail whose
+  // retire it has accepted, so no notice outlives its tail into a reuse.
+  logic                link_valid [LINK_N];
+  logic [DESC_W-1:0]   link_tail  [LINK_N];
+  logic [DESC_W-1:0]   link_desc  [LINK_N];
+  logic [9:0]          link_units [LINK_N];
+  logic [6:0]          link_first [LINK_N];
+  logic                link_room;
+  logic [1:0]          link_free;
+  logic                link_keep;
+
+  always_comb begin
+    link_room = 1'b0;
+    link_free = '0;
+    for (int i = LINK_N - 1; i >= 0; i--) begin
+      if (!link_valid[i]) begin
+        link_room = 1'b1;
+        link_free = 2'(i);
+      end
+    end
+  end
+
+  assign link_keep = nt_valid & link_room & !(op_valid & op_ready & (op_desc == nt_tail));
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < LINK_N; i++) begin
+      if (!rst_n) begin
+        link_valid[i] <= 1'b0;
+      end else begin
+        if ((s1_link & (s1_link_idx == 2'(i))) | (op_valid & op_ready & (op_desc == link_tail[i]))) begin
+          link_valid[i] <= 1'b0;
+        end
+        if (link_keep & (link_free == 2'(i))) begin
+          link_valid[i] <= 1'b1;
+        end
+      end
+      if (link_keep & (link_free == 2'(i))) begin
+        link_tail[i]  <= nt_tail;
+        link_desc[i]  <= nt_desc;
+        link_units[i] <= nt_units;
+        link_first[i] <= clip(11'(nt_units) + 11'd1, cfg_max_pull);
+      end
+    end
+  end
+
+  // Lookup for the served entry's own descriptor
+  logic                lk_hit;
+  logic [1:0]          lk_idx;
+  logic [DESC_W-1:0]   lk_desc;
+  logic [9:0]          lk_units;
+  logic [6:0]          lk_first;
+
+  always_comb begin
+    lk_hit   = 1'b0;
+    lk_idx   = '0;
+    lk_desc  = '0;
+    lk_units = '0;
+    lk_first = '0;
+    for (int i = 0; i < LINK_N; i++) begin
+      if (link_valid[i] & (link_tail[i] == sv.desc)) begin
+        lk_hit   = 1'b1;
+        lk_idx   = 2'(i);
+        lk_desc  = lk_desc  | link_desc[i];
+        lk_units = lk_units | link_units[i];
+        lk_first = lk_first | link_first[i];
       end
     end
   end
@@ -353,9 +438,9 @@ module gpac_wfq_sched
       n_nchg  = 1'b1;
       n_nsize = hit_nfirst;
     end else begin
-      n_more  = sv.nvalid;
+      n_more  = sv.nvalid | lk_hit;
       n_nchg  = 1'b1;
-      n_nsize = clip(11'(sv.nunits) + 11'd1, cfg_max_pull);
+      n_nsize = sv.nvalid ? clip(11'(sv.nunits) + 11'd1, cfg_max_pull) : lk_first;
     end
   end
 
@@ -372,13 +457,17 @@ module gpac_wfq_sched
   logic [DESC_W-1:0]   s1_wnext;
   logic                s1_wnv;
   logic [9:0]          s1_wnunits;
+  logic [DESC_W-1:0]   s1_link_desc;
+  logic [9:0]          s1_link_units;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       s1_valid <= 1'b0;
+      s1_link  <= 1'b0;
       vtime    <= '0;
     end else begin
       s1_valid <= serve;
+      s1_link  <= serve & lk_hit;
       if (serve & precedes(vtime, sv_key)) begin
         vtime <= sv_key;
       end
@@ -395,6 +484,9 @@ module gpac_wfq_sched
       s1_wnext   <= hit_next;
       s1_wnv     <= hit_nv;
       s1_wnunits <= hit_nunits;
+      s1_link_idx   <= lk_idx;
+      s1_link_desc  <= lk_desc;
+      s1_link_units <= lk_units;
     end
   end
 
@@ -408,6 +500,9 @@ module gpac_wfq_sched
   entry_t      rs;
   logic [10:0] rs_base;
   logic        s1_done;
+  logic        s1_apply;
+
+  assign s1_apply = s1_link & !s1.nchg & !s1.nvalid;
 
   always_comb begin
     rs        = s1;
@@ -424,6 +519,11 @@ module gpac_wfq_sched
       rs.nunits = s1_wnunits;
     end else begin
       rs.offset = s1.offset + 10'(s1.size);
+      if (s1_apply) begin
+        rs.next   = s1_link_desc;
+        rs.nvalid = 1'b1;
+        rs.nunits = s1_link_units;
+      end
     end
     rs_base = (s1.nrem != '0) ? 11'(s1.nrem) : (11'(rs.nunits) + 11'd1);
     rs.nrem = 10'(rs_base - 11'(s1_nsize));
@@ -562,8 +662,14 @@ module gpac_wfq_sched
     end
   end
 
-  assign ir_take = serve_cycle & ir_valid & (push_count <= 5'(PUSH_DEPTH - 6)) & !pk_take
-                 & !ir_served & ((ir_kind != KIND_ACT) | ir_seen);
+  // Between serves the insert port is free unless a restamp follows a
+  // serve. Without that serve V has not moved, so an activation's stamp
+  // is exact then.
+  logic ir_slot;
+
+  assign ir_slot = serve_cycle ? (!pk_take & ((ir_kind != KIND_ACT) | ir_seen | !serve))
+                               : (init_done_sched & !s1_valid);
+  assign ir_take = ir_slot & ir_valid & (push_count <= 5'(PUSH_DEPTH - 6)) & !ir_served;
   assign ir_push = ir_take & !ir_insert;
 
   // List insert: restamp in the cycle after a serve, parked restamps and
@@ -897,7 +1003,8 @@ module gpac_wfq_sched
   logic fm_ahead;
   logic pk_ahead;
 
-  assign rs_ahead     = rs_valid & rs.nvalid & !s1_chain & !rab_has_rs & (s1.nchg | (rs.more & rs.nchg));
+  assign rs_ahead     = rs_valid & rs.nvalid & !s1_chain & !rab_has_rs
+                      & (s1.nchg | (rs.more & rs.nchg) | s1_apply);
   assign fm_ahead     = fm_move & fm_in_valid & fm_in_word[W_NV];
   assign pk_ahead     = rd_tag_valid & (rd_tag_kind == TAG_PARK) & rd_word[W_NV];
   assign ra_push      = pk_ahead | rs_ahead | fm_ahead;
@@ -1390,7 +1497,8 @@ module gpac_wfq_sched
   assign push_go = init_done_sched & want_push & !ld_busy & !load_go & !wt_urgent
                  & !(ph_busy & (pw_bank == push_bank)) & !push_cal_clash
                  & !(pop_go & (pop_bank == push_bank))
-                 & !(wt_write_now & (wt_bank == push_bank));
+                 & !(wt_write_now & (wt_bank == push_bank))
+                 & !(ac_wait & (ac_bank == push_bank));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -1637,24 +1745,28 @@ module gpac_wfq_sched
       end
       park_count <= park_count + 2'(rs_park) - 2'(pk_take) - 2'(pk_served);
     end
-    if (rs_park) begin
-      park_key[park_free_idx]         <= s1_key;
-      park_nrem[park_free_idx]        <= s1.nrem;
-      pk_entry[park_free_idx]         <= '0;
-      pk_entry[park_free_idx].sender  <= s1.sender;
-      pk_entry[park_free_idx].weight  <= s1.weight;
-      pk_entry[park_free_idx].desc    <= s1.next;
-      pk_entry[park_free_idx].size    <= s1.nsize;
-    end
-    if (land_park) begin
-      pk_entry[land_idx].handle <= rd_word[W_HANDLE +: HANDLE_W];
-      pk_entry[land_idx].next   <= rd_word[W_NEXT +: DESC_W];
-      pk_entry[land_idx].nvalid <= rd_word[W_NV];
-      pk_entry[land_idx].nunits <= rd_word[W_NUNITS +: 10];
-      pk_entry[land_idx].more   <= land_more;
-      pk_entry[land_idx].nchg   <= land_nchg;
-      pk_entry[land_idx].nsize  <= land_nsize;
-      park_nsize[land_idx]      <= land_nsize;
+    // Entry by entry, so that an index value past the last entry
+    // selects no register
+    for (int i = 0; i < PARK_N; i++) begin
+      if (rs_park & (park_free_idx == 2'(i))) begin
+        park_key[i]         <= s1_key;
+        park_nrem[i]        <= s1.nrem;
+        pk_entry[i]         <= '0;
+        pk_entry[i].sender  <= s1.sender;
+        pk_entry[i].weight  <= s1.weight;
+        pk_entry[i].desc    <= s1.next;
+        pk_entry[i].size    <= s1.nsize;
+      end
+      if (land_park & (land_idx == 2'(i))) begin
+        pk_entry[i].handle <= rd_word[W_HANDLE +: HANDLE_W];
+        pk_entry[i].next   <= rd_word[W_NEXT +: DESC_W];
+        pk_entry[i].nvalid <= rd_word[W_NV];
+        pk_entry[i].nunits <= rd_word[W_NUNITS +: 10];
+        pk_entry[i].more   <= land_more;
+        pk_entry[i].nchg   <= land_nchg;
+        pk_entry[i].nsize  <= land_nsize;
+        park_nsize[i]      <= land_nsize;
+      end
     end
     // Products one cycle after the landing
     for (int i = 0; i < PARK_N; i++) begin
@@ -1684,18 +1796,26 @@ module gpac_wfq_sched
 
   assign act_ready = init_done_sched & !(ai_valid[0] & ai_valid[1]);
 
-  // Oldest entry still without its weight read
+  // Oldest entry still without its weight read, else the activation
+  // taken in this cycle, so that its weight lands with the entry
+  logic ac_incoming;
+
   always_comb begin
+    ac_incoming = 1'b0;
     if (ai_valid[ai_rd] & !ai_read[ai_rd]) begin
       ai_idx  = ai_rd;
       ac_wait = 1'b1;
-    end else begin
+    end else if (ai_valid[!ai_rd] & !ai_read[!ai_rd]) begin
       ai_idx  = !ai_rd;
-      ac_wait = ai_valid[!ai_rd] & !ai_read[!ai_rd];
+      ac_wait = 1'b1;
+    end else begin
+      ai_idx      = ai_wr;
+      ac_incoming = act_valid & act_ready;
+      ac_wait     = ac_incoming;
     end
   end
 
-  assign ac_sender = ai_sender[ai_idx];
+  assign ac_sender = ac_incoming ? act_sender : ai_sender[ai_idx];
   assign ac_bank   = bank_of(ac_sender);
   assign ac_have   = ai_valid[ai_rd] & ai_have[ai_rd];
   assign ac_desc   = ai_desc[ai_rd];
