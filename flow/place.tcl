@@ -30,6 +30,10 @@ foreach line [stitch_chains $scan_chains $scan_in $scan_out $sync_first 1] {
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
 repair_design
+
+# Setup repair at the slow corner, worst paths first. SLVT cells are
+# allowed here and counted against their share at the end of the flow.
+repair_timing -setup -setup_margin $setup_margin -repair_tns $place_repair_tns -max_utilization $place_max_util
 global_connect
 check_supplies
 

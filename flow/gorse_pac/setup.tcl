@@ -68,6 +68,8 @@ set scan_enable_delay 5000
 set place_density     0.62
 set max_displacement  {1500 300}
 set setup_margin      0.0
+set place_repair_tns  20
+set place_max_util    70
 set hold_margin       10
 
 # ======================================================================

@@ -12,25 +12,29 @@ SRAM macros.
 ![Placed layout](runs/gorse_pac_layout.png)
 
 **Status: not signed off.** The RTL, the testbench, the constraints and the
-flow through placement are in place. Routing, the full sign-off run and the
-RTL freeze are open (see Open items).
+flow through placement are in place, and placement at the slow corner meets
+its target. Two bench runs fail, and the clock tree, routing, the full
+sign-off run and the RTL freeze are open (see Open items).
 
 ## Targets and results
 
-The targets are the specification's. Each result names the run that gave it,
-and the runs are listed in `runs/README.rst`.
+The targets are the specification's. Each result names the run that gave
+it. Bench runs are named by their `+test` argument and were made with
+`make bench` on the RTL of this commit. Flow runs (S1, P1, P2) are listed in
+`runs/README.rst` with their RTL.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Grant interval, sustained workload | at most 2.0 cycles | pending | |
-| Completion interval, sustained workload | at most 2.0 cycles | pending | |
-| Completion-to-grant loop | at most 19 cycles | pending | |
-| Feedthrough latency | exactly 2 cycles | pending | |
-| Setup slack at SS, 1.205 ns, 35 ps uncertainty, 5% OCV | at least 0 | pending | |
-| Hold slack at FF, 8 ps uncertainty | at least 0 | pending | |
-| Cells at synthesis | about 50,000 | pending | |
-| SLVT share | at most 32% of cells | pending | |
-| Starting utilization | 53% | pending | |
+| Grant interval, sustained workload | at most 2.0 cycles | 2.00 cycles | `workload` |
+| Completion interval, sustained workload | at most 2.0 cycles | 2.01 cycles (miss) | `workload` |
+| Completion-to-grant loop | at most 19 cycles | 17 cycles | `loop` |
+| Feedthrough latency | exactly 2 cycles | 2 cycles | `feedthrough`, `workload` |
+| Placed setup slack at SS, 1.205 ns, 35 ps uncertainty, 5% OCV | at least -60 ps | -5.4 ps (TNS -39.2 ps) | P2 |
+| Routed setup slack at SS | at least 0 | not run | |
+| Hold slack at FF | at least 0 | not run (12.3 ps at SS after placement) | P2 |
+| Cells at synthesis | about 50,000 | 112,710 (8,871 buffers, 18,197 flops) | P1 |
+| SLVT share | at most 32% of cells | 1.4% | P2 |
+| Starting utilization | 53% | 53.0% (56.8% after placement) | P1, P2 |
 | Static IR drop | at most 3% per rail | not run | |
 
 ## Layout of the repository
@@ -68,11 +72,32 @@ database and the floorplan check.
 | `make ci` | everything that CI runs |
 | `make bench` | the testbench through the sign-off command |
 | `make test` | pytest: model and own checks |
-| `make synth`, `floorplan`, `pdn`, `place`, `cts`, `route`, `finish`, `eco` | one flow stage each, from the last changed stage |
-| `make signoff` | the whole flow from a clean checkout to GDS and the full sign-off run |
+| `make synth`, `floorplan`, `scan`, `pdn`, `place` | one flow stage each, from the last changed stage |
+| `make cts`, `grt`, `route`, `finish`, `eco` | later stages, written but not yet run on this design |
+| `make xcheck` | four-state simulation of the reset values |
+| `make picture` | the layout picture in `runs/` |
 
 `build/` holds every result and can be removed at any time.
 
 ## Open items
 
-Each open item stands in `signoff/pending` or `tb/pending` with its figure.
+Each open item stands in `tb/pending` or `signoff/pending` with its figure.
+
+| Item | State |
+|---|---|
+| Bench runs | `workload` (completion interval 2.01 cycles in the one-sender phase) and `calendar` (2 of 256 senders 5% over their share) fail; the other 10 runs pass |
+| Mutants and coverage | not run yet, because the bench does not pass every run; CI runs neither |
+| Cell count | 112,710 cells at synthesis against about 50,000; flops (18,197) and the inverters on their only outputs dominate |
+| Clock tree, routing, GDS, full sign-off in both modes | not run; the flow's later stages are written but untried |
+| Scan shift simulation, bus plan, skew at port registers | own scripts written and tested on small cases, not yet run on the design |
+| RTL freeze and outline | not declared |
+
+## Closed items
+
+| Item | Evidence |
+|---|---|
+| Placement at SS within 60 ps of the period | -5.4 ps WNS, run P2 |
+| Floorplan and scan rules on the placed design | `scripts/check_floorplan.tcl` passes on P2 |
+| Early sign-off (lock, sdc, constrained, exceptions, taps) | `signoff run --early` passes on P1 |
+| Four-state reset check | `make xcheck` passes |
+| Model tests and bench vectors | `make test` and `gen_vectors.py --check` pass |
