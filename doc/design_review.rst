@@ -81,13 +81,14 @@ DR-19   serious   With ``rst_n`` held low after ``hresetn`` rises  The synchroni
 2. Covering runs that fail
 ==========================
 
-Two covering runs fail on the present RTL and stand in ``tb/pending``.
+One covering run fails on the present RTL and stands in ``tb/pending``.
 ``workload`` meets the grant interval of 2.0 cycles in all three phases and
 the two-sender shares (DR-1), but its one-sender phase completes a pull
-every 2.006 cycles, printed as 2.01 against the limit of 2.0 (DR-3).
-``calendar`` runs at 2.0 cycles a grant with 256 senders, but two senders
-of reciprocal weight 1,024 get 201 grants in the window against 191 +- 9,
-so DR-4 and DR-17 are not yet shown handled.
+every 2.006 cycles, printed as 2.01 against the limit of 2.0 (DR-3). Each
+DELAY register read in that phase holds the completion intake for two
+slots, and the window has room for two such losses at most. The share
+check of ``calendar`` passes with a small margin (two senders of reciprocal
+weight 1,024 reach 8 grants over their share against a tolerance of 9).
 
 3. Recomputed and held
 ======================

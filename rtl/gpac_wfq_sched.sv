@@ -304,7 +304,7 @@ module gpac_wfq_sched
   // A serve of the tail's sender takes the successor from here, so the
   // sender chains instead of leaving. An entry goes when a serve finds it
   // or when the queue accepts an operation on the tail. A notice that
-  // meets that operation is dropped: the queue cannot link to a tail whose
+  // meets that operation is dropped. The queue never links to a tail whose
   // retire it has accepted, so no notice outlives its tail into a reuse.
   logic                link_valid [LINK_N];
   logic [DESC_W-1:0]   link_tail  [LINK_N];
@@ -951,6 +951,17 @@ module gpac_wfq_sched
 
   assign ra_pop = port_ra;
 
+  // Two read-ahead requests, newest dropped when both are waiting. A
+  // request for a descriptor that is done now is dropped, because the
+  // number may be reused before the word lands.
+  logic ra_keep;
+  logic ra_later;
+  logic ra_push_ok;
+
+  assign ra_keep    = ra_valid[0] & !ra_pop & !(s1_done & (ra_desc[0] == s1.desc));
+  assign ra_later   = ra_valid[1] & !(s1_done & (ra_desc[1] == s1.desc));
+  assign ra_push_ok = ra_push & !(s1_done & (ra_push_desc == s1.desc));
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       rd_tag_valid <= 1'b0;
@@ -958,30 +969,19 @@ module gpac_wfq_sched
       ra_valid[1]  <= 1'b0;
     end else begin
       rd_tag_valid <= rd_valid;
-      // Two read-ahead requests, newest dropped when both are waiting
-      if (ra_pop) begin
-        ra_valid[0] <= ra_valid[1] | ra_push;
-        ra_valid[1] <= ra_valid[1] & ra_push;
-      end else if (ra_push) begin
-        if (!ra_valid[0]) begin
-          ra_valid[0] <= 1'b1;
-        end else begin
-          ra_valid[1] <= 1'b1;
-        end
-      end
+      ra_valid[0]  <= ra_keep | ra_later | ra_push_ok;
+      ra_valid[1]  <= ra_keep ? (ra_later | ra_push_ok) : (ra_later & ra_push_ok);
     end
     rd_tag_kind <= port_tag;
     rd_tag_idx  <= port_idx;
     rd_tag_desc <= rd_desc;
-    if (ra_pop) begin
-      ra_desc[0] <= ra_valid[1] ? ra_desc[1] : ra_push_desc;
+    if (ra_keep) begin
+      ra_desc[1] <= ra_push_ok ? ra_push_desc : ra_desc[1];
+    end else if (ra_later) begin
+      ra_desc[0] <= ra_desc[1];
       ra_desc[1] <= ra_push_desc;
-    end else if (ra_push) begin
-      if (!ra_valid[0]) begin
-        ra_desc[0] <= ra_push_desc;
-      end else begin
-        ra_desc[1] <= ra_push_desc;
-      end
+    end else begin
+      ra_desc[0] <= ra_push_desc;
     end
   end
 
@@ -1043,7 +1043,20 @@ module gpac_wfq_sched
 
   assign rab_slot    = rab_space ? rab_free : rab_wr;
   assign land_rab    = rd_tag_valid & (rd_tag_kind == TAG_RAB);
-  assign land_block  = s1_done & (s1.desc == rd_tag_desc);
+  // A read issued in the cycle its descriptor is done lands one later
+  logic              done_q;
+  logic [DESC_W-1:0] done_desc_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      done_q <= 1'b0;
+    end else begin
+      done_q <= s1_done;
+    end
+    done_desc_q <= s1.desc;
+  end
+
+  assign land_block  = (s1_done & (s1.desc == rd_tag_desc)) | (done_q & (done_desc_q == rd_tag_desc));
   assign land_nfirst = clip(11'(rd_word[W_NUNITS +: 10]) + 11'd1, cfg_max_pull);
 
   always_ff @(posedge clk) begin
@@ -1472,6 +1485,7 @@ module gpac_wfq_sched
   logic                ac_read_now;
   logic                ac_wait;
   logic                ac_bank;
+  logic                ac_late;
 
   logic                pw_now;
   logic                pw_bank;
@@ -1494,11 +1508,15 @@ module gpac_wfq_sched
   assign pop_go  = init_done_sched & want_pop & !pp_busy & !ld_busy & !load_go & !wt_urgent
                  & !(pw_now & ph_cached) & !(pw_now & (pw_bank == pop_bank))
                  & !(wt_write_now & (wt_bank == pop_bank));
+
+  // An activation whose weight read has waited a cycle, or that holds up
+  // the intake, takes its bank ahead of a push, so that a stream of pushes
+  // on one bank cannot stall requests.
   assign push_go = init_done_sched & want_push & !ld_busy & !load_go & !wt_urgent
                  & !(ph_busy & (pw_bank == push_bank)) & !push_cal_clash
                  & !(pop_go & (pop_bank == push_bank))
                  & !(wt_write_now & (wt_bank == push_bank))
-                 & !(ac_wait & (ac_bank == push_bank));
+                 & !(ac_wait & (ac_late | !act_ready) & (ac_bank == push_bank));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -1830,8 +1848,10 @@ module gpac_wfq_sched
       ai_rd       <= 1'b0;
       ai_wr       <= 1'b0;
       ai_read_q   <= 1'b0;
+      ac_late     <= 1'b0;
     end else begin
       ai_read_q <= ac_read_now;
+      ac_late   <= ac_wait & !ac_read_now;
       if (act_valid & act_ready) begin
         ai_valid[ai_wr] <= 1'b1;
         ai_read[ai_wr]  <= 1'b0;

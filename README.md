@@ -13,7 +13,7 @@ SRAM macros.
 
 **Status: not signed off.** The RTL, the testbench, the constraints and the
 flow through placement are in place, and placement at the slow corner meets
-its target. Two bench runs fail, and the clock tree, routing, the full
+its target. One bench run fails, and the clock tree, routing, the full
 sign-off run and the RTL freeze are open (see Open items).
 
 ## Targets and results
@@ -85,7 +85,8 @@ Each open item stands in `tb/pending` or `signoff/pending` with its figure.
 
 | Item | State |
 |---|---|
-| Bench runs | `workload` (completion interval 2.01 cycles in the one-sender phase) and `calendar` (2 of 256 senders 5% over their share) fail; the other 10 runs pass |
+| Bench runs | `workload` fails on the completion interval (2.01 cycles in the one-sender phase, where each DELAY register read holds the completion intake for two slots); the other 11 runs pass |
+| Placement of the present RTL | P2 placed the RTL before the scheduler's message-boundary change (218 more flops and a wider serve decision), which is placed by CI but has no recorded run yet |
 | Mutants and coverage | not run yet, because the bench does not pass every run; CI runs neither |
 | Cell count | 112,710 cells at synthesis against about 50,000; flops (18,197) and the inverters on their only outputs dominate |
 | Clock tree, routing, GDS, full sign-off in both modes | not run; the flow's later stages are written but untried |
