@@ -111,3 +111,19 @@ routing. The 29 ns of start-point TNS that the repair reports against
 2.3 ps at endpoints shows how many paths still sit near zero slack, so
 the list broadcast and the serve decision stay candidates for another
 register stage.
+
+A third placement (P3) came from ``make ci`` on a clean checkout of commit
+79677b7, whose RTL is that of 8977768 (the scheduler keeps a sender at the
+list head across message boundaries). Its stage report:
+
+.. code-block:: text
+
+   cells                  112072
+   utilization            56.8 %
+   slvt_share             1.4 %
+   wns                    -18.3 ps
+   tns                    -961.5 ps
+   hold_wns               12.4 ps
+
+The whole CI run took 76 minutes, of which the placement stage took
+2,623 s on 4 threads.

@@ -17,6 +17,7 @@ S1     first-synthesis              e128bb8     110,610   not timed  not placed 
 P1     placement                    e128bb8 +   115,485   -237.6     56.8%       backlog, list and serve paths too deep
                                     park write
 P2     placement                    as P1       115,521   -5.4       56.8%       setup repair at placement, target met
+P3     placement                    8977768     112,072   -18.3      56.8%       CI's run of ``make ci`` on a clean checkout
 =====  ===========================  ==========  ========  =========  ==========  ==========================================
 
 The records are named ``2026-12-22-<record>.rst``.

@@ -29,7 +29,7 @@ it. Bench runs are named by their `+test` argument and were made with
 | Completion interval, sustained workload | at most 2.0 cycles | 2.01 cycles (miss) | `workload` |
 | Completion-to-grant loop | at most 19 cycles | 17 cycles | `loop` |
 | Feedthrough latency | exactly 2 cycles | 2 cycles | `feedthrough`, `workload` |
-| Placed setup slack at SS, 1.205 ns, 35 ps uncertainty, 5% OCV | at least -60 ps | -5.4 ps (TNS -39.2 ps) | P2 |
+| Placed setup slack at SS, 1.205 ns, 35 ps uncertainty, 5% OCV | at least -60 ps | -5.4 ps (TNS -39.2 ps); -18.3 ps (TNS -961.5 ps) on the RTL of 8977768 | P2, P3 |
 | Routed setup slack at SS | at least 0 | not run | |
 | Hold slack at FF | at least 0 | not run (12.3 ps at SS after placement) | P2 |
 | Cells at synthesis | about 50,000 | 112,710 (8,871 buffers, 18,197 flops) | P1 |
@@ -86,7 +86,7 @@ Each open item stands in `tb/pending` or `signoff/pending` with its figure.
 | Item | State |
 |---|---|
 | Bench runs | `workload` fails on the completion interval (2.01 cycles in the one-sender phase, where each DELAY register read holds the completion intake for two slots); the other 11 runs pass |
-| Placement of the present RTL | P2 placed the RTL before the scheduler's message-boundary change (218 more flops and a wider serve decision), which is placed by CI but has no recorded run yet |
+| Placement of the present RTL | P3 placed the RTL of 8977768 (WNS -18.3 ps); the read-ahead change after it is placed by CI but has no recorded run |
 | Mutants and coverage | not run yet, because the bench does not pass every run; CI runs neither |
 | Cell count | 112,710 cells at synthesis against about 50,000; flops (18,197) and the inverters on their only outputs dominate |
 | Clock tree, routing, GDS, full sign-off in both modes | not run; the flow's later stages are written but untried |
