@@ -403,10 +403,15 @@ module gpac_delay_filter
   // Delay readout
   // ====================================================================
   // After DL_WAIT cycles without a free cycle, stall the samples until
-  // one appears; that takes at most three more cycles.
+  // one appears. While the stall holds, the next cycle's use of the slice
+  // is known from the write-back state alone, and the stall is dropped a
+  // cycle early. The readout then costs the completion path one two-cycle
+  // slot instead of one and a half.
   logic dl_waiting;
+  logic free_next;
 
   assign dl_waiting = dl_req && !dl_busy && !dl_go && !init_busy;
+  assign free_next  = !s3_valid && (!hist_valid[0] || hist_written[0] || write_now);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -430,7 +435,7 @@ module gpac_delay_filter
       end else begin
         dl_wait <= '0;
       end
-      stall_q <= dl_waiting && (dl_wait >= 4'(DL_WAIT - 1));
+      stall_q <= dl_waiting && (dl_wait >= 4'(DL_WAIT - 1)) && !(stall_q && free_next);
     end
   end
 
