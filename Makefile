@@ -26,7 +26,7 @@ SIGNOFF   = signoff/$(BLOCK).toml
 .NOTPARALLEL:
 .PHONY: all synth floorplan scan pdn place cts grt route finish gds eco
 .PHONY: ci-flow check-floorplan early picture test clean-flow
-.PHONY: bench mutants model coverage xcheck ci FORCE
+.PHONY: bench mutants model coverage xcheck ci signoff own-checks FORCE
 
 all: place
 
@@ -155,6 +155,19 @@ ci: test
 	$(MAKE) xcheck
 	$(MAKE) ci-flow
 	$(MAKE) early
+
+# ======================================================================
+# Sign-off
+# ======================================================================
+# The whole flow to GDS with its ECO round, the command in both modes at
+# both corners, then the project's own scripts. Run it on a clean
+# checkout; it takes hours.
+signoff: eco
+	-signoff run $(SIGNOFF) -j $(SIGNOFF_J)
+	$(MAKE) own-checks
+
+own-checks:
+	CHECK_DB=$(B)/eco.odb bash scripts/own_checks.sh
 
 clean-flow:
 	rm -rf $(B)

@@ -66,6 +66,8 @@ set_max_delay [expr {0.50 * $clk_period}] -to $outputs
 # The specification gives the scan ports no budget, so they carry no
 # port delay. Chains 0 to 15 run in clk and chain 16 in hclk, before and
 # after stitching, and each port is bounded to half its clock's period.
+# The bound leaves out the tree's latency, because the chain registers sit
+# wherever placement puts them and the tester samples at its own time.
 set scan_in_clk  {}
 set scan_out_clk {}
 for {set chain 0} {$chain < 16} {incr chain} {
@@ -74,16 +76,16 @@ for {set chain 0} {$chain < 16} {incr chain} {
 }
 
 # From the tester to the first register of chains 0 to 15
-set_max_delay [expr {0.50 * $clk_period}] -from [get_ports $scan_in_clk]
+set_max_delay [expr {0.50 * $clk_period}] -ignore_clock_latency -from [get_ports $scan_in_clk]
 
 # From the last register of chains 0 to 15 to the tester
-set_max_delay [expr {0.50 * $clk_period}] -to [get_ports $scan_out_clk]
+set_max_delay [expr {0.50 * $clk_period}] -ignore_clock_latency -to [get_ports $scan_out_clk]
 
 # From the tester to the first register of chain 16
-set_max_delay [expr {0.50 * $hclk_period}] -from [get_ports {scan_in[16]}]
+set_max_delay [expr {0.50 * $hclk_period}] -ignore_clock_latency -from [get_ports {scan_in[16]}]
 
 # From the last register of chain 16 to the tester
-set_max_delay [expr {0.50 * $hclk_period}] -to [get_ports {scan_out[16]}]
+set_max_delay [expr {0.50 * $hclk_period}] -ignore_clock_latency -to [get_ports {scan_out[16]}]
 
 # ======================================================================
 # Resets

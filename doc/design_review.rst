@@ -78,17 +78,16 @@ DR-19   serious   With ``rst_n`` held low after ``hresetn`` rises  The synchroni
                   idle level forever
 ======  ========  ===============================================  ==================================================  ==========================================
 
-2. Covering runs that fail
-==========================
+2. Margins of the covering runs
+===============================
 
-One covering run fails on the present RTL and stands in ``tb/pending``.
-``workload`` meets the grant interval of 2.0 cycles in all three phases and
-the two-sender shares (DR-1), but its one-sender phase completes a pull
-every 2.006 cycles, printed as 2.01 against the limit of 2.0 (DR-3). Each
-DELAY register read in that phase holds the completion intake for two
-slots, and the window has room for two such losses at most. The share
-check of ``calendar`` passes with a small margin (two senders of reciprocal
-weight 1,024 reach 8 grants over their share against a tolerance of 9).
+Every covering run passes on the present RTL. ``workload`` completes a pull
+every 2.002 cycles in its one-sender phase, printed as 2.00. An AHB DELAY
+read takes exactly one two-cycle completion slot (DR-6), and the measuring
+window can hold two such reads, so a third read in the window would miss
+the limit. The share check of ``calendar`` passes with a small margin (two
+senders of reciprocal weight 1,024 reach 8 grants over their share against
+a tolerance of 9).
 
 3. Recomputed and held
 ======================

@@ -46,4 +46,5 @@ save_stage cts
 stage_report cts
 report_paths cts 10
 report_path_summary cts 20
+report_port_clocks cts {req_ cpl_ gnt_ ft_ ahb_}
 flow_end

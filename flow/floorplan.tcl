@@ -37,7 +37,13 @@ set row_height  [expr {[$site_lef getHeight] / double($dbu)}]
 set core_area   [expr {$used / $utilization}]
 set core_height [expr {round(sqrt($core_area / $aspect_ratio) / $row_height) * $row_height}]
 set core_width  [expr {round($core_area / $core_height / $site_width) * $site_width}]
-puts [format "cells and macros %.1f um2, core %.2f x %.2f um" $used $core_width $core_height]
+puts [format "cells and macros %.1f um2, outline at %.0f%% %.2f x %.2f um" $used [expr {100 * $utilization}] $core_width $core_height]
+
+if {[info exists core_size]} {
+  lassign $core_size core_width core_height
+  puts [format "frozen core %.2f x %.2f um, utilization %.1f%%" $core_width $core_height \
+    [expr {100.0 * $used / ($core_width * $core_height)}]]
+}
 
 initialize_floorplan -site $site \
   -die_area  [list 0 0 [expr {$core_width + 2 * $core_margin}] [expr {$core_height + 2 * $core_margin}]] \

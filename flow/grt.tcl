@@ -42,4 +42,5 @@ save_stage grt
 stage_report grt
 report_paths grt 10
 report_path_summary grt 20
+report_port_clocks grt {req_ cpl_ gnt_ ft_ ahb_}
 flow_end

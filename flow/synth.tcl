@@ -49,9 +49,11 @@ opt -purge
 # ======================================================================
 # Clock gates
 # ======================================================================
-# Registers that share an enable over a wide word get one gate. Its SE
-# pin is tied low here and joined to scan_en when the scan flops go in.
-clockgate -pos $clockgate_cell ENA:CLK:GCLK -tie_lo SE -min_net_size $clockgate_min_ffs
+# Registers that share an enable over a wide word can get one gate. Its
+# SE pin is tied low here and joined to scan_en when the scan flops go in.
+if {$clockgate_min_ffs > 0} {
+  clockgate -pos $clockgate_cell ENA:CLK:GCLK -tie_lo SE -min_net_size $clockgate_min_ffs
+}
 
 # ======================================================================
 # Registers

@@ -14,7 +14,4 @@ set cts_arguments [list \
   -root_buf $cts_root \
   -buf_list $cts_buffers \
   -sink_clustering_enable \
-  -sink_clustering_size 20 \
-  -sink_clustering_max_diameter 50 \
-  -balance_levels \
   -repair_clock_nets]

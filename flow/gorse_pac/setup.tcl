@@ -37,7 +37,12 @@ set min_buffer        {BUFx2_ASAP7_75t_L A Y}
 set slang_options     {}
 set abc_script        abc_area.script
 set clockgate_cell    ICGx1_ASAP7_75t_L
-set clockgate_min_ffs 16
+
+# No inferred clock gates. With them, most registers sat on 200 gated
+# subtrees that the tree builder balanced against the free registers only
+# coarsely: arrivals spread over 125 ps, and gate enables were launched
+# 330 ps after their gates were clocked. The RTL's own gates stay.
+set clockgate_min_ffs 0
 
 # ======================================================================
 # Floorplan

@@ -420,3 +420,48 @@ proc check_vt_share {} {
     error [format "SLVT cells are %.1f %% of the netlist, over %s %%" $share $::slvt_max_pct]
   }
 }
+
+# Clock arrival at the registers that launch or capture each interface's
+# ports, against the mean arrival over the clock's registers that the
+# port budgets count from
+proc report_port_clocks {stage prefixes} {
+  set path [flow_path reports $stage.port_clocks.rpt]
+  set out [open $path w]
+  puts $out [format "%-10s %-6s %9s %9s %9s %9s %9s" interface clock paths min_ps max_ps mean_ps offset_ps]
+
+  foreach prefix $prefixes {
+    set arrivals {}
+    set inputs  [get_ports -quiet "${prefix}*" -filter "direction == input"]
+    set outputs [get_ports -quiet "${prefix}*" -filter "direction == output"]
+    if {[llength $inputs]} {
+      foreach path_end [find_timing_paths -from $inputs -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+        if {[$path_end target_clk] ne "NULL"} {
+          lappend arrivals [get_name [$path_end target_clk]] [sta::time_sta_ui [$path_end target_clk_delay]]
+        }
+      }
+    }
+    if {[llength $outputs]} {
+      foreach path_end [find_timing_paths -to $outputs -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+        lappend arrivals [get_name [$path_end target_clk]] [sta::time_sta_ui [$path_end source_clk_latency]]
+      }
+    }
+    if {![llength $arrivals]} {
+      continue
+    }
+    set clock [lindex $arrivals 0]
+    set mean [sta::time_sta_ui [mean_clock_arrival $clock]]
+    set values {}
+    foreach {name value} $arrivals {
+      lappend values $value
+    }
+    set values [lsort -real $values]
+    set worst 0.0
+    foreach value $values {
+      set worst [expr {max($worst, abs($value - $mean))}]
+    }
+    puts $out [format "%-10s %-6s %9d %9.1f %9.1f %9.1f %9.1f" $prefix $clock [llength $values] \
+      [lindex $values 0] [lindex $values end] $mean $worst]
+  }
+  close $out
+  puts [exec cat $path]
+}
