@@ -366,8 +366,14 @@ module gpac_delay_filter
     average_sum = s3_gain_average + s3_gain_delay;
     average_new = s3_first ? s3_delay : average_sum[23:8];
 
+    // Lane written through constant selects. A variable part-select on the
+    // left reaches simulation as a negative-base select that Verilator misreads.
     slice_new = s3_slice;
-    slice_new[32*s3_sender[1:0] +: 32] = {average_new, base_new};
+    for (int lane = 0; lane < 4; lane++) begin
+      if (s3_sender[1:0] == 2'(lane)) begin
+        slice_new[32*lane +: 32] = {average_new, base_new};
+      end
+    end
   end
 
   always_ff @(posedge clk) begin

@@ -449,7 +449,13 @@ module gpac_req_queue
       qs_ce   = 1'b1;
       qs_we   = 1'b1;
       qs_addr = rq_sender[9:2];
-      qs_wdata[32*rq_sender[1:0] +: 32] = {rq_desc, 22'd0};
+      // Constant lane selects, because Verilator misreads the negative-base
+      // select that Yosys writes for a variable part-select on the left
+      for (int lane = 0; lane < 4; lane++) begin
+        if (rq_sender[1:0] == 2'(lane)) begin
+          qs_wdata[32*lane +: 32] = {rq_desc, 22'd0};
+        end
+      end
     end else if (rq_issue) begin
       qs_ce = 1'b1;
     end

@@ -1582,12 +1582,18 @@ module gpac_wfq_sched
       pw_link_valid = ph_cal_read;
       pw_link       = cl_rdata[ph_slot[0]][31:22];
     end
+    // Half written through constant selects. A variable part-select on the
+    // left reaches simulation as a negative-base select that Verilator misreads.
     pw_row = sl_rdata[pw_bank];
-    pw_row[64*ph_sender[1] + S_FINISH +: 24] = ph_key;
-    pw_row[64*ph_sender[1] + S_LINK   +: 10] = pw_link;
-    pw_row[64*ph_sender[1] + S_DESC   +: 10] = ph_desc;
-    pw_row[64*ph_sender[1] + S_LINKED]       = pw_link_valid;
-    pw_row[64*ph_sender[1] + S_LINKED + 1]   = 1'b0;
+    for (int half = 0; half < 2; half++) begin
+      if (ph_sender[1] == 1'(half)) begin
+        pw_row[64*half + S_FINISH +: 24] = ph_key;
+        pw_row[64*half + S_LINK   +: 10] = pw_link;
+        pw_row[64*half + S_DESC   +: 10] = ph_desc;
+        pw_row[64*half + S_LINKED]       = pw_link_valid;
+        pw_row[64*half + S_LINKED + 1]   = 1'b0;
+      end
+    end
   end
 
   assign sb_alloc        = push_go & (push_head.offset != '0);
@@ -1960,7 +1966,11 @@ module gpac_wfq_sched
         sl_ce[b]   = 1'b1;
         sl_we[b]   = 1'b1;
         sl_addr[b] = wt_sender_q[9:2];
-        sl_wdata[b][64*wt_sender_q[1] + S_WEIGHT +: 16] = wt_data_q;
+        for (int half = 0; half < 2; half++) begin
+          if (wt_sender_q[1] == 1'(half)) begin
+            sl_wdata[b][64*half + S_WEIGHT +: 16] = wt_data_q;
+          end
+        end
       end else if (pw_now & (pw_bank == 1'(b))) begin
         sl_ce[b]    = 1'b1;
         sl_we[b]    = 1'b1;

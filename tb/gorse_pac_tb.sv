@@ -2919,8 +2919,10 @@ module gorse_pac_tb;
       order.push_back(s);
     end
 
-    // First message of every sender, granted as it comes
-    for (int round = 0; round < 2; round++) begin
+    // First message of every sender, granted as it comes, then twice with
+    // the grants held. The third round takes every descriptor again from
+    // the free lists that the second one filled.
+    for (int round = 0; round < 3; round++) begin
       for (int i = SENDERS - 1; i > 0; i--) begin
         pick        = random_range(0, i);
         swap        = order[i];
@@ -2959,8 +2961,8 @@ module gorse_pac_tb;
           fail($sformatf("%0d requests accepted beyond the 1,024 descriptors while the grants stall",
                          requests_accepted - accepted - SENDERS));
         end
-        grant_ready_percent = 100;
       end
+      grant_ready_percent = 100;
       wait_idle(6000, $sformatf("senders1024 round %0d", round));
     end
 
