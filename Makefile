@@ -26,7 +26,7 @@ SIGNOFF   = signoff/$(BLOCK).toml
 .NOTPARALLEL:
 .PHONY: all synth floorplan scan pdn place cts grt route finish gds eco
 .PHONY: ci-flow check-floorplan early picture test clean-flow
-.PHONY: bench mutants model coverage xcheck ci signoff own-checks FORCE
+.PHONY: bench function mutants model coverage xcheck ci signoff own-checks FORCE
 
 all: place
 
@@ -44,9 +44,9 @@ place:     $(B)/place.odb
 cts:       $(B)/cts.odb
 grt:       $(B)/grt.odb
 route:     $(B)/route.odb
-finish:    $(B)/final.gds
+finish:    $(B)/finish.odb
+eco:       $(B)/final.odb
 gds:       $(B)/final.gds
-eco:       $(B)/eco.odb
 
 $(B)/synth.stamp: FORCE
 	@$(STAMP) $@ flow/synth.tcl $(LIBRARY) $(SETTINGS) $(SETUP)\#Synthesis $(RTL)
@@ -89,15 +89,21 @@ $(B)/route.odb: $(B)/route.stamp
 	@$(RUN) route $(OPENROAD) flow/route.tcl
 
 $(B)/finish.stamp: $(B)/route.odb FORCE
-	@$(STAMP) $@ $< flow/finish.tcl flow/klayout_views.py $(LIBRARY) $(SETTINGS) $(SETUP)\#Finish
-$(B)/final.gds: $(B)/finish.stamp
+	@$(STAMP) $@ $< flow/finish.tcl $(LIBRARY) $(SETTINGS) $(SETUP)\#Finish
+$(B)/finish.odb: $(B)/finish.stamp
 	@$(RUN) finish $(OPENROAD) flow/finish.tcl
-	@$(RUN) gds $(PYTHON_EXE) flow/klayout_views.py gds $(B)/final.def $@
 
-$(B)/eco.stamp: $(B)/final.gds FORCE
-	@$(STAMP) $@ $(B)/finish.odb flow/eco.tcl flow/$(BLOCK)/eco.tcl $(LIBRARY) $(SETTINGS) $(SETUP)\#Placement $(SETUP)\#Routing $(SETUP)\#Finish $(SDC)
-$(B)/eco.odb: $(B)/eco.stamp
+# The ECO round repairs on the finished block's extracted parasitics and
+# writes the final database, DEF and netlist
+$(B)/eco.stamp: $(B)/finish.odb FORCE
+	@$(STAMP) $@ $< flow/eco.tcl flow/$(BLOCK)/eco.tcl $(LIBRARY) $(SETTINGS) $(SETUP)\#Placement $(SETUP)\#Routing $(SETUP)\#Finish $(SDC)
+$(B)/final.odb: $(B)/eco.stamp
 	@$(RUN) eco $(OPENROAD) flow/eco.tcl
+
+$(B)/gds.stamp: $(B)/final.odb FORCE
+	@$(STAMP) $@ $< flow/klayout_views.py
+$(B)/final.gds: $(B)/gds.stamp
+	@$(RUN) gds $(PYTHON_EXE) flow/klayout_views.py gds $(B)/final.def $@
 
 # ======================================================================
 # Checks
@@ -135,6 +141,10 @@ SIGNOFF_J ?= 4
 bench:
 	signoff run $(SIGNOFF) --only lock,design,bench --out build/signoff/bench -j $(SIGNOFF_J)
 
+# The bench with its mutants and coverage, as CI runs it
+function:
+	signoff run $(SIGNOFF) --only lock,design,bench,mutants,coverage --out build/signoff/function -j $(SIGNOFF_J)
+
 mutants:
 	signoff run $(SIGNOFF) --only lock,design,bench,mutants --out build/signoff/mutants -j $(SIGNOFF_J)
 
@@ -151,7 +161,7 @@ xcheck:
 # Everything that CI runs, on a clean checkout
 ci: test
 	$(PYTHON) model/gen_vectors.py --check
-	$(MAKE) bench
+	$(MAKE) function
 	$(MAKE) xcheck
 	$(MAKE) ci-flow
 	$(MAKE) early
@@ -162,12 +172,12 @@ ci: test
 # The whole flow to GDS with its ECO round, the command in both modes at
 # both corners, then the project's own scripts. Run it on a clean
 # checkout; it takes hours.
-signoff: eco
+signoff: gds
 	-signoff run $(SIGNOFF) -j $(SIGNOFF_J)
 	$(MAKE) own-checks
 
 own-checks:
-	CHECK_DB=$(B)/eco.odb bash scripts/own_checks.sh
+	CHECK_DB=$(B)/final.odb bash scripts/own_checks.sh
 
 clean-flow:
 	rm -rf $(B)

@@ -20,6 +20,10 @@ estimate_parasitics -placement
 set detached [detach_clock_pins $clock_detached_masters]
 clock_tree_synthesis {*}$cts_arguments
 hang_clock_pins $detached
+set ::clock_tree_built 1
+read_flow_sdc
+estimate_parasitics -placement
+balance_gated_trees clk $balance_buffer
 repair_clock_nets
 detailed_placement -max_displacement $max_displacement
 

@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------
-# eco.tcl    One ECO round on the finished block
+# eco.tcl    ECO round and final views of the block
 # ----------------------------------------------------------------------
 
 source flow/lib/flow.tcl
@@ -60,8 +60,11 @@ filler_placement $fill_cells
 global_connect
 check_supplies
 
+check_placement -verbose
+check_vt_share
 save_stage eco
-write_def [flow_path eco.def]
-write_verilog [flow_path eco.v]
+write_db  [flow_path final.odb]
+write_def [flow_path final.def]
+write_verilog [flow_path final.v]
 stage_report eco
 flow_end

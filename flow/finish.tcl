@@ -14,7 +14,5 @@ check_placement -verbose
 check_vt_share
 
 save_stage finish
-write_db  [flow_path final.odb]
-write_def [flow_path final.def]
-write_verilog [flow_path final.v]
+stage_report finish
 flow_end

@@ -11,7 +11,7 @@ cd "$(dirname "$0")/.."
 BLOCK=${BLOCK:-gorse_pac}
 BUILD_DIR=${BUILD_DIR:-build/$BLOCK}
 PYTHON=${PYTHON:-python3}
-CHECK_DB=${CHECK_DB:-$BUILD_DIR/eco.odb}
+CHECK_DB=${CHECK_DB:-$BUILD_DIR/final.odb}
 export BLOCK BUILD_DIR CHECK_DB
 mkdir -p build/own
 

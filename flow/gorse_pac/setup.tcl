@@ -83,6 +83,7 @@ set hold_margin       10
 set cts_buffers       {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
 set cts_root          BUFx16f_ASAP7_75t_L
 set clock_wire_layer  M5
+set balance_buffer    BUFx4_ASAP7_75t_L
 
 # ======================================================================
 # Routing

@@ -386,6 +386,91 @@ proc hang_clock_pins {detached} {
   }
 }
 
+# Mean clock arrival at the registers below each tree root of a clock.
+# A register's root is the net name that the tree builder appends to
+# every net of that tree (clknet_..._ROOT), or its clock net itself.
+proc tree_means {clock} {
+  sta::worst_slack_cmd max
+  set sums {}
+  foreach pin [get_pins -hierarchical */CLK] {
+    set cell [get_property [get_cells -of_objects $pin] ref_name]
+    if {[string match ICG* $cell]} {
+      continue
+    }
+    set net [get_full_name [get_nets -of_objects $pin]]
+    if {![regexp {^clknet_(?:leaf_)?[0-9_]*[0-9]+_(.+)$} $net -> root]} {
+      set root $net
+    }
+    set arrival [clock_arrival $pin $clock]
+    if {$arrival eq ""} {
+      continue
+    }
+    dict update sums $root entry {
+      lassign [expr {[info exists entry] ? $entry : {0 0.0}}] count total
+      set entry [list [incr count] [expr {$total + $arrival}]]
+    }
+  }
+  set means {}
+  dict for {root entry} $sums {
+    lassign $entry count total
+    dict set means $root [list $count [expr {$total / $count}]]
+  }
+  return $means
+}
+
+proc clock_arrival {pin clock} {
+  set worst ""
+  foreach vertex [$pin vertices] {
+    set iterator [$vertex path_iterator rise max]
+    while {[$iterator has_next]} {
+      set path [$iterator next]
+      if {[string match "* $clock ^ (clock*" [$path tag]]} {
+        set arrival [sta::time_sta_ui [$path arrival]]
+        if {$worst eq "" || $arrival > $worst} {
+          set worst $arrival
+        }
+      }
+    }
+    $iterator finish
+  }
+  return $worst
+}
+
+# The tree builder puts gated registers on trees of their own behind
+# their gates, and clocks them later than the free registers by about the
+# gate's delay. This delays the free register tree of a clock with buffers
+# at its root until its mean arrival is within half a buffer of the latest
+# gated tree.
+proc balance_gated_trees {clock buffer} {
+  set net [get_nets ${clock}_regs]
+  set inserted 0
+  for {set round 0} {$round < 8} {incr round} {
+    set means [tree_means $clock]
+    set free [lindex [dict get $means ${clock}_regs] 1]
+    set gated $free
+    dict for {root entry} $means {
+      if {$root ne "${clock}_regs"} {
+        set gated [expr {max($gated, [lindex $entry 1])}]
+      }
+    }
+    puts [format "tree balance round %d: free %.1f ps, latest gated %.1f ps" $round $free $gated]
+    if {$round > 0} {
+      set step [expr {$free - $last_free}]
+      if {$gated - $free < 0.5 * $step} {
+        break
+      }
+    }
+    set last_free $free
+    set driver [lindex [get_pins -of_objects $net -filter "direction == output"] 0]
+    lassign [[[sta::sta_to_db_pin $driver] getInst] getLocation] x y
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    insert_buffer -net $net -buffer_cell $buffer -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name clkbal_${clock}_$round
+    incr inserted
+  }
+  return $inserted
+}
+
 # Worst paths as one line each: slack, logic depth (cells after the
 # launching register or port, buffers included), startpoint and endpoint
 proc report_path_summary {stage count} {
