@@ -82,8 +82,12 @@ Bus           Bits         Width  Field
 ``gnt_data``  [15:0]       16     pull id (tag [15:10], slot [9:0])
 ============  ===========  =====  ==========================================
 
-Every input bit is used. The upper 15 bits of the arrival time take part only
-through the delay, which is formed modulo 2^17 (section 4.2).
+Three groups of input bits are never read. The upper 15 bits of the arrival
+time (``cpl_data[47:33]``) drop out because the delay is formed modulo 2^17
+(section 4.2). No register holds more than 16 writable bits, so
+``ahb_hwdata[31:16]`` is not stored, and ``ahb_htrans[0]`` is not needed
+because every transfer is taken as a single one (section 6.1). Every other
+input bit is used.
 
 2. Handshakes
 =============

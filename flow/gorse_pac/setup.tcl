@@ -77,6 +77,11 @@ set place_repair_tns  20
 set place_max_util    70
 set hold_margin       10
 
+# Repair after the tree and at global routing works on the worst fifth of
+# the failing endpoints: on all of them, the first pass after the tree had
+# not ended after 50 minutes at 138,000 cells.
+set repair_tns        20
+
 # ======================================================================
 # Clock tree
 # ======================================================================
