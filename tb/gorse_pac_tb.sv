@@ -2991,43 +2991,76 @@ module gorse_pac_tb;
     end
   endtask
 
+  // Stale completions into one bank at the full rate keep its sweep behind.
+  // Slots whose tag is unknown are left out, so that no guess matches, and
+  // so are recent grants, because a completion may not come sooner than 32
+  // cycles after its grant.
+  logic stale_stream_on = 1'b0;
+  int   stale_bank      = 0;
+
+  task automatic stale_stream();
+    int row;
+    int slot;
+    row = 0;
+    while (stale_stream_on) begin
+      slot = 4 * row + stale_bank;
+      if (completion_queue.size() < 2 && slot_known[slot] && (!slot_busy[slot] || cycle - slot_cycle[slot] >= 32)) begin
+        schedule_completion(cycle, {time_base, slot_tag[slot] ^ 6'h20, 10'(slot)}, KIND_AUTO);
+      end
+      row = (row + 37) % 256;
+      @(posedge clk);
+    end
+  endtask
+
   task automatic test_timeout();
     int          start;
     int          total;
     logic [15:0] id;
     logic [31:0] issue;
     int          free_slot;
-    watchdog_cycles = 30000;
+    watchdog_cycles = 45000;
     start_up();
     write_register(ADDR_MAX_PULL, 32'd1);
     write_register(ADDR_TIMEOUT, 32'd256);
     grant_ready_percent = 100;
 
-    // Lost completions; only the sweep frees pull ids
+    // Lost completions; only the sweep frees pull ids. Every one must be
+    // freed TIMEOUT + 4,096 cycles after the last grant, with a few cycles
+    // for the counter. Each round loads another bank with stale completions.
     completion_mode = 0;
-    total = 1100;
-    for (int i = 0; i < total; i++) begin
-      void'(new_message(i % 16, 64));
-    end
-    start = cycle;
-    while (grants_total < total && cycle - start < 11000) begin
-      @(posedge clk);
-    end
-    if (grants_total < total) begin
-      fail($sformatf("timeout: %0d of %0d pulls granted with the completions lost", grants_total, total));
-    end
-    $display("timeout: %0d grants without completions in %0d cycles", grants_total, cycle - start);
-    wait_cycles(4096 + 600);
-    for (int i = 0; i < 1024; i++) begin
-      if (slot_busy[i]) begin
-        slot_busy[i] = 1'b0;
-        slot_tag[i]  = slot_tag[i] + 6'd1;
-        expect_counter[C_TIMEOUT_FREED]++;
+    stale_stream_on = 1'b1;
+    fork
+      stale_stream();
+    join_none
+    for (int bank = 0; bank < 4; bank++) begin
+      stale_bank = bank;
+      total      = grants_total + 1100;
+      for (int i = 0; i < 1100; i++) begin
+        void'(new_message(i % 16, 64));
       end
+      start = cycle;
+      while (grants_total < total && cycle - start < 11000) begin
+        @(posedge clk);
+      end
+      if (grants_total < total) begin
+        fail($sformatf("timeout: %0d of 1100 pulls granted with the completions lost", 1100 - (total - grants_total)));
+      end
+      $display("timeout: 1100 grants without completions in %0d cycles, stale completions in bank %0d", cycle - start, bank);
+      wait_cycles(256 + 4096 + 40);
+      for (int i = 0; i < 1024; i++) begin
+        if (slot_busy[i]) begin
+          slot_busy[i] = 1'b0;
+          slot_tag[i]  = slot_tag[i] + 6'd1;
+          expect_counter[C_TIMEOUT_FREED]++;
+        end
+      end
+      check_model(ADDR_TIMEOUT_FREED);
     end
-    check_model(ADDR_TIMEOUT_FREED);
+    stale_stream_on = 1'b0;
+    wait_idle(200, "timeout stale stream");
     check_all_registers(1'b1);
     write_register(ADDR_TIMEOUT_FREED, 32'd0);
+    write_register(ADDR_CPL_STALE, 32'd0);
     check_model(ADDR_TIMEOUT_FREED);
 
     // Late completions
