@@ -37,7 +37,7 @@ read_flow_sdc
 estimate_parasitics -placement
 report_clock_skew
 
-repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns -max_utilization $place_max_util
+repair_setup -setup_margin $setup_margin -repair_tns $repair_tns -max_utilization $place_max_util
 repair_timing -hold -hold_margin $hold_margin -max_utilization $place_max_util
 detailed_placement -max_displacement $max_displacement
 check_placement -verbose

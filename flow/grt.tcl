@@ -29,7 +29,7 @@ global_route -start_incremental
 detailed_placement -max_displacement $max_displacement
 global_route -end_incremental
 
-repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns -max_utilization $place_max_util
+repair_setup -setup_margin $setup_margin -repair_tns $repair_tns -max_utilization $place_max_util
 repair_timing -hold -hold_margin $hold_margin -max_utilization $place_max_util
 global_route -start_incremental
 detailed_placement -max_displacement $max_displacement

@@ -471,6 +471,20 @@ proc balance_gated_trees {clock buffer} {
   return $inserted
 }
 
+# Setup repair runs without clock reconvergence pessimism removal. With it,
+# each move re-propagated the clock tree and repair after the tree made 8
+# moves a minute at 138,000 cells; without, 250. The slack it works on is
+# then pessimistic by the common clock path's derate, so it errs on the
+# safe side. Hold repair keeps the removal, or it would pad every path.
+proc repair_setup {args} {
+  sta::set_crpr_enabled 0
+  set status [catch {repair_timing -setup {*}$args} message]
+  sta::set_crpr_enabled 1
+  if {$status} {
+    error $message
+  }
+}
+
 # Worst paths as one line each: slack, logic depth (cells after the
 # launching register or port, buffers included), startpoint and endpoint
 proc report_path_summary {stage count} {
