@@ -36,11 +36,31 @@ read_slang -D SYNTHESIS --keep-hierarchy --ignore-assertions {*}$slang_options -
 hierarchy -check -top $top
 
 # ======================================================================
+# Register arrays
+# ======================================================================
+# Unpacked arrays come in as memories. Map them to flops word by word
+# before synth can widen, merge or retime them, so that each flop keeps
+# the RTL name array[index][bit] that the rtl check matches on.
+yosys proc
+flatten
+memory_collect
+memory_map
+opt_clean
+
+# Word flops of the arrays start at 0 for synthesis only. Without a start
+# value, opt folds a word bit that is only ever written 1 (the bank bits of
+# u_req_queue.cache_id) into a constant, and the rtl check then finds the
+# RTL flop without a partner. The values are dropped before mapping.
+setundef -zero -init t:\$dff c:\$memory* %i %co:+\[Q\] w:* %i
+
+# ======================================================================
 # Generic synthesis
 # ======================================================================
 # No ABC here and no adder map: the full adder cells of the kit made
 # arithmetic slow, and ABC maps the whole netlist once, for delay, below.
-synth -top $top -flatten -noabc -booth -extra-map [file join $::env(FLOW_HOME) platforms common lcu_kogge_stone.v]
+# State machines keep their RTL encoding, because the rtl check pairs
+# their state bits by name and failed on the recoded ones.
+synth -top $top -flatten -nofsm -noabc -booth -extra-map [file join $::env(FLOW_HOME) platforms common lcu_kogge_stone.v]
 
 chformal -remove
 delete t:\$print
@@ -60,6 +80,7 @@ if {$clockgate_min_ffs > 0} {
 # ======================================================================
 # Name each register after the bit it holds before mapping, so that the
 # netlist and the RTL match by name.
+setattr -unset init
 splitnets
 yosys rename -wire -suffix _reg t:\$_*DFF*
 

@@ -548,7 +548,7 @@ proc report_port_clocks {stage prefixes} {
       continue
     }
     set clock [lindex $arrivals 0]
-    set mean [sta::time_sta_ui [mean_clock_arrival $clock]]
+    set mean [mean_clock_arrival $clock [lindex $::repair_corners 0]]
     set values {}
     foreach {name value} $arrivals {
       lappend values $value
