@@ -534,14 +534,24 @@ proc report_port_clocks {stage prefixes} {
     set outputs [get_ports -quiet "${prefix}*" -filter "direction == output"]
     if {[llength $inputs]} {
       foreach path_end [find_timing_paths -from $inputs -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
-        if {[$path_end target_clk] ne "NULL"} {
+        set cell [get_property [get_cells -of_objects [$path_end pin]] ref_name]
+        if {[$path_end target_clk] ne "NULL" && ![string match ICG* $cell]} {
           lappend arrivals [get_name [$path_end target_clk]] [sta::time_sta_ui [$path_end target_clk_delay]]
         }
       }
     }
     if {[llength $outputs]} {
       foreach path_end [find_timing_paths -to $outputs -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
-        lappend arrivals [get_name [$path_end target_clk]] [sta::time_sta_ui [$path_end source_clk_latency]]
+        set clock [get_name [$path_end target_clk]]
+        set launch ""
+        foreach pin [[$path_end path] pins] {
+          if {[string match */CLK [get_full_name $pin]]} {
+            set launch [clock_arrival $pin $clock]
+          }
+        }
+        if {$launch ne ""} {
+          lappend arrivals $clock $launch
+        }
       }
     }
     if {![llength $arrivals]} {
