@@ -54,7 +54,7 @@ global_route -end_incremental
 # ======================================================================
 # Routing and fill
 # ======================================================================
-detailed_route -bottom_routing_layer [lindex $route_layers 0] -top_routing_layer [lindex $route_layers 1] \
+detailed_route \
   -output_drc [flow_path reports eco_drc.rpt]
 filler_placement $fill_cells
 global_connect

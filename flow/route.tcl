@@ -8,7 +8,7 @@ flow_begin route
 open_stage grt $repair_corners
 set_routing_layers -signal [join $route_layers -] -clock [join $clock_layers -]
 
-detailed_route -bottom_routing_layer [lindex $route_layers 0] -top_routing_layer [lindex $route_layers 1] \
+detailed_route \
   -output_drc [flow_path reports route_drc.rpt] -verbose 1
 
 save_stage route

@@ -18,6 +18,12 @@ P1     placement                    e128bb8 +   115,485   -237.6     56.8%      
                                     park write
 P2     placement                    as P1       115,521   -5.4       56.8%       setup repair at placement, target met
 P3     placement                    8977768     112,072   -18.3      56.8%       CI's run of ``make ci`` on a clean checkout
+C1     clock-tree                   a131341     115,592   -279.4     56.9%       tree on inferred clock gates, 362 ps skew
+R1     first-pass, placement        ba6703d     138,497   -100.2     56.3%       no inferred gates, 135,550 at synthesis
+R1     first-pass, clock tree       ba6703d     146,885   -39.5      57.9%       5,312 hold buffers, bounded setup repair
+R1     first-pass, global route     ba6703d     148,436   -188.2     58.3%       no overflow, setup far from met
 =====  ===========================  ==========  ========  =========  ==========  ==========================================
 
-The records are named ``2026-12-22-<record>.rst``.
+The records are named ``<date>-<record>.rst``. Slacks of C1 and R1 are
+after the tree with propagated clocks, and those of R1 at global route with
+its parasitics.

@@ -49,6 +49,10 @@ set clockgate_min_ffs 0
 # ======================================================================
 set utilization       0.53
 set aspect_ratio      2.5
+
+# Frozen outline, from the 32,715 um2 of cells and macros that synthesis
+# gives the RTL of ba6703d, at 53% and 5:2
+set core_size         {392.80 157.14}
 set core_margin       2.16
 set site              asap7sc7p5t
 set macro_halo        2.0
@@ -110,4 +114,6 @@ set repair_corners    {ss ff}
 # Finish
 # ======================================================================
 # Fillers only: decap cells dropped in after routing can break spacing
-set fill_cells        {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# Rows take the flavor of the cells on them, so each flavor brings its own.
+set fill_cells        {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+                       FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
