@@ -54,6 +54,7 @@ global_route -end_incremental
 # ======================================================================
 # Routing and fill
 # ======================================================================
+set_thread_count [expr {min($::env(THREADS), $route_threads)}]
 detailed_route \
   -output_drc [flow_path reports eco_drc.rpt]
 filler_placement $fill_cells

@@ -8,5 +8,5 @@
 # Edits go here as plain commands (insert_buffer, size_cell, repair_timing
 # on named paths). A round with no edits repairs timing on the final
 # parasitics only.
-repair_setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_setup -setup_margin $setup_margin -repair_tns $repair_tns -max_utilization $place_max_util
+repair_timing -hold -hold_margin $hold_margin -max_utilization $place_max_util

@@ -104,6 +104,10 @@ set route_layers      {M2 M7}
 set clock_layers      {M4 M7}
 set route_adjustment  0.25
 
+# The detailed router's memory grows with its threads: at 8 threads and
+# 148,000 cells it passed 44 GB in its first iteration and was killed.
+set route_threads     4
+
 # ======================================================================
 # Corners
 # ======================================================================

@@ -454,6 +454,9 @@ proc balance_gated_trees {clock buffer} {
       }
     }
     puts [format "tree balance round %d: free %.1f ps, latest gated %.1f ps" $round $free $gated]
+    if {$round == 0 && $gated - $free < 5.0} {
+      break
+    }
     if {$round > 0} {
       set step [expr {$free - $last_free}]
       if {$gated - $free < 0.5 * $step} {
