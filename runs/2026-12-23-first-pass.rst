@@ -28,8 +28,11 @@ wires. Placement ended its repair at -35.8 ps, and legalization then lost
 65 ps on the high-fanout nets that repair had buffered.
 
 Clock tree. The register tree holds 17,826 of the 18,340 core-clock
-registers, and two buffers at its root brought it level with the
-feedthrough's two gated trees. The port registers then lie within 44 ps
+registers. On a separate tree of the same placement, two buffers at its
+root brought it level with the feedthrough's two gated trees (418 against
+472 and 483 ps). In the stage itself the balance step saw no gated tree,
+and its single buffer came from a step that always inserted one; that is
+mended, and why the gated trees went unseen is open. The port registers then lie within 44 ps
 (``req_``), 39 (``cpl_``), 37 (``gnt_``), 83 (``ft_``) and 11 ps (``ahb_``)
 of their clock's mean arrival. Hold repair at both corners inserted 5,312
 buffers, most of them on the SRAM inputs and the feedthrough's input
@@ -60,4 +63,28 @@ second is the scheduler's serve decision into the list's shift. Both were
 near-critical before the tree and are the first candidates for the next
 RTL change (a duplicated select register, and a registered serve
 decision). Detailed routing was started on this database to give the first
-routed figures, although timing is not nearly met.
+routed figures, although timing is not nearly met. On 8 threads the router
+passed 44 GB, 80% into its first iteration with 27,896 violations, and the
+kernel killed it:
+
+.. code-block:: text
+
+       Completing 80% with 27896 violations.
+       elapsed time = 00:19:15, memory = 42751.06 (MB).
+   Out of memory: Killed process 31147 (openroad.bin) total-vm:44900500kB
+
+The router now runs on four threads. Fill, the ECO round, the GDS and the
+full sign-off run have not been made on the design.
+
+Run R2 repeats synthesis (2fd568d, register names kept), placement and the
+tree with the later scripts. Its placement passes the floorplan check,
+``signoff run --early`` and size, structure, crossings, equiv and rtl.
+
+==============  ===========  ========  =========  ==========  ===========
+Stage (R2)      Scripts      Cells     WNS (ps)   TNS (ns)    Hold (ps)
+==============  ===========  ========  =========  ==========  ===========
+synthesis       2fd568d      137,250   not timed  not timed   not timed
+placement       2fd568d      140,646   -88.2      -99.0       12.3
+clock tree      b39c4c0      149,518   -51.6      -28.7       7.0
+==============  ===========  ========  =========  ==========  ===========
+

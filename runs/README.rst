@@ -21,7 +21,10 @@ P3     placement                    8977768     112,072   -18.3      56.8%      
 C1     clock-tree                   a131341     115,592   -279.4     56.9%       tree on inferred clock gates, 362 ps skew
 R1     first-pass, placement        ba6703d     138,497   -100.2     56.3%       no inferred gates, 135,550 at synthesis
 R1     first-pass, clock tree       ba6703d     146,885   -39.5      57.9%       5,312 hold buffers, bounded setup repair
-R1     first-pass, global route     ba6703d     148,436   -188.2     58.3%       no overflow, setup far from met
+R1     first-pass, global route     ba6703d     148,436   -188.2     58.3%       no overflow, setup far from met;
+                                                                                 detailed routing out of memory
+R2     first-pass, placement        ba6703d     140,646   -88.2      56.4%       register names kept, rtl check passes
+R2     first-pass, clock tree       ba6703d     149,518   -51.6      58.0%       as R1 with the later scripts
 =====  ===========================  ==========  ========  =========  ==========  ==========================================
 
 The records are named ``<date>-<record>.rst``. Slacks of C1 and R1 are

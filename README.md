@@ -13,8 +13,9 @@ SRAM macros.
 
 **Status: not signed off.** The RTL is frozen at ba6703d. The first full
 pass of the flow (run R1) has reached global routing without overflow, at
-a setup slack far from the target, and its detailed routing, fill, ECO
-round, GDS and the full sign-off run are the next steps (see Open items).
+a setup slack far from the target. Its detailed routing on 8 threads ran
+out of memory (44 GB) in the first iteration, so no routed database, GDS or
+full sign-off run exists yet (see Open items).
 The testbench passes every run, with its mutants and coverage.
 
 ## RTL freeze and outline
@@ -120,12 +121,12 @@ once the full sign-off run has been made.
 
 | Item | State |
 |---|---|
-| Full pass to GDS | R1 is globally routed (no overflow); detailed routing, fill, the ECO round and the GDS are in progress and not recorded |
-| Full sign-off run in both modes at both corners | not run on a routed database; early runs on the R1 placement pass structure, crossings, equiv and gatesim |
+| Full pass to GDS | R1 is globally routed (no overflow). Detailed routing on 8 threads was killed by the kernel at 44 GB, 80% into its first iteration with 27,896 violations; the router now runs on 4 threads, and fill, the ECO round and the GDS have not run on the design |
+| Full sign-off run in both modes at both corners | not run, for want of a routed database and GDS. On the R2 placement, size, structure, crossings, equiv and rtl pass, and `signoff run --early` passes; gatesim passes on the R1 placement |
 | Setup after global routing | -188.2 ps WNS, TNS -692.6 ns (R1). The worst paths run from `u_delay_filter.s1_sender[9]` through its 200-load bank select into `s2_samples_read`, and through the scheduler's serve decision into the eligibility list |
 | Post-tree repair | bounded to the worst fifth of the failing endpoints, because repair on the full set was too slow at this size |
-| Port registers | `ft_` registers are up to 83 ps from the mean clock arrival after the tree; the sign-off command's bar is not yet applied |
-| Register names for the rtl check | fixed in synthesis (R2); R1 was synthesized before, so the rtl check fails on R1 |
+| Port registers | `ft_` registers are up to 83 ps from the mean clock arrival after the tree (R1 and R2); the sign-off command's bar is not yet applied. In R1 and R2 the tree balance step did not see the feedthrough's gated trees (it found every register on the free tree), although it did on a separate tree of the same placement, so its effect is unproved |
+| Register names for the rtl check | fixed in synthesis: the rtl check passes on the R2 placement; R1 was synthesized before and fails it by name |
 | Cell count | 135,550 cells at synthesis against about 50,000; the enable multiplexers of the registers replaced the inferred clock gates (+23,000 cells) |
 | Scan shift simulation and bus plan | written and tested on small cases, not yet run on a routed design |
 | Scheduler order | a probe of the scheduler's virtual time, outside the bench, saw list entries served up to 66,560 units behind the virtual time in the `calendar` run, where the Interface Specification (section 3.3) allows one slot width (16,384 units). Not confirmed against the model, and no bench check covers it |
@@ -138,6 +139,7 @@ once the full sign-off run has been made.
 | Bench | all 12 runs pass, `workload` included |
 | Mutants and coverage | `make function` passes |
 | Floorplan and scan rules on the placed design | `scripts/check_floorplan.tcl` |
-| Structure, crossings, equiv and gatesim | pass on the R1 placement (`signoff run --only` on a copy of the configuration naming it) |
+| Structure, crossings, equiv, rtl and size | pass on the R2 placement (`signoff run --only` on a copy of the configuration naming it) |
+| Gate-level bench | gatesim passes on the R1 synthesis and placement |
 | Four-state reset check | `make xcheck` passes |
 | Model tests and bench vectors | `make test` and `gen_vectors.py --check` pass |
