@@ -251,8 +251,9 @@ def build_segments(netlist, plan):
 
     # Completions
     cpl_ports = bus_bits(netlist, "cpl_valid") + bus_bits(netlist, "cpl_data[")
+    # Two gates: the input flops' load enable is a multiplexer in front of D
     cpl_in = trace_forward(netlist, Segment("cpl_in", "completion pins to input flops"),
-                           {("PORT", port) for port in cpl_ports}, 1)
+                           {("PORT", port) for port in cpl_ports}, 2)
     first = flops(cpl_in.ends, netlist)
     segments.append(cpl_in)
     segments.append(trace_forward(netlist, Segment("cpl_west", "input flops to the west units"),
@@ -262,7 +263,7 @@ def build_segments(netlist, plan):
     # Grants
     gnt_ports = bus_bits(netlist, "gnt_valid") + bus_bits(netlist, "gnt_data[")
     segments.append(trace_backward(netlist, Segment("gnt_out", "pacer output flops to grant pins"), gnt_ports, 0))
-    segments.append(trace_forward(netlist, Segment("gnt_ready", "gnt_ready to its flops"), {("PORT", "gnt_ready")}, 1))
+    segments.append(trace_forward(netlist, Segment("gnt_ready", "gnt_ready to its flops"), {("PORT", "gnt_ready")}, 2))
 
     # Write-back stations, pacer to ingest. Synthesis names a register
     # after the wire it drives, so the last station may carry an ingest

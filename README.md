@@ -128,7 +128,8 @@ once the full sign-off run has been made.
 | Port registers | `ft_` registers are up to 83 ps from the mean clock arrival after the tree (R1 and R2); the sign-off command's bar is not yet applied. In R1 and R2 the tree balance step did not see the feedthrough's gated trees (it found every register on the free tree), although it did on a separate tree of the same placement, so its effect is unproved |
 | Register names for the rtl check | fixed in synthesis: the rtl check passes on the R2 placement; R1 was synthesized before and fails it by name |
 | Cell count | 135,550 cells at synthesis against about 50,000; the enable multiplexers of the registers replaced the inferred clock gates (+23,000 cells) |
-| Scan shift simulation and bus plan | written and tested on small cases, not yet run on a routed design |
+| Scan shift simulation | passes on the R2 placed netlist (17 chains, 18,417 scan flops, longest 1,146); not yet run on a final netlist |
+| Bus plan | traces every segment on the R2 tree database and stops, as it must, for want of routed wires; not yet run on a routed design |
 | Scheduler order | a probe of the scheduler's virtual time, outside the bench, saw list entries served up to 66,560 units behind the virtual time in the `calendar` run, where the Interface Specification (section 3.3) allows one slot width (16,384 units). Not confirmed against the model, and no bench check covers it |
 | Mutant survivors | 1 (a push-queue limit that only reorders grants), 27 and 93 (believed equivalent), 107 (the sweep's starting row, not visible at the ports) |
 
