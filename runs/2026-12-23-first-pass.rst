@@ -86,5 +86,16 @@ Stage (R2)      Scripts      Cells     WNS (ps)   TNS (ns)    Hold (ps)
 synthesis       2fd568d      137,250   not timed  not timed   not timed
 placement       2fd568d      140,646   -88.2      -99.0       12.3
 clock tree      b39c4c0      149,518   -51.6      -28.7       7.0
+global route    92d6a7d      151,979   -146.8     -563.9      4.7
 ==============  ===========  ========  =========  ==========  ===========
+
+R2's global route has no overflow either (28.5% of resources used, 58.6%
+utilization). Its worst paths start at the scheduler's serve decision and
+run 40 cells deep into the request queue's ready and backlog flops:
+
+.. code-block:: text
+
+    slack_ps  depth  startpoint                          endpoint
+      -146.8     40  u_wfq_sched.src_park[1]_reg/CLK     u_req_queue.ready_q_reg/D
+      -136.7     27  u_wfq_sched.src_park[1]_reg/CLK     u_wfq_sched.u_elig_list.entry_payload[25][96]_reg/D
 

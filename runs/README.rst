@@ -25,6 +25,7 @@ R1     first-pass, global route     ba6703d     148,436   -188.2     58.3%      
                                                                                  detailed routing out of memory
 R2     first-pass, placement        ba6703d     140,646   -88.2      56.4%       register names kept, rtl check passes
 R2     first-pass, clock tree       ba6703d     149,518   -51.6      58.0%       as R1 with the later scripts
+R2     first-pass, global route     ba6703d     151,979   -146.8     58.6%       no overflow, serve decision worst
 =====  ===========================  ==========  ========  =========  ==========  ==========================================
 
 The records are named ``<date>-<record>.rst``. Slacks of C1 and R1 are

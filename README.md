@@ -49,10 +49,10 @@ OCV and 35 ps setup uncertainty.
 | Feedthrough latency | exactly 2 cycles | 2 cycles | `feedthrough`, `workload` |
 | Mutants caught | 85% of 30, 70% of 20 in control | 28 of 30, 18 of 20 | `make function` |
 | Coverage | 90% of lines and branches | 99.5% of lines, 98.3% of branches | `make coverage` |
-| Setup slack after global routing | at least 0 | -188.2 ps (TNS -692.6 ns) | R1 |
+| Setup slack after global routing | at least 0 | -146.8 ps (TNS -563.9 ns); -188.2 ps (TNS -692.6 ns) | R2; R1 |
 | Setup slack after the clock tree | at least 0 | -39.5 ps (TNS -6.8 ns) | R1 |
-| Hold slack after global routing | at least 0 | 7.2 ps | R1 |
-| Global routing overflow | none | none (27.4% of resources used) | R1 |
+| Hold slack after global routing | at least 0 | 4.7 ps; 7.2 ps | R2; R1 |
+| Global routing overflow | none | none (28.5% of resources used); none (27.4%) | R2; R1 |
 | Port registers against the mean clock arrival | judged by the sign-off command | within 44 ps (`req_`), 39 (`cpl_`), 37 (`gnt_`), 83 (`ft_`), 11 (`ahb_`) after the tree | R1 |
 | Cells at synthesis | about 50,000 | 135,550 (R1); 137,250 with register names kept (R2) | R1, R2 |
 | SLVT share | at most 32% of cells | 4.5% | R1 |
