@@ -24,7 +24,7 @@ SIGNOFF   = signoff/$(BLOCK).toml
 
 # One stage at a time: each stage uses THREADS on its own
 .NOTPARALLEL:
-.PHONY: all synth floorplan scan pdn place cts grt route finish gds eco
+.PHONY: all synth floorplan scan pdn place cts grt route finish gds eco views
 .PHONY: ci-flow check-floorplan early picture test clean-flow
 .PHONY: bench function mutants model coverage xcheck ci signoff own-checks FORCE
 
@@ -47,6 +47,7 @@ route:     $(B)/route.odb
 finish:    $(B)/finish.odb
 eco:       $(B)/final.odb
 gds:       $(B)/final.gds
+views:     $(B)/views.stamp
 
 $(B)/synth.stamp: FORCE
 	@$(STAMP) $@ flow/synth.tcl $(LIBRARY) $(SETTINGS) $(SETUP)\#Synthesis $(RTL)
@@ -104,6 +105,15 @@ $(B)/gds.stamp: $(B)/final.odb FORCE
 	@$(STAMP) $@ $< flow/klayout_views.py
 $(B)/final.gds: $(B)/gds.stamp
 	@$(RUN) gds $(PYTHON_EXE) flow/klayout_views.py gds $(B)/final.def $@
+
+# Hand-off views: GDS, abstract LEF, netlist, a timing model and SPEF for
+# each corner, and both modes' SDC with the port budgets as numbers
+$(B)/views.stamp: $(B)/final.gds flow/views.tcl $(LIBRARY) $(SETUP)
+	@for view in ss ff shift; do \
+	  VIEW=$$view $(RUN) views_$$view $(OPENROAD) flow/views.tcl || exit 1; \
+	done
+	cp $(B)/final.gds $(B)/views/$(BLOCK).gds
+	touch $@
 
 # ======================================================================
 # Checks
@@ -172,7 +182,7 @@ ci: test
 # The whole flow to GDS with its ECO round, the command in both modes at
 # both corners, then the project's own scripts. Run it on a clean
 # checkout; it takes hours.
-signoff: gds
+signoff: views
 	-signoff run $(SIGNOFF) -j $(SIGNOFF_J)
 	$(MAKE) own-checks
 
