@@ -546,6 +546,8 @@ module gorse_pac_tb;
   endfunction
 
   // Share window and interval window of a phase, in grants from its start
+  string phase_name   = "";
+  logic phase_held    = 1'b0;
   int   phase_size    = 0;
   int   phase_sender  [SENDERS];
   int   phase_weight  [SENDERS];
@@ -572,6 +574,132 @@ module gorse_pac_tb;
   int          random_last    [SENDERS];
   logic [63:0] random_word    [0:16383];
 
+  // ====================================================================
+  // Served order
+  // ====================================================================
+  // A held phase start stamps every phase sender from one V, so finish
+  // times are kept relative to it and are exact while a sender stays on
+  // its first message. A sender leaves the check when that message ends,
+  // because the ports do not show whether its next message was read ahead
+  // in time or the sender was stamped again from V.
+  localparam int LIST_DEPTH = 32;
+  localparam int SLOT_WIDTH = 16384;
+
+  logic order_on         = 1'b0;
+  int   order_limit      = 0;
+  int   order_vtime      = 0;
+  int   order_stamps     = 0;
+  int   order_grants     = 0;
+  int   order_misses     = 0;
+  int   order_lag_worst  = 0;
+  int   order_lead_worst = 0;
+  int   order_left       = 0;
+  logic order_member [SENDERS];
+  int   order_finish [SENDERS];
+  int   order_stamp  [SENDERS];
+  int   prime_sender     = -1;
+
+  function automatic logic phase_member(int sender);
+    for (int i = 0; i < phase_size; i++) begin
+      if (phase_sender[i] == sender) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // Size in 64-byte units of the next pull of a sender's queue
+  function automatic int next_units(int sender);
+    int index;
+    int unit;
+    int remaining;
+    index     = fifo_head[sender];
+    unit      = 64 * int'(model_max_pull);
+    remaining = int'(message_length[index]) - message_pull[index] * unit;
+    return ((remaining < unit ? remaining : unit) + 63) / 64;
+  endfunction
+
+  // Phase senders in the order of their first requests
+  function automatic void order_start();
+    int sender;
+    order_vtime      = 0;
+    order_stamps     = 0;
+    order_grants     = 0;
+    order_misses     = 0;
+    order_lag_worst  = 0;
+    order_lead_worst = 0;
+    order_left       = 0;
+    order_limit      = phase_size > LIST_DEPTH ? SLOT_WIDTH : 0;
+    for (int i = 0; i < phase_size; i++) begin
+      sender               = phase_sender[i];
+      order_member[sender] = 1'b1;
+      order_finish[sender] = next_units(sender) * int'(model_weight[sender]);
+      order_stamp[sender]  = order_stamps++;
+    end
+    order_on = 1'b1;
+  endfunction
+
+  // Grant of a phase sender, after its queue has moved past the pull. With
+  // no more than LIST_DEPTH senders the earliest finish must go first, and
+  // of equal ones the earliest stamp. With more, the grant may stand at
+  // most one slot width behind V or ahead of the earliest finish.
+  function automatic void order_serve(int sender, logic message_done, string phase);
+    int finish;
+    int earliest;
+    int first;
+    int lag;
+    int lead;
+    finish   = order_finish[sender];
+    earliest = finish;
+    first    = sender;
+    for (int i = 0; i < phase_size; i++) begin
+      if (order_member[phase_sender[i]] &&
+          (order_finish[phase_sender[i]] < earliest ||
+           (order_finish[phase_sender[i]] == earliest && order_stamp[phase_sender[i]] < order_stamp[first]))) begin
+        earliest = order_finish[phase_sender[i]];
+        first    = phase_sender[i];
+      end
+    end
+    lag  = order_vtime - finish;
+    lead = finish - earliest;
+    order_grants++;
+    if (lag > order_lag_worst) begin
+      order_lag_worst = lag;
+    end
+    if (lead > order_lead_worst) begin
+      order_lead_worst = lead;
+    end
+    if (lag > order_limit || lead > order_limit || (order_limit == 0 && first != sender)) begin
+      order_misses++;
+      if (order_misses == 1) begin
+        fail($sformatf("%s: sender %0d served at finish %0d with V at %0d, while sender %0d waits at %0d: %0d units behind V, %0d ahead of the earliest, limit %0d",
+                       phase, sender, finish, order_vtime, first, earliest, lag, lead, order_limit));
+      end
+    end
+    if (finish > order_vtime) begin
+      order_vtime = finish;
+    end
+
+    // Restamp, or leave
+    if (message_done) begin
+      order_member[sender] = 1'b0;
+      order_left++;
+    end else begin
+      order_finish[sender] = finish + next_units(sender) * int'(model_weight[sender]);
+      order_stamp[sender]  = order_stamps++;
+    end
+  endfunction
+
+  function automatic void order_report(string phase);
+    order_on = 1'b0;
+    $display("order %s: %0d grants checked, largest lag behind V %0d units, largest lead over the earliest finish %0d units, limit %0d, %0d senders left the check",
+             phase, order_grants, order_lag_worst, order_lead_worst, order_limit, order_left);
+    if (order_misses > 0) begin
+      fail($sformatf("%s: %0d of %0d grants out of order by more than %0d units (lag %0d, lead %0d)", phase, order_misses,
+                     order_grants, order_limit, order_lag_worst, order_lead_worst));
+    end
+  endfunction
+
   function automatic void check_grant(logic [63:0] grant);
     int          size;
     int          offset;
@@ -585,7 +713,9 @@ module gorse_pac_tb;
     int          expect_size;
     int          expect_offset;
     int          delay;
+    logic        message_done;
     logic [21:0] handle;
+    message_done = 1'b0;
     size   = int'(grant[63:58]);
     offset = int'(grant[57:48]);
     handle = grant[47:26];
@@ -622,6 +752,10 @@ module gorse_pac_tb;
         fifo_head[sender] = message_link[index];
         fifo_depth[sender]--;
         queued_messages--;
+        message_done = 1'b1;
+      end
+      if (order_on && phase_on && order_member[sender]) begin
+        order_serve(sender, message_done, phase_name);
       end
     end
 
@@ -662,8 +796,8 @@ module gorse_pac_tb;
       grant_log_count++;
     end
 
-    // Windows
-    if (phase_on) begin
+    // Windows, without the pulls that hold a phase start
+    if (phase_on && sender != prime_sender) begin
       phase_grants++;
       if (phase_grants > share_skip && phase_grants <= share_skip + window_size) begin
         window_count[sender]++;
@@ -1678,8 +1812,56 @@ module gorse_pac_tb;
     register_traffic_idle = 1'b1;
   endtask
 
+  // Held phase start. A stream of the prime sender, reciprocal weight 1,
+  // fills the grant path while the grants stall, so the scheduler stops
+  // with V still and every phase sender is stamped from that one V. The
+  // prime pulls go first once the grants resume, because their finish
+  // times stay far below any phase sender's.
+  task automatic hold_phase_start();
+    int start;
+    int target;
+    int messages;
+    prime_sender = 0;
+    while (phase_member(prime_sender)) begin
+      prime_sender++;
+    end
+    grant_ready_percent = 0;
+    write_register(ADDR_WEIGHT_BASE + 14'(prime_sender * 4), 32'd1);
+    target = requests_accepted + 1;
+    void'(new_message(prime_sender, 32 * 64 * int'(model_max_pull)));
+    start = cycle;
+    while (requests_accepted < target && cycle - start < 200) begin
+      @(posedge clk);
+    end
+    wait_cycles(100);
+
+    // Every message the feeder keeps, one round of senders at a time,
+    // as far as the descriptors allow
+    messages = feeder_depth;
+    if (phase_size * messages > 1023) begin
+      messages = 1023 / phase_size;
+    end
+    target = requests_accepted + phase_size * messages;
+    for (int m = 0; m < messages; m++) begin
+      for (int i = 0; i < phase_size; i++) begin
+        void'(new_message(phase_sender[i], feeder_length));
+      end
+    end
+    start = cycle;
+    while (requests_accepted < target && cycle - start < 4 * phase_size * messages + 400) begin
+      @(posedge clk);
+    end
+    if (requests_accepted < target) begin
+      fail($sformatf("%s: %0d of %0d requests accepted with the grants held", phase_name,
+                     requests_accepted + phase_size * messages - target, phase_size * messages));
+    end
+    wait_cycles(100);
+    order_start();
+    grant_ready_percent = 100;
+  endtask
+
   // A phase starts with the weights written and two messages of every
-  // sender in file order. The share window holds the window_size grants
+  // sender in file order, or with a held start when its order is checked. The share window holds the window_size grants
   // after the first share_skip ones, and the intervals are measured over
   // interval_size grants after the first interval_skip ones.
   task automatic run_phase(input string phase, input logic with_shares, input logic with_registers, input logic with_drain,
@@ -1701,11 +1883,16 @@ module gorse_pac_tb;
     if (!with_shares) begin
       window_size = 0;
     end
+    phase_name = phase;
     set_phase();
     phase_on = 1'b1;
-    for (int i = 0; i < phase_size; i++) begin
-      void'(new_message(phase_sender[i], feeder_length));
-      void'(new_message(phase_sender[i], feeder_length));
+    if (phase_held) begin
+      hold_phase_start();
+    end else begin
+      for (int i = 0; i < phase_size; i++) begin
+        void'(new_message(phase_sender[i], feeder_length));
+        void'(new_message(phase_sender[i], feeder_length));
+      end
     end
     feeder_on = 1'b1;
     if (with_registers) begin
@@ -1727,6 +1914,11 @@ module gorse_pac_tb;
     end
     feeder_on = 1'b0;
     phase_on  = 1'b0;
+    if (order_on) begin
+      order_report(phase);
+    end
+    phase_held   = 1'b0;
+    prime_sender = -1;
     if (!window_done) begin
       fail($sformatf("%s: the windows did not close within %0d cycles (%0d grants, %0d messages queued)", phase, limit,
                      phase_grants, queued_messages));
@@ -2487,9 +2679,11 @@ module gorse_pac_tb;
 
     // Shares on shared rows
     load_shares("fairness");
+    // Messages of 256 pulls keep the order check exact for most of the window
     if (shares_loaded) begin
+      phase_held    = 1'b1;
       feeder_depth  = 2;
-      feeder_length = 4096;
+      feeder_length = 65535;
       share_skip    = 2 * phase_size;
       interval_skip = 256;
       interval_size = 1536;
@@ -3126,8 +3320,11 @@ module gorse_pac_tb;
       return;
     end
     watchdog_cycles = cycle + 4 * window_size + 30000;
+
+    // Messages of 256 pulls keep the order check exact for most senders
+    phase_held    = 1'b1;
     feeder_depth  = 2;
-    feeder_length = 4096;
+    feeder_length = 65535;
     share_skip    = 2 * phase_size;
     interval_skip = 1024;
     interval_size = 4096;
