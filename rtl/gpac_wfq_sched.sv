@@ -1441,6 +1441,7 @@ module gpac_wfq_sched
   logic [DESC_W-1:0]   ph_desc;
   logic [8:0]          ph_slot;
   logic                ph_cached;
+  logic                ph_early;
   logic                ph_cal_read;
   logic                ph_bypass;
   logic [SENDER_W-1:0] ph_bypass_sender;
@@ -1452,19 +1453,26 @@ module gpac_wfq_sched
   logic                pop_go;
   logic                push_go;
   logic                load_go;
-  logic [8:0]          push_slot_raw;
   logic [8:0]          push_slot;
-  logic                push_behind;
+  logic                push_early;
+  logic [8:0]          cal_origin;
   logic                pop_bank;
   logic                push_bank;
   logic [6:0]          reserved;
   logic                places_ok;
 
-  assign push_slot_raw = push_head.key[22:14];
-  assign push_behind   = (push_slot_raw - cur_slot) >= 9'd256;
-  assign push_slot     = push_behind ? cur_slot : push_slot_raw;
-  assign pop_bank      = bank_of(cur_head);
-  assign push_bank     = bank_of(push_head.sender);
+  // Slot order starts 64 slots behind V's slot, so that a late stamp
+  // still counts as early. A push before the current slot becomes the
+  // current slot and writes the old head back to its calendar row, which
+  // keeps the current slot the earliest occupied one.
+  always_ff @(posedge clk) begin
+    cal_origin <= vtime[22:14] - 9'd64;
+  end
+
+  assign push_slot  = push_head.key[22:14];
+  assign push_early = (push_slot - cal_origin) < (cur_slot - cal_origin);
+  assign pop_bank   = bank_of(cur_head);
+  assign push_bank  = bank_of(push_head.sender);
 
   // Refills take free places only, with room left for in-flight inserts
   assign reserved  = 7'(rf_count) + 7'(park_count) + 7'(ir_valid) + 7'(f1_valid)
@@ -1506,13 +1514,16 @@ module gpac_wfq_sched
 
   assign load_go = init_done_sched & want_load & !pp_busy & !ph_busy & !ld_busy & !wt_urgent;
   assign pop_go  = init_done_sched & want_pop & !pp_busy & !ld_busy & !load_go & !wt_urgent
-                 & !(pw_now & ph_cached) & !(pw_now & (pw_bank == pop_bank))
+                 & !(pw_now & (ph_cached | ph_early)) & !(pw_now & (pw_bank == pop_bank))
                  & !(wt_write_now & (wt_bank == pop_bank));
 
   // An activation whose weight read has waited a cycle, or that holds up
   // the intake, takes its bank ahead of a push, so that a stream of pushes
-  // on one bank cannot stall requests.
+  // on one bank cannot stall requests. An early push never starts with a
+  // pop, and no push starts while an early one lands, because both change
+  // the slot head.
   assign push_go = init_done_sched & want_push & !ld_busy & !load_go & !wt_urgent
+                 & !(ph_busy & ph_early) & !(push_early & pop_go)
                  & !(ph_busy & (pw_bank == push_bank)) & !push_cal_clash
                  & !(pop_go & (pop_bank == push_bank))
                  & !(wt_write_now & (wt_bank == push_bank))
@@ -1537,6 +1548,7 @@ module gpac_wfq_sched
       ph_desc          <= push_head.desc;
       ph_slot          <= push_slot;
       ph_cached        <= push_cached;
+      ph_early         <= push_early;
       ph_cal_read      <= push_cal_read;
       ph_bypass        <= push_same_slot;
       ph_bypass_sender <= ph_sender;
@@ -1614,6 +1626,9 @@ module gpac_wfq_sched
       if (load_go) begin
         cur_slot <= sb_slot;
       end
+      if (pw_now & ph_early) begin
+        cur_slot <= ph_slot;
+      end
       if (ld_busy) begin
         cur_valid <= 1'b1;
       end
@@ -1623,7 +1638,7 @@ module gpac_wfq_sched
       end
       if (pw_now & !pop_bypass) begin
         occ[ph_slot] <= 1'b1;
-        if (ph_cached) begin
+        if (ph_cached | ph_early) begin
           cur_valid <= 1'b1;
         end
       end
@@ -1635,10 +1650,19 @@ module gpac_wfq_sched
     if (pop_now & !(pw_now & ph_cached) & pop_link_valid) begin
       cur_head <= pop_link;
     end
-    if (pw_now & ph_cached & !pop_bypass) begin
+    if (pw_now & (ph_cached | ph_early) & !pop_bypass) begin
       cur_head <= ph_sender;
     end
   end
+
+  // An early push writes the old slot head back in place of its own row
+  logic                pw_cal_write;
+  logic [8:0]          pw_cal_slot;
+  logic [SENDER_W-1:0] pw_cal_head;
+
+  assign pw_cal_write = pw_now & !ph_cached & (!ph_early | cur_valid);
+  assign pw_cal_slot  = ph_early ? cur_slot : ph_slot;
+  assign pw_cal_head  = ph_early ? cur_head : ph_sender;
 
   assign occ_set   = pw_now & !pop_bypass;
   assign occ_clear = pop_now & !(pw_now & ph_cached) & !pop_link_valid;
@@ -1657,11 +1681,11 @@ module gpac_wfq_sched
       end else if (load_go & (sb_slot[0] == 1'(b))) begin
         cl_ce[b]   = 1'b1;
         cl_addr[b] = sb_slot[8:1];
-      end else if (pw_now & !ph_cached & (ph_slot[0] == 1'(b))) begin
+      end else if (pw_cal_write & (pw_cal_slot[0] == 1'(b))) begin
         cl_ce[b]    = 1'b1;
         cl_we[b]    = 1'b1;
-        cl_addr[b]  = ph_slot[8:1];
-        cl_wdata[b] = {ph_sender, 22'd0};
+        cl_addr[b]  = pw_cal_slot[8:1];
+        cl_wdata[b] = {pw_cal_head, 22'd0};
       end else if (push_go & push_cal_read & (push_slot[0] == 1'(b))) begin
         cl_ce[b]   = 1'b1;
         cl_addr[b] = push_slot[8:1];
