@@ -8,7 +8,8 @@ THREADS   ?= 4
 FLOW_HOME ?= /opt/orfs/flow
 PYTHON_EXE ?= python3
 PYTHON     ?= python3
-export BLOCK BUILD_DIR THREADS FLOW_HOME
+ECO_ROUNDS ?= 1
+export BLOCK BUILD_DIR THREADS FLOW_HOME ECO_ROUNDS
 
 OPENROAD = openroad -no_splash -threads $(THREADS) -exit
 STAMP    = flow/stamp.sh
@@ -97,7 +98,7 @@ $(B)/finish.odb: $(B)/finish.stamp
 # The ECO round repairs on the finished block's extracted parasitics and
 # writes the final database, DEF and netlist
 $(B)/eco.stamp: $(B)/finish.odb FORCE
-	@$(STAMP) $@ $< flow/eco.tcl flow/$(BLOCK)/eco.tcl $(LIBRARY) $(SETTINGS) $(SETUP)\#Placement $(SETUP)\#Routing $(SETUP)\#Finish $(SDC)
+	@$(STAMP) $@ $< ECO_ROUNDS=$(ECO_ROUNDS) flow/eco.tcl flow/$(BLOCK)/eco.tcl $(LIBRARY) $(SETTINGS) $(SETUP)\#Placement $(SETUP)\#Routing $(SETUP)\#Finish $(SDC)
 $(B)/final.odb: $(B)/eco.stamp
 	@$(RUN) eco $(OPENROAD) flow/eco.tcl
 

@@ -5,7 +5,18 @@
 source flow/lib/flow.tcl
 flow_begin eco
 
+proc save_final {} {
+  check_placement -verbose
+  check_vt_share
+  save_stage eco
+  write_db  [flow_path final.odb]
+  write_def [flow_path final.def]
+  write_verilog [flow_path final.v]
+  stage_report eco
+}
+
 open_stage finish $repair_corners
+
 set_flow_rc
 set ::clock_tree_built 1
 read_flow_sdc
@@ -19,6 +30,14 @@ if {[info exists ::env(ECO_SPEF)]} {
   }
 } else {
   extract_parasitics -ext_model_file [platform_path rcx_patterns.rules]
+}
+
+# ECO_ROUNDS=0 writes the finished block as the final one, for a sign-off
+# run that cannot wait for another detailed route
+if {[info exists ::env(ECO_ROUNDS)] && $::env(ECO_ROUNDS) == 0} {
+  save_final
+  flow_end
+  exit
 }
 
 # ======================================================================
@@ -61,11 +80,5 @@ filler_placement $fill_cells
 global_connect
 check_supplies
 
-check_placement -verbose
-check_vt_share
-save_stage eco
-write_db  [flow_path final.odb]
-write_def [flow_path final.def]
-write_verilog [flow_path final.v]
-stage_report eco
+save_final
 flow_end

@@ -4,7 +4,8 @@
 # ----------------------------------------------------------------------
 # The stamp is rewritten only when the hashes change, so make reruns a
 # stage for changed content and never for a newer date alone. An input
-# written FILE#Title stands for that ruled section of a settings file.
+# written FILE#Title stands for that ruled section of a settings file,
+# and one written NAME=VALUE for a setting given on make's command line.
 
 stamp=$1
 shift
@@ -20,6 +21,9 @@ section() {
 
 for input in "$@"; do
   case $input in
+    *=*)
+      printf '%s\n' "$input"
+      ;;
     *#*)
       file=${input%%#*}
       [ -f "$file" ] || { echo "stamp: no $file" >&2; exit 1; }
