@@ -157,7 +157,11 @@ takes an entry evicts its last one to the calendar. The list is refilled
 from the earliest occupied slot into free places only. Every list entry
 therefore precedes every calendar entry, up to the width of one slot.
 Calendar pushes and pops work at the slot's head, so the link and the finish
-time of the pushed sender share one row write.
+time of the pushed sender share one row write. The head of the current slot
+is held in flops. A push into an earlier slot, which a stamp taken from V
+after the current slot was loaded can need, makes that slot the current one,
+and the old head is written back to its own row in the same write. The
+current slot is therefore always the earliest occupied one.
 
 3.4 Request queue
 -----------------
