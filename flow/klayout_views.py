@@ -31,7 +31,9 @@ def load_options():
     options = technology.load_layout_options
     options.lefdef_config.lef_files = lef_files()
     options.lefdef_config.macro_resolution_mode = 1
-    options.lefdef_config.dbu = 0.001
+    # The DEF is read at the kit's own database unit, since reading the
+    # cells' GDS into a layout of another unit rescales the whole layout
+    options.lefdef_config.dbu = technology.dbu
     return options
 
 
@@ -57,9 +59,11 @@ def write_gds(def_path, gds_path):
     merged.write(gds_path)
 
 
-# Cell outlines, macros and signal wiring. The supply straps above M7
-# and the rails would cover everything else.
-HIDDEN = {"M1", "M2", "M8", "M9", "V1", "V7", "V8", "Pad"}
+# Signal wiring on M3 to M5 with the macros outlined on top. The rails,
+# the straps and, once the rows are filled, the cell outlines would cover
+# everything else.
+WIRE_COLORS = {30: 0xff9db8dc, 40: 0xffeec08f, 50: 0xff97cfa6}
+MACRO_LAYER = (1000, 0)
 
 
 def write_picture(def_path, png_path, width):
@@ -67,16 +71,37 @@ def write_picture(def_path, png_path, width):
     view.set_config("background-color", "#ffffff")
     view.set_config("grid-visible", "false")
     index = view.load_layout(def_path, load_options(), True)
+    layout = view.cellview(index).layout()
+    top = layout.top_cell()
+
+    outline = layout.layer(*MACRO_LAYER)
+    for instance in top.each_inst():
+        if instance.cell.name.startswith("fakeram"):
+            top.shapes(outline).insert(instance.bbox())
+
     view.load_layer_props(os.path.join(PLATFORM, "KLayout", "asap7.lyp"))
     layers = view.begin_layers()
     while not layers.at_end():
         props = layers.current()
-        if props.source_name in HIDDEN or props.name in HIDDEN or props.source_layer in (80, 90, 85, 19, 20):
+        if props.source_layer in WIRE_COLORS and props.source_datatype == 0:
+            props.fill_color = WIRE_COLORS[props.source_layer]
+            props.frame_color = WIRE_COLORS[props.source_layer]
+            props.dither_pattern = 0
+        else:
             props.visible = False
-            view.set_layer_properties(layers, props)
+        view.set_layer_properties(layers, props)
         layers.next()
+
+    macros = lay.LayerPropertiesNode()
+    macros.source = f"{MACRO_LAYER[0]}/{MACRO_LAYER[1]}@1"
+    macros.frame_color = 0xff202020
+    macros.fill_color = 0xff606060
+    macros.dither_pattern = 1
+    macros.width = 2
+    view.insert_layer(view.end_layers(), macros)
+
     view.max_hier()
-    box = view.cellview(index).layout().top_cell().dbbox()
+    box = top.dbbox()
     height = max(100, int(width * box.height() / box.width()))
     view.save_image_with_options(png_path, width, height, 0, 0, 0, box.enlarged(2, 2), False)
 
