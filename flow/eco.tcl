@@ -29,7 +29,14 @@ if {[info exists ::env(ECO_SPEF)]} {
     read_spef -corner $corner [string map [list CORNER $corner] $::env(ECO_SPEF)]
   }
 } else {
+  # The extraction annotates one corner only; the SPEF is read back for
+  # each. Without that, R2's report gave +85.7 ps where sign-off found
+  # -150.5 ps on the same wires.
   extract_parasitics -ext_model_file [platform_path rcx_patterns.rules]
+  write_spef [flow_path eco.spef]
+  foreach corner $repair_corners {
+    read_spef -corner $corner [flow_path eco.spef]
+  }
 }
 
 # ECO_ROUNDS=0 writes the finished block as the final one, for a sign-off

@@ -8,5 +8,8 @@
 # Edits go here as plain commands (insert_buffer, size_cell, repair_timing
 # on named paths). A round with no edits repairs timing on the final
 # parasitics only.
+# Routed wires gave 322 pins over the 320 ps slew limit in R2 (a BUFx2
+# on an 11-load net reached 949 ps), so slew and load go first
+repair_design -max_utilization $place_max_util
 repair_setup -setup_margin $setup_margin -repair_tns $repair_tns -max_utilization $place_max_util
 repair_timing -hold -hold_margin $hold_margin -max_utilization $place_max_util
