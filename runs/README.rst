@@ -26,8 +26,15 @@ R1     first-pass, global route     ba6703d     148,436   -188.2     58.3%      
 R2     first-pass, placement        ba6703d     140,646   -88.2      56.4%       register names kept, rtl check passes
 R2     first-pass, clock tree       ba6703d     149,518   -51.6      58.0%       as R1 with the later scripts
 R2     first-pass, global route     ba6703d     151,979   -146.8     58.6%       no overflow, serve decision worst
+R2     routed-pass, sign-off        ba6703d     151,979   -150.5     58.6%       routed clean by the router in 5 iterations;
+                                                                                 TNS -499.4 ns, hold -10.0 ps, 20,065
+                                                                                 corner-spacing markers, SIGNOFF FAIL
+R3     routed-pass, global route    6bd80ba     151,710   -182.5     58.6%       ``make grt`` from a clean checkout;
+                                                                                 TNS -944.8 ns, hold -2.2 ps
 =====  ===========================  ==========  ========  =========  ==========  ==========================================
 
-The records are named ``<date>-<record>.rst``. Slacks of C1 and R1 are
+The records are named ``<date>-<record>.rst``. R2's sign-off figures are
+the command's, at SS with routed parasitics, and the whole table of its
+checks is in its record. Slacks of C1 and R1 are
 after the tree with propagated clocks, and those of R1 at global route with
 its parasitics.

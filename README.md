@@ -11,21 +11,24 @@ SRAM macros.
 
 ![Layout](runs/gorse_pac_layout.png)
 
-**Status: not signed off.** The RTL is frozen at ba6703d. The first full
-pass of the flow (run R1) has reached global routing without overflow, at
-a setup slack far from the target. Its detailed routing on 8 threads ran
-out of memory (44 GB) in the first iteration, so no routed database, GDS or
-full sign-off run exists yet (see Open items).
-The testbench passes every run, with its mutants and coverage.
+**Status: not signed off.** The RTL is frozen at 6bd80ba. Run R2, made
+from the RTL before the last fix (ba6703d), has been routed without
+violations, filled, streamed to GDS and run through every check of the
+sign-off command in both modes at the slow, typical and fast corners. It
+misses setup by 150.5 ps and has hold, slew, routing-rule, LVS and DRC misses, all
+listed in `signoff/pending` and below. The testbench passes every run,
+with its mutants and coverage.
 
 ## RTL freeze and outline
 
-The RTL is frozen at commit ba6703d: later commits change no file in
-`rtl/`. The outline follows from the synthesized area of that RTL (32,715
-um2 of cells and macros in run R2) at the starting utilization of 53%, as a
-5:2 rectangle with its long side east-west, and is fixed in the floorplan
-settings (`core_size`). R1 was laid out in the outline that its own
-synthesis gave (392.63 x 156.87 um), 0.2% smaller.
+The RTL is frozen at commit 6bd80ba: later commits change no file in
+`rtl/`. The last change (6bd80ba) corrects the calendar engine's order,
+which the bench's order check found 79,872 units of virtual time out of
+order in the `calendar` run. The outline was fixed from the synthesized
+area of ba6703d (32,715 um2 of cells and macros in run R2) at the starting
+utilization of 53%, as a 5:2 rectangle with its long side east-west. The
+frozen RTL gives 32,730 um2 (run R3), so it starts at 53.0% in the same
+outline, which is set in the floorplan settings (`core_size`).
 
 | Figure | Value |
 |---|---|
@@ -38,8 +41,9 @@ synthesis gave (392.63 x 156.87 um), 0.2% smaller.
 The targets are the specification's. Each result names the run that gave
 it. Bench runs are named by their `+test` argument and were made with
 `make function` on the RTL of this commit. Flow runs are listed in
-`runs/README.rst` with their RTL. R1 figures are at the slow corner with 5%
-OCV and 35 ps setup uncertainty.
+`runs/README.rst` with their RTL. Routed figures are the sign-off command's
+on R2 (`runs/2026-12-23-routed-pass.rst`), with 5% OCV and 35 ps setup
+uncertainty.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
@@ -47,17 +51,23 @@ OCV and 35 ps setup uncertainty.
 | Completion interval, sustained workload | at most 2.0 cycles | 2.00 cycles | `workload` |
 | Completion-to-grant loop | at most 19 cycles | 17 cycles | `loop` |
 | Feedthrough latency | exactly 2 cycles | 2 cycles | `feedthrough`, `workload` |
+| Served order, more than 32 senders | one slot width (16,384 units) | 15,360 units | `calendar` |
 | Mutants caught | 85% of 30, 70% of 20 in control | 28 of 30, 18 of 20 | `make function` |
-| Coverage | 90% of lines and branches | 99.5% of lines, 98.3% of branches | `make coverage` |
-| Setup slack after global routing | at least 0 | -146.8 ps (TNS -563.9 ns); -188.2 ps (TNS -692.6 ns) | R2; R1 |
-| Setup slack after the clock tree | at least 0 | -39.5 ps (TNS -6.8 ns) | R1 |
-| Hold slack after global routing | at least 0 | 4.7 ps; 7.2 ps | R2; R1 |
-| Global routing overflow | none | none (28.5% of resources used); none (27.4%) | R2; R1 |
-| Port registers against the mean clock arrival | judged by the sign-off command | within 44 ps (`req_`), 39 (`cpl_`), 37 (`gnt_`), 83 (`ft_`), 11 (`ahb_`) after the tree | R1 |
-| Cells at synthesis | about 50,000 | 135,550 (R1); 137,250 with register names kept (R2) | R1, R2 |
-| SLVT share | at most 32% of cells | 4.5% | R1 |
-| Starting utilization | 53% | 53.0% (58.3% after global routing) | R1 |
-| Static IR drop | at most 3% per rail | not run | |
+| Coverage | 90% of lines and branches | 99.5% of lines, 98.2% of branches | `make function` |
+| Setup slack, routed, func at SS | at least 0 | -150.5 ps, TNS -499.4 ns, 7,869 endpoints | R2 |
+| Hold slack, routed | at least 0 | -10.0 ps (SS), -4.0 ps (TT), -5.1 ps (FF) | R2 |
+| Slew | 320 ps | 322 pins over at SS, worst 949 ps | R2 |
+| Clock slew at the registers | 60 ps | 105.6 ps at TT on 12 pins | R2 |
+| Port registers against the mean clock arrival | the sign-off `clocks` check | passes | R2 |
+| Global routing overflow | none | none (28.5% of resources used) | R2 |
+| Detailed routing violations | none | none by the router after 5 iterations; the sign-off `routing` check finds 20,065 corner-spacing markers on M2 to M6 | R2 |
+| DRC (GDS of d65398b, 136 of 680 windows) | no marker | 5 rules broken, 46,012 markers | R2 |
+| LVS (traced metal) | no open, short or missing wire | 12 M2 wires missing from the GDS | R2 |
+| Static IR drop | at most 3% per rail | passes | R2 |
+| Cells at synthesis | about 50,000 | 137,173 (R3); 137,250 (R2) | R3, R2 |
+| Final cells and utilization | | 151,979 cells, 58.6% | R2 |
+| SLVT share | at most 32% of cells | 5.1% | R2 |
+| Starting utilization | 53% | 53.0% | R2, R3 |
 
 ## Layout of the repository
 
@@ -96,14 +106,17 @@ check, and `signoff run --early` on the placed database.
 | `make bench` | the bench alone |
 | `make test` | pytest: model and own checks |
 | `make synth`, `floorplan`, `scan`, `pdn`, `place` | one flow stage each, from the last changed stage |
-| `make cts`, `grt`, `route`, `finish`, `eco`, `gds` | the later stages; `eco` writes the final database, DEF and netlist |
+| `make cts`, `grt`, `route`, `finish`, `eco`, `gds` | the later stages; `eco` writes the final database, DEF and netlist, and `ECO_ROUNDS=0` skips its repair and second route |
+| `make views` | the hand-off views in `build/gorse_pac/views` |
 | `make signoff` | the whole flow to GDS, the sign-off command in both modes at both corners, then the own scripts |
 | `make own-checks` | the own scripts alone (`scripts/own_checks.sh`), on what the flow has built |
 | `make xcheck` | four-state simulation of the reset values |
 | `make picture` | the layout picture in `runs/` |
 
 `build/` holds every result and can be removed at any time. Each stage
-runs again only when the content of its inputs changes.
+runs again only when the content of its inputs changes. Detailed routing
+runs on four threads and needs about 46 GB of memory, so a machine with
+48 GB needs swap space for it.
 
 The own scripts cover what the sign-off command does not measure:
 utilization and the SLVT share (`check_cells.tcl`), the floorplan and scan
@@ -116,31 +129,35 @@ is the sign-off command's `clocks` check.
 
 ## Open items
 
-Each open item stands in `tb/pending` or `signoff/pending` with its figure
-once the full sign-off run has been made.
+Every miss of the sign-off command and of the own scripts stands in
+`signoff/pending` with its figure. R2 was made from ba6703d, so none of
+its routed figures include the calendar fix.
 
 | Item | State |
 |---|---|
-| Full pass to GDS | R1 is globally routed (no overflow). Detailed routing on 8 threads was killed by the kernel at 44 GB, 80% into its first iteration with 27,896 violations; the router now runs on 4 threads, and fill, the ECO round and the GDS have not run on the design |
-| Full sign-off run in both modes at both corners | not run, for want of a routed database and GDS. On the R2 placement, size, structure, crossings, equiv and rtl pass, and `signoff run --early` passes; gatesim passes on the R1 placement |
-| Setup after global routing | -188.2 ps WNS, TNS -692.6 ns (R1). The worst paths run from `u_delay_filter.s1_sender[9]` through its 200-load bank select into `s2_samples_read`, and through the scheduler's serve decision into the eligibility list |
-| Post-tree repair | bounded to the worst fifth of the failing endpoints, because repair on the full set was too slow at this size |
-| Port registers | `ft_` registers are up to 83 ps from the mean clock arrival after the tree (R1 and R2); the sign-off command's bar is not yet applied. In R1 and R2 the tree balance step did not see the feedthrough's gated trees (it found every register on the free tree), although it did on a separate tree of the same placement, so its effect is unproved |
-| Register names for the rtl check | fixed in synthesis: the rtl check passes on the R2 placement; R1 was synthesized before and fails it by name |
-| Cell count | 135,550 cells at synthesis against about 50,000; the enable multiplexers of the registers replaced the inferred clock gates (+23,000 cells) |
-| Scan shift simulation | passes on the R2 placed netlist (17 chains, 18,417 scan flops, longest 1,146); not yet run on a final netlist |
-| Bus plan | traces every segment on the R2 tree database and stops, as it must, for want of routed wires; not yet run on a routed design |
-| Scheduler order | a probe of the scheduler's virtual time, outside the bench, saw list entries served up to 66,560 units behind the virtual time in the `calendar` run, where the Interface Specification (section 3.3) allows one slot width (16,384 units). Not confirmed against the model, and no bench check covers it |
-| Mutant survivors | 1 (a push-queue limit that only reorders grants), 27 and 93 (believed equivalent), 107 (the sweep's starting row, not visible at the ports) |
+| Sign-off on the frozen RTL | R3 (6bd80ba) has been built by `make` from a clean checkout through global routing; its detailed routing, ECO round and sign-off run have not been made |
+| Setup | -150.5 ps at SS (R2). The worst paths start at the scheduler's serve decision (`src_park`) and run about 40 cells deep into the eligibility list and the request queue's ready flop; the serve decision needs a pipeline stage |
+| Feedthrough placement | the placer put the east stage (`ft_out_data`) beside the west stage, 440 um from its pins, so `ft_out` misses output setup by 76.9 ps and the bus plan fails; no placement region holds either stage to its edge yet |
+| Hold and slew | -10.0 ps of hold and 322 pins over the slew limit (R2). The ECO round, which now begins with slew repair and reads the parasitics for each corner, did not run on R2 (`ECO_ROUNDS=0`), because its second detailed route would have left no time for sign-off |
+| Clock slew | 105.6 ps at TT against 60 ps on 12 register pins (R2) |
+| Routing rules | the sign-off `routing` check finds corner spacing broken on M2 to M6 (20,065 markers) and a few end-of-line markers, where the router reported none (R2); the drc's corner-to-corner rules agree |
+| LVS | 12 M2 wires of 3 nm with a zero end extension are missing from the GDS. KLayout's DEF reader drops them, so the stream-out has to take such wires from the database |
+| DRC | on the GDS of d65398b, 136 of 680 windows: V1.M2.EN.2 (41,062 markers), M3.S.6 (4,333), M2.S.6 (588), V1.S.3 (27) and M4.S.2 (2). Not yet traced to the router or the stream-out. The full run's lvs and drc read a GDS that the stream-out had rescaled to a quarter, fixed since |
+| Router memory | detailed routing of R2 peaked at 46.1 GB on four threads, on a 48 GB machine with a 64 GB swap file added by hand; it took 3 h 38 min |
+| Cell count | 137,173 cells at synthesis against about 50,000; the enable multiplexers of the registers replaced the inferred clock gates (+23,000 cells) |
+| Order check coverage | the `calendar` order check follows 32,460 of its grants: a sender leaves the check once its first message ends. The `workload` and `random` runs have no order check; a probe outside the bench saw a lag of 71,750 units in `random` before the fix |
+| Late-link table | the scheduler's table of four late links drops link notices (3,509 in `calendar` before the fix), so a sender whose next message came early can be stamped again from V. The Interface Specification does not say how early a next message must arrive |
+| Mutant survivors | 1 (a push-queue limit that no bench run reaches; it changes only stamps that the specification leaves free), 27, 93 and 107 (shown equivalent at the ports by reasoning and a shadow comparison in simulation, not by proof) |
 
 ## Closed items
 
 | Item | Evidence |
 |---|---|
-| Bench | all 12 runs pass, `workload` included |
+| Bench | all 12 runs pass, `calendar` with its order check included |
 | Mutants and coverage | `make function` passes |
-| Floorplan and scan rules on the placed design | `scripts/check_floorplan.tcl` |
-| Structure, crossings, equiv, rtl and size | pass on the R2 placement (`signoff run --only` on a copy of the configuration naming it) |
-| Gate-level bench | gatesim passes on the R1 synthesis and placement |
+| Full sign-off run on a routed database | R2: every check ran in both modes at every corner (verdict SIGNOFF FAIL, figures in `runs/signoff.csv`); size, structure, design, coverage, bench, equiv, gatesim, placement, mutants, rtl, power, crossings, grid, macros, parasitics, corners, exceptions, sdc, constrained and ir pass |
+| Scan shift on the final netlist | 17 chains, 18,417 scan flops, longest 1,146 (R2, `make own-checks`) |
+| Floorplan and scan rules | `scripts/check_floorplan.tcl` passes on R2 |
 | Four-state reset check | `make xcheck` passes |
 | Model tests and bench vectors | `make test` and `gen_vectors.py --check` pass |
+| Hand-off views | `make views`: GDS, LEF, netlist, both modes' SDC, and a timing model and SPEF for each corner, each corner in a session of its own (written for R2) |
