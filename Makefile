@@ -96,9 +96,17 @@ $(B)/finish.odb: $(B)/finish.stamp
 	@$(RUN) finish $(OPENROAD) flow/finish.tcl
 
 # The ECO round repairs on the finished block's extracted parasitics and
-# writes the final database, DEF and netlist
-$(B)/eco.stamp: $(B)/finish.odb FORCE
-	@$(STAMP) $@ $< ECO_ROUNDS=$(ECO_ROUNDS) flow/eco.tcl flow/$(BLOCK)/eco.tcl $(LIBRARY) $(SETTINGS) $(SETUP)\#Placement $(SETUP)\#Routing $(SETUP)\#Finish $(SDC)
+# writes the final database, DEF and netlist. The extraction runs in a
+# session of its own, since it drops the router's patches from the
+# database it runs on.
+ECO_SPEF_IN = $(if $(filter 0,$(ECO_ROUNDS)),,$(B)/finish.spef)
+$(B)/extract.stamp: $(B)/finish.odb FORCE
+	@$(STAMP) $@ $< flow/extract.tcl $(LIBRARY) $(SETTINGS)
+$(B)/finish.spef: $(B)/extract.stamp
+	@$(RUN) extract $(OPENROAD) flow/extract.tcl
+
+$(B)/eco.stamp: $(B)/finish.odb $(ECO_SPEF_IN) FORCE
+	@$(STAMP) $@ $< $(ECO_SPEF_IN) ECO_ROUNDS=$(ECO_ROUNDS) flow/eco.tcl flow/$(BLOCK)/eco.tcl $(LIBRARY) $(SETTINGS) $(SETUP)\#Placement $(SETUP)\#Routing $(SETUP)\#Finish $(SDC)
 $(B)/final.odb: $(B)/eco.stamp
 	@$(RUN) eco $(OPENROAD) flow/eco.tcl
 

@@ -5,14 +5,28 @@
 source flow/lib/flow.tcl
 flow_begin eco
 
-proc save_final {} {
+# The final database, DEF and netlist are written before any extraction
+# in this session, since extract_parasitics drops the router's patches.
+proc write_final {} {
   check_placement -verbose
   check_vt_share
   save_stage eco
   write_db  [flow_path final.odb]
   write_def [flow_path final.def]
   write_verilog [flow_path final.v]
+}
+
+# Timing of the final block on its own extracted wires, read back for
+# each corner. Without the read-back, R2's report gave +85.7 ps where
+# sign-off found -150.5 ps on the same wires.
+proc report_final {} {
+  extract_parasitics -ext_model_file [platform_path rcx_patterns.rules]
+  write_spef [flow_path final.spef]
+  foreach corner $::repair_corners {
+    read_spef -corner $corner [flow_path final.spef]
+  }
   stage_report eco
+  report_paths eco 20
 }
 
 open_stage finish $repair_corners
@@ -23,28 +37,20 @@ read_flow_sdc
 apply_dont_use
 set_routing_layers -signal [join $route_layers -] -clock [join $clock_layers -]
 
-# Parasitics from sign-off, when given, else from the routed wires
-if {[info exists ::env(ECO_SPEF)]} {
-  foreach corner $repair_corners {
-    read_spef -corner $corner [string map [list CORNER $corner] $::env(ECO_SPEF)]
-  }
-} else {
-  # The extraction annotates one corner only; the SPEF is read back for
-  # each. Without that, R2's report gave +85.7 ps where sign-off found
-  # -150.5 ps on the same wires.
-  extract_parasitics -ext_model_file [platform_path rcx_patterns.rules]
-  write_spef [flow_path eco.spef]
-  foreach corner $repair_corners {
-    read_spef -corner $corner [flow_path eco.spef]
-  }
-}
-
 # ECO_ROUNDS=0 writes the finished block as the final one, for a sign-off
 # run that cannot wait for another detailed route
 if {[info exists ::env(ECO_ROUNDS)] && $::env(ECO_ROUNDS) == 0} {
-  save_final
+  write_final
+  report_final
   flow_end
   exit
+}
+
+# Parasitics of the finished block: from sign-off when given, else from
+# the extract stage, which runs in a session of its own
+set spef [expr {[info exists ::env(ECO_SPEF)] ? $::env(ECO_SPEF) : [flow_path finish.spef]}]
+foreach corner $repair_corners {
+  read_spef -corner $corner [string map [list CORNER $corner] $spef]
 }
 
 # ======================================================================
@@ -87,5 +93,6 @@ filler_placement $fill_cells
 global_connect
 check_supplies
 
-save_final
+write_final
+report_final
 flow_end
