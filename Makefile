@@ -192,7 +192,7 @@ ci: test
 # both corners, then the project's own scripts. Run it on a clean
 # checkout; it takes hours.
 signoff: views
-	-signoff run $(SIGNOFF) -j $(SIGNOFF_J)
+	-signoff run $(SIGNOFF) -j $(SIGNOFF_J) --record
 	$(MAKE) own-checks
 
 own-checks:
