@@ -56,31 +56,68 @@ foreach corner $repair_corners {
 # ======================================================================
 # Edits
 # ======================================================================
-# Only new and resized cells move: the rest stay locked through
-# legalization.
+# Only new, resized and moved cells move in legalization, and only the
+# nets whose pins changed or moved lose their wires.
+proc net_pins {net} {
+  set pins [lmap iterm [$net getITerms] { list [[$iterm getInst] getName] [[$iterm getMTerm] getName] }]
+  return [lsort [concat $pins [lmap bterm [$net getBTerms] { $bterm getName }]]]
+}
+
+proc placement_of {inst} {
+  return [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+
 remove_fillers
 set block [ord::get_db_block]
-set unchanged {}
+set cells_before {}
 foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    dict set unchanged [$inst getName] [$inst getMaster]
+  dict set cells_before [$inst getName] [placement_of $inst]
+}
+set pins_before {}
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set pins_before [$net getName] [net_pins $net]
   }
 }
+
 global_route -start_incremental
 source [file join flow $::env(BLOCK) eco.tcl]
 
 set locked {}
-dict for {name master} $unchanged {
-  set inst [$block findInst $name]
-  if {$inst ne "NULL" && [$inst getMaster] eq $master} {
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells_before $name]
+      && [dict get $cells_before $name] eq [placement_of $inst]} {
     $inst setPlacementStatus LOCKED
-    lappend locked $name
+    lappend locked $inst
   }
 }
 detailed_placement
-foreach name $locked {
-  [$block findInst $name] setPlacementStatus PLACED
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
 }
+
+set rerouted 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+    continue
+  }
+  set name [$net getName]
+  set changed [expr {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]}]
+  foreach iterm [$net getITerms] {
+    if {$changed} {
+      break
+    }
+    set inst [$iterm getInst]
+    set name [$inst getName]
+    set changed [expr {![dict exists $cells_before $name] || [dict get $cells_before $name] ne [placement_of $inst]}]
+  }
+  if {$changed} {
+    odb::dbWire_destroy [$net getWire]
+    incr rerouted
+  }
+}
+puts "eco: [llength $locked] cells held, wires of $rerouted nets removed for rerouting"
 global_route -end_incremental
 
 # ======================================================================
