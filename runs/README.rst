@@ -31,6 +31,10 @@ R2     routed-pass, sign-off        ba6703d     151,979   -150.5     58.6%      
                                                                                  corner-spacing markers, SIGNOFF FAIL
 R3     routed-pass, global route    6bd80ba     151,710   -182.5     58.6%       ``make grt`` from a clean checkout;
                                                                                  TNS -944.8 ns, hold -2.2 ps
+R2p    frozen-signoff               ba6703d     151,979   not timed  58.6%       R2's filled block written before extraction:
+                                                                                 routing, drc and lvs pass
+R3     frozen-signoff, sign-off     6bd80ba     151,710   -206.4     59.0%       ``make signoff`` from a clean checkout of
+                                                                                 2013806; 25 checks pass, SIGNOFF FAIL
 =====  ===========================  ==========  ========  =========  ==========  ==========================================
 
 The records are named ``<date>-<record>.rst``. R2's sign-off figures are

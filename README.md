@@ -11,13 +11,16 @@ SRAM macros.
 
 ![Layout](runs/gorse_pac_layout.png)
 
-**Status: not signed off.** The RTL is frozen at 6bd80ba. Run R2, made
-from the RTL before the last fix (ba6703d), has been routed without
-violations, filled, streamed to GDS and run through every check of the
-sign-off command in both modes at the slow, typical and fast corners. It
-misses setup by 150.5 ps and has hold, slew, routing-rule, LVS and DRC misses, all
-listed in `signoff/pending` and below. The testbench passes every run,
-with its mutants and coverage.
+**Status: not signed off.** The RTL is frozen at 6bd80ba. Run R3 is one
+`make signoff ECO_ROUNDS=0` from a clean checkout of 2013806 on the frozen
+RTL: synthesis, floorplan, scan, power grid, placement, clock tree, global
+and detailed routing, fill, GDS, the hand-off views, every check of the
+sign-off command in both modes at SS, TT and FF, and the own scripts. The
+verdict is SIGNOFF FAIL. 25 checks pass, routing, drc and lvs among them.
+Slack and clocks fail only on items in `signoff/pending`, and electrical
+fails on one capacitance pin in shift mode, which is listed since. Setup
+misses by 206.4 ps at SS in the `func` mode. The testbench passes every
+run, with its mutants and coverage.
 
 ## RTL freeze and outline
 
@@ -42,7 +45,7 @@ The targets are the specification's. Each result names the run that gave
 it. Bench runs are named by their `+test` argument and were made with
 `make function` on the RTL of this commit. Flow runs are listed in
 `runs/README.rst` with their RTL. Routed figures are the sign-off command's
-on R2 (`runs/2026-12-23-routed-pass.rst`), with 5% OCV and 35 ps setup
+on R3 (`runs/2026-12-23-frozen-signoff.rst`), with 5% OCV and 35 ps setup
 uncertainty.
 
 | Target | Limit | Result | Run |
@@ -54,19 +57,24 @@ uncertainty.
 | Served order, more than 32 senders | one slot width (16,384 units) | 15,360 units | `calendar` |
 | Mutants caught | 85% of 30, 70% of 20 in control | 28 of 30, 18 of 20 | `make function` |
 | Coverage | 90% of lines and branches | 99.5% of lines, 98.2% of branches | `make function` |
-| Setup slack, routed, func at SS | at least 0 | -150.5 ps, TNS -499.4 ns, 7,869 endpoints | R2 |
-| Hold slack, routed | at least 0 | -10.0 ps (SS), -4.0 ps (TT), -5.1 ps (FF) | R2 |
-| Slew | 320 ps | 322 pins over at SS, worst 949 ps | R2 |
-| Clock slew at the registers | 60 ps | 105.6 ps at TT on 12 pins | R2 |
-| Port registers against the mean clock arrival | the sign-off `clocks` check | passes | R2 |
-| Global routing overflow | none | none (28.5% of resources used) | R2 |
-| Detailed routing violations | none | none by the router after 5 iterations; the sign-off `routing` check finds 20,065 corner-spacing markers on M2 to M6 | R2 |
-| DRC (GDS of d65398b, 136 of 680 windows) | no marker | 5 rules broken, 46,012 markers | R2 |
-| LVS (traced metal) | no open, short or missing wire | 12 M2 wires missing from the GDS | R2 |
-| Static IR drop | at most 3% per rail | passes | R2 |
+| Setup slack, routed, func at SS | at least 0 | -206.4 ps, TNS -1,007 ns, 8,565 of 38,467 endpoints | R3 |
+| Setup slack, routed, func at TT and FF | at least 0 | +34.4 ps (TT), +111.3 ps (FF) | R3 |
+| Setup slack, shift at every corner | at least 0 | +3,856 ps or more | R3 |
+| Output setup, `ft_out_data` at SS | at least 0 | -96.3 ps, 67 of 376 endpoints | R3 |
+| Hold slack, routed | at least 0 | +26.2 ps (SS), +14.2 ps (TT), -13.5 ps (FF, 99 endpoints) | R3 |
+| Slew | 320 ps | 247 pins over at SS, worst 984 ps | R3 |
+| Load capacitance | the Liberty limits | one pin over in shift mode (61.2 against 46.1 fF) | R3 |
+| Clock slew at the registers | 60 ps | 82.1 ps at TT on 19 pins | R3 |
+| Clock skew, port registers against the mean arrival | the sign-off `clocks` check | 162 ps in all, 37.7 ps at the ports; passes | R3 |
+| Global routing overflow | none | none | R3 |
+| Detailed routing violations | none | none by the router after 8 iterations; the sign-off `routing` check passes | R3 |
+| DRC (136 of 680 windows) | no marker | none | R3 |
+| LVS (traced metal) | no open, short or missing wire | passes | R3 |
+| Static IR drop | at most 3% per rail | 1.32%, passes | R3 |
+| Power | | 126.1 mW | R3 |
 | Cells at synthesis | about 50,000 | 137,173 (R3); 137,250 (R2) | R3, R2 |
-| Final cells and utilization | | 151,979 cells, 58.6% | R2 |
-| SLVT share | at most 32% of cells | 5.1% | R2 |
+| Final cells and utilization | | 151,710 cells, 59.0% | R3 |
+| SLVT share | at most 32% of cells | 4.9% | R3 |
 | Starting utilization | 53% | 53.0% | R2, R3 |
 
 ## Layout of the repository
@@ -130,20 +138,16 @@ is the sign-off command's `clocks` check.
 ## Open items
 
 Every miss of the sign-off command and of the own scripts stands in
-`signoff/pending` with its figure. R2 was made from ba6703d, so none of
-its routed figures include the calendar fix.
+`signoff/pending` with its figure, from R3.
 
 | Item | State |
 |---|---|
-| Sign-off on the frozen RTL | R3 (6bd80ba) has been built by `make` from a clean checkout through global routing; its detailed routing, ECO round and sign-off run have not been made |
-| Setup | -150.5 ps at SS (R2). The worst paths start at the scheduler's serve decision (`src_park`) and run about 40 cells deep into the eligibility list and the request queue's ready flop; the serve decision needs a pipeline stage |
-| Feedthrough placement | the placer put the east stage (`ft_out_data`) beside the west stage, 440 um from its pins, so `ft_out` misses output setup by 76.9 ps and the bus plan fails; no placement region holds either stage to its edge yet |
-| Hold and slew | -10.0 ps of hold and 322 pins over the slew limit (R2). The ECO round, which now begins with slew repair and reads the parasitics for each corner, did not run on R2 (`ECO_ROUNDS=0`), because its second detailed route would have left no time for sign-off |
-| Clock slew | 105.6 ps at TT against 60 ps on 12 register pins (R2) |
-| Routing rules | the sign-off `routing` check finds corner spacing broken on M2 to M6 (20,065 markers) and a few end-of-line markers, where the router reported none (R2); the drc's corner-to-corner rules agree |
-| LVS | 12 M2 wires of 3 nm with a zero end extension are missing from the GDS. KLayout's DEF reader drops them, so the stream-out has to take such wires from the database |
-| DRC | on the GDS of d65398b, 136 of 680 windows: V1.M2.EN.2 (41,062 markers), M3.S.6 (4,333), M2.S.6 (588), V1.S.3 (27) and M4.S.2 (2). Not yet traced to the router or the stream-out. The full run's lvs and drc read a GDS that the stream-out had rescaled to a quarter, fixed since |
-| Router memory | detailed routing of R2 peaked at 46.1 GB on four threads, on a 48 GB machine with a 64 GB swap file added by hand; it took 3 h 38 min |
+| Setup | -206.4 ps at SS (R3). The worst paths start at the scheduler's serve decision (`src_park`) and run about 40 cells deep into the eligibility list and the request queue's ready flop. A change that takes the decision one cycle ahead, in the cycle between serves, has been written and passes the bench, mutants and coverage outside this commit. It is not in the frozen RTL and has not been placed |
+| Feedthrough placement | the placer puts the east stage (`ft_out_data`) beside the west stage, so `ft_out` misses output setup by 96.3 ps and the bus plan fails. A trial that moved each stage register beside its pin after global placement left the inverters between the east registers and the pins at the west edge (WNS -304.2 ps at placement), so it was not taken |
+| ECO round | not run on R3 (`ECO_ROUNDS=0`), since its second detailed route would have left no time for sign-off. On R2's finished block the round repaired slew, setup (-177.8 to -73.9 ps in its own estimate) and hold (222 buffers) and removed the wires of 7,311 nets. Its detailed route had 17,592 violations after the first iteration and had not ended at this commit |
+| Hold, slew and load | -13.5 ps of hold at FF, 247 pins over the slew limit and one over its load limit (R3), which the ECO round is meant to remove |
+| Clock slew | 82.1 ps at TT against 60 ps on 19 register pins (R3). In R2 the worst leaf net ran 25 um out of its way to reach the scheduler's registers at the top edge of the south macros, where the clock may use M4 to M7 only |
+| Router memory | detailed routing of R3 peaked at 46.1 GB on four threads, on a 48 GB machine with a 64 GB swap file added by hand; it took 3 h 14 min |
 | Cell count | 137,173 cells at synthesis against about 50,000; the enable multiplexers of the registers replaced the inferred clock gates (+23,000 cells) |
 | Order check coverage | the `calendar` order check follows 32,460 of its grants: a sender leaves the check once its first message ends. The `workload` and `random` runs have no order check; a probe outside the bench saw a lag of 71,750 units in `random` before the fix |
 | Late-link table | the scheduler's table of four late links drops link notices (3,509 in `calendar` before the fix), so a sender whose next message came early can be stamped again from V. The Interface Specification does not say how early a next message must arrive |
@@ -155,9 +159,10 @@ its routed figures include the calendar fix.
 |---|---|
 | Bench | all 12 runs pass, `calendar` with its order check included |
 | Mutants and coverage | `make function` passes |
-| Full sign-off run on a routed database | R2: every check ran in both modes at every corner (verdict SIGNOFF FAIL, figures in `runs/signoff.csv`); size, structure, design, coverage, bench, equiv, gatesim, placement, mutants, rtl, power, crossings, grid, macros, parasitics, corners, exceptions, sdc, constrained and ir pass |
-| Scan shift on the final netlist | 17 chains, 18,417 scan flops, longest 1,146 (R2, `make own-checks`) |
-| Floorplan and scan rules | `scripts/check_floorplan.tcl` passes on R2 |
+| Full sign-off run from a clean checkout | R3, `make signoff ECO_ROUNDS=0` on the frozen RTL: every check ran in both modes at every corner (verdict SIGNOFF FAIL, figures in `runs/signoff.csv`); lock, size, structure, design, bench, coverage, equiv, gatesim, lvs, placement, crossings, power, rtl, drc, mutants, parasitics, corners, exceptions, sdc, constrained, grid, ir, macros, routing and goals pass |
+| Routing rules, DRC and LVS | pass on R3. The final database had been written after an extraction, which drops the router's patches (R2); it is now written before |
+| Scan shift on the final netlist | 17 chains, 18,418 scan flops, longest 1,146 (R3, `make own-checks`) |
+| Floorplan and scan rules | `scripts/check_floorplan.tcl` passes on R3 |
 | Four-state reset check | `make xcheck` passes |
 | Model tests and bench vectors | `make test` and `gen_vectors.py --check` pass |
-| Hand-off views | `make views`: GDS, LEF, netlist, both modes' SDC, and a timing model and SPEF for each corner, each corner in a session of its own (written for R2) |
+| Hand-off views | `make views`: GDS, LEF, netlist, both modes' SDC, and a timing model and SPEF for each corner, each corner in a session of its own (written for R3) |
