@@ -111,3 +111,18 @@ min    = 2
 [[goal]]
 figure = "bench_max_feedthrough_cycles"
 max    = 2
+
+# ----------------------------------------------------------------------
+# Outline, fixed at RTL freeze from 53% starting utilization
+# ----------------------------------------------------------------------
+
+[[goal]]
+figure = "die_area_um2"
+max    = 64120
+
+# 5:2 rectangle, long side east-west
+[[goal]]
+figure = "die_aspect"
+value  = "die_width_um / die_height_um"
+min    = 2.49
+max    = 2.51
