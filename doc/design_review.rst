@@ -96,3 +96,92 @@ The outline (328 x 131 um for 16,247 um2 of macros and about 6,600 um2 of
 cells at 53%), the macro rows against their x ranges, the pin counts per edge
 against the M4 and M5 tracks, the feedthrough's middle segment, the 45% and
 65% port budgets and the SRAM clock-to-output time were recomputed and held.
+
+4. Checks after the RTL freeze
+==============================
+
+Four cases were added to the bench after the RTL freeze. They are listed
+below with the run that covers each.
+
+=====================================  ================================================  ================================================
+Case                                   Check                                             Covered by
+=====================================  ================================================  ================================================
+A sender served late after its first   Every grant of every sender against the weighted  every run; ``workload``, ``random``, ``fairness``
+message, or stamped late at a change   fair order, a stamp from V held as a range, next  and ``calendar`` carry the traffic
+of message                             messages classed by the Interface Specification,
+                                       section 3.5
+A next message linked after its        Limit stated in the Interface Specification,      ``fairness`` (phase ``late links``);
+predecessor was read, with the table   section 3.5, and mirrored in the model; next      ``test_next_message_*``,
+of four late links full                messages on both sides of the limit, a full       ``test_late_link_table_full``
+                                       block takes as many requests after the phase
+                                       as before it
+Calendar push queue at its limit       A burst of light senders into a full list, all    ``calendar`` (phase ``push burst``)
+                                       senders in one scheduler bank; every pull
+                                       granted once and in order
+Transfers offered while a reset holds  Requests and completions during ``rst_n`` low,    ``core_reset``, ``ahb_reset``
+a port, and an access in the first     AHB writes during ``hresetn`` low, an address
+cycle after ``hresetn`` rises          phase in the first ``hclk`` cycle after the
+                                       release edge
+=====================================  ================================================  ================================================
+
+The order check of ``calendar`` reaches a lead of exactly one slot width
+(16,384 units) in the push burst, which the tolerance still allows.
+
+5. Review of the RTL revision
+=============================
+
+The revision that registers the serve decision, gates the clocks by design,
+connects the feedthrough stages straight to their pins and re-derives the
+outline changes the architecture, so it was reviewed in the same way: one
+reader with only the requirements and the revised specifications worked
+concrete cases through them (back-to-back serves of one sender, a serve
+meeting an insert and an eviction, a core reset in mid-serve, scan shift and
+capture through the gates, a gate enable in the first cycle after reset).
+The findings and what was done with each are listed below.
+
+======  ========  ===============================================  ==================================================  ==========================================
+Id      Severity  Failing case                                     Fix or reason for none                              Covered by
+======  ========  ===============================================  ==================================================  ==========================================
+DR-20   serious   A macro clock pin hung on the nearest leaf net   The flow hangs macro clock pins only on leaf nets   clock tree stage of R4 (each macro's
+                  can land behind a clock gate and miss the        that no gate drives, and stops if one would         leaf net is in its log)
+                  cycles in which the gate is closed               hang behind a gate
+DR-21   serious   A registered serve decision survives a reset     None needed: ``serve_q``, ``pk_take_q`` and         ``core_reset`` (reset in mid-traffic);
+                  and serves after it                              ``phase`` reset to 0, and the other decision        ``make xcheck``
+                                                                   registers are read only with ``serve_q``; the
+                                                                   specification now says so
+DR-22   serious   A full grant queue overwrites its oldest grant   None needed: the output register holds a copy of    every run with ``gnt_ready`` held low
+                                                                   the oldest grant, which is one of the four; in a    (``workload``, ``random``)
+                                                                   full queue the entry under the write pointer is
+                                                                   that copy, never read again; stated in the
+                                                                   specification
+DR-23   serious   With more than 32 senders backlogged and the     Accepted limit of the single-port scheduler         open: no bench run measures the grant
+                  calendar's senders in one scheduler bank, a      slices, now stated with its rate in the Interface   interval in this case
+                  grant takes three cycles                         Specification, section 2.2
+DR-24   serious   ``DELAY`` reads polled back to back lower the    By design (DR-6); the cost is now stated in the     ``workload`` (AHB reads within the
+                  completion rate                                  Interface Specification, section 2.2                stated latency)
+DR-25   minor     The park source of a decision could miss a       Specification states that a landing park is a       assertion ``serve_as_formula`` in every
+                  park that lands between serves                   candidate from the next decision on, as in the      run
+                                                                   serve-cycle formula
+DR-26   minor     The east data gate's enable, west valid and the  None needed: the gate's latch holds its enable      ``core_reset``, ``feedthrough``
+                  core reset, could clip a clock pulse when the    while the clock is high; the data keeps the last
+                  reset falls                                      beat, now stated in the Interface Specification
+DR-27   minor     The interface did not say when the core leaves   Release edge stated in the Interface                ``core_reset``
+                  reset                                            Specification, section 9.1
+DR-28   minor     The core and port reset synchronizers can        Stated in section 2.3, harmless because the         ``make xcheck``
+                  release one edge apart                           initialization pass holds the valids low
+DR-29   minor     Delaying the tree at its common root cannot      The balance buffers go on the free registers' own   clock tree stage of R4
+                  balance gated against free registers             subtree; wording corrected in section 6.5
+DR-30   minor     Two statements predated the registered serve     Corrected in sections 2.4 and 3.2                   document
+                  decision
+DR-31   minor     Pulls between serve and transfer could reach 9   The output register is one of the four grant        document
+                                                                   entries (DR-22), so the bound of 8 holds
+DR-32   minor     Outline 35 um2 short of 53%                      Utilization stated as 53.03%, within the            ``check_floorplan.tcl``
+                                                                   floorplan rule; the die aspect is 2.502
+DR-33   minor     North pin count 139 against 140                  Corrected                                           document
+DR-34   minor     Register counts of section 2.4 and the unit      Section 2.4 now says that it counts the netlist     document
+                  tables differ                                    and the unit tables the RTL
+DR-35   minor     Cell kinds summed to 121,450                     The 18 macros added                                 document
+DR-36   minor     Port wording (flops straight to pins, the        Corrected where the design differs; ``gnt_data``    document
+                  grant output's polarity, a section reference)    polarity is that of the grant word
+DR-37   minor     Macro-height reasoning and the last x range      Corrected in section 6.2                            document
+======  ========  ===============================================  ==================================================  ==========================================

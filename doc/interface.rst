@@ -23,7 +23,10 @@ Specification.
 
 The ports are listed below with their edge and clock. Every input is captured
 in a flop at its pin and every output leaves from a flop, except the AHB
-address-phase inputs noted in section 6.2.
+address-phase inputs noted in section 6.3. Two further exceptions are
+``ft_in_valid``, which also opens the clock gates of the west feedthrough
+stage, and the ready and valid outputs, which pass the reset AND of
+section 9.
 
 =====================  =====  ======  =====  =================================
 Port                   Dir    Width   Edge   Clock, use
@@ -96,9 +99,11 @@ input bit is used.
 -------------------
 
 A transfer takes place at a rising ``clk`` edge at which valid and ready are
-both 1. ``req_ready`` and ``cpl_ready`` come straight from flops and may fall
-at any time. A source may hold valid high while ready is low. ``gnt_valid``
-and ``gnt_data`` come straight from flops. A grant is never withdrawn, and
+both 1. ``req_ready`` and ``cpl_ready`` come from flops through the reset
+AND of section 9 and may fall at any time. A source may hold valid high while
+ready is low. ``gnt_valid`` comes from a flop through the reset AND, and
+``gnt_data`` straight from flops, with the polarity of the grant word. Outside
+a core reset a grant is never withdrawn, and
 ``gnt_data`` is stable from the rise of ``gnt_valid`` until its transfer.
 ``gnt_ready`` passes through one gate level into the output register's load
 enable.
@@ -111,6 +116,15 @@ cycles without limit, and releases one grant every two cycles while tokens and
 backlog allow it. A source may present beats back to back; the input buffers
 take a short burst and ready then throttles it to the sustained rate.
 Messages of one pull (64 to 256 bytes) are accepted at the same rate.
+
+Two conditions lower these rates. While more senders are backlogged than the
+eligibility list holds (32) and the senders in the calendar all fall in one
+scheduler bank (the bank is the XOR of the ten sender bits), each grant needs
+three accesses to that bank, and grants are released at one every three
+cycles. An AHB access to a sender's ``WEIGHT`` or ``DELAY`` that has waited 8
+cycles for a free slot takes one two-cycle slot of the grant or completion
+path (section 6.2), so a host that polls ``DELAY`` back to back lowers the
+completion rate by one slot for each read.
 
 3. Requests and grants
 ======================
@@ -154,9 +168,9 @@ never decreases.
 * The sender with the earliest F is served: its next pull is released to the
   pacer and V takes the value F.
 * A served sender that still has data is stamped F = F + u x w(s) with the
-  size u of its next pull. If its next message is not known at that moment,
-  because it arrived too late to be read ahead, the sender leaves and is
-  stamped again as a newly backlogged sender.
+  size u of its next pull. If its next message is not known at that moment
+  (section 3.5), the sender leaves and is stamped again as a newly
+  backlogged sender.
 
 Finish times are compared as signed 24-bit differences. Equal finish times are
 served in the order in which they were stamped. The order is exact among the
@@ -181,6 +195,44 @@ apply in order.
 
 A released pull takes a free pull id and waits in the grant queue (four
 entries) until its transfer.
+
+3.5 Next messages
+-----------------
+
+The scheduler reads a message's descriptor ahead of use: when the message
+before it becomes its sender's current message, or when the message itself
+activates the sender. A next message that is linked before its predecessor's
+descriptor is read is known in time. At the serve of its predecessor's last
+pull the sender is restamped from its own finish time, with no gap.
+
+A next message linked after that read can still be known in time through a
+table of four late links, shared by all senders. It takes an entry if one is
+free, and the entry is used if the sender is served from the predecessor
+before the predecessor's last pull. An entry is held until then, or until the
+predecessor ends. A predecessor of one pull therefore never uses its late
+link. In every other case the sender leaves after the serve of its
+predecessor's last pull and is activated again with the next message at its
+head. It is then stamped from V as a newly backlogged sender (section 3.3).
+Every pull is still granted exactly once and in message order, and every
+descriptor is freed.
+
+A next message accepted at least 16 cycles before the serve of the last pull
+of the message three ahead of it is always known in time. A host that keeps
+two whole messages queued between the message being pulled and the one it
+adds therefore sees no gap, whatever the other senders do.
+
+The serves are not seen at the ports. The bounds below relate them to the
+transfers.
+
+==============================================================  =================
+Bound                                                           Value
+==============================================================  =================
+Pulls served and not yet granted, at any time                   at most 8
+Request transfer to its link behind the tail                    at most 16 cycles
+Serves before a newly backlogged sender's stamp takes V,        at most 32
+counted from its request's transfer or from the serve of its
+predecessor's last pull, whichever is later
+==============================================================  =================
 
 4. Completions
 ==============
@@ -238,14 +290,14 @@ B = 65,535. Each taken sample d of sender s is processed in order as below.
 
 The rate then changes as below.
 
-===================================  =================================================
-Condition                            Action
-===================================  =================================================
-A < D                                R = min(``RATE_MAX``, R + ``INCREASE_STEP``), ``RATE_INCREASE`` + 1
-A > D, no cut in the last round trip f = min(255, (``CUT_GAIN`` x (A - D)) >> 8);
-                                     R = max(``RATE_MIN``, R - ((R x f) >> 8)); ``RATE_CUT`` + 1
-otherwise                            no change
-===================================  =================================================
+======================================  ===================================================================
+Condition                               Action
+======================================  ===================================================================
+A < D                                   R = min(``RATE_MAX``, R + ``INCREASE_STEP``), ``RATE_INCREASE`` + 1
+A > D, no cut in the last round trip    f = min(255, (``CUT_GAIN`` x (A - D)) >> 8);
+                                        R = max(``RATE_MIN``, R - ((R x f) >> 8)); ``RATE_CUT`` + 1
+otherwise                               no change
+======================================  ===================================================================
 
 The round trip of a cut is the delay d of the sample that caused it. A sample
 whose completion transfer comes less than d cycles after the transfer of the
@@ -326,33 +378,33 @@ All registers are 32 bits wide. Unused bits read 0. The configuration
 registers and counters belong to the core clock domain and are reset by
 ``rst_n`` only. The map is given below.
 
-==============  ==================  ======  ===================================================  ==========
-Address         Name                Access  Bits                                                 Reset
-==============  ==================  ======  ===================================================  ==========
-0x0000          ``ID``              RO      0x47504143                                           
-0x0004          ``STATUS``          RO      [0] initialization done                              
-0x0008          ``TARGET_DELAY``    RW      [15:0] cycles                                        1,024
-0x000C          ``INCREASE_STEP``   RW      [15:0] rate units                                    0x0100
-0x0010          ``CUT_GAIN``        RW      [7:0] fraction of 256                                0x10
-0x0014          ``EWMA_GAIN``       RW      [7:0] fraction of 256                                0x20
-0x0018          ``RATE_MIN``        RW      [15:0] rate units, a write of 0 stores 1             0x0100
-0x001C          ``RATE_MAX``        RW      [15:0] rate units, never below ``RATE_MIN``          0xFFFF
-0x0020          ``BUCKET_DEPTH``    RW      [15:0] bytes, never below 64 x ``MAX_PULL``          4,096
-0x0024          ``MAX_PULL``        RW      [6:0] 64-byte units, written values clamp to 1..64  4
-0x0028          ``TIMEOUT``         RW      [15:0] cycles                                        0x8000
-0x002C          ``RATE``            RO      [15:0] current rate R                                
-0x0040          ``REQ_ACCEPTED``    RW      [31:0] requests taken                                0
-0x0044          ``REQ_ZERO``        RW      [31:0] zero-length requests dropped                 0
-0x0048          ``CPL_ACCEPTED``    RW      [31:0] completions taken                             0
-0x004C          ``CPL_STALE``       RW      [31:0] stale completions dropped                    0
-0x0050          ``CPL_LATE``        RW      [31:0] late completions dropped                     0
-0x0054          ``TIMEOUT_FREED``   RW      [31:0] slots freed by the sweep                      0
-0x0058          ``GRANTS``          RW      [31:0] grant transfers                               0
-0x005C          ``RATE_INCREASE``   RW      [31:0] rate increases                                0
-0x0060          ``RATE_CUT``        RW      [31:0] rate cuts                                     0
-0x1000 + 4s     ``WEIGHT[s]``       RW      [15:0] reciprocal weight, a write of 0 stores 1      256
-0x2000 + 4s     ``DELAY[s]``        RO      [31:16] average A, [15:0] base B                     0, 0xFFFF
-==============  ==================  ======  ===================================================  ==========
+==============  ==================  ======  =====================================================  ==========
+Address         Name                Access  Bits                                                   Reset
+==============  ==================  ======  =====================================================  ==========
+0x0000          ``ID``              RO      0x47504143
+0x0004          ``STATUS``          RO      [0] initialization done
+0x0008          ``TARGET_DELAY``    RW      [15:0] cycles                                          1,024
+0x000C          ``INCREASE_STEP``   RW      [15:0] rate units                                      0x0100
+0x0010          ``CUT_GAIN``        RW      [7:0] fraction of 256                                  0x10
+0x0014          ``EWMA_GAIN``       RW      [7:0] fraction of 256                                  0x20
+0x0018          ``RATE_MIN``        RW      [15:0] rate units, a write of 0 stores 1               0x0100
+0x001C          ``RATE_MAX``        RW      [15:0] rate units, never below ``RATE_MIN``            0xFFFF
+0x0020          ``BUCKET_DEPTH``    RW      [15:0] bytes, never below 64 x ``MAX_PULL``            4,096
+0x0024          ``MAX_PULL``        RW      [6:0] 64-byte units, written values clamp to 1..64     4
+0x0028          ``TIMEOUT``         RW      [15:0] cycles                                          0x8000
+0x002C          ``RATE``            RO      [15:0] current rate R
+0x0040          ``REQ_ACCEPTED``    RW      [31:0] requests taken                                  0
+0x0044          ``REQ_ZERO``        RW      [31:0] zero-length requests dropped                    0
+0x0048          ``CPL_ACCEPTED``    RW      [31:0] completions taken                               0
+0x004C          ``CPL_STALE``       RW      [31:0] stale completions dropped                       0
+0x0050          ``CPL_LATE``        RW      [31:0] late completions dropped                        0
+0x0054          ``TIMEOUT_FREED``   RW      [31:0] slots freed by the sweep                        0
+0x0058          ``GRANTS``          RW      [31:0] grant transfers                                 0
+0x005C          ``RATE_INCREASE``   RW      [31:0] rate increases                                  0
+0x0060          ``RATE_CUT``        RW      [31:0] rate cuts                                       0
+0x1000 + 4s     ``WEIGHT[s]``       RW      [15:0] reciprocal weight, a write of 0 stores 1        256
+0x2000 + 4s     ``DELAY[s]``        RO      [31:16] average A, [15:0] base B                       0, 0xFFFF
+==============  ==================  ======  =====================================================  ==========
 
 7.2 Write rules
 ---------------
@@ -385,7 +437,9 @@ two completions of one sender, back to back           samples processed in trans
 completion and sweep on one slot                      whichever comes first frees the slot; the other finds it
                                                       free and, for the completion, counts as stale
 completion sooner than the grant's write-back         dropped as stale
-``WEIGHT[s]`` write while s is backlogged             applies from the next stamp of s; the current stamp stands
+``WEIGHT[s]`` write while s is backlogged             the current stamp stands; a restamp while s stays backlogged
+                                                      may take the old or the new weight, and the stamp at the
+                                                      next activation of s takes the new one
 ``DELAY[s]`` read during a sample of s                returns the values before or after that sample, never a mix
 counter event and counter write in one cycle          the write wins; the event is lost
 rate update and ``RATE_MIN`` or ``RATE_MAX`` write    the clamp applies to the updated rate in the next cycle
@@ -404,7 +458,11 @@ registers return to their reset values, the pull id tags advance, and the
 initialization pass then rewrites every memory. ``req_ready`` and
 ``cpl_ready`` rise between 512 and 600 cycles after the first ``clk`` edge at
 which ``rst_n`` is 1, and ``STATUS[0]`` reads 1 from then on. A completion of
-a pull granted before the reset is dropped as stale. AHB accesses get ERROR
+a pull granted before the reset is dropped as stale. The core leaves reset at
+the second ``clk`` edge after ``rst_n`` rises, or at the third when the
+synchronizer's first stage resolves late, and beats on ``ft_in`` before that
+edge are dropped. ``ft_out_data`` keeps the last beat delivered before the
+reset. AHB accesses get ERROR
 from the reset until the pass ends. The AHB side keeps running throughout.
 
 9.2 AHB reset

@@ -76,7 +76,7 @@ Scan is full scan, inserted after synthesis. The flops are swapped for their
 scan twins after the floorplan and stitched by location after placement into
 16 chains in ``clk`` and one in ``hclk``. No chain ends on the first stage of
 a synchronizer. Clock gates are ICG cells behind ``gpac_clock_gate``, with the
-test enable driven by ``scan_en``.
+test enable driven by ``scan_en`` (section 2.4).
 
 2.3 Resets
 ----------
@@ -84,8 +84,36 @@ test enable driven by ``scan_en``.
 ``rst_n`` is asserted asynchronously and released through a two-flop
 synchronizer in ``clk``. Behind it every flop uses a synchronous reset,
 because the ASAP7 scan flops have no asynchronous clear. The ready and valid
-outputs of the core domain are ANDed with the synchronizer's output, which
-falls with ``rst_n`` itself, so they drop at once.
+outputs of the core domain are ANDed with a synchronizer's output, which
+falls with ``rst_n`` itself, so they drop at once. The core leaves reset at
+the second ``clk`` edge after ``rst_n`` rises, or at the third when the first
+stage resolves late.
+
+``rst_n`` feeds two two-flop synchronizers in ``clk`` with identical inputs.
+``u_core_reset_sync`` resets every flop of the core through a synchronous
+reset. ``u_port_reset_sync`` qualifies only ``gnt_valid`` and
+``ft_out_valid``, so that the AND in front of each east valid pin is driven
+from a net with two loads instead of the core reset's buffer tree. Both
+synchronizers fall with ``rst_n`` itself and are bypassed in test mode. They
+can release one edge apart when ``rst_n`` rises close to an edge, which is
+harmless, because the initialization pass holds both east valid flops low for
+at least 256 cycles after either release, so the east valid outputs still drop at once when
+``rst_n`` is asserted. The synchronizer flops carry the ``keep`` attribute,
+because synthesis would otherwise merge the two chains into one.
+
+The reset synchronizers are listed below.
+
+=======================  ====================  =======  ==========================================
+Instance                 Reset input           Stages   Loads
+=======================  ====================  =======  ==========================================
+``u_core_reset_sync``    ``rst_n``             2        every core flop, ready outputs
+``u_port_reset_sync``    ``rst_n``             2        ``gnt_valid``, ``ft_out_valid``
+``u_bridge_reset_sync``  ``rst_n & hresetn``   2        core half of the AHB bridge
+``u_ahb_reset_sync``     ``hresetn``           1        AHB half of the bridge (``hclk``)
+=======================  ====================  =======  ==========================================
+
+``cpl_ready`` and ``req_ready`` are still qualified by the core reset inside
+the completion ingest and the request queue.
 
 The fabric releases ``hresetn`` at an ``hclk`` edge. The AHB half therefore
 uses a one-flop synchronizer that releases at that same edge and captures an
@@ -99,6 +127,131 @@ initialization pass, 256 cycles for most macros and 512 for the outstanding
 table, whose tags are read and advanced rather than cleared. The passes run
 in parallel, and ``req_ready`` and ``cpl_ready`` stay low until all have
 ended.
+
+2.4 Clock gating
+----------------
+
+A register bank whose load enable is a flop output, or a few gates from
+flops, is clocked through a ``gpac_clock_gate`` and written without the
+enable. One gate drives at most 32 registers, so that it forms one leaf
+cluster of the clock tree and is placed beside its bank. A wider bank has one
+gate per slice of 32 bits or fewer, and all slices of a bank share one
+enable. A bank with a synchronous reset is gated only where its enable also
+opens in reset. Where the enable is formed late in the cycle (the list's
+loads, the insert compare, a compare on SRAM read data, ``gnt_ready``), the
+bank keeps its load multiplexer on the free clock, and the unit's section
+gives the reason. The gates of the AHB half of the bridge are clocked by
+``hclk``. No synchronizer flop is behind a gate.
+
+Every gate's test enable is ``scan_en``. In ``shift`` every gate is open, so
+each chain shifts at every clock edge. In capture (``scan_en`` = 0,
+``test_mode`` = 1) a gate follows its functional enable, so a capture clocks a
+gated bank exactly when functional operation would. The gate's latch is
+transparent while the clock is low, so an enable that settles before the
+rising edge at the gate takes effect in that cycle. An enable formed from a
+flop that is reset is defined from the first cycle after reset.
+
+The registers behind gates in the synthesized netlist of the frozen RTL are
+given below by unit. Registers are counted in the netlist, where synthesis
+has merged and removed some, so the unit tables of section 3, which count the
+registers of the RTL, give slightly different figures. Registers that
+synthesis names after a top-level net are counted apart.
+
+==============================  =========  ===========  =====  =======
+Unit                            Registers  Behind gate  Gates  Share
+==============================  =========  ===========  =====  =======
+scheduler                       5,446      4,138        152    76.0%
+eligibility list                5,182      0            0      0.0%
+request queue                   3,450      3,112        122    90.2%
+delay filter                    1,298      557          20     42.9%
+completion ingest               961        464          31     48.3%
+feedthrough                     516        514          18     99.6%
+pacer                           455        384          14     84.4%
+registers                       342        330          29     96.5%
+rate controller                 152        16           1      10.5%
+AHB bridge                      96         74           7      77.1%
+named after top-level nets      505        412          0      81.6%
+stations and synchronizers      103        0            0      0.0%
+Total                           18,506     10,001       394    54.0%
+==============================  =========  ===========  =====  =======
+
+The gated banks of the completion ingest, delay filter, rate controller,
+registers and bridge are listed below. The other units list theirs in their
+own sections.
+
+=====================  ===================================  ==========================================  =====  =========
+Module                 Bank                                 Enable                                      Gates  Registers
+=====================  ===================================  ==========================================  =====  =========
+``gpac_cpl_ingest``    initialization state                 pass running, or reset                      1      11
+``gpac_cpl_ingest``    completion input flop                ``cpl_valid`` and ``cpl_ready``             2      33
+``gpac_cpl_ingest``    input buffer, 4 entries              shift at a launch, or push into the entry   8      132
+``gpac_cpl_ingest``    lookup, first stage                  launch                                      2      33
+``gpac_cpl_ingest``    sample output flop                   output free and a queued or matched sample  1      26
+``gpac_cpl_ingest``    sample queue, 3 entries              shift, or matched sample into the entry     3      78
+``gpac_cpl_ingest``    pull id output                       id load                                     1      16
+``gpac_cpl_ingest``    id caches, 2 entries per bank        take or fill of the entry                   8      112
+``gpac_cpl_ingest``    sweep read bank and row              sweep read wanted                           1      10
+``gpac_cpl_ingest``    pending sweep frees, per bank        sweep result with no free pending           4      56
+``gpac_delay_filter``  initialization state                 pass running, or reset                      1      10
+``gpac_delay_filter``  rate update output                   result valid                                1      32
+``gpac_delay_filter``  result history, senders              result valid                                1      20
+``gpac_delay_filter``  result history, sample and slice     result valid                                16     512
+                       rows, two deep
+``gpac_delay_filter``  delay readout data                   readout issued                              1      32
+``gpac_rate_ctrl``     round-trip hold count                counting, excess above target, or reset     1      16
+``gpac_regs``          configuration, one gate each         own write or reset (see below)              9      119
+``gpac_regs``          counters, lower halves and carry     event, clear or reset                       9      153
+``gpac_regs``          counters, upper halves               event with carry, clear or reset            9      144
+``gpac_regs``          owner access                         ``reg_valid``                               1      27
+``gpac_regs``          read data                            ``reg_valid`` or owner acknowledge          1      32
+``gpac_ahb_bridge``    address phase, ``hclk``              address phase taken                         1      13
+``gpac_ahb_bridge``    held address, ``hclk``               request launch                              1      13
+``gpac_ahb_bridge``    held write data, ``hclk``            request launch                              1      32
+``gpac_ahb_bridge``    read data, ``hclk``                  handshake finish                            1      32
+``gpac_ahb_bridge``    register access address, ``clk``     access issue                                1      13
+``gpac_ahb_bridge``    register access write data, ``clk``  access issue                                1      32
+``gpac_ahb_bridge``    response data, ``clk``               access complete                             1      32
+=====================  ===================================  ==========================================  =====  =========
+
+A write of ``RATE_MIN`` also opens the gate of ``RATE_MAX``, and a write of
+``MAX_PULL`` that of ``BUCKET_DEPTH``, because either write can raise the
+other register. These two keep a multiplexer behind their gates for the
+raise. The held address, write data and read data of the bridge change only
+at the launch, issue, finish and completion of a handshake, so they stay
+stable while the handshake is open, as before.
+
+The sample output flop and the sample queue entries of the completion ingest
+load on an enable that leaves out the timeout test, which is the deepest
+logic of its cycle. A late completion can then write the output flop or the
+first free queue entry, but it marks neither valid, and the delay filter
+reads the sample only with ``smp_valid``. The sweep read bank and row load
+whenever a sweep read is wanted, also when the write-back takes the bank,
+and are used only with the read's valid bit.
+
+The registers that stay on the free clock are given below with their reason.
+
+=====================  =========  =====================================================================
+Module                 Registers  Reason
+=====================  =========  =====================================================================
+``gpac_cpl_ingest``    331        load every cycle: time base, second and third lookup stages,
+                                  write-back buffer (it shifts and ages every cycle), sweep second stage
+``gpac_cpl_ingest``    64         free-list heads and sweep rows: synchronous reset, and an enable from
+                                  the tag match on the table output or the sweep read choice of the
+                                  same cycle; they keep their multiplexers
+``gpac_cpl_ingest``    105        valid, count, turn and busy flags with synchronous reset
+``gpac_delay_filter``  759        read, merge and result stages, loaded every cycle
+``gpac_delay_filter``  18         valid, history and readout state with synchronous reset, and the
+                                  2-bit readout lane, which costs less as a multiplexer than a gate
+``gpac_rate_ctrl``     129        station, excess, factor and step stages, loaded every cycle
+``gpac_rate_ctrl``     16         rate R: synchronous reset, and its update is the clamp decision,
+                                  the deepest logic of the cycle
+``gpac_rate_ctrl``     9          valid and event flags with synchronous reset
+``gpac_regs``          13         event flops, access state and ``STATUS``, loaded every cycle
+``gpac_ahb_bridge``    15         handshake and data-phase state, single bits with their own reset
+=====================  =========  =====================================================================
+
+The synchronizers of the bridge are ``gpac_sync`` instances on the free
+clocks.
 
 3. Units
 ========
@@ -126,7 +279,7 @@ Module                      Place            Macros                  Function
 ``gpac_regs``               north                                    registers and counters
 ``gpac_feedthrough``        west, east                               two flop stages of 258 bits
 ``gpac_station``            between units                            pipeline stations on long wires
-wrappers                    with their users                         SRAMs, clock gate, synchronizers
+wrappers                    with users                               SRAMs, clock gate, synchronizers
 ==========================  ===============  ======================  ============================================
 
 3.2 Eligibility list
@@ -144,6 +297,26 @@ handle and successor), so a served sender is restamped without an SRAM read
 and is back at the head two cycles after it was served. One sender alone
 therefore gets a grant every two cycles, and two senders share grants in the
 ratio of their weights.
+
+
+The list (5,377 registers) has no clock gate. Every bank of it is loaded from
+the insert and pop decision of the same cycle, as the table below shows, so
+every bank keeps its load multiplexer on the free clock.
+
+==============================  =========  ==============================================================
+Bank                            Registers  Load enable
+==============================  =========  ==============================================================
+entries, 32 x 161               5,152      ``load[i]``, from the insert compare against entry i and the
+                                           insert and pop of the cycle
+evicted entry                   161        ``evict_take``, the insert of the cycle on a full list
+last key                        24         the compare of the new key against the last key
+valid bits, count, evict valid  40         synchronous reset
+==============================  =========  ==============================================================
+
+The pop starts from the scheduler's registered serve decision, but the
+insert place and the eviction come from the compare of the inserted key with
+every entry in the same cycle, so ``evict_take`` and the loads cannot be
+registered a cycle earlier without moving the insert.
 
 3.3 Scheduler and calendar
 --------------------------
@@ -163,6 +336,160 @@ after the current slot was loaded can need, makes that slot the current one,
 and the old head is written back to its own row in the same write. The
 current slot is therefore always the earliest occupied one.
 
+
+3.3.1 Serve pipeline
+~~~~~~~~~~~~~~~~~~~~
+
+A serve can happen only in every second cycle, when ``phase`` is low after
+the initialization pass. The decision of a serve cycle is therefore formed in
+the cycle before it, from the state as it will stand at the serve, and
+registered. In the serve cycle the served entry's source, the pop of the
+list, the chain read of the successor word and the park take all start from
+flops. Nothing can be served before the initialization pass has ended, so the
+phase alone marks the cycle in which the decision registers are loaded.
+
+The registered decisions are listed below.
+
+==================  ==========================================================  ============================================
+Register            Holds for the next cycle                                    Formed from
+==================  ==========================================================  ============================================
+``src``             source of the serve: list, former or park                   candidate stamps (unchanged)
+``src_park``        park entry that is the source                               lowest landed or complete park (unchanged)
+``serve_q``         the serve takes place                                       source valid, source order against waiting
+                                                                                parks, and the output, park, push and
+                                                                                operation queue room and the weight
+                                                                                urgency as they stand after the cycle
+``chain_q``         the serve reads its successor's successor word              head change of the entry and the next-valid
+                                                                                bit of the matching read-ahead entry
+``rab_match_q``     read-ahead entry that holds the entry's successor word      buffer after the landing and clears of the
+                                                                                cycle
+``pk_take_q``       a complete park goes to the list or the calendar            park states after the cycle, serve and
+                                                                                source, push queue room
+``pk_idx``          the park that is taken                                      lowest complete park after the cycle
+==================  ==========================================================  ============================================
+
+The entry that a serve takes is known one cycle ahead. It is the list head,
+or the entry inserted in the cycle before if its stamp precedes the head,
+because nothing pops between serves. The former's result holds still while
+it is the source, since the former moves only when its result is taken or
+served. A park is a candidate only once its successor word has landed, and
+the fields that the decision needs are complete from the landing on.
+
+Everything else that can change in the cycle between serves is taken as it
+will stand at the serve, as listed below.
+
+=========================  ==========================================================================
+Change in the cycle        Treatment
+=========================  ==========================================================================
+list insert                the inserted entry is the next head if its stamp precedes the head
+eviction                   leaves the list's last place, not its head, and its push is counted in
+                           the push queue room after the cycle
+link notice                no effect, because the lookup of late links stays in the serve cycle
+former result or refill    no effect while the former is the source, because it does not move
+weight write               no effect on entries, which keep their own weight, and the urgency is
+                           taken after the cycle
+read-ahead landing, clear  the landed entry is compared with the landing descriptor, cleared entries
+                           drop out, with the clear terms that the buffer itself uses
+park landing               a park whose successor word lands in the cycle is a candidate from the
+                           next decision on, as in the serve-cycle formula
+counters                   output, park, push and operation queue counts and the weight wait count
+                           are taken at their next values, which also load their registers
+=========================  ==========================================================================
+
+The list insert and the first push source take their key and entry by
+``s1_valid`` and the park take, because a restamp, a park take and a former
+take never fall in one cycle, and no longer by the insert decisions that
+compare against the last stamp. The head of the push queue is a register
+that holds the entry at the read pointer as it will stand after the cycle's
+writes, for a pointer that stays and for one that moves on, so the calendar
+engines start from flops. The room test for a refill pop is made a cycle
+ahead on the counts as they will stand, the list's count following the
+list's own insert and pop rules. The size of the first pull of a successor
+word, ``clip(units + 1, cfg_max_pull)``, is compared on the units read, so
+that the increment runs beside the compare.
+
+Each registered decision is checked in simulation against the formula of
+the serve cycle by the assertions below. Synthesis ignores them.
+
+=====================  ===============================================================================
+Assertion              Checks
+=====================  ===============================================================================
+``serve_as_formula``   the serve equals the serve-cycle formula in every cycle
+``match_as_lookup``    the match vector equals the read-ahead lookup of the served entry's successor
+``chain_as_formula``   the chain read equals head change, hit and next-valid of that lookup
+``take_as_formula``    the park take and its entry equal the serve-cycle formula in every cycle
+``places_as_formula``  the refill room test equals the sum of the list count and reservations
+``head_as_queue``      the push queue head register equals the entry at the read pointer
+``push_room``          the push queue never holds more than 13 entries
+``sources_apart``      restamp, park take and former take never share a cycle
+=====================  ===============================================================================
+
+3.3.2 Clock gates of the scheduler
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The gated banks are listed below.
+
+====================================  =========  =====  ======================================================
+Bank                                  Registers  Gates  Enable
+====================================  =========  =====  ======================================================
+former stages 1 to 3 and result       628        20     former moves
+result stamp                          24         1      former moves, or an activation waits for its stamp
+served pull                           240        8      serve
+pull output, 2 x 48                   96         4      serve into the entry under the write pointer
+push queue, 16 x 54                   864        32     entry under the write pointer, or the one after it
+                                                        when an eviction arrives
+push in flight                        67         3      a push can start
+operation queue, 8 x 21               168        8      restamp done into the entry under the write pointer
+read-ahead buffer, 8 x 60             480        16     landing into the entry
+refill entries, 6 x 60                360        12     pop into the free entry
+refill words, 6 x 64                  384        12     refill word landing for the entry
+parks at the park, 3 x 77             231        9      park into the free entry
+parks at the landing, 3 x 52          156        6      park or landing of the entry
+park products, 3 x 32                 96         3      park or landed entry
+late links, 4 x 37                    148        8      notice while the entry is the free one
+activation entries, 2 x 84            168        6      activation taken into the entry
+activation weights, 2 x 16            32         2      weight read for the entry
+weight request                        27         1      weight access starts
+weight read data                      16         1      weight read
+Total                                 4,185      152
+====================================  =========  =====  ======================================================
+
+Four banks load on a wider enable than their update, so that the gate opens
+on flops alone. The push queue writes the entry under the write pointer in
+every cycle, and the one after it when an eviction arrives, with data that
+no push meant for it when there is none. Both entries are always free,
+because the queue never holds more than 13 entries. Its sources (restamp,
+park take and former take) act at most once a cycle, each adds one entry at
+most, in its own cycle or as an eviction in the next, and each needs 10
+entries or fewer when it acts, a restamp when its serve was decided. A free
+late-link entry takes the fields
+of every notice and becomes valid only with a kept one. The push in flight
+loads whenever a push can start and is read only in the cycle after the
+push started. The pop head loads every cycle and is read only in the cycle
+after a pop.
+
+The registers left on the free clock are listed below.
+
+=====================================  =========  ===================================================================
+Group                                  Registers  Reason
+=====================================  =========  ===================================================================
+write-back scoreboard, 8 x 20          160        enable is the calendar push start, decided late in the cycle
+write-back queue, 8 x 20               160        same, and a wider enable would change the write-back port while
+                                                  it is idle
+read-ahead requests, 2 x 10            20         enable follows the next-valid bit of the landing word
+current slot head                      10         enable follows the link bit of the popped slice row
+occupancy, counters, pointers, flags   721        synchronous reset
+loaded every cycle                     151        no enable (push queue head, calendar search, read tags, pop head,
+                                                  registered decisions)
+Total                                  1,222
+=====================================  =========  ===================================================================
+
+Of the scheduler's 5,407 registers, 4,185 are behind 152 gates and 1,222
+stay on the free clock, 413 of them behind a multiplexer. ``phase``,
+``serve_q`` and ``pk_take_q`` reset to 0, so no serve and no park take
+follow a reset. ``chain_q`` and the match vector have no reset and are read
+only with ``serve_q``.
+
 3.4 Request queue
 -----------------
 
@@ -175,6 +502,117 @@ tail and the last dequeue at the head therefore never race, and no idle
 sender holds a descriptor. The next message of a served sender is read ahead,
 so a change of message costs no slot.
 
+
+3.4.1 Request queue timing
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The request queue keeps every cycle of its ports as before: ``req_ready``,
+``op_ready``, ``wb_ready``, the activations, the link notices, the read data
+and the write-back acknowledges are the same in every cycle. The terms below
+are instead formed a cycle early from flops, or written one cycle late, so
+that neither the scheduler's read steal nor a queue-slice compare feeds a
+wide adder or a wide fanout in the cycle it arrives.
+
+=========================  ===================================================  ===============================================
+Term                       Organisation                                         Cycle behaviour
+=========================  ===================================================  ===============================================
+Descriptor count           ``avail`` takes the frees of a cycle one cycle       ``req_ready`` unchanged. The free count is
+                           late (``free_count``), and a request when it is      ``avail + free_count - in_valid``, and
+                           pushed rather than at the handshake. ``ready_q``     ``ready_q`` is decided from zero and one flags
+                           uses zero and one flags of ``avail_next``            of ``avail_next`` and the cycle's frees
+Zero-length flag           Registered at the pins with the request              ``ev_req_zero`` and ``ev_req_accepted`` unchanged
+Buffer room                Compared for each outcome of issue and handshake     unchanged
+Head sender                Register holding the buffer head after the cycle's   unchanged, valid while a request is buffered
+                           write
+Allocation                 Pairwise compares of the bank queue counts in        unchanged, least loaded bank, lowest on a tie
+                           parallel
+Fresh counter              Incremented one cycle after the issue from           unchanged, the next issue is at least two
+                           ``fresh_take``, and the list pop reads the limit     cycles after the last
+                           through ``fresh_out``
+Late backlog set           Written one cycle after the tail compare from        unchanged, an issue of the same sender in
+                           ``late_set_q``, with the sender still in             between reads the pending set
+                           ``rq_sender``
+Hand-off word              Written to the retire entry one cycle after the      ``act_word`` unchanged, an activation in that
+                           tail compare from ``handoff_q``                      cycle takes the word from the request
+Backlog clear              The returning retire read and the sender compares    unchanged, at most one retire read returns in
+                           of its entry are selected from flops                 a cycle
+Bank heads                 Steal of the scheduler applied last, and a pop at    unchanged, since the address of an idle bank is
+                           the head presents the list head as address           not used
+=========================  ===================================================  ===============================================
+
+The retire check of ``op_ready`` no longer compares the op's sender with a
+request issuing in the same cycle, because ``retire_blocks`` already holds
+such an issue off. Each precomputed term is compared with the sum or read it
+replaces by an assertion in the RTL, and so are the conditions that the late
+writes rely on.
+
+3.4.2 Clock gates of the request queue
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The request queue has 3,570 registers. 3,231 of them sit behind 122 clock
+gates of at most 32 registers each, and the unit takes ``scan_en`` for the
+gates' test enable. The gate enables are formed from flops, the request pins
+and the scheduler's queue outputs, and none depends on the bank arbitration
+of the same cycle. The gated banks are listed below.
+
+===============================================  =========  =====  ==================================================
+Bank                                             Registers  Gates  Gate opens when
+===============================================  =========  =====  ==================================================
+Pin stage, request word and zero-length flag     49         2      handshake on the request pins
+Input buffer, four entries                       168        8      a request is pushed into the entry
+Initialization pass                              9          1      reset, or the pass has not ended
+Free descriptor caches, 4 x 4 slots              128        16     a list pop returns, or a free with room is at
+                                                                   the bank queue head, and the slot is next
+Backlog bits, 32 slices of 32                    1,024      32     reset, a waiting clear, a pending late set, or a
+                                                                   buffered request in the idle or finish state
+                                                                   addresses the slice
+Request fields                                   52         2      an issue can happen in the cycle
+Tail and hand-off flag                           11         1      the slice cycle of a request
+Link notice                                      30         1      a link is enqueued
+Retire entry sender and descriptor               80         4      a retire waits at the port and the entry is free
+Retire entry word                                256        8      the hand-off of the last cycle or a successor
+                                                                   word returns for the entry
+Bank queue slots, 4 x 8                          992        32     the queue has room, some request is for the bank,
+                                                                   and the slot is next
+Read-modify-write operation fields               92         4      the bank is idle and a link or offset is in its
+                                                                   head slot
+Read-modify-write word                           256        8      the word of a read-modify-write returns
+Activation word, sender and descriptor           84         3      the activation register loads
+Total                                            3,231      122
+===============================================  =========  =====  ==================================================
+
+Several gates open on a wider condition than the update itself. A queue or
+cache slot at its write pointer is free, so it is written whenever a
+candidate exists, and only an accepted enqueue moves the pointer. The request
+fields, the entry sender and descriptor and the read-modify-write fields are
+not read outside their request, entry or operation, so loads that are not
+followed by one change nothing. The read-modify-write word also loads in the
+cycle that writes it back, since it is read only while ``rmw_held`` is set.
+Inside a backlog slice each bit keeps its decoded set and clear.
+
+The registers listed below stay on the free clock.
+
+==========================================  =========  ========================================================
+Group                                       Registers  Reason
+==========================================  =========  ========================================================
+State and counters                          192        synchronous reset and updated in most cycles (retire,
+                                                       read-modify-write, buffer, queue, cache and free-list
+                                                       state, ``fresh``, ``avail``, valid and ready flags)
+``rt_next``                                 40         enable holds the tail compare of the queue-slice read
+                                                       and the next-valid bit of the descriptor read of the
+                                                       same cycle
+``list_head``                               32         enable is a spilled free, decided by the bank
+                                                       arbitration after the scheduler's read steal
+``rmw_row``                                 32         enable is the start of the operation, decided by the
+                                                       same arbitration, and the row drives ``wbk_row`` in
+                                                       every cycle, so it cannot load early
+``rt_late``, ``rt_cleared``, ``rq_link``    9          set by the tail compare or the returning read of the
+                                                       same cycle
+Registers written in every cycle            34         no enable (``acc_tag``, ``clear_sender_q``,
+                                                       ``head_sender``, ``handoff_idx_q``)
+Total                                       339
+==========================================  =========  ========================================================
+
 3.5 Completion ingest
 ---------------------
 
@@ -186,6 +624,17 @@ and waits in a four-entry buffer for a slot in which the completion does not
 use its bank. The sweep reads the table in idle cycles and frees entries older
 than ``TIMEOUT``.
 
+
+The banks that the completion's read and free hold, and the banks that a
+sweep read holds, are registered one cycle ahead, from the launch, the read
+stage and the sweep read choice. The arbitration of the table ports therefore
+starts from flops, and the write-back word is selected one-hot from the
+oldest open entry. The timeout test of a completion and that of the sweep
+form the carry of arrival (or time base) less issue time less ``TIMEOUT``
+beside the subtraction instead of after it. No port sees a change: every
+completion, sample, free, sweep and write-back takes the cycle it took
+before, and the loop from completion to grant stays at 17 cycles.
+
 3.6 Delay filter and rate controller
 ------------------------------------
 
@@ -196,6 +645,31 @@ samples of one sender or of senders that share a delay-slice row. The rate
 controller uses 8-bit gains, so each of its two products is a 16 x 8
 multiply of one cycle.
 
+
+Both products of the average stay in carry-save form until the result stage.
+The read stage reduces g x d to a sum row and a carry row, the merge stage
+adds the rows of (256 - g) x A to them in a second carry-save tree, and the
+result stage adds the final two rows in one 24-bit adder, as it added the two
+products before.
+
+The rate controller forms the cut rate whole in its multiply stage, as
+R - ((R x f) >> 8) = (R x (255 - f) + R + 255) >> 8, with the two extra rows
+in the carry-save tree of the partial products and one adder after it. A
+factor of 256 or more is taken as 255, which leaves (R + 255) >> 8. The clamp
+stage compares the cut rate with ``RATE_MIN`` and ``RATE_MAX`` directly,
+instead of as a three-input sum with the rate and the cut amount. Each
+configuration register is still read in the same stage as before, so the
+stages hold the work below and the update keeps its four cycles.
+
+=====  ==================================================  ==============================
+Stage  Work                                                Registers read
+=====  ==================================================  ==============================
+1      excess A - D, sign and zero                         ``TARGET_DELAY``
+2      f = (``CUT_GAIN`` x (A - D)) >> 8                   ``CUT_GAIN``
+3      cut rate, raised rate, round-trip gate              ``INCREASE_STEP``, R
+4      clamp and select                                    ``RATE_MIN``, ``RATE_MAX``, R
+=====  ==================================================  ==============================
+
 3.7 Pacer
 ---------
 
@@ -203,6 +677,54 @@ The pacer adds the rate to its token count every cycle, releases the oldest
 pull when the count covers its size, and queues released pulls for the
 grant output. The grant output flops stand at the east pins, and
 ``gnt_ready`` reaches only the output register's load enable.
+
+
+The pacer (520 registers) is gated as below.
+
+===========================  =========  =====  =================================================
+Bank                         Registers  Gates  Enable or reason for the free clock
+===========================  =========  =====  =================================================
+pull buffer, 2 x 48          96         4      entry free and under the write pointer
+pull id buffer, 2 x 16       32         2      entry free and under the write pointer
+grant queue, 4 x 64          256        8      entry under ``grant_write`` (see below)
+output register and flags    69         none   load enable follows ``gnt_ready`` in the cycle
+token count                  24         none   synchronous reset, written every cycle
+pointers and ready flags     16         none   synchronous reset
+write-back register          27         none   synchronous reset, written every cycle
+Total                        520        14     384 gated, 136 on the free clock
+===========================  =========  =====  =================================================
+
+The output register holds a copy of the oldest grant, which stays in the
+queue until its transfer, so the four entries include it and at most four
+pulls wait between release and transfer. The entry under ``grant_write``
+takes the head in every cycle and a release only moves the pointer. In a
+full queue that entry is the oldest one, already copied to the output
+register and never read again, so the write needs no guard.
+
+``gnt_ready`` has 387 ps inside the block. A gate on the output register
+would put it on a clock-gate setup check, so the output register keeps its
+load multiplexer. The empty flag is held in four copies, one for each
+16-bit quarter of ``gnt_data``, and ``out_valid`` loads on its own complement.
+Each OR between ``gnt_ready`` and a load enable therefore drives at most 17
+loads. The copies are equal at every cycle after a core reset.
+
+The feedthrough (516 registers) is gated as below. Each stage is cut into
+nine slices of 28 or 29 bits.
+
+===========================  =========  =====  =================================================
+Bank                         Registers  Gates  Enable or reason for the free clock
+===========================  =========  =====  =================================================
+west stage data              257        9      ``ft_in_valid``, straight from the pin
+east stage data              257        9      west valid and the core reset
+west and east valid          2          none   synchronous reset
+===========================  =========  =====  =================================================
+
+The ASAP7 flops have only an inverted output. The west stage holds the bus
+as received and the east stage holds its complement, so every ``ft_in_data``
+pin drives a west flop's D directly, every west flop's QN drives an east
+flop's D directly, and every ``ft_out_data`` pin is driven directly by an
+east flop's QN. ``ft_out_valid`` is the east valid flop ANDed with the port
+reset.
 
 3.8 AHB bridge and registers
 ----------------------------
@@ -213,6 +735,62 @@ write data and read data held stable while the handshake is open. All
 configuration registers and counters are in the core domain. The core's
 reset state reaches the AHB side through a synchronizer. Nothing else crosses
 between the domains.
+
+
+Each 32-bit event counter is two 16-bit halves. A flop beside the lower half
+is set while that half holds 0xFFFF, and the upper half counts an event only
+with that flop set. The carry into the upper half is thus registered, but
+both halves change at the same edge, so a read returns the exact 32-bit count
+of its cycle, as the Gorse-PAC Interface Specification, section 7.1, requires.
+
+3.9 Cell budget
+---------------
+
+The requirements estimate 50,000 cells. The synthesized netlist of the frozen
+RTL has 121,468 cells, which is the planned size of the block. The estimate
+is missed for the reasons below, and nothing is padded or cut to approach
+it.
+
+* The eligibility list holds 32 entries of 161 bits (key, weight, the head
+  message's remaining length, offset, handle and successor, and the next
+  pull's size), each behind a load multiplexer, because every entry loads
+  from the insert compare of the same cycle.
+* The ASAP7 flops have an inverted output only, so most registers whose
+  value is read need an inverter behind them (15,808 inverters in all).
+* The request queue keeps 1,024 backlog bits and the scheduler 512
+  occupancy bits in flops, with their set, clear and search logic.
+* Enables that cannot be gated stay as multiplexers (section 2.4), and the
+  394 gates add their own cells.
+* Synthesis maps for short paths at 830 MHz and adds 10,227 buffers.
+
+The cells are given below by unit. Each register and macro is taken with
+the logic of its fan-in cone that no other register has taken, so the split
+between neighbouring units is approximate.
+
+==============================  =======  =========  =======
+Unit                            Cells    Registers  Buffers
+==============================  =======  =========  =======
+scheduler                       39,892   5,446      3,196
+eligibility list                34,357   5,182      3,216
+request queue                   18,867   3,450      1,739
+delay filter                    8,493    1,298      599
+completion ingest               4,856    961        319
+rate controller                 2,823    152        75
+registers                       1,931    342        78
+pacer                           1,607    455        68
+feedthrough                     539      516        2
+AHB bridge                      260      96         3
+stations and synchronizers      208      103        5
+named after top-level nets      3,647    505        283
+port drivers, not attributed    3,988    0          644
+Total                           121,468  18,506     10,227
+==============================  =======  =========  =======
+
+By kind, the netlist holds 18,506 registers, 394 clock gates, 15,808
+inverters, 10,227 buffers, 2 tie cells, 76,513 other logic cells and 18
+macros. The
+frozen RTL before this revision had 137,173 cells, of which about 23,000
+were enable multiplexers.
 
 4. Memories
 ===========
@@ -288,7 +866,7 @@ delay and tag check                                         1       west
 sample row and delay slice read                             2       west
 minimum of eight, average, write-back                       2       west
 station west to centre                                      1
-rate update: excess, two multiplies, round-trip gate, clamp 4       centre
+rate update: excess, multiplies, round-trip gate, clamp     4       centre
 station centre to east                                      1
 token update and release decision                           2       east
 grant output flop                                           1       east pins
@@ -299,9 +877,23 @@ Total                                                       17      two cycles o
 ---------------
 
 The feedthrough has one flop stage within 20 um of the west pins and one
-within 20 um of the east pins. The segment between them has one full cycle
-and runs straight across on M6 over the macro rows, with repeaters in the
-logic channels. At about 290 um it takes under 0.2 ns.
+within 20 um of the east pins. The ASAP7 flops have an inverted output only.
+The west stage holds the bus as received and the east stage holds its
+complement, so each ``ft_in_data`` pin drives a west flop's D, each west
+flop's output drives an east flop's D, and each east flop's output drives its
+``ft_out_data`` pin, with no cell between them.
+
+Each stage, with its clock gates and any cell between it and its pins, is
+placed in the rows beside its pins before global placement and held there,
+by a placement script that finds the cells from the pins' nets. The nets of
+the feedthrough pins are not buffered. The completion port's flops and the
+grant port's output register with its ready logic are held at their pins in
+the same way.
+
+The segment between the stages has one full cycle. It runs straight across
+the core at the height of its pins, over the south macro rows, on the
+horizontal layers M4 and M6, with repeaters in the logic channels between the
+macros. At about 385 um it takes well under one cycle.
 
 5.3 Outstanding write-back
 --------------------------
@@ -320,10 +912,22 @@ between a grant and its completion.
 -----------
 
 The outline is a 5:2 rectangle with its long side east to west, set by the
-NIC's row of port blocks. The macros take 16,247 um2 (table below). With about
-6,600 um2 of standard cells and a starting utilization of 53%, the core is
-(16,247 + 6,600) / 0.53 = 43,100 um2, or 328 x 131 um. The outline is fixed
-from the synthesized area at RTL freeze.
+NIC's row of port blocks, and was fixed once from the synthesized area of
+the frozen RTL. The macros take 16,247 um2 (table below) and the standard
+cells 15,262 um2, so at a starting utilization of 53% the core needs
+31,509 / 0.53 = 59,451 um2. With a margin of 2.16 um on every side, the die
+whose width is 2.5 times its height and whose core holds that area, on the
+row and site grid, is 393.12 x 157.14 um. The area is that of the netlist
+of the frozen RTL synthesized in run R4.
+
+==================  ========================  ==========
+Figure              Value                     Area (um2)
+==================  ========================  ==========
+Die                 393.12 x 157.14 um        61,775
+Core                388.80 x 152.82 um        59,417
+Die aspect          2.502
+Utilization         53.03% at the floorplan
+==================  ========================  ==========
 
 =====================  ==============  =====  ==========
 Macro                  Size (um)       Count  Area (um2)
@@ -338,22 +942,25 @@ Total                                  18     16,247
 6.2 Macro placement
 -------------------
 
-The ``fakeram_256x128`` macros are 84 um tall, almost two thirds of the core
-height, so a tall macro and a 42 um macro never share an x range on opposite
-edges. Macros stand flush with the core edge, and are mirrored so that their
-pins (all on the left side, on M4) face the logic that uses them. The first
-arrangement is given below, from west to east.
+The ``fakeram_256x128`` macros are 84 um tall. A tall macro and a 42 um
+macro never share an x range on opposite edges, so that the channel between
+the rows stays at least 69 um high wherever a tall macro stands. Macros stand flush with the core edge, and are mirrored so that their
+pins (all on the left side, on M4) face the logic that uses them. The groups
+follow the data flow from west to east. Each group's range is a fixed share
+of the core width, taken from the first arrangement of 328 um, so the groups
+spread over the whole core and no strip is left without macros. The ranges
+on the frozen core are given below.
 
 =================  ===================================  ====================================  =====================================
 x range (um)       North edge                           South edge                            Logic between
 =================  ===================================  ====================================  =====================================
-0 to 40            outstanding table, 4 x 256x34        none                                  completion ingest, feedthrough west
-40 to 135          none                                 delay samples 4 x 256x128,            delay filter, AHB bridge near the
+0 to 47            outstanding table, 4 x 256x34        none                                  completion ingest, feedthrough west
+47 to 160          none                                 delay samples 4 x 256x128,            delay filter, AHB bridge near the
                                                         delay slice                           north edge
-135 to 155         none                                 queue slice                           rate controller, request pins
-155 to 235         descriptors, 4 x 256x64              none                                  request queue, eligibility list
-235 to 285         none                                 scheduler slices, 2 x 256x128         scheduler, eligibility list
-285 to 328         calendar, 2 x 256x32                 none                                  pacer, grant output, feedthrough east
+160 to 184         none                                 queue slice                           rate controller, request pins
+184 to 278         descriptors, 4 x 256x64              none                                  request queue, eligibility list
+278 to 338         none                                 scheduler slices, 2 x 256x128         scheduler, eligibility list
+338 to 388.8       calendar, 2 x 256x32                 none                                  pacer, grant output, feedthrough east
 =================  ===================================  ====================================  =====================================
 
 6.3 Pins
@@ -362,14 +969,14 @@ x range (um)       North edge                           South edge              
 The pin counts per edge are given below. The pin order is a file that the
 floorplan script reads.
 
-=======  =========================================  =====
-Edge     Ports                                      Pins
-=======  =========================================  =====
-west     ``cpl_*``, ``ft_in_*``                     308
-east     ``gnt_*``, ``ft_out_*``                    324
-north    ``req_*``, ``ahb_*``, ``hclk``, ``hresetn``  139
-south    ``clk``, ``rst_n``, test ports             38
-=======  =========================================  =====
+=======  ===============================================  =====
+Edge     Ports                                            Pins
+=======  ===============================================  =====
+west     ``cpl_*``, ``ft_in_*``                           308
+east     ``gnt_*``, ``ft_out_*``                          324
+north    ``req_*``, ``ahb_*``, ``hclk``, ``hresetn``      140
+south    ``clk``, ``rst_n``, test ports                   38
+=======  ===============================================  =====
 
 6.4 Layers and power
 --------------------
@@ -385,10 +992,23 @@ taken for the drop is 2 mW per ``fakeram_256x128`` and 1 mW per other macro,
 6.5 Clock tree
 --------------
 
-``clk`` enters at the south edge near the middle. A trunk runs east to west
-along the logic channel. The SRAM clock pins are taken off the macro tree and
-hung on the register tree, so that macros and flops are clocked together and
-the hold repair at the macro inputs stays small.
+``clk`` enters at the south edge near the middle. The tree builder forms a
+tree of buffers from the root to the free registers and to the clock pins of
+the 394 clock gates, which it treats as sinks. Each gate drives one bank of at
+most 32 registers and is placed by the placer beside that bank, so its output
+net is one leaf cluster, buffered by the tree builder only where its load
+needs it. A gated register is therefore clocked later than a free register
+at the same depth by the gate's delay. After the tree is built, the flow
+delays the free registers' own subtree (the tree builder's net ``clk_regs``,
+below the point where the gates branch off) with buffers until their mean
+arrival is within half a buffer delay of the latest gated subtree. The port
+budgets count from the mean arrival over all registers.
+
+The SRAM clock pins are taken off the tree builder's macro tree and hung on
+the nearest leaf net of the register tree, so that macros and flops are
+clocked together and the hold repair at the macro inputs stays small. Clock
+nets route on M4 to M7, and the tree's wires are estimated with the M5
+resistance and capacitance.
 
 7. Port budgets
 ===============

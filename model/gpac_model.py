@@ -18,6 +18,7 @@ LIST_DEPTH     = 32
 CALENDAR_SLOTS = 512
 CALENDAR_SHIFT = 14
 SWEEP_PERIOD   = 4096
+LATE_LINKS     = 4
 
 TAG_MASK       = 0x3F
 ISSUE_MASK     = 0x1FFFF
@@ -164,12 +165,14 @@ def message_pulls(sender, handle, length, max_pull):
 
 
 class Descriptor:
-    __slots__ = ("handle", "length", "offset")
+    __slots__ = ("handle", "length", "offset", "read", "known")
 
     def __init__(self, handle, length):
         self.handle = handle
         self.length = length
         self.offset = 0
+        self.read = False
+        self.known = False
 
     # The offset is kept in 64-byte units, so a MAX_PULL write takes
     # effect at the next pull of a message already in progress.
@@ -190,10 +193,17 @@ class SchedulingCore:
     """Per-sender queues and the finish-time scheduler.
 
     list_depth=None gives the exact order (one unbounded list).
+    late_links=None takes every next message as known in time; a number
+    applies the rules for next messages with a table of that many late
+    links. A sender that leaves with a next message queued is stamped
+    again after reactivation_serves further serves.
     """
 
-    def __init__(self, list_depth=LIST_DEPTH):
+    def __init__(self, list_depth=LIST_DEPTH, late_links=LATE_LINKS,
+                 reactivation_serves=0):
         self.list_depth = list_depth
+        self.late_links = late_links
+        self.reactivation_serves = reactivation_serves
         self.max_pull = CONFIG_RESET["MAX_PULL"]
         self.reset()
 
@@ -212,6 +222,12 @@ class SchedulingCore:
         self.calendar_count = 0
         self.evictions = 0
         self.refills = 0
+        self.links = []
+        self.waiting = []
+        self.chained = 0
+        self.late_chained = 0
+        self.dropped = 0
+        self.reactivations = 0
 
     # ------------------------------------------------------------------
     # Requests
@@ -227,20 +243,93 @@ class SchedulingCore:
             return "zero"
         self.free_descriptors -= 1
         queue = self.fifo[sender]
-        queue.append(Descriptor(handle, length))
+        descriptor = Descriptor(handle, length)
+        if queue:
+            self._link(sender, queue[-1], descriptor)
+        queue.append(descriptor)
         if len(queue) == 1 and self.head[sender] is None:
-            self._stamp(sender, self.virtual_time)
+            self._activate(sender)
         return "accepted"
 
     def backlogged(self, sender):
         return self.head[sender] is not None
 
     # ------------------------------------------------------------------
+    # Next messages
+    # ------------------------------------------------------------------
+    # A link is known once its predecessor's word is read. A link to a
+    # word already read takes a late link, or is dropped when the table
+    # is full.
+    def _link(self, sender, previous, descriptor):
+        if self.late_links is None or not previous.read:
+            return
+        if len(self.links) < self.late_links:
+            self.links.append((sender, previous, descriptor))
+        else:
+            self.dropped += 1
+
+    def _successor(self, sender, descriptor):
+        queue = self.fifo[sender]
+        for index, item in enumerate(queue):
+            if item is descriptor:
+                return queue[index + 1] if index + 1 < len(queue) else None
+        return None
+
+    def _read(self, sender, descriptor):
+        if descriptor is None:
+            return
+        descriptor.read = True
+        successor = self._successor(sender, descriptor)
+        if successor is not None:
+            successor.known = True
+
+    # The current descriptor's word is read with the activation or refill,
+    # and the word of its successor ahead of the next change
+    def _activate(self, sender):
+        current = self.fifo[sender][0]
+        self._read(sender, current)
+        self._read(sender, self._successor(sender, current))
+        self._stamp(sender, self.virtual_time)
+
+    def _late_link(self, sender, current, last):
+        kept = []
+        for link in self.links:
+            link_sender, previous, descriptor = link
+            if link_sender == sender and previous is current:
+                if not last:
+                    descriptor.known = True
+                    self.late_chained += 1
+                    self._read(sender, descriptor)
+            else:
+                kept.append(link)
+        self.links = kept
+
+    def _chains(self, sender):
+        queue = self.fifo[sender]
+        return self.late_links is None or queue[0].known
+
+    # A sender that left with a next message is stamped again from V
+    def _count_down(self):
+        due = [sender for sender, left in self.waiting if left <= 1]
+        self.waiting = [(sender, left - 1) for sender, left in self.waiting if left > 1]
+        for sender in due:
+            self._reactivate(sender)
+
+    def _reactivate(self, sender):
+        self.reactivations += 1
+        self._activate(sender)
+
+    # ------------------------------------------------------------------
     # Service
     # ------------------------------------------------------------------
     def service(self):
         if not self.list:
-            return None
+            if not self.waiting:
+                return None
+            for sender, _ in self.waiting:
+                self._reactivate(sender)
+            self.waiting = []
+            return self.service()
         sender = self.list.pop(0)
         pull = self.head[sender]
         finish = self.finish[sender]
@@ -248,14 +337,27 @@ class SchedulingCore:
         if signed24(finish - self.virtual_time) > 0:
             self.virtual_time = finish
 
+        queue = self.fifo[sender]
+        self._late_link(sender, queue[0], pull.last)
+        leaves = False
         if pull.last:
-            self.fifo[sender].popleft()
+            queue.popleft()
             self.free_descriptors += 1
+            if queue and self._chains(sender):
+                self.chained += 1
+                self._read(sender, self._successor(sender, queue[0]))
+            elif queue:
+                leaves = True
 
-        if self.fifo[sender]:
+        if queue and not leaves:
             self._stamp(sender, finish)
         else:
             self.head[sender] = None
+        self._count_down()
+        if leaves and self.reactivation_serves == 0:
+            self._reactivate(sender)
+        elif leaves:
+            self.waiting.append((sender, self.reactivation_serves))
         self._refill()
         return pull
 
@@ -308,6 +410,9 @@ class SchedulingCore:
             if not self.calendar[slot]:
                 self.occupied.discard(slot)
             self.calendar_count -= 1
+            current = self.fifo[sender][0]
+            self._read(sender, current)
+            self._read(sender, self._successor(sender, current))
             bisect.insort(self.list, sender, key=self._key)
             self.refills += 1
 
@@ -430,8 +535,8 @@ class Grant:
 class GorsePac:
     """Queues, scheduler, pacer, completions, filter, rate and registers."""
 
-    def __init__(self, list_depth=LIST_DEPTH):
-        self.scheduler = SchedulingCore(list_depth)
+    def __init__(self, list_depth=LIST_DEPTH, late_links=LATE_LINKS):
+        self.scheduler = SchedulingCore(list_depth, late_links)
         self.ids = PullIdTable()
         self.filter = DelayFilter()
         self.bucket = TokenBucket()
@@ -653,13 +758,15 @@ class GorsePac:
 
 
 def backlogged_grants(weights, grants, list_depth=None, max_pull=4,
-                      message_bytes=4096, queued_messages=2, staggered=False):
+                      message_bytes=4096, queued_messages=2, staggered=False,
+                      late_links=None):
     """Pull order with every sender backlogged from the start.
 
     weights is a list of (sender, reciprocal weight) in activation order.
-    staggered serves one pull after every initial request.
+    staggered serves one pull after every initial request. By default
+    every next message is taken as known in time.
     """
-    model = GorsePac(list_depth)
+    model = GorsePac(list_depth, late_links)
     model.write(ADDR_MAX_PULL, max_pull)
     for sender, weight in weights:
         model.write(ADDR_WEIGHT_BASE + 4 * sender, weight)

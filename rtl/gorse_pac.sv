@@ -57,6 +57,7 @@ module gorse_pac
   // Resets
   // ====================================================================
   logic core_rst_n;
+  logic port_rst_n;
   logic bridge_rst_n;
   logic ahb_rst_n;
 
@@ -65,6 +66,15 @@ module gorse_pac
     .arst_n    (rst_n),
     .test_mode (test_mode),
     .rst_n     (core_rst_n)
+  );
+
+  // Copy for the east valid outputs alone, so that their reset AND sits
+  // off the core reset's buffer tree
+  gpac_reset_sync #(.STAGES(2)) u_port_reset_sync (
+    .clk       (clk),
+    .arst_n    (rst_n),
+    .test_mode (test_mode),
+    .rst_n     (port_rst_n)
   );
 
   // Core half of the bridge: either reset clears it
@@ -147,6 +157,7 @@ module gorse_pac
     .ahb_rst_n     (ahb_rst_n),
     .clk           (clk),
     .bridge_rst_n  (bridge_rst_n),
+    .scan_en       (scan_en),
     .ahb_hsel      (ahb_hsel),
     .ahb_haddr     (ahb_haddr),
     .ahb_htrans    (ahb_htrans),
@@ -169,6 +180,7 @@ module gorse_pac
   gpac_regs u_regs (
     .clk               (clk),
     .rst_n             (core_rst_n),
+    .scan_en           (scan_en),
     .reg_valid         (reg_valid),
     .reg_write         (reg_write),
     .reg_addr          (reg_addr),
@@ -234,6 +246,7 @@ module gorse_pac
   gpac_cpl_ingest u_cpl_ingest (
     .clk              (clk),
     .rst_n            (core_rst_n),
+    .scan_en          (scan_en),
     .cpl_valid        (cpl_valid),
     .cpl_ready        (cpl_ready),
     .cpl_data         (cpl_data),
@@ -258,6 +271,7 @@ module gorse_pac
   gpac_delay_filter u_delay_filter (
     .clk           (clk),
     .rst_n         (core_rst_n),
+    .scan_en       (scan_en),
     .smp_valid     (smp_valid),
     .smp_sender    (smp_sender),
     .smp_delay     (smp_delay),
@@ -279,6 +293,7 @@ module gorse_pac
   gpac_rate_ctrl u_rate_ctrl (
     .clk               (clk),
     .rst_n             (core_rst_n),
+    .scan_en           (scan_en),
     .upd_valid         (upd_valid),
     .upd_delay         (upd_delay),
     .upd_average       (upd_average),
@@ -331,6 +346,7 @@ module gorse_pac
   gpac_req_queue u_req_queue (
     .clk             (clk),
     .rst_n           (core_rst_n),
+    .scan_en         (scan_en),
     .init_done       (init_done),
     .req_valid       (req_valid),
     .req_ready       (req_ready),
@@ -368,6 +384,7 @@ module gorse_pac
   ) u_wfq_sched (
     .clk             (clk),
     .rst_n           (core_rst_n),
+    .scan_en         (scan_en),
     .cfg_max_pull    (cfg_max_pull),
     .pull_valid      (pull_valid),
     .pull_ready      (pull_ready),
@@ -410,6 +427,8 @@ module gorse_pac
   gpac_pacer u_pacer (
     .clk              (clk),
     .rst_n            (core_rst_n),
+    .port_rst_n       (port_rst_n),
+    .scan_en          (scan_en),
     .rate             (rate_east),
     .cfg_bucket_depth (cfg_bucket_depth),
     .pull_valid       (pull_valid),
@@ -452,6 +471,7 @@ module gorse_pac
   gpac_feedthrough u_feedthrough (
     .clk          (clk),
     .rst_n        (core_rst_n),
+    .port_rst_n   (port_rst_n),
     .scan_en      (scan_en),
     .ft_in_valid  (ft_in_valid),
     .ft_in_data   (ft_in_data),

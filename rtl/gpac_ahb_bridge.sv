@@ -10,6 +10,7 @@ module gpac_ahb_bridge
   input  logic        ahb_rst_n,
   input  logic        clk,
   input  logic        bridge_rst_n,
+  input  logic        scan_en,
 
   // AHB-Lite slave (hclk)
   input  logic        ahb_hsel,
@@ -203,21 +204,55 @@ module gpac_ahb_bridge
   // The held flops change only when a request starts, never during a
   // reset, so that the core half always reads one whole transfer. The
   // master keeps the write data stable through the wait states.
-  always_ff @(posedge hclk) begin
-    if (address_phase) begin
-      pending_addr  <= ahb_haddr[13:2];
-      pending_write <= ahb_hwrite;
-    end
+  logic pending_clk;
+  logic hold_clk;
+  logic hold_data_clk;
+  logic hrdata_clk;
 
-    if (launch) begin
-      hold_addr  <= pending_addr;
-      hold_write <= pending_write;
-      hold_wdata <= ahb_hwdata;
-    end
+  gpac_clock_gate u_pending_gate (
+    .clk     (hclk),
+    .enable  (address_phase),
+    .scan_en (scan_en),
+    .gclk    (pending_clk)
+  );
 
-    if (finish) begin
-      hrdata_q <= response_data;
-    end
+  gpac_clock_gate u_hold_gate (
+    .clk     (hclk),
+    .enable  (launch),
+    .scan_en (scan_en),
+    .gclk    (hold_clk)
+  );
+
+  gpac_clock_gate u_hold_data_gate (
+    .clk     (hclk),
+    .enable  (launch),
+    .scan_en (scan_en),
+    .gclk    (hold_data_clk)
+  );
+
+  gpac_clock_gate u_hrdata_gate (
+    .clk     (hclk),
+    .enable  (finish),
+    .scan_en (scan_en),
+    .gclk    (hrdata_clk)
+  );
+
+  always_ff @(posedge pending_clk) begin
+    pending_addr  <= ahb_haddr[13:2];
+    pending_write <= ahb_hwrite;
+  end
+
+  always_ff @(posedge hold_clk) begin
+    hold_addr  <= pending_addr;
+    hold_write <= pending_write;
+  end
+
+  always_ff @(posedge hold_data_clk) begin
+    hold_wdata <= ahb_hwdata;
+  end
+
+  always_ff @(posedge hrdata_clk) begin
+    hrdata_q <= response_data;
   end
 
   // Outputs, forced while in reset
@@ -326,16 +361,42 @@ module gpac_ahb_bridge
   end
 
   // Held access and response
-  always_ff @(posedge clk) begin
-    if (issue) begin
-      reg_addr  <= hold_addr;
-      reg_write <= hold_write;
-      reg_wdata <= hold_wdata;
-    end
+  logic access_clk;
+  logic access_data_clk;
+  logic response_clk;
 
-    if (complete) begin
-      response_data <= reg_rdata;
-    end
+  gpac_clock_gate u_access_gate (
+    .clk     (clk),
+    .enable  (issue),
+    .scan_en (scan_en),
+    .gclk    (access_clk)
+  );
+
+  gpac_clock_gate u_access_data_gate (
+    .clk     (clk),
+    .enable  (issue),
+    .scan_en (scan_en),
+    .gclk    (access_data_clk)
+  );
+
+  gpac_clock_gate u_response_gate (
+    .clk     (clk),
+    .enable  (complete),
+    .scan_en (scan_en),
+    .gclk    (response_clk)
+  );
+
+  always_ff @(posedge access_clk) begin
+    reg_addr  <= hold_addr;
+    reg_write <= hold_write;
+  end
+
+  always_ff @(posedge access_data_clk) begin
+    reg_wdata <= hold_wdata;
+  end
+
+  always_ff @(posedge response_clk) begin
+    response_data <= reg_rdata;
   end
 
   // ====================================================================

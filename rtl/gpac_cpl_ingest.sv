@@ -7,6 +7,7 @@ module gpac_cpl_ingest
 (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 scan_en,
 
   // Completions (west pins)
   input  logic                 cpl_valid,
@@ -86,6 +87,24 @@ module gpac_cpl_ingest
     logic [DELAY_W-1:0]  delay;
   } sample_t;
 
+  // (now - issue) modulo 2^17 above limit. The test runs beside the
+  // subtraction instead of after it. With L the low 16 bits of the age,
+  // L > limit exactly when L + ~limit carries out of bit 15, and that sum
+  // is formed directly from now, ~issue and ~limit.
+  function automatic logic exceeds(input logic [ISSUE_W-1:0] now,
+                                   input logic [ISSUE_W-1:0] issue,
+                                   input logic [15:0]        limit);
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [ISSUE_W-1:0] age;
+    logic [17:0]        sum;
+    /* verilator lint_on UNUSEDSIGNAL */
+    logic               borrow;
+    age    = now - issue;
+    sum    = {2'b00, now[15:0]} + {2'b00, ~issue[15:0]} + {2'b00, ~limit} + 18'd1;
+    borrow = age[16] ^ now[16] ^ issue[16];
+    return age[16] || (borrow ? sum[16] : sum[17]);
+  endfunction
+
   function automatic entry_t free_entry(input logic [TAG_W-1:0] tag,
                                         input logic [ROW_W-1:0] next);
     free_entry        = '0;
@@ -116,15 +135,23 @@ module gpac_cpl_ingest
   logic [8:0] init_step;
   logic       init_last;
   logic       init_done_q;
+  logic       init_clk;
 
   assign init_last = init_busy && (init_step == 9'(INIT_STEPS - 1));
 
-  always_ff @(posedge clk) begin
+  gpac_clock_gate u_init_gate (
+    .clk     (clk),
+    .enable  (init_busy || !rst_n),
+    .scan_en (scan_en),
+    .gclk    (init_clk)
+  );
+
+  always_ff @(posedge init_clk) begin
     if (!rst_n) begin
       init_busy   <= 1'b1;
       init_step   <= '0;
       init_done_q <= 1'b0;
-    end else if (init_busy) begin
+    end else begin
       init_step <= init_step + 1'b1;
       if (init_last) begin
         init_busy   <= 1'b0;
@@ -196,6 +223,7 @@ module gpac_cpl_ingest
   logic [ROW_W-1:0]   sw1_row;
   logic               sw2_valid;
   logic [BANK_W-1:0]  sw2_bank;
+  logic [BANKS-1:0]   sweep_busy;
   logic [ROW_W-1:0]   sw2_row;
   entry_t             sw2_entry;
   logic [BANKS-1:0]   pend_valid;
@@ -244,25 +272,85 @@ module gpac_cpl_ingest
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (in_valid_next) begin
-      in_cpl.arrival <= cpl_data[CPL_TIME_LSB +: ISSUE_W];
-      in_cpl.tag     <= cpl_data[CPL_TAG_LSB +: TAG_W];
-      in_cpl.slot    <= cpl_data[CPL_SLOT_LSB +: SLOT_W];
+  // Input flop, in two gates: arrival, then tag and slot
+  logic                    in_time_clk;
+  logic                    in_id_clk;
+  logic [ISSUE_W-1:0]      in_time;
+  logic [TAG_W+SLOT_W-1:0] in_id;
+
+  gpac_clock_gate u_in_time_gate (
+    .clk     (clk),
+    .enable  (in_valid_next),
+    .scan_en (scan_en),
+    .gclk    (in_time_clk)
+  );
+
+  gpac_clock_gate u_in_id_gate (
+    .clk     (clk),
+    .enable  (in_valid_next),
+    .scan_en (scan_en),
+    .gclk    (in_id_clk)
+  );
+
+  always_ff @(posedge in_time_clk) begin
+    in_time <= cpl_data[CPL_TIME_LSB +: ISSUE_W];
+  end
+
+  always_ff @(posedge in_id_clk) begin
+    in_id <= {cpl_data[CPL_TAG_LSB +: TAG_W], cpl_data[CPL_SLOT_LSB +: SLOT_W]};
+  end
+
+  assign in_cpl = {in_time, in_id};
+
+  // Buffer entries, each loaded by a pop's shift or by the push into it
+  logic [1:0]             buffer_index;
+  logic [INPUT_DEPTH-1:0] buffer_put;
+  logic [INPUT_DEPTH-1:0] buffer_enable;
+
+  always_comb begin
+    buffer_index = 2'(buffer_count - 3'(buffer_pop));
+    for (int i = 0; i < INPUT_DEPTH; i++) begin
+      buffer_put[i]    = buffer_push && (buffer_index == 2'(i));
+      buffer_enable[i] = buffer_put[i] || (buffer_pop && (i < INPUT_DEPTH - 1));
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < INPUT_DEPTH; i++) begin
-      if (buffer_pop) begin
-        if (i < INPUT_DEPTH - 1) begin
-          buffer_cpl[i] <= buffer_cpl[i+1];
-        end
-      end
+  for (genvar i = 0; i < INPUT_DEPTH; i++) begin : g_buffer
+    logic                    time_clk;
+    logic                    id_clk;
+    cpl_t                    next;
+    logic [ISSUE_W-1:0]      time_q;
+    logic [TAG_W+SLOT_W-1:0] id_q;
+
+    if (i < INPUT_DEPTH - 1) begin : g_shift
+      assign next = buffer_put[i] ? in_cpl : buffer_cpl[i+1];
+    end else begin : g_last
+      assign next = in_cpl;
     end
-    if (buffer_push) begin
-      buffer_cpl[2'(buffer_count - 3'(buffer_pop))] <= in_cpl;
+
+    gpac_clock_gate u_time_gate (
+      .clk     (clk),
+      .enable  (buffer_enable[i]),
+      .scan_en (scan_en),
+      .gclk    (time_clk)
+    );
+
+    gpac_clock_gate u_id_gate (
+      .clk     (clk),
+      .enable  (buffer_enable[i]),
+      .scan_en (scan_en),
+      .gclk    (id_clk)
+    );
+
+    always_ff @(posedge time_clk) begin
+      time_q <= next.arrival;
     end
+
+    always_ff @(posedge id_clk) begin
+      id_q <= {next.tag, next.slot};
+    end
+
+    assign buffer_cpl[i] = {time_q, id_q};
   end
 
   assign cpl_ready = ready_q && rst_n;
@@ -270,17 +358,25 @@ module gpac_cpl_ingest
   // ====================================================================
   // Bank use this cycle
   // ====================================================================
-  // A completion holds its bank for two cycles: read, then the free.
-  logic                busy_valid;
-  logic [BANK_W-1:0]   busy_bank;
+  // A completion holds its bank for two cycles: read, then the free. The
+  // bank is registered a cycle ahead from the launch and the read, so that
+  // the arbitration below starts from flops.
   logic [BANKS-1:0]    bank_cpl;
   logic [BANKS-1:0]    table_match;
 
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      bank_cpl <= '0;
+    end else begin
+      for (int b = 0; b < BANKS; b++) begin
+        bank_cpl[b] <= (launch && (cand_cpl.slot[BANK_W-1:0] == BANK_W'(b)))
+                       || (c1_valid && (c1_cpl.slot[BANK_W-1:0] == BANK_W'(b)));
+      end
+    end
+  end
+
   always_comb begin
-    busy_valid = c1_valid || c2_valid;
-    busy_bank  = c1_valid ? c1_cpl.slot[BANK_W-1:0] : c2_cpl.slot[BANK_W-1:0];
     for (int b = 0; b < BANKS; b++) begin
-      bank_cpl[b]    = busy_valid && (busy_bank == BANK_W'(b));
       table_match[b] = ram_rdata[b].valid && (ram_rdata[b].tag == c2_cpl.tag);
     end
   end
@@ -295,19 +391,18 @@ module gpac_cpl_ingest
     logic [WB_DEPTH-1:0] open;
     logic [WB_DEPTH-1:0] first;
     for (int i = 0; i < WB_DEPTH; i++) begin
-      open[i] = !init_busy && (3'(i) < wb_count)
-                && !(c1_valid && c1_cpl.slot[BANK_W-1:0] == wb_entry[i].slot[BANK_W-1:0])
-                && !(c2_valid && c2_cpl.slot[BANK_W-1:0] == wb_entry[i].slot[BANK_W-1:0]);
+      open[i] = !init_busy && (3'(i) < wb_count) && !bank_cpl[wb_entry[i].slot[BANK_W-1:0]];
     end
     first    = open & ~(open - 1'b1);
     wb_go    = open != 0;
     wb_index = '0;
+    wb_pick  = '0;
     for (int i = 0; i < WB_DEPTH; i++) begin
       if (first[i]) begin
         wb_index = 2'(i);
       end
+      wb_pick = wb_pick | ({$bits(writeback_t){first[i]}} & wb_entry[i]);
     end
-    wb_pick = wb_entry[wb_index];
     for (int b = 0; b < BANKS; b++) begin
       wb_take[b] = 1'b0;
       for (int i = 0; i < WB_DEPTH; i++) begin
@@ -349,9 +444,7 @@ module gpac_cpl_ingest
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
       sweep_ready[b]  = !init_busy && (sweep_debt[b] != 0) && !pend_valid[b]
-                        && !(sw1_valid && sw1_bank == BANK_W'(b))
-                        && !(sw2_valid && sw2_bank == BANK_W'(b))
-                        && !bank_cpl[b];
+                        && !sweep_busy[b] && !bank_cpl[b];
       sweep_urgent[b] = sweep_ready[b] && (sweep_debt[b] >= 2'd2);
       pop_want[b]     = !init_busy && (cache_count[b] < 2'(CACHE_DEPTH)) && (free_count[b] != 0)
                         && !pop_issue_q[b] && !bank_cpl[b] && !sweep_urgent[b] && !pend_valid[b];
@@ -463,24 +556,13 @@ module gpac_cpl_ingest
   // ====================================================================
   logic [ISSUE_W-1:0]  delay_raw;
   logic [DELAY_W-1:0]  delay_sat;
-  logic [17:0]         late_sum;
-  logic                low_borrow;
-  logic                low_late;
   logic                late;
   logic                sample_new;
 
-  // The timeout test runs beside the subtraction instead of after it.
-  // With L the low 16 bits of the delay, L > timeout exactly when
-  // L + ~timeout carries out of bit 15, and that sum is formed directly
-  // from arrival, ~issue and ~timeout.
   always_comb begin
     delay_raw  = c3_cpl.arrival - c3_entry.issue;
     delay_sat  = delay_raw[ISSUE_W-1] ? '1 : delay_raw[DELAY_W-1:0];
-    late_sum   = {2'b00, c3_cpl.arrival[DELAY_W-1:0]} + {2'b00, ~c3_entry.issue[DELAY_W-1:0]}
-                 + {2'b00, ~cfg_timeout} + 18'd1;
-    low_borrow = delay_raw[16] ^ c3_cpl.arrival[16] ^ c3_entry.issue[16];
-    low_late   = low_borrow ? late_sum[16] : late_sum[17];
-    late       = (cfg_timeout != '1) && (delay_raw[16] || low_late);
+    late       = (cfg_timeout != '1) && exceeds(c3_cpl.arrival, c3_entry.issue, cfg_timeout);
     sample_new = c3_valid && c3_match && !late;
   end
 
@@ -496,10 +578,36 @@ module gpac_cpl_ingest
     end
   end
 
+  logic                    c1_time_clk;
+  logic                    c1_id_clk;
+  logic [ISSUE_W-1:0]      c1_time;
+  logic [TAG_W+SLOT_W-1:0] c1_id;
+
+  gpac_clock_gate u_c1_time_gate (
+    .clk     (clk),
+    .enable  (launch),
+    .scan_en (scan_en),
+    .gclk    (c1_time_clk)
+  );
+
+  gpac_clock_gate u_c1_id_gate (
+    .clk     (clk),
+    .enable  (launch),
+    .scan_en (scan_en),
+    .gclk    (c1_id_clk)
+  );
+
+  always_ff @(posedge c1_time_clk) begin
+    c1_time <= cand_cpl.arrival;
+  end
+
+  always_ff @(posedge c1_id_clk) begin
+    c1_id <= {cand_cpl.tag, cand_cpl.slot};
+  end
+
+  assign c1_cpl = {c1_time, c1_id};
+
   always_ff @(posedge clk) begin
-    if (launch) begin
-      c1_cpl <= cand_cpl;
-    end
     c2_cpl   <= c1_cpl;
     c3_cpl   <= c2_cpl;
     c3_match <= table_match[c2_cpl.slot[BANK_W-1:0]];
@@ -535,8 +643,30 @@ module gpac_cpl_ingest
     sample_c3.sender = c3_entry.sender;
     sample_c3.delay  = delay_sat;
     out_load   = !smp_stall && !out_valid && ((queue_count != 0) || sample_new);
-    queue_take = out_load && (queue_count != 0);
+    queue_take = !smp_stall && !out_valid && (queue_count != 0);
     queue_put  = sample_new && !(out_load && (queue_count == 0));
+  end
+
+  // The sample flops load on enables that leave out the timeout test,
+  // which is the deepest logic of the cycle. A late completion can then
+  // write the output flop or the next free entry, but marks neither
+  // valid, and the filter reads the sample only with smp_valid.
+  logic                    matched;
+  logic                    out_enable;
+  logic                    put_enable;
+  logic [1:0]              queue_index;
+  logic [SAMPLE_DEPTH-1:0] queue_put_at;
+  logic [SAMPLE_DEPTH-1:0] queue_enable;
+
+  always_comb begin
+    matched     = c3_valid && c3_match;
+    out_enable  = !smp_stall && !out_valid && ((queue_count != 0) || matched);
+    put_enable  = matched && ((queue_count != 0) || smp_stall || out_valid);
+    queue_index = queue_count - 2'(queue_take);
+    for (int i = 0; i < SAMPLE_DEPTH; i++) begin
+      queue_put_at[i] = put_enable && (queue_index == 2'(i));
+      queue_enable[i] = queue_put_at[i] || (queue_take && (i < SAMPLE_DEPTH - 1));
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -549,18 +679,42 @@ module gpac_cpl_ingest
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (out_load) begin
-      out_sample <= (queue_count != 0) ? queue_sample[0] : sample_c3;
+  logic out_clk;
+
+  gpac_clock_gate u_out_gate (
+    .clk     (clk),
+    .enable  (out_enable),
+    .scan_en (scan_en),
+    .gclk    (out_clk)
+  );
+
+  always_ff @(posedge out_clk) begin
+    out_sample <= (queue_count != 0) ? queue_sample[0] : sample_c3;
+  end
+
+  for (genvar i = 0; i < SAMPLE_DEPTH; i++) begin : g_queue
+    logic    entry_clk;
+    sample_t next;
+    sample_t entry;
+
+    if (i < SAMPLE_DEPTH - 1) begin : g_shift
+      assign next = queue_put_at[i] ? sample_c3 : queue_sample[i+1];
+    end else begin : g_last
+      assign next = sample_c3;
     end
-    for (int i = 0; i < SAMPLE_DEPTH - 1; i++) begin
-      if (queue_take) begin
-        queue_sample[i] <= queue_sample[i+1];
-      end
+
+    gpac_clock_gate u_gate (
+      .clk     (clk),
+      .enable  (queue_enable[i]),
+      .scan_en (scan_en),
+      .gclk    (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry <= next;
     end
-    if (queue_put) begin
-      queue_sample[queue_count - 2'(queue_take)] <= sample_c3;
-    end
+
+    assign queue_sample[i] = entry;
   end
 
   assign smp_valid  = out_valid && rst_n;
@@ -656,24 +810,68 @@ module gpac_cpl_ingest
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (id_load) begin
-      id_value_q <= {cache_tag[id_bank][0], cache_row[id_bank][0], id_bank};
-    end
-    for (int b = 0; b < BANKS; b++) begin
-      logic taken;
-      logic put;
-      taken = id_load && (id_bank == BANK_W'(b));
-      put   = cache_count[b][0] ^ taken;
-      if (taken) begin
-        cache_tag[b][0] <= cache_tag[b][1];
-        cache_row[b][0] <= cache_row[b][1];
+  logic id_clk;
+
+  gpac_clock_gate u_id_gate (
+    .clk     (clk),
+    .enable  (id_load),
+    .scan_en (scan_en),
+    .gclk    (id_clk)
+  );
+
+  always_ff @(posedge id_clk) begin
+    id_value_q <= {cache_tag[id_bank][0], cache_row[id_bank][0], id_bank};
+  end
+
+  // A pop fills the first free entry after this cycle's take
+  for (genvar b = 0; b < BANKS; b++) begin : g_cache
+    logic             taken;
+    logic             fill_first;
+    logic             fill_second;
+    logic             first_clk;
+    logic             second_clk;
+    logic [TAG_W-1:0] first_tag;
+    logic [ROW_W-1:0] first_row;
+    logic [TAG_W-1:0] second_tag;
+    logic [ROW_W-1:0] second_row;
+
+    assign taken       = id_load && (id_bank == BANK_W'(b));
+    assign fill_first  = pop_issue_q[b] && !(cache_count[b][0] ^ taken);
+    assign fill_second = pop_issue_q[b] && (cache_count[b][0] ^ taken);
+
+    gpac_clock_gate u_first_gate (
+      .clk     (clk),
+      .enable  (taken || fill_first),
+      .scan_en (scan_en),
+      .gclk    (first_clk)
+    );
+
+    gpac_clock_gate u_second_gate (
+      .clk     (clk),
+      .enable  (fill_second),
+      .scan_en (scan_en),
+      .gclk    (second_clk)
+    );
+
+    always_ff @(posedge first_clk) begin
+      if (fill_first) begin
+        first_tag <= ram_rdata[b].tag;
+        first_row <= head[b];
+      end else begin
+        first_tag <= second_tag;
+        first_row <= second_row;
       end
-      if (pop_issue_q[b]) begin
-        cache_tag[b][put] <= ram_rdata[b].tag;
-        cache_row[b][put] <= head[b];
-      end
     end
+
+    always_ff @(posedge second_clk) begin
+      second_tag <= ram_rdata[b].tag;
+      second_row <= head[b];
+    end
+
+    assign cache_tag[b][0] = first_tag;
+    assign cache_row[b][0] = first_row;
+    assign cache_tag[b][1] = second_tag;
+    assign cache_row[b][1] = second_row;
   end
 
   assign id_valid = id_valid_q && rst_n;
@@ -731,17 +929,15 @@ module gpac_cpl_ingest
   // Each bank earns one read every SWEEP_PERIOD cycles and completions
   // are held off a bank two periods behind, so every row is examined at
   // least once every 256 x 12 + 48 = 3,120 cycles.
-  logic [ISSUE_W-1:0]  sweep_age;
   logic                sweep_expired;
   logic                sweep_tick;
   logic                sw2_kill;
 
   always_comb begin
     sweep_tick    = sweep_timer == 4'(SWEEP_PERIOD - 1);
-    sweep_age     = time_now - sw2_entry.issue;
     // The age is compared unsaturated, so that a slot is still freed
     // with TIMEOUT at 0xFFFF once its age passes 65,535.
-    sweep_expired = sw2_entry.valid && (sweep_age > {1'b0, cfg_timeout});
+    sweep_expired = sw2_entry.valid && exceeds(time_now, sw2_entry.issue, cfg_timeout);
     sw2_kill      = c3_valid && c3_match && (c3_cpl.slot == {sw2_row, sw2_bank});
   end
 
@@ -750,6 +946,7 @@ module gpac_cpl_ingest
       sweep_timer <= '0;
       sw1_valid   <= 1'b0;
       sw2_valid   <= 1'b0;
+      sweep_busy  <= '0;
       pend_valid  <= '0;
       for (int b = 0; b < BANKS; b++) begin
         sweep_row[b]  <= '0;
@@ -761,6 +958,8 @@ module gpac_cpl_ingest
       end
       sw1_valid <= sweep_read_go;
       sw2_valid <= sw1_valid;
+      // Banks that a sweep read holds in the next cycle
+      sweep_busy <= use_sweep_read | ({BANKS{sw1_valid}} & (BANKS'(1) << sw1_bank));
       for (int b = 0; b < BANKS; b++) begin
         logic earn;
         logic spend;
@@ -779,20 +978,48 @@ module gpac_cpl_ingest
     end
   end
 
+  // The read's bank and row load whenever a sweep read is wanted, even
+  // when the write-back takes the bank. They are used only with sw1_valid,
+  // and the wanted set leaves the write-back choice out of the enable.
+  logic sw1_clk;
+
+  gpac_clock_gate u_sw1_gate (
+    .clk     (clk),
+    .enable  (sweep_read_ok),
+    .scan_en (scan_en),
+    .gclk    (sw1_clk)
+  );
+
+  always_ff @(posedge sw1_clk) begin
+    sw1_bank <= sweep_read_bank;
+    sw1_row  <= sweep_row[sweep_read_bank];
+  end
+
   always_ff @(posedge clk) begin
-    if (sweep_read_go) begin
-      sw1_bank <= sweep_read_bank;
-      sw1_row  <= sweep_row[sweep_read_bank];
-    end
     sw2_bank  <= sw1_bank;
     sw2_row   <= sw1_row;
     sw2_entry <= ram_rdata[sw1_bank];
-    for (int b = 0; b < BANKS; b++) begin
-      if (sw2_valid && sw2_bank == BANK_W'(b) && !pend_valid[b]) begin
-        pend_row[b] <= sw2_row;
-        pend_tag[b] <= sw2_entry.tag;
-      end
+  end
+
+  for (genvar b = 0; b < BANKS; b++) begin : g_pend
+    logic             pend_clk;
+    logic [ROW_W-1:0] row_q;
+    logic [TAG_W-1:0] tag_q;
+
+    gpac_clock_gate u_gate (
+      .clk     (clk),
+      .enable  (sw2_valid && (sw2_bank == BANK_W'(b)) && !pend_valid[b]),
+      .scan_en (scan_en),
+      .gclk    (pend_clk)
+    );
+
+    always_ff @(posedge pend_clk) begin
+      row_q <= sw2_row;
+      tag_q <= sw2_entry.tag;
     end
+
+    assign pend_row[b] = row_q;
+    assign pend_tag[b] = tag_q;
   end
 
   // ====================================================================
@@ -862,6 +1089,6 @@ module gpac_cpl_ingest
 
   logic unused_ok;
   assign unused_ok = ^{cpl_data[47:CPL_TIME_LSB + ISSUE_W], c3_cpl.tag, c3_entry.valid,
-                       c3_entry.tag, sw2_entry.sender, wb_pick.age, late_sum[15:0]};
+                       c3_entry.tag, sw2_entry.sender, wb_pick.age};
 
 endmodule

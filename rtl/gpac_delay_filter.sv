@@ -7,6 +7,7 @@ module gpac_delay_filter
 (
   input  logic                clk,
   input  logic                rst_n,
+  input  logic                scan_en,
 
   // Samples from the completion ingest
   input  logic                smp_valid,
@@ -49,13 +50,21 @@ module gpac_delay_filter
   logic       init_busy;
   logic [7:0] init_row;
   logic       init_done_q;
+  logic       init_clk;
 
-  always_ff @(posedge clk) begin
+  gpac_clock_gate u_init_gate (
+    .clk     (clk),
+    .enable  (init_busy || !rst_n),
+    .scan_en (scan_en),
+    .gclk    (init_clk)
+  );
+
+  always_ff @(posedge init_clk) begin
     if (!rst_n) begin
       init_busy   <= 1'b1;
       init_row    <= '0;
       init_done_q <= 1'b0;
-    end else if (init_busy) begin
+    end else begin
       init_row <= init_row + 1'b1;
       if (init_row == 8'hFF) begin
         init_busy   <= 1'b0;
@@ -92,7 +101,8 @@ module gpac_delay_filter
   logic [SENDER_W-1:0] s2_sender;
   logic [DELAY_W-1:0]  s2_delay;
   logic [8:0]          s2_keep_gain;
-  logic [23:0]         s2_gain_delay;
+  logic [23:0]         s2_gain_delay_sum;
+  logic [23:0]         s2_gain_delay_carry;
   row_t                s2_samples_read;
   row_t                s2_slice_read;
   logic [1:0]          s2_samples_fwd;
@@ -106,8 +116,8 @@ module gpac_delay_filter
   row_t                s3_samples;
   row_t                s3_slice;
   logic [PAIRS-1:0]    s3_order;
-  logic [23:0]         s3_gain_average;
-  logic [23:0]         s3_gain_delay;
+  logic [23:0]         s3_gain_sum;
+  logic [23:0]         s3_gain_carry;
   logic                s3_first;
   logic [SAMPLES-1:0]  winner;
   logic [DELAY_W-1:0]  base_new;
@@ -271,15 +281,31 @@ module gpac_delay_filter
     end
   end
 
-  always_ff @(posedge clk) begin
-    s1_sender       <= smp_sender;
-    s1_delay        <= smp_delay;
-    s1_gain         <= cfg_ewma_gain;
+  // g x d is reduced to a sum and a carry row here and added only in the
+  // result stage, so that neither multiply stage carries a full adder.
+  logic [23:0] delay_rows [8];
+  logic [23:0] delay_tree [10];
 
-    s2_sender       <= s1_sender;
-    s2_delay        <= s1_delay;
-    s2_keep_gain    <= 9'd256 - {1'b0, s1_gain};
-    s2_gain_delay   <= s1_gain * s1_delay;
+  always_comb begin
+    for (int k = 0; k < 8; k++) begin
+      delay_rows[k] = 24'({16{s1_gain[k]}} & s1_delay) << k;
+    end
+    {delay_tree[0], delay_tree[1]} = compress(delay_rows[0], delay_rows[1], delay_rows[2]);
+    {delay_tree[2], delay_tree[3]} = compress(delay_rows[3], delay_rows[4], delay_rows[5]);
+    {delay_tree[4], delay_tree[5]} = compress(delay_tree[0], delay_tree[1], delay_tree[2]);
+    {delay_tree[6], delay_tree[7]} = compress(delay_tree[3], delay_rows[6], delay_rows[7]);
+    {delay_tree[8], delay_tree[9]} = compress(delay_tree[4], delay_tree[5], delay_tree[6]);
+  end
+
+  always_ff @(posedge clk) begin
+    s1_sender           <= smp_sender;
+    s1_delay            <= smp_delay;
+    s1_gain             <= cfg_ewma_gain;
+
+    s2_sender           <= s1_sender;
+    s2_delay            <= s1_delay;
+    s2_keep_gain        <= 9'd256 - {1'b0, s1_gain};
+    {s2_gain_delay_sum, s2_gain_delay_carry} <= compress(delay_tree[8], delay_tree[9], delay_tree[7]);
     s2_samples_read <= sample_rdata[s1_sender[9:8]];
     s2_slice_read   <= slice_rdata;
     s2_samples_fwd  <= samples_fwd;
@@ -291,7 +317,8 @@ module gpac_delay_filter
   // Merge stage
   // ====================================================================
   // The average is computed as ((256 - g) x A + g x d) >> 8, which equals
-  // A + ((g x (d - A)) >>> 8) and never goes negative.
+  // A + ((g x (d - A)) >>> 8) and never goes negative. Both products stay
+  // in carry-save form until the result stage.
   row_t                samples_old;
   row_t                slice_old;
   row_t                samples_new;
@@ -326,14 +353,30 @@ module gpac_delay_filter
     end
   end
 
+  logic [23:0] average_rows [9];
+  logic [23:0] average_tree [16];
+
+  always_comb begin
+    for (int k = 0; k < 9; k++) begin
+      average_rows[k] = 24'({16{s2_keep_gain[k]}} & average_old) << k;
+    end
+    {average_tree[0],  average_tree[1]}  = compress(average_rows[0], average_rows[1], average_rows[2]);
+    {average_tree[2],  average_tree[3]}  = compress(average_rows[3], average_rows[4], average_rows[5]);
+    {average_tree[4],  average_tree[5]}  = compress(average_rows[6], average_rows[7], average_rows[8]);
+    {average_tree[6],  average_tree[7]}  = compress(average_tree[0], average_tree[1], average_tree[2]);
+    {average_tree[8],  average_tree[9]}  = compress(average_tree[3], average_tree[4], average_tree[5]);
+    {average_tree[10], average_tree[11]} = compress(average_tree[6], average_tree[7], s2_gain_delay_sum);
+    {average_tree[12], average_tree[13]} = compress(average_tree[8], average_tree[9], s2_gain_delay_carry);
+    {average_tree[14], average_tree[15]} = compress(average_tree[10], average_tree[11], average_tree[12]);
+  end
+
   always_ff @(posedge clk) begin
     s3_sender       <= s2_sender;
     s3_delay        <= s2_delay;
     s3_samples      <= samples_new;
     s3_slice        <= slice_old;
     s3_order        <= order;
-    s3_gain_average <= 24'(s2_keep_gain * average_old);
-    s3_gain_delay   <= s2_gain_delay;
+    {s3_gain_sum, s3_gain_carry} <= compress(average_tree[14], average_tree[15], average_tree[13]);
     s3_first        <= base_old == 16'hFFFF;
   end
 
@@ -363,7 +406,7 @@ module gpac_delay_filter
       base_new = base_new | (s3_samples[16*i +: 16] & {16{winner[i]}});
     end
 
-    average_sum = s3_gain_average + s3_gain_delay;
+    average_sum = s3_gain_sum + s3_gain_carry;
     average_new = s3_first ? s3_delay : average_sum[23:8];
 
     // Lane written through constant selects. A variable part-select on the
@@ -392,17 +435,93 @@ module gpac_delay_filter
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (s3_valid) begin
-      upd_delay       <= s3_delay;
-      upd_average     <= average_new;
-      hist_sender[0]  <= s3_sender;
-      hist_samples[0] <= s3_samples;
-      hist_slice[0]   <= slice_new;
-      hist_sender[1]  <= hist_sender[0];
-      hist_samples[1] <= hist_samples[0];
-      hist_slice[1]   <= hist_slice[0];
+  // Result registers, clocked with every result. Each row is cut into
+  // 32-bit words, one gate a word.
+  logic update_clk;
+  logic sender_clk;
+
+  gpac_clock_gate u_update_gate (
+    .clk     (clk),
+    .enable  (s3_valid),
+    .scan_en (scan_en),
+    .gclk    (update_clk)
+  );
+
+  gpac_clock_gate u_sender_gate (
+    .clk     (clk),
+    .enable  (s3_valid),
+    .scan_en (scan_en),
+    .gclk    (sender_clk)
+  );
+
+  always_ff @(posedge update_clk) begin
+    upd_delay   <= s3_delay;
+    upd_average <= average_new;
+  end
+
+  always_ff @(posedge sender_clk) begin
+    hist_sender[0] <= s3_sender;
+    hist_sender[1] <= hist_sender[0];
+  end
+
+  for (genvar w = 0; w < 4; w++) begin : g_hist_word
+    logic        samples_near_clk;
+    logic        samples_far_clk;
+    logic        slice_near_clk;
+    logic        slice_far_clk;
+    logic [31:0] samples_near;
+    logic [31:0] samples_far;
+    logic [31:0] slice_near;
+    logic [31:0] slice_far;
+
+    gpac_clock_gate u_samples_near_gate (
+      .clk     (clk),
+      .enable  (s3_valid),
+      .scan_en (scan_en),
+      .gclk    (samples_near_clk)
+    );
+
+    gpac_clock_gate u_samples_far_gate (
+      .clk     (clk),
+      .enable  (s3_valid),
+      .scan_en (scan_en),
+      .gclk    (samples_far_clk)
+    );
+
+    gpac_clock_gate u_slice_near_gate (
+      .clk     (clk),
+      .enable  (s3_valid),
+      .scan_en (scan_en),
+      .gclk    (slice_near_clk)
+    );
+
+    gpac_clock_gate u_slice_far_gate (
+      .clk     (clk),
+      .enable  (s3_valid),
+      .scan_en (scan_en),
+      .gclk    (slice_far_clk)
+    );
+
+    always_ff @(posedge samples_near_clk) begin
+      samples_near <= s3_samples[32*w +: 32];
     end
+
+    always_ff @(posedge samples_far_clk) begin
+      samples_far <= samples_near;
+    end
+
+    always_ff @(posedge slice_near_clk) begin
+      slice_near <= slice_new[32*w +: 32];
+    end
+
+    always_ff @(posedge slice_far_clk) begin
+      slice_far <= slice_near;
+    end
+
+    assign hist_samples[0][32*w +: 32] = samples_near;
+    assign hist_samples[1][32*w +: 32] = samples_far;
+    assign hist_slice[0][32*w +: 32]   = slice_near;
+    assign hist_slice[1][32*w +: 32]   = slice_far;
   end
 
   // ====================================================================
@@ -445,13 +564,24 @@ module gpac_delay_filter
     end
   end
 
+  // Two lane bits are not worth a gate
   always_ff @(posedge clk) begin
     if (dl_go) begin
       dl_lane_q <= dl_sender[1:0];
     end
-    if (dl_issue_q) begin
-      dl_rdata_q <= slice_rdata[32*dl_lane_q +: 32];
-    end
+  end
+
+  logic readout_clk;
+
+  gpac_clock_gate u_readout_gate (
+    .clk     (clk),
+    .enable  (dl_issue_q),
+    .scan_en (scan_en),
+    .gclk    (readout_clk)
+  );
+
+  always_ff @(posedge readout_clk) begin
+    dl_rdata_q <= slice_rdata[32*dl_lane_q +: 32];
   end
 
   assign upd_valid = upd_valid_q && rst_n;

@@ -5,6 +5,7 @@
 module gpac_feedthrough (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         port_rst_n,
   input  logic         scan_en,
 
   // West pins
@@ -16,64 +17,70 @@ module gpac_feedthrough (
   output logic [256:0] ft_out_data
 );
 
-  // ====================================================================
-  // West stage
-  // ====================================================================
-  logic         west_valid;
-  logic         west_clk;
-  logic [256:0] west_data;
+  localparam int WIDTH  = 257;
+  localparam int SLICES = (WIDTH + 31) / 32;
 
-  gpac_clock_gate u_west_gate (
-    .clk     (clk),
-    .enable  (ft_in_valid),
-    .scan_en (scan_en),
-    .gclk    (west_clk)
-  );
+  // ====================================================================
+  // Valid
+  // ====================================================================
+  logic west_valid;
+  logic east_valid;
+  logic east_enable;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       west_valid <= 1'b0;
+      east_valid <= 1'b0;
     end else begin
       west_valid <= ft_in_valid;
+      east_valid <= west_valid;
     end
   end
-
-  always_ff @(posedge west_clk) begin
-    west_data <= ft_in_data;
-  end
-
-  // ====================================================================
-  // East stage
-  // ====================================================================
-  logic         east_valid;
-  logic         east_enable;
-  logic         east_clk;
-  logic [256:0] east_data;
 
   // A beat caught in flight by a core reset is dropped, so the gate also
   // closes in reset and the output keeps the last beat delivered.
   assign east_enable = west_valid & rst_n;
 
-  gpac_clock_gate u_east_gate (
-    .clk     (clk),
-    .enable  (east_enable),
-    .scan_en (scan_en),
-    .gclk    (east_clk)
-  );
+  assign ft_out_valid = east_valid & port_rst_n;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      east_valid <= 1'b0;
-    end else begin
-      east_valid <= west_valid;
+  // ====================================================================
+  // Data, one gate per slice in each stage
+  // ====================================================================
+  // The east stage holds the complement. The flops have only an inverted
+  // output, so each stage then connects to the next D or to its pin with
+  // no gate between.
+  for (genvar slice = 0; slice < SLICES; slice++) begin : g_slice
+    localparam int LOW  = slice * WIDTH / SLICES;
+    localparam int WIDE = (slice + 1) * WIDTH / SLICES - LOW;
+
+    logic            west_clk;
+    logic            east_clk;
+    logic [WIDE-1:0] west_data;
+    logic [WIDE-1:0] east_data_n;
+
+    gpac_clock_gate u_west_gate (
+      .clk     (clk),
+      .enable  (ft_in_valid),
+      .scan_en (scan_en),
+      .gclk    (west_clk)
+    );
+
+    gpac_clock_gate u_east_gate (
+      .clk     (clk),
+      .enable  (east_enable),
+      .scan_en (scan_en),
+      .gclk    (east_clk)
+    );
+
+    always_ff @(posedge west_clk) begin
+      west_data <= ft_in_data[LOW +: WIDE];
     end
-  end
 
-  always_ff @(posedge east_clk) begin
-    east_data <= west_data;
-  end
+    always_ff @(posedge east_clk) begin
+      east_data_n <= ~west_data;
+    end
 
-  assign ft_out_valid = east_valid & rst_n;
-  assign ft_out_data  = east_data;
+    assign ft_out_data[LOW +: WIDE] = ~east_data_n;
+  end
 
 endmodule

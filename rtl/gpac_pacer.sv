@@ -7,6 +7,8 @@ module gpac_pacer
 (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 port_rst_n,
+  input  logic                 scan_en,
 
   // Rate and configuration
   input  logic [RATE_W-1:0]    rate,
@@ -36,6 +38,8 @@ module gpac_pacer
 
   localparam int GRANT_DEPTH = 4;
   localparam int GRANT_PTR_W = $clog2(GRANT_DEPTH) + 1;
+  localparam int PULL_W      = $bits(pull_t);
+  localparam int PULL_HALF   = PULL_W / 2;
 
   logic release_now;
 
@@ -44,7 +48,8 @@ module gpac_pacer
   // ====================================================================
   // Two entries with a registered ready. The ready ignores a release in
   // the same cycle, which costs a bubble only after the buffer was full.
-  pull_t       pull_entry [2];
+  pull_t [1:0] pull_entry;
+  logic [1:0]  pull_store;
   logic [1:0]  pull_write;
   logic [1:0]  pull_read;
   logic [1:0]  pull_count;
@@ -69,9 +74,22 @@ module gpac_pacer
   end
 
   // A free entry is written every cycle; the pointer moves on a take only
-  always_ff @(posedge clk) begin
-    if (!pull_count[1]) begin
-      pull_entry[pull_write[0]] <= pull;
+  for (genvar entry = 0; entry < 2; entry++) begin : g_pull_entry
+    assign pull_store[entry] = !pull_count[1] && (pull_write[0] == 1'(entry));
+
+    for (genvar half = 0; half < 2; half++) begin : g_half
+      logic entry_clk;
+
+      gpac_clock_gate u_gate (
+        .clk     (clk),
+        .enable  (pull_store[entry]),
+        .scan_en (scan_en),
+        .gclk    (entry_clk)
+      );
+
+      always_ff @(posedge entry_clk) begin
+        pull_entry[entry][half*PULL_HALF +: PULL_HALF] <= pull[half*PULL_HALF +: PULL_HALF];
+      end
     end
   end
 
@@ -80,13 +98,14 @@ module gpac_pacer
   // ====================================================================
   // Id buffer
   // ====================================================================
-  logic [PULL_ID_W-1:0] id_entry [2];
-  logic [1:0]           id_write;
-  logic [1:0]           id_read;
-  logic [1:0]           id_count;
-  logic                 id_take;
-  logic                 id_ready_q;
-  logic [PULL_ID_W-1:0] head_id;
+  logic [1:0][PULL_ID_W-1:0] id_entry;
+  logic [1:0]                id_store;
+  logic [1:0]                id_write;
+  logic [1:0]                id_read;
+  logic [1:0]                id_count;
+  logic                      id_take;
+  logic                      id_ready_q;
+  logic [PULL_ID_W-1:0]      head_id;
 
   assign id_count = id_write - id_read;
   assign id_take  = id_valid & id_ready_q;
@@ -104,9 +123,20 @@ module gpac_pacer
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!id_count[1]) begin
-      id_entry[id_write[0]] <= id_value;
+  for (genvar entry = 0; entry < 2; entry++) begin : g_id_entry
+    logic entry_clk;
+
+    assign id_store[entry] = !id_count[1] && (id_write[0] == 1'(entry));
+
+    gpac_clock_gate u_gate (
+      .clk     (clk),
+      .enable  (id_store[entry]),
+      .scan_en (scan_en),
+      .gclk    (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      id_entry[entry] <= id_value;
     end
   end
 
@@ -214,13 +244,14 @@ module gpac_pacer
   // release only moves the pointer. In a full queue that entry is the
   // oldest one, already copied to the output register and never read
   // again, so the write needs no guard.
-  logic [63:0]            grant_entry [GRANT_DEPTH];
-  logic [GRANT_PTR_W-1:0] grant_write;
-  logic [GRANT_PTR_W-1:0] grant_read;
-  logic [GRANT_PTR_W-1:0] grant_count;
-  logic [GRANT_PTR_W-2:0] grant_second;
-  logic                   grant_several;
-  logic [63:0]            head_grant;
+  logic [GRANT_DEPTH-1:0][63:0] grant_entry;
+  logic [GRANT_DEPTH-1:0]       grant_store;
+  logic [GRANT_PTR_W-1:0]       grant_write;
+  logic [GRANT_PTR_W-1:0]       grant_read;
+  logic [GRANT_PTR_W-1:0]       grant_count;
+  logic [GRANT_PTR_W-2:0]       grant_second;
+  logic                         grant_several;
+  logic [63:0]                  head_grant;
 
   assign grant_count   = grant_write - grant_read;
   assign grant_full    = grant_count[GRANT_PTR_W-1];
@@ -228,8 +259,23 @@ module gpac_pacer
   assign grant_second  = grant_read[GRANT_PTR_W-2:0] + 1'b1;
   assign head_grant    = {head_pull, head_id};
 
-  always_ff @(posedge clk) begin
-    grant_entry[grant_write[GRANT_PTR_W-2:0]] <= head_grant;
+  for (genvar entry = 0; entry < GRANT_DEPTH; entry++) begin : g_grant_entry
+    assign grant_store[entry] = (grant_write[GRANT_PTR_W-2:0] == (GRANT_PTR_W-1)'(entry));
+
+    for (genvar half = 0; half < 2; half++) begin : g_half
+      logic entry_clk;
+
+      gpac_clock_gate u_gate (
+        .clk     (clk),
+        .enable  (grant_store[entry]),
+        .scan_en (scan_en),
+        .gclk    (entry_clk)
+      );
+
+      always_ff @(posedge entry_clk) begin
+        grant_entry[entry][half*32 +: 32] <= head_grant[half*32 +: 32];
+      end
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -247,15 +293,23 @@ module gpac_pacer
   // OR) and the read pointer only through grant_taken (one AND). A pull
   // released while nothing older waits is loaded straight from the head,
   // in the same edge that queues it.
-  logic        out_valid;
-  logic        out_empty;
-  logic [63:0] out_data;
-  logic        grant_load;
-  logic        grant_taken;
-  logic        next_valid;
-  logic [63:0] next_data;
+  //
+  // The empty flag is held in one copy for each quarter of the output
+  // register, and the valid flag takes ~out_valid in its own enable, so
+  // each OR drives few loads and gnt_ready stays shallow. Every copy
+  // equals ~out_valid after a core reset.
+  localparam int LOAD_COPIES = 4;
+  localparam int LOAD_W      = 64 / LOAD_COPIES;
 
-  assign grant_load  = gnt_ready | out_empty;
+  logic                   out_valid;
+  logic [LOAD_COPIES-1:0] out_empty;
+  logic [63:0]            out_data;
+  logic [LOAD_COPIES-1:0] grant_load;
+  logic                   grant_taken;
+  logic                   next_valid;
+  logic [63:0]            next_data;
+
+  assign grant_load  = {LOAD_COPIES{gnt_ready}} | out_empty;
   assign grant_taken = gnt_ready & out_valid;
 
   // An empty output register means an empty queue, so it loads only
@@ -281,16 +335,24 @@ module gpac_pacer
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       out_valid <= 1'b0;
-      out_empty <= 1'b1;
-      out_data  <= '0;
-    end else if (grant_load) begin
+    end else if (gnt_ready | ~out_valid) begin
       out_valid <= next_valid;
-      out_empty <= ~next_valid;
-      out_data  <= next_data;
     end
   end
 
-  assign gnt_valid = out_valid & rst_n;
+  for (genvar copy = 0; copy < LOAD_COPIES; copy++) begin : g_load
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        out_empty[copy]                 <= 1'b1;
+        out_data[copy*LOAD_W +: LOAD_W] <= '0;
+      end else if (grant_load[copy]) begin
+        out_empty[copy]                 <= ~next_valid;
+        out_data[copy*LOAD_W +: LOAD_W] <= next_data[copy*LOAD_W +: LOAD_W];
+      end
+    end
+  end
+
+  assign gnt_valid = out_valid & port_rst_n;
   assign gnt_data  = out_data;
 
   // ====================================================================

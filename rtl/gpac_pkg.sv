@@ -105,4 +105,15 @@ package gpac_pkg;
   // west macros, in core cycles, through the stations in the top level
   localparam int WRITEBACK_STAGES = 3;
 
+  // 3:2 compressor on 24-bit rows, {sum, carry}
+  function automatic logic [47:0] compress(input logic [23:0] a,
+                                           input logic [23:0] b,
+                                           input logic [23:0] c);
+    logic [23:0] sum;
+    logic [23:0] carry;
+    sum   = a ^ b ^ c;
+    carry = ((a & b) | (a & c) | (b & c)) << 1;
+    return {sum, carry};
+  endfunction
+
 endpackage

@@ -7,6 +7,7 @@ module gpac_rate_ctrl
 (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               scan_en,
 
   // Filter updates
   input  logic               upd_valid,
@@ -103,42 +104,82 @@ module gpac_rate_ctrl
   end
 
   // ====================================================================
-  // Round-trip gate and cut amount, second multiply
+  // Round-trip gate and cut rate, second multiply
   // ====================================================================
   // Samples arrive at least two cycles apart, so the rate read here
   // already holds the previous sample's result and needs no forwarding.
+  // The cut rate R - ((R x f) >> 8) is formed here whole, as
+  // (R x (255 - f) + R + 255) >> 8. The two extra rows join the partial
+  // products in one carry-save tree with one adder after it, and the
+  // clamp stage compares the result with each bound directly. A factor
+  // of 256 or more saturates to 255, which leaves (R + 255) >> 8, and
+  // that case is selected after the tree.
   logic [RATE_W-1:0]  rate_value;
   logic [DELAY_W-1:0] hold;
   logic               cut_allowed;
   logic               cut_now;
   logic               factor_saturated;
+  logic [7:0]         factor_rest;
   /* verilator lint_off UNUSEDSIGNAL */
-  logic [23:0]        rate_product;
-  logic [23:0]        rate_product_top;
+  logic [23:0]        cut_sum;
+  logic [RATE_W:0]    cut_floor;
   /* verilator lint_on UNUSEDSIGNAL */
-  logic [RATE_W-1:0]  cut_amount;
+  logic [RATE_W-1:0]  cut_value;
 
   logic               step_increase;
   logic               step_cut;
-  logic [RATE_W-1:0]  step_base;
-  logic [RATE_W-1:0]  step_amount;
+  logic [RATE_W-1:0]  step_cut_value;
   logic [RATE_W:0]    step_raised;
 
   assign cut_allowed      = (hold == '0);
   assign cut_now          = factor_above & cut_allowed;
   assign factor_saturated = (factor_scaled[15:8] != '0);
-  assign rate_product     = rate_value * factor_scaled[7:0];
-  assign rate_product_top = {rate_value, 8'h00} - {8'h00, rate_value};  // rate x 255
-  assign cut_amount       = factor_saturated ? rate_product_top[23:8] : rate_product[23:8];
+  assign factor_rest      = ~factor_scaled[7:0];
+  assign cut_floor        = {1'b0, rate_value} + 17'd255;
+
+  logic [23:0] cut_rows [10];
+  logic [23:0] cut_tree [16];
+
+  always_comb begin
+    for (int k = 0; k < 8; k++) begin
+      cut_rows[k] = 24'({RATE_W{factor_rest[k]}} & rate_value) << k;
+    end
+    cut_rows[8] = 24'(rate_value);
+    cut_rows[9] = 24'd255;
+    {cut_tree[0],  cut_tree[1]}  = compress(cut_rows[0], cut_rows[1], cut_rows[2]);
+    {cut_tree[2],  cut_tree[3]}  = compress(cut_rows[3], cut_rows[4], cut_rows[5]);
+    {cut_tree[4],  cut_tree[5]}  = compress(cut_rows[6], cut_rows[7], cut_rows[8]);
+    {cut_tree[6],  cut_tree[7]}  = compress(cut_tree[0], cut_tree[1], cut_tree[2]);
+    {cut_tree[8],  cut_tree[9]}  = compress(cut_tree[3], cut_tree[4], cut_tree[5]);
+    {cut_tree[10], cut_tree[11]} = compress(cut_tree[6], cut_tree[7], cut_tree[8]);
+    {cut_tree[12], cut_tree[13]} = compress(cut_tree[9], cut_rows[9], cut_tree[10]);
+    {cut_tree[14], cut_tree[15]} = compress(cut_tree[11], cut_tree[12], cut_tree[13]);
+    cut_sum = cut_tree[14] + cut_tree[15];
+  end
+
+  assign cut_value = factor_saturated ? {7'h00, cut_floor[RATE_W:8]} : cut_sum[23:8];
 
   // A cut at distance m cycles from the last one is allowed when m >= d,
-  // so the gate is loaded with d - 1 and counts down to zero.
-  always_ff @(posedge clk) begin
+  // so the gate is loaded with d - 1 and counts down to zero. Its clock
+  // runs only while it counts, at a cut and in reset.
+  logic hold_enable;
+  logic hold_clk;
+
+  assign hold_enable = !cut_allowed || factor_above || !rst_n;
+
+  gpac_clock_gate u_hold_gate (
+    .clk     (clk),
+    .enable  (hold_enable),
+    .scan_en (scan_en),
+    .gclk    (hold_clk)
+  );
+
+  always_ff @(posedge hold_clk) begin
     if (!rst_n) begin
       hold <= '0;
     end else if (cut_now) begin
       hold <= (factor_delay == '0) ? '0 : factor_delay - 1'b1;
-    end else if (!cut_allowed) begin
+    end else begin
       hold <= hold - 1'b1;
     end
   end
@@ -154,9 +195,8 @@ module gpac_rate_ctrl
   end
 
   always_ff @(posedge clk) begin
-    step_base   <= rate_value;
-    step_amount <= cut_amount;
-    step_raised <= {1'b0, rate_value} + {1'b0, cfg_increase_step};
+    step_cut_value <= cut_value;
+    step_raised    <= {1'b0, rate_value} + {1'b0, cfg_increase_step};
   end
 
   // ====================================================================
@@ -165,11 +205,6 @@ module gpac_rate_ctrl
   // The kept, raised and cut values are each compared with both bounds
   // in parallel, and the operation only selects. With RATE_MIN above
   // RATE_MAX the minimum wins.
-  logic [RATE_W-1:0]  cut_value;
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [RATE_W+1:0]  cut_over_min;
-  logic [RATE_W+1:0]  cut_under_max;
-  /* verilator lint_on UNUSEDSIGNAL */
   logic               cut_below;
   logic               cut_above;
   logic               raised_below;
@@ -182,11 +217,8 @@ module gpac_rate_ctrl
   logic               above_max;
   logic [RATE_W-1:0]  rate_next;
 
-  assign cut_value      = step_base - step_amount;
-  assign cut_over_min   = {2'b00, step_base} - {2'b00, step_amount} - {2'b00, cfg_rate_min};
-  assign cut_under_max  = {2'b00, cfg_rate_max} - {2'b00, step_base} + {2'b00, step_amount};
-  assign cut_below      = cut_over_min[RATE_W+1];
-  assign cut_above      = cut_under_max[RATE_W+1];
+  assign cut_below      = (step_cut_value < cfg_rate_min);
+  assign cut_above      = (step_cut_value > cfg_rate_max);
   assign raised_below   = (step_raised < {1'b0, cfg_rate_min});
   assign raised_above   = (step_raised > {1'b0, cfg_rate_max});
   assign kept_below     = (rate_value < cfg_rate_min);
@@ -199,7 +231,7 @@ module gpac_rate_ctrl
       below_min = raised_below;
       above_max = raised_above;
     end else if (step_cut) begin
-      candidate = cut_value;
+      candidate = step_cut_value;
       below_min = cut_below;
       above_max = cut_above;
     end else begin

@@ -7,6 +7,7 @@ module gpac_regs
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // Bridge
   input  logic        reg_valid,
@@ -106,51 +107,123 @@ module gpac_regs
   // ====================================================================
   // Configuration registers
   // ====================================================================
-  always_ff @(posedge clk) begin
+  // One gate per register, opened by its write and by the reset. A write
+  // of RATE_MIN also opens RATE_MAX, and one of MAX_PULL opens
+  // BUCKET_DEPTH, because either can raise the other register.
+  localparam int CFG_TARGET_DELAY  = 0;
+  localparam int CFG_INCREASE_STEP = 1;
+  localparam int CFG_CUT_GAIN      = 2;
+  localparam int CFG_EWMA_GAIN     = 3;
+  localparam int CFG_RATE_MIN      = 4;
+  localparam int CFG_RATE_MAX      = 5;
+  localparam int CFG_BUCKET_DEPTH  = 6;
+  localparam int CFG_MAX_PULL      = 7;
+  localparam int CFG_TIMEOUT       = 8;
+  localparam int CONFIGS           = 9;
+
+  logic [CONFIGS-1:0] config_write;
+  logic [CONFIGS-1:0] config_enable;
+  logic [CONFIGS-1:0] config_clk;
+
+  assign config_write[CFG_TARGET_DELAY]  = local_write && (address == ADDR_TARGET_DELAY);
+  assign config_write[CFG_INCREASE_STEP] = local_write && (address == ADDR_INCREASE_STEP);
+  assign config_write[CFG_CUT_GAIN]      = local_write && (address == ADDR_CUT_GAIN);
+  assign config_write[CFG_EWMA_GAIN]     = local_write && (address == ADDR_EWMA_GAIN);
+  assign config_write[CFG_RATE_MIN]      = local_write && (address == ADDR_RATE_MIN);
+  assign config_write[CFG_RATE_MAX]      = local_write && (address == ADDR_RATE_MAX);
+  assign config_write[CFG_BUCKET_DEPTH]  = local_write && (address == ADDR_BUCKET_DEPTH);
+  assign config_write[CFG_MAX_PULL]      = local_write && (address == ADDR_MAX_PULL);
+  assign config_write[CFG_TIMEOUT]       = local_write && (address == ADDR_TIMEOUT);
+
+  always_comb begin
+    config_enable = config_write | {CONFIGS{!rst_n}};
+    config_enable[CFG_RATE_MAX]     = config_enable[CFG_RATE_MAX] || config_write[CFG_RATE_MIN];
+    config_enable[CFG_BUCKET_DEPTH] = config_enable[CFG_BUCKET_DEPTH] || config_write[CFG_MAX_PULL];
+  end
+
+  for (genvar i = 0; i < CONFIGS; i++) begin : g_config_gate
+    gpac_clock_gate u_gate (
+      .clk     (clk),
+      .enable  (config_enable[i]),
+      .scan_en (scan_en),
+      .gclk    (config_clk[i])
+    );
+  end
+
+  always_ff @(posedge config_clk[CFG_TARGET_DELAY]) begin
     if (!rst_n) begin
-      cfg_target_delay  <= RESET_TARGET_DELAY;
+      cfg_target_delay <= RESET_TARGET_DELAY;
+    end else begin
+      cfg_target_delay <= reg_wdata[15:0];
+    end
+  end
+
+  always_ff @(posedge config_clk[CFG_INCREASE_STEP]) begin
+    if (!rst_n) begin
       cfg_increase_step <= RESET_INCREASE_STEP;
-      cfg_cut_gain      <= RESET_CUT_GAIN;
-      cfg_ewma_gain     <= RESET_EWMA_GAIN;
-      cfg_rate_min      <= RESET_RATE_MIN;
-      cfg_rate_max      <= RESET_RATE_MAX;
-      cfg_bucket_depth  <= RESET_BUCKET_DEPTH;
-      cfg_max_pull      <= RESET_MAX_PULL;
-      cfg_timeout       <= RESET_TIMEOUT;
-    end else if (local_write) begin
-      unique case (address)
-        ADDR_TARGET_DELAY:  cfg_target_delay  <= reg_wdata[15:0];
-        ADDR_INCREASE_STEP: cfg_increase_step <= reg_wdata[15:0];
-        ADDR_CUT_GAIN:      cfg_cut_gain      <= reg_wdata[7:0];
-        ADDR_EWMA_GAIN:     cfg_ewma_gain     <= reg_wdata[7:0];
-        ADDR_TIMEOUT:       cfg_timeout       <= reg_wdata[15:0];
+    end else begin
+      cfg_increase_step <= reg_wdata[15:0];
+    end
+  end
 
-        // A RATE_MIN above RATE_MAX pulls RATE_MAX up with it
-        ADDR_RATE_MIN: begin
-          cfg_rate_min <= rate_min_value;
-          if (rate_min_value > cfg_rate_max) begin
-            cfg_rate_max <= rate_min_value;
-          end
-        end
+  always_ff @(posedge config_clk[CFG_CUT_GAIN]) begin
+    if (!rst_n) begin
+      cfg_cut_gain <= RESET_CUT_GAIN;
+    end else begin
+      cfg_cut_gain <= reg_wdata[7:0];
+    end
+  end
 
-        ADDR_RATE_MAX: begin
-          cfg_rate_max <= rate_max_value;
-        end
+  always_ff @(posedge config_clk[CFG_EWMA_GAIN]) begin
+    if (!rst_n) begin
+      cfg_ewma_gain <= RESET_EWMA_GAIN;
+    end else begin
+      cfg_ewma_gain <= reg_wdata[7:0];
+    end
+  end
 
-        ADDR_BUCKET_DEPTH: begin
-          cfg_bucket_depth <= bucket_value;
-        end
+  always_ff @(posedge config_clk[CFG_RATE_MIN]) begin
+    if (!rst_n) begin
+      cfg_rate_min <= RESET_RATE_MIN;
+    end else begin
+      cfg_rate_min <= rate_min_value;
+    end
+  end
 
-        ADDR_MAX_PULL: begin
-          cfg_max_pull <= max_pull_value;
-          if (cfg_bucket_depth < pull_bytes) begin
-            cfg_bucket_depth <= pull_bytes;
-          end
-        end
+  // A RATE_MIN above RATE_MAX pulls RATE_MAX up with it
+  always_ff @(posedge config_clk[CFG_RATE_MAX]) begin
+    if (!rst_n) begin
+      cfg_rate_max <= RESET_RATE_MAX;
+    end else if (config_write[CFG_RATE_MAX]) begin
+      cfg_rate_max <= rate_max_value;
+    end else if (rate_min_value > cfg_rate_max) begin
+      cfg_rate_max <= rate_min_value;
+    end
+  end
 
-        default: begin
-        end
-      endcase
+  always_ff @(posedge config_clk[CFG_BUCKET_DEPTH]) begin
+    if (!rst_n) begin
+      cfg_bucket_depth <= RESET_BUCKET_DEPTH;
+    end else if (config_write[CFG_BUCKET_DEPTH]) begin
+      cfg_bucket_depth <= bucket_value;
+    end else if (cfg_bucket_depth < pull_bytes) begin
+      cfg_bucket_depth <= pull_bytes;
+    end
+  end
+
+  always_ff @(posedge config_clk[CFG_MAX_PULL]) begin
+    if (!rst_n) begin
+      cfg_max_pull <= RESET_MAX_PULL;
+    end else begin
+      cfg_max_pull <= max_pull_value;
+    end
+  end
+
+  always_ff @(posedge config_clk[CFG_TIMEOUT]) begin
+    if (!rst_n) begin
+      cfg_timeout <= RESET_TIMEOUT;
+    end else begin
+      cfg_timeout <= reg_wdata[15:0];
     end
   end
 
@@ -183,20 +256,55 @@ module gpac_regs
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       event_q <= '0;
-      counter <= '0;
     end else begin
-      for (int i = 0; i < COUNTERS; i++) begin
-        if (counter_clear[i]) begin
-          event_q[i] <= 1'b0;
-          counter[i] <= '0;
-        end else begin
-          event_q[i] <= event_pulse[i];
-          if (event_q[i]) begin
-            counter[i] <= counter[i] + 32'd1;
-          end
-        end
+      event_q <= event_pulse & ~counter_clear;
+    end
+  end
+
+  // Each counter is two 16-bit halves behind their own gates. The carry
+  // into the upper half is a flop that is set while the lower half holds
+  // 0xFFFF, so the upper add starts from flops and every read sees the
+  // whole 32-bit count of the same cycle.
+  for (genvar i = 0; i < COUNTERS; i++) begin : g_counter
+    logic        low_clk;
+    logic        high_clk;
+    logic [15:0] low;
+    logic [15:0] high;
+    logic        low_full;
+
+    gpac_clock_gate u_low_gate (
+      .clk     (clk),
+      .enable  (event_q[i] || counter_clear[i] || !rst_n),
+      .scan_en (scan_en),
+      .gclk    (low_clk)
+    );
+
+    gpac_clock_gate u_high_gate (
+      .clk     (clk),
+      .enable  ((event_q[i] && low_full) || counter_clear[i] || !rst_n),
+      .scan_en (scan_en),
+      .gclk    (high_clk)
+    );
+
+    always_ff @(posedge low_clk) begin
+      if (!rst_n || counter_clear[i]) begin
+        low      <= '0;
+        low_full <= 1'b0;
+      end else begin
+        low      <= low + 1'b1;
+        low_full <= (low == 16'hFFFE);
       end
     end
+
+    always_ff @(posedge high_clk) begin
+      if (!rst_n || counter_clear[i]) begin
+        high <= '0;
+      end else begin
+        high <= high + 1'b1;
+      end
+    end
+
+    assign counter[i] = {high, low};
   end
 
   // ====================================================================
@@ -267,16 +375,42 @@ module gpac_regs
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Access flops, loaded as the bridge presents an access
+  logic access_clk;
+  logic response_enable;
+  logic response_clk;
+
+  gpac_clock_gate u_access_gate (
+    .clk     (clk),
+    .enable  (reg_valid),
+    .scan_en (scan_en),
+    .gclk    (access_clk)
+  );
+
+  always_ff @(posedge access_clk) begin
+    wt_write  <= reg_write;
+    wt_sender <= reg_addr[11:2];
+    wt_wdata  <= (reg_wdata[15:0] == 16'd0) ? 16'd1 : reg_wdata[15:0];
+  end
+
+  assign dl_sender = wt_sender;
+
+  // Read data
+  assign response_enable = reg_valid || (weight_pending && wt_ack) || (delay_pending && dl_ack);
+
+  gpac_clock_gate u_response_gate (
+    .clk     (clk),
+    .enable  (response_enable),
+    .scan_en (scan_en),
+    .gclk    (response_clk)
+  );
+
+  always_ff @(posedge response_clk) begin
     if (reg_valid) begin
-      wt_write  <= reg_write;
-      wt_sender <= reg_addr[11:2];
-      wt_wdata  <= (reg_wdata[15:0] == 16'd0) ? 16'd1 : reg_wdata[15:0];
-      dl_sender <= reg_addr[11:2];
       reg_rdata <= read_value;
     end else if (weight_pending && wt_ack) begin
       reg_rdata <= {16'd0, wt_rdata};
-    end else if (delay_pending && dl_ack) begin
+    end else begin
       reg_rdata <= dl_rdata;
     end
   end

@@ -7,6 +7,7 @@ module gpac_req_queue
 (
   input  logic                clk,
   input  logic                rst_n,
+  input  logic                scan_en,
   input  logic                init_done,
 
   // Requests (north pins)
@@ -70,7 +71,8 @@ module gpac_req_queue
   localparam int CACHE_DEPTH = 4;
   localparam int CACHE_LOW   = 2;
   localparam int RETIRE_N    = 4;
-
+  localparam int SLICE_W     = 32;
+  localparam int SLICES      = SENDERS / SLICE_W;
 
   localparam logic [2:0] MOP_LINK    = 3'd1;
   localparam logic [2:0] MOP_OFFSET  = 3'd2;
@@ -103,16 +105,26 @@ module gpac_req_queue
   // ====================================================================
   logic [7:0] init_row;
   logic       init_active;
+  logic       init_open;
+  logic       init_clk;
 
-  always_ff @(posedge clk) begin
+  // The gate also opens in reset, so the pass restarts on every reset
+  assign init_open = !rst_n | !init_done_queue;
+
+  gpac_clock_gate u_init_gate (
+    .clk     (clk),
+    .enable  (init_open),
+    .scan_en (scan_en),
+    .gclk    (init_clk)
+  );
+
+  always_ff @(posedge init_clk) begin
     if (!rst_n) begin
       init_row        <= '0;
       init_done_queue <= 1'b0;
-    end else if (!init_done_queue) begin
-      init_row <= init_row + 8'd1;
-      if (init_row == 8'hFF) begin
-        init_done_queue <= 1'b1;
-      end
+    end else begin
+      init_row        <= init_row + 8'd1;
+      init_done_queue <= (init_row == 8'hFF);
     end
   end
 
@@ -146,12 +158,41 @@ module gpac_req_queue
     end else begin
       in_valid <= handshake;
     end
-    if (handshake) begin
-      in_data <= req_data;
-    end
   end
 
-  assign in_zero         = (in_data[REQ_LENGTH_LSB +: LENGTH_W] == '0);
+  // Pin data in two gated slices. The zero-length flag is taken at the
+  // pins with the upper slice, so that the descriptor count and the
+  // buffer start from a flop.
+  logic        in_low_clk;
+  logic        in_high_clk;
+  logic [23:0] in_low;
+  logic [23:0] in_high;
+
+  gpac_clock_gate u_in_low_gate (
+    .clk     (clk),
+    .enable  (handshake),
+    .scan_en (scan_en),
+    .gclk    (in_low_clk)
+  );
+
+  gpac_clock_gate u_in_high_gate (
+    .clk     (clk),
+    .enable  (handshake),
+    .scan_en (scan_en),
+    .gclk    (in_high_clk)
+  );
+
+  always_ff @(posedge in_low_clk) begin
+    in_low <= req_data[23:0];
+  end
+
+  always_ff @(posedge in_high_clk) begin
+    in_high <= req_data[47:24];
+    in_zero <= (req_data[REQ_LENGTH_LSB +: LENGTH_W] == '0);
+  end
+
+  assign in_data = {in_high, in_low};
+
   assign in_push         = in_valid & !in_zero;
   assign ev_req_accepted = in_push;
   assign ev_req_zero     = in_valid & in_zero;
@@ -174,14 +215,70 @@ module gpac_req_queue
       end
       buf_count <= buf_count_next;
     end
-    if (in_push) begin
-      buf_sender[buf_wr] <= in_data[REQ_SENDER_LSB +: SENDER_W];
-      buf_handle[buf_wr] <= in_data[REQ_HANDLE_LSB +: HANDLE_W];
-      buf_units[buf_wr]  <= in_units;
-    end
   end
 
-  assign buf_count_next = buf_count + 3'(in_push) - 3'(buf_pop);
+  // Buffer entries, each written through two gates
+  for (genvar e = 0; e < BUF_DEPTH; e++) begin : g_buf
+    logic                load;
+    logic                handle_clk;
+    logic                sender_clk;
+    logic [HANDLE_W-1:0] handle;
+    logic [SENDER_W-1:0] sender;
+    logic [9:0]          units;
+
+    assign load = in_push & (buf_wr == 2'(e));
+
+    gpac_clock_gate u_handle_gate (
+      .clk     (clk),
+      .enable  (load),
+      .scan_en (scan_en),
+      .gclk    (handle_clk)
+    );
+
+    gpac_clock_gate u_sender_gate (
+      .clk     (clk),
+      .enable  (load),
+      .scan_en (scan_en),
+      .gclk    (sender_clk)
+    );
+
+    always_ff @(posedge handle_clk) begin
+      handle <= in_data[REQ_HANDLE_LSB +: HANDLE_W];
+    end
+
+    always_ff @(posedge sender_clk) begin
+      sender <= in_data[REQ_SENDER_LSB +: SENDER_W];
+      units  <= in_units;
+    end
+
+    assign buf_handle[e] = handle;
+    assign buf_sender[e] = sender;
+    assign buf_units[e]  = units;
+  end
+
+  always_comb begin
+    case ({in_push, buf_pop})
+      2'b10:   buf_count_next = buf_count + 3'd1;
+      2'b01:   buf_count_next = buf_count - 3'd1;
+      default: buf_count_next = buf_count;
+    endcase
+  end
+
+  // Head sender, kept in its own register as buf_sender[buf_rd] after
+  // this cycle's write, so that the compares and the backlog read that
+  // use it start at a flop
+  logic [SENDER_W-1:0] head_sender;
+  logic [SENDER_W-1:0] head_stay;
+  logic [SENDER_W-1:0] head_move;
+
+  assign head_stay = (in_push & (buf_wr == buf_rd)) ? in_data[REQ_SENDER_LSB +: SENDER_W]
+                                                    : buf_sender[buf_rd];
+  assign head_move = (in_push & (buf_wr == buf_rd + 2'd1)) ? in_data[REQ_SENDER_LSB +: SENDER_W]
+                                                           : buf_sender[buf_rd + 2'd1];
+
+  always_ff @(posedge clk) begin
+    head_sender <= buf_pop ? head_move : head_stay;
+  end
 
   // ====================================================================
   // Descriptor accounting and registered ready
@@ -189,20 +286,53 @@ module gpac_req_queue
   // Every handshake reserves a descriptor, a zero-length request gives it
   // back one cycle later. req_ready is computed from the next counts, so
   // it never admits a request that could find no descriptor.
+  //
+  // The count runs one cycle late on both sides: frees reach avail through
+  // free_count, and a request is taken off when it is pushed rather than
+  // at the handshake, so the free count is avail + free_count - in_valid.
+  // ready_q only needs to know whether the next count is zero, which is
+  // decided from flags of avail_next, so neither the bank arbitration nor
+  // req_valid feeds an adder.
   logic [10:0] avail;
   logic [10:0] avail_next;
+  logic [2:0]  free_count;
   logic [2:0]  free_events;
+  logic        free_any;
+  logic        free_one;
+  logic        next_zero;
+  logic        next_one;
+  logic        avail_out;
+  logic [2:0]  buf_fill;
+  logic        buf_room;
+  logic        rq_issue;
 
-  assign avail_next = avail - 11'(handshake) + 11'(ev_req_zero) + 11'(free_events);
+  assign avail_next = avail + 11'(free_count) - 11'(in_push);
+  assign next_zero  = (avail_next == 11'd0);
+  assign next_one   = (avail_next == 11'd1);
+  assign avail_out  = (next_zero & (handshake ? free_one : !free_any))
+                    | (next_one & handshake & !free_any);
+
+  // Buffer room for each outcome of the handshake and the issue
+  assign buf_fill = buf_count + 3'(in_push);
+
+  always_comb begin
+    case ({rq_issue, handshake})
+      2'b00:   buf_room = (buf_fill < 3'(BUF_DEPTH));
+      2'b01:   buf_room = (buf_fill < 3'(BUF_DEPTH - 1));
+      2'b10:   buf_room = (buf_fill <= 3'(BUF_DEPTH));
+      default: buf_room = (buf_fill <= 3'(BUF_DEPTH - 1));
+    endcase
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      avail   <= 11'd1024;
-      ready_q <= 1'b0;
+      avail      <= 11'd1024;
+      free_count <= '0;
+      ready_q    <= 1'b0;
     end else begin
-      avail   <= avail_next;
-      ready_q <= init_done & init_done_queue & (avail_next != '0)
-               & ((buf_count_next + 3'(handshake)) < 3'(BUF_DEPTH));
+      avail      <= avail_next;
+      free_count <= free_events;
+      ready_q    <= init_done & init_done_queue & !avail_out & buf_room;
     end
   end
 
@@ -210,7 +340,7 @@ module gpac_req_queue
   // Shared state declared ahead of use
   // ====================================================================
   logic [3:0]  fifo_count [4];
-  logic        rd_late    [4];
+  mop_t        fifo_head  [4];
 
   // ====================================================================
   // Free descriptor caches and per-bank free lists
@@ -224,9 +354,13 @@ module gpac_req_queue
   logic [1:0]        cache_wr    [4];
   logic [2:0]        cache_count [4];
   logic              cache_push  [4];
-  logic [7:0]        cache_push_row [4];
   logic              cache_pop   [4];
+  logic              cache_fill  [4];
+  logic [7:0]        cache_fill_row [4];
+  logic              pop_result  [4];
   logic [8:0]        fresh       [4];
+  logic              fresh_take  [4];
+  logic              fresh_out   [4];
 
   logic [7:0]        list_head  [4];
   logic              list_valid [4];
@@ -245,11 +379,48 @@ module gpac_req_queue
         if (cache_pop[b]) begin
           cache_rd[b] <= cache_rd[b] + 2'd1;
         end
-        cache_count[b] <= cache_count[b] + 3'(cache_push[b]) - 3'(cache_pop[b]);
+        case ({cache_push[b], cache_pop[b]})
+          2'b10:   cache_count[b] <= cache_count[b] + 3'd1;
+          2'b01:   cache_count[b] <= cache_count[b] - 3'd1;
+          default: cache_count[b] <= cache_count[b];
+        endcase
       end
-      if (cache_push[b]) begin
-        cache_id[b][cache_wr[b]] <= {cache_push_row[b], 2'(b)};
+    end
+  end
+
+  // The slot at cache_wr is free below a full cache. Its gate opens for a
+  // list pop result and for a free at the queue head slot with room,
+  // whether or not the free runs, because a write into the free slot is
+  // harmless.
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      cache_fill[b]     = pop_result[b]
+                        | ((fifo_head[b].kind == MOP_FREE)
+                           & ((cache_count[b] + 3'(pop_queued[b])) < 3'(CACHE_DEPTH)));
+      cache_fill_row[b] = pop_result[b] ? list_head[b] : fifo_head[b].row;
+    end
+  end
+
+  for (genvar b = 0; b < 4; b++) begin : g_cache
+    for (genvar k = 0; k < CACHE_DEPTH; k++) begin : g_slot
+      logic       load;
+      logic       slot_clk;
+      logic [7:0] row;
+
+      assign load = cache_fill[b] & (cache_wr[b] == 2'(k));
+
+      gpac_clock_gate u_gate (
+        .clk     (clk),
+        .enable  (load),
+        .scan_en (scan_en),
+        .gclk    (slot_clk)
+      );
+
+      always_ff @(posedge slot_clk) begin
+        row <= cache_fill_row[b];
       end
+
+      assign cache_id[b][k] = {row, 2'(b)};
     end
   end
 
@@ -257,39 +428,82 @@ module gpac_req_queue
   // Backlog bits
   // ====================================================================
   logic [SENDERS-1:0]  backlog;
-  logic                backlog_set;
-  logic [SENDER_W-1:0] backlog_set_sender;
   logic                backlog_clear;
-  logic [SENDER_W-1:0] backlog_clear_sender;
 
   logic                clear_q;
   logic [SENDER_W-1:0] clear_sender_q;
   logic                clear_pending_head;
+  logic [SENDER_W-1:0] ret_sender;
+  logic [SENDER_W-1:0] rq_sender;
+  logic                issue_window;
+  logic                issue_state;
+  logic                late_window;
+  logic                late_set;
+  logic                late_set_q;
+  logic                late_pending_head;
 
   // The clear, decided from a macro read, takes effect one cycle later.
   // A set of the same sender in the deciding cycle cancels it, as it
   // would have won then, and the read of the bit sees the waiting clear.
+  //
+  // The late set, also decided from a macro read, is written one cycle
+  // later from late_set_q, while rq_sender still holds its sender. A
+  // request of that sender issuing in between reads the bit through
+  // late_pending_head. No clear of the sender can land in between,
+  // because the late set cancels the clear decided in its own cycle.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      clear_q <= 1'b0;
+      clear_q    <= 1'b0;
+      late_set_q <= 1'b0;
     end else begin
-      clear_q <= backlog_clear & !(backlog_set & (backlog_set_sender == backlog_clear_sender));
+      clear_q    <= backlog_clear;
+      late_set_q <= late_set;
     end
-    clear_sender_q <= backlog_clear_sender;
+    clear_sender_q <= ret_sender;
   end
 
+  assign late_pending_head = late_set_q & (rq_sender == head_sender);
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      backlog <= '0;
-    end else begin
-      if (clear_q) begin
-        backlog[clear_sender_q] <= 1'b0;
-      end
-      if (backlog_set) begin
-        backlog[backlog_set_sender] <= 1'b1;
+  // A slice's gate opens in reset and whenever a set or the waiting clear
+  // can address it. rq_issue only happens with a buffered request in the
+  // idle or finish state, and meets the decoded sender last.
+  for (genvar s = 0; s < SLICES; s++) begin : g_backlog
+    logic               open;
+    logic               clear_here;
+    logic               issue_here;
+    logic               late_here;
+    logic               slice_clk;
+    logic [SLICE_W-1:0] bits;
+
+    assign clear_here = clear_q & (clear_sender_q[9:5] == 5'(s));
+    assign issue_here = rq_issue & (head_sender[9:5] == 5'(s));
+    assign late_here  = late_set_q & (rq_sender[9:5] == 5'(s));
+    assign open       = !rst_n | clear_here | late_here
+                      | (issue_state & (head_sender[9:5] == 5'(s)));
+
+    gpac_clock_gate u_gate (
+      .clk     (clk),
+      .enable  (open),
+      .scan_en (scan_en),
+      .gclk    (slice_clk)
+    );
+
+    always_ff @(posedge slice_clk) begin
+      for (int i = 0; i < SLICE_W; i++) begin
+        if (!rst_n) begin
+          bits[i] <= 1'b0;
+        end else begin
+          if (clear_here & (clear_sender_q[4:0] == 5'(i))) begin
+            bits[i] <= 1'b0;
+          end
+          if ((issue_here & (head_sender[4:0] == 5'(i))) | (late_here & (rq_sender[4:0] == 5'(i)))) begin
+            bits[i] <= 1'b1;
+          end
+        end
       end
     end
+
+    assign backlog[SLICE_W*s +: SLICE_W] = bits;
   end
 
   // ====================================================================
@@ -314,7 +528,6 @@ module gpac_req_queue
   // Request engine
   // ====================================================================
   rq_state_t           rq_state;
-  logic [SENDER_W-1:0] rq_sender;
   logic [HANDLE_W-1:0] rq_handle;
   logic [9:0]          rq_units;
   logic [DESC_W-1:0]   rq_desc;
@@ -325,13 +538,11 @@ module gpac_req_queue
   logic [1:0]          late_idx;
   logic                late_cleared;
   logic [DESC_W-1:0]   rq_tail;
-  logic                rq_issue;
   logic                rq_done;
   logic                rq_alloc_ok;
   logic [DESC_W-1:0]   rq_alloc_id;
   logic                rq_busy_sender;
   logic                retire_blocks;
-  logic [SENDER_W-1:0] head_sender;
 
   assign clear_pending_head = clear_q & (clear_sender_q == head_sender);
 
@@ -343,31 +554,45 @@ module gpac_req_queue
   logic                fresh_act_req;
   logic                fresh_act_grant;
 
-  assign head_sender = buf_sender[buf_rd];
-  // Allocation: least loaded bank with a descriptor at hand
-  logic       alloc_has  [4];
-  logic [1:0] alloc_bank;
+  // Allocation: least loaded bank with a descriptor at hand, the lowest
+  // such bank on a tie. The pairwise compares run in parallel.
+  logic              alloc_has  [4];
+  logic              alloc_pick [4];
+  logic [DESC_W-1:0] alloc_id   [4];
 
+  // The fresh counter takes its increment one cycle after the issue, from
+  // fresh_take. The next issue is two cycles away at the earliest, and the
+  // list pop in between reads the counter through fresh_out.
   always_comb begin
-    logic [3:0] best;
-    rq_alloc_ok = 1'b0;
-    alloc_bank  = '0;
-    best        = '1;
     for (int b = 0; b < 4; b++) begin
-      alloc_has[b] = (cache_count[b] != '0) | (fresh[b] != 9'd256);
-      if (alloc_has[b] & (!rq_alloc_ok | (fifo_count[b] < best))) begin
-        rq_alloc_ok = 1'b1;
-        alloc_bank  = 2'(b);
-        best        = fifo_count[b];
-      end
+      fresh_out[b] = (fresh[b] == 9'd256) | ((fresh[b] == 9'd255) & fresh_take[b]);
     end
-    rq_alloc_id = (cache_count[alloc_bank] != '0) ? cache_id[alloc_bank][cache_rd[alloc_bank]]
-                                                 : {fresh[alloc_bank][7:0], alloc_bank};
   end
 
   always_comb begin
     for (int b = 0; b < 4; b++) begin
-      cache_pop[b] = rq_issue & (alloc_bank == 2'(b)) & (cache_count[b] != '0);
+      alloc_has[b] = (cache_count[b] != '0) | (fresh[b] != 9'd256);
+      alloc_id[b]  = (cache_count[b] != '0) ? cache_id[b][cache_rd[b]] : {fresh[b][7:0], 2'(b)};
+    end
+    rq_alloc_ok = 1'b0;
+    rq_alloc_id = '0;
+    for (int b = 0; b < 4; b++) begin
+      alloc_pick[b] = alloc_has[b];
+      for (int j = 0; j < 4; j++) begin
+        if (j < b) begin
+          alloc_pick[b] = alloc_pick[b] & !(alloc_has[j] & (fifo_count[j] <= fifo_count[b]));
+        end else if (j > b) begin
+          alloc_pick[b] = alloc_pick[b] & !(alloc_has[j] & (fifo_count[j] < fifo_count[b]));
+        end
+      end
+      rq_alloc_ok = rq_alloc_ok | alloc_has[b];
+      rq_alloc_id = rq_alloc_id | (alloc_pick[b] ? alloc_id[b] : '0);
+    end
+  end
+
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      cache_pop[b] = rq_issue & alloc_pick[b] & (cache_count[b] != '0);
     end
   end
 
@@ -378,19 +603,20 @@ module gpac_req_queue
     end
   end
 
-  assign rq_issue = init_done_queue & (buf_count != '0) & rq_alloc_ok
-                  & ((rq_state == RQ_IDLE) | rq_done) & !retire_blocks;
-  assign buf_pop  = rq_issue;
+  assign issue_state  = init_done_queue & (buf_count != '0) & ((rq_state == RQ_IDLE) | (rq_state == RQ_FINISH));
+  assign issue_window = init_done_queue & (buf_count != '0) & ((rq_state == RQ_IDLE) | rq_done);
+  assign rq_issue     = issue_window & rq_alloc_ok & !retire_blocks;
+  assign buf_pop      = rq_issue;
 
   // A request that finds its retire already cleared the bit sets it again
-  assign backlog_set        = rq_issue | ((rq_state == RQ_SLICE) & rq_link & late_hit & late_cleared);
-  assign backlog_set_sender = rq_issue ? head_sender : rq_sender;
+  assign late_window = (rq_state == RQ_SLICE) & rq_link;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       rq_state <= RQ_IDLE;
       for (int b = 0; b < 4; b++) begin
-        fresh[b] <= '0;
+        fresh[b]      <= '0;
+        fresh_take[b] <= 1'b0;
       end
     end else begin
       case (rq_state)
@@ -413,24 +639,63 @@ module gpac_req_queue
           end
         end
       endcase
-      if (rq_issue & (cache_count[alloc_bank] == '0)) begin
-        fresh[alloc_bank] <= fresh[alloc_bank] + 9'd1;
+      for (int b = 0; b < 4; b++) begin
+        fresh_take[b] <= rq_issue & alloc_pick[b] & (cache_count[b] == '0);
+        if (fresh_take[b]) begin
+          fresh[b] <= fresh[b] + 9'd1;
+        end
       end
     end
     if (rq_issue) begin
-      rq_sender <= head_sender;
-      rq_handle <= buf_handle[buf_rd];
-      rq_units  <= buf_units[buf_rd];
-      rq_desc   <= rq_alloc_id;
-      rq_link   <= backlog[head_sender] & !clear_pending_head;
+      rq_link <= (backlog[head_sender] | late_pending_head) & !clear_pending_head;
     end
     if (rq_state == RQ_SLICE) begin
-      rq_tail    <= slice_tail;
-      rq_handoff <= rq_link & late_hit & !late_cleared;
       if (rq_link & late_hit) begin
         rq_link <= 1'b0;
       end
     end
+  end
+
+  // The request's fields load through a gate that opens in every cycle
+  // that can issue. Outside a request they are not read, so a load that
+  // is not followed by an issue is harmless.
+  logic request_clk [2];
+
+  for (genvar s = 0; s < 2; s++) begin : g_request_gate
+    gpac_clock_gate u_gate (
+      .clk     (clk),
+      .enable  (issue_window),
+      .scan_en (scan_en),
+      .gclk    (request_clk[s])
+    );
+  end
+
+  always_ff @(posedge request_clk[0]) begin
+    rq_handle <= buf_handle[buf_rd];
+    rq_units  <= buf_units[buf_rd];
+  end
+
+  always_ff @(posedge request_clk[1]) begin
+    rq_sender <= head_sender;
+    rq_desc   <= rq_alloc_id;
+  end
+
+  // Tail and hand-off, taken in the slice cycle
+  logic tail_open;
+  logic tail_clk;
+
+  assign tail_open = (rq_state == RQ_SLICE);
+
+  gpac_clock_gate u_tail_gate (
+    .clk     (clk),
+    .enable  (tail_open),
+    .scan_en (scan_en),
+    .gclk    (tail_clk)
+  );
+
+  always_ff @(posedge tail_clk) begin
+    rq_tail    <= slice_tail;
+    rq_handoff <= rq_link & late_hit & !late_cleared;
   end
 
   // Queue slice: read in the issue cycle, write the new tail next cycle.
@@ -478,17 +743,27 @@ module gpac_req_queue
   // ====================================================================
   // A request linked behind a backlogged sender's tail is announced to the
   // scheduler, which may still hold the tail's word without a successor.
+  logic notice_clk;
+
+  gpac_clock_gate u_notice_gate (
+    .clk     (clk),
+    .enable  (link_grant),
+    .scan_en (scan_en),
+    .gclk    (notice_clk)
+  );
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       nt_valid <= 1'b0;
     end else begin
       nt_valid <= link_grant;
     end
-    if (link_grant) begin
-      nt_tail  <= rq_tail;
-      nt_desc  <= rq_desc;
-      nt_units <= rq_units;
-    end
+  end
+
+  always_ff @(posedge notice_clk) begin
+    nt_tail  <= rq_tail;
+    nt_desc  <= rq_desc;
+    nt_units <= rq_units;
   end
 
   // ====================================================================
@@ -516,6 +791,13 @@ module gpac_req_queue
   logic [1:0]          rt_free_idx;
   logic                rt_alloc;
 
+  // Per-entry compares, from flops
+  logic                same_rq      [RETIRE_N];
+  logic                same_head    [RETIRE_N];
+  logic                late_match   [RETIRE_N];
+  logic                late_first   [RETIRE_N];
+  logic                handoff_hit  [RETIRE_N];
+
   logic                fu_req;
   logic [1:0]          fu_idx;
   logic                fu_is_free;
@@ -527,43 +809,78 @@ module gpac_req_queue
 
   // A retire waiting at the port holds off new requests of its sender,
   // so that a sender sending back to back cannot starve its own retire
+  assign retire_blocks = op_valid & op_retire & (op_sender == head_sender);
+
   always_comb begin
-    retire_blocks = op_valid & op_retire & (op_sender == head_sender);
-    rt_free_slot  = 1'b0;
-    rt_free_idx   = '0;
-    late_hit      = 1'b0;
-    late_idx      = '0;
-    late_cleared  = 1'b0;
+    rt_free_slot = 1'b0;
+    rt_free_idx  = '0;
     for (int i = RETIRE_N - 1; i >= 0; i--) begin
       if (!rt_valid[i]) begin
         rt_free_slot = 1'b1;
         rt_free_idx  = 2'(i);
       end
-      if (rt_valid[i] & (rt_wait_d[i] | rt_cleared[i]) & (rt_sender[i] == rq_sender)
-          & (rt_desc[i] == slice_tail)) begin
-        late_hit     = 1'b1;
-        late_idx     = 2'(i);
-        late_cleared = rt_cleared[i] & !rt_wait_d[i];
-      end
+    end
+  end
+
+  // Tail read against the retires of the same sender, lowest entry first
+  always_comb begin
+    late_hit     = 1'b0;
+    late_idx     = '0;
+    late_cleared = 1'b0;
+    for (int i = 0; i < RETIRE_N; i++) begin
+      same_rq[i]    = (rt_sender[i] == rq_sender);
+      same_head[i]  = (rt_sender[i] == head_sender);
+      late_match[i] = rt_valid[i] & (rt_wait_d[i] | rt_cleared[i]) & same_rq[i]
+                    & (rt_desc[i] == slice_tail);
+      late_first[i] = late_match[i] & !late_hit;
+      late_hit      = late_hit | late_match[i];
+      late_idx      = late_idx | (late_first[i] ? 2'(i) : 2'd0);
+      late_cleared  = late_cleared | (late_first[i] & rt_cleared[i] & !rt_wait_d[i]);
     end
   end
 
   // Hand-off in the cycle the request reads its tail
   logic handoff_now;
-  assign handoff_now = (rq_state == RQ_SLICE) & rq_link & late_hit & !late_cleared;
 
-  // Follow-up enqueues: free the descriptor or fetch the successor
+  always_comb begin
+    handoff_now = 1'b0;
+    for (int i = 0; i < RETIRE_N; i++) begin
+      handoff_hit[i] = late_window & late_first[i] & rt_wait_d[i];
+      handoff_now    = handoff_now | handoff_hit[i];
+    end
+  end
+
+  assign late_set = late_window & late_hit & late_cleared;
+
+  // Follow-up enqueues: free the descriptor or fetch the successor, for
+  // the lowest waiting entry. fu_any marks every bank that some entry
+  // waits for, the lowest or not, and opens the queue slot gates.
+  logic              fu_wait  [RETIRE_N];
+  logic              fu_first [RETIRE_N];
+  logic [DESC_W-1:0] fu_want  [RETIRE_N];
+  logic              fu_to    [4];
+  logic              fu_any   [4];
+
   always_comb begin
     fu_req     = 1'b0;
     fu_idx     = '0;
     fu_is_free = 1'b0;
     fu_desc    = '0;
-    for (int i = RETIRE_N - 1; i >= 0; i--) begin
-      if (rt_valid[i] & (rt_need_free[i] | rt_need_read[i])) begin
-        fu_req     = 1'b1;
-        fu_idx     = 2'(i);
-        fu_is_free = rt_need_free[i];
-        fu_desc    = rt_need_free[i] ? rt_desc[i] : rt_next[i];
+    for (int i = 0; i < RETIRE_N; i++) begin
+      fu_wait[i]  = rt_valid[i] & (rt_need_free[i] | rt_need_read[i]);
+      fu_want[i]  = rt_need_free[i] ? rt_desc[i] : rt_next[i];
+      fu_first[i] = fu_wait[i] & !fu_req;
+      fu_req      = fu_req | fu_wait[i];
+      fu_idx      = fu_idx | (fu_first[i] ? 2'(i) : 2'd0);
+      fu_is_free  = fu_is_free | (fu_first[i] & rt_need_free[i]);
+      fu_desc     = fu_desc | (fu_first[i] ? fu_want[i] : '0);
+    end
+    for (int b = 0; b < 4; b++) begin
+      fu_to[b]  = 1'b0;
+      fu_any[b] = 1'b0;
+      for (int i = 0; i < RETIRE_N; i++) begin
+        fu_to[b]  = fu_to[b] | (fu_first[i] & (fu_want[i][1:0] == 2'(b)));
+        fu_any[b] = fu_any[b] | (fu_wait[i] & (fu_want[i][1:0] == 2'(b)));
       end
     end
   end
@@ -583,24 +900,17 @@ module gpac_req_queue
   // Scheduler operations
   // ====================================================================
   logic       op_grant;
+  logic       op_accept;
   logic [1:0] op_bank;
 
   assign op_bank = op_desc[1:0];
 
-  always_comb begin
-    op_ready = 1'b0;
-    if (op_valid) begin
-      if (op_retire) begin
-        op_ready = op_grant & rt_free_slot
-                 & !(rq_busy_sender & (rq_sender == op_sender))
-                 & !(rq_issue & (head_sender == op_sender));
-      end else begin
-        op_ready = op_grant;
-      end
-    end
-  end
-
-  assign rt_alloc = op_valid & op_ready & op_retire;
+  // A retire also needs a free table entry and must not meet a request of
+  // its sender in progress. A request of its sender that would issue in
+  // the same cycle is already held off by retire_blocks.
+  assign op_accept = !op_retire | (rt_free_slot & !(rq_busy_sender & (rq_sender == op_sender)));
+  assign op_ready  = op_grant & op_accept;
+  assign rt_alloc  = op_valid & op_ready & op_retire;
 
   // ====================================================================
   // Descriptor banks
@@ -628,21 +938,21 @@ module gpac_req_queue
   logic [2:0]  fifo_wr    [4];
   logic        fifo_deq   [4];
   logic        fifo_enq   [4];
+  logic        fifo_write [4];
   mop_t        fifo_in    [4];
-  mop_t        fifo_head  [4];
 
   // Read-modify-write in progress
   logic        rmw_busy   [4];
   logic        rmw_held   [4];
   mop_t        rmw_op     [4];
+  logic [7:0]  rmw_row    [4];
   logic [63:0] rmw_word   [4];
   logic [63:0] rmw_merged [4];
 
   // Access of the previous cycle, to route read data
   logic [2:0]  acc_kind   [4];
-  logic [9:0]  acc_tag    [4];
+  logic [2:0]  acc_tag    [4];
   logic [2:0]  acc_kind_d [4];
-  logic [9:0]  acc_tag_d  [4];
 
   logic        steal      [4];
   logic        rmw_write  [4];
@@ -650,15 +960,21 @@ module gpac_req_queue
   logic        free_exec  [4];
   logic        free_cache [4];
   logic        pop_exec   [4];
-  logic        pop_result [4];
+  logic        chk_exec   [4];
+  logic        pop_cand   [4];
+  logic        chk_cand   [4];
   logic [1:0]  rd_bank_q;
 
   // Enqueue requests per bank
+  logic        link_to    [4];
+  logic        wb_to      [4];
+  logic        op_to      [4];
   logic        enq_link   [4];
   logic        enq_fu     [4];
   logic        enq_wb     [4];
   logic        enq_op     [4];
   logic        enq_pop    [4];
+  logic        pop_want   [4];
   logic        pop_pick   [4];
 
   always_comb begin
@@ -684,60 +1000,70 @@ module gpac_req_queue
     end
   end
 
-  // A bank reaches its queue head when nothing above it wants the bank
-  logic head_ok [4];
+  // A bank reaches its queue head when nothing above it wants the bank.
+  // The scheduler's steal comes last, since it settles late in the cycle.
+  logic head_free [4];
+  logic head_ok   [4];
 
   always_comb begin
     for (int b = 0; b < 4; b++) begin
-      head_ok[b] = !init_active & !steal[b] & !rmw_busy[b]
-                 & !(nd_req & (rq_desc[1:0] == 2'(b)))
-                 & (fifo_count[b] != '0) & (acc_kind[b] != ACC_POP);
+      head_free[b] = !init_active & !rmw_busy[b]
+                   & !(nd_req & (rq_desc[1:0] == 2'(b)))
+                   & (fifo_count[b] != '0) & (acc_kind[b] != ACC_POP);
+      head_ok[b]   = head_free[b] & !steal[b];
     end
   end
 
   // Free-list pops and retire reads: one of each a cycle, so that one
   // port updates the list heads and one clears a backlog bit
-  logic chk_exec [4];
-
   always_comb begin
-    logic pop_taken;
-    logic chk_taken;
-    pop_taken = 1'b0;
-    chk_taken = 1'b0;
     for (int b = 0; b < 4; b++) begin
-      pop_exec[b] = 1'b0;
-      chk_exec[b] = 1'b0;
-      if (head_ok[b] & (fifo_head[b].kind == MOP_POP) & !pop_taken) begin
-        pop_exec[b] = 1'b1;
-        pop_taken   = 1'b1;
-      end
-      if (head_ok[b] & (fifo_head[b].kind == MOP_READ) & !fifo_head[b].arg_a[2] & !chk_taken) begin
-        chk_exec[b] = 1'b1;
-        chk_taken   = 1'b1;
+      pop_cand[b] = head_ok[b] & (fifo_head[b].kind == MOP_POP);
+      chk_cand[b] = head_ok[b] & (fifo_head[b].kind == MOP_READ) & !fifo_head[b].arg_a[2];
+    end
+    for (int b = 0; b < 4; b++) begin
+      pop_exec[b] = pop_cand[b];
+      chk_exec[b] = chk_cand[b];
+      for (int j = 0; j < b; j++) begin
+        pop_exec[b] = pop_exec[b] & !pop_cand[j];
+        chk_exec[b] = chk_exec[b] & !chk_cand[j];
       end
     end
   end
 
-  // Bank access selection
+  // Head execution, written out so that the steal and the priority of
+  // pops and retire reads are the last terms
+  logic run_head  [4];
+  logic rmw_start [4];
+
   always_comb begin
-    free_events   = '0;
-    nd_grant      = 1'b0;
     for (int b = 0; b < 4; b++) begin
-      pop_result[b]     = (acc_kind[b] == ACC_POP);
-      cache_push[b]     = pop_result[b];
-      cache_push_row[b] = list_head[b];
+      run_head[b]   = head_free[b]
+                    & ((fifo_head[b].kind == MOP_LINK) | (fifo_head[b].kind == MOP_OFFSET)
+                       | (fifo_head[b].kind == MOP_FREE)
+                       | ((fifo_head[b].kind == MOP_READ) & fifo_head[b].arg_a[2]));
+      rmw_start[b]  = head_ok[b] & ((fifo_head[b].kind == MOP_LINK) | (fifo_head[b].kind == MOP_OFFSET));
+      head_exec[b]  = (run_head[b] & !steal[b]) | chk_exec[b] | pop_exec[b];
+      free_exec[b]  = head_ok[b] & (fifo_head[b].kind == MOP_FREE);
+      free_cache[b] = free_exec[b] & ((cache_count[b] + 3'(pop_queued[b])) < 3'(CACHE_DEPTH));
+      pop_result[b] = (acc_kind[b] == ACC_POP);
+      cache_push[b] = pop_result[b] | free_cache[b];
+      fifo_deq[b]   = head_exec[b];
     end
+  end
+
+  // Bank access selection. A pop at the head presents the list head as
+  // address whether or not it runs this cycle, since the address of an
+  // idle bank is not used, and so the address waits only for the steal.
+  always_comb begin
+    nd_grant = 1'b0;
     for (int b = 0; b < 4; b++) begin
       bk_ce[b]      = 1'b0;
       bk_we[b]      = 1'b0;
-      bk_addr[b]    = fifo_head[b].row;
+      bk_addr[b]    = (fifo_head[b].kind == MOP_POP) ? list_head[b] : fifo_head[b].row;
       bk_wdata[b]   = '0;
       rmw_write[b]  = 1'b0;
-      head_exec[b]  = 1'b0;
-      free_exec[b]  = 1'b0;
-      free_cache[b] = 1'b0;
       acc_kind_d[b] = ACC_NONE;
-      acc_tag_d[b]  = '0;
       if (init_active) begin
         bk_ce[b]   = 1'b1;
         bk_we[b]   = 1'b1;
@@ -762,26 +1088,16 @@ module gpac_req_queue
         case (fifo_head[b].kind)
           MOP_LINK, MOP_OFFSET: begin
             bk_ce[b]      = 1'b1;
-            head_exec[b]  = 1'b1;
             acc_kind_d[b] = ACC_RMW;
           end
           MOP_READ: begin
             if (fifo_head[b].arg_a[2] | chk_exec[b]) begin
               bk_ce[b]      = 1'b1;
-              head_exec[b]  = 1'b1;
               acc_kind_d[b] = ACC_READ;
-              acc_tag_d[b]  = fifo_head[b].arg_a;
             end
           end
           MOP_FREE: begin
-            head_exec[b] = 1'b1;
-            free_exec[b] = 1'b1;
-            free_events  = free_events + 3'd1;
-            if ((cache_count[b] + 3'(pop_queued[b])) < 3'(CACHE_DEPTH)) begin
-              free_cache[b]     = 1'b1;
-              cache_push[b]     = 1'b1;
-              cache_push_row[b] = fifo_head[b].row;
-            end else begin
+            if (!free_cache[b]) begin
               bk_ce[b]    = 1'b1;
               bk_we[b]    = 1'b1;
               bk_wdata[b] = {list_head[b], 2'(b), list_valid[b], 53'd0};
@@ -790,19 +1106,36 @@ module gpac_req_queue
           default: begin
             if (pop_exec[b]) begin
               bk_ce[b]      = 1'b1;
-              bk_addr[b]    = list_head[b];
-              head_exec[b]  = 1'b1;
               acc_kind_d[b] = ACC_POP;
             end
           end
         endcase
       end
-      fifo_deq[b] = head_exec[b];
+    end
+  end
+
+  // Frees of the cycle, counted into free_count
+  always_comb begin
+    free_events = '0;
+    free_any    = 1'b0;
+    free_one    = 1'b0;
+    for (int b = 0; b < 4; b++) begin
+      free_events = free_events + 3'(free_exec[b]);
+      free_one    = (free_one & !free_exec[b]) | (!free_any & free_exec[b]);
+      free_any    = free_any | free_exec[b];
     end
   end
 
   // Enqueue arbitration: link, retire follow-up, write-back, scheduler op,
   // list pop
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      link_to[b] = link_req & (rq_tail[1:0] == 2'(b));
+      wb_to[b]   = wb_valid & (wb_desc[1:0] == 2'(b));
+      op_to[b]   = op_valid & (op_bank == 2'(b));
+    end
+  end
+
   always_comb begin
     link_grant = 1'b0;
     fu_grant   = 1'b0;
@@ -816,20 +1149,20 @@ module gpac_req_queue
       enq_pop[b]  = 1'b0;
       fifo_in[b]  = '0;
       if (fifo_count[b] != 4'(FIFO_DEPTH)) begin
-        if (link_req & (rq_tail[1:0] == 2'(b))) begin
+        if (link_to[b]) begin
           enq_link[b] = 1'b1;
           fifo_in[b]  = mop_t'{kind: MOP_LINK, row: rq_tail[9:2], arg_a: rq_desc, arg_b: rq_units};
-        end else if (fu_req & (fu_desc[1:0] == 2'(b))) begin
+        end else if (fu_to[b]) begin
           enq_fu[b]  = 1'b1;
           if (fu_is_free) begin
             fifo_in[b] = mop_t'{kind: MOP_FREE, row: fu_desc[9:2], arg_a: 10'd0, arg_b: 10'd0};
           end else begin
             fifo_in[b] = mop_t'{kind: MOP_READ, row: fu_desc[9:2], arg_a: {7'd0, 1'b1, fu_idx}, arg_b: 10'd0};
           end
-        end else if (wb_valid & (wb_desc[1:0] == 2'(b))) begin
+        end else if (wb_to[b]) begin
           enq_wb[b]  = 1'b1;
           fifo_in[b] = mop_t'{kind: MOP_OFFSET, row: wb_desc[9:2], arg_a: wb_offset, arg_b: 10'd0};
-        end else if (op_valid & (op_bank == 2'(b))) begin
+        end else if (op_to[b]) begin
           enq_op[b] = 1'b1;
           if (!op_retire) begin
             fifo_in[b] = mop_t'{kind: MOP_FREE, row: op_desc[9:2], arg_a: 10'd0, arg_b: 10'd0};
@@ -856,21 +1189,47 @@ module gpac_req_queue
     end
   end
 
+  // The slot at fifo_wr is free below a full queue, so it is written in
+  // every cycle that has a candidate for the bank, before arbitration and
+  // before the scheduler's op is known to be accepted. Only an enqueue
+  // moves fifo_wr.
   always_comb begin
     for (int b = 0; b < 4; b++) begin
-      fifo_enq[b] = enq_link[b] | enq_fu[b] | enq_wb[b] | (enq_op[b] & op_ready) | enq_pop[b];
+      fifo_enq[b]   = enq_link[b] | enq_fu[b] | enq_wb[b] | (enq_op[b] & op_accept) | enq_pop[b];
+      fifo_write[b] = (fifo_count[b] != 4'(FIFO_DEPTH))
+                    & (link_to[b] | fu_any[b] | wb_to[b] | op_to[b] | pop_want[b]);
+    end
+  end
+
+  for (genvar b = 0; b < 4; b++) begin : g_fifo
+    for (genvar k = 0; k < FIFO_DEPTH; k++) begin : g_slot
+      logic load;
+      logic slot_clk;
+      mop_t entry;
+
+      assign load = fifo_write[b] & (fifo_wr[b] == 3'(k));
+
+      gpac_clock_gate u_gate (
+        .clk     (clk),
+        .enable  (load),
+        .scan_en (scan_en),
+        .gclk    (slot_clk)
+      );
+
+      always_ff @(posedge slot_clk) begin
+        entry <= fifo_in[b];
+      end
+
+      assign fifo[b][k] = entry;
     end
   end
 
   // Cache refill from a bank's list once its fresh descriptors are used up
   always_comb begin
     for (int b = 0; b < 4; b++) begin
-      pop_pick[b] = list_valid[b] & !pop_queued[b] & (fresh[b] == 9'd256)
-                  & (cache_count[b] < 3'(CACHE_LOW))
-                  & !(link_req & (rq_tail[1:0] == 2'(b)))
-                  & !(fu_req & (fu_desc[1:0] == 2'(b)))
-                  & !(wb_valid & (wb_desc[1:0] == 2'(b)))
-                  & !(op_valid & (op_bank == 2'(b)));
+      pop_want[b] = list_valid[b] & !pop_queued[b] & fresh_out[b]
+                  & (cache_count[b] < 3'(CACHE_LOW));
+      pop_pick[b] = pop_want[b] & !link_to[b] & !fu_to[b] & !wb_to[b] & !op_to[b];
     end
   end
 
@@ -897,10 +1256,14 @@ module gpac_req_queue
         if (fifo_deq[b]) begin
           fifo_rd[b] <= fifo_rd[b] + 3'd1;
         end
-        fifo_count[b] <= fifo_count[b] + 4'(fifo_enq[b]) - 4'(fifo_deq[b]);
+        case ({fifo_enq[b], fifo_deq[b]})
+          2'b10:   fifo_count[b] <= fifo_count[b] + 4'd1;
+          2'b01:   fifo_count[b] <= fifo_count[b] - 4'd1;
+          default: fifo_count[b] <= fifo_count[b];
+        endcase
 
         // Read-modify-write: the write waits while the bank is taken
-        if (head_exec[b] & (acc_kind_d[b] == ACC_RMW)) begin
+        if (rmw_start[b]) begin
           rmw_busy[b] <= 1'b1;
           rmw_held[b] <= 1'b0;
         end else if (rmw_write[b]) begin
@@ -925,16 +1288,61 @@ module gpac_req_queue
       end
     end
     for (int b = 0; b < 4; b++) begin
-      acc_tag[b] <= acc_tag_d[b];
-      if (fifo_enq[b]) begin
-        fifo[b][fifo_wr[b]] <= fifo_in[b];
+      acc_tag[b] <= fifo_head[b].arg_a[2:0];
+      if (rmw_start[b]) begin
+        rmw_row[b] <= fifo_head[b].row;
       end
-      if (head_exec[b] & (acc_kind_d[b] == ACC_RMW)) begin
-        rmw_op[b] <= fifo_head[b];
+    end
+  end
+
+  // Read-modify-write operation and word behind gates. The row drives
+  // wbk_row and keeps its multiplexer, the other fields load whenever an
+  // idle bank has a link or offset in its head slot. The word loads in
+  // every cycle after the read, including the one that writes it back,
+  // because it is read only while rmw_held is set.
+  for (genvar b = 0; b < 4; b++) begin : g_rmw
+    logic       op_open;
+    logic       op_clk;
+    logic       word_open;
+    logic [2:0] kind;
+    logic [9:0] arg_a;
+    logic [9:0] arg_b;
+
+    assign op_open   = !rmw_busy[b]
+                     & ((fifo_head[b].kind == MOP_LINK) | (fifo_head[b].kind == MOP_OFFSET));
+    assign word_open = rmw_busy[b] & (acc_kind[b] == ACC_RMW);
+
+    gpac_clock_gate u_op_gate (
+      .clk     (clk),
+      .enable  (op_open),
+      .scan_en (scan_en),
+      .gclk    (op_clk)
+    );
+
+    always_ff @(posedge op_clk) begin
+      kind  <= fifo_head[b].kind;
+      arg_a <= fifo_head[b].arg_a;
+      arg_b <= fifo_head[b].arg_b;
+    end
+
+    assign rmw_op[b] = mop_t'{kind: kind, row: rmw_row[b], arg_a: arg_a, arg_b: arg_b};
+
+    for (genvar s = 0; s < 2; s++) begin : g_word
+      logic        word_clk;
+      logic [31:0] data;
+
+      gpac_clock_gate u_gate (
+        .clk     (clk),
+        .enable  (word_open),
+        .scan_en (scan_en),
+        .gclk    (word_clk)
+      );
+
+      always_ff @(posedge word_clk) begin
+        data <= rmw_merged[b][32*s +: 32];
       end
-      if (rmw_busy[b] & (acc_kind[b] == ACC_RMW) & !rmw_write[b]) begin
-        rmw_word[b] <= rmw_merged[b];
-      end
+
+      assign rmw_word[b][32*s +: 32] = data;
     end
   end
 
@@ -951,8 +1359,21 @@ module gpac_req_queue
   // ====================================================================
   // Retire table updates
   // ====================================================================
+  // The hand-off's word is written one cycle after the tail compare, from
+  // handoff_q, which keeps the queue slice read off the word registers
+  // and lets them sit behind gates. rq_handle and rq_units cannot change
+  // in the slice cycle, so the word is the same. An activation of the
+  // entry in that cycle takes the word from the request (ra_fresh).
+  logic                handoff_q;
+  logic [1:0]          handoff_idx_q;
+  logic                ret_any;
+  logic [1:0]          ret_idx;
+  logic                ret_nv;
+  logic [RETIRE_N-1:0] word_ret;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      handoff_q <= 1'b0;
       for (int i = 0; i < RETIRE_N; i++) begin
         rt_valid[i]     <= 1'b0;
         rt_wait_d[i]    <= 1'b0;
@@ -962,30 +1383,36 @@ module gpac_req_queue
         rt_act[i]       <= 1'b0;
       end
     end else begin
+      handoff_q <= handoff_now;
       if (rt_alloc) begin
         rt_valid[rt_free_idx]   <= 1'b1;
         rt_wait_d[rt_free_idx]  <= 1'b1;
         rt_late[rt_free_idx]    <= 1'b0;
         rt_cleared[rt_free_idx] <= 1'b0;
       end
-      if (handoff_now) begin
-        rt_late[late_idx] <= 1'b1;
+      for (int i = 0; i < RETIRE_N; i++) begin
+        if (handoff_hit[i]) begin
+          rt_late[i] <= 1'b1;
+        end
       end
       for (int b = 0; b < 4; b++) begin
-        if (acc_kind[b] == ACC_READ) begin
-          if (acc_tag[b][2]) begin
-            rt_wait_n[acc_tag[b][1:0]] <= 1'b0;
-            rt_act[acc_tag[b][1:0]]    <= 1'b1;
-          end else begin
-            rt_wait_d[acc_tag[b][1:0]]    <= 1'b0;
-            rt_need_free[acc_tag[b][1:0]] <= 1'b1;
-            rt_need_read[acc_tag[b][1:0]] <= bk_rdata[b][W_NV];
-            if (!bk_rdata[b][W_NV]) begin
-              if (rd_late[b]) begin
-                rt_act[acc_tag[b][1:0]] <= 1'b1;
-              end else begin
-                rt_cleared[acc_tag[b][1:0]] <= 1'b1;
-              end
+        if ((acc_kind[b] == ACC_READ) & acc_tag[b][2]) begin
+          rt_wait_n[acc_tag[b][1:0]] <= 1'b0;
+          rt_act[acc_tag[b][1:0]]    <= 1'b1;
+        end
+      end
+
+      // A hand-off may arrive in the same cycle as the read that decides
+      for (int i = 0; i < RETIRE_N; i++) begin
+        if (ret_any & (ret_idx == 2'(i))) begin
+          rt_wait_d[i]    <= 1'b0;
+          rt_need_free[i] <= 1'b1;
+          rt_need_read[i] <= ret_nv;
+          if (!ret_nv) begin
+            if (rt_late[i] | handoff_hit[i]) begin
+              rt_act[i] <= 1'b1;
+            end else begin
+              rt_cleared[i] <= 1'b1;
             end
           end
         end
@@ -1008,55 +1435,123 @@ module gpac_req_queue
         end
       end
     end
-    if (rt_alloc) begin
-      rt_sender[rt_free_idx] <= op_sender;
-      rt_desc[rt_free_idx]   <= op_desc;
-    end
-    if (handoff_now) begin
-      rt_next[late_idx] <= rq_desc;
-      rt_word[late_idx] <= nd_word;
+    handoff_idx_q <= late_idx;
+    for (int i = 0; i < RETIRE_N; i++) begin
+      if (handoff_hit[i]) begin
+        rt_next[i] <= rq_desc;
+      end
     end
     for (int b = 0; b < 4; b++) begin
-      if (acc_kind[b] == ACC_READ) begin
-        if (acc_tag[b][2]) begin
-          rt_word[acc_tag[b][1:0]] <= bk_rdata[b];
-        end else if (bk_rdata[b][W_NV]) begin
-          rt_next[acc_tag[b][1:0]] <= bk_rdata[b][W_NEXT +: 10];
+      if ((acc_kind[b] == ACC_READ) & !acc_tag[b][2] & bk_rdata[b][W_NV]) begin
+        rt_next[acc_tag[b][1:0]] <= bk_rdata[b][W_NEXT +: 10];
+      end
+    end
+  end
+
+  // Entry sender and descriptor load while the entry is free and a retire
+  // waits at the port. A free entry is never read.
+  for (genvar i = 0; i < RETIRE_N; i++) begin : g_retire
+    logic                open;
+    logic                entry_clk;
+    logic [SENDER_W-1:0] sender;
+    logic [DESC_W-1:0]   desc;
+
+    assign open = op_valid & op_retire & !rt_valid[i];
+
+    gpac_clock_gate u_gate (
+      .clk     (clk),
+      .enable  (open),
+      .scan_en (scan_en),
+      .gclk    (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      sender <= op_sender;
+      desc   <= op_desc;
+    end
+
+    assign rt_sender[i] = sender;
+    assign rt_desc[i]   = desc;
+  end
+
+  // Activation words: the delayed hand-off or a successor's word
+  always_comb begin
+    for (int i = 0; i < RETIRE_N; i++) begin
+      word_ret[i] = 1'b0;
+      for (int b = 0; b < 4; b++) begin
+        word_ret[i] = word_ret[i] | ((acc_kind[b] == ACC_READ) & acc_tag[b][2] & (acc_tag[b][1:0] == 2'(i)));
+      end
+    end
+  end
+
+  for (genvar i = 0; i < RETIRE_N; i++) begin : g_word
+    logic        open;
+    logic [63:0] load_word;
+
+    assign open = (handoff_q & (handoff_idx_q == 2'(i))) | word_ret[i];
+
+    always_comb begin
+      load_word = nd_word;
+      for (int b = 0; b < 4; b++) begin
+        if ((acc_kind[b] == ACC_READ) & acc_tag[b][2] & (acc_tag[b][1:0] == 2'(i))) begin
+          load_word = bk_rdata[b];
         end
       end
     end
-  end
 
-  // A hand-off may arrive in the same cycle as the read that decides
+    for (genvar s = 0; s < 2; s++) begin : g_slice
+      logic        slice_clk;
+      logic [31:0] data;
 
-  always_comb begin
-    for (int b = 0; b < 4; b++) begin
-      rd_late[b] = rt_late[acc_tag[b][1:0]] | (handoff_now & (late_idx == acc_tag[b][1:0]));
+      gpac_clock_gate u_gate (
+        .clk     (clk),
+        .enable  (open),
+        .scan_en (scan_en),
+        .gclk    (slice_clk)
+      );
+
+      always_ff @(posedge slice_clk) begin
+        data <= load_word[32*s +: 32];
+      end
+
+      assign rt_word[i][32*s +: 32] = data;
     end
   end
 
-  // Backlog clear when the retired descriptor was still the last one
-  // At most one retire read returns in a cycle
+  // Backlog clear when the retired descriptor was still the last one.
+  // Retire reads run through chk_exec, so at most one returns in a cycle,
+  // and the returning entry is selected from flops. The cancel by a set
+  // of the same sender uses the entry's own sender compares.
   always_comb begin
-    backlog_clear        = 1'b0;
-    backlog_clear_sender = '0;
+    ret_any = 1'b0;
+    ret_idx = '0;
+    ret_nv  = 1'b0;
     for (int b = 0; b < 4; b++) begin
-      if ((acc_kind[b] == ACC_READ) & !acc_tag[b][2] & !bk_rdata[b][W_NV] & !rd_late[b]) begin
-        backlog_clear        = 1'b1;
-        backlog_clear_sender = rt_sender[acc_tag[b][1:0]];
+      if ((acc_kind[b] == ACC_READ) & !acc_tag[b][2]) begin
+        ret_any = 1'b1;
+        ret_idx = ret_idx | acc_tag[b][1:0];
+        ret_nv  = ret_nv | bk_rdata[b][W_NV];
       end
     end
+    ret_sender    = rt_sender[ret_idx];
+    backlog_clear = ret_any & !ret_nv & !rt_late[ret_idx] & !handoff_hit[ret_idx]
+                  & !(rq_issue & same_head[ret_idx]) & !(late_set & same_rq[ret_idx]);
   end
 
   // ====================================================================
   // Activation register
   // ====================================================================
-  logic                act_valid_q;
-  logic                act_load;
+  logic act_valid_q;
+  logic act_load;
+  logic act_open;
+  logic ra_fresh;
+  logic act_clk;
 
   assign act_load        = !act_valid_q | act_ready;
   assign ra_grant        = act_load & ra_req;
   assign fresh_act_grant = act_load & !ra_req & fresh_act_req;
+  assign act_open        = ra_grant | fresh_act_grant;
+  assign ra_fresh        = handoff_q & (ra_idx == handoff_idx_q);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -1064,17 +1559,125 @@ module gpac_req_queue
     end else if (act_load) begin
       act_valid_q <= ra_req | fresh_act_req;
     end
-    if (ra_grant) begin
-      act_sender <= rt_sender[ra_idx];
-      act_desc   <= rt_next[ra_idx];
-      act_word   <= rt_word[ra_idx];
-    end else if (fresh_act_grant) begin
-      act_sender <= rq_sender;
-      act_desc   <= rq_desc;
-      act_word   <= nd_word;
+  end
+
+  for (genvar s = 0; s < 2; s++) begin : g_act_word
+    logic        word_clk;
+    logic [31:0] data;
+
+    gpac_clock_gate u_gate (
+      .clk     (clk),
+      .enable  (act_open),
+      .scan_en (scan_en),
+      .gclk    (word_clk)
+    );
+
+    always_ff @(posedge word_clk) begin
+      data <= (ra_req & !ra_fresh) ? rt_word[ra_idx][32*s +: 32] : nd_word[32*s +: 32];
     end
+
+    assign act_word[32*s +: 32] = data;
+  end
+
+  gpac_clock_gate u_act_gate (
+    .clk     (clk),
+    .enable  (act_open),
+    .scan_en (scan_en),
+    .gclk    (act_clk)
+  );
+
+  always_ff @(posedge act_clk) begin
+    act_sender <= ra_req ? rt_sender[ra_idx] : rq_sender;
+    act_desc   <= ra_req ? rt_next[ra_idx] : rq_desc;
   end
 
   assign act_valid = act_valid_q & rst_n;
+
+  // ====================================================================
+  // Checks
+  // ====================================================================
+  // Precomputed ready terms against the sums they replace
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   avail_out == ((avail + 11'(free_count) - 11'(in_valid) + 11'(ev_req_zero)
+                                  + 11'(free_events) - 11'(handshake)) == 11'd0))
+    else $error("precomputed descriptor count differs from the sum");
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   buf_room == ((buf_count_next + 3'(handshake)) < 3'(BUF_DEPTH)))
+    else $error("precomputed buffer room differs from the sum");
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   !in_valid | (in_zero == (in_data[REQ_LENGTH_LSB +: LENGTH_W] == '0)))
+    else $error("zero-length flag differs from the length");
+
+  // Terms copied out of the arrays for the checks
+  logic [SENDER_W-1:0] head_read;
+  logic [3:0]          ret_reads;
+
+  assign head_read = buf_sender[buf_rd];
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   (buf_count == '0) | (head_sender == head_read))
+    else $error("head sender register differs from the buffer head");
+
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      ret_reads[b] = (acc_kind[b] == ACC_READ) & !acc_tag[b][2];
+    end
+  end
+
+  for (genvar b = 0; b < 4; b++) begin : g_check
+    logic [8:0] count;
+    logic       take;
+    logic       limit;
+    logic       enq;
+    logic       slot_write;
+    logic       push;
+    logic       fill;
+    logic       start;
+
+    assign count      = fresh[b];
+    assign take       = fresh_take[b];
+    assign limit      = fresh_out[b];
+    assign enq        = fifo_enq[b];
+    assign slot_write = fifo_write[b];
+    assign push       = cache_push[b];
+    assign fill       = cache_fill[b];
+    assign start      = rmw_start[b];
+
+    assert property (@(posedge clk) disable iff (!rst_n)
+                     limit == ((count + 9'(take)) == 9'd256))
+      else $error("precomputed fresh limit differs from the count");
+
+    assert property (@(posedge clk) disable iff (!rst_n)
+                     !(rq_issue & take))
+      else $error("issue while a fresh increment is pending");
+
+    // Gates that open on a wider condition cover every update
+    assert property (@(posedge clk) disable iff (!rst_n)
+                     !(enq & !slot_write))
+      else $error("enqueue without its slot write");
+
+    assert property (@(posedge clk) disable iff (!rst_n)
+                     !(push & !fill))
+      else $error("cache push without its slot write");
+
+    assert property (@(posedge clk) disable iff (!rst_n)
+                     !(start & !g_rmw[b].op_open))
+      else $error("read-modify-write start without its operation load");
+  end
+
+  // The clear and the delayed hand-off rely on these
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   (ret_reads & (ret_reads - 4'd1)) == 4'd0)
+    else $error("two retire reads returned in one cycle");
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   !(handoff_q & word_ret[handoff_idx_q]))
+    else $error("successor word returned in the cycle after a hand-off");
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   !(late_set_q & clear_q & (clear_sender_q == rq_sender)))
+    else $error("clear of a sender with a late set pending");
 
 endmodule

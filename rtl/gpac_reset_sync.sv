@@ -14,9 +14,11 @@ module gpac_reset_sync #(
   logic [STAGES-1:0] stage;
 
   // These are the only flops with an asynchronous clear. Scan bypasses
-  // them, so the pin drives the reset directly in test mode.
+  // them, so the pin drives the reset directly in test mode. The keep
+  // attribute stops synthesis from merging two chains on the same reset
+  // pin, which would give the port reset the core reset's fanout again.
   if (STAGES == 1) begin : g_single
-    always_ff @(posedge clk or negedge arst_n) begin
+    (* keep *) always_ff @(posedge clk or negedge arst_n) begin
       if (!arst_n) begin
         stage <= '0;
       end else begin
@@ -24,7 +26,7 @@ module gpac_reset_sync #(
       end
     end
   end else begin : g_chain
-    always_ff @(posedge clk or negedge arst_n) begin
+    (* keep *) always_ff @(posedge clk or negedge arst_n) begin
       if (!arst_n) begin
         stage <= '0;
       end else begin

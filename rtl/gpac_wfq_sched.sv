@@ -9,6 +9,7 @@ module gpac_wfq_sched
 ) (
   input  logic                clk,
   input  logic                rst_n,
+  input  logic                scan_en,
   input  logic [6:0]          cfg_max_pull,
 
   // Pull stream to the pacer
@@ -141,6 +142,12 @@ module gpac_wfq_sched
     return (units >= {4'd0, limit}) ? limit : units[6:0];
   endfunction
 
+  // clip(units + 1, limit), compared on units itself so that the
+  // increment runs beside the compare
+  function automatic logic [6:0] clip_next(input logic [9:0] units, input logic [6:0] limit);
+    return ((limit == '0) | (11'(units) >= (11'(limit) - 11'd1))) ? limit : 7'(units + 10'd1);
+  endfunction
+
   function automatic logic bank_of(input logic [SENDER_W-1:0] sender);
     return ^sender;
   endfunction
@@ -238,6 +245,13 @@ module gpac_wfq_sched
   logic             s1_link;
   logic [1:0]       s1_link_idx;
 
+  // Counters as they will stand in the next cycle
+  logic [1:0]       out_count_next;
+  logic [1:0]       park_count_next;
+  logic [4:0]       push_count_next;
+  logic [3:0]       opq_count_next;
+  logic             wt_urgent_next;
+
   // Served entry and the entries outside the list it is chosen from
   entry_t           sv;
   entry_t           ir;
@@ -267,7 +281,8 @@ module gpac_wfq_sched
   logic [6:0]          rab_nfirst [RAB_N];
   logic [RAB_W-1:0]    rab_wr;
 
-  // Lookup for the head's successor
+  // Lookup for the served entry's successor, matched in the cycle before
+  logic [RAB_N-1:0]    rab_match_q;
   logic                hit;
   logic [RAB_W-1:0]    hit_idx;
   logic [HANDLE_W-1:0] hit_handle;
@@ -285,7 +300,7 @@ module gpac_wfq_sched
     hit_nunits = '0;
     hit_nfirst = '0;
     for (int i = 0; i < RAB_N; i++) begin
-      if (rab_valid[i] & (rab_desc[i] == sv.next)) begin
+      if (rab_match_q[i]) begin
         hit        = 1'b1;
         hit_idx    = RAB_W'(i);
         hit_handle = hit_handle | rab_handle[i];
@@ -340,12 +355,40 @@ module gpac_wfq_sched
           link_valid[i] <= 1'b1;
         end
       end
-      if (link_keep & (link_free == 2'(i))) begin
-        link_tail[i]  <= nt_tail;
-        link_desc[i]  <= nt_desc;
-        link_units[i] <= nt_units;
-        link_first[i] <= clip(11'(nt_units) + 11'd1, cfg_max_pull);
+    end
+  end
+
+  // A free entry takes every notice's fields, kept or not, so that the
+  // gates open on flops alone: only a kept notice makes the entry valid.
+  localparam int LINK_W = 2 * DESC_W + 10 + 7;
+
+  logic [LINK_W-1:0] link_d;
+
+  assign link_d = {nt_tail, nt_desc, nt_units, clip(11'(nt_units) + 11'd1, cfg_max_pull)};
+
+  for (genvar e = 0; e < LINK_N; e++) begin : g_link
+    logic [LINK_W-1:0] fields;
+
+    assign {link_tail[e], link_desc[e], link_units[e], link_first[e]} = fields;
+
+    for (genvar g = 0; g < (LINK_W + 31) / 32; g++) begin : g_slice
+      localparam int LSB = 32 * g;
+      localparam int MSB = (LSB + 32 < LINK_W) ? LSB + 31 : LINK_W - 1;
+      logic           gclk;
+      logic [MSB:LSB] q;
+
+      gpac_clock_gate u_gate (
+        .clk     (clk),
+        .enable  (nt_valid & link_room & (link_free == 2'(e))),
+        .scan_en (scan_en),
+        .gclk    (gclk)
+      );
+
+      always_ff @(posedge gclk) begin
+        q <= link_d[MSB:LSB];
       end
+
+      assign fields[MSB:LSB] = q;
     end
   end
 
@@ -383,7 +426,8 @@ module gpac_wfq_sched
   localparam logic [1:0] SRC_IR   = 2'd1;
   localparam logic [1:0] SRC_PARK = 2'd2;
 
-  logic        src_ok;
+  logic        serve_q;
+  logic        chain_q;
   logic [1:0]  src;
   logic [1:0]  src_park;
   logic [23:0] sv_key;
@@ -417,14 +461,10 @@ module gpac_wfq_sched
   end
 
   assign head_change = sv.more & sv.nchg;
-
-  assign serve = serve_cycle & sv_valid & (out_count <= 2'd1) & !wt_urgent & src_ok
-               & (!head_change | (park_count < 2'(PARK_N)))
-               & (push_count <= 5'(PUSH_DEPTH - 6)) & (opq_count <= 4'(OPQ_DEPTH - 2));
-
-  assign list_pop   = serve & (src == SRC_LIST);
-  assign next_key   = sv_key + {2'b00, sv.step};
-  assign chain_read = serve & head_change & hit & hit_nv;
+  assign serve       = serve_q;
+  assign list_pop    = serve & (src == SRC_LIST);
+  assign next_key    = sv_key + {2'b00, sv.step};
+  assign chain_read  = serve & chain_q;
 
   // Pull k+1 and what follows it, decided now so the restamp inserts
   // next cycle
@@ -472,22 +512,37 @@ module gpac_wfq_sched
         vtime <= sv_key;
       end
     end
-    if (serve) begin
-      s1         <= sv;
-      s1_key     <= next_key;
-      s1_hit     <= hit;
-      s1_chain   <= chain_read;
-      s1_more    <= n_more;
-      s1_nchg    <= n_nchg;
-      s1_nsize   <= n_nsize;
-      s1_whandle <= hit_handle;
-      s1_wnext   <= hit_next;
-      s1_wnv     <= hit_nv;
-      s1_wnunits <= hit_nunits;
-      s1_link_idx   <= lk_idx;
-      s1_link_desc  <= lk_desc;
-      s1_link_units <= lk_units;
+  end
+
+  // Loaded by a serve, on gated clocks
+  localparam int S1_W = ENTRY_W + 24 + 4 + 7 + HANDLE_W + 2 * DESC_W + 20 + 1 + 2 + RAB_W;
+
+  logic [S1_W-1:0] s1_d;
+  logic [S1_W-1:0] s1_q;
+
+  assign s1_d = {sv, next_key, hit, chain_read, n_more, n_nchg, n_nsize, hit_handle, hit_next, hit_nv,
+                 hit_nunits, lk_idx, lk_desc, lk_units, hit_idx};
+  assign {s1, s1_key, s1_hit, s1_chain, s1_more, s1_nchg, s1_nsize, s1_whandle, s1_wnext, s1_wnv,
+          s1_wnunits, s1_link_idx, s1_link_desc, s1_link_units, hit_idx_q} = s1_q;
+
+  for (genvar g = 0; g < (S1_W + 31) / 32; g++) begin : g_s1
+    localparam int LSB = 32 * g;
+    localparam int MSB = (LSB + 32 < S1_W) ? LSB + 31 : S1_W - 1;
+    logic           gclk;
+    logic [MSB:LSB] q;
+
+    gpac_clock_gate u_gate (
+      .clk     (clk),
+      .enable  (serve),
+      .scan_en (scan_en),
+      .gclk    (gclk)
+    );
+
+    always_ff @(posedge gclk) begin
+      q <= s1_d[MSB:LSB];
     end
+
+    assign s1_q[MSB:LSB] = q;
   end
 
   // ====================================================================
@@ -603,50 +658,113 @@ module gpac_wfq_sched
         ir_valid <= f3_valid;
       end
     end
+  end
+
+  // Stage contents, all moving together on gated clocks. Stage 1 holds
+  // no pull after the first and stage 2 no step or remainder, so those
+  // fields stay zero and are not stored.
+  entry_t      f1_d;
+  logic [10:0] f1_rem_d;
+  logic [10:0] f1_nunits_d;
+  entry_t      f2_d;
+  logic [10:0] f2_base_d;
+  entry_t      f3_d;
+  logic [21:0] f3_prod_d;
+
+  always_comb begin
+    f1_d           = '0;
+    f1_d.sender    = fm_in_sender;
+    f1_d.weight    = fm_in_weight;
+    f1_d.desc      = fm_in_desc;
+    f1_d.handle    = fm_in_word[W_HANDLE +: HANDLE_W];
+    f1_d.offset    = fm_in_word[W_OFFSET +: OFFSET_W];
+    f1_d.next      = fm_in_word[W_NEXT +: DESC_W];
+    f1_d.nvalid    = fm_in_word[W_NV];
+    f1_d.nunits    = fm_in_word[W_NUNITS +: 10];
+    f1_rem_d       = 11'(fm_in_word[W_UNITS +: 10]) + 11'd1 - 11'(fm_in_word[W_OFFSET +: OFFSET_W]);
+    f1_d.size      = clip(f1_rem_d, cfg_max_pull);
+    f1_nunits_d    = 11'(fm_in_word[W_NUNITS +: 10]) + 11'd1;
+
+    f2_d = f1;
+    if (f1_r1 != '0) begin
+      f2_d.more  = 1'b1;
+      f2_d.nchg  = 1'b0;
+      f2_d.nsize = clip(f1_r1, cfg_max_pull);
+      f2_base_d  = f1_r1;
+    end else begin
+      f2_d.more  = f1.nvalid;
+      f2_d.nchg  = 1'b1;
+      f2_d.nsize = clip(f1_nunits, cfg_max_pull);
+      f2_base_d  = f1_nunits;
+    end
+
+    f3_d      = f2;
+    f3_d.nrem = 10'(f2_base - 11'(f2.nsize));
+    f3_d.step = 22'(f2.nsize) * 22'(f2.weight);
+    f3_prod_d = 22'(f2.size) * 22'(f2.weight);
+  end
+
+  localparam int F1_W = 2 + 24 + SENDER_W + 16 + 2 * DESC_W + HANDLE_W + OFFSET_W + 1 + 10 + 7 + 22;
+  localparam int F2_W = 2 + 24 + ENTRY_W - 32 + 11;
+  localparam int F3_W = 2 + 24 + ENTRY_W + 22;
+  localparam int IR_W = 2 + ENTRY_W + 22;
+  localparam int FM_W = F1_W + F2_W + F3_W + IR_W;
+
+  logic [FM_W-1:0] fm_d;
+  logic [FM_W-1:0] fm_q;
+
+  assign fm_d = {fm_in_kind, fm_in_key, f1_d.sender, f1_d.weight, f1_d.desc, f1_d.handle, f1_d.offset,
+                 f1_d.size, f1_d.next, f1_d.nvalid, f1_d.nunits, f1_rem_d, f1_nunits_d,
+                 f1_kind, f1_key, f2_d.sender, f2_d.weight, f2_d.more, f2_d.nsize, f2_d.nchg, f2_d.desc,
+                 f2_d.handle, f2_d.offset, f2_d.size, f2_d.next, f2_d.nvalid, f2_d.nunits, f2_base_d,
+                 f2_kind, f2_key, f3_d, f3_prod_d,
+                 f3_kind, f3, f3_prod};
+
+  always_comb begin
+    f1 = '0;
+    f2 = '0;
+    {f1_kind, f1_key, f1.sender, f1.weight, f1.desc, f1.handle, f1.offset,
+     f1.size, f1.next, f1.nvalid, f1.nunits, f1_rem, f1_nunits,
+     f2_kind, f2_key, f2.sender, f2.weight, f2.more, f2.nsize, f2.nchg, f2.desc,
+     f2.handle, f2.offset, f2.size, f2.next, f2.nvalid, f2.nunits, f2_base,
+     f3_kind, f3_key, f3, f3_prod,
+     ir_kind, ir, ir_prod} = fm_q;
+  end
+
+  for (genvar g = 0; g < (FM_W + 31) / 32; g++) begin : g_fm
+    localparam int LSB = 32 * g;
+    localparam int MSB = (LSB + 32 < FM_W) ? LSB + 31 : FM_W - 1;
+    logic           gclk;
+    logic [MSB:LSB] q;
+
+    gpac_clock_gate u_gate (
+      .clk     (clk),
+      .enable  (fm_move),
+      .scan_en (scan_en),
+      .gclk    (gclk)
+    );
+
+    always_ff @(posedge gclk) begin
+      q <= fm_d[MSB:LSB];
+    end
+
+    assign fm_q[MSB:LSB] = q;
+  end
+
+  // A waiting activation is stamped again from V every cycle
+  logic ir_key_clk;
+
+  gpac_clock_gate u_ir_key_gate (
+    .clk     (clk),
+    .enable  (fm_move | (ir_kind == KIND_ACT)),
+    .scan_en (scan_en),
+    .gclk    (ir_key_clk)
+  );
+
+  always_ff @(posedge ir_key_clk) begin
     if (fm_move) begin
-      f1_kind          <= fm_in_kind;
-      f1_key           <= fm_in_key;
-      f1               <= '0;
-      f1.sender        <= fm_in_sender;
-      f1.weight        <= fm_in_weight;
-      f1.desc          <= fm_in_desc;
-      f1.handle        <= fm_in_word[W_HANDLE +: HANDLE_W];
-      f1.offset        <= fm_in_word[W_OFFSET +: OFFSET_W];
-      f1.next          <= fm_in_word[W_NEXT +: DESC_W];
-      f1.nvalid        <= fm_in_word[W_NV];
-      f1.nunits        <= fm_in_word[W_NUNITS +: 10];
-      f1.size          <= clip(11'(fm_in_word[W_UNITS +: 10]) + 11'd1 - 11'(fm_in_word[W_OFFSET +: OFFSET_W]), cfg_max_pull);
-      f1_rem           <= 11'(fm_in_word[W_UNITS +: 10]) + 11'd1 - 11'(fm_in_word[W_OFFSET +: OFFSET_W]);
-      f1_nunits        <= 11'(fm_in_word[W_NUNITS +: 10]) + 11'd1;
-
-      f2_kind          <= f1_kind;
-      f2_key           <= f1_key;
-      f2               <= f1;
-      if (f1_r1 != '0) begin
-        f2.more  <= 1'b1;
-        f2.nchg  <= 1'b0;
-        f2.nsize <= clip(f1_r1, cfg_max_pull);
-        f2_base  <= f1_r1;
-      end else begin
-        f2.more  <= f1.nvalid;
-        f2.nchg  <= 1'b1;
-        f2.nsize <= clip(f1_nunits, cfg_max_pull);
-        f2_base  <= f1_nunits;
-      end
-
-      f3_kind          <= f2_kind;
-      f3_key           <= f2_key;
-      f3               <= f2;
-      f3.nrem          <= 10'(f2_base - 11'(f2.nsize));
-      f3.step          <= 22'(f2.nsize) * 22'(f2.weight);
-      f3_prod          <= 22'(f2.size) * 22'(f2.weight);
-
-      ir_kind          <= f3_kind;
-      ir               <= f3;
-      ir_prod          <= f3_prod;
-      ir_key           <= (f3_kind == KIND_ACT) ? (vtime + {2'b00, f3_prod}) : f3_key;
-    end else if (ir_kind == KIND_ACT) begin
-      // A waiting activation is stamped again from V every cycle
+      ir_key <= (f3_kind == KIND_ACT) ? (vtime + {2'b00, f3_prod}) : f3_key;
+    end else begin
       ir_key <= vtime + {2'b00, ir_prod};
     end
   end
@@ -673,18 +791,20 @@ module gpac_wfq_sched
   assign ir_push = ir_take & !ir_insert;
 
   // List insert: restamp in the cycle after a serve, parked restamps and
-  // former results in serve cycles
+  // former results in serve cycles. A restamp waits in s1 only between
+  // serves, and a park taken shuts the former out, so key and entry are
+  // chosen by those flags and not by the insert decisions, which compare
+  // against the last key.
+  assign ins_valid = rs_insert | (pk_take & pk_insert) | (ir_take & ir_insert);
+
   always_comb begin
-    if (rs_insert) begin
-      ins_valid = 1'b1;
+    if (s1_valid) begin
       ins_key   = s1_key;
       ins_entry = rs;
     end else if (pk_take) begin
-      ins_valid = pk_insert;
       ins_key   = pk_key;
       ins_entry = pk;
     end else begin
-      ins_valid = ir_take & ir_insert;
       ins_key   = ir_key;
       ins_entry = ir;
     end
@@ -699,33 +819,28 @@ module gpac_wfq_sched
   // or inserted. No serve passes a parked stamp that is not complete.
   logic                park_valid  [PARK_N];
   logic                park_landed [PARK_N];
-  logic [6:0]          park_nsize  [PARK_N];
   logic [9:0]          park_nrem   [PARK_N];
   logic [1:0]          park_free_idx;
-  logic                pk_sel;
+  logic                pk_take_q;
   logic [1:0]          pk_idx;
   logic                pk_served;
 
   always_comb begin
     park_free_idx = '0;
-    pk_sel        = 1'b0;
-    pk_idx        = '0;
     for (int i = PARK_N - 1; i >= 0; i--) begin
       if (!park_valid[i]) begin
         park_free_idx = 2'(i);
       end
-      if (park_valid[i] & park_ready[i]) begin
-        pk_sel = 1'b1;
-        pk_idx = 2'(i);
-      end
     end
   end
 
+  // The lowest complete park that a serve cycle does not serve is taken
+  // to the list or the calendar. Both are decided in the cycle before.
   assign pk        = pk_entry[pk_idx];
   assign pk_key    = park_key[pk_idx];
   assign pk_served = serve & (src == SRC_PARK);
   assign pk_insert = list_full | cal_empty | (last_valid & precedes(pk_key, last_key));
-  assign pk_take   = serve_cycle & pk_sel & !pk_served & (push_count <= 5'(PUSH_DEPTH - 6));
+  assign pk_take   = pk_take_q;
 
   // ====================================================================
   // Serve source for the next cycle
@@ -806,11 +921,9 @@ module gpac_wfq_sched
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       src      <= SRC_LIST;
-      src_ok   <= 1'b1;
       src_park <= '0;
     end else begin
       src      <= src_next;
-      src_ok   <= src_ok_next;
       src_park <= pk_cand_idx;
     end
   end
@@ -831,6 +944,8 @@ module gpac_wfq_sched
   logic [2:0]          rf_free_idx;
   logic                rf_pick;
   logic [2:0]          rf_pick_idx;
+
+  logic                rf_valid_next [REFILL_N];
 
   always_comb begin
     rf_count    = '0;
@@ -1057,7 +1172,22 @@ module gpac_wfq_sched
   end
 
   assign land_block  = (s1_done & (s1.desc == rd_tag_desc)) | (done_q & (done_desc_q == rd_tag_desc));
-  assign land_nfirst = clip(11'(rd_word[W_NUNITS +: 10]) + 11'd1, cfg_max_pull);
+  assign land_nfirst = clip_next(rd_word[W_NUNITS +: 10], cfg_max_pull);
+
+  // Consumed, freed or replaced by a newer copy
+  logic [RAB_N-1:0] rab_clear;
+  logic [RAB_N-1:0] rab_set;
+  logic [RAB_N-1:0] rab_keep;
+
+  always_comb begin
+    for (int i = 0; i < RAB_N; i++) begin
+      rab_clear[i] = (s1_valid & s1_hit & s1.nchg & (hit_idx_q == RAB_W'(i)))
+                   | (s1_done & (rab_desc[i] == s1.desc))
+                   | (land_rab & (rab_desc[i] == rd_tag_desc));
+      rab_set[i]   = land_rab & !land_block & (rab_slot == RAB_W'(i));
+      rab_keep[i]  = rab_valid[i] & !rab_clear[i];
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -1067,35 +1197,121 @@ module gpac_wfq_sched
       end
     end else begin
       for (int i = 0; i < RAB_N; i++) begin
-        // Consumed, freed or replaced by a newer copy
-        if ((s1_valid & s1_hit & s1.nchg & (hit_idx_q == RAB_W'(i)))
-            | (s1_done & (rab_desc[i] == s1.desc))
-            | (land_rab & (rab_desc[i] == rd_tag_desc))) begin
-          rab_valid[i] <= 1'b0;
-        end
+        rab_valid[i] <= rab_keep[i] | rab_set[i];
       end
-      if (land_rab & !land_block) begin
-        rab_valid[rab_slot] <= 1'b1;
-        if (!rab_space) begin
-          rab_wr <= rab_wr + RAB_W'(1);
-        end
+      if (land_rab & !land_block & !rab_space) begin
+        rab_wr <= rab_wr + RAB_W'(1);
       end
-    end
-    if (land_rab & !land_block) begin
-      rab_desc[rab_slot]   <= rd_tag_desc;
-      rab_handle[rab_slot] <= rd_word[W_HANDLE +: HANDLE_W];
-      rab_next[rab_slot]   <= rd_word[W_NEXT +: DESC_W];
-      rab_nv[rab_slot]     <= rd_word[W_NV];
-      rab_nunits[rab_slot] <= rd_word[W_NUNITS +: 10];
-      rab_nfirst[rab_slot] <= land_nfirst;
     end
   end
 
+  localparam int RAB_ENTRY_W = 2 * DESC_W + HANDLE_W + 1 + 10 + 7;
+
+  logic [RAB_ENTRY_W-1:0] rab_d;
+
+  assign rab_d = {rd_tag_desc, rd_word[W_HANDLE +: HANDLE_W], rd_word[W_NEXT +: DESC_W], rd_word[W_NV],
+                  rd_word[W_NUNITS +: 10], land_nfirst};
+
+  for (genvar e = 0; e < RAB_N; e++) begin : g_rab
+    logic [RAB_ENTRY_W-1:0] fields;
+
+    assign {rab_desc[e], rab_handle[e], rab_next[e], rab_nv[e], rab_nunits[e], rab_nfirst[e]} = fields;
+
+    for (genvar g = 0; g < (RAB_ENTRY_W + 31) / 32; g++) begin : g_slice
+      localparam int LSB = 32 * g;
+      localparam int MSB = (LSB + 32 < RAB_ENTRY_W) ? LSB + 31 : RAB_ENTRY_W - 1;
+      logic           gclk;
+      logic [MSB:LSB] q;
+
+      gpac_clock_gate u_gate (
+        .clk     (clk),
+        .enable  (rab_set[e]),
+        .scan_en (scan_en),
+        .gclk    (gclk)
+      );
+
+      always_ff @(posedge gclk) begin
+        q <= rab_d[MSB:LSB];
+      end
+
+      assign fields[MSB:LSB] = q;
+    end
+  end
+
+  // ====================================================================
+  // Serve decision for the next cycle
+  // ====================================================================
+  // Serves come every second cycle, so each is decided in the cycle before
+  // and held in flops. The entry it takes is known by then: the list head,
+  // or this cycle's insert if that goes ahead of it (nothing pops between
+  // serves), the former's result, which holds still while it is the
+  // source, or a landed park. The read-ahead buffer and the counters are
+  // taken as they will stand after this cycle. Nothing is served before
+  // the initialization pass ends, so the phase alone marks a serve cycle.
+  logic             ins_first;
+  entry_t           pk_cand_entry;
+  logic             tag_head;
+  logic             tag_ins;
+  logic             tag_ir;
+  logic             tag_park;
+  logic [RAB_N-1:0] match_head;
+  logic [RAB_N-1:0] match_ins;
+  logic [RAB_N-1:0] match_ir;
+  logic [RAB_N-1:0] match_park;
+  logic [RAB_N-1:0] match_next;
+  logic [RAB_N-1:0] nv_next;
+  logic             change_next;
+  logic             serve_next;
+
+  assign ins_first     = ins_valid & (!head_valid | precedes(ins_key, head_key));
+  assign pk_cand_entry = pk_entry[pk_cand_idx];
+
+  // A landing entry is compared with the landing descriptor
+  assign tag_head = rd_tag_desc == head.next;
+  assign tag_ins  = rd_tag_desc == ins_entry.next;
+  assign tag_ir   = rd_tag_desc == ir.next;
+  assign tag_park = rd_tag_desc == pk_cand_entry.next;
+
+  always_comb begin
+    for (int i = 0; i < RAB_N; i++) begin
+      match_head[i] = rab_set[i] ? tag_head : (rab_keep[i] & (rab_desc[i] == head.next));
+      match_ins[i]  = rab_set[i] ? tag_ins  : (rab_keep[i] & (rab_desc[i] == ins_entry.next));
+      match_ir[i]   = rab_set[i] ? tag_ir   : (rab_keep[i] & (rab_desc[i] == ir.next));
+      match_park[i] = rab_set[i] ? tag_park : (rab_keep[i] & (rab_desc[i] == pk_cand_entry.next));
+      nv_next[i]    = rab_set[i] ? rd_word[W_NV] : rab_nv[i];
+    end
+  end
+
+  always_comb begin
+    case (src_next)
+      SRC_PARK: begin
+        match_next  = match_park;
+        change_next = pk_cand_entry.more & pk_cand_entry.nchg;
+      end
+      SRC_IR: begin
+        match_next  = match_ir;
+        change_next = ir.more & ir.nchg;
+      end
+      default: begin
+        match_next  = ins_first ? match_ins : match_head;
+        change_next = ins_first ? (ins_entry.more & ins_entry.nchg) : (head.more & head.nchg);
+      end
+    endcase
+  end
+
+  assign serve_next = ((src_next != SRC_LIST) | head_valid | ins_valid) & src_ok_next
+                    & (out_count_next <= 2'd1) & !wt_urgent_next
+                    & (!change_next | (park_count_next < 2'(PARK_N)))
+                    & (push_count_next <= 5'(PUSH_DEPTH - 6)) & (opq_count_next <= 4'(OPQ_DEPTH - 2));
 
   always_ff @(posedge clk) begin
-    if (serve) begin
-      hit_idx_q <= hit_idx;
+    if (!rst_n) begin
+      serve_q <= 1'b0;
+    end else begin
+      serve_q <= phase & serve_next;
     end
+    chain_q     <= change_next & (|(match_next & nv_next));
+    rab_match_q <= match_next;
   end
 
   // ====================================================================
@@ -1201,25 +1417,24 @@ module gpac_wfq_sched
   push_t       push_b_data;
   logic        push_deq;
   push_t       push_head;
+  push_t       push_cand [2];
 
   op_t         opq [OPQ_DEPTH];
   logic [2:0]  opq_rd;
   logic [2:0]  opq_wr;
 
-  assign push_head = push_fifo[push_rd];
+  assign push_count_next = push_count + 5'(push_a) + 5'(push_b) - 5'(push_deq);
 
-  // Two sources a cycle: restamp or refill return, and an eviction
+  // Two sources a cycle: restamp or refill return, and an eviction. The
+  // first source's data is chosen as the list insert's is.
+  assign push_a = rs_push | (pk_take & !pk_insert) | ir_push;
+
   always_comb begin
-    push_a      = 1'b0;
-    push_a_data = '0;
-    if (rs_push) begin
-      push_a      = 1'b1;
+    if (s1_valid) begin
       push_a_data = '{sender: rs.sender, key: s1_key, desc: rs.desc, offset: rs.offset};
-    end else if (pk_take & !pk_insert) begin
-      push_a      = 1'b1;
+    end else if (pk_take) begin
       push_a_data = '{sender: pk.sender, key: pk_key, desc: pk.desc, offset: '0};
-    end else if (ir_push) begin
-      push_a      = 1'b1;
+    end else begin
       push_a_data = '{sender: ir.sender, key: ir_key, desc: ir.desc, offset: ir.offset};
     end
     push_b      = evict_valid;
@@ -1234,17 +1449,68 @@ module gpac_wfq_sched
     end else begin
       push_wr    <= push_wr + 4'(push_a) + 4'(push_b);
       push_rd    <= push_rd + 4'(push_deq);
-      push_count <= push_count + 5'(push_a) + 5'(push_b) - 5'(push_deq);
-    end
-    if (push_a) begin
-      push_fifo[push_wr] <= push_a_data;
-    end
-    if (push_b) begin
-      push_fifo[push_wr + 4'(push_a)] <= push_b_data;
+      push_count <= push_count_next;
     end
   end
 
+  // Entries on gated clocks. The write position and the one after it,
+  // when an eviction arrives, are opened on the pointer alone, so a free
+  // entry may take data that no push meant for it. The queue never holds
+  // more than 13 entries (the serve, park and former limits allow one new
+  // entry a cycle while it holds 10 or fewer, and an eviction lands one
+  // cycle after its insert), so both positions are always free.
+  localparam int PUSH_W = $bits(push_t);
+
+  for (genvar e = 0; e < PUSH_DEPTH; e++) begin : g_push
+    logic at_write;
+    logic after_write;
+
+    assign at_write    = push_wr == 4'(e);
+    assign after_write = (push_wr + 4'd1) == 4'(e);
+
+    for (genvar g = 0; g < (PUSH_W + 31) / 32; g++) begin : g_slice
+      localparam int LSB = 32 * g;
+      localparam int MSB = (LSB + 32 < PUSH_W) ? LSB + 31 : PUSH_W - 1;
+      logic           gclk;
+      logic [MSB:LSB] q;
+
+      gpac_clock_gate u_gate (
+        .clk     (clk),
+        .enable  (at_write | (after_write & push_b)),
+        .scan_en (scan_en),
+        .gclk    (gclk)
+      );
+
+      always_ff @(posedge gclk) begin
+        q <= (at_write & push_a) ? push_a_data[MSB:LSB] : push_b_data[MSB:LSB];
+      end
+
+      assign push_fifo[e][MSB:LSB] = q;
+    end
+  end
+
+  // The head is held in flops, so that the calendar engines start from a
+  // register: the entry at the read pointer as it stands after this
+  // cycle's writes, for a pointer that stays and for one that moves on
+  always_comb begin
+    for (int d = 0; d < 2; d++) begin
+      push_cand[d] = push_fifo[push_rd + 4'(d)];
+      if (push_a & (push_wr == push_rd + 4'(d))) begin
+        push_cand[d] = push_a_data;
+      end
+      if (push_b & ((push_wr + 4'(push_a)) == push_rd + 4'(d))) begin
+        push_cand[d] = push_b_data;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    push_head <= push_deq ? push_cand[1] : push_cand[0];
+  end
+
   // Free or retire of the served pull's descriptor
+  assign opq_count_next = opq_count + 4'(s1_done) - 4'(op_valid & op_ready);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       opq_rd    <= '0;
@@ -1253,11 +1519,30 @@ module gpac_wfq_sched
     end else begin
       opq_wr    <= opq_wr + 3'(s1_done);
       opq_rd    <= opq_rd + 3'(op_valid & op_ready);
-      opq_count <= opq_count + 4'(s1_done) - 4'(op_valid & op_ready);
+      opq_count <= opq_count_next;
     end
-    if (s1_done) begin
-      opq[opq_wr] <= '{retire: !s1.more, sender: s1.sender, desc: s1.desc};
+  end
+
+  op_t opq_d;
+
+  assign opq_d = '{retire: !s1.more, sender: s1.sender, desc: s1.desc};
+
+  for (genvar e = 0; e < OPQ_DEPTH; e++) begin : g_opq
+    logic gclk;
+    op_t  q;
+
+    gpac_clock_gate u_gate (
+      .clk     (clk),
+      .enable  (s1_done & (opq_wr == 3'(e))),
+      .scan_en (scan_en),
+      .gclk    (gclk)
+    );
+
+    always_ff @(posedge gclk) begin
+      q <= opq_d;
     end
+
+    assign opq[e] = q;
   end
 
   assign op_valid  = (opq_count != '0) & rst_n;
@@ -1474,10 +1759,42 @@ module gpac_wfq_sched
   assign pop_bank   = bank_of(cur_head);
   assign push_bank  = bank_of(push_head.sender);
 
-  // Refills take free places only, with room left for in-flight inserts
-  assign reserved  = 7'(rf_count) + 7'(park_count) + 7'(ir_valid) + 7'(f1_valid)
-                   + 7'(f2_valid) + 7'(f3_valid) + 7'd1;
-  assign places_ok = (8'(list_count) + 8'(reserved)) <= 8'(LIST_DEPTH);
+  // Refills take free places only, with room left for in-flight inserts.
+  // The test is made a cycle ahead on the counts as they will stand, the
+  // list's own count following its insert and pop rules.
+  logic [6:0]          list_count_next;
+  logic                list_take;
+  logic [2:0]          rf_count_next;
+  logic [2:0]          stage_count_next;
+  logic                places_ok_q;
+
+  assign list_take = list_pop & head_valid;
+
+  always_comb begin
+    list_count_next = list_count;
+    if (ins_valid & !list_take & !list_full) begin
+      list_count_next = list_count + 7'd1;
+    end else if (!ins_valid & list_take) begin
+      list_count_next = list_count - 7'd1;
+    end
+    rf_count_next = '0;
+    for (int i = 0; i < REFILL_N; i++) begin
+      rf_count_next = rf_count_next + 3'(rf_valid_next[i]);
+    end
+    if (fm_move) begin
+      stage_count_next = 3'(fm_in_valid) + 3'(f1_valid) + 3'(f2_valid) + 3'(f3_valid);
+    end else begin
+      stage_count_next = 3'(f1_valid) + 3'(f2_valid) + 3'(f3_valid) + 3'(ir_valid);
+    end
+  end
+
+  assign reserved = 7'(rf_count_next) + 7'(park_count_next) + 7'(stage_count_next) + 7'd1;
+
+  always_ff @(posedge clk) begin
+    places_ok_q <= (8'(list_count_next) + 8'(reserved)) <= 8'(LIST_DEPTH);
+  end
+
+  assign places_ok = places_ok_q;
 
   assign want_load = !cur_valid & (cal_count != '0) & sb_found & (sb_cur == cur_slot)
                    & (occ_changed == '0);
@@ -1539,20 +1856,42 @@ module gpac_wfq_sched
       ph_busy <= push_go;
       ld_busy <= load_go;
     end
-    if (pop_go) begin
-      pp_head <= cur_head;
+    // Read in the cycle after a pop only
+    pp_head <= cur_head;
+  end
+
+  // The push in flight is read only in the cycle after push_go, so its
+  // registers load whenever a push can start and not on push_go itself,
+  // which comes late in the cycle. The link bypass reads the sender of
+  // the push before, which loaded in the cycle before this push.
+  localparam int PH_W = 2 * SENDER_W + 24 + DESC_W + 9 + 4;
+
+  logic [PH_W-1:0] ph_d;
+  logic [PH_W-1:0] ph_q;
+
+  assign ph_d = {push_head.sender, push_head.key, push_head.desc, push_slot, push_cached, push_early,
+                 push_cal_read, push_same_slot, ph_sender};
+  assign {ph_sender, ph_key, ph_desc, ph_slot, ph_cached, ph_early, ph_cal_read, ph_bypass,
+          ph_bypass_sender} = ph_q;
+
+  for (genvar g = 0; g < (PH_W + 31) / 32; g++) begin : g_ph
+    localparam int LSB = 32 * g;
+    localparam int MSB = (LSB + 32 < PH_W) ? LSB + 31 : PH_W - 1;
+    logic           gclk;
+    logic [MSB:LSB] q;
+
+    gpac_clock_gate u_gate (
+      .clk     (clk),
+      .enable  (want_push),
+      .scan_en (scan_en),
+      .gclk    (gclk)
+    );
+
+    always_ff @(posedge gclk) begin
+      q <= ph_d[MSB:LSB];
     end
-    if (push_go) begin
-      ph_sender        <= push_head.sender;
-      ph_key           <= push_head.key;
-      ph_desc          <= push_head.desc;
-      ph_slot          <= push_slot;
-      ph_cached        <= push_cached;
-      ph_early         <= push_early;
-      ph_cal_read      <= push_cal_read;
-      ph_bypass        <= push_same_slot;
-      ph_bypass_sender <= ph_sender;
-    end
+
+    assign ph_q[MSB:LSB] = q;
   end
 
   assign push_deq = push_go;
@@ -1694,14 +2033,28 @@ module gpac_wfq_sched
   end
 
   // Refill entries: created by a pop, fed by the descriptor read
+  always_comb begin
+    for (int i = 0; i < REFILL_N; i++) begin
+      rf_valid_next[i] = rf_valid[i];
+      if ((pop_now | pop_bypass) & (rf_free_idx == 3'(i))) begin
+        rf_valid_next[i] = 1'b1;
+      end
+      if (fm_take_refill & (rf_pick_idx == 3'(i))) begin
+        rf_valid_next[i] = 1'b0;
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       for (int i = 0; i < REFILL_N; i++) begin
         rf_valid[i] <= 1'b0;
       end
     end else begin
+      for (int i = 0; i < REFILL_N; i++) begin
+        rf_valid[i] <= rf_valid_next[i];
+      end
       if (pop_now | pop_bypass) begin
-        rf_valid[rf_free_idx]  <= 1'b1;
         rf_read[rf_free_idx]   <= 1'b1;
         rf_landed[rf_free_idx] <= 1'b0;
       end
@@ -1712,23 +2065,63 @@ module gpac_wfq_sched
         rf_landed[rd_tag_idx] <= 1'b1;
       end
       if (fm_take_refill) begin
-        rf_valid[rf_pick_idx]  <= 1'b0;
         rf_landed[rf_pick_idx] <= 1'b0;
       end
     end
-    if (pop_now) begin
-      rf_sender[rf_free_idx] <= pp_head;
-      rf_weight[rf_free_idx] <= pop_half[S_WEIGHT +: 16];
-      rf_key[rf_free_idx]    <= pop_half[S_FINISH +: 24];
-      rf_desc[rf_free_idx]   <= pop_half[S_DESC +: DESC_W];
-    end else if (pop_bypass) begin
-      rf_sender[rf_free_idx] <= ph_sender;
-      rf_weight[rf_free_idx] <= sl_rdata[pw_bank][64*ph_sender[1] + S_WEIGHT +: 16];
-      rf_key[rf_free_idx]    <= ph_key;
-      rf_desc[rf_free_idx]   <= ph_desc;
+  end
+
+  // Sender, weight, stamp and head from the pop, and the head's word when
+  // it lands, on gated clocks
+  localparam int RF_W = SENDER_W + 16 + 24 + DESC_W;
+
+  logic [RF_W-1:0] rf_d;
+  logic            rf_word_land;
+
+  assign rf_d = pop_now ? {pp_head, pop_half[S_WEIGHT +: 16], pop_half[S_FINISH +: 24], pop_half[S_DESC +: DESC_W]}
+                        : {ph_sender, sl_rdata[pw_bank][64*ph_sender[1] + S_WEIGHT +: 16], ph_key, ph_desc};
+  assign rf_word_land = rd_tag_valid & (rd_tag_kind == TAG_REFILL);
+
+  for (genvar e = 0; e < REFILL_N; e++) begin : g_rf
+    logic [RF_W-1:0] fields;
+
+    assign {rf_sender[e], rf_weight[e], rf_key[e], rf_desc[e]} = fields;
+
+    for (genvar g = 0; g < (RF_W + 31) / 32; g++) begin : g_slice
+      localparam int LSB = 32 * g;
+      localparam int MSB = (LSB + 32 < RF_W) ? LSB + 31 : RF_W - 1;
+      logic           gclk;
+      logic [MSB:LSB] q;
+
+      gpac_clock_gate u_gate (
+        .clk     (clk),
+        .enable  ((pop_now | pop_bypass) & (rf_free_idx == 3'(e))),
+        .scan_en (scan_en),
+        .gclk    (gclk)
+      );
+
+      always_ff @(posedge gclk) begin
+        q <= rf_d[MSB:LSB];
+      end
+
+      assign fields[MSB:LSB] = q;
     end
-    if (rd_tag_valid & (rd_tag_kind == TAG_REFILL)) begin
-      rf_word[rd_tag_idx] <= land_word;
+
+    for (genvar g = 0; g < 2; g++) begin : g_word
+      logic        gclk;
+      logic [31:0] q;
+
+      gpac_clock_gate u_gate (
+        .clk     (clk),
+        .enable  (rf_word_land & (rd_tag_idx == 3'(e))),
+        .scan_en (scan_en),
+        .gclk    (gclk)
+      );
+
+      always_ff @(posedge gclk) begin
+        q <= land_word[32*g +: 32];
+      end
+
+      assign rf_word[e][32*g +: 32] = q;
     end
   end
 
@@ -1742,7 +2135,8 @@ module gpac_wfq_sched
   logic [6:0]  land_nsize;
   logic [10:0] park_base [PARK_N];
 
-  assign land_park = rd_tag_valid & (rd_tag_kind == TAG_PARK);
+  assign park_count_next = park_count + 2'(rs_park) - 2'(pk_take) - 2'(pk_served);
+  assign land_park       = rd_tag_valid & (rd_tag_kind == TAG_PARK);
   assign land_idx  = rd_tag_idx[1:0];
 
   always_comb begin
@@ -1753,11 +2147,65 @@ module gpac_wfq_sched
     end else begin
       land_more  = rd_word[W_NV];
       land_nchg  = 1'b1;
-      land_nsize = clip(11'(rd_word[W_NUNITS +: 10]) + 11'd1, cfg_max_pull);
+      land_nsize = clip_next(rd_word[W_NUNITS +: 10], cfg_max_pull);
     end
     for (int i = 0; i < PARK_N; i++) begin
       park_base[i] = (park_nrem[i] != '0) ? 11'(park_nrem[i]) : (11'(pk_entry[i].nunits) + 11'd1);
     end
+  end
+
+  // Park states after this cycle
+  logic park_valid_next  [PARK_N];
+  logic park_landed_next [PARK_N];
+  logic park_ready_next  [PARK_N];
+
+  always_comb begin
+    for (int i = 0; i < PARK_N; i++) begin
+      park_valid_next[i]  = park_valid[i];
+      park_landed_next[i] = park_landed[i];
+      park_ready_next[i]  = park_ready[i];
+      if (park_landed[i]) begin
+        park_landed_next[i] = 1'b0;
+        park_ready_next[i]  = 1'b1;
+      end
+      if (rs_park & (park_free_idx == 2'(i))) begin
+        park_valid_next[i]  = 1'b1;
+        park_landed_next[i] = 1'b0;
+        park_ready_next[i]  = 1'b0;
+      end
+      if (land_park & (land_idx == 2'(i))) begin
+        park_landed_next[i] = 1'b1;
+      end
+      if ((pk_take & (pk_idx == 2'(i))) | (pk_served & (src_park == 2'(i)))) begin
+        park_valid_next[i] = 1'b0;
+        park_ready_next[i] = 1'b0;
+      end
+    end
+  end
+
+  // Park take of the next serve cycle
+  logic       take_sel_next;
+  logic [1:0] take_idx_next;
+
+  always_comb begin
+    take_sel_next = 1'b0;
+    take_idx_next = '0;
+    for (int i = PARK_N - 1; i >= 0; i--) begin
+      if (park_valid_next[i] & park_ready_next[i]) begin
+        take_sel_next = 1'b1;
+        take_idx_next = 2'(i);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pk_take_q <= 1'b0;
+    end else begin
+      pk_take_q <= phase & take_sel_next & !(serve_next & (src_next == SRC_PARK))
+                 & (push_count_next <= 5'(PUSH_DEPTH - 6));
+    end
+    pk_idx <= take_idx_next;
   end
 
   always_ff @(posedge clk) begin
@@ -1770,58 +2218,109 @@ module gpac_wfq_sched
       park_count <= '0;
     end else begin
       for (int i = 0; i < PARK_N; i++) begin
-        if (park_landed[i]) begin
-          park_landed[i] <= 1'b0;
-          park_ready[i]  <= 1'b1;
-        end
+        park_valid[i]  <= park_valid_next[i];
+        park_landed[i] <= park_landed_next[i];
+        park_ready[i]  <= park_ready_next[i];
       end
-      if (rs_park) begin
-        park_valid[park_free_idx]  <= 1'b1;
-        park_landed[park_free_idx] <= 1'b0;
-        park_ready[park_free_idx]  <= 1'b0;
-      end
-      if (land_park) begin
-        park_landed[land_idx] <= 1'b1;
-      end
-      if (pk_take) begin
-        park_valid[pk_idx] <= 1'b0;
-        park_ready[pk_idx] <= 1'b0;
-      end
-      if (pk_served) begin
-        park_valid[src_park] <= 1'b0;
-        park_ready[src_park] <= 1'b0;
-      end
-      park_count <= park_count + 2'(rs_park) - 2'(pk_take) - 2'(pk_served);
+      park_count <= park_count_next;
     end
-    // Entry by entry, so that an index value past the last entry
-    // selects no register
-    for (int i = 0; i < PARK_N; i++) begin
-      if (rs_park & (park_free_idx == 2'(i))) begin
-        park_key[i]         <= s1_key;
-        park_nrem[i]        <= s1.nrem;
-        pk_entry[i]         <= '0;
-        pk_entry[i].sender  <= s1.sender;
-        pk_entry[i].weight  <= s1.weight;
-        pk_entry[i].desc    <= s1.next;
-        pk_entry[i].size    <= s1.nsize;
-      end
-      if (land_park & (land_idx == 2'(i))) begin
-        pk_entry[i].handle <= rd_word[W_HANDLE +: HANDLE_W];
-        pk_entry[i].next   <= rd_word[W_NEXT +: DESC_W];
-        pk_entry[i].nvalid <= rd_word[W_NV];
-        pk_entry[i].nunits <= rd_word[W_NUNITS +: 10];
-        pk_entry[i].more   <= land_more;
-        pk_entry[i].nchg   <= land_nchg;
-        pk_entry[i].nsize  <= land_nsize;
-        park_nsize[i]      <= land_nsize;
-      end
+  end
+
+  // Entry fields in three groups on gated clocks: the restamp's own fields
+  // at the park, the successor word's at the landing, the products one
+  // cycle later. A park clears the two later groups, as the entry starts
+  // empty.
+  localparam int PK_START_W = 24 + 10 + SENDER_W + 16 + DESC_W + 7;
+  localparam int PK_LAND_W  = HANDLE_W + DESC_W + 1 + 10 + 1 + 1 + 7;
+  localparam int PK_PROD_W  = 10 + 22;
+
+  logic [PK_START_W-1:0] pk_start_d;
+  logic [PK_LAND_W-1:0]  pk_land_d;
+
+  assign pk_start_d = {s1_key, s1.nrem, s1.sender, s1.weight, s1.next, s1.nsize};
+  assign pk_land_d  = {rd_word[W_HANDLE +: HANDLE_W], rd_word[W_NEXT +: DESC_W], rd_word[W_NV],
+                       rd_word[W_NUNITS +: 10], land_more, land_nchg, land_nsize};
+
+  for (genvar e = 0; e < PARK_N; e++) begin : g_park
+    logic                  start;
+    logic                  land;
+    logic [PK_START_W-1:0] start_q;
+    logic [PK_LAND_W-1:0]  land_q;
+    logic [PK_PROD_W-1:0]  prod_q;
+    logic [PK_PROD_W-1:0]  prod_d;
+
+    assign start  = rs_park & (park_free_idx == 2'(e));
+    assign land   = land_park & (land_idx == 2'(e));
+    assign prod_d = {10'(park_base[e] - 11'(pk_entry[e].nsize)), 22'(pk_entry[e].nsize) * 22'(pk_entry[e].weight)};
+
+    always_comb begin
+      pk_entry[e] = '0;
+      {park_key[e], park_nrem[e], pk_entry[e].sender, pk_entry[e].weight, pk_entry[e].desc,
+       pk_entry[e].size} = start_q;
+      {pk_entry[e].handle, pk_entry[e].next, pk_entry[e].nvalid, pk_entry[e].nunits, pk_entry[e].more,
+       pk_entry[e].nchg, pk_entry[e].nsize} = land_q;
+      {pk_entry[e].nrem, pk_entry[e].step} = prod_q;
     end
+
+    for (genvar g = 0; g < (PK_START_W + 31) / 32; g++) begin : g_start
+      localparam int LSB = 32 * g;
+      localparam int MSB = (LSB + 32 < PK_START_W) ? LSB + 31 : PK_START_W - 1;
+      logic           gclk;
+      logic [MSB:LSB] q;
+
+      gpac_clock_gate u_gate (
+        .clk     (clk),
+        .enable  (start),
+        .scan_en (scan_en),
+        .gclk    (gclk)
+      );
+
+      always_ff @(posedge gclk) begin
+        q <= pk_start_d[MSB:LSB];
+      end
+
+      assign start_q[MSB:LSB] = q;
+    end
+
+    for (genvar g = 0; g < (PK_LAND_W + 31) / 32; g++) begin : g_land
+      localparam int LSB = 32 * g;
+      localparam int MSB = (LSB + 32 < PK_LAND_W) ? LSB + 31 : PK_LAND_W - 1;
+      logic           gclk;
+      logic [MSB:LSB] q;
+
+      gpac_clock_gate u_gate (
+        .clk     (clk),
+        .enable  (start | land),
+        .scan_en (scan_en),
+        .gclk    (gclk)
+      );
+
+      always_ff @(posedge gclk) begin
+        q <= land ? pk_land_d[MSB:LSB] : '0;
+      end
+
+      assign land_q[MSB:LSB] = q;
+    end
+
     // Products one cycle after the landing
-    for (int i = 0; i < PARK_N; i++) begin
-      if (park_landed[i]) begin
-        pk_entry[i].nrem <= 10'(park_base[i] - 11'(park_nsize[i]));
-        pk_entry[i].step <= 22'(park_nsize[i]) * 22'(pk_entry[i].weight);
+    for (genvar g = 0; g < (PK_PROD_W + 31) / 32; g++) begin : g_prod
+      localparam int LSB = 32 * g;
+      localparam int MSB = (LSB + 32 < PK_PROD_W) ? LSB + 31 : PK_PROD_W - 1;
+      logic           gclk;
+      logic [MSB:LSB] q;
+
+      gpac_clock_gate u_gate (
+        .clk     (clk),
+        .enable  (start | park_landed[e]),
+        .scan_en (scan_en),
+        .gclk    (gclk)
+      );
+
+      always_ff @(posedge gclk) begin
+        q <= park_landed[e] ? prod_d[MSB:LSB] : '0;
       end
+
+      assign prod_q[MSB:LSB] = q;
     end
   end
 
@@ -1900,14 +2399,56 @@ module gpac_wfq_sched
       end
     end
     ai_read_idx_q <= ai_idx;
-    if (act_valid & act_ready) begin
-      ai_sender[ai_wr] <= act_sender;
-      ai_desc[ai_wr]   <= act_desc;
-      ai_word[ai_wr]   <= act_word;
+  end
+
+  // Activation fields and the weight read for them, on gated clocks
+  localparam int AI_W = SENDER_W + DESC_W + 64;
+
+  logic [AI_W-1:0] ai_d;
+  logic [15:0]     ai_weight_d;
+
+  assign ai_d        = {act_sender, act_desc, act_word};
+  assign ai_weight_d = sl_rdata[bank_of(ai_sender[ai_read_idx_q])][64*ai_sender[ai_read_idx_q][1] + S_WEIGHT +: 16];
+
+  for (genvar e = 0; e < 2; e++) begin : g_ai
+    logic [AI_W-1:0] fields;
+    logic            weight_clk;
+    logic [15:0]     weight_q;
+
+    assign {ai_sender[e], ai_desc[e], ai_word[e]} = fields;
+
+    for (genvar g = 0; g < (AI_W + 31) / 32; g++) begin : g_slice
+      localparam int LSB = 32 * g;
+      localparam int MSB = (LSB + 32 < AI_W) ? LSB + 31 : AI_W - 1;
+      logic           gclk;
+      logic [MSB:LSB] q;
+
+      gpac_clock_gate u_gate (
+        .clk     (clk),
+        .enable  (act_valid & act_ready & (ai_wr == 1'(e))),
+        .scan_en (scan_en),
+        .gclk    (gclk)
+      );
+
+      always_ff @(posedge gclk) begin
+        q <= ai_d[MSB:LSB];
+      end
+
+      assign fields[MSB:LSB] = q;
     end
-    if (ai_read_q) begin
-      ai_weight[ai_read_idx_q] <= sl_rdata[bank_of(ai_sender[ai_read_idx_q])][64*ai_sender[ai_read_idx_q][1] + S_WEIGHT +: 16];
+
+    gpac_clock_gate u_weight_gate (
+      .clk     (clk),
+      .enable  (ai_read_q & (ai_read_idx_q == 1'(e))),
+      .scan_en (scan_en),
+      .gclk    (weight_clk)
+    );
+
+    always_ff @(posedge weight_clk) begin
+      weight_q <= ai_weight_d;
     end
+
+    assign ai_weight[e] = weight_q;
   end
 
   // ====================================================================
@@ -1946,6 +2487,24 @@ module gpac_wfq_sched
   assign ac_read_now  = ac_wait & !init_active & !cal_use[ac_bank]
                       & !((wt_write_now | wt_read_now | wt_urgent) & (wt_bank == ac_bank));
 
+  logic                wt_busy_next;
+  logic [3:0]          wt_wait_next;
+
+  always_comb begin
+    wt_busy_next = wt_busy;
+    wt_wait_next = wt_wait;
+    if (wt_read_q) begin
+      wt_busy_next = 1'b0;
+    end else if (wt_start) begin
+      wt_busy_next = 1'b1;
+      wt_wait_next = '0;
+    end else if (wt_busy & !wt_read_now & (wt_wait != 4'hF)) begin
+      wt_wait_next = wt_wait + 4'd1;
+    end
+  end
+
+  assign wt_urgent_next = wt_busy_next & (wt_wait_next >= 4'd8);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       wt_busy   <= 1'b0;
@@ -1955,23 +2514,37 @@ module gpac_wfq_sched
     end else begin
       wt_ack    <= wt_read_q;
       wt_read_q <= wt_read_now;
-      if (wt_read_q) begin
-        wt_busy <= 1'b0;
-      end else if (wt_start) begin
-        wt_busy <= 1'b1;
-        wt_wait <= '0;
-      end else if (wt_busy & !wt_read_now & (wt_wait != 4'hF)) begin
-        wt_wait <= wt_wait + 4'd1;
-      end
+      wt_busy   <= wt_busy_next;
+      wt_wait   <= wt_wait_next;
     end
-    if (wt_start) begin
-      wt_write_q  <= wt_write;
-      wt_sender_q <= wt_sender;
-      wt_data_q   <= (wt_wdata == '0) ? 16'd1 : wt_wdata;
-    end
-    if (wt_read_q) begin
-      wt_rdata <= wt_write_q ? wt_data_q : sl_rdata[wt_bank][64*wt_sender_q[1] + S_WEIGHT +: 16];
-    end
+  end
+
+  // Request and read data on gated clocks
+  logic wt_start_clk;
+  logic wt_rdata_clk;
+
+  gpac_clock_gate u_wt_start_gate (
+    .clk     (clk),
+    .enable  (wt_start),
+    .scan_en (scan_en),
+    .gclk    (wt_start_clk)
+  );
+
+  always_ff @(posedge wt_start_clk) begin
+    wt_write_q  <= wt_write;
+    wt_sender_q <= wt_sender;
+    wt_data_q   <= (wt_wdata == '0) ? 16'd1 : wt_wdata;
+  end
+
+  gpac_clock_gate u_wt_rdata_gate (
+    .clk     (clk),
+    .enable  (wt_read_q),
+    .scan_en (scan_en),
+    .gclk    (wt_rdata_clk)
+  );
+
+  always_ff @(posedge wt_rdata_clk) begin
+    wt_rdata <= wt_write_q ? wt_data_q : sl_rdata[wt_bank][64*wt_sender_q[1] + S_WEIGHT +: 16];
   end
 
   // Slice macro ports
@@ -2024,7 +2597,8 @@ module gpac_wfq_sched
   logic       out_wr;
   logic       out_deq;
 
-  assign out_deq    = pull_valid & pull_ready;
+  assign out_deq        = pull_valid & pull_ready;
+  assign out_count_next = out_count + 2'(serve) - 2'(out_deq);
   assign pull_valid = (out_count != '0) & rst_n;
   assign pull       = out_fifo[out_rd];
 
@@ -2040,11 +2614,90 @@ module gpac_wfq_sched
       if (out_deq) begin
         out_rd <= !out_rd;
       end
-      out_count <= out_count + 2'(serve) - 2'(out_deq);
-    end
-    if (serve) begin
-      out_fifo[out_wr] <= '{size: sv.size[5:0], offset: sv.offset, handle: sv.handle, sender: sv.sender};
+      out_count <= out_count_next;
     end
   end
+
+  localparam int PULL_W = $bits(pull_t);
+
+  pull_t out_d;
+
+  assign out_d = '{size: sv.size[5:0], offset: sv.offset, handle: sv.handle, sender: sv.sender};
+
+  for (genvar e = 0; e < 2; e++) begin : g_out
+    for (genvar g = 0; g < (PULL_W + 31) / 32; g++) begin : g_slice
+      localparam int LSB = 32 * g;
+      localparam int MSB = (LSB + 32 < PULL_W) ? LSB + 31 : PULL_W - 1;
+      logic           gclk;
+      logic [MSB:LSB] q;
+
+      gpac_clock_gate u_gate (
+        .clk     (clk),
+        .enable  (serve & (out_wr == 1'(e))),
+        .scan_en (scan_en),
+        .gclk    (gclk)
+      );
+
+      always_ff @(posedge gclk) begin
+        q <= out_d[MSB:LSB];
+      end
+
+      assign out_fifo[e][MSB:LSB] = q;
+    end
+  end
+
+  // ====================================================================
+  // Assertions
+  // ====================================================================
+  // Decisions taken a cycle ahead against their formulas in the serve cycle
+  logic [RAB_N-1:0] rab_match_ref;
+  logic [RAB_N-1:0] rab_nv_ref;
+  logic             pk_sel_ref;
+  logic [1:0]       pk_idx_ref;
+
+  always_comb begin
+    for (int i = 0; i < RAB_N; i++) begin
+      rab_match_ref[i] = rab_valid[i] & (rab_desc[i] == sv.next);
+      rab_nv_ref[i]    = rab_nv[i];
+    end
+    pk_sel_ref = 1'b0;
+    pk_idx_ref = '0;
+    for (int i = PARK_N - 1; i >= 0; i--) begin
+      if (park_valid[i] & park_ready[i]) begin
+        pk_sel_ref = 1'b1;
+        pk_idx_ref = 2'(i);
+      end
+    end
+  end
+
+  serve_as_formula : assert property (@(posedge clk) disable iff (!rst_n)
+    serve == (serve_cycle & sv_valid & (out_count <= 2'd1) & !wt_urgent & $past(src_ok_next)
+              & (!head_change | (park_count < 2'(PARK_N)))
+              & (push_count <= 5'(PUSH_DEPTH - 6)) & (opq_count <= 4'(OPQ_DEPTH - 2))));
+
+  match_as_lookup : assert property (@(posedge clk) disable iff (!rst_n)
+    serve_cycle |-> (rab_match_q == rab_match_ref));
+
+  chain_as_formula : assert property (@(posedge clk) disable iff (!rst_n)
+    serve_cycle |-> (chain_q == (head_change & (|rab_match_ref) & (|(rab_match_ref & rab_nv_ref)))));
+
+  take_as_formula : assert property (@(posedge clk) disable iff (!rst_n)
+    (pk_take == (serve_cycle & pk_sel_ref & !pk_served & (push_count <= 5'(PUSH_DEPTH - 6))))
+    & (!pk_take | (pk_idx == pk_idx_ref)));
+
+  places_as_formula : assert property (@(posedge clk) disable iff (!rst_n)
+    $past(rst_n) |-> (places_ok == ((8'(list_count) + 8'(rf_count) + 8'(park_count) + 8'(ir_valid) + 8'(f1_valid)
+                                     + 8'(f2_valid) + 8'(f3_valid) + 8'd1) <= 8'(LIST_DEPTH))));
+
+  // Bound of the push queue that its gated writes rely on
+  push_room : assert property (@(posedge clk) disable iff (!rst_n)
+    push_count <= 5'(PUSH_DEPTH - 3));
+
+  head_as_queue : assert property (@(posedge clk) disable iff (!rst_n)
+    (push_count != '0) |-> (push_head == push_fifo[push_rd]));
+
+  // Insert and first push sources never meet
+  sources_apart : assert property (@(posedge clk) disable iff (!rst_n)
+    !(s1_valid & (pk_take | ir_take)) & !(pk_take & ir_take));
 
 endmodule

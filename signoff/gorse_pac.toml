@@ -84,9 +84,9 @@ reason = "four-phase request and acknowledge of the AHB bridge, its idle level a
 [[crossing]]
 scheme = "reset"
 from   = ["rst_n"]
-to     = ["u_bridge_reset_sync.stage[*]_reg", "u_core_reset_sync.stage[*]_reg"]
+to     = ["u_bridge_reset_sync.stage[*]_reg", "u_core_reset_sync.stage[*]_reg", "u_port_reset_sync.stage[*]_reg"]
 modes  = ["func"]
-reason = "core reset, asserted asynchronously and released through two-flop synchronizers"
+reason = "core reset, asserted asynchronously and released through two-flop synchronizers, one for the core and one for the east valid outputs"
 
 [[crossing]]
 scheme = "other"

@@ -203,6 +203,7 @@ module gorse_pac_tb;
   endfunction
 
   task automatic finish_run();
+    order_summary();
     $display("%0d clk cycles, %0d AHB transfers, %0d grants", cycle, xfer_serial, grants_total);
     report_figures();
     if (error_count == 0) begin
@@ -448,6 +449,7 @@ module gorse_pac_tb;
     message_length[index] = 16'(length);
     message_pull[index]   = 0;
     message_link[index]   = -1;
+    message_kind[index]   = -1;
     pending_requests[sender]++;
     request_queue.push_back(index);
     return index;
@@ -475,14 +477,28 @@ module gorse_pac_tb;
       return;
     end
     expect_counter[C_REQ_ACCEPTED]++;
+    message_prev[index]         = fifo_depth[sender] == 0 ? -1 : fifo_tail[sender];
+    message_accepted[index]     = cycle;
+    message_accept_count[index] = order_count;
+    message_bound_last[index]   = -1;
+    message_bound_before[index] = -1;
+    message_cycle_last[index]   = -1;
+    message_cycle_before[index] = -1;
+    message_crowded[index]      = 1'b0;
     if (fifo_depth[sender] == 0) begin
       fifo_head[sender] = index;
+      senders_queued++;
     end else begin
       message_link[fifo_tail[sender]] = index;
     end
     fifo_tail[sender] = index;
     fifo_depth[sender]++;
     queued_messages++;
+    message_crowd[index] = queued_messages - senders_queued;
+    crowd_queue.push_back(index);
+    if (message_prev[index] < 0) begin
+      order_activate(index);
+    end
   endfunction
 
   // ====================================================================
@@ -577,27 +593,99 @@ module gorse_pac_tb;
   // ====================================================================
   // Served order
   // ====================================================================
-  // A held phase start stamps every phase sender from one V, so finish
-  // times are kept relative to it and are exact while a sender stays on
-  // its first message. A sender leaves the check when that message ends,
-  // because the ports do not show whether its next message was read ahead
-  // in time or the sender was stamped again from V.
-  localparam int LIST_DEPTH = 32;
-  localparam int SLOT_WIDTH = 16384;
+  // Every grant is checked against the weighted fair order. A sender's
+  // next finish time is held as a range. A restamp moves the range by the
+  // step. A stamp from V takes V at a moment that the ports do not show, so
+  // its range runs from V at the request to V after the last serve that
+  // can come before the stamp, and its upper end stays open until that
+  // grant. A next message is classed by the rules for next messages as
+  // chained, activated anew or either, and either spans both. A grant
+  // misses when a waiting sender surely precedes it by more than the
+  // tolerance, or when it surely lies that far behind V. Equal exact
+  // finish times go in stamp order. Beyond LIST_DEPTH senders the
+  // tolerance is one calendar slot, held for SETTLE_GRANTS more grants
+  // while the calendar drains.
+  localparam int     LIST_DEPTH    = 32;
+  localparam int     SLOT_WIDTH    = 16384;
+  localparam int     RUN_AHEAD     = 8;
+  localparam int     LINK_CYCLES   = 16;
+  localparam int     STAMP_SERVES  = 32;
+  localparam int     SETTLE_GRANTS = 64;
+  localparam int     NEVER         = 32'h7FFF_FFFF;
+  localparam longint OPEN          = 64'h3FFF_FFFF_FFFF_FFFF;
 
-  logic order_on         = 1'b0;
-  int   order_limit      = 0;
-  int   order_vtime      = 0;
-  int   order_stamps     = 0;
-  int   order_grants     = 0;
-  int   order_misses     = 0;
-  int   order_lag_worst  = 0;
-  int   order_lead_worst = 0;
-  int   order_left       = 0;
-  logic order_member [SENDERS];
-  int   order_finish [SENDERS];
-  int   order_stamp  [SENDERS];
-  int   prime_sender     = -1;
+  // Kinds of stamp
+  localparam int NEXT_AHEAD = 0;
+  localparam int NEXT_LATE  = 1;
+  localparam int NEXT_ANEW  = 2;
+  localparam int NEXT_OPEN  = 3;
+  localparam int NEXT_IDLE  = 4;
+  localparam int KINDS      = 5;
+
+  int     prime_sender = -1;
+
+  // Senders in the scheduler
+  logic   order_active [SENDERS];
+  longint order_low    [SENDERS];
+  longint order_high   [SENDERS];
+  logic   order_open   [SENDERS];
+  int     order_due    [SENDERS];
+  longint order_step   [SENDERS];
+  logic   order_ranked [SENDERS];
+  int     order_stamp  [SENDERS];
+  int     order_list   [$];
+
+  longint order_v_low         = 0;
+  longint order_v_high        = 0;
+  int     order_count         = 0;
+  int     order_epoch         = 0;
+  int     order_stamps        = 0;
+  int     order_crowded_until = 0;
+  int     order_ring [16];
+
+  // Figures of the run, and their values at the start of a phase
+  int     order_grants     = 0;
+  int     order_exact      = 0;
+  int     order_misses     = 0;
+  longint order_lag_worst  = 0;
+  longint order_lead_worst = 0;
+  int     order_kinds [KINDS];
+  int     mark_grants;
+  int     mark_exact;
+  int     mark_misses;
+  int     mark_kinds [KINDS];
+
+  // Closest next messages on either side of the read-ahead limit, cycles
+  int     limit_inside  = NEVER;
+  int     limit_outside = NEVER;
+
+  // Messages: predecessor, acceptance, serve bounds of the last two pulls
+  int   message_prev         [POOL];
+  int   message_accepted     [POOL];
+  int   message_accept_count [POOL];
+  int   message_bound_last   [POOL];
+  int   message_bound_before [POOL];
+  int   message_cycle_last   [POOL];
+  int   message_cycle_before [POOL];
+  int   message_crowd        [POOL];
+  int   message_kind         [POOL];
+  logic message_crowded      [POOL];
+
+  // Messages behind a head, while a new one is linked
+  int crowd_queue [$];
+  int senders_queued = 0;
+
+  // Last weight write of each sender: the old value before the write is
+  // posted, the new one once it is answered and the sender has entered
+  // the scheduler again, either in between. The block keeps a backlogged
+  // sender's weight in its list entry, so its restamps can keep the old
+  // weight until it leaves and is activated again.
+  int          weight_post  [SENDERS];
+  int          weight_done  [SENDERS];
+  int          weight_xfer  [SENDERS];
+  logic        weight_taken [SENDERS];
+  logic [15:0] weight_old   [SENDERS];
+  logic [15:0] weight_new   [SENDERS];
 
   function automatic logic phase_member(int sender);
     for (int i = 0; i < phase_size; i++) begin
@@ -608,95 +696,408 @@ module gorse_pac_tb;
     return 1'b0;
   endfunction
 
-  // Size in 64-byte units of the next pull of a sender's queue
-  function automatic int next_units(int sender);
-    int index;
+  // Size in 64-byte units of a message's pull at the present MAX_PULL
+  function automatic int units_at(int index, int pull);
     int unit;
     int remaining;
-    index     = fifo_head[sender];
     unit      = 64 * int'(model_max_pull);
-    remaining = int'(message_length[index]) - message_pull[index] * unit;
+    remaining = int'(message_length[index]) - pull * unit;
     return ((remaining < unit ? remaining : unit) + 63) / 64;
   endfunction
 
-  // Phase senders in the order of their first requests
-  function automatic void order_start();
-    int sender;
-    order_vtime      = 0;
-    order_stamps     = 0;
-    order_grants     = 0;
-    order_misses     = 0;
-    order_lag_worst  = 0;
-    order_lead_worst = 0;
-    order_left       = 0;
-    order_limit      = phase_size > LIST_DEPTH ? SLOT_WIDTH : 0;
-    for (int i = 0; i < phase_size; i++) begin
-      sender               = phase_sender[i];
-      order_member[sender] = 1'b1;
-      order_finish[sender] = next_units(sender) * int'(model_weight[sender]);
-      order_stamp[sender]  = order_stamps++;
-    end
-    order_on = 1'b1;
+  function automatic int pulls_of(int index);
+    return (int'(message_length[index]) + 64 * int'(model_max_pull) - 1) / (64 * int'(model_max_pull));
   endfunction
 
-  // Grant of a phase sender, after its queue has moved past the pull. With
-  // no more than LIST_DEPTH senders the earliest finish must go first, and
-  // of equal ones the earliest stamp. With more, the grant may stand at
-  // most one slot width behind V or ahead of the earliest finish.
-  function automatic void order_serve(int sender, logic message_done, string phase);
-    int finish;
-    int earliest;
-    int first;
-    int lag;
-    int lead;
-    finish   = order_finish[sender];
-    earliest = finish;
-    first    = sender;
-    for (int i = 0; i < phase_size; i++) begin
-      if (order_member[phase_sender[i]] &&
-          (order_finish[phase_sender[i]] < earliest ||
-           (order_finish[phase_sender[i]] == earliest && order_stamp[phase_sender[i]] < order_stamp[first]))) begin
-        earliest = order_finish[phase_sender[i]];
-        first    = phase_sender[i];
+  // Pulls of a sender's queued messages not yet granted
+  function automatic int pulls_left(int sender);
+    int index;
+    int count;
+    index = fifo_head[sender];
+    count = 0;
+    for (int i = 0; i < fifo_depth[sender]; i++) begin
+      count += pulls_of(index) - message_pull[index];
+      index = message_link[index];
+    end
+    return count;
+  endfunction
+
+  // --------------------------------------------------------------------
+  // Weights
+  // --------------------------------------------------------------------
+  function automatic void weight_reset();
+    for (int s = 0; s < SENDERS; s++) begin
+      weight_post[s] = -1;
+      weight_done[s] = -1;
+      weight_xfer[s]  = -1;
+      weight_taken[s] = 1'b1;
+      weight_old[s]   = RESET_WEIGHT;
+      weight_new[s]   = RESET_WEIGHT;
+    end
+  endfunction
+
+  function automatic void weight_posted(int index);
+    int          sender;
+    logic [13:0] address;
+    address = xfer_address[index];
+    if (xfer_kind[index] != 0 || !xfer_write[index] || xfer_size[index] != 3'b010 || address[1:0] != 2'd0 ||
+        address < ADDR_WEIGHT_BASE || address >= ADDR_DELAY_BASE) begin
+      return;
+    end
+    sender = int'((address - ADDR_WEIGHT_BASE) >> 2);
+    weight_old[sender]  = weight_new[sender];
+    weight_new[sender]  = xfer_wdata[index][15:0] == 16'd0 ? 16'd1 : xfer_wdata[index][15:0];
+    weight_post[sender]  = cycle;
+    weight_done[sender]  = NEVER;
+    weight_xfer[sender]  = index;
+    weight_taken[sender] = !order_active[sender];
+  endfunction
+
+  function automatic void weight_answered(int index, logic response);
+    int sender;
+    if (xfer_kind[index] != 0 || !xfer_write[index] || xfer_address[index] < ADDR_WEIGHT_BASE ||
+        xfer_address[index] >= ADDR_DELAY_BASE) begin
+      return;
+    end
+    sender = int'((xfer_address[index] - ADDR_WEIGHT_BASE) >> 2);
+    if (weight_xfer[sender] != index) begin
+      return;
+    end
+    if (response) begin
+      weight_new[sender]   = weight_old[sender];
+      weight_done[sender]  = -1;
+      weight_taken[sender] = 1'b1;
+    end else begin
+      weight_done[sender] = cycle;
+    end
+  endfunction
+
+  // Weights that a stamp taken between two cycles can have used
+  function automatic void weight_range(int sender, int from, int upto, output longint low, output longint high);
+    longint first;
+    longint second;
+    first  = longint'(weight_new[sender]);
+    second = first;
+    if (upto < weight_post[sender]) begin
+      first  = longint'(weight_old[sender]);
+      second = first;
+    end else if (from <= weight_done[sender] || !weight_taken[sender]) begin
+      first = longint'(weight_old[sender]);
+    end
+    low  = first < second ? first : second;
+    high = first < second ? second : first;
+  endfunction
+
+  // --------------------------------------------------------------------
+  // Scheduler state
+  // --------------------------------------------------------------------
+  function automatic void order_reset();
+    for (int s = 0; s < SENDERS; s++) begin
+      order_active[s] = 1'b0;
+      order_open[s]   = 1'b0;
+    end
+    order_list.delete();
+    crowd_queue.delete();
+    order_v_low         = 0;
+    order_v_high        = 0;
+    order_count         = 0;
+    order_epoch         = cycle;
+    order_crowded_until = 0;
+    senders_queued      = 0;
+  endfunction
+
+  function automatic void order_enter(int sender);
+    if (!order_active[sender]) begin
+      order_active[sender] = 1'b1;
+      order_list.push_back(sender);
+    end
+  endfunction
+
+  function automatic void order_leave(int sender);
+    order_active[sender] = 1'b0;
+    order_open[sender]   = 1'b0;
+    for (int i = 0; i < order_list.size(); i++) begin
+      if (order_list[i] == sender) begin
+        order_list.delete(i);
+        break;
       end
     end
-    lag  = order_vtime - finish;
-    lead = finish - earliest;
+  endfunction
+
+  // Earliest cycle at which the pull of a grant can have been served
+  function automatic int order_bound(int grant);
+    if (grant - RUN_AHEAD < 1) begin
+      return order_epoch;
+    end
+    return order_ring[(grant - RUN_AHEAD) % 16];
+  endfunction
+
+  // Stamp from V, taken before the grant numbered due
+  function automatic void order_from_v(int sender, longint step_low, longint step_high, int due);
+    order_low[sender]    = order_v_low + step_low;
+    order_step[sender]   = step_high;
+    order_due[sender]    = due;
+    order_open[sender]   = 1'b1;
+    order_ranked[sender] = 1'b0;
+  endfunction
+
+  // Request for a sender without queued messages
+  function automatic void order_activate(int index);
+    int     sender;
+    longint weight_low;
+    longint weight_high;
+    sender = int'(message_sender[index]);
+    if (cycle > weight_done[sender]) begin
+      weight_taken[sender] = 1'b1;
+    end
+    weight_range(sender, cycle, cycle, weight_low, weight_high);
+    order_enter(sender);
+    order_from_v(sender, units_at(index, 0) * weight_low, units_at(index, 0) * weight_high,
+                 order_count + RUN_AHEAD + STAMP_SERVES);
+    message_kind[index] = NEXT_IDLE;
+    order_kinds[NEXT_IDLE]++;
+  endfunction
+
+  // Held phase start: every phase sender was stamped from one V, which is
+  // taken as 0. The prime pulls that follow stay within its own message.
+  function automatic void order_rebase();
+    int sender;
+    while (order_list.size() > 0) begin
+      order_leave(order_list[0]);
+    end
+    order_v_low  = 0;
+    order_v_high = 32 * longint'(model_max_pull);
+    for (int i = 0; i < phase_size; i++) begin
+      sender = phase_sender[i];
+      order_enter(sender);
+      order_low[sender]    = units_at(fifo_head[sender], 0) * longint'(model_weight[sender]);
+      order_high[sender]   = order_low[sender];
+      order_open[sender]   = 1'b0;
+      order_ranked[sender] = 1'b1;
+      order_stamp[sender]  = order_stamps++;
+    end
+  endfunction
+
+  // Next message N of predecessor P. Chained when it is linked before the
+  // serve of the last pull three messages ahead of it (P's word is read no
+  // earlier), or through a late link that has room and comes before the
+  // serve of P's pull before last. Never chained in exact order once it
+  // comes after that serve, or, for a P of one pull that was itself
+  // chained, after the grant of the last pull ahead of P.
+  function automatic int order_next_kind(int previous, int next);
+    int older;
+    int oldest;
+    int pulls;
+    older  = message_prev[previous];
+    oldest = older >= 0 ? message_prev[older] : -1;
+    pulls  = message_pull[previous];
+    if (oldest >= 0 && message_accepted[next] + LINK_CYCLES <= message_bound_last[oldest]) begin
+      if (message_bound_last[oldest] - message_accepted[next] - LINK_CYCLES < limit_inside) begin
+        limit_inside = message_bound_last[oldest] - message_accepted[next] - LINK_CYCLES;
+      end
+      return NEXT_AHEAD;
+    end
+    if (oldest >= 0 && message_accepted[next] + LINK_CYCLES - message_bound_last[oldest] < limit_outside) begin
+      limit_outside = message_accepted[next] + LINK_CYCLES - message_bound_last[oldest];
+    end
+    if (pulls >= 2 && message_accepted[next] + LINK_CYCLES <= message_bound_before[previous] &&
+        message_crowd[next] <= 2) begin
+      return NEXT_LATE;
+    end
+    if (!message_crowded[previous] && pulls >= 2 && message_accepted[next] >= message_cycle_before[previous]) begin
+      return NEXT_ANEW;
+    end
+    if (!message_crowded[previous] && pulls == 1 && older >= 0 &&
+        (message_kind[previous] == NEXT_AHEAD || message_kind[previous] == NEXT_LATE) &&
+        message_accepted[next] >= message_cycle_last[older]) begin
+      return NEXT_ANEW;
+    end
+    return NEXT_OPEN;
+  endfunction
+
+  // Grant of a sender, after its queue has moved past the pull. Index is
+  // the pull's message, or -1 for a grant that fits no queued message.
+  function automatic void order_grant(int sender, int index, logic message_done);
+    longint low;
+    longint high;
+    longint earliest;
+    longint lead;
+    longint lag;
+    longint weight_low;
+    longint weight_high;
+    int     tolerance;
+    int     waiting;
+    int     first;
+    int     tie;
+    int     bound;
+    int     units;
+    int     next;
+    int     kind;
+    int     due;
+
+    order_count++;
+    order_ring[order_count % 16] = cycle;
+    bound = order_bound(order_count);
+    if (order_list.size() > LIST_DEPTH) begin
+      order_crowded_until = order_count + SETTLE_GRANTS;
+    end
+    tolerance = order_count <= order_crowded_until ? SLOT_WIDTH : 0;
+    if (index < 0) begin
+      return;
+    end
+    message_bound_before[index] = message_bound_last[index];
+    message_cycle_before[index] = message_cycle_last[index];
+    message_bound_last[index]   = bound;
+    message_cycle_last[index]   = cycle;
+    if (tolerance != 0) begin
+      message_crowded[index] = 1'b1;
+    end
+    if (!order_active[sender]) begin
+      return;
+    end
+
+    // Served range against the waiting senders and V
+    if (order_open[sender]) begin
+      order_high[sender] = order_v_high + order_step[sender];
+      order_open[sender] = 1'b0;
+    end
+    low      = order_low[sender];
+    high     = order_high[sender];
+    earliest = OPEN;
+    first    = -1;
+    tie      = -1;
+    foreach (order_list[i]) begin
+      waiting = order_list[i];
+      if (waiting != sender && !order_open[waiting]) begin
+        if (order_high[waiting] < earliest) begin
+          earliest = order_high[waiting];
+          first    = waiting;
+        end
+        if (tolerance == 0 && order_ranked[waiting] && order_ranked[sender] && low == high &&
+            order_low[waiting] == order_high[waiting] && order_high[waiting] == low &&
+            order_stamp[waiting] < order_stamp[sender]) begin
+          tie = waiting;
+        end
+      end
+    end
+    lead = first < 0 ? 0 : low - earliest;
+    lag  = order_v_low - high;
     order_grants++;
-    if (lag > order_lag_worst) begin
-      order_lag_worst = lag;
+    if (tolerance == 0) begin
+      order_exact++;
     end
     if (lead > order_lead_worst) begin
       order_lead_worst = lead;
     end
-    if (lag > order_limit || lead > order_limit || (order_limit == 0 && first != sender)) begin
+    if (lag > order_lag_worst) begin
+      order_lag_worst = lag;
+    end
+    if (lead > tolerance || lag > tolerance || tie >= 0) begin
       order_misses++;
-      if (order_misses == 1) begin
-        fail($sformatf("%s: sender %0d served at finish %0d with V at %0d, while sender %0d waits at %0d: %0d units behind V, %0d ahead of the earliest, limit %0d",
-                       phase, sender, finish, order_vtime, first, earliest, lag, lead, order_limit));
+      if (order_misses <= 3 && tie >= 0) begin
+        fail($sformatf("order: sender %0d served at finish %0d before sender %0d, stamped earlier at the same finish",
+                       sender, low, tie));
+      end else if (order_misses <= 3) begin
+        fail($sformatf("order: sender %0d served at finish %0d..%0d with V at %0d..%0d, sender %0d waits at %0d or less: %0d units ahead of it, %0d behind V, tolerance %0d",
+                       sender, low, high, order_v_low, order_v_high, first, earliest, lead, lag, tolerance));
       end
     end
-    if (finish > order_vtime) begin
-      order_vtime = finish;
+
+    // The served finish lies between V and the earliest waiting one
+    if (order_v_low - tolerance > low && order_v_low - tolerance <= high) begin
+      low = order_v_low - tolerance;
+    end
+    if (first >= 0 && earliest + tolerance < high && earliest + tolerance >= low) begin
+      high = earliest + tolerance;
+    end
+    if (low > order_v_low) begin
+      order_v_low = low;
+    end
+    if (high > order_v_high) begin
+      order_v_high = high;
+    end
+    foreach (order_list[i]) begin
+      waiting = order_list[i];
+      if (order_open[waiting] && waiting != sender && order_due[waiting] <= order_count) begin
+        order_high[waiting] = order_v_high + order_step[waiting];
+        order_open[waiting] = 1'b0;
+      end
     end
 
-    // Restamp, or leave
-    if (message_done) begin
-      order_member[sender] = 1'b0;
-      order_left++;
-    end else begin
-      order_finish[sender] = finish + next_units(sender) * int'(model_weight[sender]);
+    // Restamp, next message or leave
+    if (!message_done) begin
+      units = units_at(index, message_pull[index]);
+      weight_range(sender, bound, cycle, weight_low, weight_high);
+      order_low[sender]    = low + units * weight_low;
+      order_high[sender]   = high + units * weight_high;
+      order_ranked[sender] = 1'b1;
       order_stamp[sender]  = order_stamps++;
+    end else if (fifo_depth[sender] > 0) begin
+      next  = fifo_head[sender];
+      kind  = order_next_kind(index, next);
+      units = units_at(next, 0);
+      due   = message_accept_count[next] + RUN_AHEAD > order_count ? message_accept_count[next] + RUN_AHEAD : order_count;
+      due   = due + STAMP_SERVES;
+      message_kind[next] = kind;
+      order_kinds[kind]++;
+      if (kind == NEXT_AHEAD || kind == NEXT_LATE) begin
+        weight_range(sender, bound, cycle, weight_low, weight_high);
+        order_low[sender]    = low + units * weight_low;
+        order_high[sender]   = high + units * weight_high;
+        order_ranked[sender] = 1'b1;
+        order_stamp[sender]  = order_stamps++;
+      end else begin
+        if (kind == NEXT_ANEW && bound > weight_done[sender]) begin
+          weight_taken[sender] = 1'b1;
+        end
+        weight_range(sender, bound, NEVER, weight_low, weight_high);
+        order_from_v(sender, units * weight_low, units * weight_high, due);
+        if (kind == NEXT_OPEN) begin
+          order_low[sender] = low + units * weight_low;
+        end
+      end
+    end else begin
+      order_leave(sender);
+    end
+  endfunction
+
+  // Messages behind a head, each cycle of a new message's link window
+  function automatic void crowd_update();
+    int behind;
+    behind = queued_messages - senders_queued;
+    foreach (crowd_queue[i]) begin
+      if (behind > message_crowd[crowd_queue[i]]) begin
+        message_crowd[crowd_queue[i]] = behind;
+      end
+    end
+    while (crowd_queue.size() > 0 && message_accepted[crowd_queue[0]] + LINK_CYCLES < cycle) begin
+      void'(crowd_queue.pop_front());
+    end
+  endfunction
+
+  function automatic void order_mark();
+    mark_grants = order_grants;
+    mark_exact  = order_exact;
+    mark_misses = order_misses;
+    for (int k = 0; k < KINDS; k++) begin
+      mark_kinds[k] = order_kinds[k];
     end
   endfunction
 
   function automatic void order_report(string phase);
-    order_on = 1'b0;
-    $display("order %s: %0d grants checked, largest lag behind V %0d units, largest lead over the earliest finish %0d units, limit %0d, %0d senders left the check",
-             phase, order_grants, order_lag_worst, order_lead_worst, order_limit, order_left);
+    $display("order %s: %0d grants checked, %0d in exact order, %0d missed; next messages %0d ahead, %0d late, %0d anew, %0d either, %0d senders from idle",
+             phase, order_grants - mark_grants, order_exact - mark_exact, order_misses - mark_misses,
+             order_kinds[NEXT_AHEAD] - mark_kinds[NEXT_AHEAD], order_kinds[NEXT_LATE] - mark_kinds[NEXT_LATE],
+             order_kinds[NEXT_ANEW] - mark_kinds[NEXT_ANEW], order_kinds[NEXT_OPEN] - mark_kinds[NEXT_OPEN],
+             order_kinds[NEXT_IDLE] - mark_kinds[NEXT_IDLE]);
+  endfunction
+
+  function automatic void order_summary();
+    $display("order: %0d grants checked, %0d in exact order, largest lead over a waiting sender %0d units, largest lag behind V %0d units; next messages %0d ahead, %0d late, %0d anew, %0d either, %0d senders from idle",
+             order_grants, order_exact, order_lead_worst, order_lag_worst, order_kinds[NEXT_AHEAD],
+             order_kinds[NEXT_LATE], order_kinds[NEXT_ANEW], order_kinds[NEXT_OPEN], order_kinds[NEXT_IDLE]);
     if (order_misses > 0) begin
-      fail($sformatf("%s: %0d of %0d grants out of order by more than %0d units (lag %0d, lead %0d)", phase, order_misses,
-                     order_grants, order_limit, order_lag_worst, order_lead_worst));
+      fail($sformatf("order: %0d of %0d grants out of order", order_misses, order_grants));
     end
   endfunction
 
@@ -729,6 +1130,7 @@ module gorse_pac_tb;
     // Message order and pull cut
     if (fifo_depth[sender] == 0) begin
       fail($sformatf("grant %h for sender %0d, which has no queued message", grant, sender));
+      order_grant(sender, -1, 1'b0);
     end else begin
       index         = fifo_head[sender];
       unit          = 64 * int'(model_max_pull);
@@ -753,10 +1155,11 @@ module gorse_pac_tb;
         fifo_depth[sender]--;
         queued_messages--;
         message_done = 1'b1;
+        if (fifo_depth[sender] == 0) begin
+          senders_queued--;
+        end
       end
-      if (order_on && phase_on && order_member[sender]) begin
-        order_serve(sender, message_done, phase_name);
-      end
+      order_grant(sender, index, message_done);
     end
 
     // Pull id
@@ -900,6 +1303,8 @@ module gorse_pac_tb;
     request_busy    = 1'b0;
     model_config_reset();
     filter_reset();
+    weight_reset();
+    order_reset();
   endfunction
 
   // ====================================================================
@@ -924,6 +1329,10 @@ module gorse_pac_tb;
   int   request_current    = 0;
   int   last_request_cycle = -1;
   int   requests_accepted  = 0;
+
+  // Transfers offered on both core ports during a core reset
+  logic        reset_offers   = 1'b0;
+  logic [15:0] reset_offer_id = '0;
 
   // Completion driver
   logic        completion_busy = 1'b0;
@@ -1075,6 +1484,7 @@ module gorse_pac_tb;
       last_request_cycle = cycle;
       requests_accepted++;
     end
+    crowd_update();
     if (!sample_rst) begin
       if (request_busy) begin
         pending_requests[message_sender[request_current]]--;
@@ -1118,6 +1528,15 @@ module gorse_pac_tb;
         cpl_valid <= 1'b0;
         cpl_data  <= junk[47:0];
       end
+    end
+
+    // Transfers offered while rst_n is low must have no effect
+    if (reset_offers && !sample_rst) begin
+      junk = {random32(), random32()};
+      req_valid <= 1'b1;
+      req_data  <= {16'd64 + 16'(junk[5:0]), junk[31:10], 10'd902};
+      cpl_valid <= 1'b1;
+      cpl_data  <= {32'd0, reset_offer_id};
     end
 
     // Grant ready
@@ -1221,6 +1640,10 @@ module gorse_pac_tb;
   int   data_edges          = 0;
   logic error_first         = 1'b0;
   logic ahb_release_request = 1'b0;
+  logic ahb_release_access  = 1'b0;
+  int   ahb_release_index   = -1;
+  logic ahb_reset_writes    = 1'b0;
+  logic [31:0] ahb_reset_value = '0;
   int   ahb_errors_seen     = 0;
 
   function automatic void abandon_transfer(int index);
@@ -1234,6 +1657,7 @@ module gorse_pac_tb;
     xfer_resp[index]      = response;
     xfer_rdata[index]     = rdata;
     xfer_end_cycle[index] = cycle;
+    weight_answered(index, response);
     if (response) begin
       ahb_errors_seen++;
     end
@@ -1283,9 +1707,35 @@ module gorse_pac_tb;
       ahb_htrans  <= 2'b00;
       ahb_hwrite  <= 1'b0;
       hready_hold <= 1'b0;
+
+      // Writes from a master that ignores the reset must have no effect
+      if (ahb_reset_writes) begin
+        ahb_hsel   <= 1'b1;
+        ahb_htrans <= 2'b10;
+        ahb_hwrite <= 1'b1;
+        ahb_hsize  <= 3'b010;
+        ahb_haddr  <= ADDR_TARGET_DELAY;
+        ahb_hwdata <= ahb_reset_value;
+      end
       if (ahb_release_request) begin
         hresetn <= 1'b1;
         ahb_release_request = 1'b0;
+        ahb_hsel   <= 1'b0;
+        ahb_htrans <= 2'b00;
+        ahb_hwrite <= 1'b0;
+
+        // Address phase in the first cycle after the release edge
+        if (ahb_release_access && ahb_queue.size() > 0 && xfer_kind[ahb_queue[0]] == 0) begin
+          next              = ahb_queue.pop_front();
+          address_valid     = 1'b1;
+          address_index     = next;
+          ahb_release_index = next;
+          ahb_haddr  <= xfer_address[next];
+          ahb_hwrite <= xfer_write[next];
+          ahb_hsize  <= xfer_size[next];
+          ahb_hsel   <= 1'b1;
+          ahb_htrans <= 2'b10;
+        end
       end
     end else begin
       // Response sequence
@@ -1397,6 +1847,7 @@ module gorse_pac_tb;
     xfer_resp[index]        = 1'b0;
     xfer_rdata[index]       = '0;
     xfer_start_cycle[index] = -1;
+    weight_posted(index);
     ahb_queue.push_back(index);
     return index;
   endfunction
@@ -1856,7 +2307,7 @@ module gorse_pac_tb;
                      requests_accepted + phase_size * messages - target, phase_size * messages));
     end
     wait_cycles(100);
-    order_start();
+    order_rebase();
     grant_ready_percent = 100;
   endtask
 
@@ -1885,6 +2336,7 @@ module gorse_pac_tb;
     end
     phase_name = phase;
     set_phase();
+    order_mark();
     phase_on = 1'b1;
     if (phase_held) begin
       hold_phase_start();
@@ -1914,9 +2366,7 @@ module gorse_pac_tb;
     end
     feeder_on = 1'b0;
     phase_on  = 1'b0;
-    if (order_on) begin
-      order_report(phase);
-    end
+    order_report(phase);
     phase_held   = 1'b0;
     prime_sender = -1;
     if (!window_done) begin
@@ -1985,7 +2435,7 @@ module gorse_pac_tb;
     completion_mode      = 1;
     completion_delay_min = 64;
     grant_ready_percent  = 100;
-    feeder_depth         = 2;
+    feeder_depth         = 5;
     feeder_length        = 4096;
 
     // One sender alone, with the reset configuration
@@ -2248,6 +2698,10 @@ module gorse_pac_tb;
       fail($sformatf("rst_n low but req_ready %b cpl_ready %b gnt_valid %b ft_out_valid %b at once",
                      req_ready, cpl_ready, gnt_valid, ft_out_valid));
     end
+
+    // A request of sender 902 and a completion offered during the reset
+    reset_offer_id = stale_ids.size() > 0 ? stale_ids[0] : 16'd0;
+    reset_offers   = 1'b1;
     background_on = 1'b0;
     while (!background_idle) begin
       @(posedge hclk);
@@ -2265,6 +2719,7 @@ module gorse_pac_tb;
       probe_loop();
     join_none
     wait_cycles(60);
+    reset_offers = 1'b0;
     release_core_reset();
     wait_cycles(450);
 
@@ -2368,9 +2823,20 @@ module gorse_pac_tb;
       wait_hclk(k / 3 + k % 4);
       grants_before = grants_total;
       assert_ahb_reset();
+
+      // Every third reset sees write transfers while hresetn is low
+      ahb_reset_value  = 32'h7A00 + 32'(k);
+      ahb_reset_writes = k % 3 == 1;
       wait_hclk(3 + k % 3);
 
-      // First access after the release
+      // First access after the release, in the first cycle for k mod 4
+      // below 2 and in the second otherwise. A read that the reset kept
+      // from its address phase goes first.
+      if (xfer_start_cycle[read_index] < 0 && !xfer_done[read_index]) begin
+        xfer_expect[read_index]      = EXPECT_OKAY;
+        xfer_check[read_index]       = 1'b1;
+        xfer_rdata_check[read_index] = model_register(ADDR_CUT_GAIN);
+      end
       if (k % 2 == 0) begin
         first_index = ahb_post(0, 1'b0, ADDR_INCREASE_STEP, '0, 3'b010, EXPECT_OKAY);
         xfer_check[first_index]       = 1'b1;
@@ -2378,8 +2844,15 @@ module gorse_pac_tb;
       end else begin
         first_index = ahb_post(0, 1'b1, ADDR_EWMA_GAIN, 32'(k + 1), 3'b010, EXPECT_OKAY);
       end
+      ahb_release_access = k % 4 < 2;
+      ahb_release_index  = -1;
       release_ahb_reset();
+      ahb_reset_writes   = 1'b0;
+      ahb_release_access = 1'b0;
       ahb_wait(first_index);
+      if (k % 4 < 2 && (ahb_release_index < 0 || xfer_abandoned[ahb_release_index] || !xfer_done[ahb_release_index])) begin
+        fail("access in the first cycle after the AHB reset was not taken");
+      end
       if (xfer_start_cycle[first_index] < 0 || xfer_abandoned[first_index]) begin
         fail("first access after the AHB reset was not taken");
       end else if (k % 2 == 1) begin
@@ -2657,6 +3130,129 @@ module gorse_pac_tb;
   // ====================================================================
   // Test: fairness
   // ====================================================================
+  // ====================================================================
+  // Next messages at the limit and beyond it
+  // ====================================================================
+  // Each sender of a round posts its next message once at most `left` of
+  // its pulls wait for their grants. Two background senders keep V moving,
+  // so that a sender stamped again from V lands behind its chained place.
+  task automatic next_message_round(input int senders[$], input int pulls, input int left, input int messages);
+    int sent[$];
+    int start;
+    int busy;
+    foreach (senders[i]) begin
+      sent.push_back(1);
+      void'(new_message(senders[i], 64 * pulls));
+    end
+    start = cycle;
+    busy  = 1;
+    while (busy > 0 && cycle - start < 200 * messages * pulls) begin
+      @(posedge clk);
+      busy = 0;
+      foreach (senders[i]) begin
+        if (sent[i] < messages && pending_requests[senders[i]] == 0 && pulls_left(senders[i]) <= left) begin
+          void'(new_message(senders[i], 64 * pulls));
+          sent[i]++;
+        end
+        if (sent[i] < messages || fifo_depth[senders[i]] + pending_requests[senders[i]] > 0) begin
+          busy++;
+        end
+      end
+      for (int b = 100; b <= 101; b++) begin
+        if (fifo_depth[b] + pending_requests[b] == 0) begin
+          void'(new_message(b, 65472));
+        end
+      end
+    end
+    if (busy > 0) begin
+      fail($sformatf("next messages of %0d pulls at %0d left: senders not done after %0d cycles", pulls, left, cycle - start));
+    end
+  endtask
+
+  // Requests taken by a block whose grants and tokens are held: every
+  // descriptor, and one more for each pull served meanwhile
+  task automatic descriptor_fill(output int taken);
+    int start;
+    int first;
+    write_register(ADDR_RATE_MIN, 32'd1);
+    write_register(ADDR_RATE_MAX, 32'd1);
+    write_register(ADDR_BUCKET_DEPTH, 32'd64);
+    grant_ready_percent = 0;
+    wait_cycles(100);
+    first = requests_accepted;
+    for (int i = 0; i < 1040; i++) begin
+      void'(new_message(i % SENDERS, 64));
+    end
+    start = cycle;
+    while (cycle - start < 2 * 1040 + 400) begin
+      @(posedge clk);
+    end
+    taken = requests_accepted - first;
+    write_register(ADDR_RATE_MAX, 32'hFFFF);
+    write_register(ADDR_RATE_MIN, 32'h0100);
+    write_register(ADDR_BUCKET_DEPTH, 32'd4096);
+    grant_ready_percent = 100;
+    wait_idle(8000, "descriptor fill");
+  endtask
+
+  task automatic late_links();
+    int single[$];
+    int crowd[$];
+    int kinds[KINDS];
+    int first_fill;
+    int last_fill;
+    single = '{102};
+    crowd  = '{102, 103, 104, 105, 106, 107};
+    write_register(ADDR_MAX_PULL, 32'd1);
+    write_register(ADDR_WEIGHT_BASE + 14'(100 * 4), 32'd300);
+    write_register(ADDR_WEIGHT_BASE + 14'(101 * 4), 32'd300);
+    foreach (crowd[i]) begin
+      write_register(ADDR_WEIGHT_BASE + 14'(crowd[i] * 4), 32'd150);
+    end
+    completion_mode      = 1;
+    completion_delay_min = 64;
+    grant_ready_percent  = 100;
+    descriptor_fill(first_fill);
+    limit_inside  = NEVER;
+    limit_outside = NEVER;
+    for (int k = 0; k < KINDS; k++) begin
+      kinds[k] = order_kinds[k];
+    end
+    order_mark();
+
+    // Around the read-ahead limit, then late links, then anew
+    for (int left = 14; left <= 28; left += 2) begin
+      next_message_round(single, 8, left, 6);
+    end
+    next_message_round(single, 16, 12, 6);
+    next_message_round(single, 16, 1, 6);
+    next_message_round(single, 1, 2, 12);
+    next_message_round(single, 2, 1, 12);
+
+    // More late links at once than the table holds
+    next_message_round(crowd, 16, 12, 6);
+    wait_idle(8000, "late links");
+    order_report("late links");
+    $display("late links: closest next message inside the read-ahead limit %0d cycles, closest outside %0d cycles",
+             limit_inside, limit_outside);
+    if (order_kinds[NEXT_AHEAD] == kinds[NEXT_AHEAD] || order_kinds[NEXT_LATE] == kinds[NEXT_LATE] ||
+        order_kinds[NEXT_ANEW] == kinds[NEXT_ANEW] || order_kinds[NEXT_OPEN] == kinds[NEXT_OPEN]) begin
+      fail("late links: a kind of next message was not reached");
+    end
+    if (limit_inside > 8 || limit_outside > 8) begin
+      fail($sformatf("late links: no next message within 8 cycles of the read-ahead limit (%0d inside, %0d outside)",
+                     limit_inside, limit_outside));
+    end
+
+    // The same fill after the rounds takes as many requests as before
+    descriptor_fill(last_fill);
+    $display("late links: %0d requests taken by a full block before the rounds, %0d after", first_fill, last_fill);
+    if (last_fill != first_fill || first_fill < 1024 || first_fill > 1024 + RUN_AHEAD + 1) begin
+      fail($sformatf("late links: %0d requests taken by a full block after the rounds, %0d before, 1,024 to %0d expected",
+                     last_fill, first_fill, 1024 + RUN_AHEAD + 1));
+    end
+  endtask
+
   task automatic test_fairness();
     real grant_interval;
     real completion_interval;
@@ -2671,7 +3267,7 @@ module gorse_pac_tb;
     int  middle_grants;
     int  rounds[$];
     int  index;
-    watchdog_cycles = 40000;
+    watchdog_cycles = 80000;
     start_up();
     completion_mode      = 1;
     completion_delay_min = 64;
@@ -2679,11 +3275,12 @@ module gorse_pac_tb;
 
     // Shares on shared rows
     load_shares("fairness");
-    // Messages of 256 pulls keep the order check exact for most of the window
+    // Five queued messages of 16 pulls keep every later next message
+    // within the read-ahead limit, with the serves up to eight pulls ahead
     if (shares_loaded) begin
       phase_held    = 1'b1;
-      feeder_depth  = 2;
-      feeder_length = 65535;
+      feeder_depth  = 5;
+      feeder_length = 4096;
       share_skip    = 2 * phase_size;
       interval_skip = 256;
       interval_size = 1536;
@@ -2761,6 +3358,7 @@ module gorse_pac_tb;
     end
     feeder_on = 1'b0;
     wait_idle(4000, "fairness idle");
+    late_links();
     check_all_registers(1'b1);
   endtask
 
@@ -3306,6 +3904,56 @@ module gorse_pac_tb;
   // ====================================================================
   // Test: calendar
   // ====================================================================
+  // ====================================================================
+  // Calendar push queue at its limit
+  // ====================================================================
+  // Every sender sits in one scheduler bank, so that each calendar push
+  // holds the bank for two cycles. Heavy senders fill the list and keep the
+  // calendar busy. A burst of light senders then activates at the request
+  // rate, each stamp entering the full list and evicting its last entry,
+  // while every serve pushes a restamp as well, so pushes come in twice as
+  // fast as the bank takes them.
+  task automatic push_burst(input int light_weight, input int light_pulls);
+    int bank[$];
+    int heavy[$];
+    int light[$];
+    int accepted;
+    int start;
+    for (int s = 0; s < SENDERS; s++) begin
+      if (^(10'(s)) == 1'b0) begin
+        bank.push_back(s);
+      end
+    end
+    for (int i = 0; i < 64; i++) begin
+      heavy.push_back(bank[2 * i]);
+    end
+    for (int i = 0; i < 192; i++) begin
+      light.push_back(bank[i < 64 ? 2 * i + 1 : i + 64]);
+    end
+    foreach (heavy[i]) begin
+      write_register(ADDR_WEIGHT_BASE + 14'(heavy[i] * 4), 32'd16384);
+    end
+    foreach (light[i]) begin
+      if (model_weight[light[i]] != 16'(light_weight)) begin
+        write_register(ADDR_WEIGHT_BASE + 14'(light[i] * 4), 32'(light_weight));
+      end
+    end
+    foreach (heavy[i]) begin
+      void'(new_message(heavy[i], 8192));
+    end
+    wait_cycles(600);
+    accepted = requests_accepted;
+    foreach (light[i]) begin
+      void'(new_message(light[i], 256 * light_pulls));
+    end
+    start = cycle;
+    while (requests_accepted < accepted + light.size() && cycle - start < 4000) begin
+      @(posedge clk);
+    end
+    $display("push burst: %0d light activations accepted in %0d cycles", requests_accepted - accepted, cycle - start);
+    wait_idle(12000, "push burst");
+  endtask
+
   task automatic test_calendar();
     real grant_interval;
     real completion_interval;
@@ -3315,15 +3963,21 @@ module gorse_pac_tb;
     completion_mode      = 1;
     completion_delay_min = 64;
     grant_ready_percent  = 100;
+    order_mark();
+    push_burst(1, 4);
+    push_burst(3, 2);
+    order_report("push burst");
+    core_reset_pulse();
     load_shares("calendar");
     if (!shares_loaded) begin
       return;
     end
     watchdog_cycles = cycle + 4 * window_size + 30000;
 
-    // Messages of 256 pulls keep the order check exact for most senders
+    // Four queued messages keep every later next message within the
+    // read-ahead limit, as far as the descriptors allow
     phase_held    = 1'b1;
-    feeder_depth  = 2;
+    feeder_depth  = 4;
     feeder_length = 65535;
     share_skip    = 2 * phase_size;
     interval_skip = 1024;

@@ -314,6 +314,129 @@ def test_sender_idle_beyond_half_finish_range():
     assert [model.next_pull().sender for _ in range(3)] == [1, 2, 1]
 
 
+# ======================================================================
+# Next messages
+# ======================================================================
+
+
+def next_message_model(reactivation_serves=0):
+    model = make_model(weights=[(1, 100), (2, 300), (3, 300)], MAX_PULL=1)
+    model.scheduler.reactivation_serves = reactivation_serves
+    model.request(2, 0x200, 64 * 200)
+    model.request(3, 0x300, 64 * 200)
+    return model
+
+
+def serve_sender(model, sender, count):
+    pulls = []
+    while sum(1 for p in pulls if p.sender == sender) < count:
+        pulls.append(model.next_pull())
+    return pulls
+
+
+def test_next_message_read_ahead():
+    model = next_message_model()
+    scheduler = model.scheduler
+
+    # The second message comes after the activation has read the first
+    for handle in range(3):
+        model.request(1, handle, 64 * 3)
+    serve_sender(model, 1, 2)
+    assert scheduler.late_chained == 1
+
+    # Linked before the last pull of the message three ahead is served
+    model.request(1, 3, 64 * 3)
+    pulls = serve_sender(model, 1, 10)
+    assert [p.handle for p in pulls if p.sender == 1] == [0, 1, 1, 1, 2, 2, 2, 3, 3, 3]
+    assert (scheduler.late_chained, scheduler.dropped, scheduler.reactivations) == (1, 0, 0)
+    assert scheduler.chained == 3
+
+
+def test_next_message_late_link():
+    model = next_message_model()
+    scheduler = model.scheduler
+    model.request(1, 0, 64 * 3)
+    serve_sender(model, 1, 1)
+    model.request(1, 1, 64 * 2)
+    finish = scheduler.finish[1]
+    serve_sender(model, 1, 2)
+    assert scheduler.finish[1] == finish + 2 * 100
+    assert (scheduler.late_chained, scheduler.reactivations) == (1, 0)
+
+
+def test_next_message_after_last_but_one_serve():
+    model = next_message_model(reactivation_serves=2)
+    scheduler = model.scheduler
+    model.request(1, 0, 64 * 3)
+    serve_sender(model, 1, 2)
+    model.request(1, 1, 64 * 2)
+    chained = scheduler.finish[1] + 100
+    serve_sender(model, 1, 2)
+    assert (scheduler.late_chained, scheduler.reactivations) == (0, 1)
+
+    # Stamped again from V after two more serves, behind its chained place
+    assert scheduler.finish[1] > chained
+    assert by_sender(drain(model))[1] == gm.message_pulls(1, 1, 128, 1)[1:]
+
+
+def test_next_message_one_pull_predecessor():
+    model = next_message_model()
+    scheduler = model.scheduler
+    model.request(1, 0, 64 * 2)
+    model.request(1, 1, 64)
+    serve_sender(model, 1, 1)
+    assert scheduler.late_chained == 1
+
+    # The one-pull predecessor was read when its own late link was taken
+    model.request(1, 2, 64)
+    pulls = serve_sender(model, 1, 3)
+    assert [p.handle for p in pulls if p.sender == 1] == [0, 1, 2]
+    assert (scheduler.late_chained, scheduler.reactivations) == (1, 1)
+
+
+def test_late_link_table_full():
+    senders = (10, 11, 12, 13, 14)
+    model = make_model(weights=[(s, 100) for s in senders], MAX_PULL=1)
+    scheduler = model.scheduler
+    for sender in senders:
+        model.request(sender, sender, 64 * 4)
+    first = [model.next_pull() for _ in senders]
+    for sender in senders:
+        model.request(sender, 0x100 + sender, 64 * 2)
+    assert scheduler.dropped == 1
+    pulls = by_sender(first + drain(model))
+    assert (scheduler.late_chained, scheduler.reactivations) == (4, 1)
+    for sender in senders:
+        assert pulls[sender] == (gm.message_pulls(sender, sender, 256, 1)
+                                 + gm.message_pulls(sender, 0x100 + sender, 128, 1))
+    assert scheduler.free_descriptors == gm.DESCRIPTORS
+
+
+def test_next_messages_lose_nothing():
+    generator = random.Random(23)
+    requests = [(generator.choice((5, 6, 7, 8, 40, 41)), index, generator.randint(1, 900))
+                for index in range(400)]
+    released = {}
+    for late_links, serves in ((None, 0), (gm.LATE_LINKS, 0), (gm.LATE_LINKS, 3), (1, 5)):
+        model = make_model(MAX_PULL=2)
+        model.scheduler.late_links = late_links
+        model.scheduler.reactivation_serves = serves
+        pulls = []
+        for request in requests:
+            model.request(*request)
+            for _ in range(generator.randint(0, 2)):
+                pull = model.next_pull()
+                if pull is not None:
+                    pulls.append(pull)
+        pulls += drain(model)
+        released[(late_links, serves)] = by_sender(pulls)
+        assert model.scheduler.free_descriptors == gm.DESCRIPTORS
+        if late_links is not None:
+            assert model.scheduler.reactivations > 0
+    expected = expected_pulls(requests, 2)
+    assert all(result == expected for result in released.values())
+
+
 def test_row_mates():
     row = (8, 9, 10, 11)
     assert len({s >> 2 for s in row}) == 1
@@ -755,6 +878,15 @@ def test_share_phases():
             assert abs(counts[sender] - staggered[sender]) <= tolerance(counts[sender]) / 2
             if depth is None:
                 assert staggered[sender] == counts[sender]
+
+        # Queued messages as the testbench keeps them, under the block's
+        # rules for next messages
+        messages = min(5, gm.DESCRIPTORS // len(weights))
+        queued = gm.window_counts(weights, 2 * len(weights), window, depth, max_pull=4,
+                                  message_bytes=4096, queued_messages=messages,
+                                  late_links=gm.LATE_LINKS)
+        for sender, _ in weights:
+            assert abs(counts[sender] - queued[sender]) <= tolerance(counts[sender]) / 2
     assert all(s % 2 == 0 for s, _ in gen_vectors.share_senders()["workload3"])
 
 
