@@ -25,7 +25,7 @@ SIGNOFF   = signoff/$(BLOCK).toml
 
 # One stage at a time: each stage uses THREADS on its own
 .NOTPARALLEL:
-.PHONY: all synth floorplan scan pdn place cts grt route finish gds eco views
+.PHONY: all synth floorplan scan pdn gpl place cts grt route finish gds eco views
 .PHONY: ci-flow check-floorplan early picture test clean-flow
 .PHONY: bench function mutants model coverage xcheck ci signoff own-checks FORCE
 
@@ -41,6 +41,7 @@ synth:     $(B)/synth.v
 floorplan: $(B)/floorplan.odb
 scan:      $(B)/scan.odb
 pdn:       $(B)/pdn.odb
+gpl:       $(B)/gpl.odb
 place:     $(B)/place.odb
 cts:       $(B)/cts.odb
 grt:       $(B)/grt.odb
@@ -70,8 +71,13 @@ $(B)/pdn.stamp: $(B)/scan.odb FORCE
 $(B)/pdn.odb: $(B)/pdn.stamp
 	@$(RUN) pdn $(OPENROAD) flow/pdn.tcl
 
-$(B)/place.stamp: $(B)/pdn.odb FORCE
-	@$(STAMP) $@ $< flow/place.tcl flow/lib/scan.tcl $(LIBRARY) $(SETTINGS) $(SETUP)\#Scan $(SETUP)\#Placement $(SETUP)\#Routing $(SDC)
+$(B)/gpl.stamp: $(B)/pdn.odb FORCE
+	@$(STAMP) $@ $< flow/gpl.tcl flow/$(BLOCK)/edges.tcl flow/lib/scan.tcl $(LIBRARY) $(SETTINGS) $(SETUP)\#Scan $(SETUP)\#Placement $(SETUP)\#Routing $(SDC)
+$(B)/gpl.odb: $(B)/gpl.stamp
+	@$(RUN) gpl $(OPENROAD) flow/gpl.tcl
+
+$(B)/place.stamp: $(B)/gpl.odb FORCE
+	@$(STAMP) $@ $< flow/place.tcl $(LIBRARY) $(SETTINGS) $(SETUP)\#Placement $(SETUP)\#Routing $(SDC)
 $(B)/place.odb: $(B)/place.stamp
 	@$(RUN) place $(OPENROAD) flow/place.tcl
 
@@ -130,15 +136,16 @@ $(B)/views.stamp: $(B)/final.gds flow/views.tcl $(LIBRARY) $(SETUP)
 # Synthesis through global placement. Each stage stops on unconstrained
 # endpoints, constraints that match nothing and unconnected supplies;
 # the floorplan check then holds the placed block to its rules.
-ci-flow: place
-	openroad -no_splash -exit scripts/check_floorplan.tcl
+ci-flow: gpl
+	CHECK_PLACED=$(B)/gpl.odb openroad -no_splash -exit scripts/check_floorplan.tcl
 
 # These read what the flow has built and rebuild nothing
 check-floorplan:
 	openroad -no_splash -exit scripts/check_floorplan.tcl
 
+EARLY_DB ?= $(B)/gpl.odb
 early:
-	signoff run $(SIGNOFF) --early $(B)/place.odb
+	signoff run $(SIGNOFF) --early $(EARLY_DB)
 
 test:
 	$(PYTHON) -m pytest -q tests

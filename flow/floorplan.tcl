@@ -17,7 +17,8 @@ check_endpoints
 # Outline
 # ======================================================================
 # The core holds the synthesized cells and the macros at the starting
-# utilization, as a rectangle with its long side east-west.
+# utilization. The die, the core and its margin together, is a rectangle
+# of aspect_ratio with its long side east-west.
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 set used  0.0
@@ -35,14 +36,22 @@ foreach lib [[ord::get_db] getLibs] {
 set site_width  [expr {[$site_lef getWidth] / double($dbu)}]
 set row_height  [expr {[$site_lef getHeight] / double($dbu)}]
 set core_area   [expr {$used / $utilization}]
-set core_height [expr {round(sqrt($core_area / $aspect_ratio) / $row_height) * $row_height}]
-set core_width  [expr {round($core_area / $core_height / $site_width) * $site_width}]
-puts [format "cells and macros %.1f um2, outline at %.0f%% %.2f x %.2f um" $used [expr {100 * $utilization}] $core_width $core_height]
 
-if {[info exists core_size]} {
-  lassign $core_size core_width core_height
-  puts [format "frozen core %.2f x %.2f um, utilization %.1f%%" $core_width $core_height \
-    [expr {100.0 * $used / ($core_width * $core_height)}]]
+# Die height from (a h - 2 m)(h - 2 m) = core area
+set a $aspect_ratio
+set m $core_margin
+set die_height  [expr {(2 * $m * ($a + 1) + sqrt(pow(2 * $m * ($a + 1), 2) - 4 * $a * (4 * $m * $m - $core_area))) / (2 * $a)}]
+set core_height [expr {round(($die_height - 2 * $m) / $row_height) * $row_height}]
+set core_width  [expr {round(($a * $die_height - 2 * $m) / $site_width) * $site_width}]
+puts [format "cells and macros %.1f um2, at %.0f%% a die of %.2f x %.2f um" $used [expr {100 * $utilization}] \
+  [expr {$core_width + 2 * $m}] [expr {$core_height + 2 * $m}]]
+
+if {[info exists die_size]} {
+  lassign $die_size die_width die_height
+  set core_width  [expr {$die_width - 2 * $m}]
+  set core_height [expr {$die_height - 2 * $m}]
+  puts [format "frozen die %.2f x %.2f um, core %.2f x %.2f um, utilization %.1f%%" $die_width $die_height \
+    $core_width $core_height [expr {100.0 * $used / ($core_width * $core_height)}]]
 }
 
 initialize_floorplan -site $site \

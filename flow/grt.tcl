@@ -16,7 +16,11 @@ set_global_routing_layer_adjustment [join $route_layers -] $route_adjustment
 # ======================================================================
 # Routing
 # ======================================================================
-global_route -congestion_report_file [flow_path reports grt_congestion.rpt] -allow_congestion -verbose
+# The router's layer assignment favours the lower layers, and M2 and M3
+# have three to four times the resistance of M6 and M7. Resistance-aware
+# assignment moves the timing-critical nets up.
+global_route -congestion_report_file [flow_path reports grt_congestion.rpt] -allow_congestion -verbose \
+  -resistance_aware -critical_nets_percentage $grt_critical_nets
 estimate_parasitics -global_routing
 
 # ======================================================================

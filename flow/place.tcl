@@ -1,32 +1,30 @@
 # ----------------------------------------------------------------------
-# place.tcl    Global placement, scan stitching, repair, legalization
+# place.tcl    Repair and legalization of the placed block
 # ----------------------------------------------------------------------
 
 source flow/lib/flow.tcl
-source flow/lib/scan.tcl
 flow_begin place
 
-open_stage pdn $place_corners
+open_stage gpl $place_corners
 set_flow_rc
 read_flow_sdc
 apply_dont_use
 set_routing_layers -signal [join $route_layers -] -clock [join $clock_layers -]
 
 # ======================================================================
-# Global placement
-# ======================================================================
-global_placement -timing_driven -routability_driven -density $place_density
-
-# ======================================================================
-# Scan chains by location
-# ======================================================================
-foreach line [stitch_chains $scan_chains $scan_in $scan_out $sync_first 1] {
-  puts $line
-}
-
-# ======================================================================
 # Repair
 # ======================================================================
+# The nets between the pins and the port registers held beside them get
+# no buffer, now or in any later repair
+set block [ord::get_db_block]
+foreach {edge ports} $edge_stages {
+  foreach bterm [$block getBTerms] {
+    if {[string match $ports [$bterm getName]]} {
+      [$bterm getNet] setDoNotTouch 1
+    }
+  }
+}
+
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
 repair_design
@@ -40,6 +38,14 @@ check_supplies
 # ======================================================================
 # Legalization
 # ======================================================================
+# The port cells held beside their pins since global placement may have
+# grown in repair. From here on legalization may move them, and it moves a
+# legal cell not at all and an overlapping one by the least amount.
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "FIRM" && ![[$inst getMaster] isBlock]} {
+    $inst setPlacementStatus PLACED
+  }
+}
 detailed_placement -max_displacement $max_displacement
 optimize_mirroring
 check_placement -verbose

@@ -60,10 +60,14 @@ if {$block ne ""} {
   } else {
     pass [format "floorplan utilization %.3f" $used]
   }
-  if {abs($width / $height - $aspect_ratio) > 0.02 * $aspect_ratio} {
-    fail [format "core %.1f x %.1f um, aspect %.3f, settings %.3f" $width $height [expr {$width / $height}] $aspect_ratio]
+  set die [$block getDieArea]
+  set die_width  [um $block [$die dx]]
+  set die_height [um $block [$die dy]]
+  if {abs($die_width / $die_height - $aspect_ratio) > 0.004 * $aspect_ratio} {
+    fail [format "die %.2f x %.2f um, aspect %.3f, settings %.3f" $die_width $die_height [expr {$die_width / $die_height}] $aspect_ratio]
   } else {
-    pass [format "core %.1f x %.1f um" $width $height]
+    pass [format "die %.2f x %.2f um, aspect %.3f, core %.2f x %.2f um" $die_width $die_height \
+      [expr {$die_width / $die_height}] $width $height]
   }
 }
 

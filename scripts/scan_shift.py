@@ -324,7 +324,7 @@ def check(args):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("netlist", nargs="?", default=str(BUILD_DIR / "final.v"))
-    parser.add_argument("--chains", default=str(BUILD_DIR / "logs/place.log"),
+    parser.add_argument("--chains", default=str(BUILD_DIR / "logs/gpl.log"),
                         help="log with the flow's 'chain N: CLOCK, K registers' lines")
     parser.add_argument("--top", help="top module (default: the last in the file)")
     parser.add_argument("--out", default="build/scan_shift")

@@ -5,16 +5,18 @@
 # ======================================================================
 # Macro groups
 # ======================================================================
-# From west to east: core edge, x range from the core's west edge (um),
-# master and owning unit. A group's macros are spread evenly over its
-# range, and their pins face the middle of the core.
+# From west to east: core edge, x range as a share of the core's width,
+# master and owning unit. The shares keep the data flow's order and each
+# group's width in proportion, from the first arrangement of 328 um, so
+# that the groups spread over the whole core. A group's macros are spread
+# evenly over its range, and their pins face the middle of the core.
 set macro_groups {
-  north   0  40  fakeram7_256x34  u_cpl_ingest
-  south  40 135  fakeram_256x128  u_delay_filter
-  south 135 155  fakeram_256x128  u_req_queue
-  north 155 235  fakeram_256x64   u_req_queue
-  south 235 285  fakeram_256x128  u_wfq_sched
-  north 285 328  fakeram7_256x32  u_wfq_sched
+  north  0.000 0.122  fakeram7_256x34  u_cpl_ingest
+  south  0.122 0.412  fakeram_256x128  u_delay_filter
+  south  0.412 0.473  fakeram_256x128  u_req_queue
+  north  0.473 0.716  fakeram_256x64   u_req_queue
+  south  0.716 0.869  fakeram_256x128  u_wfq_sched
+  north  0.869 1.000  fakeram7_256x32  u_wfq_sched
 }
 
 set block [ord::get_db_block]
@@ -25,9 +27,12 @@ set core_y0 [expr {[$core yMin] / double($dbu)}]
 set core_x1 [expr {[$core xMax] / double($dbu)}]
 set core_y1 [expr {[$core yMax] / double($dbu)}]
 set core_middle [expr {($core_x0 + $core_x1) / 2.0}]
+set core_width  [expr {$core_x1 - $core_x0}]
 
 set placed {}
-foreach {edge x_from x_to master owner} $macro_groups {
+foreach {edge share_from share_to master owner} $macro_groups {
+  set x_from [expr {$share_from * $core_width}]
+  set x_to   [expr {$share_to * $core_width}]
   set members {}
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq $master && [string match "*$owner.*" [$inst getName]]} {

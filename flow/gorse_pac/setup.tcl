@@ -50,9 +50,10 @@ set clockgate_min_ffs 0
 set utilization       0.53
 set aspect_ratio      2.5
 
-# Frozen outline, from the 32,715 um2 of cells and macros that synthesis
-# gives the RTL of ba6703d, at 53% and 5:2
-set core_size         {392.80 157.14}
+# Frozen outline, from the 31,509 um2 of cells and macros that synthesis
+# gives the frozen RTL, at 53% and 5:2 for the die
+set die_size          {393.12 157.14}
+
 set core_margin       2.16
 set site              asap7sc7p5t
 set macro_halo        2.0
@@ -75,6 +76,12 @@ set scan_enable_delay 5000
 # Placement
 # ======================================================================
 set place_density     0.62
+
+# Port registers and the cells between them and their pins are placed
+# beside the pins (edges.tcl): the feedthrough stages, the completion
+# port's flops and the grant port's output register and ready logic
+set edge_stages       {west ft_in_* east ft_out_* west cpl_* east gnt_*}
+set edge_depth        12.0
 set max_displacement  {1500 300}
 set setup_margin      0.0
 set place_repair_tns  20
@@ -103,6 +110,11 @@ set signal_layers     {M1 M7}
 set route_layers      {M2 M7}
 set clock_layers      {M4 M7}
 set route_adjustment  0.25
+
+# Share of nets, worst slack first, that global routing assigns to layers
+# by their resistance. With none, long nets stayed on M2 and M3 and setup
+# at SS fell from -52.9 ps after the tree to -557 ps at global route.
+set grt_critical_nets 30
 
 # The detailed router's memory grows with its threads: at 8 threads and
 # 148,000 cells it passed 44 GB in its first iteration and was killed.

@@ -342,8 +342,34 @@ proc detach_clock_pins {masters} {
   return $detached
 }
 
+# Whether a clock net lies behind a clock gate, traced back through
+# buffers and inverters to its port
+proc behind_gate {net} {
+  while {1} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return 0
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match ICG* $master]} {
+      return 1
+    }
+    if {![regexp {^(BUF|INV|CKINV|HB)} $master]} {
+      return 0
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+}
+
 # Joins each detached clock pin to the nearest leaf net of its own clock
-# tree, that is a net driven by a tree buffer that clocks registers
+# tree, that is a net driven by a tree buffer that clocks registers. Nets
+# behind a clock gate are left out: a macro there would miss the cycles in
+# which the gate is closed.
 proc hang_clock_pins {detached} {
   set block [ord::get_db_block]
   set leaves {}
@@ -357,7 +383,7 @@ proc hang_clock_pins {detached} {
         incr sinks
       }
     }
-    if {$driver ne "" && $sinks && [string match clkbuf* [$driver getName]]} {
+    if {$driver ne "" && $sinks && [string match clkbuf* [$driver getName]] && ![behind_gate $net]} {
       lappend leaves $net $driver
     }
   }
@@ -381,6 +407,9 @@ proc hang_clock_pins {detached} {
       error "no leaf net for [[$iterm getInst] getName]"
     }
     $iterm connect $best
+    if {[behind_gate $best]} {
+      error "[[$iterm getInst] getName]/clk hangs behind a clock gate on [$best getName]"
+    }
     puts [format "%s/clk on %s, %.1f um away" [[$iterm getInst] getName] [$best getName] \
       [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
   }

@@ -24,8 +24,11 @@ foreach inst [$block getInsts] {
   set used [expr {$used + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
 }
 set core_area   [expr {$used / $utilization}]
-set core_height [expr {round(sqrt($core_area / $aspect_ratio) / 0.27) * 0.27}]
-set core_width  [expr {round($core_area / $core_height / 0.054) * 0.054}]
+set a $aspect_ratio
+set m $core_margin
+set die_height  [expr {(2 * $m * ($a + 1) + sqrt(pow(2 * $m * ($a + 1), 2) - 4 * $a * (4 * $m * $m - $core_area))) / (2 * $a)}]
+set core_height [expr {round(($die_height - 2 * $m) / 0.27) * 0.27}]
+set core_width  [expr {round(($a * $die_height - 2 * $m) / 0.054) * 0.054}]
 initialize_floorplan -site $site \
   -die_area  [list 0 0 [expr {$core_width + 2 * $core_margin}] [expr {$core_height + 2 * $core_margin}]] \
   -core_area [list $core_margin $core_margin [expr {$core_width + $core_margin}] [expr {$core_height + $core_margin}]]

@@ -1,0 +1,208 @@
+# ----------------------------------------------------------------------
+# edges.tcl    Port registers placed at their pins
+# ----------------------------------------------------------------------
+
+# The registers on a group of west or east ports, with their clock gates
+# and any cell between them and the pins, are placed in the rows beside
+# the pins before global placement and held there (FIRM). The feedthrough
+# stages then stay at their edges, with the long segment between them
+# across the core, and the port budgets are spent on the pins' own flops.
+# A fence region served first, but global placement diverged on it
+# (GPL-0304).
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set core  [$block getCoreArea]
+
+proc is_register {inst} {
+  return [regexp {^(DFF|SDF)} [[$inst getMaster] getName]]
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+# Registers on the pins' nets, any cell between them and the pins, and
+# the clock gates in front of the registers
+proc stage_cells {block ports} {
+  set cells {}
+  foreach bterm [$block getBTerms] {
+    if {![string match $ports [$bterm getName]]} {
+      continue
+    }
+    set net [$bterm getNet]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$bterm getIoType] eq "INPUT" && [$iterm isInputSignal]} {
+        lappend cells $inst
+      } elseif {[$bterm getIoType] eq "OUTPUT" && [$iterm isOutputSignal]} {
+        lappend cells $inst
+        if {![is_register $inst]} {
+          foreach input [$inst getITerms] {
+            if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+              set driver [net_driver [$input getNet]]
+              if {$driver ne "" && [is_register $driver]} {
+                lappend cells $driver
+              }
+            }
+          }
+        }
+      }
+    }
+  }
+  foreach inst $cells {
+    set clock [$inst findITerm CLK]
+    if {$clock ne "NULL" && [is_register $inst]} {
+      set gate [net_driver [$clock getNet]]
+      if {$gate ne "" && [string match ICG* [[$gate getMaster] getName]]} {
+        lappend cells $gate
+      }
+    }
+  }
+  return [lsort -unique $cells]
+}
+
+# ======================================================================
+# Free sites beside the edge
+# ======================================================================
+# Each row's sites within edge_depth of the core edge, less the taps and
+# endcaps already there, as {row_y x0 x1} runs in dbu
+proc edge_runs {block edge depth y_low y_high} {
+  set dbu  [$block getDbUnitsPerMicron]
+  set core [$block getCoreArea]
+  set reach [expr {round($depth * $dbu)}]
+  if {$edge eq "west"} {
+    set strip_x0 [$core xMin]
+    set strip_x1 [expr {[$core xMin] + $reach}]
+  } else {
+    set strip_x0 [expr {[$core xMax] - $reach}]
+    set strip_x1 [$core xMax]
+  }
+
+  set fixed {}
+  foreach inst [$block getInsts] {
+    if {[$inst isPlaced]} {
+      set ibox [$inst getBBox]
+      if {[$ibox xMin] < $strip_x1 && [$ibox xMax] > $strip_x0 && [$ibox yMax] > $y_low && [$ibox yMin] < $y_high} {
+        lappend fixed [list [$ibox xMin] [$ibox xMax] [$ibox yMin] [$ibox yMax]]
+      }
+    }
+  }
+
+  set runs {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] < $y_low || [$box yMax] > $y_high} {
+      continue
+    }
+    set x0 [expr {max([$box xMin], $strip_x0)}]
+    set x1 [expr {min([$box xMax], $strip_x1)}]
+    if {$x1 <= $x0} {
+      continue
+    }
+    set taken {}
+    foreach span $fixed {
+      lassign $span from to bottom top
+      if {$bottom < [$box yMax] && $top > [$box yMin] && $from < $x1 && $to > $x0} {
+        lappend taken [list $from $to]
+      }
+    }
+    set x $x0
+    foreach span [lsort -integer -index 0 $taken] {
+      lassign $span from to
+      if {$from > $x} {
+        lappend runs [list [$box yMin] $x $from [$row getOrient]]
+      }
+      set x [expr {max($x, $to)}]
+    }
+    if {$x < $x1} {
+      lappend runs [list [$box yMin] $x $x1 [$row getOrient]]
+    }
+  }
+  return $runs
+}
+
+# ======================================================================
+# Placement at the pins
+# ======================================================================
+# Cells go in order of their pins' heights, each to the free run nearest
+# its pin, as near the edge as that run allows.
+foreach {edge ports} $edge_stages {
+  set cells [stage_cells $block $ports]
+
+  # Height of each cell's pin, or of the pins it reaches through its net
+  set targets {}
+  foreach inst $cells {
+    set heights {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [[$iterm getMTerm] getName] in {CLK GCLK}} {
+        continue
+      }
+      foreach bterm [$net getBTerms] {
+        lappend heights [[$bterm getBBox] yCenter]
+      }
+    }
+    if {![llength $heights]} {
+      foreach bterm [$block getBTerms] {
+        if {[string match $ports [$bterm getName]]} {
+          lappend heights [[$bterm getBBox] yCenter]
+        }
+      }
+    }
+    set sum 0
+    foreach height $heights {
+      incr sum $height
+    }
+    lappend targets [list $inst [expr {$sum / [llength $heights]}]]
+  }
+
+  set pin_ys {}
+  foreach target $targets {
+    lappend pin_ys [lindex $target 1]
+  }
+  set margin [expr {round($edge_depth * $dbu)}]
+  set runs [edge_runs $block $edge $edge_depth \
+    [expr {[tcl::mathfunc::min {*}$pin_ys] - $margin}] [expr {[tcl::mathfunc::max {*}$pin_ys] + $margin}]]
+  set worst 0.0
+  foreach target [lsort -integer -index 1 $targets] {
+    lassign $target inst pin_y
+    set width [[$inst getMaster] getWidth]
+    set height [[$inst getMaster] getHeight]
+    set best ""
+    set best_cost ""
+    set index 0
+    foreach run $runs {
+      lassign $run row_y x0 x1 orient
+      if {$x1 - $x0 >= $width} {
+        set x [expr {$edge eq "west" ? $x0 : $x1 - $width}]
+        set cost [expr {abs($row_y + $height / 2 - $pin_y) + ($edge eq "west" ? $x0 - [[$block getCoreArea] xMin] : [[$block getCoreArea] xMax] - $x1)}]
+        if {$best_cost eq "" || $cost < $best_cost} {
+          set best $index
+          set best_cost $cost
+          set best_x $x
+        }
+      }
+      incr index
+    }
+    if {$best eq ""} {
+      error "no free site for [$inst getName] within $edge_depth um of the $edge edge"
+    }
+    lassign [lindex $runs $best] row_y x0 x1 orient
+    $inst setOrient $orient
+    $inst setLocation $best_x $row_y
+    $inst setPlacementStatus FIRM
+    if {$edge eq "west"} {
+      lset runs $best [list $row_y [expr {$x0 + $width}] $x1 $orient]
+    } else {
+      lset runs $best [list $row_y $x0 [expr {$x1 - $width}] $orient]
+    }
+    set worst [expr {max($worst, $best_cost / double($dbu))}]
+  }
+  puts [format "%s edge: %d cells held at the pins of %s, farthest %.1f um from its pin row" \
+    $edge [llength $cells] $ports $worst]
+}

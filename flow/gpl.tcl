@@ -1,0 +1,37 @@
+# ----------------------------------------------------------------------
+# gpl.tcl    Edge stages, global placement and scan stitching
+# ----------------------------------------------------------------------
+
+source flow/lib/flow.tcl
+source flow/lib/scan.tcl
+flow_begin gpl
+
+open_stage pdn $place_corners
+set_flow_rc
+read_flow_sdc
+apply_dont_use
+set_routing_layers -signal [join $route_layers -] -clock [join $clock_layers -]
+
+# ======================================================================
+# Feedthrough stages at the edges
+# ======================================================================
+source [file join flow $::env(BLOCK) edges.tcl]
+
+# ======================================================================
+# Global placement
+# ======================================================================
+global_placement -timing_driven -routability_driven -density $place_density
+
+# ======================================================================
+# Scan chains by location
+# ======================================================================
+foreach line [stitch_chains $scan_chains $scan_in $scan_out $sync_first 1] {
+  puts $line
+}
+
+estimate_parasitics -placement
+check_endpoints
+save_stage gpl
+stage_report gpl
+report_path_summary gpl 20
+flow_end
