@@ -1,12 +1,7 @@
 #!/usr/bin/env python3
 # ----------------------------------------------------------------------
-# bus_plan.py    Pipeline stations of the long buses against the plan
+# bus_plan.py    Long buses of the routed block against their plan
 # ----------------------------------------------------------------------
-"""Trace the completion, grant, write-back and feedthrough paths in a routed
-database, write their stations, wires, repeaters and slack as an RST table,
-and compare them with section 5 of the block specification.
-
-Usage: bus_plan.py OUTPUT.rst [--db ROUTED.odb] [--spef FILE] [--spec RST]"""
 
 import argparse
 import os
@@ -15,495 +10,569 @@ import subprocess
 import sys
 import tempfile
 from collections import defaultdict
+from dataclasses import dataclass, field
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
-BUILD_DIR = Path(os.environ.get("BUILD_DIR", "build/gorse_pac"))
-SPEC = ROOT / "doc/specification.rst"
-NUMBERS = {"one": 1, "two": 2, "three": 3, "four": 4, "five": 5, "six": 6}
+BLOCK = os.environ.get("BLOCK", "gorse_pac")
+BUILD_DIR = Path(os.environ.get("BUILD_DIR", f"build/{BLOCK}"))
+PORT = "PORT"
 SCAN_PINS = {"SI", "SE"}
 CLOCK_PINS = {"CLK", "clk"}
-LAYERS = ["M2", "M3", "M4", "M5", "M6", "M7"]
+LAYERS = [f"M{number}" for number in range(1, 10)]
+BEGIN = ".. begin measured figures"
+FINISH = ".. end measured figures"
 
 
 class Miss(Exception):
     pass
 
 
+def matcher(words):
+    texts = [".*".join(re.escape(part) for part in word.split("*")) for word in words]
+    return re.compile("(" + "|".join(texts) + ")$")
+
+
 # ======================================================================
 # Plan
 # ======================================================================
+@dataclass
+class Station:
+    name: str
+    path: str
+    edge: int | None
+    count: int
+    pins_um: float | None
+    names: re.Pattern
+    registers: set = field(default_factory=set)
+    pin_distance: dict = field(default_factory=dict)
+
+
+@dataclass
+class Segment:
+    name: str
+    source: str
+    sink: str
+    gates: int
+    layers: set
+    starts: dict = field(default_factory=dict)
+    ends: set = field(default_factory=set)
+    reached: set = field(default_factory=set)
+    unreached: set = field(default_factory=set)
+    idle: set = field(default_factory=set)
+    nets: set = field(default_factory=set)
+    distance: float = 0.0
+
+
 def read_plan(path):
-    text = path.read_text() if path.exists() else ""
-    section = re.search(r"^5\. Fixed latencies\n=+\n(.*?)^6\. ", text, re.M | re.S)
-    if not section:
-        raise Miss(f"no section 5 in {path}")
-    text = " ".join(section.group(1).split())
-    found = {
-        "ft_west_um": r"one flop stage within (\d+) um of the west pins",
-        "ft_east_um": r"one within (\d+) um of the east pins",
-        "wb_stations": r"crosses the block through (\w+) stations",
-        "loop_total": r"Total (\d+) ",
-        "loop_limit": r"The limit is (\d+) cycles",
-    }
-    plan = {}
-    for key, pattern in found.items():
-        match = re.search(pattern, text)
-        if not match:
-            raise Miss(f"section 5 of {path} has no line matching '{pattern}'")
-        word = match.group(1)
-        plan[key] = int(NUMBERS.get(word, word))
-    return plan
+    if not path.exists():
+        raise Miss(f"no plan {path}")
+    limits, stations, segments, loops = {}, {}, [], []
+    for number, line in enumerate(path.read_text().splitlines(), 1):
+        words = line.split("#")[0].split()
+        if not words:
+            continue
+        try:
+            if words[0] == "limit" and len(words) == 3:
+                limits[words[1]] = float(words[2])
+            elif words[0] == "station" and len(words) >= 7:
+                name, path_name, edge, count, pins_um = words[1:6]
+                if name in stations:
+                    raise ValueError
+                stations[name] = Station(name, path_name, None if edge == "-" else int(edge), int(count),
+                                         None if pins_um == "-" else float(pins_um), matcher(words[6:]))
+            elif words[0] == "segment" and len(words) >= 7:
+                name, _, source, sink, gates = words[1:6]
+                segments.append(Segment(name, source, sink, int(gates), set(words[6:])))
+            elif words[0] == "loop" and len(words) >= 3:
+                loops.append(words[1:])
+            else:
+                raise ValueError
+        except ValueError:
+            raise Miss(f"{path}:{number}: cannot read '{line.strip()}'")
+
+    for key in ("loop_cycles", "access_um"):
+        if key not in limits:
+            raise Miss(f"{path}: no limit {key}")
+    for segment in segments:
+        for end in (segment.source, segment.sink):
+            if not end.startswith("pins:") and end not in stations:
+                raise Miss(f"{path}: segment {segment.name} names no station {end}")
+        if not segment.layers <= set(LAYERS):
+            raise Miss(f"{path}: segment {segment.name} has an unknown layer")
+    for station in stations.values():
+        if station.pins_um is not None and not any(station.name in (s.source, s.sink) for s in segments
+                                                   if "pins:" in s.source + s.sink):
+            raise Miss(f"{path}: station {station.name} has a pin distance but no segment to pins")
+    return limits, stations, segments, chains(stations, loops, path)
+
+
+# Stations of one chain load at consecutive edges. A loop line joins
+# paths into one chain, which the loop limit bounds.
+def chains(stations, loops, path):
+    joined = {name for loop in loops for name in loop}
+    groups = [(loop, True) for loop in loops]
+    groups += [([name], False) for name in sorted({s.path for s in stations.values()}) if name not in joined]
+    found = []
+    for paths, loop in groups:
+        chain = sorted((s for s in stations.values() if s.path in paths and s.edge is not None), key=lambda s: s.edge)
+        if [s.edge for s in chain] != list(range(len(chain))):
+            raise Miss(f"{path}: stations of {'+'.join(paths)} do not load at edges 0, 1, 2 and on")
+        found.append(("+".join(paths), chain, loop))
+    return found
 
 
 # ======================================================================
-# Netlist
+# Extracted design
 # ======================================================================
-class Netlist:
-    def __init__(self, path):
-        self.insts, self.ports = {}, {}
-        self.pins = defaultdict(list)
-        self.driver, self.loads = {}, defaultdict(list)
-        for line in path.read_text().splitlines():
+class Design:
+    def __init__(self, text, source):
+        self.insts, self.ports, self.pins = {}, {}, defaultdict(list)
+        self.driver, self.loads, self.port_net = {}, defaultdict(list), {}
+        self.wires, self.slacks, self.read = defaultdict(dict), {}, set()
+        lines = text.splitlines()
+        for number, line in enumerate(lines, 1):
             words = line.split()
-            if words[0] == "inst":
-                name, master, kind, placed, x, y = words[1:]
-                self.insts[name] = (master, kind, placed == "1", float(x), float(y))
-            elif words[0] == "port":
-                name, direction, placed, x, y = words[1:]
-                self.ports[name] = (direction, placed == "1", float(x), float(y))
-            elif words[0] == "pin":
-                net, inst, pin, direction = words[1:]
-                self.pins[inst].append((pin, direction, net))
-                if direction == "out":
-                    self.driver[net] = (inst, pin)
-                else:
-                    self.loads[net].append((inst, pin))
-            elif words[0] == "portnet":
-                net, port = words[1:]
-                if self.ports[port][0] == "INPUT":
-                    self.driver[net] = ("PORT", port)
-                else:
-                    self.loads[net].append(("PORT", port))
-        self.port_net = {port: net for net, loads in self.loads.items() for inst, port in loads if inst == "PORT"}
-        self.port_net.update({port: net for net, (inst, port) in self.driver.items() if inst == "PORT"})
+            if not words or words[0].startswith("#"):
+                continue
+            try:
+                self.take(words)
+            except (ValueError, KeyError, IndexError):
+                raise Miss(f"{source}:{number}: cannot read '{line.strip()}'")
+        if not lines or lines[-1].strip() != "end":
+            raise Miss(f"{source} has no end line; the extraction stopped early")
+        missing = [kind for kind in ("die", "core", "inst", "port", "pin", "sdc", "parasitics") if kind not in self.read]
+        if missing:
+            raise Miss(f"{source} has no {', '.join(missing)} lines")
         unplaced = [name for name, inst in self.insts.items() if not inst[2]]
+        unplaced += [name for name, port in self.ports.items() if not port[1]]
         if unplaced:
-            raise Miss(f"{len(unplaced)} instances unplaced, first {unplaced[0]}")
+            raise Miss(f"{len(unplaced)} instances or ports unplaced, first {unplaced[0]}")
+
+    def take(self, words):
+        kind = words[0]
+        if kind in ("die", "core"):
+            setattr(self, kind, [float(word) for word in words[1:5]])
+        elif kind == "inst":
+            name, master, sort, placed, x, y = words[1:]
+            if sort not in ("flop", "macro", "repeater", "logic"):
+                raise ValueError
+            self.insts[name] = (master, sort, placed == "1", float(x), float(y))
+        elif kind == "port":
+            name, direction, placed, x, y = words[1:]
+            self.ports[name] = (direction, placed == "1", float(x), float(y))
+        elif kind == "pin":
+            net, inst, pin, direction = words[1:]
+            if inst not in self.insts or direction not in ("in", "out"):
+                raise ValueError
+            self.pins[inst].append((pin, direction, net))
+            if direction == "out":
+                self.driver[net] = (inst, pin)
+            else:
+                self.loads[net].append((inst, pin))
+        elif kind == "portnet":
+            net, port = words[1:]
+            self.port_net[port] = net
+            if self.ports[port][0] == "INPUT":
+                self.driver[net] = (PORT, port)
+            else:
+                self.loads[net].append((PORT, port))
+        elif kind == "wire":
+            net, layer, length = words[1:]
+            if layer not in LAYERS:
+                raise ValueError
+            self.wires[net][layer] = float(length)
+        elif kind == "slack":
+            self.slacks[words[1]] = float(words[2])
+        elif kind in ("sdc", "parasitics"):
+            setattr(self, kind, " ".join(words[1:]))
+        elif kind == "error":
+            raise Miss("extraction: " + " ".join(words[1:]))
+        elif kind != "end":
+            raise ValueError
+        self.read.add(kind)
 
     def kind(self, inst):
-        return "port" if inst == "PORT" else self.insts[inst][1]
+        return "port" if inst == PORT else self.insts[inst][1]
 
-    def where(self, inst, pin):
-        if inst == "PORT":
-            return self.ports[pin][2:]
-        return self.insts[inst][3:]
+    def clock_gate(self, inst):
+        return inst != PORT and self.insts[inst][0].startswith("ICG")
+
+    def register(self, inst):
+        return self.kind(inst) == "macro" or (self.kind(inst) == "flop" and not self.clock_gate(inst))
+
+    def where(self, inst, pin=None):
+        return self.ports[pin][2:] if inst == PORT else self.insts[inst][3:]
 
     def outputs(self, inst):
-        return [net for pin, direction, net in self.pins[inst] if direction == "out" and pin != "GCLK"]
+        return [net for _, direction, net in self.pins[inst] if direction == "out"]
 
-    def inputs(self, inst):
-        return [net for pin, direction, net in self.pins[inst]
-                if direction == "in" and pin not in SCAN_PINS | CLOCK_PINS]
+    def start_name(self, inst, pin):
+        if inst == PORT:
+            return pin
+        return f"{inst}/" + next(name for name, _, _ in self.pins[inst] if name in CLOCK_PINS)
 
-    def gated(self, inst):
-        found, queue = set(), [net for pin, _, net in self.pins[inst] if pin == "GCLK"]
+    # Registers clocked through a clock gate and the clock buffers after it
+    def gated(self, gate):
+        found, queue = set(), self.outputs(gate)
         while queue:
-            for load, pin in self.loads[queue.pop()]:
-                kind = self.kind(load)
-                if kind == "repeater" or (kind == "flop" and self.insts[load][0].startswith("ICG")):
-                    queue += [net for name, direction, net in self.pins[load] if direction == "out"]
-                elif pin in CLOCK_PINS:
-                    found.add(load)
+            for inst, pin in self.loads[queue.pop()]:
+                if self.kind(inst) == "repeater" or self.clock_gate(inst):
+                    queue += self.outputs(inst)
+                elif pin in CLOCK_PINS and self.register(inst):
+                    found.add(inst)
         return found
 
-    def enables(self, inst):
-        found, queue = [], [net for pin, _, net in self.pins[inst] if pin in CLOCK_PINS]
+    # Data pins of registers, clock gates and output ports reached through
+    # repeaters and at most `gates` logic cells. Nets reached through
+    # repeaters alone are the bus wires.
+    def forward(self, nets, gates):
+        ends, bus, best = set(), set(), {}
+        queue = [(net, 0) for net in nets]
+        while queue:
+            net, used = queue.pop()
+            if best.get(net, gates + 1) <= used:
+                continue
+            best[net] = used
+            if used == 0:
+                bus.add(net)
+            for inst, pin in self.loads[net]:
+                kind = self.kind(inst)
+                if pin in SCAN_PINS or (kind != "port" and pin in CLOCK_PINS) or pin.startswith("scan_out"):
+                    continue
+                if kind in ("flop", "macro", "port"):
+                    ends.add((inst, pin))
+                elif kind == "repeater":
+                    queue += [(out, used) for out in self.outputs(inst)]
+                elif used < gates:
+                    queue += [(out, used + 1) for out in self.outputs(inst)]
+        return ends, bus
+
+    def backward(self, inst, pin):
+        net = self.port_net[pin] if inst == PORT else next(n for p, _, n in self.pins[inst] if p == pin)
+        bus = set()
+        while net in self.driver and net not in bus:
+            bus.add(net)
+            source, _ = self.driver[net]
+            if source == PORT or self.kind(source) != "repeater":
+                break
+            net = next(n for _, direction, n in self.pins[source] if direction == "in")
+        return bus
+
+    # True when a register of `sources` reaches one of `targets` within
+    # the same cycle
+    def reaches(self, sources, targets):
+        queue = [net for inst in sources for net in self.outputs(inst)]
+        seen = set()
         while queue:
             net = queue.pop()
-            source, pin = self.driver.get(net, ("PORT", ""))
-            if source == "PORT":
+            if net in seen:
                 continue
-            if self.insts[source][0].startswith("ICG"):
-                found += self.inputs(source)
-            if self.kind(source) == "repeater" or self.insts[source][0].startswith("ICG"):
-                queue += [net for name, _, net in self.pins[source] if name in ("A", "CLK")]
-        return found
-
-    def clock_pin(self, inst):
-        return next(f"{inst}/{pin}" for pin, _, _ in self.pins[inst] if pin in CLOCK_PINS)
-
-
-# Forward from nets through repeaters and at most `gates` logic cells to
-# the data pins of registers, macros and output ports
-def forward(netlist, nets, gates):
-    ends, repeaters, seen = set(), set(), set()
-    queue = [(net, 0) for net in nets]
-    while queue:
-        net, used = queue.pop()
-        if net in seen:
-            continue
-        seen.add(net)
-        for inst, pin in netlist.loads[net]:
-            kind = netlist.kind(inst)
-            if pin in SCAN_PINS or pin in CLOCK_PINS or (inst == "PORT" and pin.startswith("scan_out")):
-                continue
-            if kind in ("flop", "macro", "port"):
-                ends.add((inst, pin))
-            elif kind == "repeater":
-                repeaters.add(inst)
-                queue += [(out, used) for out in netlist.outputs(inst)]
-            elif used < gates:
-                queue += [(out, used + 1) for out in netlist.outputs(inst)]
-    return ends, repeaters, seen
+            seen.add(net)
+            for inst, pin in self.loads[net]:
+                if inst == PORT or pin in SCAN_PINS | CLOCK_PINS:
+                    continue
+                if self.clock_gate(inst):
+                    if self.gated(inst) & targets:
+                        return True
+                elif inst in targets:
+                    return True
+                elif self.kind(inst) in ("repeater", "logic"):
+                    queue += self.outputs(inst)
+        return False
 
 
-def backward(netlist, nets, gates):
-    starts, repeaters, seen = set(), set(), set()
-    queue = [(net, 0) for net in nets]
-    while queue:
-        net, used = queue.pop()
-        if net in seen or net not in netlist.driver:
-            continue
-        seen.add(net)
-        inst, pin = netlist.driver[net]
-        kind = netlist.kind(inst)
-        if kind in ("flop", "macro", "port"):
-            starts.add((inst, pin))
-        elif kind == "repeater":
-            repeaters.add(inst)
-            queue += [(source, used) for source in netlist.inputs(inst)]
-        elif used < gates:
-            queue += [(source, used + 1) for source in netlist.inputs(inst)]
-    return starts, repeaters, seen
-
-
-def flops(points, netlist):
-    return {inst for inst, _ in points if netlist.kind(inst) == "flop" and not netlist.insts[inst][0].startswith("ICG")}
-
-
-def bus_bits(netlist, prefix):
-    ports = sorted(port for port in netlist.ports if port.startswith(prefix))
-    if not ports:
-        raise Miss(f"no port {prefix}* in the database")
-    loose = [port for port in ports if port not in netlist.port_net]
-    if loose:
-        raise Miss(f"port {loose[0]} is not connected")
-    return ports
-
-
-# ======================================================================
-# Segments
-# ======================================================================
 def distance(first, second):
     return abs(first[0] - second[0]) + abs(first[1] - second[1])
 
 
-class Segment:
-    def __init__(self, name, path):
-        self.name, self.path = name, path
-        self.starts, self.ends = set(), set()
-        self.repeaters, self.nets = set(), set()
-        self.lengths = []
-
-    def add(self, netlist, start, ends, repeaters, nets):
-        self.starts.add(start)
-        self.ends |= ends
-        self.repeaters |= repeaters
-        self.nets |= nets
-        for end in ends:
-            self.lengths.append(distance(netlist.where(*start), netlist.where(*end)))
+# ======================================================================
+# Tracing
+# ======================================================================
+def end_points(design, stations, text, side):
+    if text.startswith("pins:"):
+        names = matcher(text[5:].split(","))
+        wanted = "INPUT" if side == "source" else "OUTPUT"
+        ports = {port for port, value in design.ports.items() if value[0] == wanted and names.match(port)}
+        if side == "source":
+            ports = {port for port in ports if design.loads[design.port_net.get(port, "")]}
+        return {(PORT, port) for port in ports}
+    return {(inst, None) for inst in stations[text].registers}
 
 
-def trace_forward(netlist, segment, starts, gates, keep=None):
-    for start in sorted(starts):
-        inst, pin = start
-        nets = [netlist.port_net[pin]] if inst == "PORT" else netlist.outputs(inst)
-        ends, repeaters, seen = forward(netlist, nets, gates)
-        if keep:
-            ends = {end for end in ends if keep(end)}
-        segment.add(netlist, start, ends, repeaters, seen)
-    return segment
+def trace(design, stations, segment):
+    sources = end_points(design, stations, segment.source, "source")
+    sinks = end_points(design, stations, segment.sink, "sink")
+    sink_insts = {inst for inst, _ in sinks if inst != PORT}
+    sink_ports = {port for inst, port in sinks if inst == PORT}
+    for inst, port in sorted(sources):
+        nets = [design.port_net[port]] if inst == PORT else design.outputs(inst)
+        ends, bus = design.forward(nets, segment.gates)
+        hits = set()
+        for end_inst, end_pin in ends:
+            if end_inst == PORT:
+                found = {(PORT, end_pin)} if end_pin in sink_ports else set()
+            elif design.clock_gate(end_inst):
+                found = {(name, None) for name in design.gated(end_inst) & sink_insts}
+            else:
+                found = {(end_inst, None)} if end_inst in sink_insts else set()
+            if found:
+                hits |= found
+                segment.ends.add((end_inst, end_pin))
+                segment.nets |= design.backward(end_inst, end_pin)
+                for hit in found:
+                    segment.distance = max(segment.distance, distance(design.where(inst, port), design.where(*hit)))
+                    pair_pins(stations, segment, (inst, port), hit, design)
+        if hits:
+            segment.starts[(inst, port)] = design.start_name(inst, port)
+            segment.reached |= hits
+            segment.nets |= bus
+        else:
+            segment.idle.add(inst if inst != PORT else port)
+    segment.unreached = sinks - segment.reached
 
 
-def trace_backward(netlist, segment, ports, gates, keep=None):
-    for port in ports:
-        starts, repeaters, seen = backward(netlist, [netlist.port_net[port]], gates)
-        for start in starts:
-            if keep and not keep(start):
-                continue
-            segment.add(netlist, start, {("PORT", port)}, repeaters, seen)
-    return segment
+def prepare(design, plan_path):
+    limits, stations, segments, chain_list = read_plan(plan_path)
+    for station in stations.values():
+        station.registers = {name for name in design.insts
+                             if design.register(name) and station.names.match(name.replace("\\", ""))}
+    for segment in segments:
+        trace(design, stations, segment)
+    return limits, stations, segments, chain_list
 
 
-def clocked(insts, netlist):
-    return {(inst, netlist.clock_pin(inst).split("/")[-1]) for inst in insts}
+# A station at pins keeps the distance from each register to its
+# nearest connected pin
+def pair_pins(stations, segment, start, end, design):
+    for register, port in ((start, end), (end, start)):
+        if register[0] != PORT and port[0] == PORT:
+            side = segment.source if register == start else segment.sink
+            station = stations[side]
+            gap = distance(design.where(*register), design.where(*port))
+            station.pin_distance[register[0]] = min(gap, station.pin_distance.get(register[0], gap))
 
 
-def build_segments(netlist, plan):
-    segments, checks = [], []
+# ======================================================================
+# Checks
+# ======================================================================
+def check(design, limits, stations, segments, chain_list):
+    rows = []
 
-    def check(item, planned, found, good):
-        checks.append((item, str(planned), str(found), "met" if good else "MISSED"))
+    def item(name, planned, found, good):
+        rows.append([name, str(planned), str(found), "met" if good else "MISSED"])
 
-    for name in ("cpl_ready", "gnt_ready"):
-        bus_bits(netlist, name)
-
-    # Completions
-    cpl_ports = bus_bits(netlist, "cpl_valid") + bus_bits(netlist, "cpl_data[")
-    # Two gates: the input flops' load enable is a multiplexer in front of D
-    cpl_in = trace_forward(netlist, Segment("cpl_in", "completion pins to input flops"),
-                           {("PORT", port) for port in cpl_ports}, 2)
-    first = flops(cpl_in.ends, netlist)
-    segments.append(cpl_in)
-    segments.append(trace_forward(netlist, Segment("cpl_west", "input flops to the west units"),
-                                  clocked(first, netlist), 32, lambda end: end[0] not in first))
-    segments.append(trace_backward(netlist, Segment("cpl_ready", "ready flop to cpl_ready"), ["cpl_ready"], 1))
-
-    # Grants
-    gnt_ports = bus_bits(netlist, "gnt_valid") + bus_bits(netlist, "gnt_data[")
-    segments.append(trace_backward(netlist, Segment("gnt_out", "pacer output flops to grant pins"), gnt_ports, 0))
-    segments.append(trace_forward(netlist, Segment("gnt_ready", "gnt_ready to its flops"), {("PORT", "gnt_ready")}, 2))
-
-    # Write-back stations, pacer to ingest. Synthesis names a register
-    # after the wire it drives, so the last station may carry an ingest
-    # name. A station is therefore a stage that each register passes to
-    # exactly one register of the next, counted from the first register
-    # named in u_writeback_station.
-    named = {inst for inst, value in netlist.insts.items()
-             if inst.startswith("u_writeback_station.") and value[1] == "flop"}
-    sources = {inst: set() for inst in named}
-    for inst in named:
-        sources[inst] = flops(backward(netlist, netlist.inputs(inst), 2)[0], netlist)
-    stage = {inst for inst in named if not sources[inst] & named}
-    feeders = defaultdict(set)
-    for inst in stage:
-        for source in sources[inst]:
-            feeders[source].add(inst)
-    pacer = {source for source, fed in feeders.items() if len(fed) == 1}
-    if not stage or not pacer:
-        raise Miss("no write-back station registers fed from the pacer")
-    segments.append(trace_forward(netlist, Segment("wb_pacer", "pacer to station 1"), clocked(pacer, netlist), 2,
-                                  lambda end: end[0] in stage))
-    stations, passed = 0, set()
-    while stage and stations < 8:
-        stations += 1
-        passed |= stage
-        segment = trace_forward(netlist, Segment(f"wb_station{stations}", f"station {stations} onwards"),
-                                clocked(stage, netlist), 2, lambda end: end[0] not in passed)
-        segments.append(segment)
-        following = {inst: flops(forward(netlist, netlist.outputs(inst), 2)[0], netlist) for inst in stage}
-        targets = [next(iter(fed)) for fed in following.values() if len(fed) == 1]
-        stage = set(targets) if len(targets) == len(stage) == len(set(targets)) else set()
-    check("write-back stations", plan["wb_stations"], stations,
-          stations == plan["wb_stations"] and named <= passed)
-
-    # Feedthrough, bit by bit
-    ft_in = Segment("ft_in", "ft_in pins to the west stage")
-    ft_mid = Segment("ft_mid", "west stage to east stage")
-    ft_out = Segment("ft_out", "east stage to ft_out pins")
-    far_west, far_east, broken = [], [], []
-    for source in bus_bits(netlist, "ft_in_valid") + bus_bits(netlist, "ft_in_data["):
-        sink = source.replace("ft_in", "ft_out")
-        if sink not in netlist.port_net:
-            raise Miss(f"no port {sink} for {source}")
-        west = flops(forward(netlist, [netlist.port_net[source]], 1)[0], netlist)
-        east = set()
-        for inst in west:
-            east |= flops(forward(netlist, netlist.outputs(inst), 1)[0], netlist)
-        drivers = flops(backward(netlist, [netlist.port_net[sink]], 1)[0], netlist)
-        if len(west) != 1 or len(east) != 1 or not east <= drivers or not all(i.startswith("u_feedthrough.") for i in west):
-            broken.append(source)
-            continue
-        trace_forward(netlist, ft_in, {("PORT", source)}, 1, lambda end: end[0] in west)
-        trace_forward(netlist, ft_mid, clocked(west, netlist), 1, lambda end: end[0] in east)
-        trace_backward(netlist, ft_out, [sink], 1, lambda start: start[0] in east)
-        (west,), (east,) = west, east
-        if distance(netlist.ports[source][2:], netlist.insts[west][3:]) > plan["ft_west_um"]:
-            far_west.append(west)
-        if distance(netlist.ports[sink][2:], netlist.insts[east][3:]) > plan["ft_east_um"]:
-            far_east.append(east)
-    segments += [ft_in, ft_mid, ft_out]
-    check("feedthrough stations", 2, "2" if not broken else f"other on {len(broken)} bits, first {broken[0]}", not broken)
-    check("west stage from its pins", f"{plan['ft_west_um']} um",
-          f"{len(far_west)} registers beyond" if far_west else "all within", ft_in.lengths and not far_west)
-    check("east stage from its pins", f"{plan['ft_east_um']} um",
-          f"{len(far_east)} registers beyond" if far_east else "all within", ft_out.lengths and not far_east)
-
-    # Loop, completion pins through the rate controller to the grant pins
-    loop = loop_cycles(netlist, cpl_ports, gnt_ports)
-    check("completion to grant cycles", f"{plan['loop_total']} (limit {plan['loop_limit']})", loop,
-          loop == plan["loop_total"])
+    for station in stations.values():
+        count = len(station.registers)
+        item(f"registers of {station.name}", station.count, count, count == station.count)
+        if station.pins_um is not None:
+            far = [name for name in station.registers if station.pin_distance.get(name, 1e9) > station.pins_um]
+            worst = max(station.pin_distance.values(), default=0.0)
+            unpaired = len(station.registers - station.pin_distance.keys())
+            found = f"{len(far)} beyond, worst {worst:.1f} um" + (f", {unpaired} not at a pin" if unpaired else "")
+            item(f"{station.name} from its pins", f"{station.pins_um:g} um", found, not far)
 
     for segment in segments:
-        if not segment.starts or not segment.ends:
-            raise Miss(f"segment {segment.name} ({segment.path}) traced nothing")
-    return segments, checks
+        if not segment.starts:
+            item(f"segment {segment.name}", f"{segment.source} to {segment.sink}", "no path", False)
+            continue
+        problems = []
+        if segment.idle:
+            problems.append(f"{len(segment.idle)} starts reach no end, first {sorted(segment.idle)[0]}")
+        if segment.unreached:
+            first = min(port or inst for inst, port in segment.unreached)
+            problems.append(f"{len(segment.unreached)} ends not reached, first {first}")
+        item(f"segment {segment.name}", f"{segment.source} to {segment.sink}",
+             "; ".join(problems) or f"{len(segment.starts)} starts, {len(segment.reached)} ends", not problems)
 
+        unrouted = [net for net in segment.nets if not design.wires.get(net)]
+        off_plan = []
+        for net in segment.nets:
+            pins = len(design.loads[net]) + 1
+            stray = sum(length for layer, length in design.wires.get(net, {}).items() if layer not in segment.layers)
+            if stray > limits["access_um"] * pins:
+                off_plan.append((stray, net))
+        found = "all on plan" if not off_plan else \
+            f"{len(off_plan)} nets off plan, worst {max(off_plan)[1]} with {max(off_plan)[0]:.1f} um"
+        if unrouted:
+            found = f"{len(unrouted)} nets without routed wire, first {sorted(unrouted)[0]}"
+        item(f"layers of {segment.name}", " ".join(sorted(segment.layers)), found, not off_plan and not unrouted)
 
-# Registers passed from the completion pins to the delay filter's
-# average output (upd_average) and on to the grant pins, counting both
-# pin flops. The shortest path through any rate register is shorter,
-# through valid and stall bits, and is not the loop of the plan. An
-# enable into a clock gate counts as data into the registers it clocks.
-def loop_cycles(netlist, sources, sinks):
-    def ahead(nets):
-        found = set()
-        for inst, _ in forward(netlist, nets, 10 ** 6)[0]:
-            if inst != "PORT" and netlist.insts[inst][0].startswith("ICG"):
-                found |= netlist.gated(inst)
-            elif inst != "PORT":
-                found.add(inst)
-        return found
+        if segment.name not in design.slacks:
+            raise Miss(f"no slack for segment {segment.name}")
 
-    def behind(nets):
-        return {inst for inst, _ in backward(netlist, nets, 10 ** 6)[0] if inst != "PORT"}
-
-    def depth(nets, step, follow):
-        found, frontier, level = {}, set(nets), 0
-        while frontier and level < 64:
-            level += 1
-            fresh = step(frontier) - found.keys()
-            frontier = set()
-            for inst in fresh:
-                found[inst] = level
-                frontier |= set(follow(inst))
-        return found
-
-    into = depth({netlist.port_net[port] for port in sources}, ahead, netlist.outputs)
-    out_of = depth({netlist.port_net[port] for port in sinks}, behind,
-                   lambda inst: netlist.inputs(inst) + netlist.enables(inst))
-    average = [into[inst] + out_of[inst] - 1 for inst in into
-               if "upd_average" in inst and inst in out_of]
-    return min(average) if average else None
+    for name, chain, loop in chain_list:
+        broken = [f"{first.name} to {second.name}" for first, second in zip(chain, chain[1:])
+                  if not (first.registers and second.registers and design.reaches(first.registers, second.registers))]
+        planned = f"edges 0 to {len(chain) - 1}"
+        found = f"edges 0 to {len(chain) - 1}"
+        good = not broken
+        if loop:
+            planned += f", at most {limits['loop_cycles']:g} cycles"
+            found += f", {len(chain)} cycles"
+            good = good and len(chain) <= limits["loop_cycles"]
+        item(f"chain {name}", planned, found if not broken else f"broken at {', '.join(broken)}", good)
+    return rows
 
 
 # ======================================================================
-# Measurement and report
+# OpenROAD side
 # ======================================================================
 def openroad(mode, db, out, extra):
-    env = dict(os.environ, PLAN_MODE=mode, PLAN_DB=str(db), PLAN_OUT=str(out), **extra)
-    env.setdefault("BLOCK", "gorse_pac")
-    env.setdefault("BUILD_DIR", str(BUILD_DIR))
+    env = dict(os.environ, PLAN_MODE=mode, PLAN_DB=str(db), PLAN_OUT=str(out), BLOCK=BLOCK,
+               BUILD_DIR=str(BUILD_DIR), **extra)
     env.setdefault("FLOW_HOME", "/opt/orfs/flow")
-    result = subprocess.run(["openroad", "-no_splash", "-threads", "4", "-exit", "scripts/bus_plan.tcl"],
+    threads = os.environ.get("THREADS", "4")
+    result = subprocess.run(["openroad", "-no_splash", "-threads", threads, "-exit", "scripts/bus_plan.tcl"],
                             cwd=ROOT, env=env, capture_output=True, text=True)
     if result.returncode != 0 or not out.exists():
         raise Miss(f"openroad {mode} failed: {(result.stdout + result.stderr).strip().splitlines()[-1:]}")
+    text = out.read_text()
+    if not text.rstrip().endswith("\nend"):
+        raise Miss(f"openroad {mode} stopped before its end line")
+    return text
 
 
-def measure(netlist, segments, db, spef, work):
-    request = work / "request.txt"
-    lines = []
+def near(path):
+    path = path.resolve()
+    return path.relative_to(ROOT) if ROOT in path.parents else path
+
+
+def extract(db, spef, plan_path, work):
+    dump = openroad("dump", db, work / "dump.txt", {}).rstrip()[:-len("end")]
+    design = Design(dump + "sdc -\nparasitics -\nend\n", "dump")
+    _, stations, segments, _ = prepare(design, plan_path)
+    lines = [f"net {net}" for net in sorted({net for s in segments for net in s.nets})]
     for segment in segments:
-        starts = [netlist.clock_pin(inst) if inst != "PORT" else pin for inst, pin in sorted(segment.starts)]
-        ends = [f"{inst}/{pin}" if inst != "PORT" else pin for inst, pin in sorted(segment.ends)]
-        nets = sorted(segment.nets)
-        lines += [f"segment {segment.name}", "from " + " ".join(starts), "to " + " ".join(ends),
-                  "nets " + " ".join(nets), "end"]
-    request.write_text("\n".join(lines) + "\n")
-    result = work / "measure.txt"
-    openroad("measure", db, result, {"PLAN_REQUEST": str(request), "PLAN_SPEF": spef or ""})
-
-    wires, slacks, parasitics, errors = defaultdict(dict), {}, None, []
-    for line in result.read_text().splitlines():
-        words = line.split()
-        if words[0] == "wire":
-            wires[words[1]][words[2]] = float(words[3])
-        elif words[0] == "slack":
-            slacks[words[1]] = float(words[2])
-        elif words[0] == "parasitics":
-            parasitics = " ".join(words[1:])
-        elif words[0] == "error":
-            errors.append(" ".join(words[1:]))
-    if errors:
-        raise Miss(errors[0])
-    if parasitics is None:
-        raise Miss(f"no parasitics line in {result}")
-    for segment in segments:
-        if not wires[segment.name]:
-            raise Miss(f"segment {segment.name} has no routed wire; is {db} routed?")
-        if segment.name not in slacks:
-            raise Miss(f"no slack for segment {segment.name}")
-    return wires, slacks, parasitics
+        if segment.starts:
+            lines += [f"segment {segment.name}", "from " + " ".join(sorted(segment.starts.values())),
+                      "to " + " ".join(sorted(pin if inst == PORT else f"{inst}/{pin}" for inst, pin in segment.ends))]
+    (work / "request.txt").write_text("\n".join(lines) + "\n")
+    measured = openroad("measure", db, work / "measure.txt", {"PLAN_REQUEST": str(work / "request.txt"),
+                                                              "PLAN_SPEF": str(spef)})
+    return dump + measured
 
 
-def describe(netlist, insts):
-    groups = defaultdict(list)
-    for inst in insts:
-        groups[re.sub(r"\\?\[\d+\\?\]", "[*]", inst.replace("\\", ""))].append(netlist.insts[inst][3:])
-    parts = []
-    for name, places in sorted(groups.items()):
-        xs, ys = [x for x, _ in places], [y for _, y in places]
-        parts.append(f"``{name}`` x{len(places)} at x {min(xs):.0f}-{max(xs):.0f}, y {min(ys):.0f}-{max(ys):.0f}")
-    return parts or ["pins"]
-
-
+# ======================================================================
+# Report
+# ======================================================================
 def table(header, rows):
     widths = [max(len(str(row[index])) for row in [header] + rows) for index in range(len(header))]
     rule = "  ".join("=" * width for width in widths)
-    body = ["  ".join(str(cell).ljust(width) for cell, width in zip(row, widths)).rstrip() for row in rows]
-    head = "  ".join(cell.ljust(width) for cell, width in zip(header, widths)).rstrip()
-    return [rule, head, rule] + body + [rule]
+    lines = ["  ".join(str(cell).ljust(width) for cell, width in zip(row, widths)).rstrip() for row in [header] + rows]
+    return [rule, lines[0], rule] + lines[1:] + [rule]
 
 
-def write_report(path, netlist, segments, checks, wires, slacks, parasitics, db):
-    rule = ".. " + "-" * 70
-    lines = [rule, f".. {path.name}    Generated by scripts/bus_plan.py, not edited", rule, "",
-             "Bus plan", "========", "",
-             f"The stations, wires and slack below were traced in ``{db}``. "
-             f"Slack is the worst setup slack at the slow corner, with parasitics {parasitics}.", "",
-             "The segments are given below. The length is the longest Manhattan distance from a start to an end, "
-             "routed wire is the sum over the segment's nets, and repeater x positions are rounded to 10 um.", ""]
-    rows = []
+def figures(design, stations, segments, run):
+    station_rows = []
+    for station in stations.values():
+        places = [design.where(name) for name in station.registers]
+        xs = [x for x, _ in places]
+        span = f"{min(xs):.0f} to {max(xs):.0f}" if xs else "none"
+        worst = f"{max(station.pin_distance.values()):.1f}" if station.pin_distance else "-"
+        station_rows.append([station.name, f"{len(station.registers)} of {station.count}", span, worst, run])
+    segment_rows = []
     for segment in segments:
-        repeaters = sorted(netlist.insts[inst][3] for inst in segment.repeaters)
-        places = defaultdict(int)
+        layers = defaultdict(float)
+        for net in segment.nets:
+            for layer, length in design.wires.get(net, {}).items():
+                layers[layer] += length
+        repeaters = sorted(design.where(design.driver[net][0])[0] for net in segment.nets
+                           if net in design.driver and design.driver[net][0] != PORT
+                           and design.kind(design.driver[net][0]) == "repeater")
+        spots = defaultdict(int)
         for x in repeaters:
-            places[int(round(x / 10.0) * 10)] += 1
-        routed = ", ".join(f"{layer} {wires[segment.name][layer]:.0f}" for layer in LAYERS if layer in wires[segment.name])
-        rows.append([segment.name, segment.path,
-                     "; ".join(describe(netlist, {i for i, _ in segment.starts if i != "PORT"})),
-                     "; ".join(describe(netlist, {i for i, _ in segment.ends if i != "PORT"})),
-                     f"{max(segment.lengths, default=0):.1f}", routed,
-                     f"{len(repeaters)}: " + ", ".join(f"{x} ({n})" for x, n in sorted(places.items())) if repeaters else "0",
-                     f"{slacks[segment.name]:.1f}"])
-    lines += table(["Segment", "Path", "From", "To", "Length (um)", "Routed wire (um)", "Repeaters, x (um)", "Slack (ps)"], rows)
-    lines += ["", "The plan of section 5 of the block specification is compared below.", ""]
-    lines += table(["Item", "Plan", "Found", "Result"], [list(check) for check in checks])
+            spots[int(round(x / 10.0) * 10)] += 1
+        placed = ", ".join(f"{x} ({count})" for x, count in sorted(spots.items()))
+        wire = ", ".join(f"{layer} {layers[layer]:.0f}" for layer in LAYERS if layers[layer] >= 0.5) or "none"
+        slack = design.slacks.get(segment.name)
+        segment_rows.append([segment.name, f"{segment.distance:.1f}", wire,
+                             f"{len(repeaters)}: {placed}" if repeaters else "0",
+                             "no path" if slack is None else f"{slack:.1f}", run])
+    return (table(["Station", "Registers", "x (um)", "Pin distance (um)", "Run"], station_rows),
+            table(["Segment", "Distance (um)", "Routed wire (um)", "Repeaters at x (um)", "Slack SS (ps)", "Run"],
+                  segment_rows))
+
+
+def write_report(path, design, stations, segments, rows, run):
+    station_table, segment_table = figures(design, stations, segments, run)
+    rule = ".. " + "-" * 70
+    lines = [rule, f".. {path.name}    Bus plan figures of run {run}", rule, "",
+             f"Bus plan, run {run}", "=" * len(f"Bus plan, run {run}"), "",
+             f"Constraints {design.sdc}, parasitics {design.parasitics}. Distances are Manhattan, from a start to "
+             "its farthest end. Repeater places are rounded to 10 um.", "",
+             "The stations as placed are given below.", ""] + station_table
+    lines += ["", "The segments as routed are given below.", ""] + segment_table
+    lines += ["", "The plan is compared below.", ""] + table(["Item", "Plan", "Found", "Result"], rows)
     path.write_text("\n".join(lines) + "\n")
 
 
+def fill_document(path, design, stations, segments, run):
+    text = path.read_text()
+    if text.count(BEGIN) != 1 or text.count(FINISH) != 1:
+        raise Miss(f"{path} has no single measured section between '{BEGIN}' and '{FINISH}'")
+    station_table, segment_table = figures(design, stations, segments, run)
+    head, rest = text.split(BEGIN)
+    _, tail = rest.split(FINISH)
+    body = ["", "The stations as placed in run " + run + " are given below.", ""] + station_table
+    body += ["", "The segments as routed in run " + run + " are given below.", ""] + segment_table + [""]
+    path.write_text(head + BEGIN + "\n" + "\n".join(body) + "\n" + FINISH + tail)
+
+
+# ======================================================================
+# Main
+# ======================================================================
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("output", help="RST file to write")
-    parser.add_argument("--db", default=str(BUILD_DIR / "route.odb"))
-    parser.add_argument("--spef", help="parasitics of the routed database (default: estimated)")
-    parser.add_argument("--spec", default=str(SPEC))
+    parser.add_argument("report", help="RST report to write")
+    parser.add_argument("--plan", default=str(ROOT / f"flow/{BLOCK}/bus_plan.txt"))
+    parser.add_argument("--db", default=str(BUILD_DIR / "final.odb"))
+    parser.add_argument("--spef", help="default: the SPEF that the flow writes beside DB")
+    parser.add_argument("--extract", help="read this extracted design instead of running OpenROAD")
+    parser.add_argument("--save-extract", help="keep the extracted design in this file")
+    parser.add_argument("--run", default="unnamed", help="run name for the report")
+    parser.add_argument("--doc", help="fill the measured figures of this document")
     args = parser.parse_args()
     try:
-        plan = read_plan(Path(args.spec))
-        db = Path(args.db)
-        if not db.exists():
-            raise Miss(f"no database {db}")
-        if args.spef and not Path(args.spef).exists():
-            raise Miss(f"no SPEF {args.spef}")
-        with tempfile.TemporaryDirectory() as folder:
-            work = Path(folder)
-            openroad("dump", db.resolve(), work / "netlist.txt", {})
-            netlist = Netlist(work / "netlist.txt")
-            segments, checks = build_segments(netlist, plan)
-            wires, slacks, parasitics = measure(netlist, segments, db.resolve(), args.spef, work)
-        write_report(Path(args.output), netlist, segments, checks, wires, slacks, parasitics, args.db)
+        plan_path = Path(args.plan)
+        read_plan(plan_path)
+        if args.doc and args.run == "unnamed":
+            raise Miss("--doc needs --run")
+        if args.extract:
+            source = Path(args.extract)
+            if not source.exists():
+                raise Miss(f"no extracted design {source}")
+            text = source.read_text()
+        else:
+            db = Path(args.db)
+            spef = Path(args.spef) if args.spef else db.with_suffix(".spef")
+            for needed in (db, spef):
+                if not needed.exists():
+                    raise Miss(f"no file {needed}")
+            # The database can be written again without a new extraction
+            if not args.spef and spef.stat().st_mtime < db.stat().st_mtime:
+                raise Miss(f"{spef} is older than {db}")
+            with tempfile.TemporaryDirectory() as folder:
+                text = extract(near(db), near(spef), plan_path, Path(folder))
+        if args.save_extract:
+            Path(args.save_extract).write_text(text)
+
+        design = Design(text, args.extract or "extraction")
+        limits, stations, segments, chain_list = prepare(design, plan_path)
+        rows = check(design, limits, stations, segments, chain_list)
+        write_report(Path(args.report), design, stations, segments, rows, args.run)
+        if args.doc:
+            fill_document(Path(args.doc), design, stations, segments, args.run)
     except Miss as miss:
         print(f"BUS_PLAN FAIL {miss}")
         return 1
-    missed = [f"{item}: plan {planned}, found {found}" for item, planned, found, result in checks if result != "met"]
-    worst = min(slacks.values())
+
+    missed = [f"{name}: plan {planned}, found {found}" for name, planned, found, result in rows if result != "met"]
     if missed:
-        print(f"BUS_PLAN FAIL {len(missed)} of {len(checks)} plan items missed: {'; '.join(missed)}")
+        print(f"BUS_PLAN FAIL {len(missed)} of {len(rows)} plan items missed: {'; '.join(missed)}")
         return 1
-    print(f"BUS_PLAN PASS {len(checks)} plan items met, {len(segments)} segments, worst slack {worst:.1f} ps")
+    worst = min(design.slacks.values())
+    print(f"BUS_PLAN PASS {len(rows)} plan items met, {len(segments)} segments, worst slack {worst:.1f} ps")
     return 0
 
 

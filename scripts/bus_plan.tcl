@@ -1,10 +1,6 @@
 # ----------------------------------------------------------------------
-# bus_plan.tcl    Netlist, wires and slack for the bus plan
+# bus_plan.tcl    Netlist, routed wires and slack for the bus plan
 # ----------------------------------------------------------------------
-# Run by scripts/bus_plan.py. PLAN_MODE=dump writes the connectivity and
-# placement of PLAN_DB to PLAN_OUT. PLAN_MODE=measure reads the segments
-# in PLAN_REQUEST and writes their routed wire and worst slow-corner
-# slack, from PLAN_SPEF when given.
 
 source flow/lib/flow.tcl
 source [expr {[info exists ::env(CHECK_SETUP)] ? $::env(CHECK_SETUP) : "flow/$::env(BLOCK)/setup.tcl"}]
@@ -15,25 +11,27 @@ proc um {value} {
   return [format %.3f [expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}]]
 }
 
-# ======================================================================
-# Connectivity
-# ======================================================================
-proc read_design {} {
-  if {[file extension $::env(PLAN_DB)] eq ".def"} {
-    read_def $::env(PLAN_DB)
-  } else {
-    read_db $::env(PLAN_DB)
-  }
+proc box_line {kind box} {
+  return "$kind [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]"
 }
 
+read_technology
+if {$::env(PLAN_MODE) eq "measure"} {
+  read_corners {ss}
+}
+if {[file extension $::env(PLAN_DB)] eq ".def"} {
+  read_def $::env(PLAN_DB)
+} else {
+  read_db $::env(PLAN_DB)
+}
+set block [ord::get_db_block]
+
+# ======================================================================
+# Connectivity and placement
+# ======================================================================
 if {$::env(PLAN_MODE) eq "dump"} {
-  if {[file extension $::env(PLAN_DB)] eq ".def"} {
-    read_technology
-  }
-  read_design
-  set block [ord::get_db_block]
-  set die [$block getDieArea]
-  puts $out "die [um [$die xMin]] [um [$die yMin]] [um [$die xMax]] [um [$die yMax]]"
+  puts $out [box_line die [$block getDieArea]]
+  puts $out [box_line core [$block getCoreArea]]
 
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -74,29 +72,29 @@ if {$::env(PLAN_MODE) eq "dump"} {
       puts $out "portnet $name [$bterm getName]"
     }
   }
+  puts $out end
   close $out
   exit 0
 }
 
 # ======================================================================
-# Wire and slack of each segment
+# Timing with the sign-off constraints and parasitics
 # ======================================================================
-read_technology
-read_corners {ss}
-read_design
-set block [ord::get_db_block]
 set ::clock_tree_built 1
-read_flow_sdc
-set_flow_rc
+source $::sdc_func
+puts $out "sdc $::sdc_func"
 
-if {[info exists ::env(PLAN_SPEF)] && $::env(PLAN_SPEF) ne ""} {
-  read_spef $::env(PLAN_SPEF)
-  puts $out "parasitics SPEF $::env(PLAN_SPEF)"
-} else {
-  estimate_parasitics -placement
-  puts $out "parasitics estimated from placement"
+if {![file exists $::env(PLAN_SPEF)]} {
+  puts $out "error no SPEF $::env(PLAN_SPEF)"
+  close $out
+  exit 1
 }
+read_spef $::env(PLAN_SPEF)
+puts $out "parasitics $::env(PLAN_SPEF)"
 
+# ======================================================================
+# Routed wire by layer
+# ======================================================================
 proc wire_by_layer {net} {
   set lengths {}
   set wire [$net getWire]
@@ -118,70 +116,58 @@ proc wire_by_layer {net} {
   return $lengths
 }
 
+proc find_points {names} {
+  set found {}
+  foreach name $names {
+    if {[string match */* $name]} {
+      lappend found {*}[get_pins -quiet $name]
+    } else {
+      lappend found {*}[get_ports -quiet $name]
+    }
+  }
+  return $found
+}
+
+# ======================================================================
+# Segments
+# ======================================================================
 set request [open $::env(PLAN_REQUEST)]
 while {[gets $request line] >= 0} {
-  set words [split $line " "]
-  set fields [lrange $words 1 end]
-  switch [lindex $words 0] {
+  set fields [lassign [split $line " "] kind]
+  switch $kind {
+    net {
+      set net [$block findNet [lindex $fields 0]]
+      if {$net eq "NULL"} {
+        puts $out "error no net [lindex $fields 0]"
+        continue
+      }
+      dict for {layer length} [wire_by_layer $net] {
+        puts $out "wire [$net getName] $layer [um $length]"
+      }
+    }
     segment {
-      set segment [lindex $words 1]
-      set from {}
-      set to {}
-      set nets {}
+      set segment [lindex $fields 0]
     }
     from {
-      lappend from {*}$fields
+      set starts [find_points $fields]
+      set from_count [llength $fields]
     }
     to {
-      lappend to {*}$fields
-    }
-    nets {
-      lappend nets {*}$fields
-    }
-    end {
-      set total {}
-      foreach name $nets {
-        set net [$block findNet $name]
-        if {$net eq "NULL"} {
-          puts $out "error $segment no net $name"
-          continue
-        }
-        dict for {layer length} [wire_by_layer $net] {
-          dict incr total $layer $length
-        }
-      }
-      dict for {layer length} $total {
-        puts $out "wire $segment $layer [um $length]"
-      }
-
-      set starts {}
-      foreach name $from {
-        if {[string match */* $name]} {
-          lappend starts {*}[get_pins -quiet $name]
-        } else {
-          lappend starts {*}[get_ports -quiet $name]
-        }
-      }
-      set ends {}
-      foreach name $to {
-        if {[string match */* $name]} {
-          lappend ends {*}[get_pins -quiet $name]
-        } else {
-          lappend ends {*}[get_ports -quiet $name]
-        }
-      }
-      if {[llength $starts] != [llength $from] || [llength $ends] != [llength $to]} {
-        puts $out "error $segment [llength $starts] of [llength $from] start points, [llength $ends] of [llength $to] end points found"
+      set ends [find_points $fields]
+      if {[llength $starts] != $from_count || [llength $ends] != [llength $fields]} {
+        puts $out "error $segment: [llength $starts] of $from_count start points and [llength $ends] of [llength $fields] end points found"
         continue
       }
       set paths [find_timing_paths -from $starts -to $ends -path_delay max -sort_by_slack]
-      if {![llength $paths]} {
-        puts $out "error $segment no timed path"
+      set slack [expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : "INF"}]
+      if {![string is double -strict $slack] || abs($slack) > 1e6} {
+        puts $out "error $segment: no constrained path"
         continue
       }
-      puts $out "slack $segment [format %.1f [get_property [lindex $paths 0] slack]]"
+      puts $out "slack $segment [format %.1f $slack]"
     }
   }
 }
 close $request
+puts $out end
 close $out

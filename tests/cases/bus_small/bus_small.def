@@ -80,7 +80,7 @@ NETS 33 ;
 - cpl_c1_q ( u_cpl_ingest.c1_reg QN ) ( u_delay_filter.upd_average_0_reg D ) ( u_cpl_ingest.ready_q_reg D ) + ROUTED M2 ( 10500 10900 ) ( 30000 * ) ;
 - cpl_ready_q ( u_cpl_ingest.ready_q_reg QN ) ( cpl_ready_inverter A ) + ROUTED M2 ( 4500 16300 ) ( 2000 * ) ;
 - cpl_ready ( cpl_ready_inverter Y ) ( PIN cpl_ready ) + ROUTED M4 ( 2000 16300 ) ( 0 * ) ;
-- average_q ( u_delay_filter.upd_average_0_reg QN ) ( rate_west_0_reg D ) + ROUTED M2 ( 30500 10900 ) ( 50000 * ) ;
+- average_q ( u_delay_filter.upd_average_0_reg QN ) ( rate_west_0_reg D ) + ROUTED M4 ( 30500 10900 ) ( 50000 * ) ;
 - rate_q ( rate_west_0_reg QN ) ( gnt_gate A ) ( gnt_data_0_reg D ) + ROUTED M4 ( 50500 10900 ) ( 90000 * ) ;
 - gnt_ready ( PIN gnt_ready ) ( gnt_gate B ) + ROUTED M4 ( 100000 12000 ) ( 88000 * ) ;
 - gnt_gated ( gnt_gate Y ) ( gnt_valid_reg D ) + ROUTED M2 ( 88000 10900 ) ( 90000 * ) ;

@@ -1,0 +1,297 @@
+.. ----------------------------------------------------------------------
+.. bus_plan.rst    Stations, layers and repeaters of the long buses
+.. ----------------------------------------------------------------------
+
+=======================
+Gorse-PAC Bus Plan
+=======================
+
+Four buses cross the block at fixed latencies. The completion path runs
+from the west pins through the completion ingest and the delay filter to
+the rate controller in the centre, and the grant path carries the new rate
+on to the pacer and the grant pins at the east edge. Together they form the
+completion-to-grant loop. The outstanding write-back runs from the pacer
+back west to the completion ingest, and the feedthrough carries the
+neighbour's 257-bit bus and its valid from the west pins to the east pins.
+Each bus is cut by pipeline stations into segments of one cycle each. The
+latencies are those of the Gorse-PAC Block Specification, section 5.
+
+The station registers, the segments and their layers are kept in the plan
+file ``flow/gorse_pac/bus_plan.txt``, under the register names of the final
+netlist. A change of RTL that renames or adds a station is made in that
+file alone. The bus plan script checks the final database against it
+(section 7).
+
+1. Floorplan
+============
+
+1.1 Outline and macro rows
+--------------------------
+
+The plan uses the outline of run R3, which is set in
+``flow/gorse_pac/setup.tcl`` (``core_size``, ``core_margin``), and the macro
+rows that the floorplan script places in it. Positions are given from the
+die's west and south edges. The outline is being re-derived as a 5:2 die,
+and the figures of this section must then be read again from the new
+floorplan.
+
+===============  ============================================
+Figure           Value (R3)
+===============  ============================================
+core             392.80 x 157.14 um, 2.16 um inside the die
+die              397.12 x 161.46 um
+south macro row  84 um tall, y 2.16 to 86.16 um
+north macro row  42 um tall, y 117.26 to 159.26 um
+macro halo       2.0 um, under a hard placement blockage
+===============  ============================================
+
+The macros stand in the x ranges below.
+
+=====  ==================  ============================================  ===================
+Row    x (um)              Macros                                        Gaps (um)
+=====  ==================  ============================================  ===================
+north  2.16 to 41.09       outstanding table, 4 x ``fakeram7_256x34``    1.07
+south  42.16 to 153.88     delay samples and slice, queue slice,         2.28
+                           6 x ``fakeram_256x128``
+north  157.16 to 237.16    descriptors, 4 x ``fakeram_256x64``           3.28, one of 6.56
+south  245.44 to 287.16    scheduler slices, 2 x ``fakeram_256x128``     8.28
+north  300.30 to 330.16    calendar, 2 x ``fakeram7_256x32``             13.14
+=====  ==================  ============================================  ===================
+
+1.2 Logic channels
+------------------
+
+Every macro and its halo carry a hard placement blockage, so repeaters can
+only stand in the logic channels. At the feedthrough's heights (y 4.0 to 62.0 um) the south row
+leaves the channels below.
+
+==================  ==============================================
+x (um)              Logic
+==================  ==============================================
+2.16 to 40.16       completion ingest, feedthrough west stage
+155.88 to 243.44    request queue, eligibility list
+264.16 to 268.44    gap between the two scheduler slices
+289.16 to 394.96    pacer, grant output, feedthrough east stage
+==================  ==============================================
+
+The longest run over macros at these heights is 115.7 um, from 40.16 to
+155.88 um. Above the south row (y 86.16 to 117.26 um) the block has a
+channel across its whole width. The flow fixes only the macros. The logic
+of each unit is placed where the placer puts it, so the units' x ranges in
+this plan are those that the floorplan intends, and only the stations with
+a pin limit are held to a place by the check.
+
+2. Layers and repeaters
+=======================
+
+Signals route on M1 to M7, and M8 and M9 carry only power. Every segment
+keeps to the layers below. The macros obstruct M1 to M4 over their whole
+area, so a horizontal run over a macro row is on M6 by construction, so the plan file
+gives each segment a set of layers and not a layer for each part of it.
+
+=====================================  ==================================
+Run                                    Layers
+=====================================  ==================================
+horizontal, in a logic channel         M4
+horizontal, over a macro row           M6
+vertical                               M5, M7
+feedthrough middle segment             M6 alone, straight across
+pin access at either end of a net      any, up to 5 um for each pin of
+                                       the net (``access_um``)
+=====================================  ==================================
+
+Buffers and inverters count as repeaters and stand in the channels. A
+segment may also pass the logic cells that its registers need, such as a
+synchronous reset gate or a load-enable multiplexer, up to the number
+given for it in section 4. Nothing in the flow holds these nets to their
+layers yet, so the first routed run may find wires on M2 and M3 beyond the
+access allowance.
+
+3. Stations and cycles
+======================
+
+A station loads at a fixed ``clk`` edge, counted from the edge of the
+transfer that starts its path (edge 0). Register names are those of the
+netlist of the present RTL, where synthesis names some registers after the
+wire they drive. Counts include the SRAM macros that register an address.
+
+3.1 Completion-to-grant loop
+----------------------------
+
+The completion path and the grant path are one chain of 17 stations, given
+below. The transmit engine samples ``gnt_valid`` at edge 17, which is the
+loop of 17 cycles that the bench run ``loop`` measures against its limit of
+19.
+
+====  ==================  ============================================================  =====  ============================
+Edge  Station             Registers                                                     Count  Unit, planned x (um)
+====  ==================  ============================================================  =====  ============================
+0     ``cpl_input``       ``u_cpl_ingest.in_cpl[*]``, ``in_valid``                      34     ingest, 2 to 40
+1     ``cpl_launch``      ``u_cpl_ingest.c1_cpl[*]``, ``c1_valid``                      34     ingest
+2     ``cpl_read``        outstanding table macros, ``u_cpl_ingest.c2_cpl[*]``,         38     ingest
+                          ``c2_valid``
+3     ``cpl_lookup``      ``u_cpl_ingest.c3_*``                                         56     ingest
+4     ``cpl_sample``      ``smp_sender[*]``, ``smp_delay[*]``,                          27     ingest
+                          ``u_cpl_ingest.out_valid``
+5     ``filter_read``     sample and slice macros, ``u_delay_filter.s1_*``              40     delay filter, 42 to 154
+6     ``filter_merge``    ``u_delay_filter.s2_*``, ``average_old[*]``, ``base_old[*]``  336    delay filter
+7     ``filter_result``   ``u_delay_filter.s3_*``                                       344    delay filter
+8     ``filter_out``      ``u_delay_filter.upd_*``                                      33     delay filter
+9     ``centre_station``  ``u_rate_ctrl.station_*``                                     33     rate controller, centre
+10    ``rate_excess``     ``u_rate_ctrl.excess_*``                                      34     rate controller
+11    ``rate_factor``     ``u_rate_ctrl.factor_*``                                      34     rate controller
+12    ``rate_step``       ``u_rate_ctrl.step_*``                                        51     rate controller
+13    ``rate``            ``rate_west[*]``                                              16     rate controller
+14    ``east_station``    ``u_rate_station.stage[0][*]``                                16     between centre and pacer
+15    ``tokens``          ``u_pacer.term_tokens[*]``, ``carry_cost[*]``                 24     pacer, 289 to 395
+16    ``grant_output``    ``u_pacer.out_valid``, ``gnt_data[*]``                        65     pacer, at the east pins
+====  ==================  ============================================================  =====  ============================
+
+The stations of the units follow the budget of the Block Specification,
+section 5.1, with one difference. The specification gives four cycles to
+the completion ingest and three to the pacer. The RTL spends five in the
+ingest (edges 0 to 4), because a completion is launched from the input
+buffer in a cycle of its own before the table is read, and two in the pacer
+(edges 15 and 16), because the release decision is made in the cycle that
+loads the grant output register. The total is the same.
+
+At the pins, ``u_cpl_ingest.ready_q`` (station ``cpl_ready``, outside the
+chain) drives ``cpl_ready``, and ``gnt_ready`` reaches the grant output
+registers through their load enable.
+
+3.2 Outstanding write-back
+--------------------------
+
+The write-back of a grant's entry has the stations below, counted from the
+grant's transfer. It reaches the completion ingest's buffer at edge 4,
+which the ingest's time base allows for (Block Specification, section 5.3).
+
+====  ================  ================================================================  =====  ==================
+Edge  Station           Registers                                                         Count  Unit
+====  ================  ================================================================  =====  ==================
+0     ``wb_pacer``      ``u_pacer.wb_id[*]``, ``u_pacer.wb_sender[*]``, ``ev_grant``      27     pacer
+1     ``wb_station1``   ``u_writeback_station.stage[0][*]``                               27     station
+2     ``wb_station2``   ``u_writeback_station.stage[1][*]``                               27     station
+3     ``wb_station3``   ``u_writeback_station.stage[2][*]``, ``u_cpl_ingest.wb_valid``    27     station
+4     ``wb_buffer``     ``u_cpl_ingest.wb_entry[*]``, ``u_cpl_ingest.wb_count[*]``        195    ingest
+====  ================  ================================================================  =====  ==================
+
+The three stations cut the crossing from the pacer (planned at x 289 to
+395 um) to the ingest (x 2 to 40 um). Nothing in the flow places them, and
+the placer alone decides where each one stands.
+
+3.3 Feedthrough
+---------------
+
+The feedthrough has the two stations below. The neighbour samples
+``ft_out_data`` and ``ft_out_valid`` at edge 2.
+
+====  ============  ================================================================  =====  =======================
+Edge  Station       Registers                                                         Count  Place
+====  ============  ================================================================  =====  =======================
+0     ``ft_west``   ``u_feedthrough.west_data[*]``, ``u_feedthrough.west_valid``      258    within 20 um of its pin
+1     ``ft_east``   ``ft_out_data[*]``, ``u_feedthrough.east_valid``                  258    within 20 um of its pin
+====  ============  ================================================================  =====  =======================
+
+4. Segments
+===========
+
+The segments of the four buses are given below. The logic cells are the
+most that a segment may pass besides repeaters. The scan-inserted netlist
+of the present RTL (``make scan``) needs 6 in ``rate_east_out`` (the token
+sums), 4 in ``wb_arrive`` (the write-back buffer's shift) and 3 in
+``gnt_ready``, and the plan allows 8, 6 and 3.
+
+=================  ===========  ====================================  ======================================  =====  ========  =================================
+Segment            Path         From                                  To                                      Cells  Layers    Run
+=================  ===========  ====================================  ======================================  =====  ========  =================================
+``cpl_in``         completion   ``cpl_valid``, ``cpl_data`` pins      ``cpl_input``                           2      M4 to M7  west pins into the ingest
+``cpl_ready``      completion   ``cpl_ready``                         ``cpl_ready`` pin                       1      M4 to M7  ingest to the west pins
+``cpl_centre``     completion   ``filter_out``                        ``centre_station``                      1      M4 to M7  delay filter to rate controller
+``rate_east_in``   grant        ``rate``                              ``east_station``                        1      M4 to M7  rate controller towards the pacer
+``rate_east_out``  grant        ``east_station``                      ``tokens``                              8      M4 to M7  on to the pacer
+``gnt_out``        grant        ``grant_output``                      ``gnt_valid``, ``gnt_data`` pins        1      M4 to M7  pacer to the east pins
+``gnt_ready``      grant        ``gnt_ready`` pin                     ``grant_output``                        3      M4 to M7  east pins into the pacer
+``wb_leave``       writeback    ``wb_pacer``                          ``wb_station1``                         1      M4 to M7  west from the pacer
+``wb_cross1``      writeback    ``wb_station1``                       ``wb_station2``                         1      M4 to M7  west
+``wb_cross2``      writeback    ``wb_station2``                       ``wb_station3``                         1      M4 to M7  west
+``wb_arrive``      writeback    ``wb_station3``                       ``wb_buffer``                           6      M4 to M7  into the ingest
+``ft_in``          feedthrough  ``ft_in_valid``, ``ft_in_data`` pins  ``ft_west``                             1      M4 to M7  west pins, under 20 um
+``ft_mid``         feedthrough  ``ft_west``                           ``ft_east``                             1      M6        straight across, about 390 um
+``ft_out``         feedthrough  ``ft_east``                           ``ft_out_valid``, ``ft_out_data`` pins  1      M4 to M7  east pins, under 20 um
+=================  ===========  ====================================  ======================================  =====  ========  =================================
+
+The pins alternate between M4 and M6 along the west and east edges and
+between M5 and M7 along the north and south edges, so the segments at the
+pins use both layers of their edge.
+
+5. Feedthrough middle segment
+=============================
+
+On the present outline the middle segment runs from a west stage within
+20 um of the west edge to an east stage within 20 um of the east edge,
+about 390 um. Each bit keeps the height of its pins (y 4.0 to 62.0 um, at
+a pitch of 0.23 um), so it runs straight on M6. The 258 bits need 258 of
+the 906 M6 tracks (64 nm pitch) in that height, of which the M6 power
+straps take some. The segment crosses the south macro row twice
+(x 40.16 to 155.88 um and 243.44 to 289.16 um), and its repeaters stand in
+the channels of section 1.2, at most 115.7 um apart over the macros.
+
+6. Measured figures
+===================
+
+The figures below come from a routed database and are written into this
+section by the bus plan script, with the name of the run. The routed
+database of R3 is not kept, and the RTL that is being revised has not been
+routed, so every figure is still to be measured.
+
+.. begin measured figures
+
+The stations as placed are given below.
+
+============  ==============  ==============  =================  ===============
+Station       Registers       x (um)          Pin distance (um)  Run
+============  ==============  ==============  =================  ===============
+all stations  to be measured  to be measured  to be measured     none routed yet
+============  ==============  ==============  =================  ===============
+
+The segments as routed are given below.
+
+============  ==============  ================  ===================  ==============  ===============
+Segment       Distance (um)   Routed wire (um)  Repeaters at x (um)  Slack SS (ps)   Run
+============  ==============  ================  ===================  ==============  ===============
+all segments  to be measured  to be measured    to be measured       to be measured  none routed yet
+============  ==============  ================  ===================  ==============  ===============
+
+.. end measured figures
+
+R3 was checked by the earlier form of the script, which held the
+feedthrough stages to 20 um of their pins as this plan does. Its own
+scripts found 21 registers of the west stage and 258 of the east stage more
+than 20 um from their pins, and sign-off found an output setup slack of
+-96.3 ps at SS on ``ft_out_data``, which is the segment ``ft_out``. The
+placer had put the east stage beside the west stage.
+
+7. Check
+========
+
+``scripts/bus_plan.py`` reads the plan file and the final database, times
+the database with the ``func`` mode's sign-off SDC and the SPEF that the
+ECO stage writes beside it (``final.spef``), and writes a report with the
+tables of section 6. ``make own-checks`` runs it on the final database.
+With ``--doc`` and ``--run`` it also writes its tables into section 6 of
+this document. It fails on any of the following.
+
+* A station has more or fewer registers than the plan gives, or one of its
+  registers is farther from its pin than its limit.
+* A segment has no path, a start that reaches no end, or an end that no
+  start reaches, through repeaters and at most its logic cells.
+* A segment's net has more wire on layers outside its set than the access
+  allowance.
+* A station of a chain does not reach the next one within one cycle, or
+  the loop has more than 19 stations.
+* A file, a line of the plan or of the extracted design, or a section of
+  the extraction cannot be read, or a segment has no slack.
+
+The script reports each segment's worst setup slack at SS but does not
+judge it, since the setup bars are the sign-off command's.
