@@ -35,6 +35,14 @@ R2p    frozen-signoff               ba6703d     151,979   not timed  58.6%      
                                                                                  routing, drc and lvs pass
 R3     frozen-signoff, sign-off     6bd80ba     151,710   -206.4     59.0%       ``make signoff`` from a clean checkout of
                                                                                  2013806; 25 checks pass, SIGNOFF FAIL
+B4     closure, clock tree          6bd80ba     149,421   -52.9      58.1%       the previous freeze placed again for its
+                                                                                 failing classes
+B4     closure, global route        6bd80ba     150,067   -14.4      58.3%       resistance-aware layer assignment: -57.6
+                                                                                 before repair, against -743.8 without
+R4     closure, placement           c999365     121,382   -7.4       56.0%       revised RTL, 5:2 die, port registers held
+                                                                                 at their pins; TNS -0.26 ns
+R4     closure, clock tree          c999365     140,334   -7.4       59.3%       394 gates; hold -44.8 ps left to global
+                                                                                 routing
 =====  ===========================  ==========  ========  =========  ==========  ==========================================
 
 The records are named ``<date>-<record>.rst``. R2's sign-off figures are

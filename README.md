@@ -11,42 +11,52 @@ SRAM macros.
 
 ![Layout](runs/gorse_pac_layout.png)
 
-**Status: not signed off.** The RTL is frozen at 6bd80ba. Run R3 is one
-`make signoff ECO_ROUNDS=0` from a clean checkout of 2013806 on the frozen
-RTL: synthesis, floorplan, scan, power grid, placement, clock tree, global
-and detailed routing, fill, GDS, the hand-off views, every check of the
-sign-off command in both modes at SS, TT and FF, and the own scripts. The
-verdict is SIGNOFF FAIL. 25 checks pass, routing, drc and lvs among them.
-Slack and clocks fail only on items in `signoff/pending`, and electrical
-fails on one capacitance pin in shift mode, which is listed since. Setup
-misses by 206.4 ps at SS in the `func` mode. The testbench passes every
-run, with its mutants and coverage.
+**Status: not signed off.** The RTL is frozen at c999365. That revision
+registers the scheduler's serve decision, puts 54% of the registers behind
+394 clock gates and connects the feedthrough stages straight to their
+pins; its reasons are given below. Run R4 took it through synthesis,
+floorplan, scan, power grid, placement, clock tree and global routing. It
+has not been routed in detail or signed off. The last full sign-off run, R3,
+was made on the previous freeze (6bd80ba) and gave SIGNOFF FAIL with setup
+missed by 206.4 ps at SS. The layout picture is R3's routed block.
 
 ## RTL freeze and outline
 
-The RTL is frozen at commit 6bd80ba: later commits change no file in
-`rtl/`. The last change (6bd80ba) corrects the calendar engine's order,
-which the bench's order check found 79,872 units of virtual time out of
-order in the `calendar` run. The outline was fixed from the synthesized
-area of ba6703d (32,715 um2 of cells and macros in run R2) at the starting
-utilization of 53%, as a 5:2 rectangle with its long side east-west. The
-frozen RTL gives 32,730 um2 (run R3), so it starts at 53.0% in the same
-outline, which is set in the floorplan settings (`core_size`).
+The RTL is frozen at c999365. Each change has a reason from a report or a
+review:
+
+| Change | Reason |
+|---|---|
+| The scheduler forms its serve decision in the cycle between serves and registers it; the request queue, completion ingest, delay filter, rate controller and pacer form their deepest terms a cycle ahead | R3's worst paths ran 36 to 40 cells from the serve decision (-206.4 ps at SS); with ideal wires no scheduler path is now deeper than 29 cells |
+| 394 clock gates through `gpac_clock_gate`, each in front of at most 32 registers, hold 10,001 of 18,506 registers (54.0%); banks with a late enable keep their multiplexer | the requirements ask for clock gating, and 17,826 of 18,340 registers had their enables as multiplexers |
+| The feedthrough's east stage stores the complement, so no inverter stands between the stages or before `ft_out_data`; the east valid outputs take their own reset synchronizer | R3 placed the east stage beside the west stage (`ft_out_data` -96.3 ps); the reset reached `gnt_valid` through 9 cells |
+| Bench: order check on every grant of every run, late-link limit, push-queue limit, AHB access in the first cycle after `hresetn` | open test items of R3 |
+
+The revision was reviewed from the requirements and the specifications
+alone (DR-20 to DR-37 in `doc/design_review.rst`). The outline was fixed
+once from the synthesized area of c999365, 31,509 um2 of cells and macros,
+at 53% and as a 5:2 die with its long side east-west. It is set in the
+floorplan settings (`die_size`).
 
 | Figure | Value |
 |---|---|
-| Core | 392.80 x 157.14 um |
-| Die (2.16 um margin) | 397.12 x 161.46 um |
-| Die area | 64,119 um2 |
+| Die | 393.12 x 157.14 um, 61,775 um2, aspect 2.502 |
+| Core (2.16 um margin) | 388.80 x 152.82 um |
+| Utilization at the floorplan | 53.0% (R4) |
+| Cells at synthesis | 121,468 (R4), the planned size; the requirements estimate 50,000 |
+
+The specification gives the cell budget by unit (section 3.9). The
+eligibility list's 32 entries of 161 bits, the inverter behind most
+registers of the kit's QN-only flops, the 1,536 backlog and occupancy bits
+and the gates keep the block far above the estimate.
 
 ## Targets and results
 
-The targets are the specification's. Each result names the run that gave
-it. Bench runs are named by their `+test` argument and were made with
-`make function` on the RTL of this commit. Flow runs are listed in
-`runs/README.rst` with their RTL. Routed figures are the sign-off command's
-on R3 (`runs/2026-12-23-frozen-signoff.rst`), with 5% OCV and 35 ps setup
-uncertainty.
+The targets are the specification's. Bench figures come from `make
+function` on c999365. Placement figures are R4's, at SS with 5% OCV and 35
+ps setup uncertainty, from the flow's own timing. Routed and sign-off
+figures are R3's, on the previous freeze, and are listed until a routed
+run of the present RTL replaces them.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
@@ -54,28 +64,21 @@ uncertainty.
 | Completion interval, sustained workload | at most 2.0 cycles | 2.00 cycles | `workload` |
 | Completion-to-grant loop | at most 19 cycles | 17 cycles | `loop` |
 | Feedthrough latency | exactly 2 cycles | 2 cycles | `feedthrough`, `workload` |
-| Served order, more than 32 senders | one slot width (16,384 units) | 15,360 units | `calendar` |
-| Mutants caught | 85% of 30, 70% of 20 in control | 28 of 30, 18 of 20 | `make function` |
-| Coverage | 90% of lines and branches | 99.5% of lines, 98.2% of branches | `make function` |
-| Setup slack, routed, func at SS | at least 0 | -206.4 ps, TNS -1,007 ns, 8,565 of 38,467 endpoints | R3 |
-| Setup slack, routed, func at TT and FF | at least 0 | +34.4 ps (TT), +111.3 ps (FF) | R3 |
-| Setup slack, shift at every corner | at least 0 | +3,856 ps or more | R3 |
-| Output setup, `ft_out_data` at SS | at least 0 | -96.3 ps, 67 of 376 endpoints | R3 |
-| Hold slack, routed | at least 0 | +26.2 ps (SS), +14.2 ps (TT), -13.5 ps (FF, 99 endpoints) | R3 |
-| Slew | 320 ps | 247 pins over at SS, worst 984 ps | R3 |
-| Load capacitance | the Liberty limits | one pin over in shift mode (61.2 against 46.1 fF) | R3 |
-| Clock slew at the registers | 60 ps | 82.1 ps at TT on 19 pins | R3 |
-| Clock skew, port registers against the mean arrival | the sign-off `clocks` check | 162 ps in all, 37.7 ps at the ports; passes | R3 |
-| Global routing overflow | none | none | R3 |
-| Detailed routing violations | none | none by the router after 8 iterations; the sign-off `routing` check passes | R3 |
-| DRC (136 of 680 windows) | no marker | none | R3 |
-| LVS (traced metal) | no open, short or missing wire | passes | R3 |
-| Static IR drop | at most 3% per rail | 1.32%, passes | R3 |
-| Power | | 126.1 mW | R3 |
-| Cells at synthesis | about 50,000 | 137,173 (R3); 137,250 (R2) | R3, R2 |
-| Final cells and utilization | | 151,710 cells, 59.0% | R3 |
-| SLVT share | at most 32% of cells | 4.9% | R3 |
-| Starting utilization | 53% | 53.0% | R2, R3 |
+| Weighted fair order | exact up to 32 senders, one slot width beyond | every grant of every run within it | all runs |
+| Mutants caught | 85% of 30, 70% of 20 in control | 27 of 30, 19 of 20 | `make function` |
+| Coverage | 90% of lines and branches | 99.60% of lines, 98.38% of branches | `make function` |
+| Setup slack, placed, func at SS | about -60 ps before the tree | -7.4 ps, TNS -0.26 ns | R4 |
+| Setup slack, after the clock tree | | -7.4 ps, TNS -0.07 ns | R4 |
+| Setup slack, routed, func at SS | at least 0 | -206.4 ps (previous freeze) | R3 |
+| Hold slack, routed | at least 0 | -13.5 ps at FF (previous freeze) | R3 |
+| Slew | 320 ps | 247 pins over at SS (previous freeze) | R3 |
+| Clock slew at the registers | 60 ps | 82.1 ps at TT (previous freeze) | R3 |
+| Static IR drop | at most 3% per rail | 1.32% (previous freeze and grid) | R3 |
+| Registers behind clock gates | | 10,001 of 18,506 (54.0%) | R4 synthesis |
+| Cells at synthesis | about 50,000 | 121,468 | R4 |
+| Starting utilization | 53% | 53.0% | R4 |
+| Die | at most 64,120 um2, aspect 2.49 to 2.51 | 61,775 um2, 2.502 | R4 |
+| SLVT share | at most 32% of cells | 0.5% after the clock tree | R4 |
 
 ## Layout of the repository
 
@@ -104,8 +107,8 @@ with pytest, and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
 The test command is `make ci`, which `.ci/run` calls. It runs the model's
 tests, checks the bench vectors against their generator, runs
 `signoff run signoff/gorse_pac.toml --only lock,design,bench,mutants,coverage`,
-the four-state reset check, the flow through placement with the floorplan
-check, and `signoff run --early` on the placed database.
+the four-state reset check, the flow through global placement with the
+floorplan check, and `signoff run --early` on the globally placed database.
 
 | Command | What it does |
 |---|---|
@@ -113,7 +116,7 @@ check, and `signoff run --early` on the placed database.
 | `make function` | the bench with its mutants and coverage, through the sign-off command |
 | `make bench` | the bench alone |
 | `make test` | pytest: model and own checks |
-| `make synth`, `floorplan`, `scan`, `pdn`, `place` | one flow stage each, from the last changed stage |
+| `make synth`, `floorplan`, `scan`, `pdn`, `gpl`, `place` | one flow stage each, from the last changed stage |
 | `make cts`, `grt`, `route`, `finish`, `eco`, `gds` | the later stages; `eco` writes the final database, DEF and netlist, and `ECO_ROUNDS=0` skips its repair and second route |
 | `make views` | the hand-off views in `build/gorse_pac/views` |
 | `make signoff` | the whole flow to GDS, the sign-off command in both modes at both corners, then the own scripts |
@@ -122,9 +125,11 @@ check, and `signoff run --early` on the placed database.
 | `make picture` | the layout picture in `runs/` |
 
 `build/` holds every result and can be removed at any time. Each stage
-runs again only when the content of its inputs changes. Detailed routing
-runs on four threads and needs about 46 GB of memory, so a machine with
-48 GB needs swap space for it.
+runs again only when the content of its inputs changes. The detailed
+router keeps a quarter of its work units in memory at once, about 1.2 GB
+for each percent of them on this block whatever the thread count, and
+peaked at 46.1 GB on four threads in R3; a whole run on the present flow
+has not been measured (`runs/2026-12-24-closure.rst`).
 
 The own scripts cover what the sign-off command does not measure:
 utilization and the SLVT share (`check_cells.tcl`), the floorplan and scan
@@ -138,31 +143,33 @@ is the sign-off command's `clocks` check.
 ## Open items
 
 Every miss of the sign-off command and of the own scripts stands in
-`signoff/pending` with its figure, from R3.
+`signoff/pending` with its figure, from R3, until a routed run of the
+present RTL replaces it.
 
 | Item | State |
 |---|---|
-| Setup | -206.4 ps at SS (R3). The worst paths start at the scheduler's serve decision (`src_park`) and run about 40 cells deep into the eligibility list and the request queue's ready flop. A change that takes the decision one cycle ahead, in the cycle between serves, has been written and passes the bench, mutants and coverage outside this commit. It is not in the frozen RTL and has not been placed |
-| Feedthrough placement | the placer puts the east stage (`ft_out_data`) beside the west stage, so `ft_out` misses output setup by 96.3 ps and the bus plan fails. A trial that moved each stage register beside its pin after global placement left the inverters between the east registers and the pins at the west edge (WNS -304.2 ps at placement), so it was not taken |
-| ECO round | not run on R3 (`ECO_ROUNDS=0`), since its second detailed route would have left no time for sign-off. On R2's finished block the round repaired slew, setup (-177.8 to -73.9 ps in its own estimate) and hold (222 buffers) and removed the wires of 7,311 nets. Its detailed route had 17,592 violations after the first iteration and had not ended at this commit |
-| Hold, slew and load | -13.5 ps of hold at FF, 247 pins over the slew limit and one over its load limit (R3), which the ECO round is meant to remove |
-| Clock slew | 82.1 ps at TT against 60 ps on 19 register pins (R3). In R2 the worst leaf net ran 25 um out of its way to reach the scheduler's registers at the top edge of the south macros, where the clock may use M4 to M7 only |
-| Router memory | detailed routing of R3 peaked at 46.1 GB on four threads, on a 48 GB machine with a 64 GB swap file added by hand; it took 3 h 14 min |
-| Cell count | 137,173 cells at synthesis against about 50,000; the enable multiplexers of the registers replaced the inferred clock gates (+23,000 cells) |
-| Order check coverage | the `calendar` order check follows 32,460 of its grants: a sender leaves the check once its first message ends. The `workload` and `random` runs have no order check; a probe outside the bench saw a lag of 71,750 units in `random` before the fix |
-| Late-link table | the scheduler's table of four late links drops link notices (3,509 in `calendar` before the fix), so a sender whose next message came early can be stamped again from V. The Interface Specification does not say how early a next message must arrive |
-| Mutant survivors | 1 (a push-queue limit that no bench run reaches; it changes only stamps that the specification leaves free), 27, 93 and 107 (shown equivalent at the ports by reasoning and a shadow comparison in simulation, not by proof) |
+| Routed run of the present RTL | R4 reached the clock tree (-7.4 ps) and global routing; detailed routing, the ECO round, the sign-off command and the own scripts have not run on it |
+| ECO round | not completed on a routed block. On R2 it removed the wires of 7,311 nets and its detailed route had 17,592 violations after the first iteration |
+| Router memory | the peak follows the block's area; a whole run on the present flow is not measured |
+| Hold | -44.8 ps after the clock tree's repair (R4), left to global routing's repair at both corners; -13.5 ps at FF routed (R3) |
+| Clock slew | 82.1 ps at TT on 19 register pins (R3); the macro clock buffers of R4b are not yet measured routed |
+| Workload power with the gates | R3's 126.1 mW was before the gates; not measured on the present RTL |
+| Grant rate in one scheduler bank | with more than 32 senders backlogged and the calendar's senders all in one bank, a grant takes three cycles (Interface Specification, section 2.2); no bench run measures it |
+| Request rate while the calendar's push queue is full | about one request in five cycles in the `calendar` run's push burst, against one in two; printed by the bench, not failed |
+| Mutant survivors | 1 (push-queue limit), 8 (pacer token sum), 18 (queue-slice chip enable stuck at 1, which costs only power) and 106 (sweep row reset); the `calendar` push burst reaches the push-queue limit, and limits of 15 or 16 entries fail it |
+| Views read back | the LEF, GDS, timing model and SDC have not been read back as the integration team would |
 
 ## Closed items
 
 | Item | Evidence |
 |---|---|
-| Bench | all 12 runs pass, `calendar` with its order check included |
+| Bench | all 12 runs pass on c999365, with the order check on every grant of every run |
+| Order check on a bad input | a scheduler that stamps one sender late (`tests/cases/order_late_stamp.patch`) fails `random` and `workload` |
 | Mutants and coverage | `make function` passes |
-| Full sign-off run from a clean checkout | R3, `make signoff ECO_ROUNDS=0` on the frozen RTL: every check ran in both modes at every corner (verdict SIGNOFF FAIL, figures in `runs/signoff.csv`); lock, size, structure, design, bench, coverage, equiv, gatesim, lvs, placement, crossings, power, rtl, drc, mutants, parasitics, corners, exceptions, sdc, constrained, grid, ir, macros, routing and goals pass |
+| Full sign-off run from a clean checkout | R3, `make signoff ECO_ROUNDS=0` on the previous freeze (6bd80ba): every check ran in both modes at every corner (verdict SIGNOFF FAIL, figures in `runs/signoff.csv`); lock, size, structure, design, bench, coverage, equiv, gatesim, lvs, placement, crossings, power, rtl, drc, mutants, parasitics, corners, exceptions, sdc, constrained, grid, ir, macros, routing and goals pass |
 | Routing rules, DRC and LVS | pass on R3. The final database had been written after an extraction, which drops the router's patches (R2); it is now written before |
 | Scan shift on the final netlist | 17 chains, 18,418 scan flops, longest 1,146 (R3, `make own-checks`) |
-| Floorplan and scan rules | `scripts/check_floorplan.tcl` passes on R3 |
+| Floorplan and scan rules | `scripts/check_floorplan.tcl` passes on R4's globally placed database, the 5:2 die included; `signoff run --early` passes on it |
 | Four-state reset check | `make xcheck` passes |
 | Model tests and bench vectors | `make test` and `gen_vectors.py --check` pass |
 | Hand-off views | `make views`: GDS, LEF, netlist, both modes' SDC, and a timing model and SPEF for each corner, each corner in a session of its own (written for R3) |
