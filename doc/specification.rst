@@ -1004,11 +1004,14 @@ below the point where the gates branch off) with buffers until their mean
 arrival is within half a buffer delay of the latest gated subtree. The port
 budgets count from the mean arrival over all registers.
 
-The SRAM clock pins are taken off the tree builder's macro tree and hung on
-the nearest leaf net of the register tree, so that macros and flops are
-clocked together and the hold repair at the macro inputs stays small. Clock
-nets route on M4 to M7, and the tree's wires are estimated with the M5
-resistance and capacitance.
+The SRAM clock pins are taken off the tree builder's macro tree. Each gets
+a buffer of its own beside the macro, a copy of the nearest leaf buffer
+that no gate drives, fed from that buffer's input, so that macros and flops
+are clocked together and the hold repair at the macro inputs stays small. A
+leaf behind a gate is never used, because the macro would miss the cycles
+in which the gate is closed, and the clock tree stage stops if a macro
+clock ends up behind one. Clock nets route on M4 to M7, and the tree's
+wires are estimated with the M5 resistance and capacitance.
 
 7. Port budgets
 ===============

@@ -366,10 +366,12 @@ proc behind_gate {net} {
   }
 }
 
-# Joins each detached clock pin to the nearest leaf net of its own clock
-# tree, that is a net driven by a tree buffer that clocks registers. Nets
-# behind a clock gate are left out: a macro there would miss the cycles in
-# which the gate is closed.
+# Gives each detached clock pin a buffer of its own beside it, a copy of
+# the nearest leaf buffer of its clock tree fed from that buffer's input,
+# so that the macro is clocked with the registers of that leaf. A leaf is
+# a net driven by a tree buffer that clocks registers. Leaves behind a
+# clock gate are left out: a macro there would miss the cycles in which
+# the gate is closed.
 proc hang_clock_pins {detached} {
   set block [ord::get_db_block]
   set leaves {}
@@ -406,12 +408,22 @@ proc hang_clock_pins {detached} {
     if {$best eq ""} {
       error "no leaf net for [[$iterm getInst] getName]"
     }
-    $iterm connect $best
-    if {[behind_gate $best]} {
+    set leaf_buffer [dict get $leaves $best]
+    set feed [[$leaf_buffer findITerm A] getNet]
+    set name "clkmacro_[incr ::clock_macro_buffers]"
+    set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] $name]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create $block "${name}_clk"]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $net
+    $iterm connect $net
+    if {[behind_gate $net]} {
       error "[[$iterm getInst] getName]/clk hangs behind a clock gate on [$best getName]"
     }
-    puts [format "%s/clk on %s, %.1f um away" [[$iterm getInst] getName] [$best getName] \
-      [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+    puts [format "%s/clk on its own buffer %s, fed as %s, %.1f um away" [[$iterm getInst] getName] $name \
+      [$leaf_buffer getName] [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
   }
 }
 
