@@ -84,8 +84,8 @@ Hold after repair                                      +9.9 ps
    worst slack max -57.55
    tns max -48074.22
 
-3. Placement and clock tree of the revised RTL (R4)
-===================================================
+3. Placement, clock tree and global route of the revised RTL (R4)
+=================================================================
 
 R4 synthesized the frozen RTL to 121,468 cells (R3: 137,173) and fixed
 the outline at a die of 393.12 x 157.14 um at 53.0%. The port registers
@@ -93,16 +93,17 @@ were placed beside their pins before global placement (west feedthrough
 267 cells, east feedthrough 267, completion port 37, grant port 133, each
 within 10 um of its pin row).
 
-===========================  ==========  ==========  =============
-Figure (SS, OCV)             Global      Placement   Clock tree
+===========================  ==========  ==========  =============  =============
+Figure (SS, OCV)             Global      Placement   Clock tree     Global route
                              placement
-===========================  ==========  ==========  =============
-WNS                          -80.1 ps    -7.4 ps     -7.4 ps
-TNS                          -2.5 ns     -0.26 ns    -0.07 ns
-Hold WNS                     -6.7 ps     -6.7 ps     -44.8 ps
-Cells                        121,143     121,382     140,334
-Utilization                  55.9%       56.0%       59.3%
-===========================  ==========  ==========  =============
+===========================  ==========  ==========  =============  =============
+WNS                          -80.1 ps    -7.4 ps     -7.4 ps        +0.4 ps
+TNS                          -2.5 ns     -0.26 ns    -0.07 ns       0
+Hold WNS                     -6.7 ps     -6.7 ps     -44.8 ps       -40.6 ps
+Cells                        121,143     121,382     140,334        142,224
+Utilization                  55.9%       56.0%       59.3%          59.7%
+Overflow                                                            none
+===========================  ==========  ==========  =============  =============
 
 After global placement only the pacer's token loop failed (-80.1 ps,
 25 cells from ``pull_read`` to ``term_tokens``), which placement repair
@@ -110,8 +111,26 @@ removed. The clock tree put 394 gates and the free registers on one tree,
 balanced the free subtree to the latest gated one in one round (free
 489.5 ps, gated 513.0 ps), and gave arrivals of 383.6 to 530.0 ps at the
 port registers against a mean of 465.3 ps. Hold repair after the tree
-inserted 647 buffers and left -44.8 ps (RSZ-0064), which global routing
-repairs at both corners.
+inserted 647 buffers and left -44.8 ps (RSZ-0064). At global route,
+resistance-aware, setup repair reached +0.4 ps with no failing endpoint,
+but hold stayed at -40.6 ps. The worst hold paths run from ``ft_in_data``
+straight into the west feedthrough stage:
+
+.. code-block:: text
+
+   Startpoint: ft_in_data[248] (input port clocked by clk)
+   Endpoint: u_feedthrough.g_slice[8].west_data[20]_reg
+    419.0  419.0   clock network delay (propagated)
+      0.0  419.0 v input external delay
+    450.7  450.7   clock network delay (propagated)
+          -40.6   slack (VIOLATED)
+
+The port budgets give these inputs a minimum delay of 0 from the mean
+clock arrival (419 ps), and the gated stage is clocked 31.7 ps after it.
+The pin nets were held free of any cell from placement on, so hold repair
+could not add delay (RSZ-0064). The nets now stay free of port buffers
+only, and hold repair may put a delay cell beside the register (run R4c,
+from R4's global placement).
 
 The first clock tree hung the SRAM clock pins on the nearest leaf that no
 gate drives, up to 53.5 um away, because most registers beside the macros
@@ -134,11 +153,17 @@ as with four:
 
 The router routes its work units in four checkerboard batches and keeps
 every unit of a batch, with its routing grid, until the batch is committed.
-The peak therefore follows the area of a quarter of the block and not the
-thread count, which is why four threads peaked at 46.1 GB in R3 and eight
-ran out of memory in R1. Both B4 trials were stopped by a memory watch
-before the first batch ended, so the peak of a whole run on the present
-flow is not measured.
+A third trial, four threads with ``MALLOC_ARENA_MAX=2``, gave the same
+growth (12.2 GB at 10%, 24.5 GB at 20%). Once the first batch was
+committed, the memory stopped growing (31 GB held from 30% to 40% of the
+units) and rose again only slowly with the committed routes (36.3 GB at
+50%, where the trial was stopped to free memory for R4c). The peak thus
+follows the area of a quarter of the block and the routes already laid, not
+the thread count. R3 peaked at 46.1 GB on four threads with the layer
+assignment before resistance awareness, which left more wire on M2 and M3
+(in B4, 46% and 38% of their tracks against 42% and 33%); eight threads
+ran out of memory in R1. A whole detailed route of
+the present flow has not been run, so its peak is not measured.
 
 5. Not run
 ==========

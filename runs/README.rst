@@ -43,6 +43,8 @@ R4     closure, placement           c999365     121,382   -7.4       56.0%      
                                                                                  at their pins; TNS -0.26 ns
 R4     closure, clock tree          c999365     140,334   -7.4       59.3%       394 gates; hold -44.8 ps left to global
                                                                                  routing
+R4     closure, global route        c999365     142,224   +0.4       59.7%       no overflow; hold -40.6 ps from ft_in_data
+                                                                                 into the gated west stage
 =====  ===========================  ==========  ========  =========  ==========  ==========================================
 
 The records are named ``<date>-<record>.rst``. R2's sign-off figures are

@@ -16,7 +16,8 @@ registers the scheduler's serve decision, puts 54% of the registers behind
 394 clock gates and connects the feedthrough stages straight to their
 pins; its reasons are given below. Run R4 took it through synthesis,
 floorplan, scan, power grid, placement, clock tree and global routing. It
-has not been routed in detail or signed off. The last full sign-off run, R3,
+has not been routed in detail or signed off. At global route it meets
+setup at SS (+0.4 ps) with no overflow. The last full sign-off run, R3,
 was made on the previous freeze (6bd80ba) and gave SIGNOFF FAIL with setup
 missed by 206.4 ps at SS. The layout picture is R3's routed block.
 
@@ -69,6 +70,9 @@ run of the present RTL replaces them.
 | Coverage | 90% of lines and branches | 99.60% of lines, 98.38% of branches | `make function` |
 | Setup slack, placed, func at SS | about -60 ps before the tree | -7.4 ps, TNS -0.26 ns | R4 |
 | Setup slack, after the clock tree | | -7.4 ps, TNS -0.07 ns | R4 |
+| Setup slack, global route | about -25 ps | +0.4 ps, no failing endpoint | R4 |
+| Hold slack, global route | at least 0 | -40.6 ps, from `ft_in_data` into the gated west stage | R4 |
+| Global routing overflow | none | none | R4 |
 | Setup slack, routed, func at SS | at least 0 | -206.4 ps (previous freeze) | R3 |
 | Hold slack, routed | at least 0 | -13.5 ps at FF (previous freeze) | R3 |
 | Slew | 320 ps | 247 pins over at SS (previous freeze) | R3 |
@@ -124,6 +128,11 @@ floorplan check, and `signoff run --early` on the globally placed database.
 | `make xcheck` | four-state simulation of the reset values |
 | `make picture` | the layout picture in `runs/` |
 
+CI's run has not been timed on this commit. Its parts took about 3
+minutes for synthesis, 2 for floorplan, scan and power grid, 29 for global
+placement on four threads (R4; CI runs eight), 9 for `make function` and 5
+for `signoff run --early`.
+
 `build/` holds every result and can be removed at any time. Each stage
 runs again only when the content of its inputs changes. The detailed
 router keeps a quarter of its work units in memory at once, about 1.2 GB
@@ -151,7 +160,7 @@ present RTL replaces it.
 | Routed run of the present RTL | R4 reached the clock tree (-7.4 ps) and global routing; detailed routing, the ECO round, the sign-off command and the own scripts have not run on it |
 | ECO round | not completed on a routed block. On R2 it removed the wires of 7,311 nets and its detailed route had 17,592 violations after the first iteration |
 | Router memory | the peak follows the block's area; a whole run on the present flow is not measured |
-| Hold | -44.8 ps after the clock tree's repair (R4), left to global routing's repair at both corners; -13.5 ps at FF routed (R3) |
+| Hold | -40.6 ps at global route (R4): the port budgets give inputs a minimum delay of 0 from the mean clock arrival, the gated west feedthrough stage is clocked 31.7 ps after it, and the pin nets were held free of any cell. Hold repair may now put a delay cell beside the register (R4c, running at this commit); -13.5 ps at FF routed (R3) |
 | Clock slew | 82.1 ps at TT on 19 register pins (R3); the macro clock buffers of R4b are not yet measured routed |
 | Workload power with the gates | R3's 126.1 mW was before the gates; not measured on the present RTL |
 | Grant rate in one scheduler bank | with more than 32 senders backlogged and the calendar's senders all in one bank, a grant takes three cycles (Interface Specification, section 2.2); no bench run measures it |
