@@ -165,7 +165,7 @@ present RTL replaces it.
 | Workload power with the gates | R3's 126.1 mW was before the gates; not measured on the present RTL |
 | Grant rate in one scheduler bank | with more than 32 senders backlogged and the calendar's senders all in one bank, a grant takes three cycles (Interface Specification, section 2.2); no bench run measures it |
 | Request rate while the calendar's push queue is full | about one request in five cycles in the `calendar` run's push burst, against one in two; printed by the bench, not failed |
-| Mutant survivors | 1 (push-queue limit), 8 (pacer token sum), 18 (queue-slice chip enable stuck at 1, which costs only power) and 106 (sweep row reset); the `calendar` push burst reaches the push-queue limit, and limits of 15 or 16 entries fail it |
+| Mutant survivors | 1 (push-queue limit), 9 (pacer token sum), 19 (queue-slice chip enable stuck at 1, which costs only power) and 106 (sweep row reset); the `calendar` push burst reaches the push-queue limit, and limits of 15 or 16 entries fail it |
 | Views read back | the LEF, GDS, timing model and SDC have not been read back as the integration team would |
 
 ## Closed items
