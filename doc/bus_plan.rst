@@ -36,12 +36,12 @@ and the figures of this section must then be read again from the new
 floorplan.
 
 ===============  ============================================
-Figure           Value (R3)
+Figure           Value (R4)
 ===============  ============================================
-core             392.80 x 157.14 um, 2.16 um inside the die
-die              397.12 x 161.46 um
+core             388.80 x 152.82 um, 2.16 um inside the die
+die              393.12 x 157.14 um
 south macro row  84 um tall, y 2.16 to 86.16 um
-north macro row  42 um tall, y 117.26 to 159.26 um
+north macro row  42 um tall, y 112.94 to 154.94 um
 macro halo       2.0 um, under a hard placement blockage
 ===============  ============================================
 
@@ -50,12 +50,12 @@ The macros stand in the x ranges below.
 =====  ==================  ============================================  ===================
 Row    x (um)              Macros                                        Gaps (um)
 =====  ==================  ============================================  ===================
-north  2.16 to 41.09       outstanding table, 4 x ``fakeram7_256x34``    1.07
-south  42.16 to 153.88     delay samples and slice, queue slice,         2.28
+north  2.16 to 46.67       outstanding table, 4 x ``fakeram7_256x34``    2.93
+south  49.59 to 179.07     delay samples and slice, queue slice,         5.83
                            6 x ``fakeram_256x128``
-north  157.16 to 237.16    descriptors, 4 x ``fakeram_256x64``           3.28, one of 6.56
-south  245.44 to 287.16    scheduler slices, 2 x ``fakeram_256x128``     8.28
-north  300.30 to 330.16    calendar, 2 x ``fakeram7_256x32``             13.14
+north  186.06 to 280.54    descriptors, 4 x ``fakeram_256x64``           6.90 to 13.80
+south  293.56 to 340.03    scheduler slices, 2 x ``fakeram_256x128``     13.02
+north  357.13 to 390.96    calendar, 2 x ``fakeram7_256x32``             17.11
 =====  ==================  ============================================  ===================
 
 1.2 Logic channels
@@ -68,18 +68,20 @@ leaves the channels below.
 ==================  ==============================================
 x (um)              Logic
 ==================  ==============================================
-2.16 to 40.16       completion ingest, feedthrough west stage
-155.88 to 243.44    request queue, eligibility list
-264.16 to 268.44    gap between the two scheduler slices
-289.16 to 394.96    pacer, grant output, feedthrough east stage
+2.16 to 49.59       completion ingest, feedthrough west stage
+179.07 to 293.56    request queue, eligibility list
+310.28 to 323.31    gap between the two scheduler slices
+340.03 to 390.96    pacer, grant output, feedthrough east stage
 ==================  ==============================================
 
-The longest run over macros at these heights is 115.7 um, from 40.16 to
-155.88 um. Above the south row (y 86.16 to 117.26 um) the block has a
-channel across its whole width. The flow fixes only the macros. The logic
-of each unit is placed where the placer puts it, so the units' x ranges in
-this plan are those that the floorplan intends, and only the stations with
-a pin limit are held to a place by the check.
+The longest run over macros at these heights is 129.5 um, from 49.59 to
+179.07 um, broken only by the 5.83 um gaps between the macros, which their
+halos fill. Above the south row (y 86.16 to 112.94 um) the block has a
+channel across its whole width. The flow holds the port registers at their
+pins and fixes the macros. The other logic of each unit is placed where
+the placer puts it, so the units' x ranges in this plan are those that the
+floorplan intends, and only the stations with a pin limit are held to a
+place by the check. The figures of this section are R4's floorplan.
 
 2. Layers and repeaters
 =======================

@@ -15,14 +15,14 @@ ports at its south edge. This document gives what the placement of the two
 instances needs and what the block expects of its surroundings. The ports
 and their behaviour are in the Gorse-PAC Interface Specification.
 
-Figures from the layout are those of run R3, the last routed run, on the
-frozen RTL. The block is not signed off. R3 ends in SIGNOFF FAIL, with
-setup at SS (-206.4 ps), hold at FF (-13.5 ps) and slew missed inside the
-block and the feedthrough's output budget missed at the east pins
-(section 9). The RTL is being revised (clock gates, one more register stage
-in the scheduler's serve decision, a complemented east stage and an east
-reset synchronizer in the feedthrough) with the same behaviour at every
-port, and nothing below has been run on the revised RTL.
+The block is not signed off. The outline is that of the frozen RTL
+(c999365), fixed in run R4, which reached global routing with setup met at
+SS and hold missed by 40.6 ps on the feedthrough's input pins. Figures from
+a routed layout are those of run R3, the last routed run, made on the
+previous freeze with the same ports and behaviour at every pin: SIGNOFF
+FAIL, with setup at SS (-206.4 ps), hold at FF (-13.5 ps) and slew missed
+inside the block and the feedthrough's output budget missed at the east
+pins (section 9).
 
 1. Hand-off views
 =================
@@ -54,20 +54,18 @@ lengths and slack, are in the Gorse-PAC Bus Plan.
 2.1 Outline
 -----------
 
-The outline is derived from the settings in ``flow/gorse_pac/setup.tcl``:
-the die is the core (``core_size``) with the core margin (``core_margin``)
-on every side. The figures below are R3's. The outline is being re-derived
-as a 5:2 die, and the row marked as a placeholder is fixed by the
-first run on the new outline (R4), which also moves the macro rows and may
-move the pins.
+The outline was fixed at the RTL freeze from the synthesized area of the
+frozen RTL, as a 5:2 die with its long side east-west, and stands in
+``flow/gorse_pac/setup.tcl`` (``die_size``). The core lies ``core_margin``
+inside the die on every side, and no cell stands in the margin.
 
 =========================  ===================================  ==========
 Figure                     Value                                Run
 =========================  ===================================  ==========
-core                       392.80 x 157.14 um (5:2)             R3
-core margin                2.16 um on every side, no cells      R3
-die                        397.12 x 161.46 um, 64,119 um2       R3
-die of the 5:2 outline     **placeholder: to be fixed by R4**   R4
+die                        393.12 x 157.14 um, 61,775 um2       R4
+die aspect                 2.502                                R4
+core                       388.80 x 152.82 um                   R4
+core margin                2.16 um on every side, no cells      R4
 =========================  ===================================  ==========
 
 2.2 Orientation
@@ -291,7 +289,9 @@ The west stage must stand within 20 um of the ``ft_in`` pins and the east
 stage within 20 um of the ``ft_out`` pins, which gives each neighbour the
 45% share of section 4 (542 ps). In R3 the placer put the east stage beside
 the west stage, and ``ft_out_data`` missed its output budget by 96.3 ps at
-SS. Until a routed run shows the east stage at its pins (Gorse-PAC Bus Plan,
+SS. From R4 on, both stages are placed beside their pins before global
+placement and their flops drive and take the pins with no cell between.
+Until a routed run shows the east stage at its pins (Gorse-PAC Bus Plan,
 section 6), the neighbour to the east cannot rely on its full share.
 ``ft_out_valid`` is 0 while ``rst_n`` is 0.
 
@@ -303,7 +303,8 @@ The items below were not checked, for the reasons given.
 ===============================  =====================================================
 Item                             Reason
 ===============================  =====================================================
-outline and pins of the 5:2 die  the outline is being re-derived, and R4 will fix it
+pins on the 5:2 die              the pin order is unchanged; the pins on the new die
+                                 have not been read back from a routed view
 orientations other than R0       the views were built and checked in R0 only
 timing of the abutted paths      no views of the neighbours are at hand, and only the
 at chip level                    block's own budgets were timed (R3)
