@@ -290,7 +290,8 @@ stage within 20 um of the ``ft_out`` pins, which gives each neighbour the
 45% share of section 4 (542 ps). In R3 the placer put the east stage beside
 the west stage, and ``ft_out_data`` missed its output budget by 96.3 ps at
 SS. From R4 on, both stages are placed beside their pins before global
-placement and their flops drive and take the pins with no cell between.
+placement, and their flops take and drive the pins with no cell between
+other than a hold delay cell beside a west register.
 Until a routed run shows the east stage at its pins (Gorse-PAC Bus Plan,
 section 6), the neighbour to the east cannot rely on its full share.
 ``ft_out_valid`` is 0 while ``rst_n`` is 0.
