@@ -132,6 +132,24 @@ could not add delay (RSZ-0064). The nets now stay free of port buffers
 only, and hold repair may put a delay cell beside the register (run R4c,
 from R4's global placement).
 
+R4c, from the same global placement with that change and the macro clock
+buffers below, repaired hold at global route with 1,228 delay cells:
+
+==============================  ==========  ==========
+Figure (global route, SS)       R4          R4c
+==============================  ==========  ==========
+Setup WNS                       +0.4 ps     -4.2 ps
+Setup TNS                       0           -4.7 ps
+Hold WNS                        -40.6 ps    -1.1 ps
+Cells                           142,224     142,352
+Overflow                        none        none
+==============================  ==========  ==========
+
+R4c's worst setup path (-4.2 ps, 12 cells) runs from the enable register
+of a delay-filter gate into the average register, and the port registers'
+clock arrivals spread 367.4 to 519.4 ps against a mean of 456.9 ps. Both
+are left to the ECO round on the routed database.
+
 The first clock tree hung the SRAM clock pins on the nearest leaf that no
 gate drives, up to 53.5 um away, because most registers beside the macros
 are now behind gates. Each macro now gets a buffer of its own beside it,

@@ -45,6 +45,8 @@ R4     closure, clock tree          c999365     140,334   -7.4       59.3%      
                                                                                  routing
 R4     closure, global route        c999365     142,224   +0.4       59.7%       no overflow; hold -40.6 ps from ft_in_data
                                                                                  into the gated west stage
+R4c    closure, global route        c999365     142,352   -4.2       59.8%       hold cells allowed on the pin nets, macro
+                                                                                 clock buffers: hold -1.1 ps, TNS -4.7 ps
 =====  ===========================  ==========  ========  =========  ==========  ==========================================
 
 The records are named ``<date>-<record>.rst``. R2's sign-off figures are

@@ -16,8 +16,9 @@ registers the scheduler's serve decision, puts 54% of the registers behind
 394 clock gates and connects the feedthrough stages straight to their
 pins; its reasons are given below. Run R4 took it through synthesis,
 floorplan, scan, power grid, placement, clock tree and global routing. It
-has not been routed in detail or signed off. At global route it meets
-setup at SS (+0.4 ps) with no overflow. The last full sign-off run, R3,
+has not been routed in detail or signed off. At global route, with the
+scripts of this commit (run R4c), setup at SS is -4.2 ps (TNS -4.7 ps) and
+hold -1.1 ps, with no overflow. The last full sign-off run, R3,
 was made on the previous freeze (6bd80ba) and gave SIGNOFF FAIL with setup
 missed by 206.4 ps at SS. The layout picture is R3's routed block.
 
@@ -70,9 +71,9 @@ run of the present RTL replaces them.
 | Coverage | 90% of lines and branches | 99.60% of lines, 98.38% of branches | `make function` |
 | Setup slack, placed, func at SS | about -60 ps before the tree | -7.4 ps, TNS -0.26 ns | R4 |
 | Setup slack, after the clock tree | | -7.4 ps, TNS -0.07 ns | R4 |
-| Setup slack, global route | about -25 ps | +0.4 ps, no failing endpoint | R4 |
-| Hold slack, global route | at least 0 | -40.6 ps, from `ft_in_data` into the gated west stage | R4 |
-| Global routing overflow | none | none | R4 |
+| Setup slack, global route | about -25 ps | -4.2 ps, TNS -4.7 ps (R4c); +0.4 ps before hold cells were allowed on the pin nets (R4) | R4c |
+| Hold slack, global route | at least 0 | -1.1 ps (R4c); -40.6 ps with the pin nets held free of cells (R4) | R4c |
+| Global routing overflow | none | none | R4c |
 | Setup slack, routed, func at SS | at least 0 | -206.4 ps (previous freeze) | R3 |
 | Hold slack, routed | at least 0 | -13.5 ps at FF (previous freeze) | R3 |
 | Slew | 320 ps | 247 pins over at SS (previous freeze) | R3 |
@@ -160,7 +161,7 @@ present RTL replaces it.
 | Routed run of the present RTL | R4 reached the clock tree (-7.4 ps) and global routing; detailed routing, the ECO round, the sign-off command and the own scripts have not run on it |
 | ECO round | not completed on a routed block. On R2 it removed the wires of 7,311 nets and its detailed route had 17,592 violations after the first iteration |
 | Router memory | the peak follows the block's area; a whole run on the present flow is not measured |
-| Hold | -40.6 ps at global route (R4): the port budgets give inputs a minimum delay of 0 from the mean clock arrival, the gated west feedthrough stage is clocked 31.7 ps after it, and the pin nets were held free of any cell. Hold repair may now put a delay cell beside the register (R4c, running at this commit); -13.5 ps at FF routed (R3) |
+| Hold | -1.1 ps at global route (R4c), after hold repair was allowed a delay cell beside the west feedthrough registers (R4 had -40.6 ps there: the inputs' minimum delay is 0 from the mean clock arrival and the gated stage is clocked 31.7 ps after it); -13.5 ps at FF routed (R3) |
 | Clock slew | 82.1 ps at TT on 19 register pins (R3); the macro clock buffers of R4b are not yet measured routed |
 | Workload power with the gates | R3's 126.1 mW was before the gates; not measured on the present RTL |
 | Grant rate in one scheduler bank | with more than 32 senders backlogged and the calendar's senders all in one bank, a grant takes three cycles (Interface Specification, section 2.2); no bench run measures it |
