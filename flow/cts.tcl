@@ -24,6 +24,7 @@ set ::clock_tree_built 1
 read_flow_sdc
 estimate_parasitics -placement
 balance_gated_trees clk $balance_buffer
+balance_port_clocks {req_ cpl_ gnt_ ft_ ahb_} $port_clock_window $balance_buffer
 repair_clock_nets
 detailed_placement -max_displacement $max_displacement
 

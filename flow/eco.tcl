@@ -27,6 +27,7 @@ proc report_final {} {
   }
   stage_report eco
   report_paths eco 20
+  report_port_clocks eco {req_ cpl_ gnt_ ft_ ahb_}
 }
 
 open_stage finish $repair_corners

@@ -101,6 +101,10 @@ set cts_root          BUFx16f_ASAP7_75t_L
 set clock_wire_layer  M5
 set balance_buffer    BUFx4_ASAP7_75t_L
 
+# Registers at the ports are held to 40 ps of the mean arrival, inside the
+# specification's 5% of the clock period, so that routing can add skew
+set port_clock_window 40
+
 # ======================================================================
 # Routing
 # ======================================================================

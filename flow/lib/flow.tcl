@@ -564,47 +564,81 @@ proc check_vt_share {} {
   }
 }
 
-# Clock arrival at the registers that launch or capture each interface's
-# ports, against the mean arrival over the clock's registers that the
+# Clock pins of the registers that launch or capture each interface's
+# ports, as clock and pin pairs
+proc port_register_clocks {prefix} {
+  set found {}
+  set inputs  [get_ports -quiet "${prefix}*" -filter "direction == input"]
+  set outputs [get_ports -quiet "${prefix}*" -filter "direction == output"]
+  if {[llength $inputs]} {
+    foreach path_end [find_timing_paths -from $inputs -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+      set cell [get_cells -of_objects [$path_end pin]]
+      if {[$path_end target_clk] ne "NULL" && ![string match ICG* [get_property $cell ref_name]]} {
+        lappend found [get_name [$path_end target_clk]] [get_pins -of_objects $cell -filter "name == CLK"]
+      }
+    }
+  }
+  if {[llength $outputs]} {
+    foreach path_end [find_timing_paths -to $outputs -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+      set launch ""
+      foreach pin [[$path_end path] pins] {
+        if {[string match */CLK [get_full_name $pin]]} {
+          set launch $pin
+        }
+      }
+      if {$launch ne ""} {
+        lappend found [get_name [$path_end target_clk]] $launch
+      }
+    }
+  }
+  return $found
+}
+
+# Latency of a register's clock pin midway between early and late, as the
+# port budgets' mean arrival counts it, in ps
+proc register_latency {pin clock corner} {
+  set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  if {![dict exists $times $clock]} {
+    return ""
+  }
+  set corners [dict get $times $clock]
+  if {[dict size $corners] == 1} {
+    set corner [lindex [dict keys $corners] 0]
+  }
+  if {![dict exists $corners $corner]} {
+    return ""
+  }
+  return [sta::time_sta_ui [dict get $corners $corner]]
+}
+
+proc port_register_latencies {prefix corner} {
+  set found {}
+  foreach {clock pin} [port_register_clocks $prefix] {
+    set latency [register_latency [lindex $pin 0] $clock $corner]
+    if {$latency ne ""} {
+      lappend found $clock $pin $latency
+    }
+  }
+  return $found
+}
+
+# Latency at the registers of each interface against the mean that the
 # port budgets count from
 proc report_port_clocks {stage prefixes} {
+  set corner [lindex $::repair_corners 0]
   set path [flow_path reports $stage.port_clocks.rpt]
   set out [open $path w]
   puts $out [format "%-10s %-6s %9s %9s %9s %9s %9s" interface clock paths min_ps max_ps mean_ps offset_ps]
 
   foreach prefix $prefixes {
-    set arrivals {}
-    set inputs  [get_ports -quiet "${prefix}*" -filter "direction == input"]
-    set outputs [get_ports -quiet "${prefix}*" -filter "direction == output"]
-    if {[llength $inputs]} {
-      foreach path_end [find_timing_paths -from $inputs -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
-        set cell [get_property [get_cells -of_objects [$path_end pin]] ref_name]
-        if {[$path_end target_clk] ne "NULL" && ![string match ICG* $cell]} {
-          lappend arrivals [get_name [$path_end target_clk]] [sta::time_sta_ui [$path_end target_clk_delay]]
-        }
-      }
-    }
-    if {[llength $outputs]} {
-      foreach path_end [find_timing_paths -to $outputs -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
-        set clock [get_name [$path_end target_clk]]
-        set launch ""
-        foreach pin [[$path_end path] pins] {
-          if {[string match */CLK [get_full_name $pin]]} {
-            set launch [clock_arrival $pin $clock]
-          }
-        }
-        if {$launch ne ""} {
-          lappend arrivals $clock $launch
-        }
-      }
-    }
-    if {![llength $arrivals]} {
+    set latencies [port_register_latencies $prefix $corner]
+    if {![llength $latencies]} {
       continue
     }
-    set clock [lindex $arrivals 0]
-    set mean [mean_clock_arrival $clock [lindex $::repair_corners 0]]
+    set clock [lindex $latencies 0]
+    set mean [mean_clock_arrival $clock $corner]
     set values {}
-    foreach {name value} $arrivals {
+    foreach {name pin value} $latencies {
       lappend values $value
     }
     set values [lsort -real $values]
@@ -617,4 +651,58 @@ proc report_port_clocks {stage prefixes} {
   }
   close $out
   puts [exec cat $path]
+}
+
+# Port budgets count from the mean arrival, so the registers at the ports
+# must be clocked near it. An early register gets a buffer in front of its
+# clock pin, one more in each round. Late registers are only reported.
+proc balance_port_clocks {prefixes window buffer} {
+  set corner [lindex $::repair_corners 0]
+  set inserted 0
+  for {set round 0} {$round < 4} {incr round} {
+    set early {}
+    set late 0
+    set means {}
+    foreach prefix $prefixes {
+      foreach {clock pin latency} [port_register_latencies $prefix $corner] {
+        if {![dict exists $means $clock]} {
+          dict set means $clock [mean_clock_arrival $clock $corner]
+        }
+        set offset [expr {$latency - [dict get $means $clock]}]
+        if {$offset < -$window} {
+          dict lappend early [get_full_name [get_nets -of_objects $pin]] [get_full_name $pin]
+        } elseif {$offset > $window} {
+          incr late
+        }
+      }
+    }
+    puts [format "port clock round %d: %d early clock nets, %d late registers" $round [dict size $early] $late]
+    if {![dict size $early]} {
+      break
+    }
+    dict for {net pins} $early {
+      set pins [lsort -unique $pins]
+      set name clkport_[incr ::clock_port_buffers]
+      insert_buffer -net $net -load_pins $pins -buffer_cell $buffer -location [pin_centroid $pins] \
+        -buffer_name $name -net_name ${name}_clk
+      incr inserted
+    }
+    if {$::flow_stage eq "cts"} {
+      estimate_parasitics -placement
+    }
+  }
+  return $inserted
+}
+
+proc pin_centroid {pins} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach pin $pins {
+    lassign [[sta::sta_to_db_pin [get_pins $pin]] getAvgXY] found x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set count [llength $pins]
+  return [list [expr {$sum_x / $count / $dbu}] [expr {$sum_y / $count / $dbu}]]
 }
