@@ -1004,6 +1004,19 @@ below the point where the gates branch off) with buffers until their mean
 arrival is within half a buffer delay of the latest gated subtree. The port
 budgets count from the mean arrival over all registers.
 
+The tree builder clusters the gates' clock pins as it would macro pins.
+With its default of four gates within 176 um, one leaf net ran 130 um to a
+single gate, so gate clusters are limited to 40 um. The registers at the
+ports must be clocked within 5% of the period of the mean arrival, and the
+flow holds them to 40 ps of it (latency taken midway between early and
+late, at SS). Each leaf net whose port registers arrive more than 40 ps
+early gets a buffer in front of those registers, one more in each round,
+for at most four rounds. On the placement of R4c the feedthrough's west
+stage came 127 ps early, as its gate lies at the west edge, and three
+rounds of 15 buffers in all brought every interface within 40 ps. No
+interface was late by more than 40 ps, and late registers are reported,
+not moved.
+
 The SRAM clock pins are taken off the tree builder's macro tree. Each gets
 a buffer of its own beside the macro, a copy of the nearest leaf buffer
 that no gate drives, fed from that buffer's input, so that macros and flops
