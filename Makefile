@@ -9,7 +9,8 @@ FLOW_HOME ?= /opt/orfs/flow
 PYTHON_EXE ?= python3
 PYTHON     ?= python3
 ECO_ROUNDS ?= 1
-export BLOCK BUILD_DIR THREADS FLOW_HOME ECO_ROUNDS
+VIEWS_ESTIMATE ?= 0
+export BLOCK BUILD_DIR THREADS FLOW_HOME ECO_ROUNDS VIEWS_ESTIMATE
 
 OPENROAD = openroad -no_splash -threads $(THREADS) -exit
 STAMP    = flow/stamp.sh
@@ -26,7 +27,7 @@ SIGNOFF   = signoff/$(BLOCK).toml
 # One stage at a time: each stage uses THREADS on its own
 .NOTPARALLEL:
 .PHONY: all synth floorplan scan pdn gpl place cts grt route finish gds eco views
-.PHONY: ci-flow check-floorplan early picture test clean-flow
+.PHONY: ci-flow check-floorplan check-views early picture test clean-flow
 .PHONY: bench function mutants model coverage xcheck ci signoff own-checks FORCE
 
 all: place
@@ -49,7 +50,7 @@ route:     $(B)/route.odb
 finish:    $(B)/finish.odb
 eco:       $(B)/final.odb
 gds:       $(B)/final.gds
-views:     $(B)/views.stamp
+views:     $(B)/views/$(BLOCK).gds
 
 $(B)/synth.stamp: FORCE
 	@$(STAMP) $@ flow/synth.tcl $(LIBRARY) $(SETTINGS) $(SETUP)\#Synthesis $(RTL)
@@ -121,14 +122,22 @@ $(B)/gds.stamp: $(B)/final.odb FORCE
 $(B)/final.gds: $(B)/gds.stamp
 	@$(RUN) gds $(PYTHON_EXE) flow/klayout_views.py gds $(B)/final.def $@
 
-# Hand-off views: GDS, abstract LEF, netlist, a timing model and SPEF for
-# each corner, and both modes' SDC with the port budgets as numbers
-$(B)/views.stamp: $(B)/final.gds flow/views.tcl $(LIBRARY) $(SETUP)
-	@for view in ss ff shift; do \
+# Hand-off views: GDS, abstract LEF, netlist and pin order, a timing model
+# and SPEF for each corner, and both modes' SDC standing alone. The SDC
+# sessions read the slow corner's SPEF, so they come last.
+# VIEWS_ESTIMATE=1 estimates parasitics from global routing, to develop
+# the views on a database without detailed wires. Such views are never
+# handed off.
+VIEW_SESSIONS = layout ss tt ff func shift
+SDC_SHIFT     = constraints/$(BLOCK)_shift.sdc
+
+$(B)/views.stamp: $(B)/final.gds FORCE
+	@$(STAMP) $@ $< flow/views.tcl $(LIBRARY) $(SETUP) $(SDC) $(SDC_SHIFT) VIEWS_ESTIMATE=$(VIEWS_ESTIMATE)
+$(B)/views/$(BLOCK).gds: $(B)/views.stamp
+	@for view in $(VIEW_SESSIONS); do \
 	  VIEW=$$view $(RUN) views_$$view $(OPENROAD) flow/views.tcl || exit 1; \
 	done
-	cp $(B)/final.gds $(B)/views/$(BLOCK).gds
-	touch $@
+	cp $(B)/final.gds $@
 
 # ======================================================================
 # Checks
@@ -142,6 +151,10 @@ ci-flow: gpl
 # These read what the flow has built and rebuild nothing
 check-floorplan:
 	openroad -no_splash -exit scripts/check_floorplan.tcl
+
+# The views as the integration team reads them, in plain OpenSTA
+check-views:
+	$(PYTHON_EXE) scripts/check_views.py $(B)/views
 
 EARLY_DB ?= $(B)/gpl.odb
 early:
