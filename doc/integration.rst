@@ -27,23 +27,31 @@ pins (section 9).
 1. Hand-off views
 =================
 
-The views below are built by ``make views`` from the final database into
-``build/gorse_pac/views/``. They are not kept in the repository.
+``make views`` builds the views below from the final database into
+``build/gorse_pac/views/``, and ``make check-views`` reads them back. The
+Gorse-PAC Hand-off Views document gives how each is written and read back.
+The views are not kept in the repository.
 
-=====================  ==============================  ===================================
-View                   File                            Notes
-=====================  ==============================  ===================================
-layout                 ``gorse_pac.gds``               ASAP7 layers, fill included
-abstract               ``gorse_pac.lef``               pins on M4 to M7, power on M9
-timing model           ``gorse_pac_ss.lib``,           one corner a file, each written in
-                       ``gorse_pac_ff.lib``            a session of its own
-netlist                ``gorse_pac.v``                 with scan, clock tree and fill
-parasitics             ``gorse_pac_ss.spef``,
-                       ``gorse_pac_ff.spef``
-constraints            ``gorse_pac_func.sdc``,         port budgets as numbers
-                       ``gorse_pac_shift.sdc``
-pin order              ``flow/gorse_pac/pins.txt``     edge and order of every pin
-=====================  ==============================  ===================================
+=====================  ===============================  ===================================
+View                   File                             Notes
+=====================  ===============================  ===================================
+layout                 ``gorse_pac.gds``                ASAP7 layers, fill included
+abstract               ``gorse_pac.lef``                pins on M4 to M7, power on M9
+timing model           ``gorse_pac_CORNER.lib``         SS, TT and FF, latest arrivals,
+                                                        each in a session of its own
+early timing model     ``gorse_pac_CORNER_min.lib``     earliest clock-to-output, read
+                                                        with ``read_liberty -min``
+netlist                ``gorse_pac.v``                  with scan, clock tree and fill
+parasitics             ``gorse_pac_CORNER.spef``        one a corner
+constraints            ``gorse_pac_func.sdc``,          port budgets as numbers, no
+                       ``gorse_pac_shift.sdc``          sourced file or variable
+pin order              ``gorse_pac_pins.csv``           edge, position, layer and pin
+=====================  ===============================  ===================================
+
+A top that reads one model file for both setup and hold times hold with the
+latest clock-to-output, which is up to 232 ps later than the earliest at SS
+(``cpl_ready``, R4c database). It must read the early model with
+``read_liberty -min`` for each corner.
 
 The stations, layers and repeaters of the long buses, with their routed
 lengths and slack, are in the Gorse-PAC Bus Plan.
