@@ -25,6 +25,10 @@ read_flow_sdc
 estimate_parasitics -placement
 balance_gated_trees clk $balance_buffer
 balance_port_clocks {req_ cpl_ gnt_ ft_ ahb_} $port_clock_window $balance_buffer
+foreach line [group_chains_by_clock $scan_chains $scan_in $scan_out $sync_first] {
+  puts $line
+}
+estimate_parasitics -placement
 repair_clock_nets
 detailed_placement -max_displacement $max_displacement
 

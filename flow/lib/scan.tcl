@@ -286,3 +286,122 @@ proc remove_dead_drivers {net} {
     set net $upstream
   }
 }
+
+# ======================================================================
+# Chains after the tree
+# ======================================================================
+# Registers in the order of one chain, from its scan input through SI
+# and QN, past any buffer on the way
+proc chain_flops {input output} {
+  set flops {}
+  set net [$input getNet]
+  while {$net ne "NULL"} {
+    set next ""
+    set frontier [list $net]
+    set visited 0
+    while {[llength $frontier] && $next eq "" && $visited < 64} {
+      set frontier [lassign $frontier current]
+      incr visited
+      foreach iterm [$current getITerms] {
+        if {[$iterm isOutputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        if {[[$iterm getMTerm] getName] eq "SI"} {
+          set next $inst
+          break
+        }
+        if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+          lappend frontier [[$inst findITerm Y] getNet]
+        }
+      }
+    }
+    if {$next eq ""} {
+      break
+    }
+    lappend flops $next
+    set net [[$next findITerm QN] getNet]
+  }
+  return $flops
+}
+
+# Once the tree is built, the registers of each chain that share a clock
+# net are brought together. Clusters keep the order of their mean place
+# along the chain, and registers within a cluster their own, so the chain
+# still runs up and down its strip. Shift paths then cross clock skew only
+# between clusters: in R4c, with chains in place order, 8,295 shift paths
+# missed hold before repair, which took 10,071 delay cells.
+proc group_chains_by_clock {chain_counts scan_in scan_out first_stage} {
+  set block [ord::get_db_block]
+  set unit_of {}
+  dict for {clock units} [scan_units $first_stage] {
+    foreach unit $units {
+      set members [lindex $unit 2]
+      foreach member $members {
+        dict set unit_of $member $members
+      }
+    }
+  }
+
+  set chains 0
+  foreach {clock count} $chain_counts {
+    incr chains $count
+  }
+  set report {}
+  for {set port 0} {$port < $chains} {incr port} {
+    set input  [$block findBTerm "$scan_in\[$port\]"]
+    set output [$block findBTerm "$scan_out\[$port\]"]
+    set flops [chain_flops $input $output]
+
+    set clusters {}
+    set index 0
+    foreach flop $flops {
+      set members [dict get $unit_of $flop]
+      if {$flop eq [lindex $members 0]} {
+        set key [[[$flop findITerm CLK] getNet] getName]
+        dict lappend clusters $key [list $index $members]
+      }
+      incr index
+    }
+    set ranked {}
+    dict for {key units} $clusters {
+      set sum 0
+      foreach unit $units {
+        incr sum [lindex $unit 0]
+      }
+      lappend ranked [list [expr {double($sum) / [llength $units]}] $units]
+    }
+    set order {}
+    foreach cluster [lsort -real -index 0 $ranked] {
+      foreach unit [lsort -integer -index 0 [lindex $cluster 1]] {
+        lappend order {*}[lindex $unit 1]
+      }
+    }
+    if {[llength $order] != [llength $flops]} {
+      error "chain $port: [llength $flops] registers traced, [llength $order] ordered"
+    }
+
+    set old_nets {}
+    set previous [$input getNet]
+    foreach flop $order {
+      set pin [$flop findITerm SI]
+      lappend old_nets [[$pin getNet] getName]
+      $pin disconnect
+      $pin connect $previous
+      set previous [[$flop findITerm QN] getNet]
+    }
+    if {[$output getNet] ne $previous} {
+      lappend old_nets [[$output getNet] getName]
+      $output disconnect
+      $output connect $previous
+    }
+    foreach name [lsort -unique $old_nets] {
+      set net [$block findNet $name]
+      if {$net ne "NULL"} {
+        remove_dead_drivers $net
+      }
+    }
+    lappend report "chain $port grouped: [llength $order] registers on [dict size $clusters] clock nets"
+  }
+  return $report
+}
