@@ -93,7 +93,7 @@ $(B)/grt.odb: $(B)/grt.stamp
 	@$(RUN) grt $(OPENROAD) flow/grt.tcl
 
 $(B)/route.stamp: $(B)/grt.odb FORCE
-	@$(STAMP) $@ $< flow/route.tcl $(LIBRARY) $(SETTINGS) $(SETUP)\#Routing
+	@$(STAMP) $@ $< flow/route.tcl flow/lib/route_passes.tcl $(LIBRARY) $(SETTINGS) $(SETUP)\#Routing
 $(B)/route.odb: $(B)/route.stamp
 	@$(RUN) route $(OPENROAD) flow/route.tcl
 
@@ -113,7 +113,7 @@ $(B)/finish.spef: $(B)/extract.stamp
 	@$(RUN) extract $(OPENROAD) flow/extract.tcl
 
 $(B)/eco.stamp: $(B)/finish.odb $(ECO_SPEF_IN) FORCE
-	@$(STAMP) $@ $< $(ECO_SPEF_IN) ECO_ROUNDS=$(ECO_ROUNDS) flow/eco.tcl flow/$(BLOCK)/eco.tcl $(LIBRARY) $(SETTINGS) $(SETUP)\#Placement $(SETUP)\#Routing $(SETUP)\#Finish $(SDC)
+	@$(STAMP) $@ $< $(ECO_SPEF_IN) ECO_ROUNDS=$(ECO_ROUNDS) flow/eco.tcl flow/$(BLOCK)/eco.tcl flow/lib/route_passes.tcl $(LIBRARY) $(SETTINGS) $(SETUP)\#Placement $(SETUP)\#Routing $(SETUP)\#Finish $(SDC)
 $(B)/final.odb: $(B)/eco.stamp
 	@$(RUN) eco $(OPENROAD) flow/eco.tcl
 

@@ -3,6 +3,7 @@
 # ----------------------------------------------------------------------
 
 source flow/lib/flow.tcl
+source flow/lib/route_passes.tcl
 flow_begin eco
 
 # The final database, DEF and netlist are written before any extraction
@@ -124,9 +125,8 @@ global_route -end_incremental
 # ======================================================================
 # Routing and fill
 # ======================================================================
-set_thread_count [expr {min($::env(THREADS), $route_threads)}]
-detailed_route \
-  -output_drc [flow_path reports eco_drc.rpt]
+set_thread_count $::env(THREADS)
+route_in_passes [flow_path reports eco_drc.rpt] 3
 filler_placement $fill_cells
 global_connect
 check_supplies

@@ -120,10 +120,6 @@ set route_adjustment  0.25
 # at SS fell from -52.9 ps after the tree to -557 ps at global route.
 set grt_critical_nets 30
 
-# The detailed router's memory grows with its threads: at 8 threads and
-# 148,000 cells it passed 44 GB in its first iteration and was killed.
-set route_threads     4
-
 # ======================================================================
 # Corners
 # ======================================================================
