@@ -47,6 +47,18 @@ R4     closure, global route        c999365     142,224   +0.4       59.7%      
                                                                                  into the gated west stage
 R4c    closure, global route        c999365     142,352   -4.2       59.8%       hold cells allowed on the pin nets, macro
                                                                                  clock buffers: hold -1.1 ps, TNS -4.7 ps
+R5     route-and-tree, routing      c999365     142,352   not timed  59.8%       R4c routed with the stock schedule on four
+                                                                                 threads: 51,850 and 7,843 violations after
+                                                                                 two passes, peak 45.0 GB; stopped
+T5     route-and-tree, clock tree   c999365     139,828   -11.9      not kept    gate clusters of 40 um: clock-pin slew
+                                                                                 53.5 ps at TT, TNS -35.2 ps
+T6     route-and-tree, clock tree   c999365     133,522   -11.5      not kept    chains gathered by clock net: hold cells
+                                                                                 10,071 to 4,532, hold +5.8 ps
+R6     route-and-tree, clock tree   c999365     133,485   0.0        not kept    clean checkout of 31bccc4, hold +6.1 ps;
+                                                                                 databases lost with the machine
+R7     route-and-tree, routing      c999365     133,468   +0.1       58.6%       clean checkout of ad74325, 12 threads: no
+                                                                                 overflow, hold -4.2 ps; first routing pass
+                                                                                 at 3 GCells reached 35.6 GB; stopped
 =====  ===========================  ==========  ========  =========  ==========  ==========================================
 
 The records are named ``<date>-<record>.rst``. R2's sign-off figures are

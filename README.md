@@ -14,11 +14,11 @@ SRAM macros.
 **Status: not signed off.** The RTL is frozen at c999365. That revision
 registers the scheduler's serve decision, puts 54% of the registers behind
 394 clock gates and connects the feedthrough stages straight to their
-pins; its reasons are given below. Run R4 took it through synthesis,
-floorplan, scan, power grid, placement, clock tree and global routing. It
-has not been routed in detail or signed off. At global route, with the
-scripts of this commit (run R4c), setup at SS is -4.2 ps (TNS -4.7 ps) and
-hold -1.1 ps, with no overflow. The last full sign-off run, R3,
+pins; its reasons are given below. Run R7, `make signoff THREADS=12` from a
+clean checkout of ad74325, reached detailed routing: at global route setup
+at SS is +0.1 ps (TNS 0) and hold -4.2 ps, with no overflow and 133,468
+cells. It was stopped in the first routing pass, so the present RTL has
+not been routed in detail or signed off. The last full sign-off run, R3,
 was made on the previous freeze (6bd80ba) and gave SIGNOFF FAIL with setup
 missed by 206.4 ps at SS. The layout picture is R3's routed block.
 
@@ -136,11 +136,15 @@ function` with its 50 mutants about 9 minutes. Synthesis took about 3
 minutes, floorplan, scan and power grid 2, and `signoff run --early` 5.
 
 `build/` holds every result and can be removed at any time. Each stage
-runs again only when the content of its inputs changes. The detailed
-router keeps a quarter of its work units in memory at once, about 1.2 GB
-for each percent of them on this block whatever the thread count, and
-peaked at 46.1 GB on four threads in R3; a whole run on the present flow
-has not been measured (`runs/2026-12-24-closure.rst`).
+runs again only when the content of its inputs changes. Every stage takes
+the `THREADS` of make's command line. The detailed router keeps every work
+unit of a batch (up to 1,024) until the batch ends, and its peak follows
+the block's area, not the thread count. With the stock clips of 7 GCells
+its first pass peaked at 44.6 GB on four threads (R5), on a 48 GB machine.
+The flow now routes its first three passes in clips of 3 GCells, which
+reached 35.6 GB at 90% of the first pass on 12 threads (R7) but took close
+to five times the thread-hours; a whole route on the present flow has not
+been measured (`runs/2026-12-24-route-and-tree.rst`).
 
 The own scripts cover what the sign-off command does not measure:
 utilization and the SLVT share (`check_cells.tcl`), the floorplan and scan
@@ -159,11 +163,11 @@ present RTL replaces it.
 
 | Item | State |
 |---|---|
-| Routed run of the present RTL | R4 reached the clock tree (-7.4 ps) and global routing; detailed routing, the ECO round, the sign-off command and the own scripts have not run on it |
+| Routed run of the present RTL | R7 reached global routing (+0.1 ps, hold -4.2 ps, no overflow) and was stopped in the first routing pass; detailed routing, the ECO round, the sign-off command and the own scripts have not completed on it |
 | ECO round | not completed on a routed block. On R2 it removed the wires of 7,311 nets and its detailed route had 17,592 violations after the first iteration |
-| Router memory | the peak follows the block's area; a whole run on the present flow is not measured |
-| Hold | -1.1 ps at global route (R4c), after hold repair was allowed a delay cell beside the west feedthrough registers (R4 had -40.6 ps there: the inputs' minimum delay is 0 from the mean clock arrival and the gated stage is clocked 31.7 ps after it); -13.5 ps at FF routed (R3) |
-| Clock slew | 82.1 ps at TT on 19 register pins (R3); the macro clock buffers of R4b are not yet measured routed |
+| Router memory and time | the stock first pass peaked at 44.6 GB on four threads in 1 h 29 min (R5); clips of 3 GCells reached 35.6 GB at 90% of the first pass on 12 threads in 2 h 04 min (R7), not safely under the machine's 47 GB and much slower; a pass of 5 GCells is the next trial |
+| Hold | -4.2 ps at global route (R7); -1.1 ps at global route (R4c), after hold repair was allowed a delay cell beside the west feedthrough registers (R4 had -40.6 ps there: the inputs' minimum delay is 0 from the mean clock arrival and the gated stage is clocked 31.7 ps after it); -13.5 ps at FF routed (R3) |
+| Clock slew | 82.1 ps at TT on 19 register pins (R3); with gate clusters of 40 um the worst clock pin is 53.5 ps at TT placed (T5), not yet measured routed |
 | Workload power with the gates | R3's 126.1 mW was before the gates; not measured on the present RTL |
 | Grant rate in one scheduler bank | with more than 32 senders backlogged and the calendar's senders all in one bank, a grant takes three cycles (Interface Specification, section 2.2); no bench run measures it |
 | Request rate while the calendar's push queue is full | about one request in five cycles in the `calendar` run's push burst, against one in two; printed by the bench, not failed |
