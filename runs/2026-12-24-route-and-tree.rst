@@ -98,12 +98,12 @@ block, and each unit's clip and margin are half the area of a stock one.
 The later passes keep the stock schedule, and the ECO round takes the same
 schedule with unrouted nets only in its first three passes.
 
-4. Release run R7, stopped in its first routing pass
-====================================================
+4. Release run R7, stopped after its first routing pass
+=======================================================
 
 R7 ran ``make signoff THREADS=12`` from a clean checkout of ad74325. It
-was stopped by the end of the session during the first pass of detailed
-routing, so it gives no sign-off figures. Its figures up to there are
+was stopped after the first pass of detailed routing, since the second
+and third passes could not end within the session, so it gives no sign-off figures. Its figures up to there are
 the flow's own, at SS.
 
 ===========================  ============  ============  ============
@@ -137,20 +137,25 @@ The first routing pass with clips of 3 GCells on 12 threads:
        elapsed time = 00:42:43, memory = 28540.66 (MB).
        Completing 90% with 64744 violations.
        elapsed time = 02:03:43, memory = 35616.97 (MB).
+   [INFO DRT-0199]   Number of violations = 95907.
+   [INFO DRT-0267] cpu time = 26:22:18, elapsed time = 02:22:35, memory = 34155.54 (MB), peak = 37318.47 (MB)
 
 ==================================  =====================  ===================
 First pass                          R5 (stock, 7 GCells)   R7 (3 GCells)
 ==================================  =====================  ===================
 Threads                             4                      12
-Memory at the end of the pass       44.0 GB                35.6 GB at 90%
-Elapsed                             1 h 29 min             2 h 04 min at 90%
-Violations                          51,850                 64,744 at 90%
+Memory at the end of the pass       44.0 GB                34.2 GB
+Peak                                44.6 GB                37.3 GB
+Elapsed                             1 h 29 min             2 h 23 min
+Violations                          51,850                 95,907
 ==================================  =====================  ===================
 
-The small clips brought the first pass about 8 GB lower, but not safely
-under the machine's 47 GB, and the pass took close to five times the
-thread-hours of R5's. The memory still grew after the first batches were
-committed, from 25.8 GB at 20% to 35.6 GB at 90%, so the committed routes
+The small clips brought the first pass's peak 7.3 GB lower, but not
+safely under the machine's 47 GB. The pass took 26.4 CPU hours, about
+five times R5's thread-hours, and left nearly twice the violations, most
+of them at clip borders for the later passes to repair. The memory still
+grew after the first batches were committed, from 25.8 GB at 20% to
+35.6 GB at 90%, so the committed routes
 and markers, not only the held units, carry part of the peak; this was
 read from the log and not measured apart. The smaller clips also
 leave more violations at their borders for the later passes. The

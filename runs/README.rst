@@ -58,7 +58,7 @@ R6     route-and-tree, clock tree   c999365     133,485   0.0        not kept   
                                                                                  databases lost with the machine
 R7     route-and-tree, routing      c999365     133,468   +0.1       58.6%       clean checkout of ad74325, 12 threads: no
                                                                                  overflow, hold -4.2 ps; first routing pass
-                                                                                 at 3 GCells reached 35.6 GB; stopped
+                                                                                 at 3 GCells: peak 37.3 GB; stopped
 =====  ===========================  ==========  ========  =========  ==========  ==========================================
 
 The records are named ``<date>-<record>.rst``. R2's sign-off figures are

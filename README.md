@@ -17,7 +17,7 @@ registers the scheduler's serve decision, puts 54% of the registers behind
 pins; its reasons are given below. Run R7, `make signoff THREADS=12` from a
 clean checkout of ad74325, reached detailed routing: at global route setup
 at SS is +0.1 ps (TNS 0) and hold -4.2 ps, with no overflow and 133,468
-cells. It was stopped in the first routing pass, so the present RTL has
+cells. It was stopped after the first routing pass, so the present RTL has
 not been routed in detail or signed off. The last full sign-off run, R3,
 was made on the previous freeze (6bd80ba) and gave SIGNOFF FAIL with setup
 missed by 206.4 ps at SS. The layout picture is R3's routed block.
@@ -142,9 +142,9 @@ unit of a batch (up to 1,024) until the batch ends, and its peak follows
 the block's area, not the thread count. With the stock clips of 7 GCells
 its first pass peaked at 44.6 GB on four threads (R5), on a 48 GB machine.
 The flow now routes its first three passes in clips of 3 GCells, which
-reached 35.6 GB at 90% of the first pass on 12 threads (R7) but took close
-to five times the thread-hours; a whole route on the present flow has not
-been measured (`runs/2026-12-24-route-and-tree.rst`).
+peaked at 37.3 GB in the first pass on 12 threads (R7) but took 2 h 23 min,
+about five times the thread-hours, and left 95,907 violations against
+51,850; a whole route on the present flow has not been measured (`runs/2026-12-24-route-and-tree.rst`).
 
 The own scripts cover what the sign-off command does not measure:
 utilization and the SLVT share (`check_cells.tcl`), the floorplan and scan
@@ -165,7 +165,7 @@ present RTL replaces it.
 |---|---|
 | Routed run of the present RTL | R7 reached global routing (+0.1 ps, hold -4.2 ps, no overflow) and was stopped in the first routing pass; detailed routing, the ECO round, the sign-off command and the own scripts have not completed on it |
 | ECO round | not completed on a routed block. On R2 it removed the wires of 7,311 nets and its detailed route had 17,592 violations after the first iteration |
-| Router memory and time | the stock first pass peaked at 44.6 GB on four threads in 1 h 29 min (R5); clips of 3 GCells reached 35.6 GB at 90% of the first pass on 12 threads in 2 h 04 min (R7), not safely under the machine's 47 GB and much slower; a pass of 5 GCells is the next trial |
+| Router memory and time | the stock first pass peaked at 44.6 GB on four threads in 1 h 29 min (R5); clips of 3 GCells peaked at 37.3 GB in the first pass on 12 threads in 2 h 23 min with 95,907 violations (R7), not safely under the machine's 47 GB, slower and worse; a pass of 5 GCells is the next trial |
 | Hold | -4.2 ps at global route (R7); -1.1 ps at global route (R4c), after hold repair was allowed a delay cell beside the west feedthrough registers (R4 had -40.6 ps there: the inputs' minimum delay is 0 from the mean clock arrival and the gated stage is clocked 31.7 ps after it); -13.5 ps at FF routed (R3) |
 | Clock slew | 82.1 ps at TT on 19 register pins (R3); with gate clusters of 40 um the worst clock pin is 53.5 ps at TT placed (T5), not yet measured routed |
 | Workload power with the gates | R3's 126.1 mW was before the gates; not measured on the present RTL |
