@@ -2526,6 +2526,69 @@ module gorse_pac_tb;
     wait_cycles(100);
   endtask
 
+  // ====================================================================
+  // Token pace
+  // ====================================================================
+  // With R fixed and a pull always waiting, a one-unit pull is released
+  // every 16,384 / R cycles exactly. R = 128 leaves the low bits of T at
+  // zero, so a token sum that is off by a fraction of a byte moves a
+  // release by one cycle within eight pulls. The bucket is raised after
+  // the rate is set, so that T starts below one pull and no burst hides
+  // the pace.
+  localparam int PACE_RATE      = 128;
+  localparam int PACE_SKIP      = 2;
+  localparam int PACE_INTERVALS = 16;
+
+  task automatic token_pace();
+    int          sender;
+    int          expected;
+    int          seen;
+    int          start;
+    int          interval;
+    int          misses;
+    logic [31:0] last_issue;
+    sender   = 300;
+    expected = 64 * 256 / PACE_RATE;
+    write_register(ADDR_RATE_MAX, 32'(PACE_RATE));
+    write_register(ADDR_RATE_MIN, 32'(PACE_RATE));
+    wait_cycles(8);
+    check_model(ADDR_RATE);
+    write_register(ADDR_BUCKET_DEPTH, 32'd1024);
+    completion_mode      = 1;
+    completion_delay_min = 64;
+    seen   = sender_grants[sender];
+    misses = 0;
+    void'(new_message(sender, 64 * (PACE_SKIP + PACE_INTERVALS + 1)));
+
+    for (int k = 0; k <= PACE_SKIP + PACE_INTERVALS; k++) begin
+      start = cycle;
+      while (sender_grants[sender] == seen && cycle - start < 2 * expected + 200) begin
+        @(negedge clk);
+      end
+      if (sender_grants[sender] == seen) begin
+        fail($sformatf("token pace: pull %0d of sender %0d not granted", k, sender));
+        break;
+      end
+      seen = sender_grants[sender];
+      if (k > PACE_SKIP) begin
+        interval = int'(sender_last_issue[sender] - last_issue);
+        if (interval != expected) begin
+          misses++;
+          fail($sformatf("token pace: pull %0d granted %0d cycles after the one before, %0d expected at R = %0d",
+                         k, interval, expected, PACE_RATE));
+        end
+      end
+      last_issue = sender_last_issue[sender];
+    end
+    $display("token pace: %0d intervals at R = %0d, %0d not %0d cycles", PACE_INTERVALS, PACE_RATE, misses, expected);
+
+    completion_mode = 0;
+    wait_idle(2000, "token pace");
+    write_register(ADDR_BUCKET_DEPTH, 32'd64);
+    write_register(ADDR_RATE_MIN, 32'd1);
+    write_register(ADDR_RATE_MAX, 32'hFFFF);
+  endtask
+
   task automatic test_loop();
     watchdog_cycles = 30000;
     start_up();
@@ -2550,6 +2613,8 @@ module gorse_pac_tb;
     schedule_completion(cycle + 1, {sender_last_issue[200] + 32'h6000, sender_last_id[200]}, KIND_AUTO);
     wait_cycles(200);
     loop_once(200, 201, 100);
+
+    token_pace();
 
     wait_idle(2000, "loop");
     check_all_registers(1'b1);
@@ -2769,6 +2834,113 @@ module gorse_pac_tb;
     check_model(ADDR_DELAY_BASE + 14'd40);
     check_model(ADDR_DELAY_BASE + 14'(700 * 4));
     check_model(ADDR_DELAY_BASE + 14'(900 * 4));
+
+    sweep_repeat();
+  endtask
+
+  // ====================================================================
+  // Sweep after a core reset
+  // ====================================================================
+  // A core reset leaves no trace of the traffic before it (Interface
+  // Specification, section 9.1), so every pass that follows a reset must
+  // free its lost pulls at the same cycles. A pass grants one pull in
+  // every pull id bank at the same time base and polls TIMEOUT_FREED. The
+  // first pass follows a core reset, the others a one-cycle reset in test
+  // mode, where rst_n reaches the flops directly. Those resets fall on
+  // successive cycles of the sweep's period, so one of them meets the
+  // sweep's read of each bank. The first of them follows the core reset,
+  // whose synchronizer shifts the sweep by two cycles, so one more reset
+  // than the period covers it. Only the AHB reads differ in time, by one
+  // read at most.
+  localparam int SWEEP_SENDER    = 5;
+  localparam int SWEEP_PULLS     = 4;
+  localparam int SWEEP_TIMEOUT   = 64;
+  localparam int SWEEP_GRANT_AT  = 800;
+  localparam int SWEEP_RESET_AT  = 3800;
+  localparam int SWEEP_TRIES     = 13;
+  localparam int SWEEP_TOLERANCE = 24;
+
+  // test_mode stays high until the synchronizers have released, so that
+  // its fall does not reset the core again
+  task automatic test_reset_pulse();
+    @(negedge clk);
+    test_mode = 1'b1;
+    @(negedge clk);
+    rst_n = 1'b0;
+    @(negedge clk);
+    rst_n = 1'b1;
+    wait_cycles(4);
+    @(negedge clk);
+    test_mode = 1'b0;
+    wait_core_up(800);
+    wait_cycles(4);
+  endtask
+
+  task automatic sweep_pass(output int freed_after[SWEEP_PULLS]);
+    int          slot  [SWEEP_PULLS];
+    logic [31:0] issue;
+    logic [31:0] freed;
+    logic [31:0] count;
+    write_register(ADDR_TIMEOUT, 32'(SWEEP_TIMEOUT));
+    completion_mode = 0;
+    while (time_base < 32'(SWEEP_GRANT_AT)) begin
+      @(posedge clk);
+    end
+    for (int k = 0; k < SWEEP_PULLS; k++) begin
+      grant_one(SWEEP_SENDER);
+      slot[k] = int'(sender_last_id[SWEEP_SENDER][9:0]);
+      if (k == 0) begin
+        issue = sender_last_issue[SWEEP_SENDER];
+      end
+    end
+
+    // The time of each new count, from the first grant
+    count = '0;
+    while (count < 32'(SWEEP_PULLS) && time_base - issue < 32'(SWEEP_TIMEOUT + 4096 + 200)) begin
+      read_register(ADDR_TIMEOUT_FREED, freed);
+      while (count < freed && count < 32'(SWEEP_PULLS)) begin
+        freed_after[count] = int'(time_base - issue);
+        count++;
+      end
+    end
+    if (count != 32'(SWEEP_PULLS)) begin
+      fail($sformatf("sweep after reset: %0d of %0d lost pulls freed %0d cycles after the first grant", count,
+                     SWEEP_PULLS, time_base - issue));
+    end
+    for (int k = 0; k < SWEEP_PULLS; k++) begin
+      slot_busy[slot[k]] = 1'b0;
+      slot_tag[slot[k]]  = slot_tag[slot[k]] + 6'd1;
+      expect_counter[C_TIMEOUT_FREED]++;
+    end
+  endtask
+
+  task automatic sweep_repeat();
+    int first [SWEEP_PULLS];
+    int later [SWEEP_PULLS];
+    int worst;
+    watchdog_cycles = cycle + (SWEEP_TRIES + 1) * (SWEEP_RESET_AT + 1000);
+    core_reset_pulse();
+    sweep_pass(first);
+    worst = 0;
+    for (int j = 0; j < SWEEP_TRIES; j++) begin
+      while (time_base < 32'(SWEEP_RESET_AT + j)) begin
+        @(posedge clk);
+      end
+      test_reset_pulse();
+      sweep_pass(later);
+      for (int k = 0; k < SWEEP_PULLS; k++) begin
+        if (later[k] - first[k] > worst || first[k] - later[k] > worst) begin
+          worst = later[k] > first[k] ? later[k] - first[k] : first[k] - later[k];
+        end
+        if (later[k] - first[k] > SWEEP_TOLERANCE || first[k] - later[k] > SWEEP_TOLERANCE) begin
+          fail($sformatf("sweep after reset: lost pull %0d freed %0d cycles after the first grant, %0d after the core reset",
+                         k, later[k], first[k]));
+        end
+      end
+    end
+    $display("sweep after reset: lost pulls freed %0d to %0d cycles after the first grant, %0d resets in test mode within %0d cycles",
+             first[0], first[SWEEP_PULLS-1], SWEEP_TRIES, worst);
+    check_all_registers(1'b1);
   endtask
 
   // ====================================================================
@@ -3954,6 +4126,43 @@ module gorse_pac_tb;
     wait_idle(12000, "push burst");
   endtask
 
+  // ====================================================================
+  // One scheduler bank
+  // ====================================================================
+  // Four times as many backlogged senders as the list holds, all in
+  // scheduler bank 1, with restamp steps of one to four calendar slots, so
+  // that nearly every grant pushes to the calendar and pops from it. The
+  // messages are long enough that no sender changes message before the
+  // window closes, which keeps descriptor reads out of the measurement.
+  // The phase ends without a drain, because the core reset that follows
+  // clears what is still queued.
+  localparam real BANK_INTERVAL_LIMIT = 3.0;
+  localparam int  BANK_SENDERS        = 128;
+
+  task automatic one_bank_phase();
+    real grant_interval;
+    real completion_interval;
+    phase_size = 0;
+    for (int s = 0; s < SENDERS && phase_size < BANK_SENDERS; s++) begin
+      if (^(10'(s)) == 1'b1) begin
+        phase_sender[phase_size] = s;
+        phase_weight[phase_size] = 4096 * (1 + phase_size % 4);
+        phase_size++;
+      end
+    end
+    feeder_depth  = 2;
+    feeder_length = 16384;
+    share_skip    = 0;
+    interval_skip = 1024;
+    interval_size = 1024;
+    run_phase("one bank", 1'b0, 1'b0, 1'b0, 12000, grant_interval, completion_interval);
+    $display("one bank: %0d senders in scheduler bank 1, %0.3f cycles a grant, limit %0.2f",
+             phase_size, grant_interval, BANK_INTERVAL_LIMIT);
+    if (round2(grant_interval) > BANK_INTERVAL_LIMIT) begin
+      fail($sformatf("one bank: grant interval %0.2f cycles, limit %0.2f", round2(grant_interval), BANK_INTERVAL_LIMIT));
+    end
+  endtask
+
   task automatic test_calendar();
     real grant_interval;
     real completion_interval;
@@ -3967,6 +4176,7 @@ module gorse_pac_tb;
     push_burst(1, 4);
     push_burst(3, 2);
     order_report("push burst");
+    one_bank_phase();
     core_reset_pulse();
     load_shares("calendar");
     if (!shares_loaded) begin
