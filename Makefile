@@ -28,7 +28,7 @@ SIGNOFF   = signoff/$(BLOCK).toml
 .NOTPARALLEL:
 .PHONY: all synth floorplan scan pdn gpl place cts grt route finish gds eco views
 .PHONY: ci-flow check-floorplan check-views early picture test clean-flow
-.PHONY: bench function mutants model coverage xcheck ci signoff own-checks FORCE
+.PHONY: bench function mutants model coverage xcheck formal ci signoff own-checks FORCE
 
 all: place
 
@@ -196,6 +196,11 @@ model:
 
 xcheck:
 	$(PYTHON) scripts/reset_xcheck.py
+
+# Proofs that a fault no port can see changes no output. They take 11 to
+# 14 minutes, so CI leaves them out.
+formal:
+	$(PYTHON) tests/formal/prove.py
 
 # Everything that CI runs, on a clean checkout
 ci: test
