@@ -100,7 +100,7 @@ against the M4 and M5 tracks, the feedthrough's middle segment, the 45% and
 4. Checks after the RTL freeze
 ==============================
 
-Four cases were added to the bench after the RTL freeze. They are listed
+Seven cases were added to the bench after the RTL freeze. They are listed
 below with the run that covers each.
 
 =====================================  ================================================  ================================================
@@ -122,6 +122,15 @@ Transfers offered while a reset holds  Requests and completions during ``rst_n``
 a port, and an access in the first     AHB writes during ``hresetn`` low, an address
 cycle after ``hresetn`` rises          phase in the first ``hclk`` cycle after the
                                        release edge
+Grant rate in one scheduler bank       128 backlogged senders, all in scheduler bank     ``calendar`` (phase ``one bank``)
+(DR-23)                                1, restamped one to four calendar slots ahead;
+                                       at most 3.0 cycles a grant over 1,024 grants
+Token sum off by a fraction of a byte  A pull of one unit at a fixed R = 128 every 128   ``loop`` (token pace)
+                                       cycles exactly, over 16 intervals
+State that a reset leaves behind       Four lost pulls, granted at the same time base    ``core_reset`` (sweep after reset)
+                                       after a core reset and after each of 13
+                                       one-cycle resets in test mode, freed by the
+                                       sweep within 24 cycles of the same times
 =====================================  ================================================  ================================================
 
 The order check of ``calendar`` reaches a lead of exactly one slot width
@@ -154,8 +163,8 @@ DR-22   serious   A full grant queue overwrites its oldest grant   None needed: 
                                                                    full queue the entry under the write pointer is
                                                                    that copy, never read again; stated in the
                                                                    specification
-DR-23   serious   With more than 32 senders backlogged and the     Accepted limit of the single-port scheduler         open: no bench run measures the grant
-                  calendar's senders in one scheduler bank, a      slices, now stated with its rate in the Interface   interval in this case
+DR-23   serious   With more than 32 senders backlogged and the     Accepted limit of the single-port scheduler         ``calendar`` (phase ``one bank``: 128
+                  calendar's senders in one scheduler bank, a      slices, now stated with its rate in the Interface   senders, 2.99 cycles a grant)
                   grant takes three cycles                         Specification, section 2.2
 DR-24   serious   ``DELAY`` reads polled back to back lower the    By design (DR-6); the cost is now stated in the     ``workload`` (AHB reads within the
                   completion rate                                  Interface Specification, section 2.2                stated latency)

@@ -67,7 +67,7 @@ run of the present RTL replaces them.
 | Completion-to-grant loop | at most 19 cycles | 17 cycles | `loop` |
 | Feedthrough latency | exactly 2 cycles | 2 cycles | `feedthrough`, `workload` |
 | Weighted fair order | exact up to 32 senders, one slot width beyond | every grant of every run within it | all runs |
-| Mutants caught | 85% of 30, 70% of 20 in control | 27 of 30, 19 of 20 | `make function` |
+| Mutants caught | 85% of 30, 70% of 20 in control | 27 of 30, 20 of 20; survivor 19 proved invisible by `make formal` | `make mutants` |
 | Coverage | 90% of lines and branches | 99.60% of lines, 98.38% of branches | `make function` |
 | Setup slack, placed, func at SS | about -60 ps before the tree | -7.4 ps, TNS -0.26 ns | R4 |
 | Setup slack, after the clock tree | | -7.4 ps, TNS -0.07 ns | R4 |
@@ -92,7 +92,7 @@ run of the present RTL replaces them.
 | `rtl/` | SystemVerilog RTL, one module per file, top `gorse_pac` |
 | `tb/` | self-checking top-level testbench, SRAM simulation models, four-state reset bench |
 | `model/` | Python reference model and the generator of the bench's expected results |
-| `tests/` | pytest tests of the model and of the project's own checks; `tests/cases/` holds their inputs |
+| `tests/` | pytest tests of the model and of the project's own checks, and the equivalence proofs in `tests/formal/`; `tests/cases/` holds their inputs and the bad inputs of the bench |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | Tcl flow library, per-block setup, floorplan, clock and ECO files, pin order |
 | `scripts/` | the project's own checks |
@@ -127,6 +127,7 @@ floorplan check, and `signoff run --early` on the globally placed database.
 | `make signoff` | the whole flow to GDS, the sign-off command in both modes at both corners, then the own scripts |
 | `make own-checks` | the own scripts alone (`scripts/own_checks.sh`), on what the flow has built |
 | `make xcheck` | four-state simulation of the reset values |
+| `make formal` | the equivalence proofs of faults that no port can see (`tests/formal/prove.py`); 11 to 14 minutes, so `make ci` leaves it out |
 | `make picture` | the layout picture in `runs/` |
 
 CI took 53.7 minutes (3,219 s) on bbf6c55, with eight threads. The aim of
@@ -134,6 +135,10 @@ CI took 53.7 minutes (3,219 s) on bbf6c55, with eight threads. The aim of
 takes about half of it (29 minutes on four threads in R4) and `make
 function` with its 50 mutants about 9 minutes. Synthesis took about 3
 minutes, floorplan, scan and power grid 2, and `signoff run --early` 5.
+The token pace, the sweep after reset and the one-bank phase add 65,104
+cycles to the bench's 449,054, about 3 s to a pass of the twelve runs. With
+three jobs on a shared machine the mutant stage took 1,013 s with them and
+891 s before the sweep after reset was added.
 
 `build/` holds every result and can be removed at any time. Each stage
 runs again only when the content of its inputs changes. Every stage takes
@@ -169,9 +174,8 @@ present RTL replaces it.
 | Hold | -4.2 ps at global route (R7); -1.1 ps at global route (R4c), after hold repair was allowed a delay cell beside the west feedthrough registers (R4 had -40.6 ps there: the inputs' minimum delay is 0 from the mean clock arrival and the gated stage is clocked 31.7 ps after it); -13.5 ps at FF routed (R3) |
 | Clock slew | 82.1 ps at TT on 19 register pins (R3); with gate clusters of 40 um the worst clock pin is 53.5 ps at TT placed (T5), not yet measured routed |
 | Workload power with the gates | R3's 126.1 mW was before the gates; not measured on the present RTL |
-| Grant rate in one scheduler bank | with more than 32 senders backlogged and the calendar's senders all in one bank, a grant takes three cycles (Interface Specification, section 2.2); no bench run measures it |
 | Request rate while the calendar's push queue is full | about one request in five cycles in the `calendar` run's push burst, against one in two; printed by the bench, not failed |
-| Mutant survivors | 1 (push-queue limit), 9 (pacer token sum), 19 (queue-slice chip enable stuck at 1, which costs only power) and 106 (sweep row reset); the `calendar` push burst reaches the push-queue limit, and limits of 15 or 16 entries fail it |
+| Mutant survivors | 1 (`push_count[2]` stuck at 0 in the push-queue limit of `ir_take`) and 6 (`!init_busy` stuck at 1 in the completion launch). With fault 1 in a copy of the RTL, the `calendar` run fills the push queue to 15 entries for 325 cycles, but no entry is overwritten and every run passes; 250 variants of the push burst (senders, banks, weights, message lengths, `MAX_PULL`, grant stalls) overwrote none either. Fault 6 can act only while the initialization pass holds `cpl_ready` low, and the sign-off command's proof of it does not finish |
 | Views read back | the LEF, GDS, timing model and SDC have not been read back as the integration team would |
 
 ## Closed items
@@ -181,6 +185,8 @@ present RTL replaces it.
 | Bench | all 12 runs pass on c999365, with the order check on every grant of every run |
 | Order check on a bad input | a scheduler that stamps one sender late (`tests/cases/order_late_stamp.patch`) fails `random` and `workload` |
 | Mutants and coverage | `make function` passes |
+| Grant rate in one scheduler bank | `calendar`, phase `one bank`: 128 backlogged senders, all in scheduler bank 1, get 2.99 cycles a grant against the specification's 3; a serve that waits for a push queue of one entry (`tests/cases/bank_push_limit.patch`) gives 3.04 and fails it |
+| Mutant survivors 9, 19 and 106 | 9 (pacer token sum) fails `loop`, whose token pace at R = 128 needs every pull exactly 128 cycles after the one before. 106 (sweep row reset) fails `core_reset`: lost pulls are freed 2,797 cycles after their grant after a core reset and after each of 13 one-cycle resets in test mode, and the fault, which acts only when such a reset meets a sweep read of bank 3, frees one 2,565 cycles after it. 19 (queue-slice chip enable stuck at 1) is proved invisible at the request queue's ports by `make formal`, an induction of depth 2 with yices (663 s, and 843 s on a loaded machine). Each check fails on its bad input in `tests/cases/` |
 | Full sign-off run from a clean checkout | R3, `make signoff ECO_ROUNDS=0` on the previous freeze (6bd80ba): every check ran in both modes at every corner (verdict SIGNOFF FAIL, figures in `runs/signoff.csv`); lock, size, structure, design, bench, coverage, equiv, gatesim, lvs, placement, crossings, power, rtl, drc, mutants, parasitics, corners, exceptions, sdc, constrained, grid, ir, macros, routing and goals pass |
 | Routing rules, DRC and LVS | pass on R3. The final database had been written after an extraction, which drops the router's patches (R2); it is now written before |
 | Scan shift on the final netlist | 17 chains, 18,418 scan flops, longest 1,146 (R3, `make own-checks`) |
