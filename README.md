@@ -176,6 +176,7 @@ present RTL replaces it.
 | Workload power with the gates | R3's 126.1 mW was before the gates; not measured on the present RTL |
 | Request rate while the calendar's push queue is full | about one request in five cycles in the `calendar` run's push burst, against one in two; printed by the bench, not failed |
 | Mutant survivors | 1 (`push_count[2]` stuck at 0 in the push-queue limit of `ir_take`) and 6 (`!init_busy` stuck at 1 in the completion launch). With fault 1 in a copy of the RTL, the `calendar` run fills the push queue to 15 entries for 325 cycles, but no entry is overwritten and every run passes; 250 variants of the push burst (senders, banks, weights, message lengths, `MAX_PULL`, grant stalls) overwrote none either. Fault 6 can act only while the initialization pass holds `cpl_ready` low, and the sign-off command's proof of it does not finish |
+| Order check on a skewed push burst | a push burst outside the bench fails the order check on the frozen RTL: 32 senders of bank 0 at weight 16,384 with one 8,192-byte message each, then 200 cycles later 256 senders of bank 1 at weights alternating 256 and 49,152 (or 65,535) with 2,048-byte messages, `MAX_PULL` at its reset value. 95 to 486 grants come out of order, with a lead of up to 101,376 units against the one-slot tolerance of 16,384; light weights of 40,000 or less pass. Whether the RTL or the bench's order model is at fault is not known, and no bench run holds the case yet |
 | Views read back | the LEF, GDS, timing model and SDC have not been read back as the integration team would |
 
 ## Closed items
