@@ -130,15 +130,14 @@ floorplan check, and `signoff run --early` on the globally placed database.
 | `make formal` | the equivalence proofs of faults that no port can see (`tests/formal/prove.py`); 11 to 14 minutes, so `make ci` leaves it out |
 | `make picture` | the layout picture in `runs/` |
 
-CI took 53.7 minutes (3,219 s) on bbf6c55, with eight threads. The aim of
-20 minutes is missed because global placement of the 121,468 synthesized cells
-takes about half of it (29 minutes on four threads in R4) and `make
-function` with its 50 mutants about 9 minutes. Synthesis took about 3
-minutes, floorplan, scan and power grid 2, and `signoff run --early` 5.
-The token pace, the sweep after reset and the one-bank phase add 65,104
-cycles to the bench's 449,054, about 3 s to a pass of the twelve runs. With
-three jobs on a shared machine the mutant stage took 1,013 s with them and
-891 s before the sweep after reset was added.
+CI took 74.8 minutes (4,486 s) on 2f3fb30, with eight threads. The aim
+of 20 minutes is missed because global placement of the synthesized cells
+takes about half of it (2,383 s; it took 1,637 s on four threads in R6
+and 2,396 s on 12 in R7, so more threads do not shorten it) and `make
+function` with its mutants about 17 minutes (913 s for the mutants, which
+grew by the bench checks of 06819c7). Synthesis took about 4.5 minutes,
+floorplan, scan and power grid 5, and `signoff run --early` 8. The proof
+of `make formal` (11 to 14 minutes) is not part of CI.
 
 `build/` holds every result and can be removed at any time. Each stage
 runs again only when the content of its inputs changes. Every stage takes
