@@ -133,7 +133,7 @@ floorplan check, and `signoff run --early` on the globally placed database.
 CI took 74.8 minutes (4,486 s) on 2f3fb30, with eight threads. The aim
 of 20 minutes is missed because global placement of the synthesized cells
 takes about half of it (2,383 s; it took 1,637 s on four threads in R6
-and 2,396 s on 12 in R7, so more threads do not shorten it) and `make
+and 2,396 s on 12 in R7, each beside other runs) and `make
 function` with its mutants about 17 minutes (913 s for the mutants, which
 grew by the bench checks of 06819c7). Synthesis took about 4.5 minutes,
 floorplan, scan and power grid 5, and `signoff run --early` 8. The proof
