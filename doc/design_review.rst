@@ -136,6 +136,49 @@ State that a reset leaves behind       Four lost pulls, granted at the same time
 The order check of ``calendar`` reaches a lead of exactly one slot width
 (16,384 units) in the push burst, which the tolerance still allows.
 
+A skewed push burst fails the order check, and the frozen RTL is at fault.
+Run ``skew_burst`` fills the list with 32 senders of scheduler bank 0 at
+reciprocal weight 16,384, one 8,192-byte message each, and 200 cycles later
+adds 256 senders of bank 1 at reciprocal weights alternating 256 and 49,152,
+with 2,048-byte messages. At cycle 12,162 the calendar's current slot 72
+empties while the push queue holds 10 restamps, six of them for slot 76. The
+slot search sees only the occupancy bits, so ``gpac_wfq_sched`` loads slot
+80 at cycle 12,166 and refills the list with eight of its senders at
+1,326,080 units. The queued pushes then make slot 76 current again, but the
+list's last entry now lies in slot 80. Every restamp of a list sender
+precedes that entry and is inserted, the list stays full from cycle 12,200,
+and each refill from slot 76 finds it full and goes back to its slot. Sender
+3 is served at 1,310,720 units at cycle 12,294 while sender 5 still waits at
+1,245,184, a lead of 65,536 units or four slot widths, and the bench reports
+that grant, at cycle 12,298, as its first miss. The Gorse-PAC Interface
+Specification, section 3.3, allows one, and the Gorse-PAC Block
+Specification, section 3.3, refills the list from the earliest occupied slot
+only. The same sequence first occurs at cycle 10,654, where the bench's
+finish ranges are still too wide to show it.
+
+The figures are given below. The bench's lead exceeds the 65,536 units of
+the scheduler's stamps, because the finish ranges that it narrows at every
+grant on the premise of the one-slot bound drift apart after the first
+misses. At the worst grant, at cycle 13,368, sender 46 is served at
+1,703,936 while sender 29 waits at 1,638,400. The two senders' stamps run in
+step, but the bench's ranges for them lie 35,840 units apart, so it measures
+65,536 + 35,840 = 101,376 units. The stamps were read from a trace of the
+scheduler.
+
+===================  ===================  ==================  ===================  =========================
+Reciprocal weights   Grants out of order  Largest lead,       Largest lead,        Serves beyond one slot,
+of bank 1            (bench)              bench (units)       stamps (units)       stamps
+===================  ===================  ==================  ===================  =========================
+256 and 49,152       486 of 3,072         101,376             65,536               61
+256 and 65,535       95 of 3,072          68,608              65,536               124
+256 and 40,000       0 of 3,072           0                   65,536               7
+===================  ===================  ==================  ===================  =========================
+
+The RTL is frozen, so ``skew_burst`` stays out of the bench's run list.
+``tests/test_order_skew.py`` builds the bench with the sign-off command's
+Verilator options and runs it at 49,152 and 65,535 as a listed miss, which
+fails as soon as the order check passes.
+
 5. Review of the RTL revision
 =============================
 

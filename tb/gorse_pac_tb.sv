@@ -4206,6 +4206,57 @@ module gorse_pac_tb;
   endtask
 
   // ====================================================================
+  // Test: skew_burst
+  // ====================================================================
+  // Thirty-two senders of scheduler bank 0 fill the list with one long
+  // message each. Then 256 senders of bank 1 arrive at reciprocal weights
+  // alternating 256 and +weight (49,152 unless given), which keeps the
+  // calendar's push queue long while the slots fill a few slots apart.
+  // The frozen RTL fails the order check here, so the run stays out of
+  // the bench's run list and tests/test_order_skew.py holds it as a
+  // listed miss.
+  localparam int SKEW_HOLDERS = 32;
+  localparam int SKEW_BURST   = 256;
+
+  task automatic test_skew_burst();
+    int holders[$];
+    int burst[$];
+    int weight;
+    weight = 49152;
+    void'($value$plusargs("weight=%d", weight));
+    watchdog_cycles = 40000;
+    start_up();
+    completion_mode      = 1;
+    completion_delay_min = 64;
+    grant_ready_percent  = 100;
+    for (int s = 0; s < SENDERS; s++) begin
+      if (^(10'(s)) == 1'b0 && holders.size() < SKEW_HOLDERS) begin
+        holders.push_back(s);
+      end
+      if (^(10'(s)) == 1'b1 && burst.size() < SKEW_BURST) begin
+        burst.push_back(s);
+      end
+    end
+    foreach (holders[i]) begin
+      write_register(ADDR_WEIGHT_BASE + 14'(holders[i] * 4), 32'd16384);
+    end
+    foreach (burst[i]) begin
+      write_register(ADDR_WEIGHT_BASE + 14'(burst[i] * 4), i % 2 == 0 ? 32'd256 : 32'(weight));
+    end
+
+    // Holders, then the burst 200 cycles later
+    foreach (holders[i]) begin
+      void'(new_message(holders[i], 8192));
+    end
+    wait_cycles(200);
+    foreach (burst[i]) begin
+      void'(new_message(burst[i], 2048));
+    end
+    wait_idle(20000, "skew burst");
+    order_report("skew burst");
+  endtask
+
+  // ====================================================================
   // Start
   // ====================================================================
   initial begin
@@ -4250,6 +4301,7 @@ module gorse_pac_tb;
       "senders1024": test_senders1024();
       "timeout":     test_timeout();
       "calendar":    test_calendar();
+      "skew_burst":  test_skew_burst();
       default:       fail($sformatf("unknown test '%s'", test_name));
     endcase
     wait_cycles(10);

@@ -175,7 +175,7 @@ present RTL replaces it.
 | Workload power with the gates | R3's 126.1 mW was before the gates; not measured on the present RTL |
 | Request rate while the calendar's push queue is full | about one request in five cycles in the `calendar` run's push burst, against one in two; printed by the bench, not failed |
 | Mutant survivors | 1 (`push_count[2]` stuck at 0 in the push-queue limit of `ir_take`) and 6 (`!init_busy` stuck at 1 in the completion launch). With fault 1 in a copy of the RTL, the `calendar` run fills the push queue to 15 entries for 325 cycles, but no entry is overwritten and every run passes; 250 variants of the push burst (senders, banks, weights, message lengths, `MAX_PULL`, grant stalls) overwrote none either. Fault 6 can act only while the initialization pass holds `cpl_ready` low, and the sign-off command's proof of it does not finish |
-| Order check on a skewed push burst | a push burst outside the bench fails the order check on the frozen RTL: 32 senders of bank 0 at weight 16,384 with one 8,192-byte message each, then 200 cycles later 256 senders of bank 1 at weights alternating 256 and 49,152 (or 65,535) with 2,048-byte messages, `MAX_PULL` at its reset value. 95 to 486 grants come out of order, with a lead of up to 101,376 units against the one-slot tolerance of 16,384; light weights of 40,000 or less pass. Whether the RTL or the bench's order model is at fault is not known, and no bench run holds the case yet |
+| Order check on a skewed push burst | the frozen RTL is at fault. When the calendar's current slot empties while restamps of an earlier slot still wait in the push queue, the scheduler loads the next slot that its occupancy bits show, refills the list from that later slot, and then keeps the list full with its own restamps, which precede the new last entry. The earlier slot's senders wait up to 65,536 units (four slot widths) in the scheduler's stamps, where the Interface Specification allows one (section 3.3). Bench run `skew_burst` holds the case (32 senders of bank 0 at weight 16,384 with one 8,192-byte message each, then 256 of bank 1 at weights alternating 256 and 49,152 with 2,048-byte messages) and gives 486 of 3,072 grants out of order with a lead of up to 101,376 units, and 95 with 68,608 at 65,535 in place of 49,152. The run stays out of the bench's run list, and `tests/test_order_skew.py` runs it as a listed miss (Gorse-PAC Design Review, section 4) |
 | Views read back | the LEF, GDS, timing model and SDC have not been read back as the integration team would |
 
 ## Closed items
