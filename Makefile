@@ -17,6 +17,12 @@ STAMP    = flow/stamp.sh
 RUN      = flow/run.sh
 B        = $(BUILD_DIR)
 
+# The detailed router runs with jemalloc (package libjemalloc2), which
+# returns each finished batch of work units to the system. Under the C
+# library's allocator the first pass grew to 45 GB.
+JEMALLOC      ?= /usr/lib/x86_64-linux-gnu/libjemalloc.so.2
+ROUTER_MALLOC  = LD_PRELOAD=$(JEMALLOC) MALLOC_CONF=background_thread:true,dirty_decay_ms:1000,muzzy_decay_ms:0
+
 RTL       = $(if $(RTL_FILES),$(RTL_FILES),$(sort $(wildcard rtl/*.sv)))
 LIBRARY   = flow/lib/flow.tcl $(FLOW_HOME)/platforms/asap7/config.mk
 SETUP     = flow/$(BLOCK)/setup.tcl
@@ -95,7 +101,8 @@ $(B)/grt.odb: $(B)/grt.stamp
 $(B)/route.stamp: $(B)/grt.odb FORCE
 	@$(STAMP) $@ $< flow/route.tcl flow/lib/route_passes.tcl $(LIBRARY) $(SETTINGS) $(SETUP)\#Routing
 $(B)/route.odb: $(B)/route.stamp
-	@$(RUN) route $(OPENROAD) flow/route.tcl
+	@test -f $(JEMALLOC) || { echo "route: no $(JEMALLOC), install libjemalloc2"; exit 1; }
+	@$(ROUTER_MALLOC) $(RUN) route $(OPENROAD) flow/route.tcl
 
 $(B)/finish.stamp: $(B)/route.odb FORCE
 	@$(STAMP) $@ $< flow/finish.tcl $(LIBRARY) $(SETTINGS) $(SETUP)\#Finish
@@ -115,7 +122,8 @@ $(B)/finish.spef: $(B)/extract.stamp
 $(B)/eco.stamp: $(B)/finish.odb $(ECO_SPEF_IN) FORCE
 	@$(STAMP) $@ $< $(ECO_SPEF_IN) ECO_ROUNDS=$(ECO_ROUNDS) flow/eco.tcl flow/$(BLOCK)/eco.tcl flow/lib/route_passes.tcl $(LIBRARY) $(SETTINGS) $(SETUP)\#Placement $(SETUP)\#Routing $(SETUP)\#Finish $(SDC)
 $(B)/final.odb: $(B)/eco.stamp
-	@$(RUN) eco $(OPENROAD) flow/eco.tcl
+	@test -f $(JEMALLOC) || { echo "eco: no $(JEMALLOC), install libjemalloc2"; exit 1; }
+	@$(ROUTER_MALLOC) $(RUN) eco $(OPENROAD) flow/eco.tcl
 
 $(B)/gds.stamp: $(B)/final.odb FORCE
 	@$(STAMP) $@ $< flow/klayout_views.py

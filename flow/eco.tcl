@@ -126,7 +126,7 @@ global_route -end_incremental
 # Routing and fill
 # ======================================================================
 set_thread_count $::env(THREADS)
-route_in_passes [flow_path reports eco_drc.rpt] 3
+route_changed_nets [flow_path reports eco_drc.rpt]
 filler_placement $fill_cells
 global_connect
 check_supplies

@@ -5,13 +5,12 @@
 # ======================================================================
 # Pass schedule
 # ======================================================================
-# The router keeps every work unit of a batch, with the shapes of its
-# clip and a 2 um margin, until the batch ends, and a batch takes up to
-# 1,024 units. With the stock clip of 7 GCells (3.8 um) one batch is about
-# a quarter of the die, and the first three passes, which route every
-# clip, peaked at 45 GB. Those passes take clips of 3 GCells here, so that
-# a batch holds about a twentieth of the die. The other passes reroute
-# only clips with violations and follow the stock schedule.
+# The stock schedule, stepped so that each pass logs its violations and
+# memory. The router keeps every work unit of a batch (up to 1,024, about
+# a quarter of this die in the first passes) until the batch ends. Under
+# the C library's allocator the freed batches stayed resident and the
+# first pass grew to 45 GB, so the route and ECO stages run with jemalloc,
+# which returns each batch's memory when it ends.
 #
 # The router's stepping interface takes the nine values of a pass: clip
 # size in GCells, offset, maze iterations, the costs of a route shape, a
@@ -19,9 +18,9 @@
 # 1 every net, 2 nets near violations, 3 unrouted nets only) and whether
 # routes follow the global guides.
 set route_passes {
-  {3  0  3   8   0   8 0.950 1 1}
-  {3 -1  3   8   8   8 0.950 1 1}
-  {3 -2  3   8   8   8 0.950 1 1}
+  {7  0  3   8   0   8 0.950 1 1}
+  {7 -2  3   8   8   8 0.950 1 1}
+  {7 -5  3   8   8   8 0.950 1 1}
   {7  0  8   8  32  16 0.950 0 0}
   {7 -1  8   8  32  16 0.950 0 0}
   {7 -2  8   8  32  16 0.950 0 0}
@@ -116,4 +115,33 @@ proc route_in_passes {report first_ripup} {
   }
   drt::step_end
   puts "route: [drt::detailed_route_num_drvs] violations after $pass passes, [memory_use]"
+}
+
+# The router can stop on a pin without an access point (DRT-1231) on a
+# net that the ECO round did not touch. The nets of that pin's cell then
+# lose their wires too, and the route starts again.
+proc route_changed_nets {report} {
+  set block [ord::get_db_block]
+  for {set attempt 1} {1} {incr attempt} {
+    if {![catch {route_in_passes $report 3} message]} {
+      return
+    }
+    if {$attempt == 4 || ![regexp {Pin (\S+)/([^/\s]+) does not have (?:an )?access point} $message -> cell pin]} {
+      error $message
+    }
+    catch {drt::step_end}
+    set inst [$block findInst $cell]
+    if {$inst eq "NULL"} {
+      error "route: no cell $cell after: $message"
+    }
+    set cleared 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr cleared
+      }
+    }
+    puts "route: $cell/$pin has no access point, wires of its $cleared nets removed, attempt [expr {$attempt + 1}]"
+  }
 }

@@ -105,7 +105,9 @@ run of the present RTL replaces them.
 The project needs the installed `signoff` command, which is its sign-off:
 only SIGNOFF PASS from it counts as signed off. It also needs Yosys (with
 read_slang), OpenROAD, OpenSTA, Verilator, Icarus Verilog, KLayout, Python 3
-with pytest, and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
+with pytest, the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`,
+and jemalloc (package libjemalloc2), under which the route and ECO stages
+run.
 
 ## Building and testing
 
