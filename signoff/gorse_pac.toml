@@ -44,6 +44,16 @@ name  = "fakeram7_256x32"
 model = ["tb/models/fakeram7_256x32.v"]
 
 # ----------------------------------------------------------------------
+# Bench beside the top-level bench
+# ----------------------------------------------------------------------
+
+[[extra_bench]]
+top       = "gorse_pac_push_tb"
+files     = ["tb/gorse_pac_push_tb.sv"]
+timescale = "1ns/1ps"
+plusargs  = ["+burst=1", "+burst=2", "+burst=3", "+burst=4", "+burst=5"]
+
+# ----------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------
 

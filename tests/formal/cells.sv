@@ -55,3 +55,18 @@ module fakeram_256x128 (
   end
 
 endmodule
+
+module fakeram7_256x34 (
+  output logic [33:0]  rd_out,
+  input  logic [7:0]   addr_in,
+  input  logic         we_in,
+  input  logic [33:0]  wd_in,
+  input  logic         clk,
+  input  logic         ce_in
+);
+
+  always_ff @(posedge clk) begin
+    rd_out <= wd_in;
+  end
+
+endmodule

@@ -42,6 +42,22 @@ PROOFS = {
         "depth": 2,
         "timeout": 1800,
     },
+    "cpl_launch_init": {
+        "top": "cpl_launch_miter",
+        "unit": "gpac_cpl_ingest",
+        "harness": "cpl_launch_miter.sv",
+        "fault": "cpl_launch_init.patch",
+        "units": ["gpac_clock_gate.sv", "gpac_sram_256x34.sv", "gpac_cpl_ingest.sv"],
+        "driven": {
+            f"u_{copy}.g_bank[{bank}].u_table.u_macro.rd_out": f"table_word_{bank}"
+            for copy in ("gold", "gate") for bank in range(4)
+        },
+        "apart": [],
+        "state": "cpl_launch_state.svh",
+        "engine": "smtbmc yices",
+        "depth": 2,
+        "timeout": 1800,
+    },
 }
 
 

@@ -67,7 +67,7 @@ run of the present RTL replaces them.
 | Completion-to-grant loop | at most 19 cycles | 17 cycles | `loop` |
 | Feedthrough latency | exactly 2 cycles | 2 cycles | `feedthrough`, `workload` |
 | Weighted fair order | exact up to 32 senders, one slot width beyond | every grant of every run within it | all runs |
-| Mutants caught | 85% of 30, 70% of 20 in control | 27 of 30, 20 of 20; survivor 19 proved invisible by `make formal` | `make mutants` |
+| Mutants caught | 85% of 30, 70% of 20 in control | 28 of 30, 20 of 20 (27 of 30 at a release, which counts the top-level bench alone); survivors 6 and 19 proved invisible by `make formal` | `make mutants` |
 | Coverage | 90% of lines and branches | 99.60% of lines, 98.38% of branches | `make function` |
 | Setup slack, placed, func at SS | about -60 ps before the tree | -7.4 ps, TNS -0.26 ns | R4 |
 | Setup slack, after the clock tree | | -7.4 ps, TNS -0.07 ns | R4 |
@@ -90,7 +90,7 @@ run of the present RTL replaces them.
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module per file, top `gorse_pac` |
-| `tb/` | self-checking top-level testbench, SRAM simulation models, four-state reset bench |
+| `tb/` | self-checking top-level testbench, push-queue bench, SRAM simulation models, four-state reset bench |
 | `model/` | Python reference model and the generator of the bench's expected results |
 | `tests/` | pytest tests of the model and of the project's own checks, and the equivalence proofs in `tests/formal/`; `tests/cases/` holds their inputs and the bad inputs of the bench |
 | `constraints/` | SDC for the `func` and `shift` modes |
@@ -176,7 +176,7 @@ present RTL replaces it.
 | Clock slew | 82.1 ps at TT on 19 register pins (R3); with gate clusters of 40 um the worst clock pin is 53.5 ps at TT placed (T5), not yet measured routed |
 | Workload power with the gates | R3's 126.1 mW was before the gates; not measured on the present RTL |
 | Request rate while the calendar's push queue is full | about one request in five cycles in the `calendar` run's push burst, against one in two; printed by the bench, not failed |
-| Mutant survivors | 1 (`push_count[2]` stuck at 0 in the push-queue limit of `ir_take`) and 6 (`!init_busy` stuck at 1 in the completion launch). With fault 1 in a copy of the RTL, the `calendar` run fills the push queue to 15 entries for 325 cycles, but no entry is overwritten and every run passes; 250 variants of the push burst (senders, banks, weights, message lengths, `MAX_PULL`, grant stalls) overwrote none either. Fault 6 can act only while the initialization pass holds `cpl_ready` low, and the sign-off command's proof of it does not finish |
+| Mutant survivors | 1 (`push_count[2]` stuck at 0 in the push-queue limit of `ir_take`) is caught by the push bench, `tb/gorse_pac_push_tb.sv`, which the sign-off command runs beside the top-level bench. In each of its five bursts, light senders evict entries into the calendar's push queue while their weight reads and WEIGHT writes take the bank ahead of its pushes. With the fault, two evictions are taken at 14 entries, the queue's head is overwritten and a pull is granted a second time. `make mutants` now catches 28 of 30 and 20 of 20 in control (17 minutes on three jobs). At a release the sign-off command counts the top-level bench alone, where fault 1 still survives (27 of 30). 6 (`!init_busy` stuck at 1 in the completion launch) is proved invisible at the completion ingest's ports by `make formal` (`cpl_launch_init`), an induction of depth 2 with yices in 47 s. While the initialization pass runs, `cpl_ready` is low and no completion is held, so the term never decides a launch. `make mutants` still lists 6, because the sign-off command's own proof of it does not finish. Each check fails on its bad input in `tests/cases/` |
 | Order check on a skewed push burst | the frozen RTL is at fault. When the calendar's current slot empties while restamps of an earlier slot still wait in the push queue, the scheduler loads the next slot that its occupancy bits show, refills the list from that later slot, and then keeps the list full with its own restamps, which precede the new last entry. The earlier slot's senders wait up to 65,536 units (four slot widths) in the scheduler's stamps, where the Interface Specification allows one (section 3.3). Bench run `skew_burst` holds the case (32 senders of bank 0 at weight 16,384 with one 8,192-byte message each, then 256 of bank 1 at weights alternating 256 and 49,152 with 2,048-byte messages) and gives 486 of 3,072 grants out of order with a lead of up to 101,376 units, and 95 with 68,608 at 65,535 in place of 49,152. The run stays out of the bench's run list, and `tests/test_order_skew.py` runs it as a listed miss (Gorse-PAC Design Review, section 4) |
 | Views read back | the LEF, GDS, timing model and SDC have not been read back as the integration team would |
 
