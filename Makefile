@@ -18,8 +18,8 @@ RUN      = flow/run.sh
 B        = $(BUILD_DIR)
 
 # The detailed router runs with jemalloc (package libjemalloc2), which
-# returns each finished batch of work units to the system. Under the C
-# library's allocator the first pass grew to 45 GB.
+# returns each finished batch of clips to the system. Under the C
+# library's allocator they stayed resident and the pass grew batch by batch.
 JEMALLOC      ?= /usr/lib/x86_64-linux-gnu/libjemalloc.so.2
 ROUTER_MALLOC  = LD_PRELOAD=$(JEMALLOC) MALLOC_CONF=background_thread:true,dirty_decay_ms:1000,muzzy_decay_ms:0
 

@@ -6,11 +6,12 @@
 # Pass schedule
 # ======================================================================
 # The stock schedule, stepped so that each pass logs its violations and
-# memory. The router keeps every work unit of a batch (up to 1,024, about
-# a quarter of this die in the first passes) until the batch ends. Under
-# the C library's allocator the freed batches stayed resident and the
-# first pass grew to 45 GB, so the route and ECO stages run with jemalloc,
-# which returns each batch's memory when it ends.
+# memory. The router splits each pass into four checkerboard classes of
+# clips and routes a class in batches of up to 1,024 clips, each kept with
+# its shapes and a 2 um margin until the batch ends. The largest batch of a
+# pass that routes every clip sets the peak (42.0 GB on this die). Under
+# the C library's allocator the freed batches also stayed resident, so
+# route and ECO run with jemalloc, which returns them.
 #
 # The router's stepping interface takes the nine values of a pass: clip
 # size in GCells, offset, maze iterations, the costs of a route shape, a
