@@ -96,8 +96,10 @@ proc memory_use {} {
             [expr {$resident / 1048576.0}] [expr {$peak / 1048576.0}]]
 }
 
-# A routed block takes its first three passes with ripup 3, as the stock
-# router does on a database that holds wires
+# A routed block takes its first pass with ripup 3, as the stock router
+# does on a database that holds wires. That pass visits every clip and
+# routes every unrouted net, so the second and third, which would visit
+# every clip again for unrouted nets, are left out.
 proc route_in_passes {report first_ripup} {
   detailed_route -single_step_dr -output_drc $report -verbose 1
 
@@ -105,6 +107,10 @@ proc route_in_passes {report first_ripup} {
   foreach arguments $::route_passes {
     if {$pass < 3} {
       lset arguments 7 $first_ripup
+    }
+    if {$first_ripup == 3 && ($pass == 1 || $pass == 2)} {
+      incr pass
+      continue
     }
     drt::step_dr {*}$arguments
     set violations [drt::detailed_route_num_drvs]
