@@ -99,7 +99,12 @@ proc memory_use {} {
 # A routed block takes its first pass with ripup 3, as the stock router
 # does on a database that holds wires. That pass visits every clip and
 # routes every unrouted net, so the second and third, which would visit
-# every clip again for unrouted nets, are left out.
+# every clip again for unrouted nets, are left out. Its clips are 14
+# GCells wide, so that a checkerboard class has about 250 clips instead of
+# 990 and its batch holds about half the memory, the margin of each clip
+# counting less.
+set eco_first_clip 14
+
 proc route_in_passes {report first_ripup} {
   detailed_route -single_step_dr -output_drc $report -verbose 1
 
@@ -111,6 +116,9 @@ proc route_in_passes {report first_ripup} {
     if {$first_ripup == 3 && ($pass == 1 || $pass == 2)} {
       incr pass
       continue
+    }
+    if {$first_ripup == 3 && $pass == 0} {
+      lset arguments 0 $::eco_first_clip
     }
     drt::step_dr {*}$arguments
     set violations [drt::detailed_route_num_drvs]
