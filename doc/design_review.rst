@@ -136,7 +136,8 @@ State that a reset leaves behind       Four lost pulls, granted at the same time
 The order check of ``calendar`` reaches a lead of exactly one slot width
 (16,384 units) in the push burst, which the tolerance still allows.
 
-A skewed push burst fails the order check, and the frozen RTL is at fault.
+A skewed push burst failed the order check on the previous freeze, and the RTL
+was at fault. Section 6 gives the fix.
 Run ``skew_burst`` fills the list with 32 senders of scheduler bank 0 at
 reciprocal weight 16,384, one 8,192-byte message each, and 200 cycles later
 adds 256 senders of bank 1 at reciprocal weights alternating 256 and 49,152,
@@ -174,10 +175,10 @@ of bank 1            (bench)              bench (units)       stamps (units)    
 256 and 40,000       0 of 3,072           0                   65,536               7
 ===================  ===================  ==================  ===================  =========================
 
-The RTL is frozen, so ``skew_burst`` stays out of the bench's run list.
-``tests/test_order_skew.py`` builds the bench with the sign-off command's
-Verilator options and runs it at 49,152 and 65,535 as a listed miss, which
-fails as soon as the order check passes.
+The sign-off command takes at most 12 bench runs, so ``skew_burst`` stays
+out of the bench's run list. ``tests/test_order_skew.py`` builds the bench
+with the sign-off command's Verilator options and runs it as a regression
+test (section 6).
 
 5. Review of the RTL revision
 =============================
@@ -237,3 +238,52 @@ DR-36   minor     Port wording (flops straight to pins, the        Corrected whe
                   grant output's polarity, a section reference)    polarity is that of the grant word
 DR-37   minor     Macro-height reasoning and the last x range      Corrected in section 6.2                            document
 ======  ========  ===============================================  ==================================================  ==========================================
+
+6. Refills past a full list
+===========================
+
+The fix for the skewed push burst of section 4 changes the scheduler's
+refill rule. While the list's last entry lies in a later calendar slot than
+the current one, the list is refilled also when it is full. A refill whose
+slot precedes the slot of the last entry is inserted, and the last entry goes
+back to the calendar. The Block Specification, section 3.3, states the rule.
+The pops stop once the last entry is back in the current slot, and an
+evicted entry lies in a later slot than the one being refilled, so the
+endless refill of DR-17 cannot form. A first form of the fix let any refill
+into a full list while the slot test held. A refill that landed after the
+next slot was loaded then went back to its slot, made it current again and
+was popped again. One sender of ``skew_burst`` went round this loop at
+least five times in 70 cycles, and the run failed the order check at 49,152
+and 65,535. The refill therefore tests its own slot.
+
+The change adds one flop, the slot test of the list's last entry against
+the current slot, which is registered and feeds only the pop request. Its
+9-bit subtraction and compare are 9 cells deep when synthesized alone. The
+refill's insert decision gains a 10-bit slot compare, 6 cells deep, beside
+the 24-bit stamp compare of an activation, 10 cells deep, so the insert
+decision is no deeper than before. The serve decision is unchanged.
+
+The figures of ``skew_burst`` with the fix are given below. The stamps were
+read from a trace of the scheduler, against every sender in the push queue
+or the calendar at each serve.
+
+===================  ===================  ======================  =========================
+Reciprocal weights   Grants out of order  Largest lead, stamps    Serves beyond one slot,
+of bank 1            (bench)              (units)                 stamps
+===================  ===================  ======================  =========================
+256 and 49,152       0 of 3,072           13,312                  0
+256 and 65,535       0 of 3,072           12,288                  0
+256 and 40,000       0 of 3,072           13,312                  0
+===================  ===================  ======================  =========================
+
+Sixteen reciprocal weights for bank 1 from 1,024 to 65,535 gave no serve
+beyond one slot in the stamps, where the previous freeze had such serves
+from 40,000 up and failed the bench's order check from 44,000 up. The twelve
+runs of the bench pass. The ``one bank`` phase of ``calendar`` takes 2.984
+cycles a grant, against 2.990 before. The other runs give the same output as
+before, except ``random``, whose order of grants moves within the order
+check. ``tests/test_order_skew.py`` runs ``skew_burst`` at the three weights
+of the table and requires the order check to pass. It also builds the bench
+from a copy of the RTL with the fix taken out
+(``tests/cases/order_list_past_slot.patch``) and requires the order check,
+and no other check, to fail at 49,152 and 65,535.

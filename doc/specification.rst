@@ -151,9 +151,10 @@ transparent while the clock is low, so an enable that settles before the
 rising edge at the gate takes effect in that cycle. An enable formed from a
 flop that is reset is defined from the first cycle after reset.
 
-The registers behind gates in the synthesized netlist of the frozen RTL are
-given below by unit. Registers are counted in the netlist, where synthesis
-has merged and removed some, so the unit tables of section 3, which count the
+The registers behind gates in the synthesized netlist of the previous freeze
+are given below by unit. The present RTL adds one register to the scheduler,
+on the free clock. Registers are counted in the netlist, where synthesis has
+merged and removed some, so the unit tables of section 3, which count the
 registers of the RTL, give slightly different figures. Registers that
 synthesis names after a top-level net are counted apart.
 
@@ -327,14 +328,25 @@ Senders beyond the list's capacity wait in a calendar of 512 slots, each
 largest stamp. A stamp enters the list if it precedes the list's last entry,
 or if the list has a free place while the calendar is empty. A full list that
 takes an entry evicts its last one to the calendar. The list is refilled
-from the earliest occupied slot into free places only. Every list entry
-therefore precedes every calendar entry, up to the width of one slot.
-Calendar pushes and pops work at the slot's head, so the link and the finish
-time of the pushed sender share one row write. The head of the current slot
-is held in flops. A push into an earlier slot, which a stamp taken from V
-after the current slot was loaded can need, makes that slot the current one,
-and the old head is written back to its own row in the same write. The
-current slot is therefore always the earliest occupied one.
+from the current slot into free places. Calendar pushes and pops work at the
+slot's head, so the link and the finish time of the pushed sender share one
+row write. The head of the current slot is held in flops. A push into an
+earlier slot, which a stamp taken from V after the current slot was loaded
+can need, makes that slot the current one, and the old head is written back
+to its own row in the same write. The current slot is therefore always the
+earliest occupied one.
+
+The slot search sees only the slots already written, not the pushes that
+wait in the push queue. When the current slot empties, the list can be
+refilled from a later slot before a queued push makes an earlier slot
+current again. While the list's last entry lies in a later slot than the
+current one, the list is therefore also refilled when it is full. A refill
+whose slot precedes the slot of the last entry is inserted, and the last
+entry is evicted to the calendar. Every list entry thus precedes every
+calendar entry, up to the width of one slot, once the refills in flight have
+landed. The slot test is registered, so a pop may follow it by one cycle. A
+refill that then finds the list full, and whose slot does not precede the
+last entry's, goes back to its slot.
 
 
 3.3.1 Serve pipeline
@@ -479,12 +491,12 @@ write-back queue, 8 x 20               160        same, and a wider enable would
 read-ahead requests, 2 x 10            20         enable follows the next-valid bit of the landing word
 current slot head                      10         enable follows the link bit of the popped slice row
 occupancy, counters, pointers, flags   721        synchronous reset
-loaded every cycle                     151        no enable (push queue head, calendar search, read tags, pop head,
-                                                  registered decisions)
-Total                                  1,222
+loaded every cycle                     152        no enable (push queue head, calendar search, read tags, pop head,
+                                                  registered decisions, slot test of the list's last entry)
+Total                                  1,223
 =====================================  =========  ===================================================================
 
-Of the scheduler's 5,407 registers, 4,185 are behind 152 gates and 1,222
+Of the scheduler's 5,408 registers, 4,185 are behind 152 gates and 1,223
 stay on the free clock, 413 of them behind a multiplexer. ``phase``,
 ``serve_q`` and ``pk_take_q`` reset to 0, so no serve and no park take
 follow a reset. ``chain_q`` and the match vector have no reset and are read

@@ -138,6 +138,11 @@ module gpac_wfq_sched
     return (a - b) >= 24'h800000;
   endfunction
 
+  // Calendar slot of a precedes that of b
+  function automatic logic slot_precedes(input logic [23:0] a, input logic [23:0] b);
+    return (a[23:14] - b[23:14]) >= 10'h200;
+  endfunction
+
   function automatic logic [6:0] clip(input logic [10:0] units, input logic [6:0] limit);
     return (units >= {4'd0, limit}) ? limit : units[6:0];
   endfunction
@@ -770,13 +775,14 @@ module gpac_wfq_sched
   end
 
   // Insert or calendar decision in a serve cycle. A refill that finds
-  // the list full goes back to its slot.
+  // the list full goes back to its slot, unless that slot precedes the
+  // slot of the list's last entry, which the refill then evicts.
   always_comb begin
     ir_insert = 1'b0;
     if (ir_kind == KIND_ACT) begin
       ir_insert = (last_valid & precedes(ir_key, last_key)) | (!list_full & cal_empty);
     end else begin
-      ir_insert = !list_full;
+      ir_insert = !list_full | slot_precedes(ir_key, last_key);
     end
   end
 
@@ -1796,9 +1802,19 @@ module gpac_wfq_sched
 
   assign places_ok = places_ok_q;
 
+  // A push into an earlier slot can leave list entries in later slots
+  // than the current one, and restamps can then keep the list full. Pops
+  // go on past the room test until the list's last entry is back in the
+  // current slot, so that its earlier senders are not held behind them.
+  logic list_past_slot;
+
+  always_ff @(posedge clk) begin
+    list_past_slot <= last_valid & ((cur_slot - cal_origin) < (last_key[22:14] - cal_origin));
+  end
+
   assign want_load = !cur_valid & (cal_count != '0) & sb_found & (sb_cur == cur_slot)
                    & (occ_changed == '0);
-  assign want_pop  = cur_valid & places_ok & rf_free;
+  assign want_pop  = cur_valid & (places_ok | list_past_slot) & rf_free;
   assign want_push = (push_count != '0) & (cur_valid | (cal_count == '0))
                    & ((push_head.offset == '0) | (sb_room & (wbq_count <= 4'(WBQ_DEPTH - 2))));
 
