@@ -11,21 +11,24 @@ SRAM macros.
 
 ![Layout](runs/gorse_pac_layout.png)
 
-**Status: not signed off.** The RTL is frozen at c999365. That revision
+**Status: not signed off.** The RTL is frozen at 0775939. That revision
+changes the calendar refill of the previous freeze, c999365, which
 registers the scheduler's serve decision, puts 54% of the registers behind
 394 clock gates and connects the feedthrough stages straight to their
-pins; its reasons are given below. Run R7, `make signoff THREADS=12` from a
-clean checkout of ad74325, reached detailed routing: at global route setup
-at SS is +0.1 ps (TNS 0) and hold -4.2 ps, with no overflow and 133,468
-cells. It was stopped after the first routing pass, so the present RTL has
-not been routed in detail or signed off. The last full sign-off run, R3,
-was made on the previous freeze (6bd80ba) and gave SIGNOFF FAIL with setup
-missed by 206.4 ps at SS. The layout picture is R3's routed block.
+pins; the reasons are given below. The placement and routing figures come
+from the previous freeze c999365 and, for R3, from the one before it. Run
+R7, `make signoff THREADS=12` from a clean checkout of ad74325, reached
+detailed routing: at global route setup at SS is +0.1 ps (TNS 0) and hold
+-4.2 ps, with no overflow and 133,468 cells. It was stopped after the first
+routing pass, so neither freeze has been routed in detail or signed off.
+The last full sign-off run, R3, was made on the freeze 6bd80ba and gave
+SIGNOFF FAIL with setup missed by 206.4 ps at SS. The layout picture is
+R3's routed block.
 
 ## RTL freeze and outline
 
-The RTL is frozen at c999365. Each change has a reason from a report or a
-review:
+The RTL is frozen at 0775939. Each change has a reason from a report, a
+review or a failing test:
 
 | Change | Reason |
 |---|---|
@@ -33,11 +36,13 @@ review:
 | 394 clock gates through `gpac_clock_gate`, each in front of at most 32 registers, hold 10,001 of 18,506 registers (54.0%); banks with a late enable keep their multiplexer | the requirements ask for clock gating, and 17,826 of 18,340 registers had their enables as multiplexers |
 | The feedthrough's east stage stores the complement, so no inverter stands between the stages or before `ft_out_data`; the east valid outputs take their own reset synchronizer | R3 placed the east stage beside the west stage (`ft_out_data` -96.3 ps); the reset reached `gnt_valid` through 9 cells |
 | Bench: order check on every grant of every run, late-link limit, push-queue limit, AHB access in the first cycle after `hresetn` | open test items of R3 |
+| While the list's last entry lies in a later calendar slot than the current one, the list is refilled also when full, and a refill from an earlier slot evicts the last entry (0775939, one flop and two slot compares) | bench run `skew_burst` failed the order check: a push queued for an earlier slot let the list fill from a later slot and keep its own restamps, so senders waited four slot widths |
 
-The revision was reviewed from the requirements and the specifications
-alone (DR-20 to DR-37 in `doc/design_review.rst`). The outline was fixed
-once from the synthesized area of c999365, 31,509 um2 of cells and macros,
-at 53% and as a 5:2 die with its long side east-west. It is set in the
+The revision c999365 was reviewed from the requirements and the
+specifications alone (DR-20 to DR-37 in `doc/design_review.rst`), and the
+refill change is described in section 6 of that review. The outline was
+fixed once from the synthesized area of c999365, 31,509 um2 of cells and
+macros, at 53% and as a 5:2 die with its long side east-west. It is set in the
 floorplan settings (`die_size`).
 
 | Figure | Value |
@@ -55,10 +60,10 @@ and the gates keep the block far above the estimate.
 ## Targets and results
 
 The targets are the specification's. Bench figures come from `make
-function` on c999365. Placement figures are R4's, at SS with 5% OCV and 35
-ps setup uncertainty, from the flow's own timing. Routed and sign-off
-figures are R3's, on the previous freeze, and are listed until a routed
-run of the present RTL replaces them.
+function` on 0775939. Placement figures are R4's, on the previous freeze
+c999365, at SS with 5% OCV and 35 ps setup uncertainty, from the flow's own
+timing. Routed and sign-off figures are R3's, on the freeze 6bd80ba, and
+are listed until a routed run of the present RTL replaces them.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
@@ -68,17 +73,17 @@ run of the present RTL replaces them.
 | Feedthrough latency | exactly 2 cycles | 2 cycles | `feedthrough`, `workload` |
 | Weighted fair order | exact up to 32 senders, one slot width beyond | every grant of every run within it | all runs |
 | Mutants caught | 85% of 30, 70% of 20 in control | 28 of 30, 20 of 20 (27 of 30 at a release, which counts the top-level bench alone); survivors 6 and 19 proved invisible by `make formal` | `make mutants` |
-| Coverage | 90% of lines and branches | 99.60% of lines, 98.38% of branches | `make function` |
+| Coverage | 90% of lines and branches | 99.60% of lines, 98.49% of branches | `make function` |
 | Setup slack, placed, func at SS | about -60 ps before the tree | -7.4 ps, TNS -0.26 ns | R4 |
 | Setup slack, after the clock tree | | -7.4 ps, TNS -0.07 ns | R4 |
 | Setup slack, global route | about -25 ps | -4.2 ps, TNS -4.7 ps (R4c); +0.4 ps before hold cells were allowed on the pin nets (R4) | R4c |
 | Hold slack, global route | at least 0 | -1.1 ps (R4c); -40.6 ps with the pin nets held free of cells (R4) | R4c |
 | Global routing overflow | none | none | R4c |
-| Setup slack, routed, func at SS | at least 0 | -206.4 ps (previous freeze) | R3 |
-| Hold slack, routed | at least 0 | -13.5 ps at FF (previous freeze) | R3 |
-| Slew | 320 ps | 247 pins over at SS (previous freeze) | R3 |
-| Clock slew at the registers | 60 ps | 82.1 ps at TT (previous freeze) | R3 |
-| Static IR drop | at most 3% per rail | 1.32% (previous freeze and grid) | R3 |
+| Setup slack, routed, func at SS | at least 0 | -206.4 ps (6bd80ba) | R3 |
+| Hold slack, routed | at least 0 | -13.5 ps at FF (6bd80ba) | R3 |
+| Slew | 320 ps | 247 pins over at SS (6bd80ba) | R3 |
+| Clock slew at the registers | 60 ps | 82.1 ps at TT (6bd80ba) | R3 |
+| Static IR drop | at most 3% per rail | 1.32% (6bd80ba and its grid) | R3 |
 | Registers behind clock gates | | 10,001 of 18,506 (54.0%) | R4 synthesis |
 | Cells at synthesis | about 50,000 | 121,468 | R4 |
 | Starting utilization | 53% | 53.0% | R4 |
@@ -175,21 +180,21 @@ present RTL replaces it.
 | Hold | -4.2 ps at global route (R7); -1.1 ps at global route (R4c), after hold repair was allowed a delay cell beside the west feedthrough registers (R4 had -40.6 ps there: the inputs' minimum delay is 0 from the mean clock arrival and the gated stage is clocked 31.7 ps after it); -13.5 ps at FF routed (R3) |
 | Clock slew | 82.1 ps at TT on 19 register pins (R3); with gate clusters of 40 um the worst clock pin is 53.5 ps at TT placed (T5), not yet measured routed |
 | Workload power with the gates | R3's 126.1 mW was before the gates; not measured on the present RTL |
-| Request rate while the calendar's push queue is full | about one request in five cycles in the `calendar` run's push burst, against one in two; printed by the bench, not failed |
+| Request rate while the calendar's push queue is full | one request in 3.1 and in 4.3 cycles in the two push bursts of the `calendar` run on 0775939 (192 activations in 595 and 826 cycles), against one in two; printed by the bench, not failed |
 | Mutant survivors | 1 (`push_count[2]` stuck at 0 in the push-queue limit of `ir_take`) is caught by the push bench, `tb/gorse_pac_push_tb.sv`, which the sign-off command runs beside the top-level bench. In each of its five bursts, light senders evict entries into the calendar's push queue while their weight reads and WEIGHT writes take the bank ahead of its pushes. With the fault, two evictions are taken at 14 entries, the queue's head is overwritten and a pull is granted a second time. `make mutants` now catches 28 of 30 and 20 of 20 in control (17 minutes on three jobs). At a release the sign-off command counts the top-level bench alone, where fault 1 still survives (27 of 30). 6 (`!init_busy` stuck at 1 in the completion launch) is proved invisible at the completion ingest's ports by `make formal` (`cpl_launch_init`), an induction of depth 2 with yices in 47 s. While the initialization pass runs, `cpl_ready` is low and no completion is held, so the term never decides a launch. `make mutants` still lists 6, because the sign-off command's own proof of it does not finish. Each check fails on its bad input in `tests/cases/` |
-| Order check on a skewed push burst | the frozen RTL is at fault. When the calendar's current slot empties while restamps of an earlier slot still wait in the push queue, the scheduler loads the next slot that its occupancy bits show, refills the list from that later slot, and then keeps the list full with its own restamps, which precede the new last entry. The earlier slot's senders wait up to 65,536 units (four slot widths) in the scheduler's stamps, where the Interface Specification allows one (section 3.3). Bench run `skew_burst` holds the case (32 senders of bank 0 at weight 16,384 with one 8,192-byte message each, then 256 of bank 1 at weights alternating 256 and 49,152 with 2,048-byte messages) and gives 486 of 3,072 grants out of order with a lead of up to 101,376 units, and 95 with 68,608 at 65,535 in place of 49,152. The run stays out of the bench's run list, and `tests/test_order_skew.py` runs it as a listed miss (Gorse-PAC Design Review, section 4) |
 | Views read back | the LEF, GDS, timing model and SDC have not been read back as the integration team would |
 
 ## Closed items
 
 | Item | Evidence |
 |---|---|
-| Bench | all 12 runs pass on c999365, with the order check on every grant of every run |
+| Bench | all 12 runs pass on 0775939, with the order check on every grant of every run |
+| Order check on a skewed push burst | fixed in 0775939. When the calendar's current slot emptied while restamps of an earlier slot still waited in the push queue, the list was refilled from a later slot and then kept full by its own restamps, so the earlier slot's senders waited four slot widths. While the list's last entry lies in a later slot than the current one, the list is now refilled also when full, and a refill from an earlier slot evicts the last entry (Block Specification, section 3.3). `skew_burst` gives 0 of 3,072 grants out of order at reciprocal weights 40,000, 49,152 and 65,535 (486 and 95 before), with a largest lead in the scheduler's stamps of 13,312 units. `tests/test_order_skew.py` runs it as a regression test and fails the RTL with the fix taken out (`tests/cases/order_list_past_slot.patch`) on the order check (Gorse-PAC Design Review, section 6) |
 | Order check on a bad input | a scheduler that stamps one sender late (`tests/cases/order_late_stamp.patch`) fails `random` and `workload` |
 | Mutants and coverage | `make function` passes |
-| Grant rate in one scheduler bank | `calendar`, phase `one bank`: 128 backlogged senders, all in scheduler bank 1, get 2.99 cycles a grant against the specification's 3; a serve that waits for a push queue of one entry (`tests/cases/bank_push_limit.patch`) gives 3.04 and fails it |
+| Grant rate in one scheduler bank | `calendar`, phase `one bank`: 128 backlogged senders, all in scheduler bank 1, get 2.98 cycles a grant on 0775939 (2.99 on c999365) against the specification's 3; a serve that waits for a push queue of one entry (`tests/cases/bank_push_limit.patch`) gives 3.04 and fails it |
 | Mutant survivors 9, 19 and 106 | 9 (pacer token sum) fails `loop`, whose token pace at R = 128 needs every pull exactly 128 cycles after the one before. 106 (sweep row reset) fails `core_reset`: lost pulls are freed 2,797 cycles after their grant after a core reset and after each of 13 one-cycle resets in test mode, and the fault, which acts only when such a reset meets a sweep read of bank 3, frees one 2,565 cycles after it. 19 (queue-slice chip enable stuck at 1) is proved invisible at the request queue's ports by `make formal`, an induction of depth 2 with yices (663 s, and 843 s on a loaded machine). Each check fails on its bad input in `tests/cases/` |
-| Full sign-off run from a clean checkout | R3, `make signoff ECO_ROUNDS=0` on the previous freeze (6bd80ba): every check ran in both modes at every corner (verdict SIGNOFF FAIL, figures in `runs/signoff.csv`); lock, size, structure, design, bench, coverage, equiv, gatesim, lvs, placement, crossings, power, rtl, drc, mutants, parasitics, corners, exceptions, sdc, constrained, grid, ir, macros, routing and goals pass |
+| Full sign-off run from a clean checkout | R3, `make signoff ECO_ROUNDS=0` on the freeze 6bd80ba: every check ran in both modes at every corner (verdict SIGNOFF FAIL, figures in `runs/signoff.csv`); lock, size, structure, design, bench, coverage, equiv, gatesim, lvs, placement, crossings, power, rtl, drc, mutants, parasitics, corners, exceptions, sdc, constrained, grid, ir, macros, routing and goals pass |
 | Routing rules, DRC and LVS | pass on R3. The final database had been written after an extraction, which drops the router's patches (R2); it is now written before |
 | Scan shift on the final netlist | 17 chains, 18,418 scan flops, longest 1,146 (R3, `make own-checks`) |
 | Floorplan and scan rules | `scripts/check_floorplan.tcl` passes on R4's globally placed database, the 5:2 die included; `signoff run --early` passes on it |
