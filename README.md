@@ -11,7 +11,7 @@ SRAM macros.
 
 ![Layout](runs/gorse_pac_layout.png)
 
-**Status: not signed off.** The RTL is frozen at 0775939. That revision
+**Status: not signed off.** The RTL is frozen at d35f0a3. That revision
 changes the calendar refill of the previous freeze, c999365, which
 registers the scheduler's serve decision, puts 54% of the registers behind
 394 clock gates and connects the feedthrough stages straight to their
@@ -27,7 +27,7 @@ R3's routed block.
 
 ## RTL freeze and outline
 
-The RTL is frozen at 0775939. Each change has a reason from a report, a
+The RTL is frozen at d35f0a3. Each change has a reason from a report, a
 review or a failing test:
 
 | Change | Reason |
@@ -36,7 +36,7 @@ review or a failing test:
 | 394 clock gates through `gpac_clock_gate`, each in front of at most 32 registers, hold 10,001 of 18,506 registers (54.0%); banks with a late enable keep their multiplexer | the requirements ask for clock gating, and 17,826 of 18,340 registers had their enables as multiplexers |
 | The feedthrough's east stage stores the complement, so no inverter stands between the stages or before `ft_out_data`; the east valid outputs take their own reset synchronizer | R3 placed the east stage beside the west stage (`ft_out_data` -96.3 ps); the reset reached `gnt_valid` through 9 cells |
 | Bench: order check on every grant of every run, late-link limit, push-queue limit, AHB access in the first cycle after `hresetn` | open test items of R3 |
-| While the list's last entry lies in a later calendar slot than the current one, the list is refilled also when full, and a refill from an earlier slot evicts the last entry (0775939, one flop and two slot compares) | bench run `skew_burst` failed the order check: a push queued for an earlier slot let the list fill from a later slot and keep its own restamps, so senders waited four slot widths |
+| While the list's last entry lies in a later calendar slot than the current one, the list is refilled also when full, and a refill from an earlier slot evicts the last entry (d35f0a3, one flop and two slot compares) | bench run `skew_burst` failed the order check: a push queued for an earlier slot let the list fill from a later slot and keep its own restamps, so senders waited four slot widths |
 
 The revision c999365 was reviewed from the requirements and the
 specifications alone (DR-20 to DR-37 in `doc/design_review.rst`), and the
@@ -60,7 +60,7 @@ and the gates keep the block far above the estimate.
 ## Targets and results
 
 The targets are the specification's. Bench figures come from `make
-function` on 0775939. Placement figures are R4's, on the previous freeze
+function` on d35f0a3. Placement figures are R4's, on the previous freeze
 c999365, at SS with 5% OCV and 35 ps setup uncertainty, from the flow's own
 timing. Routed and sign-off figures are R3's, on the freeze 6bd80ba, and
 are listed until a routed run of the present RTL replaces them.
@@ -180,7 +180,7 @@ present RTL replaces it.
 | Hold | -4.2 ps at global route (R7); -1.1 ps at global route (R4c), after hold repair was allowed a delay cell beside the west feedthrough registers (R4 had -40.6 ps there: the inputs' minimum delay is 0 from the mean clock arrival and the gated stage is clocked 31.7 ps after it); -13.5 ps at FF routed (R3) |
 | Clock slew | 82.1 ps at TT on 19 register pins (R3); with gate clusters of 40 um the worst clock pin is 53.5 ps at TT placed (T5), not yet measured routed |
 | Workload power with the gates | R3's 126.1 mW was before the gates; not measured on the present RTL |
-| Request rate while the calendar's push queue is full | one request in 3.1 and in 4.3 cycles in the two push bursts of the `calendar` run on 0775939 (192 activations in 595 and 826 cycles), against one in two; printed by the bench, not failed |
+| Request rate while the calendar's push queue is full | one request in 3.1 and in 4.3 cycles in the two push bursts of the `calendar` run on d35f0a3 (192 activations in 595 and 826 cycles), against one in two; printed by the bench, not failed |
 | Mutant survivors | 1 (`push_count[2]` stuck at 0 in the push-queue limit of `ir_take`) is caught by the push bench, `tb/gorse_pac_push_tb.sv`, which the sign-off command runs beside the top-level bench. In each of its five bursts, light senders evict entries into the calendar's push queue while their weight reads and WEIGHT writes take the bank ahead of its pushes. With the fault, two evictions are taken at 14 entries, the queue's head is overwritten and a pull is granted a second time. `make mutants` now catches 28 of 30 and 20 of 20 in control (17 minutes on three jobs). At a release the sign-off command counts the top-level bench alone, where fault 1 still survives (27 of 30). 6 (`!init_busy` stuck at 1 in the completion launch) is proved invisible at the completion ingest's ports by `make formal` (`cpl_launch_init`), an induction of depth 2 with yices in 47 s. While the initialization pass runs, `cpl_ready` is low and no completion is held, so the term never decides a launch. `make mutants` still lists 6, because the sign-off command's own proof of it does not finish. Each check fails on its bad input in `tests/cases/` |
 | Views read back | the LEF, GDS, timing model and SDC have not been read back as the integration team would |
 
@@ -188,11 +188,11 @@ present RTL replaces it.
 
 | Item | Evidence |
 |---|---|
-| Bench | all 12 runs pass on 0775939, with the order check on every grant of every run |
-| Order check on a skewed push burst | fixed in 0775939. When the calendar's current slot emptied while restamps of an earlier slot still waited in the push queue, the list was refilled from a later slot and then kept full by its own restamps, so the earlier slot's senders waited four slot widths. While the list's last entry lies in a later slot than the current one, the list is now refilled also when full, and a refill from an earlier slot evicts the last entry (Block Specification, section 3.3). `skew_burst` gives 0 of 3,072 grants out of order at reciprocal weights 40,000, 49,152 and 65,535 (486 and 95 before), with a largest lead in the scheduler's stamps of 13,312 units. `tests/test_order_skew.py` runs it as a regression test and fails the RTL with the fix taken out (`tests/cases/order_list_past_slot.patch`) on the order check (Gorse-PAC Design Review, section 6) |
+| Bench | all 12 runs pass on d35f0a3, with the order check on every grant of every run |
+| Order check on a skewed push burst | fixed in d35f0a3. When the calendar's current slot emptied while restamps of an earlier slot still waited in the push queue, the list was refilled from a later slot and then kept full by its own restamps, so the earlier slot's senders waited four slot widths. While the list's last entry lies in a later slot than the current one, the list is now refilled also when full, and a refill from an earlier slot evicts the last entry (Block Specification, section 3.3). `skew_burst` gives 0 of 3,072 grants out of order at reciprocal weights 40,000, 49,152 and 65,535 (486 and 95 before), with a largest lead in the scheduler's stamps of 13,312 units. `tests/test_order_skew.py` runs it as a regression test and fails the RTL with the fix taken out (`tests/cases/order_list_past_slot.patch`) on the order check (Gorse-PAC Design Review, section 6) |
 | Order check on a bad input | a scheduler that stamps one sender late (`tests/cases/order_late_stamp.patch`) fails `random` and `workload` |
 | Mutants and coverage | `make function` passes |
-| Grant rate in one scheduler bank | `calendar`, phase `one bank`: 128 backlogged senders, all in scheduler bank 1, get 2.98 cycles a grant on 0775939 (2.99 on c999365) against the specification's 3; a serve that waits for a push queue of one entry (`tests/cases/bank_push_limit.patch`) gives 3.04 and fails it |
+| Grant rate in one scheduler bank | `calendar`, phase `one bank`: 128 backlogged senders, all in scheduler bank 1, get 2.98 cycles a grant on d35f0a3 (2.99 on c999365) against the specification's 3; a serve that waits for a push queue of one entry (`tests/cases/bank_push_limit.patch`) gives 3.04 and fails it |
 | Mutant survivors 9, 19 and 106 | 9 (pacer token sum) fails `loop`, whose token pace at R = 128 needs every pull exactly 128 cycles after the one before. 106 (sweep row reset) fails `core_reset`: lost pulls are freed 2,797 cycles after their grant after a core reset and after each of 13 one-cycle resets in test mode, and the fault, which acts only when such a reset meets a sweep read of bank 3, frees one 2,565 cycles after it. 19 (queue-slice chip enable stuck at 1) is proved invisible at the request queue's ports by `make formal`, an induction of depth 2 with yices (663 s, and 843 s on a loaded machine). Each check fails on its bad input in `tests/cases/` |
 | Full sign-off run from a clean checkout | R3, `make signoff ECO_ROUNDS=0` on the freeze 6bd80ba: every check ran in both modes at every corner (verdict SIGNOFF FAIL, figures in `runs/signoff.csv`); lock, size, structure, design, bench, coverage, equiv, gatesim, lvs, placement, crossings, power, rtl, drc, mutants, parasitics, corners, exceptions, sdc, constrained, grid, ir, macros, routing and goals pass |
 | Routing rules, DRC and LVS | pass on R3. The final database had been written after an extraction, which drops the router's patches (R2); it is now written before |
