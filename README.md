@@ -72,8 +72,8 @@ are listed until a routed run of the present RTL replaces them.
 | Completion-to-grant loop | at most 19 cycles | 17 cycles | `loop` |
 | Feedthrough latency | exactly 2 cycles | 2 cycles | `feedthrough`, `workload` |
 | Weighted fair order | exact up to 32 senders, one slot width beyond | every grant of every run within it | all runs |
-| Mutants caught | 85% of 30, 70% of 20 in control | 28 of 30, 20 of 20 (27 of 30 at a release, which counts the top-level bench alone); survivors 6 and 19 proved invisible by `make formal` | `make mutants` |
-| Coverage | 90% of lines and branches | 99.60% of lines, 98.49% of branches | `make function` |
+| Mutants caught | 85% of 30, 70% of 20 in control | 29 of 30, 20 of 20 on d35f0a3 (28 of 30 by the top-level bench alone, which binds at a release); survivor 19 proved invisible by `make formal` | `make function` |
+| Coverage | 90% of lines and branches | 99.6% of lines, 98.5% of branches on d35f0a3 | `make function` |
 | Setup slack, placed, func at SS | about -60 ps before the tree | -7.4 ps, TNS -0.26 ns | R4 |
 | Setup slack, after the clock tree | | -7.4 ps, TNS -0.07 ns | R4 |
 | Setup slack, global route | about -25 ps | -4.2 ps, TNS -4.7 ps (R4c); +0.4 ps before hold cells were allowed on the pin nets (R4) | R4c |
@@ -181,7 +181,7 @@ present RTL replaces it.
 | Clock slew | 82.1 ps at TT on 19 register pins (R3); with gate clusters of 40 um the worst clock pin is 53.5 ps at TT placed (T5), not yet measured routed |
 | Workload power with the gates | R3's 126.1 mW was before the gates; not measured on the present RTL |
 | Request rate while the calendar's push queue is full | one request in 3.1 and in 4.3 cycles in the two push bursts of the `calendar` run on d35f0a3 (192 activations in 595 and 826 cycles), against one in two; printed by the bench, not failed |
-| Mutant survivors | 1 (`push_count[2]` stuck at 0 in the push-queue limit of `ir_take`) is caught by the push bench, `tb/gorse_pac_push_tb.sv`, which the sign-off command runs beside the top-level bench. In each of its five bursts, light senders evict entries into the calendar's push queue while their weight reads and WEIGHT writes take the bank ahead of its pushes. With the fault, two evictions are taken at 14 entries, the queue's head is overwritten and a pull is granted a second time. `make mutants` now catches 28 of 30 and 20 of 20 in control (17 minutes on three jobs). At a release the sign-off command counts the top-level bench alone, where fault 1 still survives (27 of 30). 6 (`!init_busy` stuck at 1 in the completion launch) is proved invisible at the completion ingest's ports by `make formal` (`cpl_launch_init`), an induction of depth 2 with yices in 47 s. While the initialization pass runs, `cpl_ready` is low and no completion is held, so the term never decides a launch. `make mutants` still lists 6, because the sign-off command's own proof of it does not finish. Each check fails on its bad input in `tests/cases/` |
+| Mutant survivors | On d35f0a3, `make function` (mutants 1,043 s on three jobs) catches 29 of 30 and 20 of 20 in control. Fault 1 (`push_count[2]` stuck at 0 in the push-queue limit of `ir_take`) is caught by the push bench, `tb/gorse_pac_push_tb.sv`, which the sign-off command runs beside the top-level bench, so at a release, which counts the top-level bench alone, it still survives (28 of 30). In each of the push bench's five bursts, light senders evict entries into the calendar's push queue while their weight reads and WEIGHT writes take the bank ahead of its pushes. With the fault, two evictions are taken at 14 entries, the queue's head is overwritten and a pull is granted a second time. The bursts were found by a random search on c999365, about one configuration in 300 to 1,000 lines up the stall, so a later RTL change can lose them. Fault 6 (`!init_busy` stuck at 1 in the completion launch) is proved invisible at the completion ingest's ports by `make formal` (`cpl_launch_init`), an induction of depth 2 with yices in 47 s. While the initialization pass runs, `cpl_ready` is low and no completion is held, so the term never decides a launch. On d35f0a3 the command set fault 6 aside by its own rule and drew another. Survivor 19 stays, proved invisible by `make formal`. Each check fails on its bad input in `tests/cases/` |
 | Order check beyond the bench's seeds | `random` with `+seed=2` to `5` (the bench uses seed 1) fails the order check on c999365 and on d35f0a3, with finish times above 2^24; not investigated. A second skewed burst found by a random search on c999365 (16 bank-1 senders at weight 65,535, 64 bank-0 senders at 2,000, `MAX_PULL` 1, WEIGHT writes to sender 0) also failed the order check there and has not been run on d35f0a3 |
 | Views read back | the LEF, GDS, timing model and SDC have not been read back as the integration team would |
 
