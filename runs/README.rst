@@ -59,6 +59,9 @@ R6     route-and-tree, clock tree   c999365     133,485   0.0        not kept   
 R7     route-and-tree, routing      c999365     133,468   +0.1       58.6%       clean checkout of ad74325, 12 threads: no
                                                                                  overflow, hold -4.2 ps; first routing pass
                                                                                  at 3 GCells: peak 37.3 GB; stopped
+R8     routed-block, routing        c999365     133,468   not timed  58.6%       R7 routed under jemalloc, stock clips, 12
+                                                                                 threads: 0 violations after 6 passes,
+                                                                                 4 h 45 min, peak 42.7 GB
 =====  ===========================  ==========  ========  =========  ==========  ==========================================
 
 The records are named ``<date>-<record>.rst``. R2's sign-off figures are

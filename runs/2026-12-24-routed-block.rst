@@ -1,0 +1,117 @@
+.. ----------------------------------------------------------------------
+.. 2026-12-24-routed-block.rst    Detailed route of run R8
+.. ----------------------------------------------------------------------
+
+===========================================
+Detailed route of the previous freeze (R8)
+===========================================
+
+Run R8 routed R7's global-route database of the previous freeze
+(c999365) in detail on 12 threads, under jemalloc and with the stock
+schedule of clips of 7 GCells. R7 had run every stage up to global
+routing from a clean checkout of ad74325. No input of those stages
+changed up to d56f506, the last commit before the present freeze, and
+their stamps match that commit. The present freeze, d35f0a3, has not been
+placed.
+
+1. Cause of the router's memory
+===============================
+
+The router splits a pass into clips of 7 GCells, sorts them into four
+checkerboard classes and routes each class in batches of up to 1,024
+clips. Every clip of a batch is kept, with its shapes and a 2 um margin,
+until the whole batch is committed. R7's die has 689 x 275 GCells of
+0.57 um, so a pass that visits every clip has 3,960 of them and a class
+of about 990 fits in one batch. That batch covers a quarter of the block,
+and the largest one sets the pass's peak.
+
+Under the C library's allocator the committed batches also stayed
+resident, so memory rose from batch to batch (R7: 25.8 GB at 20% of the
+first pass, 35.6 GB at 90%). Under jemalloc each batch's memory returns
+to the system when the batch ends. The log of R8's first pass shows the
+memory falling between the classes:
+
+.. code-block:: text
+
+   Completing 20% with 0 violations.       memory = 25594.05 (MB).
+   Completing 30% with 10842 violations.   memory = 9786.28 (MB).
+   Completing 50% with 10842 violations.   memory = 34342.34 (MB).
+   Completing 60% with 21196 violations.   memory = 16475.96 (MB).
+   Completing 80% with 28599 violations.   memory = 11831.01 (MB).
+   Completing 100% with 36071 violations.  memory = 3273.61 (MB).
+   [INFO DRT-0267] cpu time = 13:08:36, elapsed time = 01:10:18, memory = 3534.87 (MB), peak = 43003.21 (MB)
+
+The allocator removes the growth between batches, but not the peak of the
+largest batch, which is set by the clip count of a class and by the
+margin that each clip carries. Clips of 3 GCells (R7) made each clip's
+margin count for more. A larger clip does the opposite: with 14 GCells a
+class holds about 250 clips and the margins about half the area of the
+stock class, which should bring the batch to about half the memory. The
+ECO round now takes its one full pass in clips of 14 GCells. The route
+stage has not yet been tried with them.
+
+2. Passes
+=========
+
+R8 ran ``make route THREADS=12`` in the checkout of R7, with jemalloc
+preloaded and the first three passes in clips of 7 GCells, as in the flow
+now. Pin access took 5 min 44 s and track assignment 1 min 8 s. The
+figures below are the router's own (elapsed time, CPU time, violations
+after the pass) and the process's peak resident memory from
+``/proc/self/status``.
+
+=====  =====  =======  ==========  ==========  ==========  ==========
+Pass   Clip   Ripup    Elapsed     CPU         Violations  Peak
+=====  =====  =======  ==========  ==========  ==========  ==========
+0      7      all      1 h 10 min  13.1 h      49,709      42.0 GB
+1      7      all      1 h 31 min  17.2 h      8,068       42.7 GB
+2      7      all      1 h 07 min  12.7 h      6,121       42.7 GB
+3      7      markers  41 min      7.6 h       236         42.7 GB
+4      7      markers  8 min       1.0 h       3           42.7 GB
+5      7      markers  22 s        0.01 h      0           42.7 GB
+=====  =====  =======  ==========  ==========  ==========  ==========
+
+The route ended with no violation after six passes, 4 h 45 min for the
+stage (17,097 s) on 12 threads, with 1,218,550 um of wire and 1,656,031
+vias. Of the 8,068 violations after pass 1, 2,412 were end-of-line
+keep-out on M2 and 1,247 metal spacing on M3. The marker passes then
+cleared them in under an hour.
+
+Against R7's first pass with clips of 3 GCells (95,907 violations, 2 h
+23 min, 26.4 CPU hours, peak 37.3 GB), the stock first pass left about
+half the violations in half the time, at a peak 4.7 GB higher.
+
+The machine has 47.2 GB. During the largest batch of pass 0 only 3.4 GB
+were left, and a 32 GB swap file was switched on at that point as a guard
+for this development run. A log of the swap, taken every 20 s, shows at
+most 0.10 GB in use from pass 1 on, while the router and two bench runs
+of 3 cores shared the machine; the router's peak is its resident memory
+and does not include it. No committed file makes a swap file. A release
+run without one has about 4.5 GB of headroom at this peak, which is not
+safe, so the route stage's first passes are the next thing to change (see
+section 1).
+
+3. ECO route
+============
+
+The ECO round now routes its changed nets in one full pass with ripup of
+unrouted nets only, in clips of 14 GCells, and then goes on with the
+marker passes. The stock schedule's second and third full passes would
+visit every clip again for unrouted nets, of which the first leaves none,
+and each full pass took over an hour here. A pin that loses its access
+point (DRT-1231) on an untouched net makes the round clear the wires of
+every net of that pin's cell and route again, up to four times. Both
+changes were tried on the kit's gcd example only: with 300 nets unrouted,
+the 14-GCell pass left 45 violations against 70 with clips of 7, and the
+first marker pass 0; an injected DRT-1231 on the first attempt was
+cleared by the second.
+
+4. Not run
+==========
+
+The ECO round, the views, the sign-off command and the own scripts have
+not run on R8. After the run the route stage's stamp was renewed by hand
+for d56f506, whose route_passes.tcl differs from the file that R8 ran
+only in comments and in the ECO round's pass choice, so that the later
+stages start from R8's database.
+

@@ -18,12 +18,14 @@ registers the scheduler's serve decision, puts 54% of the registers behind
 pins; the reasons are given below. The placement and routing figures come
 from the previous freeze c999365 and, for R3, from the one before it. Run
 R7, `make signoff THREADS=12` from a clean checkout of ad74325, reached
-detailed routing: at global route setup at SS is +0.1 ps (TNS 0) and hold
--4.2 ps, with no overflow and 133,468 cells. It was stopped after the first
-routing pass, so neither freeze has been routed in detail or signed off.
-The last full sign-off run, R3, was made on the freeze 6bd80ba and gave
-SIGNOFF FAIL with setup missed by 206.4 ps at SS. The layout picture is
-R3's routed block.
+global routing with setup at SS +0.1 ps (TNS 0), hold -4.2 ps, no overflow
+and 133,468 cells. Run R8 routed R7's database in detail with no
+violation after six passes in 4 h 45 min on 12 threads, at a peak of 42.7
+GB (`runs/2026-12-24-routed-block.rst`). The ECO round and a sign-off
+run have not yet run on it, so neither freeze is signed off. The last full
+sign-off run, R3, was made on the freeze 6bd80ba and gave SIGNOFF FAIL
+with setup missed by 206.4 ps at SS. The layout picture is R3's routed
+block.
 
 ## RTL freeze and outline
 
@@ -148,14 +150,15 @@ of `make formal` (11 to 14 minutes) is not part of CI.
 
 `build/` holds every result and can be removed at any time. Each stage
 runs again only when the content of its inputs changes. Every stage takes
-the `THREADS` of make's command line. The detailed router keeps every work
-unit of a batch (up to 1,024) until the batch ends, and its peak follows
-the block's area, not the thread count. With the stock clips of 7 GCells
-its first pass peaked at 44.6 GB on four threads (R5), on a 48 GB machine.
-The flow now routes its first three passes in clips of 3 GCells, which
-peaked at 37.3 GB in the first pass on 12 threads (R7) but took 2 h 23 min,
-about five times the thread-hours, and left 95,907 violations against
-51,850; a whole route on the present flow has not been measured (`runs/2026-12-24-route-and-tree.rst`).
+the `THREADS` of make's command line. The detailed router routes each
+checkerboard class of clips in batches of up to 1,024 clips, each kept with
+its shapes and a 2 um margin until the batch ends. On this die a class of
+about 990 clips of 7 GCells is one batch, and the largest such batch sets
+the peak whatever the thread count: 42.7 GB in R8, on a 47.2 GB machine.
+The route and ECO stages run under jemalloc, which returns each batch's
+memory when it ends (the C library's allocator kept it, and R7's first
+pass grew from batch to batch). The ECO round routes its one full pass in
+clips of 14 GCells, whose classes hold about 250 clips.
 
 The own scripts cover what the sign-off command does not measure:
 utilization and the SLVT share (`check_cells.tcl`), the floorplan and scan
@@ -174,9 +177,9 @@ present RTL replaces it.
 
 | Item | State |
 |---|---|
-| Routed run of the present RTL | R7 reached global routing (+0.1 ps, hold -4.2 ps, no overflow) and was stopped in the first routing pass; detailed routing, the ECO round, the sign-off command and the own scripts have not completed on it |
-| ECO round | not completed on a routed block. On R2 it removed the wires of 7,311 nets and its detailed route had 17,592 violations after the first iteration |
-| Router memory and time | the stock first pass peaked at 44.6 GB on four threads in 1 h 29 min (R5); clips of 3 GCells peaked at 37.3 GB in the first pass on 12 threads in 2 h 23 min with 95,907 violations (R7), not safely under the machine's 47 GB, slower and worse; a pass of 5 GCells is the next trial |
+| Routed runs | R8 routed the previous freeze (c999365) in detail with no violation (R7's database); the ECO round, the views, the sign-off command and the own scripts have not run on it. The present freeze, d35f0a3, has not been placed |
+| ECO round | not completed on a routed block. On R2 it removed the wires of 7,311 nets and its detailed route had 17,592 violations after the first iteration. It now reroutes only the nets whose pins changed or moved, in one full pass of 14-GCell clips and then the marker passes, and clears the nets of a cell whose pin loses its access point (DRT-1231); tried on the kit's gcd example only |
+| Router memory and time | R8: 42.7 GB peak on 12 threads, 4 h 45 min, on a 47.2 GB machine, with 3.4 GB left at the worst batch. A 32 GB swap file was switched on during R8 as a guard (at most 0.10 GB used, by whichever process); no committed file makes one, and a release run has about 4.5 GB of headroom, which is not safe. Clips of 14 GCells in the first three passes, which halve a class's clip count margins included, are the next trial for the route stage |
 | Hold | -4.2 ps at global route (R7); -1.1 ps at global route (R4c), after hold repair was allowed a delay cell beside the west feedthrough registers (R4 had -40.6 ps there: the inputs' minimum delay is 0 from the mean clock arrival and the gated stage is clocked 31.7 ps after it); -13.5 ps at FF routed (R3) |
 | Clock slew | 82.1 ps at TT on 19 register pins (R3); with gate clusters of 40 um the worst clock pin is 53.5 ps at TT placed (T5), not yet measured routed |
 | Workload power with the gates | R3's 126.1 mW was before the gates; not measured on the present RTL |
