@@ -24,8 +24,8 @@ violation after six passes in 4 h 45 min on 12 threads, at a peak of 42.7
 GB (`runs/2026-12-24-routed-block.rst`). The ECO round and a sign-off
 run have not yet run on it, so neither freeze is signed off. The last full
 sign-off run, R3, was made on the freeze 6bd80ba and gave SIGNOFF FAIL
-with setup missed by 206.4 ps at SS. The layout picture is R3's routed
-block.
+with setup missed by 206.4 ps at SS. The layout picture is R8's routed
+block, before the ECO round (`make picture`).
 
 ## RTL freeze and outline
 
