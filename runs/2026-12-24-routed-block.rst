@@ -106,11 +106,34 @@ the 14-GCell pass left 45 violations against 70 with clips of 7, and the
 first marker pass 0; an injected DRT-1231 on the first attempt was
 cleared by the second.
 
-4. Not run
+4. Routed timing before the ECO round
+=====================================
+
+The block was then filled and written as the final database with
+``ECO_ROUNDS=0`` (finish 87 s, final database and extraction 549 s, GDS
+35 s), so that the sign-off command could read it. The flow's own timing
+on its extracted wires, at SS with the SS and FF corners loaded, is below
+beside R7's at global route.
+
+===========================  =============  ===============
+Figure                       Global route   Routed, no ECO
+===========================  =============  ===============
+Setup WNS                    +0.1 ps        -37.2 ps
+Setup TNS                    0              -740.2 ps
+Hold WNS                     -4.2 ps        -10.2 ps
+Cells                        133,468        133,468
+Utilization                  58.6%          58.6%
+===========================  =============  ===============
+
+The port registers were within 14.8 ps (req), 18.4 ps (cpl), 20.6 ps
+(gnt), 42.4 ps (ft) and 31.9 ps (ahb) of their mean clock arrival. The
+ft figure is over the flow's own window of 40 ps and inside the
+specification's 60 ps. These misses are what the ECO round is for.
+
+5. Not run
 ==========
 
-The ECO round, the views, the sign-off command and the own scripts have
-not run on R8. After the run the route stage's stamp was renewed by hand
+The ECO round, the views and the own scripts have not run on R8. After the run the route stage's stamp was renewed by hand
 for d56f506, whose route_passes.tcl differs from the file that R8 ran
 only in comments and in the ECO round's pass choice, so that the later
 stages start from R8's database.
