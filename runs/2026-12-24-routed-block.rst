@@ -130,10 +130,40 @@ The port registers were within 14.8 ps (req), 18.4 ps (cpl), 20.6 ps
 ft figure is over the flow's own window of 40 ps and inside the
 specification's 60 ps. These misses are what the ECO round is for.
 
-5. Not run
+5. Own scripts on the routed block
+==================================
+
+``make own-checks`` on R8's final database (before the ECO round):
+
+.. code-block:: text
+
+   PASS cells: CELLS PASS SLVT 0.6% of 133468 cells (limit 32%), 13692 buffers, 7869 hold cells, 111907 logic cells
+   PASS floorplan: PASSED
+   PASS scan_shift: SCAN_SHIFT PASS 17 chains, 18499 scan flops, longest 1151
+   FAIL bus_plan: BUS_PLAN FAIL 17 of 58 plan items missed: ...
+   ft_east from its pins: plan 20 um, found 110 beyond, worst 314.8 um
+   ft_west from its pins: plan 20 um, found 83 beyond, worst 54.1 um
+   layers of ft_mid: plan M4 M5 M6 M7, found 346 nets off plan, worst net22184 with 135.6 um
+   layers of ft_out: plan M4 M5 M6 M7, found 9 nets without routed wire, first net21580
+
+The worst east-stage register is ``u_feedthrough.east_valid_reg``, at
+x = 104 um from global placement on, while its pin is on the east edge
+(x = 393 um). The edge script holds the cells that drive an output pin and
+the registers one cell behind them. The east valid output passes through
+its reset gating, so this register lies two cells from its pin and was
+never held. Every east data register lies within 23 um of the east edge,
+but 109 of them, and 83 west-stage registers, lie more than 20 um from
+their own pin along the edge. The other misses are register counts that
+no longer match the plan's name patterns (cpl_input 1 of 34, rate_step 35
+of 51, filter_merge 352 and filter_result 337 against 336 and 344), and
+nets of the long segments routed partly below M4 (346 in ft_mid, 95 in
+gnt_out). The nine ft_out nets without wire have not been looked at. These
+are for the next closure run, together with the ECO round.
+
+6. Not run
 ==========
 
-The ECO round, the views and the own scripts have not run on R8. After the run the route stage's stamp was renewed by hand
+The ECO round and the views have not run on R8. After the run the route stage's stamp was renewed by hand
 for d56f506, whose route_passes.tcl differs from the file that R8 ran
 only in comments and in the ECO round's pass choice, so that the later
 stages start from R8's database.
