@@ -17,7 +17,7 @@ STAMP    = flow/stamp.sh
 RUN      = flow/run.sh
 B        = $(BUILD_DIR)
 
-# The detailed router runs with jemalloc (package libjemalloc2), which
+# The route stage runs with jemalloc (package libjemalloc2), which
 # returns each finished batch of clips to the system. Under the C
 # library's allocator they stayed resident and the pass grew batch by batch.
 JEMALLOC      ?= /usr/lib/x86_64-linux-gnu/libjemalloc.so.2
@@ -121,9 +121,11 @@ $(B)/finish.spef: $(B)/extract.stamp
 
 $(B)/eco.stamp: $(B)/finish.odb $(ECO_SPEF_IN) FORCE
 	@$(STAMP) $@ $< $(ECO_SPEF_IN) ECO_ROUNDS=$(ECO_ROUNDS) flow/eco.tcl flow/$(BLOCK)/eco.tcl flow/lib/route_passes.tcl $(LIBRARY) $(SETTINGS) $(SETUP)\#Placement $(SETUP)\#Routing $(SETUP)\#Finish $(SDC)
+# The ECO round runs under the C library's allocator: under jemalloc it
+# stopped with a segmentation fault in its first buffer insertion on R8's
+# routed block, and ran on without it.
 $(B)/final.odb: $(B)/eco.stamp
-	@test -f $(JEMALLOC) || { echo "eco: no $(JEMALLOC), install libjemalloc2"; exit 1; }
-	@$(ROUTER_MALLOC) $(RUN) eco $(OPENROAD) flow/eco.tcl
+	@$(RUN) eco $(OPENROAD) flow/eco.tcl
 
 $(B)/gds.stamp: $(B)/final.odb FORCE
 	@$(STAMP) $@ $< flow/klayout_views.py

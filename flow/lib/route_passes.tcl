@@ -11,7 +11,7 @@
 # its shapes and a 2 um margin until the batch ends. The largest batch of a
 # pass that routes every clip sets the peak (42.0 GB on this die). Under
 # the C library's allocator the freed batches also stayed resident, so
-# route and ECO run with jemalloc, which returns them.
+# the route stage runs with jemalloc, which returns them.
 #
 # The router's stepping interface takes the nine values of a pass: clip
 # size in GCells, offset, maze iterations, the costs of a route shape, a

@@ -113,8 +113,8 @@ The project needs the installed `signoff` command, which is its sign-off:
 only SIGNOFF PASS from it counts as signed off. It also needs Yosys (with
 read_slang), OpenROAD, OpenSTA, Verilator, Icarus Verilog, KLayout, Python 3
 with pytest, the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`,
-and jemalloc (package libjemalloc2), under which the route and ECO stages
-run.
+and jemalloc (package libjemalloc2), under which the route stage
+runs.
 
 ## Building and testing
 
@@ -156,9 +156,10 @@ checkerboard class of clips in batches of up to 1,024 clips, each kept with
 its shapes and a 2 um margin until the batch ends. On this die a class of
 about 990 clips of 7 GCells is one batch, and the largest such batch sets
 the peak whatever the thread count: 42.7 GB in R8, on a 47.2 GB machine.
-The route and ECO stages run under jemalloc, which returns each batch's
-memory when it ends (the C library's allocator kept it, and R7's first
-pass grew from batch to batch). The ECO round routes its one full pass in
+The route stage runs under jemalloc, which returns each batch's memory
+when it ends (the C library's allocator kept it, and R7's first pass grew
+from batch to batch). The ECO round does not: under jemalloc it stopped
+with a segmentation fault in its first buffer insertion on R8's block. The ECO round routes its one full pass in
 clips of 14 GCells, whose classes hold about 250 clips.
 
 The own scripts cover what the sign-off command does not measure:
