@@ -160,10 +160,49 @@ nets of the long segments routed partly below M4 (346 in ft_mid, 95 in
 gnt_out). The nine ft_out nets without wire have not been looked at. These
 are for the next closure run, together with the ECO round.
 
-6. Not run
+6. Sign-off command on the routed block
+=======================================
+
+``signoff run signoff/gorse_pac.toml -j 8 --record`` ran on R8's final
+database from a checkout of d56f506, the ECO round left out. The failing
+items, as the command printed them:
+
+.. code-block:: text
+
+   fail setup/func/SS: -0.037229 ns, u_wfq_sched.g_ph[1].q[59]_reg/QN to u_wfq_sched.g_slice[1].u_slice.u_macro/addr_in[6]; 98 of 39022 endpoints miss, by 0.7358 ns in all
+   fail output_setup/func/SS: -0.005108 ns, u_port_reset_sync.stage[1]_reg/QN to gnt_valid; 1 of 376 endpoints miss
+   fail hold/func/FF: -0.010241 ns, u_delay_filter.s3_slice[81]_reg/QN to u_delay_filter.g_hist_word[1].slice_far[4]_reg/SI; 5 of 38932 endpoints miss
+   fail slew/func/SS: 99 pins over; worst place21990/A 0.3756 ns (at most 0.32)
+   fail port_buffers: 284 ports meet logic with no buffer or pad between
+   fail port_skew/func/SS/clk: 0.074307 ns (at most 0.06025), 86 of 677 port registers over
+   fail slew/func/TT (clocks): 65.15 ps (at most 60); 5 of 18506 pins over
+
+Against R3 (freeze 6bd80ba, also without an ECO round):
+
+===============================  ===================  ===================
+Figure                           R3                   R8
+===============================  ===================  ===================
+Setup WNS, func SS               -206.4 ps            -37.2 ps
+Endpoints missing setup          8,565                98
+Setup TNS                        -1,007 ns            -0.74 ns
+ft_out output setup              -96.3 ps             met
+Hold WNS, FF                     -13.5 ps (99)        -10.2 ps (5)
+Slew pins over at SS             247                  99
+Load pins over                   1                    0
+Clock slew at TT                 82.1 ps              65.2 ps
+Port clock skew                  not failed           74.3 ps
+===============================  ===================  ===================
+
+Size, structure, design, equiv, bench, coverage, placement, crossings,
+grid, gatesim, power, IR drop (1.03% and 1.52%), LVS, rtl, parasitics,
+DRC, corners, macros, mutants, exceptions, sdc and constrained passed.
+The port-buffer rule is new to this version of the command and had not
+been judged on R3. The pending list now holds R8's figures.
+
+7. Not run
 ==========
 
-The ECO round and the views have not run on R8. After the run the route stage's stamp was renewed by hand
+The ECO round and the views have not completed on R8. After the run the route stage's stamp was renewed by hand
 for d56f506, whose route_passes.tcl differs from the file that R8 ran
 only in comments and in the ECO round's pass choice, so that the later
 stages start from R8's database.

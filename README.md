@@ -21,8 +21,11 @@ R7, `make signoff THREADS=12` from a clean checkout of ad74325, reached
 global routing with setup at SS +0.1 ps (TNS 0), hold -4.2 ps, no overflow
 and 133,468 cells. Run R8 routed R7's database in detail with no
 violation after six passes in 4 h 45 min on 12 threads, at a peak of 42.7
-GB (`runs/2026-12-24-routed-block.rst`). The ECO round and a sign-off
-run have not yet run on it, so neither freeze is signed off. The last full
+GB (`runs/2026-12-24-routed-block.rst`). The sign-off command on R8,
+before any ECO round, misses setup by 37.2 ps at SS on 98 endpoints, hold
+by 10.2 ps at FF on 5, slew on 99 pins, clock slew by 5.2 ps, port clock
+skew by 14 ps and the port-buffer rule; DRC, LVS, IR drop and the
+functional checks pass. Neither freeze is signed off. The last full
 sign-off run, R3, was made on the freeze 6bd80ba and gave SIGNOFF FAIL
 with setup missed by 206.4 ps at SS. The layout picture is R8's routed
 block, before the ECO round (`make picture`).
@@ -64,8 +67,9 @@ and the gates keep the block far above the estimate.
 The targets are the specification's. Bench figures come from `make
 function` on d35f0a3. Placement figures are R4's, on the previous freeze
 c999365, at SS with 5% OCV and 35 ps setup uncertainty, from the flow's own
-timing. Routed and sign-off figures are R3's, on the freeze 6bd80ba, and
-are listed until a routed run of the present RTL replaces them.
+timing. Routed and sign-off figures are the sign-off command's on R8,
+the routed block of c999365 before any ECO round, in both modes at every
+corner (`signoff run --record` on a checkout of d56f506).
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
@@ -81,11 +85,14 @@ are listed until a routed run of the present RTL replaces them.
 | Setup slack, global route | about -25 ps | -4.2 ps, TNS -4.7 ps (R4c); +0.4 ps before hold cells were allowed on the pin nets (R4) | R4c |
 | Hold slack, global route | at least 0 | -1.1 ps (R4c); -40.6 ps with the pin nets held free of cells (R4) | R4c |
 | Global routing overflow | none | none | R4c |
-| Setup slack, routed, func at SS | at least 0 | -206.4 ps (6bd80ba) | R3 |
-| Hold slack, routed | at least 0 | -13.5 ps at FF (6bd80ba) | R3 |
-| Slew | 320 ps | 247 pins over at SS (6bd80ba) | R3 |
-| Clock slew at the registers | 60 ps | 82.1 ps at TT (6bd80ba) | R3 |
-| Static IR drop | at most 3% per rail | 1.32% (6bd80ba and its grid) | R3 |
+| Setup slack, routed, func at SS | at least 0 | -37.2 ps on 98 of 39,022 endpoints, TNS -0.74 ns, no ECO round (R3: -206.4 ps) | R8 |
+| Hold slack, routed | at least 0 | -10.2 ps at FF on 5 endpoints, -2.5 ps at TT on 1, no ECO round | R8 |
+| Slew | 320 ps | 99 pins over at SS, worst 375.6 ps; 7 at TT, 3 at FF; no ECO round | R8 |
+| Clock slew at the registers | 60 ps | 65.2 ps at TT on 5 of 18,506 pins (R3: 82.1 ps) | R8 |
+| Static IR drop | at most 3% per rail | 1.03% and 1.52% on the two rails | R8 |
+| Port clock skew | 60.25 ps at SS | 74.3 ps, 86 of 677 port registers over, no ECO round | R8 |
+| Output setup, routed | at least 0 | -5.1 ps on gnt_valid, ft_out met | R8 |
+| DRC, LVS, routing rules | clean | DRC and LVS pass | R8 |
 | Registers behind clock gates | | 10,001 of 18,506 (54.0%) | R4 synthesis |
 | Cells at synthesis | about 50,000 | 121,468 | R4 |
 | Starting utilization | 53% | 53.0% | R4 |
