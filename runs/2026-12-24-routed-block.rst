@@ -190,14 +190,14 @@ Hold WNS, FF                     -13.5 ps (99)        -10.2 ps (5)
 Slew pins over at SS             247                  99
 Load pins over                   1                    0
 Clock slew at TT                 82.1 ps              65.2 ps
-Port clock skew                  not failed           74.3 ps
+Port clock skew                  not listed           74.3 ps
 ===============================  ===================  ===================
 
 Size, structure, design, equiv, bench, coverage, placement, crossings,
 grid, gatesim, power, IR drop (1.03% and 1.52%), LVS, rtl, parasitics,
 DRC, corners, macros, mutants, exceptions, sdc and constrained passed.
-The port-buffer rule is new to this version of the command and had not
-been judged on R3. The pending list now holds R8's figures.
+R3's pending list held no port-skew or port-buffer miss. The pending list
+now holds R8's figures.
 
 7. Not run
 ==========
