@@ -195,7 +195,11 @@ Port clock skew                  not listed           74.3 ps
 
 Size, structure, design, equiv, bench, coverage, placement, crossings,
 grid, gatesim, power, IR drop (1.03% and 1.52%), LVS, rtl, parasitics,
-DRC, corners, macros, mutants, exceptions, sdc and constrained passed.
+DRC, corners, macros, mutants, exceptions, sdc, constrained, routing and
+goals passed. The verdict was SIGNOFF FAIL (25 passed, clocks and
+electrical failed, slack open), after 5,200 s on eight jobs, and its
+figures are in ``runs/signoff.csv``. The electrical check also failed on
+R3's load row, which nothing failed under any more.
 R3's pending list held no port-skew or port-buffer miss. The pending list
 now holds R8's figures.
 

@@ -24,8 +24,9 @@ violation after six passes in 4 h 45 min on 12 threads, at a peak of 42.7
 GB (`runs/2026-12-24-routed-block.rst`). The sign-off command on R8,
 before any ECO round, misses setup by 37.2 ps at SS on 98 endpoints, hold
 by 10.2 ps at FF on 5, slew on 99 pins, clock slew by 5.2 ps, port clock
-skew by 14 ps and the port-buffer rule; DRC, LVS, IR drop and the
-functional checks pass. Neither freeze is signed off. The last full
+skew by 14 ps and the port-buffer rule; DRC, LVS, routing rules, IR drop
+and the functional checks pass (SIGNOFF FAIL, 25 checks passed, figures in
+`runs/signoff.csv`). Neither freeze is signed off. The last full
 sign-off run, R3, was made on the freeze 6bd80ba and gave SIGNOFF FAIL
 with setup missed by 206.4 ps at SS. The layout picture is R8's routed
 block, before the ECO round (`make picture`).
@@ -92,7 +93,7 @@ corner (`signoff run --record` on a checkout of d56f506).
 | Static IR drop | at most 3% per rail | 1.03% and 1.52% on the two rails | R8 |
 | Port clock skew | 60.25 ps at SS | 74.3 ps, 86 of 677 port registers over, no ECO round | R8 |
 | Output setup, routed | at least 0 | -5.1 ps on gnt_valid, ft_out met | R8 |
-| DRC, LVS, routing rules | clean | DRC and LVS pass | R8 |
+| DRC, LVS, routing rules | clean | pass | R8 |
 | Registers behind clock gates | | 10,001 of 18,506 (54.0%) | R4 synthesis |
 | Cells at synthesis | about 50,000 | 121,468 | R4 |
 | Starting utilization | 53% | 53.0% | R4 |
