@@ -203,10 +203,25 @@ R3's load row, which nothing failed under any more.
 R3's pending list held no port-skew or port-buffer miss. The pending list
 now holds R8's figures.
 
-7. Not run
+7. ECO round, started
+=====================
+
+The ECO round was started on a copy of R8's build (checkout of d56f506, 6
+threads) beside the sign-off run. Under jemalloc it stopped after 330 s
+with a segmentation fault in ``balance_port_clocks``, at its first buffer
+insertion. Under the C library's allocator the same round went on:
+repair_design inserted 34 buffers on 39 slew nets, setup repair resized 276
+cells (268 of them to a faster Vt) on the 908 endpoints that its own
+timing found failing, and hold repair inserted 222 buffers. The round held
+133,198 cells in place and removed the wires of 943 nets. Pin access took
+15 min, and its first routing pass, in clips of 14 GCells, had reached 30%
+after 17 min at 27.6 GB resident when the session ended the run. Its
+figures are not complete and no final database came from it.
+
+8. Not run
 ==========
 
-The ECO round and the views have not completed on R8. After the run the route stage's stamp was renewed by hand
+The views have not been written from R8. After the run the route stage's stamp was renewed by hand
 for d56f506, whose route_passes.tcl differs from the file that R8 ran
 only in comments and in the ECO round's pass choice, so that the later
 stages start from R8's database.

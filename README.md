@@ -189,7 +189,7 @@ present RTL replaces it.
 |---|---|
 | Routed runs | R8 routed the previous freeze (c999365) in detail with no violation (R7's database); the ECO round, the views, the sign-off command and the own scripts have not run on it. The present freeze, d35f0a3, has not been placed |
 | Bus plan | `bus_plan.py` fails on R8's routed block, 17 of 58 plan items: `u_feedthrough.east_valid_reg` lies at x = 104 um, since the edge script holds only the registers one cell behind an output pin and this one is two cells behind; 109 east and 83 west data registers lie more than 20 um from their own pins along the edge (worst 54.1 um west); 346 ft_mid and 95 gnt_out nets run partly below M4; four stations' register counts no longer match their name patterns; nine ft_out nets have no routed wire, not yet looked at. Scan shift, cell and floorplan scripts pass on R8 |
-| ECO round | not completed on a routed block. On R2 it removed the wires of 7,311 nets and its detailed route had 17,592 violations after the first iteration. It now reroutes only the nets whose pins changed or moved, in one full pass of 14-GCell clips and then the marker passes, and clears the nets of a cell whose pin loses its access point (DRT-1231); tried on the kit's gcd example only |
+| ECO round | not completed on a routed block. On R8 it inserted 34 slew and 222 hold buffers, resized 276 cells and removed the wires of 943 nets, and its first routing pass (clips of 14 GCells) reached 30% in 17 min at 27.6 GB before the session ended it; under jemalloc it had stopped with a segmentation fault at its first buffer insertion, so it runs under the C library's allocator. It reroutes only the nets whose pins changed or moved, in one full pass and then the marker passes, and clears the nets of a cell whose pin loses its access point (DRT-1231), tried on the kit's gcd example only |
 | Router memory and time | R8: 42.7 GB peak on 12 threads, 4 h 45 min, on a 47.2 GB machine, with 3.4 GB left at the worst batch. A 32 GB swap file was switched on during R8 as a guard (at most 0.10 GB used, by whichever process); no committed file makes one, and a release run has about 4.5 GB of headroom, which is not safe. Clips of 14 GCells in the first three passes, which halve a class's clip count margins included, are the next trial for the route stage |
 | Hold | -4.2 ps at global route (R7); -1.1 ps at global route (R4c), after hold repair was allowed a delay cell beside the west feedthrough registers (R4 had -40.6 ps there: the inputs' minimum delay is 0 from the mean clock arrival and the gated stage is clocked 31.7 ps after it); -13.5 ps at FF routed (R3) |
 | Clock slew | 82.1 ps at TT on 19 register pins (R3); with gate clusters of 40 um the worst clock pin is 53.5 ps at TT placed (T5), not yet measured routed |
