@@ -25,7 +25,7 @@ read_flow_sdc
 estimate_parasitics -placement
 balance_gated_trees clk $balance_buffer
 balance_port_clocks {req_ cpl_ gnt_ ft_ ahb_} $port_clock_window $balance_buffer
-foreach line [group_chains_by_clock $scan_chains $scan_in $scan_out $sync_first] {
+foreach line [group_chains_by_clock $scan_chains $scan_in $scan_out $sync_first $chain_arrival_band] {
   puts $line
 }
 

@@ -137,17 +137,17 @@ proc stage_cells {block ports} {
 # Each row's sites within edge_depth of the core edge, less the taps and
 # endcaps already there, as {row_y x0 x1} runs in dbu
 proc edge_runs {block edge depth y_low y_high} {
-  set dbu  [$block getDbUnitsPerMicron]
   set core [$block getCoreArea]
-  set reach [expr {round($depth * $dbu)}]
+  set reach [expr {round($depth * [$block getDbUnitsPerMicron])}]
   if {$edge eq "west"} {
-    set strip_x0 [$core xMin]
-    set strip_x1 [expr {[$core xMin] + $reach}]
-  } else {
-    set strip_x0 [expr {[$core xMax] - $reach}]
-    set strip_x1 [$core xMax]
+    return [free_runs $block [$core xMin] [expr {[$core xMin] + $reach}] $y_low $y_high]
   }
+  return [free_runs $block [expr {[$core xMax] - $reach}] [$core xMax] $y_low $y_high]
+}
 
+# Each row's sites between strip_x0 and strip_x1 (dbu), less the cells
+# already placed there, as {row_y x0 x1 orient} runs
+proc free_runs {block strip_x0 strip_x1 y_low y_high} {
   set fixed {}
   foreach inst [$block getInsts] {
     if {[$inst isPlaced]} {
@@ -166,6 +166,9 @@ proc edge_runs {block edge depth y_low y_high} {
     }
     set x0 [expr {max([$box xMin], $strip_x0)}]
     set x1 [expr {min([$box xMax], $strip_x1)}]
+    set site [[$row getSite] getWidth]
+    set x0 [expr {[$box xMin] + (($x0 - [$box xMin] + $site - 1) / $site) * $site}]
+    set x1 [expr {[$box xMin] + (($x1 - [$box xMin]) / $site) * $site}]
     if {$x1 <= $x0} {
       continue
     }
@@ -244,3 +247,105 @@ foreach {edge ports} $edge_stages {
   puts [format "%s edge: %d cells held at the pins of %s, farthest %.1f um from its pin row" \
     $edge [llength $targets] $ports $worst]
 }
+
+# ======================================================================
+# Waypoints of the feedthrough's long segment
+# ======================================================================
+# The two feedthrough stages hold their edges at the height of the
+# ft_in and ft_out pins, which is also the height of the tall SRAMs along
+# the south edge, so the segment between them ran straight over those
+# macros, where M2 to M4 are blocked and M6 is the only horizontal layer.
+# In R10 it took 258 of the 816 nets that crossed the scheduler's first
+# tall SRAM after three global-route passes, and the router left that
+# area with 1,715 units of overflow after them. Each east stage input
+# therefore passes two buffers held in the open area above the
+# scheduler's SRAMs, at heights that keep the bits in their pin order:
+# the segment climbs west of the first SRAM, crosses above both, and
+# drops east of the second.
+proc insert_waypoint {block master name pin} {
+  set old [$pin getNet]
+  set new [odb::dbNet_create $block ${name}_net]
+  set inst [odb::dbInst_create $block $master $name]
+  $pin disconnect
+  $pin connect $new
+  [$inst findITerm [lindex $::waypoint_buffer 1]] connect $old
+  [$inst findITerm [lindex $::waypoint_buffer 2]] connect $new
+  return $inst
+}
+
+set waypoint_master [[ord::get_db] findMaster [lindex $waypoint_buffer 0]]
+set stage_registers {}
+foreach inst [$block getInsts] {
+  foreach pattern $waypoint_registers {
+    if {[string match $pattern [$inst getName]]} {
+      lappend stage_registers $inst
+      break
+    }
+  }
+}
+if {![llength $stage_registers]} {
+  error "no register matches the waypoint patterns $waypoint_registers"
+}
+
+# Band heights in register order, lowest register lowest
+lassign $waypoint_band band_low band_high
+set ordered {}
+foreach inst $stage_registers {
+  set box [$inst getBBox]
+  lappend ordered [list $inst [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+set ordered [lsort -integer -index 1 $ordered]
+set count [llength $ordered]
+
+set columns {}
+foreach column $waypoint_columns {
+  lassign $column x_low x_high
+  lappend columns [free_runs $block [expr {round($x_low * $dbu)}] [expr {round($x_high * $dbu)}] \
+    [expr {round(($band_low - 1.0) * $dbu)}] [expr {round(($band_high + 1.0) * $dbu)}]]
+}
+
+set index 0
+set worst 0.0
+foreach entry $ordered {
+  set inst [lindex $entry 0]
+  set target [expr {round(($band_low + ($band_high - $band_low) * $index / double(max(1, $count - 1))) * $dbu)}]
+  set pin [$inst findITerm D]
+  if {$pin eq "NULL" || [$pin getNet] eq "NULL"} {
+    error "[$inst getName] has no connected D pin"
+  }
+  # The buffer nearer the register is inserted first, so the chain runs
+  # from the first column to the second
+  set column_index [llength $columns]
+  foreach runs [lreverse $columns] {
+    incr column_index -1
+    set buffer [insert_waypoint $block $waypoint_master "waypoint_${index}_$column_index" $pin]
+    set pin [$buffer findITerm [lindex $waypoint_buffer 1]]
+    set width [$waypoint_master getWidth]
+    set best ""
+    set run_index 0
+    foreach run $runs {
+      lassign $run row_y x0 x1 orient
+      if {$x1 - $x0 >= $width} {
+        set cost [expr {abs($row_y - $target)}]
+        if {$best eq "" || $cost < $best_cost} {
+          set best $run_index
+          set best_cost $cost
+        }
+      }
+      incr run_index
+    }
+    if {$best eq ""} {
+      error "no free site for [$buffer getName] in waypoint column $column_index"
+    }
+    lassign [lindex $runs $best] row_y x0 x1 orient
+    $buffer setOrient $orient
+    $buffer setLocation $x0 $row_y
+    $buffer setPlacementStatus FIRM
+    lset runs $best [list $row_y [expr {$x0 + $width}] $x1 $orient]
+    lset columns $column_index $runs
+    set worst [expr {max($worst, $best_cost / double($dbu))}]
+  }
+  incr index
+}
+puts [format "waypoints: %d stage inputs through %d columns, farthest %.1f um from its band height" \
+  $count [llength $columns] $worst]

@@ -109,6 +109,51 @@ foreach {name edge height} $placed {
   $inst setPlacementStatus FIRM
 }
 
+# Where a north macro ends near a south macro of the other height, the
+# logic channel between the two rows turns round their corners. R10 left
+# 65 of its 74 overflowed global-route edges at the two corners of such
+# a channel (u_req_queue.g_bank[3] and u_wfq_sched.g_slice[0], 13 um
+# apart), with the eligibility list's cells packed into it. A soft
+# blockage over each such channel, between the halos, keeps global
+# placement out of it; repair and legalization may still use it.
+foreach {name_a edge_a height_a} $placed {
+  foreach {name_b edge_b height_b} $placed {
+    if {$edge_a ne "north" || $edge_b ne "south" || $height_a == $height_b} {
+      continue
+    }
+    set box_a [[$block findInst $name_a] getBBox]
+    set box_b [[$block findInst $name_b] getBBox]
+    if {[$box_a xMax] <= [$box_b xMin]} {
+      set x0 [expr {[$box_a xMax] + $halo_dbu}]
+      set x1 [expr {[$box_b xMin] - $halo_dbu}]
+    } else {
+      set x0 [expr {[$box_b xMax] + $halo_dbu}]
+      set x1 [expr {[$box_a xMin] - $halo_dbu}]
+    }
+    set y0 [expr {[$box_b yMax] + $halo_dbu}]
+    set y1 [expr {[$box_a yMin] - $halo_dbu}]
+    if {$x1 - $x0 <= 0 || $x1 - $x0 > round($corner_channel * $dbu) || $y1 <= $y0} {
+      continue
+    }
+    # Only the nearest pair: no other macro stands between them
+    set between 0
+    foreach {name_c edge_c height_c} $placed {
+      set box_c [[$block findInst $name_c] getBBox]
+      if {$name_c ni [list $name_a $name_b] && [$box_c xMin] < $x1 && [$box_c xMax] > $x0} {
+        set between 1
+      }
+    }
+    if {$between} {
+      continue
+    }
+    set blockage [odb::dbBlockage_create $block $x0 $y0 $x1 $y1]
+    $blockage setSoft
+    puts [format "soft blockage %.1f..%.1f x %.1f..%.1f um between %s and %s" \
+      [expr {$x0 / double($dbu)}] [expr {$x1 / double($dbu)}] [expr {$y0 / double($dbu)}] [expr {$y1 / double($dbu)}] \
+      $name_a $name_b]
+  }
+}
+
 # ======================================================================
 # Pins
 # ======================================================================

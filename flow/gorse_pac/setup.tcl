@@ -57,6 +57,9 @@ set die_size          {393.12 157.14}
 set core_margin       2.16
 set site              asap7sc7p5t
 set macro_halo        2.0
+# North and south macros whose facing edges lie closer than this (um)
+# get a soft placement blockage over the channel between them
+set corner_channel    30.0
 set tap_cell          TAPCELL_ASAP7_75t_L
 set tap_distance      25
 set pin_order         flow/gorse_pac/pins.txt
@@ -85,6 +88,15 @@ set edge_depth        12.0
 set edge_levels       3
 set edge_fanout       4
 set max_displacement  {1500 300}
+
+# The feedthrough's east stage inputs each pass two buffers held in these
+# columns (x ranges, um), at heights spread over the band (um) in the
+# registers' order: open area above the scheduler's tall SRAMs
+# (edges.tcl)
+set waypoint_registers {u_feedthrough.*east_data_n*_reg u_feedthrough.east_valid_reg}
+set waypoint_columns  {{283.0 291.0} {343.0 354.0}}
+set waypoint_band     {90.0 150.0}
+set waypoint_buffer   {BUFx4_ASAP7_75t_L A Y}
 set setup_margin      0.0
 set place_repair_tns  20
 set place_max_util    70
@@ -106,6 +118,11 @@ set balance_buffer    BUFx4_ASAP7_75t_L
 # Registers at the ports are held to 40 ps of the mean arrival, inside the
 # specification's 5% of the clock period, so that routing can add skew
 set port_clock_window 40
+
+# Scan chains are regrouped after the tree in bands of this width (ps) of
+# clock arrival at the hold corner. A shift step between bands runs from
+# a later clock to an earlier one.
+set chain_arrival_band 10
 
 # ======================================================================
 # Routing

@@ -310,8 +310,35 @@ proc chain_flops {input output} {
 # still runs up and down its strip. Shift paths then cross clock skew only
 # between clusters: in R4c, with chains in place order, 8,295 shift paths
 # missed hold before repair, which took 10,071 delay cells.
-proc group_chains_by_clock {chain_counts scan_in scan_out first_stage} {
+#
+# Place order alone let a chain step from an early gated cluster to a late
+# free one. R9 had 216 such steps over 50 ps at FF, to 118 ps, which hold
+# repair could not close. Clusters are therefore taken in bands of clock
+# arrival at the hold corner, latest band first, and in place order within
+# a band, running the strip up and down once per band.
+proc cluster_arrival {units clock corner} {
+  set sum 0.0
+  set count 0
+  foreach unit $units {
+    foreach member [lindex $unit 1] {
+      set pin [lindex [get_pins -quiet "[$member getName]/CLK"] 0]
+      if {$pin eq ""} {
+        continue
+      }
+      set latency [register_latency $pin $clock $corner]
+      if {$latency ne ""} {
+        set sum [expr {$sum + $latency}]
+        incr count
+      }
+    }
+  }
+  return [expr {$count ? $sum / $count : ""}]
+}
+
+proc group_chains_by_clock {chain_counts scan_in scan_out first_stage band} {
   set block [ord::get_db_block]
+  set corner [lindex $::repair_corners end]
+  sta::worst_slack_cmd min
   set unit_of {}
   dict for {clock units} [scan_units $first_stage] {
     foreach unit $units {
@@ -322,12 +349,12 @@ proc group_chains_by_clock {chain_counts scan_in scan_out first_stage} {
     }
   }
 
-  set chains 0
+  set chain_clocks {}
   foreach {clock count} $chain_counts {
-    incr chains $count
+    lappend chain_clocks {*}[lrepeat $count $clock]
   }
   set report {}
-  for {set port 0} {$port < $chains} {incr port} {
+  for {set port 0} {$port < [llength $chain_clocks]} {incr port} {
     set input  [$block findBTerm "$scan_in\[$port\]"]
     set output [$block findBTerm "$scan_out\[$port\]"]
     set flops [chain_flops $input $output]
@@ -342,19 +369,38 @@ proc group_chains_by_clock {chain_counts scan_in scan_out first_stage} {
       }
       incr index
     }
+    # Mean place and clock arrival of each cluster
     set ranked {}
+    set latest ""
     dict for {key units} $clusters {
       set sum 0
       foreach unit $units {
         incr sum [lindex $unit 0]
       }
-      lappend ranked [list [expr {double($sum) / [llength $units]}] $units]
+      set arrival [cluster_arrival $units [lindex $chain_clocks $port] $corner]
+      if {$arrival ne "" && ($latest eq "" || $arrival > $latest)} {
+        set latest $arrival
+      }
+      lappend ranked [list [expr {double($sum) / [llength $units]}] $arrival $units]
+    }
+
+    # Bands, latest first, each in place order
+    set bands {}
+    foreach cluster $ranked {
+      lassign $cluster place arrival units
+      set index [expr {$arrival eq "" ? 0 : int(floor(($latest - $arrival) / $band))}]
+      dict lappend bands $index $cluster
     }
     set order {}
-    foreach cluster [lsort -real -index 0 $ranked] {
-      foreach unit [lsort -integer -index 0 [lindex $cluster 1]] {
-        lappend order {*}[lindex $unit 1]
+    set pass 0
+    foreach index [lsort -integer [dict keys $bands]] {
+      set direction [expr {$pass % 2 ? "-decreasing" : "-increasing"}]
+      foreach cluster [lsort -real $direction -index 0 [dict get $bands $index]] {
+        foreach unit [lsort -integer -index 0 [lindex $cluster 2]] {
+          lappend order {*}[lindex $unit 1]
+        }
       }
+      incr pass
     }
     if {[llength $order] != [llength $flops]} {
       error "chain $port: [llength $flops] registers traced, [llength $order] ordered"
@@ -380,7 +426,7 @@ proc group_chains_by_clock {chain_counts scan_in scan_out first_stage} {
         remove_dead_drivers $net
       }
     }
-    lappend report "chain $port grouped: [llength $order] registers on [dict size $clusters] clock nets"
+    lappend report "chain $port grouped: [llength $order] registers on [dict size $clusters] clock nets in [dict size $bands] arrival bands"
   }
   return $report
 }
