@@ -77,7 +77,12 @@ x (um)              Logic
 The longest run over macros at these heights is 129.5 um, from 49.59 to
 179.07 um, broken only by the 5.83 um gaps between the macros, which their
 halos fill. Above the south row (y 86.16 to 112.94 um) the block has a
-channel across its whole width. The flow holds the port registers at their
+channel across its whole width. Where a north macro ends within 30 um of
+a south macro of the other height, the channel turns round their corners;
+the floorplan script puts a soft placement blockage over the part of it
+between their halos (three places: x 181.1 to 184.1, 282.5 to 291.6 and
+342.0 to 355.1 um, y 88.2 to 110.9 um), which keeps global placement out
+and leaves it to repair and legalization. The flow holds the port registers at their
 pins and fixes the macros. The other logic of each unit is placed where
 the placer puts it, so the units' x ranges in this plan are those that the
 floorplan intends, and only the stations with a pin limit are held to a
@@ -97,7 +102,8 @@ Run                                    Layers
 horizontal, in a logic channel         M4
 horizontal, over a macro row           M6
 vertical                               M5, M7
-feedthrough middle segment             M6 alone, straight across
+feedthrough middle segment             M6 over the west row, M4 and M6
+                                       above the slices (section 5)
 pin access at either end of a net      any, up to 5 um for each pin of
                                        the net (``access_um``)
 =====================================  ==================================
@@ -234,7 +240,7 @@ Segment            Path         From                                  To        
 ``wb_cross2``      writeback    ``wb_station2``                       ``wb_station3``                         1      M4 to M7  west
 ``wb_arrive``      writeback    ``wb_station3``                       ``wb_buffer``                           6      M4 to M7  into the ingest
 ``ft_in``          feedthrough  ``ft_in_valid``, ``ft_in_data`` pins  ``ft_west``                             1      M4 to M7  west pins, under 20 um
-``ft_mid``         feedthrough  ``ft_west``                           ``ft_east``                             1      M6        straight across, about 390 um
+``ft_mid``         feedthrough  ``ft_west``                           ``ft_east``                             1      M4 to M7  over the west row, round the slices
 ``ft_out``         feedthrough  ``ft_east``                           ``ft_out_valid``, ``ft_out_data`` pins  1      M4 to M7  east pins, under 20 um
 =================  ===========  ====================================  ======================================  =====  ========  =================================
 
@@ -245,14 +251,46 @@ pins use both layers of their edge.
 5. Feedthrough middle segment
 =============================
 
-On the present outline the middle segment runs from a west stage within
-20 um of the west edge to an east stage within 20 um of the east edge,
-about 390 um. Each bit keeps the height of its pins (y 4.0 to 62.0 um, at
-a pitch of 0.23 um), so it runs straight on M6. The 258 bits need 258 of
-the 906 M6 tracks (64 nm pitch) in that height, of which the M6 power
-straps take some. The segment crosses the south macro row twice
-(x 40.16 to 155.88 um and 243.44 to 289.16 um), and its repeaters stand in
-the channels of section 1.2, at most 115.7 um apart over the macros.
+The middle segment runs from the west stage, within 20 um of the west
+edge, to the east stage, within 20 um of the east edge. Both stages stand
+at the height of their pins (y 4.0 to 62.0 um, 0.23 um apart), which is
+also the height of the south macro row. Straight across, the segment
+would cross the row twice, on M6, the only horizontal layer over a macro.
+Over the west row (x 49.59 to 179.07 um) it meets little other traffic.
+Over the scheduler's two slices (x 293.56 to 340.03 um) the scheduler's
+own buses to the slices and from the eligibility list cross on M6 too:
+in run R10, after three global-route passes, 816 nets crossed x = 300 um
+below the slices' top edge, 258 of them this segment, and the area over
+the first slice held 1,715 units of overflow. The router's extra passes
+then pushed the excess round the corners of the channel beside that
+slice and left 74 overflowed edges there, with 14% more wire than R8.
+
+So the segment is led round the slices. Each east-stage input (the 257
+``east_data_n`` registers and ``east_valid``) passes two BUFx4 buffers,
+``waypoint_N_0`` and ``waypoint_N_1``, that the placement script holds
+before global placement in two columns in the open area above the
+slices:
+
+===================  ============  ==========================================
+Waypoint             x (um)        Place
+===================  ============  ==========================================
+``waypoint_N_0``     283.0-291.0   between the last descriptor macro and the
+                                   first slice, open over the full height
+``waypoint_N_1``     343.0-354.0   between the second slice and the first
+                                   calendar macro
+===================  ============  ==========================================
+
+Both buffers of a bit stand at the same height, spread from 90 to 150 um
+in the order of the registers' pins, so the bits keep their order and
+never cross between the columns. From the west stage a bit crosses the
+west row on M6 and climbs to its first waypoint in the logic channel
+west of the slices; between the waypoints it runs on M4 or M6 over open
+rows above the slices; from the second waypoint it drops to its east
+register in the east logic channel. The repeaters between the west stage
+and the first waypoint are those that design repair inserts after global
+placement, in the channels of section 1.2. The waypoints and their
+columns are set in ``flow/gorse_pac/setup.tcl`` (``waypoint_columns``,
+``waypoint_band``) and placed by ``flow/gorse_pac/edges.tcl``.
 
 6. Measured figures
 ===================
