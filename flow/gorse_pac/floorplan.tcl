@@ -115,7 +115,11 @@ foreach {name edge height} $placed {
 # a channel (u_req_queue.g_bank[3] and u_wfq_sched.g_slice[0], 13 um
 # apart), with the eligibility list's cells packed into it. A soft
 # blockage over each such channel, between the halos, keeps global
-# placement out of it; repair and legalization may still use it.
+# placement out of it; repair and legalization may still use it. R11,
+# with the blockage over the channel alone, still left 22 of the 23
+# overflow units of its congestion report in the two corner GCells, where
+# the nets of the eligibility list's cells beside both macros turned; the
+# blockage now runs corner_reach past each corner along the macros' sides.
 foreach {name_a edge_a height_a} $placed {
   foreach {name_b edge_b height_b} $placed {
     if {$edge_a ne "north" || $edge_b ne "south" || $height_a == $height_b} {
@@ -130,8 +134,8 @@ foreach {name_a edge_a height_a} $placed {
       set x0 [expr {[$box_b xMax] + $halo_dbu}]
       set x1 [expr {[$box_a xMin] - $halo_dbu}]
     }
-    set y0 [expr {[$box_b yMax] + $halo_dbu}]
-    set y1 [expr {[$box_a yMin] - $halo_dbu}]
+    set y0 [expr {[$box_b yMax] + $halo_dbu - round($corner_reach * $dbu)}]
+    set y1 [expr {[$box_a yMin] - $halo_dbu + round($corner_reach * $dbu)}]
     if {$x1 - $x0 <= 0 || $x1 - $x0 > round($corner_channel * $dbu) || $y1 <= $y0} {
       continue
     }

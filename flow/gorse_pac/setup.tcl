@@ -58,8 +58,10 @@ set core_margin       2.16
 set site              asap7sc7p5t
 set macro_halo        2.0
 # North and south macros whose facing edges lie closer than this (um)
-# get a soft placement blockage over the channel between them
+# get a soft placement blockage over the channel between them, reaching
+# corner_reach (um) past their corners along their sides
 set corner_channel    30.0
+set corner_reach      15.0
 set tap_cell          TAPCELL_ASAP7_75t_L
 set tap_distance      25
 set pin_order         flow/gorse_pac/pins.txt
