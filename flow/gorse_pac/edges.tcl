@@ -258,10 +258,14 @@ foreach {edge ports} $edge_stages {
 # In R10 it took 258 of the 816 nets that crossed the scheduler's first
 # tall SRAM after three global-route passes, and the router left that
 # area with 1,715 units of overflow after them. Each east stage input
-# therefore passes two buffers held in the open area above the
-# scheduler's SRAMs, at heights that keep the bits in their pin order:
-# the segment climbs west of the first SRAM, crosses above both, and
-# drops east of the second.
+# therefore passes two buffers held at heights that keep the bits in
+# their pin order: the first in the logic channel below the descriptor
+# row and west of the scheduler's SRAMs, the second east of them. The
+# segment climbs to the channel west of the SRAMs, crosses above them
+# and drops east of them. R11 held the first buffers between the
+# descriptor row's last macro and the first SRAM at 90 to 150 um, so the
+# bits climbed through the gap between the two macros' corners, where
+# its global routing left 22 of its 23 overflow units.
 proc insert_waypoint {block master name pin} {
   set old [$pin getNet]
   set new [odb::dbNet_create $block ${name}_net]
@@ -287,8 +291,7 @@ if {![llength $stage_registers]} {
   error "no register matches the waypoint patterns $waypoint_registers"
 }
 
-# Band heights in register order, lowest register lowest
-lassign $waypoint_band band_low band_high
+# Heights in register order, lowest register lowest
 set ordered {}
 foreach inst $stage_registers {
   set box [$inst getBBox]
@@ -299,16 +302,15 @@ set count [llength $ordered]
 
 set columns {}
 foreach column $waypoint_columns {
-  lassign $column x_low x_high
+  lassign $column x_low x_high y_low y_high
   lappend columns [free_runs $block [expr {round($x_low * $dbu)}] [expr {round($x_high * $dbu)}] \
-    [expr {round(($band_low - 1.0) * $dbu)}] [expr {round(($band_high + 1.0) * $dbu)}]]
+    [expr {round(($y_low - 1.0) * $dbu)}] [expr {round(($y_high + 1.0) * $dbu)}]]
 }
 
 set index 0
 set worst 0.0
 foreach entry $ordered {
   set inst [lindex $entry 0]
-  set target [expr {round(($band_low + ($band_high - $band_low) * $index / double(max(1, $count - 1))) * $dbu)}]
   set pin [$inst findITerm D]
   if {$pin eq "NULL" || [$pin getNet] eq "NULL"} {
     error "[$inst getName] has no connected D pin"
@@ -318,6 +320,8 @@ foreach entry $ordered {
   set column_index [llength $columns]
   foreach runs [lreverse $columns] {
     incr column_index -1
+    lassign [lindex $waypoint_columns $column_index] x_low x_high y_low y_high
+    set target [expr {round(($y_low + ($y_high - $y_low) * $index / double(max(1, $count - 1))) * $dbu)}]
     set buffer [insert_waypoint $block $waypoint_master "waypoint_${index}_$column_index" $pin]
     set pin [$buffer findITerm [lindex $waypoint_buffer 1]]
     set width [$waypoint_master getWidth]
@@ -347,5 +351,5 @@ foreach entry $ordered {
   }
   incr index
 }
-puts [format "waypoints: %d stage inputs through %d columns, farthest %.1f um from its band height" \
+puts [format "waypoints: %d stage inputs through %d columns, farthest %.1f um from its height" \
   $count [llength $columns] $worst]

@@ -59,9 +59,11 @@ set site              asap7sc7p5t
 set macro_halo        2.0
 # North and south macros whose facing edges lie closer than this (um)
 # get a soft placement blockage over the channel between them, reaching
-# corner_reach (um) past their corners along their sides
+# corner_reach (um) past their corners along their sides. R12's 15 um
+# drew the descriptors' write data away from their macros (-118.2 ps
+# after the tree, against -17.8 ps for R11 without it).
 set corner_channel    30.0
-set corner_reach      15.0
+set corner_reach      0.0
 set tap_cell          TAPCELL_ASAP7_75t_L
 set tap_distance      25
 set pin_order         flow/gorse_pac/pins.txt
@@ -92,12 +94,13 @@ set edge_fanout       4
 set max_displacement  {1500 300}
 
 # The feedthrough's east stage inputs each pass two buffers held in these
-# columns (x ranges, um), at heights spread over the band (um) in the
-# registers' order: open area above the scheduler's tall SRAMs
-# (edges.tcl)
+# columns (x range, then the range of heights over which the bits are
+# spread in the registers' order, um; edges.tcl). The first stands in
+# the logic channel below the descriptor row, west of the scheduler's
+# tall SRAMs, so that the bits cross the gap between the two rows'
+# corners level; the second in the open area east of the SRAMs.
 set waypoint_registers {u_feedthrough.*east_data_n*_reg u_feedthrough.east_valid_reg}
-set waypoint_columns  {{283.0 291.0} {343.0 354.0}}
-set waypoint_band     {90.0 150.0}
+set waypoint_columns  {{268.0 280.0 88.5 110.0} {343.0 354.0 88.5 140.0}}
 set waypoint_buffer   {BUFx4_ASAP7_75t_L A Y}
 set setup_margin      0.0
 set place_repair_tns  20
