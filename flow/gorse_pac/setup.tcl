@@ -145,8 +145,14 @@ set clock_layers      {M4 M7}
 # and 40% of M3 to push long nets up: the router then needed all 50 of its
 # extra iterations (1 h 29 min) and left 38 overflowed edges, with 11% more
 # wire; 35% and 30% had not converged after 22. R8's 25% on every layer
-# routed without overflow in 14 min.
-set route_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
+# routed without overflow in 14 min. Over the 18 macros M1 to M4 are
+# blocked, so M6 is the only horizontal layer there and M5 and M7 the
+# only vertical ones; M6 and M7 carry no cell pins anywhere, so they keep
+# 10%. With 25% on them, R10 and R11 crossed the first scheduler slice on
+# an overfull M6 and their extra passes pushed the excess round the
+# slice's corners; on R11's tree database the router then met capacity
+# after four extra passes (1 min 37 s, 1,463,769 um) with M6 and M7 at 10%.
+set route_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.10 M7 0.10}
 
 # Share of nets, worst slack first, that global routing assigns to layers
 # by their resistance. With none, long nets stayed on M2 and M3 and setup
