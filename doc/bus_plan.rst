@@ -268,29 +268,36 @@ slice and left 74 overflowed edges there, with 14% more wire than R8.
 So the segment is led round the slices. Each east-stage input (the 257
 ``east_data_n`` registers and ``east_valid``) passes two BUFx4 buffers,
 ``waypoint_N_0`` and ``waypoint_N_1``, that the placement script holds
-before global placement in two columns in the open area above the
-slices:
+before global placement:
 
-===================  ============  ==========================================
-Waypoint             x (um)        Place
-===================  ============  ==========================================
-``waypoint_N_0``     283.0-291.0   between the last descriptor macro and the
-                                   first slice, open over the full height
-``waypoint_N_1``     343.0-354.0   between the second slice and the first
-                                   calendar macro
-===================  ============  ==========================================
+===================  ============  ============  ================================
+Waypoint             x (um)        y (um)        Place
+===================  ============  ============  ================================
+``waypoint_N_0``     268.0-280.0   88.5-110.0    logic channel below the last
+                                                 descriptor macro, west of the
+                                                 slices
+``waypoint_N_1``     343.0-354.0   88.5-140.0    east of the second slice, west
+                                                 of the first calendar macro
+===================  ============  ============  ================================
 
-Both buffers of a bit stand at the same height, spread from 90 to 150 um
-in the order of the registers' pins, so the bits keep their order and
-never cross between the columns. From the west stage a bit crosses the
-west row on M6 and climbs to its first waypoint in the logic channel
-west of the slices; between the waypoints it runs on M4 or M6 over open
-rows above the slices; from the second waypoint it drops to its east
-register in the east logic channel. The repeaters between the west stage
-and the first waypoint are those that design repair inserts after global
-placement, in the channels of section 1.2. The waypoints and their
-columns are set in ``flow/gorse_pac/setup.tcl`` (``waypoint_columns``,
-``waypoint_band``) and placed by ``flow/gorse_pac/edges.tcl``.
+In each column the bits are spread over its heights in the order of the
+east registers' pins, so they keep their order and do not cross between
+the columns. From the west stage a bit crosses the west row on M6 and
+climbs to its first waypoint in the open logic channel between the two
+rows; from there it crosses, level, the gap between the corners of
+``u_req_queue.g_bank[3]`` and ``u_wfq_sched.g_slice[0]`` and runs on M4
+or M6 over open rows above the slices; from the second waypoint it drops
+to its east register. The repeaters between the west stage and the first
+waypoint are those that design repair inserts after global placement, in
+the channels of section 1.2. The columns are set in
+``flow/gorse_pac/setup.tcl`` (``waypoint_columns``) and placed by
+``flow/gorse_pac/edges.tcl``. A first arrangement (run R11) held the first
+column inside that gap at 90 to 150 um, so every bit climbed through it,
+and global routing left its overflow at the two corners.
+
+Global routing withholds 10% of M6 and M7 and 25% of M2 to M5. Over a
+macro M6 is the only horizontal layer and M5 and M7 the only vertical
+ones, and neither M6 nor M7 carries a cell pin.
 
 6. Measured figures
 ===================

@@ -73,6 +73,19 @@ R10    edges-and-ports, clock tree  d35f0a3     133,038   -4.1       58.2%      
                                                                                  hold +5.0 ps, port registers within 41.9 ps
 R10    edges-and-ports, global      d35f0a3     133,038   not timed  58.2%       25% on every layer: 74 overflowed edges,
        route                                                                     65 of them in one macro channel; not routed
+R11    waypoints, placement         d35f0a3     120,063   -4.2       55.5%       clean checkout of 9f2933b: feedthrough
+                                                                                 waypoints, channel blockages, chain bands
+R11    waypoints, clock tree        d35f0a3     132,750   -17.8      58.1%       hold +6.5 ps, 4,483 hold buffers, port
+                                                                                 registers within 39.6 ps
+R11    waypoints, global route      d35f0a3     not kept  not timed  not kept    25 overflow units after 50 extra passes,
+                                                                                 22 in two corner GCells; stopped in repair
+R12    waypoints, placement         d35f0a3     120,341   -3.2       55.6%       clean checkout of d23ff30: blockages 15 um
+                                                                                 past the corners
+R12    waypoints, clock tree        d35f0a3     133,166   -118.2     58.2%       descriptors' write data pushed away;
+                                                                                 stopped in global routing
+R11b   waypoints, global route      d35f0a3     133,243   0.0        58.2%       R11's tree database, 10% withheld on M6 and
+                                                                                 M7: no overflow after 5 extra passes, hold
+                                                                                 +8.0 ps, 1,455,635 um
 =====  ===========================  ==========  ========  =========  ==========  ==========================================
 
 The records are named ``<date>-<record>.rst``. R2's sign-off figures are

@@ -31,9 +31,24 @@ whose tree stage ran at ebc62f4: setup at SS +2.5 ps after placement and
 -4.1 ps (TNS -9.9 ps) after the tree, hold +5.0 ps, every port's registers
 within 41.9 ps of the mean clock arrival, 133,038 cells
 (`runs/2026-12-25-edges-and-ports.rst`). Its global routing left 74
-overflowed edges, 65 of them in the channel between the top macro row and
-the scheduler's tall SRAM `g_slice[0]`, so it has not been routed in
-detail; the channel is to be opened in the floorplan first. Neither
+overflowed edges: the feedthrough's middle segment, now that both stages
+stand at their pins, crossed the scheduler's tall SRAMs on M6 with the
+scheduler's own buses. The segment now climbs round them through two
+held waypoint buffers a bit, and soft blockages keep logic out of the
+channels at the macro corners (`runs/2026-12-25-waypoints.rst`). Run R11
+(clean checkout of 9f2933b) took the nets over the first slice from 816
+to 658, none of them the feedthrough's, and left 25 units of global-route
+overflow, 22 of them in the two corner GCells of one channel, where every
+feedthrough bit climbed to its first waypoint. Global routing now
+withholds 10% of M6 and M7 (25% before), the only layers above M4 over
+the macros, neither of which carries a cell pin. Run R11b, R11's global
+routing again with that setting, met capacity after five extra passes
+with 1,455,635 um of wire, and its repairs ended at setup 0.0 ps (TNS 0)
+and hold +8.0 ps on 133,243 cells. R11b's stages up to the tree come from
+9f2933b, so it is not a clean run of the present flow; R13, a clean
+checkout of 306a208 that took e3c26c9 before its global routing, moves the
+first waypoints out of that channel. Neither has been routed in detail.
+Neither
 freeze is signed off. The last full
 sign-off run, R3, was made on the freeze 6bd80ba and gave SIGNOFF FAIL
 with setup missed by 206.4 ps at SS. The layout picture is R8's routed
@@ -76,7 +91,8 @@ and the gates keep the block far above the estimate.
 The targets are the specification's. Bench figures come from `make
 function` on d35f0a3. Placement figures are R4's, on the previous freeze
 c999365, at SS with 5% OCV and 35 ps setup uncertainty, from the flow's own
-timing. Routed and sign-off figures are the sign-off command's on R8,
+timing; global-route figures of the present freeze are R11b's, from the
+same timing with global-route parasitics. Routed and sign-off figures are the sign-off command's on R8,
 the routed block of c999365 before any ECO round, in both modes at every
 corner (`signoff run --record` on a checkout of d56f506).
 
@@ -91,9 +107,9 @@ corner (`signoff run --record` on a checkout of d56f506).
 | Coverage | 90% of lines and branches | 99.6% of lines, 98.5% of branches on d35f0a3 | `make function` |
 | Setup slack, placed, func at SS | about -60 ps before the tree | -7.4 ps, TNS -0.26 ns | R4 |
 | Setup slack, after the clock tree | | -7.4 ps, TNS -0.07 ns | R4 |
-| Setup slack, global route | about -25 ps | -4.2 ps, TNS -4.7 ps (R4c); +0.4 ps before hold cells were allowed on the pin nets (R4) | R4c |
-| Hold slack, global route | at least 0 | -1.1 ps (R4c); -40.6 ps with the pin nets held free of cells (R4) | R4c |
-| Global routing overflow | none | none on the previous freeze (R4c, R7); 74 overflowed edges on the present freeze (R10), 65 in one macro channel | R10 |
+| Setup slack, global route | about -25 ps | 0.0 ps, TNS 0 on the present freeze (R11b: R11's tree database of 9f2933b, global route at e3c26c9); -4.2 ps, TNS -4.7 ps on the previous freeze (R4c) | R11b |
+| Hold slack, global route | at least 0 | +8.0 ps on the present freeze (R11b); -1.1 ps on the previous freeze (R4c) | R11b |
+| Global routing overflow | none | none on the previous freeze (R4c, R7); on the present freeze 74 units (R10), 25 with the feedthrough led round the scheduler's SRAMs (R11), none once M6 and M7 kept 90% of their capacity (R11b) | R11, R11b |
 | Setup slack, routed, func at SS | at least 0 | -37.2 ps on 98 of 39,022 endpoints, TNS -0.74 ns, no ECO round (R3: -206.4 ps) | R8 |
 | Hold slack, routed | at least 0 | -10.2 ps at FF on 5 endpoints, -2.5 ps at TT on 1, no ECO round | R8 |
 | Slew | 320 ps | 99 pins over at SS, worst 375.6 ps; 7 at TT, 3 at FF; no ECO round | R8 |
@@ -198,11 +214,11 @@ present RTL replaces it.
 
 | Item | State |
 |---|---|
-| Routed runs | R8 routed the previous freeze (c999365) in detail with no violation (R7's database); the views, the sign-off command after an ECO round and the own scripts have not run on it. The present freeze, d35f0a3, was placed in R9 (to the tree stage, `runs/2026-12-25-edges-and-ports.rst`), whose global routing left overflow with the layer settings then tried; R10 repeats it from a clean checkout of ae80863 and has not been routed in detail |
-| Bus plan | `bus_plan.py` fails 14 of 58 items on R8's routed block with the plan corrected for the present RTL's register names (it failed 17 with the old plan): the feedthrough stages lie up to 315 um (east) and 54 um (west) from their pins, nine `ft_out` nets carry dead repeater chains left by scan stitching, and long-segment nets run partly below M4 (`ft_mid`, `gnt_out`, `cpl_in` and others). On R9's placed database every station count matches and every stage lies within 4.6 um of its pins; the flow now removes the dead chains. No routed database of the present freeze has been checked, and the layer items are expected to stay open, since global routing with more capacity withheld on M2 and M3 overflowed (R9) |
+| Routed runs | R8 routed the previous freeze (c999365) in detail with no violation (R7's database); the views, the sign-off command after an ECO round and the own scripts have not run on it. The present freeze, d35f0a3, was placed in R9, R10, R11 and R12 (`runs/2026-12-25-edges-and-ports.rst`, `runs/2026-12-25-waypoints.rst`); R10 and R11 left global-route overflow, R12 was stopped after a tree stage at -118.2 ps, and R11b, R11's tree database routed globally with 10% withheld on M6 and M7, has no overflow, setup 0.0 ps and hold +8.0 ps; none of them has been routed in detail. R13, a clean checkout of the present flow, was started |
+| Bus plan | `bus_plan.py` fails 14 of 58 items on R8's routed block with the plan corrected for the present RTL's register names (it failed 17 with the old plan): the feedthrough stages lie up to 315 um (east) and 54 um (west) from their pins, nine `ft_out` nets carry dead repeater chains left by scan stitching, and long-segment nets run partly below M4 (`ft_mid`, `gnt_out`, `cpl_in` and others). On R9's placed database every station count matches and every stage lies within 4.6 um of its pins; the flow now removes the dead chains. The middle feedthrough segment is now led round the scheduler's tall SRAMs through two held waypoint buffers a bit (Gorse-PAC Bus Plan, section 5); in R11's global routing none of its nets crossed the first SRAM. No routed database of the present freeze has been checked, and the layer items are expected to stay open, since global routing with more capacity withheld on M2 and M3 overflowed (R9) |
 | ECO round | not completed on a routed block. On R8 (six threads) its one full pass in clips of 14 GCells took about 95 min at a peak of 30.0 GB and left 4,267 violations, and the first marker pass stopped on an SE pin without an access point (DRT-1231) beside a new cell; new and resized cells now keep a site clear on each side. A dry run of the present round on R8 removed 109 dead buffers, buffered 348 bare ports, brought the port registers within the window, and held 133,080 cells with 1,350 nets to reroute. It runs under the C library's allocator, since under jemalloc it stopped with a segmentation fault at its first buffer insertion |
 | Router memory and time | R8: 42.7 GB peak on 12 threads, 4 h 45 min, on a 47.2 GB machine, with 3.4 GB left at the worst batch; a 32 GB swap file was switched on as a guard (at most 0.10 GB used), which no committed file makes. The route stage now leaves out the third full pass (67 min on R8 for 8,068 to 6,121 violations). Clips of 14 GCells took about 95 min for one pass on six threads in the ECO round on R8, so they were not taken into the route stage; its peak stays that of R8's largest batch, with about 4.5 GB of headroom, which is not safe |
-| Hold | -4.2 ps at global route (R7); -13.5 ps at FF routed (R3); R4c's -1.1 ps came once hold repair was allowed a delay cell beside the west feedthrough registers. R9's tree stage left -61.9 ps on scan hops from clock-gated registers to free-tree registers clocked up to 118 ps later at FF, with no shared clock path to take pessimism back; R10's tree stage, with the fixed port clock round, reached +5.0 ps with 4,562 hold buffers. A trial on R9's database that orders each chain in 10 ps bands of clock arrival, latest first, removed all 216 hops of over 50 ps and reached +10.0 ps with 687 fewer hold cells; it is not in the flow, since it would change R10's tree stage. The dont-use pattern `*xp*` also bars the HB delay cells from hold repair |
+| Hold | -4.2 ps at global route (R7); -13.5 ps at FF routed (R3); R4c's -1.1 ps came once hold repair was allowed a delay cell beside the west feedthrough registers. R9's tree stage left -61.9 ps on scan hops from clock-gated registers to free-tree registers clocked up to 118 ps later at FF. The tree stage now regroups each chain in 10 ps bands of clock arrival at FF, latest first (tried on R9's database: +10.0 ps with 687 fewer hold cells); R11's tree stage, the first with it, reached +6.5 ps with 4,483 hold buffers (R10, without it: +5.0 ps, 4,562). The dont-use pattern `*xp*` also bars the HB delay cells from hold repair |
 | Clock slew | 65.2 ps at TT on 5 of 18,506 register pins on R8 (R3: 82.1 ps on 19). All five hang on one BUFx16f leaf of a gated tree with 122 um of wire, whose driver switches in 18.5 ps, so a stronger driver would not help. The ECO round now moves clock pins over 64 ps at SS (60 ps at TT, from R8's SS-to-TT ratio of 1.068 to 1.098) onto a buffer of their own; on R8's final database it moved those five pins. Not yet measured on a routed block |
 | Workload power with the gates | 110.8 mW on R8 (c999365, 54% of registers gated, sign-off command's power check from a bench activity run without cell delays, SRAM power only as Liberty states it) against R3's 126.1 mW before the gates; the two runs differ in more than the gates, so the saving is not the gates' alone |
 | Request rate while the calendar's push queue is full | one request in 3.1 and in 4.3 cycles in the two push bursts of the `calendar` run on d35f0a3 (192 activations in 595 and 826 cycles), against one in two; printed by the bench, not failed |
