@@ -241,7 +241,7 @@ present RTL replaces it.
 | Full sign-off run from a clean checkout | R3, `make signoff ECO_ROUNDS=0` on the freeze 6bd80ba: every check ran in both modes at every corner (verdict SIGNOFF FAIL, figures in `runs/signoff.csv`); lock, size, structure, design, bench, coverage, equiv, gatesim, lvs, placement, crossings, power, rtl, drc, mutants, parasitics, corners, exceptions, sdc, constrained, grid, ir, macros, routing and goals pass |
 | Routing rules, DRC and LVS | pass on R3. The final database had been written after an extraction, which drops the router's patches (R2); it is now written before |
 | Scan shift on the final netlist | 17 chains, 18,418 scan flops, longest 1,146 (R3, `make own-checks`) |
-| Floorplan and scan rules | `scripts/check_floorplan.tcl` passes on R4's globally placed database, the 5:2 die included; `signoff run --early` passes on it |
+| Floorplan and scan rules | `scripts/check_floorplan.tcl` passes on R13's globally placed database (306a208), the 5:2 die, 18 macros, 810 pins and 17 chains of 18,500 scan flops included, and `signoff run --early` passes on it (4 checks); both passed on R11's too |
 | Four-state reset check | `make xcheck` passes |
 | Model tests and bench vectors | `make test` and `gen_vectors.py --check` pass |
 | Hand-off views | `make views`: GDS, LEF, netlist, both modes' SDC, and a timing model and SPEF for each corner, each corner in a session of its own (written for R3) |
