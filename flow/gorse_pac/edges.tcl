@@ -258,14 +258,12 @@ foreach {edge ports} $edge_stages {
 # In R10 it took 258 of the 816 nets that crossed the scheduler's first
 # tall SRAM after three global-route passes, and the router left that
 # area with 1,715 units of overflow after them. Each east stage input
-# therefore passes two buffers held at heights that keep the bits in
-# their pin order: the first in the logic channel below the descriptor
-# row and west of the scheduler's SRAMs, the second east of them. The
-# segment climbs to the channel west of the SRAMs, crosses above them
-# and drops east of them. R11 held the first buffers between the
-# descriptor row's last macro and the first SRAM at 90 to 150 um, so the
-# bits climbed through the gap between the two macros' corners, where
-# its global routing left 22 of its 23 overflow units.
+# therefore passes two buffers held in the open area above the
+# scheduler's SRAMs, at heights that keep the bits in their pin order:
+# the segment climbs west of the first SRAM, crosses above both, and
+# drops east of the second. The climb passes between the corners of the
+# last descriptor macro and the first SRAM, which global routing meets
+# once M6 and M7 keep 90% of their capacity (setup.tcl).
 proc insert_waypoint {block master name pin} {
   set old [$pin getNet]
   set new [odb::dbNet_create $block ${name}_net]

@@ -95,12 +95,14 @@ set max_displacement  {1500 300}
 
 # The feedthrough's east stage inputs each pass two buffers held in these
 # columns (x range, then the range of heights over which the bits are
-# spread in the registers' order, um; edges.tcl). The first stands in
-# the logic channel below the descriptor row, west of the scheduler's
-# tall SRAMs, so that the bits cross the gap between the two rows'
-# corners level; the second in the open area east of the SRAMs.
+# spread in the registers' order, um; edges.tcl), in the open area above
+# the scheduler's tall SRAMs. R13 moved the first column below the
+# descriptor row (x 268 to 280 um, 88.5 to 110 um): it routed globally
+# without overflow too, but ended global routing at -241.2 ps on the
+# descriptors' write data, with 5,472 hold buffers in the tree stage,
+# where these columns (R11b) ended at 0.0 ps with 4,483.
 set waypoint_registers {u_feedthrough.*east_data_n*_reg u_feedthrough.east_valid_reg}
-set waypoint_columns  {{268.0 280.0 88.5 110.0} {343.0 354.0 88.5 140.0}}
+set waypoint_columns  {{283.0 291.0 90.0 150.0} {343.0 354.0 90.0 150.0}}
 set waypoint_buffer   {BUFx4_ASAP7_75t_L A Y}
 set setup_margin      0.0
 set place_repair_tns  20
