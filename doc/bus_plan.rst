@@ -273,27 +273,28 @@ before global placement:
 ===================  ============  ============  ================================
 Waypoint             x (um)        y (um)        Place
 ===================  ============  ============  ================================
-``waypoint_N_0``     268.0-280.0   88.5-110.0    logic channel below the last
-                                                 descriptor macro, west of the
-                                                 slices
-``waypoint_N_1``     343.0-354.0   88.5-140.0    east of the second slice, west
+``waypoint_N_0``     283.0-291.0   90.0-150.0    between the last descriptor
+                                                 macro and the first slice, open
+                                                 over the full height
+``waypoint_N_1``     343.0-354.0   90.0-150.0    east of the second slice, west
                                                  of the first calendar macro
 ===================  ============  ============  ================================
 
 In each column the bits are spread over its heights in the order of the
 east registers' pins, so they keep their order and do not cross between
-the columns. From the west stage a bit crosses the west row on M6 and
-climbs to its first waypoint in the open logic channel between the two
-rows; from there it crosses, level, the gap between the corners of
-``u_req_queue.g_bank[3]`` and ``u_wfq_sched.g_slice[0]`` and runs on M4
-or M6 over open rows above the slices; from the second waypoint it drops
-to its east register. The repeaters between the west stage and the first
+the columns. From the west stage a bit crosses the west row on M6, runs
+in the logic channel to the gap between ``u_req_queue.g_bank[3]`` and
+``u_wfq_sched.g_slice[0]``, climbs in it to its first waypoint, crosses
+above the slices on M4 or M6 and drops from its second waypoint to its
+east register. The repeaters between the west stage and the first
 waypoint are those that design repair inserts after global placement, in
 the channels of section 1.2. The columns are set in
 ``flow/gorse_pac/setup.tcl`` (``waypoint_columns``) and placed by
-``flow/gorse_pac/edges.tcl``. A first arrangement (run R11) held the first
-column inside that gap at 90 to 150 um, so every bit climbed through it,
-and global routing left its overflow at the two corners.
+``flow/gorse_pac/edges.tcl``. With 25% of every layer withheld, global
+routing left overflow at the gap's two corners (run R11); with 10% on M6
+and M7 it met capacity (R11b). A first column below the descriptor row
+(x 268 to 280 um, 88.5 to 110 um, run R13) also met capacity but left the
+descriptors' write data at -241.2 ps after global routing.
 
 Global routing withholds 10% of M6 and M7 and 25% of M2 to M5. Over a
 macro M6 is the only horizontal layer and M5 and M7 the only vertical

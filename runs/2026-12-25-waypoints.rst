@@ -218,7 +218,34 @@ R13 is a clean checkout of 306a208 with R11's synthesis, which took
 e3c26c9 (a change to the global-routing settings alone) before its
 global-route stage began, on 12 threads.
 
-.. R13-RESULT
+Its global placement took 1,905 s, and check_floorplan.tcl and
+``signoff run --early`` (4 checks) pass on it. Its global routing met
+capacity after nine extra passes (13 min 01 s) with 1,509,791 um. Setup
+repair then took the worst fifth of 1,475 failing endpoints from -143.5 ps
+to -0.02 ps, but after hold repair, legalization and incremental routing
+two paths into the descriptors' write data stood at -241.2 ps
+(``u_req_queue.g_rmw[1].g_word[0].u_gate`` to ``g_bank[1]``) and -132.1 ps
+(``rmw_held[2]`` to ``g_bank[2]``):
+
+==============================  ===================  ===================
+Figure                          R11b                 R13
+==============================  ===================  ===================
+Setup at SS placed              -4.2 ps (R11)        -6.5 ps, TNS -13.0
+Setup at SS after the tree      -17.8 ps (R11)       -116.8 ps, TNS -1,817
+Hold buffers in the tree stage  4,483 (R11)          5,472
+Extra global-route passes       5                    9
+Wire after global routing       1,455,635 um         1,509,791 um
+Cells after global routing      133,243              134,732
+Setup at SS, global route       0.0 ps, TNS 0        -241.2 ps, TNS -426.8
+Hold, global route              +8.0 ps              +8.8 ps
+Port registers, worst offset    58.4 ps (ft)         36.5 ps (ft)
+==============================  ===================  ===================
+
+With both layouts free of overflow once M6 and M7 keep 90% of their
+capacity, R11's waypoint columns gave the better placement, and 9944a53
+puts them back. Up to the tree stage the flow at 9944a53 takes the same
+columns, blockages and settings as 9f2933b; it has not been rerun from a
+clean checkout. R11b's database is the one to route; R13 is not routed.
 
 7. Not run
 ==========

@@ -86,6 +86,10 @@ R12    waypoints, clock tree        d35f0a3     133,166   -118.2     58.2%      
 R11b   waypoints, global route      d35f0a3     133,243   0.0        58.2%       R11's tree database, 10% withheld on M6 and
                                                                                  M7: no overflow after 5 extra passes, hold
                                                                                  +8.0 ps, 1,455,635 um
+R13    waypoints, clock tree        d35f0a3     134,360   -116.8     not kept    clean checkout of 306a208: first waypoints
+                                                                                 below the descriptor row; 5,472 hold buffers
+R13    waypoints, global route      d35f0a3     134,732   -241.2     58.4%       no overflow after 9 extra passes; two paths
+                                                                                 into the descriptors' write data; not routed
 =====  ===========================  ==========  ========  =========  ==========  ==========================================
 
 The records are named ``<date>-<record>.rst``. R2's sign-off figures are

@@ -44,10 +44,13 @@ withholds 10% of M6 and M7 (25% before), the only layers above M4 over
 the macros, neither of which carries a cell pin. Run R11b, R11's global
 routing again with that setting, met capacity after five extra passes
 with 1,455,635 um of wire, and its repairs ended at setup 0.0 ps (TNS 0)
-and hold +8.0 ps on 133,243 cells. R11b's stages up to the tree come from
-9f2933b, so it is not a clean run of the present flow; R13, a clean
-checkout of 306a208 that took e3c26c9 before its global routing, moves the
-first waypoints out of that channel. Neither has been routed in detail.
+and hold +8.0 ps on 133,243 cells. R13, a clean checkout with the first
+waypoints moved out of that channel (306a208), also routed globally
+without overflow but ended at -241.2 ps on the descriptors' write data, so
+9944a53 puts R11's waypoint columns back. The flow up to the tree stage
+now takes the same columns, blockages and settings as 9f2933b (not rerun
+from a clean checkout), and R11b is the database to route in detail. None of these
+runs has been routed in detail.
 Neither
 freeze is signed off. The last full
 sign-off run, R3, was made on the freeze 6bd80ba and gave SIGNOFF FAIL
@@ -214,7 +217,7 @@ present RTL replaces it.
 
 | Item | State |
 |---|---|
-| Routed runs | R8 routed the previous freeze (c999365) in detail with no violation (R7's database); the views, the sign-off command after an ECO round and the own scripts have not run on it. The present freeze, d35f0a3, was placed in R9, R10, R11 and R12 (`runs/2026-12-25-edges-and-ports.rst`, `runs/2026-12-25-waypoints.rst`); R10 and R11 left global-route overflow, R12 was stopped after a tree stage at -118.2 ps, and R11b, R11's tree database routed globally with 10% withheld on M6 and M7, has no overflow, setup 0.0 ps and hold +8.0 ps; none of them has been routed in detail. R13, a clean checkout of the present flow, was started |
+| Routed runs | R8 routed the previous freeze (c999365) in detail with no violation (R7's database); the views, the sign-off command after an ECO round and the own scripts have not run on it. The present freeze, d35f0a3, was placed in R9, R10, R11 and R12 (`runs/2026-12-25-edges-and-ports.rst`, `runs/2026-12-25-waypoints.rst`); R10 and R11 left global-route overflow, R12 was stopped after a tree stage at -118.2 ps, and R11b, R11's tree database routed globally with 10% withheld on M6 and M7, has no overflow, setup 0.0 ps and hold +8.0 ps; none of them has been routed in detail. R13, a clean checkout of 306a208 with the first waypoints moved, ended global routing at -241.2 ps and is not routed; 9944a53 restores R11's columns |
 | Bus plan | `bus_plan.py` fails 14 of 58 items on R8's routed block with the plan corrected for the present RTL's register names (it failed 17 with the old plan): the feedthrough stages lie up to 315 um (east) and 54 um (west) from their pins, nine `ft_out` nets carry dead repeater chains left by scan stitching, and long-segment nets run partly below M4 (`ft_mid`, `gnt_out`, `cpl_in` and others). On R9's placed database every station count matches and every stage lies within 4.6 um of its pins; the flow now removes the dead chains. The middle feedthrough segment is now led round the scheduler's tall SRAMs through two held waypoint buffers a bit (Gorse-PAC Bus Plan, section 5); in R11's global routing none of its nets crossed the first SRAM. No routed database of the present freeze has been checked, and the layer items are expected to stay open, since global routing with more capacity withheld on M2 and M3 overflowed (R9) |
 | ECO round | not completed on a routed block. On R8 (six threads) its one full pass in clips of 14 GCells took about 95 min at a peak of 30.0 GB and left 4,267 violations, and the first marker pass stopped on an SE pin without an access point (DRT-1231) beside a new cell; new and resized cells now keep a site clear on each side. A dry run of the present round on R8 removed 109 dead buffers, buffered 348 bare ports, brought the port registers within the window, and held 133,080 cells with 1,350 nets to reroute. It runs under the C library's allocator, since under jemalloc it stopped with a segmentation fault at its first buffer insertion |
 | Router memory and time | R8: 42.7 GB peak on 12 threads, 4 h 45 min, on a 47.2 GB machine, with 3.4 GB left at the worst batch; a 32 GB swap file was switched on as a guard (at most 0.10 GB used), which no committed file makes. The route stage now leaves out the third full pass (67 min on R8 for 8,068 to 6,121 violations). Clips of 14 GCells took about 95 min for one pass on six threads in the ECO round on R8, so they were not taken into the route stage; its peak stays that of R8's largest batch, with about 4.5 GB of headroom, which is not safe |
