@@ -76,24 +76,6 @@ foreach {edge share_from share_to master owner} $macro_groups {
 }
 
 # ======================================================================
-# Opposite edges
-# ======================================================================
-# A tall macro across from a short one leaves too narrow a channel for
-# the logic between them.
-foreach {name_a edge_a height_a} $placed {
-  foreach {name_b edge_b height_b} $placed {
-    if {$edge_a ne "north" || $edge_b ne "south" || $height_a == $height_b} {
-      continue
-    }
-    set box_a [[$block findInst $name_a] getBBox]
-    set box_b [[$block findInst $name_b] getBBox]
-    if {[$box_a xMin] < [$box_b xMax] && [$box_b xMin] < [$box_a xMax]} {
-      error "$name_a ($height_a um) and $name_b ($height_b um) share an x range"
-    }
-  }
-}
-
-# ======================================================================
 # Halos and keep-outs
 # ======================================================================
 # Each macro gets a halo, and a hard placement blockage over the halo.
@@ -109,6 +91,12 @@ foreach {name edge height} $placed {
   $inst setPlacementStatus FIRM
 }
 
+# ======================================================================
+# Opposite edges
+# ======================================================================
+# A tall macro across from a short one leaves too narrow a channel for
+# the logic between them, so no two share an x range.
+#
 # Where a north macro ends near a south macro of the other height, the
 # logic channel between the two rows turns round their corners. R10 left
 # 65 of its 74 overflowed global-route edges at the two corners of such
@@ -118,8 +106,9 @@ foreach {name edge height} $placed {
 # placement out of it; repair and legalization may still use it. R11,
 # with the blockage over the channel alone, still left 22 of the 23
 # overflow units of its congestion report in the two corner GCells, where
-# the nets of the eligibility list's cells beside both macros turned; the
-# blockage now runs corner_reach past each corner along the macros' sides.
+# the nets of the eligibility list's cells beside both macros turned.
+# corner_reach (setup.tcl) runs the blockage past the corners along the
+# macros' sides; R12 tried 15 um.
 foreach {name_a edge_a height_a} $placed {
   foreach {name_b edge_b height_b} $placed {
     if {$edge_a ne "north" || $edge_b ne "south" || $height_a == $height_b} {
@@ -127,6 +116,9 @@ foreach {name_a edge_a height_a} $placed {
     }
     set box_a [[$block findInst $name_a] getBBox]
     set box_b [[$block findInst $name_b] getBBox]
+    if {[$box_a xMin] < [$box_b xMax] && [$box_b xMin] < [$box_a xMax]} {
+      error "$name_a ($height_a um) and $name_b ($height_b um) share an x range"
+    }
     if {[$box_a xMax] <= [$box_b xMin]} {
       set x0 [expr {[$box_a xMax] + $halo_dbu}]
       set x1 [expr {[$box_b xMin] - $halo_dbu}]
