@@ -174,18 +174,19 @@ floorplan check, and `signoff run --early` on the globally placed database.
 | `make formal` | the equivalence proofs of faults that no port can see (`tests/formal/prove.py`); 11 to 14 minutes, so `make ci` leaves it out |
 | `make picture` | the layout picture in `runs/` |
 
-CI took 89.6 minutes (5,375 s) on d39521b with eight threads, beside two
-flow runs on the same machine, and passed. The aim of 20 minutes is missed
-because global placement of the synthesized cells takes about half of it
-(2,797 s there) and `make function` with the push bench and its mutants
-about 20 minutes (1,157 s for the mutants). The model tests took 383 s,
-of which the skewed burst's two bench builds take about 3 minutes,
-synthesis 283 s, floorplan, scan and power grid 4 minutes, and
-`signoff run --early` about 7. The proofs of `make formal` (12 to 14
-minutes) are not part of CI. The commits after d39521b change the views
-read-back and its test, the global-routing setting, the tree and ECO
-stages and documents. Of these, CI runs only the read-back's test, which
-passes on a clean clone (6 passed, 44 s).
+CI took 82.5 minutes (4,952 s) on 859303b with eight threads, in a clean
+clone with an empty home, alone on the machine, and passed. The aim of 20
+minutes is missed because global placement of the synthesized cells takes
+about half of it (2,538 s there) and `make function` with the push bench
+and its mutants about 20 minutes (1,069 s for the mutants). The model
+tests took 330 s, of which the skewed burst's two bench builds take about
+3 minutes, synthesis 281 s, floorplan, scan and power grid about 3.5
+minutes, and `signoff run --early` about 8. Its global placement report
+and worst paths are the same as those of run R11 (9f2933b, 12 threads).
+The proofs of `make formal` (12 to 14 minutes) are not part of CI. The
+one commit after 859303b that CI reads, b8e0edf, folds two loops of the
+floorplan script into one; the floorplan stage then gave the same log and
+report on R11's synthesis.
 
 `build/` holds every result and can be removed at any time. Each stage
 runs again only when the content of its inputs changes. Every stage takes
