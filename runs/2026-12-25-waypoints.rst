@@ -244,8 +244,9 @@ Port registers, worst offset    58.4 ps (ft)         36.5 ps (ft)
 With both layouts free of overflow once M6 and M7 keep 90% of their
 capacity, R11's waypoint columns gave the better placement, and 9944a53
 puts them back. Up to the tree stage the flow at 9944a53 takes the same
-columns, blockages and settings as 9f2933b; it has not been rerun from a
-clean checkout. R11b's database is the one to route; R13 is not routed.
+columns, blockages and settings as 9f2933b, and CI's clean checkout of
+859303b (eight threads) gave a global placement report and worst paths
+equal to R11's; the later stages were not rerun. R11b's database is the one to route; R13 is not routed.
 
 7. Not run
 ==========

@@ -48,8 +48,9 @@ and hold +8.0 ps on 133,243 cells. R13, a clean checkout with the first
 waypoints moved out of that channel (306a208), also routed globally
 without overflow but ended at -241.2 ps on the descriptors' write data, so
 9944a53 puts R11's waypoint columns back. The flow up to the tree stage
-now takes the same columns, blockages and settings as 9f2933b (not rerun
-from a clean checkout), and R11b is the database to route in detail. None of these
+now takes the same columns, blockages and settings as 9f2933b; CI's clean
+checkout of 859303b gave the same global placement report as R11. R11b is
+the database to route in detail. None of these
 runs has been routed in detail.
 Neither
 freeze is signed off. The last full
