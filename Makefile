@@ -207,6 +207,10 @@ model:
 xcheck:
 	$(PYTHON) scripts/reset_xcheck.py
 
+# No asynchronous reset in the enable cone of a clock gate
+check-gates:
+	yosys -q -c scripts/check_gate_enables.tcl
+
 # Proofs that a fault no port can see changes no output. They take 11 to
 # 14 minutes, so CI leaves them out.
 formal:
@@ -217,6 +221,7 @@ ci: test
 	$(PYTHON) model/gen_vectors.py --check
 	$(MAKE) function
 	$(MAKE) xcheck
+	$(MAKE) check-gates
 	$(MAKE) ci-flow
 	$(MAKE) early
 

@@ -122,8 +122,17 @@ module gpac_ahb_bridge
                         || !mapped
                         || !core_ready_sync;
 
-  // Our own data phase must have ended before a new address phase counts
-  assign address_phase = ahb_hsel && ahb_hready && ahb_htrans[1] && ahb_hreadyout;
+  // Our own data phase must have ended before a new address phase counts.
+  // In reset the output is forced high, and this term takes that from a
+  // flop of the reset, one edge late, because the AHB reset is asserted
+  // at any time and the term opens a clock gate.
+  logic reset_q;
+
+  always_ff @(posedge hclk) begin
+    reset_q <= !ahb_rst_n;
+  end
+
+  assign address_phase = ahb_hsel && ahb_hready && ahb_htrans[1] && (hreadyout_q || reset_q);
 
   // Handshake steps
   // A request starts only when the core half reports idle and the last

@@ -135,23 +135,19 @@ module gpac_cpl_ingest
   logic [8:0] init_step;
   logic       init_last;
   logic       init_done_q;
-  logic       init_clk;
 
   assign init_last = init_busy && (init_step == 9'(INIT_STEPS - 1));
 
-  gpac_clock_gate u_init_gate (
-    .clk     (clk),
-    .enable  (init_busy || !rst_n),
-    .scan_en (scan_en),
-    .gclk    (init_clk)
-  );
-
-  always_ff @(posedge init_clk) begin
+  // The pass registers run on the free clock. A gate could take the
+  // reset only from a flop, one edge late, because the reset is asserted
+  // at any time, and a reset of a single edge (test mode) would then miss
+  // them.
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       init_busy   <= 1'b1;
       init_step   <= '0;
       init_done_q <= 1'b0;
-    end else begin
+    end else if (init_busy) begin
       init_step <= init_step + 1'b1;
       if (init_last) begin
         init_busy   <= 1'b0;

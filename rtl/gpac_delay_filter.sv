@@ -50,21 +50,17 @@ module gpac_delay_filter
   logic       init_busy;
   logic [7:0] init_row;
   logic       init_done_q;
-  logic       init_clk;
 
-  gpac_clock_gate u_init_gate (
-    .clk     (clk),
-    .enable  (init_busy || !rst_n),
-    .scan_en (scan_en),
-    .gclk    (init_clk)
-  );
-
-  always_ff @(posedge init_clk) begin
+  // The pass registers run on the free clock. A gate could take the
+  // reset only from a flop, one edge late, because the reset is asserted
+  // at any time, and a reset of a single edge (test mode) would then miss
+  // them.
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       init_busy   <= 1'b1;
       init_row    <= '0;
       init_done_q <= 1'b0;
-    end else begin
+    end else if (init_busy) begin
       init_row <= init_row + 1'b1;
       if (init_row == 8'hFF) begin
         init_busy   <= 1'b0;
@@ -586,7 +582,7 @@ module gpac_delay_filter
 
   assign upd_valid = upd_valid_q && rst_n;
   assign smp_stall = stall_q;
-  assign dl_ack    = dl_ack_q && rst_n;
+  assign dl_ack    = dl_ack_q;
   assign dl_rdata  = dl_rdata_q;
 
   // ====================================================================

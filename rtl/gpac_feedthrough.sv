@@ -25,7 +25,6 @@ module gpac_feedthrough (
   // ====================================================================
   logic west_valid;
   logic east_valid;
-  logic east_enable;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -36,10 +35,6 @@ module gpac_feedthrough (
       east_valid <= west_valid;
     end
   end
-
-  // A beat caught in flight by a core reset is dropped, so the gate also
-  // closes in reset and the output keeps the last beat delivered.
-  assign east_enable = west_valid & rst_n;
 
   assign ft_out_valid = east_valid & port_rst_n;
 
@@ -65,9 +60,12 @@ module gpac_feedthrough (
       .gclk    (west_clk)
     );
 
+    // The east gate opens on the west valid flop alone. The core reset
+    // is asserted at any time and must not reach the gate's latch, so a
+    // beat in the west stage when the reset falls still moves east.
     gpac_clock_gate u_east_gate (
       .clk     (clk),
-      .enable  (east_enable),
+      .enable  (west_valid),
       .scan_en (scan_en),
       .gclk    (east_clk)
     );

@@ -162,10 +162,18 @@ module gpac_rate_ctrl
   // A cut at distance m cycles from the last one is allowed when m >= d,
   // so the gate is loaded with d - 1 and counts down to zero. Its clock
   // runs only while it counts, at a cut and in reset.
+  // The reset term comes from a flop, because the reset is asserted at
+  // any time and must not reach the gate's latch. The count is then
+  // held at zero one edge past the reset.
   logic hold_enable;
   logic hold_clk;
+  logic reset_q;
 
-  assign hold_enable = !cut_allowed || factor_above || !rst_n;
+  always_ff @(posedge clk) begin
+    reset_q <= !rst_n;
+  end
+
+  assign hold_enable = !cut_allowed || factor_above || reset_q;
 
   gpac_clock_gate u_hold_gate (
     .clk     (clk),
@@ -175,7 +183,7 @@ module gpac_rate_ctrl
   );
 
   always_ff @(posedge hold_clk) begin
-    if (!rst_n) begin
+    if (!rst_n || reset_q) begin
       hold <= '0;
     end else if (cut_now) begin
       hold <= (factor_delay == '0) ? '0 : factor_delay - 1'b1;

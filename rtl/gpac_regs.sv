@@ -109,7 +109,10 @@ module gpac_regs
   // ====================================================================
   // One gate per register, opened by its write and by the reset. A write
   // of RATE_MIN also opens RATE_MAX, and one of MAX_PULL opens
-  // BUCKET_DEPTH, because either can raise the other register.
+  // BUCKET_DEPTH, because either can raise the other register. The gates
+  // take the reset from a flop, one edge late, because the reset is
+  // asserted at any time and must not reach a gate's latch. Gated
+  // registers and counters therefore hold their reset one edge longer.
   localparam int CFG_TARGET_DELAY  = 0;
   localparam int CFG_INCREASE_STEP = 1;
   localparam int CFG_CUT_GAIN      = 2;
@@ -124,6 +127,14 @@ module gpac_regs
   logic [CONFIGS-1:0] config_write;
   logic [CONFIGS-1:0] config_enable;
   logic [CONFIGS-1:0] config_clk;
+  logic               reset_q;
+  logic               gated_reset;
+
+  always_ff @(posedge clk) begin
+    reset_q <= !rst_n;
+  end
+
+  assign gated_reset = !rst_n || reset_q;
 
   assign config_write[CFG_TARGET_DELAY]  = local_write && (address == ADDR_TARGET_DELAY);
   assign config_write[CFG_INCREASE_STEP] = local_write && (address == ADDR_INCREASE_STEP);
@@ -136,7 +147,7 @@ module gpac_regs
   assign config_write[CFG_TIMEOUT]       = local_write && (address == ADDR_TIMEOUT);
 
   always_comb begin
-    config_enable = config_write | {CONFIGS{!rst_n}};
+    config_enable = config_write | {CONFIGS{reset_q}};
     config_enable[CFG_RATE_MAX]     = config_enable[CFG_RATE_MAX] || config_write[CFG_RATE_MIN];
     config_enable[CFG_BUCKET_DEPTH] = config_enable[CFG_BUCKET_DEPTH] || config_write[CFG_MAX_PULL];
   end
@@ -151,7 +162,7 @@ module gpac_regs
   end
 
   always_ff @(posedge config_clk[CFG_TARGET_DELAY]) begin
-    if (!rst_n) begin
+    if (gated_reset) begin
       cfg_target_delay <= RESET_TARGET_DELAY;
     end else begin
       cfg_target_delay <= reg_wdata[15:0];
@@ -159,7 +170,7 @@ module gpac_regs
   end
 
   always_ff @(posedge config_clk[CFG_INCREASE_STEP]) begin
-    if (!rst_n) begin
+    if (gated_reset) begin
       cfg_increase_step <= RESET_INCREASE_STEP;
     end else begin
       cfg_increase_step <= reg_wdata[15:0];
@@ -167,7 +178,7 @@ module gpac_regs
   end
 
   always_ff @(posedge config_clk[CFG_CUT_GAIN]) begin
-    if (!rst_n) begin
+    if (gated_reset) begin
       cfg_cut_gain <= RESET_CUT_GAIN;
     end else begin
       cfg_cut_gain <= reg_wdata[7:0];
@@ -175,7 +186,7 @@ module gpac_regs
   end
 
   always_ff @(posedge config_clk[CFG_EWMA_GAIN]) begin
-    if (!rst_n) begin
+    if (gated_reset) begin
       cfg_ewma_gain <= RESET_EWMA_GAIN;
     end else begin
       cfg_ewma_gain <= reg_wdata[7:0];
@@ -183,7 +194,7 @@ module gpac_regs
   end
 
   always_ff @(posedge config_clk[CFG_RATE_MIN]) begin
-    if (!rst_n) begin
+    if (gated_reset) begin
       cfg_rate_min <= RESET_RATE_MIN;
     end else begin
       cfg_rate_min <= rate_min_value;
@@ -192,7 +203,7 @@ module gpac_regs
 
   // A RATE_MIN above RATE_MAX pulls RATE_MAX up with it
   always_ff @(posedge config_clk[CFG_RATE_MAX]) begin
-    if (!rst_n) begin
+    if (gated_reset) begin
       cfg_rate_max <= RESET_RATE_MAX;
     end else if (config_write[CFG_RATE_MAX]) begin
       cfg_rate_max <= rate_max_value;
@@ -202,7 +213,7 @@ module gpac_regs
   end
 
   always_ff @(posedge config_clk[CFG_BUCKET_DEPTH]) begin
-    if (!rst_n) begin
+    if (gated_reset) begin
       cfg_bucket_depth <= RESET_BUCKET_DEPTH;
     end else if (config_write[CFG_BUCKET_DEPTH]) begin
       cfg_bucket_depth <= bucket_value;
@@ -212,7 +223,7 @@ module gpac_regs
   end
 
   always_ff @(posedge config_clk[CFG_MAX_PULL]) begin
-    if (!rst_n) begin
+    if (gated_reset) begin
       cfg_max_pull <= RESET_MAX_PULL;
     end else begin
       cfg_max_pull <= max_pull_value;
@@ -220,7 +231,7 @@ module gpac_regs
   end
 
   always_ff @(posedge config_clk[CFG_TIMEOUT]) begin
-    if (!rst_n) begin
+    if (gated_reset) begin
       cfg_timeout <= RESET_TIMEOUT;
     end else begin
       cfg_timeout <= reg_wdata[15:0];
@@ -274,20 +285,20 @@ module gpac_regs
 
     gpac_clock_gate u_low_gate (
       .clk     (clk),
-      .enable  (event_q[i] || counter_clear[i] || !rst_n),
+      .enable  (event_q[i] || counter_clear[i] || reset_q),
       .scan_en (scan_en),
       .gclk    (low_clk)
     );
 
     gpac_clock_gate u_high_gate (
       .clk     (clk),
-      .enable  ((event_q[i] && low_full) || counter_clear[i] || !rst_n),
+      .enable  ((event_q[i] && low_full) || counter_clear[i] || reset_q),
       .scan_en (scan_en),
       .gclk    (high_clk)
     );
 
     always_ff @(posedge low_clk) begin
-      if (!rst_n || counter_clear[i]) begin
+      if (gated_reset || counter_clear[i]) begin
         low      <= '0;
         low_full <= 1'b0;
       end else begin
@@ -297,7 +308,7 @@ module gpac_regs
     end
 
     always_ff @(posedge high_clk) begin
-      if (!rst_n || counter_clear[i]) begin
+      if (gated_reset || counter_clear[i]) begin
         high <= '0;
       end else begin
         high <= high + 1'b1;
@@ -415,8 +426,8 @@ module gpac_regs
     end
   end
 
-  assign wt_req = weight_pending && rst_n;
-  assign dl_req = delay_pending && rst_n;
+  assign wt_req = weight_pending;
+  assign dl_req = delay_pending;
 
   // Core ready
   always_ff @(posedge clk) begin

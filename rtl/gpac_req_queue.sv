@@ -105,27 +105,27 @@ module gpac_req_queue
   // ====================================================================
   logic [7:0] init_row;
   logic       init_active;
-  logic       init_open;
-  logic       init_clk;
 
-  // The gate also opens in reset, so the pass restarts on every reset
-  assign init_open = !rst_n | !init_done_queue;
-
-  gpac_clock_gate u_init_gate (
-    .clk     (clk),
-    .enable  (init_open),
-    .scan_en (scan_en),
-    .gclk    (init_clk)
-  );
-
-  always_ff @(posedge init_clk) begin
+  // The pass registers run on the free clock, so that a reset of a single
+  // edge (test mode) restarts the pass at that edge.
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       init_row        <= '0;
       init_done_queue <= 1'b0;
-    end else begin
+    end else if (!init_done_queue) begin
       init_row        <= init_row + 8'd1;
       init_done_queue <= (init_row == 8'hFF);
     end
+  end
+
+  // The other gates of this unit take the reset from a flop, one edge
+  // late, because the reset is asserted at any time and must not reach a
+  // gate's latch. Registers behind them hold their reset one edge longer,
+  // so that a reset of a single edge (test mode) reaches them.
+  logic reset_q;
+
+  always_ff @(posedge clk) begin
+    reset_q <= !rst_n;
   end
 
   assign init_active = !init_done_queue;
@@ -149,8 +149,10 @@ module gpac_req_queue
   logic [2:0]          buf_count_next;
   logic                buf_pop;
 
+  // The pin's ready falls with the reset itself. Inside, the flop alone
+  // opens the input gates, and the reset clears what it takes.
   assign req_ready = ready_q & rst_n;
-  assign handshake = req_valid & req_ready;
+  assign handshake = req_valid & ready_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -478,7 +480,7 @@ module gpac_req_queue
     assign clear_here = clear_q & (clear_sender_q[9:5] == 5'(s));
     assign issue_here = rq_issue & (head_sender[9:5] == 5'(s));
     assign late_here  = late_set_q & (rq_sender[9:5] == 5'(s));
-    assign open       = !rst_n | clear_here | late_here
+    assign open       = reset_q | clear_here | late_here
                       | (issue_state & (head_sender[9:5] == 5'(s)));
 
     gpac_clock_gate u_gate (
@@ -490,7 +492,7 @@ module gpac_req_queue
 
     always_ff @(posedge slice_clk) begin
       for (int i = 0; i < SLICE_W; i++) begin
-        if (!rst_n) begin
+        if (!rst_n || reset_q) begin
           bits[i] <= 1'b0;
         end else begin
           if (clear_here & (clear_sender_q[4:0] == 5'(i))) begin
@@ -1591,7 +1593,7 @@ module gpac_req_queue
     act_desc   <= ra_req ? rt_next[ra_idx] : rq_desc;
   end
 
-  assign act_valid = act_valid_q & rst_n;
+  assign act_valid = act_valid_q;
 
   // ====================================================================
   // Checks

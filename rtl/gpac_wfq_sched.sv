@@ -1551,7 +1551,7 @@ module gpac_wfq_sched
     assign opq[e] = q;
   end
 
-  assign op_valid  = (opq_count != '0) & rst_n;
+  assign op_valid  = (opq_count != '0);
   assign op_retire = opq[opq_rd].retire;
   assign op_sender = opq[opq_rd].sender;
   assign op_desc   = opq[opq_rd].desc;
@@ -1580,7 +1580,7 @@ module gpac_wfq_sched
     end
   end
 
-  assign wb_valid  = (wbq_count != '0) & rst_n;
+  assign wb_valid  = (wbq_count != '0);
   assign wb_desc   = wbq_desc[wbq_rd];
   assign wb_offset = wbq_offset[wbq_rd];
 
