@@ -181,6 +181,12 @@ Clock      Edge   ``func``         ``shift``           Relation
 ``hclk``   north  2.5 ns           10 ns               any phase to ``clk``
 =========  =====  ===============  ==================  ====================================
 
+``hclk`` may stop between AHB accesses, once the data phase of the last one
+has ended. The core does not use it, and nothing waits on it between
+accesses. A transfer in the first two ``hclk`` cycles after the clock
+restarts is answered from the core state at the stop, so it gets ERROR if
+the core was then in reset or in its initialization pass.
+
 5.2 Resets
 ----------
 
@@ -206,7 +212,7 @@ Reset        Assert and release        While asserted                      First
 ===========  ========================  ==================================  ===============================================
 
 A completion of a pull granted before a core reset is dropped as stale.
-``ft_out_data`` is not reset and holds the last beat delivered. In test mode
+``ft_out_data`` is not reset (Interface Specification, section 9.1). In test mode
 the reset synchronizers are bypassed, so the tester drives both resets
 straight to the flops.
 

@@ -101,12 +101,12 @@ input bit is used.
 A transfer takes place at a rising ``clk`` edge at which valid and ready are
 both 1. ``req_ready`` and ``cpl_ready`` come from flops through the reset
 AND of section 9 and may fall at any time. A source may hold valid high while
-ready is low. ``gnt_valid`` comes from a flop through the reset AND, and
-``gnt_data`` straight from flops, with the polarity of the grant word. Outside
-a core reset a grant is never withdrawn, and
-``gnt_data`` is stable from the rise of ``gnt_valid`` until its transfer.
-``gnt_ready`` passes through one gate level into the output register's load
-enable.
+ready is low, and may also drop valid again before a transfer. ``gnt_valid``
+comes from a flop through the reset AND, and ``gnt_data`` straight from
+flops, with the polarity of the grant word. Outside a core reset a grant is
+never withdrawn, and ``gnt_data`` is stable from the rise of ``gnt_valid``
+until its transfer. ``gnt_ready`` passes through one gate level into the
+output register's load enable.
 
 2.2 Sustained rates
 -------------------
@@ -122,8 +122,11 @@ eligibility list holds (32) and the senders in the calendar all fall in one
 scheduler bank (the bank is the XOR of the ten sender bits), each grant needs
 three accesses to that bank, and grants are released at one every three
 cycles. An AHB access to a sender's ``WEIGHT`` or ``DELAY`` that has waited 8
-cycles for a free slot takes one two-cycle slot of the grant or completion
-path (section 6.2), so a host that polls ``DELAY`` back to back lowers the
+cycles for a free cycle of its memory takes one two-cycle slot from the
+traffic (section 6.2). A ``WEIGHT`` access holds the scheduler's serves and
+sender activations for that slot, so the grant path loses one slot and the
+request path can lose one. A ``DELAY`` access holds only the samples of the
+completion path, so a host that polls ``DELAY`` back to back lowers the
 completion rate by one slot for each read.
 
 3. Requests and grants
@@ -154,6 +157,10 @@ size            ceil(bytes / 64) modulo 64
 
 A message therefore gives ceil(L / M) grants. The pulls of one message are
 granted in offset order, and the messages of one sender in request order.
+The size of a pull is fixed when its sender is stamped for it (section 3.3),
+so after a write of ``MAX_PULL`` each sender's next pull may still take the
+old value. A message being pulled then goes on from the bytes of the pulls
+before it, in pulls of at most the new M.
 
 3.3 Weighted fair order
 -----------------------
@@ -189,9 +196,11 @@ stays within [``RATE_MIN``, ``RATE_MAX``] at every cycle. A token count T, in
 units of 1/256 byte, is 0 after a core reset. At every cycle the rules below
 apply in order.
 
-1. T = min(T + R, 256 x ``BUCKET_DEPTH``).
+1. T = min(T + R, 256 x ``BUCKET_DEPTH``), and no less than 0.
 2. The oldest pull of size u is released when T >= 256 x 64 x u, and T is
-   reduced by 256 x 64 x u.
+   reduced by 256 x 64 x u. A pull formed before ``BUCKET_DEPTH`` was
+   lowered below its cost is released when T reaches 256 x
+   ``BUCKET_DEPTH``, which leaves T below 0 until rule 1 of the next cycle.
 
 A released pull takes a free pull id and waits in the grant queue (four
 entries) until its transfer.
@@ -227,7 +236,7 @@ transfers.
 ==============================================================  =================
 Bound                                                           Value
 ==============================================================  =================
-Pulls served and not yet granted, at any time                   at most 8
+Pulls served and not yet transferred, at any time               at most 8
 Request transfer to its link behind the tail                    at most 16 cycles
 Serves before a newly backlogged sender's stamp takes V,        at most 32
 counted from its request's transfer or from the serve of its
@@ -243,22 +252,32 @@ predecessor's last pull, whichever is later
 The block has 1,024 pull id slots in four banks (bank = slot[1:0]). Each slot
 has a 6-bit tag. A grant carries the slot and its current tag. The slot
 becomes outstanding at the grant's transfer. The slot's tag advances by one
-every time the slot is freed, and at every core reset.
+every time the slot is freed, and at every core reset. A core reset during
+the initialization pass starts the pass again, so a slot that the interrupted
+pass had already reached advances twice and one that it had not reached
+advances once.
 
 4.2 Time base and delay
 -----------------------
 
 The block counts ``clk`` cycles. The count is 0 at the first rising edge of
-``clk`` at which ``rst_n`` is 1, and it rises by one at every later edge. The
-receive parser stamps arrival times from the same count. The issue time of a
-grant is the count at the edge of its transfer. The delay of a completion is
-(arrival - issue) modulo 2^17, saturated to 65,535.
+``clk`` at which ``rst_n`` is 1, and it rises by one at every later edge.
+When ``rst_n`` rises inside that edge's setup window and the core leaves
+reset an edge late (section 9.1), the count starts an edge late and trails
+the receive parser's count by one until the next reset, which makes every
+delay one cycle longer. The receive parser stamps arrival times from the same
+count. The issue time of a grant is the count at the edge of its transfer.
+The delay of a completion is (arrival - issue) modulo 2^17, saturated to
+65,535.
 
 4.3 Outcome of a completion
 ---------------------------
 
 Completions are handled in the order of their transfers, with the outcomes
-below. A completion must arrive at least 32 cycles after its grant's transfer.
+below. A completion must arrive at least 32 cycles after its grant's transfer,
+and before its slot has been freed and granted 64 more times. The 6-bit tag
+tells apart 64 uses of a slot, so a later completion carries the tag of the
+current pull and is taken as its completion.
 
 =============================================  ==========================================
 Case                                           Outcome
@@ -274,6 +293,14 @@ counts in ``TIMEOUT_FREED``. The sweep examines every slot at least once in
 grant. A completion lost by the network therefore never holds a pull id for
 longer than that.
 
+A completion looks up its slot in the outstanding table 2 cycles after its
+transfer when the completion path is idle, and later while it waits behind
+other completions, write-backs and sweep reads (up to 25 cycles after the
+transfer in the bench run ``timeout``). The sweep frees a slot no sooner than
+``TIMEOUT`` + 2 cycles after its grant's transfer, so a completion transferred
+less than ``TIMEOUT`` cycles after its grant into an idle completion path
+always finds its slot.
+
 4.4 Delay filter and rate
 -------------------------
 
@@ -283,7 +310,7 @@ B = 65,535. Each taken sample d of sender s is processed in order as below.
 
 1. d is shifted into the sender's eight samples, and the oldest is dropped.
 2. B is the minimum of the eight samples.
-3. A = d for the sender's first sample since the reset (B was 65,535).
+3. A = d when B was 65,535 before the sample.
    Otherwise A = A + ((``EWMA_GAIN`` x (d - A)) >>> 8), with a 17-bit signed
    difference and an arithmetic shift.
 4. A is compared with ``TARGET_DELAY`` (D).
@@ -299,9 +326,13 @@ A > D, no cut in the last round trip    f = min(255, (``CUT_GAIN`` x (A - D)) >>
 otherwise                               no change
 ======================================  ===================================================================
 
-The round trip of a cut is the delay d of the sample that caused it. A sample
-whose completion transfer comes less than d cycles after the transfer of the
-completion that caused the last cut makes no cut. The average itself, and not
+The round trip of a cut is the delay d of the sample that caused it, counted
+from the cut's own update. A sample whose update comes less than d cycles
+after the update of the last cut makes no cut. The update of a sample is the
+edge at which R takes its result. It comes 13 cycles after the completion's
+transfer when the completion path is idle, and later while the completion
+waits in the block (up to 23 cycles after the transfer in the bench run
+``workload``, with back-to-back ``DELAY`` reads). The average itself, and not
 the average less the base, is compared with the target, so that a lasting
 rise in delay keeps cutting the rate.
 
@@ -321,7 +352,8 @@ below the target raises R to ``RATE_MAX``, and the waiting grant's
 ``ft_out_valid`` at edge t + 2 equals ``ft_in_valid`` at edge t, and
 ``ft_out_data`` at t + 2 equals ``ft_in_data`` at t whenever ``ft_in_valid``
 was 1 at t. While ``ft_out_valid`` is 0, ``ft_out_data`` holds the last valid
-beat. The data flops are clocked only for valid beats.
+beat, except after a core reset (section 9.1). The data flops are clocked
+only for valid beats.
 
 6. AHB-Lite slave
 =================
@@ -347,7 +379,8 @@ The ERROR response takes two cycles: ``ahb_hresp`` = 1 with ``ahb_hreadyout``
 = 0, then ``ahb_hresp`` = 1 with ``ahb_hreadyout`` = 1. A bridged access
 drives ``ahb_hreadyout`` low in the first cycle of its data phase and ends
 with ``ahb_hreadyout`` = 1 and ``ahb_hresp`` = 0. A read's data is valid on
-``ahb_hrdata`` in that last cycle.
+``ahb_hrdata`` in that last cycle, and a write has taken effect in the core
+when its access ends.
 
 6.2 Latency
 -----------
@@ -434,9 +467,9 @@ request for a sender whose last pull is being served  the request is either link
                                                       grants in the same order
 requests of senders that share a memory row           each update is kept, as if processed one after the other
 two completions of one sender, back to back           samples processed in transfer order, each on the other's result
-completion and sweep on one slot                      whichever comes first frees the slot; the other finds it
-                                                      free and, for the completion, counts as stale
-completion sooner than the grant's write-back         dropped as stale
+completion and sweep on one slot                      whichever reaches the outstanding table first frees the
+                                                      slot; the other finds it free and, for the completion,
+                                                      counts as stale (section 4.3)
 ``WEIGHT[s]`` write while s is backlogged             the current stamp stands; a restamp while s stays backlogged
                                                       may take the old or the new weight, and the stamp at the
                                                       next activation of s takes the new one
@@ -458,12 +491,15 @@ registers return to their reset values, the pull id tags advance, and the
 initialization pass then rewrites every memory. ``req_ready`` and
 ``cpl_ready`` rise between 512 and 600 cycles after the first ``clk`` edge at
 which ``rst_n`` is 1, and ``STATUS[0]`` reads 1 from then on. A completion of
-a pull granted before the reset is dropped as stale. The core leaves reset at
-the second ``clk`` edge after ``rst_n`` rises, or at the third when the
-synchronizer's first stage resolves late, and beats on ``ft_in`` before that
-edge are dropped. ``ft_out_data`` keeps the last beat delivered before the
-reset. AHB accesses get ERROR
-from the reset until the pass ends. The AHB side keeps running throughout.
+a pull granted before the reset is dropped as stale. A completion inside the
+block when the reset is asserted may or may not free its slot first, so that
+slot's tag after the reset is one or two ahead of the completion's. The core
+leaves reset at the second ``clk`` edge after ``rst_n`` rises, or at the third
+when the synchronizer's first stage resolves late, and beats on ``ft_in``
+before that edge are dropped. ``ft_out_data`` keeps the last beat loaded into
+the east stage, which may be a beat whose ``ft_out_valid`` the reset cut
+short or held low. AHB accesses get ERROR from the reset until the pass ends.
+The AHB side keeps running throughout.
 
 9.2 AHB reset
 -------------
