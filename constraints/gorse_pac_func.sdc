@@ -86,6 +86,12 @@ set_input_delay  {*}$hclk_ref -min 0                              $ahb_inputs
 set_output_delay {*}$hclk_ref -max [expr {0.50 * $hclk_period}] $ahb_outputs
 set_output_delay {*}$hclk_ref -min 0                              $ahb_outputs
 
+# AHB reset. The fabric releases hresetn at an hclk edge, and the AHB half
+# takes it through one stage, so the release must meet that flop's
+# recovery and removal window with the same budget as the other inputs.
+set_input_delay  {*}$hclk_ref -max [expr {0.50 * $hclk_period}] [get_ports hresetn]
+set_input_delay  {*}$hclk_ref -min 0                              [get_ports hresetn]
+
 # ======================================================================
 # Scan chains
 # ======================================================================
@@ -124,13 +130,9 @@ set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n]
 # that lands on a clock edge.
 set_false_path -hold -from [get_ports rst_n]
 
-# hresetn is asserted asynchronously and released on an hclk edge, into
-# a one-stage hclk synchronizer and a two-stage clk synchronizer. Its
-# release is bounded to one hclk period.
-set_max_delay $hclk_period -ignore_clock_latency -from [get_ports hresetn]
-
-# No hold check on hresetn, for the same reason as on rst_n
-set_false_path -hold -from [get_ports hresetn]
+# hresetn is timed as an hclk input (AHB-Lite slave above). Its path
+# into the two-stage clk synchronizer of the bridge crosses to clk and
+# takes the bound of the crossings below.
 
 # ======================================================================
 # Crossings between clk and hclk

@@ -95,15 +95,14 @@ set_max_delay [expr {0.50 * $hclk_period}] -ignore_clock_latency -to [get_ports 
 # to one shift period.
 set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n]
 
-# No hold check on rst_n, because the synchronizers absorb a release
-# that lands on a clock edge.
+# No hold check on rst_n, because the tester holds it while it shifts
 set_false_path -hold -from [get_ports rst_n]
 
 # hresetn likewise reaches the AHB unit resets through the bypass, and
 # is bounded to one shift period.
 set_max_delay $hclk_period -ignore_clock_latency -from [get_ports hresetn]
 
-# No hold check on hresetn, for the same reason as on rst_n
+# No hold check on hresetn, because the tester holds it while it shifts
 set_false_path -hold -from [get_ports hresetn]
 
 # ======================================================================

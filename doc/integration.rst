@@ -153,6 +153,10 @@ feedthrough  ``ft_in_*``, ``ft_out_*``     45%      542             628         
 requests     ``req_valid``, ``req_data``,  50%      603             568          the host queue, on the north
              ``req_ready``                                                       side
 AHB          ``ahb_*``                     50%      1,250           1,215        the fabric, in ``hclk``
+AHB reset    ``hresetn``                   50%      1,250           1,215        the fabric, released at an
+                                                                                 ``hclk`` edge; the inside time
+                                                                                 covers the recovery of the
+                                                                                 one-stage synchronizer
 ===========  ============================  =======  ==============  ===========  ==============================
 
 Every input is timed with a ``BUFx4_ASAP7_75t_R`` driver and every output

@@ -117,7 +117,9 @@ the completion ingest and the request queue.
 
 The fabric releases ``hresetn`` at an ``hclk`` edge. The AHB half therefore
 uses a one-flop synchronizer that releases at that same edge and captures an
-address phase in the first cycle after it. ``ahb_hreadyout`` is forced high
+address phase in the first cycle after it. ``hresetn`` is timed as an
+``hclk`` input with the AHB budget, so that its release meets the recovery
+and removal window of that flop. ``ahb_hreadyout`` is forced high
 by the asynchronously asserted reset. The core half of the bridge is reset by
 ``rst_n`` and ``hresetn`` together through a two-flop synchronizer in
 ``clk``. In test mode the synchronizers are bypassed.
@@ -137,7 +139,15 @@ enable. One gate drives at most 32 registers, so that it forms one leaf
 cluster of the clock tree and is placed beside its bank. A wider bank has one
 gate per slice of 32 bits or fewer, and all slices of a bank share one
 enable. A bank with a synchronous reset is gated only where its enable also
-opens in reset. Where the enable is formed late in the cycle (the list's
+opens in reset. No enable takes a reset pin or a reset synchronizer's
+output, because the reset falls at any time and the gate's latch is open
+while the clock is low. Such an enable takes the reset from a flop of the
+unit (``reset_q``), one edge late, and the bank behind it takes
+``!rst_n || reset_q``, so its reset lasts one edge longer and a reset of a
+single edge in test mode still reaches it. Internal valid, ready and
+acknowledge signals come from flops, and the reset AND stands only at the
+pins. ``scripts/check_gate_enables.tcl`` checks every gate's enable cone
+for a reset pin or a flop with an asynchronous clear. Where the enable is formed late in the cycle (the list's
 loads, the insert compare, a compare on SRAM read data, ``gnt_ready``), the
 bank keeps its load multiplexer on the free clock, and the unit's section
 gives the reason. The gates of the AHB half of the bridge are clocked by

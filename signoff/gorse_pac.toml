@@ -99,11 +99,11 @@ modes  = ["func"]
 reason = "core reset, asserted asynchronously and released through two-flop synchronizers, one for the core and one for the east valid outputs"
 
 [[crossing]]
-scheme = "other"
+scheme = "reset"
 from   = ["hresetn"]
 to     = ["u_ahb_reset_sync.stage_reg"]
 modes  = ["func"]
-reason = "the fabric releases hresetn at an hclk edge, as AHB-Lite requires, so the AHB half takes it through one stage and captures an address phase in the first cycle after it"
+reason = "AHB reset into the AHB half, asserted asynchronously and released by the fabric at an hclk edge as AHB-Lite requires; the func constraints time it as an hclk input with recovery and removal checked, so one stage takes it and an address phase in the first cycle after it is captured"
 
 [[crossing]]
 scheme = "reset"
