@@ -34,7 +34,7 @@ SIGNOFF   = signoff/$(BLOCK).toml
 .NOTPARALLEL:
 .PHONY: all synth floorplan scan pdn gpl place cts grt route finish gds eco views
 .PHONY: ci-flow check-floorplan check-views early picture test clean-flow
-.PHONY: bench function mutants model coverage xcheck formal ci signoff own-checks FORCE
+.PHONY: bench function mutants model coverage xcheck check-gates formal ci signoff own-checks FORCE
 
 all: place
 
@@ -230,10 +230,14 @@ ci: test
 # ======================================================================
 # The whole flow to GDS with its ECO round, the command in both modes at
 # both corners, then the project's own scripts. Run it on a clean
-# checkout; it takes hours.
+# checkout; it takes hours. The own scripts run whatever the command's
+# verdict, and the target exits with the command's status, or fails
+# when only the own scripts fail.
 signoff: views
-	-signoff run $(SIGNOFF) -j $(SIGNOFF_J) --record
-	$(MAKE) own-checks
+	@status=0; \
+	signoff run $(SIGNOFF) -j $(SIGNOFF_J) --record || status=$$?; \
+	$(MAKE) own-checks || { [ $$status -ne 0 ] || status=1; }; \
+	exit $$status
 
 own-checks:
 	CHECK_DB=$(B)/final.odb bash scripts/own_checks.sh
