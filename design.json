@@ -42,14 +42,14 @@
       "+test=workload",
       "+test=loop",
       "+test=feedthrough",
-      "+test=core_reset",
+      "+test=core_reset,handover",
       "+test=ahb_reset",
       "+test=registers",
-      "+test=fairness",
+      "+test=fairness,bank_rate",
       "+test=rate",
       "+test=random +seed=1",
-      "+test=senders1024",
-      "+test=timeout",
+      "+test=senders1024,starve",
+      "+test=timeout,one_pull",
       "+test=calendar,wrap"
     ]
   },

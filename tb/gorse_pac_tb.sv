@@ -4,7 +4,9 @@
 
 `timescale 1ns/1ps
 
-module gorse_pac_tb;
+module gorse_pac_tb #(
+  parameter int LIST_DEPTH = 32
+);
 
   import gpac_pkg::*;
 
@@ -605,7 +607,6 @@ module gorse_pac_tb;
   // finish times go in stamp order. Beyond LIST_DEPTH senders the
   // tolerance is one calendar slot, held for SETTLE_GRANTS more grants
   // while the calendar drains.
-  localparam int     LIST_DEPTH    = 32;
   localparam int     SLOT_WIDTH    = 16384;
   localparam int     RUN_AHEAD     = 8;
   localparam int     LINK_CYCLES   = 16;
@@ -2119,12 +2120,17 @@ module gorse_pac_tb;
     end
   endtask
 
+  // A test that follows another in the same run starts with a core reset
   task automatic start_up();
-    wait_cycles(16);
-    release_ahb_reset();
-    release_core_reset();
-    wait_core_up(800);
-    wait_cycles(4);
+    if (core_up) begin
+      core_reset_pulse();
+    end else begin
+      wait_cycles(16);
+      release_ahb_reset();
+      release_core_reset();
+      wait_core_up(800);
+      wait_cycles(4);
+    end
     check_register(ADDR_STATUS, 32'd1, "STATUS");
   endtask
 
@@ -4163,8 +4169,7 @@ module gorse_pac_tb;
   // window closes, which keeps descriptor reads out of the measurement.
   // The phase ends without a drain, because the core reset that follows
   // clears what is still queued.
-  localparam real BANK_INTERVAL_LIMIT = 3.0;
-  localparam int  BANK_SENDERS        = 128;
+  localparam int BANK_SENDERS = 128;
 
   task automatic one_bank_phase();
     real grant_interval;
@@ -4184,9 +4189,9 @@ module gorse_pac_tb;
     interval_size = 1024;
     run_phase("one bank", 1'b0, 1'b0, 1'b0, 12000, grant_interval, completion_interval);
     $display("one bank: %0d senders in scheduler bank 1, %0.3f cycles a grant, limit %0.2f",
-             phase_size, grant_interval, BANK_INTERVAL_LIMIT);
-    if (round2(grant_interval) > BANK_INTERVAL_LIMIT) begin
-      fail($sformatf("one bank: grant interval %0.2f cycles, limit %0.2f", round2(grant_interval), BANK_INTERVAL_LIMIT));
+             phase_size, grant_interval, INTERVAL_LIMIT);
+    if (round2(grant_interval) > INTERVAL_LIMIT) begin
+      fail($sformatf("one bank: grant interval %0.2f cycles, limit %0.2f", round2(grant_interval), INTERVAL_LIMIT));
     end
   endtask
 
@@ -4391,9 +4396,415 @@ module gorse_pac_tb;
   endtask
 
   // ====================================================================
+  // Test: starve
+  // ====================================================================
+  // Every sender requests once, in sender order at the request rate, at
+  // the reset weight, while the grants stall for the first 800 cycles.
+  // Most senders then wait in the calendar while new ones keep arriving,
+  // and the order check has to see each of them served within one slot
+  // width of its place.
+  localparam int STARVE_STALL   = 800;
+  localparam int STARVE_LONGEST = 300;
+
+  task automatic test_starve();
+    watchdog_cycles     = cycle + 40000;
+    grant_ready_percent = 0;
+    start_up();
+    write_register(ADDR_MAX_PULL, 32'd2);
+    completion_mode      = 2;
+    completion_delay_min = 40;
+    completion_delay_max = 200;
+    order_mark();
+    for (int s = 0; s < SENDERS; s++) begin
+      void'(new_message(s, random_range(1, STARVE_LONGEST)));
+    end
+    wait_cycles(STARVE_STALL);
+    grant_ready_percent = 100;
+    wait_idle(30000, "starve");
+    order_report("starve");
+  endtask
+
+  // ====================================================================
+  // Test: handover
+  // ====================================================================
+  // Random traffic from more senders than the list holds, cut by a core
+  // reset, and then from fewer. Once the backlog falls to LIST_DEPTH or
+  // below, the order is exact again, also for senders that the calendar
+  // still holds.
+  localparam int HANDOVER_SENDERS = 35;
+  localparam int HANDOVER_AFTER   = 30;
+  localparam int HANDOVER_CYCLES  = 3000;
+  localparam int STREAM_DEPTH     = 2;
+  localparam int STREAM_LONGEST   = 1024;
+
+  int   stream_sender [$];
+  logic stream_on   = 1'b0;
+  logic stream_idle = 1'b1;
+
+  // Keeps every stream sender's queue topped up with messages of random length
+  task automatic random_stream();
+    int sender;
+    stream_idle = 1'b0;
+    while (stream_on) begin
+      foreach (stream_sender[i]) begin
+        sender = stream_sender[i];
+        if (fifo_depth[sender] + pending_requests[sender] < STREAM_DEPTH) begin
+          void'(new_message(sender, random_range(1, STREAM_LONGEST)));
+        end
+      end
+      @(posedge clk);
+    end
+    stream_idle = 1'b1;
+  endtask
+
+  task automatic handover_weights();
+    foreach (stream_sender[i]) begin
+      write_register(ADDR_WEIGHT_BASE + 14'(stream_sender[i] * 4), 32'(random_range(200, 2000)));
+    end
+  endtask
+
+  task automatic test_handover();
+    int pool[$];
+    int pick;
+    watchdog_cycles = cycle + 60000;
+    start_up();
+    write_register(ADDR_MAX_PULL, 32'd4);
+    completion_mode      = 2;
+    completion_delay_min = 40;
+    completion_delay_max = 200;
+    grant_ready_percent  = 100;
+    for (int s = 0; s < SENDERS; s++) begin
+      pool.push_back(s);
+    end
+    stream_sender.delete();
+    for (int i = 0; i < HANDOVER_SENDERS; i++) begin
+      pick = random_range(0, pool.size() - 1);
+      stream_sender.push_back(pool[pick]);
+      pool.delete(pick);
+    end
+    handover_weights();
+    order_mark();
+
+    // Traffic, core reset in its midst, traffic again
+    stream_on = 1'b1;
+    fork
+      random_stream();
+    join_none
+    wait_cycles(HANDOVER_CYCLES);
+    assert_core_reset();
+    wait_cycles(20);
+    release_core_reset();
+    wait_core_up(800);
+    handover_weights();
+    wait_cycles(HANDOVER_CYCLES);
+
+    // Fewer senders
+    while (stream_sender.size() > HANDOVER_AFTER) begin
+      void'(stream_sender.pop_back());
+    end
+    wait_cycles(2 * HANDOVER_CYCLES);
+    stream_on = 1'b0;
+    while (!stream_idle) begin
+      @(posedge clk);
+    end
+    wait_idle(30000, "handover");
+    order_report("handover");
+  endtask
+
+  // ====================================================================
+  // Test: bank_rate
+  // ====================================================================
+  // Four times as many senders as the list holds, one message of 40 pulls
+  // each at the reset weight, taken while the grants are held. The grants
+  // are then counted over a fixed window, first with the senders drawn
+  // from both scheduler banks, then from scheduler bank 1 alone.
+  localparam int RATE_SENDERS = 128;
+  localparam int RATE_LENGTH  = 2560;
+  localparam int RATE_SETTLE  = 200;
+  localparam int RATE_WINDOW  = 2400;
+
+  task automatic rate_phase(input string phase, input logic one_bank);
+    int  pool[$];
+    int  chosen[$];
+    int  in_bank[2];
+    int  pick;
+    int  accepted;
+    int  start;
+    int  counted;
+    real interval;
+    start_up();
+    write_register(ADDR_MAX_PULL, 32'd1);
+    completion_mode      = 1;
+    completion_delay_min = 64;
+    grant_ready_percent  = 0;
+    for (int s = 0; s < SENDERS; s++) begin
+      if (!one_bank || ^(10'(s)) == 1'b1) begin
+        pool.push_back(s);
+      end
+    end
+    in_bank = '{0, 0};
+    while (chosen.size() < RATE_SENDERS) begin
+      pick = random_range(0, pool.size() - 1);
+      chosen.push_back(pool[pick]);
+      in_bank[^(10'(pool[pick]))]++;
+      pool.delete(pick);
+    end
+
+    // Requests with the grants held
+    accepted = requests_accepted;
+    foreach (chosen[i]) begin
+      void'(new_message(chosen[i], RATE_LENGTH));
+    end
+    start = cycle;
+    while (requests_accepted < accepted + RATE_SENDERS && cycle - start < 4 * RATE_SENDERS + 400) begin
+      @(posedge clk);
+    end
+    if (requests_accepted < accepted + RATE_SENDERS) begin
+      fail($sformatf("%s: %0d of %0d requests accepted with the grants held", phase, requests_accepted - accepted,
+                     RATE_SENDERS));
+    end
+    wait_cycles(RATE_SETTLE);
+
+    // Window
+    grant_ready_percent = 100;
+    wait_cycles(RATE_SETTLE);
+    counted = grants_total;
+    wait_cycles(RATE_WINDOW);
+    counted  = grants_total - counted;
+    interval = counted == 0 ? 999.0 : real'(RATE_WINDOW) / real'(counted);
+    $display("%s: %0d senders, %0d in scheduler bank 0 and %0d in bank 1, %0d grants in %0d cycles, %0.3f cycles a grant, limit %0.2f",
+             phase, RATE_SENDERS, in_bank[0], in_bank[1], counted, RATE_WINDOW, interval, INTERVAL_LIMIT);
+    if (round2(interval) > INTERVAL_LIMIT) begin
+      fail($sformatf("%s: one grant every %0.3f cycles (%0d grants in %0d cycles), limit %0.2f", phase, interval,
+                     counted, RATE_WINDOW, INTERVAL_LIMIT));
+    end
+  endtask
+
+  task automatic test_bank_rate();
+    watchdog_cycles = cycle + 20000;
+    rate_phase("both banks", 1'b0);
+    rate_phase("one bank", 1'b1);
+  endtask
+
+  // ====================================================================
+  // Test: one_pull
+  // ====================================================================
+  // Messages of one pull from sixteen senders, a request offered in every
+  // cycle and stale completions in every cycle that no real one takes.
+  // Requests and grants are counted over a window after a warm-up.
+  localparam int ONE_PULL_SENDERS = 16;
+  localparam int ONE_PULL_WARMUP  = 3000;
+  localparam int ONE_PULL_WINDOW  = 6000;
+  localparam int ONE_PULL_LEAST   = 2996;
+
+  logic one_pull_on   = 1'b0;
+  logic one_pull_idle = 1'b1;
+
+  // A stale completion takes a known slot with its tag inverted in the top
+  // bit, and waits 32 cycles after the slot's grant as a real one would
+  task automatic one_pull_stream(input int senders[$]);
+    int lengths[5];
+    int slot;
+    lengths = '{64, 100, 128, 200, 256};
+    one_pull_idle = 1'b0;
+    while (one_pull_on) begin
+      while (request_queue.size() < 2) begin
+        void'(new_message(senders[random_range(0, senders.size() - 1)], lengths[random_range(0, 4)]));
+      end
+      if (completion_queue.size() == 0) begin
+        slot = random_range(0, 1023);
+        if (slot_known[slot] && (!slot_busy[slot] || cycle - slot_cycle[slot] >= 32)) begin
+          schedule_completion(cycle, {time_base, slot_tag[slot] ^ 6'h20, 10'(slot)}, KIND_STALE);
+        end
+      end
+      @(posedge clk);
+    end
+    one_pull_idle = 1'b1;
+  endtask
+
+  task automatic test_one_pull();
+    int   senders[$];
+    int   pick;
+    int   requests;
+    int   grants;
+    logic known;
+    watchdog_cycles = cycle + ONE_PULL_WARMUP + ONE_PULL_WINDOW + 12000;
+    start_up();
+    write_register(ADDR_MAX_PULL, 32'd4);
+    completion_mode      = 2;
+    completion_delay_min = 40;
+    completion_delay_max = 120;
+    grant_ready_percent  = 100;
+    while (senders.size() < ONE_PULL_SENDERS) begin
+      pick  = random_range(0, SENDERS - 1);
+      known = 1'b0;
+      foreach (senders[i]) begin
+        known = known || senders[i] == pick;
+      end
+      if (!known) begin
+        senders.push_back(pick);
+      end
+    end
+    order_mark();
+    one_pull_on = 1'b1;
+    fork
+      one_pull_stream(senders);
+    join_none
+
+    // Warm-up, then the window
+    wait_cycles(ONE_PULL_WARMUP);
+    requests = requests_accepted;
+    grants   = grants_total;
+    wait_cycles(ONE_PULL_WINDOW);
+    requests = requests_accepted - requests;
+    grants   = grants_total - grants;
+    one_pull_on = 1'b0;
+    while (!one_pull_idle) begin
+      @(posedge clk);
+    end
+    $display("one_pull: %0d requests and %0d grants in %0d cycles, one request every %0.3f cycles, one grant every %0.3f, at least %0d of each",
+             requests, grants, ONE_PULL_WINDOW, real'(ONE_PULL_WINDOW) / real'(requests > 0 ? requests : 1),
+             real'(ONE_PULL_WINDOW) / real'(grants > 0 ? grants : 1), ONE_PULL_LEAST);
+    if (requests < ONE_PULL_LEAST) begin
+      fail($sformatf("one_pull: %0d requests accepted in %0d cycles, at least %0d", requests, ONE_PULL_WINDOW,
+                     ONE_PULL_LEAST));
+    end
+    if (grants < ONE_PULL_LEAST) begin
+      fail($sformatf("one_pull: %0d grants in %0d cycles, at least %0d", grants, ONE_PULL_WINDOW, ONE_PULL_LEAST));
+    end
+    wait_idle(4000, "one_pull");
+    order_report("one_pull");
+    check_all_registers(1'b1);
+  endtask
+
+  // ====================================================================
+  // Test: tie
+  // ====================================================================
+  // A prime sender at reciprocal weight 1 holds V while the grants stall,
+  // so that every other sender is stamped from the same V. Senders 683
+  // and 873 share weight 218 and are requested one after the other, 683
+  // with a first message of four pulls and 873 of two, both with a second
+  // message. 683 is restamped at a change of message and 873 within its
+  // second message two serves later, to the same finish time, which 683
+  // must take first. The bench needs LIST_DEPTH 64 to hold the order
+  // exact for 61 senders.
+  localparam int TIE_SENDERS = 60;
+  localparam int TIE_PRIME   = 1;
+
+  int tie_first  [TIE_SENDERS];
+  int tie_second [TIE_SENDERS];
+
+  task automatic test_tie();
+    int pool[$];
+    int pick;
+    int accepted;
+    int start;
+    watchdog_cycles = cycle + 30000;
+    if (LIST_DEPTH < 64) begin
+      fail($sformatf("tie: needs a bench built with LIST_DEPTH 64, this one has %0d", LIST_DEPTH));
+      return;
+    end
+    grant_ready_percent = 0;
+    start_up();
+    write_register(ADDR_MAX_PULL, 32'd1);
+    completion_mode      = 1;
+    completion_delay_min = 64;
+
+    // Senders: 683 and 873 first, then 58 others at weights 219 to 233
+    // and 218 again
+    for (int s = 0; s < SENDERS; s++) begin
+      if (s != TIE_PRIME && s != 683 && s != 873) begin
+        pool.push_back(s);
+      end
+    end
+    phase_size = TIE_SENDERS;
+    for (int i = 0; i < TIE_SENDERS; i++) begin
+      if (i < 2) begin
+        phase_sender[i] = i == 0 ? 683 : 873;
+      end else begin
+        pick            = random_range(0, pool.size() - 1);
+        phase_sender[i] = pool[pick];
+        pool.delete(pick);
+      end
+      phase_weight[i] = 218 + i % 16;
+      tie_first[i]    = random_range(1, 8);
+      tie_second[i]   = 0;
+    end
+    tie_first[0]  = 4;
+    tie_second[0] = 4;
+    tie_first[1]  = 2;
+    tie_second[1] = 4;
+    for (int i = 2; i < 4; i++) begin
+      pick             = 2 + random_range(0, TIE_SENDERS - 3);
+      tie_first[pick]  = random_range(2, 4);
+      tie_second[pick] = random_range(1, 4);
+    end
+    write_register(ADDR_WEIGHT_BASE + 14'(TIE_PRIME * 4), 32'd1);
+    for (int i = 0; i < TIE_SENDERS; i++) begin
+      write_register(ADDR_WEIGHT_BASE + 14'(phase_sender[i] * 4), 32'(phase_weight[i]));
+    end
+
+    // Prime sender, then the senders in order, with the grants held
+    accepted = requests_accepted;
+    void'(new_message(TIE_PRIME, 16 * 64));
+    start = cycle;
+    while (requests_accepted == accepted && cycle - start < 200) begin
+      @(posedge clk);
+    end
+    wait_cycles(100);
+    accepted = requests_accepted;
+    for (int i = 0; i < TIE_SENDERS; i++) begin
+      void'(new_message(phase_sender[i], 64 * tie_first[i]));
+      if (tie_second[i] > 0) begin
+        void'(new_message(phase_sender[i], 64 * tie_second[i]));
+      end
+    end
+    start = cycle;
+    while (request_queue.size() > 0 || request_busy) begin
+      @(posedge clk);
+      if (cycle - start > 1000) begin
+        fail("tie: requests not accepted with the grants held");
+        return;
+      end
+    end
+    wait_cycles(100);
+    order_mark();
+    order_rebase();
+    grant_ready_percent = 100;
+    wait_idle(8000, "tie");
+    order_report("tie");
+  endtask
+
+  // ====================================================================
   // Start
   // ====================================================================
+  task automatic run_test(input string name);
+    case (name)
+      "workload":    test_workload();
+      "loop":        test_loop();
+      "feedthrough": test_feedthrough();
+      "core_reset":  test_core_reset();
+      "ahb_reset":   test_ahb_reset();
+      "registers":   test_registers();
+      "fairness":    test_fairness();
+      "rate":        test_rate();
+      "random":      test_random();
+      "senders1024": test_senders1024();
+      "timeout":     test_timeout();
+      "calendar":    test_calendar();
+      "skew_burst":  test_skew_burst();
+      "wrap":        test_wrap();
+      "starve":      test_starve();
+      "handover":    test_handover();
+      "bank_rate":   test_bank_rate();
+      "one_pull":    test_one_pull();
+      "tie":         test_tie();
+      default:       fail($sformatf("unknown test '%s'", name));
+    endcase
+  endtask
+
   initial begin
+    int from;
     for (int s = 0; s < SENDERS; s++) begin
       sender_last_id[s]    = '0;
       sender_last_issue[s] = '0;
@@ -4423,29 +4834,16 @@ module gorse_pac_tb;
     rst_n   = 1'b0;
     hresetn = 1'b0;
 
-    // The sign-off command takes at most 12 runs, so its list has wrap
-    // after calendar in one run
-    case (test_name)
-      "workload":    test_workload();
-      "loop":        test_loop();
-      "feedthrough": test_feedthrough();
-      "core_reset":  test_core_reset();
-      "ahb_reset":   test_ahb_reset();
-      "registers":   test_registers();
-      "fairness":    test_fairness();
-      "rate":        test_rate();
-      "random":      test_random();
-      "senders1024": test_senders1024();
-      "timeout":     test_timeout();
-      "calendar":    test_calendar();
-      "skew_burst":  test_skew_burst();
-      "wrap":        test_wrap();
-      "calendar,wrap": begin
-        test_calendar();
-        test_wrap();
+    // The sign-off command takes at most 12 runs, so a run can hold several
+    // tests, named with commas between them. Each later test starts with a
+    // core reset.
+    from = 0;
+    for (int i = 0; i <= test_name.len(); i++) begin
+      if (i == test_name.len() || test_name.getc(i) == ",") begin
+        run_test(test_name.substr(from, i - 1));
+        from = i + 1;
       end
-      default:       fail($sformatf("unknown test '%s'", test_name));
-    endcase
+    end
     wait_cycles(10);
     finish_run();
   end

@@ -1,0 +1,107 @@
+# ----------------------------------------------------------------------
+# test_list_depth64.py    Bench runs with a 64-entry eligibility list
+# ----------------------------------------------------------------------
+
+import json
+import os
+import re
+import shutil
+import subprocess
+from pathlib import Path
+
+import pytest
+
+ROOT = Path(__file__).resolve().parent.parent
+OUT = ROOT / "build" / "list_depth64"
+JOBS = os.environ.get("THREADS", "3")
+PERIOD_NS = json.loads((ROOT / "design.json").read_text())["clocks"][0]["period_ns"]
+DEPTH = 64
+
+# Latch and AND, as the kit's clock gate behaves
+CELLS = """`timescale 1ns/1ps
+module ICGx1_ASAP7_75t_R (
+  output logic GCLK,
+  input  logic CLK,
+  input  logic ENA,
+  input  logic SE
+);
+
+  logic open_q;
+
+  always_latch begin
+    if (!CLK) begin
+      open_q = ENA | SE;
+    end
+  end
+
+  assign GCLK = CLK & open_q;
+
+endmodule
+"""
+
+
+# The bench may not override the design's parameters, so the list depth
+# is changed in a copy of rtl/, and the bench's own LIST_DEPTH from the
+# command line
+def copy_rtl(out):
+    rtl = out / "rtl"
+    if rtl.exists():
+        shutil.rmtree(rtl)
+    shutil.copytree(ROOT / "rtl", rtl)
+    top = rtl / "gorse_pac.sv"
+    text, count = re.subn(r"(parameter\s+int\s+LIST_DEPTH\s*=\s*)\d+", rf"\g<1>{DEPTH}", top.read_text())
+    if count != 1:
+        pytest.fail(f"gorse_pac.sv has {count} LIST_DEPTH parameters, expected one")
+    top.write_text(text)
+    return rtl
+
+
+# Verilator with the sign-off command's options, in a folder of its own
+def build_bench(rtl, out):
+    design = json.loads((ROOT / "design.json").read_text())
+    cells = out / "cells.sv"
+    cells.write_text(CELLS)
+    models = sorted(str(path) for path in (ROOT / "tb" / "models").glob("fakeram*.v"))
+    files = [str(rtl / Path(name).name) if name.startswith("rtl/") else name for name in design["files"]]
+    command = ["verilator", "--binary", "--timing", "--timescale", "1ns/1ps",
+               "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-UNOPTFLAT", "-Wno-MODDUP",
+               "-Wno-TIMESCALEMOD", "-Wno-ZERODLY", "-DFUNCTIONAL", "-DUNIT_DELAY=",
+               "--x-initial", "unique", "--x-assign", "unique",
+               "--top-module", design["bench"]["top"], f"-GLIST_DEPTH={DEPTH}",
+               "--Mdir", str(out / "obj"), "-o", "bench",
+               "-j", JOBS, "-MAKEFLAGS", "OPT_FAST=-O1", "-MAKEFLAGS", "OPT_GLOBAL=-O1",
+               "-Itb", f"-I{rtl}", str(cells), *models, *files, *design["bench"]["files"]]
+    log = out / "build.log"
+    with open(log, "w") as stream:
+        done = subprocess.run(command, cwd=ROOT, stdout=stream, stderr=subprocess.STDOUT, timeout=1800)
+    program = out / "obj" / "bench"
+    if done.returncode != 0 or not program.exists():
+        pytest.fail(f"the bench does not build, see {log}")
+    return program
+
+
+@pytest.fixture(scope="module")
+def bench():
+    OUT.mkdir(parents=True, exist_ok=True)
+    return build_bench(copy_rtl(OUT), OUT)
+
+
+def run(program, test):
+    result = subprocess.run([str(program), "+verilator+seed+1", f"+test={test}", f"+period_ns={PERIOD_NS}"],
+                            cwd=ROOT, capture_output=True, text=True, timeout=300)
+    (OUT / f"{test}.log").write_text(result.stdout + result.stderr)
+    lines = result.stdout.splitlines()
+    verdicts = [line for line in lines if line.startswith("BENCH ")]
+    errors = [line for line in lines if line.startswith("ERROR")]
+    if result.returncode != 0 or not verdicts:
+        pytest.fail(f"{test} ended without a verdict (exit {result.returncode})")
+    return verdicts[-1], errors
+
+
+# Equal finish times in stamp order, exact order up to 64 senders, and the
+# grant rate beyond them
+@pytest.mark.parametrize("test", ["tie", "starve", "bank_rate"])
+def test_list_depth64(bench, test):
+    verdict, errors = run(bench, test)
+    assert verdict == "BENCH PASS" and not errors, f"{test} with LIST_DEPTH {DEPTH}: {verdict}, " + (
+        errors[0] if errors else "")
