@@ -157,6 +157,18 @@ module gpac_wfq_sched
     return ^sender;
   endfunction
 
+  // While every backlogged sender fits in the list, a free place takes a
+  // stamp no later than the slot of the last entry, which no calendar
+  // entry precedes. With more senders the places are kept for refills.
+  logic             list_full;
+  logic             last_valid;
+  logic [23:0]      last_key;
+  logic             fits_q;
+
+  function automatic logic list_room(input logic [23:0] key);
+    return fits_q & last_valid & !list_full & !slot_precedes(last_key, key);
+  endfunction
+
   // ====================================================================
   // Initialization pass and serve phase
   // ====================================================================
@@ -196,10 +208,7 @@ module gpac_wfq_sched
   logic [23:0]        head_key;
   logic [ENTRY_W-1:0] head_bits;
   entry_t             head;
-  logic               list_full;
   logic [6:0]         list_count;
-  logic               last_valid;
-  logic [23:0]        last_key;
   logic               evict_valid;
   logic [23:0]        evict_key;
   logic [ENTRY_W-1:0] evict_bits;
@@ -245,6 +254,7 @@ module gpac_wfq_sched
   logic [3:0]       opq_count;
   logic             wt_urgent;
   logic [10:0]      cal_count;
+  logic [11:0]      cal_count_next;
   logic             cal_empty;
   logic [RAB_W-1:0] hit_idx_q;
   logic             s1_link;
@@ -592,7 +602,7 @@ module gpac_wfq_sched
 
   assign rs_valid  = s1_valid & s1.more & (!s1.nchg | s1_hit);
   assign rs_park   = s1_valid & s1.more & s1.nchg & !s1_hit;
-  assign rs_insert = rs_valid & (list_full | cal_empty | (last_valid & precedes(s1_key, last_key)));
+  assign rs_insert = rs_valid & (list_full | cal_empty | (last_valid & precedes(s1_key, last_key)) | list_room(s1_key));
   assign rs_push   = rs_valid & !rs_insert;
   assign s1_done   = s1_valid & (s1.nchg | !s1.more);
 
@@ -780,7 +790,7 @@ module gpac_wfq_sched
   always_comb begin
     ir_insert = 1'b0;
     if (ir_kind == KIND_ACT) begin
-      ir_insert = (last_valid & precedes(ir_key, last_key)) | (!list_full & cal_empty);
+      ir_insert = (last_valid & precedes(ir_key, last_key)) | (!list_full & cal_empty) | list_room(ir_key);
     end else begin
       ir_insert = !list_full | slot_precedes(ir_key, last_key);
     end
@@ -845,7 +855,7 @@ module gpac_wfq_sched
   assign pk        = pk_entry[pk_idx];
   assign pk_key    = park_key[pk_idx];
   assign pk_served = serve & (src == SRC_PARK);
-  assign pk_insert = list_full | cal_empty | (last_valid & precedes(pk_key, last_key));
+  assign pk_insert = list_full | cal_empty | (last_valid & precedes(pk_key, last_key)) | list_room(pk_key);
   assign pk_take   = pk_take_q;
 
   // ====================================================================
@@ -863,6 +873,7 @@ module gpac_wfq_sched
   logic        pk_before_ir;
   logic [1:0]  src_next;
   logic        src_ok_next;
+  logic        side_empty;
 
   // a + b precedes c
   function automatic logic precedes_sum(input logic [23:0] a, input logic [21:0] b, input logic [23:0] c);
@@ -884,9 +895,14 @@ module gpac_wfq_sched
     end
     ir_cand   = ir_valid & !ir_take & !ir_served;
 
-    ir_before_list = (!head_valid | ir_precedes(head_key)) & (!ins_valid | ir_precedes(ins_key));
+    // An empty list bounds nothing, so while senders wait in the calendar
+    // or on their refill a fresh stamp goes there first, and only a refill
+    // or a park ahead of it is served
+    ir_before_list = (!head_valid | ir_precedes(head_key)) & (!ins_valid | ir_precedes(ins_key))
+                   & (head_valid | ins_valid | side_empty | (ir_kind == KIND_REFILL));
     pk_before_list = (!head_valid | precedes(park_key[pk_cand_idx], head_key))
-                   & (!ins_valid | precedes(park_key[pk_cand_idx], ins_key));
+                   & (!ins_valid | precedes(park_key[pk_cand_idx], ins_key))
+                   & (head_valid | ins_valid | side_empty | (ir_cand & (ir_kind == KIND_REFILL)));
     pk_before_ir   = (ir_kind == KIND_ACT) ? !precedes_sum(vtime, ir_prod, park_key[pk_cand_idx])
                                            : !precedes(ir_key, park_key[pk_cand_idx]);
 
@@ -952,6 +968,15 @@ module gpac_wfq_sched
   logic [2:0]          rf_pick_idx;
 
   logic                rf_valid_next [REFILL_N];
+
+  // Nothing in the calendar, its push queue or on the way back from it
+  always_comb begin
+    side_empty = cal_empty & !(f1_valid & (f1_kind == KIND_REFILL)) & !(f2_valid & (f2_kind == KIND_REFILL))
+               & !(f3_valid & (f3_kind == KIND_REFILL));
+    for (int i = 0; i < REFILL_N; i++) begin
+      side_empty = side_empty & !rf_valid[i];
+    end
+  end
 
   always_comb begin
     rf_count    = '0;
@@ -1798,6 +1823,7 @@ module gpac_wfq_sched
 
   always_ff @(posedge clk) begin
     places_ok_q <= (8'(list_count_next) + 8'(reserved)) <= 8'(LIST_DEPTH);
+    fits_q      <= (12'(list_count_next) + 12'(reserved) + cal_count_next + 12'(push_count_next)) <= 12'(LIST_DEPTH);
   end
 
   assign places_ok = places_ok_q;
@@ -1997,7 +2023,7 @@ module gpac_wfq_sched
           cur_valid <= 1'b1;
         end
       end
-      cal_count <= cal_count + 11'(pw_now) - 11'(pop_now) - 11'(pop_bypass);
+      cal_count <= cal_count_next;
     end
     if (ld_busy) begin
       cur_head <= cl_rdata[cur_slot[0]][31:22];
@@ -2019,8 +2045,9 @@ module gpac_wfq_sched
   assign pw_cal_slot  = ph_early ? cur_slot : ph_slot;
   assign pw_cal_head  = ph_early ? cur_head : ph_sender;
 
-  assign occ_set   = pw_now & !pop_bypass;
-  assign occ_clear = pop_now & !(pw_now & ph_cached) & !pop_link_valid;
+  assign cal_count_next = cal_count + 11'(pw_now) - 11'(pop_now) - 11'(pop_bypass);
+  assign occ_set        = pw_now & !pop_bypass;
+  assign occ_clear      = pop_now & !(pw_now & ph_cached) & !pop_link_valid;
 
   // Calendar macros: push read and write, loads of a new slot head
   always_comb begin
