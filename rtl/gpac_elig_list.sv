@@ -5,7 +5,8 @@
 module gpac_elig_list #(
   parameter int DEPTH     = 48,
   parameter int KEY_W     = 24,
-  parameter int PAYLOAD_W = 96
+  parameter int PAYLOAD_W = 96,
+  parameter int MARK_W    = 3
 ) (
   input  logic                 clk,
   input  logic                 rst_n,
@@ -13,11 +14,15 @@ module gpac_elig_list #(
   input  logic                 ins_valid,
   input  logic [KEY_W-1:0]     ins_key,
   input  logic [PAYLOAD_W-1:0] ins_payload,
+  input  logic [MARK_W-1:0]    ins_mark,
+  input  logic [MARK_W-1:0]    ins_tie,
+  input  logic [MARK_W-1:0]    mark_clear,
 
   input  logic                 pop,
   output logic                 head_valid,
   output logic [KEY_W-1:0]     head_key,
   output logic [PAYLOAD_W-1:0] head_payload,
+  output logic [MARK_W-1:0]    head_mark,
 
   output logic                 full,
   output logic [6:0]           count,
@@ -35,6 +40,7 @@ module gpac_elig_list #(
   logic [DEPTH-1:0]     entry_valid;
   logic [KEY_W-1:0]     entry_key     [DEPTH];
   logic [PAYLOAD_W-1:0] entry_payload [DEPTH];
+  logic [MARK_W-1:0]    entry_mark    [DEPTH];
 
   // ====================================================================
   // Operation decode
@@ -69,11 +75,14 @@ module gpac_elig_list #(
     return a[KEY_W-1] ^ b[KEY_W-1] ^ less[0];
   endfunction
 
-  // Free entries count as later than the new key
+  // Free entries count as later than the new key. An equal key goes
+  // behind the entry, unless the entry's mark under ins_tie says that it
+  // was stamped after the new one.
   logic [DEPTH:0] precede;
 
   for (genvar i = 0; i < DEPTH; i++) begin : g_compare
-    assign precede[i] = ~entry_valid[i] | key_precedes(ins_key, entry_key[i]);
+    assign precede[i] = ~entry_valid[i] | key_precedes(ins_key, entry_key[i])
+                      | ((ins_key == entry_key[i]) & |(entry_mark[i] & ins_tie));
   end
 
   assign precede[DEPTH] = 1'b1;
@@ -89,6 +98,7 @@ module gpac_elig_list #(
   logic [DEPTH-1:0]     from_later;
   logic [KEY_W-1:0]     next_key     [DEPTH];
   logic [PAYLOAD_W-1:0] next_payload [DEPTH];
+  logic [MARK_W-1:0]    next_mark    [DEPTH];
 
   for (genvar i = 0; i < DEPTH; i++) begin : g_slot
     logic                 precede_earlier;
@@ -97,6 +107,8 @@ module gpac_elig_list #(
     logic [KEY_W-1:0]     key_later;
     logic [PAYLOAD_W-1:0] payload_earlier;
     logic [PAYLOAD_W-1:0] payload_later;
+    logic [MARK_W-1:0]    mark_earlier;
+    logic [MARK_W-1:0]    mark_later;
 
     // Neighbours
     if (i == 0) begin : g_first
@@ -104,19 +116,23 @@ module gpac_elig_list #(
       assign stay_on_pop     = 1'b0;
       assign key_earlier     = ins_key;
       assign payload_earlier = ins_payload;
+      assign mark_earlier    = ins_mark;
     end else begin : g_inner
       assign precede_earlier = precede[i-1];
       assign stay_on_pop     = precede[i];
       assign key_earlier     = entry_key[i-1];
       assign payload_earlier = entry_payload[i-1];
+      assign mark_earlier    = entry_mark[i-1];
     end
 
     if (i == DEPTH - 1) begin : g_last
       assign key_later     = ins_key;
       assign payload_later = ins_payload;
+      assign mark_later    = ins_mark;
     end else begin : g_inner_later
       assign key_later     = entry_key[i+1];
       assign payload_later = entry_payload[i+1];
+      assign mark_later    = entry_mark[i+1];
     end
 
     // One-hot select and load
@@ -135,6 +151,10 @@ module gpac_elig_list #(
     assign next_payload[i] = ({PAYLOAD_W{from_earlier[i]}} & payload_earlier)
                            | ({PAYLOAD_W{from_insert[i]}}  & ins_payload)
                            | ({PAYLOAD_W{from_later[i]}}   & payload_later);
+    assign next_mark[i]    = load[i] ? (({MARK_W{from_earlier[i]}} & mark_earlier)
+                                      | ({MARK_W{from_insert[i]}}  & ins_mark)
+                                      | ({MARK_W{from_later[i]}}   & mark_later))
+                                     : entry_mark[i];
   end
 
   // Entry data, loaded only where the list moves
@@ -144,6 +164,13 @@ module gpac_elig_list #(
         entry_key[i]     <= next_key[i];
         entry_payload[i] <= next_payload[i];
       end
+    end
+  end
+
+  // Marks move with their entries and lose the bits cleared
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < DEPTH; i++) begin
+      entry_mark[i] <= next_mark[i] & ~mark_clear;
     end
   end
 
@@ -174,6 +201,7 @@ module gpac_elig_list #(
   assign head_valid   = entry_valid[0];
   assign head_key     = entry_key[0];
   assign head_payload = entry_payload[0];
+  assign head_mark    = entry_mark[0];
   assign full         = entry_valid[DEPTH-1];
   assign last_valid   = entry_valid[0];
 

@@ -166,7 +166,7 @@ module gpac_wfq_sched
   logic             fits_q;
 
   function automatic logic list_room(input logic [23:0] key);
-    return fits_q & last_valid & !list_full & !slot_precedes(last_key, key);
+    return fits_q & last_valid & !list_full & ((last_key[23:14] - key[23:14]) < 10'h200);
   endfunction
 
   // ====================================================================
@@ -203,6 +203,10 @@ module gpac_wfq_sched
   logic               ins_valid;
   logic [23:0]        ins_key;
   entry_t             ins_entry;
+  logic [PARK_N-1:0]  ins_mark;
+  logic [PARK_N-1:0]  ins_tie;
+  logic [PARK_N-1:0]  mark_clear;
+  logic [PARK_N-1:0]  head_mark;
   logic               list_pop;
   logic               head_valid;
   logic [23:0]        head_key;
@@ -216,17 +220,22 @@ module gpac_wfq_sched
   gpac_elig_list #(
     .DEPTH     (LIST_DEPTH),
     .KEY_W     (24),
-    .PAYLOAD_W (ENTRY_W)
+    .PAYLOAD_W (ENTRY_W),
+    .MARK_W    (PARK_N)
   ) u_elig_list (
     .clk           (clk),
     .rst_n         (rst_n),
     .ins_valid     (ins_valid),
     .ins_key       (ins_key),
     .ins_payload   (ins_entry),
+    .ins_mark      (ins_mark),
+    .ins_tie       (ins_tie),
+    .mark_clear    (mark_clear),
     .pop           (list_pop),
     .head_valid    (head_valid),
     .head_key      (head_key),
     .head_payload  (head_bits),
+    .head_mark     (head_mark),
     .full          (list_full),
     .count         (list_count),
     .last_valid    (last_valid),
@@ -279,6 +288,9 @@ module gpac_wfq_sched
   entry_t           pk_entry   [PARK_N];
   logic [23:0]      park_key   [PARK_N];
   logic             park_ready [PARK_N];
+  logic [PARK_N-1:0] park_mark  [PARK_N];
+  logic [PARK_N-1:0] pk_mark;
+  logic [PARK_N-1:0] pk_tie;
 
   assign cal_empty = (cal_count == '0) & (push_count == '0);
 
@@ -649,6 +661,7 @@ module gpac_wfq_sched
   logic                ir_served;
   logic                ir_take;
   logic                ir_insert;
+  logic                ir_enter;
   logic                ir_push;
 
   logic [10:0]         f1_r1;
@@ -790,7 +803,7 @@ module gpac_wfq_sched
   always_comb begin
     ir_insert = 1'b0;
     if (ir_kind == KIND_ACT) begin
-      ir_insert = (last_valid & precedes(ir_key, last_key)) | (!list_full & cal_empty) | list_room(ir_key);
+      ir_insert = (last_valid & precedes(ir_key, last_key)) | (!list_full & cal_empty);
     end else begin
       ir_insert = !list_full | slot_precedes(ir_key, last_key);
     end
@@ -803,26 +816,35 @@ module gpac_wfq_sched
 
   assign ir_slot = serve_cycle ? (!pk_take & ((ir_kind != KIND_ACT) | ir_seen | !serve))
                                : (init_done_sched & !s1_valid);
-  assign ir_take = ir_slot & ir_valid & (push_count <= 5'(PUSH_DEPTH - 6)) & !ir_served;
-  assign ir_push = ir_take & !ir_insert;
+  assign ir_enter = ir_insert | ((ir_kind == KIND_ACT) & list_room(ir_key));
+  assign ir_take  = ir_slot & ir_valid & (push_count <= 5'(PUSH_DEPTH - 6)) & !ir_served;
+  assign ir_push  = ir_take & !ir_enter;
 
   // List insert: restamp in the cycle after a serve, parked restamps and
   // former results in serve cycles. A restamp waits in s1 only between
   // serves, and a park taken shuts the former out, so key and entry are
   // chosen by those flags and not by the insert decisions, which compare
   // against the last key.
-  assign ins_valid = rs_insert | (pk_take & pk_insert) | (ir_take & ir_insert);
+  assign ins_valid = rs_insert | (pk_take & pk_insert) | (ir_take & ir_enter);
 
+  // Mark bit i of a stamp is set when it was stamped after park i was
+  // made. A park taken now goes ahead of equal stamps made after it, and
+  // a refill counts as stamped before every park.
   always_comb begin
+    ins_tie = '0;
     if (s1_valid) begin
       ins_key   = s1_key;
       ins_entry = rs;
+      ins_mark  = '1;
     end else if (pk_take) begin
       ins_key   = pk_key;
       ins_entry = pk;
+      ins_mark  = pk_mark;
+      ins_tie   = pk_tie;
     end else begin
       ins_key   = ir_key;
       ins_entry = ir;
+      ins_mark  = (ir_kind == KIND_ACT) ? '1 : '0;
     end
   end
 
@@ -854,6 +876,8 @@ module gpac_wfq_sched
   // to the list or the calendar. Both are decided in the cycle before.
   assign pk        = pk_entry[pk_idx];
   assign pk_key    = park_key[pk_idx];
+  assign pk_mark   = park_mark[pk_idx];
+  assign pk_tie    = PARK_N'(1) << pk_idx;
   assign pk_served = serve & (src == SRC_PARK);
   assign pk_insert = list_full | cal_empty | (last_valid & precedes(pk_key, last_key)) | list_room(pk_key);
   assign pk_take   = pk_take_q;
@@ -864,7 +888,9 @@ module gpac_wfq_sched
   // Candidates: the list head after this cycle (head or this cycle's
   // insert), the former's result (an activation is stamped from V next
   // cycle, compared here as V + product) and the lowest complete park.
-  // Ties go to the list.
+  // Ties go to the earlier stamp: a park wins against a list entry or
+  // insert marked as stamped after it and against an activation, and a
+  // refill wins against a park.
   logic        ir_cand;
   logic        pk_cand;
   logic [1:0]  pk_cand_idx;
@@ -900,11 +926,13 @@ module gpac_wfq_sched
     // or a park ahead of it is served
     ir_before_list = (!head_valid | ir_precedes(head_key)) & (!ins_valid | ir_precedes(ins_key))
                    & (head_valid | ins_valid | side_empty | (ir_kind == KIND_REFILL));
-    pk_before_list = (!head_valid | precedes(park_key[pk_cand_idx], head_key))
-                   & (!ins_valid | precedes(park_key[pk_cand_idx], ins_key))
+    pk_before_list = (!head_valid | precedes(park_key[pk_cand_idx], head_key)
+                      | ((park_key[pk_cand_idx] == head_key) & head_mark[pk_cand_idx]))
+                   & (!ins_valid | precedes(park_key[pk_cand_idx], ins_key)
+                      | ((park_key[pk_cand_idx] == ins_key) & ins_mark[pk_cand_idx]))
                    & (head_valid | ins_valid | side_empty | (ir_cand & (ir_kind == KIND_REFILL)));
     pk_before_ir   = (ir_kind == KIND_ACT) ? !precedes_sum(vtime, ir_prod, park_key[pk_cand_idx])
-                                           : !precedes(ir_key, park_key[pk_cand_idx]);
+                                           : precedes(park_key[pk_cand_idx], ir_key);
 
     if (pk_cand & pk_before_list & (!ir_cand | pk_before_ir)) begin
       src_next = SRC_PARK;
@@ -1294,7 +1322,8 @@ module gpac_wfq_sched
   logic             change_next;
   logic             serve_next;
 
-  assign ins_first     = ins_valid & (!head_valid | precedes(ins_key, head_key));
+  assign ins_first     = ins_valid & (!head_valid | precedes(ins_key, head_key)
+                                     | ((ins_key == head_key) & |(head_mark & ins_tie)));
   assign pk_cand_entry = pk_entry[pk_cand_idx];
 
   // A landing entry is compared with the landing descriptor
@@ -2222,6 +2251,20 @@ module gpac_wfq_sched
       if ((pk_take & (pk_idx == 2'(i))) | (pk_served & (src_park == 2'(i)))) begin
         park_valid_next[i] = 1'b0;
         park_ready_next[i] = 1'b0;
+      end
+    end
+  end
+
+  // Stamp order against the parks: a new park clears its bit in every
+  // other stamp and is itself later than the parks made before it
+  assign mark_clear = rs_park ? (PARK_N'(1) << park_free_idx) : '0;
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < PARK_N; i++) begin
+      if (rs_park & (park_free_idx == 2'(i))) begin
+        park_mark[i] <= ~(PARK_N'(1) << i);
+      end else begin
+        park_mark[i] <= park_mark[i] & ~mark_clear;
       end
     end
   end
