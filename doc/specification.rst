@@ -300,7 +300,11 @@ therefore gets a grant every two cycles, and two senders share grants in the
 ratio of their weights.
 
 
-The list (5,377 registers) has no clock gate. Every bank of it is loaded from
+An insert whose key equals an entry's goes behind it, unless the insert is a
+park and the entry's mark says that it was stamped after the park (section
+3.3.1).
+
+The list (5,473 registers) has no clock gate. Every bank of it is loaded from
 the insert and pop decision of the same cycle, as the table below shows, so
 every bank keeps its load multiplexer on the free clock.
 
@@ -309,6 +313,7 @@ Bank                            Registers  Load enable
 ==============================  =========  ==============================================================
 entries, 32 x 161               5,152      ``load[i]``, from the insert compare against entry i and the
                                            insert and pop of the cycle
+stamp marks, 32 x 3             96         every cycle, shifted with ``load[i]`` and cleared by a new park
 evicted entry                   161        ``evict_take``, the insert of the cycle on a full list
 last key                        24         the compare of the new key against the last key
 valid bits, count, evict valid  40         synchronous reset
@@ -326,7 +331,11 @@ Senders beyond the list's capacity wait in a calendar of 512 slots, each
 16,384 units of virtual time wide. The largest stamp is 64 x 65,535 =
 4,194,240 units, which needs 256 slots, so the calendar spans twice the
 largest stamp. A stamp enters the list if it precedes the list's last entry,
-or if the list has a free place while the calendar is empty. A full list that
+or if the list has a free place while the calendar is empty. While every
+backlogged sender fits in the list (list, calendar, push queue and entries
+in flight together at most ``LIST_DEPTH``), a stamp also takes a free place
+when its slot is not later than the slot of the last entry, so the calendar
+drains once the backlog has fallen. A full list that
 takes an entry evicts its last one to the calendar. The list is refilled
 from the current slot into free places. Calendar pushes and pops work at the
 slot's head, so the link and the finish time of the pushed sender share one
@@ -365,7 +374,8 @@ The registered decisions are listed below.
 ==================  ==========================================================  ============================================
 Register            Holds for the next cycle                                    Formed from
 ==================  ==========================================================  ============================================
-``src``             source of the serve: list, former or park                   candidate stamps (unchanged)
+``src``             source of the serve: list, former or park                   candidate stamps, marks of the head, the insert
+                                                                                and the park, calendar side empty (unchanged)
 ``src_park``        park entry that is the source                               lowest landed or complete park (unchanged)
 ``serve_q``         the serve takes place                                       source valid, source order against waiting
                                                                                 parks, and the output, park, push and
@@ -382,7 +392,21 @@ Register            Holds for the next cycle                                    
 
 The entry that a serve takes is known one cycle ahead. It is the list head,
 or the entry inserted in the cycle before if its stamp precedes the head,
-because nothing pops between serves. The former's result holds still while
+because nothing pops between serves. An activation or a park is served
+ahead of the list only when a list entry or the insert of the cycle follows
+it. With the list empty, it is served only while the calendar, the push
+queue and the refills in flight are empty, and otherwise it goes to the
+calendar by its insert rule. A refill, which comes from the earliest slot,
+and a park ahead of it can always be served.
+
+Equal finish times go to the earlier stamp. Every list entry carries one
+mark bit per park, set when the entry was stamped after that park was made.
+A new park clears its bit in every entry and in the other parks' marks. A
+park therefore wins a tie against a list head or insert whose bit is set,
+and a park taken into the list goes ahead of the equal entries whose bit is
+set. A restamp or an activation counts as stamped after every park, a
+refill as stamped before every park. A park wins a tie against an
+activation and loses one against a refill. The former's result holds still while
 it is the source, since the former moves only when its result is taken or
 served. A park is a candidate only once its successor word has landed, and
 the fields that the decision needs are complete from the landing on.
@@ -491,13 +515,14 @@ write-back queue, 8 x 20               160        same, and a wider enable would
 read-ahead requests, 2 x 10            20         enable follows the next-valid bit of the landing word
 current slot head                      10         enable follows the link bit of the popped slice row
 occupancy, counters, pointers, flags   721        synchronous reset
-loaded every cycle                     152        no enable (push queue head, calendar search, read tags, pop head,
-                                                  registered decisions, slot test of the list's last entry)
-Total                                  1,223
+loaded every cycle                     162        no enable (push queue head, calendar search, read tags, pop head,
+                                                  registered decisions, slot test of the list's last entry, fit
+                                                  test of the backlog, park marks)
+Total                                  1,233
 =====================================  =========  ===================================================================
 
-Of the scheduler's 5,408 registers, 4,185 are behind 152 gates and 1,223
-stay on the free clock, 413 of them behind a multiplexer. ``phase``,
+Of the scheduler's 5,418 registers, 4,185 are behind 152 gates and 1,233
+stay on the free clock, 422 of them behind a multiplexer. ``phase``,
 ``serve_q`` and ``pk_take_q`` reset to 0, so no serve and no park take
 follow a reset. ``chain_q`` and the match vector have no reset and are read
 only with ``serve_q``.
@@ -858,6 +883,13 @@ access to the delay slice waits at most 8 cycles and then takes the next slot
 from the completion path. With every backlogged sender in one scheduler bank
 and more senders than the list holds, that bank needs three accesses a grant,
 and the grant rate falls to one in three cycles.
+
+A sender that goes to the calendar in the middle of a message has its offset
+written back to its descriptor, and its push waits for one of the eight
+entries of the write-back scoreboard, which the request queue frees about 23
+cycles later. With more backlogged senders than the list holds, in the
+middle of their messages, pushes and grants therefore come once in three
+cycles in either bank arrangement.
 
 5. Fixed latencies
 ==================
