@@ -157,6 +157,18 @@ module gpac_wfq_sched
     return ^sender;
   endfunction
 
+  // While every backlogged sender fits in the list, a free place takes a
+  // stamp no later than the slot of the last entry, which no calendar
+  // entry precedes. With more senders the places are kept for refills.
+  logic             list_full;
+  logic             last_valid;
+  logic [23:0]      last_key;
+  logic             fits_q;
+
+  function automatic logic list_room(input logic [23:0] key);
+    return fits_q & last_valid & !list_full & ((last_key[23:14] - key[23:14]) < 10'h200);
+  endfunction
+
   // ====================================================================
   // Initialization pass and serve phase
   // ====================================================================
@@ -191,15 +203,16 @@ module gpac_wfq_sched
   logic               ins_valid;
   logic [23:0]        ins_key;
   entry_t             ins_entry;
+  logic [PARK_N-1:0]  ins_mark;
+  logic [PARK_N-1:0]  ins_tie;
+  logic [PARK_N-1:0]  mark_clear;
+  logic [PARK_N-1:0]  head_mark;
   logic               list_pop;
   logic               head_valid;
   logic [23:0]        head_key;
   logic [ENTRY_W-1:0] head_bits;
   entry_t             head;
-  logic               list_full;
   logic [6:0]         list_count;
-  logic               last_valid;
-  logic [23:0]        last_key;
   logic               evict_valid;
   logic [23:0]        evict_key;
   logic [ENTRY_W-1:0] evict_bits;
@@ -207,17 +220,22 @@ module gpac_wfq_sched
   gpac_elig_list #(
     .DEPTH     (LIST_DEPTH),
     .KEY_W     (24),
-    .PAYLOAD_W (ENTRY_W)
+    .PAYLOAD_W (ENTRY_W),
+    .MARK_W    (PARK_N)
   ) u_elig_list (
     .clk           (clk),
     .rst_n         (rst_n),
     .ins_valid     (ins_valid),
     .ins_key       (ins_key),
     .ins_payload   (ins_entry),
+    .ins_mark      (ins_mark),
+    .ins_tie       (ins_tie),
+    .mark_clear    (mark_clear),
     .pop           (list_pop),
     .head_valid    (head_valid),
     .head_key      (head_key),
     .head_payload  (head_bits),
+    .head_mark     (head_mark),
     .full          (list_full),
     .count         (list_count),
     .last_valid    (last_valid),
@@ -245,6 +263,7 @@ module gpac_wfq_sched
   logic [3:0]       opq_count;
   logic             wt_urgent;
   logic [10:0]      cal_count;
+  logic [11:0]      cal_count_next;
   logic             cal_empty;
   logic [RAB_W-1:0] hit_idx_q;
   logic             s1_link;
@@ -269,6 +288,9 @@ module gpac_wfq_sched
   entry_t           pk_entry   [PARK_N];
   logic [23:0]      park_key   [PARK_N];
   logic             park_ready [PARK_N];
+  logic [PARK_N-1:0] park_mark  [PARK_N];
+  logic [PARK_N-1:0] pk_mark;
+  logic [PARK_N-1:0] pk_tie;
 
   assign cal_empty = (cal_count == '0) & (push_count == '0);
 
@@ -592,7 +614,7 @@ module gpac_wfq_sched
 
   assign rs_valid  = s1_valid & s1.more & (!s1.nchg | s1_hit);
   assign rs_park   = s1_valid & s1.more & s1.nchg & !s1_hit;
-  assign rs_insert = rs_valid & (list_full | cal_empty | (last_valid & precedes(s1_key, last_key)));
+  assign rs_insert = rs_valid & (list_full | cal_empty | (last_valid & precedes(s1_key, last_key)) | list_room(s1_key));
   assign rs_push   = rs_valid & !rs_insert;
   assign s1_done   = s1_valid & (s1.nchg | !s1.more);
 
@@ -639,6 +661,7 @@ module gpac_wfq_sched
   logic                ir_served;
   logic                ir_take;
   logic                ir_insert;
+  logic                ir_enter;
   logic                ir_push;
 
   logic [10:0]         f1_r1;
@@ -793,26 +816,35 @@ module gpac_wfq_sched
 
   assign ir_slot = serve_cycle ? (!pk_take & ((ir_kind != KIND_ACT) | ir_seen | !serve))
                                : (init_done_sched & !s1_valid);
-  assign ir_take = ir_slot & ir_valid & (push_count <= 5'(PUSH_DEPTH - 6)) & !ir_served;
-  assign ir_push = ir_take & !ir_insert;
+  assign ir_enter = ir_insert | ((ir_kind == KIND_ACT) & list_room(ir_key));
+  assign ir_take  = ir_slot & ir_valid & (push_count <= 5'(PUSH_DEPTH - 6)) & !ir_served;
+  assign ir_push  = ir_take & !ir_enter;
 
   // List insert: restamp in the cycle after a serve, parked restamps and
   // former results in serve cycles. A restamp waits in s1 only between
   // serves, and a park taken shuts the former out, so key and entry are
   // chosen by those flags and not by the insert decisions, which compare
   // against the last key.
-  assign ins_valid = rs_insert | (pk_take & pk_insert) | (ir_take & ir_insert);
+  assign ins_valid = rs_insert | (pk_take & pk_insert) | (ir_take & ir_enter);
 
+  // Mark bit i of a stamp is set when it was stamped after park i was
+  // made. A park taken now goes ahead of equal stamps made after it, and
+  // a refill counts as stamped before every park.
   always_comb begin
+    ins_tie = '0;
     if (s1_valid) begin
       ins_key   = s1_key;
       ins_entry = rs;
+      ins_mark  = '1;
     end else if (pk_take) begin
       ins_key   = pk_key;
       ins_entry = pk;
+      ins_mark  = pk_mark;
+      ins_tie   = pk_tie;
     end else begin
       ins_key   = ir_key;
       ins_entry = ir;
+      ins_mark  = (ir_kind == KIND_ACT) ? '1 : '0;
     end
   end
 
@@ -844,8 +876,10 @@ module gpac_wfq_sched
   // to the list or the calendar. Both are decided in the cycle before.
   assign pk        = pk_entry[pk_idx];
   assign pk_key    = park_key[pk_idx];
+  assign pk_mark   = park_mark[pk_idx];
+  assign pk_tie    = PARK_N'(1) << pk_idx;
   assign pk_served = serve & (src == SRC_PARK);
-  assign pk_insert = list_full | cal_empty | (last_valid & precedes(pk_key, last_key));
+  assign pk_insert = list_full | cal_empty | (last_valid & precedes(pk_key, last_key)) | list_room(pk_key);
   assign pk_take   = pk_take_q;
 
   // ====================================================================
@@ -854,7 +888,9 @@ module gpac_wfq_sched
   // Candidates: the list head after this cycle (head or this cycle's
   // insert), the former's result (an activation is stamped from V next
   // cycle, compared here as V + product) and the lowest complete park.
-  // Ties go to the list.
+  // Ties go to the earlier stamp: a park wins against a list entry or
+  // insert marked as stamped after it and against an activation, and a
+  // refill wins against a park.
   logic        ir_cand;
   logic        pk_cand;
   logic [1:0]  pk_cand_idx;
@@ -863,6 +899,7 @@ module gpac_wfq_sched
   logic        pk_before_ir;
   logic [1:0]  src_next;
   logic        src_ok_next;
+  logic        side_empty;
 
   // a + b precedes c
   function automatic logic precedes_sum(input logic [23:0] a, input logic [21:0] b, input logic [23:0] c);
@@ -884,11 +921,18 @@ module gpac_wfq_sched
     end
     ir_cand   = ir_valid & !ir_take & !ir_served;
 
-    ir_before_list = (!head_valid | ir_precedes(head_key)) & (!ins_valid | ir_precedes(ins_key));
-    pk_before_list = (!head_valid | precedes(park_key[pk_cand_idx], head_key))
-                   & (!ins_valid | precedes(park_key[pk_cand_idx], ins_key));
+    // An empty list bounds nothing, so while senders wait in the calendar
+    // or on their refill a fresh stamp goes there first, and only a refill
+    // or a park ahead of it is served
+    ir_before_list = (!head_valid | ir_precedes(head_key)) & (!ins_valid | ir_precedes(ins_key))
+                   & (head_valid | ins_valid | side_empty | (ir_kind == KIND_REFILL));
+    pk_before_list = (!head_valid | precedes(park_key[pk_cand_idx], head_key)
+                      | ((park_key[pk_cand_idx] == head_key) & head_mark[pk_cand_idx]))
+                   & (!ins_valid | precedes(park_key[pk_cand_idx], ins_key)
+                      | ((park_key[pk_cand_idx] == ins_key) & ins_mark[pk_cand_idx]))
+                   & (head_valid | ins_valid | side_empty | (ir_cand & (ir_kind == KIND_REFILL)));
     pk_before_ir   = (ir_kind == KIND_ACT) ? !precedes_sum(vtime, ir_prod, park_key[pk_cand_idx])
-                                           : !precedes(ir_key, park_key[pk_cand_idx]);
+                                           : precedes(park_key[pk_cand_idx], ir_key);
 
     if (pk_cand & pk_before_list & (!ir_cand | pk_before_ir)) begin
       src_next = SRC_PARK;
@@ -952,6 +996,15 @@ module gpac_wfq_sched
   logic [2:0]          rf_pick_idx;
 
   logic                rf_valid_next [REFILL_N];
+
+  // Nothing in the calendar, its push queue or on the way back from it
+  always_comb begin
+    side_empty = cal_empty & !(f1_valid & (f1_kind == KIND_REFILL)) & !(f2_valid & (f2_kind == KIND_REFILL))
+               & !(f3_valid & (f3_kind == KIND_REFILL));
+    for (int i = 0; i < REFILL_N; i++) begin
+      side_empty = side_empty & !rf_valid[i];
+    end
+  end
 
   always_comb begin
     rf_count    = '0;
@@ -1269,7 +1322,8 @@ module gpac_wfq_sched
   logic             change_next;
   logic             serve_next;
 
-  assign ins_first     = ins_valid & (!head_valid | precedes(ins_key, head_key));
+  assign ins_first     = ins_valid & (!head_valid | precedes(ins_key, head_key)
+                                     | ((ins_key == head_key) & |(head_mark & ins_tie)));
   assign pk_cand_entry = pk_entry[pk_cand_idx];
 
   // A landing entry is compared with the landing descriptor
@@ -1798,6 +1852,7 @@ module gpac_wfq_sched
 
   always_ff @(posedge clk) begin
     places_ok_q <= (8'(list_count_next) + 8'(reserved)) <= 8'(LIST_DEPTH);
+    fits_q      <= (12'(list_count_next) + 12'(reserved) + cal_count_next + 12'(push_count_next)) <= 12'(LIST_DEPTH);
   end
 
   assign places_ok = places_ok_q;
@@ -1997,7 +2052,7 @@ module gpac_wfq_sched
           cur_valid <= 1'b1;
         end
       end
-      cal_count <= cal_count + 11'(pw_now) - 11'(pop_now) - 11'(pop_bypass);
+      cal_count <= cal_count_next;
     end
     if (ld_busy) begin
       cur_head <= cl_rdata[cur_slot[0]][31:22];
@@ -2019,8 +2074,9 @@ module gpac_wfq_sched
   assign pw_cal_slot  = ph_early ? cur_slot : ph_slot;
   assign pw_cal_head  = ph_early ? cur_head : ph_sender;
 
-  assign occ_set   = pw_now & !pop_bypass;
-  assign occ_clear = pop_now & !(pw_now & ph_cached) & !pop_link_valid;
+  assign cal_count_next = cal_count + 11'(pw_now) - 11'(pop_now) - 11'(pop_bypass);
+  assign occ_set        = pw_now & !pop_bypass;
+  assign occ_clear      = pop_now & !(pw_now & ph_cached) & !pop_link_valid;
 
   // Calendar macros: push read and write, loads of a new slot head
   always_comb begin
@@ -2195,6 +2251,20 @@ module gpac_wfq_sched
       if ((pk_take & (pk_idx == 2'(i))) | (pk_served & (src_park == 2'(i)))) begin
         park_valid_next[i] = 1'b0;
         park_ready_next[i] = 1'b0;
+      end
+    end
+  end
+
+  // Stamp order against the parks: a new park clears its bit in every
+  // other stamp and is itself later than the parks made before it
+  assign mark_clear = rs_park ? (PARK_N'(1) << park_free_idx) : '0;
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < PARK_N; i++) begin
+      if (rs_park & (park_free_idx == 2'(i))) begin
+        park_mark[i] <= ~(PARK_N'(1) << i);
+      end else begin
+        park_mark[i] <= park_mark[i] & ~mark_clear;
       end
     end
   end
