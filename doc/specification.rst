@@ -514,16 +514,42 @@ tail and the last dequeue at the head therefore never race, and no idle
 sender holds a descriptor. The next message of a served sender is read ahead,
 so a change of message costs no slot.
 
+The request engine issues one request every two cycles, the rate of the
+single-port queue slice. In the issue cycle it reads the sender's row of the
+queue slice and the backlog bit and allocates a descriptor. In the slice
+cycle it writes the new tail, compares the old tail with the retire table and
+writes the new descriptor's word. The request then finishes with a link
+behind the old tail, an activation or a hand-off to a retire, and the next
+request issues in the same cycle. The request's link or activation waits
+until the descriptor's word is written, and a bank with a new descriptor
+still to write runs no queue operation.
+
+A request that cannot finish at once moves to a held register, and the next
+request issues all the same. This happens when its descriptor write met a
+scheduler read of the bank, its tail's bank queue is full, or the activation
+register is taken. The held request finishes first, so links and activations
+leave in request order, and its descriptor write goes ahead of the engine's.
+The engine waits in its finish state only while the held register is still
+taken by the request before its own.
+
+A retire needs a free entry of the retire table and room in its bank queue.
+It is also held in the slice cycle of a request of its sender, and while a
+link to the retired descriptor is decided but not yet queued, so its read
+follows any such link in the bank queue. Every other request of the sender
+meets the retire through the tail compare or links behind a later
+descriptor.
+
+The activation register takes a request's activation ahead of a retire's.
+Requests finish at most one in two cycles, so a retire's activation waits at
+most one cycle for each.
+
 
 3.4.1 Request queue timing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The request queue keeps every cycle of its ports as before: ``req_ready``,
-``op_ready``, ``wb_ready``, the activations, the link notices, the read data
-and the write-back acknowledges are the same in every cycle. The terms below
-are instead formed a cycle early from flops, or written one cycle late, so
-that neither the scheduler's read steal nor a queue-slice compare feeds a
-wide adder or a wide fanout in the cycle it arrives.
+The terms below are formed a cycle early from flops, or written one cycle
+late, so that neither the scheduler's read steal nor a queue-slice compare
+feeds a wide adder or a wide fanout in the cycle it arrives.
 
 =========================  ===================================================  ===============================================
 Term                       Organisation                                         Cycle behaviour
@@ -552,16 +578,16 @@ Bank heads                 Steal of the scheduler applied last, and a pop at    
                            the head presents the list head as address           not used
 =========================  ===================================================  ===============================================
 
-The retire check of ``op_ready`` no longer compares the op's sender with a
-request issuing in the same cycle, because ``retire_blocks`` already holds
-such an issue off. Each precomputed term is compared with the sum or read it
-replaces by an assertion in the RTL, and so are the conditions that the late
-writes rely on.
+The retire hold of ``op_ready`` compares ``op_desc`` with the tails of the
+decided links, which are flops, and ``op_sender`` with the sender of a request
+in its slice cycle, never with the queue-slice read. Each precomputed term is
+compared with the sum or read it replaces by an assertion in the RTL, and so
+are the conditions that the late writes and the retire hold rely on.
 
 3.4.2 Clock gates of the request queue
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The request queue has 3,570 registers. 3,231 of them sit behind 122 clock
+The request queue has 3,637 registers. 3,295 of them sit behind 125 clock
 gates of at most 32 registers each, and the unit takes ``scan_en`` for the
 gates' test enable. The gate enables are formed from flops, the request pins
 and the scheduler's queue outputs, and none depends on the bank arbitration
@@ -580,6 +606,7 @@ Backlog bits, 32 slices of 32                    1,024      32     reset, a wait
                                                                    addresses the slice
 Request fields                                   52         2      an issue can happen in the cycle
 Tail and hand-off flag                           11         1      the slice cycle of a request
+Held request                                     64         3      the engine's request leaves its finish state
 Link notice                                      30         1      a link is enqueued
 Retire entry sender and descriptor               80         4      a retire waits at the port and the entry is free
 Retire entry word                                256        8      the hand-off of the last cycle or a successor
@@ -590,7 +617,7 @@ Read-modify-write operation fields               92         4      the bank is i
                                                                    head slot
 Read-modify-write word                           256        8      the word of a read-modify-write returns
 Activation word, sender and descriptor           84         3      the activation register loads
-Total                                            3,231      122
+Total                                            3,295      125
 ===============================================  =========  =====  ==================================================
 
 Several gates open on a wider condition than the update itself. A queue or
@@ -598,8 +625,11 @@ cache slot at its write pointer is free, so it is written whenever a
 candidate exists, and only an accepted enqueue moves the pointer. The request
 fields, the entry sender and descriptor and the read-modify-write fields are
 not read outside their request, entry or operation, so loads that are not
-followed by one change nothing. The read-modify-write word also loads in the
-cycle that writes it back, since it is read only while ``rmw_held`` is set.
+followed by one change nothing. The held request loads whenever the engine's
+request leaves its finish state, also when that request finishes at once,
+and counts only while ``finish_valid`` is set. The read-modify-write word also
+loads in the cycle that writes it back, since it is read only while
+``rmw_held`` is set.
 Inside a backlog slice each bit keeps its decoded set and clear.
 
 The registers listed below stay on the free clock.
@@ -607,7 +637,7 @@ The registers listed below stay on the free clock.
 ==========================================  =========  ========================================================
 Group                                       Registers  Reason
 ==========================================  =========  ========================================================
-State and counters                          192        synchronous reset and updated in most cycles (retire,
+State and counters                          193        synchronous reset and updated in most cycles (retire,
                                                        read-modify-write, buffer, queue, cache and free-list
                                                        state, ``fresh``, ``avail``, valid and ready flags)
 ``rt_next``                                 40         enable holds the tail compare of the queue-slice read
@@ -618,11 +648,13 @@ State and counters                          192        synchronous reset and upd
 ``rmw_row``                                 32         enable is the start of the operation, decided by the
                                                        same arbitration, and the row drives ``wbk_row`` in
                                                        every cycle, so it cannot load early
+``rq_written``, ``finish_written``          2          set by the descriptor write, which the same
+                                                       arbitration grants
 ``rt_late``, ``rt_cleared``, ``rq_link``    9          set by the tail compare or the returning read of the
                                                        same cycle
 Registers written in every cycle            34         no enable (``acc_tag``, ``clear_sender_q``,
                                                        ``head_sender``, ``handoff_idx_q``)
-Total                                       339
+Total                                       342
 ==========================================  =========  ========================================================
 
 3.5 Completion ingest

@@ -96,7 +96,6 @@ module gpac_req_queue
   typedef enum logic [1:0] {
     RQ_IDLE,
     RQ_SLICE,
-    RQ_WRITE,
     RQ_FINISH
   } rq_state_t;
 
@@ -538,17 +537,46 @@ module gpac_req_queue
   logic [1:0]          late_idx;
   logic                late_cleared;
   logic [DESC_W-1:0]   rq_tail;
+  logic                rq_written;
   logic                rq_done;
   logic                rq_alloc_ok;
   logic [DESC_W-1:0]   rq_alloc_id;
-  logic                rq_busy_sender;
-  logic                retire_blocks;
+  logic [63:0]         rq_word;
 
   assign clear_pending_head = clear_q & (clear_sender_q == head_sender);
 
+  // Held request, waiting for its write, link or activation
+  logic                finish_valid;
+  logic                finish_written;
+  logic                finish_load;
+  logic [SENDER_W-1:0] finish_sender;
+  logic [DESC_W-1:0]   finish_desc;
+  logic [HANDLE_W-1:0] finish_handle;
+  logic [9:0]          finish_units;
+  logic                finish_link;
+  logic                finish_handoff;
+  logic [DESC_W-1:0]   finish_tail;
+  logic [63:0]         finish_word;
+
+  // Oldest request still to finish: the held one, else the engine's own
+  logic                oldest_valid;
+  logic                oldest_ready;
+  logic                oldest_link;
+  logic                oldest_handoff;
+  logic                oldest_done;
+  logic [SENDER_W-1:0] oldest_sender;
+  logic [DESC_W-1:0]   oldest_desc;
+  logic [9:0]          oldest_units;
+  logic [DESC_W-1:0]   oldest_tail;
+  logic [63:0]         oldest_word;
+
+  logic                nd_from_finish;
+  logic                nd_from_request;
   logic                nd_req;
+  logic [DESC_W-1:0]   nd_desc;
   logic                nd_grant;
   logic [63:0]         nd_word;
+  logic                write_wait [4];
   logic                link_req;
   logic                link_grant;
   logic                fresh_act_req;
@@ -596,16 +624,17 @@ module gpac_req_queue
     end
   end
 
-  always_comb begin
-    rq_done = 1'b0;
-    if (rq_state == RQ_FINISH) begin
-      rq_done = rq_handoff | (rq_link ? link_grant : fresh_act_grant);
-    end
-  end
+  // A request leaves the engine in its finish state once the held
+  // register is free or frees up, so the next issue never waits for a
+  // link, an activation or a descriptor write. The held request finishes
+  // first, so links and activations keep request order.
+  assign oldest_done = oldest_ready & (oldest_handoff | link_grant | fresh_act_grant);
+  assign rq_done     = (rq_state == RQ_FINISH) & (!finish_valid | oldest_done);
+  assign finish_load = rq_done & (finish_valid | !oldest_done);
 
   assign issue_state  = init_done_queue & (buf_count != '0) & ((rq_state == RQ_IDLE) | (rq_state == RQ_FINISH));
   assign issue_window = init_done_queue & (buf_count != '0) & ((rq_state == RQ_IDLE) | rq_done);
-  assign rq_issue     = issue_window & rq_alloc_ok & !retire_blocks;
+  assign rq_issue     = issue_window & rq_alloc_ok;
   assign buf_pop      = rq_issue;
 
   // A request that finds its retire already cleared the bit sets it again
@@ -626,12 +655,7 @@ module gpac_req_queue
           end
         end
         RQ_SLICE: begin
-          rq_state <= nd_grant ? RQ_FINISH : RQ_WRITE;
-        end
-        RQ_WRITE: begin
-          if (nd_grant) begin
-            rq_state <= RQ_FINISH;
-          end
+          rq_state <= RQ_FINISH;
         end
         default: begin
           if (rq_done) begin
@@ -648,6 +672,11 @@ module gpac_req_queue
     end
     if (rq_issue) begin
       rq_link <= (backlog[head_sender] | late_pending_head) & !clear_pending_head;
+    end
+    if (rq_state == RQ_SLICE) begin
+      rq_written <= nd_grant & nd_from_request;
+    end else begin
+      rq_written <= rq_written | (nd_grant & nd_from_request);
     end
     if (rq_state == RQ_SLICE) begin
       if (rq_link & late_hit) begin
@@ -726,17 +755,100 @@ module gpac_req_queue
     end
   end
 
-  assign nd_req        = (rq_state == RQ_SLICE) | (rq_state == RQ_WRITE);
   always_comb begin
-    nd_word                    = '0;
-    nd_word[W_HANDLE +: 22]    = rq_handle;
-    nd_word[W_UNITS +: 10]     = rq_units;
+    rq_word                     = '0;
+    rq_word[W_HANDLE +: 22]     = rq_handle;
+    rq_word[W_UNITS +: 10]      = rq_units;
+    finish_word                 = '0;
+    finish_word[W_HANDLE +: 22] = finish_handle;
+    finish_word[W_UNITS +: 10]  = finish_units;
   end
-  assign slice_tail    = qs_rdata[32*rq_sender[1:0] + 22 +: DESC_W];
-  assign link_req      = (rq_state == RQ_FINISH) & rq_link;
-  assign fresh_act_req = (rq_state == RQ_FINISH) & !rq_link & !rq_handoff;
 
-  assign rq_busy_sender = (rq_state != RQ_IDLE);
+  assign slice_tail = qs_rdata[32*rq_sender[1:0] + 22 +: DESC_W];
+
+  // ====================================================================
+  // Held request
+  // ====================================================================
+  // The engine's request moves here when it cannot finish in its finish
+  // state. Its gate opens whenever the register is free or frees up and
+  // the engine has a request to hand on, also when that request finishes
+  // at once, since only finish_valid makes the contents count.
+  logic finish_open;
+  logic finish_clk [3];
+
+  assign finish_open = rq_done;
+
+  for (genvar s = 0; s < 3; s++) begin : g_finish_gate
+    gpac_clock_gate u_gate (
+      .clk     (clk),
+      .enable  (finish_open),
+      .scan_en (scan_en),
+      .gclk    (finish_clk[s])
+    );
+  end
+
+  always_ff @(posedge finish_clk[0]) begin
+    finish_handle <= rq_handle;
+    finish_units  <= rq_units;
+  end
+
+  always_ff @(posedge finish_clk[1]) begin
+    finish_sender <= rq_sender;
+    finish_desc   <= rq_desc;
+  end
+
+  always_ff @(posedge finish_clk[2]) begin
+    finish_tail    <= rq_tail;
+    finish_link    <= rq_link;
+    finish_handoff <= rq_handoff;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      finish_valid <= 1'b0;
+    end else begin
+      finish_valid <= finish_load | (finish_valid & !oldest_done);
+    end
+    if (finish_load) begin
+      finish_written <= rq_written | (nd_grant & nd_from_request);
+    end else begin
+      finish_written <= finish_written | (nd_grant & nd_from_finish);
+    end
+  end
+
+  always_comb begin
+    oldest_valid   = finish_valid | (rq_state == RQ_FINISH);
+    oldest_ready   = oldest_valid & (finish_valid ? finish_written : rq_written);
+    oldest_link    = finish_valid ? finish_link    : rq_link;
+    oldest_handoff = finish_valid ? finish_handoff : rq_handoff;
+    oldest_sender  = finish_valid ? finish_sender  : rq_sender;
+    oldest_desc    = finish_valid ? finish_desc    : rq_desc;
+    oldest_units   = finish_valid ? finish_units   : rq_units;
+    oldest_tail    = finish_valid ? finish_tail    : rq_tail;
+    oldest_word    = finish_valid ? finish_word    : rq_word;
+  end
+
+  assign link_req      = oldest_ready & oldest_link;
+  assign fresh_act_req = oldest_ready & !oldest_link & !oldest_handoff;
+
+  // Descriptor writes: the held request's first, else the engine's from
+  // its slice cycle on. A bank with a write still to do runs no queue
+  // operation, so no link, retire read or write-back reads a new
+  // descriptor before it is written.
+  assign nd_from_finish  = finish_valid & !finish_written;
+  assign nd_from_request = !nd_from_finish
+                         & ((rq_state == RQ_SLICE) | ((rq_state == RQ_FINISH) & !rq_written));
+  assign nd_req          = nd_from_finish | nd_from_request;
+  assign nd_desc         = nd_from_finish ? finish_desc : rq_desc;
+  assign nd_word         = nd_from_finish ? finish_word : rq_word;
+
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      write_wait[b] = (nd_from_finish & (finish_desc[1:0] == 2'(b)))
+                    | (((rq_state == RQ_SLICE) | ((rq_state == RQ_FINISH) & !rq_written))
+                       & (rq_desc[1:0] == 2'(b)));
+    end
+  end
 
   // ====================================================================
   // Link notices
@@ -761,9 +873,9 @@ module gpac_req_queue
   end
 
   always_ff @(posedge notice_clk) begin
-    nt_tail  <= rq_tail;
-    nt_desc  <= rq_desc;
-    nt_units <= rq_units;
+    nt_tail  <= oldest_tail;
+    nt_desc  <= oldest_desc;
+    nt_units <= oldest_units;
   end
 
   // ====================================================================
@@ -806,10 +918,6 @@ module gpac_req_queue
   logic                ra_req;
   logic [1:0]          ra_idx;
   logic                ra_grant;
-
-  // A retire waiting at the port holds off new requests of its sender,
-  // so that a sender sending back to back cannot starve its own retire
-  assign retire_blocks = op_valid & op_retire & (op_sender == head_sender);
 
   always_comb begin
     rt_free_slot = 1'b0;
@@ -905,10 +1013,18 @@ module gpac_req_queue
 
   assign op_bank = op_desc[1:0];
 
-  // A retire also needs a free table entry and must not meet a request of
-  // its sender in progress. A request of its sender that would issue in
-  // the same cycle is already held off by retire_blocks.
-  assign op_accept = !op_retire | (rt_free_slot & !(rq_busy_sender & (rq_sender == op_sender)));
+  // A retire also needs a free table entry. Its read must not overtake a
+  // link to the retired descriptor that is decided but not yet queued, so
+  // it waits while such a link is held, and in the slice cycle of a
+  // request of its sender, whose tail is not known from a flop yet. Any
+  // other request of the sender in flight meets the retire through the
+  // tail compare or links behind a later descriptor.
+  logic retire_hold;
+
+  assign retire_hold = ((rq_state == RQ_SLICE) & (rq_sender == op_sender))
+                     | ((rq_state == RQ_FINISH) & rq_link & (rq_tail == op_desc))
+                     | (finish_valid & finish_link & (finish_tail == op_desc));
+  assign op_accept   = !op_retire | (rt_free_slot & !retire_hold);
   assign op_ready  = op_grant & op_accept;
   assign rt_alloc  = op_valid & op_ready & op_retire;
 
@@ -1008,7 +1124,7 @@ module gpac_req_queue
   always_comb begin
     for (int b = 0; b < 4; b++) begin
       head_free[b] = !init_active & !rmw_busy[b]
-                   & !(nd_req & (rq_desc[1:0] == 2'(b)))
+                   & !write_wait[b]
                    & (fifo_count[b] != '0) & (acc_kind[b] != ACC_POP);
       head_ok[b]   = head_free[b] & !steal[b];
     end
@@ -1078,10 +1194,10 @@ module gpac_req_queue
         bk_addr[b]   = rmw_op[b].row;
         bk_wdata[b]  = rmw_merged[b];
         rmw_write[b] = 1'b1;
-      end else if (nd_req & (rq_desc[1:0] == 2'(b))) begin
+      end else if (nd_req & (nd_desc[1:0] == 2'(b))) begin
         bk_ce[b]    = 1'b1;
         bk_we[b]    = 1'b1;
-        bk_addr[b]  = rq_desc[9:2];
+        bk_addr[b]  = nd_desc[9:2];
         bk_wdata[b] = nd_word;
         nd_grant    = 1'b1;
       end else if (head_ok[b]) begin
@@ -1130,7 +1246,7 @@ module gpac_req_queue
   // list pop
   always_comb begin
     for (int b = 0; b < 4; b++) begin
-      link_to[b] = link_req & (rq_tail[1:0] == 2'(b));
+      link_to[b] = link_req & (oldest_tail[1:0] == 2'(b));
       wb_to[b]   = wb_valid & (wb_desc[1:0] == 2'(b));
       op_to[b]   = op_valid & (op_bank == 2'(b));
     end
@@ -1151,7 +1267,7 @@ module gpac_req_queue
       if (fifo_count[b] != 4'(FIFO_DEPTH)) begin
         if (link_to[b]) begin
           enq_link[b] = 1'b1;
-          fifo_in[b]  = mop_t'{kind: MOP_LINK, row: rq_tail[9:2], arg_a: rq_desc, arg_b: rq_units};
+          fifo_in[b]  = mop_t'{kind: MOP_LINK, row: oldest_tail[9:2], arg_a: oldest_desc, arg_b: oldest_units};
         end else if (fu_to[b]) begin
           enq_fu[b]  = 1'b1;
           if (fu_is_free) begin
@@ -1491,7 +1607,7 @@ module gpac_req_queue
     assign open = (handoff_q & (handoff_idx_q == 2'(i))) | word_ret[i];
 
     always_comb begin
-      load_word = nd_word;
+      load_word = rq_word;
       for (int b = 0; b < 4; b++) begin
         if ((acc_kind[b] == ACC_READ) & acc_tag[b][2] & (acc_tag[b][1:0] == 2'(i))) begin
           load_word = bk_rdata[b];
@@ -1547,9 +1663,12 @@ module gpac_req_queue
   logic ra_fresh;
   logic act_clk;
 
+  // A request's activation goes first, since the next request waits for
+  // it. Requests finish at most one in two cycles, so a retire's
+  // activation waits at most one cycle for each.
   assign act_load        = !act_valid_q | act_ready;
-  assign ra_grant        = act_load & ra_req;
-  assign fresh_act_grant = act_load & !ra_req & fresh_act_req;
+  assign fresh_act_grant = act_load & fresh_act_req;
+  assign ra_grant        = act_load & ra_req & !fresh_act_req;
   assign act_open        = ra_grant | fresh_act_grant;
   assign ra_fresh        = handoff_q & (ra_idx == handoff_idx_q);
 
@@ -1573,7 +1692,9 @@ module gpac_req_queue
     );
 
     always_ff @(posedge word_clk) begin
-      data <= (ra_req & !ra_fresh) ? rt_word[ra_idx][32*s +: 32] : nd_word[32*s +: 32];
+      data <= fresh_act_req ? oldest_word[32*s +: 32]
+            : ra_fresh      ? rq_word[32*s +: 32]
+            :                 rt_word[ra_idx][32*s +: 32];
     end
 
     assign act_word[32*s +: 32] = data;
@@ -1587,8 +1708,8 @@ module gpac_req_queue
   );
 
   always_ff @(posedge act_clk) begin
-    act_sender <= ra_req ? rt_sender[ra_idx] : rq_sender;
-    act_desc   <= ra_req ? rt_next[ra_idx] : rq_desc;
+    act_sender <= fresh_act_req ? oldest_sender : rt_sender[ra_idx];
+    act_desc   <= fresh_act_req ? oldest_desc   : rt_next[ra_idx];
   end
 
   assign act_valid = act_valid_q & rst_n;
@@ -1679,5 +1800,17 @@ module gpac_req_queue
   assert property (@(posedge clk) disable iff (!rst_n)
                    !(late_set_q & clear_q & (clear_sender_q == rq_sender)))
     else $error("clear of a sender with a late set pending");
+
+  // The retire hold keeps a retire's read behind a decided link to its
+  // descriptor
+  for (genvar i = 0; i < RETIRE_N; i++) begin : g_link_check
+    logic read_pending;
+
+    assign read_pending = rt_valid[i] & rt_wait_d[i] & (rt_desc[i] == oldest_tail);
+
+    assert property (@(posedge clk) disable iff (!rst_n)
+                     !(link_grant & read_pending))
+      else $error("link queued to a descriptor whose retire read is pending");
+  end
 
 endmodule
