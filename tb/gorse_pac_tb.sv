@@ -4428,12 +4428,20 @@ module gorse_pac_tb #(
   // Test: handover
   // ====================================================================
   // Random traffic from more senders than the list holds, cut by a core
-  // reset, and then from fewer. Once the backlog falls to LIST_DEPTH or
-  // below, the order is exact again, also for senders that the calendar
-  // still holds.
+  // reset. Then a held start of 40 senders, one message each, so that
+  // every finish time is known exactly. The 24 short messages end first,
+  // and the backlog falls to 16 while the calendar still holds senders.
+  // At reciprocal weights of 5,000 and more a pull of four units moves a
+  // finish time by more than a slot width, so every restamp lies past
+  // the list's last entry and in a later slot. The order must be exact
+  // all the same.
   localparam int HANDOVER_SENDERS = 35;
-  localparam int HANDOVER_AFTER   = 30;
-  localparam int HANDOVER_CYCLES  = 3000;
+  localparam int HANDOVER_CYCLES  = 2000;
+  localparam int HANDOVER_HELD    = 40;
+  localparam int HANDOVER_AFTER   = 16;
+  localparam int HANDOVER_WEIGHT  = 5000;
+  localparam int HANDOVER_SPREAD  = 250;
+  localparam int HANDOVER_LONG    = 8192;
   localparam int STREAM_DEPTH     = 2;
   localparam int STREAM_LONGEST   = 1024;
 
@@ -4463,10 +4471,57 @@ module gorse_pac_tb #(
     end
   endtask
 
+  // The prime sender holds V while the grants stall, as in a held phase
+  // start, and every drain sender is stamped from that one V
+  task automatic handover_drain();
+    int accepted;
+    int start;
+    phase_name = "handover drain";
+    phase_size = HANDOVER_HELD;
+    prime_sender = 0;
+    while (phase_member(prime_sender)) begin
+      prime_sender++;
+    end
+    grant_ready_percent = 0;
+    write_register(ADDR_WEIGHT_BASE + 14'(prime_sender * 4), 32'd1);
+    for (int i = 0; i < HANDOVER_HELD; i++) begin
+      write_register(ADDR_WEIGHT_BASE + 14'(phase_sender[i] * 4),
+                     32'(random_range(HANDOVER_WEIGHT, HANDOVER_WEIGHT + HANDOVER_SPREAD)));
+    end
+    accepted = requests_accepted;
+    void'(new_message(prime_sender, 32 * 64 * int'(model_max_pull)));
+    start = cycle;
+    while (requests_accepted == accepted && cycle - start < 200) begin
+      @(posedge clk);
+    end
+    wait_cycles(100);
+
+    // Long messages first, then the short ones
+    accepted = requests_accepted;
+    for (int i = 0; i < HANDOVER_HELD; i++) begin
+      void'(new_message(phase_sender[i], i < HANDOVER_AFTER ? HANDOVER_LONG : 256 * random_range(2, 8)));
+    end
+    start = cycle;
+    while (requests_accepted < accepted + HANDOVER_HELD && cycle - start < 1000) begin
+      @(posedge clk);
+    end
+    if (requests_accepted < accepted + HANDOVER_HELD) begin
+      fail($sformatf("%s: %0d of %0d requests accepted with the grants held", phase_name,
+                     requests_accepted - accepted, HANDOVER_HELD));
+    end
+    wait_cycles(100);
+    order_mark();
+    order_rebase();
+    grant_ready_percent = 100;
+    wait_idle(30000, phase_name);
+    order_report(phase_name);
+    prime_sender = -1;
+  endtask
+
   task automatic test_handover();
     int pool[$];
     int pick;
-    watchdog_cycles = cycle + 60000;
+    watchdog_cycles = cycle + 40000;
     start_up();
     write_register(ADDR_MAX_PULL, 32'd4);
     completion_mode      = 2;
@@ -4476,16 +4531,19 @@ module gorse_pac_tb #(
     for (int s = 0; s < SENDERS; s++) begin
       pool.push_back(s);
     end
+    for (int i = 0; i < HANDOVER_HELD; i++) begin
+      pick            = random_range(0, pool.size() - 1);
+      phase_sender[i] = pool[pick];
+      pool.delete(pick);
+    end
     stream_sender.delete();
     for (int i = 0; i < HANDOVER_SENDERS; i++) begin
-      pick = random_range(0, pool.size() - 1);
-      stream_sender.push_back(pool[pick]);
-      pool.delete(pick);
+      stream_sender.push_back(phase_sender[i]);
     end
     handover_weights();
     order_mark();
 
-    // Traffic, core reset in its midst, traffic again
+    // Traffic with a core reset in its midst
     stream_on = 1'b1;
     fork
       random_stream();
@@ -4497,18 +4555,14 @@ module gorse_pac_tb #(
     wait_core_up(800);
     handover_weights();
     wait_cycles(HANDOVER_CYCLES);
-
-    // Fewer senders
-    while (stream_sender.size() > HANDOVER_AFTER) begin
-      void'(stream_sender.pop_back());
-    end
-    wait_cycles(2 * HANDOVER_CYCLES);
     stream_on = 1'b0;
     while (!stream_idle) begin
       @(posedge clk);
     end
-    wait_idle(30000, "handover");
-    order_report("handover");
+    wait_idle(30000, "handover traffic");
+    order_report("handover traffic");
+
+    handover_drain();
   endtask
 
   // ====================================================================
@@ -4681,22 +4735,23 @@ module gorse_pac_tb #(
   // Test: tie
   // ====================================================================
   // A prime sender at reciprocal weight 1 holds V while the grants stall,
-  // so that every other sender is stamped from the same V. Senders 683
-  // and 873 share weight 218 and are requested one after the other, 683
-  // with a first message of four pulls and 873 of two, both with a second
-  // message. 683 is restamped at a change of message and 873 within its
-  // second message two serves later, to the same finish time, which 683
-  // must take first. The bench needs LIST_DEPTH 64 to hold the order
-  // exact for 61 senders.
-  localparam int TIE_SENDERS = 60;
-  localparam int TIE_PRIME   = 1;
-
-  int tie_first  [TIE_SENDERS];
-  int tie_second [TIE_SENDERS];
+  // so that every other sender is stamped from the same V. Two thirds of
+  // the senders share weight 218 and queue six messages of two to four
+  // pulls each, the others one message at weights 219 to 233. The
+  // read-ahead buffer cannot hold the next descriptor of every chained
+  // sender, so many restamps at a change of message wait for their
+  // descriptor while equal finish times stamped later enter the list.
+  // The bench needs LIST_DEPTH 64 to hold the order exact for 61 senders.
+  localparam int TIE_SENDERS  = 60;
+  localparam int TIE_CHAINED  = 40;
+  localparam int TIE_MESSAGES = 6;
+  localparam int TIE_WEIGHT   = 218;
+  localparam int TIE_PRIME    = 1;
 
   task automatic test_tie();
     int pool[$];
     int pick;
+    int seed;
     int accepted;
     int start;
     watchdog_cycles = cycle + 30000;
@@ -4704,47 +4759,35 @@ module gorse_pac_tb #(
       fail($sformatf("tie: needs a bench built with LIST_DEPTH 64, this one has %0d", LIST_DEPTH));
       return;
     end
+    seed = 1;
+    void'($value$plusargs("seed=%d", seed));
+    random_state = 32'h2545_F491 ^ 32'(seed * 32'h0101_0101);
     grant_ready_percent = 0;
     start_up();
     write_register(ADDR_MAX_PULL, 32'd1);
     completion_mode      = 1;
     completion_delay_min = 64;
 
-    // Senders: 683 and 873 first, then 58 others at weights 219 to 233
-    // and 218 again
+    // Senders and weights, the chained ones first
     for (int s = 0; s < SENDERS; s++) begin
-      if (s != TIE_PRIME && s != 683 && s != 873) begin
+      if (s != TIE_PRIME) begin
         pool.push_back(s);
       end
     end
     phase_size = TIE_SENDERS;
     for (int i = 0; i < TIE_SENDERS; i++) begin
-      if (i < 2) begin
-        phase_sender[i] = i == 0 ? 683 : 873;
-      end else begin
-        pick            = random_range(0, pool.size() - 1);
-        phase_sender[i] = pool[pick];
-        pool.delete(pick);
-      end
-      phase_weight[i] = 218 + i % 16;
-      tie_first[i]    = random_range(1, 8);
-      tie_second[i]   = 0;
-    end
-    tie_first[0]  = 4;
-    tie_second[0] = 4;
-    tie_first[1]  = 2;
-    tie_second[1] = 4;
-    for (int i = 2; i < 4; i++) begin
-      pick             = 2 + random_range(0, TIE_SENDERS - 3);
-      tie_first[pick]  = random_range(2, 4);
-      tie_second[pick] = random_range(1, 4);
+      pick            = random_range(0, pool.size() - 1);
+      phase_sender[i] = pool[pick];
+      phase_weight[i] = i < TIE_CHAINED ? TIE_WEIGHT : random_range(TIE_WEIGHT + 1, TIE_WEIGHT + 15);
+      pool.delete(pick);
     end
     write_register(ADDR_WEIGHT_BASE + 14'(TIE_PRIME * 4), 32'd1);
     for (int i = 0; i < TIE_SENDERS; i++) begin
       write_register(ADDR_WEIGHT_BASE + 14'(phase_sender[i] * 4), 32'(phase_weight[i]));
     end
 
-    // Prime sender, then the senders in order, with the grants held
+    // Prime sender, then one round of messages at a time, with the grants
+    // held
     accepted = requests_accepted;
     void'(new_message(TIE_PRIME, 16 * 64));
     start = cycle;
@@ -4752,17 +4795,19 @@ module gorse_pac_tb #(
       @(posedge clk);
     end
     wait_cycles(100);
-    accepted = requests_accepted;
-    for (int i = 0; i < TIE_SENDERS; i++) begin
-      void'(new_message(phase_sender[i], 64 * tie_first[i]));
-      if (tie_second[i] > 0) begin
-        void'(new_message(phase_sender[i], 64 * tie_second[i]));
+    for (int m = 0; m < TIE_MESSAGES; m++) begin
+      for (int i = 0; i < TIE_SENDERS; i++) begin
+        if (m == 0) begin
+          void'(new_message(phase_sender[i], 64 * (i < TIE_CHAINED ? random_range(2, 4) : random_range(1, 8))));
+        end else if (i < TIE_CHAINED) begin
+          void'(new_message(phase_sender[i], 64 * random_range(2, 4)));
+        end
       end
     end
     start = cycle;
     while (request_queue.size() > 0 || request_busy) begin
       @(posedge clk);
-      if (cycle - start > 1000) begin
+      if (cycle - start > 2000) begin
         fail("tie: requests not accepted with the grants held");
         return;
       end
