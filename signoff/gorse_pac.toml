@@ -54,6 +54,16 @@ timescale = "1ns/1ps"
 plusargs  = ["+burst=1", "+burst=2", "+burst=3", "+burst=4", "+burst=5"]
 
 # ----------------------------------------------------------------------
+# Port budgets beyond the locked ones
+# ----------------------------------------------------------------------
+
+# The AHB reset is an hclk input of the AHB port, with its 50% budget
+[[timing.port]]
+name      = ["hresetn"]
+modes     = ["func"]
+input_pct = [0, 50]
+
+# ----------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------
 
