@@ -344,8 +344,7 @@ largest stamp. A stamp enters the list if it precedes the list's last entry,
 or if the list has a free place while the calendar is empty. While every
 backlogged sender fits in the list (list, calendar, push queue and entries
 in flight together at most ``LIST_DEPTH``), a stamp also takes a free place
-when its slot is not later than the slot of the last entry, so the calendar
-drains once the backlog has fallen. A full list that
+when its slot is not later than the slot of the last entry. A full list that
 takes an entry evicts its last one to the calendar. The list is refilled
 from the current slot into free places. Calendar pushes and pops work at the
 slot's head, so the link and the finish time of the pushed sender share one
@@ -366,6 +365,15 @@ calendar entry, up to the width of one slot, once the refills in flight have
 landed. The slot test is registered, so a pop may follow it by one cycle. A
 refill that then finds the list full, and whose slot does not precede the
 last entry's, goes back to its slot.
+
+The calendar orders senders only by slot, and the last pushed first within a
+slot, so the order is exact only once it is empty. When the backlog falls
+to ``LIST_DEPTH`` or fewer, a short list spans less than a slot, and a
+restamp whose step is a slot width or more lands past the slot of the last
+entry and would go back to the calendar at every serve. The serve decision
+therefore waits for the calendar side to drain (section 3.3.1). The refills
+then fill the list, and every later stamp enters it because the calendar is
+empty.
 
 
 3.3.1 Serve pipeline
@@ -388,7 +396,8 @@ Register            Holds for the next cycle                                    
                                                                                 and the park, calendar side empty (unchanged)
 ``src_park``        park entry that is the source                               lowest landed or complete park (unchanged)
 ``serve_q``         the serve takes place                                       source valid, source order against waiting
-                                                                                parks, and the output, park, push and
+                                                                                parks, fit test with the calendar side
+                                                                                empty, and the output, park, push and
                                                                                 operation queue room and the weight
                                                                                 urgency as they stand after the cycle
 ``chain_q``         the serve reads its successor's successor word              head change of the entry and the next-valid
@@ -407,7 +416,10 @@ ahead of the list only when a list entry or the insert of the cycle follows
 it. With the list empty, it is served only while the calendar, the push
 queue and the refills in flight are empty, and otherwise it goes to the
 calendar by its insert rule. A refill, which comes from the earliest slot,
-and a park ahead of it can always be served.
+and a park ahead of it can be served. While every backlogged sender
+fits in the list (``fits_q``), no source is served until the calendar, the
+push queue and the refills in flight are empty, so that no sender waiting
+there is passed once the order must be exact.
 
 Equal finish times go to the earlier stamp. Every list entry carries one
 mark bit per park, set when the entry was stamped after that park was made.

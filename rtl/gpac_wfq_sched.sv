@@ -966,6 +966,12 @@ module gpac_wfq_sched
         end
       endcase
     end
+
+    // Once every backlogged sender fits in the list, the calendar only
+    // drains, and nothing is served until it and the refills are empty.
+    // A restamp a slot or more past a short list would otherwise go back
+    // to the calendar at every serve and keep the order slot by slot.
+    if (fits_q & !side_empty) src_ok_next = 1'b0;
   end
 
   always_ff @(posedge clk) begin
