@@ -584,11 +584,15 @@ module gpac_req_queue
   logic                fresh_act_req;
   logic                fresh_act_grant;
 
-  // Allocation: least loaded bank with a descriptor at hand, the lowest
-  // such bank on a tie. The pairwise compares run in parallel.
-  logic              alloc_has  [4];
-  logic              alloc_pick [4];
-  logic [DESC_W-1:0] alloc_id   [4];
+  // Allocation: least loaded bank with a descriptor at hand. A tie goes
+  // to the first such bank from the one named by the sender's two low
+  // bits, so that requests taken while the bank queues are idle spread
+  // over the banks instead of filling bank 0. The pairwise compares run
+  // in parallel, the tie order from the head sender's flops.
+  logic              alloc_has   [4];
+  logic              alloc_pick  [4];
+  logic [DESC_W-1:0] alloc_id    [4];
+  logic              alloc_ahead [4][4];
 
   // The fresh counter takes its increment one cycle after the issue, from
   // fresh_take. The next issue is two cycles away at the earliest, and the
@@ -606,13 +610,17 @@ module gpac_req_queue
     end
     rq_alloc_ok = 1'b0;
     rq_alloc_id = '0;
+    for (int j = 0; j < 4; j++) begin
+      for (int b = 0; b < 4; b++) begin
+        alloc_ahead[j][b] = (2'(j) - head_sender[1:0]) < (2'(b) - head_sender[1:0]);
+      end
+    end
     for (int b = 0; b < 4; b++) begin
       alloc_pick[b] = alloc_has[b];
       for (int j = 0; j < 4; j++) begin
-        if (j < b) begin
-          alloc_pick[b] = alloc_pick[b] & !(alloc_has[j] & (fifo_count[j] <= fifo_count[b]));
-        end else if (j > b) begin
-          alloc_pick[b] = alloc_pick[b] & !(alloc_has[j] & (fifo_count[j] < fifo_count[b]));
+        if (j != b) begin
+          alloc_pick[b] = alloc_pick[b] & !(alloc_has[j] & ((fifo_count[j] < fifo_count[b])
+                                                            | ((fifo_count[j] == fifo_count[b]) & alloc_ahead[j][b])));
         end
       end
       rq_alloc_ok = rq_alloc_ok | alloc_has[b];
