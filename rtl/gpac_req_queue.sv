@@ -1100,6 +1100,8 @@ module gpac_req_queue
   logic        enq_wb     [4];
   logic        enq_op     [4];
   logic        enq_pop    [4];
+  logic        op_second  [4];
+  logic        enq_second [4];
   logic        pop_want   [4];
   logic        pop_pick   [4];
 
@@ -1253,12 +1255,22 @@ module gpac_req_queue
   end
 
   // Enqueue arbitration: link, retire follow-up, write-back, scheduler op,
-  // list pop
+  // list pop. A scheduler op that meets one of the first three on its bank
+  // goes into the slot after it, in the same cycle, while the queue has
+  // room for both, so that the serves never wait for the op port.
+  mop_t op_mop;
+
   always_comb begin
     for (int b = 0; b < 4; b++) begin
-      link_to[b] = link_req & (oldest_tail[1:0] == 2'(b));
-      wb_to[b]   = wb_valid & (wb_desc[1:0] == 2'(b));
-      op_to[b]   = op_valid & (op_bank == 2'(b));
+      link_to[b]   = link_req & (oldest_tail[1:0] == 2'(b));
+      wb_to[b]     = wb_valid & (wb_desc[1:0] == 2'(b));
+      op_to[b]     = op_valid & (op_bank == 2'(b));
+      op_second[b] = op_to[b] & (link_to[b] | fu_to[b] | wb_to[b]) & (fifo_count[b] <= 4'(FIFO_DEPTH - 2));
+    end
+    if (!op_retire) begin
+      op_mop = mop_t'{kind: MOP_FREE, row: op_desc[9:2], arg_a: 10'd0, arg_b: 10'd0};
+    end else begin
+      op_mop = mop_t'{kind: MOP_READ, row: op_desc[9:2], arg_a: {7'd0, 1'b0, rt_free_idx}, arg_b: 10'd0};
     end
   end
 
@@ -1289,12 +1301,8 @@ module gpac_req_queue
           enq_wb[b]  = 1'b1;
           fifo_in[b] = mop_t'{kind: MOP_OFFSET, row: wb_desc[9:2], arg_a: wb_offset, arg_b: 10'd0};
         end else if (op_to[b]) begin
-          enq_op[b] = 1'b1;
-          if (!op_retire) begin
-            fifo_in[b] = mop_t'{kind: MOP_FREE, row: op_desc[9:2], arg_a: 10'd0, arg_b: 10'd0};
-          end else begin
-            fifo_in[b] = mop_t'{kind: MOP_READ, row: op_desc[9:2], arg_a: {7'd0, 1'b0, rt_free_idx}, arg_b: 10'd0};
-          end
+          enq_op[b]  = 1'b1;
+          fifo_in[b] = op_mop;
         end else if (pop_pick[b]) begin
           enq_pop[b] = 1'b1;
           fifo_in[b] = mop_t'{kind: MOP_POP, row: 8'd0, arg_a: 10'd0, arg_b: 10'd0};
@@ -1309,7 +1317,7 @@ module gpac_req_queue
       if (enq_wb[b]) begin
         wb_ready = 1'b1;
       end
-      if (enq_op[b]) begin
+      if (enq_op[b] | op_second[b]) begin
         op_grant = 1'b1;
       end
     end
@@ -1318,10 +1326,11 @@ module gpac_req_queue
   // The slot at fifo_wr is free below a full queue, so it is written in
   // every cycle that has a candidate for the bank, before arbitration and
   // before the scheduler's op is known to be accepted. Only an enqueue
-  // moves fifo_wr.
+  // moves fifo_wr. The slot after it takes a second op the same way.
   always_comb begin
     for (int b = 0; b < 4; b++) begin
       fifo_enq[b]   = enq_link[b] | enq_fu[b] | enq_wb[b] | (enq_op[b] & op_accept) | enq_pop[b];
+      enq_second[b] = op_second[b] & op_accept;
       fifo_write[b] = (fifo_count[b] != 4'(FIFO_DEPTH))
                     & (link_to[b] | fu_any[b] | wb_to[b] | op_to[b] | pop_want[b]);
     end
@@ -1333,7 +1342,7 @@ module gpac_req_queue
       logic slot_clk;
       mop_t entry;
 
-      assign load = fifo_write[b] & (fifo_wr[b] == 3'(k));
+      assign load = (fifo_write[b] & (fifo_wr[b] == 3'(k))) | (op_second[b] & ((fifo_wr[b] + 3'd1) == 3'(k)));
 
       gpac_clock_gate u_gate (
         .clk     (clk),
@@ -1343,7 +1352,7 @@ module gpac_req_queue
       );
 
       always_ff @(posedge slot_clk) begin
-        entry <= fifo_in[b];
+        entry <= (fifo_wr[b] == 3'(k)) ? fifo_in[b] : op_mop;
       end
 
       assign fifo[b][k] = entry;
@@ -1376,17 +1385,11 @@ module gpac_req_queue
       rd_bank_q     <= rd_desc[1:0];
       for (int b = 0; b < 4; b++) begin
         acc_kind[b] <= acc_kind_d[b];
-        if (fifo_enq[b]) begin
-          fifo_wr[b] <= fifo_wr[b] + 3'd1;
-        end
+        fifo_wr[b]    <= fifo_wr[b] + 3'(fifo_enq[b]) + 3'(enq_second[b]);
+        fifo_count[b] <= fifo_count[b] + 4'(fifo_enq[b]) + 4'(enq_second[b]) - 4'(fifo_deq[b]);
         if (fifo_deq[b]) begin
           fifo_rd[b] <= fifo_rd[b] + 3'd1;
         end
-        case ({fifo_enq[b], fifo_deq[b]})
-          2'b10:   fifo_count[b] <= fifo_count[b] + 4'd1;
-          2'b01:   fifo_count[b] <= fifo_count[b] - 4'd1;
-          default: fifo_count[b] <= fifo_count[b];
-        endcase
 
         // Read-modify-write: the write waits while the bank is taken
         if (rmw_start[b]) begin
@@ -1788,6 +1791,14 @@ module gpac_req_queue
     assert property (@(posedge clk) disable iff (!rst_n)
                      !(enq & !slot_write))
       else $error("enqueue without its slot write");
+
+    assert property (@(posedge clk) disable iff (!rst_n)
+                     !enq_second[b] | (enq & (fifo_count[b] <= 4'(FIFO_DEPTH - 2))))
+      else $error("second op without a first enqueue or without room");
+
+    assert property (@(posedge clk) disable iff (!rst_n)
+                     fifo_count[b] <= 4'(FIFO_DEPTH))
+      else $error("bank queue above its depth");
 
     assert property (@(posedge clk) disable iff (!rst_n)
                      !(push & !fill))

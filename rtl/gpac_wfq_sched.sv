@@ -1362,7 +1362,7 @@ module gpac_wfq_sched
   assign serve_next = ((src_next != SRC_LIST) | head_valid | ins_valid) & src_ok_next
                     & (out_count_next <= 2'd1) & !wt_urgent_next
                     & (!change_next | (park_count_next < 2'(PARK_N)))
-                    & (push_count_next <= 5'(PUSH_DEPTH - 6)) & (opq_count_next <= 4'(OPQ_DEPTH - 2));
+                    & (push_count_next <= 5'(PUSH_DEPTH - 6)) & (opq_count_next <= 4'(OPQ_DEPTH - 1));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -2759,7 +2759,7 @@ module gpac_wfq_sched
   serve_as_formula : assert property (@(posedge clk) disable iff (!rst_n)
     serve == (serve_cycle & sv_valid & (out_count <= 2'd1) & !wt_urgent & $past(src_ok_next)
               & (!head_change | (park_count < 2'(PARK_N)))
-              & (push_count <= 5'(PUSH_DEPTH - 6)) & (opq_count <= 4'(OPQ_DEPTH - 2))));
+              & (push_count <= 5'(PUSH_DEPTH - 6)) & (opq_count <= 4'(OPQ_DEPTH - 1))));
 
   match_as_lookup : assert property (@(posedge clk) disable iff (!rst_n)
     serve_cycle |-> (rab_match_q == rab_match_ref));
@@ -2778,6 +2778,11 @@ module gpac_wfq_sched
   // Bound of the push queue that its gated writes rely on
   push_room : assert property (@(posedge clk) disable iff (!rst_n)
     push_count <= 5'(PUSH_DEPTH - 3));
+
+  // A serve is refused at OPQ_DEPTH - 1 entries, since no op of an
+  // earlier serve is still on its way then
+  opq_room : assert property (@(posedge clk) disable iff (!rst_n)
+    opq_count <= 4'(OPQ_DEPTH));
 
   head_as_queue : assert property (@(posedge clk) disable iff (!rst_n)
     (push_count != '0) |-> (push_head == push_fifo[push_rd]));
