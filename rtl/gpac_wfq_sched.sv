@@ -291,6 +291,7 @@ module gpac_wfq_sched
   logic [PARK_N-1:0] park_mark  [PARK_N];
   logic [PARK_N-1:0] pk_mark;
   logic [PARK_N-1:0] pk_tie;
+  logic              park_first [PARK_N][PARK_N];
 
   assign cal_empty = (cal_count == '0) & (push_count == '0);
 
@@ -887,7 +888,7 @@ module gpac_wfq_sched
   // ====================================================================
   // Candidates: the list head after this cycle (head or this cycle's
   // insert), the former's result (an activation is stamped from V next
-  // cycle, compared here as V + product) and the lowest complete park.
+  // cycle, compared here as V + product) and the earliest complete park.
   // Ties go to the earlier stamp: a park wins against a list entry or
   // insert marked as stamped after it and against an activation, and a
   // refill wins against a park.
@@ -910,12 +911,25 @@ module gpac_wfq_sched
     return (ir_kind == KIND_ACT) ? precedes_sum(vtime, ir_prod, c) : precedes(ir_key, c);
   endfunction
 
+  logic [PARK_N-1:0] pk_complete;
+  logic [PARK_N-1:0] pk_earliest;
+
   always_comb begin
-    pk_cand     = 1'b0;
+    for (int i = 0; i < PARK_N; i++) begin
+      pk_complete[i] = park_valid[i] & (park_landed[i] | park_ready[i]) & !(pk_take & (pk_idx == 2'(i)));
+    end
+    for (int i = 0; i < PARK_N; i++) begin
+      pk_earliest[i] = pk_complete[i];
+      for (int j = 0; j < PARK_N; j++) begin
+        if (j != i) begin
+          pk_earliest[i] = pk_earliest[i] & !(pk_complete[j] & park_first[j][i]);
+        end
+      end
+    end
+    pk_cand     = |pk_complete;
     pk_cand_idx = '0;
-    for (int i = PARK_N - 1; i >= 0; i--) begin
-      if (park_valid[i] & (park_landed[i] | park_ready[i]) & !(pk_take & (pk_idx == 2'(i)))) begin
-        pk_cand     = 1'b1;
+    for (int i = 0; i < PARK_N; i++) begin
+      if (pk_earliest[i]) begin
         pk_cand_idx = 2'(i);
       end
     end
@@ -2259,6 +2273,19 @@ module gpac_wfq_sched
   // other stamp and is itself later than the parks made before it
   assign mark_clear = rs_park ? (PARK_N'(1) << park_free_idx) : '0;
 
+  // Serve order among the parks, settled when a park is made. A new park
+  // goes ahead of an older one only with a strictly earlier stamp.
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < PARK_N; i++) begin
+      for (int j = 0; j < PARK_N; j++) begin
+        if (rs_park & (park_free_idx == 2'(i)) & (j != i)) begin
+          park_first[i][j] <= precedes(s1_key, park_key[j]);
+          park_first[j][i] <= !precedes(s1_key, park_key[j]);
+        end
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int i = 0; i < PARK_N; i++) begin
       if (rs_park & (park_free_idx == 2'(i))) begin
@@ -2783,6 +2810,11 @@ module gpac_wfq_sched
   // earlier serve is still on its way then
   opq_room : assert property (@(posedge clk) disable iff (!rst_n)
     opq_count <= 4'(OPQ_DEPTH));
+
+  // The earliest complete park is served, whatever its index
+  park_in_order : assert property (@(posedge clk) disable iff (!rst_n)
+    (serve & (src == SRC_PARK)) |-> !(park_valid[0] & park_ready[0] & (src_park != 2'd0)
+                                      & precedes(park_key[0], park_key[src_park])));
 
   head_as_queue : assert property (@(posedge clk) disable iff (!rst_n)
     (push_count != '0) |-> (push_head == push_fifo[push_rd]));
