@@ -1769,6 +1769,8 @@ module gpac_req_queue
     logic       push;
     logic       fill;
     logic       start;
+    logic       second;
+    logic [3:0] queued;
 
     assign count      = fresh[b];
     assign take       = fresh_take[b];
@@ -1778,6 +1780,8 @@ module gpac_req_queue
     assign push       = cache_push[b];
     assign fill       = cache_fill[b];
     assign start      = rmw_start[b];
+    assign second     = enq_second[b];
+    assign queued     = fifo_count[b];
 
     assert property (@(posedge clk) disable iff (!rst_n)
                      limit == ((count + 9'(take)) == 9'd256))
@@ -1793,11 +1797,11 @@ module gpac_req_queue
       else $error("enqueue without its slot write");
 
     assert property (@(posedge clk) disable iff (!rst_n)
-                     !enq_second[b] | (enq & (fifo_count[b] <= 4'(FIFO_DEPTH - 2))))
+                     !second | (enq & (queued <= 4'(FIFO_DEPTH - 2))))
       else $error("second op without a first enqueue or without room");
 
     assert property (@(posedge clk) disable iff (!rst_n)
-                     fifo_count[b] <= 4'(FIFO_DEPTH))
+                     queued <= 4'(FIFO_DEPTH))
       else $error("bank queue above its depth");
 
     assert property (@(posedge clk) disable iff (!rst_n)
