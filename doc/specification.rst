@@ -386,11 +386,13 @@ Register            Holds for the next cycle                                    
 ==================  ==========================================================  ============================================
 ``src``             source of the serve: list, former or park                   candidate stamps, marks of the head, the insert
                                                                                 and the park, calendar side empty (unchanged)
-``src_park``        park entry that is the source                               lowest landed or complete park (unchanged)
+``src_park``        park entry that is the source                               earliest landed or complete park by the
+                                                                                registered park order
 ``serve_q``         the serve takes place                                       source valid, source order against waiting
                                                                                 parks, and the output, park, push and
-                                                                                operation queue room and the weight
-                                                                                urgency as they stand after the cycle
+                                                                                operation queue room (at most 7 of 8
+                                                                                entries) and the weight urgency as they
+                                                                                stand after the cycle
 ``chain_q``         the serve reads its successor's successor word              head change of the entry and the next-valid
                                                                                 bit of the matching read-ahead entry
 ``rab_match_q``     read-ahead entry that holds the entry's successor word      buffer after the landing and clears of the
@@ -416,9 +418,18 @@ park therefore wins a tie against a list head or insert whose bit is set,
 and a park taken into the list goes ahead of the equal entries whose bit is
 set. A restamp or an activation counts as stamped after every park, a
 refill as stamped before every park. A park wins a tie against an
-activation and loses one against a refill. The former's result holds still while
-it is the source, since the former moves only when its result is taken or
-served. A park is a candidate only once its successor word has landed, and
+activation and loses one against a refill. Among several complete parks the
+one with the earliest stamp is the candidate, and of equal stamps the one
+made first. The order of every pair of parks is registered when the later
+one is made (``park_first``), from the restamp's key and the other park's
+key, so the choice takes flops and the complete bits only. A tie between a
+refill and a list entry goes to the list entry, since neither records the
+order in which the two were stamped. While the calendar drains with
+``LIST_DEPTH`` or fewer senders backlogged, a list entry stamped after an
+equal calendar sender can therefore be served first, which is a miss
+against the stamp order of equal finish times. The former's result holds
+still while it is the source, since the former moves only when its result
+is taken or served. A park is a candidate only once its successor word has landed, and
 the fields that the decision needs are complete from the landing on.
 
 Everything else that can change in the cycle between serves is taken as it
@@ -450,9 +461,12 @@ that holds the entry at the read pointer as it will stand after the cycle's
 writes, for a pointer that stays and for one that moves on, so the calendar
 engines start from flops. The room test for a refill pop is made a cycle
 ahead on the counts as they will stand, the list's count following the
-list's own insert and pop rules. The size of the first pull of a successor
-word, ``clip(units + 1, cfg_max_pull)``, is compared on the units read, so
-that the increment runs beside the compare.
+list's own insert and pop rules. A serve is refused once the operation queue
+will hold 8 entries. At 7 it is still allowed, because the operation of the
+serve before is already counted and the new serve's own operation enters two
+cycles later, so the queue reaches 8 at most. The size of the first pull of
+a successor word, ``clip(units + 1, cfg_max_pull)``, is compared on the
+units read, so that the increment runs beside the compare.
 
 Each registered decision is checked in simulation against the formula of
 the serve cycle by the assertions below. Synthesis ignores them.
@@ -467,6 +481,8 @@ Assertion              Checks
 ``places_as_formula``  the refill room test equals the sum of the list count and reservations
 ``head_as_queue``      the push queue head register equals the entry at the read pointer
 ``push_room``          the push queue never holds more than 13 entries
+``opq_room``           the operation queue never holds more than its 8 entries
+``park_in_order``      no park is served while park 0 is complete with an earlier stamp
 ``sources_apart``      restamp, park take and former take never share a cycle
 =====================  ===============================================================================
 
@@ -528,11 +544,12 @@ occupancy, counters, pointers, flags   721        synchronous reset
 loaded every cycle                     162        no enable (push queue head, calendar search, read tags, pop head,
                                                   registered decisions, slot test of the list's last entry, fit
                                                   test of the backlog, park marks)
-Total                                  1,233
+park order, 6                          6          too few for a gate, loaded when a park is made
+Total                                  1,239
 =====================================  =========  ===================================================================
 
-Of the scheduler's 5,418 registers, 4,185 are behind 152 gates and 1,233
-stay on the free clock, 422 of them behind a multiplexer. ``phase``,
+Of the scheduler's 5,424 registers, 4,185 are behind 152 gates and 1,239
+stay on the free clock, 428 of them behind a multiplexer. ``phase``,
 ``serve_q`` and ``pk_take_q`` reset to 0, so no serve and no park take
 follow a reset. ``chain_q`` and the match vector have no reset and are read
 only with ``serve_q``.
@@ -551,9 +568,12 @@ so a change of message costs no slot.
 
 The request engine issues one request every two cycles, the rate of the
 single-port queue slice. In the issue cycle it reads the sender's row of the
-queue slice and the backlog bit and allocates a descriptor. In the slice
-cycle it writes the new tail, compares the old tail with the retire table and
-writes the new descriptor's word. The request then finishes with a link
+queue slice and the backlog bit and allocates a descriptor. The descriptor
+comes from the bank with the shortest bank queue. On a tie the banks are
+tried in turn from the one given by the sender's two low bits, so that
+requests taken while the bank queues are idle spread over the four banks.
+In the slice cycle it writes the new tail, compares the old tail with the
+retire table and writes the new descriptor's word. The request then finishes with a link
 behind the old tail, an activation or a hand-off to a retire, and the next
 request issues in the same cycle. The request's link or activation waits
 until the descriptor's word is written, and a bank with a new descriptor
@@ -566,6 +586,11 @@ register is taken. The held request finishes first, so links and activations
 leave in request order, and its descriptor write goes ahead of the engine's.
 The engine waits in its finish state only while the held register is still
 taken by the request before its own.
+
+A scheduler operation (a free or a retire) is queued behind a link, a
+retire follow-up or an offset write-back to its bank in the same cycle,
+in the slot after theirs, while the bank queue has room for both. It waits
+for its bank only when the queue has fewer than two free slots.
 
 A retire needs a free entry of the retire table and room in its bank queue.
 It is also held in the slice cycle of a request of its sender, and while a
@@ -597,8 +622,10 @@ Zero-length flag           Registered at the pins with the request              
 Buffer room                Compared for each outcome of issue and handshake     unchanged
 Head sender                Register holding the buffer head after the cycle's   unchanged, valid while a request is buffered
                            write
-Allocation                 Pairwise compares of the bank queue counts in        unchanged, least loaded bank, lowest on a tie
-                           parallel
+Allocation                 Pairwise compares of the bank queue counts in        unchanged, least loaded bank, on a tie the
+                           parallel, tie order from ``head_sender[1:0]``        first from the bank named by the sender
+Second operation slot      ``op_second`` from the queue candidates of the       ``op_ready`` has the same inputs as with one
+                           bank and its count, beside the single-slot grant     slot, and the slot gates open on them
 Fresh counter              Incremented one cycle after the issue from           unchanged, the next issue is at least two
                            ``fresh_take``, and the list pop reads the limit     cycles after the last
                            through ``fresh_out``
@@ -647,7 +674,8 @@ Retire entry sender and descriptor               80         4      a retire wait
 Retire entry word                                256        8      the hand-off of the last cycle or a successor
                                                                    word returns for the entry
 Bank queue slots, 4 x 8                          992        32     the queue has room, some request is for the bank,
-                                                                   and the slot is next
+                                                                   and the slot is next, or a second operation is
+                                                                   due and the slot is the one after
 Read-modify-write operation fields               92         4      the bank is idle and a link or offset is in its
                                                                    head slot
 Read-modify-write word                           256        8      the word of a read-modify-write returns
@@ -924,14 +952,28 @@ The delay slice and the queue slice are full at the sustained rate. An AHB
 access to the delay slice waits at most 8 cycles and then takes the next slot
 from the completion path. With every backlogged sender in one scheduler bank
 and more senders than the list holds, that bank needs three accesses a grant,
-and the grant rate falls to one in three cycles.
+and the grant rate falls to one in three cycles (2.97 cycles measured with
+128 senders in scheduler bank 1). This is a limit of the architecture and a
+miss against one grant every two cycles. Every grant then pushes its sender
+to the calendar and pops the next one from it. The push reads the sender's
+slice row and writes it back in the next cycle, because the row holds two
+senders and the macro has no write mask, so the half of the other sender
+must be read to be kept. The pop reads the popped sender's row for its
+finish time, its descriptor and the link to the next sender of the slot.
+Both slice banks and the calendar are single-port, so three accesses a grant
+to one bank take three cycles. When the pushed sender lands in the current
+slot, as with equal weights and one-unit pulls, the pop takes it straight
+from the push without a read, and one bank sustains one grant every two
+cycles.
 
 A sender that goes to the calendar in the middle of a message has its offset
-written back to its descriptor, and its push waits for one of the eight
-entries of the write-back scoreboard, which the request queue frees about 23
-cycles later. With more backlogged senders than the list holds, in the
-middle of their messages, pushes and grants therefore come once in three
-cycles in either bank arrangement.
+written back to its descriptor (a read and a write of the descriptor bank),
+and its refill reads the descriptor again, so the descriptor banks see three
+accesses per grant. The allocation spreads the descriptors of senders taken
+while the bank queues are idle over the four banks, which keeps the
+write-backs within the budget. Its push waits for one of the eight entries
+of the write-back scoreboard, which is freed when the request queue has
+written the offset.
 
 5. Fixed latencies
 ==================
