@@ -4439,8 +4439,8 @@ module gorse_pac_tb #(
   localparam int HANDOVER_CYCLES  = 2000;
   localparam int HANDOVER_HELD    = 40;
   localparam int HANDOVER_AFTER   = 16;
-  localparam int HANDOVER_WEIGHT  = 5000;
-  localparam int HANDOVER_SPREAD  = 250;
+  localparam int HANDOVER_WEIGHT  = 6000;
+  localparam int HANDOVER_SPREAD  = 1000;
   localparam int HANDOVER_LONG    = 8192;
   localparam int STREAM_DEPTH     = 2;
   localparam int STREAM_LONGEST   = 1024;
