@@ -117,11 +117,24 @@ backlog allow it. A source may present beats back to back; the input buffers
 take a short burst and ready then throttles it to the sustained rate.
 Messages of one pull (64 to 256 bytes) are accepted at the same rate.
 
-Two conditions lower these rates. While more senders are backlogged than the
-eligibility list holds (32) and the senders in the calendar all fall in one
-scheduler bank (the bank is the XOR of the ten sender bits), each grant needs
-three accesses to that bank, and grants are released at one every three
-cycles. An AHB access to a sender's ``WEIGHT`` or ``DELAY`` that has waited 8
+Three conditions lower the grant rate, and each misses the rate of one grant
+every two cycles.
+
+* While more senders are backlogged than the eligibility list holds (32),
+  their restamps land beyond the current calendar slot and the senders in the
+  calendar all fall in one scheduler bank (the bank is the XOR of the ten
+  sender bits), each grant needs three accesses to that bank's slice memory.
+  The push reads and writes back the row that it shares with another sender,
+  and the pop reads the row of the popped sender. Grants are then released at
+  one every three cycles.
+* While more senders are backlogged than the list holds in both banks, with
+  restamps spread over several slots, pushes wait for the offset write-back
+  scoreboard, and a grant takes about 2.16 cycles.
+* When the backlog falls to the list's size while the calendar still holds
+  senders, no grant is released until the calendar has drained into the list,
+  about 20 cycles at each such crossing.
+
+An AHB access to a sender's ``WEIGHT`` or ``DELAY`` that has waited 8
 cycles for a free cycle of its memory takes one two-cycle slot from the
 traffic (section 6.2). A ``WEIGHT`` access holds the scheduler's serves and
 sender activations for that slot, so the grant path loses one slot and the

@@ -4235,6 +4235,9 @@ module gorse_pac_tb #(
       fail($sformatf("calendar: %0d senders not served in the window", missing));
     end
     $display("calendar grant interval %0.2f cycles", grant_interval);
+    if (round2(grant_interval) > INTERVAL_LIMIT) begin
+      fail($sformatf("calendar: grant interval %0.2f cycles, limit %0.2f", round2(grant_interval), INTERVAL_LIMIT));
+    end
   endtask
 
   // ====================================================================

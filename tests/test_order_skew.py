@@ -110,7 +110,13 @@ def test_skew_burst_keeps_order(bench, weight):
 
 # Only a failure of the order check counts. A crash, a hang or any other
 # failed check fails the test outright.
-@pytest.mark.parametrize("weight", [49152, 65535])
+# Since the request queue spreads the descriptors of a burst over the four
+# banks, the burst at 65,535 no longer provokes the unfixed fault: a listed
+# miss of this test, kept until a burst provokes it again.
+UNPROVOKED = pytest.mark.xfail(strict=True, reason="skew_burst at 65,535 passes the unfixed RTL since descriptors are spread over the banks")
+
+
+@pytest.mark.parametrize("weight", [49152, pytest.param(65535, marks=UNPROVOKED)])
 def test_unfixed_rtl_fails_order(unfixed_bench, weight):
     stdout, verdict, errors = run_skew(unfixed_bench, weight)
     others = [line for line in errors if " order: " not in line]

@@ -11,60 +11,39 @@ SRAM macros.
 
 ![Layout](runs/gorse_pac_layout.png)
 
-**Status: not signed off.** The RTL is frozen at d35f0a3. That revision
-changes the calendar refill of the previous freeze, c999365, which
-registers the scheduler's serve decision, puts 54% of the registers behind
-394 clock gates and connects the feedthrough stages straight to their
-pins; the reasons are given below. The placement and routing figures come
-from the previous freeze c999365 and, for R3, from the one before it. Run
-R7, `make signoff THREADS=12` from a clean checkout of ad74325, reached
-global routing with setup at SS +0.1 ps (TNS 0), hold -4.2 ps, no overflow
-and 133,468 cells. Run R8 routed R7's database in detail with no
-violation after six passes in 4 h 45 min on 12 threads, at a peak of 42.7
-GB (`runs/2026-12-24-routed-block.rst`). The sign-off command on R8,
-before any ECO round, misses setup by 37.2 ps at SS on 98 endpoints, hold
-by 10.2 ps at FF on 5, slew on 99 pins, clock slew by 5.2 ps, port clock
-skew by 14 ps and the port-buffer rule; DRC, LVS, routing rules, IR drop
-and the functional checks pass (SIGNOFF FAIL, 25 checks passed, figures in
-`runs/signoff.csv`). The present freeze was placed in run R10, a clean checkout of ae80863
-whose tree stage ran at ebc62f4: setup at SS +2.5 ps after placement and
--4.1 ps (TNS -9.9 ps) after the tree, hold +5.0 ps, every port's registers
-within 41.9 ps of the mean clock arrival, 133,038 cells
-(`runs/2026-12-25-edges-and-ports.rst`). Its global routing left 74
-overflowed edges: the feedthrough's middle segment, now that both stages
-stand at their pins, crossed the scheduler's tall SRAMs on M6 with the
-scheduler's own buses. The segment now climbs round them through two
-held waypoint buffers a bit, and soft blockages keep logic out of the
-channels at the macro corners (`runs/2026-12-25-waypoints.rst`). Run R11
-(clean checkout of 9f2933b) took the nets over the first slice from 816
-to 658, none of them the feedthrough's, and left 25 units of global-route
-overflow, 22 of them in the two corner GCells of one channel, where every
-feedthrough bit climbed to its first waypoint. Global routing now
-withholds 10% of M6 and M7 (25% before), the only layers above M4 over
-the macros, neither of which carries a cell pin. Run R11b, R11's global
-routing again with that setting, met capacity after five extra passes
-with 1,455,635 um of wire, and its repairs ended at setup 0.0 ps (TNS 0)
-and hold +8.0 ps on 133,243 cells. R13, a clean checkout with the first
-waypoints moved out of that channel (306a208), also routed globally
-without overflow but ended at -241.2 ps on the descriptors' write data, so
-9944a53 puts R11's waypoint columns back. The flow up to the tree stage
-now takes the same columns, blockages and settings as 9f2933b; CI's clean
-checkout of 859303b gave the same global placement report as R11. R11b is
-the database to route in detail. None of these
-runs has been routed in detail.
-Neither
-freeze is signed off. The last full
-sign-off run, R3, was made on the freeze 6bd80ba and gave SIGNOFF FAIL
-with setup missed by 206.4 ps at SS. The layout picture is R8's routed
-block, before the ECO round (`make picture`).
+**Status: not signed off.** The RTL is frozen at abb577f. This revision
+mends the scheduler's order in the handover between the eligibility list and
+the calendar and on equal finish times, the grant rate with more senders
+than the list holds, the request rate of one-pull messages, the clock-gate
+enables that took the asynchronously asserted reset, and the timing of
+`hresetn`. It has not been laid out. Run R14 placed b5129fc, an earlier
+state of the revision without its last rate and order changes: setup at SS
+-200.9 ps (TNS -170.9 ns) after global placement and -3.9 ps (TNS -13.4
+ps) after the place stage's repair, hold +12.3 ps
+(`runs/2026-12-26-revision.rst`). The routed and sign-off figures below
+come from R8, the routed block of the earlier freeze c999365 before any ECO
+round (SIGNOFF FAIL), and the global-route figures from R11b on d35f0a3.
+Three grant-rate targets are missed: one grant in 2.98 cycles while the
+calendar's senders all fall in one scheduler bank and their restamps land
+beyond the current slot, 2.16 cycles with 256 senders through the calendar,
+and a pause of about 20 cycles while the calendar drains into the list.
+The bench run `calendar,wrap` fails on the first two, so the mutants check
+cannot judge this revision (`signoff/pending`). The layout picture is R8's
+routed block (`make picture`).
 
 ## RTL freeze and outline
 
-The RTL is frozen at d35f0a3. Each change has a reason from a report, a
-review or a failing test:
+The RTL is frozen at abb577f. Each change has a reason from a report, a
+review or a failing test. The first five rows are those of abb577f, the
+others those of d35f0a3 and c999365:
 
 | Change | Reason |
 |---|---|
+| With the list empty, an activation or a park is served only while the calendar, its push queue and the refills in flight are empty; while every backlogged sender fits in the list, a stamp takes a free place when its slot is not later than the last entry's, and no serve is made until the calendar has drained | senders waited in calendar slot 0 while V ran past them (bench `starve`), and after the backlog fell to 16 senders they were still served out of exact order (bench `handover`) |
+| Each list entry carries a mark bit per park, and the park order is registered, so equal finish times go to the earlier stamp and the earliest complete park is the candidate | a parked sender lost a tie to a list entry stamped after it (bench `tie`, 54 of 793 grants out of order) |
+| The request queue finishes a request from a held register, spreads a burst's descriptors over the four banks, and takes a scheduler operation into a second bank-queue slot; a serve waits only for a full operation queue | one-pull messages from 16 senders gave one request in 2.24 cycles (bench `one_pull`), and 128 senders in both banks one grant in 3.00 (bench `bank_rate`) |
+| No clock-gate enable takes a reset pin or a reset synchronizer's output; gates that open in reset take it from a flop, and the pass counters run on the free clock | the east feedthrough gates took the asynchronously asserted core reset, and 119 of 394 gates had a reset in their enable cone (`scripts/check_gate_enables.tcl`) |
+| `hresetn` is an `hclk` input with the AHB port's 50% budget, recovery and removal checked | the AHB half takes it through one stage, which needs a synchronous release |
 | The scheduler forms its serve decision in the cycle between serves and registers it; the request queue, completion ingest, delay filter, rate controller and pacer form their deepest terms a cycle ahead | R3's worst paths ran 36 to 40 cells from the serve decision (-206.4 ps at SS); with ideal wires no scheduler path is now deeper than 29 cells |
 | 394 clock gates through `gpac_clock_gate`, each in front of at most 32 registers, hold 10,001 of 18,506 registers (54.0%); banks with a late enable keep their multiplexer | the requirements ask for clock gating, and 17,826 of 18,340 registers had their enables as multiplexers |
 | The feedthrough's east stage stores the complement, so no inverter stands between the stages or before `ft_out_data`; the east valid outputs take their own reset synchronizer | R3 placed the east stage beside the west stage (`ft_out_data` -96.3 ps); the reset reached `gnt_valid` through 9 cells |
@@ -93,7 +72,7 @@ and the gates keep the block far above the estimate.
 ## Targets and results
 
 The targets are the specification's. Bench figures come from `make
-function` on d35f0a3. Placement figures are R4's, on the previous freeze
+function` on 30a7695 (the RTL of abb577f). Placement figures are R4's, on the previous freeze
 c999365, at SS with 5% OCV and 35 ps setup uncertainty, from the flow's own
 timing; global-route figures of the present freeze are R11b's, from the
 same timing with global-route parasitics. Routed and sign-off figures are the sign-off command's on R8,
@@ -104,9 +83,14 @@ corner (`signoff run --record` on a checkout of d56f506).
 |---|---|---|---|
 | Grant interval, sustained workload | at most 2.0 cycles | 2.00 cycles | `workload` |
 | Completion interval, sustained workload | at most 2.0 cycles | 2.00 cycles | `workload` |
+| Grant interval, 128 senders beyond the list, both banks | at most 2.0 cycles | 2.00 cycles | `bank_rate` |
+| Grant interval, 128 senders beyond the list, one bank | at most 2.0 cycles | 2.00 cycles with restamps in the current slot (`bank_rate`); **missed**, 2.98 cycles with restamps beyond it, where each grant needs three accesses to the bank's single-port slice memory | `bank_rate`, `calendar` |
+| Grant interval, 256 senders through the calendar | at most 2.0 cycles | **missed**, 2.16 cycles, pushes waiting for the offset write-back scoreboard | `calendar` |
+| Grant pause while the calendar drains into an uncrowded list | none | **missed**, about 20 cycles at each crossing | `handover` (traced, not measured by the bench) |
+| Request and grant interval, one-pull messages | at most 2.0 cycles | 3,000 requests and 2,999 grants in 6,000 cycles | `one_pull` |
 | Completion-to-grant loop | at most 19 cycles | 17 cycles | `loop` |
 | Feedthrough latency | exactly 2 cycles | 2 cycles | `feedthrough`, `workload` |
-| Weighted fair order | exact up to 32 senders, one slot width beyond | every grant of every run within it | all runs |
+| Weighted fair order | exact up to 32 senders, one slot width beyond | every grant of every run within it; a tie between a refill and a list entry goes to the list whatever the stamp order, which the bench does not provoke (Block Specification, section 3.3.1) | all runs |
 | Mutants caught | 85% of 30, 70% of 20 in control | 29 of 30, 20 of 20 on d35f0a3 (28 of 30 by the top-level bench alone, which binds at a release); survivor 19 proved invisible by `make formal` | `make function` |
 | Coverage | 90% of lines and branches | 99.6% of lines, 98.5% of branches on d35f0a3 | `make function` |
 | Setup slack, placed, func at SS | about -60 ps before the tree | -7.4 ps, TNS -0.26 ns | R4 |
@@ -169,9 +153,10 @@ floorplan check, and `signoff run --early` on the globally placed database.
 | `make synth`, `floorplan`, `scan`, `pdn`, `gpl`, `place` | one flow stage each, from the last changed stage |
 | `make cts`, `grt`, `route`, `finish`, `eco`, `gds` | the later stages; `eco` writes the final database, DEF and netlist, and `ECO_ROUNDS=0` skips its repair and second route |
 | `make views` | the hand-off views in `build/gorse_pac/views` |
-| `make signoff` | the whole flow to GDS, the sign-off command in both modes at both corners, then the own scripts |
+| `make signoff` | the whole flow to GDS, the sign-off command in both modes at both corners, then the own scripts; exits with the command's status, or fails when only the own scripts fail |
 | `make own-checks` | the own scripts alone (`scripts/own_checks.sh`), on what the flow has built |
 | `make xcheck` | four-state simulation of the reset values |
+| `make check-gates` | no reset pin or reset-synchronizer output in the enable cone of any clock gate (`scripts/check_gate_enables.tcl`) |
 | `make formal` | the equivalence proofs of faults that no port can see (`tests/formal/prove.py`); 11 to 14 minutes, so `make ci` leaves it out |
 | `make picture` | the layout picture in `runs/` |
 
@@ -206,7 +191,8 @@ The own scripts cover what the sign-off command does not measure:
 utilization and the SLVT share (`check_cells.tcl`), the floorplan and scan
 rules (`check_floorplan.tcl`), a shift through every scan chain of the final
 netlist (`scan_shift.py`), the bus plan against the routed database
-(`bus_plan.py`) and the four-state reset simulation (`reset_xcheck.py`).
+(`bus_plan.py`), the four-state reset simulation (`reset_xcheck.py`) and the
+clock-gate enables (`check_gate_enables.tcl`, on the RTL in `make ci`).
 The clock tree stage reports the clock arrival at each interface's port
 registers against the mean (`reports/cts.port_clocks.rpt`); the bar on it
 is the sign-off command's `clocks` check.
@@ -219,14 +205,16 @@ present RTL replaces it.
 
 | Item | State |
 |---|---|
-| Routed runs | R8 routed the previous freeze (c999365) in detail with no violation (R7's database); the views, the sign-off command after an ECO round and the own scripts have not run on it. The present freeze, d35f0a3, was placed in R9, R10, R11 and R12 (`runs/2026-12-25-edges-and-ports.rst`, `runs/2026-12-25-waypoints.rst`); R10 and R11 left global-route overflow, R12 was stopped after a tree stage at -118.2 ps, and R11b, R11's tree database routed globally with 10% withheld on M6 and M7, has no overflow, setup 0.0 ps and hold +8.0 ps; none of them has been routed in detail. R13, a clean checkout of 306a208 with the first waypoints moved, ended global routing at -241.2 ps and is not routed; 9944a53 restores R11's columns |
+| Routed runs | The present freeze, abb577f, has not been laid out. R14 placed b5129fc, an earlier state of it, to the place stage (setup -3.9 ps after repair) and its tree stage; the last rate and order changes came after it. R8 routed the freeze c999365 in detail with no violation (R7's database); the views, the sign-off command after an ECO round and the own scripts have not run on it. The freeze d35f0a3 was placed in R9 to R13 (`runs/2026-12-25-edges-and-ports.rst`, `runs/2026-12-25-waypoints.rst`); R11b, R11's tree database routed globally with 10% withheld on M6 and M7, had no overflow, setup 0.0 ps and hold +8.0 ps, and none of them was routed in detail |
 | Bus plan | `bus_plan.py` fails 14 of 58 items on R8's routed block with the plan corrected for the present RTL's register names (it failed 17 with the old plan): the feedthrough stages lie up to 315 um (east) and 54 um (west) from their pins, nine `ft_out` nets carry dead repeater chains left by scan stitching, and long-segment nets run partly below M4 (`ft_mid`, `gnt_out`, `cpl_in` and others). On R9's placed database every station count matches and every stage lies within 4.6 um of its pins; the flow now removes the dead chains. The middle feedthrough segment is now led round the scheduler's tall SRAMs through two held waypoint buffers a bit (Gorse-PAC Bus Plan, section 5); in R11's global routing none of its nets crossed the first SRAM. No routed database of the present freeze has been checked, and the layer items are expected to stay open, since global routing with more capacity withheld on M2 and M3 overflowed (R9) |
 | ECO round | not completed on a routed block. On R8 (six threads) its one full pass in clips of 14 GCells took about 95 min at a peak of 30.0 GB and left 4,267 violations, and the first marker pass stopped on an SE pin without an access point (DRT-1231) beside a new cell; new and resized cells now keep a site clear on each side. A dry run of the present round on R8 removed 109 dead buffers, buffered 348 bare ports, brought the port registers within the window, and held 133,080 cells with 1,350 nets to reroute. It runs under the C library's allocator, since under jemalloc it stopped with a segmentation fault at its first buffer insertion |
 | Router memory and time | R8: 42.7 GB peak on 12 threads, 4 h 45 min, on a 47.2 GB machine, with 3.4 GB left at the worst batch; a 32 GB swap file was switched on as a guard (at most 0.10 GB used), which no committed file makes. The route stage now leaves out the third full pass (67 min on R8 for 8,068 to 6,121 violations). Clips of 14 GCells took about 95 min for one pass on six threads in the ECO round on R8, so they were not taken into the route stage; its peak stays that of R8's largest batch, with about 4.5 GB of headroom, which is not safe |
 | Hold | -4.2 ps at global route (R7); -13.5 ps at FF routed (R3); R4c's -1.1 ps came once hold repair was allowed a delay cell beside the west feedthrough registers. R9's tree stage left -61.9 ps on scan hops from clock-gated registers to free-tree registers clocked up to 118 ps later at FF. The tree stage now regroups each chain in 10 ps bands of clock arrival at FF, latest first (tried on R9's database: +10.0 ps with 687 fewer hold cells); R11's tree stage, the first with it, reached +6.5 ps with 4,483 hold buffers (R10, without it: +5.0 ps, 4,562). The dont-use pattern `*xp*` also bars the HB delay cells from hold repair |
 | Clock slew | 65.2 ps at TT on 5 of 18,506 register pins on R8 (R3: 82.1 ps on 19). All five hang on one BUFx16f leaf of a gated tree with 122 um of wire, whose driver switches in 18.5 ps, so a stronger driver would not help. The ECO round now moves clock pins over 64 ps at SS (60 ps at TT, from R8's SS-to-TT ratio of 1.068 to 1.098) onto a buffer of their own; on R8's final database it moved those five pins. Not yet measured on a routed block |
 | Workload power with the gates | 110.8 mW on R8 (c999365, 54% of registers gated, sign-off command's power check from a bench activity run without cell delays, SRAM power only as Liberty states it) against R3's 126.1 mW before the gates; the two runs differ in more than the gates, so the saving is not the gates' alone |
-| Request rate while the calendar's push queue is full | one request in 3.1 and in 4.3 cycles in the two push bursts of the `calendar` run on d35f0a3 (192 activations in 595 and 826 cycles), against one in two; printed by the bench, not failed |
+| Request rate while the calendar's push queue is full | one request in 5.8 cycles in each of the two push bursts of the `calendar` run on abb577f (192 activations in 1,105 and 1,104 cycles), against one in two; on d35f0a3 it was 3.1 and 4.3 (595 and 826 cycles). Printed by the bench, not failed, and the cause of the slower bursts is not traced |
+| Grant rate beyond the list | missed in three cases (Interface Specification, section 2.2): 2.98 cycles a grant in the `calendar` run's one-bank phase, where each grant needs a push read, a push write-back and a pop read of one single-port slice memory; 2.16 in its calendar phase of 256 senders, where the offset write-back scoreboard is full in about a quarter of the cycles; and a pause of about 20 cycles whenever the calendar drains into an uncrowded list. `calendar,wrap` fails on the first two, and the mutants check, which needs every run to pass, cannot judge the revision (`signoff/pending`) |
+| Order test on the unfixed scheduler | `tests/test_order_skew.py` needs `skew_burst` to fail the RTL with the list refill of d35f0a3 taken out. Since the request queue spreads a burst's descriptors over the four banks, that RTL gives 6 of 3,072 grants out of order at reciprocal weight 49,152 (486 before) and passes at 65,535, which is kept as an expected failure until a burst provokes the fault again |
 | Mutant survivors | On d35f0a3, `make function` (mutants 1,043 s on three jobs) catches 29 of 30 and 20 of 20 in control. Fault 1 (`push_count[2]` stuck at 0 in the push-queue limit of `ir_take`) is caught by the push bench, `tb/gorse_pac_push_tb.sv`, which the sign-off command runs beside the top-level bench, so at a release, which counts the top-level bench alone, it still survives (28 of 30). In each of the push bench's five bursts, light senders evict entries into the calendar's push queue while their weight reads and WEIGHT writes take the bank ahead of its pushes. With the fault, two evictions are taken at 14 entries, the queue's head is overwritten and a pull is granted a second time. The bursts were found by a random search on c999365, about one configuration in 300 to 1,000 lines up the stall, so a later RTL change can lose them. Fault 6 (`!init_busy` stuck at 1 in the completion launch) is proved invisible at the completion ingest's ports by `make formal` (`cpl_launch_init`), an induction of depth 2 with yices in 47 s. While the initialization pass runs, `cpl_ready` is low and no completion is held, so the term never decides a launch. On d35f0a3 the command set fault 6 aside by its own rule and drew another. Survivor 19 stays, proved invisible by `make formal`. Each check fails on its bad input in `tests/cases/` |
 | Second skewed burst | a burst found by a random search on c999365 (16 bank-1 senders at weight 65,535, 64 bank-0 senders at 2,000, `MAX_PULL` 1, WEIGHT writes to sender 0) failed the order check there. Its stimulus was not kept, and an approximation of it (4,096-byte messages, four WEIGHT writes to sender 0 during the traffic) passes on d35f0a3 and also on the RTL with the d35f0a3 fix taken out, so it does not reproduce the old failure and settles nothing |
 | Views read back | not yet made from a routed database of the present freeze. From R8's routed block (previous freeze, no ECO round) all six view sessions ran (at most 375 s and 2.9 GB each) and `scripts/check_views.py` passed: the LEF and the GDS agree on 393.12 x 157.14 um and 812 pins, the timing models give the block's own port arcs at SS, TT and FF to 0.0 ps (60 figures), and the stand-alone SDC gives the block's func setup (-37.2 ps) and hold (+5.8 ps) at SS. In shift mode OpenSTA drops the kit clock gate's rising arc while its test pin is held at 1 (an arc without a condition yields to a conditional one that holds), which left the 10,001 gated registers untimed while the read-back passed. The read-back now derives, at run time, a copy of the kit's clock-gate Liberty without that condition, and fails on any register that no clock reaches; with it R8's shift hold reads 5.82 ps, the block's figure. The read-back times the SDC at SS only |
@@ -240,8 +228,7 @@ present RTL replaces it.
 | Order across the finish-time wrap | `wrap` carries V twice over 2^24 in each of two phases, 24 senders backlogged (list order) and 64 (calendar), and checks 4,985 grants with none out of order. A list that compares keys unsigned (`tests/cases/order_key_unsigned.patch`) fails it (913 of 1,381 grants out of order in the list phase with assertions off), where `random` with seeds 1 to 5 passes it, since its wrap comes with one sender backlogged |
 | Order check on a skewed push burst | fixed in d35f0a3. When the calendar's current slot emptied while restamps of an earlier slot still waited in the push queue, the list was refilled from a later slot and then kept full by its own restamps, so the earlier slot's senders waited four slot widths. While the list's last entry lies in a later slot than the current one, the list is now refilled also when full, and a refill from an earlier slot evicts the last entry (Block Specification, section 3.3). `skew_burst` gives 0 of 3,072 grants out of order at reciprocal weights 40,000, 49,152 and 65,535 (486 and 95 before), with a largest lead in the scheduler's stamps of 13,312 units. `tests/test_order_skew.py` runs it as a regression test and fails the RTL with the fix taken out (`tests/cases/order_list_past_slot.patch`) on the order check (Gorse-PAC Design Review, section 6) |
 | Order check on a bad input | a scheduler that stamps one sender late (`tests/cases/order_late_stamp.patch`) fails `random` and `workload` |
-| Mutants and coverage | `make function` passes |
-| Grant rate in one scheduler bank | `calendar`, phase `one bank`: 128 backlogged senders, all in scheduler bank 1, get 2.98 cycles a grant on d35f0a3 (2.99 on c999365) against the specification's 3; a serve that waits for a push queue of one entry (`tests/cases/bank_push_limit.patch`) gives 3.04 and fails it |
+| Coverage | `make function` passes coverage on abb577f (figures in the targets table) |
 | Mutant survivors 9, 19 and 106 | 9 (pacer token sum) fails `loop`, whose token pace at R = 128 needs every pull exactly 128 cycles after the one before. 106 (sweep row reset) fails `core_reset`: lost pulls are freed 2,797 cycles after their grant after a core reset and after each of 13 one-cycle resets in test mode, and the fault, which acts only when such a reset meets a sweep read of bank 3, frees one 2,565 cycles after it. 19 (queue-slice chip enable stuck at 1) is proved invisible at the request queue's ports by `make formal`, an induction of depth 2 with yices (663 s, and 843 s on a loaded machine). Each check fails on its bad input in `tests/cases/` |
 | Full sign-off run from a clean checkout | R3, `make signoff ECO_ROUNDS=0` on the freeze 6bd80ba: every check ran in both modes at every corner (verdict SIGNOFF FAIL, figures in `runs/signoff.csv`); lock, size, structure, design, bench, coverage, equiv, gatesim, lvs, placement, crossings, power, rtl, drc, mutants, parasitics, corners, exceptions, sdc, constrained, grid, ir, macros, routing and goals pass |
 | Routing rules, DRC and LVS | pass on R3. The final database had been written after an extraction, which drops the router's patches (R2); it is now written before |
