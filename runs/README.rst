@@ -90,6 +90,11 @@ R13    waypoints, clock tree        d35f0a3     134,360   -116.8     not kept   
                                                                                  below the descriptor row; 5,472 hold buffers
 R13    waypoints, global route      d35f0a3     134,732   -241.2     58.4%       no overflow after 9 extra passes; two paths
                                                                                  into the descriptors' write data; not routed
+R14    revision, placement          b5129fc     122,511   -3.9       55.5%       an earlier state of abb577f; -200.9 ps
+                                                                                 after global placement
+R14    revision, clock tree         b5129fc     134,726   -0.9       58.0%       hold +6.8 ps, 4,756 hold buffers
+R14    revision, global route       b5129fc     135,126   -1.3       58.1%       no overflow after 4 extra passes, hold
+                                                                                 +9.7 ps; not routed
 =====  ===========================  ==========  ========  =========  ==========  ==========================================
 
 The records are named ``<date>-<record>.rst``. R2's sign-off figures are

@@ -16,10 +16,11 @@ mends the scheduler's order in the handover between the eligibility list and
 the calendar and on equal finish times, the grant rate with more senders
 than the list holds, the request rate of one-pull messages, the clock-gate
 enables that took the asynchronously asserted reset, and the timing of
-`hresetn`. It has not been laid out. Run R14 placed b5129fc, an earlier
-state of the revision without its last rate and order changes: setup at SS
--200.9 ps (TNS -170.9 ns) after global placement and -3.9 ps (TNS -13.4
-ps) after the place stage's repair, hold +12.3 ps
+`hresetn`. It has not been laid out. Run R14 took b5129fc, an earlier
+state of the revision without its last rate and order changes, through
+global routing: setup at SS -200.9 ps after global placement, -3.9 ps after
+the place stage's repair, -0.9 ps after the tree and -1.3 ps (TNS -2.4 ps)
+after global routing, with no overflow, hold +9.7 ps and 135,126 cells
 (`runs/2026-12-26-revision.rst`). The routed and sign-off figures below
 come from R8, the routed block of the earlier freeze c999365 before any ECO
 round (SIGNOFF FAIL), and the global-route figures from R11b on d35f0a3.
@@ -91,13 +92,13 @@ corner (`signoff run --record` on a checkout of d56f506).
 | Completion-to-grant loop | at most 19 cycles | 17 cycles | `loop` |
 | Feedthrough latency | exactly 2 cycles | 2 cycles | `feedthrough`, `workload` |
 | Weighted fair order | exact up to 32 senders, one slot width beyond | every grant of every run within it; a tie between a refill and a list entry goes to the list whatever the stamp order, which the bench does not provoke (Block Specification, section 3.3.1) | all runs |
-| Mutants caught | 85% of 30, 70% of 20 in control | 29 of 30, 20 of 20 on d35f0a3 (28 of 30 by the top-level bench alone, which binds at a release); survivor 19 proved invisible by `make formal` | `make function` |
-| Coverage | 90% of lines and branches | 99.6% of lines, 98.5% of branches on d35f0a3 | `make function` |
+| Mutants caught | 85% of 30, 70% of 20 in control | not judged on abb577f, since `calendar,wrap` fails; in a copy outside the project with that run replaced by `wrap` alone, both bars passed, with 25 of 30 (83.3%) and 19 of 20 (95.0%) by the top-level bench alone, which binds at a release; survivors 0 (the free-place insert rule inverted), 6, 11 (a clock gate's test pin stuck at 1), 19 and 105 (the park order not recorded); 29 of 30 and 20 of 20 on d35f0a3 | `make function` |
+| Coverage | 90% of lines and branches | not judged on abb577f, since `calendar,wrap` fails; 99.5% of lines and 98.2% of branches in the same copy; 99.6% and 98.5% on d35f0a3 | `make function` |
 | Setup slack, placed, func at SS | about -60 ps before the tree | -7.4 ps, TNS -0.26 ns | R4 |
 | Setup slack, after the clock tree | | -7.4 ps, TNS -0.07 ns | R4 |
-| Setup slack, global route | about -25 ps | 0.0 ps, TNS 0 on the present freeze (R11b: R11's tree database of 9f2933b, global route at e3c26c9); -4.2 ps, TNS -4.7 ps on the previous freeze (R4c) | R11b |
-| Hold slack, global route | at least 0 | +8.0 ps on the present freeze (R11b); -1.1 ps on the previous freeze (R4c) | R11b |
-| Global routing overflow | none | none on the previous freeze (R4c, R7); on the present freeze 74 units (R10), 25 with the feedthrough led round the scheduler's SRAMs (R11), none once M6 and M7 kept 90% of their capacity (R11b) | R11, R11b |
+| Setup slack, global route | about -25 ps | -1.3 ps, TNS -2.4 ps on b5129fc, an earlier state of the present freeze (R14); 0.0 ps, TNS 0 on d35f0a3 (R11b: R11's tree database of 9f2933b, global route at e3c26c9); -4.2 ps, TNS -4.7 ps on c999365 (R4c) | R14, R11b |
+| Hold slack, global route | at least 0 | +9.7 ps on b5129fc (R14); +8.0 ps on d35f0a3 (R11b); -1.1 ps on c999365 (R4c) | R14, R11b |
+| Global routing overflow | none | none on b5129fc after 4 extra passes (R14); on d35f0a3 74 units (R10), 25 with the feedthrough led round the scheduler's SRAMs (R11), none once M6 and M7 kept 90% of their capacity (R11b); none on c999365 (R4c, R7) | R14, R11b |
 | Setup slack, routed, func at SS | at least 0 | -37.2 ps on 98 of 39,022 endpoints, TNS -0.74 ns, no ECO round (R3: -206.4 ps) | R8 |
 | Hold slack, routed | at least 0 | -10.2 ps at FF on 5 endpoints, -2.5 ps at TT on 1, no ECO round | R8 |
 | Slew | 320 ps | 99 pins over at SS, worst 375.6 ps; 7 at TT, 3 at FF; no ECO round | R8 |
