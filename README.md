@@ -224,7 +224,7 @@ present RTL replaces it.
 
 | Item | Evidence |
 |---|---|
-| Bench | the order check runs on every grant of every run. Since the sign-off command takes at most 12 runs, some entries run a second test after a core reset: `calendar,wrap`, `core_reset,handover`, `fairness,bank_rate`, `senders1024,starve` and `timeout,one_pull`. On the RTL of 908dfe5, `calendar,wrap` (one bank, 2.98 cycles a grant against 2.00), `fairness,bank_rate` (3.00 in both banks and in one), `senders1024,starve` (100 of 1,695 grants out of order, leads of up to 17,408 units at a tolerance of 16,384), `timeout,one_pull` (2,678 requests and 2,677 grants in 6,000 cycles against 2,996) and `core_reset,handover` (192 of 3,811 grants out of order once a held start of 40 senders has fallen to 16, leads of up to 4,640 units where the order must be exact) fail, and the other seven runs pass |
+| Bench | the order check runs on every grant of every run. Since the sign-off command takes at most 12 runs, some entries run a second test after a core reset: `calendar,wrap`, `core_reset,handover`, `fairness,bank_rate`, `senders1024,starve` and `timeout,one_pull`; `tests/test_list_depth64.py` runs `tie`, `starve` and `bank_rate` on a bench built with LIST_DEPTH 64. On abb577f 11 of the 12 runs pass and `calendar,wrap` fails on its one-bank phase (2.98 cycles a grant) and its calendar phase (2.16), both listed misses. On the RTL of 908dfe5 `starve`, `handover`, `tie`, `bank_rate` and `one_pull` fail, each on the figure or order miss its bug gave (`runs/2026-12-26-revision.rst`, section 1) |
 | Order check beyond the bench's seeds | `random` with `+seed=2` to `5` failed the order check with seeds 3 and 5 (21 of 6,053 and 10 of 6,011 grants). The check lost a backlogged sender's weight after a second WEIGHT write: the block keeps the weight that the sender's list entry took at its activation (Interface Specification, section 8), and the bench kept only the last two values written. It now keeps the weights that the entry can still hold as a range, and seeds 1 to 8 pass (48,275 grants). A restamp that takes weight + 1 (`tests/cases/order_restamp_weight.patch`) fails `random` with seeds 1 to 5 on the order check alone |
 | Order across the finish-time wrap | `wrap` carries V twice over 2^24 in each of two phases, 24 senders backlogged (list order) and 64 (calendar), and checks 4,985 grants with none out of order. A list that compares keys unsigned (`tests/cases/order_key_unsigned.patch`) fails it (913 of 1,381 grants out of order in the list phase with assertions off), where `random` with seeds 1 to 5 passes it, since its wrap comes with one sender backlogged |
 | Order check on a skewed push burst | fixed in d35f0a3. When the calendar's current slot emptied while restamps of an earlier slot still waited in the push queue, the list was refilled from a later slot and then kept full by its own restamps, so the earlier slot's senders waited four slot widths. While the list's last entry lies in a later slot than the current one, the list is now refilled also when full, and a refill from an earlier slot evicts the last entry (Block Specification, section 3.3). `skew_burst` gives 0 of 3,072 grants out of order at reciprocal weights 40,000, 49,152 and 65,535 (486 and 95 before), with a largest lead in the scheduler's stamps of 13,312 units. `tests/test_order_skew.py` runs it as a regression test and fails the RTL with the fix taken out (`tests/cases/order_list_past_slot.patch`) on the order check (Gorse-PAC Design Review, section 6) |
