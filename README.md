@@ -142,7 +142,8 @@ runs.
 The test command is `make ci`, which `.ci/run` calls. It runs the model's
 tests, checks the bench vectors against their generator, runs
 `signoff run signoff/gorse_pac.toml --only lock,design,bench,mutants,coverage`,
-the four-state reset check, the flow through global placement with the
+the four-state reset check, the clock-gate enable check, the flow through
+global placement with the
 floorplan check, and `signoff run --early` on the globally placed database.
 
 | Command | What it does |
