@@ -3,7 +3,6 @@
 # ----------------------------------------------------------------------
 
 import json
-import os
 import re
 import shutil
 import subprocess
@@ -11,34 +10,12 @@ from pathlib import Path
 
 import pytest
 
+from test_order_skew import build_bench
+
 ROOT = Path(__file__).resolve().parent.parent
 OUT = ROOT / "build" / "list_depth64"
-JOBS = os.environ.get("THREADS", "3")
 PERIOD_NS = json.loads((ROOT / "design.json").read_text())["clocks"][0]["period_ns"]
 DEPTH = 64
-
-# Latch and AND, as the kit's clock gate behaves
-CELLS = """`timescale 1ns/1ps
-module ICGx1_ASAP7_75t_R (
-  output logic GCLK,
-  input  logic CLK,
-  input  logic ENA,
-  input  logic SE
-);
-
-  logic open_q;
-
-  always_latch begin
-    if (!CLK) begin
-      open_q = ENA | SE;
-    end
-  end
-
-  assign GCLK = CLK & open_q;
-
-endmodule
-"""
-
 
 # The bench may not override the design's parameters, so the list depth
 # is changed in a copy of rtl/, and the bench's own LIST_DEPTH from the
@@ -56,34 +33,10 @@ def copy_rtl(out):
     return rtl
 
 
-# Verilator with the sign-off command's options, in a folder of its own
-def build_bench(rtl, out):
-    design = json.loads((ROOT / "design.json").read_text())
-    cells = out / "cells.sv"
-    cells.write_text(CELLS)
-    models = sorted(str(path) for path in (ROOT / "tb" / "models").glob("fakeram*.v"))
-    files = [str(rtl / Path(name).name) if name.startswith("rtl/") else name for name in design["files"]]
-    command = ["verilator", "--binary", "--timing", "--timescale", "1ns/1ps",
-               "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-UNOPTFLAT", "-Wno-MODDUP",
-               "-Wno-TIMESCALEMOD", "-Wno-ZERODLY", "-DFUNCTIONAL", "-DUNIT_DELAY=",
-               "--x-initial", "unique", "--x-assign", "unique",
-               "--top-module", design["bench"]["top"], f"-GLIST_DEPTH={DEPTH}",
-               "--Mdir", str(out / "obj"), "-o", "bench",
-               "-j", JOBS, "-MAKEFLAGS", "OPT_FAST=-O1", "-MAKEFLAGS", "OPT_GLOBAL=-O1",
-               "-Itb", f"-I{rtl}", str(cells), *models, *files, *design["bench"]["files"]]
-    log = out / "build.log"
-    with open(log, "w") as stream:
-        done = subprocess.run(command, cwd=ROOT, stdout=stream, stderr=subprocess.STDOUT, timeout=1800)
-    program = out / "obj" / "bench"
-    if done.returncode != 0 or not program.exists():
-        pytest.fail(f"the bench does not build, see {log}")
-    return program
-
-
 @pytest.fixture(scope="module")
 def bench():
     OUT.mkdir(parents=True, exist_ok=True)
-    return build_bench(copy_rtl(OUT), OUT)
+    return build_bench(copy_rtl(OUT), OUT, [f"-GLIST_DEPTH={DEPTH}"])
 
 
 def run(program, test):

@@ -41,7 +41,7 @@ endmodule
 
 
 # Verilator with the sign-off command's options, in a folder of its own
-def build_bench(rtl, out):
+def build_bench(rtl, out, parameters=()):
     design = json.loads((ROOT / "design.json").read_text())
     out.mkdir(parents=True, exist_ok=True)
     cells = out / "cells.sv"
@@ -52,7 +52,7 @@ def build_bench(rtl, out):
                "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-UNOPTFLAT", "-Wno-MODDUP",
                "-Wno-TIMESCALEMOD", "-Wno-ZERODLY", "-DFUNCTIONAL", "-DUNIT_DELAY=",
                "--x-initial", "unique", "--x-assign", "unique",
-               "--top-module", design["bench"]["top"], "--Mdir", str(out / "obj"), "-o", "bench",
+               "--top-module", design["bench"]["top"], *parameters, "--Mdir", str(out / "obj"), "-o", "bench",
                "-j", JOBS, "-MAKEFLAGS", "OPT_FAST=-O1", "-MAKEFLAGS", "OPT_GLOBAL=-O1",
                "-Itb", f"-I{rtl}", str(cells), *models, *files, *design["bench"]["files"]]
     log = out / "build.log"
