@@ -582,8 +582,12 @@ The request engine issues one request every two cycles, the rate of the
 single-port queue slice. In the issue cycle it reads the sender's row of the
 queue slice and the backlog bit and allocates a descriptor. The descriptor
 comes from the bank with the shortest bank queue. On a tie the banks are
-tried in turn from the one given by the sender's two low bits, so that
+tried in turn from the one given by two bits of a 7-bit linear feedback
+shift register (x^7 + x^6 + 1), which steps at every issue, so that
 requests taken while the bank queues are idle spread over the four banks.
+The start bank is not taken from the sender number, because a set of
+senders whose weights repeat with their low sender bits would then keep
+every busy sender's descriptor in one bank.
 In the slice cycle it writes the new tail, compares the old tail with the
 retire table and writes the new descriptor's word. The request then finishes with a link
 behind the old tail, an activation or a hand-off to a retire, and the next
@@ -635,7 +639,7 @@ Buffer room                Compared for each outcome of issue and handshake     
 Head sender                Register holding the buffer head after the cycle's   unchanged, valid while a request is buffered
                            write
 Allocation                 Pairwise compares of the bank queue counts in        unchanged, least loaded bank, on a tie the
-                           parallel, tie order from ``head_sender[1:0]``        first from the bank named by the sender
+                           parallel, tie order from ``tie_seq[1:0]``            first from the bank named by the sequence
 Second operation slot      ``op_second`` from the queue candidates of the       ``op_ready`` has the same inputs as with one
                            bank and its count, beside the single-slot grant     slot, and the slot gates open on them
 Fresh counter              Incremented one cycle after the issue from           unchanged, the next issue is at least two
@@ -661,7 +665,7 @@ are the conditions that the late writes and the retire hold rely on.
 3.4.2 Clock gates of the request queue
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The request queue has 3,637 registers. 3,295 of them sit behind 125 clock
+The request queue has 3,644 registers. 3,295 of them sit behind 125 clock
 gates of at most 32 registers each, and the unit takes ``scan_en`` for the
 gates' test enable. The gate enables are formed from flops, the request pins
 and the scheduler's queue outputs, and none depends on the bank arbitration
@@ -983,7 +987,11 @@ written back to its descriptor (a read and a write of the descriptor bank),
 and its refill reads the descriptor again, so the descriptor banks see three
 accesses per grant. The allocation spreads the descriptors of senders taken
 while the bank queues are idle over the four banks, which keeps the
-write-backs within the budget. Its push waits for one of the eight entries
+write-backs within the budget. With 256 senders at four weights and every
+busy sender's descriptor in one bank, that bank took the refill reads and
+most write-backs, the scoreboard was full in 913 of 3,000 cycles and a grant
+took 2.164 cycles. Spread over the banks, the same senders are granted once
+in 2.000 cycles. Its push waits for one of the eight entries
 of the write-back scoreboard, which is freed when the request queue has
 written the offset.
 

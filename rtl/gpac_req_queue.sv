@@ -585,14 +585,26 @@ module gpac_req_queue
   logic                fresh_act_grant;
 
   // Allocation: least loaded bank with a descriptor at hand. A tie goes
-  // to the first such bank from the one named by the sender's two low
-  // bits, so that requests taken while the bank queues are idle spread
-  // over the banks instead of filling bank 0. The pairwise compares run
-  // in parallel, the tie order from the head sender's flops.
+  // to the first such bank from the one named by two bits of a
+  // pseudo-random sequence, so that requests taken while the bank queues
+  // are idle spread over the banks instead of filling bank 0. The start
+  // bank must not come from the sender number, because senders listed in
+  // turn with their weights would then put every busy sender into one
+  // bank. The pairwise compares run in parallel, the tie order from flops.
   logic              alloc_has   [4];
   logic              alloc_pick  [4];
   logic [DESC_W-1:0] alloc_id    [4];
   logic              alloc_ahead [4][4];
+  logic [6:0]        tie_seq;
+
+  // Tie sequence, x^7 + x^6 + 1, one step per issue
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tie_seq <= 7'h01;
+    end else if (rq_issue) begin
+      tie_seq <= {tie_seq[5:0], tie_seq[6] ^ tie_seq[5]};
+    end
+  end
 
   // The fresh counter takes its increment one cycle after the issue, from
   // fresh_take. The next issue is two cycles away at the earliest, and the
@@ -612,7 +624,7 @@ module gpac_req_queue
     rq_alloc_id = '0;
     for (int j = 0; j < 4; j++) begin
       for (int b = 0; b < 4; b++) begin
-        alloc_ahead[j][b] = (2'(j) - head_sender[1:0]) < (2'(b) - head_sender[1:0]);
+        alloc_ahead[j][b] = (2'(j) - tie_seq[1:0]) < (2'(b) - tie_seq[1:0]);
       end
     end
     for (int b = 0; b < 4; b++) begin
