@@ -117,7 +117,7 @@ backlog allow it. A source may present beats back to back; the input buffers
 take a short burst and ready then throttles it to the sustained rate.
 Messages of one pull (64 to 256 bytes) are accepted at the same rate.
 
-Three conditions lower the grant rate, and each misses the rate of one grant
+Two conditions lower the grant rate, and each misses the rate of one grant
 every two cycles.
 
 * While more senders are backlogged than the eligibility list holds (32),
@@ -127,9 +127,6 @@ every two cycles.
   The push reads and writes back the row that it shares with another sender,
   and the pop reads the row of the popped sender. Grants are then released at
   one every three cycles.
-* While more senders are backlogged than the list holds in both banks, with
-  restamps spread over several slots, pushes wait for the offset write-back
-  scoreboard, and a grant takes about 2.16 cycles.
 * When the backlog falls to the list's size while the calendar still holds
   senders, no grant is released until the calendar has drained into the list,
   about 20 cycles at each such crossing.

@@ -11,7 +11,7 @@ SRAM macros.
 
 ![Layout](runs/gorse_pac_layout.png)
 
-**Status: not signed off.** The RTL is frozen at abb577f. This revision
+**Status: not signed off.** The RTL is frozen at 056b57a. This revision
 mends the scheduler's order in the handover between the eligibility list and
 the calendar and on equal finish times, the grant rate with more senders
 than the list holds, the request rate of one-pull messages, the clock-gate
@@ -24,25 +24,25 @@ after global routing, with no overflow, hold +9.7 ps and 135,126 cells
 (`runs/2026-12-26-revision.rst`). The routed and sign-off figures below
 come from R8, the routed block of the earlier freeze c999365 before any ECO
 round (SIGNOFF FAIL), and the global-route figures from R11b on d35f0a3.
-Three grant-rate targets are missed: one grant in 2.98 cycles while the
+Two grant-rate targets are missed: one grant in 2.98 cycles while the
 calendar's senders all fall in one scheduler bank and their restamps land
-beyond the current slot, 2.16 cycles with 256 senders through the calendar,
-and a pause of about 20 cycles while the calendar drains into the list.
-The bench run `calendar,wrap` fails on the first two, so the mutants check
-cannot judge this revision (`signoff/pending`). The layout picture is R8's
+beyond the current slot, and a pause of about 20 cycles while the calendar
+drains into the list. The bench run `calendar,wrap` fails on the first, so
+the coverage and mutants checks cannot judge this revision
+(`signoff/pending`). The layout picture is R8's
 routed block (`make picture`).
 
 ## RTL freeze and outline
 
-The RTL is frozen at abb577f. Each change has a reason from a report, a
-review or a failing test. The first five rows are those of abb577f, the
+The RTL is frozen at 056b57a. Each change has a reason from a report, a
+review or a failing test. The first five rows are those of 056b57a, the
 others those of d35f0a3 and c999365:
 
 | Change | Reason |
 |---|---|
 | With the list empty, an activation or a park is served only while the calendar, its push queue and the refills in flight are empty; while every backlogged sender fits in the list, a stamp takes a free place when its slot is not later than the last entry's, and no serve is made until the calendar has drained | senders waited in calendar slot 0 while V ran past them (bench `starve`), and after the backlog fell to 16 senders they were still served out of exact order (bench `handover`) |
 | Each list entry carries a mark bit per park, and the park order is registered, so equal finish times go to the earlier stamp and the earliest complete park is the candidate | a parked sender lost a tie to a list entry stamped after it (bench `tie`, 54 of 793 grants out of order) |
-| The request queue finishes a request from a held register, spreads a burst's descriptors over the four banks, and takes a scheduler operation into a second bank-queue slot; a serve waits only for a full operation queue | one-pull messages from 16 senders gave one request in 2.24 cycles (bench `one_pull`), and 128 senders in both banks one grant in 3.00 (bench `bank_rate`) |
+| The request queue finishes a request from a held register, spreads a burst's descriptors over the four banks from a pseudo-random start, and takes a scheduler operation into a second bank-queue slot; a serve waits only for a full operation queue | one-pull messages from 16 senders gave one request in 2.24 cycles (bench `one_pull`), and 128 senders in both banks one grant in 3.00 (bench `bank_rate`) |
 | No clock-gate enable takes a reset pin or a reset synchronizer's output; gates that open in reset take it from a flop, and the pass counters run on the free clock | the east feedthrough gates took the asynchronously asserted core reset, and 119 of 394 gates had a reset in their enable cone (`scripts/check_gate_enables.tcl`) |
 | `hresetn` is an `hclk` input with the AHB port's 50% budget, recovery and removal checked | the AHB half takes it through one stage, which needs a synchronous release |
 | The scheduler forms its serve decision in the cycle between serves and registers it; the request queue, completion ingest, delay filter, rate controller and pacer form their deepest terms a cycle ahead | R3's worst paths ran 36 to 40 cells from the serve decision (-206.4 ps at SS); with ideal wires no scheduler path is now deeper than 29 cells |
@@ -73,7 +73,7 @@ and the gates keep the block far above the estimate.
 ## Targets and results
 
 The targets are the specification's. Bench figures come from `make
-function` on 30a7695 (the RTL of abb577f). Placement figures are R4's, on the previous freeze
+function` on the RTL of 056b57a. Placement figures are R4's, on the previous freeze
 c999365, at SS with 5% OCV and 35 ps setup uncertainty, from the flow's own
 timing; global-route figures of the present freeze are R11b's, from the
 same timing with global-route parasitics. Routed and sign-off figures are the sign-off command's on R8,
@@ -86,14 +86,14 @@ corner (`signoff run --record` on a checkout of d56f506).
 | Completion interval, sustained workload | at most 2.0 cycles | 2.00 cycles | `workload` |
 | Grant interval, 128 senders beyond the list, both banks | at most 2.0 cycles | 2.00 cycles | `bank_rate` |
 | Grant interval, 128 senders beyond the list, one bank | at most 2.0 cycles | 2.00 cycles with restamps in the current slot (`bank_rate`); **missed**, 2.98 cycles with restamps beyond it, where each grant needs three accesses to the bank's single-port slice memory | `bank_rate`, `calendar` |
-| Grant interval, 256 senders through the calendar | at most 2.0 cycles | **missed**, 2.16 cycles, pushes waiting for the offset write-back scoreboard | `calendar` |
+| Grant interval, 256 senders through the calendar | at most 2.0 cycles | 2.00 cycles | `calendar` |
 | Grant pause while the calendar drains into an uncrowded list | none | **missed**, about 20 cycles at each crossing | `handover` (traced, not measured by the bench) |
 | Request and grant interval, one-pull messages | at most 2.0 cycles | 3,000 requests and 2,999 grants in 6,000 cycles | `one_pull` |
 | Completion-to-grant loop | at most 19 cycles | 17 cycles | `loop` |
 | Feedthrough latency | exactly 2 cycles | 2 cycles | `feedthrough`, `workload` |
 | Weighted fair order | exact up to 32 senders, one slot width beyond | every grant of every run within it; a tie between a refill and a list entry goes to the list whatever the stamp order, which the bench does not provoke (Block Specification, section 3.3.1) | all runs |
-| Mutants caught | 85% of 30, 70% of 20 in control | not judged on abb577f, since `calendar,wrap` fails; in a copy outside the project with that run replaced by `wrap` alone, both bars passed, with 25 of 30 (83.3%) and 19 of 20 (95.0%) by the top-level bench alone, which binds at a release; survivors 0 (the free-place insert rule inverted), 6, 11 (a clock gate's test pin stuck at 1), 19 and 105 (the park order not recorded); 29 of 30 and 20 of 20 on d35f0a3 | `make function` |
-| Coverage | 90% of lines and branches | not judged on abb577f, since `calendar,wrap` fails; 99.5% of lines and 98.2% of branches in the same copy; 99.6% and 98.5% on d35f0a3 | `make function` |
+| Mutants caught | 85% of 30, 70% of 20 in control | not judged on 056b57a, since `calendar,wrap` fails; in a copy of 710df70 (the RTL of abb577f) outside the project with that run replaced by `wrap` alone, both bars passed, with 25 of 30 (83.3%) and 19 of 20 (95.0%) by the top-level bench alone, which binds at a release; survivors 0 (the free-place insert rule inverted), 6, 11 (a clock gate's test pin stuck at 1), 19 and 105 (the park order not recorded); 29 of 30 and 20 of 20 on d35f0a3 | `make function` |
+| Coverage | 90% of lines and branches | not judged on 056b57a, since `calendar,wrap` fails; 99.5% of lines and 98.2% of branches in the same copy; 99.6% and 98.5% on d35f0a3 | `make function` |
 | Setup slack, placed, func at SS | about -60 ps before the tree | -7.4 ps, TNS -0.26 ns | R4 |
 | Setup slack, after the clock tree | | -7.4 ps, TNS -0.07 ns | R4 |
 | Setup slack, global route | about -25 ps | -1.3 ps, TNS -2.4 ps on b5129fc, an earlier state of the present freeze (R14); 0.0 ps, TNS 0 on d35f0a3 (R11b: R11's tree database of 9f2933b, global route at e3c26c9); -4.2 ps, TNS -4.7 ps on c999365 (R4c) | R14, R11b |
@@ -207,15 +207,15 @@ present RTL replaces it.
 
 | Item | State |
 |---|---|
-| Routed runs | The present freeze, abb577f, has not been laid out. R14 placed b5129fc, an earlier state of it, to the place stage (setup -3.9 ps after repair) and its tree stage; the last rate and order changes came after it. R8 routed the freeze c999365 in detail with no violation (R7's database); the views, the sign-off command after an ECO round and the own scripts have not run on it. The freeze d35f0a3 was placed in R9 to R13 (`runs/2026-12-25-edges-and-ports.rst`, `runs/2026-12-25-waypoints.rst`); R11b, R11's tree database routed globally with 10% withheld on M6 and M7, had no overflow, setup 0.0 ps and hold +8.0 ps, and none of them was routed in detail |
+| Routed runs | The present freeze, 056b57a, has not been laid out. R14 took b5129fc, an earlier state of it, through global routing (setup -1.3 ps, hold +9.7 ps, no overflow); the last rate and order changes came after it. R8 routed the freeze c999365 in detail with no violation (R7's database); the views, the sign-off command after an ECO round and the own scripts have not run on it. The freeze d35f0a3 was placed in R9 to R13 (`runs/2026-12-25-edges-and-ports.rst`, `runs/2026-12-25-waypoints.rst`); R11b, R11's tree database routed globally with 10% withheld on M6 and M7, had no overflow, setup 0.0 ps and hold +8.0 ps, and none of them was routed in detail |
 | Bus plan | `bus_plan.py` fails 14 of 58 items on R8's routed block with the plan corrected for the present RTL's register names (it failed 17 with the old plan): the feedthrough stages lie up to 315 um (east) and 54 um (west) from their pins, nine `ft_out` nets carry dead repeater chains left by scan stitching, and long-segment nets run partly below M4 (`ft_mid`, `gnt_out`, `cpl_in` and others). On R9's placed database every station count matches and every stage lies within 4.6 um of its pins; the flow now removes the dead chains. The middle feedthrough segment is now led round the scheduler's tall SRAMs through two held waypoint buffers a bit (Gorse-PAC Bus Plan, section 5); in R11's global routing none of its nets crossed the first SRAM. No routed database of the present freeze has been checked, and the layer items are expected to stay open, since global routing with more capacity withheld on M2 and M3 overflowed (R9) |
 | ECO round | not completed on a routed block. On R8 (six threads) its one full pass in clips of 14 GCells took about 95 min at a peak of 30.0 GB and left 4,267 violations, and the first marker pass stopped on an SE pin without an access point (DRT-1231) beside a new cell; new and resized cells now keep a site clear on each side. A dry run of the present round on R8 removed 109 dead buffers, buffered 348 bare ports, brought the port registers within the window, and held 133,080 cells with 1,350 nets to reroute. It runs under the C library's allocator, since under jemalloc it stopped with a segmentation fault at its first buffer insertion |
 | Router memory and time | R8: 42.7 GB peak on 12 threads, 4 h 45 min, on a 47.2 GB machine, with 3.4 GB left at the worst batch; a 32 GB swap file was switched on as a guard (at most 0.10 GB used), which no committed file makes. The route stage now leaves out the third full pass (67 min on R8 for 8,068 to 6,121 violations). Clips of 14 GCells took about 95 min for one pass on six threads in the ECO round on R8, so they were not taken into the route stage; its peak stays that of R8's largest batch, with about 4.5 GB of headroom, which is not safe |
 | Hold | -4.2 ps at global route (R7); -13.5 ps at FF routed (R3); R4c's -1.1 ps came once hold repair was allowed a delay cell beside the west feedthrough registers. R9's tree stage left -61.9 ps on scan hops from clock-gated registers to free-tree registers clocked up to 118 ps later at FF. The tree stage now regroups each chain in 10 ps bands of clock arrival at FF, latest first (tried on R9's database: +10.0 ps with 687 fewer hold cells); R11's tree stage, the first with it, reached +6.5 ps with 4,483 hold buffers (R10, without it: +5.0 ps, 4,562). The dont-use pattern `*xp*` also bars the HB delay cells from hold repair |
 | Clock slew | 65.2 ps at TT on 5 of 18,506 register pins on R8 (R3: 82.1 ps on 19). All five hang on one BUFx16f leaf of a gated tree with 122 um of wire, whose driver switches in 18.5 ps, so a stronger driver would not help. The ECO round now moves clock pins over 64 ps at SS (60 ps at TT, from R8's SS-to-TT ratio of 1.068 to 1.098) onto a buffer of their own; on R8's final database it moved those five pins. Not yet measured on a routed block |
 | Workload power with the gates | 110.8 mW on R8 (c999365, 54% of registers gated, sign-off command's power check from a bench activity run without cell delays, SRAM power only as Liberty states it) against R3's 126.1 mW before the gates; the two runs differ in more than the gates, so the saving is not the gates' alone |
-| Request rate while the calendar's push queue is full | one request in 5.8 cycles in each of the two push bursts of the `calendar` run on abb577f (192 activations in 1,105 and 1,104 cycles), against one in two; on d35f0a3 it was 3.1 and 4.3 (595 and 826 cycles). Printed by the bench, not failed, and the cause of the slower bursts is not traced |
-| Grant rate beyond the list | missed in three cases (Interface Specification, section 2.2): 2.98 cycles a grant in the `calendar` run's one-bank phase, where each grant needs a push read, a push write-back and a pop read of one single-port slice memory; 2.16 in its calendar phase of 256 senders, where the offset write-back scoreboard is full in about a quarter of the cycles; and a pause of about 20 cycles whenever the calendar drains into an uncrowded list. `calendar,wrap` fails on the first two, and the mutants check, which needs every run to pass, cannot judge the revision (`signoff/pending`) |
+| Request rate while the calendar's push queue is full | one request in 5.8 cycles in each of the two push bursts of the `calendar` run on 056b57a (192 activations in 1,105 and 1,104 cycles), against one in two; 595 and 826 cycles on d35f0a3. All the burst's senders fall in scheduler bank 0, whose single-port slice memory takes a weight read and a calendar push (three cycles) for each activation and a push and a pop for each restamp, so serves and activations alternate in a six-cycle pattern; the faster heavy phase before the burst (426fcbc) leaves the light senders' stamps on the list's last key, so every restamp passes the calendar. Printed by the bench, not failed |
+| Grant rate beyond the list | missed in two cases (Interface Specification, section 2.2): 2.98 cycles a grant in the `calendar` run's one-bank phase, where each grant needs a push read, a push write-back and a pop read of one single-port slice memory, and a pause of about 20 cycles whenever the calendar drains into an uncrowded list. `calendar,wrap` fails on the first, and the coverage and mutants checks, which need every run to pass, cannot judge the revision (`signoff/pending`) |
 | Order test on the unfixed scheduler | `tests/test_order_skew.py` needs `skew_burst` to fail the RTL with the list refill of d35f0a3 taken out. Since the request queue spreads a burst's descriptors over the four banks, that RTL gives 6 of 3,072 grants out of order at reciprocal weight 49,152 (486 before) and passes at 65,535, which is kept as an expected failure until a burst provokes the fault again |
 | Mutant survivors | On d35f0a3, `make function` (mutants 1,043 s on three jobs) catches 29 of 30 and 20 of 20 in control. Fault 1 (`push_count[2]` stuck at 0 in the push-queue limit of `ir_take`) is caught by the push bench, `tb/gorse_pac_push_tb.sv`, which the sign-off command runs beside the top-level bench, so at a release, which counts the top-level bench alone, it still survives (28 of 30). In each of the push bench's five bursts, light senders evict entries into the calendar's push queue while their weight reads and WEIGHT writes take the bank ahead of its pushes. With the fault, two evictions are taken at 14 entries, the queue's head is overwritten and a pull is granted a second time. The bursts were found by a random search on c999365, about one configuration in 300 to 1,000 lines up the stall, so a later RTL change can lose them. Fault 6 (`!init_busy` stuck at 1 in the completion launch) is proved invisible at the completion ingest's ports by `make formal` (`cpl_launch_init`), an induction of depth 2 with yices in 47 s. While the initialization pass runs, `cpl_ready` is low and no completion is held, so the term never decides a launch. On d35f0a3 the command set fault 6 aside by its own rule and drew another. Survivor 19 stays, proved invisible by `make formal`. Each check fails on its bad input in `tests/cases/` |
 | Second skewed burst | a burst found by a random search on c999365 (16 bank-1 senders at weight 65,535, 64 bank-0 senders at 2,000, `MAX_PULL` 1, WEIGHT writes to sender 0) failed the order check there. Its stimulus was not kept, and an approximation of it (4,096-byte messages, four WEIGHT writes to sender 0 during the traffic) passes on d35f0a3 and also on the RTL with the d35f0a3 fix taken out, so it does not reproduce the old failure and settles nothing |
@@ -225,12 +225,11 @@ present RTL replaces it.
 
 | Item | Evidence |
 |---|---|
-| Bench | the order check runs on every grant of every run. Since the sign-off command takes at most 12 runs, some entries run a second test after a core reset: `calendar,wrap`, `core_reset,handover`, `fairness,bank_rate`, `senders1024,starve` and `timeout,one_pull`; `tests/test_list_depth64.py` runs `tie`, `starve` and `bank_rate` on a bench built with LIST_DEPTH 64. On abb577f 11 of the 12 runs pass and `calendar,wrap` fails on its one-bank phase (2.98 cycles a grant) and its calendar phase (2.16), both listed misses. On the RTL of 908dfe5 `starve`, `handover`, `tie`, `bank_rate` and `one_pull` fail, each on the figure or order miss its bug gave (`runs/2026-12-26-revision.rst`, section 1) |
+| Bench | the order check runs on every grant of every run. Since the sign-off command takes at most 12 runs, some entries run a second test after a core reset: `calendar,wrap`, `core_reset,handover`, `fairness,bank_rate`, `senders1024,starve` and `timeout,one_pull`; `tests/test_list_depth64.py` runs `tie`, `starve` and `bank_rate` on a bench built with LIST_DEPTH 64. On 056b57a 11 of the 12 runs pass and `calendar,wrap` fails on its one-bank phase (2.98 cycles a grant), a listed miss. On the RTL of 908dfe5 `starve`, `handover`, `tie`, `bank_rate` and `one_pull` fail, each on the figure or order miss its bug gave (`runs/2026-12-26-revision.rst`, section 1) |
 | Order check beyond the bench's seeds | `random` with `+seed=2` to `5` failed the order check with seeds 3 and 5 (21 of 6,053 and 10 of 6,011 grants). The check lost a backlogged sender's weight after a second WEIGHT write: the block keeps the weight that the sender's list entry took at its activation (Interface Specification, section 8), and the bench kept only the last two values written. It now keeps the weights that the entry can still hold as a range, and seeds 1 to 8 pass (48,275 grants). A restamp that takes weight + 1 (`tests/cases/order_restamp_weight.patch`) fails `random` with seeds 1 to 5 on the order check alone |
 | Order across the finish-time wrap | `wrap` carries V twice over 2^24 in each of two phases, 24 senders backlogged (list order) and 64 (calendar), and checks 4,985 grants with none out of order. A list that compares keys unsigned (`tests/cases/order_key_unsigned.patch`) fails it (913 of 1,381 grants out of order in the list phase with assertions off), where `random` with seeds 1 to 5 passes it, since its wrap comes with one sender backlogged |
 | Order check on a skewed push burst | fixed in d35f0a3. When the calendar's current slot emptied while restamps of an earlier slot still waited in the push queue, the list was refilled from a later slot and then kept full by its own restamps, so the earlier slot's senders waited four slot widths. While the list's last entry lies in a later slot than the current one, the list is now refilled also when full, and a refill from an earlier slot evicts the last entry (Block Specification, section 3.3). `skew_burst` gives 0 of 3,072 grants out of order at reciprocal weights 40,000, 49,152 and 65,535 (486 and 95 before), with a largest lead in the scheduler's stamps of 13,312 units. `tests/test_order_skew.py` runs it as a regression test and fails the RTL with the fix taken out (`tests/cases/order_list_past_slot.patch`) on the order check (Gorse-PAC Design Review, section 6) |
 | Order check on a bad input | a scheduler that stamps one sender late (`tests/cases/order_late_stamp.patch`) fails `random` and `workload` |
-| Coverage | `make function` passes coverage on abb577f (figures in the targets table) |
 | Mutant survivors 9, 19 and 106 | 9 (pacer token sum) fails `loop`, whose token pace at R = 128 needs every pull exactly 128 cycles after the one before. 106 (sweep row reset) fails `core_reset`: lost pulls are freed 2,797 cycles after their grant after a core reset and after each of 13 one-cycle resets in test mode, and the fault, which acts only when such a reset meets a sweep read of bank 3, frees one 2,565 cycles after it. 19 (queue-slice chip enable stuck at 1) is proved invisible at the request queue's ports by `make formal`, an induction of depth 2 with yices (663 s, and 843 s on a loaded machine). Each check fails on its bad input in `tests/cases/` |
 | Full sign-off run from a clean checkout | R3, `make signoff ECO_ROUNDS=0` on the freeze 6bd80ba: every check ran in both modes at every corner (verdict SIGNOFF FAIL, figures in `runs/signoff.csv`); lock, size, structure, design, bench, coverage, equiv, gatesim, lvs, placement, crossings, power, rtl, drc, mutants, parasitics, corners, exceptions, sdc, constrained, grid, ir, macros, routing and goals pass |
 | Routing rules, DRC and LVS | pass on R3. The final database had been written after an extraction, which drops the router's patches (R2); it is now written before |
