@@ -161,9 +161,10 @@ transparent while the clock is low, so an enable that settles before the
 rising edge at the gate takes effect in that cycle. An enable formed from a
 flop that is reset is defined from the first cycle after reset.
 
-The registers behind gates in the synthesized netlist of the previous freeze
-are given below by unit. The present RTL adds one register to the scheduler,
-on the free clock. Registers are counted in the netlist, where synthesis has
+The registers behind gates in the synthesized netlist of the freeze c999365
+are given below by unit. The synthesized netlist of the present RTL holds
+18,693 registers and 394 gates (run R15), and its split by unit has not
+been counted again. Registers are counted in the netlist, where synthesis has
 merged and removed some, so the unit tables of section 3, which count the
 registers of the RTL, give slightly different figures. Registers that
 synthesis names after a top-level net are counted apart.
