@@ -24,10 +24,11 @@ after global routing, with no overflow, hold +9.7 ps and 135,126 cells
 (`runs/2026-12-26-revision.rst`). The routed and sign-off figures below
 come from R8, the routed block of the earlier freeze c999365 before any ECO
 round (SIGNOFF FAIL), and the global-route figures from R11b on d35f0a3.
-Two grant-rate targets are missed: one grant in 2.98 cycles while the
+Three rate targets are missed: one grant in 2.98 cycles while the
 calendar's senders all fall in one scheduler bank and their restamps land
-beyond the current slot, and a pause of about 20 cycles while the calendar
-drains into the list. The bench run `calendar,wrap` fails on the first, so
+beyond the current slot, a pause of about 20 cycles while the calendar
+drains into the list, and one request in 5.8 cycles while one bank's new
+senders are pushed to the calendar. The bench run `calendar,wrap` fails on the first, so
 the coverage and mutants checks cannot judge this revision
 (`signoff/pending`). The layout picture is R8's
 routed block (`make picture`).
@@ -89,6 +90,7 @@ corner (`signoff run --record` on a checkout of d56f506).
 | Grant interval, 256 senders through the calendar | at most 2.0 cycles | 2.00 cycles | `calendar` |
 | Grant pause while the calendar drains into an uncrowded list | none | **missed**, about 20 cycles at each crossing | `handover` (traced, not measured by the bench) |
 | Request and grant interval, one-pull messages | at most 2.0 cycles | 3,000 requests and 2,999 grants in 6,000 cycles | `one_pull` |
+| Request interval, one bank's new senders pushed to the calendar | at most 2.0 cycles | **missed**, 5.8 cycles (192 activations in 1,105 cycles), each activation taking a weight read and a push of one single-port slice memory | `calendar`, push bursts (printed, not failed) |
 | Completion-to-grant loop | at most 19 cycles | 17 cycles | `loop` |
 | Feedthrough latency | exactly 2 cycles | 2 cycles | `feedthrough`, `workload` |
 | Weighted fair order | exact up to 32 senders, one slot width beyond | every grant of every run within it; a tie between a refill and a list entry goes to the list whatever the stamp order, which the bench does not provoke (Block Specification, section 3.3.1) | all runs |
