@@ -4156,6 +4156,10 @@ module gorse_pac_tb #(
       @(posedge clk);
     end
     $display("push burst: %0d light activations accepted in %0d cycles", requests_accepted - accepted, cycle - start);
+    if (real'(cycle - start) > INTERVAL_LIMIT * real'(light.size())) begin
+      fail($sformatf("push burst: %0d activations in %0d cycles, limit one every %0.2f cycles",
+                     light.size(), cycle - start, INTERVAL_LIMIT));
+    end
     wait_idle(12000, "push burst");
   endtask
 

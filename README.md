@@ -24,7 +24,7 @@ after global routing, with no overflow, hold +9.7 ps and 135,126 cells
 (`runs/2026-12-26-revision.rst`). The routed and sign-off figures below
 come from R8, the routed block of the earlier freeze c999365 before any ECO
 round (SIGNOFF FAIL), and the global-route figures from R11b on d35f0a3.
-Three rate targets are missed: one grant in 2.98 cycles while the
+Three rate targets are missed: one grant in 2.99 cycles while the
 calendar's senders all fall in one scheduler bank and their restamps land
 beyond the current slot, a pause of about 20 cycles while the calendar
 drains into the list, and one request in 5.8 cycles while one bank's new
@@ -86,11 +86,11 @@ corner (`signoff run --record` on a checkout of d56f506).
 | Grant interval, sustained workload | at most 2.0 cycles | 2.00 cycles | `workload` |
 | Completion interval, sustained workload | at most 2.0 cycles | 2.00 cycles | `workload` |
 | Grant interval, 128 senders beyond the list, both banks | at most 2.0 cycles | 2.00 cycles | `bank_rate` |
-| Grant interval, 128 senders beyond the list, one bank | at most 2.0 cycles | 2.00 cycles with restamps in the current slot (`bank_rate`); **missed**, 2.98 cycles with restamps beyond it, where each grant needs three accesses to the bank's single-port slice memory | `bank_rate`, `calendar` |
+| Grant interval, 128 senders beyond the list, one bank | at most 2.0 cycles | 2.00 cycles with restamps in the current slot (`bank_rate`); **missed**, 2.99 cycles with restamps beyond it, where each grant needs three accesses to the bank's single-port slice memory | `bank_rate`, `calendar` |
 | Grant interval, 256 senders through the calendar | at most 2.0 cycles | 2.00 cycles | `calendar` |
 | Grant pause while the calendar drains into an uncrowded list | none | **missed**, about 20 cycles at each crossing | `handover` (traced, not measured by the bench) |
 | Request and grant interval, one-pull messages | at most 2.0 cycles | 3,000 requests and 2,999 grants in 6,000 cycles | `one_pull` |
-| Request interval, one bank's new senders pushed to the calendar | at most 2.0 cycles | **missed**, 5.8 cycles (192 activations in 1,105 cycles), each activation taking a weight read and a push of one single-port slice memory | `calendar`, push bursts (printed, not failed) |
+| Request interval, one bank's new senders pushed to the calendar | at most 2.0 cycles | **missed**, 5.8 cycles (192 activations in 1,105 cycles), each activation taking a weight read and a push of one single-port slice memory | `calendar`, push bursts |
 | Completion-to-grant loop | at most 19 cycles | 17 cycles | `loop` |
 | Feedthrough latency | exactly 2 cycles | 2 cycles | `feedthrough`, `workload` |
 | Weighted fair order | exact up to 32 senders, one slot width beyond | every grant of every run within it; a tie between a refill and a list entry goes to the list whatever the stamp order, which the bench does not provoke (Block Specification, section 3.3.1) | all runs |
@@ -216,8 +216,8 @@ present RTL replaces it.
 | Hold | -4.2 ps at global route (R7); -13.5 ps at FF routed (R3); R4c's -1.1 ps came once hold repair was allowed a delay cell beside the west feedthrough registers. R9's tree stage left -61.9 ps on scan hops from clock-gated registers to free-tree registers clocked up to 118 ps later at FF. The tree stage now regroups each chain in 10 ps bands of clock arrival at FF, latest first (tried on R9's database: +10.0 ps with 687 fewer hold cells); R11's tree stage, the first with it, reached +6.5 ps with 4,483 hold buffers (R10, without it: +5.0 ps, 4,562). The dont-use pattern `*xp*` also bars the HB delay cells from hold repair |
 | Clock slew | 65.2 ps at TT on 5 of 18,506 register pins on R8 (R3: 82.1 ps on 19). All five hang on one BUFx16f leaf of a gated tree with 122 um of wire, whose driver switches in 18.5 ps, so a stronger driver would not help. The ECO round now moves clock pins over 64 ps at SS (60 ps at TT, from R8's SS-to-TT ratio of 1.068 to 1.098) onto a buffer of their own; on R8's final database it moved those five pins. Not yet measured on a routed block |
 | Workload power with the gates | 110.8 mW on R8 (c999365, 54% of registers gated, sign-off command's power check from a bench activity run without cell delays, SRAM power only as Liberty states it) against R3's 126.1 mW before the gates; the two runs differ in more than the gates, so the saving is not the gates' alone |
-| Request rate while the calendar's push queue is full | one request in 5.8 cycles in each of the two push bursts of the `calendar` run on 056b57a (192 activations in 1,105 and 1,104 cycles), against one in two; 595 and 826 cycles on d35f0a3. All the burst's senders fall in scheduler bank 0, whose single-port slice memory takes a weight read and a calendar push (three cycles) for each activation and a push and a pop for each restamp, so serves and activations alternate in a six-cycle pattern; the faster heavy phase before the burst (426fcbc) leaves the light senders' stamps on the list's last key, so every restamp passes the calendar. Printed by the bench, not failed |
-| Grant rate beyond the list | missed in two cases (Interface Specification, section 2.2): 2.98 cycles a grant in the `calendar` run's one-bank phase, where each grant needs a push read, a push write-back and a pop read of one single-port slice memory, and a pause of about 20 cycles whenever the calendar drains into an uncrowded list. `calendar,wrap` fails on the first, and the coverage and mutants checks, which need every run to pass, cannot judge the revision (`signoff/pending`) |
+| Request rate while the calendar's push queue is full | one request in 5.8 cycles in each of the two push bursts of the `calendar` run on 056b57a (192 activations in 1,105 and 1,104 cycles), against one in two; 595 and 826 cycles on d35f0a3. All the burst's senders fall in scheduler bank 0, whose single-port slice memory takes a weight read and a calendar push (three cycles) for each activation and a push and a pop for each restamp, so serves and activations alternate in a six-cycle pattern; the faster heavy phase before the burst (426fcbc) leaves the light senders' stamps on the list's last key, so every restamp passes the calendar. The bench fails it in `calendar,wrap` |
+| Grant rate beyond the list | missed in two cases (Interface Specification, section 2.2): 2.99 cycles a grant in the `calendar` run's one-bank phase, where each grant needs a push read, a push write-back and a pop read of one single-port slice memory, and a pause of about 20 cycles whenever the calendar drains into an uncrowded list. `calendar,wrap` fails on the first, and the coverage and mutants checks, which need every run to pass, cannot judge the revision (`signoff/pending`) |
 | Order test on the unfixed scheduler | `tests/test_order_skew.py` needs `skew_burst` to fail the RTL with the list refill of d35f0a3 taken out. Since the request queue spreads a burst's descriptors over the four banks, that RTL gives 6 of 3,072 grants out of order at reciprocal weight 49,152 (486 before) and passes at 65,535, which is kept as an expected failure until a burst provokes the fault again |
 | Mutant survivors | On d35f0a3, `make function` (mutants 1,043 s on three jobs) catches 29 of 30 and 20 of 20 in control. Fault 1 (`push_count[2]` stuck at 0 in the push-queue limit of `ir_take`) is caught by the push bench, `tb/gorse_pac_push_tb.sv`, which the sign-off command runs beside the top-level bench, so at a release, which counts the top-level bench alone, it still survives (28 of 30). In each of the push bench's five bursts, light senders evict entries into the calendar's push queue while their weight reads and WEIGHT writes take the bank ahead of its pushes. With the fault, two evictions are taken at 14 entries, the queue's head is overwritten and a pull is granted a second time. The bursts were found by a random search on c999365, about one configuration in 300 to 1,000 lines up the stall, so a later RTL change can lose them. Fault 6 (`!init_busy` stuck at 1 in the completion launch) is proved invisible at the completion ingest's ports by `make formal` (`cpl_launch_init`), an induction of depth 2 with yices in 47 s. While the initialization pass runs, `cpl_ready` is low and no completion is held, so the term never decides a launch. On d35f0a3 the command set fault 6 aside by its own rule and drew another. Survivor 19 stays, proved invisible by `make formal`. Each check fails on its bad input in `tests/cases/` |
 | Second skewed burst | a burst found by a random search on c999365 (16 bank-1 senders at weight 65,535, 64 bank-0 senders at 2,000, `MAX_PULL` 1, WEIGHT writes to sender 0) failed the order check there. Its stimulus was not kept, and an approximation of it (4,096-byte messages, four WEIGHT writes to sender 0 during the traffic) passes on d35f0a3 and also on the RTL with the d35f0a3 fix taken out, so it does not reproduce the old failure and settles nothing |
@@ -227,7 +227,7 @@ present RTL replaces it.
 
 | Item | Evidence |
 |---|---|
-| Bench | the order check runs on every grant of every run. Since the sign-off command takes at most 12 runs, some entries run a second test after a core reset: `calendar,wrap`, `core_reset,handover`, `fairness,bank_rate`, `senders1024,starve` and `timeout,one_pull`; `tests/test_list_depth64.py` runs `tie`, `starve` and `bank_rate` on a bench built with LIST_DEPTH 64. On 056b57a 11 of the 12 runs pass and `calendar,wrap` fails on its one-bank phase (2.98 cycles a grant), a listed miss. On the RTL of 908dfe5 `starve`, `handover`, `tie`, `bank_rate` and `one_pull` fail, each on the figure or order miss its bug gave (`runs/2026-12-26-revision.rst`, section 1) |
+| Bench | the order check runs on every grant of every run. Since the sign-off command takes at most 12 runs, some entries run a second test after a core reset: `calendar,wrap`, `core_reset,handover`, `fairness,bank_rate`, `senders1024,starve` and `timeout,one_pull`; `tests/test_list_depth64.py` runs `tie`, `starve` and `bank_rate` on a bench built with LIST_DEPTH 64. On 056b57a 11 of the 12 runs pass and `calendar,wrap` fails on its one-bank phase (2.99 cycles a grant) and its push bursts (one request in 5.8 cycles), a listed miss. On the RTL of 908dfe5 `starve`, `handover`, `tie`, `bank_rate` and `one_pull` fail, each on the figure or order miss its bug gave (`runs/2026-12-26-revision.rst`, section 1) |
 | Order check beyond the bench's seeds | `random` with `+seed=2` to `5` failed the order check with seeds 3 and 5 (21 of 6,053 and 10 of 6,011 grants). The check lost a backlogged sender's weight after a second WEIGHT write: the block keeps the weight that the sender's list entry took at its activation (Interface Specification, section 8), and the bench kept only the last two values written. It now keeps the weights that the entry can still hold as a range, and seeds 1 to 8 pass (48,275 grants). A restamp that takes weight + 1 (`tests/cases/order_restamp_weight.patch`) fails `random` with seeds 1 to 5 on the order check alone |
 | Order across the finish-time wrap | `wrap` carries V twice over 2^24 in each of two phases, 24 senders backlogged (list order) and 64 (calendar), and checks 4,985 grants with none out of order. A list that compares keys unsigned (`tests/cases/order_key_unsigned.patch`) fails it (913 of 1,381 grants out of order in the list phase with assertions off), where `random` with seeds 1 to 5 passes it, since its wrap comes with one sender backlogged |
 | Order check on a skewed push burst | fixed in d35f0a3. When the calendar's current slot emptied while restamps of an earlier slot still waited in the push queue, the list was refilled from a later slot and then kept full by its own restamps, so the earlier slot's senders waited four slot widths. While the list's last entry lies in a later slot than the current one, the list is now refilled also when full, and a refill from an earlier slot evicts the last entry (Block Specification, section 3.3). `skew_burst` gives 0 of 3,072 grants out of order at reciprocal weights 40,000, 49,152 and 65,535 (486 and 95 before), with a largest lead in the scheduler's stamps of 13,312 units. `tests/test_order_skew.py` runs it as a regression test and fails the RTL with the fix taken out (`tests/cases/order_list_past_slot.patch`) on the order check (Gorse-PAC Design Review, section 6) |
