@@ -89,7 +89,7 @@ corner (`signoff run --record` on a checkout of d56f506).
 | Grant interval, 128 senders beyond the list, one bank | at most 2.0 cycles | 2.00 cycles with restamps in the current slot (`bank_rate`); **missed**, 2.99 cycles with restamps beyond it, where each grant needs three accesses to the bank's single-port slice memory | `bank_rate`, `calendar` |
 | Grant interval, 256 senders through the calendar | at most 2.0 cycles | 2.00 cycles | `calendar` |
 | Grant pause while the calendar drains into an uncrowded list | none | **missed**, about 20 cycles at each crossing | `handover` (traced, not measured by the bench) |
-| Request and grant interval, one-pull messages | at most 2.0 cycles | 3,000 requests and 2,999 grants in 6,000 cycles | `one_pull` |
+| Request and grant interval, one-pull messages | at most 2.0 cycles | 3,000 requests and 2,997 grants in 6,000 cycles | `one_pull` |
 | Request interval, one bank's new senders pushed to the calendar | at most 2.0 cycles | **missed**, 5.8 cycles (192 activations in 1,105 cycles), each activation taking a weight read and a push of one single-port slice memory | `calendar`, push bursts |
 | Completion-to-grant loop | at most 19 cycles | 17 cycles | `loop` |
 | Feedthrough latency | exactly 2 cycles | 2 cycles | `feedthrough`, `workload` |
