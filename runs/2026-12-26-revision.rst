@@ -110,6 +110,7 @@ Run                    RTL          Cells      gpl WNS     gpl TNS             p
 baseline               908dfe5      120,029    -23.2 ps    -1.4 ns             not run
 gate enables           f890e1f      122,173    -315.9 ps   -88.8 ns            not run
 R14                    b5129fc      122,462    -200.9 ps   -170.9 ns           -3.9 ps
+R15                    056b57a      124,809    -218.3 ps   -307.1 ns           +0.3 ps
 =====================  ===========  =========  ==========  ==================  ============
 
 R14 went on through the tree stage and global routing. Its global routing
@@ -202,20 +203,65 @@ push and a pop. Serves and activations alternate in a six-cycle pattern
 920 of them. The bench now fails both bursts against one request every two
 cycles, beside the one-bank phase.
 
-6. Not run
+6. R15
+======
+
+R15 is ``make grt THREADS=8`` on the checkout of 046988d (the RTL of
+056b57a), run beside CI's own run of c3df243. Synthesis gave 122,492 cells
+(31,040 um2), 18,693 registers and 394 clock gates. After global placement
+the worst paths ran in the pacer, from ``pull_read[0]`` into ``id_read``
+(24 cells, -218.3 ps), and from ``u_wfq_sched.ph_d`` into ``fits_q`` (39
+cells, -190.0 ps). The place stage's repair met setup (+0.3 ps, TNS 0, hold
++12.3 ps, 124,839 cells):
+
+.. code-block:: text
+
+    slack_ps  depth  startpoint                                         endpoint
+         0.3     35  u_wfq_sched.ph_d[14]_reg/CLK                       u_wfq_sched.g_slice[0].u_slice.u_macro/addr_in[7]
+         1.1     29  u_wfq_sched.rf_valid[3]_reg/CLK                    u_wfq_sched.sb_pend[2][2]_reg/D
+         1.5     28  u_wfq_sched.g_s1[6].u_gate.u_icg/CLK               u_wfq_sched.u_elig_list.entry_payload[17][106]_reg/D
+
+The tree stage ended at -29.1 ps (TNS -583.7 ps) with hold +4.5 ps after
+8,547 hold buffers, against R14's 4,756, and 137,536 cells; the port
+registers lay within 38.3 ps of the mean clock arrival. Its worst paths:
+
+.. code-block:: text
+
+    slack_ps  depth  startpoint                                         endpoint
+       -29.1     21  u_pacer.pull_read[0]_reg/CLK                       u_pacer.id_read[1]_reg/D
+       -21.8      7  gnt_ready                                          gnt_data[63]_reg/D
+       -19.8      7  gnt_ready                                          gnt_data[38]_reg/D
+
+Global routing met capacity after four extra passes (5 min 46 s) with
+1,424,905 um of wire, and its repair ended at setup +0.5 ps (TNS 0) and
+hold +8.6 ps on 137,911 cells, with the port registers within 41.8 ps of
+the mean (limit 60.25 ps). CI's clean run of c3df243, the same RTL and
+flow, gave the same global placement (124,809 cells, -218.3 ps, the same
+worst paths).
+
+.. code-block:: text
+
+    slack_ps  depth  startpoint                                         endpoint
+         0.5     25  u_wfq_sched.src[0]_reg/CLK                         u_wfq_sched.g_s1[2].q[70]_reg/D
+         0.9     24  u_req_queue.finish_valid_reg/CLK                   u_req_queue.backlog[960]_reg/D
+         1.2     22  u_wfq_sched.src[0]_reg/CLK                         u_wfq_sched.g_s1[3].q[102]_reg/D
+
+The tree stage needed almost twice R14's hold buffers; their cause has not
+been traced.
+
+7. Not run
 ==========
 
-The revision 056b57a has not been placed within this record; its later
-changes (the operation queue's second slot, the descriptor spread and its
-pseudo-random start, the park order and the drain hold) came after R14. Global routing,
-detailed routing, the ECO round, the sign-off command after routing, the
-views and the own scripts on a routed block have not run on any state of
-the revision. The mutants and coverage checks cannot judge it while
-``calendar,wrap`` fails. In a copy of 710df70 outside the project, with
-that run replaced by ``wrap`` alone, the command passed coverage (99.5% of
-lines, 98.2% of branches) and both mutant bars, with 25 of 30 and 19 of 20
-caught by the top-level bench alone. Survivor 0 inverts the free-place
-insert rule (``fits_q & last_valid & !list_full`` and the slot test), and
-survivor 105 keeps a new park from recording its order against an older
-one; both are new in this revision and want better tests. ``make formal`` ran ``queue_slice_ce`` on 3f37bcf (PROOF PASS), not
-``cpl_launch_init``.
+R15 has not been routed in detail (R8 took 4 h 45 min on 12 threads); the
+ECO round, the sign-off command
+after routing, the views and the own scripts on a routed block have not
+run on any state of the revision. The mutants and coverage checks cannot
+judge it while ``calendar,wrap`` fails. In a copy of 710df70 outside the
+project, with that run replaced by ``wrap`` alone, the command passed
+coverage (99.5% of lines, 98.2% of branches) and both mutant bars, with 25
+of 30 and 19 of 20 caught by the top-level bench alone. Survivor 0 inverts
+the free-place insert rule (``fits_q & last_valid & !list_full`` and the
+slot test), and survivor 105 keeps a new park from recording its order
+against an older one; both are new in this revision and want better tests.
+``make formal`` ran ``queue_slice_ce`` on 3f37bcf and on ade3620 (PROOF
+PASS both times), and not ``cpl_launch_init``.

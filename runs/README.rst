@@ -95,6 +95,11 @@ R14    revision, placement          b5129fc     122,511   -3.9       55.5%      
 R14    revision, clock tree         b5129fc     134,726   -0.9       58.0%       hold +6.8 ps, 4,756 hold buffers
 R14    revision, global route       b5129fc     135,126   -1.3       58.1%       no overflow after 4 extra passes, hold
                                                                                  +9.7 ps; not routed
+R15    revision, placement          056b57a     124,839   +0.3       55.8%       the present freeze; -218.3 ps after
+                                                                                 global placement
+R15    revision, clock tree         056b57a     137,536   -29.1      58.4%       hold +4.5 ps, 8,547 hold buffers
+R15    revision, global route       056b57a     137,911   +0.5       58.5%       no overflow after 4 extra passes, hold
+                                                                                 +8.6 ps; not routed
 =====  ===========================  ==========  ========  =========  ==========  ==========================================
 
 The records are named ``<date>-<record>.rst``. R2's sign-off figures are

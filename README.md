@@ -16,7 +16,12 @@ mends the scheduler's order in the handover between the eligibility list and
 the calendar and on equal finish times, the grant rate with more senders
 than the list holds, the request rate of one-pull messages, the clock-gate
 enables that took the asynchronously asserted reset, and the timing of
-`hresetn`. It has not been laid out. Run R14 took b5129fc, an earlier
+`hresetn`. It has not been routed. Run R15 placed it from synthesis on
+eight threads: setup at SS -218.3 ps after global placement and +0.3 ps
+(TNS 0) after the place stage's repair, -29.1 ps after the tree and +0.5
+ps (TNS 0) after global routing, with no overflow, hold +8.6 ps, 137,911
+cells and the port registers within 41.8 ps of the mean. Run R14 took
+b5129fc, an earlier
 state of the revision without its last rate and order changes, through
 global routing: setup at SS -200.9 ps after global placement, -3.9 ps after
 the place stage's repair, -0.9 ps after the tree and -1.3 ps (TNS -2.4 ps)
@@ -98,9 +103,9 @@ corner (`signoff run --record` on a checkout of d56f506).
 | Coverage | 90% of lines and branches | not judged on 056b57a, since `calendar,wrap` fails; 99.5% of lines and 98.2% of branches in the same copy; 99.6% and 98.5% on d35f0a3 | `make function` |
 | Setup slack, placed, func at SS | about -60 ps before the tree | -7.4 ps, TNS -0.26 ns | R4 |
 | Setup slack, after the clock tree | | -7.4 ps, TNS -0.07 ns | R4 |
-| Setup slack, global route | about -25 ps | -1.3 ps, TNS -2.4 ps on b5129fc, an earlier state of the present freeze (R14); 0.0 ps, TNS 0 on d35f0a3 (R11b: R11's tree database of 9f2933b, global route at e3c26c9); -4.2 ps, TNS -4.7 ps on c999365 (R4c) | R14, R11b |
-| Hold slack, global route | at least 0 | +9.7 ps on b5129fc (R14); +8.0 ps on d35f0a3 (R11b); -1.1 ps on c999365 (R4c) | R14, R11b |
-| Global routing overflow | none | none on b5129fc after 4 extra passes (R14); on d35f0a3 74 units (R10), 25 with the feedthrough led round the scheduler's SRAMs (R11), none once M6 and M7 kept 90% of their capacity (R11b); none on c999365 (R4c, R7) | R14, R11b |
+| Setup slack, global route | about -25 ps | +0.5 ps, TNS 0 on the present freeze (R15); -1.3 ps, TNS -2.4 ps on b5129fc, an earlier state of it (R14); 0.0 ps, TNS 0 on d35f0a3 (R11b: R11's tree database of 9f2933b, global route at e3c26c9); -4.2 ps, TNS -4.7 ps on c999365 (R4c) | R15, R14, R11b |
+| Hold slack, global route | at least 0 | +8.6 ps on the present freeze (R15); +9.7 ps on b5129fc (R14); +8.0 ps on d35f0a3 (R11b); -1.1 ps on c999365 (R4c) | R15, R14, R11b |
+| Global routing overflow | none | none on the present freeze (R15) and on b5129fc (R14), each after 4 extra passes; on d35f0a3 74 units (R10), 25 with the feedthrough led round the scheduler's SRAMs (R11), none once M6 and M7 kept 90% of their capacity (R11b); none on c999365 (R4c, R7) | R15, R14, R11b |
 | Setup slack, routed, func at SS | at least 0 | -37.2 ps on 98 of 39,022 endpoints, TNS -0.74 ns, no ECO round (R3: -206.4 ps) | R8 |
 | Hold slack, routed | at least 0 | -10.2 ps at FF on 5 endpoints, -2.5 ps at TT on 1, no ECO round | R8 |
 | Slew | 320 ps | 99 pins over at SS, worst 375.6 ps; 7 at TT, 3 at FF; no ECO round | R8 |
@@ -164,19 +169,20 @@ floorplan check, and `signoff run --early` on the globally placed database.
 | `make formal` | the equivalence proofs of faults that no port can see (`tests/formal/prove.py`); 11 to 14 minutes, so `make ci` leaves it out |
 | `make picture` | the layout picture in `runs/` |
 
-CI took 82.5 minutes (4,952 s) on 859303b with eight threads, in a clean
-clone with an empty home, alone on the machine, and passed. The aim of 20
-minutes is missed because global placement of the synthesized cells takes
-about half of it (2,538 s there) and `make function` with the push bench
-and its mutants about 20 minutes (1,069 s for the mutants). The model
-tests took 330 s, of which the skewed burst's two bench builds take about
-3 minutes, synthesis 281 s, floorplan, scan and power grid about 3.5
-minutes, and `signoff run --early` about 8. Its global placement report
-and worst paths are the same as those of run R11 (9f2933b, 12 threads).
-The proofs of `make formal` (12 to 14 minutes) are not part of CI. The
-one commit after 859303b that CI reads, b8e0edf, folds two loops of the
-floorplan script into one; the floorplan stage then gave the same log and
-report on R11's synthesis.
+CI took 82.2 minutes (4,929 s) on c3df243 with eight threads, in a clean
+clone with an empty home, with run R15 on eight more threads beside it,
+and passed. The aim of 20 minutes is missed because global placement of
+the synthesized cells takes about half of it (2,308 s there), the model
+and check tests 936 s (their bench builds for the skewed burst, the
+64-entry list and the gate check among them), and `make function` 664 s;
+its mutants check stops at once while `calendar,wrap` fails. Synthesis,
+floorplan, scan and power grid take about 7 minutes, and `signoff run
+--early` about 6. CI's global placement report and worst paths are the
+same as those of run R15. The proofs of `make formal` (12 to 14 minutes)
+are not part of CI. The one commit after c3df243 that CI reads, 177f842,
+adds a bar to the push bursts of `calendar,wrap`, a run that already
+fails; the bench built from it gave the expected failures of that run and
+nothing else.
 
 `build/` holds every result and can be removed at any time. Each stage
 runs again only when the content of its inputs changes. Every stage takes
@@ -209,7 +215,7 @@ present RTL replaces it.
 
 | Item | State |
 |---|---|
-| Routed runs | The present freeze, 056b57a, has not been laid out. R14 took b5129fc, an earlier state of it, through global routing (setup -1.3 ps, hold +9.7 ps, no overflow); the last rate and order changes came after it. R8 routed the freeze c999365 in detail with no violation (R7's database); the views, the sign-off command after an ECO round and the own scripts have not run on it. The freeze d35f0a3 was placed in R9 to R13 (`runs/2026-12-25-edges-and-ports.rst`, `runs/2026-12-25-waypoints.rst`); R11b, R11's tree database routed globally with 10% withheld on M6 and M7, had no overflow, setup 0.0 ps and hold +8.0 ps, and none of them was routed in detail |
+| Routed runs | The present freeze, 056b57a, has not been routed in detail. R15 took it through global routing (setup +0.5 ps, hold +8.6 ps, no overflow, 137,911 cells), and R14 took b5129fc, an earlier state of it, as far. R8 routed the freeze c999365 in detail with no violation (R7's database); the views, the sign-off command after an ECO round and the own scripts have not run on it. The freeze d35f0a3 was placed in R9 to R13 (`runs/2026-12-25-edges-and-ports.rst`, `runs/2026-12-25-waypoints.rst`); R11b, R11's tree database routed globally with 10% withheld on M6 and M7, had no overflow, setup 0.0 ps and hold +8.0 ps, and none of them was routed in detail |
 | Bus plan | `bus_plan.py` fails 14 of 58 items on R8's routed block with the plan corrected for the present RTL's register names (it failed 17 with the old plan): the feedthrough stages lie up to 315 um (east) and 54 um (west) from their pins, nine `ft_out` nets carry dead repeater chains left by scan stitching, and long-segment nets run partly below M4 (`ft_mid`, `gnt_out`, `cpl_in` and others). On R9's placed database every station count matches and every stage lies within 4.6 um of its pins; the flow now removes the dead chains. The middle feedthrough segment is now led round the scheduler's tall SRAMs through two held waypoint buffers a bit (Gorse-PAC Bus Plan, section 5); in R11's global routing none of its nets crossed the first SRAM. No routed database of the present freeze has been checked, and the layer items are expected to stay open, since global routing with more capacity withheld on M2 and M3 overflowed (R9) |
 | ECO round | not completed on a routed block. On R8 (six threads) its one full pass in clips of 14 GCells took about 95 min at a peak of 30.0 GB and left 4,267 violations, and the first marker pass stopped on an SE pin without an access point (DRT-1231) beside a new cell; new and resized cells now keep a site clear on each side. A dry run of the present round on R8 removed 109 dead buffers, buffered 348 bare ports, brought the port registers within the window, and held 133,080 cells with 1,350 nets to reroute. It runs under the C library's allocator, since under jemalloc it stopped with a segmentation fault at its first buffer insertion |
 | Router memory and time | R8: 42.7 GB peak on 12 threads, 4 h 45 min, on a 47.2 GB machine, with 3.4 GB left at the worst batch; a 32 GB swap file was switched on as a guard (at most 0.10 GB used), which no committed file makes. The route stage now leaves out the third full pass (67 min on R8 for 8,068 to 6,121 violations). Clips of 14 GCells took about 95 min for one pass on six threads in the ECO round on R8, so they were not taken into the route stage; its peak stays that of R8's largest batch, with about 4.5 GB of headroom, which is not safe |
