@@ -47,7 +47,7 @@
       "+test=registers",
       "+test=fairness,bank_rate",
       "+test=rate",
-      "+test=random +seed=1",
+      "+test=random,skew_burst +seed=1",
       "+test=senders1024,starve",
       "+test=timeout,one_pull",
       "+test=calendar,wrap"

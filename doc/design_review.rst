@@ -175,10 +175,10 @@ of bank 1            (bench)              bench (units)       stamps (units)    
 256 and 40,000       0 of 3,072           0                   65,536               7
 ===================  ===================  ==================  ===================  =========================
 
-The sign-off command takes at most 12 bench runs, so ``skew_burst`` stays
-out of the bench's run list. ``tests/test_order_skew.py`` builds the bench
-with the sign-off command's Verilator options and runs it as a regression
-test (section 6).
+The bench runs ``skew_burst`` after ``random`` in one of its 12 runs.
+``tests/test_order_skew.py`` builds the bench with the sign-off command's
+Verilator options and runs it at three weights as a regression test
+(section 6).
 
 5. Review of the RTL revision
 =============================

@@ -4251,8 +4251,10 @@ module gorse_pac_tb #(
   // message each. Then 256 senders of bank 1 arrive at reciprocal weights
   // alternating 256 and +weight (49,152 unless given), which keeps the
   // calendar's push queue long while the slots fill a few slots apart.
-  // The sign-off command takes at most 12 runs, so this one stays out of
-  // the bench's run list and tests/test_order_skew.py runs it.
+  // The holders' restamps land four slots ahead, so one that took a free
+  // place in the list would be served ahead of senders waiting in the
+  // calendar. The bench runs it after random, and tests/test_order_skew.py
+  // runs it at three weights.
   localparam int SKEW_HOLDERS = 32;
   localparam int SKEW_BURST   = 256;
 
@@ -4262,7 +4264,7 @@ module gorse_pac_tb #(
     int weight;
     weight = 49152;
     void'($value$plusargs("weight=%d", weight));
-    watchdog_cycles = 40000;
+    watchdog_cycles = cycle + 40000;
     start_up();
     completion_mode      = 1;
     completion_delay_min = 64;

@@ -16,6 +16,7 @@ OUT = ROOT / "build" / "order_skew"
 JOBS = os.environ.get("THREADS", "3")
 PERIOD_NS = json.loads((ROOT / "design.json").read_text())["clocks"][0]["period_ns"]
 UNFIXED = ROOT / "tests" / "cases" / "order_list_past_slot.patch"
+ROOM_INVERTED = ROOT / "tests" / "cases" / "order_room_inverted.patch"
 
 # Latch and AND, as the kit's clock gate behaves
 CELLS = """`timescale 1ns/1ps
@@ -69,21 +70,33 @@ def bench():
     return build_bench(ROOT / "rtl", OUT)
 
 
-# The RTL before the list took refills past a full list: a copy of rtl/
-# with the fix taken out again
-@pytest.fixture(scope="module")
-def unfixed_bench():
-    out = OUT / "unfixed"
+# Bench on a copy of rtl/ with one patch applied
+def patched_bench(name, patch):
+    out = OUT / name
     if out.exists():
         shutil.rmtree(out)
     out.mkdir(parents=True)
     shutil.copytree(ROOT / "rtl", out / "rtl")
-    result = subprocess.run(["patch", "-p1", "--batch", "--forward", "-i", str(UNFIXED)],
+    result = subprocess.run(["patch", "-p1", "--batch", "--forward", "-i", str(patch)],
                             cwd=out, capture_output=True, text=True)
     (out / "patch.log").write_text(result.stdout + result.stderr)
     if result.returncode != 0:
-        pytest.fail(f"{UNFIXED.name} does not apply, see {out / 'patch.log'}")
+        pytest.fail(f"{patch.name} does not apply, see {out / 'patch.log'}")
     return build_bench(out / "rtl", out)
+
+
+# The RTL before the list took refills past a full list: a copy of rtl/
+# with the fix taken out again
+@pytest.fixture(scope="module")
+def unfixed_bench():
+    return patched_bench("unfixed", UNFIXED)
+
+
+# A restamp that takes a free place in the list exactly when the room
+# rule forbids it, so also while more senders are backlogged than fit
+@pytest.fixture(scope="module")
+def room_inverted_bench():
+    return patched_bench("room_inverted", ROOM_INVERTED)
 
 
 def run_skew(program, weight):
@@ -126,3 +139,12 @@ def test_unfixed_rtl_fails_order(unfixed_bench, weight):
     lead = re.search(r"largest lead over a waiting sender (\d+) units", stdout)
     assert misses and lead, "skew_burst fails the order check without its figures"
     assert int(lead[1]) > 16384
+
+
+def test_room_inverted_fails_order(room_inverted_bench):
+    stdout, verdict, errors = run_skew(room_inverted_bench, 49152)
+    others = [line for line in errors if " order: " not in line]
+    assert not others, "skew_burst fails on more than the order check: " + others[0]
+    assert verdict.startswith("BENCH FAIL"), "a restamp with the room rule inverted passes skew_burst"
+    lead = re.search(r"largest lead over a waiting sender (\d+) units", stdout)
+    assert lead and int(lead[1]) > 16384
