@@ -4297,6 +4297,73 @@ module gorse_pac_tb #(
   endtask
 
   // ====================================================================
+  // Test: push_order
+  // ====================================================================
+  // Sixty-four senders of scheduler bank 0 at reciprocal weight 16,384
+  // queue one 8,192-byte message each, so that every restamp moves four
+  // slot widths and most of them wait in the calendar. After 600 cycles
+  // 192 more senders of the same bank queue four one-pull messages each,
+  // one sender after the other: the even ones at weight 8,192 with 256,
+  // 64, 64 and 64 bytes, the odd ones at 32,768 with 64, 256, 256 and 256.
+  // Every first stamp lies two slot widths past V. The order check alone
+  // decides the test. The present block fails it, and
+  // tests/test_push_order.py keeps it as an expected failure.
+  localparam int PUSH_ORDER_HEAVY    = 64;
+  localparam int PUSH_ORDER_LIGHT    = 192;
+  localparam int PUSH_ORDER_MESSAGES = 4;
+  localparam int PUSH_ORDER_WEIGHT   = 8192;
+
+  task automatic test_push_order();
+    int bank[$];
+    int heavy[$];
+    int light[$];
+    logic short_first;
+    watchdog_cycles = cycle + 60000;
+    start_up();
+    completion_mode      = 1;
+    completion_delay_min = 64;
+    grant_ready_percent  = 100;
+    write_register(ADDR_MAX_PULL, 32'd4);
+    order_mark();
+
+    // Senders of bank 0
+    for (int s = 0; s < SENDERS; s++) begin
+      if (^(10'(s)) == 1'b0) begin
+        bank.push_back(s);
+      end
+    end
+    for (int i = 0; i < PUSH_ORDER_HEAVY; i++) begin
+      heavy.push_back(bank[2 * i]);
+    end
+    for (int i = 0; i < PUSH_ORDER_LIGHT; i++) begin
+      light.push_back(bank[i < PUSH_ORDER_HEAVY ? 2 * i + 1 : i + PUSH_ORDER_HEAVY]);
+    end
+
+    // Weights
+    foreach (heavy[i]) begin
+      write_register(ADDR_WEIGHT_BASE + 14'(heavy[i] * 4), 32'd16384);
+    end
+    foreach (light[i]) begin
+      write_register(ADDR_WEIGHT_BASE + 14'(light[i] * 4),
+                     32'(i % 2 == 0 ? PUSH_ORDER_WEIGHT : 4 * PUSH_ORDER_WEIGHT));
+    end
+
+    // Heavy senders, then the light ones
+    foreach (heavy[i]) begin
+      void'(new_message(heavy[i], 8192));
+    end
+    wait_cycles(600);
+    foreach (light[i]) begin
+      short_first = i % 2 != 0;
+      for (int m = 0; m < PUSH_ORDER_MESSAGES; m++) begin
+        void'(new_message(light[i], (m == 0) == short_first ? 64 : 256));
+      end
+    end
+    wait_idle(40000, "push order");
+    order_report("push order");
+  endtask
+
+  // ====================================================================
   // Test: wrap
   // ====================================================================
   // V crosses the 2^24 wrap of the finish times WRAP_CROSSINGS times in
@@ -4847,6 +4914,7 @@ module gorse_pac_tb #(
       "timeout":     test_timeout();
       "calendar":    test_calendar();
       "skew_burst":  test_skew_burst();
+      "push_order":  test_push_order();
       "wrap":        test_wrap();
       "starve":      test_starve();
       "handover":    test_handover();
