@@ -108,13 +108,9 @@ to     = ["u_bridge_reset_sync.stage[*]_reg", "u_core_reset_sync.stage[*]_reg", 
 modes  = ["func"]
 reason = "core reset, asserted asynchronously and released through two-flop synchronizers, one for the core and one for the east valid outputs"
 
-[[crossing]]
-scheme = "reset"
-from   = ["hresetn"]
-to     = ["u_ahb_reset_sync.stage_reg"]
-modes  = ["func"]
-reason = "AHB reset into the AHB half, asserted asynchronously and released by the fabric at an hclk edge as AHB-Lite requires; the func constraints time it as an hclk input with recovery and removal checked, so one stage takes it and an address phase in the first cycle after it is captured"
-
+# hresetn into the AHB half has no entry: the func constraints time it as
+# an hclk input, recovery and removal included, so its one stage sees a
+# synchronous release.
 [[crossing]]
 scheme = "reset"
 from   = ["hresetn"]
