@@ -120,7 +120,7 @@ $(B)/finish.spef: $(B)/extract.stamp
 	@$(RUN) extract $(OPENROAD) flow/extract.tcl
 
 $(B)/eco.stamp: $(B)/finish.odb $(ECO_SPEF_IN) FORCE
-	@$(STAMP) $@ $< $(ECO_SPEF_IN) ECO_ROUNDS=$(ECO_ROUNDS) flow/eco.tcl flow/$(BLOCK)/eco.tcl flow/lib/route_passes.tcl flow/lib/ports.tcl flow/lib/clock_slew.tcl $(LIBRARY) $(SETTINGS) $(SETUP)\#Placement $(SETUP)\#Routing $(SETUP)\#Finish $(SDC)
+	@$(STAMP) $@ $< $(ECO_SPEF_IN) ECO_ROUNDS=$(ECO_ROUNDS) flow/eco.tcl flow/$(BLOCK)/eco.tcl flow/lib/route_passes.tcl flow/lib/eco_route.tcl flow/lib/ports.tcl flow/lib/clock_slew.tcl $(LIBRARY) $(SETTINGS) $(SETUP)\#Placement $(SETUP)\#Routing $(SETUP)\#Finish $(SDC)
 # The ECO round runs under the C library's allocator: under jemalloc it
 # stopped with a segmentation fault in its first buffer insertion on R8's
 # routed block, and ran on without it.

@@ -131,8 +131,14 @@ set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
 # hresetn is timed as an hclk input (AHB-Lite slave above). Its path
-# into the two-stage clk synchronizer of the bridge crosses to clk and
-# takes the bound of the crossings below.
+# into the bridge's two-stage clk synchronizer starts at that input delay
+# of half an hclk period, which alone exceeds the one clk period bound of
+# the crossings below, so it has a bound of its own: the input budget plus
+# one clk period (2,455 ps). A request of the AHB half is held until it is
+# acknowledged, so the order in which the core half sees the release and
+# the first request does not matter.
+set_max_delay [expr {0.50 * $hclk_period + $clk_period}] -ignore_clock_latency \
+  -from [get_ports hresetn] -to [get_clocks clk]
 
 # ======================================================================
 # Crossings between clk and hclk

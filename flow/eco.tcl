@@ -4,6 +4,7 @@
 
 source flow/lib/flow.tcl
 source flow/lib/route_passes.tcl
+source flow/lib/eco_route.tcl
 source flow/lib/ports.tcl
 source flow/lib/clock_slew.tcl
 flow_begin eco

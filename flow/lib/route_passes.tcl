@@ -134,32 +134,3 @@ proc route_in_passes {report first_ripup} {
   drt::step_end
   puts "route: [drt::detailed_route_num_drvs] violations after $pass passes, [memory_use]"
 }
-
-# The router can stop on a pin without an access point (DRT-1231) on a
-# net that the ECO round did not touch. The nets of that pin's cell then
-# lose their wires too, and the route starts again.
-proc route_changed_nets {report} {
-  set block [ord::get_db_block]
-  for {set attempt 1} {1} {incr attempt} {
-    if {![catch {route_in_passes $report 3} message]} {
-      return
-    }
-    if {$attempt == 4 || ![regexp {Pin (\S+)/([^/\s]+) does not have (?:an )?access point} $message -> cell pin]} {
-      error $message
-    }
-    catch {drt::step_end}
-    set inst [$block findInst $cell]
-    if {$inst eq "NULL"} {
-      error "route: no cell $cell after: $message"
-    }
-    set cleared 0
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr cleared
-      }
-    }
-    puts "route: $cell/$pin has no access point, wires of its $cleared nets removed, attempt [expr {$attempt + 1}]"
-  }
-}
