@@ -50,7 +50,7 @@
       "+test=random,skew_burst +seed=1",
       "+test=senders1024,starve",
       "+test=timeout,one_pull",
-      "+test=calendar,wrap,push_order"
+      "+test=calendar,wrap,push_order,grant_bursts"
     ]
   },
   "spec": "doc/interface.rst",

@@ -532,12 +532,15 @@ module gorse_pac_tb #(
   int          grant_pool_tail [SENDERS];
 
   // Completion policy: 0 none, 1 fixed delay, 2 random delay, 3 early
-  // completion of early_sender's grants in the next cycle
+  // completion of early_sender's grants in the next cycle. With
+  // completion_bank at 0 to 3, modes 1 and 2 complete only the pulls whose
+  // ids lie in that outstanding-table bank.
   int completion_mode      = 1;
   int early_sender         = -1;
   int completion_delay_min = 64;
   int completion_delay_max = 64;
   int completion_drop      = 0;
+  int completion_bank      = -1;
 
   localparam logic [1:0] KIND_AUTO  = 2'd0;
   localparam logic [1:0] KIND_STALE = 2'd1;
@@ -1262,7 +1265,8 @@ module gorse_pac_tb #(
     end
 
     // Completion
-    if ((completion_mode == 1 || completion_mode == 2) && random_range(0, 99) >= completion_drop) begin
+    if ((completion_mode == 1 || completion_mode == 2) && random_range(0, 99) >= completion_drop &&
+        (completion_bank < 0 || slot % 4 == completion_bank)) begin
       delay = completion_mode == 1 ? completion_delay_min : random_range(completion_delay_min, completion_delay_max);
       schedule_completion(cycle + delay, {time_base + 32'(delay), grant[15:0]}, KIND_AUTO);
     end
@@ -1366,8 +1370,13 @@ module gorse_pac_tb #(
   logic        completion_busy = 1'b0;
   completion_t completion_current;
 
-  // Grant side: ready percentage, 100 is always ready
+  // Grant side: ready percentage, 100 is always ready. A nonzero
+  // grant_high gives bursts instead: gnt_ready low for 1 to grant_low_max
+  // cycles, then high for grant_high.
   int   grant_ready_percent = 100;
+  int   grant_high          = 0;
+  int   grant_low_max       = 40;
+  int   grant_phase         = 0;
   logic grant_hold          = 1'b0;
   logic [63:0] grant_held;
 
@@ -1568,7 +1577,15 @@ module gorse_pac_tb #(
     end
 
     // Grant ready
-    gnt_ready <= random_range(0, 99) < grant_ready_percent;
+    if (grant_high > 0) begin
+      if (grant_phase == 0) begin
+        grant_phase = grant_high + random_range(1, grant_low_max);
+      end
+      grant_phase--;
+      gnt_ready <= grant_phase < grant_high;
+    end else begin
+      gnt_ready <= random_range(0, 99) < grant_ready_percent;
+    end
 
     // Feedthrough output
     slot_index = cycle % FT_DEPTH;
@@ -4897,31 +4914,111 @@ module gorse_pac_tb #(
   endtask
 
   // ====================================================================
+  // Test: grant_bursts
+  // ====================================================================
+  // Sixty-four senders keep one long message each queued while gnt_ready
+  // stays low for 1 to 40 cycles and then high for 8, so the grant queue
+  // fills and its pulls transfer back to back. Only the pulls whose ids lie
+  // in outstanding-table bank 0 are completed, 32 to 40 cycles after their
+  // grants. The other completions are lost, which the sweep would answer
+  // after TIMEOUT, here 0xFFFF and far beyond the run, so the other banks
+  // run out of free ids and every later grant takes a bank-0 id. Every
+  // completion that arrives is for an outstanding pull and in time, so
+  // each must count in CPL_ACCEPTED and none in CPL_STALE. The counters
+  // are read once the grants have stopped and the completions drained.
+  // The present block fails the test, and tests/test_grant_bursts.py keeps
+  // it as an expected failure.
+  localparam int BURSTS_SENDERS = 64;
+  localparam int BURSTS_LENGTH  = 65472;
+  localparam int BURSTS_LOW_MAX = 40;
+  localparam int BURSTS_HIGH    = 8;
+  localparam int BURSTS_CYCLES  = 16000;
+
+  task automatic test_grant_bursts();
+    logic [31:0] accepted;
+    logic [31:0] stale;
+    logic [31:0] late;
+    int          grants;
+    int          completions;
+    int          start;
+    watchdog_cycles = cycle + BURSTS_CYCLES + 6000;
+    start_up();
+    write_register(ADDR_MAX_PULL, 32'd1);
+    write_register(ADDR_BUCKET_DEPTH, 32'hFFFF);
+    write_register(ADDR_TIMEOUT, 32'hFFFF);
+    completion_mode      = 2;
+    completion_delay_min = 32;
+    completion_delay_max = 40;
+    completion_bank      = 0;
+    grant_ready_percent  = 0;
+    order_mark();
+    grants      = grants_total;
+    completions = completion_handshakes;
+
+    // Long messages under grant bursts
+    for (int i = 0; i < BURSTS_SENDERS; i++) begin
+      void'(new_message(5 * i, BURSTS_LENGTH));
+    end
+    grant_low_max = BURSTS_LOW_MAX;
+    grant_high    = BURSTS_HIGH;
+    wait_cycles(BURSTS_CYCLES);
+
+    // Grants stopped, completions drained
+    grant_high  = 0;
+    grant_phase = 0;
+    start = cycle;
+    while ((completion_queue.size() > 0 || completion_busy) && cycle - start < 2000) begin
+      @(posedge clk);
+    end
+    wait_cycles(100);
+    grants      = grants_total - grants;
+    completions = completion_handshakes - completions;
+    order_report("grant bursts");
+
+    // Completion counters
+    read_register(ADDR_CPL_ACCEPTED, accepted);
+    read_register(ADDR_CPL_STALE, stale);
+    read_register(ADDR_CPL_LATE, late);
+    $display("grant_bursts: %0d grants, %0d completions of bank-0 pulls in %0d cycles; CPL_ACCEPTED %0d, CPL_STALE %0d, CPL_LATE %0d, expected %0d, %0d, %0d",
+             grants, completions, BURSTS_CYCLES, accepted, stale, late, expect_counter[C_CPL_ACCEPTED],
+             expect_counter[C_CPL_STALE], expect_counter[C_CPL_LATE]);
+    if (accepted != expect_counter[C_CPL_ACCEPTED] || stale != expect_counter[C_CPL_STALE] ||
+        late != expect_counter[C_CPL_LATE]) begin
+      fail($sformatf("grant_bursts: %0d of %0d completions of outstanding pulls not accepted (CPL_ACCEPTED %0d, CPL_STALE %0d, CPL_LATE %0d)",
+                     int'(expect_counter[C_CPL_ACCEPTED]) - int'(accepted), completions, accepted, stale, late));
+    end
+    check_model(ADDR_GRANTS);
+    check_model(ADDR_TIMEOUT_FREED);
+    completion_bank = -1;
+  endtask
+
+  // ====================================================================
   // Start
   // ====================================================================
   task automatic run_test(input string name);
     case (name)
-      "workload":    test_workload();
-      "loop":        test_loop();
-      "feedthrough": test_feedthrough();
-      "core_reset":  test_core_reset();
-      "ahb_reset":   test_ahb_reset();
-      "registers":   test_registers();
-      "fairness":    test_fairness();
-      "rate":        test_rate();
-      "random":      test_random();
-      "senders1024": test_senders1024();
-      "timeout":     test_timeout();
-      "calendar":    test_calendar();
-      "skew_burst":  test_skew_burst();
-      "push_order":  test_push_order();
-      "wrap":        test_wrap();
-      "starve":      test_starve();
-      "handover":    test_handover();
-      "bank_rate":   test_bank_rate();
-      "one_pull":    test_one_pull();
-      "tie":         test_tie();
-      default:       fail($sformatf("unknown test '%s'", name));
+      "workload":     test_workload();
+      "loop":         test_loop();
+      "feedthrough":  test_feedthrough();
+      "core_reset":   test_core_reset();
+      "ahb_reset":    test_ahb_reset();
+      "registers":    test_registers();
+      "fairness":     test_fairness();
+      "rate":         test_rate();
+      "random":       test_random();
+      "senders1024":  test_senders1024();
+      "timeout":      test_timeout();
+      "calendar":     test_calendar();
+      "skew_burst":   test_skew_burst();
+      "push_order":   test_push_order();
+      "wrap":         test_wrap();
+      "starve":       test_starve();
+      "handover":     test_handover();
+      "bank_rate":    test_bank_rate();
+      "one_pull":     test_one_pull();
+      "tie":          test_tie();
+      "grant_bursts": test_grant_bursts();
+      default:        fail($sformatf("unknown test '%s'", name));
     endcase
   endtask
 
