@@ -127,7 +127,8 @@ foreach net [$block getNets] {
     }
     set inst [$iterm getInst]
     set name [$inst getName]
-    set changed [expr {![dict exists $cells_before $name] || [dict get $cells_before $name] ne [placement_of $inst]}]
+    set changed [expr {![dict exists $cells_before $name] || [dict get $cells_before $name] ne [placement_of $inst]
+                       || [string map {\\ {}} $name] in $eco_cleared_cells}]
   }
   if {$changed} {
     odb::dbWire_destroy [$net getWire]
@@ -137,11 +138,18 @@ foreach net [$block getNets] {
 puts "eco: [llength $locked] cells held, wires of $rerouted nets removed for rerouting"
 global_route -end_incremental
 
+set unrouted {}
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    lappend unrouted $net
+  }
+}
+
 # ======================================================================
 # Routing and fill
 # ======================================================================
 set_thread_count $::env(THREADS)
-route_changed_nets [flow_path reports eco_drc.rpt]
+route_changed_nets [flow_path reports eco_drc.rpt] $unrouted
 filler_placement $fill_cells
 global_connect
 check_supplies

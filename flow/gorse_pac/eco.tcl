@@ -19,3 +19,8 @@ split_slow_clock_leaves 64 BUFx8_ASAP7_75t_L
 repair_design -max_utilization $place_max_util
 repair_setup -setup_margin $setup_margin -repair_tns $repair_tns -max_utilization $place_max_util
 repair_timing -hold -hold_margin $hold_margin -max_utilization $place_max_util
+
+# Cells whose nets are routed again with the changed ones. In R16's round
+# the D pin of this register lost its last access point beside the new
+# cells and stopped the router (DRT-1231) 21 minutes into its first pass.
+set eco_cleared_cells {u_wfq_sched.g_rab[0].fields[26]_reg}
