@@ -114,6 +114,12 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 
+# The padding served legalization only. Left on, it fails the placement
+# check of the final block on every held neighbour (3,778 on R16).
+if {[llength $placed]} {
+  set_placement_padding -instances $placed -left 0 -right 0
+}
+
 set rerouted 0
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getWire] eq "NULL"} {
