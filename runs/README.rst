@@ -100,6 +100,11 @@ R15    revision, placement          056b57a     124,839   +0.3       55.8%      
 R15    revision, clock tree         056b57a     137,536   -29.1      58.4%       hold +4.5 ps, 8,547 hold buffers
 R15    revision, global route       056b57a     137,911   +0.5       58.5%       no overflow after 4 extra passes, hold
                                                                                  +8.6 ps; not routed
+R16    routed-revision, routing     056b57a     137,911   not timed  58.5%       R15 routed on 12 threads: 0 violations
+                                                                                 after 8 passes, 1 h 24 min, peak 43.5 GB
+R16    routed-revision, sign-off    056b57a     137,911   -3.9       58.5%       before the ECO round: SIGNOFF FAIL, 20
+                                                                                 checks pass; hold -5.2 ps, 48 slew pins,
+                                                                                 recovery on hresetn -496.9 ps
 =====  ===========================  ==========  ========  =========  ==========  ==========================================
 
 The records are named ``<date>-<record>.rst``. R2's sign-off figures are

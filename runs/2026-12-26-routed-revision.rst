@@ -1,0 +1,116 @@
+.. ----------------------------------------------------------------------
+.. 2026-12-26-routed-revision.rst    Run R16: the revision routed, ECO round, sign-off
+.. ----------------------------------------------------------------------
+
+======================================================================
+The revision routed and signed off (R16)
+======================================================================
+
+R16 takes R15's global-route database of the revision (RTL 056b57a) through
+detailed routing, fill, the ECO round, GDS, the views and the sign-off
+command. It ran in the build of R15 on this machine, alone on it during
+detailed routing.
+
+1. Detailed routing
+===================
+
+``make route THREADS=12`` started from R15's global-route database, with
+jemalloc and the stock first passes in clips of 7 GCells. It ended with no
+violation after eight passes, in 5,048 s (1 h 24 min), against R8's 4 h 45
+min for the previous freeze on the same schedule. The figures below are the
+router's own (elapsed and CPU time, violations after the pass) and the
+process's peak resident memory.
+
+=====  =====  =======  ==========  ==========  ==========  ==========
+Pass   Clip   Ripup    Elapsed     CPU         Violations  Peak
+=====  =====  =======  ==========  ==========  ==========  ==========
+0      7      all      26 min      4.97 h      51,911      41.7 GB
+1      7      all      34 min      6.43 h      8,953       42.5 GB
+3      7      markers  17 min      3.17 h      326         42.5 GB
+4      7      markers  2 min 30 s  0.38 h      11          42.5 GB
+5      7      markers  4 s         0.00 h      1           42.5 GB
+6      7      markers  0 s         0.00 h      1           42.5 GB
+7      7      markers  31 s        0.09 h      0           42.5 GB
+=====  =====  =======  ==========  ==========  ==========  ==========
+
+Pin access took 2 min 48 s and track assignment 30 s. The routed block has
+1,180,105 um of wire (M2 216,840, M3 357,513, M4 278,291, M5 110,424, M6
+195,918, M7 21,116) and 1,628,456 vias. The router's own peak was 43.5 GB
+and the machine's use peaked at 45.0 GB of 47.2 GB, with two bench runs
+of two threads beside it. A 32 GB swap file was switched on as a guard
+before the route (development only, no committed file makes one); at most
+1.4 MB of it was used. The headroom at this peak is not safe for a
+release run on a machine of this size, and the pass schedule is unchanged
+from R8.
+
+2. Sign-off before the ECO round
+================================
+
+The finished block was written as the final one (``make eco ECO_ROUNDS=0``,
+``make gds``) in a second build, and ``signoff run --record -j 6`` judged
+it on the checkout of ef437b5 (3,600 s). Verdict SIGNOFF FAIL, with 20
+checks passed. The failures and what was done about each:
+
+=================  ==================================================  ==========================================
+Check              Result                                              Action
+=================  ==================================================  ==========================================
+crossings          ``reset/hresetn``: the entry for ``hresetn`` into    entry removed (5cd7010): the func SDC
+                   the AHB half's one-stage synchronizer needs two      times ``hresetn`` as an ``hclk`` input,
+                   stages under the reset scheme                        which the check takes as synchronous
+slack, recovery    -496.9 ps at SS, ``hresetn`` into                    own bound of the input budget plus one
+                   ``u_bridge_reset_sync``: the path starts at its      clk period, 2,455 ps (8a942f0)
+                   1,250 ps input delay against the one clk period
+                   crossing bound
+slack, setup       -3.9 ps at SS, 4 of 39,387 endpoints, TNS -11.5 ps   ECO round
+slack, hold        -5.2 ps at FF, 5 endpoints into a scheduler          ECO round
+                   slice's ``wd_in``
+electrical         48 pins over the 320 ps slew limit at SS (worst      ECO round
+                   1.354 ns, an INVx1 at x = 121 um driving six
+                   loads up to x = 390 um); 79 fF against 46 fF on
+                   the same driver in shift mode
+gatesim            ``calendar,wrap`` fails on both netlists, as it      pending rows
+                   fails on the RTL
+clocks, slack,     pending rows of R8 with nothing failing under them   rows removed
+electrical         (port skew, clock slew, output setup, port
+                   buffers)
+=================  ==================================================  ==========================================
+
+The clock checks passed at every corner: port registers within 43.8 ps of
+the mean at SS against 60.25 ps, clock slew 32.1 ps at TT against 60 ps.
+Static IR drop was 1.58% (VSS) and 1.06% (VDD), power 111.4 mW on
+``workload`` at TT, and drc, lvs, routing, equiv, rtl, placement, macros,
+grid, power, parasitics, corners, sdc, constrained, exceptions and goals
+passed.
+
+3. ECO round
+============
+
+The round reads the finished block with its extracted parasitics
+(``make eco``, C library allocator). Its edits were the same in each
+attempt: repair_design inserted 11 buffers on 8 nets, setup repair resized
+187 cells (180 of them to a faster Vt) on the 217 endpoints that its own
+timing found failing, and hold repair inserted 214 buffers. About 137,700
+cells were held in place.
+
+=======  ========  =====================================================
+Attempt  Threads   Outcome
+=======  ========  =====================================================
+1        8         first pass in clips of 14 GCells stopped after 21
+                   min at DRT-1231 on ``u_wfq_sched.g_rab[0].fields[26]_reg/D``;
+                   the retry could not read the pin from the error, which
+                   carries only its code (fixed in 8a942f0)
+2        8         stopped at the same pin; the retry cleared the
+                   register's five nets and routed what was still
+                   unrouted, and its first pass ended with 6,782
+                   violations and 240 broken nets (DRT-0206)
+3        12        the register's nets cleared up front, 761 nets
+                   rerouted: 3,985 violations after the first pass,
+                   696, 9 and 0 after the marker passes (peak 46.4 GB,
+                   5 GB of it in the guard swap); then the final
+                   placement check failed on the one-site padding of the
+                   new cells (3,778 held neighbours, DPL-0033) before the
+                   database was written
+=======  ========  =====================================================
+
+A retry now clears every net the round was routing (dbd319d), and the
+padding is taken off after legalization. The round runs again with both.

@@ -16,26 +16,27 @@ mends the scheduler's order in the handover between the eligibility list and
 the calendar and on equal finish times, the grant rate with more senders
 than the list holds, the request rate of one-pull messages, the clock-gate
 enables that took the asynchronously asserted reset, and the timing of
-`hresetn`. It has not been routed. Run R15 placed it from synthesis on
-eight threads: setup at SS -218.3 ps after global placement and +0.3 ps
-(TNS 0) after the place stage's repair, -29.1 ps after the tree and +0.5
-ps (TNS 0) after global routing, with no overflow, hold +8.6 ps, 137,911
-cells and the port registers within 41.8 ps of the mean. Run R14 took
-b5129fc, an earlier
-state of the revision without its last rate and order changes, through
-global routing: setup at SS -200.9 ps after global placement, -3.9 ps after
-the place stage's repair, -0.9 ps after the tree and -1.3 ps (TNS -2.4 ps)
-after global routing, with no overflow, hold +9.7 ps and 135,126 cells
-(`runs/2026-12-26-revision.rst`). The routed and sign-off figures below
-come from R8, the routed block of the earlier freeze c999365 before any ECO
-round (SIGNOFF FAIL), and the global-route figures from R11b on d35f0a3.
-Three rate targets are missed: one grant in 2.99 cycles while the
-calendar's senders all fall in one scheduler bank and their restamps land
-beyond the current slot, a pause of about 20 cycles while the calendar
-drains into the list, and one request in 5.8 cycles while one bank's new
-senders are pushed to the calendar. The bench run `calendar,wrap` fails on the first, so
-the coverage and mutants checks cannot judge this revision
-(`signoff/pending`). The layout picture is R8's
+`hresetn`. Run R16 routed it from R15's global-route database with no
+violation in 1 h 24 min on twelve threads (`runs/2026-12-26-routed-revision.rst`).
+The sign-off command on that routed block before any ECO round (checkout of
+ef437b5) gave SIGNOFF FAIL with 20 checks passed: setup -3.9 ps at SS on 4
+endpoints, hold -5.2 ps at FF on 5, 48 pins over the slew limit, a
+recovery miss on `hresetn` into the bridge's clk synchronizer and a
+crossing entry for it, the last two mended in the constraints and the
+sign-off configuration since. The clock checks (port registers within 43.8
+ps of the mean, clock slew 32.1 ps), drc, lvs, routing, equivalence, IR
+drop and power passed. The ECO round on it has routed its changed nets to
+no violation twice without writing a final database, and runs again.
+The bench misses four targets, all in the run
+`calendar,wrap,push_order,grant_bursts`: one grant in 2.99 cycles while
+the calendar's senders all fall in one scheduler bank and their restamps
+land beyond the current slot, one request in 5.8 cycles while one bank's
+new senders are pushed to the calendar, grants out of order by up to
+84,992 units in a push burst of chained senders, and completions counted
+stale when the completion ingest's write-back buffer overflows under
+bursty grants. A grant pause of about 20 cycles while the calendar drains
+is missed too. The coverage and mutants checks cannot judge the revision
+while that run fails (`signoff/pending`). The layout picture is R16's
 routed block (`make picture`).
 
 ## RTL freeze and outline
@@ -82,9 +83,9 @@ The targets are the specification's. Bench figures come from `make
 function` on the RTL of 056b57a. Placement figures are R4's, on the previous freeze
 c999365, at SS with 5% OCV and 35 ps setup uncertainty, from the flow's own
 timing; global-route figures of the present freeze are R11b's, from the
-same timing with global-route parasitics. Routed and sign-off figures are the sign-off command's on R8,
-the routed block of c999365 before any ECO round, in both modes at every
-corner (`signoff run --record` on a checkout of d56f506).
+same timing with global-route parasitics. Routed and sign-off figures are the sign-off command's on R16,
+the routed block of 056b57a before any ECO round, in both modes at every
+corner (`signoff run --record -j 6` on a checkout of ef437b5).
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
@@ -99,21 +100,23 @@ corner (`signoff run --record` on a checkout of d56f506).
 | Completion-to-grant loop | at most 19 cycles | 17 cycles | `loop` |
 | Feedthrough latency | exactly 2 cycles | 2 cycles | `feedthrough`, `workload` |
 | Weighted fair order | exact up to 32 senders, one slot width beyond | every grant of every run within it; a tie between a refill and a list entry goes to the list whatever the stamp order, which the bench does not provoke (Block Specification, section 3.3.1) | all runs |
-| Mutants caught | 85% of 30, 70% of 20 in control | not judged on 056b57a, since `calendar,wrap` fails; in a copy of 710df70 (the RTL of abb577f) outside the project with that run replaced by `wrap` alone, both bars passed, with 25 of 30 (83.3%) and 19 of 20 (95.0%) by the top-level bench alone, which binds at a release; survivors 0 (the free-place insert rule inverted, since caught by `skew_burst` in the run `random,skew_burst`), 6, 11 (a clock gate's test pin stuck at 1), 19 and 105 (the park order not recorded, caught by no run); 29 of 30 and 20 of 20 on d35f0a3 | `make function` |
-| Coverage | 90% of lines and branches | not judged on 056b57a, since `calendar,wrap` fails; 99.5% of lines and 98.2% of branches in the same copy; 99.6% and 98.5% on d35f0a3 | `make function` |
+| Mutants caught | 85% of 30, 70% of 20 in control | not judged on 056b57a, since `calendar,wrap,push_order,grant_bursts` fails; in a copy of 710df70 (the RTL of abb577f) outside the project with that run replaced by `wrap` alone, both bars passed, with 25 of 30 (83.3%) and 19 of 20 (95.0%) by the top-level bench alone, which binds at a release; survivors 0 (the free-place insert rule inverted, since caught by `skew_burst` in the run `random,skew_burst`), 6, 11 (a clock gate's test pin stuck at 1), 19 and 105 (the park order not recorded, caught by no run); 29 of 30 and 20 of 20 on d35f0a3 | `make function` |
+| Coverage | 90% of lines and branches | not judged on 056b57a, since `calendar,wrap,push_order,grant_bursts` fails; 99.5% of lines and 98.2% of branches in the same copy; 99.6% and 98.5% on d35f0a3 | `make function` |
 | Setup slack, placed, func at SS | about -60 ps before the tree | -7.4 ps, TNS -0.26 ns | R4 |
 | Setup slack, after the clock tree | | -7.4 ps, TNS -0.07 ns | R4 |
 | Setup slack, global route | about -25 ps | +0.5 ps, TNS 0 on the present freeze (R15); -1.3 ps, TNS -2.4 ps on b5129fc, an earlier state of it (R14); 0.0 ps, TNS 0 on d35f0a3 (R11b: R11's tree database of 9f2933b, global route at e3c26c9); -4.2 ps, TNS -4.7 ps on c999365 (R4c) | R15, R14, R11b |
 | Hold slack, global route | at least 0 | +8.6 ps on the present freeze (R15); +9.7 ps on b5129fc (R14); +8.0 ps on d35f0a3 (R11b); -1.1 ps on c999365 (R4c) | R15, R14, R11b |
 | Global routing overflow | none | none on the present freeze (R15) and on b5129fc (R14), each after 4 extra passes; on d35f0a3 74 units (R10), 25 with the feedthrough led round the scheduler's SRAMs (R11), none once M6 and M7 kept 90% of their capacity (R11b); none on c999365 (R4c, R7) | R15, R14, R11b |
-| Setup slack, routed, func at SS | at least 0 | -37.2 ps on 98 of 39,022 endpoints, TNS -0.74 ns, no ECO round (R3: -206.4 ps) | R8 |
-| Hold slack, routed | at least 0 | -10.2 ps at FF on 5 endpoints, -2.5 ps at TT on 1, no ECO round | R8 |
-| Slew | 320 ps | 99 pins over at SS, worst 375.6 ps; 7 at TT, 3 at FF; no ECO round | R8 |
-| Clock slew at the registers | 60 ps | 65.2 ps at TT on 5 of 18,506 pins (R3: 82.1 ps) | R8 |
-| Static IR drop | at most 3% per rail | 1.03% and 1.52% on the two rails | R8 |
-| Port clock skew | 60.25 ps at SS | 74.3 ps, 86 of 677 port registers over, no ECO round | R8 |
-| Output setup, routed | at least 0 | -5.1 ps on gnt_valid, ft_out met | R8 |
-| DRC, LVS, routing rules | clean | pass | R8 |
+| Setup slack, routed, func at SS | at least 0 | -3.9 ps on 4 of 39,387 endpoints, TNS -11.5 ps, before the ECO round (R8 on c999365: -37.2 ps) | R16 |
+| Hold slack, routed | at least 0 | -5.2 ps at FF on 5 endpoints into a scheduler slice's write data, +7.7 ps at TT, +13.4 ps at SS, before the ECO round | R16 |
+| Slew | 320 ps | 48 pins over at SS, worst 1.354 ns on the 270 um net of one INVx1, which also carries 79 fF against its 46 fF limit in shift mode; 18 at TT, 11 at FF; before the ECO round | R16 |
+| Clock slew at the registers | 60 ps | 32.1 ps at TT, none of 18,693 pins over (R8: 65.2 ps) | R16 |
+| Static IR drop | at most 3% per rail | 1.06% (VDD) and 1.58% (VSS) | R16 |
+| Port clock skew | 60.25 ps at SS | 43.8 ps, none of 677 port registers over (R8: 74.3 ps) | R16 |
+| Output setup, routed | at least 0 | +111.2 ps on `gnt_valid` | R16 |
+| Recovery, routed | at least 0 | -496.9 ps at SS on `hresetn` into the bridge's clk synchronizer, a constraint that began at the 1,250 ps input delay against a 1,205 ps bound; bound mended in 8a942f0, not yet judged | R16 |
+| DRC, LVS, routing rules | clean | pass | R16 |
+| Workload power | | 111.4 mW at TT on `workload` | R16 |
 | Registers behind clock gates | | 10,001 of 18,506 (54.0%) | R4 synthesis |
 | Cells at synthesis | about 50,000 | 121,468 | R4 |
 | Starting utilization | 53% | 53.0% | R4 |
@@ -215,15 +218,18 @@ present RTL replaces it.
 
 | Item | State |
 |---|---|
-| Routed runs | The present freeze, 056b57a, has not been routed in detail. R15 took it through global routing (setup +0.5 ps, hold +8.6 ps, no overflow, 137,911 cells), and R14 took b5129fc, an earlier state of it, as far. R8 routed the freeze c999365 in detail with no violation (R7's database); the views, the sign-off command after an ECO round and the own scripts have not run on it. The freeze d35f0a3 was placed in R9 to R13 (`runs/2026-12-25-edges-and-ports.rst`, `runs/2026-12-25-waypoints.rst`); R11b, R11's tree database routed globally with 10% withheld on M6 and M7, had no overflow, setup 0.0 ps and hold +8.0 ps, and none of them was routed in detail |
+| Routed runs | R16 routed the present freeze, 056b57a, from R15's global-route database with no violation (1 h 24 min on 12 threads, `runs/2026-12-26-routed-revision.rst`); the sign-off command judged it before any ECO round (figures above). R8 routed the freeze c999365 with no violation in 4 h 45 min on the same pass schedule. The freeze d35f0a3 was placed in R9 to R13 and not routed in detail |
 | Bus plan | `bus_plan.py` fails 14 of 58 items on R8's routed block with the plan corrected for the present RTL's register names (it failed 17 with the old plan): the feedthrough stages lie up to 315 um (east) and 54 um (west) from their pins, nine `ft_out` nets carry dead repeater chains left by scan stitching, and long-segment nets run partly below M4 (`ft_mid`, `gnt_out`, `cpl_in` and others). On R9's placed database every station count matches and every stage lies within 4.6 um of its pins; the flow now removes the dead chains. The middle feedthrough segment is now led round the scheduler's tall SRAMs through two held waypoint buffers a bit (Gorse-PAC Bus Plan, section 5); in R11's global routing none of its nets crossed the first SRAM. No routed database of the present freeze has been checked, and the layer items are expected to stay open, since global routing with more capacity withheld on M2 and M3 overflowed (R9) |
-| ECO round | not completed on a routed block. On R8 (six threads) its one full pass in clips of 14 GCells took about 95 min at a peak of 30.0 GB and left 4,267 violations, and the first marker pass stopped on an SE pin without an access point (DRT-1231) beside a new cell; new and resized cells now keep a site clear on each side. A dry run of the present round on R8 removed 109 dead buffers, buffered 348 bare ports, brought the port registers within the window, and held 133,080 cells with 1,350 nets to reroute. It runs under the C library's allocator, since under jemalloc it stopped with a segmentation fault at its first buffer insertion |
-| Router memory and time | R8: 42.7 GB peak on 12 threads, 4 h 45 min, on a 47.2 GB machine, with 3.4 GB left at the worst batch; a 32 GB swap file was switched on as a guard (at most 0.10 GB used), which no committed file makes. The route stage now leaves out the third full pass (67 min on R8 for 8,068 to 6,121 violations). Clips of 14 GCells took about 95 min for one pass on six threads in the ECO round on R8, so they were not taken into the route stage; its peak stays that of R8's largest batch, with about 4.5 GB of headroom, which is not safe |
-| Hold | -4.2 ps at global route (R7); -13.5 ps at FF routed (R3); R4c's -1.1 ps came once hold repair was allowed a delay cell beside the west feedthrough registers. R9's tree stage left -61.9 ps on scan hops from clock-gated registers to free-tree registers clocked up to 118 ps later at FF. The tree stage now regroups each chain in 10 ps bands of clock arrival at FF, latest first (tried on R9's database: +10.0 ps with 687 fewer hold cells); R11's tree stage, the first with it, reached +6.5 ps with 4,483 hold buffers (R10, without it: +5.0 ps, 4,562). The dont-use pattern `*xp*` also bars the HB delay cells from hold repair |
-| Clock slew | 65.2 ps at TT on 5 of 18,506 register pins on R8 (R3: 82.1 ps on 19). All five hang on one BUFx16f leaf of a gated tree with 122 um of wire, whose driver switches in 18.5 ps, so a stronger driver would not help. The ECO round now moves clock pins over 64 ps at SS (60 ps at TT, from R8's SS-to-TT ratio of 1.068 to 1.098) onto a buffer of their own; on R8's final database it moved those five pins. Not yet measured on a routed block |
-| Workload power with the gates | 110.8 mW on R8 (c999365, 54% of registers gated, sign-off command's power check from a bench activity run without cell delays, SRAM power only as Liberty states it) against R3's 126.1 mW before the gates; the two runs differ in more than the gates, so the saving is not the gates' alone |
-| Request rate while the calendar's push queue is full | one request in 5.8 cycles in each of the two push bursts of the `calendar` run on 056b57a (192 activations in 1,105 and 1,104 cycles), against one in two; 595 and 826 cycles on d35f0a3. All the burst's senders fall in scheduler bank 0, whose single-port slice memory takes a weight read and a calendar push (three cycles) for each activation and a push and a pop for each restamp, so serves and activations alternate in a six-cycle pattern; the faster heavy phase before the burst (426fcbc) leaves the light senders' stamps on the list's last key, so every restamp passes the calendar. The bench fails it in `calendar,wrap` |
-| Grant rate beyond the list | missed in two cases (Interface Specification, section 2.2): 2.99 cycles a grant in the `calendar` run's one-bank phase, where each grant needs a push read, a push write-back and a pop read of one single-port slice memory, and a pause of about 20 cycles whenever the calendar drains into an uncrowded list. `calendar,wrap` fails on the first, and the coverage and mutants checks, which need every run to pass, cannot judge the revision (`signoff/pending`) |
+| ECO round | not completed. On R16's routed block (12 threads, C library allocator) the round buffers 8 slew nets (11 buffers), resizes 187 cells for setup (180 of them to a faster Vt), inserts 214 hold buffers and reroutes 761 nets. Its first attempt stopped 21 minutes into its first pass on a register's D pin without an access point (DRT-1231), and the retry, which routed only what was still unrouted, left 240 nets broken (DRT-0206). The second attempt, with that register's nets cleared up front and a retry that clears every net the round was routing, routed to no violation after six passes (3,985 after its first pass in clips of 14 GCells) and then failed the final placement check on the one-site padding kept on new cells (3,778 held neighbours, DPL-0033), before it wrote its database. The padding is now taken off after legalization. Under jemalloc the round stopped with a segmentation fault at its first buffer insertion on R8's block, so it runs under the C library's allocator |
+| Router memory and time | R16's route stage: 43.5 GB peak on 12 threads, 45.0 GB in use on the 47.2 GB machine. The ECO round keeps its first pass's memory under the C library's allocator (27.8 GB resident after it) and peaked at 46.4 GB in its first marker pass, with 5 GB in a 32 GB swap file switched on as a guard, which no committed file makes. Neither has safe headroom on a machine of this size |
+| Hold | R16 met hold at global route (+8.6 ps) and missed it by 5.2 ps at FF after detailed routing on 5 endpoints, before the ECO round. R15's tree stage inserted 8,547 hold buffers against R14's 4,756. A count of the cells that each chain of hold buffers ends on in R15's tree database gives 1,122 register D pins, 933 scan inputs, 630 macro write-data pins and 37 macro address pins, the rest being combinational inputs upstream of endpoints; the worst endpoint before repair was `u_ahb_reset_sync.stage_reg/RESETN` at -144.1 ps, the removal check of `hresetn` with its 0 ps minimum input delay. The rise from R14 is not traced further |
+| Clock slew | 32.1 ps at TT on R16, none of 18,693 register pins over 60 ps, before the ECO round (R8: 65.2 ps on 5 pins of one leaf) |
+| Workload power with the gates | 111.4 mW on R16 and 110.8 mW on R8 (sign-off command's power check at TT from a bench activity run without cell delays, SRAM power only as Liberty states it) against R3's 126.1 mW before the gates; the runs differ in more than the gates, so the saving is not the gates' alone |
+| Request rate while the calendar's push queue is full | one request in 5.8 cycles in each of the two push bursts of the `calendar` run on 056b57a (192 activations in 1,105 and 1,104 cycles), against one in two; 595 and 826 cycles on d35f0a3. All the burst's senders fall in scheduler bank 0, whose single-port slice memory takes a weight read and a calendar push (three cycles) for each activation and a push and a pop for each restamp, so serves and activations alternate in a six-cycle pattern; the faster heavy phase before the burst (426fcbc) leaves the light senders' stamps on the list's last key, so every restamp passes the calendar. The bench fails it in `calendar,wrap,push_order,grant_bursts` |
+| Grant rate beyond the list | missed in two cases (Interface Specification, section 2.2): 2.99 cycles a grant in the `calendar` run's one-bank phase, where each grant needs a push read, a push write-back and a pop read of one single-port slice memory, and a pause of about 20 cycles whenever the calendar drains into an uncrowded list. `calendar,wrap,push_order,grant_bursts` fails on the first, and the coverage and mutants checks, which need every run to pass, cannot judge the revision (`signoff/pending`) |
+| Order in a push burst of chained senders | **missed** (Interface Specification, section 3.3). `push_order` (64 senders at weight 16,384, then 192 light senders with four chained one-pull messages each) gives 1,040 of 2,816 grants out of order on 056b57a, with a lead of up to 84,992 units against one slot width (16,384). A trace in a copy of the RTL outside the project shows the cause: the scheduler's former takes the lowest-numbered landed refill entry rather than the oldest, and pops from later calendar slots keep refilling entries 0 to 2, so senders popped into entries 4 and 5 wait while the serve decision, which does not look at refills in flight, lets V run on (sender 252, restamped to 655,360, was served with V at 778,240). The run `calendar,wrap,push_order,grant_bursts` fails on it, and `tests/test_push_order.py` keeps it as a strict expected failure. Found while testing mutant 105 |
+| Completion write-back buffer | **missed** (Interface Specification, section 4.3). With grants released in bursts (`gnt_ready` low for 1 to 40 cycles, then high for 8) and completions only for pulls whose ids fall in outstanding-table bank 0, a fifth write-back to that busy bank overwrites the oldest entry of the completion ingest's four-entry write-back buffer: `grant_bursts` gives 58 overflows and 158 of 2,689 completions of outstanding pulls counted stale in 16,000 cycles, so pull ids leak until the sweep frees them. In a copy with an eight-entry buffer the test passes. The RTL's overflow assertion ends the run `calendar,wrap,push_order,grant_bursts` at the first overflow; `tests/test_grant_bursts.py` raises the simulator's error limit to reach the port check and keeps it as a strict expected failure |
+| Completion wait bounds | the Interface Specification gives the idle delays (2 cycles to the lookup, 13 to the rate update) and no upper bound (sections 4.3 and 4.4). A stress run of the completion path with legal input, outside the project, reached 38 and 35 cycles where the bench runs reach 25 and 23; an induction of the lookup bound did not close in 27 minutes, and the write-back overflow above leaves no buffer depth for a bound to rest on |
 | Order test on the unfixed scheduler | `tests/test_order_skew.py` needs `skew_burst` to fail the RTL with the list refill of d35f0a3 taken out. Since the request queue spreads a burst's descriptors over the four banks, that RTL gives 6 of 3,072 grants out of order at reciprocal weight 49,152 (486 before) and passes at 65,535, which is kept as an expected failure until a burst provokes the fault again |
 | Mutant survivors | On d35f0a3, `make function` (mutants 1,043 s on three jobs) catches 29 of 30 and 20 of 20 in control. Fault 1 (`push_count[2]` stuck at 0 in the push-queue limit of `ir_take`) is caught by the push bench, `tb/gorse_pac_push_tb.sv`, which the sign-off command runs beside the top-level bench, so at a release, which counts the top-level bench alone, it still survives (28 of 30). In each of the push bench's five bursts, light senders evict entries into the calendar's push queue while their weight reads and WEIGHT writes take the bank ahead of its pushes. With the fault, two evictions are taken at 14 entries, the queue's head is overwritten and a pull is granted a second time. The bursts were found by a random search on c999365, about one configuration in 300 to 1,000 lines up the stall, so a later RTL change can lose them. Fault 6 (`!init_busy` stuck at 1 in the completion launch) is proved invisible at the completion ingest's ports by `make formal` (`cpl_launch_init`), an induction of depth 2 with yices in 47 s. While the initialization pass runs, `cpl_ready` is low and no completion is held, so the term never decides a launch. On d35f0a3 the command set fault 6 aside by its own rule and drew another. Survivor 19 stays, proved invisible by `make formal`. Each check fails on its bad input in `tests/cases/`. Of the draw on 710df70, survivor 0 (the free-place insert rule inverted) now fails `random,skew_burst` on the order check, where a holder's restamp four slots ahead takes a free place in the list (`tests/cases/order_room_inverted.patch`, which `tests/test_order_skew.py` applies). Survivor 105 (park place 0 does not record its order against place 1, `tests/cases/order_park_first.patch`) passes every run and `tie` with LIST_DEPTH 64. The park order only decides between two complete parks, and a complete park is taken to the list at the next serve cycle unless the push queue holds more than 10 entries, which needs more senders backlogged than the list holds. There the copy changed a serve only on equal finish times or by at most 2,144 units, within the one slot width that the Interface Specification allows (section 3.3). The fault does change the grant order at the ports, so no proof of invisibility can be made |
 | Second skewed burst | a burst found by a random search on c999365 (16 bank-1 senders at weight 65,535, 64 bank-0 senders at 2,000, `MAX_PULL` 1, WEIGHT writes to sender 0) failed the order check there. Its stimulus was not kept, and an approximation of it (4,096-byte messages, four WEIGHT writes to sender 0 during the traffic) passes on d35f0a3 and also on the RTL with the d35f0a3 fix taken out, so it does not reproduce the old failure and settles nothing |
@@ -233,7 +239,7 @@ present RTL replaces it.
 
 | Item | Evidence |
 |---|---|
-| Bench | the order check runs on every grant of every run. Since the sign-off command takes at most 12 runs, some entries run a second test after a core reset: `calendar,wrap`, `core_reset,handover`, `fairness,bank_rate`, `random,skew_burst`, `senders1024,starve` and `timeout,one_pull`; `tests/test_list_depth64.py` runs `tie`, `starve` and `bank_rate` on a bench built with LIST_DEPTH 64. On 056b57a 11 of the 12 runs pass and `calendar,wrap` fails on its one-bank phase (2.99 cycles a grant) and its push bursts (one request in 5.8 cycles), a listed miss. On the RTL of 908dfe5 `starve`, `handover`, `tie`, `bank_rate` and `one_pull` fail, each on the figure or order miss its bug gave (`runs/2026-12-26-revision.rst`, section 1) |
+| Bench | the order check runs on every grant of every run. Since the sign-off command takes at most 12 runs, some entries run further tests after a core reset: `calendar,wrap,push_order,grant_bursts`, `core_reset,handover`, `fairness,bank_rate`, `random,skew_burst`, `senders1024,starve` and `timeout,one_pull`; `tests/test_list_depth64.py` runs `tie`, `starve` and `bank_rate` on a bench built with LIST_DEPTH 64. On 056b57a 11 of the 12 runs pass and `calendar,wrap,push_order,grant_bursts` fails on its one-bank phase (2.99 cycles a grant), its push bursts (one request in 5.8 cycles), the order of `push_order` and the write-back overflow of `grant_bursts`, all listed misses. On the RTL of 908dfe5 `starve`, `handover`, `tie`, `bank_rate` and `one_pull` fail, each on the figure or order miss its bug gave (`runs/2026-12-26-revision.rst`, section 1) |
 | Order check beyond the bench's seeds | `random` with `+seed=2` to `5` failed the order check with seeds 3 and 5 (21 of 6,053 and 10 of 6,011 grants). The check lost a backlogged sender's weight after a second WEIGHT write: the block keeps the weight that the sender's list entry took at its activation (Interface Specification, section 8), and the bench kept only the last two values written. It now keeps the weights that the entry can still hold as a range, and seeds 1 to 8 pass (48,275 grants). A restamp that takes weight + 1 (`tests/cases/order_restamp_weight.patch`) fails `random` with seeds 1 to 5 on the order check alone |
 | Order across the finish-time wrap | `wrap` carries V twice over 2^24 in each of two phases, 24 senders backlogged (list order) and 64 (calendar), and checks 4,985 grants with none out of order. A list that compares keys unsigned (`tests/cases/order_key_unsigned.patch`) fails it (913 of 1,381 grants out of order in the list phase with assertions off), where `random` with seeds 1 to 5 passes it, since its wrap comes with one sender backlogged |
 | Order check on a skewed push burst | fixed in d35f0a3. When the calendar's current slot emptied while restamps of an earlier slot still waited in the push queue, the list was refilled from a later slot and then kept full by its own restamps, so the earlier slot's senders waited four slot widths. While the list's last entry lies in a later slot than the current one, the list is now refilled also when full, and a refill from an earlier slot evicts the last entry (Block Specification, section 3.3). `skew_burst` gives 0 of 3,072 grants out of order at reciprocal weights 40,000, 49,152 and 65,535 (486 and 95 before), with a largest lead in the scheduler's stamps of 13,312 units. `tests/test_order_skew.py` runs it as a regression test and fails the RTL with the fix taken out (`tests/cases/order_list_past_slot.patch`) on the order check (Gorse-PAC Design Review, section 6) |
