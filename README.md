@@ -219,7 +219,7 @@ present RTL replaces it.
 | Item | State |
 |---|---|
 | Routed runs | R16 routed the present freeze, 056b57a, from R15's global-route database with no violation (1 h 24 min on 12 threads, `runs/2026-12-26-routed-revision.rst`); the sign-off command judged it before any ECO round (figures above). R8 routed the freeze c999365 with no violation in 4 h 45 min on the same pass schedule. The freeze d35f0a3 was placed in R9 to R13 and not routed in detail |
-| Bus plan | `bus_plan.py` fails 14 of 58 items on R8's routed block with the plan corrected for the present RTL's register names (it failed 17 with the old plan): the feedthrough stages lie up to 315 um (east) and 54 um (west) from their pins, nine `ft_out` nets carry dead repeater chains left by scan stitching, and long-segment nets run partly below M4 (`ft_mid`, `gnt_out`, `cpl_in` and others). On R9's placed database every station count matches and every stage lies within 4.6 um of its pins; the flow now removes the dead chains. The middle feedthrough segment is now led round the scheduler's tall SRAMs through two held waypoint buffers a bit (Gorse-PAC Bus Plan, section 5); in R11's global routing none of its nets crossed the first SRAM. No routed database of the present freeze has been checked, and the layer items are expected to stay open, since global routing with more capacity withheld on M2 and M3 overflowed (R9) |
+| Bus plan | `bus_plan.py` fails 11 of 58 items on R16's routed block before the ECO round (R8: 14). The west feedthrough stage counts 257 registers against the plan's 258, and the `ft_mid` segment does not reach `u_feedthrough.east_valid_reg`; neither has been traced. The other nine are layer items: long-segment nets run partly below M4, most of them in `ft_mid` (468 nets, up to 152.7 um on a waypoint net), and a few in `gnt_out`, `cpl_in`, `cpl_centre`, `rate_east_out`, `wb_cross2`, `wb_arrive`, `ft_in` and `ft_out`. The layer items were expected to stay open, since global routing with more capacity withheld on M2 and M3 overflowed (R9). The own scripts' other checks pass on R16: cells (SLVT 2.2% of 137,911), floorplan, scan shift (17 chains, 18,686 scan flops, longest 1,163) and the four-state reset check |
 | ECO round | not completed. On R16's routed block (12 threads, C library allocator) the round buffers 8 slew nets (11 buffers), resizes 187 cells for setup (180 of them to a faster Vt), inserts 214 hold buffers and reroutes 761 nets. Its first attempt stopped 21 minutes into its first pass on a register's D pin without an access point (DRT-1231), and the retry, which routed only what was still unrouted, left 240 nets broken (DRT-0206). The second attempt, with that register's nets cleared up front and a retry that clears every net the round was routing, routed to no violation after six passes (3,985 after its first pass in clips of 14 GCells) and then failed the final placement check on the one-site padding kept on new cells (3,778 held neighbours, DPL-0033), before it wrote its database. The padding is now taken off after legalization. Under jemalloc the round stopped with a segmentation fault at its first buffer insertion on R8's block, so it runs under the C library's allocator |
 | Router memory and time | R16's route stage: 43.5 GB peak on 12 threads, 45.0 GB in use on the 47.2 GB machine. The ECO round keeps its first pass's memory under the C library's allocator (27.8 GB resident after it) and peaked at 46.4 GB in its first marker pass, with 5 GB in a 32 GB swap file switched on as a guard, which no committed file makes. Neither has safe headroom on a machine of this size |
 | Hold | R16 met hold at global route (+8.6 ps) and missed it by 5.2 ps at FF after detailed routing on 5 endpoints, before the ECO round. R15's tree stage inserted 8,547 hold buffers against R14's 4,756. A count of the cells that each chain of hold buffers ends on in R15's tree database gives 1,122 register D pins, 933 scan inputs, 630 macro write-data pins and 37 macro address pins, the rest being combinational inputs upstream of endpoints; the worst endpoint before repair was `u_ahb_reset_sync.stage_reg/RESETN` at -144.1 ps, the removal check of `hresetn` with its 0 ps minimum input delay. The rise from R14 is not traced further |
