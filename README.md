@@ -172,20 +172,23 @@ floorplan check, and `signoff run --early` on the globally placed database.
 | `make formal` | the equivalence proofs of faults that no port can see (`tests/formal/prove.py`); 11 to 14 minutes, so `make ci` leaves it out |
 | `make picture` | the layout picture in `runs/` |
 
-CI took 82.2 minutes (4,929 s) on c3df243 with eight threads, in a clean
-clone with an empty home, with run R15 on eight more threads beside it,
-and passed. The aim of 20 minutes is missed because global placement of
-the synthesized cells takes about half of it (2,308 s there), the model
-and check tests 936 s (their bench builds for the skewed burst, the
-64-entry list and the gate check among them), and `make function` 664 s;
-its mutants check stops at once while `calendar,wrap` fails. Synthesis,
-floorplan, scan and power grid take about 7 minutes, and `signoff run
---early` about 6. CI's global placement report and worst paths are the
-same as those of run R15. The proofs of `make formal` (12 to 14 minutes)
-are not part of CI. The one commit after c3df243 that CI reads, 177f842,
-adds a bar to the push bursts of `calendar,wrap`, a run that already
-fails; the bench built from it gave the expected failures of that run and
-nothing else.
+CI's run of dbd319d in a clean clone with an empty home passed in 124
+minutes (7,449 s), with eight threads beside the ECO round of R16 on twelve
+and stopped for about 11 minutes during synthesis to spare the round's
+memory: pytest 110 passed and 3 expected failures (1,616 s), `make
+function` SIGNOFF PARTIAL with bench, coverage and mutants open (813 s),
+the four-state reset and gate-enable checks, and the flow through global
+placement (synthesis 1,840 s with the stop, global placement 2,420 s) with
+the floorplan check and `signoff run --early` (4 passed). On c3df243, with
+one flow run beside it, CI took 82.2 minutes. The aim of 20 minutes is
+missed because global placement of the synthesized cells takes about half
+of it, and the model and check tests, whose bench builds for the skewed
+burst, the 64-entry list, the push-order and grant-burst misses and the
+gate check are among them, take another quarter. The commits after
+dbd319d change the ECO round, which CI does not run, the documents, the
+run records and `signoff/pending`, whose bench rows CI's verdict reads
+unchanged. The proofs of `make formal` (12 to 14 minutes) are not part of
+CI.
 
 `build/` holds every result and can be removed at any time. Each stage
 runs again only when the content of its inputs changes. Every stage takes
