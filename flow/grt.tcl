@@ -30,7 +30,7 @@ estimate_parasitics -global_routing
 # ======================================================================
 # The repairs run on global-route parasitics. Each legalization after
 # them is bracketed by incremental routing, so only moved nets reroute.
-repair_design
+repair_design_all
 global_route -start_incremental
 detailed_placement -max_displacement $max_displacement
 global_route -end_incremental

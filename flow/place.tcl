@@ -17,7 +17,7 @@ set_routing_layers -signal [join $route_layers -] -clock [join $clock_layers -]
 # The port buffers were inserted before global placement
 set block [ord::get_db_block]
 estimate_parasitics -placement
-repair_design
+repair_design_all
 
 # Setup repair at the slow corner, worst paths first. SLVT cells are
 # allowed here and counted against their share at the end of the flow.

@@ -16,7 +16,7 @@ balance_port_clocks {req_ cpl_ gnt_ ft_ ahb_} $port_clock_window $balance_buffer
 
 # Clock pins over 64 ps at SS, about 60 ps at TT, go on a leaf of their own
 split_slow_clock_leaves 64 BUFx8_ASAP7_75t_L
-repair_design -max_utilization $place_max_util
+repair_design_all -max_utilization $place_max_util
 repair_setup -setup_margin $setup_margin -repair_tns $repair_tns -max_utilization $place_max_util
 repair_timing -hold -hold_margin $hold_margin -max_utilization $place_max_util
 

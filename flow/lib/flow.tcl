@@ -529,6 +529,16 @@ proc repair_setup {args} {
   }
 }
 
+# The test ports are held by case analysis, so repair_design takes the
+# nets behind them as constant and leaves them alone. R16 kept a 1.36 ns
+# slew on a test_mode net through three repairs, which sign-off judges in
+# both modes. Those nets are repaired with the case analysis lifted.
+proc repair_design_all {args} {
+  unset_case_analysis [get_ports {test_mode scan_en}]
+  repair_design {*}$args
+  set_case_analysis 0 [get_ports {test_mode scan_en}]
+}
+
 # Worst paths as one line each: slack, logic depth (cells after the
 # launching register or port, buffers included), startpoint and endpoint
 proc report_path_summary {stage count} {
