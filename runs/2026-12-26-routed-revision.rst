@@ -110,7 +110,33 @@ Attempt  Threads   Outcome
                    placement check failed on the one-site padding of the
                    new cells (3,778 held neighbours, DPL-0033) before the
                    database was written
+4        12        as 3, with the padding taken off after legalization
+                   (b915f30): 0 violations after six passes, final
+                   database written, 4,149 s for the stage
 =======  ========  =====================================================
 
-A retry now clears every net the round was routing (dbd319d), and the
-padding is taken off after legalization. The round runs again with both.
+A retry now clears every net the round was routing (dbd319d). The fourth
+attempt's route took pin access 4 min 57 s, its first pass in clips of 14
+GCells 17 min 47 s (3,985 violations, 33.5 GB peak), the first marker
+pass 30 min 51 s (696) and the next two 3 min 33 s (9, then 0). Under the
+C library's allocator the round kept 27.5 GB resident after its first
+pass and peaked at 47.6 GB by the router's count (46.5 GB by
+``/proc``), with up to 6 GB in the guard swap while CI ran beside it.
+
+The final block has 138,145 cells (18,524 um2, 58.5%, SLVT 1.6%). The
+flow's own timing of it on its extracted wires, at SS for setup and FF
+for hold:
+
+.. code-block:: text
+
+    setup  +3.7 ps, TNS 0
+    hold   -7.1 ps  u_delay_filter.g_hist_word[2].slice_near[15]_reg
+                    -> u_delay_filter.u_slice.u_macro/wd_in[79]
+    slew   1,357.7 ps at _192494_/B against 320 ps, on the net of the
+           INVx1 _157231_ behind test_mode; 21 pins over in all
+
+The ECO round's repair_design buffered eight nets and left the test_mode
+nets, which the flow's constraints hold at 0 by case analysis, so that the
+repair takes them as constant; the sign-off command judges their slew in
+both modes. 277c21b lifts that case analysis for repair_design in the
+place, global-route and ECO stages; it has not yet run.
