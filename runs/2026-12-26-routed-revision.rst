@@ -140,3 +140,21 @@ nets, which the flow's constraints hold at 0 by case analysis, so that the
 repair takes them as constant; the sign-off command judges their slew in
 both modes. 277c21b lifts that case analysis for repair_design in the
 place, global-route and ECO stages; it has not yet run.
+
+4. Views and own scripts
+========================
+
+``make views`` wrote the hand-off views from the final block in six
+sessions, one corner each (28 to 207 s), and ``make check-views`` read them
+back and passed: the LEF and the GDS agree on 393.12 x 157.14 um and 812
+pins, the timing models give the block's port arcs at SS, TT and FF to 0.0
+ps (66 figures), all 18,711 clock pins are reached in both modes, and the
+stand-alone func SDC gives setup +3.7 ps and hold +25.5 ps at SS.
+
+``make own-checks`` on the final block: cells (SLVT 2.3% of 138,145),
+floorplan, scan shift (17 chains, 18,686 scan flops, longest 1,163) and
+the four-state reset check pass. ``bus_plan.py`` fails 11 of 58 items, as
+before the ECO round: the west feedthrough stage counts 257 registers
+against the plan's 258, the ``ft_mid`` segment does not reach
+``u_feedthrough.east_valid_reg``, and nine layer items, most of them the
+467 ``ft_mid`` nets that run partly below M4.

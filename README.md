@@ -236,7 +236,7 @@ present RTL replaces it.
 | Order test on the unfixed scheduler | `tests/test_order_skew.py` needs `skew_burst` to fail the RTL with the list refill of d35f0a3 taken out. Since the request queue spreads a burst's descriptors over the four banks, that RTL gives 6 of 3,072 grants out of order at reciprocal weight 49,152 (486 before) and passes at 65,535, which is kept as an expected failure until a burst provokes the fault again |
 | Mutant survivors | On d35f0a3, `make function` (mutants 1,043 s on three jobs) catches 29 of 30 and 20 of 20 in control. Fault 1 (`push_count[2]` stuck at 0 in the push-queue limit of `ir_take`) is caught by the push bench, `tb/gorse_pac_push_tb.sv`, which the sign-off command runs beside the top-level bench, so at a release, which counts the top-level bench alone, it still survives (28 of 30). In each of the push bench's five bursts, light senders evict entries into the calendar's push queue while their weight reads and WEIGHT writes take the bank ahead of its pushes. With the fault, two evictions are taken at 14 entries, the queue's head is overwritten and a pull is granted a second time. The bursts were found by a random search on c999365, about one configuration in 300 to 1,000 lines up the stall, so a later RTL change can lose them. Fault 6 (`!init_busy` stuck at 1 in the completion launch) is proved invisible at the completion ingest's ports by `make formal` (`cpl_launch_init`), an induction of depth 2 with yices in 47 s. While the initialization pass runs, `cpl_ready` is low and no completion is held, so the term never decides a launch. On d35f0a3 the command set fault 6 aside by its own rule and drew another. Survivor 19 stays, proved invisible by `make formal`. Each check fails on its bad input in `tests/cases/`. Of the draw on 710df70, survivor 0 (the free-place insert rule inverted) now fails `random,skew_burst` on the order check, where a holder's restamp four slots ahead takes a free place in the list (`tests/cases/order_room_inverted.patch`, which `tests/test_order_skew.py` applies). Survivor 105 (park place 0 does not record its order against place 1, `tests/cases/order_park_first.patch`) passes every run and `tie` with LIST_DEPTH 64. The park order only decides between two complete parks, and a complete park is taken to the list at the next serve cycle unless the push queue holds more than 10 entries, which needs more senders backlogged than the list holds. There the copy changed a serve only on equal finish times or by at most 2,144 units, within the one slot width that the Interface Specification allows (section 3.3). The fault does change the grant order at the ports, so no proof of invisibility can be made |
 | Second skewed burst | a burst found by a random search on c999365 (16 bank-1 senders at weight 65,535, 64 bank-0 senders at 2,000, `MAX_PULL` 1, WEIGHT writes to sender 0) failed the order check there. Its stimulus was not kept, and an approximation of it (4,096-byte messages, four WEIGHT writes to sender 0 during the traffic) passes on d35f0a3 and also on the RTL with the d35f0a3 fix taken out, so it does not reproduce the old failure and settles nothing |
-| Views read back | not yet made from a routed database of the present freeze. From R8's routed block (previous freeze, no ECO round) all six view sessions ran (at most 375 s and 2.9 GB each) and `scripts/check_views.py` passed: the LEF and the GDS agree on 393.12 x 157.14 um and 812 pins, the timing models give the block's own port arcs at SS, TT and FF to 0.0 ps (60 figures), and the stand-alone SDC gives the block's func setup (-37.2 ps) and hold (+5.8 ps) at SS. In shift mode OpenSTA drops the kit clock gate's rising arc while its test pin is held at 1 (an arc without a condition yields to a conditional one that holds), which left the 10,001 gated registers untimed while the read-back passed. The read-back now derives, at run time, a copy of the kit's clock-gate Liberty without that condition, and fails on any register that no clock reaches; with it R8's shift hold reads 5.82 ps, the block's figure. The read-back times the SDC at SS only |
+| Views read back | made from R16's final block after the ECO round (`make views`, six sessions of 28 to 207 s, one corner each) and read back by `scripts/check_views.py`, which passed: the LEF and the GDS agree on 393.12 x 157.14 um and 812 pins, the timing models give the block's own port arcs at SS, TT and FF to 0.0 ps (66 figures), every one of 18,711 clock pins is reached by a clock in both modes, and the stand-alone SDC gives func setup +3.7 ps and hold +25.5 ps at SS (the read-back times the SDC at SS only). 32 budgeted AHB inputs reach no register of their clock in either view, which the read-back notes. The views carry the final block's misses: the test_mode slew nets and the hold miss at FF |
 
 ## Closed items
 
