@@ -158,3 +158,40 @@ before the ECO round: the west feedthrough stage counts 257 registers
 against the plan's 258, the ``ft_mid`` segment does not reach
 ``u_feedthrough.east_valid_reg``, and nine layer items, most of them the
 467 ``ft_mid`` nets that run partly below M4.
+
+5. Sign-off of the final block
+==============================
+
+``signoff run --record -j 8`` judged the final block on the checkout of
+b915f30 (the flow that made it) with the pending list of 277c21b, in
+3,747 s beside the views and the own scripts. Verdict SIGNOFF OPEN: 22
+checks passed and every miss stood on the pending list.
+
+=====================  ====================  ====================
+Figure                 Before the ECO round  Final block
+=====================  ====================  ====================
+Setup, func, SS        -3.9 ps (4 paths)     +3.7 ps
+Hold, FF               -5.2 ps (5 paths)     -7.1 ps (1 path)
+Recovery, SS           -496.9 ps             +756.0 ps
+Slew pins over, SS     48                    21
+Port clock skew, SS    43.8 ps               39.9 ps
+Clock slew, TT         32.1 ps               32.1 ps
+crossings              fail                  pass
+=====================  ====================  ====================
+
+The open checks are bench, gatesim, coverage and mutants (the run
+``calendar,wrap,push_order,grant_bursts``), slack (the hold miss into
+``u_delay_filter.u_slice.u_macro/wd_in[79]``) and electrical (the nets
+behind ``test_mode``). drc, lvs, routing, equiv, rtl, crossings, clocks,
+ir (1.58% and 1.06%), power (111.4 mW), sdc, constrained, exceptions and
+the rest passed.
+
+6. Not run
+==========
+
+The flow change of 277c21b, which lifts the test ports' case analysis for
+repair_design, has not run; it needs a further ECO round at least. No
+round has tried the last hold miss. The mutants and coverage checks cannot
+judge the revision while its failing bench run stands. The route stage's
+and the ECO round's peaks (43.5 and 47.6 GB) leave no safe headroom on a
+machine of 47.2 GB without the guard swap.

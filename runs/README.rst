@@ -105,6 +105,9 @@ R16    routed-revision, routing     056b57a     137,911   not timed  58.5%      
 R16    routed-revision, sign-off    056b57a     137,911   -3.9       58.5%       before the ECO round: SIGNOFF FAIL, 20
                                                                                  checks pass; hold -5.2 ps, 48 slew pins,
                                                                                  recovery on hresetn -496.9 ps
+R16    routed-revision, ECO round   056b57a     138,145   +3.7       58.5%       fourth attempt: 761 nets rerouted to 0
+                                                                                 violations; SIGNOFF OPEN, 22 checks pass,
+                                                                                 hold -7.1 ps, 21 slew pins on test_mode
 =====  ===========================  ==========  ========  =========  ==========  ==========================================
 
 The records are named ``<date>-<record>.rst``. R2's sign-off figures are

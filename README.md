@@ -11,22 +11,21 @@ SRAM macros.
 
 ![Layout](runs/gorse_pac_layout.png)
 
-**Status: not signed off.** The RTL is frozen at 056b57a. This revision
-mends the scheduler's order in the handover between the eligibility list and
-the calendar and on equal finish times, the grant rate with more senders
-than the list holds, the request rate of one-pull messages, the clock-gate
-enables that took the asynchronously asserted reset, and the timing of
-`hresetn`. Run R16 routed it from R15's global-route database with no
-violation in 1 h 24 min on twelve threads (`runs/2026-12-26-routed-revision.rst`).
-The sign-off command on that routed block before any ECO round (checkout of
-ef437b5) gave SIGNOFF FAIL with 20 checks passed: setup -3.9 ps at SS on 4
-endpoints, hold -5.2 ps at FF on 5, 48 pins over the slew limit, a
-recovery miss on `hresetn` into the bridge's clk synchronizer and a
-crossing entry for it, the last two mended in the constraints and the
-sign-off configuration since. The clock checks (port registers within 43.8
-ps of the mean, clock slew 32.1 ps), drc, lvs, routing, equivalence, IR
-drop and power passed. The ECO round on it has routed its changed nets to
-no violation twice without writing a final database, and runs again.
+**Status: not signed off (SIGNOFF OPEN).** The RTL is frozen at 056b57a.
+This revision mends the scheduler's order in the handover between the
+eligibility list and the calendar and on equal finish times, the grant rate
+with more senders than the list holds, the request rate of one-pull
+messages, the clock-gate enables that took the asynchronously asserted
+reset, and the timing of `hresetn`. Run R16 routed it with no violation in
+1 h 24 min on twelve threads, and its ECO round wrote the final block
+(`runs/2026-12-26-routed-revision.rst`). The sign-off command on that block
+(`signoff run --record -j 8` on the checkout of b915f30 with the pending
+list of 277c21b) gave SIGNOFF OPEN: 22 checks pass, setup among them
+(+3.7 ps at SS), and every miss stands in `signoff/pending`. Hold misses by
+7.1 ps at FF on one SRAM write-data pin, and 21 pins on the nets behind
+`test_mode` exceed the slew limit (1.358 ns at SS), since the flow's repairs
+took those nets as constant (mended in the flow by 277c21b, not yet run).
+The views of the final block were read back and passed.
 The bench misses four targets, all in the run
 `calendar,wrap,push_order,grant_bursts`: one grant in 2.99 cycles while
 the calendar's senders all fall in one scheduler bank and their restamps
@@ -36,8 +35,8 @@ new senders are pushed to the calendar, grants out of order by up to
 stale when the completion ingest's write-back buffer overflows under
 bursty grants. A grant pause of about 20 cycles while the calendar drains
 is missed too. The coverage and mutants checks cannot judge the revision
-while that run fails (`signoff/pending`). The layout picture is R16's
-routed block (`make picture`).
+while that run fails. The layout picture is R16's final block (`make
+picture`).
 
 ## RTL freeze and outline
 
@@ -84,8 +83,9 @@ function` on the RTL of 056b57a. Placement figures are R4's, on the previous fre
 c999365, at SS with 5% OCV and 35 ps setup uncertainty, from the flow's own
 timing; global-route figures of the present freeze are R11b's, from the
 same timing with global-route parasitics. Routed and sign-off figures are the sign-off command's on R16,
-the routed block of 056b57a before any ECO round, in both modes at every
-corner (`signoff run --record -j 6` on a checkout of ef437b5).
+the final block of 056b57a after its ECO round, in both modes at every
+corner (`signoff run --record -j 8` on the checkout of b915f30), with the
+figures before the round where they differ.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
@@ -107,14 +107,14 @@ corner (`signoff run --record -j 6` on a checkout of ef437b5).
 | Setup slack, global route | about -25 ps | +0.5 ps, TNS 0 on the present freeze (R15); -1.3 ps, TNS -2.4 ps on b5129fc, an earlier state of it (R14); 0.0 ps, TNS 0 on d35f0a3 (R11b: R11's tree database of 9f2933b, global route at e3c26c9); -4.2 ps, TNS -4.7 ps on c999365 (R4c) | R15, R14, R11b |
 | Hold slack, global route | at least 0 | +8.6 ps on the present freeze (R15); +9.7 ps on b5129fc (R14); +8.0 ps on d35f0a3 (R11b); -1.1 ps on c999365 (R4c) | R15, R14, R11b |
 | Global routing overflow | none | none on the present freeze (R15) and on b5129fc (R14), each after 4 extra passes; on d35f0a3 74 units (R10), 25 with the feedthrough led round the scheduler's SRAMs (R11), none once M6 and M7 kept 90% of their capacity (R11b); none on c999365 (R4c, R7) | R15, R14, R11b |
-| Setup slack, routed, func at SS | at least 0 | -3.9 ps on 4 of 39,387 endpoints, TNS -11.5 ps, before the ECO round (R8 on c999365: -37.2 ps) | R16 |
-| Hold slack, routed | at least 0 | -5.2 ps at FF on 5 endpoints into a scheduler slice's write data, +7.7 ps at TT, +13.4 ps at SS, before the ECO round | R16 |
-| Slew | 320 ps | 48 pins over at SS, worst 1.354 ns on the 270 um net of one INVx1, which also carries 79 fF against its 46 fF limit in shift mode; 18 at TT, 11 at FF; before the ECO round | R16 |
+| Setup slack, routed, func at SS | at least 0 | +3.7 ps after the ECO round; -3.9 ps on 4 of 39,387 endpoints before it (R8 on c999365: -37.2 ps) | R16 |
+| Hold slack, routed | at least 0 | **missed**, -7.1 ps at FF on 1 of 39,306 endpoints, the write data of the delay filter's slice SRAM; +16.0 ps at TT, +25.5 ps at SS; -5.2 ps on 5 endpoints before the ECO round | R16 |
+| Slew | 320 ps | **missed**, 21 pins over at SS, worst 1.358 ns on the 270 um net of one INVx1 behind `test_mode`, which also carries 79 fF against its 46 fF limit in shift mode; 18 at TT, 11 at FF (48 at SS before the ECO round) | R16 |
 | Clock slew at the registers | 60 ps | 32.1 ps at TT, none of 18,693 pins over (R8: 65.2 ps) | R16 |
 | Static IR drop | at most 3% per rail | 1.06% (VDD) and 1.58% (VSS) | R16 |
-| Port clock skew | 60.25 ps at SS | 43.8 ps, none of 677 port registers over (R8: 74.3 ps) | R16 |
+| Port clock skew | 60.25 ps at SS | 39.9 ps, none of 677 port registers over (R8: 74.3 ps) | R16 |
 | Output setup, routed | at least 0 | +111.2 ps on `gnt_valid` | R16 |
-| Recovery, routed | at least 0 | -496.9 ps at SS on `hresetn` into the bridge's clk synchronizer, a constraint that began at the 1,250 ps input delay against a 1,205 ps bound; bound mended in 8a942f0, not yet judged | R16 |
+| Recovery, routed | at least 0 | +756.0 ps at SS on `hresetn` into the bridge's clk synchronizer with its own bound (8a942f0); -496.9 ps before, where the path began at the 1,250 ps input delay against a 1,205 ps bound | R16 |
 | DRC, LVS, routing rules | clean | pass | R16 |
 | Workload power | | 111.4 mW at TT on `workload` | R16 |
 | Registers behind clock gates | | 10,001 of 18,506 (54.0%) | R4 synthesis |
@@ -221,12 +221,12 @@ present RTL replaces it.
 
 | Item | State |
 |---|---|
-| Routed runs | R16 routed the present freeze, 056b57a, from R15's global-route database with no violation (1 h 24 min on 12 threads, `runs/2026-12-26-routed-revision.rst`); the sign-off command judged it before any ECO round (figures above). R8 routed the freeze c999365 with no violation in 4 h 45 min on the same pass schedule. The freeze d35f0a3 was placed in R9 to R13 and not routed in detail |
-| Bus plan | `bus_plan.py` fails 11 of 58 items on R16's routed block before the ECO round (R8: 14). The west feedthrough stage counts 257 registers against the plan's 258, and the `ft_mid` segment does not reach `u_feedthrough.east_valid_reg`; neither has been traced. The other nine are layer items: long-segment nets run partly below M4, most of them in `ft_mid` (468 nets, up to 152.7 um on a waypoint net), and a few in `gnt_out`, `cpl_in`, `cpl_centre`, `rate_east_out`, `wb_cross2`, `wb_arrive`, `ft_in` and `ft_out`. The layer items were expected to stay open, since global routing with more capacity withheld on M2 and M3 overflowed (R9). The own scripts' other checks pass on R16: cells (SLVT 2.2% of 137,911), floorplan, scan shift (17 chains, 18,686 scan flops, longest 1,163) and the four-state reset check |
-| ECO round | not completed. On R16's routed block (12 threads, C library allocator) the round buffers 8 slew nets (11 buffers), resizes 187 cells for setup (180 of them to a faster Vt), inserts 214 hold buffers and reroutes 761 nets. Its first attempt stopped 21 minutes into its first pass on a register's D pin without an access point (DRT-1231), and the retry, which routed only what was still unrouted, left 240 nets broken (DRT-0206). The second attempt, with that register's nets cleared up front and a retry that clears every net the round was routing, routed to no violation after six passes (3,985 after its first pass in clips of 14 GCells) and then failed the final placement check on the one-site padding kept on new cells (3,778 held neighbours, DPL-0033), before it wrote its database. The padding is now taken off after legalization. Under jemalloc the round stopped with a segmentation fault at its first buffer insertion on R8's block, so it runs under the C library's allocator |
+| Routed runs | R16 routed the present freeze, 056b57a, from R15's global-route database with no violation (1 h 24 min on 12 threads), and its ECO round wrote the final block, which the sign-off command found OPEN (`runs/2026-12-26-routed-revision.rst`). R8 routed the freeze c999365 with no violation in 4 h 45 min on the same pass schedule |
+| Bus plan | `bus_plan.py` fails 11 of 58 items on R16's final block, as before its ECO round (R8: 14). The west feedthrough stage counts 257 registers against the plan's 258, and the `ft_mid` segment does not reach `u_feedthrough.east_valid_reg`; neither has been traced. The other nine are layer items: long-segment nets run partly below M4, most of them in `ft_mid` (467 nets, up to 152.7 um on a waypoint net), and a few in `gnt_out`, `cpl_in`, `cpl_centre`, `rate_east_out`, `wb_cross2`, `wb_arrive`, `ft_in` and `ft_out`. The layer items were expected to stay open, since global routing with more capacity withheld on M2 and M3 overflowed (R9). The own scripts' other checks pass on R16's final block: cells (SLVT 2.3% of 138,145), floorplan, scan shift (17 chains, 18,686 scan flops, longest 1,163) and the four-state reset check |
+| ECO round | completed on R16 in its fourth attempt (12 threads, C library allocator, 4,149 s): 11 buffers on 8 slew nets, 187 cells resized for setup (180 to a faster Vt), 214 hold buffers, 761 nets rerouted to no violation after six passes. The first attempt stopped at a register's D pin without an access point (DRT-1231), whose error carries only its code; its retry, which routed only what was still unrouted, broke 240 nets (DRT-0206); the third failed the final placement check on the one-site padding kept on new cells (3,778 neighbours). The retry now reads the pin from the router's messages and clears every net the round was routing, the stopping register is cleared up front, and the padding is taken off after legalization. The round left the nets behind `test_mode` unrepaired and one hold miss of 7.1 ps at FF. Under jemalloc the round stopped with a segmentation fault at its first buffer insertion on R8's block, so it runs under the C library's allocator
 | Router memory and time | R16's route stage: 43.5 GB peak on 12 threads, 45.0 GB in use on the 47.2 GB machine. The ECO round keeps its first pass's memory under the C library's allocator (27.8 GB resident after it) and peaked at 46.4 GB in its first marker pass, with 5 GB in a 32 GB swap file switched on as a guard, which no committed file makes. Neither has safe headroom on a machine of this size |
-| Hold | R16 met hold at global route (+8.6 ps) and missed it by 5.2 ps at FF after detailed routing on 5 endpoints, before the ECO round. R15's tree stage inserted 8,547 hold buffers against R14's 4,756. A count of the cells that each chain of hold buffers ends on in R15's tree database gives 1,122 register D pins, 933 scan inputs, 630 macro write-data pins and 37 macro address pins, the rest being combinational inputs upstream of endpoints; the worst endpoint before repair was `u_ahb_reset_sync.stage_reg/RESETN` at -144.1 ps, the removal check of `hresetn` with its 0 ps minimum input delay. The rise from R14 is not traced further |
-| Clock slew | 32.1 ps at TT on R16, none of 18,693 register pins over 60 ps, before the ECO round (R8: 65.2 ps on 5 pins of one leaf) |
+| Hold | R16 met hold at global route (+8.6 ps), missed it by 5.2 ps at FF on 5 endpoints after detailed routing, and by 7.1 ps on one SRAM write-data pin after the ECO round, whose hold repair had cleared the others. R15's tree stage inserted 8,547 hold buffers against R14's 4,756. A count of the cells that each chain of hold buffers ends on in R15's tree database gives 1,122 register D pins, 933 scan inputs, 630 macro write-data pins and 37 macro address pins, the rest being combinational inputs upstream of endpoints; the worst endpoint before repair was `u_ahb_reset_sync.stage_reg/RESETN` at -144.1 ps, the removal check of `hresetn` with its 0 ps minimum input delay. The rise from R14 is not traced further |
+| Clock slew | 32.1 ps at TT on R16's final block, none of 18,693 register pins over 60 ps (R8: 65.2 ps on 5 pins of one leaf) |
 | Workload power with the gates | 111.4 mW on R16 and 110.8 mW on R8 (sign-off command's power check at TT from a bench activity run without cell delays, SRAM power only as Liberty states it) against R3's 126.1 mW before the gates; the runs differ in more than the gates, so the saving is not the gates' alone |
 | Request rate while the calendar's push queue is full | one request in 5.8 cycles in each of the two push bursts of the `calendar` run on 056b57a (192 activations in 1,105 and 1,104 cycles), against one in two; 595 and 826 cycles on d35f0a3. All the burst's senders fall in scheduler bank 0, whose single-port slice memory takes a weight read and a calendar push (three cycles) for each activation and a push and a pop for each restamp, so serves and activations alternate in a six-cycle pattern; the faster heavy phase before the burst (426fcbc) leaves the light senders' stamps on the list's last key, so every restamp passes the calendar. The bench fails it in `calendar,wrap,push_order,grant_bursts` |
 | Grant rate beyond the list | missed in two cases (Interface Specification, section 2.2): 2.99 cycles a grant in the `calendar` run's one-bank phase, where each grant needs a push read, a push write-back and a pop read of one single-port slice memory, and a pause of about 20 cycles whenever the calendar drains into an uncrowded list. `calendar,wrap,push_order,grant_bursts` fails on the first, and the coverage and mutants checks, which need every run to pass, cannot judge the revision (`signoff/pending`) |
