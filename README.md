@@ -185,9 +185,10 @@ missed because global placement of the synthesized cells takes about half
 of it, and the model and check tests, whose bench builds for the skewed
 burst, the 64-entry list, the push-order and grant-burst misses and the
 gate check are among them, take another quarter. The commits after
-dbd319d change the ECO round, which CI does not run, the documents, the
-run records and `signoff/pending`, whose bench rows CI's verdict reads
-unchanged. The proofs of `make formal` (12 to 14 minutes) are not part of
+dbd319d change the ECO round and the place and global-route repairs,
+which CI does not run, add a procedure to the flow library that CI's
+stages read but do not call, and change the documents, the run records
+and `signoff/pending`, whose bench rows CI's verdict reads unchanged. The proofs of `make formal` (12 to 14 minutes) are not part of
 CI.
 
 `build/` holds every result and can be removed at any time. Each stage
