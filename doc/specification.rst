@@ -367,6 +367,11 @@ landed. The slot test is registered, so a pop may follow it by one cycle. A
 refill that then finds the list full, and whose slot does not precede the
 last entry's, goes back to its slot.
 
+The refills in flight form a ring of six entries in pop order. A pop takes
+the tail, the descriptor reads go out from the oldest entry not yet read,
+and the former takes the head. The reads land in the order they go out, so
+the refills reach the former in the calendar's order.
+
 The calendar orders senders only by slot, and the last pushed first within a
 slot, so the order is exact only once it is empty. When the backlog falls
 to ``LIST_DEPTH`` or fewer, a short list spans less than a slot, and a
@@ -497,6 +502,8 @@ Assertion              Checks
 ``opq_room``           the operation queue never holds more than its 8 entries
 ``park_in_order``      no park is served while park 0 is complete with an earlier stamp
 ``sources_apart``      restamp, park take and former take never share a cycle
+``refill_tail``        a pop finds the refill ring's tail free
+``refill_head``        the refill ring's head has landed whenever any refill has
 =====================  ===============================================================================
 
 3.3.2 Clock gates of the scheduler
@@ -744,9 +751,14 @@ The outstanding table has four banks, selected by slot[1:0], each with a free
 list threaded through its free entries and a few free ids cached in flops.
 The pacer takes ids from the banks in turn. The write-back of a grant's entry
 arrives at the west edge a fixed number of cycles after the grant's transfer
-and waits in a four-entry buffer for a slot in which the completion does not
-use its bank. The sweep reads the table in idle cycles and frees entries older
-than ``TIMEOUT``.
+and waits in an eight-entry buffer for a slot in which the completion does not
+use its bank. Write-backs come with the grants and cannot wait, so from five
+entries on no completion is launched. The completion launched in the cycle
+before holds its bank for the next two cycles, and each of them takes at most
+one arrival; after that a write-back leaves every cycle. The buffer therefore
+holds at most seven entries, which an assertion checks in simulation. The
+sweep reads the table in idle cycles and frees entries older than
+``TIMEOUT``.
 
 
 The banks that the completion's read and free hold, and the banks that a

@@ -48,7 +48,10 @@ module gpac_cpl_ingest
   localparam int INPUT_DEPTH   = 4;
   localparam int SAMPLE_DEPTH  = 3;
   localparam int CACHE_DEPTH   = 2;
-  localparam int WB_DEPTH      = 4;
+  localparam int WB_DEPTH      = 8;
+  localparam int WB_CNT_W      = $clog2(WB_DEPTH + 1);
+  localparam int WB_IDX_W      = $clog2(WB_DEPTH);
+  localparam int WB_FULL       = WB_DEPTH - 3;
   localparam int WB_HOLD_AGE   = 12;
   localparam int WB_LIMIT      = WB_HOLD_AGE + 6;
   localparam int SWEEP_PERIOD  = 12;
@@ -208,7 +211,8 @@ module gpac_cpl_ingest
 
   // Write-back buffer, oldest first
   writeback_t         wb_entry [WB_DEPTH];
-  logic [2:0]         wb_count;
+  logic [WB_CNT_W-1:0] wb_count;
+  logic               wb_full_q;
 
   // Sweep
   logic [3:0]         sweep_timer;
@@ -245,7 +249,7 @@ module gpac_cpl_ingest
     cand_valid  = (buffer_count != 0) || in_valid;
     cand_cpl    = (buffer_count != 0) ? buffer_cpl[0] : in_cpl;
     sample_room = (3'(queue_count) + 3'(c2_valid) + 3'(c3_valid) + 3'd1) <= 3'(SAMPLE_DEPTH);
-    launch      = cand_valid && !c1_valid && !init_busy && sample_room
+    launch      = cand_valid && !c1_valid && !init_busy && sample_room && !wb_full_q
                   && !hold_q[cand_cpl.slot[BANK_W-1:0]];
     buffer_pop  = launch && (buffer_count != 0);
     buffer_push = in_valid && !(launch && (buffer_count == 0));
@@ -379,7 +383,7 @@ module gpac_cpl_ingest
 
   // Write-back: oldest entry whose bank is free
   logic                wb_go;
-  logic [1:0]          wb_index;
+  logic [WB_IDX_W-1:0] wb_index;
   writeback_t          wb_pick;
   logic [BANKS-1:0]    wb_take;
 
@@ -387,7 +391,7 @@ module gpac_cpl_ingest
     logic [WB_DEPTH-1:0] open;
     logic [WB_DEPTH-1:0] first;
     for (int i = 0; i < WB_DEPTH; i++) begin
-      open[i] = !init_busy && (3'(i) < wb_count) && !bank_cpl[wb_entry[i].slot[BANK_W-1:0]];
+      open[i] = !init_busy && (WB_CNT_W'(i) < wb_count) && !bank_cpl[wb_entry[i].slot[BANK_W-1:0]];
     end
     first    = open & ~(open - 1'b1);
     wb_go    = open != 0;
@@ -395,7 +399,7 @@ module gpac_cpl_ingest
     wb_pick  = '0;
     for (int i = 0; i < WB_DEPTH; i++) begin
       if (first[i]) begin
-        wb_index = 2'(i);
+        wb_index = WB_IDX_W'(i);
       end
       wb_pick = wb_pick | ({$bits(writeback_t){first[i]}} & wb_entry[i]);
     end
@@ -878,7 +882,7 @@ module gpac_cpl_ingest
   // ====================================================================
   writeback_t          wb_arrival;
   writeback_t          wb_next [WB_DEPTH];
-  logic [2:0]          wb_count_next;
+  logic [WB_CNT_W-1:0] wb_count_next;
 
   always_comb begin
     wb_arrival.slot   = wb_id[SLOT_W-1:0];
@@ -889,7 +893,7 @@ module gpac_cpl_ingest
 
     // Close the gap left by the written entry, then append
     for (int i = 0; i < WB_DEPTH; i++) begin
-      if (wb_go && (2'(i) >= wb_index) && (i < WB_DEPTH - 1)) begin
+      if (wb_go && (WB_IDX_W'(i) >= wb_index) && (i < WB_DEPTH - 1)) begin
         wb_next[i] = wb_entry[i+1];
       end else begin
         wb_next[i] = wb_entry[i];
@@ -898,18 +902,26 @@ module gpac_cpl_ingest
         wb_next[i].age = wb_next[i].age + 1'b1;
       end
     end
-    wb_count_next = wb_count - 3'(wb_go);
+    wb_count_next = wb_count - WB_CNT_W'(wb_go);
     if (wb_valid) begin
-      wb_next[2'(wb_count_next)] = wb_arrival;
+      wb_next[WB_IDX_W'(wb_count_next)] = wb_arrival;
       wb_count_next              = wb_count_next + 1'b1;
     end
   end
 
+  // Write-backs come with the grants and cannot wait, so completions
+  // give way before the buffer fills. From WB_FULL entries on, no
+  // completion is launched. The one launched in the cycle before holds
+  // its bank for the next two cycles, and each takes at most one
+  // arrival; from then on a write-back leaves every cycle. The buffer
+  // therefore holds at most WB_FULL + 2 entries.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      wb_count <= '0;
+      wb_count  <= '0;
+      wb_full_q <= 1'b0;
     end else begin
-      wb_count <= wb_count_next;
+      wb_count  <= wb_count_next;
+      wb_full_q <= wb_count_next >= WB_CNT_W'(WB_FULL);
     end
   end
 
@@ -1029,12 +1041,12 @@ module gpac_cpl_ingest
     end else begin
       for (int b = 0; b < BANKS; b++) begin
         logic       old;
-        logic [2:0] pile;
+        logic [WB_CNT_W-1:0] pile;
         logic       starve;
         old  = 1'b0;
         pile = '0;
         for (int i = 0; i < WB_DEPTH; i++) begin
-          if ((3'(i) < wb_count) && (wb_entry[i].slot[BANK_W-1:0] == BANK_W'(b))) begin
+          if ((WB_CNT_W'(i) < wb_count) && (wb_entry[i].slot[BANK_W-1:0] == BANK_W'(b))) begin
             pile = pile + 1'b1;
             if (wb_entry[i].age >= 5'(WB_HOLD_AGE)) begin
               old = 1'b1;
@@ -1044,7 +1056,7 @@ module gpac_cpl_ingest
         starve = !id_valid_q && (cache_count[0] == 0) && (cache_count[1] == 0)
                  && (cache_count[2] == 0) && (cache_count[3] == 0)
                  && !pop_issue_q[b] && (free_count[b] != 0);
-        hold_q[b] <= old || (pile >= 3'd2) || (sweep_debt[b] == 2'd3) || starve;
+        hold_q[b] <= old || (pile >= WB_CNT_W'(2)) || (sweep_debt[b] == 2'd3) || starve;
       end
     end
   end
@@ -1061,8 +1073,12 @@ module gpac_cpl_ingest
     else $error("write-back waited past its bound");
 
   assert property (@(posedge clk) disable iff (!rst_n)
-                   !(wb_valid && (wb_count == 3'(WB_DEPTH)) && !wb_go))
+                   !(wb_valid && (wb_count == WB_CNT_W'(WB_DEPTH)) && !wb_go))
     else $error("write-back buffer overflow");
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   wb_count <= WB_CNT_W'(WB_FULL + 2))
+    else $error("write-back buffer past its bound");
 
   assert property (@(posedge clk) disable iff (!rst_n)
                    !(c1_valid && c2_valid))

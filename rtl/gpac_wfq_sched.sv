@@ -1014,6 +1014,9 @@ module gpac_wfq_sched
   logic [2:0]          rf_free_idx;
   logic                rf_pick;
   logic [2:0]          rf_pick_idx;
+  logic [2:0]          rf_tail;
+  logic [2:0]          rf_head;
+  logic [2:0]          rf_rdp;
 
   logic                rf_valid_next [REFILL_N];
 
@@ -1026,21 +1029,40 @@ module gpac_wfq_sched
     end
   end
 
+  // The entries form a ring in pop order: a pop takes the tail, the
+  // descriptor reads go out from rf_rdp and the former takes the head.
+  // Reads land in the order they go out, so the head is the oldest entry
+  // and has landed whenever any entry has, and refills reach the former
+  // in the calendar's order.
+  function automatic logic [2:0] rf_step(input logic [2:0] i);
+    return (i == 3'(REFILL_N - 1)) ? 3'd0 : i + 3'd1;
+  endfunction
+
   always_comb begin
-    rf_count    = '0;
-    rf_free     = 1'b0;
-    rf_free_idx = '0;
-    rf_pick     = 1'b0;
-    rf_pick_idx = '0;
-    for (int i = REFILL_N - 1; i >= 0; i--) begin
+    rf_count = '0;
+    for (int i = 0; i < REFILL_N; i++) begin
       rf_count = rf_count + 3'(rf_valid[i]);
-      if (!rf_valid[i]) begin
-        rf_free     = 1'b1;
-        rf_free_idx = 3'(i);
+    end
+    rf_free     = !rf_valid[rf_tail];
+    rf_free_idx = rf_tail;
+    rf_pick     = rf_valid[rf_head] & rf_landed[rf_head];
+    rf_pick_idx = rf_head;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rf_tail <= '0;
+      rf_head <= '0;
+      rf_rdp  <= '0;
+    end else begin
+      if (pop_now | pop_bypass) begin
+        rf_tail <= rf_step(rf_tail);
       end
-      if (rf_valid[i] & rf_landed[i]) begin
-        rf_pick     = 1'b1;
-        rf_pick_idx = 3'(i);
+      if (fm_take_refill) begin
+        rf_head <= rf_step(rf_head);
+      end
+      if (port_refill) begin
+        rf_rdp <= rf_step(rf_rdp);
       end
     end
   end
@@ -1110,16 +1132,8 @@ module gpac_wfq_sched
   logic              rf_rd_pick;
   logic [2:0]        rf_rd_idx;
 
-  always_comb begin
-    rf_rd_pick = 1'b0;
-    rf_rd_idx  = '0;
-    for (int i = REFILL_N - 1; i >= 0; i--) begin
-      if (rf_valid[i] & rf_read[i]) begin
-        rf_rd_pick = 1'b1;
-        rf_rd_idx  = 3'(i);
-      end
-    end
-  end
+  assign rf_rd_pick = rf_valid[rf_rdp] & rf_read[rf_rdp];
+  assign rf_rd_idx  = rf_rdp;
 
   // Parks start in the cycle after a serve, chain reads in serve cycles
   always_comb begin
@@ -2824,6 +2838,23 @@ module gpac_wfq_sched
 
   head_as_queue : assert property (@(posedge clk) disable iff (!rst_n)
     (push_count != '0) |-> (push_head == push_fifo[push_rd]));
+
+  // A pop always finds the ring's tail free, and no entry lands while an
+  // older one waits for its word
+  logic rf_any_landed;
+
+  always_comb begin
+    rf_any_landed = 1'b0;
+    for (int i = 0; i < REFILL_N; i++) begin
+      rf_any_landed = rf_any_landed | (rf_valid[i] & rf_landed[i]);
+    end
+  end
+
+  refill_tail : assert property (@(posedge clk) disable iff (!rst_n)
+    (pop_now | pop_bypass) |-> rf_free);
+
+  refill_head : assert property (@(posedge clk) disable iff (!rst_n)
+    rf_any_landed |-> rf_pick);
 
   // Insert and first push sources never meet
   sources_apart : assert property (@(posedge clk) disable iff (!rst_n)
