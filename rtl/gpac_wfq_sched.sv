@@ -1049,24 +1049,6 @@ module gpac_wfq_sched
     rf_pick_idx = rf_head;
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      rf_tail <= '0;
-      rf_head <= '0;
-      rf_rdp  <= '0;
-    end else begin
-      if (pop_now | pop_bypass) begin
-        rf_tail <= rf_step(rf_tail);
-      end
-      if (fm_take_refill) begin
-        rf_head <= rf_step(rf_head);
-      end
-      if (port_refill) begin
-        rf_rdp <= rf_step(rf_rdp);
-      end
-    end
-  end
-
   // Former input: refills and activations take turns when both wait
   logic                fm_act_turn;
   logic                fm_pick_act;
@@ -2134,6 +2116,25 @@ module gpac_wfq_sched
       end else if (push_go & push_cal_read & (push_slot[0] == 1'(b))) begin
         cl_ce[b]   = 1'b1;
         cl_addr[b] = push_slot[8:1];
+      end
+    end
+  end
+
+  // Refill ring pointers
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rf_tail <= '0;
+      rf_head <= '0;
+      rf_rdp  <= '0;
+    end else begin
+      if (pop_now | pop_bypass) begin
+        rf_tail <= rf_step(rf_tail);
+      end
+      if (fm_take_refill) begin
+        rf_head <= rf_step(rf_head);
+      end
+      if (port_refill) begin
+        rf_rdp <= rf_step(rf_rdp);
       end
     end
   end
