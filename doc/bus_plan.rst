@@ -212,9 +212,14 @@ The feedthrough has the two stations below. The neighbour samples
 ====  ============  ================================================================  =====  =======================
 Edge  Station       Registers                                                         Count  Place
 ====  ============  ================================================================  =====  =======================
-0     ``ft_west``   ``u_feedthrough.west_data[*]``, ``u_feedthrough.west_valid``      258    within 20 um of its pin
-1     ``ft_east``   ``ft_out_data[*]``, ``u_feedthrough.east_valid``                  258    within 20 um of its pin
+0     ``ft_west``   ``u_feedthrough.g_slice[*].west_data[*]``,                        258    within 20 um of its pin
+                    ``u_feedthrough.g_slice[0].u_east_gate.enable``
+1     ``ft_east``   ``u_feedthrough.g_slice[*].east_data_n[*]``,                      258    within 20 um of its pin
+                    ``u_feedthrough.east_valid``
 ====  ============  ================================================================  =====  =======================
+
+Synthesis names the west valid register after the enable of the first
+slice's east clock gate, which the register drives through an inverter.
 
 4. Segments
 ===========
@@ -345,8 +350,9 @@ tables of section 6. ``make own-checks`` runs it on the final database.
 With ``--doc`` and ``--run`` it also writes its tables into section 6 of
 this document. It fails on any of the following.
 
-* A station has more or fewer registers than the plan gives, or one of its
-  registers is farther from its pin than its limit.
+* A station has more or fewer registers than the plan gives, one of its
+  register names matches no register, or one of its registers is farther
+  from its pin than its limit.
 * A segment has no path, a start that reaches no end, an end that no
   start reaches, through repeaters and at most its logic cells, or a
   repeater on its way whose output has no load.

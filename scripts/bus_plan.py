@@ -43,8 +43,9 @@ class Station:
     edge: int | None
     count: int
     pins_um: float | None
-    names: re.Pattern
+    names: list
     registers: set = field(default_factory=set)
+    unmatched: list = field(default_factory=list)
     pin_distance: dict = field(default_factory=dict)
 
 
@@ -81,7 +82,7 @@ def read_plan(path):
                 if name in stations:
                     raise ValueError
                 stations[name] = Station(name, path_name, None if edge == "-" else int(edge), int(count),
-                                         None if pins_um == "-" else float(pins_um), matcher(words[6:]))
+                                         None if pins_um == "-" else float(pins_um), words[6:])
             elif words[0] == "segment" and len(words) >= 7:
                 name, _, source, sink, gates = words[1:6]
                 segments.append(Segment(name, source, sink, int(gates), set(words[6:])))
@@ -359,9 +360,14 @@ def trace(design, stations, segment):
 
 def prepare(design, plan_path):
     limits, stations, segments, chain_list = read_plan(plan_path)
+    registers = [(name, name.replace("\\", "")) for name in design.insts if design.register(name)]
     for station in stations.values():
-        station.registers = {name for name in design.insts
-                             if design.register(name) and station.names.match(name.replace("\\", ""))}
+        for word in station.names:
+            names = matcher([word])
+            found = {name for name, plain in registers if names.match(plain)}
+            if not found:
+                station.unmatched.append(word)
+            station.registers |= found
     for segment in segments:
         trace(design, stations, segment)
     return limits, stations, segments, chain_list
@@ -389,7 +395,8 @@ def check(design, limits, stations, segments, chain_list):
 
     for station in stations.values():
         count = len(station.registers)
-        item(f"registers of {station.name}", station.count, count, count == station.count)
+        found = f"{count}, none named {' '.join(station.unmatched)}" if station.unmatched else count
+        item(f"registers of {station.name}", station.count, found, count == station.count and not station.unmatched)
         if station.pins_um is not None:
             far = [name for name in station.registers if station.pin_distance.get(name, 1e9) > station.pins_um]
             worst = max(station.pin_distance.values(), default=0.0)

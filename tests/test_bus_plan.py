@@ -80,6 +80,36 @@ def test_missing_station_fails(tmp_path):
     assert "chain writeback: plan edges 0 to 4, found broken at wb_station1 to wb_station2" in result.stdout
 
 
+# West valid under the name of the gate enable that it drives
+def test_renamed_valid_register_fails(tmp_path):
+    renamed = "u_feedthrough.u_east_gate.enable_reg"
+    design = edited(tmp_path, lambda lines: [line.replace("u_feedthrough.west_valid_reg", renamed) for line in lines])
+    plan = tmp_path / "plan.txt"
+    west = "station  ft_west        feedthrough  0     2      20    u_feedthrough.west_"
+    plan.write_text(PLAN.read_text().replace(west + "*_reg", west + "data_*_reg u_feedthrough.west_valid_reg"))
+    result = bus_plan(tmp_path, "--extract", design, plan=plan)
+    assert result.returncode == 1
+    assert "registers of ft_west: plan 2, found 1, none named u_feedthrough.west_valid_reg" in result.stdout
+    assert "segment ft_mid: plan ft_west to ft_east, found 1 ends not reached, first u_feedthrough.east_valid_reg" \
+        in result.stdout
+
+    plan.write_text(PLAN.read_text().replace(west + "*_reg", west + "data_*_reg " + renamed))
+    result = bus_plan(tmp_path, "--extract", design, plan=plan)
+    assert result.returncode == 0, result.stdout
+    assert "BUS_PLAN PASS 42 plan items met" in result.stdout
+
+
+# A name that matches nothing fails even when the count comes out right
+def test_unmatched_register_name_fails(tmp_path):
+    plan = tmp_path / "plan.txt"
+    west = "u_feedthrough.west_*_reg"
+    plan.write_text(PLAN.read_text().replace(west, west + " u_feedthrough.west_ready_reg"))
+    result = bus_plan(tmp_path, "--extract", str(CASE / "extract.txt"), plan=plan)
+    assert result.returncode == 1
+    assert "BUS_PLAN FAIL 1 of 42 plan items missed: registers of ft_west: plan 2, found 2, " \
+           "none named u_feedthrough.west_ready_reg" in result.stdout
+
+
 def test_unread_line_fails(tmp_path):
     design = edited(tmp_path, lambda lines: lines[:-1] + ["wire ft_west_q M6", "end"])
     result = bus_plan(tmp_path, "--extract", design)
