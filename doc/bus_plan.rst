@@ -196,7 +196,7 @@ Edge  Station           Registers                                               
 1     ``wb_station1``   ``u_writeback_station.stage[0][*]``                               27     station
 2     ``wb_station2``   ``u_writeback_station.stage[1][*]``                               27     station
 3     ``wb_station3``   ``u_writeback_station.stage[2][*]``, ``u_cpl_ingest.wb_valid``    27     station
-4     ``wb_buffer``     ``u_cpl_ingest.wb_entry[*]``, ``u_cpl_ingest.wb_count[*]``        195    ingest
+4     ``wb_buffer``     ``u_cpl_ingest.wb_entry[*]``, ``u_cpl_ingest.wb_count[*]``        388    ingest
 ====  ================  ================================================================  =====  ==================
 
 The three stations cut the crossing from the pacer (planned at x 289 to

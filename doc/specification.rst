@@ -245,12 +245,12 @@ The registers that stay on the free clock are given below with their reason.
 =====================  =========  =====================================================================
 Module                 Registers  Reason
 =====================  =========  =====================================================================
-``gpac_cpl_ingest``    331        load every cycle: time base, second and third lookup stages,
+``gpac_cpl_ingest``    523        load every cycle: time base, second and third lookup stages,
                                   write-back buffer (it shifts and ages every cycle), sweep second stage
 ``gpac_cpl_ingest``    64         free-list heads and sweep rows: synchronous reset, and an enable from
                                   the tag match on the table output or the sweep read choice of the
                                   same cycle; they keep their multiplexers
-``gpac_cpl_ingest``    105        valid, count, turn and busy flags with synchronous reset
+``gpac_cpl_ingest``    107        valid, count, turn and busy flags with synchronous reset
 ``gpac_delay_filter``  759        read, merge and result stages, loaded every cycle
 ``gpac_delay_filter``  18         valid, history and readout state with synchronous reset, and the
                                   2-bit readout lane, which costs less as a multiplexer than a gate
@@ -523,7 +523,7 @@ push queue, 16 x 54                   864        32     entry under the write po
 push in flight                        67         3      a push can start
 operation queue, 8 x 21               168        8      restamp done into the entry under the write pointer
 read-ahead buffer, 8 x 60             480        16     landing into the entry
-refill entries, 6 x 60                360        12     pop into the free entry
+refill entries, 6 x 60                360        12     pop into the entry at the ring's tail
 refill words, 6 x 64                  384        12     refill word landing for the entry
 parks at the park, 3 x 77             231        9      park into the free entry
 parks at the landing, 3 x 52          156        6      park or landing of the entry
