@@ -186,12 +186,23 @@ behind ``test_mode``). drc, lvs, routing, equiv, rtl, crossings, clocks,
 ir (1.58% and 1.06%), power (111.4 mW), sdc, constrained, exceptions and
 the rest passed.
 
-6. Not run
+6. ECO round with the test ports' case analysis lifted
+======================================================
+
+The round ran once more on R16's finished block with 277c21b, in a copy
+of the build with the stage stamps renewed by hand (``make eco
+THREADS=12`` on the checkout of 02931b9, 4,684 s, beside R17's first
+stages). repair_design found 10 slew violations (8 before) and inserted
+16 buffers on 10 nets; setup repair resized 187 cells and hold repair
+inserted 214 buffers, as before, and the route ended with no violation
+after six passes (45.7 GB peak). The flow's own timing of that block:
+setup -4.7 ps, TNS -4.7 ps, hold -4.9 ps. The sign-off command did not
+judge it, since R17 lays out the RTL that follows.
+
+7. Not run
 ==========
 
-The flow change of 277c21b, which lifts the test ports' case analysis for
-repair_design, has not run; it needs a further ECO round at least. No
-round has tried the last hold miss. The mutants and coverage checks cannot
-judge the revision while its failing bench run stands. The route stage's
+The mutants and coverage checks cannot judge the revision while its
+failing bench run stands. The route stage's
 and the ECO round's peaks (43.5 and 47.6 GB) leave no safe headroom on a
 machine of 47.2 GB without the guard swap.

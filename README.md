@@ -40,12 +40,14 @@ picture`).
 
 ## RTL freeze and outline
 
-The RTL is frozen at 056b57a. Each change has a reason from a report, a
-review or a failing test. The first five rows are those of 056b57a, the
-others those of d35f0a3 and c999365:
+The RTL is frozen at 8710f6d. Each change has a reason from a report, a
+review or a failing test. The first two rows are those of 8710f6d, the next
+five those of 056b57a, the others those of d35f0a3 and c999365:
 
 | Change | Reason |
 |---|---|
+| The scheduler's six refills in flight form a ring in pop order: a pop takes the tail, descriptor reads go out in order and the former takes the head | the former took the lowest-numbered landed entry, so refills popped from later calendar slots overtook older ones while V ran on (bench `push_order`: 1,040 of 2,816 grants out of order, a lead of 84,992 units against one slot width) |
+| The completion ingest's write-back buffer has eight entries, and no completion is launched while it holds five or more, which bounds it at seven | with grants in bursts and completions for one outstanding-table bank only, the four-entry buffer overflowed (bench `grant_bursts`: 58 overflows, 158 of 2,689 completions counted stale) |
 | With the list empty, an activation or a park is served only while the calendar, its push queue and the refills in flight are empty; while every backlogged sender fits in the list, a stamp takes a free place when its slot is not later than the last entry's, and no serve is made until the calendar has drained | senders waited in calendar slot 0 while V ran past them (bench `starve`), and after the backlog fell to 16 senders they were still served out of exact order (bench `handover`) |
 | Each list entry carries a mark bit per park, and the park order is registered, so equal finish times go to the earlier stamp and the earliest complete park is the candidate | a parked sender lost a tie to a list entry stamped after it (bench `tie`, 54 of 793 grants out of order) |
 | The request queue finishes a request from a held register, spreads a burst's descriptors over the four banks from a pseudo-random start, and takes a scheduler operation into a second bank-queue slot; a serve waits only for a full operation queue | one-pull messages from 16 senders gave one request in 2.24 cycles (bench `one_pull`), and 128 senders in both banks one grant in 3.00 (bench `bank_rate`) |
