@@ -102,8 +102,8 @@ figures before the round where they differ.
 | Completion-to-grant loop | at most 19 cycles | 17 cycles | `loop` |
 | Feedthrough latency | exactly 2 cycles | 2 cycles | `feedthrough`, `workload` |
 | Weighted fair order | exact up to 32 senders, one slot width beyond | every grant of every run within it; a tie between a refill and a list entry goes to the list whatever the stamp order, which the bench does not provoke (Block Specification, section 3.3.1) | all runs |
-| Mutants caught | 85% of 30, 70% of 20 in control | not judged on 056b57a, since `calendar,wrap,push_order,grant_bursts` fails; in a copy of 710df70 (the RTL of abb577f) outside the project with that run replaced by `wrap` alone, both bars passed, with 25 of 30 (83.3%) and 19 of 20 (95.0%) by the top-level bench alone, which binds at a release; survivors 0 (the free-place insert rule inverted, since caught by `skew_burst` in the run `random,skew_burst`), 6, 11 (a clock gate's test pin stuck at 1), 19 and 105 (the park order not recorded, caught by no run); 29 of 30 and 20 of 20 on d35f0a3 | `make function` |
-| Coverage | 90% of lines and branches | not judged on 056b57a, since `calendar,wrap,push_order,grant_bursts` fails; 99.5% of lines and 98.2% of branches in the same copy; 99.6% and 98.5% on d35f0a3 | `make function` |
+| Mutants caught | 85% of 30, 70% of 20 in control | not judged on 8710f6d, since `calendar,wrap,push_order,grant_bursts` fails; in a copy of 8710f6d outside the project with that run replaced by `wrap,push_order,grant_bursts` (the command's run, 1,360 s on three jobs), 27 of 30 (90.0%) and 19 of 20 (95.0%) by the top-level bench alone, which binds at a release; survivors 6 and 19 (proved invisible at their unit's ports by `make formal`), 11 (a clock gate's test pin stuck at 1) and 105 (the park order not recorded, caught by no run) | `make function`, copy |
+| Coverage | 90% of lines and branches | not judged on 8710f6d, since `calendar,wrap,push_order,grant_bursts` fails; 99.5% of lines and 98.3% of branches in the same copy; 99.6% and 98.5% on d35f0a3 | `make function`, copy |
 | Setup slack, placed, func at SS | about -60 ps before the tree | -7.4 ps, TNS -0.26 ns | R4 |
 | Setup slack, after the clock tree | | -7.4 ps, TNS -0.07 ns | R4 |
 | Setup slack, global route | about -25 ps | +0.5 ps, TNS 0 on the present freeze (R15); -1.3 ps, TNS -2.4 ps on b5129fc, an earlier state of it (R14); 0.0 ps, TNS 0 on d35f0a3 (R11b: R11's tree database of 9f2933b, global route at e3c26c9); -4.2 ps, TNS -4.7 ps on c999365 (R4c) | R15, R14, R11b |
