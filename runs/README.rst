@@ -108,6 +108,19 @@ R16    routed-revision, sign-off    056b57a     137,911   -3.9       58.5%      
 R16    routed-revision, ECO round   056b57a     138,145   +3.7       58.5%       fourth attempt: 761 nets rerouted to 0
                                                                                  violations; SIGNOFF OPEN, 22 checks pass,
                                                                                  hold -7.1 ps, 21 slew pins on test_mode
+R16    routed-revision, ECO round   056b57a     138,150   -4.7       58.5%       again with test_mode's case analysis
+                                                                                 lifted: 10 slew nets buffered, hold -4.9 ps
+                                                                                 by the flow's timing; not judged
+R17    refill-ring, placement       8710f6d     128,831   -28.8      56.4%       refill ring, write-back bound; worst path
+                                                                                 into ``fits_q``
+R17    refill-ring, clock tree      8710f6d     141,650   -141.8     not kept    hold buffers on descriptor write-data
+                                                                                 paths; 5,514 hold buffers
+R17    refill-ring, global route    8710f6d     142,132   +0.7       59.1%       no overflow after 9 extra passes, hold
+                                                                                 +6.3 ps
+R17    refill-ring, routing         8710f6d     142,132   not timed  59.1%       0 violations after 8 passes, 1 h 51 min
+                                                                                 beside CI, peak 43.3 GB
+R17    refill-ring, ECO round       8710f6d     not kept  not timed  not kept    two attempts stopped at DRT-1231 on
+                                                                                 scan-enable pins; third stopped unfinished
 =====  ===========================  ==========  ========  =========  ==========  ==========================================
 
 The records are named ``<date>-<record>.rst``. R2's sign-off figures are

@@ -21,6 +21,12 @@ repair_setup -setup_margin $setup_margin -repair_tns $repair_tns -max_utilizatio
 repair_timing -hold -hold_margin $hold_margin -max_utilization $place_max_util
 
 # Cells whose nets are routed again with the changed ones. In R16's round
-# the D pin of this register lost its last access point beside the new
-# cells and stopped the router (DRT-1231) 21 minutes into its first pass.
-set eco_cleared_cells {u_wfq_sched.g_rab[0].fields[26]_reg}
+# the D pin of the first register lost its last access point beside the
+# new cells and stopped the router (DRT-1231) 21 minutes into its first
+# pass. In R17's round the scan-enable pins of the other two stopped it in
+# the first marker pass of its first and second attempts.
+set eco_cleared_cells {
+  u_wfq_sched.g_rab[0].fields[26]_reg
+  u_wfq_sched.u_elig_list.entry_payload[31][118]_reg
+  u_wfq_sched.g_park[0].g_start[0].q[3]_reg
+}

@@ -11,32 +11,28 @@ SRAM macros.
 
 ![Layout](runs/gorse_pac_layout.png)
 
-**Status: not signed off (SIGNOFF OPEN).** The RTL is frozen at 056b57a.
-This revision mends the scheduler's order in the handover between the
-eligibility list and the calendar and on equal finish times, the grant rate
-with more senders than the list holds, the request rate of one-pull
-messages, the clock-gate enables that took the asynchronously asserted
-reset, and the timing of `hresetn`. Run R16 routed it with no violation in
-1 h 24 min on twelve threads, and its ECO round wrote the final block
-(`runs/2026-12-26-routed-revision.rst`). The sign-off command on that block
-(`signoff run --record -j 8` on the checkout of b915f30 with the pending
-list of 277c21b) gave SIGNOFF OPEN: 22 checks pass, setup among them
-(+3.7 ps at SS), and every miss stands in `signoff/pending`. Hold misses by
-7.1 ps at FF on one SRAM write-data pin, and 21 pins on the nets behind
-`test_mode` exceed the slew limit (1.358 ns at SS), since the flow's repairs
-took those nets as constant (mended in the flow by 277c21b, not yet run).
-The views of the final block were read back and passed.
-The bench misses four targets, all in the run
-`calendar,wrap,push_order,grant_bursts`: one grant in 2.99 cycles while
+**Status: not signed off.** The RTL is frozen at 8710f6d. It mends the
+order in which the scheduler's refills reach the list, and bounds the
+completion ingest's write-back buffer, which overflowed under bursty
+grants. Run R17 laid it out from synthesis: global routing without
+overflow (+0.7 ps setup, +6.3 ps hold by the flow's own timing), detailed
+routing with no violation in 1 h 51 min, and an ECO round that the router
+stopped twice on a scan-enable pin without an access point and that had
+not finished when this state was recorded (`runs/2026-12-26-refill-ring.rst`).
+The sign-off command has not judged R17. Its last verdict is on R16, the
+layout of the previous freeze 056b57a (`runs/2026-12-26-routed-revision.rst`):
+SIGNOFF OPEN, 22 checks passed, setup +3.7 ps at SS, with a hold miss of
+7.1 ps at FF on one SRAM write-data pin and 21 slew pins on the nets behind
+`test_mode`; every miss stands in `signoff/pending`, whose physical rows are
+R16's until R17 is judged. The bench misses two targets, both in the run
+`calendar,wrap,push_order,grant_bursts`: one grant in 2.98 cycles while
 the calendar's senders all fall in one scheduler bank and their restamps
-land beyond the current slot, one request in 5.8 cycles while one bank's
-new senders are pushed to the calendar, grants out of order by up to
-84,992 units in a push burst of chained senders, and completions counted
-stale when the completion ingest's write-back buffer overflows under
-bursty grants. A grant pause of about 20 cycles while the calendar drains
-is missed too. The coverage and mutants checks cannot judge the revision
-while that run fails. The layout picture is R16's final block (`make
-picture`).
+land beyond the current slot, and one request in 5.7 cycles while one
+bank's new senders are pushed to the calendar. Each needs more accesses to
+one single-port scheduler slice than one grant or request in two cycles
+leaves. A grant pause of about 20 cycles while the calendar drains is
+missed too. The coverage and mutants checks cannot judge the RTL while that
+run fails. The layout picture is R16's final block (`make picture`).
 
 ## RTL freeze and outline
 
@@ -85,9 +81,10 @@ function` on the RTL of 8710f6d. Placement figures are R4's, on the previous fre
 c999365, at SS with 5% OCV and 35 ps setup uncertainty, from the flow's own
 timing; global-route figures of the present freeze are R11b's, from the
 same timing with global-route parasitics. Routed and sign-off figures are the sign-off command's on R16,
-the final block of 056b57a after its ECO round, in both modes at every
-corner (`signoff run --record -j 8` on the checkout of b915f30), with the
-figures before the round where they differ.
+the final block of the previous freeze 056b57a after its ECO round, in both
+modes at every corner (`signoff run --record -j 8` on the checkout of
+b915f30), with the figures before the round where they differ; the command
+has not yet judged a layout of 8710f6d.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
@@ -106,9 +103,9 @@ figures before the round where they differ.
 | Coverage | 90% of lines and branches | not judged on 8710f6d, since `calendar,wrap,push_order,grant_bursts` fails; 99.5% of lines and 98.3% of branches in the same copy; 99.6% and 98.5% on d35f0a3 | `make function`, copy |
 | Setup slack, placed, func at SS | about -60 ps before the tree | -7.4 ps, TNS -0.26 ns | R4 |
 | Setup slack, after the clock tree | | -7.4 ps, TNS -0.07 ns | R4 |
-| Setup slack, global route | about -25 ps | +0.5 ps, TNS 0 on the present freeze (R15); -1.3 ps, TNS -2.4 ps on b5129fc, an earlier state of it (R14); 0.0 ps, TNS 0 on d35f0a3 (R11b: R11's tree database of 9f2933b, global route at e3c26c9); -4.2 ps, TNS -4.7 ps on c999365 (R4c) | R15, R14, R11b |
-| Hold slack, global route | at least 0 | +8.6 ps on the present freeze (R15); +9.7 ps on b5129fc (R14); +8.0 ps on d35f0a3 (R11b); -1.1 ps on c999365 (R4c) | R15, R14, R11b |
-| Global routing overflow | none | none on the present freeze (R15) and on b5129fc (R14), each after 4 extra passes; on d35f0a3 74 units (R10), 25 with the feedthrough led round the scheduler's SRAMs (R11), none once M6 and M7 kept 90% of their capacity (R11b); none on c999365 (R4c, R7) | R15, R14, R11b |
+| Setup slack, global route | about -25 ps | +0.7 ps, TNS 0 on the present freeze (R17); +0.5 ps, TNS 0 on 056b57a (R15); -1.3 ps, TNS -2.4 ps on b5129fc, an earlier state of it (R14); 0.0 ps, TNS 0 on d35f0a3 (R11b: R11's tree database of 9f2933b, global route at e3c26c9); -4.2 ps, TNS -4.7 ps on c999365 (R4c) | R15, R14, R11b |
+| Hold slack, global route | at least 0 | +6.3 ps on the present freeze (R17); +8.6 ps on 056b57a (R15); +9.7 ps on b5129fc (R14); +8.0 ps on d35f0a3 (R11b); -1.1 ps on c999365 (R4c) | R15, R14, R11b |
+| Global routing overflow | none | none on the present freeze after 9 extra passes (R17); none on 056b57a (R15) and on b5129fc (R14), each after 4 extra passes; on d35f0a3 74 units (R10), 25 with the feedthrough led round the scheduler's SRAMs (R11), none once M6 and M7 kept 90% of their capacity (R11b); none on c999365 (R4c, R7) | R15, R14, R11b |
 | Setup slack, routed, func at SS | at least 0 | +3.7 ps after the ECO round; -3.9 ps on 4 of 39,387 endpoints before it (R8 on c999365: -37.2 ps) | R16 |
 | Hold slack, routed | at least 0 | **missed**, -7.1 ps at FF on 1 of 39,306 endpoints, the write data of the delay filter's slice SRAM; +16.0 ps at TT, +25.5 ps at SS; -5.2 ps on 5 endpoints before the ECO round | R16 |
 | Slew | 320 ps | **missed**, 21 pins over at SS, worst 1.358 ns on the 270 um net of one INVx1 behind `test_mode`, which also carries 79 fF against its 46 fF limit in shift mode; 18 at TT, 11 at FF (48 at SS before the ECO round) | R16 |
@@ -174,24 +171,20 @@ floorplan check, and `signoff run --early` on the globally placed database.
 | `make formal` | the equivalence proofs of faults that no port can see (`tests/formal/prove.py`); 11 to 14 minutes, so `make ci` leaves it out |
 | `make picture` | the layout picture in `runs/` |
 
-CI's run of dbd319d in a clean clone with an empty home passed in 124
-minutes (7,449 s), with eight threads beside the ECO round of R16 on twelve
-and stopped for about 11 minutes during synthesis to spare the round's
-memory: pytest 110 passed and 3 expected failures (1,616 s), `make
-function` SIGNOFF PARTIAL with bench, coverage and mutants open (813 s),
-the four-state reset and gate-enable checks, and the flow through global
-placement (synthesis 1,840 s with the stop, global placement 2,420 s) with
-the floorplan check and `signoff run --early` (4 passed). On c3df243, with
-one flow run beside it, CI took 82.2 minutes. The aim of 20 minutes is
-missed because global placement of the synthesized cells takes about half
-of it, and the model and check tests, whose bench builds for the skewed
-burst, the 64-entry list, the push-order and grant-burst misses and the
-gate check are among them, take another quarter. The commits after
-dbd319d change the ECO round and the place and global-route repairs,
-which CI does not run, add a procedure to the flow library that CI's
-stages read but do not call, and change the documents, the run records
-and `signoff/pending`, whose bench rows CI's verdict reads unchanged. The proofs of `make formal` (12 to 14 minutes) are not part of
-CI.
+CI's run of a574a61 in a clean clone with an empty home passed in 100
+minutes (5,992 s), at lower priority beside R17's detailed routing on
+twelve threads: pytest 114 passed and 1 expected failure (1,658 s), `make
+function` SIGNOFF PARTIAL with bench, coverage and mutants open on the
+listed run (mutants 831 s), the four-state reset and gate-enable checks,
+and the flow through global placement with the floorplan check and
+`signoff run --early` (4 passed). On c3df243, with one flow run beside it,
+CI took 82.2 minutes. The aim of 20 minutes is missed because global
+placement of the synthesized cells takes about half of it, and the model
+and check tests, whose bench builds for the skewed burst, the 64-entry
+list, the push order, the grant bursts and the gate check are among them,
+take another quarter. The commits after a574a61 change the documents, the
+run records and the ECO round's list of cleared cells, which CI does not
+run. The proofs of `make formal` (12 to 14 minutes) are not part of CI.
 
 `build/` holds every result and can be removed at any time. Each stage
 runs again only when the content of its inputs changes. Every stage takes
@@ -224,9 +217,9 @@ present RTL replaces it.
 
 | Item | State |
 |---|---|
-| Routed runs | R16 routed the present freeze, 056b57a, from R15's global-route database with no violation (1 h 24 min on 12 threads), and its ECO round wrote the final block, which the sign-off command found OPEN (`runs/2026-12-26-routed-revision.rst`). R8 routed the freeze c999365 with no violation in 4 h 45 min on the same pass schedule |
-| Bus plan | `bus_plan.py` fails 11 of 58 items on R16's final block, as before its ECO round (R8: 14). The west feedthrough stage counts 257 registers against the plan's 258, and the `ft_mid` segment does not reach `u_feedthrough.east_valid_reg`; neither has been traced. The other nine are layer items: long-segment nets run partly below M4, most of them in `ft_mid` (467 nets, up to 152.7 um on a waypoint net), and a few in `gnt_out`, `cpl_in`, `cpl_centre`, `rate_east_out`, `wb_cross2`, `wb_arrive`, `ft_in` and `ft_out`. The layer items were expected to stay open, since global routing with more capacity withheld on M2 and M3 overflowed (R9). The own scripts' other checks pass on R16's final block: cells (SLVT 2.3% of 138,145), floorplan, scan shift (17 chains, 18,686 scan flops, longest 1,163) and the four-state reset check |
-| ECO round | completed on R16 in its fourth attempt (12 threads, C library allocator, 4,149 s): 11 buffers on 8 slew nets, 187 cells resized for setup (180 to a faster Vt), 214 hold buffers, 761 nets rerouted to no violation after six passes. The first attempt stopped at a register's D pin without an access point (DRT-1231), whose error carries only its code; its retry, which routed only what was still unrouted, broke 240 nets (DRT-0206); the third failed the final placement check on the one-site padding kept on new cells (3,778 neighbours). The retry now reads the pin from the router's messages and clears every net the round was routing, the stopping register is cleared up front, and the padding is taken off after legalization. The round left the nets behind `test_mode` unrepaired and one hold miss of 7.1 ps at FF. Under jemalloc the round stopped with a segmentation fault at its first buffer insertion on R8's block, so it runs under the C library's allocator
+| Routed runs | R17 routed the present freeze, 8710f6d, from synthesis with no violation after eight passes (1 h 51 min on 12 threads, beside CI; 1,269,136 um, peak 43.3 GB); its ECO round stopped twice at DRT-1231 on a scan-enable pin and its third attempt did not finish (`runs/2026-12-26-refill-ring.rst`). R16 routed the previous freeze, 056b57a, with no violation (1 h 24 min on 12 threads), and its ECO round wrote the final block, which the sign-off command found OPEN (`runs/2026-12-26-routed-revision.rst`); a second ECO round on it with the test ports' case analysis lifted buffered 10 slew nets and was not judged. R8 routed the freeze c999365 with no violation in 4 h 45 min on the same pass schedule |
+| Bus plan | `bus_plan.py` fails 9 of 58 items on R16's final block (R8: 14), all layer items: long-segment nets run partly below M4, most of them in `ft_mid` (470 nets, up to 152.7 um on a waypoint net), and a few in `gnt_out`, `cpl_in`, `cpl_centre`, `rate_east_out`, `wb_cross2`, `wb_arrive`, `ft_in` and `ft_out`. Nothing in the flow holds these nets to their layers, and global routing with more capacity withheld on M2 and M3 overflowed (R9). The two items that were not understood came from the plan: synthesis names the west valid register after the east gate enable that it drives (`u_feedthrough.g_slice[0].u_east_gate.enable_reg`), and the plan used its RTL name, which the script ignored silently; it now fails a station name that matches no register. With the valid as a start of `ft_mid`, a single broken east data bit shows as an unused start and a floating repeater rather than as an end not reached, and two swapped data bits are not caught. The own scripts' other checks pass on R16's final block: cells (SLVT 2.3% of 138,145), floorplan, scan shift (17 chains, 18,686 scan flops, longest 1,163) and the four-state reset check |
+| ECO round | completed on R16 in its fourth attempt (12 threads, C library allocator, 4,149 s): 11 buffers on 8 slew nets, 187 cells resized for setup (180 to a faster Vt), 214 hold buffers, 761 nets rerouted to no violation after six passes. The first attempt stopped at a register's D pin without an access point (DRT-1231), whose error carries only its code; its retry, which routed only what was still unrouted, broke 240 nets (DRT-0206); the third failed the final placement check on the one-site padding kept on new cells (3,778 neighbours). The retry now reads the pin from the router's messages and clears every net the round was routing, the stopping register is cleared up front, and the padding is taken off after legalization. The round left the nets behind `test_mode` unrepaired and one hold miss of 7.1 ps at FF. Under jemalloc the round stopped with a segmentation fault at its first buffer insertion on R8's block, so it runs under the C library's allocator. On R17 the round (18 slew nets buffered, 64 cells resized, 210 hold buffers, 421 nets rerouted) stopped in the first marker pass of its first and second attempts at DRT-1231 on the scan-enable pins of `u_wfq_sched.u_elig_list.entry_payload[31][118]_reg` and `u_wfq_sched.g_park[0].g_start[0].q[3]_reg`, each retry clearing about 650 nets; its third attempt had not finished when this state was recorded. Both registers are now cleared up front; why a pin loses its access points only in a marker pass has not been traced |
 | Router memory and time | R16's route stage: 43.5 GB peak on 12 threads, 45.0 GB in use on the 47.2 GB machine. The ECO round keeps its first pass's memory under the C library's allocator (27.8 GB resident after it) and peaked at 46.4 GB in its first marker pass, with 5 GB in a 32 GB swap file switched on as a guard, which no committed file makes. Neither has safe headroom on a machine of this size |
 | Hold | R16 met hold at global route (+8.6 ps), missed it by 5.2 ps at FF on 5 endpoints after detailed routing, and by 7.1 ps on one SRAM write-data pin after the ECO round, whose hold repair had cleared the others. R15's tree stage inserted 8,547 hold buffers against R14's 4,756. A count of the cells that each chain of hold buffers ends on in R15's tree database gives 1,122 register D pins, 933 scan inputs, 630 macro write-data pins and 37 macro address pins, the rest being combinational inputs upstream of endpoints; the worst endpoint before repair was `u_ahb_reset_sync.stage_reg/RESETN` at -144.1 ps, the removal check of `hresetn` with its 0 ps minimum input delay. The rise from R14 is not traced further |
 | Clock slew | 32.1 ps at TT on R16's final block, none of 18,693 register pins over 60 ps (R8: 65.2 ps on 5 pins of one leaf) |
