@@ -189,7 +189,11 @@ Clock      Edge   ``func``         ``shift``           Relation
 has ended. The core does not use it, and nothing waits on it between
 accesses. A transfer in the first two ``hclk`` cycles after the clock
 restarts is answered from the core state at the stop, so it gets ERROR if
-the core was then in reset or in its initialization pass.
+the core was then in reset or in its initialization pass. If the core was
+running at the stop and has entered reset since, the transfer is bridged and
+ends with ERROR after its wait states, neither with the immediate two-cycle
+ERROR of Interface Specification, sections 6.1 and 9.2, nor with the OKAY of
+a bridged access.
 
 5.2 Resets
 ----------

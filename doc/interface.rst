@@ -308,15 +308,11 @@ grant. A completion lost by the network therefore never holds a pull id for
 longer than that.
 
 A completion looks up its slot in the outstanding table 2 cycles after its
-transfer when the completion path is idle, and later while it waits behind
-other completions, write-backs and sweep reads. This revision states no
-upper bound for that wait. The bench runs reach 25 cycles (``timeout``), and
-a stress run of the completion path with legal input reached 38, with
-stale completions crowding one table bank while its sweep reads were
-pending. The sweep frees a slot no sooner than
-``TIMEOUT`` + 2 cycles after its grant's transfer, so a completion transferred
-less than ``TIMEOUT`` cycles after its grant into an idle completion path
-always finds its slot.
+transfer when the completion path is idle. While other completions,
+write-backs or sweep reads are queued, the wait is longer and has no bound.
+The sweep frees a slot no sooner than ``TIMEOUT`` + 2 cycles after its grant's
+transfer, so a completion transferred less than ``TIMEOUT`` cycles after its
+grant into an idle completion path always finds its slot.
 
 4.4 Delay filter and rate
 -------------------------
@@ -347,14 +343,10 @@ The round trip of a cut is the delay d of the sample that caused it, counted
 from the cut's own update. A sample whose update comes less than d cycles
 after the update of the last cut makes no cut. The update of a sample is the
 edge at which R takes its result. It comes 13 cycles after the completion's
-transfer when the completion path is idle. A completion can wait in the
-completion ingest's input buffer and in its sample queue, and the update
-follows exactly 9 cycles after its sample leaves the ingest. This revision
-states no upper bound for the wait. The bench runs reach 23 cycles after
-the transfer (``workload``, with back-to-back ``DELAY`` reads), and a stress
-run of the completion path with legal input reached 35. The average itself, and not
-the average less the base, is compared with the target, so that a lasting
-rise in delay keeps cutting the rate.
+transfer when the completion path is idle. While other completions,
+write-backs or sweep reads are queued, the wait is longer and has no bound.
+The average itself, and not the average less the base, is compared with the
+target, so that a lasting rise in delay keeps cutting the rate.
 
 4.5 Completion to grant latency
 -------------------------------

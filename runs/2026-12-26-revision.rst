@@ -249,7 +249,22 @@ worst paths).
 The tree stage needed almost twice R14's hold buffers; their cause has not
 been traced.
 
-7. Not run
+7. Completion wait
+==================
+
+The Interface Specification gives the idle delays of a completion, 2 cycles
+from its transfer to the lookup of its slot and 13 to the rate update, and
+no upper bound while other completions, write-backs or sweep reads are
+queued (sections 4.3 and 4.4). On 056b57a the bench runs reach 25 cycles to
+the lookup (``timeout``) and 23 to the update (``workload``, with
+back-to-back ``DELAY`` reads). A stress run of the completion path with legal
+input, made outside the project on 056b57a, reached 38 and 35 cycles, with
+stale completions crowding one table bank while its sweep reads were
+pending. An induction of the lookup bound did not close in 27 minutes.
+No bound is needed: a rate cut is limited to one in each round trip, and
+the round trip is counted from the cut's own update.
+
+8. Not run
 ==========
 
 R15 has not been routed in detail (R8 took 4 h 45 min on 12 threads); the

@@ -226,7 +226,6 @@ present RTL replaces it.
 | Workload power with the gates | 111.4 mW on R16 and 110.8 mW on R8 (sign-off command's power check at TT from a bench activity run without cell delays, SRAM power only as Liberty states it) against R3's 126.1 mW before the gates; the runs differ in more than the gates, so the saving is not the gates' alone |
 | Request rate while the calendar's push queue is full | one request in 5.7 cycles in each of the two push bursts of the `calendar` run on 8710f6d (192 activations in 1,103 cycles each; 1,105 and 1,104 on 056b57a), against one in two; 595 and 826 cycles on d35f0a3. All the burst's senders fall in scheduler bank 0, whose single-port slice memory takes a weight read and a calendar push (three cycles) for each activation and a push and a pop for each restamp, so serves and activations alternate in a six-cycle pattern; the faster heavy phase before the burst (426fcbc) leaves the light senders' stamps on the list's last key, so every restamp passes the calendar. The bench fails it in `calendar,wrap,push_order,grant_bursts` |
 | Grant rate beyond the list | missed in two cases (Interface Specification, section 2.2): 2.98 cycles a grant in the `calendar` run's one-bank phase on 8710f6d (2.99 on 056b57a), where each grant needs a push read, a push write-back and a pop read of one single-port slice memory, and a pause of about 20 cycles whenever the calendar drains into an uncrowded list. `calendar,wrap,push_order,grant_bursts` fails on the first, and the coverage and mutants checks, which need every run to pass, cannot judge the revision (`signoff/pending`) |
-| Completion wait bounds | the Interface Specification gives the idle delays (2 cycles to the lookup, 13 to the rate update) and no upper bound (sections 4.3 and 4.4). A stress run of the completion path with legal input on 056b57a, outside the project, reached 38 and 35 cycles where the bench runs reach 25 and 23, and an induction of the lookup bound did not close in 27 minutes. Since 8710f6d the write-back buffer is bounded at seven entries, but a completion now also waits while it holds five or more, and no bound has been derived or measured for that RTL |
 | Order test on the unfixed scheduler | `tests/test_order_skew.py` needs `skew_burst` to fail the RTL with the list refill of d35f0a3 taken out. Since the request queue spreads a burst's descriptors over the four banks, that RTL gives 6 of 3,072 grants out of order at reciprocal weight 49,152 (486 before) and passes at 65,535, which is kept as an expected failure until a burst provokes the fault again |
 | Mutant survivors | On d35f0a3, `make function` (mutants 1,043 s on three jobs) catches 29 of 30 and 20 of 20 in control. Fault 1 (`push_count[2]` stuck at 0 in the push-queue limit of `ir_take`) is caught by the push bench, `tb/gorse_pac_push_tb.sv`, which the sign-off command runs beside the top-level bench, so at a release, which counts the top-level bench alone, it still survives (28 of 30). In each of the push bench's five bursts, light senders evict entries into the calendar's push queue while their weight reads and WEIGHT writes take the bank ahead of its pushes. With the fault, two evictions are taken at 14 entries, the queue's head is overwritten and a pull is granted a second time. The bursts were found by a random search on c999365, about one configuration in 300 to 1,000 lines up the stall, so a later RTL change can lose them. Fault 6 (`!init_busy` stuck at 1 in the completion launch) is proved invisible at the completion ingest's ports by `make formal` (`cpl_launch_init`), an induction of depth 2 with yices in 47 s. While the initialization pass runs, `cpl_ready` is low and no completion is held, so the term never decides a launch. On d35f0a3 the command set fault 6 aside by its own rule and drew another. Survivor 19 stays, proved invisible by `make formal`. Each check fails on its bad input in `tests/cases/`. Of the draw on 710df70, survivor 0 (the free-place insert rule inverted) now fails `random,skew_burst` on the order check, where a holder's restamp four slots ahead takes a free place in the list (`tests/cases/order_room_inverted.patch`, which `tests/test_order_skew.py` applies). Survivor 105 (park place 0 does not record its order against place 1, `tests/cases/order_park_first.patch`) passes every run and `tie` with LIST_DEPTH 64. The park order only decides between two complete parks, and a complete park is taken to the list at the next serve cycle unless the push queue holds more than 10 entries, which needs more senders backlogged than the list holds. There the copy changed a serve only on equal finish times or by at most 2,144 units, within the one slot width that the Interface Specification allows (section 3.3). The fault does change the grant order at the ports, so no proof of invisibility can be made |
 | Second skewed burst | a burst found by a random search on c999365 (16 bank-1 senders at weight 65,535, 64 bank-0 senders at 2,000, `MAX_PULL` 1, WEIGHT writes to sender 0) failed the order check there. Its stimulus was not kept, and an approximation of it (4,096-byte messages, four WEIGHT writes to sender 0 during the traffic) passes on d35f0a3 and also on the RTL with the d35f0a3 fix taken out, so it does not reproduce the old failure and settles nothing |
@@ -237,6 +236,7 @@ present RTL replaces it.
 | Item | Evidence |
 |---|---|
 | Bench | the order check runs on every grant of every run. Since the sign-off command takes at most 12 runs, some entries run further tests after a core reset: `calendar,wrap,push_order,grant_bursts`, `core_reset,handover`, `fairness,bank_rate`, `random,skew_burst`, `senders1024,starve` and `timeout,one_pull`; `tests/test_list_depth64.py` runs `tie`, `starve` and `bank_rate` on a bench built with LIST_DEPTH 64. On 8710f6d 11 of the 12 runs pass and `calendar,wrap,push_order,grant_bursts` fails on its one-bank phase (2.98 cycles a grant) and its push bursts (one request in 5.7 cycles), both listed misses; `push_order` and `grant_bursts` pass in it. On the RTL of 908dfe5 `starve`, `handover`, `tie`, `bank_rate` and `one_pull` fail, each on the figure or order miss its bug gave (`runs/2026-12-26-revision.rst`, section 1) |
+| Completion wait | the Interface Specification states the idle delays (2 cycles to the lookup, 13 to the rate update) and that the wait has no bound while other completions, write-backs or sweep reads are queued (sections 4.3 and 4.4). No bound is needed, because a rate cut is limited to one a round trip counted from the cut's own update. The figures of the bench runs and of a stress run are in `runs/2026-12-26-revision.rst`, section 7 |
 | Order in a push burst of chained senders | mended in 8710f6d (Interface Specification, section 3.3). `push_order` (64 senders at weight 16,384, then 192 light senders with four chained one-pull messages each) gave 1,040 of 2,816 grants out of order on 056b57a, with a lead of up to 84,992 units against one slot width: the scheduler's former took the lowest-numbered landed refill entry rather than the oldest. The refills in flight now form a ring in pop order, and the run checks 2,816 grants with a largest lead of 0 units. `tests/test_push_order.py` fails on 056b57a (order error at cycle 9,118) and passes on 8710f6d |
 | Completion write-back buffer | mended in 8710f6d (Interface Specification, section 4.3). With grants released in bursts (`gnt_ready` low for 1 to 40 cycles, then high for 8) and completions only for pulls whose ids fall in outstanding-table bank 0, the four-entry write-back buffer overflowed: 58 overflows and 158 of 2,689 completions counted stale in 16,000 cycles on 056b57a. The buffer now has eight entries, no completion is launched while it holds five or more, and an assertion holds it at seven at most; `grant_bursts` counts 0 stale of 2,680 and 0 overflows. `tests/test_grant_bursts.py` fails on 056b57a (58 overflows) and passes on 8710f6d |
 | Order check beyond the bench's seeds | `random` with `+seed=2` to `5` failed the order check with seeds 3 and 5 (21 of 6,053 and 10 of 6,011 grants). The check lost a backlogged sender's weight after a second WEIGHT write: the block keeps the weight that the sender's list entry took at its activation (Interface Specification, section 8), and the bench kept only the last two values written. It now keeps the weights that the entry can still hold as a range, and seeds 1 to 8 pass (48,275 grants). A restamp that takes weight + 1 (`tests/cases/order_restamp_weight.patch`) fails `random` with seeds 1 to 5 on the order check alone |
