@@ -25,6 +25,14 @@ source [file join flow $::env(BLOCK) edges.tcl]
 # ======================================================================
 global_placement -timing_driven -routability_driven -density $place_density
 
+# Synthesis maps every constant to one tie cell, whose net then spans
+# the die (R17: 0.99 ns of slew on the reset synchronizers). Each load
+# gets a tie cell of its own beside it.
+foreach {cell port} [concat $tie_high $tie_low] {
+  set library [get_name [get_property [lindex [get_lib_cells */$cell] 0] library]]
+  repair_tie_fanout -separation 1 $library/$cell/$port
+}
+
 # ======================================================================
 # Scan chains by location
 # ======================================================================

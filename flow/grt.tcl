@@ -30,7 +30,10 @@ estimate_parasitics -global_routing
 # ======================================================================
 # The repairs run on global-route parasitics. Each legalization after
 # them is bracketed by incremental routing, so only moved nets reroute.
-repair_design_all
+# Routed wires load a net more than the global route's estimate: R17 had
+# 5 pins over the slew limit here and 92 after detailed routing (495 ps
+# on the 80 loads of one placement buffer), so the repair keeps a margin.
+repair_design_all -slew_margin 20 -cap_margin 20
 global_route -start_incremental
 detailed_placement -max_displacement $max_displacement
 global_route -end_incremental
