@@ -6,7 +6,7 @@
 The refill ring and the write-back bound laid out (R17)
 ======================================================================
 
-R17 lays out the RTL of 8710f6d from synthesis into the ECO round. It
+R17 lays out the RTL of 8710f6d from synthesis to the sign-off command. It
 differs from R16's RTL (056b57a) in two units. The scheduler's six refills
 in flight form a ring in pop order, so refills reach the former in the
 calendar's order (bench ``push_order``: 1,040 of 2,816 grants out of order
@@ -103,18 +103,56 @@ Attempt  Outcome
 2        first pass: 6,362 violations (46.6 GB peak); the first marker pass
          stopped at DRT-1231 on ``u_wfq_sched.g_park[0].g_start[0].q[3]_reg/SE``;
          the retry cleared 654 nets
-3        running when the session's work was landed; stopped with it
+3        running when the work of 99154b1 was landed; stopped with it
+4        ``make eco THREADS=8`` on 99154b1, both registers cleared up
+         front: the same repairs, the wires of 431 nets removed; first
+         pass 4,096 violations (31.3 GB peak), 0 after seven passes
+         (44.7 GB peak, up to 15 GB of it in the guard swap beside four
+         bench builds); 7,758 s in all
 =======  ==================================================================
 
-Both registers are now cleared up front with the one that stopped R16's
-round (flow/gorse_pac/eco.tcl), so that the next round reroutes their nets
-with the changed ones. Why a scan-enable pin loses its access points only
-in a marker pass, after the first pass routed it, has not been traced. No
-final database of R17 was written.
+The fourth attempt cleared both registers with the one that stopped
+R16's round (flow/gorse_pac/eco.tcl) and routed without a stop. Why a
+scan-enable pin loses its access points only in a marker pass, after the
+first pass routed it, has not been traced. The round's own timing on the
+final block gives setup -57.9 ps (TNS -268.6 ps) and hold +8.0 ps.
 
-4. Not run
+4. Sign-off
+===========
+
+``make gds THREADS=6`` and ``signoff run signoff/gorse_pac.toml -j 6``
+(signoff 1.6d, without ``--record``, 5,407 s) judged the final block:
+SIGNOFF FAIL, with 22 checks passed. The checks that did not pass are
+listed below.
+
+============  ======  ===============================================================
+Check         Result  Cause
+============  ======  ===============================================================
+slack         FAIL    setup -57.9 ps at SS on 18 of 39,794 endpoints (TNS -268.6
+                      ps), ``u_req_queue.rmw_held[1]_reg/QN`` into the write data of
+                      the descriptor bank 1 macro (``wd_in[46]``); hold met, so the
+                      pending hold row has nothing under it
+electrical    FAIL    slew over 320 ps on 92 pins at SS (78 at TT, 76 at FF), in
+                      both modes: 0.99 ns on the single TIEHIx1 net that sets the
+                      four reset synchronizers, and up to 495 ps on the 80 loads of
+                      the placement buffer ``place30051``; the capacitance row has
+                      nothing under it
+record        FAIL    the figures differ from the recorded R16 ones (setup slack,
+                      synthesis cells 125,940, wire 1,269,900 um, excepted endpoints)
+bench         OPEN    ``calendar,wrap,push_order,grant_bursts`` on its rate bars, as
+                      listed; coverage, mutants and gatesim open on the same run
+============  ======  ===============================================================
+
+The round's own report shows the slew misses too (92 pins), while the
+grt stage reported 5, all on the tie net: the 80-load net stayed under
+the limit on global-route parasitics and went over it once routed.
+df16538 gives every tie load a cell of its own and keeps a 20% slew and
+load margin in the global-route repair; the next run carries both. The
+setup miss lies on a macro write-data path behind hold buffers, where the
+tree stage of R17 already stood at -141.8 ps.
+
+5. Not run
 ==========
 
-The ECO round did not finish, so GDS, the views, the own scripts and the
-sign-off command have not run on R17. The last verdict of the command is
-R16's, on the layout of 056b57a (runs/2026-12-26-routed-revision.rst).
+The views and the own scripts have not run on R17's final block, since the
+revision after it replaces its RTL.

@@ -119,8 +119,10 @@ R17    refill-ring, global route    8710f6d     142,132   +0.7       59.1%      
                                                                                  +6.3 ps
 R17    refill-ring, routing         8710f6d     142,132   not timed  59.1%       0 violations after 8 passes, 1 h 51 min
                                                                                  beside CI, peak 43.3 GB
-R17    refill-ring, ECO round       8710f6d     not kept  not timed  not kept    two attempts stopped at DRT-1231 on
-                                                                                 scan-enable pins; third stopped unfinished
+R17    refill-ring, ECO round       8710f6d     142,355   -57.9      59.1%       fourth attempt: 431 nets rerouted to 0
+                                                                                 violations after 7 passes; SIGNOFF FAIL,
+                                                                                 22 checks pass, 92 slew pins, 18 setup
+                                                                                 endpoints on descriptor write data
 =====  ===========================  ==========  ========  =========  ==========  ==========================================
 
 The records are named ``<date>-<record>.rst``. R2's sign-off figures are
