@@ -421,7 +421,7 @@ module gorse_pac_tb #(
   // ====================================================================
   // Request queues
   // ====================================================================
-  localparam int POOL = 32768;
+  localparam int POOL = 262144;
 
   logic [9:0]  message_sender [POOL];
   logic [21:0] message_handle [POOL];
@@ -441,8 +441,11 @@ module gorse_pac_tb #(
   function automatic int new_message(int sender, int length);
     int index;
     index = message_count;
+    // A stream that tops up its queue in zero time would spin on a full
+    // pool, so the run stops here
     if (index >= POOL) begin
-      fail("bench message pool exhausted");
+      $display("BENCH FAIL test=%s: bench message pool exhausted", test_name);
+      $fatal(1, "bench message pool exhausted");
       return 0;
     end
     message_count++;
@@ -479,6 +482,7 @@ module gorse_pac_tb #(
       return;
     end
     expect_counter[C_REQ_ACCEPTED]++;
+    message_by_handle[handle_key(sender, message_handle[index])] = index;
     message_prev[index]         = fifo_depth[sender] == 0 ? -1 : fifo_tail[sender];
     message_accepted[index]     = cycle;
     message_accept_count[index] = order_count;
@@ -518,6 +522,31 @@ module gorse_pac_tb #(
   logic [31:0] sender_last_issue [SENDERS];
   int          sender_grants     [SENDERS];
   int          grants_total      = 0;
+
+  // Pulls granted so far, by message and offset
+  int          message_by_handle [longint];
+  int          pull_first_cycle  [longint];
+  logic [15:0] pull_first_id     [longint];
+  int          pulls_twice       = 0;
+  int          pulls_skipped     = 0;
+  int          pulls_misplaced   = 0;
+  int          list_crossings    = 0;
+
+  function automatic longint handle_key(int sender, logic [21:0] handle);
+    return (longint'(sender) << 22) | longint'(handle);
+  endfunction
+
+  function automatic longint pull_key(int index, int offset);
+    return (longint'(index) << 10) | longint'(offset);
+  endfunction
+
+  // Moves a message past pulls that were granted ahead of their turn
+  function automatic void skip_granted(int index);
+    while (message_pull[index] * 64 * int'(model_max_pull) < int'(message_length[index]) &&
+           pull_first_cycle.exists(pull_key(index, message_pull[index] * int'(model_max_pull)))) begin
+      message_pull[index]++;
+    end
+  endfunction
 
   // Grant log for runs that complete pulls themselves
   localparam int GRANT_LOG = 65536;
@@ -607,9 +636,13 @@ module gorse_pac_tb #(
   // chained, activated anew or either, and either spans both. A grant
   // misses when a waiting sender surely precedes it by more than the
   // tolerance, or when it surely lies that far behind V. Equal exact
-  // finish times go in stamp order. Beyond LIST_DEPTH senders the
-  // tolerance is one calendar slot, held for SETTLE_GRANTS more grants
-  // while the calendar drains.
+  // finish times go in stamp order. Ranges from V stay wide, so restamps
+  // are also taken in pairs: of two senders served in exact order and
+  // restamped by exact steps, the one served first goes first again
+  // unless its step is larger, because its finish is equal or earlier and
+  // was stamped first. Beyond LIST_DEPTH senders the tolerance is one
+  // calendar slot, held for SETTLE_GRANTS more grants while the calendar
+  // drains.
   localparam int     SLOT_WIDTH    = 16384;
   localparam int     RUN_AHEAD     = 8;
   localparam int     LINK_CYCLES   = 16;
@@ -637,6 +670,9 @@ module gorse_pac_tb #(
   longint order_step   [SENDERS];
   logic   order_ranked [SENDERS];
   int     order_stamp  [SENDERS];
+  int     order_served [SENDERS];
+  logic   order_paired [SENDERS];
+  longint order_fixed  [SENDERS];
   int     order_list   [$];
 
   longint order_v_low         = 0;
@@ -651,6 +687,7 @@ module gorse_pac_tb #(
   int     order_grants     = 0;
   int     order_exact      = 0;
   int     order_misses     = 0;
+  int     order_compared   = 0;
   longint order_lag_worst  = 0;
   longint order_lead_worst = 0;
   int     order_kinds [KINDS];
@@ -825,6 +862,7 @@ module gorse_pac_tb #(
     for (int s = 0; s < SENDERS; s++) begin
       order_active[s] = 1'b0;
       order_open[s]   = 1'b0;
+      order_paired[s] = 1'b0;
     end
     order_list.delete();
     crowd_queue.delete();
@@ -846,6 +884,7 @@ module gorse_pac_tb #(
   function automatic void order_leave(int sender);
     order_active[sender] = 1'b0;
     order_open[sender]   = 1'b0;
+    order_paired[sender] = 1'b0;
     for (int i = 0; i < order_list.size(); i++) begin
       if (order_list[i] == sender) begin
         order_list.delete(i);
@@ -869,6 +908,7 @@ module gorse_pac_tb #(
     order_due[sender]    = due;
     order_open[sender]   = 1'b1;
     order_ranked[sender] = 1'b0;
+    order_paired[sender] = 1'b0;
   endfunction
 
   // Request for a sender without queued messages
@@ -905,6 +945,7 @@ module gorse_pac_tb #(
       order_high[sender]   = order_low[sender];
       order_open[sender]   = 1'b0;
       order_ranked[sender] = 1'b1;
+      order_paired[sender] = 1'b0;
       order_stamp[sender]  = order_stamps++;
     end
   endfunction
@@ -960,6 +1001,8 @@ module gorse_pac_tb #(
     int     waiting;
     int     first;
     int     tie;
+    int     behind;
+    logic   tied;
     int     bound;
     int     units;
     int     next;
@@ -997,6 +1040,8 @@ module gorse_pac_tb #(
     earliest = OPEN;
     first    = -1;
     tie      = -1;
+    behind   = -1;
+    tied     = 1'b0;
     foreach (order_list[i]) begin
       waiting = order_list[i];
       if (waiting != sender && !order_open[waiting]) begin
@@ -1005,15 +1050,26 @@ module gorse_pac_tb #(
           first    = waiting;
         end
         if (tolerance == 0 && order_ranked[waiting] && order_ranked[sender] && low == high &&
-            order_low[waiting] == order_high[waiting] && order_high[waiting] == low &&
-            order_stamp[waiting] < order_stamp[sender]) begin
-          tie = waiting;
+            order_low[waiting] == order_high[waiting] && order_high[waiting] == low) begin
+          tied = 1'b1;
+          if (order_stamp[waiting] < order_stamp[sender]) begin
+            tie = waiting;
+          end
+        end
+        if (tolerance == 0 && order_paired[sender] && order_paired[waiting]) begin
+          tied = 1'b1;
+          if (order_served[waiting] < order_served[sender] && order_fixed[waiting] <= order_fixed[sender]) begin
+            behind = waiting;
+          end
         end
       end
     end
     lead = first < 0 ? 0 : low - earliest;
     lag  = order_v_low - high;
     order_grants++;
+    if (tied) begin
+      order_compared++;
+    end
     if (tolerance == 0) begin
       order_exact++;
     end
@@ -1023,11 +1079,14 @@ module gorse_pac_tb #(
     if (lag > order_lag_worst) begin
       order_lag_worst = lag;
     end
-    if (lead > tolerance || lag > tolerance || tie >= 0) begin
+    if (lead > tolerance || lag > tolerance || tie >= 0 || behind >= 0) begin
       order_misses++;
       if (order_misses <= 3 && tie >= 0) begin
         fail($sformatf("order: sender %0d served at finish %0d before sender %0d, stamped earlier at the same finish",
                        sender, low, tie));
+      end else if (order_misses <= 3 && behind >= 0) begin
+        fail($sformatf("order: sender %0d served before sender %0d, whose pull before was served first in exact order and whose step of %0d units is not larger than %0d, so its finish is equal or earlier and stamped first",
+                       sender, behind, order_fixed[behind], order_fixed[sender]));
       end else if (order_misses <= 3) begin
         fail($sformatf("order: sender %0d served at finish %0d..%0d with V at %0d..%0d, sender %0d waits at %0d or less: %0d units ahead of it, %0d behind V, tolerance %0d",
                        sender, low, high, order_v_low, order_v_high, first, earliest, lead, lag, tolerance));
@@ -1056,12 +1115,15 @@ module gorse_pac_tb #(
     end
 
     // Restamp, next message or leave
+    order_served[sender] = order_count;
     if (!message_done) begin
       units = units_at(index, message_pull[index]);
       weight_range(sender, bound, cycle, weight_low, weight_high);
       order_low[sender]    = low + units * weight_low;
       order_high[sender]   = high + units * weight_high;
       order_ranked[sender] = 1'b1;
+      order_paired[sender] = tolerance == 0 && weight_low == weight_high;
+      order_fixed[sender]  = units * weight_low;
       order_stamp[sender]  = order_stamps++;
     end else if (fifo_depth[sender] > 0) begin
       next  = fifo_head[sender];
@@ -1076,6 +1138,8 @@ module gorse_pac_tb #(
         order_low[sender]    = low + units * weight_low;
         order_high[sender]   = high + units * weight_high;
         order_ranked[sender] = 1'b1;
+        order_paired[sender] = tolerance == 0 && weight_low == weight_high;
+        order_fixed[sender]  = units * weight_low;
         order_stamp[sender]  = order_stamps++;
       end else begin
         if (kind == NEXT_ANEW && bound > weight_done[sender]) begin
@@ -1145,6 +1209,9 @@ module gorse_pac_tb #(
     int          expect_size;
     int          expect_offset;
     int          delay;
+    int          found;
+    logic        queued;
+    longint      key;
     logic        message_done;
     logic [21:0] handle;
     message_done = 1'b0;
@@ -1158,8 +1225,45 @@ module gorse_pac_tb #(
     grants_total++;
     sender_grants[sender]++;
 
+    // Message of the grant among the sender's requests
+    found = -1;
+    index = fifo_head[sender];
+    for (int i = 0; i < fifo_depth[sender] && found < 0; i++) begin
+      if (message_handle[index] == handle) begin
+        found = index;
+      end
+      index = message_link[index];
+    end
+    queued = found >= 0;
+    if (!queued && message_by_handle.exists(handle_key(sender, handle))) begin
+      found = message_by_handle[handle_key(sender, handle)];
+    end
+    key = pull_key(found, offset);
+
     // Message order and pull cut
-    if (fifo_depth[sender] == 0) begin
+    if (found >= 0 && offset * 64 >= int'(message_length[found])) begin
+      fail($sformatf("grant %h: sender %0d message %h offset %0d lies beyond the message's %0d bytes",
+                     grant, sender, handle, offset, message_length[found]));
+      order_grant(sender, -1, 1'b0);
+    end else if (found >= 0 && pull_first_cycle.exists(key)) begin
+      pulls_twice++;
+      fail($sformatf("grant %h: pull granted twice, sender %0d message %h offset %0d, first at cycle %0d with pull id %h, again with pull id %h",
+                     grant, sender, handle, offset, pull_first_cycle[key], pull_first_id[key], grant[15:0]));
+      order_grant(sender, -1, 1'b0);
+    end else if (found >= 0 && found != fifo_head[sender]) begin
+      pulls_misplaced++;
+      pull_first_cycle[key] = cycle;
+      pull_first_id[key]    = grant[15:0];
+      if (queued) begin
+        fail($sformatf("grant %h: message order, sender %0d message %h offset %0d granted while the earlier message %h waits for offset %0d",
+                       grant, sender, handle, offset, message_handle[fifo_head[sender]],
+                       message_pull[fifo_head[sender]] * int'(model_max_pull)));
+      end else begin
+        fail($sformatf("grant %h: sender %0d message %h offset %0d granted after the sender's later pulls",
+                       grant, sender, handle, offset));
+      end
+      order_grant(sender, -1, 1'b0);
+    end else if (fifo_depth[sender] == 0) begin
       fail($sformatf("grant %h for sender %0d, which has no queued message", grant, sender));
       order_grant(sender, -1, 1'b0);
     end else begin
@@ -1169,28 +1273,51 @@ module gorse_pac_tb #(
       bytes         = remaining < unit ? remaining : unit;
       expect_offset = message_pull[index] * int'(model_max_pull);
       expect_size   = ((bytes + 63) / 64) % 64;
-      if (handle != message_handle[index] || offset != expect_offset || size != expect_size) begin
-        fail($sformatf("grant %h for sender %0d: handle %h offset %0d size %0d, expected handle %h offset %0d size %0d (message %0d of length %0d)",
-                       grant, sender, handle, offset, size, message_handle[index], expect_offset,
-                       expect_size, index, message_length[index]));
+      if (found == index && offset < expect_offset) begin
+        pulls_misplaced++;
+        pull_first_cycle[key] = cycle;
+        pull_first_id[key]    = grant[15:0];
+        fail($sformatf("grant %h: offset order, sender %0d message %h offset %0d granted after offset %0d",
+                       grant, sender, handle, offset, expect_offset - int'(model_max_pull)));
+        order_grant(sender, -1, 1'b0);
+      end else begin
+        if (found == index && offset > expect_offset) begin
+          pulls_skipped++;
+          fail($sformatf("grant %h: pull skipped, sender %0d message %h granted at offset %0d where offset %0d is next",
+                         grant, sender, handle, offset, expect_offset));
+        end else if (handle != message_handle[index] || offset != expect_offset || size != expect_size) begin
+          fail($sformatf("grant %h for sender %0d: handle %h offset %0d size %0d, expected handle %h offset %0d size %0d (message %0d of length %0d)",
+                         grant, sender, handle, offset, size, message_handle[index], expect_offset,
+                         expect_size, index, message_length[index]));
+        end
 
         // Follow a skipped pull, so that one fault gives one error
         if (handle == message_handle[index] && offset > expect_offset && offset % int'(model_max_pull) == 0 &&
             offset * 64 < int'(message_length[index])) begin
           message_pull[index] = offset / int'(model_max_pull);
         end
-      end
-      message_pull[index]++;
-      if (message_pull[index] * unit >= int'(message_length[index])) begin
-        fifo_head[sender] = message_link[index];
-        fifo_depth[sender]--;
-        queued_messages--;
-        message_done = 1'b1;
-        if (fifo_depth[sender] == 0) begin
-          senders_queued--;
+        if (handle == message_handle[index]) begin
+          pull_first_cycle[key] = cycle;
+          pull_first_id[key]    = grant[15:0];
         end
+        message_pull[index]++;
+        skip_granted(index);
+        if (message_pull[index] * unit >= int'(message_length[index])) begin
+          fifo_head[sender] = message_link[index];
+          fifo_depth[sender]--;
+          queued_messages--;
+          message_done = 1'b1;
+          if (fifo_depth[sender] == 0) begin
+            senders_queued--;
+            if (senders_queued == LIST_DEPTH) begin
+              list_crossings++;
+            end
+          end else begin
+            skip_granted(fifo_head[sender]);
+          end
+        end
+        order_grant(sender, index, message_done);
       end
-      order_grant(sender, index, message_done);
     end
 
     // Pull id
@@ -1330,6 +1457,9 @@ module gorse_pac_tb #(
       end
     end
     queued_messages = 0;
+    message_by_handle.delete();
+    pull_first_cycle.delete();
+    pull_first_id.delete();
     request_queue.delete();
     completion_queue.delete();
     request_busy    = 1'b0;
@@ -4749,7 +4879,7 @@ module gorse_pac_tb #(
 
   // A stale completion takes a known slot with its tag inverted in the top
   // bit, and waits 32 cycles after the slot's grant as a real one would
-  task automatic one_pull_stream(input int senders[$]);
+  task automatic one_pull_stream(input int senders[$], input logic with_stale);
     int lengths[5];
     int slot;
     lengths = '{64, 100, 128, 200, 256};
@@ -4758,7 +4888,7 @@ module gorse_pac_tb #(
       while (request_queue.size() < 2) begin
         void'(new_message(senders[random_range(0, senders.size() - 1)], lengths[random_range(0, 4)]));
       end
-      if (completion_queue.size() == 0) begin
+      if (with_stale && completion_queue.size() == 0) begin
         slot = random_range(0, 1023);
         if (slot_known[slot] && (!slot_busy[slot] || cycle - slot_cycle[slot] >= 32)) begin
           schedule_completion(cycle, {time_base, slot_tag[slot] ^ 6'h20, 10'(slot)}, KIND_STALE);
@@ -4795,7 +4925,7 @@ module gorse_pac_tb #(
     order_mark();
     one_pull_on = 1'b1;
     fork
-      one_pull_stream(senders);
+      one_pull_stream(senders, 1'b1);
     join_none
 
     // Warm-up, then the window
@@ -4993,32 +5123,422 @@ module gorse_pac_tb #(
   endtask
 
   // ====================================================================
+  // Seeds and sender draws
+  // ====================================================================
+  function automatic int seed_given();
+    int seed;
+    seed = 1;
+    void'($value$plusargs("seed=%d", seed));
+    return seed;
+  endfunction
+
+  function automatic void seed_random(int seed);
+    random_state = 32'h2545_F491 ^ 32'(seed * 32'h0101_0101);
+  endfunction
+
+  // Distinct senders drawn from all of them
+  function automatic void draw_senders(input int count, output int chosen[$]);
+    int pool[$];
+    int pick;
+    chosen.delete();
+    for (int s = 0; s < SENDERS; s++) begin
+      pool.push_back(s);
+    end
+    for (int i = 0; i < count; i++) begin
+      pick = random_range(0, pool.size() - 1);
+      chosen.push_back(pool[pick]);
+      pool.delete(pick);
+    end
+  endfunction
+
+  // ====================================================================
+  // Test: tie_drain
+  // ====================================================================
+  // Every weight stays at its reset value, so pulls of four units keep
+  // meeting at equal finish times. A round draws 1 to 16 senders more than
+  // the list holds and queues two to five messages of one or two pulls for
+  // each while the grants stall for 300 to 900 cycles. While the backlog
+  // drains, four more such messages of the same senders follow every 5 to
+  // 60 cycles, 40 times. Every pull must be granted exactly once and in
+  // message and offset order, and equal finish times go in stamp order
+  // once the backlog fits the list again. A set of twelve rounds follows a
+  // core reset, and the test runs twelve sets unless +rounds says
+  // otherwise.
+  localparam int TIE_DRAIN_SET    = 12;
+  localparam int TIE_DRAIN_ROUNDS = 12 * TIE_DRAIN_SET;
+  localparam int TIE_DRAIN_EXTRA  = 16;
+  localparam int TIE_DRAIN_MOST   = 5;
+  localparam int TIE_DRAIN_GROUPS = 40;
+  localparam int TIE_DRAIN_LIMIT  = 10000;
+
+  function automatic void tie_drain_message(int sender);
+    void'(new_message(sender, 256 * random_range(1, 2)));
+  endfunction
+
+  task automatic test_tie_drain();
+    int senders[$];
+    int messages[$];
+    int rounds;
+    int played;
+    int errors;
+    int grants;
+    int twice;
+    int skipped;
+    int misplaced;
+    int compared;
+    int misses;
+    int lost;
+    int pulls;
+    int queued;
+    int start;
+    rounds = TIE_DRAIN_ROUNDS;
+    void'($value$plusargs("rounds=%d", rounds));
+    seed_random(seed_given());
+    grant_ready_percent = 0;
+    start_up();
+    write_register(ADDR_MAX_PULL, 32'd4);
+    completion_mode      = 2;
+    completion_delay_min = 40;
+    completion_delay_max = 200;
+    order_mark();
+    grants    = grants_total;
+    twice     = pulls_twice;
+    skipped   = pulls_skipped;
+    misplaced = pulls_misplaced;
+    compared  = order_compared;
+    misses    = order_misses;
+    lost      = 0;
+    played    = 0;
+    errors    = error_count;
+
+    for (int round = 1; round <= rounds; round++) begin
+      watchdog_cycles = cycle + TIE_DRAIN_LIMIT + 6000;
+      if (round > 1 && round % TIE_DRAIN_SET == 1) begin
+        core_reset_pulse();
+      end
+      draw_senders(random_range(LIST_DEPTH + 1, LIST_DEPTH + TIE_DRAIN_EXTRA), senders);
+
+      // Backlog with the grants held
+      grant_ready_percent = 0;
+      messages.delete();
+      foreach (senders[i]) begin
+        messages.push_back(random_range(2, TIE_DRAIN_MOST));
+      end
+      for (int m = 0; m < TIE_DRAIN_MOST; m++) begin
+        foreach (senders[i]) begin
+          if (m < messages[i]) begin
+            tie_drain_message(senders[i]);
+          end
+        end
+      end
+      wait_cycles(random_range(300, 900));
+
+      // Drain, with more messages of the same senders
+      grant_ready_percent = 100;
+      for (int group = 0; group < TIE_DRAIN_GROUPS; group++) begin
+        wait_cycles(random_range(5, 60));
+        repeat (4) begin
+          tie_drain_message(senders[random_range(0, senders.size() - 1)]);
+        end
+      end
+      start = cycle;
+      while (!block_idle() && cycle - start < TIE_DRAIN_LIMIT) begin
+        @(posedge clk);
+      end
+
+      // Lost entries
+      if (!block_idle()) begin
+        pulls  = 0;
+        queued = 0;
+        foreach (senders[i]) begin
+          pulls  += pulls_left(senders[i]);
+          queued += fifo_depth[senders[i]];
+        end
+        lost += pulls;
+        fail($sformatf("tie_drain round %0d: %0d pulls of %0d messages never granted, %0d requests not accepted, %0d cycles after the last request",
+                       round, pulls, queued, request_queue.size() + int'(request_busy), TIE_DRAIN_LIMIT));
+      end
+      wait_cycles(80);
+      played = round;
+
+      // Rounds after the first failing one would bury its messages
+      if (error_count > errors) begin
+        break;
+      end
+    end
+
+    order_report("tie_drain");
+    $display("tie_drain: LIST_DEPTH %0d, %0d of %0d rounds, %0d grants, %0d pulls granted twice, %0d skipped, %0d out of order, %0d never granted, %0d grants checked against the stamp order, %0d order misses",
+             LIST_DEPTH, played, rounds, grants_total - grants, pulls_twice - twice, pulls_skipped - skipped,
+             pulls_misplaced - misplaced, lost, order_compared - compared, order_misses - misses);
+  endtask
+
+  // ====================================================================
+  // Test: list_crossing
+  // ====================================================================
+  // One request for an idle sender of a set of 128 is offered whenever the
+  // backlogged senders and the request on offer number LIST_DEPTH or
+  // fewer, each with one message of four to eight pulls. The backlog then
+  // stays at LIST_DEPTH and one more, and falls to the list's size at
+  // nearly every message end. Grants are counted over a window after a
+  // warm-up.
+  localparam int CROSSING_POOL   = 128;
+  localparam int CROSSING_WARMUP = 2000;
+  localparam int CROSSING_WINDOW = 6000;
+  localparam int CROSSING_LEAST  = 2996;
+
+  logic crossing_on   = 1'b0;
+  logic crossing_idle = 1'b1;
+
+  task automatic crossing_stream(input int senders[$]);
+    int sender;
+    crossing_idle = 1'b0;
+    while (crossing_on) begin
+      if (senders_queued + request_queue.size() + int'(request_busy) <= LIST_DEPTH) begin
+        sender = senders[random_range(0, senders.size() - 1)];
+        while (fifo_depth[sender] + pending_requests[sender] > 0) begin
+          sender = senders[random_range(0, senders.size() - 1)];
+        end
+        void'(new_message(sender, 256 * random_range(4, 8)));
+      end
+      @(posedge clk);
+    end
+    crossing_idle = 1'b1;
+  endtask
+
+  task automatic test_list_crossing();
+    int senders[$];
+    int grants;
+    int crossings;
+    seed_random(seed_given());
+    watchdog_cycles = cycle + CROSSING_WARMUP + CROSSING_WINDOW + 12000;
+    start_up();
+    write_register(ADDR_MAX_PULL, 32'd4);
+    completion_mode      = 2;
+    completion_delay_min = 40;
+    completion_delay_max = 120;
+    grant_ready_percent  = 100;
+    draw_senders(CROSSING_POOL, senders);
+    order_mark();
+    crossing_on = 1'b1;
+    fork
+      crossing_stream(senders);
+    join_none
+
+    // Warm-up, then the window
+    wait_cycles(CROSSING_WARMUP);
+    grants    = grants_total;
+    crossings = list_crossings;
+    wait_cycles(CROSSING_WINDOW);
+    grants    = grants_total - grants;
+    crossings = list_crossings - crossings;
+    crossing_on = 1'b0;
+    while (!crossing_idle) begin
+      @(posedge clk);
+    end
+    $display("list_crossing: %0d grants in %0d cycles, %0d crossings, at least %0d", grants, CROSSING_WINDOW,
+             crossings, CROSSING_LEAST);
+    if (grants < CROSSING_LEAST) begin
+      fail($sformatf("list_crossing: %0d grants in %0d cycles with the backlog at %0d and %0d senders, %0d falls to the list's size, at least %0d",
+                     grants, CROSSING_WINDOW, LIST_DEPTH, LIST_DEPTH + 1, crossings, CROSSING_LEAST));
+    end
+    wait_idle(8000, "list_crossing");
+    order_report("list_crossing");
+  endtask
+
+  // ====================================================================
+  // Test: far_restamps
+  // ====================================================================
+  // The first phase of bank_rate with reciprocal weights of 16,384 to
+  // 65,535, so that every restamp of a one-unit pull lands one to four
+  // calendar slots past the sender's finish time. The 128 senders are
+  // drawn from both scheduler banks, and completions follow their grants
+  // by 64 cycles as there.
+  localparam int FAR_SENDERS     = 128;
+  localparam int FAR_LENGTH      = 2560;
+  localparam int FAR_WEIGHT_LOW  = 16384;
+  localparam int FAR_WEIGHT_HIGH = 65535;
+  localparam int FAR_SETTLE      = 200;
+  localparam int FAR_WINDOW      = 2400;
+
+  // Transfers are counted at the window's 2,400 edges. One grant every two
+  // cycles puts 1,200 there whatever the window's phase. A stream that
+  // keeps that rate while its phase moves by one cycle (a three-cycle gap
+  // made up by a back-to-back pair) can leave the make-up outside the
+  // window, so the bar gives up one transfer and no more.
+  localparam int FAR_LEAST = FAR_WINDOW / 2 - 1;
+
+  task automatic test_far_restamps();
+    int  senders[$];
+    int  in_bank[2];
+    int  accepted;
+    int  start;
+    int  counted;
+    real interval;
+    seed_random(seed_given());
+    watchdog_cycles = cycle + 40000;
+    start_up();
+    write_register(ADDR_MAX_PULL, 32'd1);
+    completion_mode      = 1;
+    completion_delay_min = 64;
+    grant_ready_percent  = 0;
+    draw_senders(FAR_SENDERS, senders);
+    in_bank = '{0, 0};
+    foreach (senders[i]) begin
+      in_bank[^(10'(senders[i]))]++;
+      write_register(ADDR_WEIGHT_BASE + 14'(senders[i] * 4), 32'(random_range(FAR_WEIGHT_LOW, FAR_WEIGHT_HIGH)));
+    end
+    order_mark();
+
+    // Requests with the grants held
+    accepted = requests_accepted;
+    foreach (senders[i]) begin
+      void'(new_message(senders[i], FAR_LENGTH));
+    end
+    start = cycle;
+    while (requests_accepted < accepted + FAR_SENDERS && cycle - start < 4 * FAR_SENDERS + 400) begin
+      @(posedge clk);
+    end
+    if (requests_accepted < accepted + FAR_SENDERS) begin
+      fail($sformatf("far_restamps: %0d of %0d requests accepted with the grants held", requests_accepted - accepted,
+                     FAR_SENDERS));
+    end
+    wait_cycles(FAR_SETTLE);
+
+    // Window
+    grant_ready_percent = 100;
+    wait_cycles(FAR_SETTLE);
+    counted = grants_total;
+    wait_cycles(FAR_WINDOW);
+    counted  = grants_total - counted;
+    interval = counted == 0 ? 999.0 : real'(FAR_WINDOW) / real'(counted);
+    $display("far_restamps: %0d grants in %0d cycles, %0.3f cycles a grant, at least %0d; %0d senders, %0d in scheduler bank 0 and %0d in bank 1",
+             counted, FAR_WINDOW, interval, FAR_LEAST, FAR_SENDERS, in_bank[0], in_bank[1]);
+    if (counted < FAR_LEAST) begin
+      fail($sformatf("far_restamps: %0d grants in %0d cycles, one every %0.3f cycles, at least %0d for one every 2.00",
+                     counted, FAR_WINDOW, interval, FAR_LEAST));
+    end
+    wait_idle(20000, "far_restamps");
+    order_report("far_restamps");
+  endtask
+
+  // ====================================================================
+  // Test: one_pull_draws
+  // ====================================================================
+  // The traffic of one_pull without the stale completions, drawn afresh
+  // from seed, seed + 1 and on, each draw after a core reset. Every draw
+  // must reach the bar on its own.
+  localparam int ONE_PULL_DRAWS = 24;
+
+  task automatic test_one_pull_draws();
+    int senders[$];
+    int seed;
+    int draws;
+    int requests;
+    int grants;
+    int short_grants;
+    int short_requests;
+    int least_grants;
+    int least_requests;
+    int least_seed;
+    seed  = seed_given();
+    draws = ONE_PULL_DRAWS;
+    void'($value$plusargs("draws=%d", draws));
+    short_grants   = 0;
+    short_requests = 0;
+    least_grants   = NEVER;
+    least_requests = NEVER;
+    least_seed     = seed;
+    for (int draw = 0; draw < draws; draw++) begin
+      watchdog_cycles = cycle + ONE_PULL_WARMUP + ONE_PULL_WINDOW + 8000;
+      seed_random(seed + draw);
+      start_up();
+      write_register(ADDR_MAX_PULL, 32'd4);
+      completion_mode      = 2;
+      completion_delay_min = 40;
+      completion_delay_max = 120;
+      grant_ready_percent  = 100;
+      draw_senders(ONE_PULL_SENDERS, senders);
+      order_mark();
+      one_pull_on = 1'b1;
+      fork
+        one_pull_stream(senders, 1'b0);
+      join_none
+
+      // Warm-up, then the window
+      wait_cycles(ONE_PULL_WARMUP);
+      requests = requests_accepted;
+      grants   = grants_total;
+      wait_cycles(ONE_PULL_WINDOW);
+      requests = requests_accepted - requests;
+      grants   = grants_total - grants;
+      one_pull_on = 1'b0;
+      while (!one_pull_idle) begin
+        @(posedge clk);
+      end
+      $display("one_pull_draws seed %0d: %0d requests and %0d grants in %0d cycles%s", seed + draw, requests, grants,
+               ONE_PULL_WINDOW, grants < ONE_PULL_LEAST || requests < ONE_PULL_LEAST ? string'(", short") : string'(""));
+      if (grants < ONE_PULL_LEAST) begin
+        short_grants++;
+      end
+      if (requests < ONE_PULL_LEAST) begin
+        short_requests++;
+      end
+      if (grants < least_grants) begin
+        least_grants = grants;
+        least_seed   = seed + draw;
+      end
+      if (requests < least_requests) begin
+        least_requests = requests;
+      end
+      wait_idle(4000, "one_pull_draws");
+      order_report("one_pull_draws");
+    end
+
+    $display("one_pull_draws: %0d draws, %0d below %0d grants and %0d below %0d requests in %0d cycles, least %0d grants (seed %0d) and %0d requests",
+             draws, short_grants, ONE_PULL_LEAST, short_requests, ONE_PULL_LEAST, ONE_PULL_WINDOW, least_grants,
+             least_seed, least_requests);
+    if (short_grants > 0) begin
+      fail($sformatf("one_pull_draws: %0d of %0d draws with fewer than %0d grants in %0d cycles, least %0d (seed %0d)",
+                     short_grants, draws, ONE_PULL_LEAST, ONE_PULL_WINDOW, least_grants, least_seed));
+    end
+    if (short_requests > 0) begin
+      fail($sformatf("one_pull_draws: %0d of %0d draws with fewer than %0d requests accepted in %0d cycles, least %0d",
+                     short_requests, draws, ONE_PULL_LEAST, ONE_PULL_WINDOW, least_requests));
+    end
+  endtask
+
+  // ====================================================================
   // Start
   // ====================================================================
   task automatic run_test(input string name);
     case (name)
-      "workload":     test_workload();
-      "loop":         test_loop();
-      "feedthrough":  test_feedthrough();
-      "core_reset":   test_core_reset();
-      "ahb_reset":    test_ahb_reset();
-      "registers":    test_registers();
-      "fairness":     test_fairness();
-      "rate":         test_rate();
-      "random":       test_random();
-      "senders1024":  test_senders1024();
-      "timeout":      test_timeout();
-      "calendar":     test_calendar();
-      "skew_burst":   test_skew_burst();
-      "push_order":   test_push_order();
-      "wrap":         test_wrap();
-      "starve":       test_starve();
-      "handover":     test_handover();
-      "bank_rate":    test_bank_rate();
-      "one_pull":     test_one_pull();
-      "tie":          test_tie();
-      "grant_bursts": test_grant_bursts();
-      default:        fail($sformatf("unknown test '%s'", name));
+      "workload":       test_workload();
+      "loop":           test_loop();
+      "feedthrough":    test_feedthrough();
+      "core_reset":     test_core_reset();
+      "ahb_reset":      test_ahb_reset();
+      "registers":      test_registers();
+      "fairness":       test_fairness();
+      "rate":           test_rate();
+      "random":         test_random();
+      "senders1024":    test_senders1024();
+      "timeout":        test_timeout();
+      "calendar":       test_calendar();
+      "skew_burst":     test_skew_burst();
+      "push_order":     test_push_order();
+      "wrap":           test_wrap();
+      "starve":         test_starve();
+      "handover":       test_handover();
+      "bank_rate":      test_bank_rate();
+      "one_pull":       test_one_pull();
+      "tie":            test_tie();
+      "grant_bursts":   test_grant_bursts();
+      "tie_drain":      test_tie_drain();
+      "list_crossing":  test_list_crossing();
+      "far_restamps":   test_far_restamps();
+      "one_pull_draws": test_one_pull_draws();
+      default:          fail($sformatf("unknown test '%s'", name));
     endcase
   endtask
 
