@@ -915,7 +915,6 @@ module gpac_req_queue
   logic [DESC_W-1:0]   rt_next      [RETIRE_N];
   logic [63:0]         rt_word      [RETIRE_N];
   logic                rt_wait_d    [RETIRE_N];
-  logic                rt_need_free [RETIRE_N];
   logic                rt_need_read [RETIRE_N];
   logic                rt_wait_n    [RETIRE_N];
   logic                rt_act       [RETIRE_N];
@@ -934,7 +933,6 @@ module gpac_req_queue
 
   logic                fu_req;
   logic [1:0]          fu_idx;
-  logic                fu_is_free;
   logic [DESC_W-1:0]   fu_desc;
   logic                fu_grant;
   logic                ra_req;
@@ -982,35 +980,31 @@ module gpac_req_queue
 
   assign late_set = late_window & late_hit & late_cleared;
 
-  // Follow-up enqueues: free the descriptor or fetch the successor, for
-  // the lowest waiting entry. fu_any marks every bank that some entry
-  // waits for, the lowest or not, and opens the queue slot gates.
+  // Follow-up enqueues: the read of the successor, for the lowest waiting
+  // entry. fu_any marks every bank that some entry waits for, the lowest
+  // or not, and opens the queue slot gates.
   logic              fu_wait  [RETIRE_N];
   logic              fu_first [RETIRE_N];
-  logic [DESC_W-1:0] fu_want  [RETIRE_N];
   logic              fu_to    [4];
   logic              fu_any   [4];
 
   always_comb begin
-    fu_req     = 1'b0;
-    fu_idx     = '0;
-    fu_is_free = 1'b0;
-    fu_desc    = '0;
+    fu_req  = 1'b0;
+    fu_idx  = '0;
+    fu_desc = '0;
     for (int i = 0; i < RETIRE_N; i++) begin
-      fu_wait[i]  = rt_valid[i] & (rt_need_free[i] | rt_need_read[i]);
-      fu_want[i]  = rt_need_free[i] ? rt_desc[i] : rt_next[i];
+      fu_wait[i]  = rt_valid[i] & rt_need_read[i];
       fu_first[i] = fu_wait[i] & !fu_req;
       fu_req      = fu_req | fu_wait[i];
       fu_idx      = fu_idx | (fu_first[i] ? 2'(i) : 2'd0);
-      fu_is_free  = fu_is_free | (fu_first[i] & rt_need_free[i]);
-      fu_desc     = fu_desc | (fu_first[i] ? fu_want[i] : '0);
+      fu_desc     = fu_desc | (fu_first[i] ? rt_next[i] : '0);
     end
     for (int b = 0; b < 4; b++) begin
       fu_to[b]  = 1'b0;
       fu_any[b] = 1'b0;
       for (int i = 0; i < RETIRE_N; i++) begin
-        fu_to[b]  = fu_to[b] | (fu_first[i] & (fu_want[i][1:0] == 2'(b)));
-        fu_any[b] = fu_any[b] | (fu_wait[i] & (fu_want[i][1:0] == 2'(b)));
+        fu_to[b]  = fu_to[b] | (fu_first[i] & (rt_next[i][1:0] == 2'(b)));
+        fu_any[b] = fu_any[b] | (fu_wait[i] & (rt_next[i][1:0] == 2'(b)));
       end
     end
   end
@@ -1112,8 +1106,12 @@ module gpac_req_queue
   logic        enq_wb     [4];
   logic        enq_op     [4];
   logic        enq_pop    [4];
+  logic        op_lead    [4];
+  logic        op_room    [4];
   logic        op_second  [4];
+  logic        op_behind  [4];
   logic        enq_second [4];
+  logic        enq_behind [4];
   logic        pop_want   [4];
   logic        pop_pick   [4];
 
@@ -1269,18 +1267,32 @@ module gpac_req_queue
   // Enqueue arbitration: link, retire follow-up, write-back, scheduler op,
   // list pop. A scheduler op that meets one of the first three on its bank
   // goes into the slot after it, in the same cycle, while the queue has
-  // room for both, so that the serves never wait for the op port.
+  // room, so that the serves never wait for the op port.
+  //
+  // A retire takes two slots, its read and right behind it the free of
+  // its descriptor, so that its table entry waits for nothing but the
+  // successor. Four entries cannot hold a retire every two cycles through
+  // a read, a free, a successor read and an activation in turn.
   mop_t op_mop;
+  mop_t free_mop;
 
   always_comb begin
     for (int b = 0; b < 4; b++) begin
-      link_to[b]   = link_req & (oldest_tail[1:0] == 2'(b));
-      wb_to[b]     = wb_valid & (wb_desc[1:0] == 2'(b));
-      op_to[b]     = op_valid & (op_bank == 2'(b));
-      op_second[b] = op_to[b] & (link_to[b] | fu_to[b] | wb_to[b]) & (fifo_count[b] <= 4'(FIFO_DEPTH - 2));
+      link_to[b] = link_req & (oldest_tail[1:0] == 2'(b));
+      wb_to[b]   = wb_valid & (wb_desc[1:0] == 2'(b));
+      op_to[b]   = op_valid & (op_bank == 2'(b));
+      op_lead[b] = link_to[b] | fu_to[b] | wb_to[b];
+      case ({op_lead[b], op_retire})
+        2'b00:   op_room[b] = (fifo_count[b] <= 4'(FIFO_DEPTH - 1));
+        2'b11:   op_room[b] = (fifo_count[b] <= 4'(FIFO_DEPTH - 3));
+        default: op_room[b] = (fifo_count[b] <= 4'(FIFO_DEPTH - 2));
+      endcase
+      op_second[b] = op_to[b] & op_lead[b] & op_room[b];
+      op_behind[b] = op_to[b] & op_retire & op_room[b];
     end
+    free_mop = mop_t'{kind: MOP_FREE, row: op_desc[9:2], arg_a: 10'd0, arg_b: 10'd0};
     if (!op_retire) begin
-      op_mop = mop_t'{kind: MOP_FREE, row: op_desc[9:2], arg_a: 10'd0, arg_b: 10'd0};
+      op_mop = free_mop;
     end else begin
       op_mop = mop_t'{kind: MOP_READ, row: op_desc[9:2], arg_a: {7'd0, 1'b0, rt_free_idx}, arg_b: 10'd0};
     end
@@ -1304,15 +1316,11 @@ module gpac_req_queue
           fifo_in[b]  = mop_t'{kind: MOP_LINK, row: oldest_tail[9:2], arg_a: oldest_desc, arg_b: oldest_units};
         end else if (fu_to[b]) begin
           enq_fu[b]  = 1'b1;
-          if (fu_is_free) begin
-            fifo_in[b] = mop_t'{kind: MOP_FREE, row: fu_desc[9:2], arg_a: 10'd0, arg_b: 10'd0};
-          end else begin
-            fifo_in[b] = mop_t'{kind: MOP_READ, row: fu_desc[9:2], arg_a: {7'd0, 1'b1, fu_idx}, arg_b: 10'd0};
-          end
+          fifo_in[b] = mop_t'{kind: MOP_READ, row: fu_desc[9:2], arg_a: {7'd0, 1'b1, fu_idx}, arg_b: 10'd0};
         end else if (wb_to[b]) begin
           enq_wb[b]  = 1'b1;
           fifo_in[b] = mop_t'{kind: MOP_OFFSET, row: wb_desc[9:2], arg_a: wb_offset, arg_b: 10'd0};
-        end else if (op_to[b]) begin
+        end else if (op_to[b] & op_room[b]) begin
           enq_op[b]  = 1'b1;
           fifo_in[b] = op_mop;
         end else if (pop_pick[b]) begin
@@ -1338,11 +1346,13 @@ module gpac_req_queue
   // The slot at fifo_wr is free below a full queue, so it is written in
   // every cycle that has a candidate for the bank, before arbitration and
   // before the scheduler's op is known to be accepted. Only an enqueue
-  // moves fifo_wr. The slot after it takes a second op the same way.
+  // moves fifo_wr. The slots after it take a second op and a retire's
+  // free the same way.
   always_comb begin
     for (int b = 0; b < 4; b++) begin
       fifo_enq[b]   = enq_link[b] | enq_fu[b] | enq_wb[b] | (enq_op[b] & op_accept) | enq_pop[b];
       enq_second[b] = op_second[b] & op_accept;
+      enq_behind[b] = op_behind[b] & op_accept;
       fifo_write[b] = (fifo_count[b] != 4'(FIFO_DEPTH))
                     & (link_to[b] | fu_any[b] | wb_to[b] | op_to[b] | pop_want[b]);
     end
@@ -1351,10 +1361,15 @@ module gpac_req_queue
   for (genvar b = 0; b < 4; b++) begin : g_fifo
     for (genvar k = 0; k < FIFO_DEPTH; k++) begin : g_slot
       logic load;
+      logic at_second;
+      logic at_behind;
       logic slot_clk;
       mop_t entry;
 
-      assign load = (fifo_write[b] & (fifo_wr[b] == 3'(k))) | (op_second[b] & ((fifo_wr[b] + 3'd1) == 3'(k)));
+      assign at_second = (fifo_wr[b] + 3'd1) == 3'(k);
+      assign at_behind = (fifo_wr[b] + 3'd1 + 3'(op_lead[b])) == 3'(k);
+      assign load      = (fifo_write[b] & (fifo_wr[b] == 3'(k))) | (op_second[b] & at_second)
+                       | (op_behind[b] & at_behind);
 
       gpac_clock_gate u_gate (
         .clk     (clk),
@@ -1364,7 +1379,9 @@ module gpac_req_queue
       );
 
       always_ff @(posedge slot_clk) begin
-        entry <= (fifo_wr[b] == 3'(k)) ? fifo_in[b] : op_mop;
+        entry <= (fifo_wr[b] == 3'(k))     ? fifo_in[b]
+               : (op_lead[b] & at_second) ? op_mop
+               :                            free_mop;
       end
 
       assign fifo[b][k] = entry;
@@ -1397,8 +1414,9 @@ module gpac_req_queue
       rd_bank_q     <= rd_desc[1:0];
       for (int b = 0; b < 4; b++) begin
         acc_kind[b] <= acc_kind_d[b];
-        fifo_wr[b]    <= fifo_wr[b] + 3'(fifo_enq[b]) + 3'(enq_second[b]);
-        fifo_count[b] <= fifo_count[b] + 4'(fifo_enq[b]) + 4'(enq_second[b]) - 4'(fifo_deq[b]);
+        fifo_wr[b]    <= fifo_wr[b] + 3'(fifo_enq[b]) + 3'(enq_second[b]) + 3'(enq_behind[b]);
+        fifo_count[b] <= fifo_count[b] + 4'(fifo_enq[b]) + 4'(enq_second[b]) + 4'(enq_behind[b])
+                       - 4'(fifo_deq[b]);
         if (fifo_deq[b]) begin
           fifo_rd[b] <= fifo_rd[b] + 3'd1;
         end
@@ -1518,7 +1536,6 @@ module gpac_req_queue
       for (int i = 0; i < RETIRE_N; i++) begin
         rt_valid[i]     <= 1'b0;
         rt_wait_d[i]    <= 1'b0;
-        rt_need_free[i] <= 1'b0;
         rt_need_read[i] <= 1'b0;
         rt_wait_n[i]    <= 1'b0;
         rt_act[i]       <= 1'b0;
@@ -1547,7 +1564,6 @@ module gpac_req_queue
       for (int i = 0; i < RETIRE_N; i++) begin
         if (ret_any & (ret_idx == 2'(i))) begin
           rt_wait_d[i]    <= 1'b0;
-          rt_need_free[i] <= 1'b1;
           rt_need_read[i] <= ret_nv;
           if (!ret_nv) begin
             if (rt_late[i] | handoff_hit[i]) begin
@@ -1559,19 +1575,20 @@ module gpac_req_queue
         end
       end
       if (fu_grant) begin
-        if (fu_is_free) begin
-          rt_need_free[fu_idx] <= 1'b0;
-        end else begin
-          rt_need_read[fu_idx] <= 1'b0;
-          rt_wait_n[fu_idx]    <= 1'b1;
-        end
+        rt_need_read[fu_idx] <= 1'b0;
+        rt_wait_n[fu_idx]    <= 1'b1;
       end
+
+      // An entry leaves with its activation. One that needs none stays a
+      // cycle after its read returns, for the tail compare of a request of
+      // its sender that issued in the cycle of the clear.
       if (ra_grant) begin
-        rt_act[ra_idx] <= 1'b0;
+        rt_act[ra_idx]   <= 1'b0;
+        rt_valid[ra_idx] <= 1'b0;
       end
       for (int i = 0; i < RETIRE_N; i++) begin
-        if (rt_valid[i] & !rt_wait_d[i] & !rt_need_free[i] & !rt_need_read[i]
-            & !rt_wait_n[i] & !rt_act[i] & !(rt_alloc & (rt_free_idx == 2'(i)))) begin
+        if (rt_valid[i] & !rt_wait_d[i] & !rt_need_read[i] & !rt_wait_n[i] & !rt_act[i]
+            & !(rt_alloc & (rt_free_idx == 2'(i)))) begin
           rt_valid[i] <= 1'b0;
         end
       end
@@ -1782,6 +1799,7 @@ module gpac_req_queue
     logic       fill;
     logic       start;
     logic       second;
+    logic       behind;
     logic [3:0] queued;
 
     assign count      = fresh[b];
@@ -1793,6 +1811,7 @@ module gpac_req_queue
     assign fill       = cache_fill[b];
     assign start      = rmw_start[b];
     assign second     = enq_second[b];
+    assign behind     = enq_behind[b];
     assign queued     = fifo_count[b];
 
     assert property (@(posedge clk) disable iff (!rst_n)
@@ -1811,6 +1830,10 @@ module gpac_req_queue
     assert property (@(posedge clk) disable iff (!rst_n)
                      !second | (enq & (queued <= 4'(FIFO_DEPTH - 2))))
       else $error("second op without a first enqueue or without room");
+
+    assert property (@(posedge clk) disable iff (!rst_n)
+                     !behind | ((enq | second) & (queued + 4'(enq) + 4'(second) + 4'd1 <= 4'(FIFO_DEPTH))))
+      else $error("free of a retired descriptor without its read or without room");
 
     assert property (@(posedge clk) disable iff (!rst_n)
                      queued <= 4'(FIFO_DEPTH))
@@ -1848,6 +1871,35 @@ module gpac_req_queue
     assert property (@(posedge clk) disable iff (!rst_n)
                      !(link_grant & read_pending))
       else $error("link queued to a descriptor whose retire read is pending");
+  end
+
+  // A retired descriptor is freed only after its read, and is not handed
+  // out again while its entry waits for that read. An entry that leaves
+  // with its activation has no other step left.
+  for (genvar i = 0; i < RETIRE_N; i++) begin : g_free_check
+    logic read_open;
+    logic freed_early;
+
+    assign read_open = rt_valid[i] & rt_wait_d[i] & !(ret_any & (ret_idx == 2'(i)));
+
+    always_comb begin
+      freed_early = 1'b0;
+      for (int b = 0; b < 4; b++) begin
+        freed_early = freed_early | (free_exec[b] & (rt_desc[i] == {fifo_head[b].row, 2'(b)}));
+      end
+    end
+
+    assert property (@(posedge clk) disable iff (!rst_n)
+                     !(read_open & freed_early))
+      else $error("retired descriptor freed before its read");
+
+    assert property (@(posedge clk) disable iff (!rst_n)
+                     !(rq_issue & rt_valid[i] & rt_wait_d[i] & (rq_alloc_id == rt_desc[i])))
+      else $error("descriptor handed out while its retire read is pending");
+
+    assert property (@(posedge clk) disable iff (!rst_n)
+                     !(ra_grant & (ra_idx == 2'(i))) | (!rt_wait_d[i] & !rt_need_read[i] & !rt_wait_n[i]))
+      else $error("retire entry released with a step left");
   end
 
 endmodule
