@@ -359,6 +359,7 @@ module gpac_req_queue
   logic              cache_fill  [4];
   logic [7:0]        cache_fill_row [4];
   logic              pop_result  [4];
+  logic              cache_room  [4];
   logic [8:0]        fresh       [4];
   logic              fresh_take  [4];
   logic              fresh_out   [4];
@@ -390,14 +391,16 @@ module gpac_req_queue
   end
 
   // The slot at cache_wr is free below a full cache. Its gate opens for a
-  // list pop result and for a free at the queue head slot with room,
-  // whether or not the free runs, because a write into the free slot is
-  // harmless.
+  // list pop result and for a free or a retire read at the queue head
+  // slot with room, whether or not it runs, because a write into the free
+  // slot is harmless. A retire read carries the row of the free behind it.
   always_comb begin
     for (int b = 0; b < 4; b++) begin
+      cache_room[b]     = (cache_count[b] + 3'(pop_queued[b])) < 3'(CACHE_DEPTH);
       cache_fill[b]     = pop_result[b]
-                        | ((fifo_head[b].kind == MOP_FREE)
-                           & ((cache_count[b] + 3'(pop_queued[b])) < 3'(CACHE_DEPTH)));
+                        | (((fifo_head[b].kind == MOP_FREE)
+                            | ((fifo_head[b].kind == MOP_READ) & !fifo_head[b].arg_a[2]))
+                           & cache_room[b]);
       cache_fill_row[b] = pop_result[b] ? list_head[b] : fifo_head[b].row;
     end
   end
@@ -1091,6 +1094,7 @@ module gpac_req_queue
   logic        head_exec  [4];
   logic        free_exec  [4];
   logic        free_cache [4];
+  logic        free_pair  [4];
   logic        pop_exec   [4];
   logic        chk_exec   [4];
   logic        pop_cand   [4];
@@ -1170,7 +1174,9 @@ module gpac_req_queue
   end
 
   // Head execution, written out so that the steal and the priority of
-  // pops and retire reads are the last terms
+  // pops and retire reads are the last terms. A retire read whose free
+  // goes to the cache takes that free along, as the free needs no access
+  // of the bank.
   logic run_head  [4];
   logic rmw_start [4];
 
@@ -1183,9 +1189,10 @@ module gpac_req_queue
       rmw_start[b]  = head_ok[b] & ((fifo_head[b].kind == MOP_LINK) | (fifo_head[b].kind == MOP_OFFSET));
       head_exec[b]  = (run_head[b] & !steal[b]) | chk_exec[b] | pop_exec[b];
       free_exec[b]  = head_ok[b] & (fifo_head[b].kind == MOP_FREE);
-      free_cache[b] = free_exec[b] & ((cache_count[b] + 3'(pop_queued[b])) < 3'(CACHE_DEPTH));
+      free_cache[b] = free_exec[b] & cache_room[b];
+      free_pair[b]  = chk_exec[b] & cache_room[b];
       pop_result[b] = (acc_kind[b] == ACC_POP);
-      cache_push[b] = pop_result[b] | free_cache[b];
+      cache_push[b] = pop_result[b] | free_cache[b] | free_pair[b];
       fifo_deq[b]   = head_exec[b];
     end
   end
@@ -1253,14 +1260,17 @@ module gpac_req_queue
   end
 
   // Frees of the cycle, counted into free_count
+  logic freed [4];
+
   always_comb begin
     free_events = '0;
     free_any    = 1'b0;
     free_one    = 1'b0;
     for (int b = 0; b < 4; b++) begin
-      free_events = free_events + 3'(free_exec[b]);
-      free_one    = (free_one & !free_exec[b]) | (!free_any & free_exec[b]);
-      free_any    = free_any | free_exec[b];
+      freed[b]    = free_exec[b] | free_pair[b];
+      free_events = free_events + 3'(freed[b]);
+      free_one    = (free_one & !freed[b]) | (!free_any & freed[b]);
+      free_any    = free_any | freed[b];
     end
   end
 
@@ -1416,10 +1426,8 @@ module gpac_req_queue
         acc_kind[b] <= acc_kind_d[b];
         fifo_wr[b]    <= fifo_wr[b] + 3'(fifo_enq[b]) + 3'(enq_second[b]) + 3'(enq_behind[b]);
         fifo_count[b] <= fifo_count[b] + 4'(fifo_enq[b]) + 4'(enq_second[b]) + 4'(enq_behind[b])
-                       - 4'(fifo_deq[b]);
-        if (fifo_deq[b]) begin
-          fifo_rd[b] <= fifo_rd[b] + 3'd1;
-        end
+                       - 4'(fifo_deq[b]) - 4'(free_pair[b]);
+        fifo_rd[b]    <= fifo_rd[b] + 3'(fifo_deq[b]) + 3'(free_pair[b]);
 
         // Read-modify-write: the write waits while the bank is taken
         if (rmw_start[b]) begin
@@ -1801,6 +1809,7 @@ module gpac_req_queue
     logic       second;
     logic       behind;
     logic [3:0] queued;
+    mop_t       behind_slot;
 
     assign count      = fresh[b];
     assign take       = fresh_take[b];
@@ -1813,6 +1822,7 @@ module gpac_req_queue
     assign second     = enq_second[b];
     assign behind     = enq_behind[b];
     assign queued     = fifo_count[b];
+    assign behind_slot = fifo[b][fifo_rd[b] + 3'd1];
 
     assert property (@(posedge clk) disable iff (!rst_n)
                      limit == ((count + 9'(take)) == 9'd256))
@@ -1838,6 +1848,11 @@ module gpac_req_queue
     assert property (@(posedge clk) disable iff (!rst_n)
                      queued <= 4'(FIFO_DEPTH))
       else $error("bank queue above its depth");
+
+    assert property (@(posedge clk) disable iff (!rst_n)
+                     !chk_cand[b] | ((queued >= 4'd2) & (behind_slot.kind == MOP_FREE)
+                                     & (behind_slot.row == fifo_head[b].row)))
+      else $error("retire read at the queue head without its free behind it");
 
     assert property (@(posedge clk) disable iff (!rst_n)
                      !(push & !fill))
@@ -1894,7 +1909,7 @@ module gpac_req_queue
       else $error("retired descriptor freed before its read");
 
     assert property (@(posedge clk) disable iff (!rst_n)
-                     !(rq_issue & rt_valid[i] & rt_wait_d[i] & (rq_alloc_id == rt_desc[i])))
+                     !(rq_issue & read_open & (rq_alloc_id == rt_desc[i])))
       else $error("descriptor handed out while its retire read is pending");
 
     assert property (@(posedge clk) disable iff (!rst_n)
