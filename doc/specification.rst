@@ -613,8 +613,9 @@ taken by the request before its own.
 
 A scheduler operation (a free or a retire) is queued behind a link, a
 retire follow-up or an offset write-back to its bank in the same cycle,
-in the slot after theirs, while the bank queue has room for both. It waits
-for its bank only when the queue has fewer than two free slots.
+in the slot after theirs. A retire takes two slots, its read and behind it
+the free of the retired descriptor. The operation waits for its bank only
+when the queue has no room for its slots and for the enqueue ahead of it.
 
 A retire needs a free entry of the retire table and room in its bank queue.
 It is also held in the slice cycle of a request of its sender, and while a
@@ -622,6 +623,19 @@ link to the retired descriptor is decided but not yet queued, so its read
 follows any such link in the bank queue. Every other request of the sender
 meets the retire through the tail compare or links behind a later
 descriptor.
+
+The free runs in bank order after the read. A read that runs while the
+bank's free descriptor cache has room pushes the descriptor into the cache
+and leaves the queue together with its free, because that free needs no
+access of the bank. When the read returns, the entry clears the backlog bit,
+activates the sender with a descriptor that a request handed to it, or, when
+a request has linked behind the descriptor, queues a read of the successor
+and activates the sender with its word. The entry is released when its
+activation is taken, or one cycle after its read returns when no activation
+is due, so that a request of the sender issued in the cycle of the clear
+still meets it in the tail compare. An entry therefore lives at least six
+cycles with a successor and three without. At one retire in two cycles, as
+with one-pull messages, four entries leave each retire eight cycles.
 
 The activation register takes a request's activation ahead of a retire's.
 Requests finish at most one in two cycles, so a retire's activation waits at
@@ -648,8 +662,9 @@ Head sender                Register holding the buffer head after the cycle's   
                            write
 Allocation                 Pairwise compares of the bank queue counts in        unchanged, least loaded bank, on a tie the
                            parallel, tie order from ``tie_seq[1:0]``            first from the bank named by the sequence
-Second operation slot      ``op_second`` from the queue candidates of the       ``op_ready`` has the same inputs as with one
-                           bank and its count, beside the single-slot grant     slot, and the slot gates open on them
+Second and third slot      ``op_room`` from the bank's count, a link,           ``op_ready`` has the same inputs as with one
+                           follow-up or write-back to the bank and              slot, and the slot gates open on them
+                           ``op_retire``, beside the single-slot grant
 Fresh counter              Incremented one cycle after the issue from           unchanged, the next issue is at least two
                            ``fresh_take``, and the list pop reads the limit     cycles after the last
                            through ``fresh_out``
@@ -673,7 +688,7 @@ are the conditions that the late writes and the retire hold rely on.
 3.4.2 Clock gates of the request queue
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The request queue has 3,644 registers. 3,295 of them sit behind 125 clock
+The request queue has 3,640 registers. 3,295 of them sit behind 125 clock
 gates of at most 32 registers each, and the unit takes ``scan_en`` for the
 gates' test enable. The gate enables are formed from flops, the request pins
 and the scheduler's queue outputs, and none depends on the bank arbitration
@@ -685,8 +700,9 @@ Bank                                             Registers  Gates  Gate opens wh
 Pin stage, request word and zero-length flag     49         2      handshake on the request pins
 Input buffer, four entries                       168        8      a request is pushed into the entry
 Initialization pass                              9          1      reset, or the pass has not ended
-Free descriptor caches, 4 x 4 slots              128        16     a list pop returns, or a free with room is at
-                                                                   the bank queue head, and the slot is next
+Free descriptor caches, 4 x 4 slots              128        16     a list pop returns, or a free or a retire read
+                                                                   with room is at the bank queue head, and the
+                                                                   slot is next
 Backlog bits, 32 slices of 32                    1,024      32     reset, a waiting clear, a pending late set, or a
                                                                    buffered request in the idle or finish state
                                                                    addresses the slice
@@ -698,8 +714,9 @@ Retire entry sender and descriptor               80         4      a retire wait
 Retire entry word                                256        8      the hand-off of the last cycle or a successor
                                                                    word returns for the entry
 Bank queue slots, 4 x 8                          992        32     the queue has room, some request is for the bank,
-                                                                   and the slot is next, or a second operation is
-                                                                   due and the slot is the one after
+                                                                   and the slot is next, or a second operation or
+                                                                   a retire's free is due and the slot is the one
+                                                                   it takes
 Read-modify-write operation fields               92         4      the bank is idle and a link or offset is in its
                                                                    head slot
 Read-modify-write word                           256        8      the word of a read-modify-write returns
@@ -724,7 +741,7 @@ The registers listed below stay on the free clock.
 ==========================================  =========  ========================================================
 Group                                       Registers  Reason
 ==========================================  =========  ========================================================
-State and counters                          193        synchronous reset and updated in most cycles (retire,
+State and counters                          189        synchronous reset and updated in most cycles (retire,
                                                        read-modify-write, buffer, queue, cache and free-list
                                                        state, ``fresh``, ``avail``, valid and ready flags)
 ``rt_next``                                 40         enable holds the tail compare of the queue-slice read
@@ -741,7 +758,7 @@ State and counters                          193        synchronous reset and upd
                                                        same cycle
 Registers written in every cycle            34         no enable (``acc_tag``, ``clear_sender_q``,
                                                        ``head_sender``, ``handoff_idx_q``)
-Total                                       342
+Total                                       338
 ==========================================  =========  ========================================================
 
 3.5 Completion ingest
