@@ -1894,8 +1894,10 @@ module gpac_req_queue
   for (genvar i = 0; i < RETIRE_N; i++) begin : g_free_check
     logic read_open;
     logic freed_early;
+    logic step_left;
 
     assign read_open = rt_valid[i] & rt_wait_d[i] & !(ret_any & (ret_idx == 2'(i)));
+    assign step_left = rt_wait_d[i] | rt_need_read[i] | rt_wait_n[i];
 
     always_comb begin
       freed_early = 1'b0;
@@ -1913,7 +1915,7 @@ module gpac_req_queue
       else $error("descriptor handed out while its retire read is pending");
 
     assert property (@(posedge clk) disable iff (!rst_n)
-                     !(ra_grant & (ra_idx == 2'(i))) | (!rt_wait_d[i] & !rt_need_read[i] & !rt_wait_n[i]))
+                     !(ra_grant & (ra_idx == 2'(i)) & step_left))
       else $error("retire entry released with a step left");
   end
 
