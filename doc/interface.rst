@@ -199,7 +199,11 @@ served in the order in which they were stamped. The order is exact among the
 of 512 slots, each 16,384 units of virtual time wide, and are served slot by
 slot, the last stamped first within a slot. A sender is therefore served at
 most one slot width of virtual time out of its exact order, and only while
-more than ``LIST_DEPTH`` senders are backlogged.
+more than ``LIST_DEPTH`` senders are backlogged. The calendar keeps no stamp
+order, so two equal finish times that were both stamped while more than
+``LIST_DEPTH`` senders were backlogged can still be served out of stamp order
+after the backlog has fallen, until the last stamp of that time has been
+served. This is a miss against the stamp order of equal finish times.
 
 3.4 Rate and tokens
 -------------------

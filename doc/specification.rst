@@ -311,11 +311,22 @@ therefore gets a grant every two cycles, and two senders share grants in the
 ratio of their weights.
 
 
-An insert whose key equals an entry's goes behind it, unless the insert is a
-park and the entry's mark says that it was stamped after the park (section
-3.3.1).
+Equal keys are kept in the order in which they were stamped. Each entry
+carries four mark bits (section 3.3.1), and each insert a tie vector that
+selects at most one of them. An insert goes ahead of the equal entries whose
+selected bit is set and behind the others. The shift network is correct only
+when the insert compare is 0 up to the insert place and 1 from there on, so
+every mark bit must rise at most once along a run of equal keys. The list
+keeps this by itself, whatever marks and tie vector the scheduler supplies.
+The marks of an insert are held between those of its equal neighbours (ORed
+with the entry ahead of it and ANDed with the entry behind it), a new park
+clears its bit in every entry, and a key clear drops the calendar bit in
+every entry of one key, the insert included. Each entry compares its key with
+the key clear's key from flops, beside the insert compare. The assertions
+``insert_in_order``, ``keys_in_order`` and ``marks_in_order`` check the insert
+compare, the key order and the mark order in simulation.
 
-The list (5,473 registers) has no clock gate. Every bank of it is loaded from
+The list (5,505 registers) has no clock gate. Every bank of it is loaded from
 the insert and pop decision of the same cycle, as the table below shows, so
 every bank keeps its load multiplexer on the free clock.
 
@@ -324,7 +335,8 @@ Bank                            Registers  Load enable
 ==============================  =========  ==============================================================
 entries, 32 x 161               5,152      ``load[i]``, from the insert compare against entry i and the
                                            insert and pop of the cycle
-stamp marks, 32 x 3             96         every cycle, shifted with ``load[i]`` and cleared by a new park
+stamp marks, 32 x 4             128        every cycle, shifted with ``load[i]`` and cleared by a new park
+                                           or a key clear
 evicted entry                   161        ``evict_take``, the insert of the cycle on a full list
 last key                        24         the compare of the new key against the last key
 valid bits, count, evict valid  40         synchronous reset
@@ -333,7 +345,9 @@ valid bits, count, evict valid  40         synchronous reset
 The pop starts from the scheduler's registered serve decision, but the
 insert place and the eviction come from the compare of the inserted key with
 every entry in the same cycle, so ``evict_take`` and the loads cannot be
-registered a cycle earlier without moving the insert.
+registered a cycle earlier without moving the insert. The marks of the insert
+are formed from the equality compare beside it and reach the mark registers as
+data, not as load enables.
 
 3.3 Scheduler and calendar
 --------------------------
@@ -344,16 +358,16 @@ Senders beyond the list's capacity wait in a calendar of 512 slots, each
 largest stamp. A stamp enters the list if it precedes the list's last entry,
 or if the list has a free place while the calendar is empty. While every
 backlogged sender fits in the list (list, calendar, push queue and entries
-in flight together at most ``LIST_DEPTH``), a stamp also takes a free place
-when its slot is not later than the slot of the last entry. A full list that
-takes an entry evicts its last one to the calendar. The list is refilled
-from the current slot into free places. Calendar pushes and pops work at the
-slot's head, so the link and the finish time of the pushed sender share one
-row write. The head of the current slot is held in flops. A push into an
-earlier slot, which a stamp taken from V after the current slot was loaded
-can need, makes that slot the current one, and the old head is written back
-to its own row in the same write. The current slot is therefore always the
-earliest occupied one.
+in flight together at most ``LIST_DEPTH``), every stamp enters the list,
+which then always has a free place, so no stamp goes to the calendar side
+and none is evicted. A full list that takes an entry evicts its last one to
+the calendar. The list is refilled from the current slot into free places.
+Calendar pushes and pops work at the slot's head, so the link and the finish
+time of the pushed sender share one row write. The head of the current slot
+is held in flops. A push into an earlier slot, which a stamp taken from V
+after the current slot was loaded can need, makes that slot the current one,
+and the old head is written back to its own row in the same write. The
+current slot is therefore always the earliest occupied one.
 
 The slot search sees only the slots already written, not the pushes that
 wait in the push queue. When the current slot empties, the list can be
@@ -374,12 +388,8 @@ the refills reach the former in the calendar's order.
 
 The calendar orders senders only by slot, and the last pushed first within a
 slot, so the order is exact only once it is empty. When the backlog falls
-to ``LIST_DEPTH`` or fewer, a short list spans less than a slot, and a
-restamp whose step is a slot width or more lands past the slot of the last
-entry and would go back to the calendar at every serve. The serve decision
-therefore waits for the calendar side to drain (section 3.3.1). The refills
-then fill the list, and every later stamp enters it because the calendar is
-empty.
+to ``LIST_DEPTH`` or fewer, no stamp enters the calendar side any more, and
+the serve decision waits for it to drain into the list (section 3.3.1).
 
 
 3.3.1 Serve pipeline
@@ -424,28 +434,46 @@ ahead of the list only when a list entry or the insert of the cycle follows
 it. With the list empty, it is served only while the calendar, the push
 queue and the refills in flight are empty, and otherwise it goes to the
 calendar by its insert rule. A refill, which comes from the earliest slot,
-and a park ahead of it can be served. While every backlogged sender
-fits in the list (``fits_q``), no source is served until the calendar, the
-push queue and the refills in flight are empty, so that no sender waiting
-there is passed once the order must be exact.
+and a park ahead of it can be served.
+
+While every backlogged sender fits in the list (``fits_q``), no source is
+served until the calendar, the push queue and the refills in flight are
+empty, so that no sender waiting there is passed once the order must be
+exact.
 
 Equal finish times go to the earlier stamp. Every list entry carries one
-mark bit per park, set when the entry was stamped after that park was made.
-A new park clears its bit in every entry and in the other parks' marks. A
-park therefore wins a tie against a list head or insert whose bit is set,
-and a park taken into the list goes ahead of the equal entries whose bit is
-set. A restamp or an activation counts as stamped after every park, a
-refill as stamped before every park. A park wins a tie against an
-activation and loses one against a refill. Among several complete parks the
-one with the earliest stamp is the candidate, and of equal stamps the one
-made first. The order of every pair of parks is registered when the later
-one is made (``park_first``), from the restamp's key and the other park's
-key, so the choice takes flops and the complete bits only. A tie between a
-refill and a list entry goes to the list entry, since neither records the
-order in which the two were stamped. While the calendar drains with
-``LIST_DEPTH`` or fewer senders backlogged, a list entry stamped after an
-equal calendar sender can therefore be served first, which is a miss
-against the stamp order of equal finish times. The former's result holds
+mark bit per park, set when the entry was stamped after that park was made,
+and a calendar bit, set when it was stamped after every equal stamp on the
+calendar side (calendar, push queue, push in flight, refills in the ring and
+the former). A new park clears its bit in every entry and in the other
+parks' marks. A stamp pushed to the calendar or evicted clears, one cycle
+later, the calendar bit of every equal entry and park (``key_clear``). A
+refill that goes back to its slot clears nothing, since it was on the
+calendar side all along. A park therefore wins a tie against a list head or
+insert whose bit is set, and a park taken into the list goes ahead of the
+equal entries whose bit is set. A refill goes ahead of the equal entries
+whose calendar bit is set, and wins a tie against a head, insert or park
+whose calendar bit is set. Its own calendar bit is set, because the calendar
+returns the equal stamps of a slot newest first, and the list takes its park
+bits from its equal neighbours. A restamp or an activation counts as stamped
+after every park and every calendar stamp. A park wins a tie against an
+activation. Among several complete parks the one with the earliest stamp is
+the candidate, and of equal stamps the one made first. The order of every
+pair of parks is registered when the later one is made (``park_first``), from
+the restamp's key and the other park's key, so the choice takes flops and the
+complete bits only.
+
+While ``LIST_DEPTH`` or fewer senders are backlogged, a stamp made then
+enters the list with its calendar bit set and keeps it, so it is ordered
+exactly against every other stamp, refills included. Two equal stamps that
+were both made while more senders were backlogged, one of them still on the
+calendar side when the backlog falls, are ordered only as far as the
+calendar bit tells. A list entry stamped between two equal calendar stamps
+goes ahead of the older one, and stamps that reached the calendar later than
+they were stamped (evicted, parked or returned refills) come back out of
+stamp order. Such a tie can be served out of stamp order until the last
+stamp of that time has been served, which is a miss against the stamp order
+of equal finish times. The former's result holds
 still while it is the source, since the former moves only when its result
 is taken or served. A park is a candidate only once its successor word has landed, and
 the fields that the decision needs are complete from the landing on.
@@ -502,6 +530,8 @@ Assertion              Checks
 ``opq_room``           the operation queue never holds more than its 8 entries
 ``park_in_order``      no park is served while park 0 is complete with an earlier stamp
 ``sources_apart``      restamp, park take and former take never share a cycle
+``fits_room``          while every backlogged sender fits, the list has room and nothing is pushed
+``clears_apart``       a push and an eviction never clear calendar bits in the same cycle
 ``refill_tail``        a pop finds the refill ring's tail free
 ``refill_head``        the refill ring's head has landed whenever any refill has
 =====================  ===============================================================================
@@ -561,18 +591,19 @@ write-back queue, 8 x 20               160        same, and a wider enable would
 read-ahead requests, 2 x 10            20         enable follows the next-valid bit of the landing word
 current slot head                      10         enable follows the link bit of the popped slice row
 occupancy, counters, pointers, flags   721        synchronous reset
-loaded every cycle                     162        no enable (push queue head, calendar search, read tags, pop head,
+loaded every cycle                     190        no enable (push queue head, calendar search, read tags, pop head,
                                                   registered decisions, slot test of the list's last entry, fit
-                                                  test of the backlog, park marks)
+                                                  test of the backlog, park marks and calendar bits, clear key)
 park order, 6                          6          too few for a gate, loaded when a park is made
-Total                                  1,239
+Total                                  1,267
 =====================================  =========  ===================================================================
 
-Of the scheduler's 5,424 registers, 4,185 are behind 152 gates and 1,239
+Of the scheduler's 5,452 registers, 4,185 are behind 152 gates and 1,267
 stay on the free clock, 428 of them behind a multiplexer. ``phase``,
 ``serve_q`` and ``pk_take_q`` reset to 0, so no serve and no park take
 follow a reset. ``chain_q`` and the match vector have no reset and are read
-only with ``serve_q``.
+only with ``serve_q``. The clear flag has no reset either, because its terms
+are 0 in reset.
 
 3.4 Request queue
 -----------------

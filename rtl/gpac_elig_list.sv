@@ -17,6 +17,9 @@ module gpac_elig_list #(
   input  logic [MARK_W-1:0]    ins_mark,
   input  logic [MARK_W-1:0]    ins_tie,
   input  logic [MARK_W-1:0]    mark_clear,
+  input  logic                 key_clear,
+  input  logic [KEY_W-1:0]     key_clear_key,
+  input  logic [MARK_W-1:0]    key_clear_mark,
 
   input  logic                 pop,
   output logic                 head_valid,
@@ -77,15 +80,66 @@ module gpac_elig_list #(
 
   // Free entries count as later than the new key. An equal key goes
   // behind the entry, unless the entry's mark under ins_tie says that it
-  // was stamped after the new one.
-  logic [DEPTH:0] precede;
+  // was stamped after the new one. Every mark bit rises at most once along
+  // a run of equal keys, so precede is 0 up to the insert place and 1 from
+  // there on, which the shift network below relies on.
+  logic [DEPTH:0]   precede;
+  logic [DEPTH-1:0] same_key;
+  logic [DEPTH-1:0] equal;
 
   for (genvar i = 0; i < DEPTH; i++) begin : g_compare
-    assign precede[i] = ~entry_valid[i] | key_precedes(ins_key, entry_key[i])
-                      | ((ins_key == entry_key[i]) & |(entry_mark[i] & ins_tie));
+    assign same_key[i] = ins_key == entry_key[i];
+    assign equal[i]    = entry_valid[i] & same_key[i];
+    assign precede[i]  = ~entry_valid[i] | key_precedes(ins_key, entry_key[i])
+                       | (same_key[i] & |(entry_mark[i] & ins_tie));
   end
 
   assign precede[DEPTH] = 1'b1;
+
+  // ====================================================================
+  // Marks
+  // ====================================================================
+  // key_clear drops the bits of key_clear_mark in every entry with the
+  // given key, the insert included, before the list moves. The insert's
+  // marks are then held between those of its equal neighbours, so that no
+  // bit falls along a run of equal keys whatever the insert brings.
+  logic [MARK_W-1:0] kept_mark [DEPTH];
+  logic [MARK_W-1:0] ins_kept;
+  logic [MARK_W-1:0] placed_mark [DEPTH];
+
+  for (genvar i = 0; i < DEPTH; i++) begin : g_kept
+    logic cleared;
+
+    assign cleared      = key_clear & (entry_key[i] == key_clear_key);
+    assign kept_mark[i] = entry_mark[i] & ~({MARK_W{cleared}} & key_clear_mark);
+  end
+
+  assign ins_kept = ins_mark & ~({MARK_W{key_clear & (ins_key == key_clear_key)}} & key_clear_mark);
+
+  // Neighbours of an insert at place i: i-1 and i when the list grows,
+  // i and i+1 when it pops
+  for (genvar i = 0; i < DEPTH; i++) begin : g_placed
+    logic [MARK_W-1:0] low_grow;
+    logic [MARK_W-1:0] high_grow;
+    logic [MARK_W-1:0] low_pop;
+    logic [MARK_W-1:0] high_pop;
+
+    if (i == 0) begin : g_first
+      assign low_grow = '0;
+    end else begin : g_inner
+      assign low_grow = {MARK_W{equal[i-1]}} & kept_mark[i-1];
+    end
+
+    if (i == DEPTH - 1) begin : g_last
+      assign high_pop = '1;
+    end else begin : g_inner_later
+      assign high_pop = ~({MARK_W{equal[i+1]}} & ~kept_mark[i+1]);
+    end
+
+    assign high_grow      = ~({MARK_W{equal[i]}} & ~kept_mark[i]);
+    assign low_pop        = {MARK_W{equal[i]}} & kept_mark[i];
+    assign placed_mark[i] = pop_take ? ((ins_kept | low_pop) & high_pop) : ((ins_kept | low_grow) & high_grow);
+  end
 
   // ====================================================================
   // Shift network
@@ -116,23 +170,23 @@ module gpac_elig_list #(
       assign stay_on_pop     = 1'b0;
       assign key_earlier     = ins_key;
       assign payload_earlier = ins_payload;
-      assign mark_earlier    = ins_mark;
+      assign mark_earlier    = ins_kept;
     end else begin : g_inner
       assign precede_earlier = precede[i-1];
       assign stay_on_pop     = precede[i];
       assign key_earlier     = entry_key[i-1];
       assign payload_earlier = entry_payload[i-1];
-      assign mark_earlier    = entry_mark[i-1];
+      assign mark_earlier    = kept_mark[i-1];
     end
 
     if (i == DEPTH - 1) begin : g_last
       assign key_later     = ins_key;
       assign payload_later = ins_payload;
-      assign mark_later    = ins_mark;
+      assign mark_later    = ins_kept;
     end else begin : g_inner_later
       assign key_later     = entry_key[i+1];
       assign payload_later = entry_payload[i+1];
-      assign mark_later    = entry_mark[i+1];
+      assign mark_later    = kept_mark[i+1];
     end
 
     // One-hot select and load
@@ -152,9 +206,9 @@ module gpac_elig_list #(
                            | ({PAYLOAD_W{from_insert[i]}}  & ins_payload)
                            | ({PAYLOAD_W{from_later[i]}}   & payload_later);
     assign next_mark[i]    = load[i] ? (({MARK_W{from_earlier[i]}} & mark_earlier)
-                                      | ({MARK_W{from_insert[i]}}  & ins_mark)
+                                      | ({MARK_W{from_insert[i]}}  & placed_mark[i])
                                       | ({MARK_W{from_later[i]}}   & mark_later))
-                                     : entry_mark[i];
+                                     : kept_mark[i];
   end
 
   // Entry data, loaded only where the list moves
@@ -261,5 +315,29 @@ module gpac_elig_list #(
       evict_payload <= precede[DEPTH-1] ? entry_payload[DEPTH-1] : ins_payload;
     end
   end
+
+  // ====================================================================
+  // Assertions
+  // ====================================================================
+  logic [DEPTH-2:0] keys_rising;
+  logic [DEPTH-2:0] marks_rising;
+
+  always_comb begin
+    for (int i = 0; i < DEPTH - 1; i++) begin
+      keys_rising[i]  = !entry_valid[i+1] | !key_precedes(entry_key[i+1], entry_key[i]);
+      marks_rising[i] = !entry_valid[i+1] | (entry_key[i] != entry_key[i+1])
+                      | ((entry_mark[i] & ~entry_mark[i+1]) == '0);
+    end
+  end
+
+  // An insert finds one place: precede never falls back to 0
+  insert_in_order : assert property (@(posedge clk) disable iff (!rst_n)
+    ins_valid |-> &(~precede[DEPTH-1:0] | precede[DEPTH:1]));
+
+  keys_in_order : assert property (@(posedge clk) disable iff (!rst_n)
+    &keys_rising);
+
+  marks_in_order : assert property (@(posedge clk) disable iff (!rst_n)
+    &marks_rising);
 
 endmodule

@@ -85,6 +85,8 @@ module gpac_wfq_sched
   localparam int RAB_N       = 8;
   localparam int RAB_W       = $clog2(RAB_N);
   localparam int PARK_N      = 3;
+  localparam int MARK_W      = PARK_N + 1;
+  localparam int MARK_CAL    = PARK_N;
   localparam int REFILL_N    = 6;
   localparam int SB_N        = 8;
   localparam int LINK_N      = 4;
@@ -157,17 +159,13 @@ module gpac_wfq_sched
     return ^sender;
   endfunction
 
-  // While every backlogged sender fits in the list, a free place takes a
-  // stamp no later than the slot of the last entry, which no calendar
-  // entry precedes. With more senders the places are kept for refills.
+  // While every backlogged sender fits in the list, every stamp takes a
+  // free place, so no stamp of that time goes to the calendar. With more
+  // senders the places are kept for refills.
   logic             list_full;
   logic             last_valid;
   logic [23:0]      last_key;
   logic             fits_q;
-
-  function automatic logic list_room(input logic [23:0] key);
-    return fits_q & last_valid & !list_full & ((last_key[23:14] - key[23:14]) < 10'h200);
-  endfunction
 
   // ====================================================================
   // Initialization pass and serve phase
@@ -203,10 +201,12 @@ module gpac_wfq_sched
   logic               ins_valid;
   logic [23:0]        ins_key;
   entry_t             ins_entry;
-  logic [PARK_N-1:0]  ins_mark;
-  logic [PARK_N-1:0]  ins_tie;
-  logic [PARK_N-1:0]  mark_clear;
-  logic [PARK_N-1:0]  head_mark;
+  logic [MARK_W-1:0]  ins_mark;
+  logic [MARK_W-1:0]  ins_tie;
+  logic [MARK_W-1:0]  mark_clear;
+  logic               key_clear;
+  logic [23:0]        key_clear_key;
+  logic [MARK_W-1:0]  head_mark;
   logic               list_pop;
   logic               head_valid;
   logic [23:0]        head_key;
@@ -221,7 +221,7 @@ module gpac_wfq_sched
     .DEPTH     (LIST_DEPTH),
     .KEY_W     (24),
     .PAYLOAD_W (ENTRY_W),
-    .MARK_W    (PARK_N)
+    .MARK_W    (MARK_W)
   ) u_elig_list (
     .clk           (clk),
     .rst_n         (rst_n),
@@ -231,6 +231,9 @@ module gpac_wfq_sched
     .ins_mark      (ins_mark),
     .ins_tie       (ins_tie),
     .mark_clear    (mark_clear),
+    .key_clear     (key_clear),
+    .key_clear_key (key_clear_key),
+    .key_clear_mark(MARK_W'(1) << MARK_CAL),
     .pop           (list_pop),
     .head_valid    (head_valid),
     .head_key      (head_key),
@@ -289,7 +292,10 @@ module gpac_wfq_sched
   logic [23:0]      park_key   [PARK_N];
   logic             park_ready [PARK_N];
   logic [PARK_N-1:0] park_mark  [PARK_N];
+  logic              park_late  [PARK_N];
+  logic [PARK_N-1:0] park_clear;
   logic [PARK_N-1:0] pk_mark;
+  logic              pk_late;
   logic [PARK_N-1:0] pk_tie;
   logic              park_first [PARK_N][PARK_N];
 
@@ -615,7 +621,7 @@ module gpac_wfq_sched
 
   assign rs_valid  = s1_valid & s1.more & (!s1.nchg | s1_hit);
   assign rs_park   = s1_valid & s1.more & s1.nchg & !s1_hit;
-  assign rs_insert = rs_valid & (list_full | cal_empty | (last_valid & precedes(s1_key, last_key)) | list_room(s1_key));
+  assign rs_insert = rs_valid & (list_full | cal_empty | (last_valid & precedes(s1_key, last_key)) | fits_q);
   assign rs_push   = rs_valid & !rs_insert;
   assign s1_done   = s1_valid & (s1.nchg | !s1.more);
 
@@ -817,7 +823,7 @@ module gpac_wfq_sched
 
   assign ir_slot = serve_cycle ? (!pk_take & ((ir_kind != KIND_ACT) | ir_seen | !serve))
                                : (init_done_sched & !s1_valid);
-  assign ir_enter = ir_insert | ((ir_kind == KIND_ACT) & list_room(ir_key));
+  assign ir_enter = ir_insert | ((ir_kind == KIND_ACT) & fits_q);
   assign ir_take  = ir_slot & ir_valid & (push_count <= 5'(PUSH_DEPTH - 6)) & !ir_served;
   assign ir_push  = ir_take & !ir_enter;
 
@@ -828,9 +834,13 @@ module gpac_wfq_sched
   // against the last key.
   assign ins_valid = rs_insert | (pk_take & pk_insert) | (ir_take & ir_enter);
 
-  // Mark bit i of a stamp is set when it was stamped after park i was
-  // made. A park taken now goes ahead of equal stamps made after it, and
-  // a refill counts as stamped before every park.
+  // Mark bit i of a stamp (i below PARK_N) is set when it was stamped
+  // after park i was made, and bit MARK_CAL while it was stamped after
+  // every equal stamp on the calendar side. A park taken now goes ahead of
+  // equal stamps made after it. A refill goes ahead of equal stamps made
+  // after every equal calendar stamp, so the calendar side's equal stamps
+  // come back in the order in which they were pushed, newest first. The
+  // list takes the park bits of a refill from its equal neighbours.
   always_comb begin
     ins_tie = '0;
     if (s1_valid) begin
@@ -840,12 +850,13 @@ module gpac_wfq_sched
     end else if (pk_take) begin
       ins_key   = pk_key;
       ins_entry = pk;
-      ins_mark  = pk_mark;
-      ins_tie   = pk_tie;
+      ins_mark  = {pk_late, pk_mark};
+      ins_tie   = {1'b0, pk_tie};
     end else begin
       ins_key   = ir_key;
       ins_entry = ir;
-      ins_mark  = (ir_kind == KIND_ACT) ? '1 : '0;
+      ins_mark  = (ir_kind == KIND_ACT) ? '1 : (MARK_W'(1) << MARK_CAL);
+      ins_tie   = (ir_kind == KIND_ACT) ? '0 : (MARK_W'(1) << MARK_CAL);
     end
   end
 
@@ -878,9 +889,10 @@ module gpac_wfq_sched
   assign pk        = pk_entry[pk_idx];
   assign pk_key    = park_key[pk_idx];
   assign pk_mark   = park_mark[pk_idx];
+  assign pk_late   = park_late[pk_idx];
   assign pk_tie    = PARK_N'(1) << pk_idx;
   assign pk_served = serve & (src == SRC_PARK);
-  assign pk_insert = list_full | cal_empty | (last_valid & precedes(pk_key, last_key)) | list_room(pk_key);
+  assign pk_insert = list_full | cal_empty | (last_valid & precedes(pk_key, last_key)) | fits_q;
   assign pk_take   = pk_take_q;
 
   // ====================================================================
@@ -891,7 +903,8 @@ module gpac_wfq_sched
   // cycle, compared here as V + product) and the earliest complete park.
   // Ties go to the earlier stamp: a park wins against a list entry or
   // insert marked as stamped after it and against an activation, and a
-  // refill wins against a park.
+  // refill wins against a list entry, insert or park whose calendar bit
+  // is set.
   logic        ir_cand;
   logic        pk_cand;
   logic [1:0]  pk_cand_idx;
@@ -909,6 +922,11 @@ module gpac_wfq_sched
 
   function automatic logic ir_precedes(input logic [23:0] c);
     return (ir_kind == KIND_ACT) ? precedes_sum(vtime, ir_prod, c) : precedes(ir_key, c);
+  endfunction
+
+  // A refill ties with an equal stamp made after every equal calendar stamp
+  function automatic logic refill_first(input logic [23:0] c, input logic late);
+    return (ir_kind == KIND_REFILL) & (ir_key == c) & late;
   endfunction
 
   logic [PARK_N-1:0] pk_complete;
@@ -938,7 +956,8 @@ module gpac_wfq_sched
     // An empty list bounds nothing, so while senders wait in the calendar
     // or on their refill a fresh stamp goes there first, and only a refill
     // or a park ahead of it is served
-    ir_before_list = (!head_valid | ir_precedes(head_key)) & (!ins_valid | ir_precedes(ins_key))
+    ir_before_list = (!head_valid | ir_precedes(head_key) | refill_first(head_key, head_mark[MARK_CAL]))
+                   & (!ins_valid | ir_precedes(ins_key) | refill_first(ins_key, ins_mark[MARK_CAL]))
                    & (head_valid | ins_valid | side_empty | (ir_kind == KIND_REFILL));
     pk_before_list = (!head_valid | precedes(park_key[pk_cand_idx], head_key)
                       | ((park_key[pk_cand_idx] == head_key) & head_mark[pk_cand_idx]))
@@ -946,7 +965,8 @@ module gpac_wfq_sched
                       | ((park_key[pk_cand_idx] == ins_key) & ins_mark[pk_cand_idx]))
                    & (head_valid | ins_valid | side_empty | (ir_cand & (ir_kind == KIND_REFILL)));
     pk_before_ir   = (ir_kind == KIND_ACT) ? !precedes_sum(vtime, ir_prod, park_key[pk_cand_idx])
-                                           : precedes(park_key[pk_cand_idx], ir_key);
+                                           : (precedes(park_key[pk_cand_idx], ir_key)
+                                              | ((park_key[pk_cand_idx] == ir_key) & !park_late[pk_cand_idx]));
 
     if (pk_cand & pk_before_list & (!ir_cand | pk_before_ir)) begin
       src_next = SRC_PARK;
@@ -2292,7 +2312,8 @@ module gpac_wfq_sched
 
   // Stamp order against the parks: a new park clears its bit in every
   // other stamp and is itself later than the parks made before it
-  assign mark_clear = rs_park ? (PARK_N'(1) << park_free_idx) : '0;
+  assign park_clear = rs_park ? (PARK_N'(1) << park_free_idx) : '0;
+  assign mark_clear = {1'b0, park_clear};
 
   // Serve order among the parks, settled when a park is made. A new park
   // goes ahead of an older one only with a strictly earlier stamp.
@@ -2311,11 +2332,29 @@ module gpac_wfq_sched
     for (int i = 0; i < PARK_N; i++) begin
       if (rs_park & (park_free_idx == 2'(i))) begin
         park_mark[i] <= ~(PARK_N'(1) << i);
+        park_late[i] <= 1'b1;
       end else begin
-        park_mark[i] <= park_mark[i] & ~mark_clear;
+        park_mark[i] <= park_mark[i] & ~park_clear;
+        park_late[i] <= park_late[i] & !(key_clear & (park_key[i] == key_clear_key));
       end
     end
   end
+
+  // A stamp pushed to the calendar or evicted clears the calendar bit of
+  // every equal stamp in the list and the parks, one cycle later. A refill
+  // that goes back to its slot was on the calendar side all along, so it
+  // clears nothing.
+  logic        push_clear_q;
+  logic [23:0] push_clear_key;
+
+  // No reset: the pushes are 0 in reset, and nothing holds a stamp then
+  always_ff @(posedge clk) begin
+    push_clear_q   <= push_a & !(ir_push & (ir_kind == KIND_REFILL));
+    push_clear_key <= push_a_data.key;
+  end
+
+  assign key_clear     = push_clear_q | evict_valid;
+  assign key_clear_key = evict_valid ? evict_key : push_clear_key;
 
   // Park take of the next serve cycle
   logic       take_sel_next;
@@ -2860,5 +2899,14 @@ module gpac_wfq_sched
   // Insert and first push sources never meet
   sources_apart : assert property (@(posedge clk) disable iff (!rst_n)
     !(s1_valid & (pk_take | ir_take)) & !(pk_take & ir_take));
+
+  // While every backlogged sender fits, the list has room and nothing is
+  // pushed or evicted
+  fits_room : assert property (@(posedge clk) disable iff (!rst_n)
+    fits_q |-> (!list_full & !push_a));
+
+  // A push and an eviction never meet, so one clear key serves both
+  clears_apart : assert property (@(posedge clk) disable iff (!rst_n)
+    !(push_clear_q & evict_valid));
 
 endmodule
