@@ -369,6 +369,13 @@ after the current slot was loaded can need, makes that slot the current one,
 and the old head is written back to its own row in the same write. The
 current slot is therefore always the earliest occupied one.
 
+Each slot row also keeps, in bits 14 to 0 beside the head, the smallest stamp
+pushed to the slot since it was last empty, as stamp bits 23 and 13 to 0
+(bits 22 to 14 are the slot). The push reads the row for its link anyway, so
+the minimum is written with the head in the same write, and the current
+slot's minimum is held in flops beside its head. Pops leave the minimum as it
+is, so it is a lower bound of the slot's stamps.
+
 The slot search sees only the slots already written, not the pushes that
 wait in the push queue. When the current slot empties, the list can be
 refilled from a later slot before a queued push makes an earlier slot
@@ -387,9 +394,12 @@ and the former takes the head. The reads land in the order they go out, so
 the refills reach the former in the calendar's order.
 
 The calendar orders senders only by slot, and the last pushed first within a
-slot, so the order is exact only once it is empty. When the backlog falls
-to ``LIST_DEPTH`` or fewer, no stamp enters the calendar side any more, and
-the serve decision waits for it to drain into the list (section 3.3.1).
+slot. When the backlog falls to ``LIST_DEPTH`` or fewer, no stamp enters the
+calendar side any more, and it only drains into the list. A serve is then
+made only when its stamp goes ahead of every stamp still on the calendar
+side, which registered lower bounds of those stamps decide (section 3.3.1).
+The serves therefore go on while the calendar drains, and no sender waiting
+there is passed.
 
 
 3.3.1 Serve pipeline
@@ -413,8 +423,8 @@ Register            Holds for the next cycle                                    
 ``src_park``        park entry that is the source                               earliest landed or complete park by the
                                                                                 registered park order
 ``serve_q``         the serve takes place                                       source valid, source order against waiting
-                                                                                parks, fit test with the calendar side
-                                                                                empty, and the output, park, push and
+                                                                                parks, fit test with the calendar side's
+                                                                                lower bounds, and the output, park, push and
                                                                                 operation queue room (at most 7 of 8
                                                                                 entries) and the weight urgency as they
                                                                                 stand after the cycle
@@ -436,10 +446,24 @@ queue and the refills in flight are empty, and otherwise it goes to the
 calendar by its insert rule. A refill, which comes from the earliest slot,
 and a park ahead of it can be served.
 
-While every backlogged sender fits in the list (``fits_q``), no source is
-served until the calendar, the push queue and the refills in flight are
-empty, so that no sender waiting there is passed once the order must be
-exact.
+While every backlogged sender fits in the list (``fits_q``), nothing enters
+the calendar side, and a source is served only when its stamp goes ahead of
+every stamp still there. Because nothing enters it, lower bounds taken from
+the registers of one cycle still hold in the next, and they are registered
+in four groups (``side_min``). The first holds the current slot's minimum,
+or without a current slot head the start of the slot being loaded or of the
+slot after the current one, together with the push being written and the
+former's third stage. The second holds the first four refills of the ring,
+and the third its last two and the former's first two stages. The fourth is
+the push queue's own bound, which takes a push or an eviction in the cycle
+it comes and is dropped one cycle after the queue has emptied, so that it
+still covers the push that left it. The former's result is a serve candidate
+itself and is chosen among the sources. Bit 23 of a slot's start follows
+from V, since every calendar stamp lies within 64 slots behind and 448
+ahead of V's slot. A stamp equal to a bound goes first only when its calendar
+bit is clear, by the rule that places a refill in the list. Each candidate
+is compared with the four bounds beside the source choice, and the choice
+selects the result.
 
 Equal finish times go to the earlier stamp. Every list entry carries one
 mark bit per park, set when the entry was stamped after that park was made,
@@ -532,6 +556,8 @@ Assertion              Checks
 ``sources_apart``      restamp, park take and former take never share a cycle
 ``fits_room``          while every backlogged sender fits, the list has room and nothing is pushed
 ``clears_apart``       a push and an eviction never clear calendar bits in the same cycle
+``serve_before_side``  a serve decided while every sender fits goes ahead of every refill in the ring
+                       and the former, an equal one only with its calendar bit clear
 ``refill_tail``        a pop finds the refill ring's tail free
 ``refill_head``        the refill ring's head has landed whenever any refill has
 =====================  ===============================================================================
@@ -590,20 +616,24 @@ write-back queue, 8 x 20               160        same, and a wider enable would
                                                   it is idle
 read-ahead requests, 2 x 10            20         enable follows the next-valid bit of the landing word
 current slot head                      10         enable follows the link bit of the popped slice row
+slot minimum and push queue bound      64         enables of 1 to 24 registers each, the push queue bound's a push
+                                                  decided late in the cycle
 occupancy, counters, pointers, flags   721        synchronous reset
-loaded every cycle                     190        no enable (push queue head, calendar search, read tags, pop head,
+loaded every cycle                     266        no enable (push queue head, calendar search, read tags, pop head,
                                                   registered decisions, slot test of the list's last entry, fit
-                                                  test of the backlog, park marks and calendar bits, clear key)
+                                                  test of the backlog, park marks and calendar bits, calendar
+                                                  side bounds, clear key)
 park order, 6                          6          too few for a gate, loaded when a park is made
-Total                                  1,267
+Total                                  1,407
 =====================================  =========  ===================================================================
 
-Of the scheduler's 5,452 registers, 4,185 are behind 152 gates and 1,267
-stay on the free clock, 428 of them behind a multiplexer. ``phase``,
+Of the scheduler's 5,592 registers, 4,185 are behind 152 gates and 1,407
+stay on the free clock, 492 of them behind a multiplexer. ``phase``,
 ``serve_q`` and ``pk_take_q`` reset to 0, so no serve and no park take
 follow a reset. ``chain_q`` and the match vector have no reset and are read
-only with ``serve_q``. The clear flag has no reset either, because its terms
-are 0 in reset.
+only with ``serve_q``. The calendar side bounds and the clear flag have no
+reset either, because all their terms are 0 in reset and no serve is decided
+before the initialization pass ends.
 
 3.4 Request queue
 -----------------

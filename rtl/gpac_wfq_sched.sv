@@ -914,6 +914,14 @@ module gpac_wfq_sched
   logic [1:0]  src_next;
   logic        src_ok_next;
   logic        side_empty;
+  logic        ins_first;
+
+  // Lower bounds of the calendar side's stamps, registered: three groups
+  // of its registers and the push queue
+  localparam int SIDE_N = 4;
+
+  logic        side_any [SIDE_N];
+  logic [23:0] side_min [SIDE_N];
 
   // a + b precedes c
   function automatic logic precedes_sum(input logic [23:0] a, input logic [21:0] b, input logic [23:0] c);
@@ -927,6 +935,27 @@ module gpac_wfq_sched
   // A refill ties with an equal stamp made after every equal calendar stamp
   function automatic logic refill_first(input logic [23:0] c, input logic late);
     return (ir_kind == KIND_REFILL) & (ir_key == c) & late;
+  endfunction
+
+  // Stamp k goes ahead of every stamp on the calendar side. An equal
+  // stamp there goes first unless k's calendar bit is clear, as a refill
+  // would in the list.
+  function automatic logic side_after(input logic [23:0] k, input logic late);
+    logic after;
+    after = 1'b1;
+    for (int i = 0; i < SIDE_N; i++) begin
+      after = after & (!side_any[i] | precedes(k, side_min[i]) | ((k == side_min[i]) & !late));
+    end
+    return after;
+  endfunction
+
+  function automatic logic side_after_ir();
+    logic after;
+    after = 1'b1;
+    for (int i = 0; i < SIDE_N; i++) begin
+      after = after & (!side_any[i] | precedes_sum(vtime, ir_prod, side_min[i]));
+    end
+    return (ir_kind == KIND_ACT) ? after : side_after(ir_key, 1'b1);
   endfunction
 
   logic [PARK_N-1:0] pk_complete;
@@ -1001,11 +1030,20 @@ module gpac_wfq_sched
       endcase
     end
 
-    // Once every backlogged sender fits in the list, the calendar only
-    // drains, and nothing is served until it and the refills are empty.
-    // A restamp a slot or more past a short list would otherwise go back
-    // to the calendar at every serve and keep the order slot by slot.
-    if (fits_q & !side_empty) src_ok_next = 1'b0;
+    // Once every backlogged sender fits in the list, the calendar side
+    // only drains, and a serve must precede every stamp still there. An
+    // equal stamp waits until it has come back to the list.
+    if (fits_q) begin
+      case (src_next)
+        SRC_PARK: if (!side_after(park_key[pk_cand_idx], park_late[pk_cand_idx])) src_ok_next = 1'b0;
+        SRC_IR:   if (!side_after_ir()) src_ok_next = 1'b0;
+        default: begin
+          if (!(ins_first ? side_after(ins_key, ins_mark[MARK_CAL]) : side_after(head_key, head_mark[MARK_CAL]))) begin
+            src_ok_next = 1'b0;
+          end
+        end
+      endcase
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -1343,7 +1381,6 @@ module gpac_wfq_sched
   // source, or a landed park. The read-ahead buffer and the counters are
   // taken as they will stand after this cycle. Nothing is served before
   // the initialization pass ends, so the phase alone marks a serve cycle.
-  logic             ins_first;
   entry_t           pk_cand_entry;
   logic             tag_head;
   logic             tag_ins;
@@ -2101,14 +2138,62 @@ module gpac_wfq_sched
     end
   end
 
+  // Smallest stamp of a slot, kept in its row beside the head as stamp
+  // bits 23 and 13:0 (bits 22:14 are the slot) and in flops for the
+  // current slot. It covers every push since the slot was last empty, and
+  // pops leave it, so it stays a lower bound of the slot's stamps. A push
+  // onto the slot just written takes the minimum from that write.
+  logic [23:0]         cur_min;
+  logic                ph_old_valid;
+  logic [14:0]         ph_old_min;
+  logic [14:0]         ph_slot_min;
+  logic [14:0]         pw_min_q;
+  logic                ph_row_bank;
+
+  // The row's bank in a flop of its own, which keeps the load off the
+  // push's slot bits that decide the next push
+  always_ff @(posedge clk) begin
+    if (want_push) begin
+      ph_row_bank <= push_slot[0];
+    end
+  end
+
+  always_comb begin
+    if (ph_bypass) begin
+      ph_old_valid = 1'b1;
+      ph_old_min   = pw_min_q;
+    end else begin
+      ph_old_valid = ph_cal_read;
+      ph_old_min   = cl_rdata[ph_row_bank][14:0];
+    end
+    ph_slot_min = (ph_old_valid & (ph_old_min[13:0] < ph_key[13:0])) ? ph_old_min : {ph_key[23], ph_key[13:0]};
+  end
+
   // An early push writes the old slot head back in place of its own row
   logic                pw_cal_write;
   logic [8:0]          pw_cal_slot;
   logic [SENDER_W-1:0] pw_cal_head;
+  logic [14:0]         pw_cal_min;
 
   assign pw_cal_write = pw_now & !ph_cached & (!ph_early | cur_valid);
   assign pw_cal_slot  = ph_early ? cur_slot : ph_slot;
   assign pw_cal_head  = ph_early ? cur_head : ph_sender;
+  assign pw_cal_min   = ph_early ? {cur_min[23], cur_min[13:0]} : ph_slot_min;
+
+  always_ff @(posedge clk) begin
+    if (pw_cal_write) begin
+      pw_min_q <= pw_cal_min;
+    end
+    if (ld_busy) begin
+      cur_min <= {cl_rdata[cur_slot[0]][14], cur_slot, cl_rdata[cur_slot[0]][13:0]};
+    end
+    if (pw_now & ph_cached) begin
+      cur_min <= (cur_valid & precedes(cur_min, ph_key)) ? cur_min : ph_key;
+    end
+    if (pw_now & ph_early) begin
+      cur_min <= {ph_slot_min[14], ph_slot, ph_slot_min[13:0]};
+    end
+  end
 
   assign cal_count_next = cal_count + 11'(pw_now) - 11'(pop_now) - 11'(pop_bypass);
   assign occ_set        = pw_now & !pop_bypass;
@@ -2132,7 +2217,7 @@ module gpac_wfq_sched
         cl_ce[b]    = 1'b1;
         cl_we[b]    = 1'b1;
         cl_addr[b]  = pw_cal_slot[8:1];
-        cl_wdata[b] = {pw_cal_head, 22'd0};
+        cl_wdata[b] = {pw_cal_head, 7'd0, pw_cal_min};
       end else if (push_go & push_cal_read & (push_slot[0] == 1'(b))) begin
         cl_ce[b]   = 1'b1;
         cl_addr[b] = push_slot[8:1];
@@ -2249,6 +2334,76 @@ module gpac_wfq_sched
       end
 
       assign rf_word[e][32*g +: 32] = q;
+    end
+  end
+
+  // ====================================================================
+  // Lower bound of the calendar side
+  // ====================================================================
+  // While every backlogged sender fits in the list no stamp enters the
+  // calendar side, so a bound of its stamps taken from this cycle's
+  // registers also holds in the next: the current slot's minimum (a later
+  // slot's stamps all follow it), the push being written, and the refills
+  // in the ring and the former, in three groups of at most four. The
+  // former's result is a serve candidate itself and is left out. Without a
+  // current slot head the calendar's stamps lie in the slot being loaded
+  // or after the current slot, and the start of that slot bounds them. Its
+  // bit 23 follows from V, since every calendar stamp lies within 448 slots
+  // ahead of and 64 behind V's slot.
+  logic [9:0]  slot_base;
+  logic [8:0]  slot_next;
+  logic [8:0]  slot_ahead;
+  logic [23:0] slot_start;
+
+  assign slot_base  = vtime[23:14] - 10'd64;
+  assign slot_next  = ld_busy ? cur_slot : cur_slot + 9'd1;
+  assign slot_ahead = slot_next - slot_base[8:0];
+  assign slot_start = {slot_base + {1'b0, slot_ahead}, 14'd0};
+
+  function automatic logic [24:0] earlier_of(input logic [24:0] a, input logic [24:0] b);
+    return (!a[24] | (b[24] & precedes(b[23:0], a[23:0]))) ? b : a;
+  endfunction
+
+  logic [24:0] side_cal;
+  logic [24:0] side_ring [REFILL_N];
+  logic [24:0] side_low  [3];
+
+  always_comb begin
+    side_cal = {cal_count != '0, cur_valid ? cur_min : slot_start};
+    for (int i = 0; i < REFILL_N; i++) begin
+      side_ring[i] = {rf_valid[i], rf_key[i]};
+    end
+    side_low[0] = earlier_of(earlier_of({ph_busy, ph_key}, {f3_valid & (f3_kind == KIND_REFILL) & !fm_move, f3_key}),
+                             side_cal);
+    side_low[1] = earlier_of(earlier_of(side_ring[0], side_ring[1]), earlier_of(side_ring[2], side_ring[3]));
+    side_low[2] = earlier_of(earlier_of(side_ring[4], side_ring[5]),
+                             earlier_of({f1_valid & (f1_kind == KIND_REFILL), f1_key},
+                                        {f2_valid & (f2_kind == KIND_REFILL), f2_key}));
+  end
+
+  // The push queue's bound takes new pushes in the cycle they come. It
+  // is kept for one cycle after the queue empties, which covers the push
+  // that left it, and dropped then.
+  logic push_a_first;
+  logic push_b_first;
+  logic push_b_before_a;
+
+  assign push_b_before_a = precedes(push_b_data.key, push_a_data.key);
+  assign push_a_first    = push_a & (!side_any[3] | precedes(push_a_data.key, side_min[3])) & !(push_b & push_b_before_a);
+  assign push_b_first    = push_b & (!side_any[3] | precedes(push_b_data.key, side_min[3])) & !(push_a & !push_b_before_a);
+
+  // No reset: every term is 0 in reset, and no serve is decided before
+  // the initialization pass ends
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 3; i++) begin
+      side_any[i] <= side_low[i][24];
+      side_min[i] <= side_low[i][23:0];
+    end
+    side_any[3] <= (push_count != '0) | push_a | push_b;
+    if (push_b_first) begin
+      side_min[3] <= push_b_data.key;
+    end else if (push_a_first) begin
+      side_min[3] <= push_a_data.key;
     end
   end
 
@@ -2908,5 +3063,36 @@ module gpac_wfq_sched
   // A push and an eviction never meet, so one clear key serves both
   clears_apart : assert property (@(posedge clk) disable iff (!rst_n)
     !(push_clear_q & evict_valid));
+
+  // A serve decided while every sender fits goes ahead of every refill on
+  // its way, an equal one only with the served entry's calendar bit clear
+  logic sv_late;
+  logic side_follows;
+
+  function automatic logic follows(input logic [23:0] key);
+    return precedes(sv_key, key) | ((sv_key == key) & !sv_late);
+  endfunction
+
+  always_comb begin
+    case (src)
+      SRC_PARK: sv_late = park_late[src_park];
+      SRC_IR:   sv_late = 1'b1;
+      default:  sv_late = head_mark[MARK_CAL];
+    endcase
+    side_follows = 1'b1;
+    for (int i = 0; i < REFILL_N; i++) begin
+      if (rf_valid[i] & !follows(rf_key[i])) begin
+        side_follows = 1'b0;
+      end
+    end
+    if ((f1_valid & (f1_kind == KIND_REFILL) & !follows(f1_key))
+        | (f2_valid & (f2_kind == KIND_REFILL) & !follows(f2_key))
+        | (f3_valid & (f3_kind == KIND_REFILL) & !follows(f3_key))) begin
+      side_follows = 1'b0;
+    end
+  end
+
+  serve_before_side : assert property (@(posedge clk) disable iff (!rst_n)
+    (serve & $past(fits_q)) |-> side_follows);
 
 endmodule
