@@ -117,7 +117,7 @@ backlog allow it. A source may present beats back to back; the input buffers
 take a short burst and ready then throttles it to the sustained rate.
 Messages of one pull (64 to 256 bytes) are accepted at the same rate.
 
-Two conditions lower these rates, and each misses them.
+Three conditions lower these rates, and each misses them.
 
 * While more senders are backlogged than the eligibility list holds (32),
   their restamps land beyond the current calendar slot and the senders in the
@@ -126,6 +126,10 @@ Two conditions lower these rates, and each misses them.
   The push reads and writes back the row that it shares with another sender,
   and the pop reads the row of the popped sender. Grants are then released at
   one every three cycles.
+* While more senders are backlogged than the list holds and their restamps
+  land beyond the current calendar slot in both banks, the list is fed by
+  refills from the calendar alone, and these come at fewer than one every
+  two cycles. Grants are then released at about one every 2.4 cycles.
 * While more senders are backlogged than the list holds and newly backlogged
   senders of one scheduler bank are pushed to the calendar, each activation
   takes a weight read and a push of that bank's slice memory, and grants and

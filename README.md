@@ -11,40 +11,42 @@ SRAM macros.
 
 ![Layout](runs/gorse_pac_layout.png)
 
-**Status: not signed off.** The RTL is frozen at 8710f6d. It mends the
-order in which the scheduler's refills reach the list, and bounds the
-completion ingest's write-back buffer, which overflowed under bursty
-grants. Run R17 laid it out from synthesis: global routing without
-overflow (+0.7 ps setup, +6.3 ps hold by the flow's own timing), detailed
-routing with no violation in 1 h 51 min, and an ECO round that the router
-stopped twice on a scan-enable pin without an access point and that had
-not finished when this state was recorded (`runs/2026-12-26-refill-ring.rst`).
-The sign-off command has not judged R17. Its last verdict is on R16, the
-layout of the previous freeze 056b57a (`runs/2026-12-26-routed-revision.rst`):
-SIGNOFF OPEN, 22 checks passed, setup +3.7 ps at SS, with a hold miss of
-7.1 ps at FF on one SRAM write-data pin and 21 slew pins on the nets behind
-`test_mode`; every miss stands in `signoff/pending`, whose physical rows are
-R16's until R17 is judged. The bench misses two targets, both in the run
-`calendar,wrap,push_order,grant_bursts`: one grant in 2.98 cycles while
-the calendar's senders all fall in one scheduler bank and their restamps
-land beyond the current slot, and one request in 5.7 cycles while one
-bank's new senders are pushed to the calendar. Each needs more accesses to
-one single-port scheduler slice than one grant or request in two cycles
-leaves. A grant pause of about 20 cycles while the calendar drains is
-missed too. The coverage and mutants checks cannot judge the RTL while that
-run fails. The layout picture is R16's final block (`make picture`).
+**Status: not signed off.** The RTL of 10680fa mends three faults of the
+previous freeze 8710f6d: a pull granted twice when a park met a refill at
+an equal finish time, the grant pause while the calendar drained into an
+uncrowded list, and serves lost to a full retire table with one-pull
+messages. It has not been laid out. The last layout is R17, of 8710f6d,
+which the sign-off command found FAIL with 22 checks passed
+(`runs/2026-12-26-refill-ring.rst`): setup -57.9 ps at SS on 18
+descriptor write-data endpoints, and 92 slew pins on a single tie net
+across the die and on nets that routed wires took over the limit. The flow
+of df16538 gives every tie load its own cell and keeps a slew margin at
+global route, for the next run. Every miss stands in `signoff/pending`.
+The bench misses three rate targets: one grant in 2.98 cycles while the
+calendar's senders all fall in one scheduler bank and their restamps land
+beyond the current slot, about one grant in 2.4 cycles while such restamps
+come from both banks and the list is fed by refills alone, and one request
+in 5.7 cycles while one bank's new senders are pushed to the calendar. One
+grant of 9,121 in `random,skew_burst` fails the bench's new order check on
+pairs of senders, and its cause has not been traced. The coverage and
+mutants checks cannot judge the RTL while those runs fail. The layout
+picture is R17's final block (`make picture`).
 
 ## RTL freeze and outline
 
-The RTL is frozen at 8710f6d. Each change has a reason from a report, a
-review or a failing test. The first two rows are those of 8710f6d, the next
+The present RTL is that of 10680fa. Each change has a reason from a report,
+a review or a failing test. The first three rows are those of 10680fa, the
+next two those of 8710f6d, the next
 five those of 056b57a, the others those of d35f0a3 and c999365:
 
 | Change | Reason |
 |---|---|
+| Every list insert keeps each mark bit rising at most once along equal finish times; a fourth mark bit records a stamp made after every equal stamp on the calendar side, so a refill goes between the entries stamped before and after it; while every backlogged sender fits in the list, every stamp takes a free place | a park taken into the list at an equal finish time was written into two places and a pull was granted twice (bench `tie_drain`: a pull granted twice in each of three seeds and with LIST_DEPTH 64) |
+| Each calendar slot row keeps the smallest stamp pushed since the slot was last empty, and during a drain a serve waits only while its stamp does not precede every stamp on the calendar side | the serve waited for the whole drain at every crossing of the list's size (bench `list_crossing`: 2,480 to 2,487 grants in 6,000 cycles, now 3,000) |
+| A retire takes two bank-queue slots, its read and the free of its descriptor behind it, and a read with room in the free cache takes the free along | with one-pull messages every serve retires a message, the retire table filled and serves were refused (bench `one_pull_draws`: 7 of 24 draws below 2,996 grants, now none, least 2,997) |
 | The scheduler's six refills in flight form a ring in pop order: a pop takes the tail, descriptor reads go out in order and the former takes the head | the former took the lowest-numbered landed entry, so refills popped from later calendar slots overtook older ones while V ran on (bench `push_order`: 1,040 of 2,816 grants out of order, a lead of 84,992 units against one slot width) |
 | The completion ingest's write-back buffer has eight entries, and no completion is launched while it holds five or more, which bounds it at seven | with grants in bursts and completions for one outstanding-table bank only, the four-entry buffer overflowed (bench `grant_bursts`: 58 overflows, 158 of 2,689 completions counted stale) |
-| With the list empty, an activation or a park is served only while the calendar, its push queue and the refills in flight are empty; while every backlogged sender fits in the list, a stamp takes a free place when its slot is not later than the last entry's, and no serve is made until the calendar has drained | senders waited in calendar slot 0 while V ran past them (bench `starve`), and after the backlog fell to 16 senders they were still served out of exact order (bench `handover`) |
+| With the list empty, an activation or a park is served only while the calendar, its push queue and the refills in flight are empty | senders waited in calendar slot 0 while V ran past them (bench `starve`), and after the backlog fell to 16 senders they were still served out of exact order (bench `handover`) |
 | Each list entry carries a mark bit per park, and the park order is registered, so equal finish times go to the earlier stamp and the earliest complete park is the candidate | a parked sender lost a tie to a list entry stamped after it (bench `tie`, 54 of 793 grants out of order) |
 | The request queue finishes a request from a held register, spreads a burst's descriptors over the four banks from a pseudo-random start, and takes a scheduler operation into a second bank-queue slot; a serve waits only for a full operation queue | one-pull messages from 16 senders gave one request in 2.24 cycles (bench `one_pull`), and 128 senders in both banks one grant in 3.00 (bench `bank_rate`) |
 | No clock-gate enable takes a reset pin or a reset synchronizer's output; gates that open in reset take it from a flop, and the pass counters run on the free clock | the east feedthrough gates took the asynchronously asserted core reset, and 119 of 394 gates had a reset in their enable cone (`scripts/check_gate_enables.tcl`) |
@@ -77,14 +79,16 @@ and the gates keep the block far above the estimate.
 ## Targets and results
 
 The targets are the specification's. Bench figures come from `make
-function` on the RTL of 8710f6d. Placement figures are R4's, on the previous freeze
-c999365, at SS with 5% OCV and 35 ps setup uncertainty, from the flow's own
-timing; global-route figures of the present freeze are R11b's, from the
-same timing with global-route parasitics. Routed and sign-off figures are the sign-off command's on R16,
-the final block of the previous freeze 056b57a after its ECO round, in both
-modes at every corner (`signoff run --record -j 8` on the checkout of
-b915f30), with the figures before the round where they differ; the command
-has not yet judged a layout of 8710f6d.
+function` on the RTL of 10680fa, and from the pytest files of the tests
+that the sign-off command's twelve runs do not hold (`tie_drain`,
+`list_crossing`, `far_restamps`, `one_pull_draws`). Placement figures are
+R4's, on the freeze c999365, at SS with 5% OCV and 35 ps setup
+uncertainty, from the flow's own timing; global-route figures are the
+flow's own timing with global-route parasitics. Routed and sign-off
+figures are the sign-off command's on R17, the final block of 8710f6d
+after its ECO round (`signoff run -j 6`, signoff 1.6d), in both modes at
+every corner; rows marked R16 are from the final block of 056b57a, where
+R17's figure was not read. No layout of 10680fa has been made.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
@@ -93,29 +97,30 @@ has not yet judged a layout of 8710f6d.
 | Grant interval, 128 senders beyond the list, both banks | at most 2.0 cycles | 2.00 cycles | `bank_rate` |
 | Grant interval, 128 senders beyond the list, one bank | at most 2.0 cycles | 2.00 cycles with restamps in the current slot (`bank_rate`); **missed**, 2.98 cycles with restamps beyond it, where each grant needs three accesses to the bank's single-port slice memory | `bank_rate`, `calendar` |
 | Grant interval, 256 senders through the calendar | at most 2.0 cycles | 2.00 cycles | `calendar` |
-| Grant pause while the calendar drains into an uncrowded list | none | **missed**, about 20 cycles at each crossing | `handover` (traced, not measured by the bench) |
-| Request and grant interval, one-pull messages | at most 2.0 cycles | 3,000 requests and 2,997 grants in 6,000 cycles | `one_pull` |
+| Grants while the backlog crosses the list's size | at least 2,996 in 6,000 cycles | 3,000, with about 430 crossings (three seeds) | `list_crossing` |
+| Grant interval, 128 senders beyond the list, both banks, restamps beyond the current slot | at most 2.0 cycles | **missed**, about 2.4 cycles: the list is fed by refills alone, and the pop, its descriptor read and the former deliver fewer than one every two cycles | `far_restamps` (expected failure) |
+| Request and grant interval, one-pull messages | at most 2.0 cycles | 3,000 requests and 2,997 grants in 6,000 cycles (`one_pull`); at least 2,998 requests and 2,997 grants in each of 24 draws (`one_pull_draws`) | `one_pull`, `one_pull_draws` |
 | Request interval, one bank's new senders pushed to the calendar | at most 2.0 cycles | **missed**, 5.7 cycles (192 activations in 1,103 cycles), each activation taking a weight read and a push of one single-port slice memory | `calendar`, push bursts |
 | Completion-to-grant loop | at most 19 cycles | 17 cycles | `loop` |
 | Feedthrough latency | exactly 2 cycles | 2 cycles | `feedthrough`, `workload` |
-| Weighted fair order | exact up to 32 senders, one slot width beyond | every grant of every run within it; a tie between a refill and a list entry goes to the list whatever the stamp order, which the bench does not provoke (Block Specification, section 3.3.1) | all runs |
-| Mutants caught | 85% of 30, 70% of 20 in control | not judged on 8710f6d, since `calendar,wrap,push_order,grant_bursts` fails; in a copy of 8710f6d outside the project with that run replaced by `wrap,push_order,grant_bursts` (the command's run, 1,360 s on three jobs), 27 of 30 (90.0%) and 19 of 20 (95.0%) by the top-level bench alone, which binds at a release; survivors 6 and 19 (proved invisible at their unit's ports by `make formal`), 11 (a clock gate's test pin stuck at 1) and 105 (the park order not recorded, caught by no run) | `make function`, copy |
-| Coverage | 90% of lines and branches | not judged on 8710f6d, since `calendar,wrap,push_order,grant_bursts` fails; 99.5% of lines and 98.3% of branches in the same copy; 99.6% and 98.5% on d35f0a3 | `make function`, copy |
+| Weighted fair order | exact up to 32 senders, one slot width beyond | every grant of every run within it but one: in `random,skew_burst` one grant of 9,121 fails the new check on pairs of senders served in exact order, not traced; `tie_drain` grants every pull once with no order miss in 144 rounds of three seeds and with LIST_DEPTH 64; equal finish times stamped while more than 32 senders were backlogged can still be served out of stamp order (Block Specification, section 3.3.1) | all runs |
+| Mutants caught | 85% of 30, 70% of 20 in control | not judged on 10680fa or 8710f6d, since `calendar,wrap,push_order,grant_bursts` fails (and on 10680fa `random,skew_burst`); in a copy of 8710f6d outside the project with that run replaced by `wrap,push_order,grant_bursts` (the command's run, 1,360 s on three jobs), 27 of 30 (90.0%) and 19 of 20 (95.0%) by the top-level bench alone, which binds at a release; survivors 6 and 19 (proved invisible at their unit's ports by `make formal`), 11 (a clock gate's test pin stuck at 1) and 105 (the park order not recorded, caught by no run) | `make function`, copy |
+| Coverage | 90% of lines and branches | not judged on 10680fa or 8710f6d, for the same reason; 99.5% of lines and 98.3% of branches in the same copy of 8710f6d; 99.6% and 98.5% on d35f0a3 | `make function`, copy |
 | Setup slack, placed, func at SS | about -60 ps before the tree | -7.4 ps, TNS -0.26 ns | R4 |
 | Setup slack, after the clock tree | | -7.4 ps, TNS -0.07 ns | R4 |
 | Setup slack, global route | about -25 ps | +0.7 ps, TNS 0 on the present freeze (R17); +0.5 ps, TNS 0 on 056b57a (R15); -1.3 ps, TNS -2.4 ps on b5129fc, an earlier state of it (R14); 0.0 ps, TNS 0 on d35f0a3 (R11b: R11's tree database of 9f2933b, global route at e3c26c9); -4.2 ps, TNS -4.7 ps on c999365 (R4c) | R15, R14, R11b |
 | Hold slack, global route | at least 0 | +6.3 ps on the present freeze (R17); +8.6 ps on 056b57a (R15); +9.7 ps on b5129fc (R14); +8.0 ps on d35f0a3 (R11b); -1.1 ps on c999365 (R4c) | R15, R14, R11b |
 | Global routing overflow | none | none on the present freeze after 9 extra passes (R17); none on 056b57a (R15) and on b5129fc (R14), each after 4 extra passes; on d35f0a3 74 units (R10), 25 with the feedthrough led round the scheduler's SRAMs (R11), none once M6 and M7 kept 90% of their capacity (R11b); none on c999365 (R4c, R7) | R15, R14, R11b |
-| Setup slack, routed, func at SS | at least 0 | +3.7 ps after the ECO round; -3.9 ps on 4 of 39,387 endpoints before it (R8 on c999365: -37.2 ps) | R16 |
-| Hold slack, routed | at least 0 | **missed**, -7.1 ps at FF on 1 of 39,306 endpoints, the write data of the delay filter's slice SRAM; +16.0 ps at TT, +25.5 ps at SS; -5.2 ps on 5 endpoints before the ECO round | R16 |
-| Slew | 320 ps | **missed**, 21 pins over at SS, worst 1.358 ns on the 270 um net of one INVx1 behind `test_mode`, which also carries 79 fF against its 46 fF limit in shift mode; 18 at TT, 11 at FF (48 at SS before the ECO round) | R16 |
-| Clock slew at the registers | 60 ps | 32.1 ps at TT, none of 18,693 pins over (R8: 65.2 ps) | R16 |
+| Setup slack, routed, func at SS | at least 0 | **missed**, -57.9 ps on 18 of 39,794 endpoints (TNS -268.6 ps), `u_req_queue.rmw_held[1]_reg` into the descriptor bank 1 macro's write data (R16 on 056b57a: +3.7 ps) | R17 |
+| Hold slack, routed | at least 0 | +8.0 ps (R16 on 056b57a: -7.1 ps at FF) | R17 |
+| Slew | 320 ps | **missed**, 92 pins over at SS, 78 at TT, 76 at FF, in both modes: 0.99 ns on the single tie-high net of the four reset synchronizers, up to 495 ps on the 80 loads of one placement buffer (R16: 21 pins behind `test_mode`) | R17 |
+| Clock slew at the registers | 60 ps | 32.1 ps at TT, none of 18,693 pins over (R8: 65.2 ps); the clocks check passes on R17 | R16 |
 | Static IR drop | at most 3% per rail | 1.06% (VDD) and 1.58% (VSS) | R16 |
 | Port clock skew | 60.25 ps at SS | 39.9 ps, none of 677 port registers over (R8: 74.3 ps) | R16 |
 | Output setup, routed | at least 0 | +111.2 ps on `gnt_valid` | R16 |
 | Recovery, routed | at least 0 | +756.0 ps at SS on `hresetn` into the bridge's clk synchronizer with its own bound (8a942f0); -496.9 ps before, where the path began at the 1,250 ps input delay against a 1,205 ps bound | R16 |
-| DRC, LVS, routing rules | clean | pass | R16 |
-| Workload power | | 111.4 mW at TT on `workload` | R16 |
+| DRC, LVS, routing rules | clean | pass | R17 |
+| Workload power | | 112.7 mW at TT on `workload` (R16: 111.4 mW) | R17 |
 | Registers behind clock gates | | 10,001 of 18,506 (54.0%) | R4 synthesis |
 | Cells at synthesis | about 50,000 | 121,468 | R4 |
 | Starting utilization | 53% | 53.0% | R4 |
@@ -217,16 +222,17 @@ present RTL replaces it.
 
 | Item | State |
 |---|---|
-| Routed runs | R17 routed the present freeze, 8710f6d, from synthesis with no violation after eight passes (1 h 51 min on 12 threads, beside CI; 1,269,136 um, peak 43.3 GB); its ECO round stopped twice at DRT-1231 on a scan-enable pin and its third attempt did not finish (`runs/2026-12-26-refill-ring.rst`). R16 routed the previous freeze, 056b57a, with no violation (1 h 24 min on 12 threads), and its ECO round wrote the final block, which the sign-off command found OPEN (`runs/2026-12-26-routed-revision.rst`); a second ECO round on it with the test ports' case analysis lifted buffered 10 slew nets and was not judged. R8 routed the freeze c999365 with no violation in 4 h 45 min on the same pass schedule |
+| Routed runs | No layout of the present RTL, 10680fa, has been made. R17 laid out the previous freeze, 8710f6d, from synthesis: detailed routing with no violation after eight passes (1 h 51 min on 12 threads, beside CI; 1,269,136 um, peak 43.3 GB), an ECO round that routed clean in its fourth attempt, and SIGNOFF FAIL with 22 checks passed, on setup (-57.9 ps, 18 endpoints) and slew (92 pins) (`runs/2026-12-26-refill-ring.rst`). R16 laid out 056b57a (SIGNOFF OPEN, `runs/2026-12-26-routed-revision.rst`). R8 routed the freeze c999365 with no violation in 4 h 45 min on the same pass schedule |
 | Bus plan | `bus_plan.py` fails 9 of 58 items on R16's final block (R8: 14), all layer items: long-segment nets run partly below M4, most of them in `ft_mid` (470 nets, up to 152.7 um on a waypoint net), and a few in `gnt_out`, `cpl_in`, `cpl_centre`, `rate_east_out`, `wb_cross2`, `wb_arrive`, `ft_in` and `ft_out`. Nothing in the flow holds these nets to their layers, and global routing with more capacity withheld on M2 and M3 overflowed (R9). The two items that were not understood came from the plan: synthesis names the west valid register after the east gate enable that it drives (`u_feedthrough.g_slice[0].u_east_gate.enable_reg`), and the plan used its RTL name, which the script ignored silently; it now fails a station name that matches no register. With the valid as a start of `ft_mid`, a single broken east data bit shows as an unused start and a floating repeater rather than as an end not reached, and two swapped data bits are not caught. The own scripts' other checks pass on R16's final block: cells (SLVT 2.3% of 138,145), floorplan, scan shift (17 chains, 18,686 scan flops, longest 1,163) and the four-state reset check |
-| ECO round | completed on R16 in its fourth attempt (12 threads, C library allocator, 4,149 s): 11 buffers on 8 slew nets, 187 cells resized for setup (180 to a faster Vt), 214 hold buffers, 761 nets rerouted to no violation after six passes. The first attempt stopped at a register's D pin without an access point (DRT-1231), whose error carries only its code; its retry, which routed only what was still unrouted, broke 240 nets (DRT-0206); the third failed the final placement check on the one-site padding kept on new cells (3,778 neighbours). The retry now reads the pin from the router's messages and clears every net the round was routing, the stopping register is cleared up front, and the padding is taken off after legalization. The round left the nets behind `test_mode` unrepaired and one hold miss of 7.1 ps at FF. Under jemalloc the round stopped with a segmentation fault at its first buffer insertion on R8's block, so it runs under the C library's allocator. On R17 the round (18 slew nets buffered, 64 cells resized, 210 hold buffers, 421 nets rerouted) stopped in the first marker pass of its first and second attempts at DRT-1231 on the scan-enable pins of `u_wfq_sched.u_elig_list.entry_payload[31][118]_reg` and `u_wfq_sched.g_park[0].g_start[0].q[3]_reg`, each retry clearing about 650 nets; its third attempt had not finished when this state was recorded. Both registers are now cleared up front; why a pin loses its access points only in a marker pass has not been traced |
+| ECO round | completed on R16 in its fourth attempt (12 threads, C library allocator, 4,149 s): 11 buffers on 8 slew nets, 187 cells resized for setup (180 to a faster Vt), 214 hold buffers, 761 nets rerouted to no violation after six passes. The first attempt stopped at a register's D pin without an access point (DRT-1231), whose error carries only its code; its retry, which routed only what was still unrouted, broke 240 nets (DRT-0206); the third failed the final placement check on the one-site padding kept on new cells (3,778 neighbours). The retry now reads the pin from the router's messages and clears every net the round was routing, the stopping register is cleared up front, and the padding is taken off after legalization. The round left the nets behind `test_mode` unrepaired and one hold miss of 7.1 ps at FF. Under jemalloc the round stopped with a segmentation fault at its first buffer insertion on R8's block, so it runs under the C library's allocator. On R17 the round (18 slew nets buffered, 64 cells resized, 210 hold buffers, 421 nets rerouted) stopped in the first marker pass of its first and second attempts at DRT-1231 on the scan-enable pins of `u_wfq_sched.u_elig_list.entry_payload[31][118]_reg` and `u_wfq_sched.g_park[0].g_start[0].q[3]_reg`, each retry clearing about 650 nets. With both registers cleared up front, its fourth attempt (8 threads, 7,758 s) routed 431 nets to no violation after seven passes, peaking at 44.7 GB with up to 15 GB in the guard swap; why a pin loses its access points only in a marker pass has not been traced |
 | Router memory and time | R16's route stage: 43.5 GB peak on 12 threads, 45.0 GB in use on the 47.2 GB machine. The ECO round keeps its first pass's memory under the C library's allocator (27.8 GB resident after it) and peaked at 46.4 GB in its first marker pass, with 5 GB in a 32 GB swap file switched on as a guard, which no committed file makes. Neither has safe headroom on a machine of this size |
-| Hold | R16 met hold at global route (+8.6 ps), missed it by 5.2 ps at FF on 5 endpoints after detailed routing, and by 7.1 ps on one SRAM write-data pin after the ECO round, whose hold repair had cleared the others. R15's tree stage inserted 8,547 hold buffers against R14's 4,756. A count of the cells that each chain of hold buffers ends on in R15's tree database gives 1,122 register D pins, 933 scan inputs, 630 macro write-data pins and 37 macro address pins, the rest being combinational inputs upstream of endpoints; the worst endpoint before repair was `u_ahb_reset_sync.stage_reg/RESETN` at -144.1 ps, the removal check of `hresetn` with its 0 ps minimum input delay. The rise from R14 is not traced further |
+| Hold | met on R17's final block (+8.0 ps), after the ECO round's 210 hold buffers. R16 missed it by 7.1 ps at FF on one SRAM write-data pin. The tree stage of R17 inserted 5,514 hold buffers (R15: 8,547, R14: 4,756); the worst endpoint of R15's tree database before repair was `u_ahb_reset_sync.stage_reg/RESETN` at -144.1 ps, the removal check of `hresetn` with its 0 ps minimum input delay. The spread of the counts is not traced |
 | Clock slew | 32.1 ps at TT on R16's final block, none of 18,693 register pins over 60 ps (R8: 65.2 ps on 5 pins of one leaf) |
 | Workload power with the gates | 111.4 mW on R16 and 110.8 mW on R8 (sign-off command's power check at TT from a bench activity run without cell delays, SRAM power only as Liberty states it) against R3's 126.1 mW before the gates; the runs differ in more than the gates, so the saving is not the gates' alone |
 | Request rate while the calendar's push queue is full | one request in 5.7 cycles in each of the two push bursts of the `calendar` run on 8710f6d (192 activations in 1,103 cycles each; 1,105 and 1,104 on 056b57a), against one in two; 595 and 826 cycles on d35f0a3. All the burst's senders fall in scheduler bank 0, whose single-port slice memory takes a weight read and a calendar push (three cycles) for each activation and a push and a pop for each restamp, so serves and activations alternate in a six-cycle pattern; the faster heavy phase before the burst (426fcbc) leaves the light senders' stamps on the list's last key, so every restamp passes the calendar. The bench fails it in `calendar,wrap,push_order,grant_bursts` |
-| Grant rate beyond the list | missed in two cases (Interface Specification, section 2.2): 2.98 cycles a grant in the `calendar` run's one-bank phase on 8710f6d (2.99 on 056b57a), where each grant needs a push read, a push write-back and a pop read of one single-port slice memory, and a pause of about 20 cycles whenever the calendar drains into an uncrowded list. `calendar,wrap,push_order,grant_bursts` fails on the first, and the coverage and mutants checks, which need every run to pass, cannot judge the revision (`signoff/pending`) |
-| Order test on the unfixed scheduler | `tests/test_order_skew.py` needs `skew_burst` to fail the RTL with the list refill of d35f0a3 taken out. Since the request queue spreads a burst's descriptors over the four banks, that RTL gives 6 of 3,072 grants out of order at reciprocal weight 49,152 (486 before) and passes at 65,535, which is kept as an expected failure until a burst provokes the fault again |
+| Grant rate beyond the list | missed in two cases (Interface Specification, section 2.2): 2.98 cycles a grant in the `calendar` run's one-bank phase on 8710f6d (2.99 on 056b57a), where each grant needs a push read, a push write-back and a pop read of one single-port slice memory, which `calendar,wrap,push_order,grant_bursts` fails; and about 2.4 cycles a grant with 128 senders of both banks whose restamps land one to four slots past their finish times (`far_restamps`: 989, 994 and 987 grants in 2,400 cycles on 8710f6d), where the list is fed by refills alone and the pop, its descriptor read and the former deliver fewer than one every two cycles; `tests/test_far_restamps.py` keeps it as an expected failure. The pause while the calendar drains into an uncrowded list is gone in 10680fa (`list_crossing`) |
+| Order test on the unfixed scheduler | `tests/test_order_skew.py` needs `skew_burst` to fail the RTL with the list refill of d35f0a3 taken out. Since the request queue spreads a burst's descriptors over the four banks, that RTL gave 6 of 3,072 grants out of order at reciprocal weight 49,152 (486 before) and passed at 65,535. Since a refill ties with list entries by the calendar bit (10680fa), it passes at 49,152 too, and both are kept as expected failures until a burst provokes the fault again |
+| Order check on pairs of senders | the bench checks that of two senders served in exact order and restamped by known steps, the one served first is served first again unless its step is larger. On 10680fa one grant of 9,121 in `random,skew_burst` fails it (sender 636 served before sender 140, whose step of 941 units is not larger than 2,701) and no other order check fails in that run; the RTL of 8710f6d passes it. Whether the RTL or the check is wrong has not been traced, and the run stands in `signoff/pending` |
 | Mutant survivors | On d35f0a3, `make function` (mutants 1,043 s on three jobs) catches 29 of 30 and 20 of 20 in control. Fault 1 (`push_count[2]` stuck at 0 in the push-queue limit of `ir_take`) is caught by the push bench, `tb/gorse_pac_push_tb.sv`, which the sign-off command runs beside the top-level bench, so at a release, which counts the top-level bench alone, it still survives (28 of 30). In each of the push bench's five bursts, light senders evict entries into the calendar's push queue while their weight reads and WEIGHT writes take the bank ahead of its pushes. With the fault, two evictions are taken at 14 entries, the queue's head is overwritten and a pull is granted a second time. The bursts were found by a random search on c999365, about one configuration in 300 to 1,000 lines up the stall, so a later RTL change can lose them. Fault 6 (`!init_busy` stuck at 1 in the completion launch) is proved invisible at the completion ingest's ports by `make formal` (`cpl_launch_init`), an induction of depth 2 with yices in 47 s. While the initialization pass runs, `cpl_ready` is low and no completion is held, so the term never decides a launch. On d35f0a3 the command set fault 6 aside by its own rule and drew another. Survivor 19 stays, proved invisible by `make formal`. Each check fails on its bad input in `tests/cases/`. Of the draw on 710df70, survivor 0 (the free-place insert rule inverted) now fails `random,skew_burst` on the order check, where a holder's restamp four slots ahead takes a free place in the list (`tests/cases/order_room_inverted.patch`, which `tests/test_order_skew.py` applies). Survivor 105 (park place 0 does not record its order against place 1, `tests/cases/order_park_first.patch`) passes every run and `tie` with LIST_DEPTH 64. The park order only decides between two complete parks, and a complete park is taken to the list at the next serve cycle unless the push queue holds more than 10 entries, which needs more senders backlogged than the list holds. There the copy changed a serve only on equal finish times or by at most 2,144 units, within the one slot width that the Interface Specification allows (section 3.3). The fault does change the grant order at the ports, so no proof of invisibility can be made |
 | Second skewed burst | a burst found by a random search on c999365 (16 bank-1 senders at weight 65,535, 64 bank-0 senders at 2,000, `MAX_PULL` 1, WEIGHT writes to sender 0) failed the order check there. Its stimulus was not kept, and an approximation of it (4,096-byte messages, four WEIGHT writes to sender 0 during the traffic) passes on d35f0a3 and also on the RTL with the d35f0a3 fix taken out, so it does not reproduce the old failure and settles nothing |
 | Views read back | made from R16's final block after the ECO round (`make views`, six sessions of 28 to 207 s, one corner each) and read back by `scripts/check_views.py`, which passed: the LEF and the GDS agree on 393.12 x 157.14 um and 812 pins, the timing models give the block's own port arcs at SS, TT and FF to 0.0 ps (66 figures), every one of 18,711 clock pins is reached by a clock in both modes, and the stand-alone SDC gives func setup +3.7 ps and hold +25.5 ps at SS (the read-back times the SDC at SS only). 32 budgeted AHB inputs reach no register of their clock in either view, which the read-back notes. The views carry the final block's misses: the test_mode slew nets and the hold miss at FF |
