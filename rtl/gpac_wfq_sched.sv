@@ -1549,14 +1549,24 @@ module gpac_wfq_sched
   logic        push_b;
   push_t       push_b_data;
   logic        push_deq;
-  push_t       push_head;
-  push_t       push_cand [2];
+  logic        push_leave;
+  logic [1:0]  push_pick;
+  logic [3:1]  push_gone;
+  logic [3:2]  push_fresh;
+  logic [1:0]  push_step;
+  push_t       push_window [4];
+  logic [3:0]  window_bank;
+  push_t       push_cand   [4];
 
   op_t         opq [OPQ_DEPTH];
   logic [2:0]  opq_rd;
   logic [2:0]  opq_wr;
 
-  assign push_count_next = push_count + 5'(push_a) + 5'(push_b) - 5'(push_deq);
+  // push_count holds the entries still waiting. One of the three entries
+  // after the head may leave first, and the read pointer steps over it
+  // when the head leaves.
+  assign push_count_next = push_count + 5'(push_a) + 5'(push_b) - 5'(push_leave);
+  assign push_step       = push_deq ? (2'd1 + 2'(push_gone[1])) : 2'd0;
 
   // Two sources a cycle: restamp or refill return, and an eviction. The
   // first source's data is chosen as the list insert's is.
@@ -1579,10 +1589,18 @@ module gpac_wfq_sched
       push_rd    <= '0;
       push_wr    <= '0;
       push_count <= '0;
+      push_gone  <= '0;
+      push_fresh <= '1;
     end else begin
       push_wr    <= push_wr + 4'(push_a) + 4'(push_b);
-      push_rd    <= push_rd + 4'(push_deq);
+      push_rd    <= push_rd + 4'(push_step);
       push_count <= push_count_next;
+      if (push_deq) begin
+        push_gone <= {1'b0, push_gone[3:2]};
+      end else if (push_leave) begin
+        push_gone <= {push_pick == 2'd3, push_pick == 2'd2, push_pick == 2'd1};
+      end
+      push_fresh <= {push_step == 2'd0, push_step != 2'd2};
     end
   end
 
@@ -1591,7 +1609,8 @@ module gpac_wfq_sched
   // entry may take data that no push meant for it. The queue never holds
   // more than 13 entries (the serve, park and former limits allow one new
   // entry a cycle while it holds 10 or fewer, and an eviction lands one
-  // cycle after its insert), so both positions are always free.
+  // cycle after its insert), and at most one entry that has left ahead of
+  // the head, so both positions are always free.
   localparam int PUSH_W = $bits(push_t);
 
   for (genvar e = 0; e < PUSH_DEPTH; e++) begin : g_push
@@ -1622,11 +1641,12 @@ module gpac_wfq_sched
     end
   end
 
-  // The head is held in flops, so that the calendar engines start from a
-  // register: the entry at the read pointer as it stands after this
-  // cycle's writes, for a pointer that stays and for one that moves on
+  // The head and the three entries after it are held in flops, so that
+  // the calendar engines start from registers: the entries at the read
+  // pointer and after it as they stand after this cycle's writes. An entry
+  // that the pointer's step moves beyond the fourth is loaded a cycle later.
   always_comb begin
-    for (int d = 0; d < 2; d++) begin
+    for (int d = 0; d < 4; d++) begin
       push_cand[d] = push_fifo[push_rd + 4'(d)];
       if (push_a & (push_wr == push_rd + 4'(d))) begin
         push_cand[d] = push_a_data;
@@ -1638,7 +1658,14 @@ module gpac_wfq_sched
   end
 
   always_ff @(posedge clk) begin
-    push_head <= push_deq ? push_cand[1] : push_cand[0];
+    push_window[0] <= push_cand[push_step];
+    push_window[1] <= push_cand[push_step + 2'd1];
+    push_window[2] <= push_deq ? push_cand[3] : push_cand[2];
+    push_window[3] <= push_cand[3];
+    window_bank[0] <= bank_of(push_cand[push_step].sender);
+    window_bank[1] <= bank_of(push_cand[push_step + 2'd1].sender);
+    window_bank[2] <= bank_of(push_deq ? push_cand[3].sender : push_cand[2].sender);
+    window_bank[3] <= bank_of(push_cand[3].sender);
   end
 
   // Free or retire of the served pull's descriptor
@@ -1754,6 +1781,7 @@ module gpac_wfq_sched
   logic [511:0]        occ;
   logic [8:0]          cur_slot;
   logic [SENDER_W-1:0] cur_head;
+  logic                cur_bank;
   logic                cur_valid;
 
   // Next occupied slot after the current one, two stages
@@ -1833,7 +1861,9 @@ module gpac_wfq_sched
     end
   end
 
-  // The search result is used once the occupancy has been still for it
+  // The search result is used once the occupancy has been still for it.
+  // A push onto a slot that is already occupied leaves the occupancy as
+  // it was, so only a newly occupied slot counts as a change.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       occ_changed <= '1;
@@ -1846,10 +1876,12 @@ module gpac_wfq_sched
   // Calendar engines
   // ====================================================================
   // A refill pop takes the head of the current slot, a push puts a sender
-  // on top of its slot; the head of the current slot is held in flops.
-  // Each engine has one operation in flight and they share the slice
-  // banks cycle by cycle. A push write follows its read in the next cycle,
-  // so row mates never lose an update. A push onto the current slot in the
+  // on top of its slot; the heads of the current slot and of the next
+  // occupied one are held in flops. Each engine has one operation in
+  // flight and they share the slice banks cycle by cycle. A push write
+  // follows its read in the next cycle, or one cycle later when a pop
+  // takes the bank, and no other access reaches the bank in between, so
+  // row mates never lose an update. A push onto the current slot in the
   // cycle a pop returns links to the popped sender's successor.
   logic                pp_busy;
   logic [SENDER_W-1:0] pp_head;
@@ -1860,10 +1892,15 @@ module gpac_wfq_sched
   logic [8:0]          ph_slot;
   logic                ph_cached;
   logic                ph_early;
+  logic                ph_follow;
+  logic                ph_ahead;
+  logic                pw_cached;
+  logic                pw_early;
   logic                ph_cal_read;
   logic                ph_bypass;
   logic [SENDER_W-1:0] ph_bypass_sender;
   logic                ld_busy;
+  logic                follow_busy;
 
   logic                want_pop;
   logic                want_push;
@@ -1871,13 +1908,48 @@ module gpac_wfq_sched
   logic                pop_go;
   logic                push_go;
   logic                load_go;
+  logic                follow_go;
+  logic                want_follow;
   logic [8:0]          push_slot;
   logic                push_early;
   logic [8:0]          cal_origin;
   logic                pop_bank;
   logic                push_bank;
+  push_t               push_entry;
+
+  // The four pushes at the front of the queue that may start
+  logic [8:0]          try_slot      [4];
+  logic                try_bank      [4];
+  logic                try_early     [4];
+  logic                try_cached    [4];
+  logic                try_same_slot [4];
+  logic                try_cal_read  [4];
+  logic                try_want      [4];
+  logic                try_go        [4];
+  logic [3:0]          window_occ;
+  logic [3:0]          window_cached;
+  logic [3:0]          try_cal_bound;
+
   logic [6:0]          reserved;
   logic                places_ok;
+
+  // Slot that follows the current one, and its head
+  logic                follow_valid;
+  logic [8:0]          follow_slot;
+  logic [SENDER_W-1:0] follow_head;
+  logic [14:0]         follow_min;
+  logic                follow_valid_next;
+  logic [8:0]          follow_slot_next;
+  logic [SENDER_W-1:0] follow_head_next;
+  logic [14:0]         follow_min_next;
+  logic                advance_q;
+
+  // Push write held for a cycle while a pop takes its bank
+  logic                slip;
+  logic                slip_valid;
+  logic                slip_bank;
+  logic [7:0]          slip_addr;
+  logic [127:0]        slip_row;
 
   // Slot order starts 64 slots behind V's slot, so that a late stamp
   // still counts as early. A push before the current slot becomes the
@@ -1887,10 +1959,43 @@ module gpac_wfq_sched
     cal_origin <= vtime[22:14] - 9'd64;
   end
 
-  assign push_slot  = push_head.key[22:14];
-  assign push_early = (push_slot - cal_origin) < (cur_slot - cal_origin);
-  assign pop_bank   = bank_of(cur_head);
-  assign push_bank  = bank_of(push_head.sender);
+  always_comb begin
+    for (int c = 0; c < 4; c++) begin
+      try_slot[c]  = push_window[c].key[22:14];
+      try_early[c] = (try_slot[c] - cal_origin) < (cur_slot - cal_origin);
+      try_bank[c]  = window_bank[c];
+    end
+  end
+
+  assign pop_bank = cur_bank;
+
+  // Early and current-slot flags of the window, registered against the
+  // current slot as it stands after an advance of this cycle. They hold
+  // in the next cycle unless the current slot moves otherwise, and only
+  // the start test takes them.
+  logic [3:0] cand_early;
+  logic [3:0] cand_cached;
+  logic [3:0] window_early;
+  logic       order_moved;
+  logic [8:0] order_slot;
+
+  always_comb begin
+    for (int d = 0; d < 4; d++) begin
+      cand_early[d]  = (push_cand[d].key[22:14] - cal_origin) < (order_slot - cal_origin);
+      cand_cached[d] = push_cand[d].key[22:14] == order_slot;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    window_early[0] <= cand_early[push_step];
+    window_early[1] <= cand_early[push_step + 2'd1];
+    window_early[2] <= push_deq ? cand_early[3] : cand_early[2];
+    window_early[3] <= cand_early[3];
+    window_cached[0] <= cand_cached[push_step];
+    window_cached[1] <= cand_cached[push_step + 2'd1];
+    window_cached[2] <= push_deq ? cand_cached[3] : cand_cached[2];
+    window_cached[3] <= cand_cached[3];
+  end
 
   // Refills take free places only, with room left for in-flight inserts.
   // The test is made a cycle ahead on the counts as they will stand, the
@@ -1940,11 +2045,39 @@ module gpac_wfq_sched
     list_past_slot <= last_valid & ((cur_slot - cal_origin) < (last_key[22:14] - cal_origin));
   end
 
-  assign want_load = !cur_valid & (cal_count != '0) & sb_found & (sb_cur == cur_slot)
-                   & (occ_changed == '0);
-  assign want_pop  = cur_valid & (places_ok | list_past_slot) & rf_free;
-  assign want_push = (push_count != '0) & (cur_valid | (cal_count == '0))
-                   & ((push_head.offset == '0) | (sb_room & (wbq_count <= 4'(WBQ_DEPTH - 2))));
+  assign want_load   = !cur_valid & (cal_count != '0) & sb_found & (sb_cur == cur_slot)
+                     & (occ_changed == '0);
+  assign want_follow = cur_valid & !follow_valid & !follow_busy & sb_found & (sb_cur == cur_slot)
+                     & (sb_slot != cur_slot) & (occ_changed == '0);
+  assign want_pop    = cur_valid & (places_ok | list_past_slot) & rf_free;
+
+  // One of the three entries after the head may go first, into a slot
+  // of no entry ahead of it, so that the pushes into one slot keep their
+  // order
+  logic       push_open;
+  logic       cal_zero_q;
+  logic       push_ahead_free;
+  logic       wb_open;
+  logic [3:1] try_fresh;
+
+  assign push_open       = cur_valid | cal_zero_q;
+  assign push_ahead_free = (push_gone == '0);
+  assign wb_open         = sb_room & (wbq_count <= 4'(WBQ_DEPTH - 2));
+  assign try_fresh       = {push_fresh, 1'b1};
+
+  always_comb begin
+    for (int c = 0; c < 4; c++) begin
+      try_want[c] = (push_count > 5'(c)) & push_open & ((push_window[c].offset == '0) | wb_open);
+      if (c > 0) begin
+        try_want[c] = try_want[c] & push_ahead_free & try_fresh[c];
+      end
+      for (int a = 0; a < c; a++) begin
+        try_want[c] = try_want[c] & (try_slot[c] != try_slot[a]);
+      end
+    end
+  end
+
+  assign want_push = try_want[0] | try_want[1] | try_want[2] | try_want[3];
 
   // Weight access of the slices, declared here for the arbitration
   logic                wt_busy;
@@ -1961,44 +2094,107 @@ module gpac_wfq_sched
   logic                push_cached;
   logic                push_same_slot;
   logic                push_cal_read;
-  logic                push_cal_clash;
+  logic                push_common;
 
-  assign pw_now  = ph_busy;
-  assign pw_bank = bank_of(ph_sender);
+  assign pw_now = ph_busy;
+
+  // A push launched in the cycle the current slot ended lands in a slot
+  // order that has moved on: onto the new current slot it is cached, and
+  // onto the old one or one before the new current slot it is early.
+  assign pw_cached = advance_q ? ph_follow : ph_cached;
+  assign pw_early  = ph_early | (advance_q & (ph_cached | ph_ahead));
 
   // The next push may read while the previous one writes, on the other
   // bank. Onto the slot just written it takes the link from that push.
-  assign push_cached    = (push_slot == cur_slot);
-  assign push_same_slot = ph_busy & !ph_cached & !push_cached & (push_slot == ph_slot);
-  assign push_cal_read  = !push_cached & occ[push_slot] & !push_same_slot;
-  assign push_cal_clash = ph_busy & !ph_cached & push_cal_read & (push_slot[0] == ph_slot[0]);
+  always_comb begin
+    for (int c = 0; c < 4; c++) begin
+      try_cached[c]    = try_slot[c] == cur_slot;
+      try_same_slot[c] = ph_busy & !pw_cached & !try_cached[c] & (try_slot[c] == ph_slot);
+      try_cal_read[c]  = !try_cached[c] & window_occ[c] & !try_same_slot[c];
+    end
+  end
 
-  assign load_go = init_done_sched & want_load & !pp_busy & !ph_busy & !ld_busy & !wt_urgent;
-  assign pop_go  = init_done_sched & want_pop & !pp_busy & !ld_busy & !load_go & !wt_urgent
-                 & !(pw_now & (ph_cached | ph_early)) & !(pw_now & (pw_bank == pop_bank))
-                 & !(wt_write_now & (wt_bank == pop_bank));
+  // The start test takes a bound of the calendar read from flops: the
+  // registered test against the current slot, which counts only while
+  // that slot stands still and otherwise takes the push as not cached
+  always_comb begin
+    for (int c = 0; c < 4; c++) begin
+      try_cal_bound[c] = !(window_cached[c] & !order_moved) & window_occ[c]
+                       & !(ph_busy & !pw_cached & (try_slot[c] == ph_slot));
+    end
+  end
+
+  // A pop goes ahead of the write of a push on its bank, which slips by
+  // a cycle. Pops come every second cycle at most, so the slipped write
+  // always finds the bank free of pops in the next cycle.
+  assign load_go   = init_done_sched & want_load & !pp_busy & !ph_busy & !ld_busy & !wt_urgent;
+  assign follow_go = init_done_sched & want_follow & !pp_busy & !ph_busy & !wt_urgent;
+  assign pop_go    = init_done_sched & want_pop & !pp_busy & !ld_busy & !load_go & !wt_urgent
+                   & !(pw_now & (pw_cached | pw_early)) & !(wt_write_now & (wt_bank == pop_bank));
+  assign slip      = pw_now & pop_go & (pop_bank == pw_bank);
 
   // An activation whose weight read has waited a cycle, or that holds up
   // the intake, takes its bank ahead of a push, so that a stream of pushes
   // on one bank cannot stall requests. An early push never starts with a
   // pop, and no push starts while an early one lands, because both change
-  // the slot head.
-  assign push_go = init_done_sched & want_push & !ld_busy & !load_go & !wt_urgent
-                 & !(ph_busy & ph_early) & !(push_early & pop_go)
-                 & !(ph_busy & (pw_bank == push_bank)) & !push_cal_clash
-                 & !(pop_go & (pop_bank == push_bank))
-                 & !(wt_write_now & (wt_bank == push_bank))
-                 & !(ac_wait & (ac_late | !act_ready) & (ac_bank == push_bank));
+  // the slot head. A push starts beside the load of the following slot's
+  // head unless it reads the same calendar bank.
+  assign push_common = init_done_sched & !ld_busy & !load_go & !wt_urgent & !(ph_busy & pw_early);
+
+  always_comb begin
+    for (int c = 0; c < 4; c++) begin
+      try_go[c] = push_common & try_want[c] & !((window_early[c] | order_moved) & pop_go)
+                & !(follow_go & try_cal_bound[c] & (try_slot[c][0] == sb_slot[0]))
+                & !(ph_busy & (pw_bank == try_bank[c]))
+                & !(ph_busy & !pw_cached & try_cal_bound[c] & (try_slot[c][0] == ph_slot[0]))
+                & !(pop_go & (pop_bank == try_bank[c])) & !(slip_valid & (slip_bank == try_bank[c]))
+                & !(wt_write_now & (wt_bank == try_bank[c]))
+                & !(ac_wait & (ac_late | !act_ready) & (ac_bank == try_bank[c]));
+    end
+  end
+
+  // The push that starts, and what is known of it
+  logic [3:0] push_first;
+  logic [1:0] push_on_bank;
+
+  always_comb begin
+    for (int c = 0; c < 4; c++) begin
+      push_first[c] = try_go[c];
+      for (int a = 0; a < c; a++) begin
+        push_first[c] = push_first[c] & !try_go[a];
+      end
+    end
+    for (int b = 0; b < 2; b++) begin
+      push_on_bank[b] = 1'b0;
+      for (int c = 0; c < 4; c++) begin
+        push_on_bank[b] = push_on_bank[b] | (push_first[c] & (try_bank[c] == 1'(b)));
+      end
+    end
+  end
+
+  assign push_go        = try_go[0] | try_go[1] | try_go[2] | try_go[3];
+  assign push_pick      = try_go[0] ? 2'd0 : (try_go[1] ? 2'd1 : (try_go[2] ? 2'd2 : 2'd3));
+  assign push_entry     = push_window[push_pick];
+  assign push_slot      = try_slot[push_pick];
+  assign push_bank      = try_bank[push_pick];
+  assign push_early     = try_early[push_pick];
+  assign push_cached    = try_cached[push_pick];
+  assign push_same_slot = try_same_slot[push_pick];
+  assign push_cal_read  = try_cal_read[push_pick];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      pp_busy <= 1'b0;
-      ph_busy <= 1'b0;
-      ld_busy <= 1'b0;
+      pp_busy     <= 1'b0;
+      ph_busy     <= 1'b0;
+      ld_busy     <= 1'b0;
+      follow_busy <= 1'b0;
+      slip_valid  <= 1'b0;
     end else begin
-      pp_busy <= pop_go;
-      ph_busy <= push_go;
-      ld_busy <= load_go;
+      pp_busy     <= pop_go;
+      ph_busy     <= push_go;
+      ld_busy     <= load_go;
+      follow_busy <= follow_go;
+      slip_valid  <= slip;
     end
     // Read in the cycle after a pop only
     pp_head <= cur_head;
@@ -2008,15 +2204,23 @@ module gpac_wfq_sched
   // registers load whenever a push can start and not on push_go itself,
   // which comes late in the cycle. The link bypass reads the sender of
   // the push before, which loaded in the cycle before this push.
-  localparam int PH_W = 2 * SENDER_W + 24 + DESC_W + 9 + 4;
+  localparam int PH_W = 2 * SENDER_W + 24 + DESC_W + 9 + 7;
 
   logic [PH_W-1:0] ph_d;
   logic [PH_W-1:0] ph_q;
 
-  assign ph_d = {push_head.sender, push_head.key, push_head.desc, push_slot, push_cached, push_early,
-                 push_cal_read, push_same_slot, ph_sender};
-  assign {ph_sender, ph_key, ph_desc, ph_slot, ph_cached, ph_early, ph_cal_read, ph_bypass,
-          ph_bypass_sender} = ph_q;
+  // Against the following slot as it stands after this cycle, which is
+  // the current one if the current slot ends now
+  logic push_follow;
+  logic push_ahead;
+
+  assign push_follow = follow_valid_next & (push_slot == follow_slot_next);
+  assign push_ahead  = follow_valid_next & ((push_slot - cur_slot) < (follow_slot_next - cur_slot));
+
+  assign ph_d = {push_entry.sender, push_bank, push_entry.key, push_entry.desc, push_slot, push_cached, push_early,
+                 push_follow, push_ahead, push_cal_read, push_same_slot, ph_sender};
+  assign {ph_sender, pw_bank, ph_key, ph_desc, ph_slot, ph_cached, ph_early, ph_follow, ph_ahead, ph_cal_read,
+          ph_bypass, ph_bypass_sender} = ph_q;
 
   for (genvar g = 0; g < (PH_W + 31) / 32; g++) begin : g_ph
     localparam int LSB = 32 * g;
@@ -2038,14 +2242,15 @@ module gpac_wfq_sched
     assign ph_q[MSB:LSB] = q;
   end
 
-  assign push_deq = push_go;
+  assign push_leave = push_go;
+  assign push_deq   = try_go[0];
 
   // A pop in the cycle a push lands on the current slot takes that sender
   // straight from the push, as last in, first out asks; the slot head
   // stays as it was.
   logic                pop_bypass;
 
-  assign pop_bypass = pw_now & ph_cached & want_pop & !pp_busy & !ld_busy & !wt_urgent;
+  assign pop_bypass = pw_now & pw_cached & want_pop & !pp_busy & !ld_busy & !wt_urgent;
 
   // Pop result and the pushed sender's link
   logic                pop_now;
@@ -2062,7 +2267,7 @@ module gpac_wfq_sched
   assign pop_link       = pop_half[S_LINK +: SENDER_W];
 
   always_comb begin
-    if (ph_cached) begin
+    if (pw_cached) begin
       if (pop_now) begin
         pw_link_valid = pop_link_valid;
         pw_link       = pop_link;
@@ -2091,56 +2296,13 @@ module gpac_wfq_sched
     end
   end
 
-  assign sb_alloc        = push_go & (push_head.offset != '0);
-  assign sb_alloc_desc   = push_head.desc;
-  assign sb_alloc_offset = push_head.offset;
-
-  // Slot head, occupancy and calendar count
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      occ       <= '0;
-      cur_slot  <= '0;
-      cur_valid <= 1'b0;
-      cal_count <= '0;
-    end else begin
-      if (!cur_valid & (cal_count == '0) & (push_count == '0) & !ph_busy & !pp_busy & !ld_busy) begin
-        cur_slot <= vtime[22:14];
-      end
-      if (load_go) begin
-        cur_slot <= sb_slot;
-      end
-      if (pw_now & ph_early) begin
-        cur_slot <= ph_slot;
-      end
-      if (ld_busy) begin
-        cur_valid <= 1'b1;
-      end
-      if (pop_now & !(pw_now & ph_cached) & !pop_link_valid) begin
-        cur_valid     <= 1'b0;
-        occ[cur_slot] <= 1'b0;
-      end
-      if (pw_now & !pop_bypass) begin
-        occ[ph_slot] <= 1'b1;
-        if (ph_cached | ph_early) begin
-          cur_valid <= 1'b1;
-        end
-      end
-      cal_count <= cal_count_next;
-    end
-    if (ld_busy) begin
-      cur_head <= cl_rdata[cur_slot[0]][31:22];
-    end
-    if (pop_now & !(pw_now & ph_cached) & pop_link_valid) begin
-      cur_head <= pop_link;
-    end
-    if (pw_now & (ph_cached | ph_early) & !pop_bypass) begin
-      cur_head <= ph_sender;
-    end
-  end
+  assign sb_alloc        = push_go & (push_entry.offset != '0);
+  assign sb_alloc_desc   = push_entry.desc;
+  assign sb_alloc_offset = push_entry.offset;
 
   // Smallest stamp of a slot, kept in its row beside the head as stamp
   // bits 23 and 13:0 (bits 22:14 are the slot) and in flops for the
-  // current slot. It covers every push since the slot was last empty, and
+  // current and the following slot. It covers every push since the slot was last empty, and
   // pops leave it, so it stays a lower bound of the slot's stamps. A push
   // onto the slot just written takes the minimum from that write.
   logic [23:0]         cur_min;
@@ -2169,17 +2331,129 @@ module gpac_wfq_sched
     ph_slot_min = (ph_old_valid & (ph_old_min[13:0] < ph_key[13:0])) ? ph_old_min : {ph_key[23], ph_key[13:0]};
   end
 
+  // Following slot as it stands after this cycle's load or push. A push
+  // between the current and the following slot makes its own slot the
+  // following one, since that slot was empty.
+  always_comb begin
+    follow_valid_next = follow_valid | follow_busy;
+    follow_slot_next  = follow_slot;
+    follow_head_next  = follow_busy ? cl_rdata[follow_slot[0]][31:22] : follow_head;
+    follow_min_next   = follow_busy ? cl_rdata[follow_slot[0]][14:0] : follow_min;
+    if (pw_now & !pw_cached & !pw_early & follow_valid_next
+        & ((ph_slot - cur_slot) <= (follow_slot - cur_slot))) begin
+      follow_slot_next = ph_slot;
+      follow_head_next = ph_sender;
+      follow_min_next  = ph_slot_min;
+    end
+  end
+
+  // A pop that finds no successor ends the current slot, and the
+  // following slot, when known, becomes current at once
+  logic slot_end;
+  logic advance;
+
+  assign slot_end = pop_now & !(pw_now & pw_cached) & !pop_link_valid;
+  assign advance  = slot_end & follow_valid_next;
+
+  assign order_slot = advance ? follow_slot_next : cur_slot;
+
+  // Slot heads, occupancy and calendar count
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      occ          <= '0;
+      cur_slot     <= '0;
+      cur_valid    <= 1'b0;
+      cal_count    <= '0;
+      cal_zero_q   <= 1'b1;
+      follow_valid <= 1'b0;
+      advance_q    <= 1'b0;
+      order_moved  <= 1'b1;
+    end else begin
+      if (!cur_valid & (cal_count == '0) & (push_count == '0) & !ph_busy & !pp_busy & !ld_busy) begin
+        cur_slot <= vtime[22:14];
+      end
+      if (load_go) begin
+        cur_slot <= sb_slot;
+      end
+      if (advance) begin
+        cur_slot <= follow_slot_next;
+      end
+      if (pw_now & pw_early) begin
+        cur_slot <= ph_slot;
+      end
+      if (ld_busy) begin
+        cur_valid <= 1'b1;
+      end
+      if (slot_end) begin
+        cur_valid     <= follow_valid_next;
+        occ[cur_slot] <= 1'b0;
+      end
+      if (pw_now & !pop_bypass) begin
+        occ[ph_slot] <= 1'b1;
+        if (pw_cached | pw_early) begin
+          cur_valid <= 1'b1;
+        end
+      end
+      cal_count <= cal_count_next;
+      cal_zero_q <= cal_count_next == '0;
+
+      // The slot order moves with the current slot, other than by an
+      // advance. The origin's steps leave it, since no stamp lies as far
+      // behind V as the origin.
+      order_moved <= (!cur_valid & (cal_count == '0) & (push_count == '0) & !ph_busy & !pp_busy & !ld_busy)
+                   | load_go | (pw_now & pw_early);
+
+      // An early push makes the old current slot the following one
+      advance_q    <= advance;
+      follow_valid <= follow_valid_next & !advance & !load_go;
+      if (pw_now & pw_early) begin
+        follow_valid <= cur_valid;
+      end
+    end
+
+    // The head's bank is kept beside it, so that the slice arbitration
+    // starts from a flop
+    if (ld_busy) begin
+      cur_head <= cl_rdata[cur_slot[0]][31:22];
+      cur_bank <= bank_of(cl_rdata[cur_slot[0]][31:22]);
+    end
+    if (pop_now & !(pw_now & pw_cached) & pop_link_valid) begin
+      cur_head <= pop_link;
+      cur_bank <= bank_of(pop_link);
+    end
+    if (advance) begin
+      cur_head <= follow_head_next;
+      cur_bank <= bank_of(follow_head_next);
+    end
+    if (pw_now & (pw_cached | pw_early) & !pop_bypass) begin
+      cur_head <= ph_sender;
+      cur_bank <= pw_bank;
+    end
+
+    if (follow_go) begin
+      follow_slot <= sb_slot;
+    end else if (pw_now & pw_early) begin
+      follow_slot <= cur_slot;
+      follow_head <= cur_head;
+    end else begin
+      follow_slot <= follow_slot_next;
+      follow_head <= follow_head_next;
+    end
+  end
+
   // An early push writes the old slot head back in place of its own row
   logic                pw_cal_write;
   logic [8:0]          pw_cal_slot;
   logic [SENDER_W-1:0] pw_cal_head;
   logic [14:0]         pw_cal_min;
 
-  assign pw_cal_write = pw_now & !ph_cached & (!ph_early | cur_valid);
-  assign pw_cal_slot  = ph_early ? cur_slot : ph_slot;
-  assign pw_cal_head  = ph_early ? cur_head : ph_sender;
-  assign pw_cal_min   = ph_early ? {cur_min[23], cur_min[13:0]} : ph_slot_min;
+  assign pw_cal_write = pw_now & !pw_cached & (!pw_early | cur_valid);
+  assign pw_cal_slot  = pw_early ? cur_slot : ph_slot;
+  assign pw_cal_head  = pw_early ? cur_head : ph_sender;
+  assign pw_cal_min   = pw_early ? {cur_min[23], cur_min[13:0]} : ph_slot_min;
 
+  // The following slot's minimum comes along with its head. The pop that
+  // ends the current slot hands it to cur_min in the same cycle.
   always_ff @(posedge clk) begin
     if (pw_cal_write) begin
       pw_min_q <= pw_cal_min;
@@ -2187,19 +2461,47 @@ module gpac_wfq_sched
     if (ld_busy) begin
       cur_min <= {cl_rdata[cur_slot[0]][14], cur_slot, cl_rdata[cur_slot[0]][13:0]};
     end
-    if (pw_now & ph_cached) begin
+    if (advance) begin
+      cur_min <= {follow_min_next[14], follow_slot_next, follow_min_next[13:0]};
+    end
+    if (pw_now & pw_cached) begin
       cur_min <= (cur_valid & precedes(cur_min, ph_key)) ? cur_min : ph_key;
     end
-    if (pw_now & ph_early) begin
+    if (pw_now & pw_early) begin
       cur_min <= {ph_slot_min[14], ph_slot, ph_slot_min[13:0]};
+    end
+
+    if (pw_now & pw_early) begin
+      follow_min <= {cur_min[23], cur_min[13:0]};
+    end else begin
+      follow_min <= follow_min_next;
     end
   end
 
   assign cal_count_next = cal_count + 11'(pw_now) - 11'(pop_now) - 11'(pop_bypass);
-  assign occ_set        = pw_now & !pop_bypass;
-  assign occ_clear      = pop_now & !(pw_now & ph_cached) & !pop_link_valid;
+  assign occ_set        = pw_now & !pop_bypass & !occ[ph_slot];
+  assign occ_clear      = slot_end;
 
-  // Calendar macros: push read and write, loads of a new slot head
+  // Occupancy of the window's slots as it stands after this cycle, so
+  // that a push's calendar read starts from flops
+  logic [3:0] cand_occ;
+
+  always_comb begin
+    for (int d = 0; d < 4; d++) begin
+      cand_occ[d] = (occ[push_cand[d].key[22:14]] & !(slot_end & (cur_slot == push_cand[d].key[22:14])))
+                  | (pw_now & !pop_bypass & (ph_slot == push_cand[d].key[22:14]));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    window_occ[0] <= cand_occ[push_step];
+    window_occ[1] <= cand_occ[push_step + 2'd1];
+    window_occ[2] <= push_deq ? cand_occ[3] : cand_occ[2];
+    window_occ[3] <= cand_occ[3];
+  end
+
+  // Calendar macros: push read and write, loads of a current or following
+  // slot head
   always_comb begin
     for (int b = 0; b < 2; b++) begin
       cl_ce[b]    = 1'b0;
@@ -2210,7 +2512,7 @@ module gpac_wfq_sched
         cl_ce[b]   = 1'b1;
         cl_we[b]   = 1'b1;
         cl_addr[b] = init_row;
-      end else if (load_go & (sb_slot[0] == 1'(b))) begin
+      end else if ((load_go | follow_go) & (sb_slot[0] == 1'(b))) begin
         cl_ce[b]   = 1'b1;
         cl_addr[b] = sb_slot[8:1];
       end else if (pw_cal_write & (pw_cal_slot[0] == 1'(b))) begin
@@ -2660,6 +2962,7 @@ module gpac_wfq_sched
   logic                ai_read   [2];
   logic                ai_have   [2];
   logic [SENDER_W-1:0] ai_sender [2];
+  logic                ai_bank   [2];
   logic [DESC_W-1:0]   ai_desc   [2];
   logic [63:0]         ai_word   [2];
   logic [15:0]         ai_weight [2];
@@ -2690,8 +2993,10 @@ module gpac_wfq_sched
     end
   end
 
+  // A stored entry keeps its sender's bank, which the calendar engines'
+  // arbitration takes late in the cycle
   assign ac_sender = ac_incoming ? act_sender : ai_sender[ai_idx];
-  assign ac_bank   = bank_of(ac_sender);
+  assign ac_bank   = ac_incoming ? bank_of(act_sender) : ai_bank[ai_idx];
   assign ac_have   = ai_valid[ai_rd] & ai_have[ai_rd];
   assign ac_desc   = ai_desc[ai_rd];
   assign ac_word   = ai_word[ai_rd];
@@ -2730,12 +3035,12 @@ module gpac_wfq_sched
   end
 
   // Activation fields and the weight read for them, on gated clocks
-  localparam int AI_W = SENDER_W + DESC_W + 64;
+  localparam int AI_W = SENDER_W + 1 + DESC_W + 64;
 
   logic [AI_W-1:0] ai_d;
   logic [15:0]     ai_weight_d;
 
-  assign ai_d        = {act_sender, act_desc, act_word};
+  assign ai_d        = {act_sender, bank_of(act_sender), act_desc, act_word};
   assign ai_weight_d = sl_rdata[bank_of(ai_sender[ai_read_idx_q])][64*ai_sender[ai_read_idx_q][1] + S_WEIGHT +: 16];
 
   for (genvar e = 0; e < 2; e++) begin : g_ai
@@ -2743,7 +3048,7 @@ module gpac_wfq_sched
     logic            weight_clk;
     logic [15:0]     weight_q;
 
-    assign {ai_sender[e], ai_desc[e], ai_word[e]} = fields;
+    assign {ai_sender[e], ai_bank[e], ai_desc[e], ai_word[e]} = fields;
 
     for (genvar g = 0; g < (AI_W + 31) / 32; g++) begin : g_slice
       localparam int LSB = 32 * g;
@@ -2786,12 +3091,13 @@ module gpac_wfq_sched
   // the next serve and new calendar operations until it has its slot.
   logic                wt_write_q;
   logic [SENDER_W-1:0] wt_sender_q;
+  logic                wt_bank_q;
   logic [15:0]         wt_data_q;
   logic [3:0]          wt_wait;
   logic                wt_read_q;
   logic                wt_start;
 
-  assign wt_bank   = bank_of(wt_sender_q);
+  assign wt_bank   = wt_bank_q;
   assign wt_urgent = wt_busy & (wt_wait >= 4'd8);
   assign wt_start  = !wt_busy & wt_req & !wt_ack & init_done_sched;
 
@@ -2802,8 +3108,9 @@ module gpac_wfq_sched
   always_comb begin
     for (int b = 0; b < 2; b++) begin
       cal_use[b]  = (pw_now & (pw_bank == 1'(b))) | (pop_go & (pop_bank == 1'(b)))
-                 | (push_go & (push_bank == 1'(b)));
-      cal_next[b] = push_go & (push_bank == 1'(b));
+                 | (slip_valid & (slip_bank == 1'(b)))
+                 | push_on_bank[b];
+      cal_next[b] = push_on_bank[b];
     end
   end
 
@@ -2861,6 +3168,7 @@ module gpac_wfq_sched
   always_ff @(posedge wt_start_clk) begin
     wt_write_q  <= wt_write;
     wt_sender_q <= wt_sender;
+    wt_bank_q   <= bank_of(wt_sender);
     wt_data_q   <= (wt_wdata == '0) ? 16'd1 : wt_wdata;
   end
 
@@ -2873,6 +3181,36 @@ module gpac_wfq_sched
 
   always_ff @(posedge wt_rdata_clk) begin
     wt_rdata <= wt_write_q ? wt_data_q : sl_rdata[wt_bank][64*wt_sender_q[1] + S_WEIGHT +: 16];
+  end
+
+  // Slipped push write. The row loads whenever a push writes and is
+  // read only in the cycle after a slip.
+  localparam int SLIP_W = 128 + 8 + 1;
+
+  logic [SLIP_W-1:0] slip_d;
+  logic [SLIP_W-1:0] slip_q;
+
+  assign slip_d = {pw_row, ph_sender[9:2], pw_bank};
+  assign {slip_row, slip_addr, slip_bank} = slip_q;
+
+  for (genvar g = 0; g < (SLIP_W + 31) / 32; g++) begin : g_slip
+    localparam int LSB = 32 * g;
+    localparam int MSB = (LSB + 32 < SLIP_W) ? LSB + 31 : SLIP_W - 1;
+    logic           gclk;
+    logic [MSB:LSB] q;
+
+    gpac_clock_gate u_gate (
+      .clk     (clk),
+      .enable  (ph_busy),
+      .scan_en (scan_en),
+      .gclk    (gclk)
+    );
+
+    always_ff @(posedge gclk) begin
+      q <= slip_d[MSB:LSB];
+    end
+
+    assign slip_q[MSB:LSB] = q;
   end
 
   // Slice macro ports
@@ -2896,17 +3234,22 @@ module gpac_wfq_sched
             sl_wdata[b][64*half + S_WEIGHT +: 16] = wt_data_q;
           end
         end
+      end else if (slip_valid & (slip_bank == 1'(b))) begin
+        sl_ce[b]    = 1'b1;
+        sl_we[b]    = 1'b1;
+        sl_addr[b]  = slip_addr;
+        sl_wdata[b] = slip_row;
+      end else if (pop_go & (pop_bank == 1'(b))) begin
+        sl_ce[b]   = 1'b1;
+        sl_addr[b] = cur_head[9:2];
       end else if (pw_now & (pw_bank == 1'(b))) begin
         sl_ce[b]    = 1'b1;
         sl_we[b]    = 1'b1;
         sl_addr[b]  = ph_sender[9:2];
         sl_wdata[b] = pw_row;
-      end else if (pop_go & (pop_bank == 1'(b))) begin
+      end else if (push_on_bank[b]) begin
         sl_ce[b]   = 1'b1;
-        sl_addr[b] = cur_head[9:2];
-      end else if (push_go & (push_bank == 1'(b))) begin
-        sl_ce[b]   = 1'b1;
-        sl_addr[b] = push_head.sender[9:2];
+        sl_addr[b] = push_entry.sender[9:2];
       end else if (wt_read_now & (wt_bank == 1'(b))) begin
         sl_ce[b]   = 1'b1;
         sl_addr[b] = wt_sender_q[9:2];
@@ -3031,8 +3374,64 @@ module gpac_wfq_sched
     (serve & (src == SRC_PARK)) |-> !(park_valid[0] & park_ready[0] & (src_park != 2'd0)
                                       & precedes(park_key[0], park_key[src_park])));
 
+  // The window holds the queue's front entries, and an entry leaves ahead
+  // of the head only into a slot of no entry ahead of it and only one at
+  // a time, holding its place in the queue until the head leaves
+  logic window_as_queue;
+  logic push_apart_ok;
+
+  always_comb begin
+    window_as_queue = 1'b1;
+    for (int c = 0; c < 4; c++) begin
+      if ((push_count > 5'(c)) & ((c == 0) | (push_ahead_free & try_fresh[c]))
+          & (push_window[c] != push_fifo[push_rd + 4'(c)])) begin
+        window_as_queue = 1'b0;
+      end
+    end
+    push_apart_ok = push_ahead_free;
+    for (int a = 0; a < 4; a++) begin
+      if ((2'(a) < push_pick) & (try_slot[a] == try_slot[push_pick])) begin
+        push_apart_ok = 1'b0;
+      end
+    end
+  end
+
   head_as_queue : assert property (@(posedge clk) disable iff (!rst_n)
-    (push_count != '0) |-> (push_head == push_fifo[push_rd]));
+    window_as_queue);
+
+  // The registered banks equal the senders' banks
+  banks_as_senders : assert property (@(posedge clk) disable iff (!rst_n)
+    (!cur_valid | (cur_bank == bank_of(cur_head))) & (!ph_busy | (pw_bank == bank_of(ph_sender)))
+    & (!wt_busy | (wt_bank == bank_of(wt_sender_q)))
+    & (!ai_valid[0] | (ai_bank[0] == bank_of(ai_sender[0]))) & (!ai_valid[1] | (ai_bank[1] == bank_of(ai_sender[1])))
+    & (window_bank[0] == bank_of(push_window[0].sender)) & (window_bank[1] == bank_of(push_window[1].sender))
+    & (!push_fresh[2] | (window_bank[2] == bank_of(push_window[2].sender)))
+    & (!push_fresh[3] | (window_bank[3] == bank_of(push_window[3].sender))));
+
+  // The registered occupancy of the window's slots is exact, and so are
+  // its early and current-slot flags while the slot order stands still
+  logic window_early_ok;
+
+  always_comb begin
+    window_early_ok = 1'b1;
+    for (int c = 0; c < 4; c++) begin
+      if ((push_count > 5'(c)) & ((c == 0) | (push_ahead_free & try_fresh[c]))
+          & ((!order_moved & ((window_early[c] != try_early[c]) | (window_cached[c] != try_cached[c])))
+             | (window_occ[c] != occ[try_slot[c]]))) begin
+        window_early_ok = 1'b0;
+      end
+    end
+  end
+
+  early_as_order : assert property (@(posedge clk) disable iff (!rst_n)
+    window_early_ok);
+
+  push_apart : assert property (@(posedge clk) disable iff (!rst_n)
+    (push_go & (push_pick != 2'd0)) |-> push_apart_ok);
+
+  push_held : assert property (@(posedge clk) disable iff (!rst_n)
+    ((push_count + 5'(push_gone[1]) + 5'(push_gone[2]) + 5'(push_gone[3])) <= 5'(PUSH_DEPTH - 2))
+    & ($countones(push_gone) <= 1));
 
   // A pop always finds the ring's tail free, and no entry lands while an
   // older one waits for its word
@@ -3050,6 +3449,92 @@ module gpac_wfq_sched
 
   refill_head : assert property (@(posedge clk) disable iff (!rst_n)
     rf_any_landed |-> rf_pick);
+
+  // A slipped write has its bank to itself, and a pop never meets the
+  // landing of an early push
+  slip_alone : assert property (@(posedge clk) disable iff (!rst_n)
+    slip_valid |-> (!pop_go & !(pw_now & (pw_bank == slip_bank)) & !(push_go & (push_bank == slip_bank))
+                    & !(wt_write_now & (wt_bank == slip_bank))));
+
+  early_apart : assert property (@(posedge clk) disable iff (!rst_n)
+    !(pop_now & pw_now & pw_early));
+
+  // The following slot is occupied, and no slot between it and the
+  // current one is
+  logic follow_first;
+
+  always_comb begin
+    follow_first = occ[follow_slot] & (follow_slot != cur_slot);
+    for (int i = 0; i < 512; i++) begin
+      if (occ[i] & ((9'(i) - cur_slot) != '0) & ((9'(i) - cur_slot) < (follow_slot - cur_slot))) begin
+        follow_first = 1'b0;
+      end
+    end
+  end
+
+  follow_in_order : assert property (@(posedge clk) disable iff (!rst_n)
+    follow_valid |-> (cur_valid & follow_first));
+
+`ifndef SYNTHESIS
+  // Stamps on the calendar by sender, for the checks of the slot minimums
+  localparam int SENDER_N = 1 << SENDER_W;
+
+  logic        cal_in  [SENDER_N];
+  logic [23:0] cal_key [SENDER_N];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int s = 0; s < SENDER_N; s++) begin
+        cal_in[s] <= 1'b0;
+      end
+    end else begin
+      if (pop_now) begin
+        cal_in[pp_head] <= 1'b0;
+      end
+      if (pw_now & !pop_bypass) begin
+        cal_in[ph_sender]  <= 1'b1;
+        cal_key[ph_sender] <= ph_key;
+      end
+    end
+  end
+
+  // The minimums of the current and the following slot, and the one that
+  // a push writes to its row, bound every stamp of their slots
+  logic [23:0] follow_bound;
+  logic [23:0] row_bound;
+  logic        cur_min_ok;
+  logic        follow_min_ok;
+  logic        row_min_ok;
+
+  assign follow_bound = {follow_min[14], follow_slot, follow_min[13:0]};
+  assign row_bound    = {pw_cal_min[14], pw_cal_slot, pw_cal_min[13:0]};
+
+  always_comb begin
+    cur_min_ok    = cur_min[22:14] == cur_slot;
+    follow_min_ok = 1'b1;
+    row_min_ok    = pw_early | !precedes(ph_key, row_bound);
+    for (int s = 0; s < SENDER_N; s++) begin
+      if (cal_in[s] & (cal_key[s][22:14] == cur_slot) & precedes(cal_key[s], cur_min)) begin
+        cur_min_ok = 1'b0;
+      end
+      if (cal_in[s] & (cal_key[s][22:14] == follow_slot) & precedes(cal_key[s], follow_bound)) begin
+        follow_min_ok = 1'b0;
+      end
+      if (cal_in[s] & (cal_key[s][22:14] == pw_cal_slot) & precedes(cal_key[s], row_bound)) begin
+        row_min_ok = 1'b0;
+      end
+    end
+  end
+
+  cur_min_bound : assert property (@(posedge clk) disable iff (!rst_n)
+    cur_valid |-> cur_min_ok);
+
+  follow_min_bound : assert property (@(posedge clk) disable iff (!rst_n)
+    follow_valid |-> follow_min_ok);
+
+  row_min_bound : assert property (@(posedge clk) disable iff (!rst_n)
+    pw_cal_write |-> row_min_ok);
+`endif
 
   // Insert and first push sources never meet
   sources_apart : assert property (@(posedge clk) disable iff (!rst_n)
@@ -3094,5 +3579,23 @@ module gpac_wfq_sched
 
   serve_before_side : assert property (@(posedge clk) disable iff (!rst_n)
     (serve & $past(fits_q)) |-> side_follows);
+
+`ifndef SYNTHESIS
+  // Likewise ahead of every stamp on the calendar and of the push being
+  // written
+  logic cal_follows;
+
+  always_comb begin
+    cal_follows = !ph_busy | follows(ph_key);
+    for (int s = 0; s < SENDER_N; s++) begin
+      if (cal_in[s] & !follows(cal_key[s])) begin
+        cal_follows = 1'b0;
+      end
+    end
+  end
+
+  serve_before_calendar : assert property (@(posedge clk) disable iff (!rst_n)
+    (serve & $past(fits_q)) |-> cal_follows);
+`endif
 
 endmodule
