@@ -117,7 +117,7 @@ backlog allow it. A source may present beats back to back; the input buffers
 take a short burst and ready then throttles it to the sustained rate.
 Messages of one pull (64 to 256 bytes) are accepted at the same rate.
 
-Three conditions lower these rates, and each misses them.
+Two conditions lower these rates, and each misses them.
 
 * While more senders are backlogged than the eligibility list holds (32),
   their restamps land beyond the current calendar slot and the senders in the
@@ -125,11 +125,12 @@ Three conditions lower these rates, and each misses them.
   sender bits), each grant needs three accesses to that bank's slice memory.
   The push reads and writes back the row that it shares with another sender,
   and the pop reads the row of the popped sender. Grants are then released at
-  one every three cycles.
-* While more senders are backlogged than the list holds and their restamps
-  land beyond the current calendar slot in both banks, the list is fed by
-  refills from the calendar alone, and these come at fewer than one every
-  two cycles. Grants are then released at about one every 2.4 cycles.
+  about one every 2.8 cycles. With the senders spread over both banks, the
+  two memories share these accesses and one grant every two cycles is kept,
+  but a run of restamps that fall into one bank can still hold back a few
+  grants. Of 400 random draws of 128 senders at reciprocal weights from
+  16,384 to 65,535 with one-unit pulls, 391 gave at least 1,199 grants in
+  2,400 cycles, and the fewest were 1,188 (RTL of 9cbdf14).
 * While more senders are backlogged than the list holds and newly backlogged
   senders of one scheduler bank are pushed to the calendar, each activation
   takes a weight read and a push of that bank's slice memory, and grants and

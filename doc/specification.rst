@@ -376,6 +376,47 @@ the minimum is written with the head in the same write, and the current
 slot's minimum is held in flops beside its head. Pops leave the minimum as it
 is, so it is a lower bound of the slot's stamps.
 
+The head of the following occupied slot is held in flops as well. It is
+read from the calendar once the slot search has settled on the new current
+slot, and a push onto that slot, or into an empty slot between the two,
+replaces it. A pop that finds no successor makes the following slot the
+current one in the same cycle, so the pops go on every second cycle across
+the end of a slot. A search result is used once no slot has become occupied
+or empty for three cycles, and a push onto an occupied slot does not count
+as a change. Only when the following slot is not known yet does the current
+slot stay empty until the search and a load have found the next one.
+
+The following slot's minimum is held in flops beside its head and moves
+with it. It is read from the row with the head, and a push that replaces
+the head replaces it with the push's own minimum, the one written to the
+row. The pop that makes the following slot current loads it into the
+current slot's minimum in the same cycle. An early push makes the old
+current slot the following one, with its head and minimum. A push that was
+launched in the cycle the current slot ended updates the minimum of the
+slot it lands in, by the flags corrected at the landing (section 3.3.1).
+
+Every grant while the list holds fewer senders than are backlogged takes
+three accesses to the scheduler slices. The pop reads the popped sender's
+row, and the push reads the pushed sender's row and writes it back with the
+new finish time and link, because the row holds two senders and the macro
+has no write mask. A pop goes ahead of the write of a push on its bank,
+which then slips by one cycle into a row register of its own. Pops come
+every second cycle at most, and while the list is short every pop that is
+lost is a grant lost, whereas a push can wait in its queue. The bank is free
+of pops in the cycle after a pop, and no other access reaches it between
+the read and the slipped write, so row mates never lose an update. Only the
+slice row slips. The calendar row, with the slot's head and minimum, is
+written in the push's own cycle, so a push onto the slot just written still
+takes the link and the minimum from that write.
+
+The push queue offers its four front entries to the calendar engines. When
+the head's slice bank or calendar bank is taken, one of the three entries
+behind it may start first, provided that no entry ahead of it goes into the
+same slot, so that the pushes into one slot keep their order. The read
+pointer steps over that entry when the head starts, and only one entry is
+ahead of the head at a time. A push also starts beside the load of the
+following slot's head unless both need the same calendar bank.
+
 The slot search sees only the slots already written, not the pushes that
 wait in the push queue. When the current slot empties, the list can be
 refilled from a later slot before a queued push makes an earlier slot
@@ -526,41 +567,80 @@ counters                   output, park, push and operation queue counts and the
 The list insert and the first push source take their key and entry by
 ``s1_valid`` and the park take, because a restamp, a park take and a former
 take never fall in one cycle, and no longer by the insert decisions that
-compare against the last stamp. The head of the push queue is a register
-that holds the entry at the read pointer as it will stand after the cycle's
-writes, for a pointer that stays and for one that moves on, so the calendar
-engines start from flops. The room test for a refill pop is made a cycle
-ahead on the counts as they will stand, the list's count following the
-list's own insert and pop rules. A serve is refused once the operation queue
-will hold 8 entries. At 7 it is still allowed, because the operation of the
-serve before is already counted and the new serve's own operation enters two
-cycles later, so the queue reaches 8 at most. The size of the first pull of
-a successor word, ``clip(units + 1, cfg_max_pull)``, is compared on the
-units read, so that the increment runs beside the compare.
+compare against the last stamp. The four front entries of the push queue
+are registers that hold the entries at the read pointer and after it as
+they will stand after the cycle's writes, so the calendar engines start
+from flops. The registers are loaded from the first four places of the
+queue, so after a step of the pointer by one the fourth entry, and after a
+step by two the third and fourth, are offered from the next cycle on. A
+push launched in the cycle in which the current slot ends lands after the
+slot order has moved on. Its flags are corrected at the landing by a
+registered bit of that step: onto the new current slot it counts as a push
+onto the current slot, and onto the old slot or a slot before the new one
+as an early push.
+
+The start test of a push takes registered terms only. The banks of the
+window's senders, of the landing push, of the current slot's head, of a
+stored activation and of a weight access are kept in flops beside their
+senders. The occupancy of the window's slots is registered as it will stand
+after the cycle. The window's early and current-slot flags are registered
+against the current slot as it will stand after an advance of the cycle.
+They count while the current slot does not move otherwise (a load, an early
+push or an idle calendar). In the cycle after such a move a push does not
+start beside a pop, and its calendar read is bounded as for a push off the
+current slot. The push's own flags, which the landing takes, are formed
+exactly.
+
+The room test for a refill pop is made a cycle ahead on the counts as they
+will stand, the list's count following the list's own insert and pop rules.
+A serve is refused once the operation queue will hold 8 entries. At 7 it is
+still allowed, because the operation of the serve before is already counted
+and the new serve's own operation enters two cycles later, so the queue
+reaches 8 at most. The size of the first pull of a successor word,
+``clip(units + 1, cfg_max_pull)``, is compared on the units read, so that
+the increment runs beside the compare.
 
 Each registered decision is checked in simulation against the formula of
-the serve cycle by the assertions below. Synthesis ignores them.
+the serve cycle by the assertions below. Synthesis ignores them. The checks
+of the slot minimums and of the serve against the calendar read a record of
+the stamps on the calendar that only simulation keeps.
 
-=====================  ===============================================================================
-Assertion              Checks
-=====================  ===============================================================================
-``serve_as_formula``   the serve equals the serve-cycle formula in every cycle
-``match_as_lookup``    the match vector equals the read-ahead lookup of the served entry's successor
-``chain_as_formula``   the chain read equals head change, hit and next-valid of that lookup
-``take_as_formula``    the park take and its entry equal the serve-cycle formula in every cycle
-``places_as_formula``  the refill room test equals the sum of the list count and reservations
-``head_as_queue``      the push queue head register equals the entry at the read pointer
-``push_room``          the push queue never holds more than 13 entries
-``opq_room``           the operation queue never holds more than its 8 entries
-``park_in_order``      no park is served while park 0 is complete with an earlier stamp
-``sources_apart``      restamp, park take and former take never share a cycle
-``fits_room``          while every backlogged sender fits, the list has room and nothing is pushed
-``clears_apart``       a push and an eviction never clear calendar bits in the same cycle
-``serve_before_side``  a serve decided while every sender fits goes ahead of every refill in the ring
-                       and the former, an equal one only with its calendar bit clear
-``refill_tail``        a pop finds the refill ring's tail free
-``refill_head``        the refill ring's head has landed whenever any refill has
-=====================  ===============================================================================
+=========================  ===============================================================================
+Assertion                  Checks
+=========================  ===============================================================================
+``serve_as_formula``       the serve equals the serve-cycle formula in every cycle
+``match_as_lookup``        the match vector equals the read-ahead lookup of the served entry's successor
+``chain_as_formula``       the chain read equals head change, hit and next-valid of that lookup
+``take_as_formula``        the park take and its entry equal the serve-cycle formula in every cycle
+``places_as_formula``      the refill room test equals the sum of the list count and reservations
+``head_as_queue``          the push queue's front registers equal the entries at the read pointer and after it
+``push_room``              the push queue never holds more than 13 entries
+``push_apart``             a push that starts ahead of the head goes into a slot of no entry ahead of it
+``push_held``              the queue holds 14 places at most, an entry that started ahead of the head
+                           included, and at most one entry is ahead of the head
+``slip_alone``             a slipped push write has its slice bank to itself
+``early_apart``            a pop never meets the landing of an early push
+``early_as_order``         the window's registered occupancy is exact, and so are its early and
+                           current-slot flags while the current slot moves only by advances
+``banks_as_senders``       every registered bank equals the bank of its sender
+``follow_in_order``        the following slot is the first occupied slot after the current one
+``cur_min_bound``          the current slot's minimum lies in that slot and precedes or equals each
+                           of its stamps
+``follow_min_bound``       the following slot's minimum precedes or equals each of its stamps
+``row_min_bound``          the minimum that a push writes to a row precedes or equals each stamp of
+                           that slot, the pushed one included
+``opq_room``               the operation queue never holds more than its 8 entries
+``park_in_order``          no park is served while park 0 is complete with an earlier stamp
+``sources_apart``          restamp, park take and former take never share a cycle
+``fits_room``              while every backlogged sender fits, the list has room and nothing is pushed
+``clears_apart``           a push and an eviction never clear calendar bits in the same cycle
+``serve_before_side``      a serve decided while every sender fits goes ahead of every refill in the ring
+                           and the former, an equal one only with its calendar bit clear
+``serve_before_calendar``  the same serve goes ahead of every stamp on the calendar and of the push
+                           being written
+``refill_tail``            a pop finds the refill ring's tail free
+``refill_head``            the refill ring's head has landed whenever any refill has
+=========================  ===============================================================================
 
 3.3.2 Clock gates of the scheduler
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -576,7 +656,8 @@ served pull                           240        8      serve
 pull output, 2 x 48                   96         4      serve into the entry under the write pointer
 push queue, 16 x 54                   864        32     entry under the write pointer, or the one after it
                                                         when an eviction arrives
-push in flight                        67         3      a push can start
+push in flight                        70         3      a push can start
+slipped push write                    137        5      a push writes
 operation queue, 8 x 21               168        8      restamp done into the entry under the write pointer
 read-ahead buffer, 8 x 60             480        16     landing into the entry
 refill entries, 6 x 60                360        12     pop into the entry at the ring's tail
@@ -585,26 +666,27 @@ parks at the park, 3 x 77             231        9      park into the free entry
 parks at the landing, 3 x 52          156        6      park or landing of the entry
 park products, 3 x 32                 96         3      park or landed entry
 late links, 4 x 37                    148        8      notice while the entry is the free one
-activation entries, 2 x 84            168        6      activation taken into the entry
+activation entries, 2 x 85            170        6      activation taken into the entry
 activation weights, 2 x 16            32         2      weight read for the entry
-weight request                        27         1      weight access starts
+weight request                        28         1      weight access starts
 weight read data                      16         1      weight read
-Total                                 4,185      152
+Total                                 4,328      157
 ====================================  =========  =====  ======================================================
 
-Four banks load on a wider enable than their update, so that the gate opens
+Five banks load on a wider enable than their update, so that the gate opens
 on flops alone. The push queue writes the entry under the write pointer in
 every cycle, and the one after it when an eviction arrives, with data that
 no push meant for it when there is none. Both entries are always free,
-because the queue never holds more than 13 entries. Its sources (restamp,
-park take and former take) act at most once a cycle, each adds one entry at
-most, in its own cycle or as an eviction in the next, and each needs 10
-entries or fewer when it acts, a restamp when its serve was decided. A free
-late-link entry takes the fields
-of every notice and becomes valid only with a kept one. The push in flight
-loads whenever a push can start and is read only in the cycle after the
-push started. The pop head loads every cycle and is read only in the cycle
-after a pop.
+because the queue never holds more than 13 waiting entries and one entry
+that started ahead of the head. Its sources (restamp, park take and former
+take) act at most once a cycle, each adds one entry at most, in its own
+cycle or as an eviction in the next, and each needs 10 entries or fewer when
+it acts, a restamp when its serve was decided. A free late-link entry takes
+the fields of every notice and becomes valid only with a kept one. The push
+in flight loads whenever a push can start and is read only in the cycle
+after the push started. The slipped push write loads whenever a push writes
+and is read only in the cycle after a slip. The pop head loads every cycle
+and is read only in the cycle after a pop.
 
 The registers left on the free clock are listed below.
 
@@ -615,20 +697,21 @@ write-back scoreboard, 8 x 20          160        enable is the calendar push st
 write-back queue, 8 x 20               160        same, and a wider enable would change the write-back port while
                                                   it is idle
 read-ahead requests, 2 x 10            20         enable follows the next-valid bit of the landing word
-current slot head                      10         enable follows the link bit of the popped slice row
+current slot head and its bank         11         enable follows the link bit of the popped slice row
 slot minimum and push queue bound      64         enables of 1 to 24 registers each, the push queue bound's a push
                                                   decided late in the cycle
-occupancy, counters, pointers, flags   721        synchronous reset
-loaded every cycle                     266        no enable (push queue head, calendar search, read tags, pop head,
+occupancy, counters, pointers, flags   732        synchronous reset
+loaded every cycle                     478        no enable (push queue window of 4 x 54 and its flags, following
+                                                  slot head and minimum, calendar search, read tags, pop head,
                                                   registered decisions, slot test of the list's last entry, fit
                                                   test of the backlog, park marks and calendar bits, calendar
                                                   side bounds, clear key)
 park order, 6                          6          too few for a gate, loaded when a park is made
-Total                                  1,407
+Total                                  1,631
 =====================================  =========  ===================================================================
 
-Of the scheduler's 5,592 registers, 4,185 are behind 152 gates and 1,407
-stay on the free clock, 492 of them behind a multiplexer. ``phase``,
+Of the scheduler's 5,959 registers, 4,328 are behind 157 gates and 1,631
+stay on the free clock, 493 of them behind a multiplexer. ``phase``,
 ``serve_q`` and ``pk_take_q`` reset to 0, so no serve and no park take
 follow a reset. ``chain_q`` and the match vector have no reset and are read
 only with ``serve_q``. The calendar side bounds and the clear flag have no
@@ -1059,9 +1142,9 @@ The delay slice and the queue slice are full at the sustained rate. An AHB
 access to the delay slice waits at most 8 cycles and then takes the next slot
 from the completion path. With every backlogged sender in one scheduler bank
 and more senders than the list holds, that bank needs three accesses a grant,
-and the grant rate falls to one in three cycles (2.97 cycles measured with
-128 senders in scheduler bank 1). This is a limit of the architecture and a
-miss against one grant every two cycles. Every grant then pushes its sender
+and the grant rate falls to nearly one in three cycles (2.80 cycles measured
+with 128 senders in scheduler bank 1, RTL of 9cbdf14). This is a limit of the
+architecture and a miss against one grant every two cycles. Every grant then pushes its sender
 to the calendar and pops the next one from it. The push reads the sender's
 slice row and writes it back in the next cycle, because the row holds two
 senders and the macro has no write mask, so the half of the other sender

@@ -15,32 +15,36 @@ SRAM macros.
 previous freeze 8710f6d: a pull granted twice when a park met a refill at
 an equal finish time, the grant pause while the calendar drained into an
 uncrowded list, and serves lost to a full retire table with one-pull
-messages. It has not been laid out. The last layout is R17, of 8710f6d,
+messages, and 9cbdf14 adds the refill mend of dedfd23, which keeps the
+calendar's pops at the pace of restamps past the current slot. Neither has
+been laid out. The last layout is R17, of 8710f6d,
 which the sign-off command found FAIL with 22 checks passed
 (`runs/2026-12-26-refill-ring.rst`): setup -57.9 ps at SS on 18
 descriptor write-data endpoints, and 92 slew pins on a single tie net
 across the die and on nets that routed wires took over the limit. The flow
 of df16538 gives every tie load its own cell and keeps a slew margin at
 global route, for the next run. Every miss stands in `signoff/pending`.
-The bench misses three rate targets: one grant in 2.98 cycles while the
-calendar's senders all fall in one scheduler bank and their restamps land
-beyond the current slot, about one grant in 2.4 cycles while such restamps
-come from both banks and the list is fed by refills alone, and one request
-in 5.7 cycles while one bank's new senders are pushed to the calendar. One
-grant of 9,121 in `random,skew_burst` fails the bench's new order check on
-pairs of senders, and its cause has not been traced. The coverage and
+The bench misses two rate targets on 9cbdf14: one grant in 2.80 cycles
+while the calendar's senders all fall in one scheduler bank and their
+restamps land beyond the current slot, and one request in 5.7 cycles while
+one bank's new senders are pushed to the calendar. With such restamps from
+both banks, 9 of 400 random draws still fall 1 to 11 grants short of one
+grant every two cycles. One grant of 9,148 in `random,skew_burst` fails
+the bench's new order check on pairs of senders, and its cause has not
+been traced. The coverage and
 mutants checks cannot judge the RTL while those runs fail. The layout
 picture is R17's final block (`make picture`).
 
 ## RTL freeze and outline
 
-The present RTL is that of 10680fa. Each change has a reason from a report,
-a review or a failing test. The first three rows are those of 10680fa, the
-next two those of 8710f6d, the next
+The present RTL is that of 9cbdf14. Each change has a reason from a report,
+a review or a failing test. The first row is that of 9cbdf14, the next
+three those of 10680fa, the next two those of 8710f6d, the next
 five those of 056b57a, the others those of d35f0a3 and c999365:
 
 | Change | Reason |
 |---|---|
+| The head of the following occupied slot and its minimum are held in flops, so the pop that ends a slot hands over to the next one in its own cycle; a pop goes ahead of the slice write of a push on its bank, which slips by a cycle; the push queue offers its four front entries, and one behind the head may start first into a slot of no entry ahead of it | with 128 senders of both banks whose restamps land past the current slot, the list was fed by calendar pops alone, which lost cycles to push writes and slot loads (bench `far_restamps`: 989, 994 and 987 grants in 2,400 cycles on 8710f6d, now 1,200 for each seed) |
 | Every list insert keeps each mark bit rising at most once along equal finish times; a fourth mark bit records a stamp made after every equal stamp on the calendar side, so a refill goes between the entries stamped before and after it; while every backlogged sender fits in the list, every stamp takes a free place | a park taken into the list at an equal finish time was written into two places and a pull was granted twice (bench `tie_drain`: a pull granted twice in each of three seeds and with LIST_DEPTH 64) |
 | Each calendar slot row keeps the smallest stamp pushed since the slot was last empty, and during a drain a serve waits only while its stamp does not precede every stamp on the calendar side | the serve waited for the whole drain at every crossing of the list's size (bench `list_crossing`: 2,480 to 2,487 grants in 6,000 cycles, now 3,000) |
 | A retire takes two bank-queue slots, its read and the free of its descriptor behind it, and a read with room in the free cache takes the free along | with one-pull messages every serve retires a message, the retire table filled and serves were refused (bench `one_pull_draws`: 7 of 24 draws below 2,996 grants, now none, least 2,997) |
@@ -95,10 +99,10 @@ R17's figure was not read. No layout of 10680fa has been made.
 | Grant interval, sustained workload | at most 2.0 cycles | 2.00 cycles | `workload` |
 | Completion interval, sustained workload | at most 2.0 cycles | 2.00 cycles | `workload` |
 | Grant interval, 128 senders beyond the list, both banks | at most 2.0 cycles | 2.00 cycles | `bank_rate` |
-| Grant interval, 128 senders beyond the list, one bank | at most 2.0 cycles | 2.00 cycles with restamps in the current slot (`bank_rate`); **missed**, 2.98 cycles with restamps beyond it, where each grant needs three accesses to the bank's single-port slice memory | `bank_rate`, `calendar` |
+| Grant interval, 128 senders beyond the list, one bank | at most 2.0 cycles | 2.00 cycles with restamps in the current slot (`bank_rate`); **missed**, 2.80 cycles with restamps beyond it on 9cbdf14 (2.98 on 8710f6d), where each grant needs three accesses to the bank's single-port slice memory | `bank_rate`, `calendar` |
 | Grant interval, 256 senders through the calendar | at most 2.0 cycles | 2.00 cycles | `calendar` |
 | Grants while the backlog crosses the list's size | at least 2,996 in 6,000 cycles | 3,000, with about 430 crossings (three seeds) | `list_crossing` |
-| Grant interval, 128 senders beyond the list, both banks, restamps beyond the current slot | at most 2.0 cycles | **missed**, about 2.4 cycles: the list is fed by refills alone, and the pop, its descriptor read and the former deliver fewer than one every two cycles | `far_restamps` (expected failure) |
+| Grant interval, 128 senders beyond the list, both banks, restamps beyond the current slot | at most 2.0 cycles | 2.00 cycles on 9cbdf14, 1,200 grants in 2,400 cycles for seeds 1 to 3 (about 2.4 cycles on 8710f6d and 10680fa); **missed** in 9 of 400 random draws, which give 1,188 to 1,198 grants against the bar of 1,199 | `far_restamps` |
 | Request and grant interval, one-pull messages | at most 2.0 cycles | 3,000 requests and 2,997 grants in 6,000 cycles (`one_pull`); at least 2,998 requests and 2,997 grants in each of 24 draws (`one_pull_draws`) | `one_pull`, `one_pull_draws` |
 | Request interval, one bank's new senders pushed to the calendar | at most 2.0 cycles | **missed**, 5.7 cycles (192 activations in 1,103 cycles), each activation taking a weight read and a push of one single-port slice memory | `calendar`, push bursts |
 | Completion-to-grant loop | at most 19 cycles | 17 cycles | `loop` |
@@ -230,10 +234,10 @@ present RTL replaces it.
 | Clock slew | 32.1 ps at TT on R16's final block, none of 18,693 register pins over 60 ps (R8: 65.2 ps on 5 pins of one leaf) |
 | Workload power with the gates | 111.4 mW on R16 and 110.8 mW on R8 (sign-off command's power check at TT from a bench activity run without cell delays, SRAM power only as Liberty states it) against R3's 126.1 mW before the gates; the runs differ in more than the gates, so the saving is not the gates' alone |
 | Request rate while the calendar's push queue is full | one request in 5.7 cycles in each of the two push bursts of the `calendar` run on 8710f6d (192 activations in 1,103 cycles each; 1,105 and 1,104 on 056b57a), against one in two; 595 and 826 cycles on d35f0a3. All the burst's senders fall in scheduler bank 0, whose single-port slice memory takes a weight read and a calendar push (three cycles) for each activation and a push and a pop for each restamp, so serves and activations alternate in a six-cycle pattern; the faster heavy phase before the burst (426fcbc) leaves the light senders' stamps on the list's last key, so every restamp passes the calendar. The bench fails it in `calendar,wrap,push_order,grant_bursts` |
-| Grant rate beyond the list | missed in two cases (Interface Specification, section 2.2): 2.98 cycles a grant in the `calendar` run's one-bank phase on 8710f6d (2.99 on 056b57a), where each grant needs a push read, a push write-back and a pop read of one single-port slice memory, which `calendar,wrap,push_order,grant_bursts` fails; and about 2.4 cycles a grant with 128 senders of both banks whose restamps land one to four slots past their finish times (`far_restamps`: 989, 994 and 987 grants in 2,400 cycles on 8710f6d), where the list is fed by refills alone and the pop, its descriptor read and the former deliver fewer than one every two cycles; `tests/test_far_restamps.py` keeps it as an expected failure. The pause while the calendar drains into an uncrowded list is gone in 10680fa (`list_crossing`) |
+| Grant rate beyond the list | missed in one case (Interface Specification, section 2.2): 2.80 cycles a grant in the `calendar` run's one-bank phase on 9cbdf14 (2.98 on 8710f6d, 2.99 on 056b57a), where each grant needs a push read, a push write-back and a pop read of one single-port slice memory, which `calendar,wrap,push_order,grant_bursts` fails. With 128 senders of both banks whose restamps land one to four slots past their finish times, the refill mend of 9cbdf14 (from dedfd23) gives 1,200 grants in 2,400 cycles for seeds 1 to 3 (`far_restamps`; 989, 994 and 987 on 8710f6d), where the following slot's head now hands over in the pop's own cycle and a pop no longer waits for a push write. Of 400 draws (seeds 1 to 400) 391 reach the bar of 1,199 and 9 give 1,188 to 1,198, where a run of restamps into one bank holds back a few grants; the test's three seeds pass. The pause while the calendar drains into an uncrowded list is gone in 10680fa (`list_crossing`) |
 | Order test on the unfixed scheduler | `tests/test_order_skew.py` needs `skew_burst` to fail the RTL with the list refill of d35f0a3 taken out. Since the request queue spreads a burst's descriptors over the four banks, that RTL gave 6 of 3,072 grants out of order at reciprocal weight 49,152 (486 before) and passed at 65,535. Since a refill ties with list entries by the calendar bit (10680fa), it passes at 49,152 too, and both are kept as expected failures until a burst provokes the fault again |
-| Order check on pairs of senders | the bench checks that of two senders served in exact order and restamped by known steps, the one served first is served first again unless its step is larger. On 10680fa one grant of 9,121 in `random,skew_burst` fails it (sender 636 served before sender 140, whose step of 941 units is not larger than 2,701) and no other order check fails in that run; the RTL of 8710f6d passes it. Whether the RTL or the check is wrong has not been traced, and the run stands in `signoff/pending` |
-| Mutant survivors | On d35f0a3, `make function` (mutants 1,043 s on three jobs) catches 29 of 30 and 20 of 20 in control. Fault 1 (`push_count[2]` stuck at 0 in the push-queue limit of `ir_take`) is caught by the push bench, `tb/gorse_pac_push_tb.sv`, which the sign-off command runs beside the top-level bench, so at a release, which counts the top-level bench alone, it still survives (28 of 30). In each of the push bench's five bursts, light senders evict entries into the calendar's push queue while their weight reads and WEIGHT writes take the bank ahead of its pushes. With the fault, two evictions are taken at 14 entries, the queue's head is overwritten and a pull is granted a second time. The bursts were found by a random search on c999365, about one configuration in 300 to 1,000 lines up the stall, so a later RTL change can lose them. Fault 6 (`!init_busy` stuck at 1 in the completion launch) is proved invisible at the completion ingest's ports by `make formal` (`cpl_launch_init`), an induction of depth 2 with yices in 47 s. While the initialization pass runs, `cpl_ready` is low and no completion is held, so the term never decides a launch. On d35f0a3 the command set fault 6 aside by its own rule and drew another. Survivor 19 stays, proved invisible by `make formal`. Each check fails on its bad input in `tests/cases/`. Of the draw on 710df70, survivor 0 (the free-place insert rule inverted) now fails `random,skew_burst` on the order check, where a holder's restamp four slots ahead takes a free place in the list (`tests/cases/order_room_inverted.patch`, which `tests/test_order_skew.py` applies). Survivor 105 (park place 0 does not record its order against place 1, `tests/cases/order_park_first.patch`) passes every run and `tie` with LIST_DEPTH 64. The park order only decides between two complete parks, and a complete park is taken to the list at the next serve cycle unless the push queue holds more than 10 entries, which needs more senders backlogged than the list holds. There the copy changed a serve only on equal finish times or by at most 2,144 units, within the one slot width that the Interface Specification allows (section 3.3). The fault does change the grant order at the ports, so no proof of invisibility can be made |
+| Order check on pairs of senders | the bench checks that of two senders served in exact order and restamped by known steps, the one served first is served first again unless its step is larger. On 10680fa one grant of 9,121 in `random,skew_burst` fails it (sender 636 served before sender 140, whose step of 941 units is not larger than 2,701) and no other order check fails in that run; the RTL of 8710f6d passes it. On 9cbdf14 the same grant fails it, 1 of 9,148. Whether the RTL or the check is wrong has not been traced, and the run stands in `signoff/pending` |
+| Mutant survivors | On d35f0a3, `make function` (mutants 1,043 s on three jobs) catches 29 of 30 and 20 of 20 in control. Fault 1 (`push_count[2]` stuck at 0 in the push-queue limit of `ir_take`) is caught by the push bench, `tb/gorse_pac_push_tb.sv`, which the sign-off command runs beside the top-level bench, so at a release, which counts the top-level bench alone, it still survives (28 of 30). In each of the push bench's five bursts, light senders evict entries into the calendar's push queue while their weight reads and WEIGHT writes take the bank ahead of its pushes. With the fault, two evictions are taken at 14 entries, the queue's head is overwritten and a pull is granted a second time. The bursts were found by a random search on c999365, about one configuration in 300 to 1,000 lines up the stall, so a later RTL change can lose them. Fault 6 (`!init_busy` stuck at 1 in the completion launch) is proved invisible at the completion ingest's ports by `make formal` (`cpl_launch_init`), an induction of depth 2 with yices in 47 s. While the initialization pass runs, `cpl_ready` is low and no completion is held, so the term never decides a launch. On d35f0a3 the command set fault 6 aside by its own rule and drew another. Survivor 19 stays, proved invisible by `make formal`. Each check fails on its bad input in `tests/cases/`. Of the draw on 710df70, survivor 0 (the free-place insert rule inverted) failed `random,skew_burst` on the order check, where a holder's restamp four slots ahead takes a free place in the list (`tests/cases/order_room_inverted.patch`, which `tests/test_order_skew.py` applies). On 9cbdf14 `skew_burst` passes it at each of the test's three weights, and the run stops on it only at the `fits_room` assertion in `random`, so the test is an expected failure. Survivor 105 (park place 0 does not record its order against place 1, `tests/cases/order_park_first.patch`) passes every run and `tie` with LIST_DEPTH 64. The park order only decides between two complete parks, and a complete park is taken to the list at the next serve cycle unless the push queue holds more than 10 entries, which needs more senders backlogged than the list holds. There the copy changed a serve only on equal finish times or by at most 2,144 units, within the one slot width that the Interface Specification allows (section 3.3). The fault does change the grant order at the ports, so no proof of invisibility can be made |
 | Second skewed burst | a burst found by a random search on c999365 (16 bank-1 senders at weight 65,535, 64 bank-0 senders at 2,000, `MAX_PULL` 1, WEIGHT writes to sender 0) failed the order check there. Its stimulus was not kept, and an approximation of it (4,096-byte messages, four WEIGHT writes to sender 0 during the traffic) passes on d35f0a3 and also on the RTL with the d35f0a3 fix taken out, so it does not reproduce the old failure and settles nothing |
 | Views read back | made from R16's final block after the ECO round (`make views`, six sessions of 28 to 207 s, one corner each) and read back by `scripts/check_views.py`, which passed: the LEF and the GDS agree on 393.12 x 157.14 um and 812 pins, the timing models give the block's own port arcs at SS, TT and FF to 0.0 ps (66 figures), every one of 18,711 clock pins is reached by a clock in both modes, and the stand-alone SDC gives func setup +3.7 ps and hold +25.5 ps at SS (the read-back times the SDC at SS only). 32 budgeted AHB inputs reach no register of their clock in either view, which the read-back notes. The views carry the final block's misses: the test_mode slew nets and the hold miss at FF |
 
