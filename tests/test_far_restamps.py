@@ -27,9 +27,6 @@ def bench():
 # 2,400 edges of its window and asks for 1,199, one grant every two cycles
 # less the one that the window's edges can cut off. On 8710f6d seed 1
 # gives 989 grants, one every 2.43 cycles.
-# A listed miss: the refills alone feed the list, and the pop, its
-# descriptor read and the former deliver fewer than one every two cycles.
-@pytest.mark.xfail(strict=True, reason="refill rate beyond the current slot: one grant every 2.4 cycles (listed miss)")
 @pytest.mark.parametrize("seed", [1, 2, 3])
 def test_far_restamps_keeps_rate(bench, seed):
     result = subprocess.run([str(bench), "+verilator+seed+1", "+test=far_restamps", f"+seed={seed}",
