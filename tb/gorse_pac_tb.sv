@@ -723,6 +723,9 @@ module gorse_pac_tb #(
   // weight until it leaves and is activated again. A write that comes
   // before the entry took the one ahead of it leaves the entry's weight in
   // place, so the weights held from before a write are kept as a range.
+  // An activation while a write is still open can read either weight, and
+  // its entry keeps what it read until the sender leaves, so its restamps
+  // are not taken as exact before its next activation.
   int          weight_post      [SENDERS];
   int          weight_done      [SENDERS];
   int          weight_xfer      [SENDERS];
@@ -917,9 +920,7 @@ module gorse_pac_tb #(
     longint weight_low;
     longint weight_high;
     sender = int'(message_sender[index]);
-    if (cycle > weight_done[sender]) begin
-      weight_taken[sender] = 1'b1;
-    end
+    weight_taken[sender] = cycle > weight_done[sender];
     weight_hold_old(sender);
     weight_range(sender, cycle, cycle, weight_low, weight_high);
     order_enter(sender);
@@ -5509,6 +5510,76 @@ module gorse_pac_tb #(
   endtask
 
   // ====================================================================
+  // Test: weight_race
+  // ====================================================================
+  // Four rivals at reciprocal weight 1,024 stay backlogged with four
+  // messages queued. In each round a sender at rest is written weight 256
+  // and then 4,096, back to back, and its request of 16 pulls follows the
+  // posts by 0 to 15 cycles. The first write holds the second back by one
+  // access, so the activation can read the slice before the second lands.
+  // Its restamps may then take either weight while it stays backlogged.
+  // Once it has left, a second request activates it with the new weight.
+  localparam int RACE_ROUNDS     = 32;
+  localparam int RACE_RIVALS     = 4;
+  localparam int RACE_RIVAL_BASE = 16;
+  localparam int RACE_BASE       = 64;
+  localparam int RACE_OLD        = 256;
+  localparam int RACE_NEW        = 4096;
+  localparam int RACE_RIVAL      = 1024;
+
+  task automatic test_weight_race();
+    int rivals[$];
+    int racer;
+    int first;
+    int index;
+    int start;
+    watchdog_cycles = cycle + 40000;
+    start_up();
+    completion_mode      = 1;
+    completion_delay_min = 64;
+    grant_ready_percent  = 100;
+    for (int i = 0; i < RACE_RIVALS; i++) begin
+      rivals.push_back(RACE_RIVAL_BASE + i);
+      write_register(ADDR_WEIGHT_BASE + 14'(rivals[i] * 4), 32'(RACE_RIVAL));
+    end
+
+    for (int round = 0; round < RACE_ROUNDS; round++) begin
+      racer = RACE_BASE + round;
+      foreach (rivals[i]) begin
+        while (fifo_depth[rivals[i]] + pending_requests[rivals[i]] < 4) begin
+          void'(new_message(rivals[i], 2048));
+        end
+      end
+      while (request_queue.size() > 0 || request_busy) begin
+        @(posedge clk);
+      end
+
+      // Request while the second write is open
+      first = ahb_post(0, 1'b1, ADDR_WEIGHT_BASE + 14'(racer * 4), 32'(RACE_OLD), 3'b010, EXPECT_OKAY);
+      index = ahb_post(0, 1'b1, ADDR_WEIGHT_BASE + 14'(racer * 4), 32'(RACE_NEW), 3'b010, EXPECT_OKAY);
+      wait_cycles(round % 16);
+      void'(new_message(racer, 16 * 256));
+      ahb_wait(first);
+      model_write(ADDR_WEIGHT_BASE + 14'(racer * 4), xfer_wdata[first]);
+      ahb_wait(index);
+      model_write(ADDR_WEIGHT_BASE + 14'(racer * 4), xfer_wdata[index]);
+
+      // Activation after the write
+      start = cycle;
+      while ((fifo_depth[racer] > 0 || pending_requests[racer] > 0) && cycle - start < 2000) begin
+        @(posedge clk);
+      end
+      if (fifo_depth[racer] > 0 || pending_requests[racer] > 0) begin
+        fail($sformatf("weight race: sender %0d still queued 2000 cycles into round %0d", racer, round));
+        return;
+      end
+      void'(new_message(racer, 4 * 256));
+    end
+    wait_idle(20000, "weight race");
+    order_report("weight race");
+  endtask
+
+  // ====================================================================
   // Start
   // ====================================================================
   task automatic run_test(input string name);
@@ -5538,6 +5609,7 @@ module gorse_pac_tb #(
       "list_crossing":  test_list_crossing();
       "far_restamps":   test_far_restamps();
       "one_pull_draws": test_one_pull_draws();
+      "weight_race":    test_weight_race();
       default:          fail($sformatf("unknown test '%s'", name));
     endcase
   endtask

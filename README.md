@@ -29,10 +29,8 @@ while the calendar's senders all fall in one scheduler bank and their
 restamps land beyond the current slot, and one request in 5.7 cycles while
 one bank's new senders are pushed to the calendar. With such restamps from
 both banks, 9 of 400 random draws still fall 1 to 11 grants short of one
-grant every two cycles. One grant of 9,148 in `random,skew_burst` fails
-the bench's new order check on pairs of senders, and its cause has not
-been traced. The coverage and
-mutants checks cannot judge the RTL while those runs fail. The layout
+grant every two cycles. The coverage and
+mutants checks cannot judge the RTL while the `calendar` run fails. The layout
 picture is R17's final block (`make picture`).
 
 ## RTL freeze and outline
@@ -85,10 +83,10 @@ and the gates keep the block far above the estimate.
 The targets are the specification's. Bench figures come from `make
 function` on the RTL of 10680fa, and from the pytest files of the tests
 that the sign-off command's twelve runs do not hold (`tie_drain`,
-`list_crossing`, `far_restamps`, `one_pull_draws`). Placement figures are
-R4's, on the freeze c999365, at SS with 5% OCV and 35 ps setup
-uncertainty, from the flow's own timing; global-route figures are the
-flow's own timing with global-route parasitics. Routed and sign-off
+`list_crossing`, `far_restamps`, `one_pull_draws`, `weight_race`).
+Placement figures are R4's, on the freeze c999365, at SS with 5% OCV and
+35 ps setup uncertainty, from the flow's own timing; global-route figures
+are the flow's own timing with global-route parasitics. Routed and sign-off
 figures are the sign-off command's on R17, the final block of 8710f6d
 after its ECO round (`signoff run -j 6`, signoff 1.6d), in both modes at
 every corner; rows marked R16 are from the final block of 056b57a, where
@@ -107,8 +105,8 @@ R17's figure was not read. No layout of 10680fa has been made.
 | Request interval, one bank's new senders pushed to the calendar | at most 2.0 cycles | **missed**, 5.7 cycles (192 activations in 1,103 cycles), each activation taking a weight read and a push of one single-port slice memory | `calendar`, push bursts |
 | Completion-to-grant loop | at most 19 cycles | 17 cycles | `loop` |
 | Feedthrough latency | exactly 2 cycles | 2 cycles | `feedthrough`, `workload` |
-| Weighted fair order | exact up to 32 senders, one slot width beyond | every grant of every run within it but one: in `random,skew_burst` one grant of 9,121 fails the new check on pairs of senders served in exact order, not traced; `tie_drain` grants every pull once with no order miss in 144 rounds of three seeds and with LIST_DEPTH 64; equal finish times stamped while more than 32 senders were backlogged can still be served out of stamp order (Block Specification, section 3.3.1) | all runs |
-| Mutants caught | 85% of 30, 70% of 20 in control | not judged on 10680fa or 8710f6d, since `calendar,wrap,push_order,grant_bursts` fails (and on 10680fa `random,skew_burst`); in a copy of 8710f6d outside the project with that run replaced by `wrap,push_order,grant_bursts` (the command's run, 1,360 s on three jobs), 27 of 30 (90.0%) and 19 of 20 (95.0%) by the top-level bench alone, which binds at a release; survivors 6 and 19 (proved invisible at their unit's ports by `make formal`), 11 (a clock gate's test pin stuck at 1) and 105 (the park order not recorded, caught by no run) | `make function`, copy |
+| Weighted fair order | exact up to 32 senders, one slot width beyond | every grant of every run within it, also on the check of pairs of senders served in exact order (`random,skew_burst` 0 of 9,148 on the RTL of 10680fa, `weight_race` 0 of 1,656); `tie_drain` grants every pull once with no order miss in 144 rounds of three seeds and with LIST_DEPTH 64; equal finish times stamped while more than 32 senders were backlogged can still be served out of stamp order (Block Specification, section 3.3.1) | all runs |
+| Mutants caught | 85% of 30, 70% of 20 in control | not judged on 10680fa or 8710f6d, since `calendar,wrap,push_order,grant_bursts` fails; in a copy of 8710f6d outside the project with that run replaced by `wrap,push_order,grant_bursts` (the command's run, 1,360 s on three jobs), 27 of 30 (90.0%) and 19 of 20 (95.0%) by the top-level bench alone, which binds at a release; survivors 6 and 19 (proved invisible at their unit's ports by `make formal`), 11 (a clock gate's test pin stuck at 1) and 105 (the park order not recorded, caught by no run) | `make function`, copy |
 | Coverage | 90% of lines and branches | not judged on 10680fa or 8710f6d, for the same reason; 99.5% of lines and 98.3% of branches in the same copy of 8710f6d; 99.6% and 98.5% on d35f0a3 | `make function`, copy |
 | Setup slack, placed, func at SS | about -60 ps before the tree | -7.4 ps, TNS -0.26 ns | R4 |
 | Setup slack, after the clock tree | | -7.4 ps, TNS -0.07 ns | R4 |
@@ -236,7 +234,7 @@ present RTL replaces it.
 | Request rate while the calendar's push queue is full | one request in 5.7 cycles in each of the two push bursts of the `calendar` run on 8710f6d (192 activations in 1,103 cycles each; 1,105 and 1,104 on 056b57a), against one in two; 595 and 826 cycles on d35f0a3. All the burst's senders fall in scheduler bank 0, whose single-port slice memory takes a weight read and a calendar push (three cycles) for each activation and a push and a pop for each restamp, so serves and activations alternate in a six-cycle pattern; the faster heavy phase before the burst (426fcbc) leaves the light senders' stamps on the list's last key, so every restamp passes the calendar. The bench fails it in `calendar,wrap,push_order,grant_bursts` |
 | Grant rate beyond the list | missed in one case (Interface Specification, section 2.2): 2.80 cycles a grant in the `calendar` run's one-bank phase on 9cbdf14 (2.98 on 8710f6d, 2.99 on 056b57a), where each grant needs a push read, a push write-back and a pop read of one single-port slice memory, which `calendar,wrap,push_order,grant_bursts` fails. With 128 senders of both banks whose restamps land one to four slots past their finish times, the refill mend of 9cbdf14 (from dedfd23) gives 1,200 grants in 2,400 cycles for seeds 1 to 3 (`far_restamps`; 989, 994 and 987 on 8710f6d), where the following slot's head now hands over in the pop's own cycle and a pop no longer waits for a push write. Of 400 draws (seeds 1 to 400) 391 reach the bar of 1,199 and 9 give 1,188 to 1,198, where a run of restamps into one bank holds back a few grants; the test's three seeds pass. The pause while the calendar drains into an uncrowded list is gone in 10680fa (`list_crossing`) |
 | Order test on the unfixed scheduler | `tests/test_order_skew.py` needs `skew_burst` to fail the RTL with the list refill of d35f0a3 taken out. Since the request queue spreads a burst's descriptors over the four banks, that RTL gave 6 of 3,072 grants out of order at reciprocal weight 49,152 (486 before) and passed at 65,535. Since a refill ties with list entries by the calendar bit (10680fa), it passes at 49,152 too, and both are kept as expected failures until a burst provokes the fault again |
-| Order check on pairs of senders | the bench checks that of two senders served in exact order and restamped by known steps, the one served first is served first again unless its step is larger. On 10680fa one grant of 9,121 in `random,skew_burst` fails it (sender 636 served before sender 140, whose step of 941 units is not larger than 2,701) and no other order check fails in that run; the RTL of 8710f6d passes it. On 9cbdf14 the same grant fails it, 1 of 9,148. Whether the RTL or the check is wrong has not been traced, and the run stands in `signoff/pending` |
+| Order check on pairs of senders | the bench checks that of two senders served in exact order and restamped by known steps, the one served first is served first again unless its step is larger. On 10680fa it failed one grant of 9,148 in `random,skew_burst` with the bench of 586be95 (sender 636 served before sender 140, whose step of 941 units is not larger than 2,701). The check was wrong. Sender 636 was activated two cycles after a WEIGHT write of 2,701 to it had been posted, its activation read the old weight of 556 four cycles before the write reached the slice, and its entry kept 556 until it left. The bench took every restamp after the write's end as exact at 2,701. A write has taken effect only when its access ends, and a restamp while the sender stays backlogged may take the old or the new weight (Interface Specification, sections 6.1 and 8), so the RTL keeps the order: 636's finish of 3,560,167 precedes 140's of 3,560,381. An activation while a write to its sender is open now holds both weights until the sender leaves. `weight_race` meets the open write in each of 32 rounds (973 of 1,656 grants out of order with the bench before), and `tests/test_weight_race.py` needs it to fail on the order check alone when a WEIGHT write that finds its sender in the activation intake is lost (`tests/cases/order_weight_lost.patch`), since the next activation must take the new weight |
 | Mutant survivors | On d35f0a3, `make function` (mutants 1,043 s on three jobs) catches 29 of 30 and 20 of 20 in control. Fault 1 (`push_count[2]` stuck at 0 in the push-queue limit of `ir_take`) is caught by the push bench, `tb/gorse_pac_push_tb.sv`, which the sign-off command runs beside the top-level bench, so at a release, which counts the top-level bench alone, it still survives (28 of 30). In each of the push bench's five bursts, light senders evict entries into the calendar's push queue while their weight reads and WEIGHT writes take the bank ahead of its pushes. With the fault, two evictions are taken at 14 entries, the queue's head is overwritten and a pull is granted a second time. The bursts were found by a random search on c999365, about one configuration in 300 to 1,000 lines up the stall, so a later RTL change can lose them. Fault 6 (`!init_busy` stuck at 1 in the completion launch) is proved invisible at the completion ingest's ports by `make formal` (`cpl_launch_init`), an induction of depth 2 with yices in 47 s. While the initialization pass runs, `cpl_ready` is low and no completion is held, so the term never decides a launch. On d35f0a3 the command set fault 6 aside by its own rule and drew another. Survivor 19 stays, proved invisible by `make formal`. Each check fails on its bad input in `tests/cases/`. Of the draw on 710df70, survivor 0 (the free-place insert rule inverted) failed `random,skew_burst` on the order check, where a holder's restamp four slots ahead takes a free place in the list (`tests/cases/order_room_inverted.patch`, which `tests/test_order_skew.py` applies). On 9cbdf14 `skew_burst` passes it at each of the test's three weights, and the run stops on it only at the `fits_room` assertion in `random`, so the test is an expected failure. Survivor 105 (park place 0 does not record its order against place 1, `tests/cases/order_park_first.patch`) passes every run and `tie` with LIST_DEPTH 64. The park order only decides between two complete parks, and a complete park is taken to the list at the next serve cycle unless the push queue holds more than 10 entries, which needs more senders backlogged than the list holds. There the copy changed a serve only on equal finish times or by at most 2,144 units, within the one slot width that the Interface Specification allows (section 3.3). The fault does change the grant order at the ports, so no proof of invisibility can be made |
 | Second skewed burst | a burst found by a random search on c999365 (16 bank-1 senders at weight 65,535, 64 bank-0 senders at 2,000, `MAX_PULL` 1, WEIGHT writes to sender 0) failed the order check there. Its stimulus was not kept, and an approximation of it (4,096-byte messages, four WEIGHT writes to sender 0 during the traffic) passes on d35f0a3 and also on the RTL with the d35f0a3 fix taken out, so it does not reproduce the old failure and settles nothing |
 | Views read back | made from R16's final block after the ECO round (`make views`, six sessions of 28 to 207 s, one corner each) and read back by `scripts/check_views.py`, which passed: the LEF and the GDS agree on 393.12 x 157.14 um and 812 pins, the timing models give the block's own port arcs at SS, TT and FF to 0.0 ps (66 figures), every one of 18,711 clock pins is reached by a clock in both modes, and the stand-alone SDC gives func setup +3.7 ps and hold +25.5 ps at SS (the read-back times the SDC at SS only). 32 budgeted AHB inputs reach no register of their clock in either view, which the read-back notes. The views carry the final block's misses: the test_mode slew nets and the hold miss at FF |
