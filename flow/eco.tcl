@@ -12,6 +12,29 @@ flow_begin eco
 # The final database, DEF and netlist are written before any extraction
 # in this session, since extract_parasitics drops the router's patches.
 proc write_final {} {
+  # Port nets carry their port's name. A repair buffer at an output port
+  # can leave the port on the new net while the old net keeps the port's
+  # name, and the Verilog netlist then drives the port twice (R18:
+  # scan_out[3], and through it a register's next state).
+  set block [ord::get_db_block]
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    set name [$bterm getName]
+    if {$net eq "NULL" || [$net getName] eq $name} {
+      continue
+    }
+    set other [$block findNet $name]
+    if {$other ne "NULL"} {
+      set index 0
+      while {[$block findNet "${name}_core$index"] ne "NULL"} {
+        incr index
+      }
+      $other rename "${name}_core$index"
+    }
+    $net rename $name
+    puts "port net renamed: $name"
+  }
+
   check_placement -verbose
   check_vt_share
   save_stage eco
