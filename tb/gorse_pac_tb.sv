@@ -5580,6 +5580,81 @@ module gorse_pac_tb #(
   endtask
 
   // ====================================================================
+  // Test: park_ties
+  // ====================================================================
+  // Every weight stays at its reset value and MAX_PULL is 4, so messages
+  // of one or two pulls keep meeting at equal finish times. A round draws
+  // LIST_DEPTH senders that stay backlogged with four messages queued for
+  // +stay cycles, and 1 to +extra more senders with one to three messages
+  // each, all queued while the grants are held. With +visit, one of the
+  // extra senders comes back with one message every +visit cycles. After
+  // an extra sender has left, the calendar can still hold stamps, and a
+  // parked restamp can go there while LIST_DEPTH senders are backlogged.
+  // Equal finish times made then must still be served in stamp order,
+  // which the order check tests once the backlog has fitted the list for
+  // SETTLE_GRANTS grants. Each round ends with a drain.
+  localparam int PARK_TIES_DEPTH = 4;
+
+  task automatic test_park_ties();
+    int senders[$];
+    int rounds;
+    int extra;
+    int stay;
+    int visit;
+    int start;
+    int sender;
+    rounds = 8;
+    extra  = 1;
+    stay   = 2000;
+    visit  = 0;
+    void'($value$plusargs("rounds=%d", rounds));
+    void'($value$plusargs("extra=%d", extra));
+    void'($value$plusargs("stay=%d", stay));
+    void'($value$plusargs("visit=%d", visit));
+    seed_random(seed_given());
+    grant_ready_percent = 0;
+    start_up();
+    write_register(ADDR_MAX_PULL, 32'd4);
+    completion_mode      = 2;
+    completion_delay_min = 40;
+    completion_delay_max = 200;
+    order_mark();
+
+    for (int round = 1; round <= rounds; round++) begin
+      watchdog_cycles = cycle + stay + 20000;
+      draw_senders(LIST_DEPTH + random_range(1, extra), senders);
+
+      // Backlog with the grants held
+      grant_ready_percent = 0;
+      foreach (senders[i]) begin
+        repeat (i < LIST_DEPTH ? PARK_TIES_DEPTH : random_range(1, 3)) begin
+          tie_drain_message(senders[i]);
+        end
+      end
+      wait_cycles(random_range(300, 900));
+
+      // Stayers topped up, visits from the extra senders
+      grant_ready_percent = 100;
+      start = cycle;
+      while (cycle - start < stay) begin
+        @(posedge clk);
+        if (visit > 0 && (cycle - start) % visit == 0) begin
+          sender = senders[random_range(LIST_DEPTH, senders.size() - 1)];
+          if (fifo_depth[sender] + pending_requests[sender] == 0) begin
+            tie_drain_message(sender);
+          end
+        end
+        sender = senders[random_range(0, LIST_DEPTH - 1)];
+        if (fifo_depth[sender] + pending_requests[sender] < PARK_TIES_DEPTH) begin
+          tie_drain_message(sender);
+        end
+      end
+      wait_idle(10000, $sformatf("park_ties round %0d", round));
+    end
+    order_report("park_ties");
+  endtask
+
+  // ====================================================================
   // Start
   // ====================================================================
   task automatic run_test(input string name);
@@ -5610,6 +5685,7 @@ module gorse_pac_tb #(
       "far_restamps":   test_far_restamps();
       "one_pull_draws": test_one_pull_draws();
       "weight_race":    test_weight_race();
+      "park_ties":      test_park_ties();
       default:          fail($sformatf("unknown test '%s'", name));
     endcase
   endtask
