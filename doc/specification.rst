@@ -568,10 +568,12 @@ The list insert and the first push source take their key and entry by
 ``s1_valid`` and the park take, because a restamp, a park take and a former
 take never fall in one cycle, and no longer by the insert decisions that
 compare against the last stamp. The four front entries of the push queue
-are registers that hold the entries at the read pointer and after it as
-they will stand after the cycle's writes, so the calendar engines start
-from flops. The registers are loaded from the first four places of the
-queue, so after a step of the pointer by one the fourth entry, and after a
+are registers that hold the entries at the read pointer and after it, so
+the calendar engines start from flops. The registers and their flags are
+loaded from the queue's own registers at the first four places, and never
+from the push data of the cycle, which the serve decision makes late. An
+entry written in a cycle is therefore offered from the cycle after the
+next, and after a step of the pointer by one the fourth entry, and after a
 step by two the third and fourth, are offered from the next cycle on. A
 push launched in the cycle in which the current slot ends lands after the
 slot order has moved on. Its flags are corrected at the landing by a
@@ -582,8 +584,12 @@ as an early push.
 The start test of a push takes registered terms only. The banks of the
 window's senders, of the landing push, of the current slot's head, of a
 stored activation and of a weight access are kept in flops beside their
-senders. The occupancy of the window's slots is registered as it will stand
-after the cycle. The window's early and current-slot flags are registered
+senders. Every queue entry keeps the occupancy bit of its slot. Compares
+of the slot with the cycle's set and clear of ``occ`` keep the bit current,
+and in the cycle after its write the entry looks its slot up once, from a
+copy of the written slot, so no lookup follows a late key. The window's
+occupancy is loaded from these bits as they will stand after the cycle.
+The window's early and current-slot flags are registered
 against the current slot as it will stand after an advance of the cycle.
 They count while the current slot does not move otherwise (a load, an early
 push or an idle calendar). In the cycle after such a move a push does not
@@ -622,6 +628,10 @@ Assertion                  Checks
 ``early_apart``            a pop never meets the landing of an early push
 ``early_as_order``         the window's registered occupancy is exact, and so are its early and
                            current-slot flags while the current slot moves only by advances
+``occ_as_entries``         the occupancy bit of every waiting entry equals ``occ`` of its slot from
+                           the cycle after its lookup on
+``slice_reads_apart``      a push read has its slice bank to itself, and an activation read never
+                           shares a bank with a waiting weight read
 ``banks_as_senders``       every registered bank equals the bank of its sender
 ``follow_in_order``        the following slot is the first occupied slot after the current one
 ``cur_min_bound``          the current slot's minimum lies in that slot and precedes or equals each
@@ -700,17 +710,18 @@ read-ahead requests, 2 x 10            20         enable follows the next-valid 
 current slot head and its bank         11         enable follows the link bit of the popped slice row
 slot minimum and push queue bound      64         enables of 1 to 24 registers each, the push queue bound's a push
                                                   decided late in the cycle
-occupancy, counters, pointers, flags   732        synchronous reset
-loaded every cycle                     478        no enable (push queue window of 4 x 54 and its flags, following
+occupancy, counters, pointers, flags   734        synchronous reset
+loaded every cycle                     517        no enable (push queue window of 4 x 54 and its flags, occupancy
+                                                  bits of the 16 queue entries, slots of the last writes, following
                                                   slot head and minimum, calendar search, read tags, pop head,
                                                   registered decisions, slot test of the list's last entry, fit
                                                   test of the backlog, park marks and calendar bits, calendar
                                                   side bounds, clear key)
 park order, 6                          6          too few for a gate, loaded when a park is made
-Total                                  1,631
+Total                                  1,672
 =====================================  =========  ===================================================================
 
-Of the scheduler's 5,959 registers, 4,328 are behind 157 gates and 1,631
+Of the scheduler's 6,000 registers, 4,328 are behind 157 gates and 1,672
 stay on the free clock, 493 of them behind a multiplexer. ``phase``,
 ``serve_q`` and ``pk_take_q`` reset to 0, so no serve and no park take
 follow a reset. ``chain_q`` and the match vector have no reset and are read

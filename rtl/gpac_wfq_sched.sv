@@ -1476,14 +1476,8 @@ module gpac_wfq_sched
   logic [2:0]        sb_place_idx;
 
   always_comb begin
-    sb_matched   = 1'b0;
-    sb_match_idx = '0;
     sb_place_idx = '0;
     for (int i = SB_N - 1; i >= 0; i--) begin
-      if (sb_valid[i] & (sb_desc[i] == sb_alloc_desc)) begin
-        sb_matched   = 1'b1;
-        sb_match_idx = 3'(i);
-      end
       if (!sb_valid[i]) begin
         sb_place_idx = 3'(i);
       end
@@ -1552,11 +1546,15 @@ module gpac_wfq_sched
   logic        push_leave;
   logic [1:0]  push_pick;
   logic [3:1]  push_gone;
-  logic [3:2]  push_fresh;
   logic [1:0]  push_step;
+  logic [3:0]  push_written;
   push_t       push_window [4];
   logic [3:0]  window_bank;
+  logic [3:0]  window_ready;
   push_t       push_cand   [4];
+  logic [8:0]  new_slot    [2];
+  logic [3:0]  new_pos;
+  logic        new_two;
 
   op_t         opq [OPQ_DEPTH];
   logic [2:0]  opq_rd;
@@ -1590,7 +1588,6 @@ module gpac_wfq_sched
       push_wr    <= '0;
       push_count <= '0;
       push_gone  <= '0;
-      push_fresh <= '1;
     end else begin
       push_wr    <= push_wr + 4'(push_a) + 4'(push_b);
       push_rd    <= push_rd + 4'(push_step);
@@ -1600,8 +1597,15 @@ module gpac_wfq_sched
       end else if (push_leave) begin
         push_gone <= {push_pick == 2'd3, push_pick == 2'd2, push_pick == 2'd1};
       end
-      push_fresh <= {push_step == 2'd0, push_step != 2'd2};
     end
+  end
+
+  // Slots of this cycle's writes, for the occupancy lookup of the next
+  always_ff @(posedge clk) begin
+    new_pos     <= push_wr;
+    new_two     <= push_b;
+    new_slot[0] <= push_a ? push_a_data.key[22:14] : push_b_data.key[22:14];
+    new_slot[1] <= push_b_data.key[22:14];
   end
 
   // Entries on gated clocks. The write position and the one after it,
@@ -1642,18 +1646,25 @@ module gpac_wfq_sched
   end
 
   // The head and the three entries after it are held in flops, so that
-  // the calendar engines start from registers: the entries at the read
-  // pointer and after it as they stand after this cycle's writes. An entry
-  // that the pointer's step moves beyond the fourth is loaded a cycle later.
+  // the calendar engines start from registers. They load from the queue's
+  // own flops only, so an entry written in this cycle, or one that the
+  // pointer's step moves beyond the fourth, is loaded a cycle later and
+  // waits until then. Its flags never see this cycle's late push data.
   always_comb begin
     for (int d = 0; d < 4; d++) begin
-      push_cand[d] = push_fifo[push_rd + 4'(d)];
-      if (push_a & (push_wr == push_rd + 4'(d))) begin
-        push_cand[d] = push_a_data;
-      end
-      if (push_b & ((push_wr + 4'(push_a)) == push_rd + 4'(d))) begin
-        push_cand[d] = push_b_data;
-      end
+      push_cand[d]    = push_fifo[push_rd + 4'(d)];
+      push_written[d] = (push_wr - push_rd) > 4'(d);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      window_ready <= '0;
+    end else begin
+      window_ready[0] <= push_written[push_step];
+      window_ready[1] <= push_written[push_step + 2'd1];
+      window_ready[2] <= (push_step != 2'd2) & (push_deq ? push_written[3] : push_written[2]);
+      window_ready[3] <= (push_step == 2'd0) & push_written[3];
     end
   end
 
@@ -1977,12 +1988,17 @@ module gpac_wfq_sched
   logic [3:0] cand_cached;
   logic [3:0] window_early;
   logic       order_moved;
-  logic [8:0] order_slot;
+  logic       advance;
 
   always_comb begin
     for (int d = 0; d < 4; d++) begin
-      cand_early[d]  = (push_cand[d].key[22:14] - cal_origin) < (order_slot - cal_origin);
-      cand_cached[d] = push_cand[d].key[22:14] == order_slot;
+      if (advance) begin
+        cand_early[d]  = (push_cand[d].key[22:14] - cal_origin) < (follow_slot_next - cal_origin);
+        cand_cached[d] = push_cand[d].key[22:14] == follow_slot_next;
+      end else begin
+        cand_early[d]  = (push_cand[d].key[22:14] - cal_origin) < (cur_slot - cal_origin);
+        cand_cached[d] = push_cand[d].key[22:14] == cur_slot;
+      end
     end
   end
 
@@ -2058,18 +2074,17 @@ module gpac_wfq_sched
   logic       cal_zero_q;
   logic       push_ahead_free;
   logic       wb_open;
-  logic [3:1] try_fresh;
 
   assign push_open       = cur_valid | cal_zero_q;
   assign push_ahead_free = (push_gone == '0);
   assign wb_open         = sb_room & (wbq_count <= 4'(WBQ_DEPTH - 2));
-  assign try_fresh       = {push_fresh, 1'b1};
 
   always_comb begin
     for (int c = 0; c < 4; c++) begin
-      try_want[c] = (push_count > 5'(c)) & push_open & ((push_window[c].offset == '0) | wb_open);
+      try_want[c] = (push_count > 5'(c)) & window_ready[c] & push_open
+                  & ((push_window[c].offset == '0) | wb_open);
       if (c > 0) begin
-        try_want[c] = try_want[c] & push_ahead_free & try_fresh[c];
+        try_want[c] = try_want[c] & push_ahead_free;
       end
       for (int a = 0; a < c; a++) begin
         try_want[c] = try_want[c] & (try_slot[c] != try_slot[a]);
@@ -2169,6 +2184,34 @@ module gpac_wfq_sched
       for (int c = 0; c < 4; c++) begin
         push_on_bank[b] = push_on_bank[b] | (push_first[c] & (try_bank[c] == 1'(b)));
       end
+    end
+  end
+
+  // Scoreboard match of every window entry, so that the push's own match
+  // is only selected by the start decision
+  logic [3:0] window_matched;
+  logic [2:0] window_match_idx [4];
+  logic [3:0] window_offset;
+
+  always_comb begin
+    for (int c = 0; c < 4; c++) begin
+      window_matched[c]   = 1'b0;
+      window_match_idx[c] = '0;
+      window_offset[c]    = push_window[c].offset != '0;
+      for (int i = SB_N - 1; i >= 0; i--) begin
+        if (sb_valid[i] & (sb_desc[i] == push_window[c].desc)) begin
+          window_matched[c]   = 1'b1;
+          window_match_idx[c] = 3'(i);
+        end
+      end
+    end
+    sb_matched   = 1'b0;
+    sb_match_idx = '0;
+    sb_alloc     = 1'b0;
+    for (int c = 0; c < 4; c++) begin
+      sb_matched   = sb_matched | (push_first[c] & window_matched[c]);
+      sb_match_idx = sb_match_idx | ({3{push_first[c]}} & window_match_idx[c]);
+      sb_alloc     = sb_alloc | (push_first[c] & window_offset[c]);
     end
   end
 
@@ -2296,7 +2339,6 @@ module gpac_wfq_sched
     end
   end
 
-  assign sb_alloc        = push_go & (push_entry.offset != '0);
   assign sb_alloc_desc   = push_entry.desc;
   assign sb_alloc_offset = push_entry.offset;
 
@@ -2350,12 +2392,9 @@ module gpac_wfq_sched
   // A pop that finds no successor ends the current slot, and the
   // following slot, when known, becomes current at once
   logic slot_end;
-  logic advance;
 
   assign slot_end = pop_now & !(pw_now & pw_cached) & !pop_link_valid;
   assign advance  = slot_end & follow_valid_next;
-
-  assign order_slot = advance ? follow_slot_next : cur_slot;
 
   // Slot heads, occupancy and calendar count
   always_ff @(posedge clk) begin
@@ -2482,15 +2521,36 @@ module gpac_wfq_sched
   assign occ_set        = pw_now & !pop_bypass & !occ[ph_slot];
   assign occ_clear      = slot_end;
 
-  // Occupancy of the window's slots as it stands after this cycle, so
-  // that a push's calendar read starts from flops
-  logic [3:0] cand_occ;
+  // Occupancy of every queue entry's slot, kept by slot compares against
+  // the cycle's set and clear. An entry written in the cycle before looks
+  // its slot up once, from the copy of its slot.
+  logic [PUSH_DEPTH-1:0] entry_occ;
+  logic [PUSH_DEPTH-1:0] entry_occ_next;
+  logic [1:0]            new_occ;
+  logic [3:0]            cand_occ;
 
   always_comb begin
-    for (int d = 0; d < 4; d++) begin
-      cand_occ[d] = (occ[push_cand[d].key[22:14]] & !(slot_end & (cur_slot == push_cand[d].key[22:14])))
-                  | (pw_now & !pop_bypass & (ph_slot == push_cand[d].key[22:14]));
+    for (int k = 0; k < 2; k++) begin
+      new_occ[k] = (occ[new_slot[k]] & !(slot_end & (cur_slot == new_slot[k])))
+                 | (pw_now & !pop_bypass & (ph_slot == new_slot[k]));
     end
+    for (int e = 0; e < PUSH_DEPTH; e++) begin
+      entry_occ_next[e] = (entry_occ[e] & !(slot_end & (cur_slot == push_fifo[e].key[22:14])))
+                        | (pw_now & !pop_bypass & (ph_slot == push_fifo[e].key[22:14]));
+      if (new_pos == 4'(e)) begin
+        entry_occ_next[e] = new_occ[0];
+      end
+      if (new_two & ((new_pos + 4'd1) == 4'(e))) begin
+        entry_occ_next[e] = new_occ[1];
+      end
+    end
+    for (int d = 0; d < 4; d++) begin
+      cand_occ[d] = entry_occ_next[push_rd + 4'(d)];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    entry_occ <= entry_occ_next;
   end
 
   always_ff @(posedge clk) begin
@@ -3213,7 +3273,22 @@ module gpac_wfq_sched
     assign slip_q[MSB:LSB] = q;
   end
 
-  // Slice macro ports
+  // Slice macro ports. The push read is decided last in the cycle and
+  // never meets another access on its bank, so it is selected after all
+  // the others. The weight and activation reads take the address on
+  // their requests alone, which keeps their late start terms on the
+  // enable only.
+  logic [7:0] push_row [2];
+
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      push_row[b] = '0;
+      for (int c = 0; c < 4; c++) begin
+        push_row[b] = push_row[b] | ({8{push_first[c] & (try_bank[c] == 1'(b))}} & push_window[c].sender[9:2]);
+      end
+    end
+  end
+
   always_comb begin
     for (int b = 0; b < 2; b++) begin
       sl_ce[b]    = 1'b0;
@@ -3247,15 +3322,17 @@ module gpac_wfq_sched
         sl_we[b]    = 1'b1;
         sl_addr[b]  = ph_sender[9:2];
         sl_wdata[b] = pw_row;
-      end else if (push_on_bank[b]) begin
-        sl_ce[b]   = 1'b1;
-        sl_addr[b] = push_entry.sender[9:2];
-      end else if (wt_read_now & (wt_bank == 1'(b))) begin
-        sl_ce[b]   = 1'b1;
+      end else if (wt_busy & !wt_read_q & (wt_bank == 1'(b))) begin
+        sl_ce[b]   = wt_read_now;
         sl_addr[b] = wt_sender_q[9:2];
-      end else if (ac_read_now & (ac_bank == 1'(b))) begin
-        sl_ce[b]   = 1'b1;
+      end else if (ac_wait & (ac_bank == 1'(b))) begin
+        sl_ce[b]   = ac_read_now;
         sl_addr[b] = ac_sender[9:2];
+      end
+      if (push_on_bank[b]) begin
+        sl_ce[b]   = 1'b1;
+        sl_we[b]   = 1'b0;
+        sl_addr[b] = push_row[b];
       end
     end
   end
@@ -3383,7 +3460,7 @@ module gpac_wfq_sched
   always_comb begin
     window_as_queue = 1'b1;
     for (int c = 0; c < 4; c++) begin
-      if ((push_count > 5'(c)) & ((c == 0) | (push_ahead_free & try_fresh[c]))
+      if ((push_count > 5'(c)) & window_ready[c] & ((c == 0) | push_ahead_free)
           & (push_window[c] != push_fifo[push_rd + 4'(c)])) begin
         window_as_queue = 1'b0;
       end
@@ -3404,9 +3481,10 @@ module gpac_wfq_sched
     (!cur_valid | (cur_bank == bank_of(cur_head))) & (!ph_busy | (pw_bank == bank_of(ph_sender)))
     & (!wt_busy | (wt_bank == bank_of(wt_sender_q)))
     & (!ai_valid[0] | (ai_bank[0] == bank_of(ai_sender[0]))) & (!ai_valid[1] | (ai_bank[1] == bank_of(ai_sender[1])))
-    & (window_bank[0] == bank_of(push_window[0].sender)) & (window_bank[1] == bank_of(push_window[1].sender))
-    & (!push_fresh[2] | (window_bank[2] == bank_of(push_window[2].sender)))
-    & (!push_fresh[3] | (window_bank[3] == bank_of(push_window[3].sender))));
+    & (!window_ready[0] | (window_bank[0] == bank_of(push_window[0].sender)))
+    & (!window_ready[1] | (window_bank[1] == bank_of(push_window[1].sender)))
+    & (!window_ready[2] | (window_bank[2] == bank_of(push_window[2].sender)))
+    & (!window_ready[3] | (window_bank[3] == bank_of(push_window[3].sender))));
 
   // The registered occupancy of the window's slots is exact, and so are
   // its early and current-slot flags while the slot order stands still
@@ -3415,7 +3493,7 @@ module gpac_wfq_sched
   always_comb begin
     window_early_ok = 1'b1;
     for (int c = 0; c < 4; c++) begin
-      if ((push_count > 5'(c)) & ((c == 0) | (push_ahead_free & try_fresh[c]))
+      if ((push_count > 5'(c)) & window_ready[c] & ((c == 0) | push_ahead_free)
           & ((!order_moved & ((window_early[c] != try_early[c]) | (window_cached[c] != try_cached[c])))
              | (window_occ[c] != occ[try_slot[c]]))) begin
         window_early_ok = 1'b0;
@@ -3425,6 +3503,46 @@ module gpac_wfq_sched
 
   early_as_order : assert property (@(posedge clk) disable iff (!rst_n)
     window_early_ok);
+
+  // Each waiting entry's occupancy bit equals occ[] of its slot, from the
+  // cycle after its slot lookup
+  logic entry_occ_ok;
+
+  always_comb begin
+    entry_occ_ok = 1'b1;
+    for (int e = 0; e < PUSH_DEPTH; e++) begin
+      if (((4'(e) - push_rd) < (push_wr - push_rd)) & (4'(e) != new_pos)
+          & !(new_two & (4'(e) == (new_pos + 4'd1)))
+          & (entry_occ[e] != occ[push_fifo[e].key[22:14]])) begin
+        entry_occ_ok = 1'b0;
+      end
+    end
+  end
+
+  occ_as_entries : assert property (@(posedge clk) disable iff (!rst_n)
+    entry_occ_ok);
+
+  // A push read has its slice bank to itself, and an activation read
+  // never shares a bank with a waiting weight read
+  logic slice_reads_ok;
+
+  always_comb begin
+    slice_reads_ok = 1'b1;
+    for (int b = 0; b < 2; b++) begin
+      if (push_on_bank[b] & (init_active | (wt_write_now & (wt_bank == 1'(b)))
+                             | (slip_valid & (slip_bank == 1'(b))) | (pop_go & (pop_bank == 1'(b)))
+                             | (pw_now & (pw_bank == 1'(b))) | (wt_read_now & (wt_bank == 1'(b)))
+                             | (ac_read_now & (ac_bank == 1'(b))))) begin
+        slice_reads_ok = 1'b0;
+      end
+      if (ac_read_now & (ac_bank == 1'(b)) & wt_busy & !wt_read_q & (wt_bank == 1'(b))) begin
+        slice_reads_ok = 1'b0;
+      end
+    end
+  end
+
+  slice_reads_apart : assert property (@(posedge clk) disable iff (!rst_n)
+    slice_reads_ok);
 
   push_apart : assert property (@(posedge clk) disable iff (!rst_n)
     (push_go & (push_pick != 2'd0)) |-> push_apart_ok);
