@@ -11,10 +11,48 @@ set placed     [expr {[info exists ::env(CHECK_PLACED)] ? $::env(CHECK_PLACED) :
 source $setup_file
 source flow/lib/scan.tcl
 
+# Rules that the present design fails stand as listed misses, one a line:
+# the start of the rule's message, two spaces, and the reason. A listed
+# rule still prints its figure, and a listed rule that passes fails.
+set misses_file [expr {[info exists ::env(CHECK_MISSES)] ? $::env(CHECK_MISSES) : "[file dirname $setup_file]/floorplan_misses.txt"}]
+set listed {}
+if {[file exists $misses_file]} {
+  set in [open $misses_file]
+  foreach line [split [read $in] "\n"] {
+    if {[string trim $line] eq "" || [string index $line 0] eq "#"} {
+      continue
+    }
+    set cut [string first "  " $line]
+    if {$cut < 0} {
+      puts "FAIL  unparsed line in $misses_file: $line"
+      exit 1
+    }
+    dict set listed [string range $line 0 [expr {$cut - 1}]] [string trim [string range $line $cut end]]
+  }
+  close $in
+}
+set listed_seen {}
+
 set failures {}
 proc fail {message} {
+  foreach key [dict keys $::listed] {
+    if {[string first $key $message] == 0} {
+      dict set ::listed_seen $key 1
+      puts "MISS  $message (listed: [dict get $::listed $key])"
+      return
+    }
+  }
   lappend ::failures $message
   puts "FAIL  $message"
+}
+
+proc close_listed {} {
+  foreach key [dict keys $::listed] {
+    if {![dict exists $::listed_seen $key]} {
+      lappend ::failures "listed miss passes: $key"
+      puts "FAIL  listed miss passes, remove it: $key"
+    }
+  }
 }
 proc pass {message} {
   puts "ok    $message"
@@ -76,6 +114,7 @@ if {$block ne ""} {
 # ======================================================================
 set block [open_block $placed]
 if {$block eq ""} {
+  close_listed
   puts "FAILED: [llength $failures] rules"
   exit 1
 }
@@ -358,6 +397,7 @@ if {!$expected} {
   pass "$port chains traced, [dict size $in_chain] scan flops"
 }
 
+close_listed
 if {[llength $failures]} {
   puts "FAILED: [llength $failures] rules"
   exit 1

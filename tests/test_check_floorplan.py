@@ -17,7 +17,7 @@ def run_openroad(script, env):
     )
 
 
-def check_case(tmp_path, fault):
+def check_case(tmp_path, fault, misses=""):
     env = dict(os.environ)
     env.setdefault("FLOW_HOME", "/opt/orfs/flow")
     env["BUILD_DIR"] = str(tmp_path)
@@ -29,6 +29,8 @@ def check_case(tmp_path, fault):
     env["CHECK_SETUP"] = f"{CASE}/setup.tcl"
     env["CHECK_FLOORPLAN"] = env["CASE_DB"]
     env["CHECK_PLACED"] = env["CASE_DB"]
+    env["CHECK_MISSES"] = str(tmp_path / "misses.txt")
+    (tmp_path / "misses.txt").write_text(misses)
     return run_openroad("scripts/check_floorplan.tcl", env)
 
 
@@ -42,3 +44,18 @@ def test_macro_facing_away_fails(tmp_path):
     result = check_case(tmp_path, "orientation")
     assert result.returncode != 0
     assert "u_ram (R0) has its pins facing away from the logic" in result.stdout
+
+
+LISTED = "u_ram (R0) has its pins facing away  a listed miss of the test\n"
+
+
+def test_listed_miss_keeps_its_figure(tmp_path):
+    result = check_case(tmp_path, "orientation", LISTED)
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert "MISS  u_ram (R0) has its pins facing away from the logic" in result.stdout
+
+
+def test_listed_miss_that_passes_fails(tmp_path):
+    result = check_case(tmp_path, "none", LISTED)
+    assert result.returncode != 0
+    assert "listed miss passes, remove it: u_ram (R0)" in result.stdout
