@@ -59,7 +59,10 @@ def test_park_ties(bench, name):
 
 
 # The stamps are made while LIST_DEPTH senders are backlogged, so only the
-# order check may fail on the held bit
+# order check may fail on the held bit. A listed miss: since 85cf50e the
+# push window offers a fresh entry a cycle later, and neither setting
+# fails the patch any more.
+@pytest.mark.xfail(strict=True, reason="survivor 103 passes both park_ties settings on 85cf50e (listed miss)")
 @pytest.mark.parametrize("name", sorted(RUNS))
 def test_late_held_fails_order(late_bench, name):
     verdict, errors, figures = run_ties(late_bench, name, OUT / f"park_late_{name}.log")
