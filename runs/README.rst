@@ -123,6 +123,22 @@ R17    refill-ring, ECO round       8710f6d     142,355   -57.9      59.1%      
                                                                                  violations after 7 passes; SIGNOFF FAIL,
                                                                                  22 checks pass, 92 slew pins, 18 setup
                                                                                  endpoints on descriptor write data
+R18    scheduler-revision,          10680fa     132,986   -8.3       57.3%       clean checkout of 586be95; TNS -47.8 ps
+       placement
+R18    scheduler-revision, global   10680fa     146,852   -2.0       60.1%       no overflow after 3 extra passes, hold
+       route                                                                     +5.1 ps, 11 TIEHI and 14 TIELO cells
+R18    scheduler-revision, routing  10680fa     146,852   -37.0      60.1%       0 violations after 5 passes, 4,303 s on
+                                                                                 10 threads; no ECO round; SIGNOFF FAIL,
+                                                                                 22 checks pass, hold -7.4 ps, no slew pin
+R19    scheduler-revision,          9cbdf14     144,737   -159.5     59.4%       push window after the serve decision: TNS
+       placement                                                                 -325.7 ns; stopped
+R20    scheduler-revision,          85cf50e     141,171   -31.1      58.8%       clean checkout of 3d20196, 8 threads;
+       placement                                                                 TNS -6.2 ns, utilization 55.6% at the
+                                                                                 floorplan
+R20    scheduler-revision, clock    85cf50e     154,702   -29.4      61.6%       hold +6.4 ps
+       tree
+R20    scheduler-revision, global   85cf50e     155,425   +0.5       61.7%       no overflow after 3 extra passes, hold
+       route                                                                     -3.1 ps, 1,609,548 um
 =====  ===========================  ==========  ========  =========  ==========  ==========================================
 
 The records are named ``<date>-<record>.rst``. R2's sign-off figures are

@@ -11,37 +11,42 @@ SRAM macros.
 
 ![Layout](runs/gorse_pac_layout.png)
 
-**Status: not signed off.** The RTL of 10680fa mends three faults of the
-previous freeze 8710f6d: a pull granted twice when a park met a refill at
-an equal finish time, the grant pause while the calendar drained into an
-uncrowded list, and serves lost to a full retire table with one-pull
-messages, and 9cbdf14 adds the refill mend of dedfd23, which keeps the
-calendar's pops at the pace of restamps past the current slot. Neither has
-been laid out. The last layout is R17, of 8710f6d,
-which the sign-off command found FAIL with 22 checks passed
-(`runs/2026-12-26-refill-ring.rst`): setup -57.9 ps at SS on 18
-descriptor write-data endpoints, and 92 slew pins on a single tie net
-across the die and on nets that routed wires took over the limit. The flow
-of df16538 gives every tie load its own cell and keeps a slew margin at
-global route, for the next run. Every miss stands in `signoff/pending`.
-The bench misses two rate targets on 85cf50e: one grant in 2.85 cycles
-(2.80 on 9cbdf14) while the calendar's senders all fall in one scheduler
-bank and their restamps land beyond the current slot, and one request in
-5.7 cycles while one bank's new senders are pushed to the calendar. With
-such restamps from both banks, 9 of 400 random draws on 9cbdf14 fall 1 to 11 grants short of one
-grant every two cycles. The coverage and
-mutants checks cannot judge the RTL while the `calendar` run fails. The layout
-picture is R17's final block (`make picture`).
+**Status: not signed off.** The present RTL, 85cf50e, mends four faults of
+the previous freeze 8710f6d: a pull granted twice when a park met a refill
+at an equal finish time, the grant pause while the calendar drained into an
+uncrowded list, serves lost to a full retire table with one-pull messages
+(all three in 10680fa), and the grant rate while restamps land past the
+current calendar slot (9cbdf14, whose push window 85cf50e rebuilt so that
+it places). R20 lays it out to global routing: +0.5 ps, TNS 0, hold -3.1 ps
+at FF and no overflow. It has not been routed, so it has no ECO round and
+no sign-off. R18 laid out 10680fa, the same revision without the refill
+mend, to detailed routing with no violation, and the sign-off command
+found that routed block, judged without an ECO round, FAIL with 22 checks
+passed (`runs/2026-12-27-scheduler-revision.rst`): setup -37.0 ps on 6
+endpoints and hold -7.4 ps at FF on 41, the bench of its commit in gatesim,
+the slew row that nothing failed under any more, and the record of R16's
+figures. Slew is met on R18, where R17 had 92 pins over. The bench misses
+two rate targets on 85cf50e: one grant in 2.85 cycles while the calendar's
+senders all fall in one scheduler bank and their restamps land beyond the
+current slot, and one request in 5.7 cycles while one bank's new senders
+are pushed to the calendar. With such restamps from both banks, 9 of 400
+random draws on 9cbdf14 fall 1 to 11 grants short of one grant every two
+cycles. The RTL fills 55.6% of the frozen outline against a starting
+utilization of 53%. The coverage and mutants checks cannot judge the RTL
+while the `calendar` run fails. Every miss stands in `signoff/pending` or
+in the floorplan check's list. The layout picture is R18's routed block
+(`make picture`).
 
 ## RTL freeze and outline
 
-The present RTL is that of 9cbdf14. Each change has a reason from a report,
-a review or a failing test. The first row is that of 9cbdf14, the next
-three those of 10680fa, the next two those of 8710f6d, the next
+The present RTL is that of 85cf50e. Each change has a reason from a report,
+a review or a failing test. The first row is that of 85cf50e, the next that
+of 9cbdf14, the next three those of 10680fa, the next two those of 8710f6d, the next
 five those of 056b57a, the others those of d35f0a3 and c999365:
 
 | Change | Reason |
 |---|---|
+| The calendar's push window and its flags load from the push queue's registers only, and each queue entry keeps the occupancy bit of its slot by compares against the cycle's set and clear | the window of 9cbdf14 looked occupancy up by the slot of push data written in the same cycle, after the serve decision, and its placement gave -159.5 ps, TNS -325.7 ns (R19), where 10680fa placed at -8.3 ps (R18); 85cf50e places at -31.1 ps, TNS -6.2 ns (R20) |
 | The head of the following occupied slot and its minimum are held in flops, so the pop that ends a slot hands over to the next one in its own cycle; a pop goes ahead of the slice write of a push on its bank, which slips by a cycle; the push queue offers its four front entries, and one behind the head may start first into a slot of no entry ahead of it | with 128 senders of both banks whose restamps land past the current slot, the list was fed by calendar pops alone, which lost cycles to push writes and slot loads (bench `far_restamps`: 989, 994 and 987 grants in 2,400 cycles on 8710f6d, now 1,200 for each seed) |
 | Every list insert keeps each mark bit rising at most once along equal finish times; a fourth mark bit records a stamp made after every equal stamp on the calendar side, so a refill goes between the entries stamped before and after it; while every backlogged sender fits in the list, every stamp takes a free place | a park taken into the list at an equal finish time was written into two places and a pull was granted twice (bench `tie_drain`: a pull granted twice in each of three seeds and with LIST_DEPTH 64) |
 | Each calendar slot row keeps the smallest stamp pushed since the slot was last empty, and during a drain a serve waits only while its stamp does not precede every stamp on the calendar side | the serve waited for the whole drain at every crossing of the list's size (bench `list_crossing`: 2,480 to 2,487 grants in 6,000 cycles, now 3,000) |
@@ -81,16 +86,17 @@ and the gates keep the block far above the estimate.
 ## Targets and results
 
 The targets are the specification's. Bench figures come from `make
-function` on the RTL of 10680fa, and from the pytest files of the tests
-that the sign-off command's twelve runs do not hold (`tie_drain`,
-`list_crossing`, `far_restamps`, `one_pull_draws`, `weight_race`).
-Placement figures are R4's, on the freeze c999365, at SS with 5% OCV and
-35 ps setup uncertainty, from the flow's own timing; global-route figures
-are the flow's own timing with global-route parasitics. Routed and sign-off
-figures are the sign-off command's on R17, the final block of 8710f6d
-after its ECO round (`signoff run -j 6`, signoff 1.6d), in both modes at
-every corner; rows marked R16 are from the final block of 056b57a, where
-R17's figure was not read. No layout of 10680fa has been made.
+function` on the RTL of 85cf50e with the bench of 0a66cf6, and from the
+pytest files of the tests that the sign-off command's twelve runs do not
+hold (`tie_drain`, `list_crossing`, `far_restamps`, `one_pull_draws`,
+`weight_race`, `park_ties`). Placement figures are R4's, on the freeze
+c999365, at SS with 5% OCV and 35 ps setup uncertainty, from the flow's own
+timing; global-route figures are the flow's own timing with global-route
+parasitics. Routed and sign-off figures are the sign-off command's on R18,
+the routed block of 10680fa without an ECO round (`signoff run -j 10`,
+signoff 1.6d), in both modes at every corner; rows marked R16 or R17 are
+from the final blocks of 056b57a and 8710f6d, where R18's figure was not
+read. The present RTL has not been routed.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
@@ -105,27 +111,27 @@ R17's figure was not read. No layout of 10680fa has been made.
 | Request interval, one bank's new senders pushed to the calendar | at most 2.0 cycles | **missed**, 5.7 cycles (192 activations in 1,103 cycles), each activation taking a weight read and a push of one single-port slice memory | `calendar`, push bursts |
 | Completion-to-grant loop | at most 19 cycles | 17 cycles | `loop` |
 | Feedthrough latency | exactly 2 cycles | 2 cycles | `feedthrough`, `workload` |
-| Weighted fair order | exact up to 32 senders, one slot width beyond | every grant of every run within it, also on the check of pairs of senders served in exact order (`random,skew_burst` 0 of 9,148 on the RTL of 10680fa, `weight_race` 0 of 1,656); `tie_drain` grants every pull once with no order miss in 144 rounds of three seeds and with LIST_DEPTH 64; equal finish times stamped while more than 32 senders were backlogged can still be served out of stamp order (Block Specification, section 3.3.1) | all runs |
-| Mutants caught | 85% of 30, 70% of 20 in control | not judged on 10680fa or 8710f6d, since `calendar,wrap,push_order,grant_bursts` fails; in a copy of 8710f6d outside the project with that run replaced by `wrap,push_order,grant_bursts` (the command's run, 1,360 s on three jobs), 27 of 30 (90.0%) and 19 of 20 (95.0%) by the top-level bench alone, which binds at a release; survivors 6 and 19 (proved invisible at their unit's ports by `make formal`), 11 (a clock gate's test pin stuck at 1) and 105 (the park order not recorded, caught by no run) | `make function`, copy |
-| Coverage | 90% of lines and branches | not judged on 10680fa or 8710f6d, for the same reason; 99.5% of lines and 98.3% of branches in the same copy of 8710f6d; 99.6% and 98.5% on d35f0a3 | `make function`, copy |
+| Weighted fair order | exact up to 32 senders, one slot width beyond | every grant of every run within it, also on the check of pairs of senders served in exact order (`random,skew_burst` 0 of 9,148, `weight_race` 0 of 1,656); `tie_drain` grants every pull once with no order miss in 144 rounds of three seeds and with LIST_DEPTH 64; equal finish times stamped while more than 32 senders were backlogged can still be served out of stamp order (Block Specification, section 3.3.1) | all runs |
+| Mutants caught | 85% of 30, 70% of 20 in control | not judged on 85cf50e, 9cbdf14, 10680fa or 8710f6d, since `calendar,wrap,push_order,grant_bursts` fails; in a copy of 7e27695 (RTL 9cbdf14) outside the project with that run replaced by `wrap,push_order,grant_bursts` (the command's run, 945 s on three jobs), 26 of 30 (86.7%) and 18 of 20 (90.0%) by the top-level bench alone, which binds at a release; survivors 11 (a clock gate's test pin stuck at 1), 19 (proved invisible by `make formal`), 24 (a free's argument, which nothing reads), 103 and 108 (park tie order, see Mutant survivors); on 8710f6d in the same kind of copy 27 of 30 and 19 of 20 | `make function`, copy |
+| Coverage | 90% of lines and branches | not judged on 85cf50e, 9cbdf14, 10680fa or 8710f6d, for the same reason; 99.3% of lines and 98.3% of branches in the same copy of 7e27695; 99.5% and 98.3% in such a copy of 8710f6d | `make function`, copy |
 | Setup slack, placed, func at SS | about -60 ps before the tree | -7.4 ps, TNS -0.26 ns | R4 |
 | Setup slack, after the clock tree | | -7.4 ps, TNS -0.07 ns | R4 |
-| Setup slack, global route | about -25 ps | +0.7 ps, TNS 0 on the present freeze (R17); +0.5 ps, TNS 0 on 056b57a (R15); -1.3 ps, TNS -2.4 ps on b5129fc, an earlier state of it (R14); 0.0 ps, TNS 0 on d35f0a3 (R11b: R11's tree database of 9f2933b, global route at e3c26c9); -4.2 ps, TNS -4.7 ps on c999365 (R4c) | R15, R14, R11b |
-| Hold slack, global route | at least 0 | +6.3 ps on the present freeze (R17); +8.6 ps on 056b57a (R15); +9.7 ps on b5129fc (R14); +8.0 ps on d35f0a3 (R11b); -1.1 ps on c999365 (R4c) | R15, R14, R11b |
-| Global routing overflow | none | none on the present freeze after 9 extra passes (R17); none on 056b57a (R15) and on b5129fc (R14), each after 4 extra passes; on d35f0a3 74 units (R10), 25 with the feedthrough led round the scheduler's SRAMs (R11), none once M6 and M7 kept 90% of their capacity (R11b); none on c999365 (R4c, R7) | R15, R14, R11b |
-| Setup slack, routed, func at SS | at least 0 | **missed**, -57.9 ps on 18 of 39,794 endpoints (TNS -268.6 ps), `u_req_queue.rmw_held[1]_reg` into the descriptor bank 1 macro's write data (R16 on 056b57a: +3.7 ps) | R17 |
-| Hold slack, routed | at least 0 | +8.0 ps (R16 on 056b57a: -7.1 ps at FF) | R17 |
-| Slew | 320 ps | **missed**, 92 pins over at SS, 78 at TT, 76 at FF, in both modes: 0.99 ns on the single tie-high net of the four reset synchronizers, up to 495 ps on the 80 loads of one placement buffer (R16: 21 pins behind `test_mode`) | R17 |
-| Clock slew at the registers | 60 ps | 32.1 ps at TT, none of 18,693 pins over (R8: 65.2 ps); the clocks check passes on R17 | R16 |
-| Static IR drop | at most 3% per rail | 1.06% (VDD) and 1.58% (VSS) | R16 |
+| Setup slack, global route | about -25 ps | +0.5 ps, TNS 0 on the present freeze 85cf50e (R20); -2.0 ps, TNS -4.2 ps on 10680fa (R18); +0.7 ps, TNS 0 on 8710f6d (R17); +0.5 ps, TNS 0 on 056b57a (R15); -4.2 ps, TNS -4.7 ps on c999365 (R4c) | R20, R18, R17 |
+| Hold slack, global route | at least 0 | -3.1 ps at FF on the present freeze (R20), left to the ECO round; +5.1 ps on 10680fa (R18); +6.3 ps on 8710f6d (R17); +8.6 ps on 056b57a (R15) | R20, R18, R17 |
+| Global routing overflow | none | none on the present freeze after 3 extra passes (R20, 1,609,548 um); none on 10680fa after 3 (R18) and on 8710f6d after 9 (R17); on d35f0a3 74 units (R10), none once M6 and M7 kept 90% of their capacity (R11b) | R20, R18, R17 |
+| Setup slack, routed, func at SS | at least 0 | **missed** on R18's routed block of 10680fa before any ECO round, -37.0 ps on 6 of 40,216 endpoints (TNS -136.7 ps) into `u_wfq_sched.g_s1[2].q[74]_reg`; R17's final block of 8710f6d -57.9 ps after its round; the present freeze has not been routed | R18 |
+| Hold slack, routed | at least 0 | **missed** on R18 before any ECO round, -7.4 ps at FF on 41 endpoints, a delay-filter sample macro's write data; R17's final block +8.0 ps after its round | R18 |
+| Slew | 320 ps | none over in either mode at any corner on R18's routed block, with a tie cell beside each load and a 20% slew margin at global route (R17: 92 pins) | R18 |
+| Clock slew at the registers | 60 ps | the clocks check passes on R18 and R17; 32.1 ps at TT, none of 18,693 pins over, on R16 | R18, R16 |
+| Static IR drop | at most 3% per rail | the ir check passes on R18; 1.06% (VDD) and 1.58% (VSS) on R16 | R18, R16 |
 | Port clock skew | 60.25 ps at SS | 39.9 ps, none of 677 port registers over (R8: 74.3 ps) | R16 |
 | Output setup, routed | at least 0 | +111.2 ps on `gnt_valid` | R16 |
 | Recovery, routed | at least 0 | +756.0 ps at SS on `hresetn` into the bridge's clk synchronizer with its own bound (8a942f0); -496.9 ps before, where the path began at the 1,250 ps input delay against a 1,205 ps bound | R16 |
-| DRC, LVS, routing rules | clean | pass | R17 |
-| Workload power | | 112.7 mW at TT on `workload` (R16: 111.4 mW) | R17 |
+| DRC, LVS, routing rules | clean | pass, with structure and equivalence, once the final netlist names every port's net after its port (e15cff6) | R18 |
+| Workload power | | 113.2 mW at TT on `workload` (R17: 112.7 mW) | R18 |
 | Registers behind clock gates | | 10,001 of 18,506 (54.0%) | R4 synthesis |
-| Cells at synthesis | about 50,000 | 121,468 | R4 |
-| Starting utilization | 53% | 53.0% | R4 |
+| Cells at synthesis | about 50,000 | 138,701 on the present freeze (R20); 121,468 on c999365 (R4) | R20, R4 |
+| Starting utilization | 53% | **missed**, 55.6% of the frozen core on the present freeze (R20; 54.1% on 10680fa): the outline was fixed from c999365's area at 53% (R4), and 53% would need a die of about 64,700 um2, over the 64,120 um2 limit; `scripts/check_floorplan.tcl` lists the rule as a miss | R20 |
 | Die | at most 64,120 um2, aspect 2.49 to 2.51 | 61,775 um2, 2.502 | R4 |
 | SLVT share | at most 32% of cells | 0.5% after the clock tree | R4 |
 
@@ -224,18 +230,18 @@ present RTL replaces it.
 
 | Item | State |
 |---|---|
-| Routed runs | No layout of the present RTL, 10680fa, has been made. R17 laid out the previous freeze, 8710f6d, from synthesis: detailed routing with no violation after eight passes (1 h 51 min on 12 threads, beside CI; 1,269,136 um, peak 43.3 GB), an ECO round that routed clean in its fourth attempt, and SIGNOFF FAIL with 22 checks passed, on setup (-57.9 ps, 18 endpoints) and slew (92 pins) (`runs/2026-12-26-refill-ring.rst`). R16 laid out 056b57a (SIGNOFF OPEN, `runs/2026-12-26-routed-revision.rst`). R8 routed the freeze c999365 with no violation in 4 h 45 min on the same pass schedule |
+| Routed runs | The present RTL, 85cf50e, is laid out to global routing (R20: +0.5 ps, TNS 0, hold -3.1 ps at FF, no overflow) and has not been routed, so it has no ECO round or sign-off. R18 laid out 10680fa, the revision without the refill mend, to detailed routing with no violation after five passes (4,303 s on 10 threads, 1,256,860 um, peak 43.5 GB), and the sign-off command judged the routed block without an ECO round: SIGNOFF FAIL with 22 checks passed, on setup (-37.0 ps, 6 endpoints), hold (-7.4 ps at FF, 41 endpoints), the stale slew row, the bench of that commit in gatesim, and record (`runs/2026-12-27-scheduler-revision.rst`). R17 laid out 8710f6d (SIGNOFF FAIL, `runs/2026-12-26-refill-ring.rst`) and R16 056b57a (SIGNOFF OPEN). R19 placed 9cbdf14 at -159.5 ps and was stopped |
+| Starting utilization | 55.6% of the frozen core at the floorplan on 85cf50e (R20) against 53%. The outline was fixed from c999365's area, the mends since then added cells, and 53% would need a die of about 64,700 um2, over the 64,120 um2 limit, so the outline is kept and the floorplan check lists the rule as a miss (`flow/gorse_pac/floorplan_misses.txt`) |
 | Bus plan | `bus_plan.py` fails 9 of 58 items on R16's final block (R8: 14), all layer items: long-segment nets run partly below M4, most of them in `ft_mid` (470 nets, up to 152.7 um on a waypoint net), and a few in `gnt_out`, `cpl_in`, `cpl_centre`, `rate_east_out`, `wb_cross2`, `wb_arrive`, `ft_in` and `ft_out`. Nothing in the flow holds these nets to their layers, and global routing with more capacity withheld on M2 and M3 overflowed (R9). The two items that were not understood came from the plan: synthesis names the west valid register after the east gate enable that it drives (`u_feedthrough.g_slice[0].u_east_gate.enable_reg`), and the plan used its RTL name, which the script ignored silently; it now fails a station name that matches no register. With the valid as a start of `ft_mid`, a single broken east data bit shows as an unused start and a floating repeater rather than as an end not reached, and two swapped data bits are not caught. The own scripts' other checks pass on R16's final block: cells (SLVT 2.3% of 138,145), floorplan, scan shift (17 chains, 18,686 scan flops, longest 1,163) and the four-state reset check |
-| ECO round | completed on R16 in its fourth attempt (12 threads, C library allocator, 4,149 s): 11 buffers on 8 slew nets, 187 cells resized for setup (180 to a faster Vt), 214 hold buffers, 761 nets rerouted to no violation after six passes. The first attempt stopped at a register's D pin without an access point (DRT-1231), whose error carries only its code; its retry, which routed only what was still unrouted, broke 240 nets (DRT-0206); the third failed the final placement check on the one-site padding kept on new cells (3,778 neighbours). The retry now reads the pin from the router's messages and clears every net the round was routing, the stopping register is cleared up front, and the padding is taken off after legalization. The round left the nets behind `test_mode` unrepaired and one hold miss of 7.1 ps at FF. Under jemalloc the round stopped with a segmentation fault at its first buffer insertion on R8's block, so it runs under the C library's allocator. On R17 the round (18 slew nets buffered, 64 cells resized, 210 hold buffers, 421 nets rerouted) stopped in the first marker pass of its first and second attempts at DRT-1231 on the scan-enable pins of `u_wfq_sched.u_elig_list.entry_payload[31][118]_reg` and `u_wfq_sched.g_park[0].g_start[0].q[3]_reg`, each retry clearing about 650 nets. With both registers cleared up front, its fourth attempt (8 threads, 7,758 s) routed 431 nets to no violation after seven passes, peaking at 44.7 GB with up to 15 GB in the guard swap; why a pin loses its access points only in a marker pass has not been traced |
+| ECO round | completed on R16 in its fourth attempt (12 threads, C library allocator, 4,149 s): 11 buffers on 8 slew nets, 187 cells resized for setup (180 to a faster Vt), 214 hold buffers, 761 nets rerouted to no violation after six passes. The first attempt stopped at a register's D pin without an access point (DRT-1231), whose error carries only its code; its retry, which routed only what was still unrouted, broke 240 nets (DRT-0206); the third failed the final placement check on the one-site padding kept on new cells (3,778 neighbours). The retry now reads the pin from the router's messages and clears every net the round was routing, the stopping register is cleared up front, and the padding is taken off after legalization. The round left the nets behind `test_mode` unrepaired and one hold miss of 7.1 ps at FF. Under jemalloc the round stopped with a segmentation fault at its first buffer insertion on R8's block, so it runs under the C library's allocator. On R17 the round (18 slew nets buffered, 64 cells resized, 210 hold buffers, 421 nets rerouted) stopped in the first marker pass of its first and second attempts at DRT-1231 on the scan-enable pins of `u_wfq_sched.u_elig_list.entry_payload[31][118]_reg` and `u_wfq_sched.g_park[0].g_start[0].q[3]_reg`, each retry clearing about 650 nets. With both registers cleared up front, its fourth attempt (8 threads, 7,758 s) routed 431 nets to no violation after seven passes, peaking at 44.7 GB with up to 15 GB in the guard swap; why a pin loses its access points only in a marker pass has not been traced R18 was judged without a round. The round's list of registers to clear up front names cells of R16's and R17's blocks and runs as it stands at e15cff6, which has not yet met R20's block |
 | Router memory and time | R16's route stage: 43.5 GB peak on 12 threads, 45.0 GB in use on the 47.2 GB machine. The ECO round keeps its first pass's memory under the C library's allocator (27.8 GB resident after it) and peaked at 46.4 GB in its first marker pass, with 5 GB in a 32 GB swap file switched on as a guard, which no committed file makes. Neither has safe headroom on a machine of this size |
-| Hold | met on R17's final block (+8.0 ps), after the ECO round's 210 hold buffers. R16 missed it by 7.1 ps at FF on one SRAM write-data pin. The tree stage of R17 inserted 5,514 hold buffers (R15: 8,547, R14: 4,756); the worst endpoint of R15's tree database before repair was `u_ahb_reset_sync.stage_reg/RESETN` at -144.1 ps, the removal check of `hresetn` with its 0 ps minimum input delay. The spread of the counts is not traced |
+| Hold | missed by 7.4 ps at FF on R18's routed block, on 41 write-data pins of the delay filter's sample macros, with no ECO round; R17's final block met it (+8.0 ps) after the round's 210 hold buffers. The tree stage inserted 5,115 hold buffers on R18 (R17: 5,514, R15: 8,547); the spread of the counts is not traced |
 | Clock slew | 32.1 ps at TT on R16's final block, none of 18,693 register pins over 60 ps (R8: 65.2 ps on 5 pins of one leaf) |
 | Workload power with the gates | 111.4 mW on R16 and 110.8 mW on R8 (sign-off command's power check at TT from a bench activity run without cell delays, SRAM power only as Liberty states it) against R3's 126.1 mW before the gates; the runs differ in more than the gates, so the saving is not the gates' alone |
 | Request rate while the calendar's push queue is full | one request in 5.7 cycles in each of the two push bursts of the `calendar` run on 8710f6d (192 activations in 1,103 cycles each; 1,105 and 1,104 on 056b57a), against one in two; 595 and 826 cycles on d35f0a3. All the burst's senders fall in scheduler bank 0, whose single-port slice memory takes a weight read and a calendar push (three cycles) for each activation and a push and a pop for each restamp, so serves and activations alternate in a six-cycle pattern; the faster heavy phase before the burst (426fcbc) leaves the light senders' stamps on the list's last key, so every restamp passes the calendar. The bench fails it in `calendar,wrap,push_order,grant_bursts` |
 | Grant rate beyond the list | missed in one case (Interface Specification, section 2.2): 2.85 cycles a grant in the `calendar` run's one-bank phase on 85cf50e (2.80 on 9cbdf14, 2.98 on 8710f6d, 2.99 on 056b57a), where each grant needs a push read, a push write-back and a pop read of one single-port slice memory, which `calendar,wrap,push_order,grant_bursts` fails. With 128 senders of both banks whose restamps land one to four slots past their finish times, the refill mend of 9cbdf14 (from dedfd23) gives 1,200 grants in 2,400 cycles for seeds 1 to 3 (`far_restamps`; 989, 994 and 987 on 8710f6d), where the following slot's head now hands over in the pop's own cycle and a pop no longer waits for a push write. Of 400 draws (seeds 1 to 400) 391 reach the bar of 1,199 and 9 give 1,188 to 1,198, where a run of restamps into one bank holds back a few grants; the test's three seeds pass. The pause while the calendar drains into an uncrowded list is gone in 10680fa (`list_crossing`) |
 | Order test on the unfixed scheduler | `tests/test_order_skew.py` needs `skew_burst` to fail the RTL with the list refill of d35f0a3 taken out. Since the request queue spreads a burst's descriptors over the four banks, that RTL gave 6 of 3,072 grants out of order at reciprocal weight 49,152 (486 before) and passed at 65,535. Since a refill ties with list entries by the calendar bit (10680fa), it passes at 49,152 too, and both are kept as expected failures until a burst provokes the fault again |
-| Order check on pairs of senders | the bench checks that of two senders served in exact order and restamped by known steps, the one served first is served first again unless its step is larger. On 10680fa it failed one grant of 9,148 in `random,skew_burst` with the bench of 586be95 (sender 636 served before sender 140, whose step of 941 units is not larger than 2,701). The check was wrong. Sender 636 was activated two cycles after a WEIGHT write of 2,701 to it had been posted, its activation read the old weight of 556 four cycles before the write reached the slice, and its entry kept 556 until it left. The bench took every restamp after the write's end as exact at 2,701. A write has taken effect only when its access ends, and a restamp while the sender stays backlogged may take the old or the new weight (Interface Specification, sections 6.1 and 8), so the RTL keeps the order: 636's finish of 3,560,167 precedes 140's of 3,560,381. An activation while a write to its sender is open now holds both weights until the sender leaves. `weight_race` meets the open write in each of 32 rounds (973 of 1,656 grants out of order with the bench before), and `tests/test_weight_race.py` needs it to fail on the order check alone when a WEIGHT write that finds its sender in the activation intake is lost (`tests/cases/order_weight_lost.patch`), since the next activation must take the new weight |
-| Mutant survivors | On d35f0a3, `make function` (mutants 1,043 s on three jobs) catches 29 of 30 and 20 of 20 in control. Fault 1 (`push_count[2]` stuck at 0 in the push-queue limit of `ir_take`) is caught by the push bench, `tb/gorse_pac_push_tb.sv`, which the sign-off command runs beside the top-level bench, so at a release, which counts the top-level bench alone, it still survives (28 of 30). In each of the push bench's five bursts, light senders evict entries into the calendar's push queue while their weight reads and WEIGHT writes take the bank ahead of its pushes. With the fault, two evictions are taken at 14 entries, the queue's head is overwritten and a pull is granted a second time. The bursts were found by a random search on c999365, about one configuration in 300 to 1,000 lines up the stall, so a later RTL change can lose them. Fault 6 (`!init_busy` stuck at 1 in the completion launch) is proved invisible at the completion ingest's ports by `make formal` (`cpl_launch_init`), an induction of depth 2 with yices in 47 s. While the initialization pass runs, `cpl_ready` is low and no completion is held, so the term never decides a launch. On d35f0a3 the command set fault 6 aside by its own rule and drew another. Survivor 19 stays, proved invisible by `make formal`. Each check fails on its bad input in `tests/cases/`. Of the draw on 710df70, survivor 0 (the free-place insert rule inverted) failed `random,skew_burst` on the order check, where a holder's restamp four slots ahead takes a free place in the list (`tests/cases/order_room_inverted.patch`, which `tests/test_order_skew.py` applies). On 9cbdf14 `skew_burst` passes it at each of the test's three weights, and the run stops on it only at the `fits_room` assertion in `random`, so the test is an expected failure. Survivor 105 (park place 0 does not record its order against place 1, `tests/cases/order_park_first.patch`) passes every run and `tie` with LIST_DEPTH 64. The park order only decides between two complete parks, and a complete park is taken to the list at the next serve cycle unless the push queue holds more than 10 entries, which needs more senders backlogged than the list holds. There the copy changed a serve only on equal finish times or by at most 2,144 units, within the one slot width that the Interface Specification allows (section 3.3). The fault does change the grant order at the ports, so no proof of invisibility can be made |
+| Mutant survivors | On d35f0a3, `make function` (mutants 1,043 s on three jobs) catches 29 of 30 and 20 of 20 in control. Fault 1 (`push_count[2]` stuck at 0 in the push-queue limit of `ir_take`) is caught by the push bench, `tb/gorse_pac_push_tb.sv`, which the sign-off command runs beside the top-level bench, so at a release, which counts the top-level bench alone, it still survives (28 of 30). In each of the push bench's five bursts, light senders evict entries into the calendar's push queue while their weight reads and WEIGHT writes take the bank ahead of its pushes. With the fault, two evictions are taken at 14 entries, the queue's head is overwritten and a pull is granted a second time. The bursts were found by a random search on c999365, about one configuration in 300 to 1,000 lines up the stall, so a later RTL change can lose them. Fault 6 (`!init_busy` stuck at 1 in the completion launch) is proved invisible at the completion ingest's ports by `make formal` (`cpl_launch_init`), an induction of depth 2 with yices in 47 s. While the initialization pass runs, `cpl_ready` is low and no completion is held, so the term never decides a launch. On d35f0a3 the command set fault 6 aside by its own rule and drew another. Survivor 19 stays, proved invisible by `make formal`. Each check fails on its bad input in `tests/cases/`. Of the draw on 710df70, survivor 0 (the free-place insert rule inverted) failed `random,skew_burst` on the order check, where a holder's restamp four slots ahead takes a free place in the list (`tests/cases/order_room_inverted.patch`, which `tests/test_order_skew.py` applies). On 9cbdf14 `skew_burst` passes it at each of the test's three weights, and the run stops on it only at the `fits_room` assertion in `random`, so the test is an expected failure. Survivor 105 (park place 0 does not record its order against place 1, `tests/cases/order_park_first.patch`) passes every run and `tie` with LIST_DEPTH 64. The park order only decides between two complete parks, and a complete park is taken to the list at the next serve cycle unless the push queue holds more than 10 entries, which needs more senders backlogged than the list holds. There the copy changed a serve only on equal finish times or by at most 2,144 units, within the one slot width that the Interface Specification allows (section 3.3). The fault does change the grant order at the ports, so no proof of invisibility can be made In the copy of 7e27695 the draw left 24, 103 and 108 besides 11 and 19. 24 inverts a bit of the argument of a free written behind a retire read, which nothing reads, so no port can show it (`tests/cases/queue_free_tag.patch`). 103 holds a park's calendar bit set (`tests/cases/order_park_late.patch`): `park_ties` failed it on 7e27695 in two settings found by a search of about 880 runs (8 of 9,206 and 2 of 15,725 grants out of order), but on 85cf50e the copy passes both and `tests/test_park_ties.py` keeps that test as an expected failure. 108 keeps the park order from being registered (`tests/cases/order_park_unordered.patch`): two complete parks met 18 times in all runs of the bench and never changed a serve, so it survives as 105 did |
 | Second skewed burst | a burst found by a random search on c999365 (16 bank-1 senders at weight 65,535, 64 bank-0 senders at 2,000, `MAX_PULL` 1, WEIGHT writes to sender 0) failed the order check there. Its stimulus was not kept, and an approximation of it (4,096-byte messages, four WEIGHT writes to sender 0 during the traffic) passes on d35f0a3 and also on the RTL with the d35f0a3 fix taken out, so it does not reproduce the old failure and settles nothing |
 | Views read back | made from R16's final block after the ECO round (`make views`, six sessions of 28 to 207 s, one corner each) and read back by `scripts/check_views.py`, which passed: the LEF and the GDS agree on 393.12 x 157.14 um and 812 pins, the timing models give the block's own port arcs at SS, TT and FF to 0.0 ps (66 figures), every one of 18,711 clock pins is reached by a clock in both modes, and the stand-alone SDC gives func setup +3.7 ps and hold +25.5 ps at SS (the read-back times the SDC at SS only). 32 budgeted AHB inputs reach no register of their clock in either view, which the read-back notes. The views carry the final block's misses: the test_mode slew nets and the hold miss at FF |
 
@@ -247,6 +253,7 @@ present RTL replaces it.
 | Completion wait | the Interface Specification states the idle delays (2 cycles to the lookup, 13 to the rate update) and that the wait has no bound while other completions, write-backs or sweep reads are queued (sections 4.3 and 4.4). No bound is needed, because a rate cut is limited to one a round trip counted from the cut's own update. The figures of the bench runs and of a stress run are in `runs/2026-12-26-revision.rst`, section 7 |
 | Order in a push burst of chained senders | mended in 8710f6d (Interface Specification, section 3.3). `push_order` (64 senders at weight 16,384, then 192 light senders with four chained one-pull messages each) gave 1,040 of 2,816 grants out of order on 056b57a, with a lead of up to 84,992 units against one slot width: the scheduler's former took the lowest-numbered landed refill entry rather than the oldest. The refills in flight now form a ring in pop order, and the run checks 2,816 grants with a largest lead of 0 units. `tests/test_push_order.py` fails on 056b57a (order error at cycle 9,118) and passes on 8710f6d |
 | Completion write-back buffer | mended in 8710f6d (Interface Specification, section 4.3). With grants released in bursts (`gnt_ready` low for 1 to 40 cycles, then high for 8) and completions only for pulls whose ids fall in outstanding-table bank 0, the four-entry write-back buffer overflowed: 58 overflows and 158 of 2,689 completions counted stale in 16,000 cycles on 056b57a. The buffer now has eight entries, no completion is launched while it holds five or more, and an assertion holds it at seven at most; `grant_bursts` counts 0 stale of 2,680 and 0 overflows. `tests/test_grant_bursts.py` fails on 056b57a (58 overflows) and passes on 8710f6d |
+| Order check on pairs of senders | the bench checks that of two senders served in exact order and restamped by known steps, the one served first is served first again unless its step is larger. It failed one grant of 9,148 in `random,skew_burst` on 10680fa (sender 636 served before sender 140). The check was wrong: 636 was activated while a WEIGHT write of 2,701 to it was still open, read its old weight of 556 and kept it until it left, which the Interface Specification allows (sections 6.1 and 8), and its finish time of 3,560,167 did precede 140's of 3,560,381. An activation while a write to its sender is open now holds both weights until the sender leaves. On 9cbdf14 `random,skew_burst` passes (0 of 9,148) and `weight_race` meets the open write in each of 32 rounds (0 of 1,656; 973 with the earlier check); `tests/test_weight_race.py` needs it to fail on the order check alone with a lost WEIGHT write (`tests/cases/order_weight_lost.patch`) |
 | Order check beyond the bench's seeds | `random` with `+seed=2` to `5` failed the order check with seeds 3 and 5 (21 of 6,053 and 10 of 6,011 grants). The check lost a backlogged sender's weight after a second WEIGHT write: the block keeps the weight that the sender's list entry took at its activation (Interface Specification, section 8), and the bench kept only the last two values written. It now keeps the weights that the entry can still hold as a range, and seeds 1 to 8 pass (48,275 grants). A restamp that takes weight + 1 (`tests/cases/order_restamp_weight.patch`) fails `random` with seeds 1 to 5 on the order check alone |
 | Order across the finish-time wrap | `wrap` carries V twice over 2^24 in each of two phases, 24 senders backlogged (list order) and 64 (calendar), and checks 4,985 grants with none out of order. A list that compares keys unsigned (`tests/cases/order_key_unsigned.patch`) fails it (913 of 1,381 grants out of order in the list phase with assertions off), where `random` with seeds 1 to 5 passes it, since its wrap comes with one sender backlogged |
 | Order check on a skewed push burst | fixed in d35f0a3. When the calendar's current slot emptied while restamps of an earlier slot still waited in the push queue, the list was refilled from a later slot and then kept full by its own restamps, so the earlier slot's senders waited four slot widths. While the list's last entry lies in a later slot than the current one, the list is now refilled also when full, and a refill from an earlier slot evicts the last entry (Block Specification, section 3.3). `skew_burst` gives 0 of 3,072 grants out of order at reciprocal weights 40,000, 49,152 and 65,535 (486 and 95 before), with a largest lead in the scheduler's stamps of 13,312 units. `tests/test_order_skew.py` runs it as a regression test and fails the RTL with the fix taken out (`tests/cases/order_list_past_slot.patch`) on the order check (Gorse-PAC Design Review, section 6) |
@@ -255,7 +262,7 @@ present RTL replaces it.
 | Full sign-off run from a clean checkout | R3, `make signoff ECO_ROUNDS=0` on the freeze 6bd80ba: every check ran in both modes at every corner (verdict SIGNOFF FAIL, figures in `runs/signoff.csv`); lock, size, structure, design, bench, coverage, equiv, gatesim, lvs, placement, crossings, power, rtl, drc, mutants, parasitics, corners, exceptions, sdc, constrained, grid, ir, macros, routing and goals pass |
 | Routing rules, DRC and LVS | pass on R3. The final database had been written after an extraction, which drops the router's patches (R2); it is now written before |
 | Scan shift on the final netlist | 17 chains, 18,418 scan flops, longest 1,146 (R3, `make own-checks`) |
-| Floorplan and scan rules | `scripts/check_floorplan.tcl` passes on R13's globally placed database (306a208), the 5:2 die, 18 macros, 810 pins and 17 chains of 18,500 scan flops included, and `signoff run --early` passes on it (4 checks); both passed on R11's too |
+| Floorplan and scan rules | `scripts/check_floorplan.tcl` passes on R20's globally placed database (85cf50e, eight threads as CI places it), the 5:2 die, 18 macros, 810 pins and 17 chains of 19,492 scan flops included, with starting utilization listed as a miss (55.6% against 53%, `flow/gorse_pac/floorplan_misses.txt`); `signoff run --early` passes on it (placement, sdc, exceptions and constrained) |
 | Four-state reset check | `make xcheck` passes |
 | Model tests and bench vectors | `make test` and `gen_vectors.py --check` pass |
 | Hand-off views | `make views`: GDS, LEF, netlist, both modes' SDC, and a timing model and SPEF for each corner, each corner in a session of its own (written for R3) |
