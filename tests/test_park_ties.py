@@ -37,8 +37,19 @@ def late_bench():
     return patched_bench("park_late", LATE_HELD)
 
 
+# Settings in which the RTL of 85cf50e itself serves an equal finish time
+# ahead of one stamped first, on the check of pairs of senders. A search of
+# 1,100 settings found 38 such failures (17 of the first 400, against 1 of
+# the same 400 on 9cbdf14). A listed miss, not traced.
+MISSED = {
+    "missed_stay": ["+seed=61990", "+extra=1", "+stay=2000", "+rounds=16"],
+    "missed_visits": ["+seed=2864", "+extra=6", "+stay=2000", "+visit=500", "+rounds=16"],
+}
+
+
 def run_ties(program, name, log):
-    command = [str(program), "+verilator+seed+1", "+test=park_ties", *RUNS[name], f"+period_ns={PERIOD_NS}"]
+    settings = RUNS[name] if name in RUNS else MISSED[name]
+    command = [str(program), "+verilator+seed+1", "+test=park_ties", *settings, f"+period_ns={PERIOD_NS}"]
     result = subprocess.run(command, cwd=ROOT, capture_output=True, text=True, timeout=300)
     log.parent.mkdir(parents=True, exist_ok=True)
     log.write_text(result.stdout + result.stderr)
@@ -56,6 +67,14 @@ def test_park_ties(bench, name):
     assert not errors, f"park_ties {name}: " + errors[0]
     assert verdict == "BENCH PASS", f"park_ties {name}: " + verdict
     assert figures and int(figures[2]) > 0 and int(figures[3]) == 0, f"park_ties {name}: no grant in exact order"
+
+
+@pytest.mark.xfail(strict=True, reason="equal finish times out of stamp order on 85cf50e (listed miss)")
+@pytest.mark.parametrize("name", sorted(MISSED))
+def test_park_ties_missed(bench, name):
+    verdict, errors, figures = run_ties(bench, name, OUT / f"park_ties_{name}.log")
+    assert not errors, f"park_ties {name}: " + errors[0]
+    assert verdict == "BENCH PASS", f"park_ties {name}: " + verdict
 
 
 # The stamps are made while LIST_DEPTH senders are backlogged, so only the

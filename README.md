@@ -111,7 +111,7 @@ read. The present RTL has not been routed.
 | Request interval, one bank's new senders pushed to the calendar | at most 2.0 cycles | **missed**, 5.7 cycles (192 activations in 1,103 cycles), each activation taking a weight read and a push of one single-port slice memory | `calendar`, push bursts |
 | Completion-to-grant loop | at most 19 cycles | 17 cycles | `loop` |
 | Feedthrough latency | exactly 2 cycles | 2 cycles | `feedthrough`, `workload` |
-| Weighted fair order | exact up to 32 senders, one slot width beyond | every grant of every run within it, also on the check of pairs of senders served in exact order (`random,skew_burst` 0 of 9,148, `weight_race` 0 of 1,656); `tie_drain` grants every pull once with no order miss in 144 rounds of three seeds and with LIST_DEPTH 64; equal finish times stamped while more than 32 senders were backlogged can still be served out of stamp order (Block Specification, section 3.3.1) | all runs |
+| Weighted fair order | exact up to 32 senders, one slot width beyond | **missed** at equal finish times: every grant of the sign-off command's runs is within it, also on the check of pairs of senders served in exact order (`random,skew_burst` 0 of 9,148, `weight_race` 0 of 1,656), but `park_ties` serves an equal finish time ahead of one stamped first in 17 of 400 searched settings on 85cf50e (1 of the same 400 on 9cbdf14; `tests/test_park_ties.py` keeps two as expected failures, 13 and 46 grants), not traced; `tie_drain` grants every pull once with no order miss in 144 rounds of three seeds and with LIST_DEPTH 64; equal finish times stamped while more than 32 senders were backlogged can still be served out of stamp order (Block Specification, section 3.3.1) | all runs |
 | Mutants caught | 85% of 30, 70% of 20 in control | not judged on 85cf50e, 9cbdf14, 10680fa or 8710f6d, since `calendar,wrap,push_order,grant_bursts` fails; in a copy of 7e27695 (RTL 9cbdf14) outside the project with that run replaced by `wrap,push_order,grant_bursts` (the command's run, 945 s on three jobs), 26 of 30 (86.7%) and 18 of 20 (90.0%) by the top-level bench alone, which binds at a release; survivors 11 (a clock gate's test pin stuck at 1), 19 (proved invisible by `make formal`), 24 (a free's argument, which nothing reads), 103 and 108 (park tie order, see Mutant survivors); on 8710f6d in the same kind of copy 27 of 30 and 19 of 20 | `make function`, copy |
 | Coverage | 90% of lines and branches | not judged on 85cf50e, 9cbdf14, 10680fa or 8710f6d, for the same reason; 99.3% of lines and 98.3% of branches in the same copy of 7e27695; 99.5% and 98.3% in such a copy of 8710f6d | `make function`, copy |
 | Setup slack, placed, func at SS | about -60 ps before the tree | -7.4 ps, TNS -0.26 ns | R4 |
@@ -231,6 +231,7 @@ present RTL replaces it.
 | Item | State |
 |---|---|
 | Routed runs | The present RTL, 85cf50e, is laid out to global routing (R20: +0.5 ps, TNS 0, hold -3.1 ps at FF, no overflow) and has not been routed, so it has no ECO round or sign-off. R18 laid out 10680fa, the revision without the refill mend, to detailed routing with no violation after five passes (4,303 s on 10 threads, 1,256,860 um, peak 43.5 GB), and the sign-off command judged the routed block without an ECO round: SIGNOFF FAIL with 22 checks passed, on setup (-37.0 ps, 6 endpoints), hold (-7.4 ps at FF, 41 endpoints), the stale slew row, the bench of that commit in gatesim, and record (`runs/2026-12-27-scheduler-revision.rst`). R17 laid out 8710f6d (SIGNOFF FAIL, `runs/2026-12-26-refill-ring.rst`) and R16 056b57a (SIGNOFF OPEN). R19 placed 9cbdf14 at -159.5 ps and was stopped |
+| Order of equal finish times at LIST_DEPTH senders | `park_ties` keeps exactly 32 senders backlogged at equal weights after one to six more have left. On 85cf50e, 17 of 400 searched settings fail the check of pairs of senders (1,100 settings: 38), each a sender served ahead of one with an equal finish time stamped first; on 9cbdf14 1 of the same 400 failed. The push window of 85cf50e, which offers a fresh entry a cycle later, is the change between them. The cause has not been traced, and `tests/test_park_ties.py` keeps two of the settings as strict expected failures (`missed_stay`, 13 of 18,432 grants; `missed_visits`, 46 of 18,028) |
 | Starting utilization | 55.6% of the frozen core at the floorplan on 85cf50e (R20) against 53%. The outline was fixed from c999365's area, the mends since then added cells, and 53% would need a die of about 64,700 um2, over the 64,120 um2 limit, so the outline is kept and the floorplan check lists the rule as a miss (`flow/gorse_pac/floorplan_misses.txt`) |
 | Bus plan | `bus_plan.py` fails 9 of 58 items on R16's final block (R8: 14), all layer items: long-segment nets run partly below M4, most of them in `ft_mid` (470 nets, up to 152.7 um on a waypoint net), and a few in `gnt_out`, `cpl_in`, `cpl_centre`, `rate_east_out`, `wb_cross2`, `wb_arrive`, `ft_in` and `ft_out`. Nothing in the flow holds these nets to their layers, and global routing with more capacity withheld on M2 and M3 overflowed (R9). The two items that were not understood came from the plan: synthesis names the west valid register after the east gate enable that it drives (`u_feedthrough.g_slice[0].u_east_gate.enable_reg`), and the plan used its RTL name, which the script ignored silently; it now fails a station name that matches no register. With the valid as a start of `ft_mid`, a single broken east data bit shows as an unused start and a floating repeater rather than as an end not reached, and two swapped data bits are not caught. The own scripts' other checks pass on R16's final block: cells (SLVT 2.3% of 138,145), floorplan, scan shift (17 chains, 18,686 scan flops, longest 1,163) and the four-state reset check |
 | ECO round | completed on R16 in its fourth attempt (12 threads, C library allocator, 4,149 s): 11 buffers on 8 slew nets, 187 cells resized for setup (180 to a faster Vt), 214 hold buffers, 761 nets rerouted to no violation after six passes. The first attempt stopped at a register's D pin without an access point (DRT-1231), whose error carries only its code; its retry, which routed only what was still unrouted, broke 240 nets (DRT-0206); the third failed the final placement check on the one-site padding kept on new cells (3,778 neighbours). The retry now reads the pin from the router's messages and clears every net the round was routing, the stopping register is cleared up front, and the padding is taken off after legalization. The round left the nets behind `test_mode` unrepaired and one hold miss of 7.1 ps at FF. Under jemalloc the round stopped with a segmentation fault at its first buffer insertion on R8's block, so it runs under the C library's allocator. On R17 the round (18 slew nets buffered, 64 cells resized, 210 hold buffers, 421 nets rerouted) stopped in the first marker pass of its first and second attempts at DRT-1231 on the scan-enable pins of `u_wfq_sched.u_elig_list.entry_payload[31][118]_reg` and `u_wfq_sched.g_park[0].g_start[0].q[3]_reg`, each retry clearing about 650 nets. With both registers cleared up front, its fourth attempt (8 threads, 7,758 s) routed 431 nets to no violation after seven passes, peaking at 44.7 GB with up to 15 GB in the guard swap; why a pin loses its access points only in a marker pass has not been traced R18 was judged without a round. The round's list of registers to clear up front names cells of R16's and R17's blocks and runs as it stands at e15cff6, which has not yet met R20's block |
