@@ -263,6 +263,13 @@ every run of the bench and never changed a serve, and it still survives.
 no longer fails ``skew_burst`` since 9cbdf14 and stops ``random`` only at
 the ``fits_room`` assertion, so its test is an expected failure.
 
+A search of ``park_ties`` settings for survivor 103 on 85cf50e found the
+real RTL failing the check of pairs of senders in 17 of 400 settings (38 of
+1,100), where 9cbdf14 failed 1 of the same 400: an equal finish time served
+ahead of one stamped first while 32 senders stay backlogged. Two of them
+stand as expected failures in ``tests/test_park_ties.py``. The cause has
+not been traced.
+
 7. Not run
 ==========
 
