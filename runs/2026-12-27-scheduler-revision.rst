@@ -240,8 +240,10 @@ placed database ``scripts/check_floorplan.tcl`` passes every rule but
 starting utilization, 55.6% of the frozen core against 53%, which it lists
 as a miss, and ``signoff run --early`` passes its four checks.
 
-``make route THREADS=12`` was started from the global-route database and
-had not finished when the work was landed, so R20 has no routed figure.
+``make route THREADS=12`` was started from the global-route database. Its
+first pass left 61,439 violations after about 33 minutes (R18: 57,135),
+and the run was stopped in its second pass when the work was landed, so R20
+has no routed figure.
 
 6. Mutants and coverage
 =======================
