@@ -125,14 +125,9 @@ Two conditions lower these rates, and each misses them.
   sender bits), each grant needs three accesses to that bank's slice memory.
   The push reads and writes back the row that it shares with another sender,
   and the pop reads the row of the popped sender. Grants are then released at
-  about one every 2.9 cycles (2.85 measured on the RTL of 55f19f1). With the
-  senders spread over both banks, the two memories share these accesses, and
-  one grant every two cycles is kept while neither bank takes more than about
-  two thirds of the grants. Of 400 random draws of 128 senders at reciprocal
-  weights from 16,384 to 65,535 with one-unit pulls, 399 gave at least 1,199
-  grants in 2,400 cycles on the RTL of 55f19f1 (389 on 85cf50e). The draw
-  that fell short gave 1,190 grants, 68 percent of them to senders of one
-  bank.
+  about one every 2.9 cycles. With the senders spread over both banks, the
+  two memories share these accesses, and one grant every two cycles is kept
+  while neither bank takes more than about two thirds of the grants.
 * While more senders are backlogged than the list holds and newly backlogged
   senders of one scheduler bank are pushed to the calendar, each activation
   takes a weight read and a push of that bank's slice memory, and grants and

@@ -1156,8 +1156,7 @@ The delay slice and the queue slice are full at the sustained rate. An AHB
 access to the delay slice waits at most 8 cycles and then takes the next slot
 from the completion path. With every backlogged sender in one scheduler bank
 and more senders than the list holds, that bank needs three accesses a grant,
-and the grant rate falls to nearly one in three cycles (2.85 cycles measured
-with 128 senders in scheduler bank 1, RTL of 55f19f1). This is a limit of the
+and the grant rate falls to nearly one in three cycles. This is a limit of the
 architecture and a miss against one grant every two cycles. Every grant then
 pushes its sender to the calendar and pops the next one from it. The push
 reads the sender's slice row and writes it back in the next cycle, because
