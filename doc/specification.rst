@@ -411,13 +411,19 @@ takes the link and the minimum from that write.
 
 The push queue offers its four front entries to the calendar engines. When
 the head's slice bank or calendar bank is taken, one of the three entries
-behind it may start first, provided that no entry ahead of it carries the
-same stamp, so that equal stamps reach their slot in the order in which they
-were pushed. Pushes of different stamps into one slot may pass each other,
-because the slot's head, minimum and occupancy do not depend on their order.
-The read pointer steps over that entry when the head starts, and only one
-entry is ahead of the head at a time. A push also starts beside the load of
-the following slot's head unless both need the same calendar bank.
+behind it may start first. Equal stamps must reach their slot in the order
+in which they were pushed, so an entry waits while an entry ahead of it
+other than the head carries its stamp. An entry with the head's stamp goes
+as a pair with the head: it becomes the slot head with the head as its link,
+and the head takes the link that the pair found. The head then writes its
+slice row without touching the calendar, and a pop of the head waits for
+that write. The slot reads as if the head had landed first, and the pushes
+of the other bank do not wait for the head's bank. Pushes of different
+stamps into one slot may pass each other, because the slot's head, minimum
+and occupancy do not depend on their order. The read pointer steps over
+that entry when the head starts, and only one entry is ahead of the head at
+a time. A push also starts beside the load of the following slot's head
+unless both need the same calendar bank.
 
 The slot search sees only the slots already written, not the pushes that
 wait in the push queue. When the current slot empties, the list can be

@@ -1906,6 +1906,11 @@ module gpac_wfq_sched
   logic                ph_follow;
   logic                ph_ahead;
   logic                pw_cached;
+  logic                push_pair;
+  logic                push_deferred;
+  logic                ph_pair;
+  logic                ph_deferred;
+  logic [SENDER_W-1:0] ph_pair_sender;
   logic                pw_early;
   logic                ph_cal_read;
   logic                ph_bypass;
@@ -2080,15 +2085,29 @@ module gpac_wfq_sched
                      & (sb_slot != cur_slot) & (occ_changed == '0);
   assign want_pop    = cur_valid & (places_ok | list_past_slot) & rf_free;
 
-  // One of the three entries after the head may go first, unless an entry
-  // ahead of it carries the same stamp. Equal stamps must reach their slot
-  // in push order, as the tie marks assume. Other pushes into one slot may
-  // pass each other, because the slot's head, minimum and occupancy do not
-  // depend on their order, and holding them back idles the other bank.
+  // One of the three entries after the head may go first. Equal stamps
+  // must reach their slot in push order, as the tie marks assume, so an
+  // entry with the stamp of an entry ahead of it other than the head
+  // waits. One with the head's stamp goes as a pair with the head: it
+  // becomes the slot head and links to the head, which takes the link
+  // that the pair found and later writes its own slice row without
+  // touching the calendar. The slot then reads as if the head had landed
+  // first, and the other bank's pushes do not wait for the head's bank.
+  // Other pushes into one slot may pass each other, because the slot's
+  // head, minimum and occupancy do not depend on their order.
   logic       push_open;
   logic       cal_zero_q;
   logic       push_ahead_free;
   logic       wb_open;
+  logic [3:1] window_tie;
+
+  // The head's link while a pair has landed and the head has not written
+  // its row; a pop of the head waits for that write
+  logic                pend_valid;
+  logic [SENDER_W-1:0] pend_sender;
+  logic                pend_link_valid;
+  logic [SENDER_W-1:0] pend_link;
+  logic                pend_unwritten;
 
   assign push_open       = cur_valid | cal_zero_q;
   assign push_ahead_free = (push_gone == '0);
@@ -2102,8 +2121,11 @@ module gpac_wfq_sched
         try_want[c] = try_want[c] & push_ahead_free;
       end
       for (int a = 0; a < c; a++) begin
-        try_want[c] = try_want[c] & (push_window[c].key != push_window[a].key);
+        try_want[c] = try_want[c] & ((push_window[c].key != push_window[a].key) | ((a == 0) & !pend_valid));
       end
+    end
+    for (int c = 1; c < 4; c++) begin
+      window_tie[c] = push_window[c].key == push_window[0].key;
     end
   end
 
@@ -2131,15 +2153,15 @@ module gpac_wfq_sched
   // A push launched in the cycle the current slot ended lands in a slot
   // order that has moved on: onto the new current slot it is cached, and
   // onto the old one or one before the new current slot it is early.
-  assign pw_cached = advance_q ? ph_follow : ph_cached;
-  assign pw_early  = ph_early | (advance_q & (ph_cached | ph_ahead));
+  assign pw_cached = !ph_deferred & (advance_q ? ph_follow : ph_cached);
+  assign pw_early  = !ph_deferred & (ph_early | (advance_q & (ph_cached | ph_ahead)));
 
   // The next push may read while the previous one writes, on the other
   // bank. Onto the slot just written it takes the link from that push.
   always_comb begin
     for (int c = 0; c < 4; c++) begin
       try_cached[c]    = try_slot[c] == cur_slot;
-      try_same_slot[c] = ph_busy & !pw_cached & !try_cached[c] & (try_slot[c] == ph_slot);
+      try_same_slot[c] = ph_busy & !ph_deferred & !pw_cached & !try_cached[c] & (try_slot[c] == ph_slot);
       try_cal_read[c]  = !try_cached[c] & window_occ[c] & !try_same_slot[c];
     end
   end
@@ -2160,7 +2182,8 @@ module gpac_wfq_sched
   assign load_go   = init_done_sched & want_load & !pp_busy & !ph_busy & !ld_busy & !wt_urgent;
   assign follow_go = init_done_sched & want_follow & !pp_busy & !ph_busy & !wt_urgent;
   assign pop_go    = init_done_sched & want_pop & !pp_busy & !ld_busy & !load_go & !wt_urgent
-                   & !(pw_now & (pw_cached | pw_early)) & !(wt_write_now & (wt_bank == pop_bank));
+                   & !(pw_now & (pw_cached | pw_early)) & !(wt_write_now & (wt_bank == pop_bank))
+                   & !(pend_unwritten & (cur_head == pend_sender));
   assign slip      = pw_now & pop_go & (pop_bank == pw_bank);
 
   // An activation whose weight read has waited a cycle, or that holds up
@@ -2262,7 +2285,7 @@ module gpac_wfq_sched
   // registers load whenever a push can start and not on push_go itself,
   // which comes late in the cycle. The link bypass reads the sender of
   // the push before, which loaded in the cycle before this push.
-  localparam int PH_W = 2 * SENDER_W + 24 + DESC_W + 9 + 7;
+  localparam int PH_W = 3 * SENDER_W + 24 + DESC_W + 9 + 9;
 
   logic [PH_W-1:0] ph_d;
   logic [PH_W-1:0] ph_q;
@@ -2275,10 +2298,17 @@ module gpac_wfq_sched
   assign push_follow = follow_valid_next & (push_slot == follow_slot_next);
   assign push_ahead  = follow_valid_next & ((push_slot - cur_slot) < (follow_slot_next - cur_slot));
 
+  // A pair carries the head's sender for its link. The head that goes
+  // while a pair is pending writes only its slice row.
+  assign push_pair     = |(push_first[3:1] & window_tie);
+  assign pend_unwritten = pend_valid | (ph_busy & ph_deferred);
+  assign push_deferred = push_first[0] & (pend_valid | (ph_busy & ph_pair));
+
   assign ph_d = {push_entry.sender, push_bank, push_entry.key, push_entry.desc, push_slot, push_cached, push_early,
-                 push_follow, push_ahead, push_cal_read, push_same_slot, ph_sender};
+                 push_follow, push_ahead, push_cal_read, push_same_slot, ph_sender, push_pair, push_deferred,
+                 push_window[0].sender};
   assign {ph_sender, pw_bank, ph_key, ph_desc, ph_slot, ph_cached, ph_early, ph_follow, ph_ahead, ph_cal_read,
-          ph_bypass, ph_bypass_sender} = ph_q;
+          ph_bypass, ph_bypass_sender, ph_pair, ph_deferred, ph_pair_sender} = ph_q;
 
   for (genvar g = 0; g < (PH_W + 31) / 32; g++) begin : g_ph
     localparam int LSB = 32 * g;
@@ -2308,7 +2338,7 @@ module gpac_wfq_sched
   // stays as it was.
   logic                pop_bypass;
 
-  assign pop_bypass = pw_now & pw_cached & want_pop & !pp_busy & !ld_busy & !wt_urgent;
+  assign pop_bypass = pw_now & pw_cached & !ph_pair & want_pop & !pp_busy & !ld_busy & !wt_urgent;
 
   // Pop result and the pushed sender's link
   logic                pop_now;
@@ -2325,7 +2355,10 @@ module gpac_wfq_sched
   assign pop_link       = pop_half[S_LINK +: SENDER_W];
 
   always_comb begin
-    if (pw_cached) begin
+    if (ph_deferred) begin
+      pw_link_valid = pend_link_valid;
+      pw_link       = pend_link;
+    end else if (pw_cached) begin
       if (pop_now) begin
         pw_link_valid = pop_link_valid;
         pw_link       = pop_link;
@@ -2346,11 +2379,24 @@ module gpac_wfq_sched
     for (int half = 0; half < 2; half++) begin
       if (ph_sender[1] == 1'(half)) begin
         pw_row[64*half + S_FINISH +: 24] = ph_key;
-        pw_row[64*half + S_LINK   +: 10] = pw_link;
+        pw_row[64*half + S_LINK   +: 10] = ph_pair ? ph_pair_sender : pw_link;
         pw_row[64*half + S_DESC   +: 10] = ph_desc;
-        pw_row[64*half + S_LINKED]       = pw_link_valid;
+        pw_row[64*half + S_LINKED]       = ph_pair | pw_link_valid;
         pw_row[64*half + S_LINKED + 1]   = 1'b0;
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pend_valid <= 1'b0;
+    end else begin
+      pend_valid <= (pend_valid | (pw_now & ph_pair)) & !(push_go & push_deferred);
+    end
+    if (pw_now & ph_pair) begin
+      pend_sender     <= ph_pair_sender;
+      pend_link_valid <= pw_link_valid;
+      pend_link       <= pw_link;
     end
   end
 
@@ -2396,7 +2442,7 @@ module gpac_wfq_sched
     follow_slot_next  = follow_slot;
     follow_head_next  = follow_busy ? cl_rdata[follow_slot[0]][31:22] : follow_head;
     follow_min_next   = follow_busy ? cl_rdata[follow_slot[0]][14:0] : follow_min;
-    if (pw_now & !pw_cached & !pw_early & follow_valid_next
+    if (pw_now & !ph_deferred & !pw_cached & !pw_early & follow_valid_next
         & ((ph_slot - cur_slot) <= (follow_slot - cur_slot))) begin
       follow_slot_next = ph_slot;
       follow_head_next = ph_sender;
@@ -2501,7 +2547,7 @@ module gpac_wfq_sched
   logic [SENDER_W-1:0] pw_cal_head;
   logic [14:0]         pw_cal_min;
 
-  assign pw_cal_write = pw_now & !pw_cached & (!pw_early | cur_valid);
+  assign pw_cal_write = pw_now & !ph_deferred & !pw_cached & (!pw_early | cur_valid);
   assign pw_cal_slot  = pw_early ? cur_slot : ph_slot;
   assign pw_cal_head  = pw_early ? cur_head : ph_sender;
   assign pw_cal_min   = pw_early ? {cur_min[23], cur_min[13:0]} : ph_slot_min;
@@ -3482,7 +3528,7 @@ module gpac_wfq_sched
     end
     push_apart_ok = push_ahead_free;
     for (int a = 0; a < 4; a++) begin
-      if ((2'(a) < push_pick) & (push_window[a].key == push_window[push_pick].key)) begin
+      if ((2'(a) < push_pick) & (push_window[a].key == push_window[push_pick].key) & !((a == 0) & !pend_valid)) begin
         push_apart_ok = 1'b0;
       end
     end
@@ -3561,6 +3607,15 @@ module gpac_wfq_sched
 
   push_apart : assert property (@(posedge clk) disable iff (!rst_n)
     (push_go & (push_pick != 2'd0)) |-> push_apart_ok);
+
+  // While a pair waits for the head's row, only the head goes, and no
+  // pop reads that row
+  pair_head : assert property (@(posedge clk) disable iff (!rst_n)
+    (push_go & (pend_valid | (ph_busy & ph_pair))) |-> (push_first[0] & !push_pair
+                                                        & (push_window[0].sender == (pend_valid ? pend_sender : ph_pair_sender))));
+
+  pair_pop : assert property (@(posedge clk) disable iff (!rst_n)
+    pop_go |-> !(pend_unwritten & (cur_head == pend_sender)));
 
   push_held : assert property (@(posedge clk) disable iff (!rst_n)
     ((push_count + 5'(push_gone[1]) + 5'(push_gone[2]) + 5'(push_gone[3])) <= 5'(PUSH_DEPTH - 2))

@@ -5424,6 +5424,89 @@ module gorse_pac_tb #(
   endtask
 
   // ====================================================================
+  // Test: shared_weight
+  // ====================================================================
+  // far_restamps with one weight for all 128 senders, 64 of each
+  // scheduler bank, and completions 40 to 200 cycles after their
+  // transfers. The weight is drawn from 16,384 to 65,535 unless +weight
+  // names it, so every restamp steps one to four calendar slots and
+  // senders stamped from one V keep sharing finish times. The rate bar is
+  // far_restamps' one: one grant every two cycles (Interface
+  // Specification, section 2.2).
+  task automatic test_shared_weight();
+    int senders[$];
+    int pool[2][$];
+    int pick;
+    int weight;
+    int in_bank[2];
+    int accepted;
+    int start;
+    int counted;
+    real interval;
+    seed_random(seed_given());
+    watchdog_cycles = cycle + 40000;
+    start_up();
+    write_register(ADDR_MAX_PULL, 32'd1);
+    completion_mode      = 2;
+    completion_delay_min = 40;
+    completion_delay_max = 200;
+    grant_ready_percent  = 0;
+    for (int s = 0; s < SENDERS; s++) begin
+      pool[^(10'(s))].push_back(s);
+    end
+    // 64 of each bank, offered in a random order of banks
+    senders.delete();
+    for (int i = 0; i < FAR_SENDERS; i++) begin
+      pick = random_range(0, pool[i % 2].size() - 1);
+      senders.push_back(pool[i % 2][pick]);
+      pool[i % 2].delete(pick);
+    end
+    for (int i = FAR_SENDERS - 1; i > 0; i--) begin
+      pick = random_range(0, i);
+      {senders[i], senders[pick]} = {senders[pick], senders[i]};
+    end
+    weight = random_range(FAR_WEIGHT_LOW, FAR_WEIGHT_HIGH);
+    void'($value$plusargs("weight=%d", weight));
+    in_bank = '{0, 0};
+    foreach (senders[i]) begin
+      in_bank[^(10'(senders[i]))]++;
+      write_register(ADDR_WEIGHT_BASE + 14'(senders[i] * 4), 32'(weight));
+    end
+    order_mark();
+
+    // Requests with the grants held
+    accepted = requests_accepted;
+    foreach (senders[i]) begin
+      void'(new_message(senders[i], FAR_LENGTH));
+    end
+    start = cycle;
+    while (requests_accepted < accepted + FAR_SENDERS && cycle - start < 4 * FAR_SENDERS + 400) begin
+      @(posedge clk);
+    end
+    if (requests_accepted < accepted + FAR_SENDERS) begin
+      fail($sformatf("shared_weight: %0d of %0d requests accepted with the grants held", requests_accepted - accepted,
+                     FAR_SENDERS));
+    end
+    wait_cycles(FAR_SETTLE);
+
+    // Window
+    grant_ready_percent = 100;
+    wait_cycles(FAR_SETTLE);
+    counted = grants_total;
+    wait_cycles(FAR_WINDOW);
+    counted  = grants_total - counted;
+    interval = counted == 0 ? 999.0 : real'(FAR_WINDOW) / real'(counted);
+    $display("shared_weight: %0d grants in %0d cycles, %0.3f cycles a grant, at least %0d; weight %0d, %0d senders, %0d in scheduler bank 0 and %0d in bank 1",
+             counted, FAR_WINDOW, interval, FAR_LEAST, weight, FAR_SENDERS, in_bank[0], in_bank[1]);
+    if (counted < FAR_LEAST) begin
+      fail($sformatf("shared_weight: %0d grants in %0d cycles, one every %0.3f cycles, at least %0d for one every 2.00",
+                     counted, FAR_WINDOW, interval, FAR_LEAST));
+    end
+    wait_idle(20000, "shared_weight");
+    order_report("shared_weight");
+  endtask
+
+  // ====================================================================
   // Test: one_pull_draws
   // ====================================================================
   // The traffic of one_pull without the stale completions, drawn afresh
@@ -5683,6 +5766,7 @@ module gorse_pac_tb #(
       "tie_drain":      test_tie_drain();
       "list_crossing":  test_list_crossing();
       "far_restamps":   test_far_restamps();
+      "shared_weight":  test_shared_weight();
       "one_pull_draws": test_one_pull_draws();
       "weight_race":    test_weight_race();
       "park_ties":      test_park_ties();
