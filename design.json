@@ -45,7 +45,7 @@
       "+test=core_reset,handover",
       "+test=ahb_reset",
       "+test=registers",
-      "+test=fairness,bank_rate",
+      "+test=fairness,bank_rate,slot_gap",
       "+test=rate",
       "+test=random,skew_burst +seed=1",
       "+test=senders1024,starve",

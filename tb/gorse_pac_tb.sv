@@ -5738,6 +5738,107 @@ module gorse_pac_tb #(
   endtask
 
   // ====================================================================
+  // Test: slot_gap
+  // ====================================================================
+  // Forty heavy senders of scheduler bank 1 at reciprocal weight 65,535
+  // pull 32 units at a time, so each restamp lands 128 slots past its
+  // finish time and the next occupied slot lies more than 64 slots past
+  // V's. Then 64 light senders of bank 0 at weights of 12,000 to 20,000
+  // queue two one-pull messages of 1,024 bytes each and are stamped about
+  // 12 to 20 slots past V, into that gap. Their pushes queue behind the
+  // bank's weight reads, so a light slot can end while pushes for it still
+  // wait, and those pushes are early against the heavy slot that becomes
+  // current. An early push must not start beside the pop of the heavy
+  // head on the other bank. The light weights differ so that the pushes
+  // behind the queue head carry stamps of their own and may pass it.
+  //
+  // The fault shows only in a window of a few cycles. This setting, found
+  // by a search over counts, pull sizes, weights and delays, hit it in 36
+  // of 40 draws on efbd8ca, so a change of the scheduler's timing can
+  // lose it. The test runs GAP_DRAWS draws from +seed on, each after a
+  // core reset, or only the one that +draw names.
+  localparam int GAP_DRAWS        = 6;
+  localparam int GAP_HEAVY        = 40;
+  localparam int GAP_LIGHT        = 64;
+  localparam int GAP_MAX_PULL     = 32;
+  localparam int GAP_PULLS        = 16;
+  localparam int GAP_WEIGHT       = 65535;
+  localparam int GAP_LIGHT_LOW    = 12000;
+  localparam int GAP_LIGHT_HIGH   = 20000;
+  localparam int GAP_LENGTH       = 1024;
+  localparam int GAP_MESSAGES     = 2;
+  localparam int GAP_SETTLE       = 200;
+
+  task automatic slot_gap_draw(input int seed);
+    int pool[$];
+    int heavy[$];
+    int light[$];
+    int pick;
+    watchdog_cycles = cycle + 40000;
+    seed_random(seed);
+    start_up();
+    write_register(ADDR_MAX_PULL, 32'(GAP_MAX_PULL));
+    completion_mode      = 1;
+    completion_delay_min = 64;
+    grant_ready_percent  = 100;
+
+    // Heavy senders from bank 1, light ones from bank 0
+    for (int bank = 1; bank >= 0; bank--) begin
+      pool.delete();
+      for (int s = 0; s < SENDERS; s++) begin
+        if (^(10'(s)) == 1'(bank)) begin
+          pool.push_back(s);
+        end
+      end
+      for (int i = 0; i < (bank == 1 ? GAP_HEAVY : GAP_LIGHT); i++) begin
+        pick = random_range(0, pool.size() - 1);
+        if (bank == 1) begin
+          heavy.push_back(pool[pick]);
+        end else begin
+          light.push_back(pool[pick]);
+        end
+        pool.delete(pick);
+      end
+    end
+    foreach (heavy[i]) begin
+      write_register(ADDR_WEIGHT_BASE + 14'(heavy[i] * 4), 32'(GAP_WEIGHT));
+    end
+    foreach (light[i]) begin
+      write_register(ADDR_WEIGHT_BASE + 14'(light[i] * 4), 32'(random_range(GAP_LIGHT_LOW, GAP_LIGHT_HIGH)));
+    end
+    order_mark();
+
+    // Heavy messages, then the light ones
+    foreach (heavy[i]) begin
+      void'(new_message(heavy[i], 64 * GAP_MAX_PULL * GAP_PULLS));
+    end
+    while (request_queue.size() > 0 || request_busy) begin
+      @(posedge clk);
+    end
+    wait_cycles(GAP_SETTLE);
+    foreach (light[i]) begin
+      repeat (GAP_MESSAGES) begin
+        void'(new_message(light[i], GAP_LENGTH));
+      end
+    end
+    wait_idle(40000, $sformatf("slot_gap seed %0d", seed));
+    order_report($sformatf("slot_gap seed %0d", seed));
+  endtask
+
+  task automatic test_slot_gap();
+    int seed;
+    int only;
+    seed = seed_given();
+    only = -1;
+    void'($value$plusargs("draw=%d", only));
+    for (int draw = 0; draw < GAP_DRAWS; draw++) begin
+      if (only < 0 || only == draw) begin
+        slot_gap_draw(seed + draw);
+      end
+    end
+  endtask
+
+  // ====================================================================
   // Start
   // ====================================================================
   task automatic run_test(input string name);
@@ -5770,6 +5871,7 @@ module gorse_pac_tb #(
       "one_pull_draws": test_one_pull_draws();
       "weight_race":    test_weight_race();
       "park_ties":      test_park_ties();
+      "slot_gap":       test_slot_gap();
       default:          fail($sformatf("unknown test '%s'", name));
     endcase
   endtask
