@@ -44,14 +44,15 @@ in the floorplan check's list. The layout picture is R20's final block
 
 ## RTL freeze and outline
 
-The present RTL is that of 55f19f1. Each change has a reason from a report,
-a review or a failing test. The first row is that of 55f19f1, the next that
-of ae5a940, the next that of 85cf50e, the next that of 9cbdf14, the next
-three those of 10680fa, the next two those of 8710f6d, the next five those
-of 056b57a, the others those of d35f0a3 and c999365:
+The present RTL is that of efbd8ca. Each change has a reason from a report,
+a review or a failing test. The first row is that of efbd8ca, the next that
+of 55f19f1, the next that of ae5a940, the next that of 85cf50e, the next that
+of 9cbdf14, the next three those of 10680fa, the next two those of 8710f6d,
+the next five those of 056b57a, the others those of d35f0a3 and c999365:
 
 | Change | Reason |
 |---|---|
+| A push with the head's stamp passes the head as a pair: it becomes the slot head with the head as its link, the head later writes only its slice row with the link that the pair found, and a pop of the head waits for that write | with 128 senders of both banks at one weight whose restamps land past the current slot, most front entries of the push queue carried the head's stamp and could not pass it, so one bank's pushes waited behind the other bank's head, the push queue reached its limit and serves stopped (bench `shared_weight`: 396 of seeds 1 to 400 below 1,199 grants in 2,400 cycles on 55f19f1, 1,121 to 1,198; none on efbd8ca) |
 | A push may start ahead of the push queue's head into the head's slot, unless an entry ahead of it carries the same stamp | with 128 senders of both banks whose restamps land past the current slot, the front entries shared a slot, so one bank's pushes waited behind the other's while their own bank was idle, the push queue reached its limit and serves stopped (bench `far_restamps`: 11 of seeds 1 to 400 below 1,199 grants in 2,400 cycles on 85cf50e, now 1) |
 | The fit test counts every backlogged sender once, the served sender's restamp only in a serve cycle | with exactly 32 senders backlogged the test held only in the cycle after a serve, parks went to the calendar, and equal finish times were served out of stamp order (bench `park_ties`: 18 of 400 and 58 of 200 searched settings on 85cf50e, now none) |
 | The calendar's push window and its flags load from the push queue's registers only, and each queue entry keeps the occupancy bit of its slot by compares against the cycle's set and clear | the window of 9cbdf14 looked occupancy up by the slot of push data written in the same cycle, after the serve decision, and its placement gave -159.5 ps, TNS -325.7 ns (R19), where 10680fa placed at -8.3 ps (R18); 85cf50e places at -31.1 ps, TNS -6.2 ns (R20) |
