@@ -1,0 +1,71 @@
+.. ----------------------------------------------------------------------
+.. 2026-12-28-paired-push.rst    Run R22: paired pushes at equal stamps
+.. ----------------------------------------------------------------------
+
+======================================================================
+Paired pushes at equal stamps (R22)
+======================================================================
+
+With 128 senders of both scheduler banks at one weight, the grant rate fell
+below one grant every two cycles while restamps landed beyond the current
+calendar slot. efbd8ca lets an entry of the push queue with the head's
+stamp pass the head as a pair. R22 lays out the RTL of efbd8ca from a
+clean checkout of that commit.
+
+1. Equal stamps in the push queue
+=================================
+
+Senders at one weight that were stamped from one V keep sharing finish
+times, so most front entries of the push queue carry the head's stamp. An
+entry could start ahead of the head only when no entry ahead of it had its
+stamp, which keeps equal stamps in push order for the tie marks. While the
+head waited for its slice bank, the other bank's pushes waited behind it
+and that bank idled. The queue then reached its limit, and the serve test
+(``push_count_next <= PUSH_DEPTH - 6``) refused serves.
+
+The bench test ``shared_weight`` draws 64 senders of each bank in a random
+order, writes one weight from 16,384 to 65,535 to all of them, answers
+every grant 40 to 200 cycles after its transfer, queues one request of 40
+one-unit pulls per sender with the grants held, and counts grants over
+2,400 cycles. Ordering the senders by bank in turns hides the miss, since
+the push queue's banks then alternate.
+
+An entry with the head's stamp now goes as a pair. It becomes the slot
+head and writes the head's sender as its link, and the link that it found
+is kept for the head. The head then writes its slice row with that link
+and without a calendar access, and a pop of the head waits for the write.
+The slot holds the two as a landing in push order would have left them.
+Only one pair is pending at a time, and while it is pending only the head
+goes (assertion ``pair_head``; ``pair_pop`` checks that no pop reads the
+pending row).
+
+An arbitration in which a pop yields its bank to the push head while the
+queue holds six or more entries was tried on the bench first. It reached
+the bar in 15 of 16 seeds, but took seed 327 of ``far_restamps`` from
+1,190 to 1,152 grants, and was left out.
+
+2. Bench figures
+================
+
+Each figure comes from the bench built as ``tests/test_order_skew.py``
+builds it.
+
+====================================  ===============  ===============
+Run                                   55f19f1          efbd8ca
+====================================  ===============  ===============
+``shared_weight``, seeds 1 to 400     396 short        0 short
+                                      (1,121 to 1,198)  (1,199 to 1,200)
+``shared_weight``, weight 35,344      1,152            1,200
+``shared_weight``, LIST_DEPTH 64,     4 short          0 short
+seeds 1 to 4
+``far_restamps``, seeds 1 to 400      1 short (327)    1 short (327:
+                                                       1,190 grants)
+====================================  ===============  ===============
+
+``tests/test_shared_weight.py`` runs seeds 1 to 16, weight 35,344 and
+seeds 1 to 4 with a 64-entry list, and all 21 cases fail on 55f19f1. On
+efbd8ca ``make test`` gives 157 passed and 6 expected failures. Beside it,
+700 further runs of the bench on efbd8ca (``far_restamps`` seeds 1 to 400,
+60 seeds of ``tie_drain``, 200 settings of ``park_ties`` and 40 seeds of
+``one_pull_draws``) all pass apart from seed 327 of ``far_restamps``, and no
+assertion fired.

@@ -11,36 +11,35 @@ SRAM macros.
 
 ![Layout](runs/gorse_pac_layout.png)
 
-**Status: not signed off.** The present RTL, 55f19f1, mends six faults of
-the previous freeze 8710f6d: a pull granted twice when a park met a refill
-at an equal finish time, the grant pause while the calendar drained into an
-uncrowded list, serves lost to a full retire table with one-pull messages
-(all three in 10680fa), the grant rate while restamps land past the
-current calendar slot (9cbdf14, rebuilt in 85cf50e so that it places),
+**Status: not signed off.** The present RTL, efbd8ca, mends seven faults
+of the previous freeze 8710f6d: a pull granted twice when a park met a
+refill at an equal finish time, the grant pause while the calendar drained
+into an uncrowded list, serves lost to a full retire table with one-pull
+messages (all three in 10680fa), the grant rate while restamps land past
+the current calendar slot (9cbdf14, rebuilt in 85cf50e so that it places),
 equal finish times served out of stamp order at exactly 32 senders
-(ae5a940), and pushes of one bank held behind the other's slot (55f19f1).
-R21 lays it out to global routing (-15.4 ps, TNS -171.2 ps, no overflow)
-and to detailed routing with no violation. On its routed wires, before any
-ECO round, the flow's own timing gives setup -46.0 ps (TNS -6.0 ns) from
-`places_ok` into the calendar's occupancy bits and hold -0.3 ps. It has no
-ECO round or sign-off. R20
-laid out 85cf50e, the revision before the last two mends, to a final block
-after one ECO round, and the sign-off command found it SIGNOFF FAIL with 22
-checks passed (`runs/2026-12-27-scheduler-revision.rst`): setup -19.5 ps
-on 29 endpoints, through hold buffers of the round, clock slew 103.6 ps on
-2 pins behind a leaf buffer that the round placed 113 um from them (the
-flow now groups such pins, 9069578), and the hold row of `signoff/pending`
-that nothing failed under. DRC, LVS, structure, equivalence, electrical and
-IR passed. The bench misses two rate targets: one grant in 2.85 cycles
-while the calendar's senders all fall in one scheduler bank and their
-restamps land beyond the current slot, and one request in 5.7 cycles while
-one bank's new senders are pushed to the calendar. With such restamps from
-both banks, one of 400 random draws falls 9 grants short of one grant every
-two cycles. The RTL fills 55.6% of the frozen outline against a starting
-utilization of 53%. The coverage and mutants checks cannot judge the RTL
-while the `calendar` run fails. Every miss stands in `signoff/pending` or
-in the floorplan check's list. The layout picture is R20's final block
-(`make picture`).
+(ae5a940), pushes of one bank held behind the other's slot (55f19f1), and
+pushes of one bank held behind the other bank's head at equal finish times
+(efbd8ca). R22 lays it out from a clean checkout: placement -30.2 ps,
+global route -9.3 ps (TNS -71.3 ps, hold +4.6 ps, no overflow), detailed
+routing with no violation after nine passes, and setup -65.1 ps on the
+routed wires before the ECO round (`runs/2026-12-28-paired-push.rst`). Its
+ECO round, views and sign-off are not finished. R20 laid out 85cf50e to a
+final block, which the sign-off command found SIGNOFF FAIL with 22 checks
+passed (`runs/2026-12-27-scheduler-revision.rst`): setup -19.5 ps on 29
+endpoints, through hold buffers of the round, and clock slew 103.6 ps on 2
+pins behind a leaf buffer that the round placed 113 um from them (the flow
+now groups such pins, 9069578). DRC, LVS, structure, equivalence,
+electrical and IR passed. The bench misses two rate targets: one grant in
+2.85 cycles while the calendar's senders all fall in one scheduler bank and
+their restamps land beyond the current slot, and one request in 5.7 cycles
+while one bank's new senders are pushed to the calendar. With such
+restamps from both banks at reciprocal weights, one of 400 random draws
+falls 9 grants short of one grant every two cycles. The RTL fills 55.7% of
+the frozen outline against a starting utilization of 53%. The coverage and
+mutants checks cannot judge the RTL while the `calendar` run fails. Every
+miss stands in `signoff/pending` or in the floorplan check's list. The
+layout picture is R20's final block (`make picture`).
 
 ## RTL freeze and outline
 
@@ -115,14 +114,15 @@ present RTL has not been routed to a final block.
 | Grant interval, 128 senders beyond the list, one bank | at most 2.0 cycles | 2.00 cycles with restamps in the current slot (`bank_rate`); **missed**, 2.85 cycles with restamps beyond it on 85cf50e (2.80 on 9cbdf14, 2.98 on 8710f6d), where each grant needs three accesses to the bank's single-port slice memory | `bank_rate`, `calendar` |
 | Grant interval, 256 senders through the calendar | at most 2.0 cycles | 2.00 cycles | `calendar` |
 | Grants while the backlog crosses the list's size | at least 2,996 in 6,000 cycles | 3,000, with about 430 crossings (three seeds) | `list_crossing` |
-| Grant interval, 128 senders beyond the list, both banks, restamps beyond the current slot | at most 2.0 cycles | 2.00 cycles, at least 1,199 grants in 2,400 cycles in 399 of seeds 1 to 400 (389 on 85cf50e, about 2.4 cycles a grant on 8710f6d); **missed** in seed 327 (1,190 grants), whose draw gives 68% of the grants to one scheduler bank, an expected failure | `far_restamps` |
+| Grant interval, 128 senders beyond the list, both banks, restamps beyond the current slot | at most 2.0 cycles | 2.00 cycles, at least 1,199 grants in 2,400 cycles in 399 of seeds 1 to 400 on efbd8ca as on 55f19f1 (389 on 85cf50e, about 2.4 cycles a grant on 8710f6d); **missed** in seed 327 (1,190 grants), whose draw gives 68% of the grants to one scheduler bank, an expected failure | `far_restamps` |
+| Grant interval, 128 senders of both banks at one weight, restamps beyond the current slot | at most 2.0 cycles | 2.00 cycles, at least 1,199 grants in 2,400 cycles in every one of seeds 1 to 400 and with LIST_DEPTH 64 (seeds 1 to 4) on efbd8ca; on 55f19f1 396 of the 400 seeds fell short, with 1,121 to 1,198 grants | `shared_weight` |
 | Request and grant interval, one-pull messages | at most 2.0 cycles | 3,000 requests and 2,997 grants in 6,000 cycles (`one_pull`); at least 2,998 requests and 2,997 grants in each of 24 draws (`one_pull_draws`) | `one_pull`, `one_pull_draws` |
 | Request interval, one bank's new senders pushed to the calendar | at most 2.0 cycles | **missed**, 5.7 cycles (192 activations in 1,103 cycles), each activation taking a weight read and a push of one single-port slice memory | `calendar`, push bursts |
 | Completion-to-grant loop | at most 19 cycles | 17 cycles | `loop` |
 | Feedthrough latency | exactly 2 cycles | 2 cycles | `feedthrough`, `workload` |
 | Weighted fair order | exact up to 32 senders, one slot width beyond | every grant of the sign-off command's runs is within it, also on the check of pairs of senders served in exact order (`random,skew_burst` 0 of 9,148, `weight_race` 0 of 1,656); `park_ties` passes 600 searched settings (18 of 400 and 58 of 200 failed on 85cf50e, three of them plain tests now), and `tie_drain` grants every pull once with no order miss in 144 rounds of three seeds and with LIST_DEPTH 64; **missed** in one listed case, equal finish times stamped while more than 32 senders were backlogged can be served out of stamp order (Block Specification, section 3.3.1), which no test shows | all runs |
-| Mutants caught | 85% of 30, 70% of 20 in control | not judged on 55f19f1, 85cf50e, 9cbdf14, 10680fa or 8710f6d, since `calendar,wrap,push_order,grant_bursts` fails; in a copy of 7e27695 (RTL 9cbdf14) outside the project with that run replaced by `wrap,push_order,grant_bursts` (the command's run, 945 s on three jobs), 26 of 30 (86.7%) and 18 of 20 (90.0%) by the top-level bench alone, which binds at a release; survivors 11 (a clock gate's test pin stuck at 1), 19 (proved invisible by `make formal`), 24 (a free's argument, which nothing reads), 103 and 108 (park tie order, see Mutant survivors); on 8710f6d in the same kind of copy 27 of 30 and 19 of 20 | `make function`, copy |
-| Coverage | 90% of lines and branches | not judged on 55f19f1, 85cf50e, 9cbdf14, 10680fa or 8710f6d, for the same reason; 99.3% of lines and 98.3% of branches in the same copy of 7e27695; 99.5% and 98.3% in such a copy of 8710f6d | `make function`, copy |
+| Mutants caught | 85% of 30, 70% of 20 in control | not judged on efbd8ca or the revisions before it back to 8710f6d, since `calendar,wrap,push_order,grant_bursts` fails; in a copy of 5ac8152 (RTL efbd8ca) outside the project with that run replaced by `wrap,push_order,grant_bursts` (the command's run, 1,216 s on three jobs), 26 of 30 (86.7%) and 18 of 20 (90.0%) by the top-level bench alone, which binds at a release; survivors 11 (a clock gate's test pin stuck at 1), 19 (proved invisible by `make formal`), 25 (a free's argument, which nothing reads), 103 and 109 (park tie order, see Mutant survivors); mutant 24 of that draw survived the copy of efbd8ca and is caught by `slot_gap` | `make function`, copy |
+| Coverage | 90% of lines and branches | not judged on efbd8ca or the revisions before it back to 8710f6d, for the same reason; 99.0% of lines and 98.0% of branches in the same copy of 5ac8152; 99.3% and 98.3% in such a copy of 7e27695 | `make function`, copy |
 | Setup slack, placed, func at SS | about -60 ps before the tree | -7.4 ps, TNS -0.26 ns | R4 |
 | Setup slack, after the clock tree | | -7.4 ps, TNS -0.07 ns | R4 |
 | Setup slack, global route | about -25 ps | -15.4 ps, TNS -171.2 ps on the present freeze 55f19f1 (R21); +0.5 ps, TNS 0 on 85cf50e (R20); -2.0 ps, TNS -4.2 ps on 10680fa (R18); +0.7 ps, TNS 0 on 8710f6d (R17); +0.5 ps, TNS 0 on 056b57a (R15); -4.2 ps, TNS -4.7 ps on c999365 (R4c) | R21, R20, R18 |
@@ -249,9 +249,9 @@ present RTL replaces it.
 | Clock slew | 32.1 ps at TT on R16's final block, none of 18,693 register pins over 60 ps (R8: 65.2 ps on 5 pins of one leaf) |
 | Workload power with the gates | 111.4 mW on R16 and 110.8 mW on R8 (sign-off command's power check at TT from a bench activity run without cell delays, SRAM power only as Liberty states it) against R3's 126.1 mW before the gates; the runs differ in more than the gates, so the saving is not the gates' alone |
 | Request rate while the calendar's push queue is full | one request in 5.7 cycles in each of the two push bursts of the `calendar` run on 8710f6d (192 activations in 1,103 cycles each; 1,105 and 1,104 on 056b57a), against one in two; 595 and 826 cycles on d35f0a3. All the burst's senders fall in scheduler bank 0, whose single-port slice memory takes a weight read and a calendar push (three cycles) for each activation and a push and a pop for each restamp, so serves and activations alternate in a six-cycle pattern; the faster heavy phase before the burst (426fcbc) leaves the light senders' stamps on the list's last key, so every restamp passes the calendar. The bench fails it in `calendar,wrap,push_order,grant_bursts` |
-| Grant rate beyond the list | missed in one case (Interface Specification, section 2.2): 2.85 cycles a grant in the `calendar` run's one-bank phase on 85cf50e (2.80 on 9cbdf14, 2.98 on 8710f6d, 2.99 on 056b57a), where each grant needs a push read, a push write-back and a pop read of one single-port slice memory, which `calendar,wrap,push_order,grant_bursts` fails. With 128 senders of both banks whose restamps land one to four slots past their finish times, the refill mend of 9cbdf14 (from dedfd23) gives 1,200 grants in 2,400 cycles for seeds 1 to 3 (`far_restamps`; 989, 994 and 987 on 8710f6d), where the following slot's head now hands over in the pop's own cycle and a pop no longer waits for a push write. Of 400 draws (seeds 1 to 400) on 85cf50e 389 reached the bar of 1,199 and 11 gave 1,184 to 1,198, each lost serve waiting for a full push queue while one bank's pushes held the other bank's behind the head's slot. Since 55f19f1 a push may pass the head into its slot unless an entry ahead of it has the same stamp, and 399 draws reach the bar; seed 327 gives 1,190, with 68% of its grants in one bank, whose slice memory is busy in 2,252 of 2,400 cycles, and it is kept as an expected failure; the test's six other seeds, three of which were short on 85cf50e, pass. The pause while the calendar drains into an uncrowded list is gone in 10680fa (`list_crossing`) |
+| Grant rate beyond the list | missed in one case (Interface Specification, section 2.2): 2.85 cycles a grant in the `calendar` run's one-bank phase on 85cf50e (2.80 on 9cbdf14, 2.98 on 8710f6d, 2.99 on 056b57a), where each grant needs a push read, a push write-back and a pop read of one single-port slice memory, which `calendar,wrap,push_order,grant_bursts` fails. With 128 senders of both banks whose restamps land one to four slots past their finish times, the refill mend of 9cbdf14 (from dedfd23) gives 1,200 grants in 2,400 cycles for seeds 1 to 3 (`far_restamps`; 989, 994 and 987 on 8710f6d), where the following slot's head now hands over in the pop's own cycle and a pop no longer waits for a push write. Of 400 draws (seeds 1 to 400) on 85cf50e 389 reached the bar of 1,199 and 11 gave 1,184 to 1,198, each lost serve waiting for a full push queue while one bank's pushes held the other bank's behind the head's slot. Since 55f19f1 a push may pass the head into its slot unless an entry ahead of it has the same stamp, and 399 draws reach the bar; seed 327 gives 1,190, with 68% of its grants in one bank, whose slice memory is busy in 2,252 of 2,400 cycles, and it is kept as an expected failure; the test's six other seeds, three of which were short on 85cf50e, pass. With the 128 senders at one weight, most front entries of the push queue carried the head's stamp, which no push could pass, and 396 of 400 draws of `shared_weight` fell short on 55f19f1 (1,121 to 1,198 grants); since efbd8ca such an entry passes the head as a pair and all 400 reach the bar. The pause while the calendar drains into an uncrowded list is gone in 10680fa (`list_crossing`) |
 | Order test on the unfixed scheduler | `tests/test_order_skew.py` needs `skew_burst` to fail the RTL with the list refill of d35f0a3 taken out. Since the request queue spreads a burst's descriptors over the four banks, that RTL gave 6 of 3,072 grants out of order at reciprocal weight 49,152 (486 before) and passed at 65,535. Since a refill ties with list entries by the calendar bit (10680fa), it passes at 49,152 too, and both are kept as expected failures until a burst provokes the fault again |
-| Mutant survivors | On d35f0a3, `make function` (mutants 1,043 s on three jobs) catches 29 of 30 and 20 of 20 in control. Fault 1 (`push_count[2]` stuck at 0 in the push-queue limit of `ir_take`) is caught by the push bench, `tb/gorse_pac_push_tb.sv`, which the sign-off command runs beside the top-level bench, so at a release, which counts the top-level bench alone, it still survives (28 of 30). In each of the push bench's five bursts, light senders evict entries into the calendar's push queue while their weight reads and WEIGHT writes take the bank ahead of its pushes. With the fault, two evictions are taken at 14 entries, the queue's head is overwritten and a pull is granted a second time. The bursts were found by a random search on c999365, about one configuration in 300 to 1,000 lines up the stall, so a later RTL change can lose them. Fault 6 (`!init_busy` stuck at 1 in the completion launch) is proved invisible at the completion ingest's ports by `make formal` (`cpl_launch_init`), an induction of depth 2 with yices in 47 s. While the initialization pass runs, `cpl_ready` is low and no completion is held, so the term never decides a launch. On d35f0a3 the command set fault 6 aside by its own rule and drew another. Survivor 19 stays, proved invisible by `make formal`. Each check fails on its bad input in `tests/cases/`. Of the draw on 710df70, survivor 0 (the free-place insert rule inverted) failed `random,skew_burst` on the order check, where a holder's restamp four slots ahead takes a free place in the list (`tests/cases/order_room_inverted.patch`, which `tests/test_order_skew.py` applies). On 9cbdf14 `skew_burst` passes it at each of the test's three weights, and the run stops on it only at the `fits_room` assertion in `random`, so the test is an expected failure. Survivor 105 (park place 0 does not record its order against place 1, `tests/cases/order_park_first.patch`) passes every run and `tie` with LIST_DEPTH 64. The park order only decides between two complete parks, and a complete park is taken to the list at the next serve cycle unless the push queue holds more than 10 entries, which needs more senders backlogged than the list holds. There the copy changed a serve only on equal finish times or by at most 2,144 units, within the one slot width that the Interface Specification allows (section 3.3). The fault does change the grant order at the ports, so no proof of invisibility can be made In the copy of 7e27695 the draw left 24, 103 and 108 besides 11 and 19. 24 inverts a bit of the argument of a free written behind a retire read, which nothing reads, so no port can show it (`tests/cases/queue_free_tag.patch`). 103 holds a park's calendar bit set (`tests/cases/order_park_late.patch`): `park_ties` failed it on 7e27695 in two settings found by a search of about 880 runs (8 of 9,206 and 2 of 15,725 grants out of order), but on 85cf50e the copy passes both, and on 55f19f1 it passes all 600 settings of two searches, since parks now go to the calendar only while more than 32 senders are backlogged; `tests/test_park_ties.py` keeps that test as an expected failure. 108 keeps the park order from being registered (`tests/cases/order_park_unordered.patch`): two complete parks met 18 times in all runs of the bench and never changed a serve, so it survives as 105 did |
+| Mutant survivors | On d35f0a3, `make function` (mutants 1,043 s on three jobs) catches 29 of 30 and 20 of 20 in control. Fault 1 (`push_count[2]` stuck at 0 in the push-queue limit of `ir_take`) is caught by the push bench, `tb/gorse_pac_push_tb.sv`, which the sign-off command runs beside the top-level bench, so at a release, which counts the top-level bench alone, it still survives (28 of 30). In each of the push bench's five bursts, light senders evict entries into the calendar's push queue while their weight reads and WEIGHT writes take the bank ahead of its pushes. With the fault, two evictions are taken at 14 entries, the queue's head is overwritten and a pull is granted a second time. The bursts were found by a random search on c999365, about one configuration in 300 to 1,000 lines up the stall, so a later RTL change can lose them. Fault 6 (`!init_busy` stuck at 1 in the completion launch) is proved invisible at the completion ingest's ports by `make formal` (`cpl_launch_init`), an induction of depth 2 with yices in 47 s. While the initialization pass runs, `cpl_ready` is low and no completion is held, so the term never decides a launch. On d35f0a3 the command set fault 6 aside by its own rule and drew another. Survivor 19 stays, proved invisible by `make formal`. Each check fails on its bad input in `tests/cases/`. Of the draw on 710df70, survivor 0 (the free-place insert rule inverted) failed `random,skew_burst` on the order check, where a holder's restamp four slots ahead takes a free place in the list (`tests/cases/order_room_inverted.patch`, which `tests/test_order_skew.py` applies). On 9cbdf14 `skew_burst` passes it at each of the test's three weights, and the run stops on it only at the `fits_room` assertion in `random`, so the test is an expected failure. Survivor 105 (park place 0 does not record its order against place 1, `tests/cases/order_park_first.patch`) passes every run and `tie` with LIST_DEPTH 64. The park order only decides between two complete parks, and a complete park is taken to the list at the next serve cycle unless the push queue holds more than 10 entries, which needs more senders backlogged than the list holds. There the copy changed a serve only on equal finish times or by at most 2,144 units, within the one slot width that the Interface Specification allows (section 3.3). The fault does change the grant order at the ports, so no proof of invisibility can be made. In the copy of 7e27695 the draw left 24, 103 and 108 besides 11 and 19, and in the copy of efbd8ca it left 24, 25, 103 and 109. Mutant 24 of the efbd8ca draw holds bit 7 of the following slot's distance at 0 in a push candidate's early flag, which matters only when the following slot lies more than 64 slots past V's slot; `slot_gap` (in `fairness,bank_rate,slot_gap`) drives such a gap and fails the fault on a pull granted twice in each of its six draws (`tests/cases/order_gap_early.patch`, `tests/test_slot_gap.py`), in a window of a few cycles, so a change to the scheduler's timing can lose it. Survivor 24 of the 7e27695 draw, now 25, inverts a bit of the argument of a free written behind a retire read, which nothing reads, so no port can show it (`tests/cases/queue_free_tag.patch`). 103 holds a park's calendar bit set (`tests/cases/order_park_late.patch`): `park_ties` failed it on 7e27695 in two settings found by a search of about 880 runs (8 of 9,206 and 2 of 15,725 grants out of order), but on 85cf50e the copy passes both, and on 55f19f1 it passes all 600 settings of two searches, since parks now go to the calendar only while more than 32 senders are backlogged; `tests/test_park_ties.py` keeps that test as an expected failure. 108, now 109, keeps the park order from being registered (`tests/cases/order_park_unordered.patch`): two complete parks met 18 times in all runs of the bench and never changed a serve, so it survives as 105 did |
 | Second skewed burst | a burst found by a random search on c999365 (16 bank-1 senders at weight 65,535, 64 bank-0 senders at 2,000, `MAX_PULL` 1, WEIGHT writes to sender 0) failed the order check there. Its stimulus was not kept, and an approximation of it (4,096-byte messages, four WEIGHT writes to sender 0 during the traffic) passes on d35f0a3 and also on the RTL with the d35f0a3 fix taken out, so it does not reproduce the old failure and settles nothing |
 | Views read back | made from R20's final block (`make views`, six sessions, one corner each) and read back by `scripts/check_views.py`, which passed: the LEF and the GDS agree on 393.12 x 157.14 um and 812 pins, the timing models give the block's own port arcs at SS, TT and FF to 0.0 ps, every one of 19,517 clock pins is reached by a clock in both modes, and the stand-alone SDC gives func setup -19.5 ps and hold +65.3 ps at SS. 32 budgeted AHB inputs reach no register of their clock in either view, which the read-back notes. The views carry the final block's misses: setup and clock slew |
 
@@ -259,7 +259,7 @@ present RTL replaces it.
 
 | Item | Evidence |
 |---|---|
-| Bench | the order check runs on every grant of every run. Since the sign-off command takes at most 12 runs, some entries run further tests after a core reset: `calendar,wrap,push_order,grant_bursts`, `core_reset,handover`, `fairness,bank_rate`, `random,skew_burst`, `senders1024,starve` and `timeout,one_pull`; `tests/test_list_depth64.py` runs `tie`, `starve` and `bank_rate` on a bench built with LIST_DEPTH 64. On 55f19f1 11 of the 12 runs pass and `calendar,wrap,push_order,grant_bursts` fails on its one-bank phase (2.85 cycles a grant, 2.98 on 8710f6d) and its push bursts (one request in 5.7 cycles), both listed misses; `push_order` and `grant_bursts` pass in it. On the RTL of 908dfe5 `starve`, `handover`, `tie`, `bank_rate` and `one_pull` fail, each on the figure or order miss its bug gave (`runs/2026-12-26-revision.rst`, section 1) |
+| Bench | the order check runs on every grant of every run. Since the sign-off command takes at most 12 runs, some entries run further tests after a core reset: `calendar,wrap,push_order,grant_bursts`, `core_reset,handover`, `fairness,bank_rate,slot_gap`, `random,skew_burst`, `senders1024,starve` and `timeout,one_pull`; `tests/test_list_depth64.py` runs `tie`, `starve` and `bank_rate` on a bench built with LIST_DEPTH 64, and `tests/test_shared_weight.py` runs `shared_weight` on both list depths. On efbd8ca, as on 55f19f1, 11 of the 12 runs pass and `calendar,wrap,push_order,grant_bursts` fails on its one-bank phase (2.85 cycles a grant, 2.98 on 8710f6d) and its push bursts (one request in 5.7 cycles), both listed misses; `push_order` and `grant_bursts` pass in it. On the RTL of 908dfe5 `starve`, `handover`, `tie`, `bank_rate` and `one_pull` fail, each on the figure or order miss its bug gave (`runs/2026-12-26-revision.rst`, section 1) |
 | Order of equal finish times at LIST_DEPTH senders | mended in ae5a940. `park_ties` keeps exactly 32 senders backlogged at equal weights after one to six more have left. On 85cf50e 18 of 400 searched settings failed the check of pairs of senders (58 of a second search of 200), each a sender served ahead of one with an equal finish time stamped first: the fit test held one place for a restamp in every cycle, so with exactly 32 senders it failed between serves and parks went to the calendar (`runs/2026-12-27-fit-and-window.rst`, section 1). Now it counts every sender once and all 600 settings pass; `tests/test_park_ties.py` runs three of the failing settings as plain tests |
 | Completion wait | the Interface Specification states the idle delays (2 cycles to the lookup, 13 to the rate update) and that the wait has no bound while other completions, write-backs or sweep reads are queued (sections 4.3 and 4.4). No bound is needed, because a rate cut is limited to one a round trip counted from the cut's own update. The figures of the bench runs and of a stress run are in `runs/2026-12-26-revision.rst`, section 7 |
 | Order in a push burst of chained senders | mended in 8710f6d (Interface Specification, section 3.3). `push_order` (64 senders at weight 16,384, then 192 light senders with four chained one-pull messages each) gave 1,040 of 2,816 grants out of order on 056b57a, with a lead of up to 84,992 units against one slot width: the scheduler's former took the lowest-numbered landed refill entry rather than the oldest. The refills in flight now form a ring in pop order, and the run checks 2,816 grants with a largest lead of 0 units. `tests/test_push_order.py` fails on 056b57a (order error at cycle 9,118) and passes on 8710f6d |
