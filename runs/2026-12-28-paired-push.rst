@@ -69,3 +69,37 @@ efbd8ca ``make test`` gives 157 passed and 6 expected failures. Beside it,
 60 seeds of ``tie_drain``, 200 settings of ``park_ties`` and 40 seeds of
 ``one_pull_draws``) all pass apart from seed 327 of ``far_restamps``, and no
 assertion fired.
+
+3. R22 to detailed routing
+==========================
+
+R22 was made from a clean checkout of efbd8ca with ``make grt THREADS=8``
+and ``make route THREADS=12``.
+
+======================  ==========  =========  ===========  =========  ==========  =========
+Stage                   Cells       Setup      TNS          Hold       Util.       Time
+======================  ==========  =========  ===========  =========  ==========  =========
+synthesis               137,080                                                    116 s
+floorplan               137,062     +53.3      0            -28.4      55.7%       10 s
+global placement        140,621     -245.4     -527.6 ns    +12.3      59.0%       1,129 s
+placement               140,716     -30.2      -3.7 ns      +12.3      59.1%       496 s
+clock tree              152,967     -49.6      -3.9 ns      +3.8       61.7%       678 s
+global route            153,622     -9.3       -71.3 ps     +4.6       61.8%       777 s
+detailed route          153,622     -65.1      -20.4 ns                61.8%       5,661 s
+======================  ==========  =========  ===========  =========  ==========  =========
+
+Slacks are the flow's own, in ps, at SS for setup and FF for hold; the
+routed figure is the ECO round's first timing on the extracted wires
+(``u_wfq_sched.u_elig_list.entry_payload[25][20]_reg``). The placement's
+worst paths run from ``pk_idx`` into the list insert's payload registers
+(-30.2 ps), where R21 placed at -93.5 ps with the fit test's sum worst.
+The clock tree stage inserted 7,765 hold buffers. Global routing ended
+without overflow (1,652,236 um). Detailed routing ended with no violation
+after nine passes (60,743 after the first), 1,377,302 um and 1,876,508
+vias, 44.9 GB peak.
+
+Before this run, a synthesis with the Yosys default ABC script for a
+delay target (``abc -D``) in place of the area script was taken to global
+placement beside it: ABC reported 1,202.5 ps against 14,225.8 ps, and the
+netlist was smaller, but global placement gave -559.0 ps and TNS
+-1,430.0 ns against -245.4 ps and -527.6 ns, so the area script stays.
