@@ -155,6 +155,15 @@ R21    fit-and-window, global       55f19f1     152,528   -15.4      61.7%      
 R21    fit-and-window, routing      55f19f1     152,528   -46.0      61.7%       12 threads: 0 violations after 6 passes,
                                                                                  4,264 s, peak 44.5 GB; flow's own timing,
                                                                                  TNS -6.0 ns, hold -0.3 ps; no ECO round
+R22    paired-push, placement       efbd8ca     140,716   -30.2      59.1%       clean checkout of efbd8ca, 8 threads;
+                                                                                 TNS -3.7 ns, worst ``pk_idx`` into the
+                                                                                 list insert
+R22    paired-push, clock tree      efbd8ca     152,967   -49.6      61.7%       7,765 hold buffers, hold +3.8 ps
+R22    paired-push, global route    efbd8ca     153,622   -9.3       61.8%       no overflow, TNS -71.3 ps, hold +4.6 ps,
+                                                                                 1,652,236 um
+R22    paired-push, routing         efbd8ca     153,622   -65.1      61.8%       12 threads: 0 violations after 9 passes,
+                                                                                 5,661 s, peak 44.9 GB; the ECO round's
+                                                                                 first timing
 =====  ===========================  ==========  ========  =========  ==========  ==========================================
 
 The records are named ``<date>-<record>.rst``. R2's sign-off figures are
