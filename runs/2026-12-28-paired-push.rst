@@ -85,15 +85,13 @@ global placement        140,621     -245.4     -527.6 ns    +12.3      59.0%    
 placement               140,716     -30.2      -3.7 ns      +12.3      59.1%       496 s
 clock tree              152,967     -49.6      -3.9 ns      +3.8       61.7%       678 s
 global route            153,622     -9.3       -71.3 ps     +4.6       61.8%       777 s
-detailed route          153,622     -65.1      not read                61.8%       5,661 s
+detailed route          153,622     -31.0      -2.95 ns     -1.3       61.8%       5,661 s
 ======================  ==========  =========  ===========  =========  ==========  =========
 
-Slacks are the flow's own, in ps, at SS for setup and FF for hold; the
-routed figure is the worst slack in the first line of the ECO round's
-setup repair on the extracted wires of the routed block
-(``u_wfq_sched.u_elig_list.entry_payload[25][20]_reg``), whose log gives
-no total below its 20 ps margin. The placement's
-worst paths run from ``pk_idx`` into the list insert's payload registers
+Slacks are the flow's own, in ps, at SS for setup and FF for hold. The
+routed figures are those of the final block written from the routed one
+without repairs (``make eco ECO_ROUNDS=0``), on its extracted wires. The
+placement's worst paths run from ``pk_idx`` into the list insert's payload registers
 (-30.2 ps), where R21 placed at -93.5 ps with the fit test's sum worst.
 The clock tree stage inserted 7,765 hold buffers. Global routing ended
 without overflow (1,652,236 um). Detailed routing ended with no violation

@@ -161,9 +161,9 @@ R22    paired-push, placement       efbd8ca     140,716   -30.2      59.1%      
 R22    paired-push, clock tree      efbd8ca     152,967   -49.6      61.7%       7,765 hold buffers, hold +3.8 ps
 R22    paired-push, global route    efbd8ca     153,622   -9.3       61.8%       no overflow, TNS -71.3 ps, hold +4.6 ps,
                                                                                  1,652,236 um
-R22    paired-push, routing         efbd8ca     153,622   -65.1      61.8%       12 threads: 0 violations after 9 passes,
-                                                                                 5,661 s, peak 44.9 GB; the ECO round's
-                                                                                 first timing
+R22    paired-push, routing         efbd8ca     153,622   -31.0      61.8%       12 threads: 0 violations after 9 passes,
+                                                                                 5,661 s, peak 44.9 GB; flow's own timing,
+                                                                                 TNS -2.95 ns, hold -1.3 ps
 =====  ===========================  ==========  ========  =========  ==========  ==========================================
 
 The records are named ``<date>-<record>.rst``. R2's sign-off figures are

@@ -22,8 +22,8 @@ equal finish times served out of stamp order at exactly 32 senders
 pushes of one bank held behind the other bank's head at equal finish times
 (efbd8ca). R22 lays it out from a clean checkout: placement -30.2 ps,
 global route -9.3 ps (TNS -71.3 ps, hold +4.6 ps, no overflow), detailed
-routing with no violation after nine passes, and setup -65.1 ps on the
-routed wires before the ECO round (`runs/2026-12-28-paired-push.rst`). Its
+routing with no violation after nine passes, and setup -31.0 ps (TNS
+-2.95 ns) and hold -1.3 ps on the routed wires before any ECO round (`runs/2026-12-28-paired-push.rst`). Its
 ECO round, views and sign-off are not finished. R20 laid out 85cf50e to a
 final block, which the sign-off command found SIGNOFF FAIL with 22 checks
 passed (`runs/2026-12-27-scheduler-revision.rst`): setup -19.5 ps on 29
