@@ -103,3 +103,33 @@ delay target (``abc -D``) in place of the area script was taken to global
 placement beside it: ABC reported 1,202.5 ps against 14,225.8 ps, and the
 netlist was smaller, but global placement gave -559.0 ps and TNS
 -1,430.0 ns against -245.4 ps and -527.6 ns, so the area script stays.
+
+4. ECO round
+============
+
+``make eco THREADS=12`` ran one round on the routed block, with the setup
+margin of 20 ps and the grouping of slow clock-leaf pins of this revision's
+flow. It moved one clock leaf for the port clocks, split the 15 pins of the
+weight-start gate's two leaves onto three buffers, buffered 2 slew nets,
+resized 1,178 cells for setup (1,092 of them to a faster Vt, 86 up), swapped
+pins on 46, cloned 2 and inserted 162 hold buffers. The setup repair ended
+at +14.2 ps on 42 endpoints below its margin. Its first line gave -65.1 ps
+where the routed block gives -31.0 ps, and the repairs ran under the
+warning that no parasitics were estimated (EST-0027), so they were not
+decided on the routed wires. This has not been traced.
+
+Rerouting the 3,128 nets that the edits touched stopped twice at a scan
+enable pin without an access point (DRT-1231, ``u_wfq_sched.occ[49]_reg/SE``
+and ``u_wfq_sched.g_ph[2].q[75]_reg/SE``). The third attempt rerouted all
+3,526 nets and ended after 65 passes with 3,699 violations, the same
+number since its fifth pass: 1,617 shorts, 832 metal spacing, 824
+end-of-line keep-out, 248 cut spacing and 178 others. 637 of the markers
+name VDD or VSS, many of them beside clock nets near the west edge
+(``u_feedthrough.g_slice[2].u_west_gate.gclk``, the completion ingest's
+clock nets). On its wires the flow's timing gave setup -57.4 ps (TNS
+-8.7 ns) and hold -3.3 ps. The round took 8,050 s with a peak of 46.2 GB
+in 32 GB of swap.
+
+That final block is not signed off. The sign-off command was run on the
+routed block written without repairs (``make eco ECO_ROUNDS=0``), which
+has no routing violation.
