@@ -133,3 +133,55 @@ in 32 GB of swap.
 That final block is not signed off. The sign-off command was run on the
 routed block written without repairs (``make eco ECO_ROUNDS=0``), which
 has no routing violation.
+
+5. Sign-off of the routed block
+===============================
+
+``signoff run signoff/gorse_pac.toml -j 12 --record`` (signoff 1.6d, 2,700 s)
+judged the block written without repairs, from a checkout of 57259d8 whose
+bench runs include ``slot_gap``. SIGNOFF FAIL, with 21 checks passed
+(lock, size, structure, design, equiv, crossings, lvs, drc, placement,
+parasitics, corners, rtl, grid, power, exceptions, sdc, constrained,
+macros, ir, routing and goals).
+
+============  ======  ===============================================================
+Check         Result  Cause
+============  ======  ===============================================================
+slack         FAIL    setup -31.0 ps at SS in func on 303 of 41,102 endpoints
+                      (2,954 ps in all), ``u_pacer.pull_read[0]_reg`` into
+                      ``u_pacer.term_tokens[12]_reg``; hold -1.3 ps at FF on 4
+                      endpoints in both modes (2.7 ps in all),
+                      ``u_delay_filter.g_hist_word[1].slice_near[7]_reg`` into
+                      ``u_delay_filter.s3_slice[39]_reg``
+electrical    FAIL    slew over 320 ps at SS on 6 pins in both modes, worst
+                      353.9 ps at ``_206724_/A2``
+clocks        OPEN    clock slew 75.8 ps at TT on 2 of 19,533 pins of the
+                      weight-start gate's leaf (``u_wfq_sched.wt_bank_reg``)
+bench         OPEN    ``calendar,wrap,push_order,grant_bursts`` on its listed
+                      rate bars (2.846 cycles a grant, push bursts of 1,103 and
+                      1,104 cycles); the other eleven runs pass
+gatesim       OPEN    the same run on the synthesized and final netlists
+coverage,     OPEN    not judged while that run fails
+mutants
+============  ======  ===============================================================
+
+Passed figures: port clock skew 46.2 ps at SS, static IR drop 1.57%,
+workload power 115.2 mW at TT, 0 DRC violations, LVS clean. The hold and
+slew misses had no pending row at the run and failed; they are listed
+since, and the setup and clock-slew rows now give this run's figures. The
+command has not been run again with the new rows.
+
+The views of this block were written by ``make views`` (one corner a
+session) and ``scripts/check_views.py`` passed on them. The own scripts
+on it: cells (SLVT 4.0% of 153,622 cells), floorplan, scan shift (17
+chains, 19,526 scan flops, longest 1,215) and xcheck pass; ``bus_plan.py``
+fails 7 of 58 items, all layer items (415 of ``ft_mid``'s nets partly below
+M4, up to 148.8 um). ``check_floorplan.tcl`` and ``signoff run --early``
+(5 passed) pass on the globally placed database.
+
+6. Not run
+==========
+
+No ECO round reached a block without routing violations, so setup, hold
+and the slew misses were not repaired. The cause of the round's stuck
+shorts and of its repair timing on wire-load estimates has not been traced.

@@ -164,6 +164,12 @@ R22    paired-push, global route    efbd8ca     153,622   -9.3       61.8%      
 R22    paired-push, routing         efbd8ca     153,622   -31.0      61.8%       12 threads: 0 violations after 9 passes,
                                                                                  5,661 s, peak 44.9 GB; flow's own timing,
                                                                                  TNS -2.95 ns, hold -1.3 ps
+R22    paired-push, ECO round       efbd8ca     153,952   -57.4      61.9%       1,178 cells resized, 162 hold buffers;
+                                                                                 two DRT-1231 retries, 3,699 violations
+                                                                                 left after 65 passes, 8,050 s; not used
+R22    paired-push, sign-off        efbd8ca     153,622   -31.0      61.8%       routed block without repairs: SIGNOFF
+                                                                                 FAIL, 21 checks pass; hold -1.3 ps, 6
+                                                                                 slew pins, clock slew 75.8 ps on 2 pins
 =====  ===========================  ==========  ========  =========  ==========  ==========================================
 
 The records are named ``<date>-<record>.rst``. R2's sign-off figures are

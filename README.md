@@ -21,16 +21,17 @@ equal finish times served out of stamp order at exactly 32 senders
 (ae5a940), pushes of one bank held behind the other's slot (55f19f1), and
 pushes of one bank held behind the other bank's head at equal finish times
 (efbd8ca). R22 lays it out from a clean checkout: placement -30.2 ps,
-global route -9.3 ps (TNS -71.3 ps, hold +4.6 ps, no overflow), detailed
-routing with no violation after nine passes, and setup -31.0 ps (TNS
--2.95 ns) and hold -1.3 ps on the routed wires before any ECO round (`runs/2026-12-28-paired-push.rst`). Its
-ECO round, views and sign-off are not finished. R20 laid out 85cf50e to a
-final block, which the sign-off command found SIGNOFF FAIL with 22 checks
-passed (`runs/2026-12-27-scheduler-revision.rst`): setup -19.5 ps on 29
-endpoints, through hold buffers of the round, and clock slew 103.6 ps on 2
-pins behind a leaf buffer that the round placed 113 um from them (the flow
-now groups such pins, 9069578). DRC, LVS, structure, equivalence,
-electrical and IR passed. The bench misses two rate targets: one grant in
+global route -9.3 ps (TNS -71.3 ps, hold +4.6 ps, no overflow), and
+detailed routing with no violation after nine passes
+(`runs/2026-12-28-paired-push.rst`). Its ECO round ended with 3,699 routing
+violations, so the sign-off command judged the routed block without
+repairs: SIGNOFF FAIL with 21 checks passed. Setup misses by 31.0 ps on 303
+endpoints (`u_pacer.pull_read[0]_reg` into `term_tokens[12]_reg`), hold by
+1.3 ps on 4 endpoints at FF, the slew limit on 6 pins (353.9 ps) and the
+clock-slew limit on 2 pins (75.8 ps). DRC, LVS, structure, equivalence, IR
+(1.57%) and power (115.2 mW) passed. R20 laid out 85cf50e to a final block
+after one ECO round, also SIGNOFF FAIL (setup -19.5 ps, clock slew
+103.6 ps on 2 pins, `runs/2026-12-27-scheduler-revision.rst`). The bench misses two rate targets: one grant in
 2.85 cycles while the calendar's senders all fall in one scheduler bank and
 their restamps land beyond the current slot, and one request in 5.7 cycles
 while one bank's new senders are pushed to the calendar. With such
@@ -39,7 +40,7 @@ falls 9 grants short of one grant every two cycles. The RTL fills 55.7% of
 the frozen outline against a starting utilization of 53%. The coverage and
 mutants checks cannot judge the RTL while the `calendar` run fails. Every
 miss stands in `signoff/pending` or in the floorplan check's list. The
-layout picture is R20's final block (`make picture`).
+layout picture is R22's routed block (`make picture`).
 
 ## RTL freeze and outline
 
@@ -84,7 +85,7 @@ floorplan settings (`die_size`).
 | Die | 393.12 x 157.14 um, 61,775 um2, aspect 2.502 |
 | Core (2.16 um margin) | 388.80 x 152.82 um |
 | Utilization at the floorplan | 53.0% (R4) |
-| Cells at synthesis | 121,468 (R4), the planned size; the requirements estimate 50,000 |
+| Cells at synthesis | about 50,000 | 137,080 on the present freeze (R22); 135,640 on 55f19f1 (R21); 138,701 on 85cf50e (R20); 121,468 on c999365 (R4) | R22, R21, R4 |
 
 The specification gives the cell budget by unit (section 3.9). The
 eligibility list's 32 entries of 161 bits, the inverter behind most
@@ -93,18 +94,18 @@ and the gates keep the block far above the estimate.
 
 ## Targets and results
 
-The targets are the specification's. Bench figures come from `make
-bench` on the RTL of 55f19f1 with the bench of f8e8b1d, and from the
-pytest files of the tests that the sign-off command's twelve runs do not
-hold (`tie_drain`, `list_crossing`, `far_restamps`, `one_pull_draws`,
-`weight_race`, `park_ties`). Placement figures are R4's, on the freeze
-c999365, at SS with 5% OCV and 35 ps setup uncertainty, from the flow's own
-timing; global-route figures are the flow's own timing with global-route
-parasitics. Routed and sign-off figures are the sign-off command's on R20,
-the final block of 85cf50e after one ECO round (`signoff run -j 8
---record`, signoff 1.6d), in both modes at every corner; rows marked R16 are
-from the final block of 056b57a, where R20's figure was not read. The
-present RTL has not been routed to a final block.
+The targets are the specification's. Bench figures come from the sign-off
+command's bench runs in R22's sign-off (RTL efbd8ca, bench of 57259d8),
+and from the pytest files of the tests that its twelve runs do not hold
+(`tie_drain`, `list_crossing`, `far_restamps`, `shared_weight`,
+`one_pull_draws`, `weight_race`, `park_ties`). Placement figures are R4's,
+on the freeze c999365, at SS with 5% OCV and 35 ps setup uncertainty, from
+the flow's own timing; global-route figures are the flow's own timing with
+global-route parasitics. Routed and sign-off figures are the sign-off
+command's on R22, the routed block of efbd8ca written without an ECO round
+(`signoff run -j 12 --record`, signoff 1.6d), in both modes at every
+corner; rows marked R16 are from the final block of 056b57a, where R22's
+figure was not read.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
@@ -125,22 +126,22 @@ present RTL has not been routed to a final block.
 | Coverage | 90% of lines and branches | not judged on efbd8ca or the revisions before it back to 8710f6d, for the same reason; 99.0% of lines and 98.0% of branches in the same copy of 5ac8152; 99.3% and 98.3% in such a copy of 7e27695 | `make function`, copy |
 | Setup slack, placed, func at SS | about -60 ps before the tree | -7.4 ps, TNS -0.26 ns | R4 |
 | Setup slack, after the clock tree | | -7.4 ps, TNS -0.07 ns | R4 |
-| Setup slack, global route | about -25 ps | -15.4 ps, TNS -171.2 ps on the present freeze 55f19f1 (R21); +0.5 ps, TNS 0 on 85cf50e (R20); -2.0 ps, TNS -4.2 ps on 10680fa (R18); +0.7 ps, TNS 0 on 8710f6d (R17); +0.5 ps, TNS 0 on 056b57a (R15); -4.2 ps, TNS -4.7 ps on c999365 (R4c) | R21, R20, R18 |
-| Hold slack, global route | at least 0 | +2.3 ps at FF on the present freeze (R21); -3.1 ps on 85cf50e (R20), left to the ECO round; +5.1 ps on 10680fa (R18); +6.3 ps on 8710f6d (R17); +8.6 ps on 056b57a (R15) | R21, R20, R18 |
-| Global routing overflow | none | none on the present freeze (R21, 1,606,590 um); none on 85cf50e after 3 extra passes (R20, 1,609,548 um); none on 10680fa after 3 (R18) and on 8710f6d after 9 (R17); on d35f0a3 74 units (R10), none once M6 and M7 kept 90% of their capacity (R11b) | R20, R18, R17 |
-| Setup slack, routed, func at SS | at least 0 | **missed** on R20's final block of 85cf50e after its ECO round, -19.5 ps on 29 of 41,034 endpoints (300.4 ps in all), `u_wfq_sched.wt_write_q_reg` into calendar bank 0's macro address through the round's hold buffers; R18's routed block of 10680fa gave -37.0 ps before any round | R20 |
-| Hold slack, routed | at least 0 | +2.5 ps at FF (R20, after the round's 186 hold buffers); R18 -7.4 ps before any round | R20 |
-| Slew | 320 ps | none over in either mode at any corner on R20 and R18, with a tie cell beside each load and a 20% slew margin at global route (R17: 92 pins) | R20 |
-| Clock slew at the registers | 60 ps | **missed** on R20, 103.6 ps at TT on 2 of 19,499 pins behind the ECO round's clock-slew buffer, placed 113 um from them (grouped by place since 9069578); the check passed on R18 and R17 | R20 |
-| Static IR drop | at most 3% per rail | 1.53% (R20); 1.06% (VDD) and 1.58% (VSS) on R16 | R20, R16 |
-| Port clock skew | 60.25 ps at SS | 39.9 ps (R20); none of 677 port registers over on R16 (R8: 74.3 ps) | R20, R16 |
+| Setup slack, global route | about -25 ps | -9.3 ps, TNS -71.3 ps on the present freeze efbd8ca (R22); -15.4 ps, TNS -171.2 ps on 55f19f1 (R21); +0.5 ps, TNS 0 on 85cf50e (R20); -2.0 ps, TNS -4.2 ps on 10680fa (R18); +0.7 ps on 8710f6d (R17) | R22, R21, R20 |
+| Hold slack, global route | at least 0 | +4.6 ps at FF on the present freeze (R22); +2.3 ps on 55f19f1 (R21); -3.1 ps on 85cf50e (R20), left to the ECO round; +5.1 ps on 10680fa (R18) | R22, R21, R20 |
+| Global routing overflow | none | none on the present freeze (R22, 1,652,236 um); none on 55f19f1 (R21) and on 85cf50e after 3 extra passes (R20); on d35f0a3 74 units (R10), none once M6 and M7 kept 90% of their capacity (R11b) | R22, R21, R20 |
+| Setup slack, routed, func at SS | at least 0 | **missed** on R22's routed block of efbd8ca without an ECO round, -31.0 ps on 303 of 41,102 endpoints (2,954 ps in all), `u_pacer.pull_read[0]_reg` into `u_pacer.term_tokens[12]_reg`; R22's ECO round ended with 3,699 routing violations and -57.4 ps by the flow's timing; R20's final block of 85cf50e gave -19.5 ps after its round | R22 |
+| Hold slack, routed | at least 0 | **missed** on R22 without a round, -1.3 ps at FF on 4 of 41,021 endpoints in both modes; +2.5 ps at FF on R20 after its round's 186 hold buffers | R22, R20 |
+| Slew | 320 ps | **missed** on R22 without a round, 6 pins over at SS in both modes, worst 353.9 ps; none over on R20 after its round | R22, R20 |
+| Clock slew at the registers | 60 ps | **missed** on R22 without a round, 75.8 ps at TT on 2 of 19,533 pins of the weight-start gate's leaf, which the round's grouping (9069578) splits; 103.6 ps on 2 pins of R20 after its round | R22, R20 |
+| Static IR drop | at most 3% per rail | 1.57% (R22); 1.53% (R20) | R22, R20 |
+| Port clock skew | 60.25 ps at SS | 46.2 ps (R22); 39.9 ps (R20) | R22, R20 |
 | Output setup, routed | at least 0 | +111.2 ps on `gnt_valid` | R16 |
 | Recovery, routed | at least 0 | +756.0 ps at SS on `hresetn` into the bridge's clk synchronizer with its own bound (8a942f0); -496.9 ps before, where the path began at the 1,250 ps input delay against a 1,205 ps bound | R16 |
-| DRC, LVS, routing rules | clean | pass, with structure and equivalence (R20 and R18, since the final netlist names every port's net after its port, e15cff6) | R20 |
-| Workload power | | 114.5 mW at TT on `workload` (R18: 113.2 mW) | R20 |
+| DRC, LVS, routing rules | clean | pass, with structure and equivalence (R22 and R20) | R22 |
+| Workload power | | 115.2 mW at TT on `workload` (R22; R20: 114.5 mW) | R22 |
 | Registers behind clock gates | | 10,001 of 18,506 (54.0%) | R4 synthesis |
 | Cells at synthesis | about 50,000 | 135,640 on the present freeze (R21); 138,701 on 85cf50e (R20); 121,468 on c999365 (R4) | R21, R20, R4 |
-| Starting utilization | 53% | **missed**, 55.6% of the frozen core on the present freeze (R21, as on 85cf50e in R20; 54.1% on 10680fa): the outline was fixed from c999365's area at 53% (R4), and 53% would need a die of about 64,700 um2, over the 64,120 um2 limit; `scripts/check_floorplan.tcl` lists the rule as a miss | R20 |
+| Starting utilization | 53% | **missed**, 55.7% of the frozen core on the present freeze (R22; 55.6% on 55f19f1 and 85cf50e): the outline was fixed from c999365's area at 53% (R4), and 53% would need a die of about 64,700 um2, over the 64,120 um2 limit; `scripts/check_floorplan.tcl` lists the rule as a miss | R22 |
 | Die | at most 64,120 um2, aspect 2.49 to 2.51 | 61,775 um2, 2.502 | R4 |
 | SLVT share | at most 32% of cells | 0.5% after the clock tree | R4 |
 
@@ -193,16 +194,15 @@ floorplan check, and `signoff run --early` on the globally placed database.
 | `make formal` | the equivalence proofs of faults that no port can see (`tests/formal/prove.py`); 11 to 14 minutes, so `make ci` leaves it out |
 | `make picture` | the layout picture in `runs/` |
 
-CI passed on b7e31a4 in 95 minutes (5,729 s). On ecbc36b, whose RTL is
-55f19f1, its parts were run in clean clones with an empty home, beside R20's
-sign-off and R21's routing: pytest 136 passed and 6 expected failures
-(2,139 s), `gen_vectors.py --check`, `make xcheck` and `make check-gates`
-(399 gates) passed, and `make function` gave SIGNOFF PARTIAL with bench,
-coverage and mutants open on the listed run (503 s on three jobs). The
-floorplan check and `signoff run --early` passed on R21's globally placed
-database, placed on six threads where CI uses eight. The later commits
-change the ECO round, the pending list and the documents, and `make
-function` gave the same result on the last of them. The aim of 20 minutes
+CI passed on 33128d6 in 70 minutes (4,183 s). On ad154a8, whose RTL is
+efbd8ca, its parts were run in a clean clone with an empty home beside
+R22's ECO round: pytest 165 passed and 6 expected failures (4,262 s on
+three threads), `gen_vectors.py --check`, `make xcheck` and `make
+check-gates` (399 gates) passed, and `make function` gave SIGNOFF PARTIAL
+with bench, coverage and mutants open on the listed run. The floorplan
+check and `signoff run --early` passed on R22's globally placed database,
+placed on eight threads as in CI. The later commits change the documents,
+the run records and the pending list. The aim of 20 minutes
 is missed because global placement of the synthesized cells takes about
 half of CI's time, and the model and check tests, whose bench builds for
 the skewed burst, the 64-entry list, the push order, the grant bursts, the
@@ -240,12 +240,12 @@ present RTL replaces it.
 
 | Item | State |
 |---|---|
-| Routed runs | The present RTL, 55f19f1, is laid out to global routing (R21: -15.4 ps, TNS -171.2 ps, hold +2.3 ps at FF, no overflow, `runs/2026-12-27-fit-and-window.rst`), from a placement at -93.5 ps (TNS -245.5 ns) whose worst endpoints are the new fit-test sum and paths that the change did not touch, after a synthesis whose ideal-wire slack fell everywhere, and is routed with no violation after six passes (4,264 s on 12 threads, 1,340,066 um, peak 44.5 GB), where the flow's own timing before any ECO round gives setup -46.0 ps (TNS -6.0 ns, `places_ok` into the calendar's occupancy bits) and hold -0.3 ps; it has no ECO round or sign-off. R20 laid out 85cf50e to a final block: routed with no violation after seven passes (5,739 s on 12 threads, peak 44.6 GB), one ECO round (3,975 s), views read back, and the sign-off command's SIGNOFF FAIL with 22 checks passed, on setup (-19.5 ps, 29 endpoints), clock slew (103.6 ps on 2 pins) and the stale hold row (`runs/2026-12-27-scheduler-revision.rst`). R18 laid out 10680fa (SIGNOFF FAIL before any round), R17 8710f6d (SIGNOFF FAIL) and R16 056b57a (SIGNOFF OPEN) |
+| Routed runs | The present RTL, efbd8ca, is laid out by R22 from a clean checkout (`runs/2026-12-28-paired-push.rst`): placement -30.2 ps (TNS -3.7 ns, `pk_idx` into the list insert), clock tree -49.6 ps, global route -9.3 ps (TNS -71.3 ps, hold +4.6 ps at FF, no overflow), detailed routing with no violation after nine passes (5,661 s on 12 threads, 1,377,302 um, peak 44.9 GB), where the flow's own timing on the block written without repairs gives setup -31.0 ps (TNS -2.95 ns) and hold -1.3 ps. Its ECO round ended with 3,699 routing violations (see ECO round), so the sign-off command judged the routed block without repairs. R21 laid out 55f19f1 to detailed routing (-46.0 ps before any round), R20 85cf50e to a final block after one round (SIGNOFF FAIL with 22 checks passed, setup -19.5 ps, clock slew 103.6 ps on 2 pins, `runs/2026-12-27-scheduler-revision.rst`), R18 10680fa (SIGNOFF FAIL before any round), R17 8710f6d (SIGNOFF FAIL) and R16 056b57a (SIGNOFF OPEN) |
 | Starting utilization | 55.6% of the frozen core at the floorplan on 85cf50e (R20) against 53%. The outline was fixed from c999365's area, the mends since then added cells, and 53% would need a die of about 64,700 um2, over the 64,120 um2 limit, so the outline is kept and the floorplan check lists the rule as a miss (`flow/gorse_pac/floorplan_misses.txt`) |
-| Bus plan | `bus_plan.py` fails 9 of 58 items on R16's final block (R8: 14), all layer items: long-segment nets run partly below M4, most of them in `ft_mid` (470 nets, up to 152.7 um on a waypoint net), and a few in `gnt_out`, `cpl_in`, `cpl_centre`, `rate_east_out`, `wb_cross2`, `wb_arrive`, `ft_in` and `ft_out`. Nothing in the flow holds these nets to their layers, and global routing with more capacity withheld on M2 and M3 overflowed (R9). The two items that were not understood came from the plan: synthesis names the west valid register after the east gate enable that it drives (`u_feedthrough.g_slice[0].u_east_gate.enable_reg`), and the plan used its RTL name, which the script ignored silently; it now fails a station name that matches no register. With the valid as a start of `ft_mid`, a single broken east data bit shows as an unused start and a floating repeater rather than as an end not reached, and two swapped data bits are not caught. The own scripts' other checks pass on R16's final block: cells (SLVT 2.3% of 138,145), floorplan, scan shift (17 chains, 18,686 scan flops, longest 1,163) and the four-state reset check |
-| ECO round | completed on R16 in its fourth attempt (12 threads, C library allocator, 4,149 s): 11 buffers on 8 slew nets, 187 cells resized for setup (180 to a faster Vt), 214 hold buffers, 761 nets rerouted to no violation after six passes. The first attempt stopped at a register's D pin without an access point (DRT-1231), whose error carries only its code; its retry, which routed only what was still unrouted, broke 240 nets (DRT-0206); the third failed the final placement check on the one-site padding kept on new cells (3,778 neighbours). The retry now reads the pin from the router's messages and clears every net the round was routing, the stopping register is cleared up front, and the padding is taken off after legalization. The round left the nets behind `test_mode` unrepaired and one hold miss of 7.1 ps at FF. Under jemalloc the round stopped with a segmentation fault at its first buffer insertion on R8's block, so it runs under the C library's allocator. On R17 the round (18 slew nets buffered, 64 cells resized, 210 hold buffers, 421 nets rerouted) stopped in the first marker pass of its first and second attempts at DRT-1231 on the scan-enable pins of `u_wfq_sched.u_elig_list.entry_payload[31][118]_reg` and `u_wfq_sched.g_park[0].g_start[0].q[3]_reg`, each retry clearing about 650 nets. With both registers cleared up front, its fourth attempt (8 threads, 7,758 s) routed 431 nets to no violation after seven passes, peaking at 44.7 GB with up to 15 GB in the guard swap; why a pin loses its access points only in a marker pass has not been traced. R18 was judged without a round. On R20 the round (2 slew nets, 27 clock pins split onto two buffers, 20 cells to a faster Vt, 186 hold buffers, 276 nets rerouted) stopped 4 minutes into its first attempt at DRT-1231 on `u_req_queue.fifo[174]_reg/SE`, and its retry routed to no violation after five passes (8 threads, 3,975 s in all, 46.3 GB peak); its own setup of +0.1 ps after repair, with wire-load models on the new cells' nets (EST-0027), ended at -19.5 ps once routed. For the next round, 9069578 gives each group of a leaf's slow pins within 30 um a buffer of its own, and 382e434 repairs setup to a 20 ps margin that hold repair keeps; neither has run in a round yet. The round's list of registers to clear up front still names cells of R16's and R17's blocks |
-| Router memory and time | R16's route stage: 43.5 GB peak on 12 threads, 45.0 GB in use on the 47.2 GB machine. The ECO round keeps its first pass's memory under the C library's allocator (27.8 GB resident after it) and peaked at 46.4 GB in its first marker pass, with 5 GB in a 32 GB swap file switched on as a guard, which no committed file makes. Neither has safe headroom on a machine of this size |
-| Hold | met on R20's final block (+2.5 ps at FF) after the ECO round's 186 hold buffers, two of which lie on the net of the worst setup path's start; R18's routed block missed it by 7.4 ps with no round. The tree stage inserted 8,460 hold buffers on R21 (R18: 5,115, R17: 5,514, R15: 8,547); the spread of the counts is not traced |
+| Bus plan | `bus_plan.py` fails 7 of 58 items on R22's routed block (R16: 9, R8: 14), all layer items: long-segment nets run partly below M4, most of them in `ft_mid` (415 nets, up to 148.8 um on a waypoint net), and a few in `cpl_in`, `cpl_centre`, `gnt_out`, `wb_leave`, `ft_in` and `ft_out`. Nothing in the flow holds these nets to their layers, and global routing with more capacity withheld on M2 and M3 overflowed (R9). The two items that were not understood came from the plan: synthesis names the west valid register after the east gate enable that it drives (`u_feedthrough.g_slice[0].u_east_gate.enable_reg`), and the plan used its RTL name, which the script ignored silently; it now fails a station name that matches no register. With the valid as a start of `ft_mid`, a single broken east data bit shows as an unused start and a floating repeater rather than as an end not reached, and two swapped data bits are not caught. The own scripts' other checks pass on R16's final block: cells (SLVT 2.3% of 138,145), floorplan, scan shift (17 chains, 18,686 scan flops, longest 1,163) and the four-state reset check |
+| ECO round | completed on R16 in its fourth attempt (12 threads, C library allocator, 4,149 s): 11 buffers on 8 slew nets, 187 cells resized for setup (180 to a faster Vt), 214 hold buffers, 761 nets rerouted to no violation after six passes. The first attempt stopped at a register's D pin without an access point (DRT-1231), whose error carries only its code; its retry, which routed only what was still unrouted, broke 240 nets (DRT-0206); the third failed the final placement check on the one-site padding kept on new cells (3,778 neighbours). The retry now reads the pin from the router's messages and clears every net the round was routing, the stopping register is cleared up front, and the padding is taken off after legalization. The round left the nets behind `test_mode` unrepaired and one hold miss of 7.1 ps at FF. Under jemalloc the round stopped with a segmentation fault at its first buffer insertion on R8's block, so it runs under the C library's allocator. On R17 the round (18 slew nets buffered, 64 cells resized, 210 hold buffers, 421 nets rerouted) stopped in the first marker pass of its first and second attempts at DRT-1231 on the scan-enable pins of `u_wfq_sched.u_elig_list.entry_payload[31][118]_reg` and `u_wfq_sched.g_park[0].g_start[0].q[3]_reg`, each retry clearing about 650 nets. With both registers cleared up front, its fourth attempt (8 threads, 7,758 s) routed 431 nets to no violation after seven passes, peaking at 44.7 GB with up to 15 GB in the guard swap; why a pin loses its access points only in a marker pass has not been traced. R18 was judged without a round. On R20 the round (2 slew nets, 27 clock pins split onto two buffers, 20 cells to a faster Vt, 186 hold buffers, 276 nets rerouted) stopped 4 minutes into its first attempt at DRT-1231 on `u_req_queue.fifo[174]_reg/SE`, and its retry routed to no violation after five passes (8 threads, 3,975 s in all, 46.3 GB peak); its own setup of +0.1 ps after repair, with wire-load models on the new cells' nets (EST-0027), ended at -19.5 ps once routed. On R22 the round with both (15 clock pins split onto three buffers, 1,178 cells resized for setup, 1,092 of them to a faster Vt, 162 hold buffers, 3,128 nets rerouted) stopped twice at DRT-1231 on scan-enable pins (`u_wfq_sched.occ[49]_reg`, `u_wfq_sched.g_ph[2].q[75]_reg`), and its third attempt rerouted all 3,526 nets and ended after 65 passes with 3,699 violations, stuck since its fifth pass (1,617 shorts, 637 markers against VDD or VSS, many beside clock nets at the west edge), setup -57.4 ps and hold -3.3 ps (12 threads, 8,050 s, 46.2 GB peak). Its setup repair began at -65.1 ps under EST-0027 where the routed block gives -31.0 ps, so the 20 ps margin drove 1,178 resizes decided on wire-load estimates; neither cause has been traced. The round's list of registers to clear up front still names cells of R16's and R17's blocks |
+| Router memory and time | R22's route stage: 44.9 GB peak on 12 threads; its ECO round peaked at 46.2 GB with up to 12 GB in a 32 GB swap file switched on as a guard, which no committed file makes (R16: 43.5 GB and 46.4 GB). Neither has safe headroom on a machine of 47.2 GB |
+| Hold | missed on R22's routed block without a round (-1.3 ps at FF on 4 endpoints), met on R20's final block (+2.5 ps at FF) after its round's 186 hold buffers. The tree stage inserted 7,765 hold buffers on R22 (R21: 8,460, R18: 5,115, R17: 5,514); the spread of the counts is not traced |
 | Clock slew | 32.1 ps at TT on R16's final block, none of 18,693 register pins over 60 ps (R8: 65.2 ps on 5 pins of one leaf) |
 | Workload power with the gates | 111.4 mW on R16 and 110.8 mW on R8 (sign-off command's power check at TT from a bench activity run without cell delays, SRAM power only as Liberty states it) against R3's 126.1 mW before the gates; the runs differ in more than the gates, so the saving is not the gates' alone |
 | Request rate while the calendar's push queue is full | one request in 5.7 cycles in each of the two push bursts of the `calendar` run on 8710f6d (192 activations in 1,103 cycles each; 1,105 and 1,104 on 056b57a), against one in two; 595 and 826 cycles on d35f0a3. All the burst's senders fall in scheduler bank 0, whose single-port slice memory takes a weight read and a calendar push (three cycles) for each activation and a push and a pop for each restamp, so serves and activations alternate in a six-cycle pattern; the faster heavy phase before the burst (426fcbc) leaves the light senders' stamps on the list's last key, so every restamp passes the calendar. The bench fails it in `calendar,wrap,push_order,grant_bursts` |
@@ -253,7 +253,7 @@ present RTL replaces it.
 | Order test on the unfixed scheduler | `tests/test_order_skew.py` needs `skew_burst` to fail the RTL with the list refill of d35f0a3 taken out. Since the request queue spreads a burst's descriptors over the four banks, that RTL gave 6 of 3,072 grants out of order at reciprocal weight 49,152 (486 before) and passed at 65,535. Since a refill ties with list entries by the calendar bit (10680fa), it passes at 49,152 too, and both are kept as expected failures until a burst provokes the fault again |
 | Mutant survivors | On d35f0a3, `make function` (mutants 1,043 s on three jobs) catches 29 of 30 and 20 of 20 in control. Fault 1 (`push_count[2]` stuck at 0 in the push-queue limit of `ir_take`) is caught by the push bench, `tb/gorse_pac_push_tb.sv`, which the sign-off command runs beside the top-level bench, so at a release, which counts the top-level bench alone, it still survives (28 of 30). In each of the push bench's five bursts, light senders evict entries into the calendar's push queue while their weight reads and WEIGHT writes take the bank ahead of its pushes. With the fault, two evictions are taken at 14 entries, the queue's head is overwritten and a pull is granted a second time. The bursts were found by a random search on c999365, about one configuration in 300 to 1,000 lines up the stall, so a later RTL change can lose them. Fault 6 (`!init_busy` stuck at 1 in the completion launch) is proved invisible at the completion ingest's ports by `make formal` (`cpl_launch_init`), an induction of depth 2 with yices in 47 s. While the initialization pass runs, `cpl_ready` is low and no completion is held, so the term never decides a launch. On d35f0a3 the command set fault 6 aside by its own rule and drew another. Survivor 19 stays, proved invisible by `make formal`. Each check fails on its bad input in `tests/cases/`. Of the draw on 710df70, survivor 0 (the free-place insert rule inverted) failed `random,skew_burst` on the order check, where a holder's restamp four slots ahead takes a free place in the list (`tests/cases/order_room_inverted.patch`, which `tests/test_order_skew.py` applies). On 9cbdf14 `skew_burst` passes it at each of the test's three weights, and the run stops on it only at the `fits_room` assertion in `random`, so the test is an expected failure. Survivor 105 (park place 0 does not record its order against place 1, `tests/cases/order_park_first.patch`) passes every run and `tie` with LIST_DEPTH 64. The park order only decides between two complete parks, and a complete park is taken to the list at the next serve cycle unless the push queue holds more than 10 entries, which needs more senders backlogged than the list holds. There the copy changed a serve only on equal finish times or by at most 2,144 units, within the one slot width that the Interface Specification allows (section 3.3). The fault does change the grant order at the ports, so no proof of invisibility can be made. In the copy of 7e27695 the draw left 24, 103 and 108 besides 11 and 19, and in the copy of efbd8ca it left 24, 25, 103 and 109. Mutant 24 of the efbd8ca draw holds bit 7 of the following slot's distance at 0 in a push candidate's early flag, which matters only when the following slot lies more than 64 slots past V's slot; `slot_gap` (in `fairness,bank_rate,slot_gap`) drives such a gap and fails the fault on a pull granted twice in each of its six draws (`tests/cases/order_gap_early.patch`, `tests/test_slot_gap.py`), in a window of a few cycles, so a change to the scheduler's timing can lose it. Survivor 24 of the 7e27695 draw, now 25, inverts a bit of the argument of a free written behind a retire read, which nothing reads, so no port can show it (`tests/cases/queue_free_tag.patch`). 103 holds a park's calendar bit set (`tests/cases/order_park_late.patch`): `park_ties` failed it on 7e27695 in two settings found by a search of about 880 runs (8 of 9,206 and 2 of 15,725 grants out of order), but on 85cf50e the copy passes both, and on 55f19f1 it passes all 600 settings of two searches, since parks now go to the calendar only while more than 32 senders are backlogged; `tests/test_park_ties.py` keeps that test as an expected failure. 108, now 109, keeps the park order from being registered (`tests/cases/order_park_unordered.patch`): two complete parks met 18 times in all runs of the bench and never changed a serve, so it survives as 105 did |
 | Second skewed burst | a burst found by a random search on c999365 (16 bank-1 senders at weight 65,535, 64 bank-0 senders at 2,000, `MAX_PULL` 1, WEIGHT writes to sender 0) failed the order check there. Its stimulus was not kept, and an approximation of it (4,096-byte messages, four WEIGHT writes to sender 0 during the traffic) passes on d35f0a3 and also on the RTL with the d35f0a3 fix taken out, so it does not reproduce the old failure and settles nothing |
-| Views read back | made from R20's final block (`make views`, six sessions, one corner each) and read back by `scripts/check_views.py`, which passed: the LEF and the GDS agree on 393.12 x 157.14 um and 812 pins, the timing models give the block's own port arcs at SS, TT and FF to 0.0 ps, every one of 19,517 clock pins is reached by a clock in both modes, and the stand-alone SDC gives func setup -19.5 ps and hold +65.3 ps at SS. 32 budgeted AHB inputs reach no register of their clock in either view, which the read-back notes. The views carry the final block's misses: setup and clock slew |
+| Views read back | made from R22's routed block without an ECO round (`make views`, six sessions, one corner each) and read back by `scripts/check_views.py`, which passed: the LEF and the GDS agree on 393.12 x 157.14 um and 812 pins, every one of 19,551 clock pins is reached by a clock in both modes, and the stand-alone SDC gives func setup -30.9 ps and hold +17.5 ps at SS. The views carry the block's misses: setup, hold, slew and clock slew |
 
 ## Closed items
 
@@ -272,8 +272,8 @@ present RTL replaces it.
 | Mutant survivors 9, 19 and 106 | 9 (pacer token sum) fails `loop`, whose token pace at R = 128 needs every pull exactly 128 cycles after the one before. 106 (sweep row reset) fails `core_reset`: lost pulls are freed 2,797 cycles after their grant after a core reset and after each of 13 one-cycle resets in test mode, and the fault, which acts only when such a reset meets a sweep read of bank 3, frees one 2,565 cycles after it. 19 (queue-slice chip enable stuck at 1) is proved invisible at the request queue's ports by `make formal`, an induction of depth 2 with yices (663 s, and 843 s on a loaded machine). Each check fails on its bad input in `tests/cases/` |
 | Full sign-off run from a clean checkout | R3, `make signoff ECO_ROUNDS=0` on the freeze 6bd80ba: every check ran in both modes at every corner (verdict SIGNOFF FAIL, figures in `runs/signoff.csv`); lock, size, structure, design, bench, coverage, equiv, gatesim, lvs, placement, crossings, power, rtl, drc, mutants, parasitics, corners, exceptions, sdc, constrained, grid, ir, macros, routing and goals pass |
 | Routing rules, DRC and LVS | pass on R3. The final database had been written after an extraction, which drops the router's patches (R2); it is now written before |
-| Scan shift on the final netlist | 17 chains, 18,418 scan flops, longest 1,146 (R3, `make own-checks`) |
-| Floorplan and scan rules | `scripts/check_floorplan.tcl` passes on R21's globally placed database (55f19f1, six threads), the 5:2 die, 18 macros, 810 pins and 17 chains of 19,492 scan flops included, with starting utilization listed as a miss (55.6% against 53%, `flow/gorse_pac/floorplan_misses.txt`); `signoff run --early` passes on it (placement, sdc, exceptions and constrained), as both did on R20's at eight threads, the count at which CI places the block |
+| Scan shift on the final netlist | 17 chains, 19,526 scan flops, longest 1,215 (R22, `make own-checks`) |
+| Floorplan and scan rules | `scripts/check_floorplan.tcl` passes on R22's globally placed database (efbd8ca, eight threads, the count at which CI places the block), the 5:2 die, 18 macros, 810 pins and 17 chains of 19,526 scan flops included, with starting utilization listed as a miss (55.7% against 53%, `flow/gorse_pac/floorplan_misses.txt`); `signoff run --early` passes on it (placement, sdc, exceptions and constrained) |
 | Four-state reset check | `make xcheck` passes |
 | Model tests and bench vectors | `make test` and `gen_vectors.py --check` pass |
 | Hand-off views | `make views`: GDS, LEF, netlist, both modes' SDC, and a timing model and SPEF for each corner, each corner in a session of its own (written for R3) |
