@@ -137,7 +137,7 @@ has no routing violation.
 5. Sign-off of the routed block
 ===============================
 
-``signoff run signoff/gorse_pac.toml -j 12 --record`` (signoff 1.6d, 2,700 s)
+``signoff run signoff/gorse_pac.toml -j 12 --record`` (signoff 1.6d, about 3,000 s)
 judged the block written without repairs, from a checkout of 57259d8 whose
 bench runs include ``slot_gap``. SIGNOFF FAIL, with 21 checks passed
 (lock, size, structure, design, equiv, crossings, lvs, drc, placement,
