@@ -5369,13 +5369,45 @@ module gorse_pac_tb #(
   // window, so the bar gives up one transfer and no more.
   localparam int FAR_LEAST = FAR_WINDOW / 2 - 1;
 
-  task automatic test_far_restamps();
-    int  senders[$];
-    int  in_bank[2];
+  // Requests of the drawn senders with the grants held, then the window
+  task automatic far_window(input string name, input int senders[$], input string detail);
     int  accepted;
     int  start;
     int  counted;
     real interval;
+    accepted = requests_accepted;
+    foreach (senders[i]) begin
+      void'(new_message(senders[i], FAR_LENGTH));
+    end
+    start = cycle;
+    while (requests_accepted < accepted + senders.size() && cycle - start < 4 * senders.size() + 400) begin
+      @(posedge clk);
+    end
+    if (requests_accepted < accepted + senders.size()) begin
+      fail($sformatf("%s: %0d of %0d requests accepted with the grants held", name, requests_accepted - accepted,
+                     senders.size()));
+    end
+    wait_cycles(FAR_SETTLE);
+
+    grant_ready_percent = 100;
+    wait_cycles(FAR_SETTLE);
+    counted = grants_total;
+    wait_cycles(FAR_WINDOW);
+    counted  = grants_total - counted;
+    interval = counted == 0 ? 999.0 : real'(FAR_WINDOW) / real'(counted);
+    $display("%s: %0d grants in %0d cycles, %0.3f cycles a grant, at least %0d; %s", name, counted, FAR_WINDOW,
+             interval, FAR_LEAST, detail);
+    if (counted < FAR_LEAST) begin
+      fail($sformatf("%s: %0d grants in %0d cycles, one every %0.3f cycles, at least %0d for one every 2.00",
+                     name, counted, FAR_WINDOW, interval, FAR_LEAST));
+    end
+    wait_idle(20000, name);
+    order_report(name);
+  endtask
+
+  task automatic test_far_restamps();
+    int senders[$];
+    int in_bank[2];
     seed_random(seed_given());
     watchdog_cycles = cycle + 40000;
     start_up();
@@ -5390,37 +5422,8 @@ module gorse_pac_tb #(
       write_register(ADDR_WEIGHT_BASE + 14'(senders[i] * 4), 32'(random_range(FAR_WEIGHT_LOW, FAR_WEIGHT_HIGH)));
     end
     order_mark();
-
-    // Requests with the grants held
-    accepted = requests_accepted;
-    foreach (senders[i]) begin
-      void'(new_message(senders[i], FAR_LENGTH));
-    end
-    start = cycle;
-    while (requests_accepted < accepted + FAR_SENDERS && cycle - start < 4 * FAR_SENDERS + 400) begin
-      @(posedge clk);
-    end
-    if (requests_accepted < accepted + FAR_SENDERS) begin
-      fail($sformatf("far_restamps: %0d of %0d requests accepted with the grants held", requests_accepted - accepted,
-                     FAR_SENDERS));
-    end
-    wait_cycles(FAR_SETTLE);
-
-    // Window
-    grant_ready_percent = 100;
-    wait_cycles(FAR_SETTLE);
-    counted = grants_total;
-    wait_cycles(FAR_WINDOW);
-    counted  = grants_total - counted;
-    interval = counted == 0 ? 999.0 : real'(FAR_WINDOW) / real'(counted);
-    $display("far_restamps: %0d grants in %0d cycles, %0.3f cycles a grant, at least %0d; %0d senders, %0d in scheduler bank 0 and %0d in bank 1",
-             counted, FAR_WINDOW, interval, FAR_LEAST, FAR_SENDERS, in_bank[0], in_bank[1]);
-    if (counted < FAR_LEAST) begin
-      fail($sformatf("far_restamps: %0d grants in %0d cycles, one every %0.3f cycles, at least %0d for one every 2.00",
-                     counted, FAR_WINDOW, interval, FAR_LEAST));
-    end
-    wait_idle(20000, "far_restamps");
-    order_report("far_restamps");
+    far_window("far_restamps", senders, $sformatf("%0d senders, %0d in scheduler bank 0 and %0d in bank 1",
+                                                  FAR_SENDERS, in_bank[0], in_bank[1]));
   endtask
 
   // ====================================================================
@@ -5439,10 +5442,6 @@ module gorse_pac_tb #(
     int pick;
     int weight;
     int in_bank[2];
-    int accepted;
-    int start;
-    int counted;
-    real interval;
     seed_random(seed_given());
     watchdog_cycles = cycle + 40000;
     start_up();
@@ -5474,36 +5473,8 @@ module gorse_pac_tb #(
     end
     order_mark();
 
-    // Requests with the grants held
-    accepted = requests_accepted;
-    foreach (senders[i]) begin
-      void'(new_message(senders[i], FAR_LENGTH));
-    end
-    start = cycle;
-    while (requests_accepted < accepted + FAR_SENDERS && cycle - start < 4 * FAR_SENDERS + 400) begin
-      @(posedge clk);
-    end
-    if (requests_accepted < accepted + FAR_SENDERS) begin
-      fail($sformatf("shared_weight: %0d of %0d requests accepted with the grants held", requests_accepted - accepted,
-                     FAR_SENDERS));
-    end
-    wait_cycles(FAR_SETTLE);
-
-    // Window
-    grant_ready_percent = 100;
-    wait_cycles(FAR_SETTLE);
-    counted = grants_total;
-    wait_cycles(FAR_WINDOW);
-    counted  = grants_total - counted;
-    interval = counted == 0 ? 999.0 : real'(FAR_WINDOW) / real'(counted);
-    $display("shared_weight: %0d grants in %0d cycles, %0.3f cycles a grant, at least %0d; weight %0d, %0d senders, %0d in scheduler bank 0 and %0d in bank 1",
-             counted, FAR_WINDOW, interval, FAR_LEAST, weight, FAR_SENDERS, in_bank[0], in_bank[1]);
-    if (counted < FAR_LEAST) begin
-      fail($sformatf("shared_weight: %0d grants in %0d cycles, one every %0.3f cycles, at least %0d for one every 2.00",
-                     counted, FAR_WINDOW, interval, FAR_LEAST));
-    end
-    wait_idle(20000, "shared_weight");
-    order_report("shared_weight");
+    far_window("shared_weight", senders, $sformatf("weight %0d, %0d senders, %0d in scheduler bank 0 and %0d in bank 1",
+                                                   weight, FAR_SENDERS, in_bank[0], in_bank[1]));
   endtask
 
   // ====================================================================
