@@ -202,7 +202,9 @@ check-gates` (399 gates) passed, and `make function` gave SIGNOFF PARTIAL
 with bench, coverage and mutants open on the listed run. The floorplan
 check and `signoff run --early` passed on R22's globally placed database,
 placed on eight threads as in CI. The later commits change the documents,
-the run records and the pending list. The aim of 20 minutes
+the run records and the pending list, and give `far_restamps` and
+`shared_weight` one task for their window, with which their pytest files
+and `tests/test_slot_gap.py` pass (35 passed, 1 expected failure). The aim of 20 minutes
 is missed because global placement of the synthesized cells takes about
 half of CI's time, and the model and check tests, whose bench builds for
 the skewed burst, the 64-entry list, the push order, the grant bursts, the
